@@ -1,0 +1,50 @@
+{
+  "top": "iqc",
+  "files": [
+    "rtl/iqc_sync.sv",
+    "rtl/iqc_reset_sync.sv",
+    "rtl/iqc_clock_gate.sv",
+    "rtl/iqc_sram_256x64.sv",
+    "rtl/iqc_sram_2clk_64x64.sv",
+    "rtl/iqc_coef_bank.sv",
+    "rtl/iqc_corr.sv",
+    "rtl/iqc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.88889, "target_ns": 0.88889},
+    {"port": "axi_clk", "period_ns": 1.77778, "target_ns": 1.77778},
+    {"port": "fb_clk", "period_ns": 1.66667, "target_ns": 1.66667}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": false},
+    {"port": "fb_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "iqc_tb",
+    "files": ["tb/iqc_model.sv", "tb/iqc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=corners",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=swap",
+      "+test=sources",
+      "+test=est_errors",
+      "+test=axi",
+      "+test=capture",
+      "+test=lag"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/iqc_model.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/iqc_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
