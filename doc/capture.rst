@@ -1,0 +1,268 @@
+Capture, pairing and binning
+============================
+
+Each chain measures its own transmitter by pairing feedback samples with the
+reference samples that caused them. The feedback arrives on fb_clk, is packed
+into a two-clock FIFO and drained on core_clk, where every sample of a capture
+is numbered. Reference samples wait in the snapshot ring. A lag search at the
+start of each capture fixes the alignment, and aligned pairs are then sorted
+by envelope level into eight bins of 32 in the bin RAM, which the estimator
+reads. This note gives the rules exactly enough for a reference model. Where
+the arrival of feedback words in the core domain makes the outcome depend on
+timing, it says which properties hold exactly.
+
+Notation: x_n is the reference sample with index n (the sample on the edge 0
+registers, zero when its valid was low), z_m is feedback sample m of the
+running capture, and D is LOOP_DELAY after its clamp to 480. Index arithmetic
+is modulo 2^32.
+
+Feedback packing and FIFO
+-------------------------
+
+The feedback input registers take ``fb_data`` and ``fb_valid`` on every fb_clk
+edge. Valid samples are kept in arrival order, sample 0 of a beat before
+sample 1, and packed two to a word {q_b, i_b, q_a, i_a}, a being the older.
+A lone sample waits in the packer for the next valid one. A beat can complete
+at most one word, so the FIFO is written at most once per fb_clk cycle.
+
+The FIFO is the 64-word two-clock RAM, with Gray-coded write and read
+pointers that cross through two-flop synchronizers. A word that finds the FIFO
+full is dropped and raises OVERFLOW. The core side reads a word in every cycle
+in which the synchronized write pointer shows one, and the read data is
+registered, so a word's two samples reach the capture logic together two
+core cycles after its read. Outside a capture the core side discards the words
+without reading the RAM, by moving its read pointer to the synchronized write
+pointer in every cycle. FIFO_CLEAR does the same.
+
+The feedback reset and the core reset (seen in the feedback domain) clear the
+write pointer and the packer, and the feedback reset (seen in the core domain)
+and the core reset clear the read pointer, so both sides restart empty
+whichever reset is asserted.
+
+Capture start and numbering
+---------------------------
+
+A capture starts in one core cycle. In that cycle the read pointer is moved to
+the synchronized write pointer, which flushes every word then visible, and n0
+is taken as the reference index n of that cycle. Samples drained after the
+flush are numbered m = 0, 1, 2, ... in order, the older sample of a word
+first. The capture ends when sample CAPTURE_LEN - 1 has been drained (or
+earlier, see below). Sample m is paired with reference
+
+   r(m, L) = n0 + m - D - L
+
+where L is the capture's lag. Which feedback sample becomes m = 0 depends on
+when the flush meets the feedback words in flight, so the testbench must not
+predict n0 or the first sample. Over a capture the feedback is frequency
+locked to the reference, so z_m observes x at a fixed offset within the
+capture, and the lag search finds it.
+
+Each capture of a collection samples LOOP_DELAY, CAPTURE_CFG and
+LAG_MIN_ENERGY at its start and keeps them until it ends.
+
+Magnitude measure
+-----------------
+
+The lag search compares envelope shapes with a 10-bit magnitude. For a sample
+(i, q) let M = max(|i|, |q|) and s = min(|i|, |q|), both 16-bit unsigned (so
+|-32768| = 32768), and
+
+   a(i, q) = floor( max(M, M - floor(M / 8) + floor(s / 2)) / 64 )
+
+which lies in 0 to 704 and is within 3% of |x| / 64 at every angle. a is
+computed the same way for reference and feedback samples. A zero sample has
+a = 0.
+
+Lag search
+----------
+
+The lag L is searched over -4 to +4. The search uses every sixteenth feedback
+sample, in windows of 32 such samples: window w uses
+
+   m = 512 w + 16 j,  j = 0 .. 31
+
+For each used sample and each L, with x = x_r(m,L):
+
+   C_L += a(x) a(z_m)
+   E_L += a(x)^2
+
+C_L and E_L start at zero in each window and fit 24 bits unsigned (at most
+32 x 704^2 = 15,859,712). A window is judged when its last sample has been
+accumulated:
+
+1. Energy. The window is accepted only when every E_L, L = -4 .. +4, is at
+   least max(LAG_MIN_ENERGY, 1). Otherwise the sums are cleared and the next
+   window is used, so the search starts once the reference has enough energy.
+   E_L is in units of a^2 (a full-scale constant envelope gives 15,859,712).
+2. Peak. The metric of lag L is C_L^2 / E_L. It is compared without division:
+   the lags are scanned from -4 to +4, and lag L replaces the best lag B when
+   C_L^2 E_B > C_B^2 E_L, computed exactly in 72 bits. A tie keeps the
+   earlier lag, so the lowest of equal lags wins.
+3. Interior. When the best lag is -3 to +3 it becomes the capture's LAG and
+   LAG_NONE is 0. When it is -4 or +4 the capture uses L = 0 and LAG_NONE is
+   set.
+
+The comparison takes about 410 core cycles after the window's last sample, during
+which further feedback is numbered but not used. Pairing starts with the first
+sample drained after the decision. If the capture ends before a window is
+accepted, LAG is 0, LAG_NONE is set and the capture has no pairs, so
+CAPTURE_LEN must be well above 512 for a capture to yield pairs (the reset
+value is 4096).
+
+The search reads the nine references of a used sample from the ring, five
+words, in free ring cycles. A read waits until the ring word holding its
+reference has been written. When a reference has already left the ring at its
+read, or when used samples arrive faster than the reads allow (more than four
+waiting), the window is abandoned like a window with too little energy. With D
+at most 480 and feedback at the specified rate neither happens, and the lag
+depends only on the sample values.
+
+Pairing
+-------
+
+After the decision, a drained sample m with m < CAPTURE_LEN is taken as a pair
+when all of the following hold:
+
+* m is at least m_next, which starts at 0 and becomes m + PAIR_SPACING when
+  sample m is taken (PAIR_SPACING 0 acts as 1);
+* no taken pair is still waiting for its ring read.
+
+When both samples of a drained word qualify, the older is taken. A taken pair
+reads x_r, r = r(m, LAG), from the ring in the next free ring cycle. A ring
+cycle is free when the ring is not written in it, which is every other cycle,
+and a SNAP_DATA read has the free cycle first. So pairs are at most one every
+two cycles and at least PAIR_SPACING samples apart, and which samples are
+taken depends on the arrival of the feedback words.
+
+A taken pair is dropped, without a bin write, when
+
+* its reference has left the ring at the read (more than 512 samples behind
+  the ring head), which cannot happen with D at most 480;
+* x_r is zero (both parts), which covers idle and invalid slots;
+* x_r is older than SWAP_INDEX, that is r precedes the first sample corrected
+  with the active bank, because z_m then shows the old bank;
+* a swap is completed between the pair being taken and its bin write;
+* its bin is full.
+
+A read of a reference that has not yet been written waits for it, as in the
+lag search.
+
+Binning
+-------
+
+The bin of a pair is that of its reference, b = level[11:9] of x_r. It is
+computed exactly from p = x_i^2 + x_q^2 without the square root: b is the
+number of k in 1 .. 7 with p >= (4096 k)^2, that is with floor(p / 2^24) >=
+k^2. The clamp of p at 2^30 - 1 in the datapath does not change b, because
+(4096 x 7)^2 is below it.
+
+The pair word {z_q, z_i, x_q, x_i} (x_i in bits [15:0]) is written to the bin
+RAM at address 32 b + count_b, and count_b then rises by one. A bin holds 32
+pairs, and a pair for a full bin is dropped. BIN_COUNT shows count_b, 0 to 32.
+The estimator reads word 32 b + k for k < count_b.
+
+Collections
+-----------
+
+The estimator starts a collection. The start clears the eight counts and
+starts the first capture. A capture that ends with code 1 is followed by the
+next one, once its last pair has been written, until MAX_CAPTURES captures
+(0 acts as 1) have ended with code 1. When all eight bins are full, the
+running capture ends at once with code 1 and so does the collection. At the
+end the estimator receives the code 1 and the eight counts.
+
+A swap completed during a collection clears the counts, so a collection never
+holds pairs of two banks, and the collection goes on. The estimator's later
+swap request is cancelled by the bank logic. A start while a collection runs
+is ignored. The estimator's stop, and an AXI reset, end the collection at once
+with its counts cleared, CAPTURE_BUSY and COLLECT_BUSY low, CAPTURE_CODE
+unchanged and no event.
+
+Aborts and refusals
+-------------------
+
+A capture is checked for the conditions below in every cycle while it runs.
+Each ends the capture and the collection at once, clears the counts, raises
+CAPTURE_ABORT and returns its code to the estimator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Code
+     - Cause
+   * - 2
+     - the feedback reset is asserted in the core domain
+   * - 3
+     - FIFO_CLEAR
+   * - 4
+     - an overflow reaches the core domain (an overflow up to five core cycles
+       before the start can still be seen)
+   * - 5
+     - FREEZE is set
+   * - 6
+     - RING_READY is low when the capture would start (refused, no flush)
+
+Code 1 marks a capture that ended normally and 0 that none has ended since the
+core reset. A core reset ends every capture and collection without a code.
+
+Freeze and refill
+-----------------
+
+While FREEZE is set the ring is not written, so it no longer holds the
+references that later feedback needs. Setting FREEZE therefore aborts a
+running capture (code 5) and clears RING_READY. Once FREEZE is clear again,
+RING_READY rises after 512 more samples (256 words) have been written, and a
+capture that would start before that is refused with code 6. RING_READY also
+starts low after the core reset.
+
+Exact properties
+----------------
+
+Whatever the timing of the feedback words, every collection that ends with
+code 1 satisfies the following, which the testbench can check from the bin
+RAM, the reference stream and the feedback stream.
+
+* Every bin word is {z, x} where z is a feedback sample of one capture, in
+  order of arrival, and x = x_r with r = n0 + m - D - LAG of that capture.
+* x is nonzero, r is not older than SWAP_INDEX, and the bin of x is the bin
+  of the word.
+* Every count is at most 32, and the words of a bin are in order of m within
+  a capture, and captures in order.
+* Within a capture, the paired samples are at least PAIR_SPACING apart and
+  none lies in a lag window or before the decision.
+* LAG and LAG_NONE follow from the window rules above, given the feedback
+  samples numbered from the first one drained after the flush.
+* An end with code 2 to 6 leaves every count at zero.
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 50
+
+   * - Quantity
+     - Bits
+     - Range
+   * - a(i, q)
+     - 10
+     - 0 to 704
+   * - C_L, E_L
+     - 24
+     - 0 to 15,859,712
+   * - C_L^2
+     - 48
+     -
+   * - C_L^2 E_B
+     - 72
+     -
+   * - m
+     - 13
+     - 0 to 4095
+   * - n0, r, SWAP_INDEX
+     - 32
+     - modulo 2^32
+   * - count_b
+     - 6
+     - 0 to 32
