@@ -1,0 +1,657 @@
+Alzey-IQC specification
+=======================
+
+Alzey-IQC corrects the transmit IQ image of the two uplink chains of a
+handset modem whose power amplifier runs under envelope tracking. Because the
+PA supply follows the envelope, the image changes with envelope level. Each
+chain therefore takes one complex sample per core_clk cycle, derives a 12-bit
+envelope level e for the ET modulator, evaluates a complex polynomial c(e),
+and sends the DAC y = x + c(e) conj(x). A shared least-squares estimator
+learns the polynomial from the chain's observation path and loads it into a
+shadow coefficient bank, which swaps in between two samples.
+
+The block is closed to GDS in ASAP7 at 1.125 GHz as one flat level of about
+50,000 cells and six SRAM macros. What is seen at the pins and registers is
+given in Interface. The exact capture rules are in "Capture, pairing and
+binning" and the estimator's arithmetic in "Estimator algorithm".
+
+Levels and names
+----------------
+
+We harden one level. The two chains are identical instances, placed flat
+with the estimator, because the block is small and hold closes best with one
+tree per clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``iqc``
+   * - Modes
+     - ``func``, ``shift``
+   * - Clocks
+     - ``core_clk``, ``axi_clk``, ``fb_clk`` in func, ``scan_clk`` in shift
+   * - Chains
+     - ``u_chain0``, ``u_chain1`` of ``iqc_chain``
+   * - Shared units
+     - ``u_est`` (estimator), ``u_regs`` (AXI4-Lite slave and registers),
+       ``u_clkrst`` (reset synchronizers)
+   * - Wrappers
+     - ``iqc_sram_256x64``, ``iqc_sram_2clk_64x64``, ``iqc_clock_gate``,
+       ``iqc_sync``, ``iqc_reset_sync``
+   * - Sizing parameter
+     - ``POLY_ORDER``, 2 to 4
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 28 42
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - core_clk
+     - 888.889 ps
+     - transmit PLL
+     - reference
+   * - axi_clk
+     - 1777.778 ps
+     - same PLL
+     - synchronous, rising with every second core_clk edge, timed both ways
+   * - fb_clk
+     - 1666.667 ps
+     - observation receiver
+     - asynchronous to both
+   * - scan_clk
+     - 10 ns
+     - tester, on all three clock pins
+     - shift mode only
+
+scan_clk has no pin of its own. In scan shift the clock controller above us
+drives core_clk, axi_clk and fb_clk with one 100 MHz clock, and the shift
+constraints create scan_clk on all three ports. The block has no clock mux.
+In func ``test_mode`` and ``scan_en`` are 0, and in shift both are 1.
+``test_mode`` drives the test enable of every ``iqc_clock_gate``, so every
+gate is transparent in test.
+
+Crossings follow three rules:
+
+* An axi_clk to core_clk signal leaves an axi_clk register and is captured by
+  a core_clk register within one core period. The path is timed.
+* A core_clk to axi_clk signal is a level held for at least two core cycles,
+  also timed.
+* fb_clk and core_clk cross through ``iqc_sync`` (two flops) as Gray pointers
+  or toggles, bounded by one core period.
+
+An event crosses as a toggle that the far side compares with its registered
+copy, which gives exactly one pulse.
+
+Resets
+------
+
+``u_clkrst`` holds one ``iqc_reset_sync`` of three flops for each reset and
+domain that it clears: core_rst, axi_rst and fb_rst in their own domains,
+and the cross resets core_fb_rst, fb_core_rst, axi_core_rst and
+core_axi_rst. Assertion and release are both sampled, because no ASAP7 scan
+flop has an asynchronous reset, so a synchronized reset follows its pin by
+three to four edges. Every interface between two domains is cleared when
+either side is reset.
+
+The core reset is the delicate one. Core logic enters reset ten core cycles
+after its synchronizer asserts, at core edge 13 or 14 after the pin falls.
+The axi side raises ``axi_core_pend`` from its own synchronizer of the pin
+within four axi edges, which is core edge 8. The pending level therefore
+leads the core reset by at least five core cycles, more than the one axi
+cycle that an access in flight needs to finish. ``axi_core_pend`` falls only
+once the axi side sees the pin high and the core reset low.
+
+The minimum pulses given in Interface (Resets) follow from the slowest clock
+that each pin must reach:
+
+* ``core_rst_n``, 16 core cycles: 13 to 14 edges to enter reset, after which
+  the logic stays in reset for at least five cycles until the release
+  reaches it. The same 14.2 ns is 8.5
+  fb_clk and 8 axi_clk cycles, above the four edges of those synchronizers.
+* ``axi_rst_n``, 4 axi cycles (7.1 ns): four axi edges, and 8 core edges for
+  core_axi_rst.
+* ``fb_rst_n``, 4 fb cycles (6.7 ns): four fb edges, and 7.5 core edges for
+  core_fb_rst.
+
+Correction datapath
+-------------------
+
+The datapath never stalls, so both latencies are fixed. Edge 0 is the edge at
+which the input registers capture the sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 0
+     - input registers (I, Q, valid; a low valid makes I = Q = 0)
+   * - 1 to 3
+     - I^2 and Q^2, three-stage squarers
+   * - 4
+     - p = I^2 + Q^2, clamped to 2^30 - 1
+   * - 5
+     - u2 = floor(p / 2^18)
+   * - 5 to 8
+     - e = isqrt(floor(p / 64)), three result bits a stage; u4 = floor(u2^2
+       / 2^12) for order 4
+   * - 9
+     - envelope output registers
+   * - 9 to 11
+     - u3 = floor(u2 e / 2^12) for orders 3 and 4
+   * - 12 to 14
+     - terms t_k = c_k u_k, two 18 x 12 multipliers a term, active bank
+       read at edge 12
+   * - 15
+     - s and c(e)
+   * - 16 to 18
+     - c(e) conj(x), four 18 x 16 multipliers and the cross sums
+   * - 19
+     - y = x + c(e) conj(x), rounded and saturated
+   * - 20
+     - DAC output registers
+
+A sample on the input pins in the cycle before edge 0 leaves the envelope
+registers after edge 9 and the DAC registers after edge 20. The port
+latencies are therefore 10 and 21 cycles, against the specification's limits
+of 10 and 22. The workload run measures both at the pins. Every power of e
+comes from p, e or u2, so orders 2, 3 and 4 have the same latency, and the
+one spare cycle on the DAC side can go where placed timing asks. A delay
+line carries x to edges 16 and 19, and the valid bit runs beside the data to
+both output registers.
+
+Fixed-point widths
+~~~~~~~~~~~~~~~~~~
+
+Every u_k is an unsigned fraction of 4096 (u1 = e), so the polynomial runs on
+the normalized level e / 4096.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Value
+     - Format
+     - Derivation
+   * - I, Q
+     - signed 16
+     - -32768 to 32767
+   * - I^2, Q^2
+     - unsigned 31
+     - at most 2^30, for -32768
+   * - p before the clamp
+     - unsigned 32
+     - at most 2^31
+   * - p
+     - unsigned 30
+     - clamped to 2^30 - 1
+   * - floor(p / 64)
+     - unsigned 24
+     - radicand of the square root
+   * - e = u1
+     - unsigned 12
+     - isqrt of a 24-bit value, equal to floor(sqrt(p) / 8), at most 4095
+   * - u2
+     - unsigned 12
+     - floor(p / 2^18) of the clamped p, at most 4095
+   * - u3, u4
+     - unsigned 12
+     - top 12 bits of a 24-bit product, at most 4094
+   * - c_k parts
+     - signed 18, Q1.17
+     - -1 to 1 - 2^-17
+   * - t_k parts, c_0 x 4096
+     - signed 30
+     - 18 x 12 signed by unsigned, units of 2^-29, magnitude at most 2^29
+   * - s
+     - signed 32 (order 2, 3), 33 (order 4)
+     - sum of POLY_ORDER + 1 terms of at most 2^29
+   * - c(e) parts
+     - signed 18, Q1.17
+     - sat18((s + 2^11) >>> 12), rounded half up
+   * - cr I, ci Q, ci I, cr Q
+     - signed 34
+     - 18 x 16, magnitude at most 2^32
+   * - cross sums
+     - signed 35
+     - magnitude at most 2^33
+   * - rounded correction
+     - signed 18
+     - (sum + 2^16) >>> 17, magnitude at most 2^16
+   * - y before saturation
+     - signed 19
+     - x plus the rounded correction
+   * - y
+     - signed 16
+     - sat16, to -32768 to 32767
+
+The corrected sample is
+
+* y_i = sat16(I + ((cr I + ci Q + 2^16) >>> 17))
+* y_q = sat16(Q + ((ci I - cr Q + 2^16) >>> 17))
+
+with c(e) = cr + j ci. Both roundings are half up, by adding half an LSB and
+shifting arithmetically.
+
+We chose Q1.17 for the coefficients for two reasons. The range of plus or
+minus 1 covers any image that a real transmitter can have, with c_0 alone
+able to cancel a 0 dBc image. The estimator's smallest useful step, mu =
+2^-7 times a -60 dBc residual (0.001), is 7.8e-6, which is 2^-17, and an
+18-bit part is also what the 18 x 12 and 18 x 16 multipliers take. A
+coefficient error of half an LSB moves a full-scale output by at most
+2^15.5 x 2^-18, about 0.18 LSB, so coefficient rounding stays below the
+output rounding.
+
+Saturation
+~~~~~~~~~~
+
+Three values saturate:
+
+* p, whenever the magnitude of x reaches 32768, the full scale of one
+  axis, which diagonal samples such as (30000, 30000) exceed. e and u2 come from the same clamped
+  p, so both stop at 4095 together and u3 and u4 follow.
+* c(e), when the polynomial leaves -1 to 1 - 2^-17 (for example c_0 = c_1 =
+  0.75 at e = 4095 gives 2^17 - 1).
+* y, when the correction pushes a sample past 16 bits (for example x =
+  (32767, 0) with c = 0.5 gives y_i = 32767).
+
+The corner samples of the design review land as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 10 10 18
+
+   * - x = (I, Q)
+     - I^2 + Q^2
+     - p
+     - e
+     - u2
+     - u3, u4
+   * - (32767, 0)
+     - 1,073,676,289
+     - same
+     - 4095
+     - 4095
+     - 4094
+   * - (-32768, -32768)
+     - 2,147,483,648
+     - 1,073,741,823
+     - 4095
+     - 4095
+     - 4094
+   * - (30000, 30000)
+     - 1,800,000,000
+     - 1,073,741,823
+     - 4095
+     - 4095
+     - 4094
+   * - (23170, 23170)
+     - 1,073,697,800
+     - same
+     - 4095
+     - 4095
+     - 4094
+
+Coefficient banks
+-----------------
+
+Each chain has an active bank, read by the term stage in one cycle at edge
+12, and a shadow bank with 2 (POLY_ORDER + 1) parts of 18 bits. Software and
+the estimator both write the shadow bank, and CTRL.SRC picks the one that may.
+A change of source waits until the estimator is not loading that chain,
+because a change in the middle of a load would put a half-fitted polynomial
+live.
+
+The shadow bank is complete when the selected source has written every part
+since the last swap, the last change of the effective source or the core
+reset. A write from the other source is dropped and only raises its flag, so
+a stray write cannot block a bank that the selected source has finished. A
+swap copies the shadow into the active bank between two samples and records
+SWAP_INDEX. A swap of an incomplete bank is refused, and an estimator swap is
+cancelled when a swap or a core reset has happened since its collection
+began, because its result was measured on a bank that is no longer live.
+Reset clears both banks to zero, which passes samples through unchanged. The
+register-level rules are in Interface (Coefficient banks).
+
+Feedback FIFO
+-------------
+
+Each chain packs its valid feedback samples two to a 64-bit word
+{q_b, i_b, q_a, i_a} and writes them into ``iqc_sram_2clk_64x64`` (64 words,
+write clock fb_clk, read clock core_clk). The pointers are 7-bit Gray counts
+(six address bits and a wrap bit) crossing through ``iqc_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Feedback slots
+     - 600 MHz x 2 = 1.2 G samples/s
+   * - Valid samples, average
+     - 15 in 16, that is 1.125 G samples/s, locked to the transmit rate
+   * - Words written, worst case
+     - 0.6 G words/s (every slot valid)
+   * - Words read, at most
+     - 1.125 G words/s (one a core cycle)
+
+The core side reads whenever the FIFO is not empty, so it drains almost
+twice as fast as the worst write rate and the FIFO holds only the few words
+in flight through the pointer synchronizers. A word is read only after its
+write pointer has crossed, so a read never meets a write on one address. A
+word that finds the FIFO full is dropped and raises OVERFLOW. The specified
+rates cannot fill the FIFO, so OVERFLOW points to a fault of the observation
+path or its clock.
+
+Snapshot ring
+-------------
+
+Every reference sample x (after the input register, zero when not valid) is
+written two to a word {q(n+1), i(n+1), q(n), i(n)}, n even, into
+``iqc_sram_256x64`` at word (n / 2) mod 256. The ring holds the last 512
+samples. Ring writes take one RAM cycle in two and have priority. The
+SNAP_DATA read and the pairing unit share the free cycles, SNAP_DATA first.
+
+The pairing unit needs reference n0 + m - D - lag while it drains feedback
+sample m. Because feedback is locked to the transmit rate, that reference is
+about D + lag + 10 samples old, the 10 being the packer, the Gray crossing,
+the RAM read and the pairing pipeline. At D = 480 and lag = +4 the oldest
+reference is about 494 samples old, which leaves 18 of the 512 before the
+slot is overwritten.
+
+Capture and collection
+----------------------
+
+A collection, started by the estimator, runs captures on one chain until
+every bin is full or MAX_CAPTURES captures have run. A capture flushes the
+FIFO, numbers every drained feedback sample m and pairs it with reference
+n0 + m - D - lag. The lag comes from a search over -4 to +4 at the start of
+each capture, once the reference window holds LAG_MIN_ENERGY, with the metric
+C_L^2 / E_L compared by cross-multiplication. Only an interior peak is taken,
+otherwise the lag is 0 and LAG_NONE is set. A capture is at most 4096
+samples, so a 10 ppm rate error moves the pairing by under 0.05 samples.
+
+Pairs are taken at most one every two cycles and at least PAIR_SPACING
+feedback samples apart, so that a bin spans enough phase to separate image
+from gain. A pair is dropped when its reference is zero or older than
+SWAP_INDEX. It goes to bin b = level[11:9] of its reference, decided exactly
+by comparing I^2 + Q^2 with (4096 k)^2 for k = 1 to 7, at bin RAM word
+{b, count_b}. A full bin (32 pairs) drops further pairs. A feedback reset,
+FIFO_CLEAR, an overflow or FREEZE aborts a running capture and discards the
+collection's bins, and a swap during a collection clears them.
+
+The exact window, widths and magnitude measure are in "Capture, pairing and
+binning".
+
+Estimator
+---------
+
+``u_est`` runs on axi_clk and serves one chain at a time. It reads a chain's
+bins through a core_clk read port in the chain and accumulates, per bin, R11
+= sum (I^2 + Q^2), R12 = sum conj(x)^2, p1 = sum conj(x) z and p2 = sum x z. The
+residual image of the bin is d_b = (R11 p2 - conj(R12) p1) / (R11 p1 - R12
+p2). A weighted fit over the bins, at centres u_b = (2b + 1) / 16 with weight
+R11, gives p_k for k = 0 to POLY_ORDER, and the shadow bank is loaded with
+c_k - 2^-m p_k, saturated, followed by a swap request.
+
+A bin is left out of the measurement when it has fewer than MIN_PAIRS pairs,
+a zero divisor, a saturated d_b, or R11^2 - \|R12\|^2 at most COND_FRAC R11^2.
+A bin left out still enters the fit as d_b = 0 with weight MIN_WEIGHT, so
+that the polynomial keeps its correction at levels that were not measured.
+Fewer than POLY_ORDER + 1 measured bins, or a saturated coefficient, aborts
+the update and leaves the shadow bank unchanged. The datapath is one
+pipelined complex multiply-accumulate and one divider under a sequencer. Its
+widths and the fit are given in "Estimator algorithm".
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 22 18
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Clocks
+     - Content
+   * - ``u_chainC.u_snap_ram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - core_clk
+     - reference ring
+   * - ``u_chainC.u_bin_ram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - core_clk
+     - pairs {z_q, z_i, x_q, x_i}, 8 bins of 32
+   * - ``u_chainC.u_fb_ram``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - fb_clk write, core_clk read
+     - feedback FIFO
+
+The macro inside each wrapper is ``u_macro``. The SRAM views are typical
+only and carry a 10% derate in sign-off. They give 218 ps from clock to
+output and 50 ps of setup and hold on every input at every corner, so every
+figure below that rests on them is an estimate. All macro pins are on the
+west edge on M4, and the supplies are M4 strips. The platform's behavioural
+models are not used: its fakeregfile model has the wrong ports, and its
+fakeram_256x64 model ORs each write into the old word and starts at X. Our
+own models replace the word on a write and hold the read data while the
+macro is not enabled.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells, order 3 (estimate)
+   * - Correction datapath, per chain
+     - 13,000
+   * - Feedback, snapshot, pairing, binning, per chain
+     - 4,000
+   * - Estimator
+     - 7,000
+   * - AXI slave and registers
+     - 1,500
+   * - Clock gates, synchronizers
+     - 300
+   * - Total
+     - about 42,800
+
+Order 4 adds about 2,200 cells a chain and 1,000 in the estimator, about
+48,200 in all. The first synthesis counts logic cells, and POLY_ORDER is then
+set within 2 to 4 to come nearest 50,000. With about 12,000 scan flops at
+0.36 um2 and 38,000 other cells at 0.1 um2, the standard cells take about
+8,200 um2 and the six macros 3,277 um2. At the starting utilization of 54%
+the core is about 21,250 um2, or 172 x 123 um at 1.4:1.
+
+Floorplan
+---------
+
+Data flows west to east in two chain bands, with the feedback and estimation
+units between them. Each correction datapath (13,000 cells at an average of
+0.164 um2) needs about 3,950 um2 at 54%, or 23 um of height across the
+172 um width, so each chain band is about 25 um high. The middle band keeps the remaining
+73 um, or about 12,500 um2, for the 3,277 um2 of macros, the two pairing
+units (about 1,200 um2 each), the estimator with the AXI registers (about
+2,900 um2) and the channels.
+
+* North band: chain 0 datapath, ``dfe0_*`` on the west edge at its height,
+  ``dac0_*`` and ``env0_*`` on the east edge.
+* South band: chain 1, mirrored.
+* Middle band: the three macros of each chain as one group, pins facing that
+  chain's pairing logic. Each pin edge faces a channel of at least 12 um,
+  which holds about three hold buffers for each of the 74 inputs of a
+  256x64 and 78 of a regfile (mirrored pairs may share one). The estimator
+  and AXI registers have a region of their own, under the AXI pins. The
+  chain bands stay unbroken from west to east.
+* Pins: ``fbC_*`` on the south edge under each chain's FIFO. Clocks, resets,
+  AXI, ``irq`` and test pins on the north edge near the centre, so that the
+  clock roots are central.
+
+The floorplan, macro and pin placement are scripts that find instances,
+macros and ports by query.
+
+Clock plan
+----------
+
+The core_clk, axi_clk and fb_clk trees are built to one insertion target,
+at most 350 ps, with skew at most 80 ps per clock at every corner. Matching
+all three serves two needs. The skew between the core and axi trees is the
+hold budget of every axi-to-core transfer, and in shift the three trees
+together carry scan_clk, whose own skew must stay within 80 ps. The modem
+top builds the front-end and DAC trees to the same insertion cap, so hold is
+never bought by lengthening or skewing a branch.
+
+* Clock wires on M5 and above with a non-default rule, LVT buffers.
+* SRAM clock pins hang on the register tree, not on a tree of their own.
+* Clock gates are ``iqc_clock_gate`` (ICG cells) with their test enable on
+  ``test_mode``.
+
+Power plan
+----------
+
+* M1 rails in every row, joined by straps on M2 and on M5 to M7 as the
+  drop needs.
+* A mesh on M8 and M9 over the whole core, which is where the modem top
+  connects.
+* M5 straps across each macro, down to its M4 supply strips.
+
+We budget 1.5 mW for each fakeram_256x64 and 1.0 mW for each
+fakeregfile_64x64, 8.0 mW for the six (estimates), plus the logic power from
+the workload run's activity. Static drop is at most 3% on each rail. Because
+the top's own drop adds to ours, the integration notes give the share that
+we take.
+
+Port budgets
+------------
+
+The budgets follow the transfer bounds of *Solution Space Analysis* (Setup
+and Hold Margin Calculations). An external delay is the far device's clock
+to output plus its wire, counted from the mean arrival of the clock at our
+port registers. What the period leaves after the external delay and 25 ps of
+setup uncertainty is the room for our own path, including its 5% derate,
+the setup time and the late skew of the port register against the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 22 22
+
+   * - Interface
+     - Period
+     - External delay
+     - Room for our path
+     - Hold requirement
+   * - Front end, input
+     - 888.9 ps
+     - 360 ps max, 60 ps min
+     - 504 ps
+     - none beyond the register
+   * - DAC, output
+     - 888.9 ps
+     - 440 ps
+     - 424 ps
+     - 30 ps
+   * - Envelope, output
+     - 888.9 ps
+     - 490 ps
+     - 374 ps
+     - 0 ps
+   * - Feedback, input
+     - 1666.7 ps
+     - 750 ps max, 100 ps min
+     - 892 ps
+     - none beyond the register
+   * - AXI, input
+     - 1777.8 ps
+     - 800 ps max, 0 ps min
+     - 953 ps
+     - none beyond the register
+   * - AXI and ``irq``, output
+     - 1777.8 ps
+     - 710 ps
+     - 1043 ps
+     - 0 ps
+   * - Scan, in and out
+     - 10 ns
+     - 3.0 ns max, 0 min
+     - 6.98 ns
+     - 0 ps
+
+The hold margins are
+
+* input: min external delay + min path from pin to register - hold time -
+  early skew of the register - 8 ps,
+* output: min path from register to pin + early skew of the register - hold
+  requirement - 8 ps,
+
+with early skew the amount by which the port register's clock arrives
+before the mean. A front-end input thus starts with 60 ps, feedback with
+100 ps and AXI with none, which the input buffer and wire must make up. The
+reset pins are not clocked and are bounded by 889 ps to their synchronizers.
+
+Test
+----
+
+Full scan, with 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` of
+about 750 flops each. Flops are swapped to SDFH cells after the floorplan
+and stitched by placement. A chain crosses clock domains only through a
+lockup latch (DLLx1) and never ends on the first stage of a synchronizer.
+SDFH has only a QN output, so a chain may invert, and the scan shift
+simulation allows for the inversion recorded at stitching. Shift paths are
+ordered by placement to stay short, though not so short that they need no
+wire at all, and are repaired for hold at FF like every other path.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Exception
+     - Reason
+   * - ``test_mode`` and ``scan_en`` held at 0 in func, 1 in shift
+     - They select the mode and are static within it.
+   * - fb_clk to and from core_clk: max delay of one core period, ignoring
+       clock latency, with hold not checked
+     - The clocks are asynchronous. Two-flop synchronizers carry the Gray
+       pointers and toggles, and the bound keeps the bits of a Gray pointer
+       within one core period of each other.
+   * - Reset pins: max delay of 889 ps to the synchronizers, hold not checked
+     - The pins are asynchronous and are sampled by three flops in each
+       domain.
+   * - ``scan_in`` and ``scan_out`` not timed in func
+     - They carry data only in shift, where they are timed against
+       scan_clk.
+   * - 10% cell derate on the six macros
+     - Their views are typical only.
+
+axi_clk and core_clk are synchronous and timed both ways with no exception.
+
+Verification
+------------
+
+A bit-exact reference model, written from this specification before the
+RTL, checks the block through a self-checking top-level testbench written by
+someone other than the RTL's author. The runs and what each covers are listed
+in the design review notes. The workload run drives both chains at full rate
+and prints FIGURE samples_per_cycle, FIGURE envelope_latency_cycles and FIGURE
+output_latency_cycles, measured at the pins.
