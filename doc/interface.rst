@@ -695,10 +695,12 @@ Requests that meet
      - Cannot happen. The estimator reads a chain's bins only after its
        collection has ended, and starts the next collection only after the
        reading.
-   * - A swap while the estimator reads or fits a collection
-     - The collection's bins are cleared, and the estimator's swap request is
-       later cancelled with code 5. Its shadow load, if it took place, stays
-       unswapped.
+   * - A swap during a collection
+     - The bin counts are cleared and the collection goes on. The
+       estimator's later swap request is cancelled with code 5.
+   * - A swap after the collection, while the estimator reads or fits it
+     - The estimator's swap request is cancelled with code 5. Its shadow
+       load, if it took place, stays unswapped.
    * - FIFO_CLEAR during a capture
      - The FIFO is emptied, the capture ends with code 3, CAPTURE_ABORT is
        raised and the collection's bins are discarded. Outside a capture
@@ -707,8 +709,8 @@ Requests that meet
      - The capture ends with code 5, and later captures are refused (code 6)
        until RING_READY is set again.
    * - A capture configuration register written during a capture
-     - The running capture may use the old or the new value. The next
-       capture uses the new one.
+     - The running capture keeps the value that it sampled at its start.
+       The next capture uses the new one.
    * - EST_CMD with START and STOP together
      - STOP. START while BUSY is ignored, and STOP while idle does nothing.
 

@@ -259,8 +259,9 @@ Saturation
 Three values saturate:
 
 * p, whenever the magnitude of x reaches 32768, the full scale of one
-  axis, which diagonal samples such as (30000, 30000) exceed. e and u2 come from the same clamped
-  p, so both stop at 4095 together and u3 and u4 follow.
+  axis, which diagonal samples such as (30000, 30000) exceed. e and u2
+  come from the same clamped p, so both stop at 4095 together and u3 and
+  u4 follow.
 * c(e), when the polynomial leaves -1 to 1 - 2^-17 (for example c_0 = c_1 =
   0.75 at e = 4095 gives 2^17 - 1).
 * y, when the correction pushes a sample past 16 bits (for example x =
@@ -488,10 +489,10 @@ Floorplan
 Data flows west to east in two chain bands, with the feedback and estimation
 units between them. Each correction datapath (13,000 cells at an average of
 0.164 um2) needs about 3,950 um2 at 54%, or 23 um of height across the
-172 um width, so each chain band is about 25 um high. The middle band keeps the remaining
-73 um, or about 12,500 um2, for the 3,277 um2 of macros, the two pairing
-units (about 1,200 um2 each), the estimator with the AXI registers (about
-2,900 um2) and the channels.
+172 um width, so each chain band is about 25 um high. The middle band
+keeps the remaining 73 um, or about 12,500 um2, for the 3,277 um2 of
+macros, the two pairing units (about 1,200 um2 each), the estimator with
+the AXI registers (about 2,900 um2) and the channels.
 
 * North band: chain 0 datapath, ``dfe0_*`` on the west edge at its height,
   ``dac0_*`` and ``env0_*`` on the east edge.
