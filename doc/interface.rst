@@ -482,10 +482,11 @@ coefficient register are ignored.
 Field values
 ~~~~~~~~~~~~
 
-A field written outside its stated range reads back as written and acts as
-the nearest bound: MIN_PAIRS 0 acts as 1 and 33 to 63 as 32, MAX_CAPTURES 0
-acts as 1, CAPTURE_LEN 0 acts as 1 and 4097 to 8191 as 4096, PAIR_SPACING 0
-acts as 1, and D above 480 acts as 480.
+A field written outside its stated range reads back as written. MAX_CAPTURES
+0, CAPTURE_LEN 0 and PAIR_SPACING 0 act as 1, CAPTURE_LEN 4097 to 8191 acts
+as 4096, and D above 480 acts as 480. MIN_PAIRS 0 acts as 1, and MIN_PAIRS
+above 32 leaves every bin unmeasured, so the update ends with code 2.
+COND_FRAC 0 acts as 1.
 
 .. list-table:: Capture codes (STATUS.CAPTURE_CODE, last capture)
    :header-rows: 1
@@ -554,7 +555,8 @@ only the bits named under Resets.
      - a swap has copied the shadow bank into the active bank
    * - 1
      - SWAP_REFUSED
-     - a swap from the selected source found the shadow bank incomplete
+     - a swap request from the effective source found the shadow bank
+       incomplete, or an estimator swap request was cancelled
    * - 2
      - DROPPED_SW
      - a software shadow write or swap was dropped because SRC_EFFECTIVE
