@@ -1,0 +1,128 @@
+// Reset synchronizers of the three clock domains and the core reset lead.
+module iqc_clkrst (
+  input  logic core_clk,
+  input  logic axi_clk,
+  input  logic fb_clk,
+  input  logic core_rst_n,
+  input  logic axi_rst_n,
+  input  logic fb_rst_n,
+
+  // CORE_CLK DOMAIN
+  output logic core_rst,        // core logic, ten cycles after the synchronizer
+  output logic core_axi_rst,    // AXI reset seen by the core
+  output logic core_fb_rst,     // feedback reset seen by the core
+
+  // AXI_CLK DOMAIN
+  output logic axi_rst,
+  output logic axi_core_rst,    // core_rst delayed by three axi_clk flops
+  output logic axi_core_pend,   // core reset pending or active
+
+  // FB_CLK DOMAIN
+  output logic fb_rst,
+  output logic fb_core_rst      // core reset seen by the feedback side
+);
+
+  localparam int LEAD_CYCLES = 10;
+
+  logic       core_request;
+  logic [3:0] lead_count;
+  logic       core_busy;
+  logic       core_axi_pin;
+  logic       axi_core_seen;
+  logic       axi_core_busy;
+
+  // CORE RESET WITH LEAD
+  iqc_reset_sync u_core_sync (
+    .clk       (core_clk),
+    .reset_in  (core_rst_n),
+    .reset_out (core_request)
+  );
+
+  // The core enters reset only once the pin has been seen low for the whole lead, so the
+  // axi side has raised axi_core_pend before any core register is lost.
+  always_ff @(posedge core_clk) begin
+    if (!core_request) begin
+      lead_count <= '0;
+      core_rst <= 1'b0;
+    end
+    else begin
+      if (!core_rst) begin
+        lead_count <= lead_count + 4'd1;
+      end
+      if (lead_count == 4'(LEAD_CYCLES - 1)) begin
+        core_rst <= 1'b1;
+      end
+    end
+  end
+
+  // Reset in progress, from the first synchronized sample to the end of core_rst
+  always_ff @(posedge core_clk) begin
+    core_busy <= core_request | core_rst;
+  end
+
+  // CORE RESET IN THE AXI DOMAIN
+  iqc_reset_sync u_axi_core_pin (
+    .clk       (axi_clk),
+    .reset_in  (core_rst_n),
+    .reset_out (axi_core_seen)
+  );
+
+  iqc_reset_sync #(
+    .ACTIVE_LOW (1'b0)
+  ) u_axi_core_busy (
+    .clk       (axi_clk),
+    .reset_in  (core_busy),
+    .reset_out (axi_core_busy)
+  );
+
+  iqc_reset_sync #(
+    .ACTIVE_LOW (1'b0)
+  ) u_axi_core_rst (
+    .clk       (axi_clk),
+    .reset_in  (core_rst),
+    .reset_out (axi_core_rst)
+  );
+
+  // The pin raises the pending level early and core_busy holds it until the core is out of
+  // reset, so that a pulse too short to reach core_rst leaves no gap.
+  assign axi_core_pend = axi_core_seen | axi_core_busy;
+
+  // AXI RESET
+  iqc_reset_sync u_axi_sync (
+    .clk       (axi_clk),
+    .reset_in  (axi_rst_n),
+    .reset_out (axi_rst)
+  );
+
+  iqc_reset_sync u_core_axi (
+    .clk       (core_clk),
+    .reset_in  (axi_rst_n),
+    .reset_out (core_axi_pin)
+  );
+
+  // Stretch the core's view over the whole axi_rst, so that every axi_clk request toggle has
+  // returned to zero before the core stops ignoring it.
+  always_ff @(posedge core_clk) begin
+    core_axi_rst <= core_axi_pin | axi_rst;
+  end
+
+  // FEEDBACK RESET
+  iqc_reset_sync u_fb_sync (
+    .clk       (fb_clk),
+    .reset_in  (fb_rst_n),
+    .reset_out (fb_rst)
+  );
+
+  iqc_reset_sync u_core_fb (
+    .clk       (core_clk),
+    .reset_in  (fb_rst_n),
+    .reset_out (core_fb_rst)
+  );
+
+  iqc_reset_sync u_fb_core (
+    .clk       (fb_clk),
+    .reset_in  (core_rst_n),
+    .reset_out (fb_core_rst)
+  );
+
+endmodule
