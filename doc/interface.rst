@@ -404,7 +404,7 @@ for k = 0 to POLY_ORDER, and the offsets of higher k are unmapped.
    * - 0x008
      - STATUS
      - RO, C
-     - 0
+     - 0, then SRC_EFFECTIVE follows CTRL.SRC
      - [0] SHADOW_COMPLETE, [1] CAPTURE_BUSY, [2] COLLECT_BUSY,
        [3] RING_READY, [7:4] CAPTURE_CODE, [8] LAG_NONE, [15:12] LAG
        (two's complement, -4 to +4), [16] SRC_EFFECTIVE
@@ -634,8 +634,8 @@ SWAP_DONE is raised and SWAP_INDEX holds the reference index of the first
 sample corrected with the new bank. Completeness is then cleared, and the
 shadow keeps its contents. A swap request on an incomplete bank is refused
 with SWAP_REFUSED and changes nothing. An estimator swap request is also
-cancelled (code 5) when a swap or a core reset has happened since its
-collection began.
+cancelled, with SWAP_REFUSED and code 5, when a swap or a core reset has
+happened since its collection began.
 
 The reference index n counts core_clk cycles. The sample taken by the input
 registers at the first edge after the core reset has ended has n = 0, and
@@ -737,15 +737,15 @@ to four clock edges. A pulse shorter than the minimum may be taken or ignored.
      - Minimum pulse
      - A reset of this domain alone
    * - ``core_rst_n``
-     - 16 core_clk cycles (14.3 ns)
+     - 16 core_clk cycles (14.2 ns)
      - Both chains are reset: both banks cleared to zero, the datapath,
        ring, capture, pairing, binning and the FIFO read side. The FIFO
-       write side is cleared too. Outputs are zero with valid low until new
+       write side and the packer are cleared too. Outputs are zero with valid low until new
        samples come through. C registers answer SLVERR. A running update
        ends with code 5 and raises EST_ERROR. The AXI registers and
        IRQ_STATUS keep their state.
    * - ``axi_rst_n``
-     - 4 axi_clk cycles (7.2 ns)
+     - 4 axi_clk cycles (7.1 ns)
      - The AXI registers take their reset values, ``irq`` falls and the
        estimator goes idle with code 0. A collection in flight is abandoned
        by its chain: the bins are cleared, CAPTURE_BUSY and COLLECT_BUSY
