@@ -6,8 +6,13 @@
     "rtl/iqc_clock_gate.sv",
     "rtl/iqc_sram_256x64.sv",
     "rtl/iqc_sram_2clk_64x64.sv",
+    "rtl/iqc_clkrst.sv",
+    "rtl/iqc_regs_chain.sv",
+    "rtl/iqc_regs.sv",
     "rtl/iqc_coef_bank.sv",
     "rtl/iqc_corr.sv",
+    "rtl/iqc_chain.sv",
+    "rtl/iqc_est.sv",
     "rtl/iqc.sv"
   ],
   "inc": [],
