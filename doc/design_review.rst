@@ -161,7 +161,8 @@ testbench plan.
        0.00034, d_b has an error near 0.1 (-20 dB), and the bin still
        enters the fit at full weight.
      - Accepted pairs are at least PAIR_SPACING feedback samples apart. A
-       bin is left out unless R11^2 - \|R12\|^2 exceeds COND_FRAC R11^2.
+       bin is left out unless R11^2 - \|R12\|^2 exceeds COND_FRAC / 2^16
+       of R11^2.
      - ``test=capture`` (pair spacing), ``test=est_errors`` (narrowband
        tone, bin left out)
    * - 3

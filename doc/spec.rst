@@ -400,21 +400,24 @@ Estimator
 ---------
 
 ``u_est`` runs on axi_clk and serves one chain at a time. It reads a chain's
-bins through a core_clk read port in the chain and accumulates, per bin, R11
-= sum (I^2 + Q^2), R12 = sum conj(x)^2, p1 = sum conj(x) z and p2 = sum x z. The
-residual image of the bin is d_b = (R11 p2 - conj(R12) p1) / (R11 p1 - R12
-p2). A weighted fit over the bins, at centres u_b = (2b + 1) / 16 with weight
-R11, gives p_k for k = 0 to POLY_ORDER, and the shadow bank is loaded with
-c_k - 2^-m p_k, saturated, followed by a swap request.
+bins through a core_clk read port in the chain and accumulates, per bin,
+R11 = sum (I^2 + Q^2), R12 = sum conj(x)^2, p1 = sum conj(x) z and
+p2 = sum x z. The residual image of the bin is
+
+   d_b = (R11 p2 - conj(R12) p1) / (R11 p1 - R12 p2).
+
+A fit over the bins at their centres u_b = (2b + 1) / 16, weighted by R11,
+gives p_k for k = 0 to POLY_ORDER. The shadow bank is loaded with
+c_k - 2^-m p_k, rounded to the coefficient grid, and a swap is requested.
 
 A bin is left out of the measurement when it has fewer than MIN_PAIRS pairs,
-a zero divisor, a saturated d_b, or R11^2 - \|R12\|^2 at most COND_FRAC R11^2.
-A bin left out still enters the fit as d_b = 0 with weight MIN_WEIGHT, so
-that the polynomial keeps its correction at levels that were not measured.
-Fewer than POLY_ORDER + 1 measured bins, or a saturated coefficient, aborts
-the update and leaves the shadow bank unchanged. The datapath is one
-pipelined complex multiply-accumulate and one divider under a sequencer. Its
-widths and the fit are given in "Estimator algorithm".
+a zero divisor, a saturated d_b, or R11^2 - \|R12\|^2 at most COND_FRAC /
+2^16 of R11^2. A bin left out still enters the fit as d_b = 0 with weight
+MIN_WEIGHT, so that the polynomial keeps its correction at levels that were
+not measured. Fewer than POLY_ORDER + 1 measured bins, or a new coefficient
+outside the 18-bit range, ends the update before any shadow write. One
+shared multiplier and one divider under a sequencer do the arithmetic. The
+fixed-point steps and their widths are given in "Estimator algorithm".
 
 Memories
 --------
