@@ -619,9 +619,9 @@ about 750 flops each. Flops are swapped to SDFH cells after the floorplan
 and stitched by placement. A chain crosses clock domains only through a
 lockup latch (DLLx1) and never ends on the first stage of a synchronizer.
 SDFH has only a QN output, so a chain may invert, and the scan shift
-simulation allows for the inversion recorded at stitching. Shift paths are
-ordered by placement to stay short, though not so short that they need no
-wire at all, and are repaired for hold at FF like every other path.
+simulation allows for the inversion recorded at stitching. Stitching follows
+placement to keep shift paths short, and shift paths are repaired for hold
+at FF like every other path.
 
 Timing exceptions
 -----------------
