@@ -12,6 +12,9 @@
     "rtl/iqc_coef_bank.sv",
     "rtl/iqc_corr.sv",
     "rtl/iqc_chain.sv",
+    "rtl/iqc_est_mac.sv",
+    "rtl/iqc_est_div.sv",
+    "rtl/iqc_est_solve.sv",
     "rtl/iqc_est.sv",
     "rtl/iqc.sv"
   ],

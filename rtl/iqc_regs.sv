@@ -169,7 +169,6 @@ module iqc_regs #(
   logic [3:0]  max_captures;
   logic [15:0] min_weight;
   logic [15:0] cond_frac;
-  logic [3:0]  est_max_captures_bounded;
   logic [31:0] byte_mask;
 
   // AXI CHANNELS
@@ -397,7 +396,7 @@ module iqc_regs #(
       .rd_data            (chain_rd_data[c]),
       .snap_done          (chain_snap_done[c]),
       .event_pulse        (chain_event[c]),
-      .max_captures       (est_max_captures_bounded),
+      .max_captures       (max_captures),
       .cfg_src            (cfg_src[c]),
       .cfg_freeze         (cfg_freeze[c]),
       .cfg_loop_delay     (cfg_loop_delay[c]),
@@ -479,11 +478,10 @@ module iqc_regs #(
   assign est_chain = ctrl_chain;
   assign est_auto = ctrl_auto;
   assign est_mu_shift = ctrl_mu_shift;
-  assign est_min_pairs = (min_pairs == 6'd0) ? 6'd1 : (min_pairs > 6'd32) ? 6'd32 : min_pairs;
+  assign est_min_pairs = min_pairs;
   assign est_min_weight = min_weight;
   assign est_cond_frac = cond_frac;
 
-  assign est_max_captures_bounded = (max_captures == 4'd0) ? 4'd1 : max_captures;
 
   // STOP wins over START in one write.
   assign est_start = write_common && (word == EST_CMD) && w_strb[0] && w_data[0] && !w_data[1];

@@ -22,7 +22,7 @@ module iqc_regs_chain #(
   output logic [5:0]         event_pulse,
 
   // CONFIGURATION LEVELS
-  input  logic [3:0]         max_captures,         // from EST_CFG, already bounded
+  input  logic [3:0]         max_captures,         // from EST_CFG
   output logic               cfg_src,
   output logic               cfg_freeze,
   output logic [8:0]         cfg_loop_delay,
@@ -159,12 +159,12 @@ module iqc_regs_chain #(
     end
   end
 
-  // Values outside their range act as the nearest bound.
+  // Fields go out as written, and the chain applies their bounds.
   assign cfg_src = ctrl_src;
   assign cfg_freeze = ctrl_freeze;
-  assign cfg_loop_delay = (loop_delay > 9'd480) ? 9'd480 : loop_delay;
-  assign cfg_capture_len = (capture_len == 13'd0) ? 13'd1 : (capture_len > 13'd4096) ? 13'd4096 : capture_len;
-  assign cfg_pair_spacing = (pair_spacing == 8'd0) ? 8'd1 : pair_spacing;
+  assign cfg_loop_delay = loop_delay;
+  assign cfg_capture_len = capture_len;
+  assign cfg_pair_spacing = pair_spacing;
   assign cfg_lag_min_energy = lag_min_energy;
   assign cfg_max_captures = max_captures;
   assign cfg_snap_index = snap_index;
