@@ -28,13 +28,213 @@ module iqc_corr #(
   output logic                                dac_valid
 );
 
-  assign ref_i = '0;
-  assign ref_q = '0;
-  assign ref_valid = 1'b0;
-  assign env_level = '0;
-  assign env_valid = 1'b0;
-  assign dac_i = '0;
-  assign dac_q = '0;
-  assign dac_valid = 1'b0;
+  localparam int TERMS = POLY_ORDER + 1;
+
+  logic signed [15:0]            x_i;          // edge 0
+  logic signed [15:0]            x_q;
+  logic [20:0]                   valid;        // valid[k] at edge k
+  logic signed [15:0]            x2_i;
+  logic signed [15:0]            x2_q;
+  logic signed [15:0]            x13_i;
+  logic signed [15:0]            x13_q;
+  logic signed [15:0]            x14_i;
+  logic signed [15:0]            x14_q;
+  logic [23:0]                   power;        // edge 4
+  logic [11:0]                   level;        // edge 8
+  logic [POLY_ORDER * 12 - 1:0]  powers;       // edge 11
+  logic [TERMS * 18 - 1:0]       coef_re;
+  logic [TERMS * 18 - 1:0]       coef_im;
+  logic signed [26:0]            low_sum_re;   // edge 12
+  logic signed [23:0]            middle_sum_re;
+  logic signed [23:0]            high_sum_re;
+  logic signed [26:0]            low_sum_im;
+  logic signed [23:0]            middle_sum_im;
+  logic signed [23:0]            high_sum_im;
+  logic signed [17:0]            value_re;     // edge 13
+  logic signed [17:0]            value_im;
+  logic signed [18:0]            low_i;        // edge 14
+  logic signed [26:0]            high_i;
+  logic signed [18:0]            low_q;
+  logic signed [26:0]            high_q;
+  logic signed [15:0]            y_i;          // edge 15
+  logic signed [15:0]            y_q;
+  logic [31:0]                   y19;
+
+  // INPUT REGISTERS
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !dfe_valid) begin
+      x_i <= '0;
+      x_q <= '0;
+    end else begin
+      x_i <= dfe_i;
+      x_q <= dfe_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[19:0], dfe_valid};
+    end
+  end
+
+  assign ref_i = x_i;
+  assign ref_q = x_q;
+  assign ref_valid = valid[0];
+
+  // SAMPLE DELAY LINE
+  iqc_corr_delay #(
+    .WIDTH(32),
+    .DEPTH(2)
+  ) u_x_line_2 (
+    .core_clk(core_clk),
+    .data_in({x_q, x_i}),
+    .data_out({x2_q, x2_i})
+  );
+
+  iqc_corr_delay #(
+    .WIDTH(32),
+    .DEPTH(11)
+  ) u_x_line_13 (
+    .core_clk(core_clk),
+    .data_in({x2_q, x2_i}),
+    .data_out({x13_q, x13_i})
+  );
+
+  iqc_corr_delay #(
+    .WIDTH(32),
+    .DEPTH(1)
+  ) u_x_line_14 (
+    .core_clk(core_clk),
+    .data_in({x13_q, x13_i}),
+    .data_out({x14_q, x14_i})
+  );
+
+  // ENVELOPE
+  iqc_env_power u_power (
+    .core_clk(core_clk),
+    .x_i(x2_i),
+    .x_q(x2_q),
+    .power(power)
+  );
+
+  iqc_sqrt u_sqrt (
+    .core_clk(core_clk),
+    .power(power),
+    .level(level)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !valid[8]) begin
+      env_level <= '0;
+    end else begin
+      env_level <= level;
+    end
+  end
+
+  assign env_valid = valid[9];
+
+  // COEFFICIENT VALUE c(e)
+  iqc_poly_powers #(
+    .POLY_ORDER(POLY_ORDER)
+  ) u_powers (
+    .core_clk(core_clk),
+    .u2(power[23:12]),
+    .level(env_level),
+    .powers(powers)
+  );
+
+  for (genvar k = 0; k < TERMS; k++) begin : g_coef
+    assign coef_re[k * 18 +: 18] = coef_active[2 * k * 18 +: 18];
+    assign coef_im[k * 18 +: 18] = coef_active[(2 * k + 1) * 18 +: 18];
+  end
+
+  iqc_poly_terms #(
+    .POLY_ORDER(POLY_ORDER)
+  ) u_terms_re (
+    .core_clk(core_clk),
+    .coef(coef_re),
+    .powers(powers),
+    .low_sum(low_sum_re),
+    .middle_sum(middle_sum_re),
+    .high_sum(high_sum_re)
+  );
+
+  iqc_poly_terms #(
+    .POLY_ORDER(POLY_ORDER)
+  ) u_terms_im (
+    .core_clk(core_clk),
+    .coef(coef_im),
+    .powers(powers),
+    .low_sum(low_sum_im),
+    .middle_sum(middle_sum_im),
+    .high_sum(high_sum_im)
+  );
+
+  iqc_poly_sum u_sum_re (
+    .core_clk(core_clk),
+    .low_sum(low_sum_re),
+    .middle_sum(middle_sum_re),
+    .high_sum(high_sum_re),
+    .value(value_re)
+  );
+
+  iqc_poly_sum u_sum_im (
+    .core_clk(core_clk),
+    .low_sum(low_sum_im),
+    .middle_sum(middle_sum_im),
+    .high_sum(high_sum_im),
+    .value(value_im)
+  );
+
+  // CORRECTION
+  iqc_corr_conj u_conj (
+    .core_clk(core_clk),
+    .coef_re(value_re),
+    .coef_im(value_im),
+    .x_i(x13_i),
+    .x_q(x13_q),
+    .low_i(low_i),
+    .high_i(high_i),
+    .low_q(low_q),
+    .high_q(high_q)
+  );
+
+  iqc_corr_round u_round (
+    .core_clk(core_clk),
+    .x_i(x14_i),
+    .x_q(x14_q),
+    .low_i(low_i),
+    .high_i(high_i),
+    .low_q(low_q),
+    .high_q(high_q),
+    .y_i(y_i),
+    .y_q(y_q)
+  );
+
+  // The spare cycles before the DAC edge are spent on the corrected sample, where they take
+  // the place of sample delay stages and cost no extra flops.
+  iqc_corr_delay #(
+    .WIDTH(32),
+    .DEPTH(4)
+  ) u_y_line (
+    .core_clk(core_clk),
+    .data_in({y_q, y_i}),
+    .data_out(y19)
+  );
+
+  // DAC REGISTERS
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !valid[19]) begin
+      dac_i <= '0;
+      dac_q <= '0;
+    end else begin
+      dac_i <= y19[15:0];
+      dac_q <= y19[31:16];
+    end
+  end
+
+  assign dac_valid = valid[20];
 
 endmodule
