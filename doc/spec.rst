@@ -137,28 +137,31 @@ which the input registers capture the sample.
      - Step
    * - 0
      - input registers (I, Q, valid; a low valid makes I = Q = 0)
-   * - 1 to 3
-     - I^2 and Q^2, three-stage squarers
+   * - 1 and 2
+     - sample delay
+   * - 3
+     - I^2 and Q^2
    * - 4
-     - p = I^2 + Q^2, clamped to 2^30 - 1
-   * - 5
-     - u2 = floor(p / 2^18)
+     - p = I^2 + Q^2, clamped to 2^30 - 1, and floor(p / 64)
    * - 5 to 8
-     - e = isqrt(floor(p / 64)), three result bits a stage; u4 = floor(u2^2
-       / 2^12) for order 4
+     - e = isqrt(floor(p / 64)), three result bits a stage; u2 = floor(p /
+       2^18) travels beside it
    * - 9
      - envelope output registers
-   * - 9 to 11
-     - u3 = floor(u2 e / 2^12) for orders 3 and 4
-   * - 12 to 14
-     - terms t_k = c_k u_k, two 18 x 12 multipliers a term, active bank
-       read at edge 12
-   * - 15
+   * - 11
+     - u3 = floor(u2 e / 2^12) and, for order 4, u4 = floor(u2^2 / 2^12),
+       from edge-10 copies of u2 and e
+   * - 12
+     - terms t_k = c_k u_k summed per part, one partial product a nibble of
+       u_k; the active bank is read between edges 11 and 12
+   * - 13
      - s and c(e)
-   * - 16 to 18
-     - c(e) conj(x), four 18 x 16 multipliers and the cross sums
-   * - 19
+   * - 14
+     - c(e) conj(x), cross sums formed one byte of x at a time
+   * - 15
      - y = x + c(e) conj(x), rounded and saturated
+   * - 16 to 19
+     - y delayed
    * - 20
      - DAC output registers
 
@@ -167,9 +170,10 @@ registers after edge 9 and the DAC registers after edge 20. The port
 latencies are therefore 10 and 21 cycles, against the specification's limits
 of 10 and 22. The workload run measures both at the pins. Every power of e
 comes from p, e or u2, so orders 2, 3 and 4 have the same latency, and the
-one spare cycle on the DAC side can go where placed timing asks. A delay
-line carries x to edges 16 and 19, and the valid bit runs beside the data to
-both output registers.
+one spare cycle on the DAC side can go where placed timing asks. The
+corrected sample y is formed early and delayed to edge 20, because a delay
+line of y costs no more than one of x and leaves the later stages free for
+timing. The valid bit runs beside the data to both output registers.
 
 Fixed-point widths
 ~~~~~~~~~~~~~~~~~~
