@@ -1,0 +1,70 @@
+#!/bin/bash
+# Usage: tools/equiv.sh NETLIST FOLDER [scan]
+set -euo pipefail
+
+netlist=$1
+mkdir -p "$2"
+work=$(readlink -f "$2")
+scan=${3:-}
+
+# eqcheck refuses inputs in its working folder and paths through links, so the
+# inputs go one folder below the real working folder.
+rm -rf "$work/in" "$work/report.json" "$work/eq.log"
+mkdir -p "$work/in"
+cp -r "$SYNTH_DIR/stages" "$work/in/stages"
+
+libs=()
+for lib in $LIB_FILES_SLOW $MACRO_LIB_FILES; do
+    libs+=(--lib "$lib")
+done
+
+# REFERENCE
+removed=()
+constants=""
+if [ "$scan" = scan ]; then
+    removed=(--remove-port scan_out)
+    constants="scan_en: 0"
+fi
+gatesyn ref --top "$DESIGN_TOP" "${libs[@]}" -G "POLY_ORDER=$POLY_ORDER" "${removed[@]}" \
+    --threads "$THREADS" -o "$work/in/ref.v" $RTL_FILES
+
+# CANDIDATE
+# With scan stitched, scan_out is no function of the RTL: it becomes an inner wire of the copy.
+if [ "$scan" = scan ]; then
+    python3 - "$netlist" "$work/in/net.v" <<'EOF'
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+start = re.search(r"\bmodule\s+\w+\s*\(", text)
+end = text.index(");", start.end())
+ports = [name.strip() for name in text[start.end():end].split(",")]
+text = text[:start.end()] + ", ".join(name for name in ports if name != "scan_out") + text[end:]
+text, count = re.subn(r"\boutput(\s+\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text)
+if count != 1:
+    sys.exit(f"{source}: no single output declaration of scan_out")
+open(target, "w").write(text)
+EOF
+else
+    cp "$netlist" "$work/in/net.v"
+fi
+
+# JOB
+names=$(printf "'%s', " $LIB_FILES_SLOW $MACRO_LIB_FILES)
+clocks=$(printf "%s, " $CLOCK_PORTS)
+sed -e "s|@TOP@|$DESIGN_TOP|" \
+    -e "s|@LIBS@|${names%, }|" \
+    -e "s|@CLOCKS@|${clocks%, }|" \
+    -e "s|@CONSTANTS@|$constants|" \
+    -e "s|@THREADS@|$THREADS|" \
+    -e "s|@WALL@|$EQUIV_WALL_S|" \
+    tools/eq_job.yaml > "$work/job.yaml"
+
+cd "$work"
+set +e
+eqcheck --config job.yaml
+status=$?
+set -e
+echo "equivalence of $netlist: eqcheck exit $status"
+exit $status

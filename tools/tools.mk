@@ -1,0 +1,17 @@
+# SYNTHESIS
+export SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+export PNR := laypnr -threads $(THREADS) -no_splash -exit
+
+# SIMULATION
+export SIM := poppy sim
+
+# EQUIVALENCE
+export EQUIV_JOB := tools/eq_job.yaml
+export EQUIV_WALL_S := 1800
+EQUIV_RUN = bash tools/equiv.sh
+
+# VERSIONS
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
