@@ -1,0 +1,121 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# DESIGN
+export DESIGN_TOP := iqc
+export POLY_ORDER ?= 3
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export CLOCK_PORTS := core_clk axi_clk fb_clk
+export THREADS ?= 8
+BUILD := build
+
+# KIT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+seq_lib = $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+buf_lib = $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz
+logic_libs = $(call buf_lib,$(1),$(2)) $(foreach kind,SIMPLE AO OA,$(KIT_LIB)/asap7sc7p5t_$(kind)_$(1)_$(2)_nldm_211120.lib.gz)
+
+# LVT is the base and comes first. SLVT is offered to the mapper for logic only. RVT holds
+# the port driver of the constraints and the clock gate cell that the RTL instantiates.
+corner_libs = $(call seq_lib,LVT,$(1)) $(call logic_libs,LVT,$(1)) $(call logic_libs,SLVT,$(1)) \
+              $(call buf_lib,RVT,$(1)) $(call seq_lib,RVT,$(1))
+export LIB_FILES_SLOW := $(call corner_libs,SS)
+export LIB_FILES_TYP := $(call corner_libs,TT)
+export LIB_FILES_FAST := $(call corner_libs,FF)
+export MACRO_LIB_FILES := $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeregfile_64x64.lib
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF_FILES := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF_FILES := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Weak and fractional cells crowd the pins, as in the platform's own list.
+export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or settings changes, whatever their dates.
+# Its stamp holds a hash of both and is rewritten only when that hash differs.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: all synth synth-units eq eq-synth eq-placed signoff ci versions FORCE
+FORCE:
+
+# flow/flow.mk adds its stages to all, names the placed netlist and DEF, and adds its own
+# checks to SIGNOFF_CHECKS.
+all: synth eq
+
+PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
+PLACED_DEF ?= $(BUILD)/pnr/placed.def
+SIGNOFF_CHECKS ?=
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# SYNTHESIS
+export SYNTH_DIR := $(BUILD)/synth
+export SYNTH_SDC := constraints/iqc_func.sdc
+
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(POLY_ORDER) $(LIB_FILES_SLOW) $(MACRO_LIB_FILES) $(KIT_DONT_USE))
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# Cell counts by unit, from a run that keeps the units apart. The flat netlist above is the one
+# that the flow takes.
+UNITS := iqc_chain iqc_est iqc_regs iqc_clkrst
+
+synth-units: $(SYNTH_DIR)/units/cells.txt
+
+$(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/inputs.sha256
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) SYNTH_KEEP="$(UNITS)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+# EQUIVALENCE
+EQ_DIR := $(BUILD)/eq
+
+eq: eq-synth eq-placed
+
+eq-synth: $(EQ_DIR)/synth/passed
+
+$(EQ_DIR)/synth/inputs.sha256: $(SYNTH_DIR)/$(DESIGN_TOP).v design.json $(RTL_FILES) tools/equiv.sh $(EQUIV_JOB) FORCE
+	$(call stamp,$(POLY_ORDER) $(EQUIV_WALL_S) $(LIB_FILES_SLOW) $(MACRO_LIB_FILES))
+
+$(EQ_DIR)/synth/passed: $(EQ_DIR)/synth/inputs.sha256
+	rm -f $@
+	$(EQUIV_RUN) $(SYNTH_DIR)/$(DESIGN_TOP).v $(@D)
+	touch $@
+
+# Scan is stitched by then, so scan_en is held at 0 and scan_out is left out of the comparison.
+eq-placed: $(EQ_DIR)/placed/passed
+
+$(EQ_DIR)/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v design.json $(RTL_FILES) tools/equiv.sh $(EQUIV_JOB) FORCE
+	$(call stamp,$(POLY_ORDER) $(EQUIV_WALL_S) $(LIB_FILES_SLOW) $(MACRO_LIB_FILES))
+
+$(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
+	rm -f $@
+	$(EQUIV_RUN) $(PLACED_NETLIST) $(@D) scan
+	touch $@
+
+# SIGN-OFF
+signoff: all
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+ci:
+	bash .ci/run
+
+versions:
+	@$(TOOL_VERSIONS)
