@@ -1,0 +1,344 @@
+// Capture and collection control, feedback numbering and pair selection.
+module iqc_pair (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        core_fb_rst,
+  input  logic        core_axi_rst,
+
+  // SETTINGS
+  input  logic [8:0]  loop_delay,
+  input  logic [12:0] capture_len,
+  input  logic [7:0]  pair_spacing,
+  input  logic [31:0] lag_min_energy,
+  input  logic [3:0]  max_captures,
+  input  logic        freeze,
+
+  // EVENTS, ONE-CYCLE PULSES
+  input  logic        collect_start,
+  input  logic        collect_stop,
+  input  logic        fifo_clear,
+  input  logic        overflow,
+  input  logic        swap_done,
+
+  // REFERENCE AND RING
+  input  logic [31:0] ref_index,
+  input  logic [31:0] swap_index,
+  input  logic        ring_ready,
+  input  logic [31:0] head,
+  output logic        rd_req,
+  output logic [7:0]  rd_addr,
+  input  logic        rd_grant,
+  input  logic        rd_valid,
+  input  logic [63:0] rd_data,
+
+  // FEEDBACK
+  output logic        drain,
+  input  logic        word_valid,
+  input  logic [63:0] word,
+
+  // BINS
+  output logic        bin_clear,
+  output logic        pair_valid,
+  output logic [31:0] pair_x,
+  output logic [31:0] pair_z,
+  input  logic        bin_busy,
+  input  logic        all_full,
+
+  // STATUS
+  output logic        capture_busy,
+  output logic        collect_busy,
+  output logic [3:0]  capture_code,
+  output logic        capture_abort,             // pulse
+  output logic        lag_none,
+  output logic [3:0]  lag,
+  output logic        collect_done,              // pulse with collect_code
+  output logic [3:0]  collect_code
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    START,
+    CAPTURE,
+    FINISH
+  } state_t;
+
+  state_t      state;
+  logic [8:0]  delay;
+  logic [12:0] length;
+  logic [7:0]  spacing;
+  logic [3:0]  captures_max;
+  logic [3:0]  captures_done;
+  logic        collection_full;
+
+  logic [31:0] origin;                           // n0 - D
+  logic [12:0] word_m;
+  logic        capture_word;
+  logic        last_word;
+  logic        abort;
+  logic [3:0]  abort_code;
+  logic        abandon;
+
+  logic        lag_start;
+  logic        lag_stop;
+  logic        lag_decided;
+  logic        lag_rd_req;
+  logic [7:0]  lag_rd_addr;
+  logic        lag_rd_grant;
+  logic        pairing;
+  logic [31:0] pair_base;                        // n0 - D - LAG
+
+  logic [13:0] m_next;
+  logic        low_ok;
+  logic        high_ok;
+  logic        take;
+  logic        pending;
+  logic [31:0] pending_z;
+  logic [31:0] pending_r;
+  logic [31:0] distance;
+  logic        written;
+  logic        gone;
+  logic        stale;
+  logic [11:0] swap_age;
+  logic        pair_rd_grant;
+  logic [2:0]  tag_valid;
+  logic [2:0]  tag_keep;
+  logic [2:0]  tag_lane;
+  logic [31:0] tag_z [3];
+
+  // SETTINGS WITH THEIR CLAMPS
+  assign delay = (loop_delay > 9'd480) ? 9'd480 : loop_delay;
+
+  always_ff @(posedge core_clk) begin
+    if (state == START) begin
+      length <= (capture_len == 13'd0) ? 13'd1 : ((capture_len > 13'd4096) ? 13'd4096 : capture_len);
+      spacing <= (pair_spacing == 8'd0) ? 8'd1 : pair_spacing;
+    end
+  end
+
+  // ABORTS
+  always_comb begin
+    abort = 1'b1;
+    abort_code = 4'd0;
+    if (core_fb_rst) begin
+      abort_code = 4'd2;
+    end else if (fifo_clear) begin
+      abort_code = 4'd3;
+    end else if (overflow) begin
+      abort_code = 4'd4;
+    end else if (freeze) begin
+      abort_code = 4'd5;
+    end else begin
+      abort = 1'b0;
+    end
+  end
+
+  assign abandon = collect_stop || core_axi_rst;
+
+  // NUMBERING
+  assign capture_word = word_valid && drain;
+  assign last_word = ({1'b0, word_m} + 14'd2) >= {1'b0, length};
+
+  always_ff @(posedge core_clk) begin
+    if (state == START) begin
+      word_m <= '0;
+    end else if (capture_word) begin
+      word_m <= word_m + 13'd2;
+    end
+  end
+
+  // COLLECTION AND CAPTURE CONTROL
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      state <= IDLE;
+      drain <= 1'b0;
+      capture_code <= 4'd0;
+      capture_abort <= 1'b0;
+      collect_done <= 1'b0;
+      collect_code <= 4'd0;
+      bin_clear <= 1'b0;
+      lag_start <= 1'b0;
+      lag_stop <= 1'b0;
+      captures_done <= '0;
+      collection_full <= 1'b0;
+    end else begin
+      capture_abort <= 1'b0;
+      collect_done <= 1'b0;
+      lag_start <= 1'b0;
+      lag_stop <= 1'b0;
+      bin_clear <= swap_done && (state != IDLE);
+      case (state)
+        IDLE: begin
+          if (collect_start && !core_axi_rst) begin
+            bin_clear <= 1'b1;
+            captures_done <= '0;
+            captures_max <= (max_captures == 4'd0) ? 4'd1 : max_captures;
+            state <= START;
+          end
+        end
+        START: begin
+          if (abandon) begin
+            bin_clear <= 1'b1;
+            state <= IDLE;
+          end else if (!ring_ready) begin
+            capture_code <= 4'd6;
+            capture_abort <= 1'b1;
+            collect_code <= 4'd6;
+            collect_done <= 1'b1;
+            bin_clear <= 1'b1;
+            state <= IDLE;
+          end else begin
+            origin <= ref_index - {23'd0, delay};
+            drain <= 1'b1;
+            lag_start <= 1'b1;
+            collection_full <= 1'b0;
+            state <= CAPTURE;
+          end
+        end
+        CAPTURE, FINISH: begin
+          if (abandon) begin
+            drain <= 1'b0;
+            lag_stop <= 1'b1;
+            bin_clear <= 1'b1;
+            state <= IDLE;
+          end else if (abort) begin
+            drain <= 1'b0;
+            lag_stop <= 1'b1;
+            capture_code <= abort_code;
+            capture_abort <= 1'b1;
+            collect_code <= abort_code;
+            collect_done <= 1'b1;
+            bin_clear <= 1'b1;
+            state <= IDLE;
+          end else if (state == CAPTURE) begin
+            if (all_full || (capture_word && last_word)) begin
+              drain <= 1'b0;
+              lag_stop <= 1'b1;
+              collection_full <= all_full;
+              state <= FINISH;
+            end
+          end else if (!pending && (tag_valid == 3'd0) && !bin_busy) begin
+            // Pairs taken before the end are written before the next capture starts.
+            capture_code <= 4'd1;
+            captures_done <= captures_done + 4'd1;
+            if (collection_full || all_full || ((captures_done + 4'd1) >= captures_max)) begin
+              collect_code <= 4'd1;
+              collect_done <= 1'b1;
+              state <= IDLE;
+            end else begin
+              state <= START;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign collect_busy = (state != IDLE);
+  assign capture_busy = (state == CAPTURE) || (state == FINISH);
+
+  // LAG SEARCH
+  iqc_lag u_lag (
+    .core_clk   (core_clk),
+    .core_rst   (core_rst),
+    .start      (lag_start),
+    .stop       (lag_stop),
+    .base       (origin - 32'd4),
+    .min_energy (lag_min_energy),
+    .word_valid (capture_word),
+    .word_low   (word[31:0]),
+    .word_m     (word_m),
+    .head       (head),
+    .rd_req     (lag_rd_req),
+    .rd_addr    (lag_rd_addr),
+    .rd_grant   (lag_rd_grant),
+    .rd_valid   (rd_valid),
+    .rd_data    (rd_data),
+    .decided    (lag_decided),
+    .lag        (lag),
+    .lag_none   (lag_none)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || lag_start || lag_stop) begin
+      pairing <= 1'b0;
+    end else if (lag_decided) begin
+      pairing <= 1'b1;
+    end
+  end
+
+  assign pair_base = origin - {{28{lag[3]}}, lag};
+
+  // PAIR SELECTION
+  always_comb begin
+    low_ok = ({1'b0, word_m} >= m_next) && (word_m < length);
+    high_ok = (({1'b0, word_m} + 14'd1) >= m_next) && ((word_m + 13'd1) < length);
+    take = capture_word && (state == CAPTURE) && pairing && !pending && (low_ok || high_ok);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == START) begin
+      m_next <= '0;
+    end else if (take) begin
+      m_next <= {1'b0, word_m} + {13'd0, !low_ok} + {6'd0, spacing};
+    end
+  end
+
+  // RING READ OF THE REFERENCE
+  assign distance = head - {pending_r[31:1], 1'b0};
+  assign written = !distance[31] && (distance != 32'd0);
+  assign gone = !distance[31] && (distance > 32'd512);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      swap_age <= '1;
+    end else if (swap_done) begin
+      swap_age <= '0;
+    end else if (swap_age != '1) begin
+      swap_age <= swap_age + 12'd1;
+    end
+  end
+
+  // Every reference read lies within 600 samples of the head, so a swap older
+  // than 4095 cycles cannot make it stale and the signed compare stays valid.
+  assign stale = (swap_age != '1) && $signed(pending_r - swap_index) < 0;
+
+  assign pair_rd_grant = rd_grant && pending;
+  assign lag_rd_grant = rd_grant && !pending;
+  assign rd_req = pending ? written : lag_rd_req;
+  assign rd_addr = pending ? pending_r[8:1] : lag_rd_addr;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || bin_clear || (state == START)) begin
+      pending <= 1'b0;
+    end else if (take) begin
+      pending <= 1'b1;
+    end else if (pair_rd_grant) begin
+      pending <= 1'b0;
+    end
+    if (take) begin
+      pending_z <= low_ok ? word[31:0] : word[63:32];
+      pending_r <= pair_base + {19'd0, word_m} + {31'd0, !low_ok};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || bin_clear) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[1:0], pair_rd_grant};
+    end
+    tag_keep <= {tag_keep[1:0], !gone && !stale};
+    tag_lane <= {tag_lane[1:0], pending_r[0]};
+    tag_z[0] <= pending_z;
+    tag_z[1] <= tag_z[0];
+    tag_z[2] <= tag_z[1];
+  end
+
+  assign pair_valid = rd_valid && tag_valid[2] && tag_keep[2] && !bin_clear;
+  assign pair_x = tag_lane[2] ? rd_data[63:32] : rd_data[31:0];
+  assign pair_z = tag_z[2];
+
+endmodule
