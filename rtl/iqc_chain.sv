@@ -89,32 +89,286 @@ module iqc_chain #(
   output logic [1:0]  est_swap_code              // 0 done, 1 incomplete, 2 cancelled, 3 dropped
 );
 
-  assign dac_i = '0;
-  assign dac_q = '0;
-  assign dac_valid = 1'b0;
-  assign env_level = '0;
-  assign env_valid = 1'b0;
-  assign shadow_complete = 1'b0;
-  assign src_effective = 1'b0;
-  assign capture_busy = 1'b0;
-  assign collect_busy = 1'b0;
-  assign ring_ready = 1'b0;
-  assign capture_code = '0;
-  assign lag_none = 1'b0;
-  assign lag = '0;
-  assign sw_rd_data = '0;
-  assign swap_index = '0;
-  assign bin_count = '0;
-  assign snap_head = '0;
-  assign snap_data = '0;
-  assign snap_ack_toggle = 1'b0;
-  assign event_toggle = '0;
-  assign est_collect_done_toggle = 1'b0;
-  assign est_collect_code = '0;
-  assign est_bin_rd_data = '0;
-  assign est_bin_rd_ack_toggle = 1'b0;
-  assign est_coef_rd_data = '0;
-  assign est_swap_ack_toggle = 1'b0;
-  assign est_swap_code = '0;
+  // AXI_CLK TOGGLES
+  localparam int REQUESTS = 9;
+
+  logic [REQUESTS-1:0] request_toggle;
+  logic [REQUESTS-1:0] request_seen;
+  logic [REQUESTS-1:0] request;
+  logic                sw_wr;
+  logic                sw_swap;
+  logic                fifo_clear;
+  logic                snap_rd;
+  logic                est_collect_start;
+  logic                est_collect_stop;
+  logic                est_bin_rd;
+  logic                est_wr;
+  logic                est_swap;
+
+  // REFERENCE
+  logic [31:0]         ref_index;
+  logic [15:0]         ref_i;
+  logic [15:0]         ref_q;
+  logic                ref_valid;
+  logic [(POLY_ORDER + 1) * 36 - 1:0] coef_active;
+
+  // BANK EVENTS
+  logic                swap_done;
+  logic                swap_refused;
+  logic                dropped_sw;
+  logic                dropped_est;
+  logic                est_swap_ack;
+  logic [1:0]          est_swap_result;
+
+  // FEEDBACK
+  logic                fb_side_reset;
+  logic                core_side_reset;
+  logic                packed_valid;
+  logic [63:0]         packed_word;
+  logic                drain;
+  logic                fb_word_valid;
+  logic [63:0]         fb_word;
+  logic                overflow;
+
+  // RING AND CAPTURE
+  logic [31:0]         ring_head;
+  logic                capture_rd_req;
+  logic [7:0]          capture_rd_addr;
+  logic                capture_rd_grant;
+  logic                capture_rd_valid;
+  logic [63:0]         capture_rd_data;
+  logic                bin_clear;
+  logic                pair_valid;
+  logic [31:0]         pair_x;
+  logic [31:0]         pair_z;
+  logic                bin_busy;
+  logic                all_full;
+  logic                capture_abort;
+  logic                collect_done;
+
+  // TOGGLE RECEIVERS
+  // The copy follows the toggle in every cycle, also in reset, so a reset on either
+  // side gives no pulse. Requests that arrive during a reset are lost.
+  assign request_toggle = {
+    est_swap_toggle,
+    est_wr_toggle,
+    est_bin_rd_toggle,
+    est_collect_stop_toggle,
+    est_collect_start_toggle,
+    snap_rd_toggle,
+    fifo_clear_toggle,
+    sw_swap_toggle,
+    sw_wr_toggle
+  };
+
+  always_ff @(posedge core_clk) begin
+    request_seen <= request_toggle;
+  end
+
+  assign request = (request_toggle ^ request_seen) & {REQUESTS{!core_rst && !core_axi_rst}};
+
+  assign sw_wr = request[0];
+  assign sw_swap = request[1];
+  assign fifo_clear = request[2];
+  assign snap_rd = request[3];
+  assign est_collect_start = request[4];
+  assign est_collect_stop = request[5];
+  assign est_bin_rd = request[6];
+  assign est_wr = request[7];
+  assign est_swap = request[8];
+
+  // REFERENCE INDEX
+  // All ones in reset, so the first sample taken after it has index 0.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      ref_index <= '1;
+    end else begin
+      ref_index <= ref_index + 32'd1;
+    end
+  end
+
+  // CORRECTION DATAPATH
+  iqc_corr #(
+    .POLY_ORDER (POLY_ORDER)
+  ) u_corr (
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .dfe_i       (dfe_i),
+    .dfe_q       (dfe_q),
+    .dfe_valid   (dfe_valid),
+    .ref_i       (ref_i),
+    .ref_q       (ref_q),
+    .ref_valid   (ref_valid),
+    .coef_active (coef_active),
+    .env_level   (env_level),
+    .env_valid   (env_valid),
+    .dac_i       (dac_i),
+    .dac_q       (dac_q),
+    .dac_valid   (dac_valid)
+  );
+
+  // COEFFICIENT BANKS
+  iqc_coef_bank #(
+    .POLY_ORDER (POLY_ORDER)
+  ) u_coef_bank (
+    .core_clk          (core_clk),
+    .core_rst          (core_rst),
+    .src               (cfg_src),
+    .est_load_busy     (est_load_busy),
+    .src_effective     (src_effective),
+    .sw_wr             (sw_wr),
+    .sw_addr           (sw_wr_addr),
+    .sw_data           (sw_wr_data),
+    .sw_swap           (sw_swap),
+    .est_wr            (est_wr),
+    .est_addr          (est_wr_addr),
+    .est_data          (est_wr_data),
+    .est_swap          (est_swap),
+    .est_collect_start (est_collect_start),
+    .ref_index         (ref_index),
+    .coef_active       (coef_active),
+    .shadow_complete   (shadow_complete),
+    .swap_index        (swap_index),
+    .swap_done         (swap_done),
+    .swap_refused      (swap_refused),
+    .dropped_sw        (dropped_sw),
+    .dropped_est       (dropped_est),
+    .est_swap_ack      (est_swap_ack),
+    .est_swap_code     (est_swap_result),
+    .sw_rd_active      (sw_rd_active),
+    .sw_rd_addr        (sw_rd_addr),
+    .sw_rd_data        (sw_rd_data),
+    .est_rd_addr       (est_coef_rd_addr),
+    .est_rd_data       (est_coef_rd_data)
+  );
+
+  // FEEDBACK
+  assign fb_side_reset = fb_rst || fb_core_rst;
+  assign core_side_reset = core_rst || core_fb_rst;
+
+  iqc_fb_pack u_fb_pack (
+    .fb_clk     (fb_clk),
+    .reset      (fb_side_reset),
+    .fb_data    (fb_data),
+    .fb_valid   (fb_valid),
+    .word_valid (packed_valid),
+    .word       (packed_word)
+  );
+
+  iqc_fb_fifo u_fb_fifo (
+    .fb_clk       (fb_clk),
+    .fb_reset     (fb_side_reset),
+    .fb_reset_own (fb_rst),
+    .in_valid     (packed_valid),
+    .in_word      (packed_word),
+    .core_clk     (core_clk),
+    .core_reset   (core_side_reset),
+    .drain        (drain),
+    .out_valid    (fb_word_valid),
+    .out_word     (fb_word),
+    .overflow     (overflow)
+  );
+
+  // SNAPSHOT RING
+  iqc_snapshot u_snapshot (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .ref_sample       ({ref_q, ref_i}),
+    .ref_index        (ref_index),
+    .freeze           (cfg_freeze),
+    .ring_ready       (ring_ready),
+    .head             (ring_head),
+    .snap_head        (snap_head),
+    .snap_rd          (snap_rd),
+    .snap_index       (cfg_snap_index),
+    .snap_data        (snap_data),
+    .snap_ack_toggle  (snap_ack_toggle),
+    .capture_rd_req   (capture_rd_req),
+    .capture_rd_addr  (capture_rd_addr),
+    .capture_rd_grant (capture_rd_grant),
+    .capture_rd_valid (capture_rd_valid),
+    .capture_rd_data  (capture_rd_data)
+  );
+
+  // CAPTURE AND PAIRING
+  iqc_pair u_pair (
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .core_fb_rst    (core_fb_rst),
+    .core_axi_rst   (core_axi_rst),
+    .loop_delay     (cfg_loop_delay),
+    .capture_len    (cfg_capture_len),
+    .pair_spacing   (cfg_pair_spacing),
+    .lag_min_energy (cfg_lag_min_energy),
+    .max_captures   (cfg_max_captures),
+    .freeze         (cfg_freeze),
+    .collect_start  (est_collect_start),
+    .collect_stop   (est_collect_stop),
+    .fifo_clear     (fifo_clear),
+    .overflow       (overflow),
+    .swap_done      (swap_done),
+    .ref_index      (ref_index),
+    .swap_index     (swap_index),
+    .ring_ready     (ring_ready),
+    .head           (ring_head),
+    .rd_req         (capture_rd_req),
+    .rd_addr        (capture_rd_addr),
+    .rd_grant       (capture_rd_grant),
+    .rd_valid       (capture_rd_valid),
+    .rd_data        (capture_rd_data),
+    .drain          (drain),
+    .word_valid     (fb_word_valid),
+    .word           (fb_word),
+    .bin_clear      (bin_clear),
+    .pair_valid     (pair_valid),
+    .pair_x         (pair_x),
+    .pair_z         (pair_z),
+    .bin_busy       (bin_busy),
+    .all_full       (all_full),
+    .capture_busy   (capture_busy),
+    .collect_busy   (collect_busy),
+    .capture_code   (capture_code),
+    .capture_abort  (capture_abort),
+    .lag_none       (lag_none),
+    .lag            (lag),
+    .collect_done   (collect_done),
+    .collect_code   (est_collect_code)
+  );
+
+  // BINS
+  iqc_bin u_bin (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .clear         (bin_clear),
+    .pair_valid    (pair_valid),
+    .pair_x        (pair_x),
+    .pair_z        (pair_z),
+    .busy          (bin_busy),
+    .bin_count     (bin_count),
+    .all_full      (all_full),
+    .rd            (est_bin_rd),
+    .rd_addr       (est_bin_rd_addr),
+    .rd_data       (est_bin_rd_data),
+    .rd_ack_toggle (est_bin_rd_ack_toggle)
+  );
+
+  // CORE_CLK TOGGLES
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      event_toggle <= '0;
+      est_collect_done_toggle <= 1'b0;
+      est_swap_ack_toggle <= 1'b0;
+      est_swap_code <= '0;
+    end else begin
+      event_toggle <= event_toggle ^ {overflow, capture_abort, dropped_est, dropped_sw, swap_refused, swap_done};
+      if (collect_done) begin
+        est_collect_done_toggle <= !est_collect_done_toggle;
+      end
+      if (est_swap_ack) begin
+        est_swap_ack_toggle <= !est_swap_ack_toggle;
+        est_swap_code <= est_swap_result;
+      end
+    end
+  end
 
 endmodule
