@@ -63,15 +63,19 @@ LAG_MIN_ENERGY at its start and keeps them until it ends.
 Magnitude measure
 -----------------
 
-The lag search compares envelope shapes with a 10-bit magnitude. For a sample
-(i, q) let M = max(|i|, |q|) and s = min(|i|, |q|), both 16-bit unsigned (so
-|-32768| = 32768), and
+The lag search compares envelope shapes with a 10-bit magnitude taken by four
+vectoring steps, which is within 0.2% of |x| at every angle, so the loop phase
+between reference and feedback does not disturb the comparison. For a sample
+(i, q) let X = max(|i|, |q|) and Y = min(|i|, |q|), as 16-bit unsigned values
+(so |-32768| = 32768). For s = 1, 2, 3, 4 in turn:
 
-   a(i, q) = floor( max(M, M - floor(M / 8) + floor(s / 2)) / 64 )
+* if Y >= 0: X' = X + (Y >> s) and Y' = Y - (X >> s);
+* otherwise: X' = X - (Y >> s) and Y' = Y + (X >> s);
 
-which lies in 0 to 704 and is within 3% of |x| / 64 at every angle. a is
-computed the same way for reference and feedback samples. A zero sample has
-a = 0.
+where >> is an arithmetic shift (floor division by 2^s). Then a = floor(X / 64)
+with X after step 4. a lies in 0 to 842 and carries the steps' gain of about
+1.1637, which the metric below does not depend on. a is computed the same way
+for reference and feedback samples, and a zero sample has a = 0.
 
 Lag search
 ----------
@@ -86,28 +90,37 @@ For each used sample and each L, with x = x_r(m,L):
    C_L += a(x) a(z_m)
    E_L += a(x)^2
 
-C_L and E_L start at zero in each window and fit 24 bits unsigned (at most
-32 x 704^2 = 15,859,712). A window is judged when its last sample has been
+C_L and E_L start at zero in each window and fit 25 bits unsigned (at most
+32 x 842^2 = 22,686,848). A window is judged when its last sample has been
 accumulated:
 
 1. Energy. The window is accepted only when every E_L, L = -4 .. +4, is at
    least max(LAG_MIN_ENERGY, 1). Otherwise the sums are cleared and the next
    window is used, so the search starts once the reference has enough energy.
-   E_L is in units of a^2 (a full-scale constant envelope gives 15,859,712).
+   E_L is in units of a^2 (a constant envelope of (32767, 0) gives a = 595
+   and E_L = 11,328,800).
 2. Peak. The metric of lag L is C_L^2 / E_L. It is compared without division:
    the lags are scanned from -4 to +4, and lag L replaces the best lag B when
-   C_L^2 E_B > C_B^2 E_L, computed exactly in 72 bits. A tie keeps the
+   C_L^2 E_B > C_B^2 E_L, computed exactly in 75 bits. A tie keeps the
    earlier lag, so the lowest of equal lags wins.
 3. Interior. When the best lag is -3 to +3 it becomes the capture's LAG and
    LAG_NONE is 0. When it is -4 or +4 the capture uses L = 0 and LAG_NONE is
    set.
 
-The comparison takes about 410 core cycles after the window's last sample, during
-which further feedback is numbered but not used. Pairing starts with the first
-sample drained after the decision. If the capture ends before a window is
+The decision is made 444 core cycles after the window's last sample has been
+accumulated. Feedback drained meanwhile is numbered but not used, and pairing
+starts with the first sample drained after the decision. If the capture ends before a window is
 accepted, LAG is 0, LAG_NONE is set and the capture has no pairs, so
 CAPTURE_LEN must be well above 512 for a capture to yield pairs (the reset
 value is 4096).
+
+The offset between n0 and the first numbered sample changes by up to about
+four samples from capture to capture, because the flush meets two-sample
+words, the packer can hold a sample back and the pointer synchronizers add up
+to one fb_clk cycle (about two samples). The search absorbs it, so D should be
+programmed within about two samples of the true loop delay. A lag outside -4
+to +4 is not always seen, because the peak can then fall on an interior lag,
+so LAG_NONE is only a hint that D is wrong.
 
 The search reads the nine references of a used sample from the ring, five
 words, in free ring cycles. A read waits until the ring word holding its
@@ -247,15 +260,15 @@ Widths
      - Range
    * - a(i, q)
      - 10
-     - 0 to 704
+     - 0 to 842
    * - C_L, E_L
-     - 24
-     - 0 to 15,859,712
+     - 25
+     - 0 to 22,686,848
    * - C_L^2
-     - 48
+     - 50
      -
    * - C_L^2 E_B
-     - 72
+     - 75
      -
    * - m
      - 13
