@@ -80,11 +80,11 @@ module iqc_est #(
   assign swap_event = swap_ack_toggle[chain] != swap_seen[chain];
 
   // BIN READ POSITION
+  // The chain holds the read data until the next request, which is made only after the pair is taken.
   logic [2:0]  bin;
   logic [4:0]  slot;
   logic [7:0]  raw_count;
   logic [5:0]  count;
-  logic [63:0] pair;
   logic [3:0]  write_addr;
   logic        write_gap;
 
@@ -131,7 +131,7 @@ module iqc_est #(
     .bin_index  (bin),
     .bin_count  (count),
     .pair_valid (pair_valid),
-    .pair       (pair),
+    .pair       (bin_rd_data[chain]),
     .bin_end    (bin_end),
     .pair_ready (pair_ready),
     .fit_start  (fit_start),
@@ -228,9 +228,11 @@ module iqc_est #(
       min_pairs <= '0;
       min_weight <= '0;
       cond_frac <= '0;
-      pair <= '0;
     end else begin
       busy_delayed <= busy;
+      if (done_pulse) begin
+        updates <= updates + 16'd1;
+      end
       done_pulse <= 1'b0;
       error_pulse <= 1'b0;
       cancel <= 1'b0;
@@ -284,7 +286,6 @@ module iqc_est #(
         T_RECEIVE: begin
           if (ack_event) begin
             ack_seen[chain] <= bin_rd_ack_toggle[chain];
-            pair <= bin_rd_data[chain];
             state <= T_PAIR;
           end
         end
@@ -372,9 +373,6 @@ module iqc_est #(
         load_busy <= '0;
         done_pulse <= (finish_code == 4'd1);
         error_pulse <= (finish_code != 4'd1);
-        if (finish_code == 4'd1) begin
-          updates <= updates + 16'd1;
-        end
         if (cfg_auto) begin
           state <= T_START;
         end else begin

@@ -44,19 +44,19 @@ module iqc_est_mac (
   end
 
   // PRODUCT STAGE
-  // The product is split at bit 16 of b so that each half fits one stage.
-  logic signed [56:0] low_product;
-  logic signed [56:0] high_product;
-  logic signed [56:0] low_q;
-  logic signed [56:0] high_q;
+  // The product is cut into four slices of b, summed in the next stage, so that each stage fits the clock.
+  logic signed [48:0] slice_product [4];
+  logic signed [48:0] slice_q [4];
   logic               valid_p;
   logic               negate_p;
   logic               clear_p;
   logic               raw_p;
   logic [2:0]         index_p;
 
-  assign low_product = a_q * $signed({1'b0, b_q[15:0]});
-  assign high_product = a_q * $signed(b_q[31:16]);
+  assign slice_product[0] = a_q * $signed({1'b0, b_q[7:0]});
+  assign slice_product[1] = a_q * $signed({1'b0, b_q[15:8]});
+  assign slice_product[2] = a_q * $signed({1'b0, b_q[23:16]});
+  assign slice_product[3] = a_q * $signed(b_q[31:24]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -68,8 +68,7 @@ module iqc_est_mac (
 
   always_ff @(posedge clk) begin
     if (valid_q) begin
-      low_q <= low_product;
-      high_q <= high_product;
+      slice_q <= slice_product;
       negate_p <= negate_q;
       clear_p <= clear_q;
       raw_p <= raw_q;
@@ -82,7 +81,7 @@ module iqc_est_mac (
   logic signed [75:0] base;
   logic signed [75:0] sum;
 
-  assign product = (76'(high_q) <<< 16) + 76'(low_q);
+  assign product = (76'(slice_q[3]) <<< 24) + (76'(slice_q[2]) <<< 16) + (76'(slice_q[1]) <<< 8) + 76'(slice_q[0]);
   assign base = clear_p ? 76'sd0 : acc;
   assign sum = negate_p ? base - product : base + product;
 

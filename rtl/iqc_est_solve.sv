@@ -117,7 +117,7 @@ module iqc_est_solve #(
     S_IDLE, S_PAIRS, S_RAW, S_SETTLE,
     S_R11, S_NORM_A, S_R12RE, S_R12IM, S_P1, S_P2, S_G, S_COND, S_NV1, S_NV2,
     S_DEN, S_NRE, S_NIM, S_DIVIDE,
-    S_EMAX, S_WEIGHT, S_COUNT, S_A00, S_Y, S_S, S_A,
+    S_EMAX, S_WEIGHT, S_COUNT, S_A00, S_A00_STORE, S_Y, S_S, S_A,
     S_PIVOT, S_TRAIL, S_ELIM_A, S_ELIM_S, S_BACK,
     S_CONV, S_COEF_WAIT, S_NEW
   } step_t;
@@ -148,7 +148,7 @@ module iqc_est_solve #(
   logic [75:0]        magnitude_or;
   logic               divisor_nonzero;
   logic signed [75:0] trail_max;
-  logic [5:0]         largest;
+  logic [5:0]         largest;                     // E, over the measured bins
   logic               negative;
 
   // MULTIPLY-ACCUMULATE
@@ -202,45 +202,47 @@ module iqc_est_solve #(
 
   // ACCUMULATOR VIEWS
   logic [75:0]        acc_magnitude;
-  logic [6:0]         acc_length;
+  logic [75:0]        norm_source;
+  logic [6:0]         norm_length;
+  logic signed [7:0]  shift_amount;
   logic signed [75:0] shifted;
-  logic signed [39:0] fit_shifted;
-  logic signed [75:0] rhs_shifted;
-  logic signed [75:0] mu_shifted;
   logic               fits_40;
   logic               fits_31;
-  logic               rhs_fits_40;
-  logic               mu_fits_40;
-  logic signed [75:0] rounded;
+  logic               fits_18;
   logic signed [39:0] signed_quotient;
   logic signed [75:0] trail_next;
 
   assign acc_magnitude = acc[75] ? 76'(-acc) : 76'(acc);
-  assign acc_length = bit_length(acc_magnitude);
-  assign shifted = (shift >= 0) ? (acc >>> shift) : (acc <<< (-shift));
-  assign fit_shifted = 40'(acc >>> fit_shift);
-  assign rhs_shifted = acc >>> (fit_shift + 8'sd5);
-  assign mu_shifted = acc >>> mu_shift;
+  always_comb begin
+    case (step)
+      S_P1, S_NV1: norm_source = magnitude_or | acc_magnitude;
+      S_TRAIL: norm_source = trail_next;
+      default: norm_source = acc_magnitude;
+    endcase
+  end
+
+  assign norm_length = bit_length(norm_source);
+
+  always_comb begin
+    case (step)
+      S_A00_STORE, S_A: shift_amount = fit_shift;
+      S_S: shift_amount = fit_shift + 8'sd5;
+      S_G: shift_amount = 8'sd22;
+      S_CONV: shift_amount = $signed({5'd0, mu_shift});
+      S_NEW: shift_amount = 8'sd11;
+      default: shift_amount = shift;
+    endcase
+  end
+
+  assign shifted = (shift_amount >= 0) ? (acc >>> shift_amount) : (acc <<< (-shift_amount));
   assign fits_40 = (shifted >= -(76'sd1 <<< 39)) && (shifted < (76'sd1 <<< 39));
   assign fits_31 = (shifted >= -(76'sd1 <<< 30)) && (shifted < (76'sd1 <<< 30));
-  assign rhs_fits_40 = (rhs_shifted >= -(76'sd1 <<< 39)) && (rhs_shifted < (76'sd1 <<< 39));
-  assign mu_fits_40 = (mu_shifted >= -(76'sd1 <<< 39)) && (mu_shifted < (76'sd1 <<< 39));
-  assign rounded = acc >>> 11;
+  assign fits_18 = (shifted >= -(76'sd1 <<< 17)) && (shifted < (76'sd1 <<< 17));
   assign signed_quotient = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
   assign trail_next = (row == pivot + 3'd1 || acc > trail_max) ? acc : trail_max;
 
   assign dividend = divide_long ? acc_magnitude[74:0] : {27'd0, acc_magnitude[47:0]};
   assign divide_long = (after_divide == S_BACK);
-
-  // LARGEST EXPONENT
-  always_comb begin
-    largest = '0;
-    for (int b = 0; b < 8; b++) begin
-      if (measured[b] && exponent[b] > largest) begin
-        largest = exponent[b];
-      end
-    end
-  end
 
   // OPERANDS OF THE CURRENT TERM
   a_kind_t            a_kind;
@@ -260,7 +262,7 @@ module iqc_est_solve #(
     b_kind = B_REG;
     a_index = '0;
     b_index = '0;
-    yd_index = '0;
+    yd_index = new_addr;
     b_constant = 32'sd1;
     a_field = 1'b0;
     b_field = 2'd0;
@@ -365,6 +367,9 @@ module iqc_est_solve #(
         yd_index = {term, part};
         b_constant = tau(term, {1'b0, pivot}) >>> 12;
       end
+      S_PIVOT: begin
+        a_index = entry(pivot, pivot);
+      end
       S_TRAIL: begin
         last_term = 3'd1;
         a_index = term[0] ? entry(pivot, row) : entry(row, row);
@@ -388,6 +393,7 @@ module iqc_est_solve #(
         last_term = 3'(K - 1) - pivot;
         if (term == 3'd0) begin
           a_index = rhs(pivot, part);
+          b_index = entry(pivot, pivot);
           b_kind = B_CONST;
           b_constant = 32'sd1 <<< 28;
         end else begin
@@ -424,20 +430,28 @@ module iqc_est_solve #(
   assign a_bin = a_field ? pair_q[31:16] : pair_q[15:0];
   assign b_bin = pair_q[16 * b_field +: 16];
 
+  logic signed [39:0] a_register;
+  logic signed [39:0] b_register;
+  logic signed [34:0] yd_read;
+
+  assign a_register = regs[a_index];
+  assign b_register = regs[b_index];
+  assign yd_read = yd[yd_index];
+
   always_comb begin
     case (a_kind)
-      A_YD: a_value = 40'(yd[yd_index]);
+      A_YD: a_value = 40'(yd_read);
       A_W: a_value = {24'd0, weight[term]};
       A_BIN: a_value = 40'(a_bin);
       A_COEF: a_value = 40'($signed(coef_data));
       A_ONE: a_value = 40'sd1;
-      default: a_value = regs[a_index];
+      default: a_value = a_register;
     endcase
     case (b_kind)
       B_CONST: b_value = b_constant;
       B_BIN: b_value = 32'(b_bin);
       B_W: b_value = {16'd0, weight[row]};
-      default: b_value = 32'(regs[b_index]);
+      default: b_value = 32'(b_register);
     endcase
   end
 
@@ -445,6 +459,119 @@ module iqc_est_solve #(
                  S_COND, S_NV1, S_NV2, S_DEN, S_NRE, S_NIM, S_A00, S_A, S_Y, S_S, S_TRAIL,
                  S_ELIM_A, S_ELIM_S, S_BACK, S_CONV, S_NEW});
   assign clear = (term == 3'd0);
+
+  // WRITE PORTS
+  logic               post;
+  logic               reg_write;
+  logic [4:0]         reg_index;
+  logic signed [39:0] reg_value;
+  logic               yd_write;
+  logic [3:0]         yd_write_index;
+  logic signed [34:0] yd_value;
+
+  assign post = (phase == 2'd3);
+
+  always_comb begin
+    reg_write = 1'b0;
+    reg_index = '0;
+    reg_value = shifted[39:0];
+    yd_write = 1'b0;
+    yd_write_index = '0;
+    yd_value = shifted[34:0];
+    case (step)
+      S_NORM_A: begin
+        reg_write = 1'b1;
+        reg_index = 5'(R_A);
+      end
+      S_R12RE: begin
+        reg_write = post;
+        reg_index = 5'(R_BRE);
+      end
+      S_R12IM: begin
+        reg_write = post;
+        reg_index = 5'(R_BIM);
+      end
+      S_P2: begin
+        reg_write = post;
+        reg_index = 5'(R_Q) + {3'd0, sub};
+      end
+      S_G: begin
+        reg_write = post;
+        reg_index = 5'(R_G);
+      end
+      S_NV2: begin
+        reg_write = post;
+        reg_index = 5'(R_NV) + {3'd0, sub};
+      end
+      S_A00_STORE: begin
+        reg_write = 1'b1;
+        reg_index = '0;
+      end
+      S_S: begin
+        reg_write = post;
+        reg_index = rhs(pivot, part);
+      end
+      S_A: begin
+        reg_write = post;
+        reg_index = entry(pivot, column);
+      end
+      S_ELIM_A: begin
+        reg_write = post;
+        reg_index = entry(row, column);
+      end
+      S_ELIM_S: begin
+        reg_write = post;
+        reg_index = rhs(row, part);
+      end
+      S_CONV: begin
+        reg_write = post;
+        reg_index = 5'(TMP);
+      end
+      S_DIVIDE: begin
+        reg_value = signed_quotient;
+        yd_value = 35'(signed_quotient);
+        if (divide_done && !divide_overflow) begin
+          if (after_divide == S_BACK) begin
+            reg_write = 1'b1;
+            reg_index = rhs(pivot, part);
+          end else begin
+            yd_write = 1'b1;
+            yd_write_index = {bin, after_divide == S_NIM};
+          end
+        end
+      end
+      S_Y: begin
+        yd_write = post;
+        yd_write_index = {row, part};
+        yd_value = measured[row] ? acc[34:0] : '0;
+      end
+      S_NEW: begin
+        yd_write = post;
+        yd_write_index = {column, part};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // STORAGE
+  // Raw sums take the products of the pairs directly, past the accumulator.
+  always_ff @(posedge clk) begin
+    if (reg_write) begin
+      regs[reg_index] <= reg_value;
+    end
+    if (yd_write) begin
+      yd[yd_write_index] <= yd_value;
+    end
+    if (step == S_IDLE && bin_start) begin
+      for (int r = 0; r < 7; r++) begin
+        regs[r] <= '0;
+      end
+    end
+    if (raw_valid) begin
+      regs[5'(raw_dest)] <= regs[5'(raw_dest)] + 40'(raw_product);
+    end
+  end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -454,6 +581,7 @@ module iqc_est_solve #(
       term <= '0;
       result <= '0;
       measured <= '0;
+      largest <= '0;
       divide_start <= 1'b0;
       coef_addr <= '0;
     end else begin
@@ -523,28 +651,25 @@ module iqc_est_solve #(
               measured[bin] <= 1'b0;
               step <= S_IDLE;
             end else begin
-              exponent[bin] <= acc_length[5:0];
-              shift <= $signed({1'b0, acc_length}) - 8'sd23;
+              exponent[bin] <= norm_length[5:0];
+              shift <= $signed({1'b0, norm_length}) - 8'sd23;
               step <= S_NORM_A;
             end
           end
         end
         S_NORM_A: begin
-          regs[R_A] <= shifted[39:0];
           weight[bin] <= shifted[22:7];
           step <= S_R12RE;
         end
         S_R12RE: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            regs[R_BRE] <= shifted[39:0];
             step <= S_R12IM;
           end
         end
         S_R12IM: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            regs[R_BIM] <= shifted[39:0];
             sub <= 2'd0;
             magnitude_or <= '0;
             step <= S_P1;
@@ -560,7 +685,7 @@ module iqc_est_solve #(
                 measured[bin] <= 1'b0;
                 step <= S_IDLE;
               end else begin
-                shift <= $signed({1'b0, bit_length(magnitude_or | acc_magnitude)}) - 8'sd23;
+                shift <= $signed({1'b0, norm_length}) - 8'sd23;
                 step <= S_P2;
               end
             end
@@ -569,7 +694,6 @@ module iqc_est_solve #(
         S_P2: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            regs[R_Q + 32'(sub)] <= shifted[39:0];
             sub <= sub + 2'd1;
             if (sub == 2'd3) begin
               step <= S_G;
@@ -579,7 +703,6 @@ module iqc_est_solve #(
         S_G: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            regs[R_G] <= 40'(acc >>> 22);
             step <= S_COND;
           end
         end
@@ -612,7 +735,7 @@ module iqc_est_solve #(
                 measured[bin] <= 1'b0;
                 step <= S_IDLE;
               end else begin
-                shift <= $signed({1'b0, bit_length(magnitude_or | acc_magnitude)}) - 8'sd23;
+                shift <= $signed({1'b0, norm_length}) - 8'sd23;
                 step <= S_NV2;
               end
             end
@@ -621,7 +744,6 @@ module iqc_est_solve #(
         S_NV2: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            regs[R_NV + 32'(sub)] <= shifted[39:0];
             sub <= sub + 2'd1;
             if (sub == 2'd3) begin
               step <= S_DEN;
@@ -656,7 +778,6 @@ module iqc_est_solve #(
                 result <= 2'd3;
                 step <= S_IDLE;
               end else begin
-                regs[rhs(pivot, part)] <= 40'(signed_quotient);
                 part <= !part;
                 step <= S_BACK;
                 if (part) begin
@@ -672,11 +793,12 @@ module iqc_est_solve #(
               measured[bin] <= 1'b0;
               step <= S_IDLE;
             end else if (after_divide == S_NRE) begin
-              yd[{bin, 1'b0}] <= 35'(signed_quotient);
               step <= S_NIM;
             end else begin
-              yd[{bin, 1'b1}] <= 35'(signed_quotient);
               measured[bin] <= 1'b1;
+              if (exponent[bin] > largest) begin
+                largest <= exponent[bin];
+              end
               step <= S_IDLE;
             end
           end
@@ -693,8 +815,6 @@ module iqc_est_solve #(
           end else begin
             measured[row] <= 1'b0;
             weight[row] <= min_weight;
-            yd[{row, 1'b0}] <= '0;
-            yd[{row, 1'b1}] <= '0;
           end
           row <= row + 3'd1;
           if (row == 3'd7) begin
@@ -717,17 +837,18 @@ module iqc_est_solve #(
         S_A00: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            fit_shift <= $signed({1'b0, acc_length}) - 8'sd30;
-            regs[0] <= 40'(acc >>> ($signed({1'b0, acc_length}) - 8'sd30));
-            row <= '0;
-            part <= 1'b0;
-            step <= S_Y;
+            fit_shift <= $signed({1'b0, norm_length}) - 8'sd30;
+            step <= S_A00_STORE;
           end
+        end
+        S_A00_STORE: begin
+          row <= '0;
+          part <= 1'b0;
+          step <= S_Y;
         end
         S_Y: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            yd[{row, part}] <= acc[34:0];
             part <= !part;
             if (part) begin
               row <= row + 3'd1;
@@ -741,11 +862,10 @@ module iqc_est_solve #(
         S_S: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            if (!rhs_fits_40) begin
+            if (!fits_40) begin
               result <= 2'd3;
               step <= S_IDLE;
             end else begin
-              regs[rhs(pivot, part)] <= rhs_shifted[39:0];
               part <= !part;
               if (part) begin
                 pivot <= pivot + 3'd1;
@@ -761,7 +881,6 @@ module iqc_est_solve #(
         S_A: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            regs[entry(pivot, column)] <= fit_shifted;
             if (column == 3'(K - 1)) begin
               pivot <= pivot + 3'd1;
               column <= pivot + 3'd1;
@@ -777,7 +896,7 @@ module iqc_est_solve #(
 
         // ELIMINATION
         S_PIVOT: begin
-          if (regs[entry(pivot, pivot)] <= 40'sd0) begin
+          if (a_register <= 40'sd0) begin
             result <= 2'd2;
             step <= S_IDLE;
           end else if (pivot == 3'(K - 1)) begin
@@ -799,7 +918,7 @@ module iqc_est_solve #(
                 result <= 2'd2;
                 step <= S_IDLE;
               end else begin
-                shift <= $signed({1'b0, bit_length(trail_next)}) - 8'sd30;
+                shift <= $signed({1'b0, norm_length}) - 8'sd30;
                 row <= pivot + 3'd1;
                 column <= pivot + 3'd1;
                 step <= S_ELIM_A;
@@ -814,7 +933,6 @@ module iqc_est_solve #(
               result <= 2'd2;
               step <= S_IDLE;
             end else begin
-              regs[entry(row, column)] <= shifted[39:0];
               if (column == 3'(K - 1)) begin
                 row <= row + 3'd1;
                 column <= row + 3'd1;
@@ -836,7 +954,6 @@ module iqc_est_solve #(
               result <= 2'd3;
               step <= S_IDLE;
             end else begin
-              regs[rhs(row, part)] <= shifted[39:0];
               part <= !part;
               if (part) begin
                 row <= row + 3'd1;
@@ -851,10 +968,12 @@ module iqc_est_solve #(
 
         // BACK SUBSTITUTION
         S_BACK: begin
+          if (issue && term == 3'd0) begin
+            divisor <= 48'(b_register);
+          end
           if (phase == 2'd3) begin
             phase <= 2'd0;
             negative <= acc[75];
-            divisor <= 48'(regs[entry(pivot, pivot)]);
             divide_start <= 1'b1;
             after_divide <= S_BACK;
             step <= S_DIVIDE;
@@ -868,11 +987,10 @@ module iqc_est_solve #(
           end
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            if (!mu_fits_40) begin
+            if (!fits_40) begin
               result <= 2'd3;
               step <= S_IDLE;
             end else begin
-              regs[TMP] <= mu_shifted[39:0];
               wait_count <= 3'd3;
               step <= S_COEF_WAIT;
             end
@@ -888,11 +1006,10 @@ module iqc_est_solve #(
         S_NEW: begin
           if (phase == 2'd3) begin
             phase <= 2'd0;
-            if (rounded < -(76'sd1 <<< 17) || rounded >= (76'sd1 <<< 17)) begin
+            if (!fits_18) begin
               result <= 2'd3;
               step <= S_IDLE;
             end else begin
-              yd[{column, part}] <= 35'(rounded);
               part <= !part;
               step <= S_CONV;
               if (part) begin
@@ -911,20 +1028,11 @@ module iqc_est_solve #(
         end
       endcase
 
-      // raw sums, cleared at the start of a bin
-      if (step == S_IDLE && bin_start) begin
-        for (int r = 0; r < 7; r++) begin
-          regs[r] <= '0;
-        end
-      end
-      if (raw_valid) begin
-        regs[5'(raw_dest)] <= regs[5'(raw_dest)] + 40'(raw_product);
-      end
     end
   end
 
   assign idle = (step == S_IDLE);
   assign pair_ready = (step == S_PAIRS);
-  assign new_coef = yd[new_addr][17:0];
+  assign new_coef = yd_read[17:0];
 
 endmodule
