@@ -9,6 +9,7 @@ export POLY_ORDER ?= 3
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export CLOCK_PORTS := core_clk axi_clk fb_clk
 export THREADS ?= 8
+SIGNOFF_JOBS ?= $(THREADS)
 BUILD := build
 
 # KIT
@@ -43,7 +44,7 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: all synth synth-units eq eq-synth eq-placed signoff ci versions FORCE
+.PHONY: all synth synth-units eq eq-synth eq-placed signoff signoff-bench signoff-early signoff-early-synth ci versions FORCE
 FORCE:
 
 # flow/flow.mk adds its stages to all, names the placed netlist and DEF, and adds its own
@@ -110,9 +111,19 @@ $(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
 # SIGN-OFF
 signoff: all
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# Each partial run writes to a folder of its own, since a run empties its folder first.
+signoff-bench:
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(DESIGN_TOP).bench
+
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/$(DESIGN_TOP).early
+
+signoff-early-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/$(DESIGN_TOP).early-synth
 
 ci:
 	bash .ci/run
