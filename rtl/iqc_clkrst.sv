@@ -24,12 +24,12 @@ module iqc_clkrst (
 
   localparam int LEAD_CYCLES = 10;
 
-  logic       core_request;
-  logic [3:0] lead_count;
-  logic       core_busy;
-  logic       core_axi_pin;
-  logic       axi_core_seen;
-  logic       axi_core_busy;
+  logic                   core_request;
+  logic [LEAD_CYCLES-1:0] lead;
+  logic                   core_busy;
+  logic                   core_axi_pin;
+  logic                   axi_core_seen;
+  logic                   axi_core_busy;
 
   // CORE RESET WITH LEAD
   iqc_reset_sync u_core_sync (
@@ -39,21 +39,13 @@ module iqc_clkrst (
   );
 
   // The core enters reset only once the pin has been seen low for the whole lead, so the
-  // axi side has raised axi_core_pend before any core register is lost.
+  // axi side has raised axi_core_pend before any core register is lost. A shift register
+  // rather than a counter, so that a four-state start resolves while the pin is held low.
   always_ff @(posedge core_clk) begin
-    if (!core_request) begin
-      lead_count <= '0;
-      core_rst <= 1'b0;
-    end
-    else begin
-      if (!core_rst) begin
-        lead_count <= lead_count + 4'd1;
-      end
-      if (lead_count == 4'(LEAD_CYCLES - 1)) begin
-        core_rst <= 1'b1;
-      end
-    end
+    lead <= {lead[LEAD_CYCLES-2:0], 1'b1} & {LEAD_CYCLES{core_request}};
   end
+
+  assign core_rst = lead[LEAD_CYCLES-1];
 
   // Reset in progress, from the first synchronized sample to the end of core_rst
   always_ff @(posedge core_clk) begin

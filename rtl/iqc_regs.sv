@@ -305,7 +305,12 @@ module iqc_regs #(
           if (wait_count == 2'd1) begin
             if (op_write) begin
               wait_count <= EFFECT_CYCLES;
-              state <= axi_core_pend ? RESPOND : EFFECT;
+              if (axi_core_pend) begin
+                state <= RESPOND;
+              end
+              else begin
+                state <= EFFECT;
+              end
             end
             else begin
               state <= RESPOND;
