@@ -10,7 +10,22 @@
     "rtl/iqc_regs_chain.sv",
     "rtl/iqc_regs.sv",
     "rtl/iqc_coef_bank.sv",
+    "rtl/iqc_corr_delay.sv",
+    "rtl/iqc_env_power.sv",
+    "rtl/iqc_sqrt.sv",
+    "rtl/iqc_poly_powers.sv",
+    "rtl/iqc_poly_terms.sv",
+    "rtl/iqc_poly_sum.sv",
+    "rtl/iqc_corr_conj.sv",
+    "rtl/iqc_corr_round.sv",
     "rtl/iqc_corr.sv",
+    "rtl/iqc_fb_pack.sv",
+    "rtl/iqc_fb_fifo.sv",
+    "rtl/iqc_snapshot.sv",
+    "rtl/iqc_lag_mag.sv",
+    "rtl/iqc_lag.sv",
+    "rtl/iqc_pair.sv",
+    "rtl/iqc_bin.sv",
     "rtl/iqc_chain.sv",
     "rtl/iqc_est_mac.sv",
     "rtl/iqc_est_div.sv",
