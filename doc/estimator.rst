@@ -315,13 +315,38 @@ the estimator uses one signed 40 x 32 multiplier for all products, and one
 restoring divider with a 48-bit divisor for d_b (17 quotient bits) and
 alpha_j (39 quotient bits).
 
+Datapath and timing
+-------------------
+
+The arithmetic is a sequencer around the multiplier, the divider and a
+register file of 40-bit words, with the image ratios and weights of the eight
+bins held beside it. Each product is issued in one cycle and reaches the
+76-bit accumulator two cycles later. The multiplier forms four 40 x 8-bit
+slices in one stage and adds them to the accumulator in the next, so that no
+path between flops needs more than about 1400 ps. Every normalizing shift
+and range check works on the accumulator, and a store writes one register
+word per cycle.
+
+Each pair costs seven products, and the read of the next pair overlaps
+them, so a pair takes about nine cycles while the chain answers a read within
+five axi_clk cycles. The image ratio of a bin takes about 60 cycles and two
+divisions of 17 cycles, and the fit a few hundred cycles. With full bins and
+the collection left out, an update takes about 3,800 axi_clk cycles at order
+2 and 4,400 at order 4. The arithmetic is clocked through a clock gate only
+while an update runs.
+
+Shadow writes leave the estimator every second axi_clk cycle, two cycles
+after load-busy has risen, and the swap request follows two cycles after the
+last write.
+
 Cancellation, STOP and resets
 -----------------------------
 
 - STOP ends a running update with code 7 at once and asks the chain to stop
   a running collection. A STOP in the load phase can leave the shadow bank
-  partly written, and no swap is requested. STOP and START together act as
-  STOP.
+  partly written, and no swap is requested. A STOP after the swap request
+  still ends the update with code 7, and the chain may carry out the swap.
+  STOP and START together act as STOP.
 - A core reset, seen as the core-reset pending level in the axi domain,
   ends a running update with code 5 and raises ERROR. The estimator clears
   its toggles toward the chain while the level is high, and an AUTO update
