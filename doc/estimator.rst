@@ -307,8 +307,8 @@ Widths
      - 72
      - 40 x 31 bits, two terms
    * - P_k
-     - 46
-     - sum of five alpha times a 6-bit factor
+     - 48
+     - sum of up to five alpha times a factor of at most 32
 
 The widest multiplication is an s entry (40 bits) by a pivot (31 bits), so
 the estimator uses one signed 40 x 32 multiplier for all products, and one
