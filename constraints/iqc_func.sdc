@@ -77,13 +77,16 @@ set_false_path -hold -from $resets
 
 # TEST
 # Scan data carries nothing in functional mode, where scan_en selects the data pin of every
-# flop. One core_clk period bounds these ports so that no endpoint is left untimed.
-set scan_in [get_ports scan_in*]
-set scan_out [get_ports scan_out*]
-set_max_delay 888.9 -ignore_clock_latency -from $scan_in
-set_max_delay 888.9 -ignore_clock_latency -to $scan_out
-set_false_path -hold -from $scan_in
-set_false_path -hold -to $scan_out
+# flop. One core_clk period bounds these ports so that no endpoint is left untimed. Before the
+# chains are stitched the ports reach no flop, so the bounds are given only once scan flops exist.
+if {[llength [get_pins -quiet */SI]] > 0} {
+    set scan_in [get_ports scan_in*]
+    set scan_out [get_ports scan_out*]
+    set_max_delay 888.9 -ignore_clock_latency -from $scan_in
+    set_max_delay 888.9 -ignore_clock_latency -to $scan_out
+    set_false_path -hold -from $scan_in
+    set_false_path -hold -to $scan_out
+}
 
 # FEEDBACK CROSSINGS
 # fb_clk is asynchronous to core_clk. Gray pointers, toggles and reset levels cross through
