@@ -107,7 +107,7 @@ accumulated:
    LAG_NONE is 0. When it is -4 or +4 the capture uses L = 0 and LAG_NONE is
    set.
 
-The decision is made 444 core cycles after the window's last sample has been
+The decision is made 452 core cycles after the window's last sample has been
 accumulated. Feedback drained meanwhile is numbered but not used, and pairing
 starts with the first sample drained after the decision. If the capture ends before a window is
 accepted, LAG is 0, LAG_NONE is set and the capture has no pairs, so

@@ -30,13 +30,14 @@ module iqc_lag (
 
   localparam int QUEUE_DEPTH = 4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     SEARCH,
     LOAD_SQUARE,
     SQUARE,
     LOAD_COMPARE,
     COMPARE,
+    JUDGE,
     FINISH
   } state_t;
 
@@ -148,6 +149,7 @@ module iqc_lag (
   logic [4:0]  bit_count;
   logic [75:0] acc;
   logic [75:0] acc_next;
+  logic [24:0] multiplicand;
   logic [24:0] bits_candidate;
   logic [24:0] bits_best;
   logic [49:0] square_candidate;
@@ -380,7 +382,7 @@ module iqc_lag (
     acc_next = {acc[74:0], 1'b0};
     if (state == SQUARE) begin
       if (bits_candidate[24]) begin
-        acc_next = acc_next + {51'd0, corr_selected};
+        acc_next = acc_next + {51'd0, multiplicand};
       end
     end else begin
       if (bits_best[24]) begin
@@ -412,6 +414,7 @@ module iqc_lag (
         end
         LOAD_SQUARE: begin
           acc <= '0;
+          multiplicand <= corr_selected;
           bits_candidate <= corr_selected;
           bit_count <= 5'd24;
           state <= SQUARE;
@@ -446,18 +449,21 @@ module iqc_lag (
           bits_best <= {bits_best[23:0], 1'b0};
           bit_count <= bit_count - 5'd1;
           if (bit_count == 5'd0) begin
-            // Strictly greater only, so the lowest of equal lags stays.
-            if (!acc_next[75] && (acc_next != '0)) begin
-              best <= candidate;
-              square_best <= square_candidate;
-              energy_best <= energy_selected;
-            end
-            if (candidate == 4'd8) begin
-              state <= FINISH;
-            end else begin
-              candidate <= candidate + 4'd1;
-              state <= LOAD_SQUARE;
-            end
+            state <= JUDGE;
+          end
+        end
+        JUDGE: begin
+          // Strictly greater only, so the lowest of equal lags stays.
+          if (!acc[75] && (acc != '0)) begin
+            best <= candidate;
+            square_best <= square_candidate;
+            energy_best <= energy_selected;
+          end
+          if (candidate == 4'd8) begin
+            state <= FINISH;
+          end else begin
+            candidate <= candidate + 4'd1;
+            state <= LOAD_SQUARE;
           end
         end
         FINISH: begin
