@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage stitched
+load_timing
+set reports $build_dir/reports
+file mkdir $reports
+
+# REPAIR
+# scan_en now reaches every flop, so it gets its buffer tree here with the other long nets.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage placed
+
+# TIMING AT SS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+set setup_report $reports/place_setup.txt
+file delete $setup_report
+foreach group {core_clk axi_clk fb_clk} {
+  report_checks -path_delay max -path_group $group -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $setup_report
+}
+
+# Failing endpoints are summed by unit, which is the top instance or, within a chain, its
+# sub-unit.
+set units [dict create]
+set summary [open $reports/place_paths.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0 -sort_by_slack] {
+  set slack [expr {[$path slack] * 1e12}]
+  set endpoint [get_full_name [$path endpoint]]
+  set levels [split [string map {\\ {}} $endpoint] .]
+  set unit [lindex $levels 0]
+  if {[string match u_chain* $unit] && [string match u_* [lindex $levels 1]]} {
+    append unit .[lindex $levels 1]
+  }
+  dict incr units $unit
+  if {![info exists worst($unit)] || $slack < $worst($unit)} {
+    set worst($unit) $slack
+  }
+  puts $summary [format "%8.1f  %-70s -> %s" $slack [get_full_name [$path startpoint]] $endpoint]
+}
+close $summary
+foreach unit [lsort [dict keys $units]] {
+  puts [format "%-32s %6d failing endpoints, worst %7.1f ps" $unit [dict get $units $unit] $worst($unit)]
+}
+
+# ROUTING ESTIMATE
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+
+# CONSTRAINT CHECK
+# An endpoint that no constraint reaches fails the stage, after the reports are written.
+set unconstrained $reports/place_unconstrained.txt
+check_setup -verbose -unconstrained_endpoints > $unconstrained
+if {[file size $unconstrained] > 0} {
+  error "unconstrained endpoints, listed in $unconstrained"
+}
