@@ -42,9 +42,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set path [split [string map {\\ {}} [$inst getName]] .]
-  set unit [lindex $path 0]
-  if {[string match u_chain* $unit] && [llength $path] > 2} {
-    set unit [lindex $path 1]
+  set unit [list {} [lindex $path 0]]
+  if {[regexp {^u_chain(\d)$} [lindex $path 0] -> chain]} {
+    set unit [list $chain [expr {[llength $path] > 2 ? [lindex $path 1] : "chain"}]]
   }
   dict set owner $inst $unit
   lappend front $inst
@@ -72,7 +72,8 @@ set datapath_area 0.0
 set capture_area 0.0
 set control_area 0.0
 set macro_area 0.0
-dict for {inst unit} $owner {
+dict for {inst owned} $owner {
+  set unit [lindex $owned 1]
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   if {[$master isBlock]} {
@@ -142,18 +143,18 @@ foreach chain {0 1} {
 }
 
 # REGIONS
-# The capture units of both chains (feedback, snapshot, pairing, binning) keep to the west of
-# the middle band around their macros, and the estimator and AXI registers have a region of
-# their own east of them, under the AXI pins. Each is sized for its area at the starting
-# utilization. Only the registers of these units are bound, so the logic between them
-# follows by wire length, and other cells may still enter.
-proc bind_region {name box units} {
+# The capture units of each chain (feedback, snapshot, pairing, binning) keep to the columns
+# of their own macro group, and the estimator and AXI registers have a region of their own
+# east of both groups, under the AXI pins. Together they are sized for their area at the
+# starting utilization. Only the registers of these units are bound, so the logic between
+# them follows by wire length, and other cells may still enter.
+proc bind_region {name box chain units} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {expr {int(round($value * $::dbu))}}]
   set group [odb::dbGroup_create $region $name]
-  dict for {inst unit} $::owner {
-    if {$unit in $units && ![[$inst getMaster] isBlock]} {
+  dict for {inst owned} $::owner {
+    if {[lindex $owned 0] eq $chain && [lindex $owned 1] in $units && ![[$inst getMaster] isBlock]} {
       $group addInst $inst
     }
   }
@@ -161,11 +162,13 @@ proc bind_region {name box units} {
 
 set capture_width [expr {($capture_area / $start_utilization + $macro_area) / $middle_band}]
 set capture_east [grid_up [expr {max($groups_east, $core_x + $capture_width)}] 0.054]
-bind_region capture [list $core_x $middle_bottom $capture_east $middle_top] $capture_units
+set capture_split [lindex [dict get $places 1 snap] 0]
+bind_region capture0 [list $core_x $middle_bottom $capture_split $middle_top] 0 $capture_units
+bind_region capture1 [list $capture_split $middle_bottom $capture_east $middle_top] 1 $capture_units
 
 set control_width [expr {$control_area / $start_utilization / $middle_band}]
 set control_east [grid_up [expr {$capture_east + $control_width}] 0.054]
-bind_region control [list $capture_east $middle_bottom $control_east $middle_top] $control_units
+bind_region control [list $capture_east $middle_bottom $control_east $middle_top] {} $control_units
 
 puts [format "Datapath %.0f um2 a chain, capture %.0f um2, estimator and registers %.0f um2" \
   $datapath_area $capture_area $control_area]

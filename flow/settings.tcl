@@ -53,7 +53,7 @@ set aspect_ratio 1.4               ;# width over height
 set core_margin 2.16               ;# eight rows, forty sites
 set chain_band_min 16.2            ;# north and south datapath bands
 set datapath_units {u_corr u_coef_bank}
-set capture_units {u_pair u_bin u_snapshot u_fb_fifo u_fb_pack}
+set capture_units {u_pair u_bin u_snapshot u_fb_fifo u_fb_pack chain}   ;# chain: the chain's own registers
 set control_units {u_est u_regs}
 set macro_halo 1.08                ;# rows kept off every macro edge
 set pin_channel 14.04              ;# logic channel at a macro pin edge, 12 um and more
