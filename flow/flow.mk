@@ -5,7 +5,7 @@ LAYOUT_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
 
 .PHONY: floorplan place layout-check layout-picture
 
-floorplan: $(PNR_DIR)/scan.odb
+floorplan: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/placed.odb
 
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
