@@ -5,7 +5,7 @@ SHELL := bash
 
 # DESIGN
 export DESIGN_TOP := iqc
-export POLY_ORDER ?= 3
+export POLY_ORDER ?= 2
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export CLOCK_PORTS := core_clk axi_clk fb_clk
 export THREADS ?= 8

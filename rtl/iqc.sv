@@ -1,6 +1,6 @@
 // Envelope-tracking-aware IQ image corrector for two uplink chains.
 module iqc #(
-  parameter int POLY_ORDER = 3
+  parameter int POLY_ORDER = 2
 ) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
