@@ -1,7 +1,8 @@
 # LAYOUT
-PNR_DIR := $(BUILD)/pnr
+export PNR_DIR := $(BUILD)/pnr
 LAYOUT_SETTINGS := flow/settings.tcl
-LAYOUT_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
+export NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
+LAYOUT_NETLIST := $(NETLIST)
 
 .PHONY: floorplan place layout-check layout-picture
 
