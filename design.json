@@ -67,7 +67,7 @@
   "model": "tb/iqc_model.sv",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/iqc_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/iqc_func.sdc", "constraints/iqc_shift.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
