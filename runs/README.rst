@@ -1,0 +1,44 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at the slow corner
+(setup) or the fast corner (hold), for core_clk unless noted; area is the
+standard-cell area in um2. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 9 10 8 9 8 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 001
+     - b442db1
+     - synthesis, orders 2 to 4
+     - -136 (est.)
+     - -8.8 (est.)
+     - \-
+     - \-
+     - \-
+     - 12,609
+     - `001-trial-synthesis.rst`_
+   * - 002
+     - 4b06229
+     - placement, order 2
+     - -298
+     - -17.2
+     - \-
+     - 0
+     - \-
+     - 13,536
+     - `002-first-placement.rst`_
+
+.. _001-trial-synthesis.rst: 001-trial-synthesis.rst
+.. _002-first-placement.rst: 002-first-placement.rst
