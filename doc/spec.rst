@@ -137,30 +137,38 @@ which the input registers capture the sample.
      - Step
    * - 0
      - input registers (I, Q, valid; a low valid makes I = Q = 0)
-   * - 1 and 2
-     - sample delay
-   * - 3
+   * - 1
+     - byte products of I and Q (high byte squared, high times low, low
+       squared)
+   * - 2
      - I^2 and Q^2
-   * - 4
+   * - 3
      - p = I^2 + Q^2, clamped to 2^30 - 1, and floor(p / 64)
-   * - 5 to 8
-     - e = isqrt(floor(p / 64)), three result bits a stage; u2 = floor(p /
-       2^18) travels beside it
+   * - 4 to 8
+     - e = isqrt(floor(p / 64)), three result bits at edges 4 and 5 and two
+       at edges 6 to 8; u2 = floor(p / 2^18) travels beside it
    * - 9
      - envelope output registers
+   * - 10
+     - u2 e and, for order 4, u2^2, each as two products with six bits of
+       its second factor, from edge-9 copies of u2 and e
    * - 11
-     - u3 = floor(u2 e / 2^12) and, for order 4, u4 = floor(u2^2 / 2^12),
-       from edge-10 copies of u2 and e
+     - u3 = floor(u2 e / 2^12) and u4 = floor(u2^2 / 2^12)
    * - 12
-     - terms t_k = c_k u_k summed per part, one partial product a nibble of
-       u_k; the active bank is read between edges 11 and 12
+     - c_k times the low and the high six bits of u_k, for each k and part;
+       the active bank is read between edges 11 and 12
    * - 13
-     - s and c(e)
+     - sums of the low and of the high products per part, with c_0 and the
+       rounding constant in the low sum
    * - 14
-     - c(e) conj(x), cross sums formed one byte of x at a time
+     - s and c(e), rounded and saturated
    * - 15
+     - cr and ci times the low and the high byte of I and of Q
+   * - 16
+     - cross sums by byte, with x and the rounding constant
+   * - 17
      - y = x + c(e) conj(x), rounded and saturated
-   * - 16 to 19
+   * - 18 and 19
      - y delayed
    * - 20
      - DAC output registers
@@ -171,9 +179,9 @@ latencies are therefore 10 and 21 cycles, against the specification's limits
 of 10 and 22. The workload run measures both at the pins. Every power of e
 comes from p, e or u2, so orders 2, 3 and 4 have the same latency, and the
 one spare cycle on the DAC side can go where placed timing asks. The
-corrected sample y is formed early and delayed to edge 20, because a delay
-line of y costs no more than one of x and leaves the later stages free for
-timing. The valid bit runs beside the data to both output registers.
+corrected sample y is formed at edge 17 and delayed to edge 20, because the
+pipeline is narrowest there. The valid bit runs beside the data to both
+output registers.
 
 Fixed-point widths
 ~~~~~~~~~~~~~~~~~~

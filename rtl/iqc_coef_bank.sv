@@ -73,6 +73,7 @@ module iqc_coef_bank #(
   logic                   accept;
   logic [17:0]            sw_read;
   logic [17:0]            est_read;
+  logic [31:0]            ref_copy;         // ref_index one cycle ago
 
   // REQUEST DECODE
   assign source_change = !est_load_busy && (src != src_effective);
@@ -100,6 +101,14 @@ module iqc_coef_bank #(
     end
   end
 
+  // REFERENCE INDEX COPY
+  // The index arrives over a long wire, so it is registered here before the subtraction. It
+  // counts up every cycle out of reset, and a swap needs a bank written since the reset, so at
+  // any accepted swap the copy is exactly one below the current index.
+  always_ff @(posedge core_clk) begin
+    ref_copy <= ref_index;
+  end
+
   // BANKS
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -118,7 +127,7 @@ module iqc_coef_bank #(
       end
       if (accept) begin
         active <= shadow;
-        swap_index <= ref_index - TERM_LAG;
+        swap_index <= ref_copy - (TERM_LAG - 32'd1);
       end
       written <= written_next;
       shadow_complete <= &written_next;

@@ -33,30 +33,24 @@ module iqc_corr #(
   logic signed [15:0]            x_i;          // edge 0
   logic signed [15:0]            x_q;
   logic [20:0]                   valid;        // valid[k] at edge k
-  logic signed [15:0]            x2_i;
-  logic signed [15:0]            x2_q;
-  logic signed [15:0]            x13_i;
-  logic signed [15:0]            x13_q;
   logic signed [15:0]            x14_i;
   logic signed [15:0]            x14_q;
-  logic [23:0]                   power;        // edge 4
+  logic [23:0]                   power;        // edge 3
   logic [11:0]                   level;        // edge 8
   logic [POLY_ORDER * 12 - 1:0]  powers;       // edge 11
   logic [TERMS * 18 - 1:0]       coef_re;
   logic [TERMS * 18 - 1:0]       coef_im;
-  logic signed [26:0]            low_sum_re;   // edge 12
-  logic signed [23:0]            middle_sum_re;
-  logic signed [23:0]            high_sum_re;
-  logic signed [26:0]            low_sum_im;
-  logic signed [23:0]            middle_sum_im;
-  logic signed [23:0]            high_sum_im;
-  logic signed [17:0]            value_re;     // edge 13
+  logic signed [24:0]            low_sum_re;   // edge 13
+  logic signed [25:0]            high_sum_re;
+  logic signed [24:0]            low_sum_im;
+  logic signed [25:0]            high_sum_im;
+  logic signed [17:0]            value_re;     // edge 14
   logic signed [17:0]            value_im;
-  logic signed [18:0]            low_i;        // edge 14
+  logic signed [18:0]            low_i;        // edge 16
   logic signed [26:0]            high_i;
   logic signed [18:0]            low_q;
   logic signed [26:0]            high_q;
-  logic signed [15:0]            y_i;          // edge 15
+  logic signed [15:0]            y_i;          // edge 17
   logic signed [15:0]            y_q;
   logic [31:0]                   y19;
 
@@ -86,36 +80,18 @@ module iqc_corr #(
   // SAMPLE DELAY LINE
   iqc_corr_delay #(
     .WIDTH(32),
-    .DEPTH(2)
-  ) u_x_line_2 (
+    .DEPTH(14)
+  ) u_x_line (
     .core_clk(core_clk),
     .data_in({x_q, x_i}),
-    .data_out({x2_q, x2_i})
-  );
-
-  iqc_corr_delay #(
-    .WIDTH(32),
-    .DEPTH(11)
-  ) u_x_line_13 (
-    .core_clk(core_clk),
-    .data_in({x2_q, x2_i}),
-    .data_out({x13_q, x13_i})
-  );
-
-  iqc_corr_delay #(
-    .WIDTH(32),
-    .DEPTH(1)
-  ) u_x_line_14 (
-    .core_clk(core_clk),
-    .data_in({x13_q, x13_i}),
     .data_out({x14_q, x14_i})
   );
 
   // ENVELOPE
   iqc_env_power u_power (
     .core_clk(core_clk),
-    .x_i(x2_i),
-    .x_q(x2_q),
+    .x_i(x_i),
+    .x_q(x_q),
     .power(power)
   );
 
@@ -141,7 +117,7 @@ module iqc_corr #(
   ) u_powers (
     .core_clk(core_clk),
     .u2(power[23:12]),
-    .level(env_level),
+    .level(level),
     .powers(powers)
   );
 
@@ -157,7 +133,6 @@ module iqc_corr #(
     .coef(coef_re),
     .powers(powers),
     .low_sum(low_sum_re),
-    .middle_sum(middle_sum_re),
     .high_sum(high_sum_re)
   );
 
@@ -168,14 +143,12 @@ module iqc_corr #(
     .coef(coef_im),
     .powers(powers),
     .low_sum(low_sum_im),
-    .middle_sum(middle_sum_im),
     .high_sum(high_sum_im)
   );
 
   iqc_poly_sum u_sum_re (
     .core_clk(core_clk),
     .low_sum(low_sum_re),
-    .middle_sum(middle_sum_re),
     .high_sum(high_sum_re),
     .value(value_re)
   );
@@ -183,7 +156,6 @@ module iqc_corr #(
   iqc_poly_sum u_sum_im (
     .core_clk(core_clk),
     .low_sum(low_sum_im),
-    .middle_sum(middle_sum_im),
     .high_sum(high_sum_im),
     .value(value_im)
   );
@@ -193,8 +165,8 @@ module iqc_corr #(
     .core_clk(core_clk),
     .coef_re(value_re),
     .coef_im(value_im),
-    .x_i(x13_i),
-    .x_q(x13_q),
+    .x_i(x14_i),
+    .x_q(x14_q),
     .low_i(low_i),
     .high_i(high_i),
     .low_q(low_q),
@@ -203,8 +175,6 @@ module iqc_corr #(
 
   iqc_corr_round u_round (
     .core_clk(core_clk),
-    .x_i(x14_i),
-    .x_q(x14_q),
     .low_i(low_i),
     .high_i(high_i),
     .low_q(low_q),
@@ -213,11 +183,11 @@ module iqc_corr #(
     .y_q(y_q)
   );
 
-  // The spare cycles before the DAC edge are spent on the corrected sample, where they take
-  // the place of sample delay stages and cost no extra flops.
+  // The corrected sample waits out the spare cycles before the DAC edge, because the pipeline
+  // is narrowest there.
   iqc_corr_delay #(
     .WIDTH(32),
-    .DEPTH(4)
+    .DEPTH(2)
   ) u_y_line (
     .core_clk(core_clk),
     .data_in({y_q, y_i}),

@@ -1,13 +1,11 @@
 // Corrected sample x + c(e) * conj(x), rounded and saturated to 16 bits.
 module iqc_corr_round (
   input  logic               core_clk,
-  input  logic signed [15:0] x_i,        // edge 14
-  input  logic signed [15:0] x_q,
-  input  logic signed [18:0] low_i,
+  input  logic signed [18:0] low_i,      // edge 16, units of 2^8
   input  logic signed [26:0] high_i,
   input  logic signed [18:0] low_q,
   input  logic signed [26:0] high_q,
-  output logic signed [15:0] y_i,        // edge 15
+  output logic signed [15:0] y_i,        // edge 17
   output logic signed [15:0] y_q
 );
 
@@ -21,8 +19,8 @@ module iqc_corr_round (
   logic signed [26:0] sum_i;
   logic signed [26:0] sum_q;
 
-  assign sum_i = 27'($signed({x_i, 9'd0})) + high_i + 27'(low_i);
-  assign sum_q = 27'($signed({x_q, 9'd0})) + high_q + 27'(low_q);
+  assign sum_i = high_i + 27'(low_i);
+  assign sum_q = high_q + 27'(low_q);
 
   always_ff @(posedge core_clk) begin
     y_i <= saturate(sum_i[26:9]);
