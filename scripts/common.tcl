@@ -1,0 +1,85 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
+set check_threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+set check_reports [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "$root_dir/build/checks"}]
+set check_work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "/var/cache/iqc-work/checks"}]
+set constraints_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "$root_dir/constraints"}]
+
+# CORNERS
+# The SRAM views are typical only, so they serve every corner, as in sign-off.
+set corner_variables {SS LIB_FILES_SLOW TT LIB_FILES_TYP FF LIB_FILES_FAST}
+
+proc load_database {corners} {
+  if {![file exists $::database]} {
+    error "database $::database does not exist"
+  }
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set variable [dict get $::corner_variables $corner]
+    if {![info exists ::env($variable)] || ![info exists ::env(MACRO_LIB_FILES)]} {
+      error "$variable and MACRO_LIB_FILES must name the $corner libraries, as the Makefile exports them"
+    }
+    foreach lib [concat $::env($variable) $::env(MACRO_LIB_FILES)] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+  read_db $::database
+  set_thread_count $::check_threads
+}
+
+# PARASITICS
+# A routed database is extracted, through a SPEF in scratch. An unrouted one is estimated from
+# placement, which is said in the output, since its figures are then only a forecast.
+proc load_parasitics {name} {
+  source $::platform_dir/setRC.tcl
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    file mkdir $::check_work
+    set spef $::check_work/$name.spef
+    write_spef $spef
+    read_spef $spef
+    say "Parasitics: extracted from the routed wires of $::database"
+  } else {
+    estimate_parasitics -placement
+    say "Parasitics: estimated from placement, $::database is not routed"
+  }
+  return $routed
+}
+
+# REPORT
+# The lines that a check prints of its own also go to its report, apart from the log.
+proc open_report {name} {
+  file mkdir $::check_reports
+  set ::report [open $::check_reports/$name.txt w]
+}
+
+proc say {text} {
+  puts $text
+  if {[info exists ::report]} {
+    puts $::report $text
+    flush $::report
+  }
+}
+
+proc report_line {passed text} {
+  say [format "%-4s %s" [expr {$passed ? "ok" : "FAIL"}] $text]
+}
