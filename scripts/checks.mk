@@ -1,0 +1,100 @@
+# PROJECT CHECKS
+# The checks that sign-off does not make. Each reads one stage of the layout, the final one
+# unless CHECK_STAGE names another (make own-checks CHECK_STAGE=placed). The layout files are
+# no prerequisites, so that a check never starts the flow. It reads what the build folder
+# holds, and fails where a file is missing.
+CHECK_STAGE ?= final
+CHECK_DB = $(PNR_DIR)/$(CHECK_STAGE).odb
+CHECK_DEF = $(PNR_DIR)/$(CHECK_STAGE).def
+CHAIN_RECORD := $(PNR_DIR)/scan_chains.txt
+export CHECK_REPORTS := $(abspath $(BUILD)/checks)
+export CHECK_WORK ?= /var/cache/iqc-work/checks
+export CHECK_THREADS := 4
+CHECK_TIMEOUT := timeout 3600
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(abspath models/fakeram_256x64.sv models/fakeregfile_64x64.sv)
+
+# The simulator's own arguments come from tools/tools.mk: SIM_TOP names the top module,
+# SIM_PARAMETER sets one of its parameters and SIM_THREADS bounds the threads.
+sim_arguments_given = $(if $(and $(value SIM_TOP),$(value SIM_PARAMETER),$(value SIM_THREADS)),,\
+	$(error tools/tools.mk must define SIM_TOP, SIM_PARAMETER and SIM_THREADS for the simulations))
+
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OWN_CHECKS := scan-shift xcheck clock-tree hold-buffers vt-share port-margins outline
+SIGNOFF_CHECKS += $(OWN_CHECKS)
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do $(CHECK_MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks passed: $(OWN_CHECKS)"
+
+# A layout check runs in the router with its whole output in a log, and its own lines in a
+# report. A run that ends in an error rather than a verdict shows the end of its log.
+define layout_check
+	@mkdir -p $(CHECK_REPORTS)
+	@rm -f $(CHECK_REPORTS)/$(2).txt
+	@status=0; \
+	$(3) $(CHECK_TIMEOUT) $(PNR) scripts/$(1).tcl > $(CHECK_REPORTS)/$(2).log 2>&1 || status=$$?; \
+	if [ -f $(CHECK_REPORTS)/$(2).txt ]; then cat $(CHECK_REPORTS)/$(2).txt; fi; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECK_REPORTS)/$(2).txt 2> /dev/null; then \
+		echo "FAIL $(1) ended without a verdict (exit $$status):"; tail -n 15 $(CHECK_REPORTS)/$(2).log; \
+	fi; \
+	exit $$status
+endef
+
+# SCAN SHIFT
+# The netlist is written from the database and simulated in scratch, with the kit's cell
+# models and the project's macro models. The netlist step writes each chain's length and
+# inversion from the stitching record as plusargs.
+SCAN_MODELS := $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODELS)/empty.v $(MACRO_MODELS)
+
+scan-shift:
+	$(sim_arguments_given)
+	$(call layout_check,scan_shift,scan_shift_netlist,CHECK_DB=$(CHECK_DB) CHAIN_RECORD=$(CHAIN_RECORD))
+	cd $(CHECK_WORK)/scan_shift && \
+	$(CHECK_TIMEOUT) $(SIM) $(call SIM_THREADS,$(CHECK_THREADS)) $(SCAN_MODELS) netlist.v $(abspath scripts/scan_shift.sv) \
+		$(call SIM_TOP,scan_shift_tb) $$(cat plusargs.txt) 2>&1 | tee $(CHECK_REPORTS)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(CHECK_REPORTS)/scan_shift.log
+
+# FOUR-STATE RUN
+# The RTL instantiates the kit's clock gate, whose model comes from the sequential cells.
+xcheck:
+	$(sim_arguments_given)
+	@mkdir -p $(CHECK_WORK)/xcheck $(CHECK_REPORTS)
+	cd $(CHECK_WORK)/xcheck && \
+	$(CHECK_TIMEOUT) $(SIM) $(call SIM_THREADS,$(CHECK_THREADS)) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) \
+		$(abspath $(RTL_FILES) scripts/xcheck.sv) $(call SIM_TOP,xcheck_tb) $(call SIM_PARAMETER,POLY_ORDER=$(POLY_ORDER)) \
+		2>&1 | tee $(CHECK_REPORTS)/xcheck.log
+	grep -q '^XCHECK PASS' $(CHECK_REPORTS)/xcheck.log
+
+# CLOCK TREES
+# Each mode and corner is timed in a session of its own, so that no corner's clock arrival
+# mixes with another's.
+CLOCK_TREE_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+
+clock-tree:
+	status=0; \
+	for run in $(CLOCK_TREE_RUNS); do $(CHECK_MAKE) clock-tree-$$run || status=1; done; \
+	exit $$status
+
+clock-tree-%:
+	$(call layout_check,clock_tree,clock_tree_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))
+
+# AREAS AND SHARES
+hold-buffers:
+	$(call layout_check,hold_buffers,hold_buffers,CHECK_DB=$(CHECK_DB))
+
+vt-share:
+	$(call layout_check,vt_share,vt_share,CHECK_DEF=$(CHECK_DEF))
+
+outline:
+	$(call layout_check,outline,outline,CHECK_DB=$(CHECK_DB) CHECK_START_DEF=$(PNR_DIR)/scan.def)
+
+# PORT MARGINS
+# A report for the integration documents, written to $(CHECK_REPORTS)/port_margins.rst. It
+# fails only where a port bit with logic has no constrained path.
+port-margins:
+	$(call layout_check,port_margins,port_margins,CHECK_DB=$(CHECK_DB))
