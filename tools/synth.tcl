@@ -31,6 +31,12 @@ if {[info exists env(SYNTH_KEEP)]} {
 read_rtl -top $top -parameter POLY_ORDER=$env(POLY_ORDER) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Synthesis times ideal wires, plain flops and no derate. Placed paths of the core clock came
+# out about 200 ps slower (scan flop setup, wires, 5 % derate), so its setup target is tightened
+# here, in synthesis alone. The estimator's axi_clk paths get a smaller margin for the same reason.
+set_clock_uncertainty -setup 200 [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks axi_clk]
+
 # An always-enabled clock gate would be removed, and test_mode must still reach every gate.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
