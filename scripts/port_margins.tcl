@@ -12,7 +12,15 @@ set interfaces {
 
 open_report port_margins
 load_database $corners
+
+# Clocks are propagated where a tree has been built. Before that a clock pin still drives
+# its registers directly, and its clocks are left ideal.
 set clock_tree_built 1
+foreach port {core_clk axi_clk fb_clk} {
+  if {[llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]] > 100} {
+    set clock_tree_built 0
+  }
+}
 read_sdc $constraints_dir/iqc_func.sdc
 set routed [load_parasitics port_margins]
 
@@ -114,7 +122,8 @@ file mkdir $check_reports
 set table_path $check_reports/port_margins.rst
 set table [open $table_path w]
 set parasitics [expr {$routed ? "extracted parasitics" : "parasitics estimated from placement"}]
-puts $table "Setup and hold margins in ps at each port of [file tail $database], with $parasitics,"
+set clocks [expr {$clock_tree_built ? "clocks propagated through their trees" : "ideal clocks"}]
+puts $table "Setup and hold margins in ps at each port of [file tail $database], with $parasitics, $clocks,"
 puts $table "5% OCV and the uncertainties of the functional constraints. Each figure is the worst bit of the port."
 if {[llength $idle]} {
   puts $table "These bits carry no logic and have no margin: [join [lmap bit $idle {string cat ``$bit``}] {, }]."
@@ -140,6 +149,7 @@ foreach row $rows {
 close $table
 
 # SUMMARY
+say "Clocks: [expr {$clock_tree_built ? "propagated" : "ideal, since no tree is built"}]"
 say [format "%-6s %-22s %-9s %9s %9s %9s %9s" Interface Port Direction "Setup SS" "Hold SS" "Setup FF" "Hold FF"]
 foreach row $rows {
   lassign $row interface port direction setup_ss hold_ss setup_ff hold_ff
