@@ -253,21 +253,22 @@ module xcheck_tb #(
   endtask
 
   // RESETS
+  // Each pin is held low for exactly its minimum pulse, whatever the phase of its clock.
   task automatic pulse(input int which);
     case (which)
       0: begin
         core_rst_n = 1'b0;
-        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(CORE_RESET_CYCLES * CORE_PERIOD);
         core_rst_n = 1'b1;
       end
       1: begin
         axi_rst_n = 1'b0;
-        repeat (AXI_RESET_CYCLES) @(posedge axi_clk);
+        #(AXI_RESET_CYCLES * 2 * CORE_PERIOD);
         axi_rst_n = 1'b1;
       end
       default: begin
         fb_rst_n = 1'b0;
-        repeat (FB_RESET_CYCLES) @(posedge fb_clk);
+        #(FB_RESET_CYCLES * FB_PERIOD);
         fb_rst_n = 1'b1;
       end
     endcase
