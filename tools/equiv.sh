@@ -26,7 +26,15 @@ if [ "$scan" = scan ]; then
     constants="scan_en: 0"
 fi
 gatesyn ref --top "$DESIGN_TOP" "${libs[@]}" -G "POLY_ORDER=$POLY_ORDER" "${removed[@]}" \
-    --threads "$THREADS" -o "$work/in/ref.v" $RTL_FILES
+    --threads "$THREADS" --findings "$work/findings.txt" -o "$work/in/ref.v" $RTL_FILES
+
+# Where the RTL leaves a value open (a read past the end of an array, say), any value of the
+# netlist may stand for it.
+golden_x=free
+if grep -Eq "^(x|undriven|full_case|parallel_case) " "$work/findings.txt"; then
+    golden_x=dont_care
+    grep -E "^(x|undriven|full_case|parallel_case) " "$work/findings.txt"
+fi
 
 # CANDIDATE
 # With scan stitched, scan_out is no function of the RTL: it becomes an inner wire of the copy.
@@ -57,6 +65,7 @@ sed -e "s|@TOP@|$DESIGN_TOP|" \
     -e "s|@LIBS@|${names%, }|" \
     -e "s|@CLOCKS@|${clocks%, }|" \
     -e "s|@CONSTANTS@|$constants|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$THREADS|" \
     -e "s|@WALL@|$EQUIV_WALL_S|" \
     tools/eq_job.yaml > "$work/job.yaml"
