@@ -49,11 +49,12 @@ FORCE:
 
 # flow/flow.mk adds its stages to all, names the placed netlist and DEF, and adds its own
 # checks to SIGNOFF_CHECKS.
-all: synth eq
+all: synth place eq
 
 PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 PLACED_DEF ?= $(BUILD)/pnr/placed.def
 SIGNOFF_CHECKS ?=
+export LAYOUT_VIEWER ?= openroad -no_splash -exit
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -119,7 +120,7 @@ signoff: all
 signoff-bench:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(DESIGN_TOP).bench
 
-signoff-early: $(PLACED_DEF)
+signoff-early: place
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/$(DESIGN_TOP).early
 
 signoff-early-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
