@@ -7,6 +7,9 @@ export PNR := laypnr -threads $(THREADS) -no_splash -exit
 
 # SIMULATION
 export SIM := poppy sim
+SIM_TOP = --top $(1)
+SIM_PARAMETER = -G $(1)
+SIM_THREADS = --threads $(1)
 
 # EQUIVALENCE
 export EQUIV_JOB := tools/eq_job.yaml
