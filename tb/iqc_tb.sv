@@ -110,6 +110,7 @@ module iqc_tb;
   // ERRORS
   int error_count;
   string test_name;
+  bit verbose;
 
   function automatic void fail(string message);
     error_count++;
@@ -151,18 +152,16 @@ module iqc_tb;
   end
 
   initial begin
-    longint half;
-    real target;
+    real edge_time;
     fb_clk = 1'b0;
     #0.001;
     fb_period = core_period * 15.0 / 8.0;
     fb_phase = 0.05 + ($urandom % 1000) * fb_period / 1000.0;
-    half = 0;
+    edge_time = fb_phase;
     forever begin
-      target = fb_phase + half * fb_period / 2.0;
-      #(target - $realtime);
-      fb_clk = half % 2 == 0;
-      half++;
+      #(edge_time - $realtime);
+      fb_clk = !fb_clk;
+      edge_time = edge_time + fb_period / 2.0;
     end
   end
 
@@ -232,6 +231,27 @@ module iqc_tb;
     return {1'b1, 16'(q), 16'(i)};
   endfunction
 
+  localparam int SOURCE_PATTERN = 4;           // a stored pattern, repeated
+  localparam int SOURCE_TONE_MIX = 5;          // blocks of random levels and of a slow tone in one bin
+
+  logic [32:0] pattern [2][$];
+  longint quiet_from [2];                      // valid low in this range of edges
+  longint quiet_to [2];
+  longint burst_from [2];                      // a level of its own in this range
+  longint burst_to [2];
+  int burst_level [2];
+  int skip_bin [2];
+  real tone_phase [2];
+  longint first_valid_in [2];
+
+  function automatic int draw_level(int chain);
+    int level;
+    do begin
+      level = level_low[chain] + int'($urandom % (level_high[chain] - level_low[chain] + 1));
+    end while (level / 512 == skip_bin[chain]);
+    return level;
+  endfunction
+
   function automatic logic [32:0] next_sample(int chain, longint edge_number);
     logic [32:0] sample;
     real phase;
@@ -241,21 +261,34 @@ module iqc_tb;
     phase = ($urandom % 65536) * 6.283185307179586 / 65536.0;
     case (source_mode[chain])
       SOURCE_RANDOM: sample = {1'b1, 32'($urandom)};
-      SOURCE_DISK: begin
-        level = level_low[chain] + int'($urandom % (level_high[chain] - level_low[chain] + 1));
-        sample = polar_sample(level, phase);
-      end
+      SOURCE_DISK: sample = polar_sample(draw_level(chain), phase);
       SOURCE_RAMP: begin
         position = int'((edge_number - ramp_origin[chain]) % ramp_period[chain]);
         if (position < ramp_period[chain] / 2) level = level_low[chain] + (level_high[chain] - level_low[chain]) * position / (ramp_period[chain] / 2);
         else level = level_high[chain] - (level_high[chain] - level_low[chain]) * (position - ramp_period[chain] / 2) / (ramp_period[chain] / 2);
         sample = polar_sample(level, phase);
       end
+      SOURCE_PATTERN: begin
+        position = pattern[chain].size();
+        position = int'(edge_number % position);
+        sample = pattern[chain][position];
+      end
+      SOURCE_TONE_MIX: begin
+        if ((edge_number / 64) % 2 == 0) begin
+          sample = polar_sample(draw_level(chain), phase);
+        end else begin
+          tone_phase[chain] += 0.001;
+          sample = polar_sample(2800, tone_phase[chain]);
+        end
+      end
       default: sample = {1'b0, 32'($urandom)};
     endcase
-    if (source_mode[chain] != SOURCE_IDLE && int'($urandom % 100) >= valid_percent[chain]) begin
-      sample[32] = 1'b0;
+    if (source_mode[chain] != SOURCE_IDLE && edge_number >= burst_from[chain] && edge_number < burst_to[chain]) begin
+      sample = polar_sample(burst_level[chain], phase);
     end
+    if (source_mode[chain] != SOURCE_IDLE && int'($urandom % 100) >= valid_percent[chain]) sample[32] = 1'b0;
+    if (edge_number >= quiet_from[chain] && edge_number < quiet_to[chain]) sample[32] = 1'b0;
+    if (sample[32] && first_valid_in[chain] < 0) first_valid_in[chain] = edge_number;
     return sample;
   endfunction
 
@@ -269,7 +302,10 @@ module iqc_tb;
   bit sb_pending [2];
   longint sb_last_old [2];                     // last capture edge that matched only the old bank
   longint sb_first_new [2];                    // first capture edge that matched only the new bank
+  int sb_pending_valid [2];                    // valid samples seen while a swap is pending
   bit sb_hold [2];                             // outputs wait until the bank is known
+  longint first_env_cycle [2];
+  longint first_dac_cycle [2];
   logic [49:0] sb_queue [2][$];                // {cycle[16:0], valid, q, i} of held outputs
   longint sb_queue_cycle [2][$];
   longint checked_outputs;
@@ -342,6 +378,7 @@ module iqc_tb;
     old_match = seen === with_old;
     new_match = 1'b0;
     if (sb_pending[chain]) begin
+      if (with_old[32]) sb_pending_valid[chain]++;
       expected_output(chain, edge_number, sb_next[chain], level, with_new);
       new_match = seen === with_new;
       if (old_match && !new_match) sb_last_old[chain] = edge_number;
@@ -355,7 +392,7 @@ module iqc_tb;
     if (state == 1 && seen === 33'b0) return;
     fail($sformatf("chain %0d DAC of sample (%0d, %0d) valid %b at edge %0d: expected (%0d, %0d) valid %b, seen (%0d, %0d) valid %b",
                    chain, sext16(reference(chain, edge_number) >> 0), sext16(reference(chain, edge_number) >> 16),
-                   reference(chain, edge_number) >> 32, edge_number,
+                   reference(chain, edge_number) >> 32 & 1, edge_number,
                    sext16(with_old[15:0]), sext16(with_old[31:16]), with_old[32],
                    sext16(seen[15:0]), sext16(seen[31:16]), seen[32]));
   endfunction
@@ -382,6 +419,10 @@ module iqc_tb;
   longint slot_count [2];
   int gap_slot [2];
   longint feedback_sent [2];
+  bit flood [2];                               // every slot valid with random data
+  int drop_samples [2];                        // feedback samples the observation path loses
+  int noise_lsb [2];
+  bit image_step [2];                          // image +0.3 below half scale and -0.3 above
 
   function automatic logic [31:0] observe_sample(int chain, longint cycle, logic [32:0] seen);
     logic [32:0] sample;
@@ -400,12 +441,20 @@ module iqc_tb;
     u = real'(w.u1) / 4096.0;
     h_re = image_re[chain][0] + u * (image_re[chain][1] + u * image_re[chain][2]);
     h_im = image_im[chain][0] + u * (image_im[chain][1] + u * image_im[chain][2]);
+    if (image_step[chain]) begin
+      h_re = u < 0.5 ? 0.3 : -0.3;
+      h_im = 0.0;
+    end
     y_re = real'(sext16(seen[15:0]));
     y_im = real'(sext16(seen[31:16]));
     t_re = y_re + h_re * y_re + h_im * y_im;
     t_im = y_im + h_im * y_re - h_re * y_im;
     z_i = $rtoi($floor(gain_re[chain] * t_re - gain_im[chain] * t_im + 0.5));
     z_q = $rtoi($floor(gain_re[chain] * t_im + gain_im[chain] * t_re + 0.5));
+    if (noise_lsb[chain] > 0) begin
+      z_i += int'($urandom % (2 * noise_lsb[chain] + 1)) - noise_lsb[chain];
+      z_q += int'($urandom % (2 * noise_lsb[chain] + 1)) - noise_lsb[chain];
+    end
     z_i = int'(saturate(z_i, 16));
     z_q = int'(saturate(z_q, 16));
     return {16'(z_q), 16'(z_i)};
@@ -420,11 +469,15 @@ module iqc_tb;
           gap_slot[chain] = fixed_slots[chain] ? 15 : int'($urandom % 16);
         end
         data[32 * slot +: 32] = $urandom;
-        valid[slot] = 1'b0;
-        if (slot_count[chain] % 16 != gap_slot[chain] && slot_queue[chain].size() > 0) begin
+        valid[slot] = flood[chain];
+        if (!flood[chain] && slot_count[chain] % 16 != gap_slot[chain] && slot_queue[chain].size() > 0) begin
           data[32 * slot +: 32] = slot_queue[chain].pop_front();
-          valid[slot] = 1'b1;
-          feedback_sent[chain]++;
+          if (drop_samples[chain] > 0) begin
+            drop_samples[chain]--;
+          end else begin
+            valid[slot] = 1'b1;
+            feedback_sent[chain]++;
+          end
         end
         slot_count[chain]++;
       end
@@ -440,6 +493,8 @@ module iqc_tb;
     for (int chain = 0; chain < 2; chain++) begin
       check_envelope(chain, core_cycle, env_valid[chain], env_level[chain]);
       if (env_valid[chain] === 1'b1) env_valid_count[chain]++;
+      if (env_valid[chain] === 1'b1 && first_env_cycle[chain] < 0) first_env_cycle[chain] = core_cycle + 1;
+      if (dac_valid[chain] === 1'b1 && first_dac_cycle[chain] < 0) first_dac_cycle[chain] = core_cycle + 1;
       seen = {dac_valid[chain], dac_q[chain], dac_i[chain]};
       if (dac_valid[chain] === 1'b1) dac_valid_count[chain]++;
       if (sb_hold[chain]) begin
@@ -463,102 +518,7 @@ module iqc_tb;
     if (core_cycle >= check_from_cycle && scan_out !== scan_out) fail("scan_out unknown");
   end
 
-  // AXI MASTER
-  // Inputs change at the core falling edge inside the high phase of axi_clk,
-  // and the slave's outputs are read at the core falling edge just before
-  // the next axi_clk rising edge, where they equal what that edge samples.
-  task automatic axi_drive_point();
-    do @(negedge core_clk); while (axi_clk !== 1'b1);
-  endtask
-
-  task automatic axi_sample_point();
-    do @(negedge core_clk); while (axi_clk !== 1'b0);
-  endtask
-
   longint last_response_cycle;
-
-  task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                               input int address_delay, input int data_delay, input int ready_delay,
-                               output logic [1:0] response);
-    bit address_done;
-    bit data_done;
-    bit response_done;
-    int cycle;
-    int waited;
-    address_done = 1'b0;
-    data_done = 1'b0;
-    response_done = 1'b0;
-    cycle = 0;
-    waited = 0;
-    response = 2'bxx;
-    while (!response_done) begin
-      axi_drive_point();
-      s_axi_awvalid = !address_done && cycle >= address_delay;
-      s_axi_awaddr = s_axi_awvalid ? address : 12'($urandom);
-      s_axi_wvalid = !data_done && cycle >= data_delay;
-      s_axi_wdata = s_axi_wvalid ? data : $urandom;
-      s_axi_wstrb = s_axi_wvalid ? strobe : 4'($urandom);
-      s_axi_bready = address_done && data_done && waited >= ready_delay;
-      axi_sample_point();
-      if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1'b1;
-      if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1'b1;
-      if (address_done && data_done) waited++;
-      if (s_axi_bready && s_axi_bvalid === 1'b1) begin
-        response = s_axi_bresp;
-        response_done = 1'b1;
-        last_response_cycle = core_cycle + 1;
-      end
-      cycle++;
-      if (waited > RESPONSE_LIMIT + ready_delay + 1 || cycle > 200) begin
-        fail($sformatf("AXI write to 0x%03h: no response (address %b, data %b)", address, address_done, data_done));
-        response_done = 1'b1;
-      end
-    end
-    @(posedge axi_clk);
-    #0.01;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
-  endtask
-
-  task automatic axi_read_raw(input logic [11:0] address, input int ready_delay,
-                              output logic [31:0] data, output logic [1:0] response);
-    bit address_done;
-    bit response_done;
-    int cycle;
-    int waited;
-    address_done = 1'b0;
-    response_done = 1'b0;
-    cycle = 0;
-    waited = 0;
-    data = 'x;
-    response = 2'bxx;
-    while (!response_done) begin
-      axi_drive_point();
-      s_axi_arvalid = !address_done;
-      s_axi_araddr = s_axi_arvalid ? address : 12'($urandom);
-      s_axi_rready = address_done && waited >= ready_delay;
-      axi_sample_point();
-      if (s_axi_arvalid && s_axi_arready === 1'b1) address_done = 1'b1;
-      if (address_done) waited++;
-      if (s_axi_rready && s_axi_rvalid === 1'b1) begin
-        data = s_axi_rdata;
-        response = s_axi_rresp;
-        response_done = 1'b1;
-        last_response_cycle = core_cycle + 1;
-      end
-      cycle++;
-      if (waited > RESPONSE_LIMIT + ready_delay + 1 || cycle > 200) begin
-        fail($sformatf("AXI read of 0x%03h: no response (address %b)", address, address_done));
-        response_done = 1'b1;
-      end
-    end
-    @(posedge axi_clk);
-    #0.01;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
-  endtask
-
   // AXI PROTOCOL MONITOR
   logic        last_bvalid;
   logic        last_bready;
@@ -568,9 +528,1812 @@ module iqc_tb;
   logic [31:0] last_rdata;
   logic [1:0]  last_rresp;
   bit          axi_monitor_on;
+  // REGISTER MODEL
+  logic [31:0] axi_register [int unsigned];
+  iqc_bank_model bank_model [2];
+  logic [31:0] irq_must;                       // events that must be pending
+  logic [31:0] irq_may;                        // events that may be pending
+  bit complete_known [2];
+  bit status_known [2];
+  // REGISTER ACCESS
+  // One writer and one reader serve every test, so that the access tasks
+  // are compiled once rather than at each call.
+  int unsigned write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  int          write_delays [3];
+  bit          write_request;
+  int unsigned read_address;
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+  int          read_delay;
+  bit          read_quiet;
+  bit          read_request;
+  // Origin of the reference index: capture edge of sample n = 0, or -1.
+  longint index_origin;
+  // ESTIMATOR AND CAPTURE HELPERS
+  int est_updates;
+  int est_code;
+  localparam int FEEDBACK_PATH = 26;           // DAC pin to a drained FIFO sample, in samples
+  localparam logic [31:0] EST_EVENTS = (32'b1 << EV_EST_DONE) | (32'b1 << EV_EST_ERROR);
+  // TEST: WORKLOAD
+  // Both chains at full rate while the estimator converges on the modelled
+  // image of each chain in turn, twice, then the ring is read back.
+  localparam real IMAGE_LIMIT = 0.0056;        // -45 dBc at every bin centre
+
+  // BENCH STEPS
+  // Tasks live in a class so that the simulator compiles each once instead
+  // of inlining it at every call.
+  class steps;
+
+    // AXI MASTER
+    // Inputs change at the core falling edge inside the high phase of axi_clk,
+    // and the slave's outputs are read at the core falling edge just before
+    // the next axi_clk rising edge, where they equal what that edge samples.
+    static task automatic axi_drive_point();
+      do @(negedge core_clk); while (axi_clk !== 1'b1);
+    endtask
+
+    static task automatic axi_sample_point();
+      do @(negedge core_clk); while (axi_clk !== 1'b0);
+    endtask
+
+    static task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int address_delay, input int data_delay, input int ready_delay,
+                                 output logic [1:0] response);
+      bit address_done;
+      bit data_done;
+      bit response_done;
+      int cycle;
+      int waited;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      response_done = 1'b0;
+      cycle = 0;
+      waited = 0;
+      response = 2'bxx;
+      while (!response_done) begin
+        axi_drive_point();
+        s_axi_awvalid = !address_done && cycle >= address_delay;
+        s_axi_awaddr = s_axi_awvalid ? address : 12'($urandom);
+        s_axi_wvalid = !data_done && cycle >= data_delay;
+        s_axi_wdata = s_axi_wvalid ? data : $urandom;
+        s_axi_wstrb = s_axi_wvalid ? strobe : 4'($urandom);
+        s_axi_bready = address_done && data_done && waited >= ready_delay;
+        axi_sample_point();
+        if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1'b1;
+        if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1'b1;
+        if (address_done && data_done) waited++;
+        if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+          response = s_axi_bresp;
+          response_done = 1'b1;
+          last_response_cycle = core_cycle + 1;
+        end
+        cycle++;
+        if (waited > RESPONSE_LIMIT + ready_delay + 1 || cycle > 200) begin
+          fail($sformatf("AXI write to 0x%03h: no response (address %b, data %b)", address, address_done, data_done));
+          response_done = 1'b1;
+        end
+      end
+      @(posedge axi_clk);
+      #0.01;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+    endtask
+
+    static task automatic axi_read_raw(input logic [11:0] address, input int ready_delay,
+                                output logic [31:0] data, output logic [1:0] response);
+      bit address_done;
+      bit response_done;
+      int cycle;
+      int waited;
+      address_done = 1'b0;
+      response_done = 1'b0;
+      cycle = 0;
+      waited = 0;
+      data = 'x;
+      response = 2'bxx;
+      while (!response_done) begin
+        axi_drive_point();
+        s_axi_arvalid = !address_done;
+        s_axi_araddr = s_axi_arvalid ? address : 12'($urandom);
+        s_axi_rready = address_done && waited >= ready_delay;
+        axi_sample_point();
+        if (s_axi_arvalid && s_axi_arready === 1'b1) address_done = 1'b1;
+        if (address_done) waited++;
+        if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+          data = s_axi_rdata;
+          response = s_axi_rresp;
+          response_done = 1'b1;
+          last_response_cycle = core_cycle + 1;
+        end
+        cycle++;
+        if (waited > RESPONSE_LIMIT + ready_delay + 1 || cycle > 200) begin
+          fail($sformatf("AXI read of 0x%03h: no response (address %b)", address, address_done));
+          response_done = 1'b1;
+        end
+      end
+      @(posedge axi_clk);
+      #0.01;
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+    endtask
+
+    static function automatic void axi_registers_reset();
+      int unsigned offsets [$];
+      offsets = '{REG_IRQ_ENABLE, REG_EST_CTRL, REG_EST_CFG, REG_EST_COND};
+      for (int chain = 0; chain < 2; chain++) begin
+        offsets.push_back(chain_reg(chain, CH_CTRL));
+        offsets.push_back(chain_reg(chain, CH_LOOP_DELAY));
+        offsets.push_back(chain_reg(chain, CH_CAPTURE_CFG));
+        offsets.push_back(chain_reg(chain, CH_LAG_MIN_ENERGY));
+        offsets.push_back(chain_reg(chain, CH_SNAP_INDEX));
+      end
+      axi_register.delete();
+      foreach (offsets[index]) axi_register[offsets[index]] = axi_reset_value(offsets[index]);
+      irq_must = '0;
+      irq_may = '0;
+    endfunction
+
+    static function automatic logic [31:0] strobe_mask(logic [3:0] strobe);
+      return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    endfunction
+
+    static function automatic int chain_of(int unsigned address);
+      return int'((address >> 8) - 1);
+    endfunction
+
+    // Model update for a write answered OKAY; returns the events it raises.
+    static function automatic logic [31:0] model_write(int unsigned address, logic [31:0] data, logic [3:0] strobe);
+      int unsigned offset;
+      int unsigned local_offset;
+      int chain;
+      logic [31:0] mask;
+      logic [31:0] events;
+      offset = address & 'hFFC;
+      mask = strobe_mask(strobe);
+      events = '0;
+      if (axi_register.exists(offset)) begin
+        axi_register[offset] = (axi_register[offset] & ~(mask & axi_write_mask(offset))) | (data & mask & axi_write_mask(offset));
+        if (offset >= 'h100 && (offset & 'hFF) == CH_CTRL) bank_model[chain_of(offset)].set_source(axi_register[offset][0]);
+        return events;
+      end
+      if (offset == REG_IRQ_STATUS) begin
+        irq_must &= ~(data & mask);
+        return events;
+      end
+      if (offset < 'h100 || offset >= 'h300) return events;
+      chain = chain_of(offset);
+      local_offset = offset & 'hFF;
+      if (local_offset == CH_CMD && strobe[0] && data[0]) begin
+        events = bank_model[chain].software_swap() << (8 * chain);
+      end
+      if (local_offset >= CH_SHADOW && local_offset < CH_SHADOW + 8 * (order + 1)) begin
+        events = bank_model[chain].software_write((local_offset - CH_SHADOW) / 8, (local_offset / 4) % 2, data, strobe) << (8 * chain);
+      end
+      return events;
+    endfunction
+
+    // Expected read value, with a mask of the bits that the model knows.
+    static function automatic void model_read(int unsigned address, output logic [31:0] value, output logic [31:0] known);
+      int unsigned offset;
+      int unsigned local_offset;
+      int chain;
+      int k;
+      offset = address & 'hFFC;
+      value = '0;
+      known = '1;
+      if (!is_mapped(offset, order)) return;
+      if (offset == REG_ID) begin
+        value = {24'h495143, 4'd1, 4'(order)};
+        return;
+      end
+      if (axi_register.exists(offset)) begin
+        value = axi_register[offset];
+        return;
+      end
+      case (offset)
+        REG_EST_CMD: return;
+        REG_IRQ_STATUS: begin
+          value = irq_must;
+          known = ~(irq_may & ~irq_must);
+          return;
+        end
+        REG_RESET_STATUS, REG_EST_STATUS: begin
+          known = '0;
+          return;
+        end
+        default: ;
+      endcase
+      chain = chain_of(offset);
+      local_offset = offset & 'hFF;
+      if (local_offset == CH_CMD) return;
+      if (local_offset == CH_STATUS) begin
+        value[0] = bank_model[chain].complete();
+        value[16] = bank_model[chain].src_effective;
+        known = {15'b0, status_known[chain], 15'b0, status_known[chain] && complete_known[chain]};
+        return;
+      end
+      if (local_offset >= CH_SHADOW && local_offset < CH_SHADOW + 8 * (order + 1)) begin
+        k = (local_offset - CH_SHADOW) / 8;
+        value = 32'(sext18(bank_part(bank_model[chain].shadow, k, (local_offset / 4) % 2)));
+        return;
+      end
+      if (local_offset >= CH_ACTIVE && local_offset < CH_ACTIVE + 8 * (order + 1)) begin
+        k = (local_offset - CH_ACTIVE) / 8;
+        value = 32'(sext18(bank_part(bank_model[chain].active, k, (local_offset / 4) % 2)));
+        return;
+      end
+      known = '0;
+    endfunction
+
+    // Expected response: 0 OKAY, 1 SLVERR, 2 either (core reset window).
+    static function automatic int expected_response(int unsigned address);
+      if (!is_mapped(address, order)) return 1;
+      if (!is_core_register(address)) return 0;
+      return core_access_state(last_response_cycle);
+    endfunction
+
+    // C registers answer SLVERR from at most 4 axi edges after core_rst_n
+    // falls until at most 6 axi edges after it rises. The response is judged
+    // at the edge that raised BVALID or RVALID, two core edges before the
+    // handshake that the master sees.
+    static function automatic int core_access_state(longint response_edge);
+      longint fall;
+      longint rise;
+      int state;
+      state = 0;
+      for (int index = 0; index < core_fall.size(); index++) begin
+        fall = core_fall[index];
+        rise = index < core_rise.size() ? core_rise[index] : 64'h3FFF_FFFF_FFFF_FFFF;
+        if (response_edge >= fall + 11 && response_edge <= rise + 6) return 1;
+        if (response_edge > fall && response_edge <= rise + 16) state = 2;
+      end
+      return state;
+    endfunction
+
+    static task automatic reg_write(input int unsigned address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                             input int address_delay = 0, input int data_delay = 0, input int ready_delay = 0);
+      wait (!write_request);
+      write_address = address;
+      write_data = data;
+      write_strobe = strobe;
+      write_delays[0] = address_delay;
+      write_delays[1] = data_delay;
+      write_delays[2] = ready_delay;
+      write_request = 1'b1;
+      wait (!write_request);
+    endtask
+
+    static task automatic reg_read_response(input int unsigned address, output logic [31:0] data, output logic [1:0] response,
+                                     input int ready_delay = 0);
+      wait (!read_request);
+      read_address = address;
+      read_delay = ready_delay;
+      read_quiet = 1'b0;
+      read_request = 1'b1;
+      wait (!read_request);
+      data = read_data;
+      response = read_response;
+    endtask
+
+    static task automatic reg_read(input int unsigned address, output logic [31:0] data, input int ready_delay = 0);
+      logic [1:0] response;
+      reg_read_response(address, data, response, ready_delay);
+    endtask
+
+    static task automatic reg_read_quiet(input int unsigned address, output logic [31:0] data, output logic [1:0] response);
+      wait (!read_request);
+      read_address = address;
+      read_delay = 0;
+      read_quiet = 1'b1;
+      read_request = 1'b1;
+      wait (!read_request);
+      data = read_data;
+      response = read_response;
+    endtask
+
+    static task automatic serve_write(input int unsigned address, input logic [31:0] data, input logic [3:0] strobe,
+                               input int address_delay, input int data_delay, input int ready_delay);
+      logic [1:0] response;
+      int expected;
+      logic [31:0] events;
+      bit predicted_swap [2];
+      for (int chain = 0; chain < 2; chain++) predicted_swap[chain] = 1'b0;
+      // A swap is put to the scoreboard before the write is sent, because the
+      // new bank can reach the DAC pins before the response.
+      if ((address & 'hFFC) >= 'h100 && (address & 'hFFC) < 'h300 && (address & 'hFC) == CH_CMD && strobe[0] && data[0]
+          && !bank_model[chain_of(address)].src_effective && bank_model[chain_of(address)].complete()) begin
+        predicted_swap[chain_of(address)] = 1'b1;
+        sb_next[chain_of(address)] = bank_model[chain_of(address)].shadow;
+        sb_pending[chain_of(address)] = 1'b1;
+        sb_pending_valid[chain_of(address)] = 0;
+        sb_last_old[chain_of(address)] = -1;
+        sb_first_new[chain_of(address)] = -1;
+      end
+      axi_write_raw(12'(address), data, strobe, address_delay, data_delay, ready_delay, response);
+      if (verbose) note($sformatf("write 0x%03h = 0x%08h strobe %b: %b at edge %0d", address, data, strobe, response, last_response_cycle));
+      expected = expected_response(address);
+      for (int chain = 0; chain < 2; chain++) begin
+        if (predicted_swap[chain] && response === RESP_SLVERR && sb_first_new[chain] >= 0) begin
+          fail($sformatf("chain %0d: swap answered SLVERR, but the DAC switched banks at edge %0d", chain, sb_first_new[chain]));
+        end
+      end
+      if (expected == 0 && response !== RESP_OKAY || expected == 1 && response !== RESP_SLVERR) begin
+        fail($sformatf("write 0x%08h to 0x%03h strobe %b: response %b, expected %s", data, address, strobe, response,
+                       expected == 0 ? "OKAY" : "SLVERR"));
+      end
+      if (response === RESP_OKAY) begin
+        events = model_write(address, data, strobe);
+        irq_must |= events;
+      end else begin
+        for (int chain = 0; chain < 2; chain++) begin
+          if (predicted_swap[chain] && sb_pending[chain]) sb_pending[chain] = 1'b0;
+        end
+      end
+    endtask
+
+    static task automatic serve_read(input int unsigned address, output logic [31:0] data, output logic [1:0] response,
+                              input int ready_delay);
+      int expected;
+      logic [31:0] value;
+      logic [31:0] known;
+      axi_read_raw(12'(address), ready_delay, data, response);
+      if (verbose) note($sformatf("read 0x%03h: 0x%08h %b", address, data, response));
+      expected = expected_response(address);
+      if (expected == 0 && response !== RESP_OKAY || expected == 1 && response !== RESP_SLVERR) begin
+        fail($sformatf("read of 0x%03h: response %b, expected %s", address, response, expected == 0 ? "OKAY" : "SLVERR"));
+      end
+      if (response === RESP_OKAY) begin
+        model_read(address, value, known);
+        if (((data ^ value) & known) !== 32'b0) begin
+          fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h in bits 0x%08h", address, data, value, known));
+        end
+      end
+    endtask
+
+    // COEFFICIENTS
+    static function automatic bank_t random_bank(int style);
+      bank_t bank;
+      int magnitude_bits;
+      bank = '0;
+      for (int k = 0; k <= order; k++) begin
+        for (int part = 0; part < 2; part++) begin
+          case (style)
+            0: bank = bank_set(bank, k, part, 18'($urandom));                                   // full range
+            1: bank = bank_set(bank, k, part, 18'(int'($urandom % 16384) - 8192));             // within 0.0625
+            2: bank = bank_set(bank, k, part, ($urandom % 2) ? 18'h1FFFF : 18'h20000);           // saturating
+            default: begin
+              magnitude_bits = 1 + int'($urandom % 17);
+              bank = bank_set(bank, k, part, 18'(int'($urandom % (1 << magnitude_bits)) - (1 << (magnitude_bits - 1))));
+            end
+          endcase
+        end
+      end
+      return bank;
+    endfunction
+
+    static task automatic load_shadow(int chain, bank_t bank);
+      for (int k = 0; k <= order; k++) begin
+        reg_write(chain_reg(chain, CH_SHADOW + 8 * k), 32'(sext18(bank.re[k])));
+        reg_write(chain_reg(chain, CH_SHADOW + 8 * k + 4), 32'(sext18(bank.im[k])));
+      end
+    endtask
+
+    // Checks SWAP_INDEX against the switch that the scoreboard saw.
+    static task automatic check_swap_index(int chain);
+      logic [31:0] index;
+      longint edge_number;
+      repeat (2 * DAC_LATENCY + 4) @(negedge core_clk);
+      reg_read(chain_reg(chain, CH_SWAP_INDEX), index);
+      if (sb_pending[chain]) begin
+        if (sb_pending_valid[chain] > 8) fail($sformatf("chain %0d: swap answered but the DAC never showed the new bank", chain));
+        return;
+      end
+      if (sb_first_new[chain] < 0) return;
+      if (index_origin < 0) begin
+        index_origin = sb_first_new[chain] - longint'(index);
+        if (sb_last_old[chain] + 1 != sb_first_new[chain]) index_origin = -1;
+        else if (core_rise.size() > 0 && (index_origin < core_rise[core_rise.size() - 1] + 3 || index_origin > core_rise[core_rise.size() - 1] + 6)) begin
+          fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, but the core reset was released after edge %0d",
+                         chain, index, index_origin, core_rise[core_rise.size() - 1]));
+        end
+        return;
+      end
+      edge_number = index_origin + longint'(index);
+      if (edge_number <= sb_last_old[chain] || edge_number > sb_first_new[chain]) begin
+        fail($sformatf("chain %0d: SWAP_INDEX %0d is core edge %0d, but the DAC switched banks between edges %0d and %0d",
+                       chain, index, edge_number, sb_last_old[chain], sb_first_new[chain]));
+      end
+    endtask
+
+    // RESETS
+    static task automatic core_reset_pulse(int cycles);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_fall.push_back(core_cycle);
+      if (verbose) note("core_rst_n falls");
+      repeat (cycles) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_rise.push_back(core_cycle);
+      if (verbose) note("core_rst_n rises");
+      index_origin = -1;
+      for (int chain = 0; chain < 2; chain++) begin
+        bank_model[chain].core_reset(axi_register[chain_reg(chain, CH_CTRL)][0]);
+      end
+    endtask
+
+    // Bench state, then every reset from the start.
+    static task automatic start_bench();
+      order = 3;
+      error_count = 0;
+      checked_outputs = 0;
+      index_origin = -1;
+      check_from_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
+      core_fall.delete();
+      core_rise.delete();
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      core_rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      fb_rst_n = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      s_axi_awaddr = '0;
+      s_axi_wdata = '0;
+      s_axi_wstrb = '0;
+      s_axi_araddr = '0;
+      axi_monitor_on = 1'b0;
+      write_request = 1'b0;
+      read_request = 1'b0;
+      last_bvalid = 1'b0;
+      last_rvalid = 1'b0;
+      last_bready = 1'b0;
+      last_rready = 1'b0;
+      last_bresp = '0;
+      last_rresp = '0;
+      last_rdata = '0;
+      for (int chain = 0; chain < 2; chain++) begin
+        source_mode[chain] = SOURCE_IDLE;
+        valid_percent[chain] = 100;
+        level_low[chain] = 0;
+        level_high[chain] = 4095;
+        ramp_period[chain] = 512;
+        ramp_origin[chain] = 0;
+        sample_queue[chain].delete();
+        pattern[chain].delete();
+        quiet_from[chain] = -1;
+        quiet_to[chain] = -1;
+        burst_from[chain] = -1;
+        burst_to[chain] = -1;
+        burst_level[chain] = 0;
+        skip_bin[chain] = -1;
+        tone_phase[chain] = 0.0;
+        first_valid_in[chain] = -1;
+        image_step[chain] = 1'b0;
+        sb_bank[chain] = '0;
+        sb_next[chain] = '0;
+        sb_pending[chain] = 1'b0;
+        sb_hold[chain] = 1'b0;
+        sb_last_old[chain] = -1;
+        sb_first_new[chain] = -1;
+        sb_queue[chain].delete();
+        sb_queue_cycle[chain].delete();
+        env_valid_count[chain] = 0;
+        dac_valid_count[chain] = 0;
+        observe[chain] = 1'b0;
+        observe_delay[chain] = 0;
+        fixed_slots[chain] = 1'b0;
+        delay_line[chain].delete();
+        slot_queue[chain].delete();
+        slot_count[chain] = 0;
+        gap_slot[chain] = 0;
+        feedback_sent[chain] = 0;
+        flood[chain] = 1'b0;
+        drop_samples[chain] = 0;
+        noise_lsb[chain] = 0;
+        complete_known[chain] = 1'b1;
+        first_env_cycle[chain] = -1;
+        first_dac_cycle[chain] = -1;
+        gain_re[chain] = 1.0;
+        gain_im[chain] = 0.0;
+        for (int k = 0; k < 3; k++) begin
+          image_re[chain][k] = 0.0;
+          image_im[chain][k] = 0.0;
+        end
+        dfe_valid[chain] = 1'b0;
+        dfe_i[chain] = '0;
+        dfe_q[chain] = '0;
+        fb_valid[chain] = '0;
+        fb_data[chain] = '0;
+      end
+      axi_registers_reset();
+      for (int chain = 0; chain < 2; chain++) begin
+        bank_model[chain] = new(order);
+        status_known[chain] = 1'b1;
+      end
+      est_updates = 0;
+      est_code = 0;
+
+      // all resets from time zero
+      core_fall.push_back(-20);
+      repeat (24) @(negedge core_clk);
+      check_from_cycle = core_cycle;
+      axi_rst_n = 1'b1;
+      fb_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      core_rise.push_back(core_cycle);
+      if (verbose) note("core_rst_n rises");
+      repeat (16) @(negedge core_clk);
+      axi_monitor_on = 1'b1;
+      read_order();
+    endtask
+
+    static task automatic read_order();
+      logic [31:0] id;
+      logic [1:0] response;
+      reg_read_quiet(REG_ID, id, response);
+      if (response !== RESP_OKAY || id[31:4] !== 28'h4951431) begin
+        fail($sformatf("ID reads 0x%08h with response %b", id, response));
+      end else if (id[3:0] < 2 || id[3:0] > 4) begin
+        fail($sformatf("ID gives POLY_ORDER %0d", id[3:0]));
+      end else begin
+        order = int'(id[3:0]);
+      end
+      for (int chain = 0; chain < 2; chain++) bank_model[chain] = new(order);
+    endtask
+
+    static task automatic finish_bench();
+      repeat (DAC_LATENCY + 8) @(negedge core_clk);
+      for (int chain = 0; chain < 2; chain++) begin
+        if (sb_hold[chain]) begin
+          sb_hold[chain] = 1'b0;
+          release_held(chain);
+        end
+      end
+      note($sformatf("%0d DAC outputs checked", checked_outputs));
+      if (checked_outputs == 0) fail("no output was checked");
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", error_count);
+      $finish;
+    endtask
+
+    // TEST: CORNERS
+    // Directed full-scale samples and random ones against random, small and
+    // saturating banks on both chains.
+    static task automatic test_corners();
+      int corner_i [$];
+      int corner_q [$];
+      bank_t bank;
+      corner_i = '{32767, -32768, 30000, 23170, 0, -32768, 32767, -32767, 0, 23170, -23170, 1, -1, 0};
+      corner_q = '{0, -32768, 30000, 23170, 32767, 32767, -32768, -32767, -32768, -23170, 23170, 0, -1, 0};
+      for (int round = 0; round < 8; round++) begin
+        for (int chain = 0; chain < 2; chain++) begin
+          bank = random_bank(round % 4);
+          if (round == 6) begin
+            bank = '0;
+            for (int k = 0; k <= order; k++) begin
+              bank.re[k] = 18'h1FFFF;
+              bank.im[k] = 18'h20000;
+            end
+          end
+          load_shadow(chain, bank);
+          reg_write(chain_reg(chain, CH_CMD), 32'h1);
+          check_swap_index(chain);
+        end
+        for (int chain = 0; chain < 2; chain++) begin
+          for (int index = 0; index < corner_i.size(); index++) begin
+            sample_queue[chain].push_back({1'b1, 16'(corner_q[index]), 16'(corner_i[index])});
+            sample_queue[chain].push_back({1'b1, 16'(corner_i[index]), 16'(corner_q[index])});
+            sample_queue[chain].push_back({1'b0, 16'(corner_q[index]), 16'(corner_i[index])});
+          end
+          source_mode[chain] = SOURCE_RANDOM;
+          valid_percent[chain] = 90;
+        end
+        repeat (300) @(negedge core_clk);
+        for (int chain = 0; chain < 2; chain++) source_mode[chain] = SOURCE_DISK;
+        repeat (200) @(negedge core_clk);
+      end
+    endtask
+
+    static function automatic logic [31:0] chain_events(int chain, logic [5:0] bits);
+      return 32'(bits) << (8 * chain);
+    endfunction
+
+    static function automatic void image_model(int chain);
+      observe[chain] = 1'b1;
+      if (chain == 0) begin
+        image_re[0] = '{0.030, -0.020, 0.015};
+        image_im[0] = '{-0.020, 0.025, 0.010};
+        gain_re[0] = 0.5266;
+        gain_im[0] = 0.2877;
+      end else begin
+        image_re[1] = '{-0.025, 0.020, -0.010};
+        image_im[1] = '{0.015, 0.010, 0.020};
+        gain_re[1] = 0.7;
+        gain_im[1] = -0.2;
+      end
+    endfunction
+
+    // The bank that cancels the modelled image, c = -h, on the coefficient grid.
+    static function automatic bank_t cancelling_bank(int chain);
+      bank_t bank;
+      bank = '0;
+      for (int k = 0; k < 3 && k <= order; k++) begin
+        bank.re[k] = 18'($rtoi($floor(-image_re[chain][k] * 131072.0 + 0.5)));
+        bank.im[k] = 18'($rtoi($floor(-image_im[chain][k] * 131072.0 + 0.5)));
+      end
+      return bank;
+    endfunction
+
+    // Residual image ratio |d| = |(c + h) / (1 + h conj c)| at a level.
+    static function automatic real residual_image(int chain, bank_t bank, int level);
+      powers_t w;
+      int cr;
+      int ci;
+      real u;
+      real c_re;
+      real c_im;
+      real h_re;
+      real h_im;
+      real n_re;
+      real n_im;
+      real d_re;
+      real d_im;
+      w = powers(level * 8 + 4, 0);
+      coefficient(bank, order, w, cr, ci);
+      c_re = cr / 131072.0;
+      c_im = ci / 131072.0;
+      u = real'(w.u1) / 4096.0;
+      h_re = image_re[chain][0] + u * (image_re[chain][1] + u * image_re[chain][2]);
+      h_im = image_im[chain][0] + u * (image_im[chain][1] + u * image_im[chain][2]);
+      n_re = c_re + h_re;
+      n_im = c_im + h_im;
+      d_re = 1.0 + h_re * c_re + h_im * c_im;
+      d_im = h_im * c_re - h_re * c_im;
+      return $sqrt((n_re * n_re + n_im * n_im) / (d_re * d_re + d_im * d_im));
+    endfunction
+
+    static function automatic real worst_image(int chain, bank_t bank, int bin_mask);
+      real worst;
+      real value;
+      worst = 0.0;
+      for (int b = 0; b < 8; b++) begin
+        if (bin_mask[b]) begin
+          value = residual_image(chain, bank, 512 * b + 256);
+          if (value > worst) worst = value;
+        end
+      end
+      return worst;
+    endfunction
+
+    static function automatic real decibels(real ratio);
+      return ratio > 0.0 ? 20.0 * $log10(ratio) : -200.0;
+    endfunction
+
+    static task automatic observe_chain(int chain, int delay);
+      image_model(chain);
+      observe_delay[chain] = delay - FEEDBACK_PATH;
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'(delay));
+    endtask
+
+    static task automatic capture_config(int chain, int length, int spacing, logic [31:0] energy);
+      reg_write(chain_reg(chain, CH_CAPTURE_CFG), 32'(length) | 32'(spacing) << 16);
+      reg_write(chain_reg(chain, CH_LAG_MIN_ENERGY), energy);
+    endtask
+
+    static task automatic estimator_config(int min_pairs, int max_captures, int min_weight, int cond_frac = 'h100);
+      reg_write(REG_EST_CFG, 32'(min_pairs) | 32'(max_captures) << 8 | 32'(min_weight) << 16);
+      reg_write(REG_EST_COND, 32'(cond_frac));
+    endtask
+
+    static task automatic set_source(int chain, bit source);
+      logic [31:0] control;
+      control = axi_register[chain_reg(chain, CH_CTRL)];
+      control[0] = source;
+      reg_write(chain_reg(chain, CH_CTRL), control);
+    endtask
+
+    static task automatic read_bank(int chain, int unsigned base, output bank_t bank);
+      logic [31:0] value;
+      logic [1:0] response;
+      bank = '0;
+      for (int k = 0; k <= order; k++) begin
+        for (int part = 0; part < 2; part++) begin
+          reg_read_quiet(chain_reg(chain, base + 8 * k + 4 * part), value, response);
+          if (response !== RESP_OKAY) fail($sformatf("chain %0d: coefficient read at 0x%03h answered %b", chain, base + 8 * k + 4 * part, response));
+          if (value[31:17] !== {15{value[17]}}) fail($sformatf("chain %0d: coefficient 0x%08h not sign-extended", chain, value));
+          bank = bank_set(bank, k, part, value[17:0]);
+        end
+      end
+    endtask
+
+    static task automatic start_update(int chain, int mu_shift, bit automatic_mode = 1'b0, bit ring_wait = 1'b1);
+      logic [31:0] status;
+      int tries;
+      // A capture is refused until the ring holds 512 samples.
+      tries = 0;
+      while (ring_wait && tries < 100) begin
+        read_status(chain, status);
+        if (status[3] === 1'b1) break;
+        wait_cycles(32);
+        tries++;
+      end
+      reg_write(REG_EST_CTRL, 32'(chain) | 32'(automatic_mode) << 1 | 32'(mu_shift) << 4);
+      irq_may |= EST_EVENTS | chain_events(chain, 6'b011011);
+      sb_hold[chain] = 1'b1;
+      reg_write(REG_EST_CMD, 32'h1);
+    endtask
+
+    static task automatic wait_update(output int code, output logic [31:0] status, input int limit = 80000);
+      int waited;
+      waited = 0;
+      do begin
+        repeat (64) @(negedge core_clk);
+        waited += 64;
+        reg_read(REG_EST_STATUS, status);
+      end while (status[0] === 1'b1 && waited < limit);
+      if (status[0] !== 1'b0) fail($sformatf("estimator still busy after %0d cycles", waited));
+      code = int'(status[7:4]);
+    endtask
+
+    // Brings the model up to date after an update and releases the held
+    // outputs, with the new bank as the expected switch when it was swapped.
+    static task automatic conclude_update(int chain, int code, logic [31:0] status);
+      bank_t active;
+      bank_t shadow;
+      read_bank(chain, CH_ACTIVE, active);
+      read_bank(chain, CH_SHADOW, shadow);
+      if (code == EST_UPDATED) begin
+        est_updates++;
+        if (active !== shadow) fail($sformatf("chain %0d: after an update the active bank differs from the shadow bank", chain));
+        bank_model[chain].active = active;
+        bank_model[chain].written = 0;
+        sb_next[chain] = active;
+        sb_pending[chain] = 1'b1;
+        sb_pending_valid[chain] = 0;
+        sb_last_old[chain] = -1;
+        sb_first_new[chain] = -1;
+        irq_must |= chain_events(chain, 6'b000001) | (32'b1 << EV_EST_DONE);
+      end else begin
+        if (active !== bank_model[chain].active) fail($sformatf("chain %0d: update ended with code %0d but the active bank changed", chain, code));
+        if (code >= EST_FEW_BINS && code <= EST_ABORTED && shadow !== bank_model[chain].shadow) begin
+          fail($sformatf("chain %0d: update ended with code %0d but the shadow bank changed", chain, code));
+        end
+        if (code >= EST_FEW_BINS && code <= EST_REFUSED) irq_must |= 32'b1 << EV_EST_ERROR;
+        if (code >= EST_CANCELLED && bank_model[chain].src_effective) complete_known[chain] = 1'b0;
+      end
+      bank_model[chain].shadow = shadow;
+      if (status[31:16] !== 16'(est_updates)) fail($sformatf("EST_STATUS.UPDATES %0d, expected %0d", status[31:16], est_updates));
+      sb_hold[chain] = 1'b0;
+      release_held(chain);
+      if (code == EST_UPDATED) check_swap_index(chain);
+    endtask
+
+    static task automatic run_update(input int chain, input int mu_shift, output int code, output logic [31:0] status,
+                                     input bit ring_wait = 1'b1);
+      start_update(chain, mu_shift, 1'b0, ring_wait);
+      wait_update(code, status);
+      conclude_update(chain, code, status);
+    endtask
+
+    static task automatic expect_code(string what, int code, int expected);
+      if (code != expected) fail($sformatf("%s: estimator code %0d, expected %0d", what, code, expected));
+    endtask
+
+    static task automatic read_counts(int chain, output int counts [8]);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(chain_reg(chain, CH_BIN_COUNT_LO), low);
+      reg_read(chain_reg(chain, CH_BIN_COUNT_HI), high);
+      for (int b = 0; b < 4; b++) begin
+        counts[b] = int'(low[8 * b +: 8]);
+        counts[b + 4] = int'(high[8 * b +: 8]);
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (counts[b] > 32) fail($sformatf("chain %0d: bin %0d count %0d", chain, b, counts[b]));
+      end
+    endtask
+
+    static task automatic read_status(int chain, output logic [31:0] status);
+      reg_read(chain_reg(chain, CH_STATUS), status);
+    endtask
+
+    static task automatic clear_events();
+      logic [31:0] value;
+      reg_read(REG_IRQ_STATUS, value);
+      reg_write(REG_IRQ_STATUS, value);
+    endtask
+
+    static task automatic check_events(string what);
+      logic [31:0] value;
+      reg_read(REG_IRQ_STATUS, value);
+    endtask
+
+    static task automatic wait_cycles(int cycles);
+      repeat (cycles) @(negedge core_clk);
+    endtask
+
+    static task automatic wait_axi_phase(int phase);
+      do @(negedge core_clk); while (axi_clk !== 1'b1 || axi_cycle % 15 != phase);
+    endtask
+
+    static task automatic traffic(int chain, int mode, int low = 0, int high = 3900);
+      source_mode[chain] = mode;
+      level_low[chain] = low;
+      level_high[chain] = high;
+      valid_percent[chain] = 100;
+    endtask
+
+    // Origin of the reference index from the ring: the newest slot after a
+    // freeze must hold the sample taken at its edge.
+    static task automatic check_ring(int chain, int slots);
+      logic [31:0] head;
+      logic [31:0] data;
+      logic [31:0] status;
+      longint frozen_at;
+      longint newest;
+      longint index;
+      int slot;
+      logic [32:0] sample;
+      reg_write(chain_reg(chain, CH_CTRL), axi_register[chain_reg(chain, CH_CTRL)] | 32'h2);
+      frozen_at = last_response_cycle;
+      reg_read(chain_reg(chain, CH_SNAP_HEAD), head);
+      if (head[0] !== 1'b0 || head[31:9] !== '0) fail($sformatf("chain %0d: SNAP_HEAD 0x%08h", chain, head));
+      read_status(chain, status);
+      if (status[3] !== 1'b0) fail($sformatf("chain %0d: RING_READY set while frozen", chain));
+      if (index_origin < 0) begin
+        note("ring not checked: reference index origin unknown");
+      end else begin
+        newest = frozen_at - index_origin;
+        while ((newest % 512) != ((int'(head[8:0]) + 511) % 512)) newest--;
+        for (int read_index = 0; read_index < slots; read_index++) begin
+          slot = read_index < 2 ? (int'(head[8:0]) + 511 * read_index) % 512 : int'($urandom % 512);
+          reg_write(chain_reg(chain, CH_SNAP_INDEX), 32'(slot));
+          reg_read(chain_reg(chain, CH_SNAP_DATA), data);
+          index = newest - ((int'(head[8:0]) + 511 - slot) % 512);
+          sample = reference(chain, index_origin + index);
+          if (data !== sample[31:0]) begin
+            fail($sformatf("chain %0d: ring slot %0d holds 0x%08h, expected 0x%08h (sample n = %0d)", chain, slot, data, sample[31:0], index));
+          end
+        end
+      end
+      reg_read(chain_reg(chain, CH_SNAP_HEAD), data);
+      if (data !== head) fail($sformatf("chain %0d: SNAP_HEAD moved from %0d to %0d while frozen", chain, head, data));
+      reg_write(chain_reg(chain, CH_CTRL), axi_register[chain_reg(chain, CH_CTRL)] & ~32'h2);
+    endtask
+
+    static task automatic software_swap(int chain, bank_t bank);
+      load_shadow(chain, bank);
+      reg_write(chain_reg(chain, CH_CMD), 32'h1);
+      check_swap_index(chain);
+    endtask
+
+    static task automatic test_workload();
+      int code;
+      logic [31:0] status;
+      longint start_cycle;
+      longint valid_before [2];
+      real image_before;
+      real after;
+      real rate;
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+      wait_cycles(DAC_LATENCY + 4);
+      for (int chain = 0; chain < 2; chain++) begin
+        if (first_env_cycle[chain] < 0 || first_dac_cycle[chain] < 0) fail($sformatf("chain %0d: no valid output", chain));
+      end
+      $display("FIGURE envelope_latency_cycles %0d", first_env_cycle[0] - first_valid_in[0]);
+      $display("FIGURE output_latency_cycles %0d", first_dac_cycle[0] - first_valid_in[0]);
+      for (int chain = 0; chain < 2; chain++) begin
+        if (first_env_cycle[chain] - first_valid_in[chain] != ENV_LATENCY) fail($sformatf("chain %0d: envelope latency %0d", chain, first_env_cycle[chain] - first_valid_in[chain]));
+        if (first_dac_cycle[chain] - first_valid_in[chain] != DAC_LATENCY) fail($sformatf("chain %0d: output latency %0d", chain, first_dac_cycle[chain] - first_valid_in[chain]));
+      end
+      start_cycle = core_cycle;
+      for (int chain = 0; chain < 2; chain++) valid_before[chain] = dac_valid_count[chain];
+
+      for (int chain = 0; chain < 2; chain++) begin
+        observe_chain(chain, 100);
+        capture_config(chain, 2048, 2, 32'd200000);
+        software_swap(chain, random_bank(1));
+        set_source(chain, 1'b1);
+      end
+      estimator_config(8, 2, 'h80);
+
+      for (int round = 0; round < 2; round++) begin
+        for (int chain = 0; chain < 2; chain++) begin
+          image_before = worst_image(chain, bank_model[chain].active, 8'hFF);
+          run_update(chain, 0, code, status);
+          expect_code($sformatf("chain %0d update %0d", chain, round), code, EST_UPDATED);
+          if (status[15:8] !== 8'hFF) fail($sformatf("chain %0d: MEASURED_BINS 0x%02h with every bin filled", chain, status[15:8]));
+          after = worst_image(chain, bank_model[chain].active, 8'hFF);
+          note($sformatf("chain %0d update %0d: worst image %0.1f dBc before, %0.1f dBc after", chain, round, decibels(image_before), decibels(after)));
+        end
+      end
+      for (int chain = 0; chain < 2; chain++) begin
+        after = worst_image(chain, bank_model[chain].active, 8'hFF);
+        if (after > IMAGE_LIMIT) fail($sformatf("chain %0d: image %0.1f dBc after two updates, limit %0.1f dBc", chain, decibels(after), decibels(IMAGE_LIMIT)));
+      end
+      check_events("after the updates");
+
+      rate = real'(dac_valid_count[0] - valid_before[0] + dac_valid_count[1] - valid_before[1]) / (2.0 * real'(core_cycle - start_cycle));
+      $display("FIGURE samples_per_cycle %0.3f", rate);
+      if (rate < 0.999) fail($sformatf("%0.4f corrected samples per chain per cycle", rate));
+      check_ring(0, 24);
+      check_ring(1, 8);
+    endtask
+
+    // TEST: SWAP
+    static task automatic test_swap();
+      int counts [8];
+      int code;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [1:0] response;
+      bank_t bank;
+      bank_t old_bank;
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+      wait_cycles(30);
+
+      // swaps at a sample boundary
+      for (int round = 0; round < 3; round++) begin
+        for (int chain = 0; chain < 2; chain++) software_swap(chain, random_bank(round));
+      end
+
+      // a second request right after a swap finds the bank incomplete
+      reg_write(chain_reg(0, CH_CMD), 32'h1);
+      reg_write(chain_reg(0, CH_CMD), 32'h1);
+      read_status(0, status);
+      check_events("swap after swap");
+
+      // an incomplete bank is refused, and a write without strobes does not count
+      bank = random_bank(1);
+      for (int k = 0; k <= order; k++) begin
+        reg_write(chain_reg(1, CH_SHADOW + 8 * k), 32'(sext18(bank.re[k])));
+        if (k != order) reg_write(chain_reg(1, CH_SHADOW + 8 * k + 4), 32'(sext18(bank.im[k])));
+      end
+      reg_write(chain_reg(1, CH_SHADOW + 8 * order + 4), 32'(sext18(bank.im[order])), 4'b0000);
+      read_status(1, status);
+      reg_write(chain_reg(1, CH_CMD), 32'h1);
+      wait_cycles(DAC_LATENCY + 8);
+      reg_write(chain_reg(1, CH_SHADOW + 8 * order + 4), 32'(sext18(bank.im[order])), 4'b0100);
+      reg_write(chain_reg(1, CH_SHADOW + 8 * order + 4), 32'(sext18(bank.im[order])), 4'b0011);
+      read_status(1, status);
+      reg_write(chain_reg(1, CH_CMD), 32'h1);
+      check_swap_index(1);
+      check_events("refused swap");
+
+      // a swap and a read of the active bank in the same cycle
+      old_bank = bank_model[0].active;
+      load_shadow(0, random_bank(3));
+      fork
+        reg_write(chain_reg(0, CH_CMD), 32'h1);
+        begin
+          reg_read_quiet(chain_reg(0, CH_ACTIVE), value, response);
+          if (response !== RESP_OKAY || (value[17:0] !== old_bank.re[0] && value[17:0] !== bank_model[0].active.re[0])) begin
+            fail($sformatf("ACTIVE_RE[0] read beside a swap: 0x%08h, response %b", value, response));
+          end
+        end
+      join
+      check_swap_index(0);
+
+      // back-to-back collections right after a swap at D = 480 and mu = 1
+      observe_chain(0, 480);
+      capture_config(0, 4096, 2, 32'd200000);
+      estimator_config(8, 4, 'h80);
+      software_swap(0, random_bank(1));
+      set_source(0, 1'b1);
+      for (int round = 0; round < 2; round++) begin
+        run_update(0, 0, code, status);
+        expect_code("update after a swap at D = 480", code, EST_UPDATED);
+        note($sformatf("D = 480, update %0d: worst image %0.1f dBc", round, decibels(worst_image(0, bank_model[0].active, 8'hFF))));
+      end
+      if (worst_image(0, bank_model[0].active, 8'hFF) > IMAGE_LIMIT) begin
+        fail($sformatf("D = 480: image %0.1f dBc after two updates", decibels(worst_image(0, bank_model[0].active, 8'hFF))));
+      end
+
+      // a software swap after the collection began cancels the update
+      observe_chain(1, 100);
+      capture_config(1, 2048, 2, 32'd200000);
+      set_source(1, 1'b1);
+      start_update(1, 0);
+      wait_collecting(1);
+      set_source(1, 1'b0);
+      software_swap(1, cancelling_bank(1));
+      set_source(1, 1'b1);
+      wait_update(code, status);
+      read_counts(1, counts);
+      if (verbose) note($sformatf("counts %p", counts));
+      conclude_update(1, code, status);
+      expect_code("software swap during the update", code, EST_CANCELLED);
+      check_events("cancelled update");
+    endtask
+
+    static task automatic wait_collecting(int chain);
+      logic [31:0] status;
+      int tries;
+      tries = 0;
+      do begin
+        read_status(chain, status);
+        tries++;
+      end while (status[2] !== 1'b1 && tries < 200);
+      if (status[2] !== 1'b1) fail($sformatf("chain %0d: COLLECT_BUSY never rose", chain));
+    endtask
+
+    static task automatic wait_capturing(int chain);
+      logic [31:0] status;
+      int tries;
+      tries = 0;
+      do begin
+        read_status(chain, status);
+        tries++;
+      end while (status[1] !== 1'b1 && tries < 400);
+      if (status[1] !== 1'b1) fail($sformatf("chain %0d: CAPTURE_BUSY never rose", chain));
+    endtask
+
+    // TEST: SOURCES
+    static task automatic test_sources();
+      int code;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [1:0] response;
+      bank_t bank;
+      int tries;
+      for (int chain = 0; chain < 2; chain++) begin
+        traffic(chain, SOURCE_DISK);
+        observe_chain(chain, 100);
+        capture_config(chain, 2048, 2, 32'd200000);
+      end
+      estimator_config(8, 2, 'h80);
+
+      // estimator writes dropped while software is selected, then a software swap
+      bank = random_bank(1);
+      load_shadow(0, bank);
+      run_update(0, 0, code, status);
+      expect_code("estimator while software is selected", code, EST_REFUSED);
+      irq_must |= chain_events(0, 6'b001000);
+      check_events("dropped estimator writes");
+      reg_write(chain_reg(0, CH_CMD), 32'h1);
+      check_swap_index(0);
+
+      // a stray software write while the estimator is selected does not block it
+      set_source(0, 1'b1);
+      reg_write(chain_reg(0, CH_SHADOW + 8), 32'h0000_1234);
+      run_update(0, 0, code, status);
+      expect_code("estimator after a stray software write", code, EST_UPDATED);
+
+      // software writes meeting the estimator's load
+      start_update(0, 0);
+      tries = 0;
+      do begin
+        reg_write(chain_reg(0, CH_SHADOW + 8 * (tries % (order + 1)) + 4 * (tries % 2)), $urandom);
+        reg_read_quiet(REG_EST_STATUS, value, response);
+        tries++;
+      end while (value[0] === 1'b1 && tries < 4000);
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_code("software writes beside the estimator", code, EST_UPDATED);
+      check_events("writes meeting");
+
+      // source change in the middle of a load, then a software swap
+      bank = '0;
+      for (int k = 0; k <= order; k++) begin
+        bank.re[k] = 18'h15555;
+        bank.im[k] = 18'h2AAAA;
+      end
+      load_shadow(1, bank);
+      set_source(1, 1'b1);
+      start_update(1, 0);
+      tries = 0;
+      do begin
+        reg_read_quiet(chain_reg(1, CH_SHADOW), value, response);
+        tries++;
+      end while (value[17:0] === 18'h15555 && tries < 4000);
+      if (value[17:0] === 18'h15555) fail("chain 1: the estimator never loaded the shadow bank");
+      status_known[1] = 1'b0;
+      reg_write(chain_reg(1, CH_CTRL), 32'h0);
+      wait_update(code, status);
+      bank_model[1].set_source(1'b0);
+      conclude_update(1, code, status);
+      expect_code("source change in mid-load", code, EST_UPDATED);
+      status_known[1] = 1'b1;
+      read_status(1, status);
+      reg_write(chain_reg(1, CH_CMD), 32'h1);
+      check_events("source change in mid-load");
+    endtask
+
+    // TEST: ESTIMATOR ERRORS
+    static task automatic test_est_errors();
+      int code;
+      logic [31:0] status;
+      int counts [8];
+      bank_t previous_bank;
+      int cr_before;
+      int ci_before;
+      int cr_after;
+      int ci_after;
+      real moved;
+      bit placed;
+      traffic(0, SOURCE_DISK);
+      traffic(1, SOURCE_RANDOM);
+      observe_chain(0, 100);
+      capture_config(0, 2048, 2, 32'd200000);
+      estimator_config(8, 1, 'h80);
+      set_source(0, 1'b1);
+
+      // too few bins
+      traffic(0, SOURCE_DISK, 1024, 2047);
+      run_update(0, 0, code, status);
+      expect_code("two bins", code, EST_FEW_BINS);
+      if ((status[15:8] & ~8'h0C) !== 8'h00) fail($sformatf("MEASURED_BINS 0x%02h with only bins 2 and 3 filled", status[15:8]));
+
+      // saturated coefficient from a step in the image
+      traffic(0, SOURCE_DISK);
+      image_step[0] = 1'b1;
+      run_update(0, 0, code, status);
+      expect_code("step image", code, EST_SATURATED);
+      image_step[0] = 1'b0;
+
+      // a bin of one pair is left out, with MIN_PAIRS = 1
+      estimator_config(1, 1, 'h80);
+      capture_config(0, 2048, 4, 32'd200000);
+      placed = 1'b0;
+      for (int attempt = 0; attempt < 3 && !placed; attempt++) begin
+        skip_bin[0] = 3;
+        burst_level[0] = 1800;
+        burst_from[0] = core_cycle + 1150 + 40 * attempt;
+        burst_to[0] = burst_from[0] + 4;
+        run_update(0, 0, code, status);
+        read_counts(0, counts);
+        if (counts[3] == 1) begin
+          placed = 1'b1;
+          expect_code("one-pair bin", code, EST_UPDATED);
+          if (status[11] !== 1'b0) fail("a bin of one pair was measured");
+          if (status[15:8] !== 8'hF7) fail($sformatf("MEASURED_BINS 0x%02h, expected 0xF7", status[15:8]));
+        end else begin
+          note($sformatf("attempt %0d put %0d pairs into bin 3", attempt, counts[3]));
+        end
+      end
+      if (!placed) fail("the bench could not place a single pair in bin 3");
+      skip_bin[0] = -1;
+
+      // only bins 0 to 3 measured on a correct bank: the top levels keep their correction
+      set_source(0, 1'b0);
+      software_swap(0, cancelling_bank(0));
+      set_source(0, 1'b1);
+      estimator_config(8, 1, 'h80);
+      capture_config(0, 2048, 2, 32'd200000);
+      noise_lsb[0] = 16;
+      traffic(0, SOURCE_DISK, 0, 2047);
+      previous_bank = bank_model[0].active;
+      run_update(0, 0, code, status);
+      expect_code("bins 0 to 3", code, EST_UPDATED);
+      if (status[15:8] !== 8'h0F) fail($sformatf("MEASURED_BINS 0x%02h, expected 0x0F", status[15:8]));
+      coefficient(previous_bank, order, powers(3840 * 8 + 4, 0), cr_before, ci_before);
+      coefficient(bank_model[0].active, order, powers(3840 * 8 + 4, 0), cr_after, ci_after);
+      moved = $sqrt(real'((cr_after - cr_before) * (cr_after - cr_before) + (ci_after - ci_before) * (ci_after - ci_before))) / 131072.0;
+      note($sformatf("c(e) at the centre of bin 7 moved by %0.5f", moved));
+      if (moved > 0.01) fail($sformatf("c(e) at the centre of bin 7 moved by %0.4f with bins 4 to 7 unmeasured", moved));
+      noise_lsb[0] = 0;
+
+      // a slow tone fills bin 5 with one phase, and the bin is left out
+      traffic(0, SOURCE_TONE_MIX);
+      skip_bin[0] = 5;
+      run_update(0, 0, code, status);
+      read_counts(0, counts);
+      expect_code("tone in bin 5", code, EST_UPDATED);
+      if (counts[5] < 8) fail($sformatf("bin 5 got only %0d pairs of the tone", counts[5]));
+      if (status[13] !== 1'b0) fail("the single-phase bin 5 was measured");
+      skip_bin[0] = -1;
+      check_events("estimator errors");
+    endtask
+
+    // TEST: CAPTURE
+    static task automatic test_capture();
+      int code;
+      logic [31:0] status;
+      logic [31:0] chain_status;
+      int counts [8];
+      int total;
+      traffic(0, SOURCE_DISK, 512, 3900);
+      traffic(1, SOURCE_RANDOM);
+      observe_chain(0, 100);
+      capture_config(0, 2048, 2, 32'd200000);
+      estimator_config(1, 1, 'h80);
+
+      // a capture that starts in and spans a gap of invalid samples
+      quiet_from[0] = core_cycle;
+      quiet_to[0] = core_cycle + 700;
+      run_update(0, 0, code, status);
+      read_counts(0, counts);
+      read_status(0, chain_status);
+      if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("capture across a gap ended with code %0d", chain_status[7:4]));
+      if (counts[0] != 0) fail($sformatf("zero references reached bin 0 (%0d pairs)", counts[0]));
+      total = 0;
+      foreach (counts[b]) total += counts[b];
+      if (total == 0) fail("the capture across a gap took no pair");
+      irq_may |= chain_events(0, 6'b001000);
+
+      // bin thresholds at (4096 k, 0) and one below
+      for (int side = 0; side < 2; side++) begin
+        pattern[0].delete();
+        for (int index = 0; index < 4; index++) begin
+          pattern[0].push_back({1'b1, 16'(index == 1 ? 16384 - side : index == 3 ? -16384 + side : 0),
+                                16'(index == 0 ? 16384 - side : index == 2 ? -16384 + side : 0)});
+        end
+        traffic(0, SOURCE_PATTERN);
+        run_update(0, 0, code, status);
+        read_counts(0, counts);
+        for (int b = 0; b < 8; b++) begin
+          if ((b == 4 - side) != (counts[b] > 0)) fail($sformatf("|x| = %0d: bin %0d holds %0d pairs", 16384 - side, b, counts[b]));
+        end
+      end
+
+      // pairs at least PAIR_SPACING samples apart
+      traffic(0, SOURCE_DISK);
+      capture_config(0, 2048, 40, 32'd200000);
+      run_update(0, 0, code, status);
+      read_counts(0, counts);
+      total = 0;
+      foreach (counts[b]) total += counts[b];
+      if (total < 20 || total > 39) fail($sformatf("PAIR_SPACING 40 over 2048 samples gave %0d pairs", total));
+      capture_config(0, 2048, 2, 32'd200000);
+
+      // FIFO_CLEAR during a capture
+      start_update(0, 0);
+      wait_capturing(0);
+      reg_write(chain_reg(0, CH_CMD), 32'h2);
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_code("FIFO_CLEAR", code, EST_ABORTED);
+      expect_capture(0, CAP_CLEAR);
+
+      // overflow: the observation path floods the FIFO on a fast clock
+      start_update(0, 0);
+      wait_capturing(0);
+      irq_may |= chain_events(0, 6'b100000);
+      flood[0] = 1'b1;
+      fb_period = 0.4;
+      wait_cycles(200);
+      flood[0] = 1'b0;
+      fb_period = core_period * 15.0 / 8.0;
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      irq_must |= chain_events(0, 6'b100000);
+      expect_code("overflow", code, EST_ABORTED);
+      expect_capture(0, CAP_OVERFLOW);
+      check_events("overflow");
+
+      // FREEZE during a capture, a refused capture, and one after the refill
+      start_update(0, 0);
+      wait_capturing(0);
+      reg_write(chain_reg(0, CH_CTRL), 32'h2);
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_code("FREEZE", code, EST_ABORTED);
+      expect_capture(0, CAP_FREEZE);
+      reg_write(chain_reg(0, CH_CTRL), 32'h0);
+      run_update(0, 0, code, status, 1'b0);
+      expect_code("capture before the refill", code, EST_ABORTED);
+      expect_capture(0, CAP_REFUSED);
+      wait_cycles(600);
+      read_status(0, chain_status);
+      if (chain_status[3] !== 1'b1) fail("RING_READY low 600 samples after FREEZE was cleared");
+      run_update(0, 0, code, status);
+      expect_capture(0, CAP_DONE);
+
+      // a feedback sample lost in mid-capture goes unseen
+      start_update(0, 0);
+      wait_capturing(0);
+      wait_cycles(300);
+      drop_samples[0] = 1;
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_capture(0, CAP_DONE);
+      check_events("captures");
+    endtask
+
+    static task automatic expect_capture(int chain, int capture_code);
+      logic [31:0] status;
+      int counts [8];
+      read_status(chain, status);
+      if (status[7:4] !== 4'(capture_code)) fail($sformatf("chain %0d: CAPTURE_CODE %0d, expected %0d", chain, status[7:4], capture_code));
+      if (status[2:1] !== 2'b00) fail($sformatf("chain %0d: capture or collection still busy", chain));
+      if (capture_code >= CAP_FB_RESET) begin
+        irq_must |= chain_events(chain, 6'b010000);
+        read_counts(chain, counts);
+        foreach (counts[b]) if (counts[b] != 0) fail($sformatf("chain %0d: bin %0d holds %0d pairs after an abort", chain, b, counts[b]));
+      end
+    endtask
+
+    // TEST: LAG
+    // Captures start at one phase of the 15-cycle pattern that core_clk and
+    // fb_clk share, with a fixed gap slot, so that a random-data capture finds
+    // the true lag for a given D and a directed one must find the same.
+    static task automatic lag_capture(int chain, output int lag, output bit none);
+      int code;
+      logic [31:0] status;
+      logic [31:0] chain_status;
+      wait_axi_phase(0);
+      run_update(chain, 0, code, status);
+      read_status(chain, chain_status);
+      if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("lag capture ended with code %0d", chain_status[7:4]));
+      lag = int'($signed(chain_status[15:12]));
+      none = chain_status[8];
+    endtask
+
+    static task automatic test_lag();
+      int lag;
+      bit none;
+      int first_lag;
+      int true_delay;
+      int magnitudes [$];
+      fixed_slots[0] = 1'b1;
+      traffic(0, SOURCE_DISK);
+      traffic(1, SOURCE_RANDOM);
+      observe_chain(0, 100);
+      for (int k = 0; k < 3; k++) begin
+        image_re[0][k] = 0.0;
+        image_im[0][k] = 0.0;
+      end
+      gain_re[0] = 0.5;
+      gain_im[0] = 0.0;
+      capture_config(0, 1100, 2, 32'd1);
+      estimator_config(1, 1, 'h80);
+      irq_may |= chain_events(0, 6'b001000);
+      wait_cycles(600);
+
+      // true lag from random data, twice at the same phase
+      lag_capture(0, first_lag, none);
+      if (none) fail("random data gave no interior lag at D = 100");
+      lag_capture(0, lag, none);
+      if (lag != first_lag) fail($sformatf("random data gave lags %0d and %0d at one phase", first_lag, lag));
+      true_delay = 100 + first_lag;
+      note($sformatf("true loop delay %0d samples", true_delay));
+
+      // ramped envelope with true lags +3 and 0
+      for (int target = 3; target >= 0; target -= 3) begin
+        reg_write(chain_reg(0, CH_LOOP_DELAY), 32'(true_delay - target));
+        traffic(0, SOURCE_DISK);
+        lag_capture(0, lag, none);
+        if (lag != target || none) fail($sformatf("random data at true lag %0d: LAG %0d, LAG_NONE %b", target, lag, none));
+        traffic(0, SOURCE_RAMP, 200, 3800);
+        ramp_period[0] = 97;
+        lag_capture(0, lag, none);
+        if (lag != target || none) fail($sformatf("ramp at true lag %0d: LAG %0d, LAG_NONE %b", target, lag, none));
+      end
+
+      // the dip of the second review: magnitudes 3 3 3 0 1 2 3 3 3 3 3, repeated
+      // every 17 samples so that the used samples see every position
+      magnitudes = '{3, 3, 3, 0, 1, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3};
+      pattern[0].delete();
+      foreach (magnitudes[index]) begin
+        case (index % 4)
+          0: pattern[0].push_back({1'b1, 16'h0, 16'(6400 * magnitudes[index])});
+          1: pattern[0].push_back({1'b1, 16'(6400 * magnitudes[index]), 16'h0});
+          2: pattern[0].push_back({1'b1, 16'h0, 16'(-6400 * magnitudes[index])});
+          default: pattern[0].push_back({1'b1, 16'(-6400 * magnitudes[index]), 16'h0});
+        endcase
+      end
+      traffic(0, SOURCE_PATTERN);
+      lag_capture(0, lag, none);
+      if (lag != 0 || none) fail($sformatf("dip pattern at true lag 0: LAG %0d, LAG_NONE %b", lag, none));
+
+      // After a feedback sample is lost between captures, the next capture
+      // aligns afresh. The packer then pairs samples the other way, which
+      // can move the lag by one, and the ramp must agree with random data.
+      traffic(0, SOURCE_DISK);
+      drop_samples[0] = 1;
+      wait_cycles(100);
+      lag_capture(0, first_lag, none);
+      if (first_lag < -1 || first_lag > 1 || none) fail($sformatf("after one lost feedback sample: LAG %0d, LAG_NONE %b", first_lag, none));
+      traffic(0, SOURCE_RAMP, 200, 3800);
+      lag_capture(0, lag, none);
+      if (lag != first_lag || none) fail($sformatf("after one lost feedback sample: ramp LAG %0d, random data LAG %0d", lag, first_lag));
+    endtask
+
+    // TEST: RESETS
+    static task automatic axi_reset_pulse(int cycles);
+      @(negedge core_clk);
+      axi_rst_n = 1'b0;
+      axi_fall_cycle = core_cycle;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      repeat (2 * cycles) @(negedge core_clk);
+      axi_rst_n = 1'b1;
+      axi_rise_cycle = core_cycle;
+      axi_registers_reset();
+      est_updates = 0;
+      for (int chain = 0; chain < 2; chain++) begin
+        bank_model[chain].set_source(1'b0);
+        if (sb_hold[chain]) begin
+          sb_hold[chain] = 1'b0;
+          release_held(chain);
+        end
+      end
+    endtask
+
+    static task automatic fb_reset_pulse(real length_ns);
+      @(negedge fb_clk);
+      fb_rst_n = 1'b0;
+      #(length_ns);
+      fb_rst_n = 1'b1;
+    endtask
+
+    // Every readable register against its reset value.
+    static task automatic check_reset_state(string what, bit full);
+      logic [31:0] value;
+      int counts [8];
+      for (int unsigned address = 0; address < 'h300; address += 4) begin
+        if (is_mapped(address, order) && (address & 'hFC) != CH_SNAP_DATA) reg_read(address, value);
+      end
+      if (!full) return;
+      for (int chain = 0; chain < 2; chain++) begin
+        read_counts(chain, counts);
+        foreach (counts[b]) if (counts[b] != 0) fail($sformatf("%s: chain %0d bin %0d count %0d", what, chain, b, counts[b]));
+        reg_read(chain_reg(chain, CH_STATUS), value);
+        if (value[15:4] !== 12'b0 || value[2:1] !== 2'b0) fail($sformatf("%s: chain %0d STATUS 0x%08h", what, chain, value));
+        reg_read(chain_reg(chain, CH_SWAP_INDEX), value);
+        if (value !== 32'b0) fail($sformatf("%s: chain %0d SWAP_INDEX %0d", what, chain, value));
+      end
+      reg_read(REG_EST_STATUS, value);
+      if (value !== 32'b0) fail($sformatf("%s: EST_STATUS 0x%08h", what, value));
+      reg_read(REG_RESET_STATUS, value);
+      if (value !== 32'b0) fail($sformatf("%s: RESET_STATUS 0x%08h", what, value));
+      if (irq !== 1'b0) fail($sformatf("%s: irq high", what));
+    endtask
+
+    // Reads a core register until it answers OKAY, starting in the first
+    // cycle after a reset ends.
+    static task automatic access_after_reset(string what, int unsigned address);
+      logic [31:0] value;
+      logic [1:0] response;
+      int tries;
+      tries = 0;
+      do begin
+        reg_read_response(address, value, response);
+        tries++;
+      end while (response !== RESP_OKAY && tries < 20);
+      if (response !== RESP_OKAY) fail($sformatf("%s: 0x%03h never answered OKAY", what, address));
+    endtask
+
+    static task automatic test_resets();
+      int code;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [1:0] response;
+      for (int chain = 0; chain < 2; chain++) begin
+        traffic(chain, SOURCE_DISK);
+        observe_chain(chain, 100);
+        capture_config(chain, 2048, 2, 32'd200000);
+      end
+      estimator_config(8, 2, 'h80);
+      software_swap(1, random_bank(1));
+      reg_write(REG_IRQ_ENABLE, 32'h0003_3F3F);
+      set_source(0, 1'b1);
+
+      // core reset alone in mid-update
+      start_update(0, 0);
+      wait_collecting(0);
+      core_reset_pulse(40);
+      access_after_reset("core reset", chain_reg(1, CH_ACTIVE));
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_code("core reset during the update", code, EST_CANCELLED);
+      read_status(0, status);
+      if (status[7:4] !== 4'(CAP_NONE)) fail($sformatf("CAPTURE_CODE %0d after a core reset", status[7:4]));
+      reg_read(chain_reg(0, CH_LOOP_DELAY), value);
+      check_events("core reset");
+      wait_cycles(600);
+      software_swap(1, random_bank(1));
+
+      // AXI reset alone in mid-collection, with a read in flight
+      start_update(0, 0);
+      wait_collecting(0);
+      axi_drive_point();
+      s_axi_araddr = REG_ID;
+      s_axi_arvalid = 1'b1;
+      fork
+        axi_reset_pulse(8);
+        begin
+          repeat (4) axi_sample_point();
+          repeat (4) begin
+            axi_sample_point();
+            if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+              fail("AXI handshake outputs not low while the AXI logic is in reset");
+            end
+          end
+        end
+      join
+      reg_read(REG_ID, value);
+      reg_read(REG_EST_STATUS, value);
+      if (value !== 32'b0) fail($sformatf("EST_STATUS 0x%08h after an AXI reset", value));
+      read_status(0, status);
+      if (status[2:1] !== 2'b00 || status[16] !== 1'b0) fail($sformatf("chain 0 STATUS 0x%08h after an AXI reset", status));
+      if (irq !== 1'b0) fail("irq high after an AXI reset");
+      check_reset_state("AXI reset", 1'b0);
+
+      // feedback reset alone in mid-capture
+      reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd100);
+      capture_config(0, 2048, 2, 32'd200000);
+      set_source(0, 1'b1);
+      start_update(0, 0);
+      wait_capturing(0);
+      fork
+        fb_reset_pulse(8 * fb_period);
+        begin
+          wait_cycles(8);
+          reg_read_quiet(REG_RESET_STATUS, value, response);
+          if (value[1] !== 1'b1) fail("RESET_STATUS[1] low during the feedback reset");
+        end
+      join
+      read_status(1, status);
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_code("feedback reset during the capture", code, EST_ABORTED);
+      expect_capture(0, CAP_FB_RESET);
+      run_update(0, 0, code, status);
+      expect_code("update after the feedback reset", code, EST_UPDATED);
+      check_events("feedback reset");
+
+      // every reset together from a random start state
+      start_update(1, 0);
+      irq_may |= chain_events(0, 6'b010000) | chain_events(1, 6'b010000);
+      wait_cycles(int'($urandom % 3000));
+      fork
+        begin
+          wait_cycles(int'($urandom % 4));
+          core_reset_pulse(16 + int'($urandom % 20));
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          axi_reset_pulse(4 + int'($urandom % 10));
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          fb_reset_pulse((4 + ($urandom % 10)) * fb_period);
+        end
+      join
+      for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
+      irq_may |= chain_events(0, 6'b010000) | chain_events(1, 6'b010000) | EST_EVENTS;
+      wait_cycles(40);
+      check_reset_state("all resets", 1'b1);
+    endtask
+
+    // TEST: MINIMUM RESETS
+    static task automatic test_reset_min();
+      int code;
+      logic [31:0] status;
+      logic [31:0] value;
+      bank_t bank;
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+      software_swap(0, random_bank(1));
+
+      // each reset alone, and all together, at the minimum length
+      core_reset_pulse(16);
+      access_after_reset("minimum core reset", chain_reg(0, CH_ACTIVE));
+      reg_write(chain_reg(1, CH_LOOP_DELAY), 32'd333);
+      reg_write(REG_EST_CFG, 32'h0011_0203);
+      axi_reset_pulse(4);
+      reg_read(REG_EST_CFG, value);
+      reg_read(chain_reg(1, CH_LOOP_DELAY), value);
+      fb_reset_pulse(4 * fb_period);
+      wait_cycles(30);
+      reg_read(REG_RESET_STATUS, value);
+      fork
+        core_reset_pulse(16);
+        axi_reset_pulse(4);
+        fb_reset_pulse(4 * fb_period);
+      join
+      for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
+      wait_cycles(30);
+      check_reset_state("minimum resets together", 1'b1);
+
+      // a swap or a read in every cycle around the assertion of a core reset
+      for (int offset = -6; offset <= 16; offset++) begin
+        bank = random_bank(1);
+        load_shadow(0, bank);
+        wait_cycles(30);
+        fork
+          begin
+            wait_cycles(offset < 0 ? 0 : offset);
+            core_reset_pulse(16);
+          end
+          begin
+            wait_cycles(offset < 0 ? -offset : 0);
+            if (offset % 2 == 0) reg_write(chain_reg(0, CH_CMD), 32'h1);
+            else reg_read(chain_reg(1, CH_ACTIVE + 4), value);
+          end
+        join
+        wait_cycles(40);
+        clear_events();
+      end
+
+      // a shadow write or a read in every cycle around the release
+      for (int offset = -4; offset <= 16; offset++) begin
+        fork
+          core_reset_pulse(16);
+          begin
+            wait_cycles(16 + offset);
+            if (offset % 2 == 0) reg_write(chain_reg(0, CH_SHADOW), 32'(offset * 77 + 5));
+            else reg_read(chain_reg(0, CH_SHADOW), value);
+          end
+        join
+        wait_cycles(20);
+        reg_read(chain_reg(0, CH_SHADOW), value);
+        reg_read(chain_reg(0, CH_STATUS), value);
+      end
+
+      // a feedback reset in each cycle of a word's way to the core, then a capture
+      for (int offset = 0; offset < 8; offset++) begin
+        #(offset * fb_period / 4.0);
+        fb_reset_pulse(4 * fb_period);
+        wait_cycles(int'($urandom % 7));
+      end
+      observe_chain(0, 100);
+      capture_config(0, 2048, 2, 32'd200000);
+      estimator_config(8, 2, 'h80);
+      set_source(0, 1'b1);
+      run_update(0, 0, code, status);
+      expect_code("update after feedback resets", code, EST_UPDATED);
+      check_events("minimum resets");
+    endtask
+
+    // TEST: AXI
+    static task automatic test_axi();
+      logic [31:0] value;
+      logic [31:0] written;
+      logic [1:0] response;
+      int unsigned address;
+      int unsigned offsets [$];
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_RANDOM);
+
+      // AW before W, W before AW, slow response acceptance
+      for (int delay = 1; delay <= 3; delay++) begin
+        reg_write(REG_IRQ_ENABLE, $urandom, 4'hF, 0, delay, 0);
+        reg_read(REG_IRQ_ENABLE, value, delay);
+        reg_write(chain_reg(1, CH_LAG_MIN_ENERGY), $urandom, 4'hF, delay, 0, delay);
+        reg_read(chain_reg(1, CH_LAG_MIN_ENERGY), value);
+      end
+
+      // every read-write register, with random strobes and address bits [1:0]
+      offsets = '{REG_IRQ_ENABLE, REG_EST_CTRL, REG_EST_CFG, REG_EST_COND};
+      for (int chain = 0; chain < 2; chain++) begin
+        offsets.push_back(chain_reg(chain, CH_CTRL));
+        offsets.push_back(chain_reg(chain, CH_LOOP_DELAY));
+        offsets.push_back(chain_reg(chain, CH_CAPTURE_CFG));
+        offsets.push_back(chain_reg(chain, CH_LAG_MIN_ENERGY));
+        offsets.push_back(chain_reg(chain, CH_SNAP_INDEX));
+        for (int k = 0; k <= order; k++) begin
+          offsets.push_back(chain_reg(chain, CH_SHADOW + 8 * k));
+          offsets.push_back(chain_reg(chain, CH_SHADOW + 8 * k + 4));
+        end
+      end
+      for (int round = 0; round < 3; round++) begin
+        foreach (offsets[index]) begin
+          reg_write(offsets[index] | ($urandom % 4), $urandom, round == 0 ? 4'hF : 4'($urandom));
+        end
+        foreach (offsets[index]) reg_read(offsets[index] | ($urandom % 4), value);
+      end
+      reg_write(chain_reg(0, CH_CTRL), 32'h0);
+      reg_write(chain_reg(1, CH_CTRL), 32'h0);
+      reg_write(REG_EST_CTRL, 32'h0);
+
+      // read-only and write-only registers
+      reg_write(REG_ID, 32'hFFFF_FFFF);
+      reg_read(REG_ID, value);
+      reg_write(REG_EST_STATUS, 32'hFFFF_FFFF);
+      reg_read(REG_EST_STATUS, value);
+      if (value !== 32'b0) fail($sformatf("EST_STATUS 0x%08h after a write", value));
+      reg_read(REG_EST_CMD, value);
+      reg_read(chain_reg(0, CH_CMD), value);
+      reg_write(chain_reg(0, CH_ACTIVE), 32'h1_2345);
+      reg_read(chain_reg(0, CH_ACTIVE), value);
+      reg_write(chain_reg(1, CH_SWAP_INDEX), 32'h1234);
+      reg_read(chain_reg(1, CH_SWAP_INDEX), value);
+
+      // unmapped addresses
+      for (int index = 0; index < 40; index++) begin
+        do address = $urandom % 4096; while (is_mapped(address, order));
+        if (index % 2 == 0) reg_write(address, $urandom);
+        else reg_read(address, value);
+      end
+      for (int k = order + 1; k <= 7; k++) begin
+        reg_write(chain_reg(0, CH_SHADOW + 8 * k), 32'h1);
+        reg_read(chain_reg(1, CH_ACTIVE + 8 * k + 4), value);
+      end
+
+      // a read and a write of one register in one cycle: the write first
+      for (int round = 0; round < 4; round++) begin
+        written = $urandom;
+        address = round < 2 ? REG_EST_COND : chain_reg(round % 2, CH_SHADOW + 4);
+        fork
+          reg_write(address, written);
+          begin
+            reg_read_quiet(address, value, response);
+            if (response !== RESP_OKAY || value !== (round < 2 ? written & 32'hFFFF : 32'(sext18(written[17:0])))) begin
+              fail($sformatf("read beside a write of 0x%03h: 0x%08h", address, value));
+            end
+          end
+        join
+      end
+
+      // back-to-back accesses
+      for (int index = 0; index < 8; index++) reg_write(chain_reg(index % 2, CH_LOOP_DELAY), 32'(index * 50));
+      for (int index = 0; index < 8; index++) reg_read(chain_reg(index % 2, CH_LOOP_DELAY), value);
+
+      // IRQ_STATUS clears by byte, and irq follows status and enable
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      clear_events();
+      reg_write(chain_reg(1, CH_CMD), 32'h1);
+      reg_write(chain_reg(1, CH_CMD), 32'h1);
+      reg_read(REG_IRQ_STATUS, value);
+      if (value[9] !== 1'b1) fail("SWAP_REFUSED of chain 1 not set after a second swap");
+      if (irq !== 1'b0) fail("irq high with IRQ_ENABLE clear");
+      reg_write(REG_IRQ_ENABLE, 32'h0000_0200);
+      axi_sample_point();
+      if (irq !== 1'b1) fail("irq low with SWAP_REFUSED of chain 1 pending and enabled");
+      reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'b1101);
+      axi_sample_point();
+      if (irq !== 1'b1) fail("irq fell after a clear of the other bytes");
+      reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'b0010);
+      axi_sample_point();
+      if (irq !== 1'b0) fail("irq high after SWAP_REFUSED was cleared");
+      reg_read(REG_IRQ_STATUS, value);
+
+      // command bits act only in strobed bytes
+      load_shadow(0, random_bank(1));
+      reg_write(chain_reg(0, CH_CMD), 32'h1, 4'b1110);
+      read_status(0, value);
+      reg_write(chain_reg(0, CH_CMD), 32'h1, 4'b0001);
+      check_swap_index(0);
+      reg_write(REG_EST_CMD, 32'h1, 4'b0000);
+      reg_read(REG_EST_STATUS, value);
+      if (value[0] !== 1'b0) fail("EST_CMD without strobes started the estimator");
+
+      // ready and valid low while the AXI logic is in reset
+      axi_drive_point();
+      s_axi_awaddr = REG_IRQ_ENABLE;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = 32'h1;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = REG_ID;
+      s_axi_arvalid = 1'b1;
+      @(negedge core_clk);
+      axi_rst_n = 1'b0;
+      repeat (5) axi_sample_point();
+      repeat (6) begin
+        axi_sample_point();
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+          fail("AXI handshake outputs not low while the AXI logic is in reset");
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      axi_rst_n = 1'b1;
+      axi_registers_reset();
+      for (int chain = 0; chain < 2; chain++) bank_model[chain].set_source(1'b0);
+      reg_read(REG_IRQ_ENABLE, value);
+      check_events("AXI");
+    endtask
+
+  endclass
 
   always @(negedge core_clk) begin
-    if (axi_clk === 1'b0 && axi_monitor_on) begin
+    if (axi_rst_n !== 1'b1) begin
+      last_bvalid = 1'b0;
+      last_rvalid = 1'b0;
+    end
+    if (axi_clk === 1'b0 && axi_monitor_on && axi_rst_n === 1'b1) begin
       if (last_bvalid && !last_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== last_bresp)) begin
         fail("AXI: BVALID or BRESP changed before the handshake");
       end
@@ -595,424 +2358,18 @@ module iqc_tb;
     end
   end
 
-  // REGISTER MODEL
-  logic [31:0] axi_register [int unsigned];
-  iqc_bank_model bank_model [2];
-  logic [31:0] irq_must;                       // events that must be pending
-  logic [31:0] irq_may;                        // events that may be pending
-  bit check_slverr_window;
+  always begin
+    wait (write_request);
+    steps::serve_write(write_address, write_data, write_strobe, write_delays[0], write_delays[1], write_delays[2]);
+    write_request = 1'b0;
+  end
 
-  function automatic void axi_registers_reset();
-    int unsigned offsets [$];
-    offsets = '{REG_IRQ_ENABLE, REG_EST_CTRL, REG_EST_CFG, REG_EST_COND};
-    for (int chain = 0; chain < 2; chain++) begin
-      offsets.push_back(chain_reg(chain, CH_CTRL));
-      offsets.push_back(chain_reg(chain, CH_LOOP_DELAY));
-      offsets.push_back(chain_reg(chain, CH_CAPTURE_CFG));
-      offsets.push_back(chain_reg(chain, CH_LAG_MIN_ENERGY));
-      offsets.push_back(chain_reg(chain, CH_SNAP_INDEX));
-    end
-    axi_register.delete();
-    foreach (offsets[index]) axi_register[offsets[index]] = axi_reset_value(offsets[index]);
-    irq_must = '0;
-    irq_may = '0;
-  endfunction
-
-  function automatic logic [31:0] strobe_mask(logic [3:0] strobe);
-    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
-  endfunction
-
-  function automatic int chain_of(int unsigned address);
-    return int'((address >> 8) - 1);
-  endfunction
-
-  // Model update for a write answered OKAY; returns the events it raises.
-  function automatic logic [31:0] model_write(int unsigned address, logic [31:0] data, logic [3:0] strobe);
-    int unsigned offset;
-    int unsigned local_offset;
-    int chain;
-    logic [31:0] mask;
-    logic [31:0] events;
-    offset = address & 'hFFC;
-    mask = strobe_mask(strobe);
-    events = '0;
-    if (axi_register.exists(offset)) begin
-      axi_register[offset] = (axi_register[offset] & ~(mask & axi_write_mask(offset))) | (data & mask & axi_write_mask(offset));
-      return events;
-    end
-    if (offset == REG_IRQ_STATUS) begin
-      irq_must &= ~(data & mask);
-      return events;
-    end
-    if (offset < 'h100 || offset >= 'h300) return events;
-    chain = chain_of(offset);
-    local_offset = offset & 'hFF;
-    if (local_offset == CH_CMD && strobe[0] && data[0]) begin
-      events = bank_model[chain].software_swap() << (8 * chain);
-    end
-    if (local_offset >= CH_SHADOW && local_offset < CH_SHADOW + 8 * (order + 1)) begin
-      events = bank_model[chain].software_write((local_offset - CH_SHADOW) / 8, (local_offset / 4) % 2, data, strobe) << (8 * chain);
-    end
-    return events;
-  endfunction
-
-  // Expected read value, with a mask of the bits that the model knows.
-  function automatic void model_read(int unsigned address, output logic [31:0] value, output logic [31:0] known);
-    int unsigned offset;
-    int unsigned local_offset;
-    int chain;
-    int k;
-    offset = address & 'hFFC;
-    value = '0;
-    known = '1;
-    if (!is_mapped(offset, order)) return;
-    if (offset == REG_ID) begin
-      value = {24'h495143, 4'd1, 4'(order)};
-      return;
-    end
-    if (axi_register.exists(offset)) begin
-      value = axi_register[offset];
-      return;
-    end
-    case (offset)
-      REG_EST_CMD: return;
-      REG_IRQ_STATUS: begin
-        value = irq_must;
-        known = ~(irq_may & ~irq_must);
-        return;
-      end
-      REG_RESET_STATUS, REG_EST_STATUS: begin
-        known = '0;
-        return;
-      end
-      default: ;
-    endcase
-    chain = chain_of(offset);
-    local_offset = offset & 'hFF;
-    if (local_offset == CH_CMD) return;
-    if (local_offset == CH_STATUS) begin
-      value[0] = bank_model[chain].complete();
-      value[16] = bank_model[chain].src_effective;
-      known = 32'h0001_0001;
-      return;
-    end
-    if (local_offset >= CH_SHADOW && local_offset < CH_SHADOW + 8 * (order + 1)) begin
-      k = (local_offset - CH_SHADOW) / 8;
-      value = 32'(sext18(bank_part(bank_model[chain].shadow, k, (local_offset / 4) % 2)));
-      return;
-    end
-    if (local_offset >= CH_ACTIVE && local_offset < CH_ACTIVE + 8 * (order + 1)) begin
-      k = (local_offset - CH_ACTIVE) / 8;
-      value = 32'(sext18(bank_part(bank_model[chain].active, k, (local_offset / 4) % 2)));
-      return;
-    end
-    known = '0;
-  endfunction
-
-  // Expected response: 0 OKAY, 1 SLVERR, 2 either (core reset window).
-  function automatic int expected_response(int unsigned address);
-    if (!is_mapped(address, order)) return 1;
-    if (!is_core_register(address)) return 0;
-    return core_access_state();
-  endfunction
-
-  // C registers answer SLVERR from at most 4 axi edges after core_rst_n
-  // falls until at most 6 axi edges after it rises, judged at the response.
-  function automatic int core_access_state();
-    longint fall;
-    longint rise;
-    longint now;
-    int state;
-    now = core_cycle;
-    state = 0;
-    for (int index = 0; index < core_fall.size(); index++) begin
-      fall = core_fall[index];
-      rise = index < core_rise.size() ? core_rise[index] : 64'h3FFF_FFFF_FFFF_FFFF;
-      if (now >= fall + 9 && now <= rise + 3) return 1;
-      if (now >= fall && now <= rise + 13) state = 2;
-    end
-    return state;
-  endfunction
-
-  task automatic reg_write(input int unsigned address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
-                           input int address_delay = 0, input int data_delay = 0, input int ready_delay = 0);
-    logic [1:0] response;
-    int expected;
-    logic [31:0] events;
-    bit predicted_swap [2];
-    for (int chain = 0; chain < 2; chain++) predicted_swap[chain] = 1'b0;
-    // A swap is put to the scoreboard before the write is sent, because the
-    // new bank can reach the DAC pins before the response.
-    if ((address & 'hFFC) >= 'h100 && (address & 'hFFC) < 'h300 && (address & 'hFC) == CH_CMD && strobe[0] && data[0]
-        && !bank_model[chain_of(address)].src_effective && bank_model[chain_of(address)].complete()) begin
-      predicted_swap[chain_of(address)] = 1'b1;
-      sb_next[chain_of(address)] = bank_model[chain_of(address)].shadow;
-      sb_pending[chain_of(address)] = 1'b1;
-      sb_last_old[chain_of(address)] = -1;
-      sb_first_new[chain_of(address)] = -1;
-    end
-    axi_write_raw(12'(address), data, strobe, address_delay, data_delay, ready_delay, response);
-    expected = expected_response(address);
-    if (expected == 0 && response !== RESP_OKAY || expected == 1 && response !== RESP_SLVERR) begin
-      fail($sformatf("write 0x%08h to 0x%03h strobe %b: response %b, expected %s", data, address, strobe, response,
-                     expected == 0 ? "OKAY" : "SLVERR"));
-    end
-    if (response === RESP_OKAY) begin
-      events = model_write(address, data, strobe);
-      irq_must |= events;
-    end else begin
-      for (int chain = 0; chain < 2; chain++) begin
-        if (predicted_swap[chain] && sb_pending[chain]) sb_pending[chain] = 1'b0;
-      end
-    end
-  endtask
-
-  task automatic reg_read(input int unsigned address, output logic [31:0] data, input int ready_delay = 0);
-    logic [1:0] response;
-    int expected;
-    logic [31:0] value;
-    logic [31:0] known;
-    axi_read_raw(12'(address), ready_delay, data, response);
-    expected = expected_response(address);
-    if (expected == 0 && response !== RESP_OKAY || expected == 1 && response !== RESP_SLVERR) begin
-      fail($sformatf("read of 0x%03h: response %b, expected %s", address, response, expected == 0 ? "OKAY" : "SLVERR"));
-    end
-    if (response === RESP_OKAY) begin
-      model_read(address, value, known);
-      if (((data ^ value) & known) !== 32'b0) begin
-        fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h in bits 0x%08h", address, data, value, known));
-      end
-    end
-  endtask
-
-  task automatic reg_read_quiet(input int unsigned address, output logic [31:0] data, output logic [1:0] response);
-    axi_read_raw(12'(address), 0, data, response);
-  endtask
-
-  // COEFFICIENTS
-  function automatic bank_t random_bank(int style);
-    bank_t bank;
-    int magnitude_bits;
-    bank = '0;
-    for (int k = 0; k <= order; k++) begin
-      for (int part = 0; part < 2; part++) begin
-        case (style)
-          0: bank = bank_set(bank, k, part, 18'($urandom));                                   // full range
-          1: bank = bank_set(bank, k, part, 18'(int'($urandom % 16384) - 8192));             // within 0.0625
-          2: bank = bank_set(bank, k, part, ($urandom % 2) ? 18'h1FFFF : 18'h20000);           // saturating
-          default: begin
-            magnitude_bits = 1 + int'($urandom % 17);
-            bank = bank_set(bank, k, part, 18'(int'($urandom % (1 << magnitude_bits)) - (1 << (magnitude_bits - 1))));
-          end
-        endcase
-      end
-    end
-    return bank;
-  endfunction
-
-  task automatic load_shadow(int chain, bank_t bank);
-    for (int k = 0; k <= order; k++) begin
-      reg_write(chain_reg(chain, CH_SHADOW + 8 * k), 32'(sext18(bank.re[k])));
-      reg_write(chain_reg(chain, CH_SHADOW + 8 * k + 4), 32'(sext18(bank.im[k])));
-    end
-  endtask
-
-  // Origin of the reference index: capture edge of sample n = 0, or -1.
-  longint index_origin;
-
-  // Checks SWAP_INDEX against the switch that the scoreboard saw.
-  task automatic check_swap_index(int chain);
-    logic [31:0] index;
-    longint edge_number;
-    repeat (2 * DAC_LATENCY + 4) @(negedge core_clk);
-    reg_read(chain_reg(chain, CH_SWAP_INDEX), index);
-    if (sb_pending[chain]) begin
-      fail($sformatf("chain %0d: swap answered but the DAC never showed the new bank", chain));
-      return;
-    end
-    if (sb_first_new[chain] < 0) return;
-    if (index_origin < 0) begin
-      index_origin = sb_first_new[chain] - longint'(index);
-      if (sb_last_old[chain] + 1 != sb_first_new[chain]) index_origin = -1;
-      else if (core_rise.size() > 0 && (index_origin < core_rise[core_rise.size() - 1] + 3 || index_origin > core_rise[core_rise.size() - 1] + 6)) begin
-        fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, but the core reset was released after edge %0d",
-                       chain, index, index_origin, core_rise[core_rise.size() - 1]));
-      end
-      return;
-    end
-    edge_number = index_origin + longint'(index);
-    if (edge_number <= sb_last_old[chain] || edge_number > sb_first_new[chain]) begin
-      fail($sformatf("chain %0d: SWAP_INDEX %0d is core edge %0d, but the DAC switched banks between edges %0d and %0d",
-                     chain, index, edge_number, sb_last_old[chain], sb_first_new[chain]));
-    end
-  endtask
-
-  // RESETS
-  task automatic core_reset_pulse(int cycles);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    core_fall.push_back(core_cycle);
-    repeat (cycles) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    core_rise.push_back(core_cycle);
-    index_origin = -1;
-    for (int chain = 0; chain < 2; chain++) begin
-      bank_model[chain].core_reset(axi_register[chain_reg(chain, CH_CTRL)][0]);
-    end
-  endtask
-
-  // Bench state, then every reset from the start.
-  task automatic start_bench();
-    order = 3;
-    error_count = 0;
-    checked_outputs = 0;
-    index_origin = -1;
-    check_from_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
-    core_fall.delete();
-    core_rise.delete();
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    core_rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    fb_rst_n = 1'b0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_araddr = '0;
-    axi_monitor_on = 1'b0;
-    last_bvalid = 1'b0;
-    last_rvalid = 1'b0;
-    last_bready = 1'b0;
-    last_rready = 1'b0;
-    last_bresp = '0;
-    last_rresp = '0;
-    last_rdata = '0;
-    for (int chain = 0; chain < 2; chain++) begin
-      source_mode[chain] = SOURCE_IDLE;
-      valid_percent[chain] = 100;
-      level_low[chain] = 0;
-      level_high[chain] = 4095;
-      ramp_period[chain] = 512;
-      ramp_origin[chain] = 0;
-      sample_queue[chain].delete();
-      sb_bank[chain] = '0;
-      sb_next[chain] = '0;
-      sb_pending[chain] = 1'b0;
-      sb_hold[chain] = 1'b0;
-      sb_last_old[chain] = -1;
-      sb_first_new[chain] = -1;
-      sb_queue[chain].delete();
-      sb_queue_cycle[chain].delete();
-      env_valid_count[chain] = 0;
-      dac_valid_count[chain] = 0;
-      observe[chain] = 1'b0;
-      observe_delay[chain] = 0;
-      fixed_slots[chain] = 1'b0;
-      delay_line[chain].delete();
-      slot_queue[chain].delete();
-      slot_count[chain] = 0;
-      gap_slot[chain] = 0;
-      feedback_sent[chain] = 0;
-      gain_re[chain] = 1.0;
-      gain_im[chain] = 0.0;
-      for (int k = 0; k < 3; k++) begin
-        image_re[chain][k] = 0.0;
-        image_im[chain][k] = 0.0;
-      end
-      dfe_valid[chain] = 1'b0;
-      dfe_i[chain] = '0;
-      dfe_q[chain] = '0;
-      fb_valid[chain] = '0;
-      fb_data[chain] = '0;
-    end
-    axi_registers_reset();
-    for (int chain = 0; chain < 2; chain++) bank_model[chain] = new(order);
-
-    // all resets from time zero
-    core_fall.push_back(-20);
-    repeat (24) @(negedge core_clk);
-    check_from_cycle = core_cycle;
-    axi_rst_n = 1'b1;
-    fb_rst_n = 1'b1;
-    core_rst_n = 1'b1;
-    core_rise.push_back(core_cycle);
-    repeat (16) @(negedge core_clk);
-    axi_monitor_on = 1'b1;
-    read_order();
-  endtask
-
-  task automatic read_order();
-    logic [31:0] id;
-    logic [1:0] response;
-    reg_read_quiet(REG_ID, id, response);
-    if (response !== RESP_OKAY || id[31:4] !== 28'h4951431) begin
-      fail($sformatf("ID reads 0x%08h with response %b", id, response));
-    end else if (id[3:0] < 2 || id[3:0] > 4) begin
-      fail($sformatf("ID gives POLY_ORDER %0d", id[3:0]));
-    end else begin
-      order = int'(id[3:0]);
-    end
-    for (int chain = 0; chain < 2; chain++) bank_model[chain] = new(order);
-  endtask
-
-  task automatic finish_bench();
-    repeat (DAC_LATENCY + 8) @(negedge core_clk);
-    for (int chain = 0; chain < 2; chain++) begin
-      if (sb_hold[chain]) begin
-        sb_hold[chain] = 1'b0;
-        release_held(chain);
-      end
-    end
-    note($sformatf("%0d DAC outputs checked", checked_outputs));
-    if (checked_outputs == 0) fail("no output was checked");
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", error_count);
-    $finish;
-  endtask
-
-  // TEST: CORNERS
-  // Directed full-scale samples and random ones against random, small and
-  // saturating banks on both chains.
-  task automatic test_corners();
-    int corner_i [$];
-    int corner_q [$];
-    bank_t bank;
-    corner_i = '{32767, -32768, 30000, 23170, 0, -32768, 32767, -32767, 0, 23170, -23170, 1, -1, 0};
-    corner_q = '{0, -32768, 30000, 23170, 32767, 32767, -32768, -32767, -32768, -23170, 23170, 0, -1, 0};
-    for (int round = 0; round < 8; round++) begin
-      for (int chain = 0; chain < 2; chain++) begin
-        bank = random_bank(round % 4);
-        if (round == 6) begin
-          bank = '0;
-          for (int k = 0; k <= order; k++) begin
-            bank.re[k] = 18'h1FFFF;
-            bank.im[k] = 18'h20000;
-          end
-        end
-        load_shadow(chain, bank);
-        reg_write(chain_reg(chain, CH_CMD), 32'h1);
-        check_swap_index(chain);
-      end
-      for (int chain = 0; chain < 2; chain++) begin
-        for (int index = 0; index < corner_i.size(); index++) begin
-          sample_queue[chain].push_back({1'b1, 16'(corner_q[index]), 16'(corner_i[index])});
-          sample_queue[chain].push_back({1'b1, 16'(corner_i[index]), 16'(corner_q[index])});
-          sample_queue[chain].push_back({1'b0, 16'(corner_q[index]), 16'(corner_i[index])});
-        end
-        source_mode[chain] = SOURCE_RANDOM;
-        valid_percent[chain] = 90;
-      end
-      repeat (300) @(negedge core_clk);
-      for (int chain = 0; chain < 2; chain++) source_mode[chain] = SOURCE_DISK;
-      repeat (200) @(negedge core_clk);
-    end
-  endtask
+  always begin
+    wait (read_request);
+    if (read_quiet) steps::axi_read_raw(12'(read_address), 0, read_data, read_response);
+    else steps::serve_read(read_address, read_data, read_response, read_delay);
+    read_request = 1'b0;
+  end
 
   // WATCHDOG
   initial begin
@@ -1028,13 +2385,23 @@ module iqc_tb;
   // TEST SELECTION
   initial begin
     test_name = "corners";
+    verbose = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
-    start_bench();
+    steps::start_bench();
     case (test_name)
-      "corners": test_corners();
+      "workload": steps::test_workload();
+      "corners": steps::test_corners();
+      "resets": steps::test_resets();
+      "reset_min": steps::test_reset_min();
+      "swap": steps::test_swap();
+      "sources": steps::test_sources();
+      "est_errors": steps::test_est_errors();
+      "axi": steps::test_axi();
+      "capture": steps::test_capture();
+      "lag": steps::test_lag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_bench();
+    steps::finish_bench();
   end
 
 endmodule
