@@ -58,6 +58,7 @@ export LAYOUT_VIEWER ?= openroad -no_splash -exit
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # SYNTHESIS
 export SYNTH_DIR := $(BUILD)/synth
