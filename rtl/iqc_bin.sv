@@ -28,12 +28,28 @@ module iqc_bin (
   logic        valid2;
   logic [31:0] x2;
   logic [31:0] z2;
-  logic [31:0] square_i;
-  logic [31:0] square_q;
+  logic [23:0] low_i;                            // I times its low byte
+  logic [23:0] high_i;                           // I times its signed high byte
+  logic [23:0] low_q;
+  logic [23:0] high_q;
   logic        valid3;
   logic [31:0] x3;
   logic [31:0] z3;
-  logic [2:0]  bin3;
+  logic [12:0] middle_i;                         // bits 19:8 of the square, with their carry
+  logic [12:0] middle_q;
+  logic [15:0] top_i;                            // high_i[23:12] and the sign of low_i
+  logic [15:0] top_q;
+  logic [7:0]  bottom_i;
+  logic [7:0]  bottom_q;
+  logic        valid4;
+  logic [31:0] x4;
+  logic [31:0] z4;
+  logic [31:0] square_i;
+  logic [31:0] square_q;
+  logic        valid5;
+  logic [31:0] x5;
+  logic [31:0] z5;
+  logic [2:0]  bin5;
   logic [31:0] power;
   logic [7:0]  power_top;
   logic [2:0]  bin_level;
@@ -58,20 +74,46 @@ module iqc_bin (
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
+      valid4 <= 1'b0;
+      valid5 <= 1'b0;
     end else begin
       valid1 <= pair_valid && (pair_x != 32'd0);
       valid2 <= valid1;
       valid3 <= valid2;
+      valid4 <= valid3;
+      valid5 <= valid4;
     end
     x1 <= pair_x;
     z1 <= pair_z;
     x2 <= x1;
     z2 <= z1;
-    square_i <= 32'($signed(x1[15:0]) * $signed(x1[15:0]));
-    square_q <= 32'($signed(x1[31:16]) * $signed(x1[31:16]));
     x3 <= x2;
     z3 <= z2;
-    bin3 <= bin_level;
+    x4 <= x3;
+    z4 <= z3;
+    x5 <= x4;
+    z5 <= z4;
+    bin5 <= bin_level;
+  end
+
+  // SQUARES OVER THREE CYCLES
+  // Each square is x times its low byte plus x times its high byte shifted by 8. The sum
+  // is split at bit 20 and its carry registered, to keep every carry chain short.
+  always_ff @(posedge core_clk) begin
+    low_i <= 24'($signed(x1[15:0]) * $signed({1'b0, x1[7:0]}));
+    high_i <= 24'($signed(x1[15:0]) * $signed(x1[15:8]));
+    low_q <= 24'($signed(x1[31:16]) * $signed({1'b0, x1[23:16]}));
+    high_q <= 24'($signed(x1[31:16]) * $signed(x1[31:24]));
+
+    middle_i <= {1'b0, high_i[11:0]} + {1'b0, low_i[19:8]};
+    middle_q <= {1'b0, high_q[11:0]} + {1'b0, low_q[19:8]};
+    top_i <= {high_i[23:12], low_i[23:20]};
+    top_q <= {high_q[23:12], low_q[23:20]};
+    bottom_i <= low_i[7:0];
+    bottom_q <= low_q[7:0];
+
+    square_i <= {top_i[15:4] + {{8{top_i[3]}}, top_i[3:0]} + {11'd0, middle_i[12]}, middle_i[11:0], bottom_i};
+    square_q <= {top_q[15:4] + {{8{top_q[3]}}, top_q[3:0]} + {11'd0, middle_q[12]}, middle_q[11:0], bottom_q};
   end
 
   // LEVEL
@@ -88,10 +130,10 @@ module iqc_bin (
     end
   end
 
-  assign busy = valid1 || valid2 || valid3;
+  assign busy = valid1 || valid2 || valid3 || valid4 || valid5;
 
   // COUNTS AND WRITE
-  assign accept = valid3 && !count[bin3][5];
+  assign accept = valid5 && !count[bin5][5];
 
   always_ff @(posedge core_clk) begin
     if (core_rst || clear) begin
@@ -99,7 +141,7 @@ module iqc_bin (
         count[b] <= '0;
       end
     end else if (accept) begin
-      count[bin3] <= count[bin3] + 6'd1;
+      count[bin5] <= count[bin5] + 6'd1;
     end
   end
 
@@ -130,8 +172,8 @@ module iqc_bin (
     ram_enable <= accept || rd_issue;
     ram_write <= accept;
     if (accept) begin
-      ram_addr <= {bin3, count[bin3][4:0]};
-      ram_wdata <= {z3, x3};
+      ram_addr <= {bin5, count[bin5][4:0]};
+      ram_wdata <= {z5, x5};
     end else begin
       ram_addr <= rd_held_addr;
     end

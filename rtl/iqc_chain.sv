@@ -5,7 +5,7 @@ module iqc_chain #(
   // CLOCKS AND RESETS
   input  logic        core_clk,
   input  logic        fb_clk,
-  input  logic        core_rst,                  // core reset in the core domain
+  input  logic        core_rst,                  // core reset, registered here before use
   input  logic        fb_rst,                    // feedback reset in the feedback domain
   input  logic        core_fb_rst,               // feedback reset in the core domain
   input  logic        fb_core_rst,               // core reset in the feedback domain
@@ -89,6 +89,11 @@ module iqc_chain #(
   output logic [1:0]  est_swap_code              // 0 done, 1 incomplete, 2 cancelled, 3 dropped
 );
 
+  // LOCAL RESETS
+  logic                capture_reset;
+  logic                datapath_reset;
+  logic                bank_reset;
+
   // AXI_CLK TOGGLES
   localparam int REQUESTS = 9;
 
@@ -107,6 +112,7 @@ module iqc_chain #(
 
   // REFERENCE
   logic [31:0]         ref_index;
+  logic                ref_low_full;             // ref_index[15:0] is all ones
   logic [15:0]         ref_i;
   logic [15:0]         ref_q;
   logic                ref_valid;
@@ -146,6 +152,14 @@ module iqc_chain #(
   logic                capture_abort;
   logic                collect_done;
 
+  // LOCAL RESETS
+  // One copy for each large unit, so that every reset tree starts next to its loads.
+  always_ff @(posedge core_clk) begin
+    capture_reset <= core_rst;
+    datapath_reset <= core_rst;
+    bank_reset <= core_rst;
+  end
+
   // TOGGLE RECEIVERS
   // The copy follows the toggle in every cycle, also in reset, so a reset on either
   // side gives no pulse. Requests that arrive during a reset are lost.
@@ -165,7 +179,7 @@ module iqc_chain #(
     request_seen <= request_toggle;
   end
 
-  assign request = (request_toggle ^ request_seen) & {REQUESTS{!core_rst && !core_axi_rst}};
+  assign request = (request_toggle ^ request_seen) & {REQUESTS{!capture_reset && !core_axi_rst}};
 
   assign sw_wr = request[0];
   assign sw_swap = request[1];
@@ -178,12 +192,18 @@ module iqc_chain #(
   assign est_swap = request[8];
 
   // REFERENCE INDEX
-  // All ones in reset, so the first sample taken after it has index 0.
+  // All ones in reset, so the first sample taken after it has index 0. The upper half
+  // takes its carry from a flag registered one cycle ahead, to keep the increment short.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (capture_reset) begin
       ref_index <= '1;
+      ref_low_full <= 1'b1;
     end else begin
-      ref_index <= ref_index + 32'd1;
+      ref_index[15:0] <= ref_index[15:0] + 16'd1;
+      ref_low_full <= (ref_index[15:0] == 16'hfffe);
+      if (ref_low_full) begin
+        ref_index[31:16] <= ref_index[31:16] + 16'd1;
+      end
     end
   end
 
@@ -192,7 +212,7 @@ module iqc_chain #(
     .POLY_ORDER (POLY_ORDER)
   ) u_corr (
     .core_clk    (core_clk),
-    .core_rst    (core_rst),
+    .core_rst    (datapath_reset),
     .dfe_i       (dfe_i),
     .dfe_q       (dfe_q),
     .dfe_valid   (dfe_valid),
@@ -212,7 +232,7 @@ module iqc_chain #(
     .POLY_ORDER (POLY_ORDER)
   ) u_coef_bank (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (bank_reset),
     .src               (cfg_src),
     .est_load_busy     (est_load_busy),
     .src_effective     (src_effective),
@@ -244,7 +264,7 @@ module iqc_chain #(
 
   // FEEDBACK
   assign fb_side_reset = fb_rst || fb_core_rst;
-  assign core_side_reset = core_rst || core_fb_rst;
+  assign core_side_reset = capture_reset || core_fb_rst;
 
   iqc_fb_pack u_fb_pack (
     .fb_clk     (fb_clk),
@@ -272,7 +292,7 @@ module iqc_chain #(
   // SNAPSHOT RING
   iqc_snapshot u_snapshot (
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
+    .core_rst         (capture_reset),
     .ref_sample       ({ref_q, ref_i}),
     .ref_index        (ref_index),
     .freeze           (cfg_freeze),
@@ -293,7 +313,7 @@ module iqc_chain #(
   // CAPTURE AND PAIRING
   iqc_pair u_pair (
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (capture_reset),
     .core_fb_rst    (core_fb_rst),
     .core_axi_rst   (core_axi_rst),
     .loop_delay     (cfg_loop_delay),
@@ -338,7 +358,7 @@ module iqc_chain #(
   // BINS
   iqc_bin u_bin (
     .core_clk      (core_clk),
-    .core_rst      (core_rst),
+    .core_rst      (capture_reset),
     .clear         (bin_clear),
     .pair_valid    (pair_valid),
     .pair_x        (pair_x),
@@ -354,7 +374,7 @@ module iqc_chain #(
 
   // CORE_CLK TOGGLES
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (capture_reset) begin
       event_toggle <= '0;
       est_collect_done_toggle <= 1'b0;
       est_swap_ack_toggle <= 1'b0;

@@ -8,13 +8,13 @@ module iqc_clkrst (
   input  logic fb_rst_n,
 
   // CORE_CLK DOMAIN
-  output logic core_rst,        // core logic, ten cycles after the synchronizer
+  output logic core_rst,        // one cycle ahead of the core logic, which registers its own copy
   output logic core_axi_rst,    // AXI reset seen by the core
   output logic core_fb_rst,     // feedback reset seen by the core
 
   // AXI_CLK DOMAIN
   output logic axi_rst,
-  output logic axi_core_rst,    // core_rst delayed by three axi_clk flops
+  output logic axi_core_rst,    // core logic reset delayed by three axi_clk flops
   output logic axi_core_pend,   // core reset pending or active
 
   // FB_CLK DOMAIN
@@ -26,6 +26,7 @@ module iqc_clkrst (
 
   logic                   core_request;
   logic [LEAD_CYCLES-1:0] lead;
+  logic                   core_logic_rst;
   logic                   core_busy;
   logic                   core_axi_pin;
   logic                   axi_core_seen;
@@ -45,11 +46,15 @@ module iqc_clkrst (
     lead <= {lead[LEAD_CYCLES-2:0], 1'b1} & {LEAD_CYCLES{core_request}};
   end
 
-  assign core_rst = lead[LEAD_CYCLES-1];
+  // Each chain takes core_rst through a register of its own, placed near its loads, which
+  // makes the last cycle of the lead. lead[LEAD_CYCLES-1] mirrors those local copies, so the
+  // axi side and core_busy follow the reset that the core logic actually sees.
+  assign core_rst = lead[LEAD_CYCLES-2];
+  assign core_logic_rst = lead[LEAD_CYCLES-1];
 
-  // Reset in progress, from the first synchronized sample to the end of core_rst
+  // Reset in progress, from the first synchronized sample to the end of the local resets
   always_ff @(posedge core_clk) begin
-    core_busy <= core_request | core_rst;
+    core_busy <= core_request | core_logic_rst;
   end
 
   // CORE RESET IN THE AXI DOMAIN
@@ -71,7 +76,7 @@ module iqc_clkrst (
     .ACTIVE_LOW (1'b0)
   ) u_axi_core_rst (
     .clk       (axi_clk),
-    .reset_in  (core_rst),
+    .reset_in  (core_logic_rst),
     .reset_out (axi_core_rst)
   );
 

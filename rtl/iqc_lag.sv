@@ -29,6 +29,8 @@ module iqc_lag (
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int MAG_LATENCY = 6;                // cycles from a sample to its magnitude register
+  localparam int LINE_DEPTH = MAG_LATENCY + 2;   // and two more to the products
 
   typedef enum logic [3:0] {
     IDLE,
@@ -52,6 +54,8 @@ module iqc_lag (
   logic [8:0]  queue_mw [QUEUE_DEPTH];
   logic [2:0]  queue_count;
   logic        used;
+  logic [MAG_LATENCY-1:0] used_line;
+  logic [8:0]  used_mw [MAG_LATENCY];
   logic        push;
   logic        pop;
   logic [8:0]  push_mw;
@@ -93,41 +97,54 @@ module iqc_lag (
   logic [8:0]  step_mw;
   logic [9:0]  step_ax;
 
-  // MULTIPLY AND ACCUMULATE STAGES
-  logic        mac0_active;
-  logic        mac0_lane_valid;
-  logic        mac0_second;
-  logic        mac0_gone;
-  logic [2:0]  mac0_k;
-  logic [3:0]  mac0_index;
-  logic [8:0]  mac0_mw;
-  logic [9:0]  mac0_az;
-  logic        mac1_active;
-  logic        mac1_lane_valid;
-  logic        mac1_second;
-  logic        mac1_gone;
-  logic [2:0]  mac1_k;
-  logic [3:0]  mac1_index;
-  logic [8:0]  mac1_mw;
-  logic [9:0]  mac1_ax;
-  logic [9:0]  mac1_az;
-  logic        mac2_active;
-  logic        mac2_lane_valid;
-  logic        mac2_second;
-  logic        mac2_gone;
-  logic [2:0]  mac2_k;
-  logic [3:0]  mac2_index;
-  logic [8:0]  mac2_mw;
-  logic [19:0] mac2_cross;
-  logic [19:0] mac2_energy;
+  // STEP TAGS, ALIGNED WITH THE MAGNITUDE AND THEN THE PRODUCTS
+  logic [LINE_DEPTH-1:0] line_active;
+  logic [LINE_DEPTH-1:0] line_lane_valid;
+  logic [LINE_DEPTH-1:0] line_second;
+  logic [LINE_DEPTH-1:0] line_gone;
+  logic [2:0]  line_k [LINE_DEPTH];
+  logic [3:0]  line_index [LINE_DEPTH];
+  logic [8:0]  line_mw [LINE_DEPTH];
+  logic [9:0]  line_az [MAG_LATENCY];
+
+  // PRODUCTS OVER TWO CYCLES
+  logic [14:0] cross_high;
+  logic [14:0] cross_low;
+  logic [14:0] energy_high;
+  logic [14:0] energy_low;
+  logic [19:0] product_cross;
+  logic [19:0] product_energy;
+  logic        product_active;
+  logic        product_lane_valid;
+  logic [3:0]  product_index;
+  logic [8:0]  product_mw;
+
+  // SUMS, CHECKED ONE CYCLE AND WRITTEN THE NEXT
+  logic        sum_active;
+  logic        sum_lane_valid;
+  logic        sum_second;
+  logic        sum_gone;
+  logic [2:0]  sum_k;
+  logic [3:0]  sum_index;
+  logic [8:0]  sum_mw;
+  logic [24:0] sum_corr;
+  logic [24:0] sum_energy;
+  logic        done_active;
+  logic        done_lane_valid;
+  logic        done_second;
+  logic        done_gone;
+  logic [2:0]  done_k;
+  logic [3:0]  done_index;
+  logic [8:0]  done_mw;
+  logic [24:0] done_corr;
+  logic [24:0] done_energy;
+  logic        done_enough;
 
   logic [24:0] corr [9];
   logic [24:0] energy [9];
   logic        window_first;
   logic [24:0] corr_before;
   logic [24:0] energy_before;
-  logic [24:0] energy_after;
-  logic        energy_enough;
 
   // WINDOW TRACKING
   logic        sample_gone;
@@ -148,6 +165,7 @@ module iqc_lag (
   logic [3:0]  best;
   logic [4:0]  bit_count;
   logic [75:0] acc;
+  logic [51:0] acc_sum;
   logic [75:0] acc_next;
   logic [24:0] multiplicand;
   logic [24:0] bits_candidate;
@@ -179,12 +197,18 @@ module iqc_lag (
 
   always_ff @(posedge core_clk) begin
     if (core_rst || start || stop) begin
-      push <= 1'b0;
+      used_line <= '0;
     end else begin
-      push <= used;
+      used_line <= {used_line[MAG_LATENCY-2:0], used};
     end
-    push_mw <= word_m[12:4];
+    used_mw[0] <= word_m[12:4];
+    for (int s = 1; s < MAG_LATENCY; s++) begin
+      used_mw[s] <= used_mw[s - 1];
+    end
   end
+
+  assign push = used_line[MAG_LATENCY-1];
+  assign push_mw = used_mw[MAG_LATENCY-1];
   assign pop = (state == SEARCH) && !current_valid && (queue_count != 3'd0);
   assign queue_slot = pop ? 2'(queue_count - 3'd1) : queue_count[1:0];
 
@@ -290,72 +314,104 @@ module iqc_lag (
 
   always_ff @(posedge core_clk) begin
     if (core_rst || start || stop) begin
-      mac0_active <= 1'b0;
-      mac1_active <= 1'b0;
-      mac2_active <= 1'b0;
+      line_active <= '0;
     end else begin
-      mac0_active <= step_active;
-      mac1_active <= mac0_active;
-      mac2_active <= mac1_active;
+      line_active <= {line_active[LINE_DEPTH-2:0], step_active};
     end
-    mac0_lane_valid <= step_lane_valid;
-    mac0_second <= step_second;
-    mac0_gone <= step_gone;
-    mac0_k <= step_k;
-    mac0_index <= step_index;
-    mac0_mw <= step_mw;
-    mac0_az <= step_az;
-    mac1_lane_valid <= mac0_lane_valid;
-    mac1_second <= mac0_second;
-    mac1_gone <= mac0_gone;
-    mac1_k <= mac0_k;
-    mac1_index <= mac0_index;
-    mac1_mw <= mac0_mw;
-    mac1_ax <= step_ax;
-    mac1_az <= mac0_az;
-    mac2_lane_valid <= mac1_lane_valid;
-    mac2_second <= mac1_second;
-    mac2_gone <= mac1_gone;
-    mac2_k <= mac1_k;
-    mac2_index <= mac1_index;
-    mac2_mw <= mac1_mw;
-    mac2_cross <= mac1_ax * mac1_az;
-    mac2_energy <= mac1_ax * mac1_ax;
+    line_lane_valid <= {line_lane_valid[LINE_DEPTH-2:0], step_lane_valid};
+    line_second <= {line_second[LINE_DEPTH-2:0], step_second};
+    line_gone <= {line_gone[LINE_DEPTH-2:0], step_gone};
+    line_k[0] <= step_k;
+    line_index[0] <= step_index;
+    line_mw[0] <= step_mw;
+    line_az[0] <= step_az;
+    for (int s = 1; s < LINE_DEPTH; s++) begin
+      line_k[s] <= line_k[s - 1];
+      line_index[s] <= line_index[s - 1];
+      line_mw[s] <= line_mw[s - 1];
+    end
+    for (int s = 1; s < MAG_LATENCY; s++) begin
+      line_az[s] <= line_az[s - 1];
+    end
   end
 
+  // PRODUCTS
+  // Each 10 x 10 product is formed from two 10 x 5 halves, added in the next cycle.
+  always_ff @(posedge core_clk) begin
+    cross_high <= step_ax * line_az[MAG_LATENCY-1][9:5];
+    cross_low <= step_ax * line_az[MAG_LATENCY-1][4:0];
+    energy_high <= step_ax * step_ax[9:5];
+    energy_low <= step_ax * step_ax[4:0];
+    product_cross <= {cross_high, 5'd0} + {5'd0, cross_low};
+    product_energy <= {energy_high, 5'd0} + {5'd0, energy_low};
+  end
+
+  assign product_active = line_active[LINE_DEPTH-1];
+  assign product_lane_valid = line_lane_valid[LINE_DEPTH-1];
+  assign product_index = line_index[LINE_DEPTH-1];
+  assign product_mw = line_mw[LINE_DEPTH-1];
+
   // ACCUMULATORS
-  // The first used sample of a window loads the sums instead of adding to them.
-  assign window_first = (mac2_mw[4:0] == 5'd0);
-  assign corr_before = window_first ? 25'd0 : corr[mac2_index];
-  assign energy_before = window_first ? 25'd0 : energy[mac2_index];
-  assign energy_after = energy_before + {5'd0, mac2_energy};
-  assign energy_enough = !threshold_high && (energy_after >= threshold);
+  // The first used sample of a window loads the sums instead of adding to them. A sum is
+  // read two cycles before it is written back, which is safe because the next use of the
+  // same lag comes at least ten steps later. The write and the window tracking share one
+  // stage, so no step behind a passed window can change the sums it is judged on.
+  assign window_first = (product_mw[4:0] == 5'd0);
+  assign corr_before = window_first ? 25'd0 : corr[product_index];
+  assign energy_before = window_first ? 25'd0 : energy[product_index];
 
   always_ff @(posedge core_clk) begin
-    if ((state == SEARCH) && mac2_active && mac2_lane_valid) begin
-      corr[mac2_index] <= corr_before + {5'd0, mac2_cross};
-      energy[mac2_index] <= energy_after;
+    if (core_rst || start || stop) begin
+      sum_active <= 1'b0;
+      done_active <= 1'b0;
+    end else begin
+      sum_active <= product_active;
+      done_active <= sum_active;
+    end
+    sum_lane_valid <= product_lane_valid;
+    sum_second <= line_second[LINE_DEPTH-1];
+    sum_gone <= line_gone[LINE_DEPTH-1];
+    sum_k <= line_k[LINE_DEPTH-1];
+    sum_index <= product_index;
+    sum_mw <= product_mw;
+    sum_corr <= corr_before + {5'd0, product_cross};
+    sum_energy <= energy_before + {5'd0, product_energy};
+    done_lane_valid <= sum_lane_valid;
+    done_second <= sum_second;
+    done_gone <= sum_gone;
+    done_k <= sum_k;
+    done_index <= sum_index;
+    done_mw <= sum_mw;
+    done_corr <= sum_corr;
+    done_energy <= sum_energy;
+    done_enough <= !threshold_high && (sum_energy >= threshold);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if ((state == SEARCH) && done_active && done_lane_valid) begin
+      corr[done_index] <= done_corr;
+      energy[done_index] <= done_energy;
     end
   end
 
   // WINDOW TRACKING
   always_comb begin
-    if ((mac2_k == 3'd0) && !mac2_second) begin
-      sample_gone_now = mac2_gone;
-      sample_energy_now = !mac2_lane_valid || energy_enough;
+    if ((done_k == 3'd0) && !done_second) begin
+      sample_gone_now = done_gone;
+      sample_energy_now = !done_lane_valid || done_enough;
     end else begin
-      sample_gone_now = sample_gone || mac2_gone;
-      sample_energy_now = sample_energy_ok && (!mac2_lane_valid || energy_enough);
+      sample_gone_now = sample_gone || done_gone;
+      sample_energy_now = sample_energy_ok && (!done_lane_valid || done_enough);
     end
-    sample_done = (state == SEARCH) && mac2_active && mac2_second && (mac2_k == 3'd4);
-    if (!window_known || (mac2_mw[8:5] != window_number)) begin
+    sample_done = (state == SEARCH) && done_active && done_second && (done_k == 3'd4);
+    if (!window_known || (done_mw[8:5] != window_number)) begin
       window_count_now = 6'd1;
-      window_bad_now = sample_gone_now || (mac2_mw[4:0] != 5'd0);
+      window_bad_now = sample_gone_now || (done_mw[4:0] != 5'd0);
     end else begin
       window_count_now = window_count + 6'd1;
       window_bad_now = window_bad || sample_gone_now;
     end
-    window_pass = sample_done && (mac2_mw[4:0] == 5'd31) && !window_bad_now &&
+    window_pass = sample_done && (done_mw[4:0] == 5'd31) && !window_bad_now &&
                   (window_count_now == 6'd32) && sample_energy_now;
   end
 
@@ -364,11 +420,11 @@ module iqc_lag (
       window_known <= 1'b0;
     end else if (sample_done) begin
       window_known <= 1'b1;
-      window_number <= mac2_mw[8:5];
+      window_number <= done_mw[8:5];
       window_count <= window_count_now;
       window_bad <= window_bad_now;
     end
-    if ((state == SEARCH) && mac2_active) begin
+    if ((state == SEARCH) && done_active) begin
       sample_gone <= sample_gone_now;
       sample_energy_ok <= sample_energy_now;
     end
@@ -378,20 +434,23 @@ module iqc_lag (
   assign corr_selected = corr[candidate];
   assign energy_selected = energy[candidate];
 
+  // Both products are formed least significant bit first, so that each step adds at bit 25
+  // and shifts right. The adder is then 52 bits wide instead of 76, with the same result.
   always_comb begin
-    acc_next = {acc[74:0], 1'b0};
+    acc_sum = {acc[75], acc[75:25]};
     if (state == SQUARE) begin
-      if (bits_candidate[24]) begin
-        acc_next = acc_next + {51'd0, multiplicand};
+      if (bits_candidate[0]) begin
+        acc_sum = acc_sum + {27'd0, multiplicand};
       end
     end else begin
-      if (bits_best[24]) begin
-        acc_next = acc_next + {26'd0, square_candidate};
+      if (bits_best[0]) begin
+        acc_sum = acc_sum + {2'd0, square_candidate};
       end
-      if (bits_candidate[24]) begin
-        acc_next = acc_next - {26'd0, square_best};
+      if (bits_candidate[0]) begin
+        acc_sum = acc_sum - {2'd0, square_best};
       end
     end
+    acc_next = {acc_sum, acc[24:1]};
   end
 
   always_ff @(posedge core_clk) begin
@@ -421,7 +480,7 @@ module iqc_lag (
         end
         SQUARE: begin
           acc <= acc_next;
-          bits_candidate <= {bits_candidate[23:0], 1'b0};
+          bits_candidate <= {1'b0, bits_candidate[24:1]};
           bit_count <= bit_count - 5'd1;
           if (bit_count == 5'd0) begin
             if (candidate == 4'd0) begin
@@ -445,8 +504,8 @@ module iqc_lag (
         end
         COMPARE: begin
           acc <= acc_next;
-          bits_candidate <= {bits_candidate[23:0], 1'b0};
-          bits_best <= {bits_best[23:0], 1'b0};
+          bits_candidate <= {1'b0, bits_candidate[24:1]};
+          bits_best <= {1'b0, bits_best[24:1]};
           bit_count <= bit_count - 5'd1;
           if (bit_count == 5'd0) begin
             state <= JUDGE;

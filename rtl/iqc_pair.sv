@@ -63,7 +63,8 @@ module iqc_pair (
   } state_t;
 
   state_t      state;
-  logic [8:0]  delay;
+  logic [8:0]  delay;                            // clamped, registered in the core domain
+  logic [9:0]  delay_lead;                       // delay + 4, the earliest lag searched
   logic [12:0] length;
   logic [7:0]  spacing;
   logic [3:0]  captures_max;
@@ -71,6 +72,14 @@ module iqc_pair (
   logic        collection_full;
 
   logic [31:0] origin;                           // n0 - D
+  logic [31:0] lag_base;                         // n0 - D - 4
+  logic [31:0] start_index;                      // ref_index a cycle late, n0 after START
+  logic        origin_due;
+  logic [19:0] start_high_less;                  // start_index[31:12] - 1
+  logic [12:0] origin_low;
+  logic [12:0] lag_base_low;
+  logic [19:0] lag_base_high_more;               // lag_base[31:12] + 1
+  logic [12:0] pair_base_low;
   logic [12:0] word_m;
   logic        capture_word;
   logic        last_word;
@@ -85,7 +94,7 @@ module iqc_pair (
   logic [7:0]  lag_rd_addr;
   logic        lag_rd_grant;
   logic        pairing;
-  logic [31:0] pair_base;                        // n0 - D - LAG
+  logic [31:0] pair_base;                        // n0 - D - LAG, registered
 
   logic [13:0] m_next;
   logic        low_ok;
@@ -96,17 +105,61 @@ module iqc_pair (
   logic [31:0] pending_r;
   logic [31:0] distance;
   logic        written;
+  logic [11:0] swap_age;
+
+  // DROP CHECKS IN BYTES
+  logic [7:0]  gone_byte [4];                    // bytes of head - r, each before its borrow
+  logic [2:0]  gone_below;                       // byte of head below byte of r
+  logic [2:0]  gone_equal;
+  logic [7:0]  stale_top;                        // top byte of r - SWAP_INDEX before its borrow
+  logic [2:0]  stale_below;                      // byte of r below byte of SWAP_INDEX
+  logic [2:0]  stale_equal;
+  logic        swap_recent;
+  logic [3:0]  gone_borrow;                      // borrow into each byte
+  logic [7:0]  gone_second;                      // bits 15:8 of head - r
+  logic        gone_sign;
+  logic        gone_above_low;
+  logic        stale_borrow;
   logic        gone;
   logic        stale;
-  logic [11:0] swap_age;
   logic        pair_rd_grant;
   logic [2:0]  tag_valid;
-  logic [2:0]  tag_keep;
+  logic [1:0]  tag_keep;
   logic [2:0]  tag_lane;
   logic [31:0] tag_z [3];
 
   // SETTINGS WITH THEIR CLAMPS
-  assign delay = (loop_delay > 9'd480) ? 9'd480 : loop_delay;
+  // The loop delay is static during a capture, so it is registered here before the
+  // subtraction rather than taken straight from the axi_clk flop.
+  always_ff @(posedge core_clk) begin
+    delay <= (loop_delay > 9'd480) ? 9'd480 : loop_delay;
+    delay_lead <= ((loop_delay > 9'd480) ? 10'd480 : {1'b0, loop_delay}) + 10'd4;
+  end
+
+  // CAPTURE ORIGIN
+  // n0 - D and n0 - D - 4 are formed in the cycle after START from a local copy of the
+  // index, by a 12-bit subtraction and a choice of the upper bits, to keep the carry chains
+  // short. The lag search starts in the same cycle, before any feedback word can arrive.
+  always_ff @(posedge core_clk) begin
+    start_index <= ref_index;
+  end
+
+  assign start_high_less[9:0] = start_index[21:12] - 10'd1;
+  assign start_high_less[19:10] = start_index[31:22] - {9'd0, (start_index[21:12] == 10'd0)};
+  assign origin_low = {1'b0, start_index[11:0]} - {4'd0, delay};
+  assign lag_base_low = {1'b0, start_index[11:0]} - {3'd0, delay_lead};
+
+  always_ff @(posedge core_clk) begin
+    if (origin_due) begin
+      origin <= {origin_low[12] ? start_high_less : start_index[31:12], origin_low[11:0]};
+      lag_base <= {lag_base_low[12] ? start_high_less : start_index[31:12], lag_base_low[11:0]};
+    end
+  end
+
+  function automatic logic [7:0] distance_base(input logic [31:0] index, input int b);
+    return (b == 0) ? {index[7:1], 1'b0} : index[8 * b +: 8];
+  endfunction
+
 
   always_ff @(posedge core_clk) begin
     if (state == START) begin
@@ -158,13 +211,15 @@ module iqc_pair (
       bin_clear <= 1'b0;
       lag_start <= 1'b0;
       lag_stop <= 1'b0;
+      origin_due <= 1'b0;
       captures_done <= '0;
       collection_full <= 1'b0;
     end else begin
       capture_abort <= 1'b0;
       collect_done <= 1'b0;
-      lag_start <= 1'b0;
+      lag_start <= origin_due;
       lag_stop <= 1'b0;
+      origin_due <= 1'b0;
       bin_clear <= swap_done && (state != IDLE);
       case (state)
         IDLE: begin
@@ -187,9 +242,8 @@ module iqc_pair (
             bin_clear <= 1'b1;
             state <= IDLE;
           end else begin
-            origin <= ref_index - {23'd0, delay};
+            origin_due <= 1'b1;
             drain <= 1'b1;
-            lag_start <= 1'b1;
             collection_full <= 1'b0;
             state <= CAPTURE;
           end
@@ -245,7 +299,7 @@ module iqc_pair (
     .core_rst   (core_rst),
     .start      (lag_start),
     .stop       (lag_stop),
-    .base       (origin - 32'd4),
+    .base       (lag_base),
     .min_energy (lag_min_energy),
     .word_valid (capture_word),
     .word_low   (word[31:0]),
@@ -269,7 +323,15 @@ module iqc_pair (
     end
   end
 
-  assign pair_base = origin - {{28{lag[3]}}, lag};
+  // n0 - D - LAG is n0 - D - 4 plus 4 - LAG, which is 0 to 8, so only a carry reaches the
+  // upper bits. Origin and lag are both settled at least a cycle before pairing starts.
+  assign pair_base_low = {1'b0, lag_base[11:0]} + {9'd0, 4'd4 - lag};
+
+  always_ff @(posedge core_clk) begin
+    lag_base_high_more[9:0] <= lag_base[21:12] + 10'd1;
+    lag_base_high_more[19:10] <= lag_base[31:22] + {9'd0, (lag_base[21:12] == 10'h3ff)};
+    pair_base <= {pair_base_low[12] ? lag_base_high_more : lag_base[31:12], pair_base_low[11:0]};
+  end
 
   // PAIR SELECTION
   always_comb begin
@@ -289,7 +351,6 @@ module iqc_pair (
   // RING READ OF THE REFERENCE
   assign distance = head - {pending_r[31:1], 1'b0};
   assign written = !distance[31] && (distance != 32'd0);
-  assign gone = !distance[31] && (distance > 32'd512);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -301,9 +362,45 @@ module iqc_pair (
     end
   end
 
-  // Every reference read lies within 600 samples of the head, so a swap older
-  // than 4095 cycles cannot make it stale and the signed compare stays valid.
-  assign stale = (swap_age != '1) && $signed(pending_r - swap_index) < 0;
+  // The checks of a granted pair are made a byte at a time and joined a cycle later.
+  // pending_r holds from its take until the cycle after the grant, and the byte stage
+  // samples head and SWAP_INDEX in the grant cycle itself, so the outcome is that of a
+  // check at the grant.
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      gone_byte[b] <= head[8 * b +: 8] - distance_base(pending_r, b);
+    end
+    for (int b = 0; b < 3; b++) begin
+      gone_below[b] <= head[8 * b +: 8] < distance_base(pending_r, b);
+      gone_equal[b] <= head[8 * b +: 8] == distance_base(pending_r, b);
+      stale_below[b] <= pending_r[8 * b +: 8] < swap_index[8 * b +: 8];
+      stale_equal[b] <= pending_r[8 * b +: 8] == swap_index[8 * b +: 8];
+    end
+    stale_top <= pending_r[31:24] - swap_index[31:24];
+    swap_recent <= (swap_age != '1);
+  end
+
+  always_comb begin
+    gone_borrow[0] = 1'b0;
+    stale_borrow = 1'b0;
+    for (int b = 1; b < 4; b++) begin
+      gone_borrow[b] = gone_below[b - 1] || (gone_equal[b - 1] && gone_borrow[b - 1]);
+    end
+    for (int b = 0; b < 3; b++) begin
+      stale_borrow = stale_below[b] || (stale_equal[b] && stale_borrow);
+    end
+
+    // A borrow flips the sign of the top byte only when its other bits are zero.
+    gone_sign = gone_byte[3][7] ^ (gone_borrow[3] && (gone_byte[3][6:0] == 7'd0));
+    gone_second = gone_byte[1] - {7'd0, gone_borrow[1]};
+    gone_above_low = (gone_byte[3] != {7'd0, gone_borrow[3]}) || (gone_byte[2] != {7'd0, gone_borrow[2]}) ||
+                     (gone_second[7:2] != 6'd0);
+    gone = !gone_sign && (gone_above_low || (gone_second[1] && ({gone_second[0], gone_byte[0]} != 9'd0)));
+
+    // Every reference read lies within 600 samples of the head, so a swap older than 4095
+    // cycles cannot make it stale and the signed compare stays valid.
+    stale = swap_recent && (stale_top[7] ^ (stale_borrow && (stale_top[6:0] == 7'd0)));
+  end
 
   assign pair_rd_grant = rd_grant && pending;
   assign lag_rd_grant = rd_grant && !pending;
@@ -320,7 +417,7 @@ module iqc_pair (
     end
     if (take) begin
       pending_z <= low_ok ? word[31:0] : word[63:32];
-      pending_r <= pair_base + {19'd0, word_m} + {31'd0, !low_ok};
+      pending_r <= pair_base + {19'd0, word_m[12:1], !low_ok};
     end
   end
 
@@ -330,14 +427,14 @@ module iqc_pair (
     end else begin
       tag_valid <= {tag_valid[1:0], pair_rd_grant};
     end
-    tag_keep <= {tag_keep[1:0], !gone && !stale};
+    tag_keep <= {tag_keep[0], !gone && !stale};
     tag_lane <= {tag_lane[1:0], pending_r[0]};
     tag_z[0] <= pending_z;
     tag_z[1] <= tag_z[0];
     tag_z[2] <= tag_z[1];
   end
 
-  assign pair_valid = rd_valid && tag_valid[2] && tag_keep[2] && !bin_clear;
+  assign pair_valid = rd_valid && tag_valid[2] && tag_keep[1] && !bin_clear;
   assign pair_x = tag_lane[2] ? rd_data[63:32] : rd_data[31:0];
   assign pair_z = tag_z[2];
 

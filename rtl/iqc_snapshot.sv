@@ -28,7 +28,8 @@ module iqc_snapshot (
 );
 
   logic [31:0] stage_sample;
-  logic [31:0] stage_index;
+  logic [8:0]  stage_index;
+  logic        reset_last;                       // first cycle after the reset
   logic [31:0] even_sample;
   logic        write_due;
   logic        snap_pending;
@@ -59,7 +60,8 @@ module iqc_snapshot (
         even_sample <= stage_sample;
       end
     end
-    stage_index <= ref_index;
+    stage_index <= ref_index[8:0];
+    reset_last <= core_rst;
   end
 
   // A word is written when its odd sample is in the stage, so every other cycle.
@@ -104,13 +106,15 @@ module iqc_snapshot (
   );
 
   // HEAD AND REFILL
+  // ref_index is stage_index + 1 in every cycle but the first after the reset, where both
+  // still hold all ones, so the head needs no incrementer of its own.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       head <= '0;
       words_written <= '0;
     end else begin
       if (write_due) begin
-        head <= stage_index + 32'd1;
+        head <= reset_last ? 32'd0 : ref_index;
       end
       if (freeze) begin
         words_written <= '0;
