@@ -171,8 +171,6 @@ module iqc_tb;
   // edges its sample passed through.
   longint core_fall [$];
   longint core_rise [$];
-  longint axi_fall_cycle;
-  longint axi_rise_cycle;
   longint check_from_cycle;                    // no output is judged before the first reset has acted
 
   localparam int RESET_ENTER_EARLY = 12;       // core edge 13 or 14 after the pin falls
@@ -195,10 +193,6 @@ module iqc_tb;
       end
     end
     return state;
-  endfunction
-
-  function automatic bit core_in_reset_now();
-    return core_path_state(core_cycle, core_cycle) != 0;
   endfunction
 
   // FRONT-END SOURCES
@@ -515,7 +509,6 @@ module iqc_tb;
       dfe_q[chain] = sample[31:16];
       dfe_i[chain] = sample[15:0];
     end
-    if (core_cycle >= check_from_cycle && scan_out !== scan_out) fail("scan_out unknown");
   end
 
   longint last_response_cycle;
@@ -1792,13 +1785,17 @@ module iqc_tb;
       expect_code("FIFO_CLEAR", code, EST_ABORTED);
       expect_capture(0, CAP_CLEAR);
 
-      // overflow: the observation path floods the FIFO on a fast clock
+      // Overflow needs feedback words faster than the core drains them, so the
+      // observation path floods every slot on a clock of 0.8 ns. That is
+      // above the specified 600 MHz but leaves the drops about 8 ns apart,
+      // which the event crossing is built for.
+      capture_config(0, 4096, 2, 32'd200000);
       start_update(0, 0);
       wait_capturing(0);
       irq_may |= chain_events(0, 6'b100000);
       flood[0] = 1'b1;
-      fb_period = 0.4;
-      wait_cycles(200);
+      fb_period = 0.8;
+      wait_cycles(900);
       flood[0] = 1'b0;
       fb_period = core_period * 15.0 / 8.0;
       wait_update(code, status);
@@ -1807,6 +1804,7 @@ module iqc_tb;
       expect_code("overflow", code, EST_ABORTED);
       expect_capture(0, CAP_OVERFLOW);
       check_events("overflow");
+      capture_config(0, 2048, 2, 32'd200000);
 
       // FREEZE during a capture, a refused capture, and one after the refill
       start_update(0, 0);
@@ -1940,7 +1938,6 @@ module iqc_tb;
     static task automatic axi_reset_pulse(int cycles);
       @(negedge core_clk);
       axi_rst_n = 1'b0;
-      axi_fall_cycle = core_cycle;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
       s_axi_arvalid = 1'b0;
@@ -1948,7 +1945,6 @@ module iqc_tb;
       s_axi_rready = 1'b0;
       repeat (2 * cycles) @(negedge core_clk);
       axi_rst_n = 1'b1;
-      axi_rise_cycle = core_cycle;
       axi_registers_reset();
       est_updates = 0;
       for (int chain = 0; chain < 2; chain++) begin
