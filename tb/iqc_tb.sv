@@ -1264,14 +1264,23 @@ module iqc_tb;
     endtask
 
     static task automatic wait_update(output int code, output logic [31:0] status, input int limit = 80000);
+      logic [31:0] settled;
       int waited;
+      longint started;
+      started = core_cycle;
       waited = 0;
+      // Poll without pause, so that a status that moves after BUSY falls is seen.
       do begin
-        repeat (64) @(negedge core_clk);
-        waited += 64;
         reg_read(REG_EST_STATUS, status);
+        waited = int'(core_cycle - started);
       end while (status[0] === 1'b1 && waited < limit);
       if (status[0] !== 1'b0) fail($sformatf("estimator still busy after %0d cycles", waited));
+
+      // An update has ended when BUSY is low, so its status must not move.
+      wait_cycles(64);
+      reg_read(REG_EST_STATUS, settled);
+      if (settled !== status) fail($sformatf("EST_STATUS 0x%08h with BUSY low became 0x%08h", status, settled));
+      status = settled;
       code = int'(status[7:4]);
     endtask
 
