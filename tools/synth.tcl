@@ -27,6 +27,10 @@ if {[info exists env(SYNTH_KEEP)]} {
     set_keep_hierarchy {*}$env(SYNTH_KEEP)
 }
 
+# Port budgets count from the mean clock arrival at the port registers, which cancels the
+# delay of the tree. Without this the estimate charges the tree to every output port twice.
+set_layout_estimate -figures {latency 0}
+
 # DESIGN
 read_rtl -top $top -parameter POLY_ORDER=$env(POLY_ORDER) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
@@ -44,6 +48,7 @@ synthesize -stages $out/stages
 
 # RESULTS
 report_results > $out/results.txt
+report_estimate > $out/estimate.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 write_netlist $out/$top.v
