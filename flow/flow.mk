@@ -3,15 +3,31 @@ export PNR_DIR := $(BUILD)/pnr
 LAYOUT_SETTINGS := flow/settings.tcl
 export NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
 LAYOUT_NETLIST := $(NETLIST)
+LAYOUT_SDC := $(basename $(NETLIST)).sdc
+SHIFT_SDC := constraints/iqc_shift.sdc
+LAYOUT_LIBS := $(LIB_FILES_SLOW) $(LIB_FILES_TYP) $(LIB_FILES_FAST) $(MACRO_LIB_FILES) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 
-.PHONY: floorplan place layout-check layout-picture
+LAYOUT_VIEWER ?= openroad -no_splash -exit
+PYTHON_EXE ?= python3
+
+.PHONY: floorplan place cts groute route final gds eco layout-check layout-picture final-picture
 
 floorplan: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/placed.odb
+cts: $(PNR_DIR)/cts.odb
+groute: $(PNR_DIR)/grouted.odb
+route: $(PNR_DIR)/routed.odb
+final: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
 
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
+# It is redone when the content of its inputs, script or settings changes, as its stamp
+# records. Arguments: stage, script, database before it, other inputs.
 define layout_stage
-$(PNR_DIR)/$(1).odb: $(3) flow/$(2).tcl $(LAYOUT_SETTINGS)
+$(PNR_DIR)/$(1).sha256: $(3) $(4) flow/$(2).tcl $(LAYOUT_SETTINGS) FORCE
+	$$(call stamp,$$(LAYOUT_LIBS))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	@mkdir -p $(PNR_DIR)
 	$(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
@@ -21,16 +37,47 @@ $(eval $(call layout_stage,macros,macros,$(PNR_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pins,pins,$(PNR_DIR)/macros.odb))
 $(eval $(call layout_stage,grid,grid,$(PNR_DIR)/pins.odb))
 $(eval $(call layout_stage,scan,scan_swap,$(PNR_DIR)/grid.odb))
-$(eval $(call layout_stage,global,global_place,$(PNR_DIR)/scan.odb))
-$(eval $(call layout_stage,stitched,scan_stitch,$(PNR_DIR)/global.odb))
-$(eval $(call layout_stage,placed,place,$(PNR_DIR)/stitched.odb))
+$(eval $(call layout_stage,global,global_place,$(PNR_DIR)/scan.odb,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,stitched,scan_stitch,$(PNR_DIR)/global.odb,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,placed,place,$(PNR_DIR)/stitched.odb,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,cts,cts,$(PNR_DIR)/placed.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
+$(eval $(call layout_stage,grouted,global_route,$(PNR_DIR)/cts.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
+$(eval $(call layout_stage,routed,route,$(PNR_DIR)/grouted.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
+$(eval $(call layout_stage,final,final,$(PNR_DIR)/routed.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
+
+# GDS
+# The cells' layouts are merged into the final DEF. The macros have no layout of their own
+# and stay empty.
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+$(PNR_DIR)/final.gds.sha256: $(PNR_DIR)/final.def flow/gds.py $(GDS_TECH) $(GDS_CELLS) FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(GDS_ALLOW_EMPTY))
+
+$(PNR_DIR)/%.def: $(PNR_DIR)/%.odb ;
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.gds.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(PNR_DIR)/final.def --tech $(GDS_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) --cells $(GDS_CELLS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ > $(PNR_DIR)/gds.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/gds.log; exit 1; }
+
+# ECO
+# Run only when sign-off leaves misses on the final database. It reads sign-off's parasitics
+# from ECO_SPEF_DIR and writes final.odb, final.def and final.v again.
+ECO_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+
+eco: $(PNR_DIR)/final.odb
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 30 $(PNR_DIR)/eco.log; exit 1; }
 
 # CHECKS
 layout-check: $(PNR_DIR)/placed.odb scripts/check_floorplan.tcl
 	$(PNR) scripts/check_floorplan.tcl | tee $(PNR_DIR)/check_floorplan.log
 
-# PICTURE
+# PICTURES
 layout-picture: $(PNR_DIR)/placed.png
+final-picture: $(PNR_DIR)/final.png
 
-$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1

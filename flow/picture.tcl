@@ -4,7 +4,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-read_def $build_dir/placed.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+read_def $build_dir/$stage.def
 
 # The display controls exist only in the viewer, which runs these lines and closes again.
 # The supply nets and the upper layers would hide the cells, so they are not drawn.
@@ -14,6 +15,6 @@ set commands {
   gui::set_display_controls "Layers/M8" visible false
   gui::set_display_controls "Layers/M9" visible false
   gui::set_display_controls "Layers/V8" visible false
-  save_image -resolution 0.15 $build_dir/placed.png
+  save_image -resolution 0.15 $build_dir/$stage.png
 }
 gui::show [subst -nocommands $commands] false
