@@ -39,6 +39,17 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - 13,536
      - `002-first-placement.rst`_
+   * - 003
+     - e6a6cc1
+     - placement, order 2
+     - -18.3
+     - -0.1
+     - \-
+     - 0
+     - \-
+     - 13,444
+     - `003-placement-after-rtl-fixes.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
+.. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
