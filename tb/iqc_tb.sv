@@ -56,16 +56,55 @@ module iqc_tb;
   logic        s_axi_rready;
   logic        irq;
 
+  // PORTS DRIVEN FROM THE STEPS CLASS
+  // The simulator's scheduler does not see writes made inside class methods,
+  // so logic fed by them would not be re-evaluated. The steps write the
+  // variables above and raise drive_pins, and this process copies them.
+  event        drive_pins;
+  logic        port_core_rst_n = 1'b0;
+  logic        port_axi_rst_n = 1'b0;
+  logic        port_fb_rst_n = 1'b0;
+  logic        port_test_mode = 1'b0;
+  logic        port_scan_en = 1'b0;
+  logic [15:0] port_scan_in = '0;
+  logic [11:0] port_s_axi_awaddr = '0;
+  logic        port_s_axi_awvalid = 1'b0;
+  logic [31:0] port_s_axi_wdata = '0;
+  logic [3:0]  port_s_axi_wstrb = '0;
+  logic        port_s_axi_wvalid = 1'b0;
+  logic        port_s_axi_bready = 1'b0;
+  logic [11:0] port_s_axi_araddr = '0;
+  logic        port_s_axi_arvalid = 1'b0;
+  logic        port_s_axi_rready = 1'b0;
+
+  always @(drive_pins) begin
+    port_core_rst_n = core_rst_n;
+    port_axi_rst_n = axi_rst_n;
+    port_fb_rst_n = fb_rst_n;
+    port_test_mode = test_mode;
+    port_scan_en = scan_en;
+    port_scan_in = scan_in;
+    port_s_axi_awaddr = s_axi_awaddr;
+    port_s_axi_awvalid = s_axi_awvalid;
+    port_s_axi_wdata = s_axi_wdata;
+    port_s_axi_wstrb = s_axi_wstrb;
+    port_s_axi_wvalid = s_axi_wvalid;
+    port_s_axi_bready = s_axi_bready;
+    port_s_axi_araddr = s_axi_araddr;
+    port_s_axi_arvalid = s_axi_arvalid;
+    port_s_axi_rready = s_axi_rready;
+  end
+
   iqc dut (
     .core_clk      (core_clk),
     .axi_clk       (axi_clk),
     .fb_clk        (fb_clk),
-    .core_rst_n    (core_rst_n),
-    .axi_rst_n     (axi_rst_n),
-    .fb_rst_n      (fb_rst_n),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
+    .core_rst_n    (port_core_rst_n),
+    .axi_rst_n     (port_axi_rst_n),
+    .fb_rst_n      (port_fb_rst_n),
+    .test_mode     (port_test_mode),
+    .scan_en       (port_scan_en),
+    .scan_in       (port_scan_in),
     .scan_out      (scan_out),
     .dfe0_i        (dfe_i[0]),
     .dfe0_q        (dfe_q[0]),
@@ -87,23 +126,23 @@ module iqc_tb;
     .fb0_valid     (fb_valid[0]),
     .fb1_data      (fb_data[1]),
     .fb1_valid     (fb_valid[1]),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awaddr  (port_s_axi_awaddr),
+    .s_axi_awvalid (port_s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wdata   (port_s_axi_wdata),
+    .s_axi_wstrb   (port_s_axi_wstrb),
+    .s_axi_wvalid  (port_s_axi_wvalid),
     .s_axi_wready  (s_axi_wready),
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_bready  (port_s_axi_bready),
+    .s_axi_araddr  (port_s_axi_araddr),
+    .s_axi_arvalid (port_s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
+    .s_axi_rready  (port_s_axi_rready),
     .irq           (irq)
   );
 
@@ -593,6 +632,7 @@ module iqc_tb;
         s_axi_wdata = s_axi_wvalid ? data : $urandom;
         s_axi_wstrb = s_axi_wvalid ? strobe : 4'($urandom);
         s_axi_bready = address_done && data_done && waited >= ready_delay;
+        -> drive_pins;
         axi_sample_point();
         if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1'b1;
         if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1'b1;
@@ -613,6 +653,7 @@ module iqc_tb;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
       s_axi_bready = 1'b0;
+      -> drive_pins;
     endtask
 
     static task automatic axi_read_raw(input logic [11:0] address, input int ready_delay,
@@ -632,6 +673,7 @@ module iqc_tb;
         s_axi_arvalid = !address_done;
         s_axi_araddr = s_axi_arvalid ? address : 12'($urandom);
         s_axi_rready = address_done && waited >= ready_delay;
+        -> drive_pins;
         axi_sample_point();
         if (s_axi_arvalid && s_axi_arready === 1'b1) address_done = 1'b1;
         if (address_done) waited++;
@@ -651,6 +693,7 @@ module iqc_tb;
       #0.01;
       s_axi_arvalid = 1'b0;
       s_axi_rready = 1'b0;
+      -> drive_pins;
     endtask
 
     static function automatic void axi_registers_reset();
@@ -945,10 +988,12 @@ module iqc_tb;
     static task automatic core_reset_pulse(int cycles);
       @(negedge core_clk);
       core_rst_n = 1'b0;
+      -> drive_pins;
       core_fall.push_back(core_cycle);
       if (verbose) note("core_rst_n falls");
       repeat (cycles) @(negedge core_clk);
       core_rst_n = 1'b1;
+      -> drive_pins;
       core_rise.push_back(core_cycle);
       if (verbose) note("core_rst_n rises");
       index_origin = -1;
@@ -981,6 +1026,7 @@ module iqc_tb;
       s_axi_wdata = '0;
       s_axi_wstrb = '0;
       s_axi_araddr = '0;
+      -> drive_pins;
       axi_monitor_on = 1'b0;
       write_request = 1'b0;
       read_request = 1'b0;
@@ -1060,6 +1106,7 @@ module iqc_tb;
       axi_rst_n = 1'b1;
       fb_rst_n = 1'b1;
       core_rst_n = 1'b1;
+      -> drive_pins;
       core_rise.push_back(core_cycle);
       if (verbose) note("core_rst_n rises");
       repeat (16) @(negedge core_clk);
@@ -1952,8 +1999,10 @@ module iqc_tb;
       s_axi_arvalid = 1'b0;
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
+      -> drive_pins;
       repeat (2 * cycles) @(negedge core_clk);
       axi_rst_n = 1'b1;
+      -> drive_pins;
       axi_registers_reset();
       est_updates = 0;
       for (int chain = 0; chain < 2; chain++) begin
@@ -1968,8 +2017,10 @@ module iqc_tb;
     static task automatic fb_reset_pulse(real length_ns);
       @(negedge fb_clk);
       fb_rst_n = 1'b0;
+      -> drive_pins;
       #(length_ns);
       fb_rst_n = 1'b1;
+      -> drive_pins;
     endtask
 
     // Every readable register against its reset value.
@@ -2045,6 +2096,7 @@ module iqc_tb;
       axi_drive_point();
       s_axi_araddr = REG_ID;
       s_axi_arvalid = 1'b1;
+      -> drive_pins;
       fork
         axi_reset_pulse(8);
         begin
@@ -2312,8 +2364,10 @@ module iqc_tb;
       s_axi_wvalid = 1'b1;
       s_axi_araddr = REG_ID;
       s_axi_arvalid = 1'b1;
+      -> drive_pins;
       @(negedge core_clk);
       axi_rst_n = 1'b0;
+      -> drive_pins;
       repeat (5) axi_sample_point();
       repeat (6) begin
         axi_sample_point();
@@ -2325,6 +2379,7 @@ module iqc_tb;
       s_axi_wvalid = 1'b0;
       s_axi_arvalid = 1'b0;
       axi_rst_n = 1'b1;
+      -> drive_pins;
       axi_registers_reset();
       for (int chain = 0; chain < 2; chain++) bank_model[chain].set_source(1'b0);
       reg_read(REG_IRQ_ENABLE, value);
