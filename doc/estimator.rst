@@ -57,10 +57,11 @@ MU_SHIFT), EST_CFG and EST_COND at its start and keeps them to its end.
    because the chain saw a swap or a core reset since the collection began
    gives code 5. Load-busy falls when the answer arrives.
 
-MEASURED_BINS takes the mask of measured bins whenever step 4 is reached.
 Codes 1 to 6 end the update. DONE pulses with code 1, ERROR with codes 2 to
-6. If AUTO is set when an update ends with a code other than 7, the next
-update starts on the chain then selected, without a new START.
+6. MEASURED_BINS takes the mask of measured bins when an update that reached
+step 4 ends, whatever its code, and keeps its old value after an update that
+ended earlier. If AUTO is set when an update ends with a code other than 7,
+the next update starts on the chain then selected, without a new START.
 
 Bin sums
 --------

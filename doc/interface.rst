@@ -370,6 +370,11 @@ Common and estimator registers
      - [0] BUSY, [7:4] CODE, [15:8] MEASURED_BINS (bit b for bin b, last
        fit), [31:16] UPDATES (updates with code 1, wraps)
 
+When an update ends, BUSY, CODE, MEASURED_BINS and UPDATES change at the same
+axi_clk edge, and EST_DONE or EST_ERROR is set in IRQ_STATUS at that edge too.
+A read of EST_STATUS that returns BUSY low therefore returns the final status
+of the update.
+
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows a change of
 either register within one axi_clk cycle. The scaling of MIN_WEIGHT and
 COND_FRAC, and the use of MIN_PAIRS and MU_SHIFT, are given in "Estimator

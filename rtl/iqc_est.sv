@@ -155,6 +155,19 @@ module iqc_est #(
   logic [3:0]  finish_code;
   logic        stopping;
   logic        start_new;
+  logic        fitted;                              // step 4 reached in this update
+  logic [7:0]  fit_bins;
+  logic        fit_now;
+  logic        fit_reached;
+  logic [7:0]  fit_mask;
+
+  // The status of an update changes in one edge when it ends: CODE, UPDATES, MEASURED_BINS,
+  // BUSY and the event pulses, which IRQ_STATUS takes at that same edge.
+  assign fit_now = (state == T_FIT_WAIT) && solve_idle;
+  assign fit_reached = fitted || fit_now;
+  assign fit_mask = fit_now ? solve_measured : fit_bins;
+  assign done_pulse = finish && (finish_code == 4'd1);
+  assign error_pulse = finish && (finish_code != 4'd1);
 
   assign stopping = busy && cmd_stop;
   assign start_new = !busy && cmd_start && !cmd_stop;
@@ -204,8 +217,8 @@ module iqc_est #(
       code <= '0;
       measured_bins <= '0;
       updates <= '0;
-      done_pulse <= 1'b0;
-      error_pulse <= 1'b0;
+      fitted <= 1'b0;
+      fit_bins <= '0;
       cancel <= 1'b0;
       chain <= 1'b0;
       collect_start_toggle <= '0;
@@ -230,11 +243,6 @@ module iqc_est #(
       cond_frac <= '0;
     end else begin
       busy_delayed <= busy;
-      if (done_pulse) begin
-        updates <= updates + 16'd1;
-      end
-      done_pulse <= 1'b0;
-      error_pulse <= 1'b0;
       cancel <= 1'b0;
 
       case (state)
@@ -244,6 +252,7 @@ module iqc_est #(
           swap_seen <= swap_ack_toggle;
           if (start_new) begin
             busy <= 1'b1;
+            fitted <= 1'b0;
             state <= T_START;
           end
         end
@@ -315,7 +324,8 @@ module iqc_est #(
         end
         T_FIT_WAIT: begin
           if (solve_idle) begin
-            measured_bins <= solve_measured;
+            fitted <= 1'b1;
+            fit_bins <= solve_measured;
             if (result == 2'd1) begin
               load_busy[chain] <= 1'b1;
               write_addr <= '0;
@@ -363,16 +373,24 @@ module iqc_est #(
           collect_stop_toggle[chain] <= !collect_stop_toggle[chain];
         end
         code <= 4'd7;
+        if (fit_reached) begin
+          measured_bins <= fit_mask;
+        end
         busy <= 1'b0;
         cancel <= 1'b1;
         load_busy <= '0;
         state <= T_IDLE;
       end else if (finish) begin
         code <= finish_code;
+        if (fit_reached) begin
+          measured_bins <= fit_mask;
+        end
+        if (finish_code == 4'd1) begin
+          updates <= updates + 16'd1;
+        end
         cancel <= 1'b1;
         load_busy <= '0;
-        done_pulse <= (finish_code == 4'd1);
-        error_pulse <= (finish_code != 4'd1);
+        fitted <= 1'b0;
         if (cfg_auto) begin
           state <= T_START;
         end else begin
