@@ -54,8 +54,8 @@ module iqc_est #(
   localparam int K = POLY_ORDER + 1;
 
   typedef enum logic [3:0] {
-    T_IDLE, T_START, T_COLLECT, T_BIN, T_REQUEST, T_RECEIVE, T_PAIR, T_BIN_END, T_BIN_WAIT,
-    T_FIT, T_FIT_WAIT, T_LOAD, T_WRITE, T_SWAP, T_SWAP_WAIT
+    T_IDLE, T_START, T_COLLECT, T_COUNT, T_BIN, T_REQUEST, T_RECEIVE, T_PAIR, T_BIN_END,
+    T_BIN_WAIT, T_FIT, T_FIT_WAIT, T_LOAD, T_WRITE, T_SWAP, T_SWAP_WAIT
   } state_t;
 
   state_t      state;
@@ -81,6 +81,8 @@ module iqc_est #(
 
   // BIN READ POSITION
   // The chain holds the read data until the next request, which is made only after the pair is taken.
+  // The count of a bin is registered in T_COUNT, so that the core_clk level never reaches the
+  // next-state logic directly.
   logic [2:0]  bin;
   logic [4:0]  slot;
   logic [7:0]  raw_count;
@@ -89,7 +91,6 @@ module iqc_est #(
   logic        write_gap;
 
   assign raw_count = bin_count[chain][8 * bin +: 8];
-  assign count = (raw_count > 8'd32) ? 6'd32 : raw_count[5:0];
 
   // ARITHMETIC
   logic        solve_clk;
@@ -235,6 +236,7 @@ module iqc_est #(
       swap_seen <= '0;
       bin <= '0;
       slot <= '0;
+      count <= '0;
       write_addr <= '0;
       write_gap <= 1'b0;
       mu_shift <= '0;
@@ -276,11 +278,15 @@ module iqc_est #(
           if (collect_event) begin
             done_seen[chain] <= collect_done_toggle[chain];
             bin <= '0;
-            state <= T_BIN;
+            state <= T_COUNT;
           end
         end
 
         // BIN READS
+        T_COUNT: begin
+          count <= (raw_count > 8'd32) ? 6'd32 : raw_count[5:0];
+          state <= T_BIN;
+        end
         T_BIN: begin
           if (solve_idle) begin
             slot <= '0;
@@ -312,7 +318,7 @@ module iqc_est #(
         T_BIN_WAIT: begin
           if (solve_idle) begin
             bin <= bin + 3'd1;
-            state <= (bin == 3'd7) ? T_FIT : T_BIN;
+            state <= (bin == 3'd7) ? T_FIT : T_COUNT;
           end
         end
 
