@@ -14,7 +14,7 @@ module iqc_clkrst (
 
   // AXI_CLK DOMAIN
   output logic axi_rst,
-  output logic axi_core_rst,    // core logic reset delayed by three axi_clk flops
+  output logic axi_core_rst,    // core logic reset delayed by three axi_clk flops, set in axi_rst
   output logic axi_core_pend,   // core reset pending or active
 
   // FB_CLK DOMAIN
@@ -31,6 +31,7 @@ module iqc_clkrst (
   logic                   core_axi_pin;
   logic                   axi_core_seen;
   logic                   axi_core_busy;
+  logic [2:0]             axi_core_stage;
 
   // CORE RESET WITH LEAD
   iqc_reset_sync u_core_sync (
@@ -72,13 +73,18 @@ module iqc_clkrst (
     .reset_out (axi_core_busy)
   );
 
-  iqc_reset_sync #(
-    .ACTIVE_LOW (1'b0)
-  ) u_axi_core_rst (
-    .clk       (axi_clk),
-    .reset_in  (core_logic_rst),
-    .reset_out (axi_core_rst)
-  );
+  // The axi side takes the core as in reset while its own reset is asserted, because these
+  // flops start unknown and the core may still be in reset when the AXI reset ends.
+  always_ff @(posedge axi_clk) begin
+    if (axi_rst) begin
+      axi_core_stage <= '1;
+    end
+    else begin
+      axi_core_stage <= {axi_core_stage[1:0], core_logic_rst};
+    end
+  end
+
+  assign axi_core_rst = axi_core_stage[2];
 
   // The pin raises the pending level early and core_busy holds it until the core is out of
   // reset, so that a pulse too short to reach core_rst leaves no gap.

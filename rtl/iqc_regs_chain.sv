@@ -233,11 +233,20 @@ module iqc_regs_chain #(
   // EVENTS
   // The core reset returns each event toggle to zero. The toggles are delayed by as many
   // flops as axi_core_rst, so that exactly the change caused by the reset is ignored.
+  // The AXI reset loads every copy with the toggles as they stand, because only the core reset
+  // clears them, and a copy cleared to zero would raise a false event.
   always_ff @(posedge axi_clk) begin
     event_delay[0] <= event_toggle;
-    event_delay[1] <= event_delay[0];
-    event_delay[2] <= event_delay[1];
-    event_prev <= event_delay[2];
+    if (axi_rst) begin
+      event_delay[1] <= event_toggle;
+      event_delay[2] <= event_toggle;
+      event_prev <= event_toggle;
+    end
+    else begin
+      event_delay[1] <= event_delay[0];
+      event_delay[2] <= event_delay[1];
+      event_prev <= event_delay[2];
+    end
   end
 
   assign event_pulse = (event_delay[2] ^ event_prev) & {6{!axi_core_rst}};
