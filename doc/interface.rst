@@ -302,10 +302,11 @@ Register map
 
 The slave decodes a 12-bit byte address with 32-bit data. Address bits [1:0]
 are ignored. Fields not listed read 0 and ignore writes. Registers marked C
-live in the core_clk domain and answer SLVERR, with no effect, while a core
-reset is pending or active (``RESET_STATUS[0]`` set). Every other address
-answers SLVERR and a read of it returns 0. Reset values are those after the
-reset of the register's own domain.
+live in the core_clk domain. An access to one of them that meets a pending or
+active core reset (``RESET_STATUS[0]`` set) answers SLVERR and has no effect,
+as given under Resets. Every other address answers SLVERR and a read of it
+returns 0. Reset values are those after the reset of the register's own
+domain.
 
 Common and estimator registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,7 +532,8 @@ COND_FRAC 0 acts as 1.
    * - 4
      - collection aborted (a capture ended with code 2 to 6)
    * - 5
-     - cancelled: a swap or a core reset happened after its collection began
+     - cancelled: a swap after its collection ended, or a core reset during
+       the update
    * - 6
      - swap refused or dropped by the chain
    * - 7
@@ -591,8 +593,8 @@ AXI4-Lite behaviour
 
 Responses are OKAY (0b00) or SLVERR (0b10). A read answered SLVERR returns 0.
 
-* SLVERR is given for an unmapped address, and for any access to a C register
-  while ``RESET_STATUS[0]`` is set. Nothing else gives SLVERR. A write to a
+* SLVERR is given for an unmapped address, and for an access to a C register
+  that meets a core reset (see Resets). Nothing else gives SLVERR. A write to a
   read-only register is ignored with OKAY, and a read of EST_CMD or CMD
   returns 0 with OKAY.
 * WSTRB applies to the bytes written and leaves the other bytes of the
@@ -639,8 +641,10 @@ SWAP_DONE is raised and SWAP_INDEX holds the reference index of the first
 sample corrected with the new bank. Completeness is then cleared, and the
 shadow keeps its contents. A swap request on an incomplete bank is refused
 with SWAP_REFUSED and changes nothing. An estimator swap request is also
-cancelled, with SWAP_REFUSED and code 5, when a swap or a core reset has
-happened since its collection began.
+cancelled, with SWAP_REFUSED and code 5, when a swap has happened after its
+collection ended, or a core reset after the collection began. A swap during
+the collection does not cancel it, because the collection then starts afresh
+on the new bank.
 
 The reference index n counts core_clk cycles. The sample taken by the input
 registers at the first edge after the core reset has ended has n = 0, and
@@ -703,9 +707,11 @@ Requests that meet
        collection has ended, and starts the next collection only after the
        reading.
    * - A swap during a collection
-     - The bin counts are cleared and the collection goes on. The
-       estimator's later swap request is cancelled with code 5.
-   * - A swap after the collection, while the estimator reads or fits it
+     - The bin counts are cleared and the collection starts afresh at the
+       swap. The update is measured against the new bank and can end with
+       code 1.
+   * - A swap after the collection, while the estimator reads, fits or
+       loads
      - The estimator's swap request is cancelled with code 5. Its shadow
        load, if it took place, stays unswapped.
    * - FIFO_CLEAR during a capture
@@ -772,14 +778,58 @@ No port accepts a transfer while the logic behind it is in reset:
 * Feedback samples are dropped while the fb_clk logic is in reset, because of
   either ``fb_rst_n`` or ``core_rst_n``.
 * AXI ready outputs are low while the axi_clk logic is in reset.
-* C registers answer SLVERR, with no effect, from at most 4 axi_clk edges
-  after ``core_rst_n`` falls until at most 6 axi_clk edges after it rises. An
-  access answered before the first of these edges took effect before the
-  core logic entered reset, and one answered OKAY after the window finds the
-  core out of reset. Estimator writes in the window are dropped without a
-  flag.
+* C registers refuse accesses while a core reset is pending or active, as
+  below. Estimator writes in that time are dropped without a flag.
+
+Resets of several domains may overlap in any order, and each domain comes
+out of reset with the state given above.
+
+Core register accesses around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave starts an access at the axi_clk edge after its address (for a
+write, its address and data) has been accepted, or later if the other
+access is still in progress. It judges a C register access at its start edge
+and at each of the three edges after it, and a SNAP_DATA read also at every
+edge until its data arrives. If ``RESET_STATUS[0]`` is set at any of these
+edges, the access answers SLVERR and has no effect. Otherwise it completes
+normally. A write then reaches the chain at the third edge after its start
+and takes effect before the core logic enters reset, and a read returns
+values from before the reset. No C access is therefore answered OKAY and then
+lost.
 
 The core logic enters reset ten core_clk cycles after its synchronizer
-asserts, which puts ``RESET_STATUS[0]`` up at least one axi_clk cycle ahead of
-it. Resets of several domains may overlap in any order, and each domain comes
-out of reset with the state given above.
+asserts, so ``RESET_STATUS[0]`` is set at least two axi_clk cycles ahead of
+it. In the table, edge 1 is the first axi_clk rising edge after the pin
+changes and edge 0 the last one before it. Where two values are given, the
+first holds when the pin changes away from an edge, as in simulation, and the
+second when it changes close to edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - After ``core_rst_n`` falls
+     - axi_clk edge
+   * - ``RESET_STATUS[0]`` seen set by the slave
+     - 4 or 5
+   * - Core logic in reset
+     - from 7
+   * - Last start of a C access that completes normally
+     - 0 or 1
+   * - Last OKAY response of a C register (write, read)
+     - 6 or 7, 4 or 5
+   * - First start of a C access that answers SLVERR
+     - 1 or 2
+
+A C write that completes normally answers 6 edges after its start, and a read
+other than SNAP_DATA 4 edges after. A refused access answers 1 edge after its
+start when ``RESET_STATUS[0]`` is already set there, and otherwise 4 edges
+after its start (a SNAP_DATA read 1 edge after the edge that refused it).
+
+After ``core_rst_n`` rises, ``RESET_STATUS[0]`` is clear from edge 6 when the
+pin rises in the first core_clk cycle of an axi_clk cycle, and from edge 7
+when it rises in the second, and up to one edge later when the pin changes
+close to a core_clk edge. The core logic is then out of reset, so an access
+that starts at or after that edge completes normally and one that starts
+before it answers SLVERR.

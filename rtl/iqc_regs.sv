@@ -296,7 +296,9 @@ module iqc_regs #(
           end
         end
 
-        // A read is refused if the core reset window opens at any point before its data is taken.
+        // A core access is refused when the pending level is seen at its start or at any of the
+        // three edges after it. The last of these sends a write to the chain, so a write that
+        // goes out before the level is seen acts during the lead, before the core enters reset.
         SETTLE: begin
           if (axi_core_pend) begin
             op_refused <= 1'b1;
@@ -305,7 +307,7 @@ module iqc_regs #(
           if (wait_count == 2'd1) begin
             if (op_write) begin
               wait_count <= EFFECT_CYCLES;
-              if (axi_core_pend) begin
+              if (axi_core_pend || op_refused) begin
                 state <= RESPOND;
               end
               else begin
@@ -344,8 +346,8 @@ module iqc_regs #(
           end
           else begin
             s_axi_rvalid <= 1'b1;
-            s_axi_rresp <= (op_refused || (access_core && axi_core_pend)) ? SLVERR : OKAY;
-            s_axi_rdata <= (op_refused || (access_core && axi_core_pend)) ? 32'd0 : access_rd_data;
+            s_axi_rresp <= op_refused ? SLVERR : OKAY;
+            s_axi_rdata <= op_refused ? 32'd0 : access_rd_data;
           end
         end
 
@@ -375,7 +377,7 @@ module iqc_regs #(
         end
       end
     end
-    if ((state == SETTLE) && op_write && (wait_count == 2'd1) && !axi_core_pend) begin
+    if ((state == SETTLE) && op_write && (wait_count == 2'd1) && !axi_core_pend && !op_refused) begin
       write_core = chain_block;
     end
   end
