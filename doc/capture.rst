@@ -57,6 +57,13 @@ predict n0 or the first sample. Over a capture the feedback is frequency
 locked to the reference, so z_m observes x at a fixed offset within the
 capture, and the lag search finds it.
 
+The offset is the loop delay only when feedback is already flowing at the
+flush. If the observation path starts to deliver after it, for example just
+after the transmitter has been switched on, m = 0 observed a later reference
+than the numbering assumes, and every pair of the capture is misaligned as
+with a wrong D. The observation path must therefore deliver the feedback of
+every reference from n0 - D - 4 on.
+
 Each capture of a collection samples LOOP_DELAY, CAPTURE_CFG and
 LAG_MIN_ENERGY at its start and keeps them until it ends.
 
@@ -184,12 +191,18 @@ next one, once its last pair has been written, until MAX_CAPTURES captures
 running capture ends at once with code 1 and so does the collection. At the
 end the estimator receives the code 1 and the eight counts.
 
-A swap completed during a collection clears the counts, so a collection never
-holds pairs of two banks, and the collection goes on. The estimator's later
-swap request is cancelled by the bank logic. A start while a collection runs
-is ignored. The estimator's stop, and an AXI reset, end the collection at once
-with its counts cleared, CAPTURE_BUSY and COLLECT_BUSY low, CAPTURE_CODE
-unchanged and no event.
+A swap completed during a collection clears the counts, and the collection
+starts afresh at the swap. The capture then running keeps its lag and goes on,
+but it does not count toward MAX_CAPTURES, so MAX_CAPTURES whole captures
+follow the swap unless the bins fill first. Pairs older than SWAP_INDEX are
+dropped as above, so a collection never holds pairs of two banks and is
+measured against the bank that is active when it ends. A swap is taken as
+during the collection when COLLECT_BUSY is still set in the core cycle after
+the swap. A later swap cancels the estimator's update instead (see Interface,
+Coefficient banks). A start while a collection runs is ignored. The
+estimator's stop, and an AXI reset, end the collection at once with its counts
+cleared, CAPTURE_BUSY and COLLECT_BUSY low, CAPTURE_CODE unchanged and no
+event.
 
 Aborts and refusals
 -------------------

@@ -189,11 +189,14 @@ testbench plan.
        measured on the old one. The estimator then loads c0 - p0 = -0.10
        for a true image of 0.05 and undoes the correction. A core reset at
        that point has the same effect.
-     - An estimator swap is cancelled with code 5 when a swap or a core
-       reset has happened since its collection began, checked by the chain
-       when the request arrives.
-     - ``test=swap`` (software swap in mid-update), ``test=resets`` (core
-       reset alone in mid-update)
+     - An estimator swap is cancelled with code 5 when a swap has happened
+       after its collection ended, or a core reset after it began, checked
+       by the chain when the request arrives. A swap during the collection
+       clears the bins and restarts the collection, so the result is
+       measured against the new bank.
+     - ``test=swap`` (software swap while the estimator fits, code 5, and
+       one in mid-collection, code 1), ``test=resets`` (core reset alone in
+       mid-update)
    * - 6
      - high
      - FREEZE during a capture stops the ring while feedback is still

@@ -332,8 +332,10 @@ reset. A write from the other source is dropped and only raises its flag, so
 a stray write cannot block a bank that the selected source has finished. A
 swap copies the shadow into the active bank between two samples and records
 SWAP_INDEX. A swap of an incomplete bank is refused, and an estimator swap is
-cancelled when a swap or a core reset has happened since its collection
-began, because its result was measured on a bank that is no longer live.
+cancelled when a swap has happened after its collection ended, or a core
+reset after the collection began, because its result was measured on a bank
+that is no longer live. A swap during the collection restarts the collection
+on the new bank instead.
 Reset clears both banks to zero, which passes samples through unchanged. The
 register-level rules are in Interface (Coefficient banks).
 
@@ -403,7 +405,8 @@ SWAP_INDEX. It goes to bin b = level[11:9] of its reference, decided exactly
 by comparing I^2 + Q^2 with (4096 k)^2 for k = 1 to 7, at bin RAM word
 {b, count_b}. A full bin (32 pairs) drops further pairs. A feedback reset,
 FIFO_CLEAR, an overflow or FREEZE aborts a running capture and discards the
-collection's bins, and a swap during a collection clears them.
+collection's bins, and a swap during a collection clears them and restarts
+the collection from the swap.
 
 The exact window, widths and magnitude measure are in "Capture, pairing and
 binning".

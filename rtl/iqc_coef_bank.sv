@@ -21,7 +21,8 @@ module iqc_coef_bank #(
   input  logic [3:0]                          est_addr,
   input  logic [17:0]                         est_data,
   input  logic                                est_swap,
-  input  logic                                est_collect_start, // later estimator swaps are cancelled by a swap or core reset
+  input  logic                                est_collect_start,
+  input  logic                                collect_restart,  // a swap has cleared the running collection
 
   // REFERENCE INDEX
   input  logic [31:0]                         ref_index,        // of the sample on the edge 0 registers
@@ -62,7 +63,7 @@ module iqc_coef_bank #(
   logic [WORDS-1:0]       written;
   logic [WORDS-1:0]       written_next;
   logic [WORDS-1:0]       write_select;
-  logic                   stale;            // a swap or reset since the last collection start
+  logic                   stale;            // a swap or reset since the collection began or restarted
   logic                   complete;
   logic                   source_change;
   logic                   write_enable;
@@ -136,7 +137,7 @@ module iqc_coef_bank #(
       end
       if (accept) begin
         stale <= 1'b1;
-      end else if (est_collect_start) begin
+      end else if (est_collect_start || collect_restart) begin
         stale <= 1'b0;
       end
     end

@@ -19,6 +19,7 @@ module iqc_pair (
   input  logic        fifo_clear,
   input  logic        overflow,
   input  logic        swap_done,
+  output logic        collect_restart,           // pulse, a swap has cleared a running collection
 
   // REFERENCE AND RING
   input  logic [31:0] ref_index,
@@ -70,6 +71,8 @@ module iqc_pair (
   logic [3:0]  captures_max;
   logic [3:0]  captures_done;
   logic        collection_full;
+  logic        uncounted;                        // capture that was running at a swap
+  logic        clearing;
 
   logic [31:0] origin;                           // n0 - D
   logic [31:0] lag_base;                         // n0 - D - 4
@@ -187,6 +190,12 @@ module iqc_pair (
 
   assign abandon = collect_stop || core_axi_rst;
 
+  // SWAP DURING A COLLECTION
+  // The counts are cleared two cycles after the swap is accepted. Until then they are ignored,
+  // so that a capture neither ends as full nor finishes on counts of the old bank.
+  assign collect_restart = swap_done && (state != IDLE);
+  assign clearing = collect_restart || bin_clear;
+
   // NUMBERING
   assign capture_word = word_valid && drain;
   assign last_word = ({1'b0, word_m} + 14'd2) >= {1'b0, length};
@@ -214,18 +223,20 @@ module iqc_pair (
       origin_due <= 1'b0;
       captures_done <= '0;
       collection_full <= 1'b0;
+      uncounted <= 1'b0;
     end else begin
       capture_abort <= 1'b0;
       collect_done <= 1'b0;
       lag_start <= origin_due;
       lag_stop <= 1'b0;
       origin_due <= 1'b0;
-      bin_clear <= swap_done && (state != IDLE);
+      bin_clear <= collect_restart;
       case (state)
         IDLE: begin
           if (collect_start && !core_axi_rst) begin
             bin_clear <= 1'b1;
             captures_done <= '0;
+            uncounted <= 1'b0;
             captures_max <= (max_captures == 4'd0) ? 4'd1 : max_captures;
             state <= START;
           end
@@ -264,17 +275,18 @@ module iqc_pair (
             bin_clear <= 1'b1;
             state <= IDLE;
           end else if (state == CAPTURE) begin
-            if (all_full || (capture_word && last_word)) begin
+            if ((all_full && !clearing) || (capture_word && last_word)) begin
               drain <= 1'b0;
               lag_stop <= 1'b1;
-              collection_full <= all_full;
+              collection_full <= all_full && !clearing;
               state <= FINISH;
             end
-          end else if (!pending && (tag_valid == 3'd0) && !bin_busy) begin
+          end else if (!clearing && !pending && (tag_valid == 3'd0) && !bin_busy) begin
             // Pairs taken before the end are written before the next capture starts.
             capture_code <= 4'd1;
-            captures_done <= captures_done + 4'd1;
-            if (collection_full || all_full || ((captures_done + 4'd1) >= captures_max)) begin
+            captures_done <= captures_done + {3'd0, !uncounted};
+            uncounted <= 1'b0;
+            if (collection_full || all_full || ((captures_done + {3'd0, !uncounted}) >= captures_max)) begin
               collect_code <= 4'd1;
               collect_done <= 1'b1;
               state <= IDLE;
@@ -287,6 +299,14 @@ module iqc_pair (
           state <= IDLE;
         end
       endcase
+
+      // The collection starts afresh at the swap. The capture running then goes on but is not
+      // counted, so MAX_CAPTURES whole captures still follow the swap.
+      if (collect_restart) begin
+        captures_done <= '0;
+        collection_full <= 1'b0;
+        uncounted <= capture_busy;
+      end
     end
   end
 
