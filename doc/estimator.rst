@@ -54,8 +54,10 @@ MU_SHIFT), EST_CFG and EST_COND at its start and keeps them to its end.
    waits for the chain's answer.
 6. Finish. A swap answered as done ends the update with code 1 and adds one
    to UPDATES. A refused or dropped swap gives code 6, and a swap cancelled
-   because the chain saw a swap or a core reset since the collection began
-   gives code 5. Load-busy falls when the answer arrives.
+   because the chain saw a swap after the collection ended, or a core reset
+   during the update, gives code 5. A swap during the collection restarts
+   the collection instead ("Capture, pairing and binning"). Load-busy falls
+   when the answer arrives.
 
 Codes 1 to 6 end the update. DONE pulses with code 1, ERROR with codes 2 to
 6. MEASURED_BINS takes the mask of measured bins when an update that reached
