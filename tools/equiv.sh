@@ -37,26 +37,26 @@ if grep -Eq "^(x|undriven|full_case|parallel_case) " "$work/findings.txt"; then
 fi
 
 # CANDIDATE
-# With scan stitched, scan_out is no function of the RTL: it becomes an inner wire of the copy.
-if [ "$scan" = scan ]; then
-    python3 - "$netlist" "$work/in/net.v" <<'EOF'
+# Cells with no pin at all (taps, fillers) carry no function and have no Liberty view, so they
+# are left out of the copy. With scan stitched, scan_out is no function of the RTL, and it
+# becomes an inner wire of the copy.
+python3 - "$netlist" "$work/in/net.v" "$scan" <<'EOF'
 import re
 import sys
 
-source, target = sys.argv[1:]
+source, target, scan = sys.argv[1:]
 text = open(source).read()
-start = re.search(r"\bmodule\s+\w+\s*\(", text)
-end = text.index(");", start.end())
-ports = [name.strip() for name in text[start.end():end].split(",")]
-text = text[:start.end()] + ", ".join(name for name in ports if name != "scan_out") + text[end:]
-text, count = re.subn(r"\boutput(\s+\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text)
-if count != 1:
-    sys.exit(f"{source}: no single output declaration of scan_out")
+text = re.sub(r"(?m)^[ \t]*[\w$]+[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;\n", "", text)
+if scan == "scan":
+    start = re.search(r"\bmodule\s+\w+\s*\(", text)
+    end = text.index(");", start.end())
+    ports = [name.strip() for name in text[start.end():end].split(",")]
+    text = text[:start.end()] + ", ".join(name for name in ports if name != "scan_out") + text[end:]
+    text, count = re.subn(r"\boutput(\s+\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text)
+    if count != 1:
+        sys.exit(f"{source}: no single output declaration of scan_out")
 open(target, "w").write(text)
 EOF
-else
-    cp "$netlist" "$work/in/net.v"
-fi
 
 # JOB
 names=$(printf "'%s', " $LIB_FILES_SLOW $MACRO_LIB_FILES)
