@@ -13,6 +13,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 BUILD := build
 
 # KIT
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 seq_lib = $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
@@ -37,11 +38,12 @@ export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or settings changes, whatever their dates.
-# Its stamp holds a hash of both and is rewritten only when that hash differs.
+# Its stamp holds a hash of both and is rewritten only when that hash differs. The scratch file
+# is named by the shell's process, since two make runs may weigh one stamp at once.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
 .PHONY: all synth synth-units eq eq-synth eq-placed signoff signoff-bench signoff-early signoff-early-synth ci versions FORCE
@@ -51,7 +53,7 @@ FORCE:
 # checks to SIGNOFF_CHECKS.
 all: synth place eq
 
-PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
+PLACED_DB ?= $(BUILD)/pnr/placed.odb
 PLACED_DEF ?= $(BUILD)/pnr/placed.def
 SIGNOFF_CHECKS ?=
 export LAYOUT_VIEWER ?= openroad -no_splash -exit
@@ -102,12 +104,17 @@ $(EQ_DIR)/synth/passed: $(EQ_DIR)/synth/inputs.sha256
 # Scan is stitched by then, so scan_en is held at 0 and scan_out is left out of the comparison.
 eq-placed: $(EQ_DIR)/placed/passed
 
-$(EQ_DIR)/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v design.json $(RTL_FILES) tools/equiv.sh $(EQUIV_JOB) FORCE
+$(EQ_DIR)/placed.v: $(PLACED_DB)
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	$(PNR) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(EQ_DIR)/placed/inputs.sha256: $(EQ_DIR)/placed.v $(SYNTH_DIR)/$(DESIGN_TOP).v design.json $(RTL_FILES) tools/equiv.sh $(EQUIV_JOB) FORCE
 	$(call stamp,$(POLY_ORDER) $(EQUIV_WALL_S) $(LIB_FILES_SLOW) $(MACRO_LIB_FILES))
 
 $(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
 	rm -f $@
-	$(EQUIV_RUN) $(PLACED_NETLIST) $(@D) scan
+	$(EQUIV_RUN) $(EQ_DIR)/placed.v $(@D) scan
 	touch $@
 
 # SIGN-OFF
