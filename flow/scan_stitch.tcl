@@ -81,7 +81,7 @@ foreach clock $domains {
     set key [expr {$strip % 2 ? -$x : $x}]
     lappend keyed [list $strip $key $members]
   }
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend sequence [list $clock [lindex $item 2]]
   }
 }
