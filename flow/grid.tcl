@@ -36,9 +36,11 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAMs take their supply on horizontal M4 strips across the whole macro. M5 straps over
-# each macro join them to the M6 straps of the core grid.
+# each macro join them to the M6 straps of the core grid, at the core pitch: three pairs on a
+# 256x64 and two on a regfile carry their 2.4 and 1.6 mA with little drop, and M5 is the only
+# vertical layer below M7 that signals can use over a macro.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}
 

@@ -5,6 +5,18 @@ load_timing
 set reports $build_dir/reports
 file mkdir $reports
 
+# REGIONS
+# The regions have done their work in global placement. They go before legalization, which
+# would keep every cell of no region out of them, and the repair, clock and hold buffers
+# that come later join none.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # REPAIR
 # scan_en now reaches every flop, so it gets its buffer tree here with the other long nets.
 estimate_parasitics -placement

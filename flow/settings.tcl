@@ -80,7 +80,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.55
 set thread_count 8
 
 # SCAN
