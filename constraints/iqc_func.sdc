@@ -46,7 +46,7 @@ set_input_delay {*}$outside -min 60 $front_end
 # DAC
 set dac [get_ports {dac0_* dac1_*}]
 set_output_delay {*}$outside -max 440 $dac
-set_output_delay {*}$outside -min -30 $dac
+set_output_delay {*}$outside -min -30 $dac        ;# 30 ps hold time at the DAC
 
 # ENVELOPE
 set envelope [get_ports {env0_* env1_*}]
