@@ -46,7 +46,7 @@ define stamp
 	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
-.PHONY: all synth synth-units eq eq-synth eq-placed signoff signoff-bench signoff-early signoff-early-synth ci versions FORCE
+.PHONY: all synth synth-units eq eq-synth eq-placed signoff signoff-bench signoff-early signoff-early-synth check ci versions FORCE
 FORCE:
 
 # flow/flow.mk adds its stages to all, names the placed netlist and DEF, and adds its own
@@ -134,8 +134,8 @@ signoff-early: place
 signoff-early-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/$(DESIGN_TOP).early-synth
 
-ci:
-	bash .ci/run
+check ci:
+	bash scripts/ci.sh
 
 versions:
 	@$(TOOL_VERSIONS)

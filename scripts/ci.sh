@@ -1,0 +1,76 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export THREADS=8
+log=build/ci
+rm -rf "$log"
+mkdir -p "$log"
+
+# STEPS
+# Each step runs in the background with its log in build/ci. A step whose input failed is
+# counted as failed, not skipped.
+passed=0
+failed=0
+declare -A process result
+
+launch() {
+    local name=$1
+    shift
+    ( start=$SECONDS; "$@" > "$log/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$log/$name.status" ) &
+    process[$name]=$!
+}
+
+finish() {
+    local name=$1
+    wait "${process[$name]}"
+    local status seconds
+    read -r status seconds < "$log/$name.status"
+    if [ "$status" = 0 ]; then
+        result[$name]=pass
+        passed=$((passed + 1))
+        echo "PASS $name ($seconds s)"
+    else
+        result[$name]=fail
+        failed=$((failed + 1))
+        echo "FAIL $name ($seconds s), last lines of $log/$name.log:"
+        tail -n 20 "$log/$name.log" | sed 's/^/    /'
+    fi
+}
+
+refuse() {
+    result[$1]=fail
+    failed=$((failed + 1))
+    echo "FAIL $1, not run because $2 failed"
+}
+
+# The bench runs beside the flow, so the two share the cores.
+launch bench make signoff-bench SIGNOFF_JOBS=6
+
+launch synthesis make synth
+finish synthesis
+
+if [ "${result[synthesis]}" = pass ]; then
+    launch placement make place
+    finish placement
+else
+    refuse placement synthesis
+fi
+
+if [ "${result[placement]}" = pass ]; then
+    launch equivalence make eq-placed
+    launch early make signoff-early SIGNOFF_JOBS=4
+    launch floorplan make layout-check
+    finish equivalence
+    finish early
+    finish floorplan
+else
+    refuse equivalence placement
+    refuse early placement
+    refuse floorplan placement
+fi
+
+finish bench
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
