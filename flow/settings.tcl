@@ -112,7 +112,12 @@ set route_bottom_layer M2
 set route_top_layer M7
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill comes in each threshold voltage, since a gap beside an SLVT or RVT cell takes fill of the
+# same implant.
+set fill_cells {}
+foreach vt {L SL R} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # LOADING
