@@ -60,7 +60,8 @@
       "+test=est_errors",
       "+test=axi",
       "+test=capture",
-      "+test=lag"
+      "+test=lag",
+      "+test=control"
     ]
   },
   "spec": "doc/spec.rst",

@@ -276,6 +276,7 @@ module iqc_tb;
   int skip_bin [2];
   real tone_phase [2];
   longint first_valid_in [2];
+  logic [15:0] sample_grain [2];               // mask of the low bits cleared in both parts
 
   function automatic int draw_level(int chain);
     int level;
@@ -319,6 +320,8 @@ module iqc_tb;
     if (source_mode[chain] != SOURCE_IDLE && edge_number >= burst_from[chain] && edge_number < burst_to[chain]) begin
       sample = polar_sample(burst_level[chain], phase);
     end
+    sample[15:0] &= ~sample_grain[chain];
+    sample[31:16] &= ~sample_grain[chain];
     if (source_mode[chain] != SOURCE_IDLE && int'($urandom % 100) >= valid_percent[chain]) sample[32] = 1'b0;
     if (edge_number >= quiet_from[chain] && edge_number < quiet_to[chain]) sample[32] = 1'b0;
     if (sample[32] && first_valid_in[chain] < 0) first_valid_in[chain] = edge_number;
@@ -333,6 +336,7 @@ module iqc_tb;
   bank_t sb_bank [2];
   bank_t sb_next [2];
   bit sb_pending [2];
+  bank_t sb_later [2][$];                      // banks expected after sb_next, in order
   longint sb_last_old [2];                     // last capture edge that matched only the old bank
   longint sb_first_new [2];                    // first capture edge that matched only the new bank
   int sb_pending_valid [2];                    // valid samples seen while a swap is pending
@@ -419,6 +423,11 @@ module iqc_tb;
         sb_first_new[chain] = edge_number;
         sb_bank[chain] = sb_next[chain];
         sb_pending[chain] = 1'b0;
+        if (sb_later[chain].size() > 0) begin
+          sb_next[chain] = sb_later[chain].pop_front();
+          sb_pending[chain] = 1'b1;
+          sb_pending_valid[chain] = 0;
+        end
       end
     end
     if (old_match || new_match) return;
@@ -456,6 +465,8 @@ module iqc_tb;
   int drop_samples [2];                        // feedback samples the observation path loses
   int noise_lsb [2];
   bit image_step [2];                          // image +0.3 below half scale and -0.3 above
+  bit image_only [2];                          // z = g h conj(y), with no direct term
+  bit beat_gaps [2];                           // the gap is one whole beat in every 32 slots
 
   function automatic logic [31:0] observe_sample(int chain, longint cycle, logic [32:0] seen);
     logic [32:0] sample;
@@ -480,8 +491,12 @@ module iqc_tb;
     end
     y_re = real'(sext16(seen[15:0]));
     y_im = real'(sext16(seen[31:16]));
-    t_re = y_re + h_re * y_re + h_im * y_im;
-    t_im = y_im + h_im * y_re - h_re * y_im;
+    t_re = h_re * y_re + h_im * y_im;
+    t_im = h_im * y_re - h_re * y_im;
+    if (!image_only[chain]) begin
+      t_re += y_re;
+      t_im += y_im;
+    end
     z_i = $rtoi($floor(gain_re[chain] * t_re - gain_im[chain] * t_im + 0.5));
     z_q = $rtoi($floor(gain_re[chain] * t_im + gain_im[chain] * t_re + 0.5));
     if (noise_lsb[chain] > 0) begin
@@ -503,7 +518,8 @@ module iqc_tb;
         end
         data[32 * slot +: 32] = $urandom;
         valid[slot] = flood[chain];
-        if (!flood[chain] && slot_count[chain] % 16 != gap_slot[chain] && slot_queue[chain].size() > 0) begin
+        if (!flood[chain] && (beat_gaps[chain] ? slot_count[chain] % 32 < 30 : slot_count[chain] % 16 != gap_slot[chain])
+            && slot_queue[chain].size() > 0) begin
           data[32 * slot +: 32] = slot_queue[chain].pop_front();
           if (drop_samples[chain] > 0) begin
             drop_samples[chain]--;
@@ -526,8 +542,8 @@ module iqc_tb;
     for (int chain = 0; chain < 2; chain++) begin
       check_envelope(chain, core_cycle, env_valid[chain], env_level[chain]);
       if (env_valid[chain] === 1'b1) env_valid_count[chain]++;
-      if (env_valid[chain] === 1'b1 && first_env_cycle[chain] < 0) first_env_cycle[chain] = core_cycle + 1;
-      if (dac_valid[chain] === 1'b1 && first_dac_cycle[chain] < 0) first_dac_cycle[chain] = core_cycle + 1;
+      if (env_valid[chain] === 1'b1 && first_env_cycle[chain] < 0 && core_cycle >= check_from_cycle) first_env_cycle[chain] = core_cycle + 1;
+      if (dac_valid[chain] === 1'b1 && first_dac_cycle[chain] < 0 && core_cycle >= check_from_cycle) first_dac_cycle[chain] = core_cycle + 1;
       seen = {dac_valid[chain], dac_q[chain], dac_i[chain]};
       if (dac_valid[chain] === 1'b1) dac_valid_count[chain]++;
       if (sb_hold[chain]) begin
@@ -588,10 +604,14 @@ module iqc_tb;
   int est_code;
   localparam int FEEDBACK_PATH = 26;           // DAC pin to a drained FIFO sample, in samples
   localparam logic [31:0] EST_EVENTS = (32'b1 << EV_EST_DONE) | (32'b1 << EV_EST_ERROR);
+  localparam logic [5:0] UPDATE_EVENTS = 6'b011011;      // chain events that an update can raise
+  logic [31:0] update_events;                  // may-bits that the running update added
+  longint update_start;                        // core edge of its START response
   // TEST: WORKLOAD
   // Both chains at full rate while the estimator converges on the modelled
   // image of each chain in turn, twice, then the ring is read back.
   localparam real IMAGE_LIMIT = 0.0056;        // -45 dBc at every bin centre
+  localparam int PRECISION = 32;               // units of 2^-17, exact feedback
 
   // BENCH STEPS
   // Tasks live in a class so that the simulator compiles each once instead
@@ -880,7 +900,8 @@ module iqc_tb;
       // A swap is put to the scoreboard before the write is sent, because the
       // new bank can reach the DAC pins before the response.
       if ((address & 'hFFC) >= 'h100 && (address & 'hFFC) < 'h300 && (address & 'hFC) == CH_CMD && strobe[0] && data[0]
-          && !bank_model[chain_of(address)].src_effective && bank_model[chain_of(address)].complete()) begin
+          && !bank_model[chain_of(address)].src_effective && bank_model[chain_of(address)].complete()
+          && bank_model[chain_of(address)].shadow !== bank_model[chain_of(address)].active) begin
         predicted_swap[chain_of(address)] = 1'b1;
         sb_next[chain_of(address)] = bank_model[chain_of(address)].shadow;
         sb_pending[chain_of(address)] = 1'b1;
@@ -1055,6 +1076,10 @@ module iqc_tb;
         tone_phase[chain] = 0.0;
         first_valid_in[chain] = -1;
         image_step[chain] = 1'b0;
+        image_only[chain] = 1'b0;
+        beat_gaps[chain] = 1'b0;
+        sample_grain[chain] = '0;
+        sb_later[chain].delete();
         sb_bank[chain] = '0;
         sb_next[chain] = '0;
         sb_pending[chain] = 1'b0;
@@ -1305,9 +1330,11 @@ module iqc_tb;
         tries++;
       end
       reg_write(REG_EST_CTRL, 32'(chain) | 32'(automatic_mode) << 1 | 32'(mu_shift) << 4);
-      irq_may |= EST_EVENTS | chain_events(chain, 6'b011011);
+      update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
+      irq_may |= update_events;
       sb_hold[chain] = 1'b1;
       reg_write(REG_EST_CMD, 32'h1);
+      update_start = last_response_cycle;
     endtask
 
     static task automatic wait_update(output int code, output logic [31:0] status, input int limit = 80000);
@@ -1336,10 +1363,35 @@ module iqc_tb;
     static task automatic conclude_update(int chain, int code, logic [31:0] status);
       bank_t active;
       bank_t shadow;
+      logic [31:0] events;
       read_bank(chain, CH_ACTIVE, active);
       read_bank(chain, CH_SHADOW, shadow);
-      if (code == EST_UPDATED) begin
-        est_updates++;
+
+      // events of this update from its code alone
+      irq_may &= ~update_events;
+      case (code)
+        EST_UPDATED: irq_must |= chain_events(chain, 6'b000001) | (32'b1 << EV_EST_DONE);
+        EST_ABORTED: irq_must |= chain_events(chain, 6'b010000) | (32'b1 << EV_EST_ERROR);
+        EST_CANCELLED: begin
+          irq_must |= 32'b1 << EV_EST_ERROR;
+          irq_may |= chain_events(chain, 6'b000010);
+        end
+        EST_REFUSED: begin
+          irq_must |= 32'b1 << EV_EST_ERROR;
+          irq_may |= chain_events(chain, 6'b001010);
+          reg_read(REG_IRQ_STATUS, events);
+          if ((events & chain_events(chain, 6'b001010)) == 32'b0) fail($sformatf("chain %0d: code 6 with neither SWAP_REFUSED nor DROPPED_EST", chain));
+        end
+        EST_STOPPED: irq_may |= chain_events(chain, 6'b001011);
+        default: irq_must |= 32'b1 << EV_EST_ERROR;
+      endcase
+
+      if (code == EST_STOPPED && active !== bank_model[chain].active) begin
+        note($sformatf("chain %0d: the swap requested before the stop was carried out", chain));
+        irq_must |= chain_events(chain, 6'b000001);
+      end
+      if (code == EST_UPDATED || code == EST_STOPPED && active !== bank_model[chain].active) begin
+        if (code == EST_UPDATED) est_updates++;
         if (active !== shadow) fail($sformatf("chain %0d: after an update the active bank differs from the shadow bank", chain));
         bank_model[chain].active = active;
         bank_model[chain].written = 0;
@@ -1348,13 +1400,11 @@ module iqc_tb;
         sb_pending_valid[chain] = 0;
         sb_last_old[chain] = -1;
         sb_first_new[chain] = -1;
-        irq_must |= chain_events(chain, 6'b000001) | (32'b1 << EV_EST_DONE);
       end else begin
         if (active !== bank_model[chain].active) fail($sformatf("chain %0d: update ended with code %0d but the active bank changed", chain, code));
         if (code >= EST_FEW_BINS && code <= EST_ABORTED && shadow !== bank_model[chain].shadow) begin
           fail($sformatf("chain %0d: update ended with code %0d but the shadow bank changed", chain, code));
         end
-        if (code >= EST_FEW_BINS && code <= EST_REFUSED) irq_must |= 32'b1 << EV_EST_ERROR;
         if (code >= EST_CANCELLED && bank_model[chain].src_effective) complete_known[chain] = 1'b0;
       end
       bank_model[chain].shadow = shadow;
@@ -1472,6 +1522,7 @@ module iqc_tb;
       real after;
       real rate;
       for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+      beat_gaps[0] = 1'b1;
       wait_cycles(DAC_LATENCY + 4);
       for (int chain = 0; chain < 2; chain++) begin
         if (first_env_cycle[chain] < 0 || first_dac_cycle[chain] < 0) fail($sformatf("chain %0d: no valid output", chain));
@@ -1779,115 +1830,414 @@ module iqc_tb;
       if (status[13] !== 1'b0) fail("the single-phase bin 5 was measured");
       skip_bin[0] = -1;
       check_events("estimator errors");
+
+      // Feedback of zero, a pure image of small samples (zero divisor) and an
+      // image above 1 (saturated ratio) leave every bin unmeasured.
+      observe_chain(1, 100);
+      capture_config(1, 2048, 2, 32'd200000);
+      set_source(1, 1'b1);
+      estimator_config(8, 1, 'h80);
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int k = 0; k < 3; k++) begin
+          image_re[1][k] = 0.0;
+          image_im[1][k] = 0.0;
+        end
+        gain_re[1] = variant == 0 ? 0.0 : 1.0;
+        gain_im[1] = 0.0;
+        image_only[1] = variant == 1;
+        image_re[1][0] = variant == 0 ? 0.0 : variant == 1 ? 1.0 : 1.5;
+        traffic(1, SOURCE_DISK, 10, variant == 1 ? 60 : 1500);
+        run_update(1, 0, code, status);
+        expect_code($sformatf("unmeasurable bins, case %0d", variant), code, EST_FEW_BINS);
+        if (status[15:8] !== 8'h00) fail($sformatf("MEASURED_BINS 0x%02h in unmeasurable case %0d", status[15:8], variant));
+      end
+      image_only[1] = 1'b0;
+
+      // A constant image of 1/8 on samples that are multiples of 8 makes every
+      // feedback sample exact, so every bin measures d = 1/8 and one update at
+      // mu = 1 gives c = -1/8 at every level. The tolerance covers the 2^-14
+      // truncation of each ratio, carried through the fit to powers of u.
+      for (int chain = 0; chain < 2; chain++) begin
+        set_source(chain, 1'b0);
+        software_swap(chain, '0);
+        set_source(chain, 1'b1);
+        for (int k = 0; k < 3; k++) begin
+          image_re[chain][k] = 0.0;
+          image_im[chain][k] = 0.0;
+        end
+        image_re[chain][0] = 0.125;
+        gain_re[chain] = 1.0;
+        gain_im[chain] = 0.0;
+        beat_gaps[chain] = chain == 1;
+        sample_grain[chain] = 16'h0007;
+        traffic(chain, SOURCE_DISK, 0, 3600);
+        capture_config(chain, 4096, 2, 32'd200000);
+      end
+      estimator_config(8, 4, 'h80);
+      for (int chain = 0; chain < 2; chain++) begin
+        run_update(chain, 0, code, status);
+        expect_code($sformatf("chain %0d: constant image", chain), code, EST_UPDATED);
+        for (int k = 0; k <= order; k++) begin
+          int error_re;
+          int error_im;
+          error_re = sext18(bank_model[chain].active.re[k]) - (k == 0 ? -16384 : 0);
+          error_im = sext18(bank_model[chain].active.im[k]);
+          note($sformatf("chain %0d: c%0d off by (%0d, %0d) units of 2^-17", chain, k, error_re, error_im));
+          if (error_re > PRECISION || error_re < -PRECISION || error_im > PRECISION || error_im < -PRECISION) begin
+            fail($sformatf("chain %0d: constant image of 1/8 gave c%0d = (%0d, %0d)", chain, k,
+                           sext18(bank_model[chain].active.re[k]), sext18(bank_model[chain].active.im[k])));
+          end
+        end
+      end
+    endtask
+
+    // TEST: ESTIMATOR CONTROL
+    static task automatic expect_idle(string what, logic [31:0] expected);
+      logic [31:0] status;
+      reg_read(REG_EST_STATUS, status);
+      if (status !== expected) fail($sformatf("%s: EST_STATUS 0x%08h, expected 0x%08h", what, status, expected));
+    endtask
+
+    // Stops an update while its chain collects, and checks that the
+    // collection ends without a code or an event.
+    static task automatic stop_in_collection(int chain, logic [31:0] command);
+      int code;
+      logic [31:0] status;
+      logic [31:0] earlier;
+      int counts [8];
+      read_status(chain, earlier);
+      start_update(chain, 0);
+      wait_capturing(chain);
+      wait_cycles(1500);
+      reg_write(REG_EST_CMD, command);
+      wait_update(code, status);
+      conclude_update(chain, code, status);
+      expect_code($sformatf("chain %0d: stop in the collection", chain), code, EST_STOPPED);
+      read_status(chain, status);
+      if (status[2:1] !== 2'b00) fail($sformatf("chain %0d: STATUS 0x%08h after a stop in the collection", chain, status));
+      if (status[7:4] !== earlier[7:4]) fail($sformatf("chain %0d: CAPTURE_CODE %0d after a stop, %0d before", chain, status[7:4], earlier[7:4]));
+      read_counts(chain, counts);
+      foreach (counts[b]) if (counts[b] != 0) fail($sformatf("chain %0d: bin %0d holds %0d pairs after a stop", chain, b, counts[b]));
+    endtask
+
+    // Waits in AUTO mode until UPDATES reaches a count, with every update
+    // done, and queues the chain's new active bank for the scoreboard.
+    static task automatic auto_update(int chain, int updates);
+      logic [31:0] status;
+      bank_t active;
+      int code;
+      longint started;
+      started = core_cycle;
+      do reg_read(REG_EST_STATUS, status); while (status[31:16] != 16'(updates) && core_cycle - started < 60000);
+      code = int'(status[7:4]);
+      if (status[31:16] != 16'(updates) || code != EST_UPDATED) begin
+        fail($sformatf("AUTO: EST_STATUS 0x%08h, waiting for update %0d on chain %0d", status, updates, chain));
+      end
+      read_bank(chain, CH_ACTIVE, active);
+      if (active === bank_model[chain].active) fail($sformatf("AUTO: update %0d left chain %0d's bank as it was", updates, chain));
+      bank_model[chain].active = active;
+      bank_model[chain].written = 0;
+      if (sb_pending[chain]) sb_later[chain].push_back(active);
+      else begin
+        sb_next[chain] = active;
+        sb_pending[chain] = 1'b1;
+        sb_pending_valid[chain] = 0;
+      end
+      irq_must |= chain_events(chain, 6'b000001) | (32'b1 << EV_EST_DONE);
+      est_updates++;
+    endtask
+
+    static task automatic release_auto(int chain);
+      bank_t shadow;
+      read_bank(chain, CH_SHADOW, shadow);
+      bank_model[chain].shadow = shadow;
+      sb_hold[chain] = 1'b0;
+      release_held(chain);
+      if (sb_pending[chain] || sb_later[chain].size() > 0) fail($sformatf("AUTO: chain %0d never showed every new bank", chain));
+      sb_later[chain].delete();
+    endtask
+
+    static task automatic test_control();
+      int code;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [1:0] response;
+      int counts [8];
+      int tries;
+      bank_t shadow_before;
+      for (int chain = 0; chain < 2; chain++) begin
+        traffic(chain, SOURCE_DISK);
+        observe_chain(chain, 100);
+        capture_config(chain, 2048, 2, 32'd200000);
+        set_source(chain, 1'b1);
+      end
+      estimator_config(8, 1, 'h80);
+
+      // commands while idle: STOP, and START with STOP, do nothing
+      reg_write(REG_EST_CMD, 32'h2);
+      reg_write(REG_EST_CMD, 32'h3);
+      wait_cycles(200);
+      expect_idle("START with STOP while idle", 32'h0);
+      reg_read(chain_reg(0, CH_STATUS), status);
+      if (status[2:1] !== 2'b00) fail("a collection started on START with STOP");
+
+      // STOP, and START with STOP, in the collection of each chain
+      stop_in_collection(0, 32'h2);
+      stop_in_collection(1, 32'h3);
+
+      // START while busy is ignored
+      start_update(1, 1);
+      wait_collecting(1);
+      reg_write(REG_EST_CMD, 32'h1);
+      wait_update(code, status);
+      conclude_update(1, code, status);
+      expect_code("START while busy", code, EST_UPDATED);
+      wait_cycles(3000);
+      expect_idle("after START while busy", status);
+
+      // STOP in the load: the shadow bank may be partly written and the swap may follow
+      shadow_before = bank_model[0].shadow;
+      start_update(0, 0);
+      tries = 0;
+      do begin
+        reg_read_quiet(chain_reg(0, CH_SHADOW), value, response);
+        tries++;
+      end while (value[17:0] === shadow_before.re[0] && tries < 4000);
+      reg_write(REG_EST_CMD, 32'h2);
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_code("STOP in the load", code, EST_STOPPED);
+      if (status[15:8] !== 8'hFF) fail($sformatf("MEASURED_BINS 0x%02h after a stop past the fit", status[15:8]));
+      complete_known[0] = 1'b0;
+
+      // MIN_PAIRS above 32 leaves every bin unmeasured
+      estimator_config(33, 1, 'h80);
+      run_update(1, 0, code, status);
+      expect_code("MIN_PAIRS 33", code, EST_FEW_BINS);
+      if (status[15:8] !== 8'h00) fail($sformatf("MEASURED_BINS 0x%02h with MIN_PAIRS 33", status[15:8]));
+
+      // CAPTURE_LEN 0 acts as 1, so the capture ends before any lag window
+      estimator_config(8, 1, 'h80);
+      capture_config(1, 0, 2, 32'd200000);
+      run_update(1, 0, code, status);
+      expect_code("CAPTURE_LEN 0", code, EST_FEW_BINS);
+      read_status(1, status);
+      if (status[7:4] !== 4'(CAP_DONE) || status[8] !== 1'b1 || status[15:12] !== 4'b0) fail($sformatf("chain 1 STATUS 0x%08h after a capture of one sample", status));
+      read_counts(1, counts);
+      foreach (counts[b]) if (counts[b] != 0) fail($sformatf("bin %0d holds %0d pairs after a capture of one sample", b, counts[b]));
+      capture_config(1, 2048, 2, 32'd200000);
+
+      // AUTO: two updates on chain 0, then the chain and MU_SHIFT change from the next update on
+      sb_hold[0] = 1'b1;
+      sb_hold[1] = 1'b1;
+      irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS) | chain_events(1, UPDATE_EVENTS);
+      reg_write(REG_EST_CTRL, 32'h0000_0002);
+      reg_write(REG_EST_CMD, 32'h1);
+      auto_update(0, est_updates + 1);
+      reg_write(REG_EST_CTRL, 32'h0000_0013);
+      auto_update(0, est_updates + 1);
+      auto_update(1, est_updates + 1);
+      reg_write(REG_EST_CTRL, 32'h0000_0011);
+      auto_update(1, est_updates + 1);
+      wait_update(code, status);
+      expect_code("AUTO cleared", code, EST_UPDATED);
+      if (status[31:16] !== 16'(est_updates)) fail($sformatf("UPDATES %0d after AUTO, expected %0d", status[31:16], est_updates));
+      release_auto(0);
+      release_auto(1);
+      check_swap_index(1);
+
+      // AUTO through a core reset: the cancelled update and the refused captures
+      // before the refill end with errors, and updating resumes on its own
+      sb_hold[0] = 1'b1;
+      irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS);
+      reg_write(REG_EST_CTRL, 32'h0000_0002);
+      reg_write(REG_EST_CMD, 32'h1);
+      wait_collecting(0);
+      core_reset_pulse(16);
+      access_after_reset("core reset in AUTO", chain_reg(0, CH_STATUS));
+      wait_cycles(2 * DAC_LATENCY);
+      release_held(0);
+      wait_cycles(400);
+      reg_read(REG_EST_STATUS, status);
+      if (status[0] !== 1'b1) fail($sformatf("AUTO: EST_STATUS 0x%08h soon after a core reset", status));
+      irq_must |= (32'b1 << EV_EST_ERROR);
+      auto_update(0, est_updates + 1);
+      reg_write(REG_EST_CMD, 32'h2);
+      wait_update(code, status);
+      expect_code("STOP in AUTO", code, EST_STOPPED);
+      release_auto(0);
+      wait_cycles(6000);
+      reg_read(REG_EST_STATUS, value);
+      if (value !== status) fail($sformatf("EST_STATUS 0x%08h after a stop in AUTO became 0x%08h", status, value));
+      irq_may |= chain_events(0, 6'b010000);
+      check_events("estimator control");
     endtask
 
     // TEST: CAPTURE
     static task automatic test_capture();
+      for (int chain = 0; chain < 2; chain++) begin
+        traffic(1 - chain, SOURCE_RANDOM);
+        capture_checks(chain);
+        observe[chain] = 1'b0;
+        quiet_from[chain] = -1;
+        quiet_to[chain] = -1;
+      end
+      check_events("captures");
+    endtask
+
+    // Core edges from the START response until COLLECT_BUSY is seen low.
+    static task automatic collection_time(int chain, output longint cycles);
+      logic [31:0] status;
+      wait_collecting(chain);
+      do read_status(chain, status); while (status[2] === 1'b1 && core_cycle - update_start < 200000);
+      cycles = last_response_cycle - update_start;
+    endtask
+
+    static task automatic capture_checks(int chain);
       int code;
       logic [31:0] status;
       logic [31:0] chain_status;
       int counts [8];
       int total;
-      traffic(0, SOURCE_DISK, 512, 3900);
-      traffic(1, SOURCE_RANDOM);
-      observe_chain(0, 100);
-      capture_config(0, 2048, 2, 32'd200000);
+      longint cycles;
+      int length;
+      traffic(chain, SOURCE_DISK, 512, 3900);
+      observe_chain(chain, 100);
+      capture_config(chain, 2048, 2, 32'd200000);
       estimator_config(1, 1, 'h80);
 
       // a capture that starts in and spans a gap of invalid samples
-      quiet_from[0] = core_cycle;
-      quiet_to[0] = core_cycle + 700;
-      run_update(0, 0, code, status);
-      read_counts(0, counts);
-      read_status(0, chain_status);
-      if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("capture across a gap ended with code %0d", chain_status[7:4]));
-      if (counts[0] != 0) fail($sformatf("zero references reached bin 0 (%0d pairs)", counts[0]));
+      quiet_from[chain] = core_cycle;
+      quiet_to[chain] = core_cycle + 700;
+      run_update(chain, 0, code, status);
+      read_counts(chain, counts);
+      read_status(chain, chain_status);
+      if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("chain %0d: capture across a gap ended with code %0d", chain, chain_status[7:4]));
+      if (counts[0] != 0) fail($sformatf("chain %0d: zero references reached bin 0 (%0d pairs)", chain, counts[0]));
       total = 0;
       foreach (counts[b]) total += counts[b];
-      if (total == 0) fail("the capture across a gap took no pair");
-      irq_may |= chain_events(0, 6'b001000);
+      if (total == 0) fail($sformatf("chain %0d: the capture across a gap took no pair", chain));
 
       // bin thresholds at (4096 k, 0) and one below
       for (int side = 0; side < 2; side++) begin
-        pattern[0].delete();
+        pattern[chain].delete();
         for (int index = 0; index < 4; index++) begin
-          pattern[0].push_back({1'b1, 16'(index == 1 ? 16384 - side : index == 3 ? -16384 + side : 0),
-                                16'(index == 0 ? 16384 - side : index == 2 ? -16384 + side : 0)});
+          pattern[chain].push_back({1'b1, 16'(index == 1 ? 16384 - side : index == 3 ? -16384 + side : 0),
+                                    16'(index == 0 ? 16384 - side : index == 2 ? -16384 + side : 0)});
         end
-        traffic(0, SOURCE_PATTERN);
-        run_update(0, 0, code, status);
-        read_counts(0, counts);
+        traffic(chain, SOURCE_PATTERN);
+        run_update(chain, 0, code, status);
+        read_counts(chain, counts);
         for (int b = 0; b < 8; b++) begin
-          if ((b == 4 - side) != (counts[b] > 0)) fail($sformatf("|x| = %0d: bin %0d holds %0d pairs", 16384 - side, b, counts[b]));
+          if ((b == 4 - side) != (counts[b] > 0)) fail($sformatf("chain %0d, |x| = %0d: bin %0d holds %0d pairs", chain, 16384 - side, b, counts[b]));
         end
       end
 
       // pairs at least PAIR_SPACING samples apart
-      traffic(0, SOURCE_DISK);
-      capture_config(0, 2048, 40, 32'd200000);
-      run_update(0, 0, code, status);
-      read_counts(0, counts);
+      traffic(chain, SOURCE_DISK);
+      capture_config(chain, 2048, 40, 32'd200000);
+      run_update(chain, 0, code, status);
+      read_counts(chain, counts);
       total = 0;
       foreach (counts[b]) total += counts[b];
-      if (total < 20 || total > 39) fail($sformatf("PAIR_SPACING 40 over 2048 samples gave %0d pairs", total));
-      capture_config(0, 2048, 2, 32'd200000);
+      if (total < 20 || total > 39) fail($sformatf("chain %0d: PAIR_SPACING 40 over 2048 samples gave %0d pairs", chain, total));
 
-      // FIFO_CLEAR during a capture
-      start_update(0, 0);
-      wait_capturing(0);
-      reg_write(chain_reg(0, CH_CMD), 32'h2);
+      // Full bins end the collection at once, and a bin left unfilled keeps
+      // every capture to its length. The stop then ends the update while it
+      // reads the bins.
+      estimator_config(8, 15, 'h80);
+      capture_config(chain, 4096, 2, 32'd200000);
+      start_update(chain, 0);
+      collection_time(chain, cycles);
+      read_counts(chain, counts);
+      foreach (counts[b]) if (counts[b] != 32) fail($sformatf("chain %0d: bin %0d holds %0d pairs with every bin fed", chain, b, counts[b]));
+      note($sformatf("chain %0d: collection with every bin fed took %0d cycles", chain, cycles));
+      if (cycles > 4096) fail($sformatf("chain %0d: a collection of 15 captures with full bins took %0d cycles", chain, cycles));
+      reg_write(REG_EST_CMD, 32'h2);
       wait_update(code, status);
-      conclude_update(0, code, status);
+      conclude_update(chain, code, status);
+      expect_code("stop while the bins are read", code, EST_STOPPED);
+      for (int b = 0; b < 8; b++) begin
+        skip_bin[chain] = b;
+        length = b % 2 == 0 ? 3000 : 8191;
+        estimator_config(8, b % 4 < 2 ? 2 : 0, 'h80);
+        capture_config(chain, length, 2, 32'd200000);
+        if (length > 4096) length = 4096;
+        start_update(chain, 0);
+        collection_time(chain, cycles);
+        read_counts(chain, counts);
+        reg_write(REG_EST_CMD, 32'h2);
+        note($sformatf("chain %0d: collection with bin %0d short took %0d cycles, %0d pairs in it", chain, b, cycles, counts[b]));
+        if (counts[b] >= 32) fail($sformatf("chain %0d: bin %0d filled without its levels", chain, b));
+        if (b % 4 < 2 && cycles < 2 * length * 9 / 10) fail($sformatf("chain %0d: two captures of %0d with bin %0d short took only %0d cycles", chain, length, b, cycles));
+        if (b % 4 >= 2 && cycles < length * 9 / 10) fail($sformatf("chain %0d: a capture of %0d with bin %0d short took only %0d cycles", chain, length, b, cycles));
+        if (b % 4 >= 2 && cycles > length * 3 / 2) fail($sformatf("chain %0d: MAX_CAPTURES 0 ran a collection of %0d cycles, captures of %0d", chain, cycles, length));
+        wait_update(code, status);
+        conclude_update(chain, code, status);
+        expect_code("stop while the bins are read", code, EST_STOPPED);
+      end
+      skip_bin[chain] = -1;
+      estimator_config(1, 1, 'h80);
+      capture_config(chain, 2048, 2, 32'd200000);
+
+      // FIFO_CLEAR during a capture, then a capture that must not see it again
+      start_update(chain, 0);
+      wait_capturing(chain);
+      reg_write(chain_reg(chain, CH_CMD), 32'h2);
+      wait_update(code, status);
+      conclude_update(chain, code, status);
       expect_code("FIFO_CLEAR", code, EST_ABORTED);
-      expect_capture(0, CAP_CLEAR);
+      expect_capture(chain, CAP_CLEAR);
+      run_update(chain, 0, code, status);
+      expect_capture(chain, CAP_DONE);
 
       // Overflow needs feedback words faster than the core drains them, so the
       // observation path floods every slot on a clock of 0.8 ns. That is
       // above the specified 600 MHz but leaves the drops about 8 ns apart,
       // which the event crossing is built for.
-      capture_config(0, 4096, 2, 32'd200000);
-      start_update(0, 0);
-      wait_capturing(0);
-      irq_may |= chain_events(0, 6'b100000);
-      flood[0] = 1'b1;
+      capture_config(chain, 4096, 2, 32'd200000);
+      start_update(chain, 0);
+      wait_capturing(chain);
+      irq_may |= chain_events(chain, 6'b100000);
+      flood[chain] = 1'b1;
       fb_period = 0.8;
       wait_cycles(900);
-      flood[0] = 1'b0;
+      flood[chain] = 1'b0;
       fb_period = core_period * 15.0 / 8.0;
       wait_update(code, status);
-      conclude_update(0, code, status);
-      irq_must |= chain_events(0, 6'b100000);
+      conclude_update(chain, code, status);
+      irq_must |= chain_events(chain, 6'b100000);
       expect_code("overflow", code, EST_ABORTED);
-      expect_capture(0, CAP_OVERFLOW);
+      expect_capture(chain, CAP_OVERFLOW);
       check_events("overflow");
-      capture_config(0, 2048, 2, 32'd200000);
+      capture_config(chain, 2048, 2, 32'd200000);
 
       // FREEZE during a capture, a refused capture, and one after the refill
-      start_update(0, 0);
-      wait_capturing(0);
-      reg_write(chain_reg(0, CH_CTRL), 32'h2);
+      start_update(chain, 0);
+      wait_capturing(chain);
+      reg_write(chain_reg(chain, CH_CTRL), 32'h2);
       wait_update(code, status);
-      conclude_update(0, code, status);
+      conclude_update(chain, code, status);
       expect_code("FREEZE", code, EST_ABORTED);
-      expect_capture(0, CAP_FREEZE);
-      reg_write(chain_reg(0, CH_CTRL), 32'h0);
-      run_update(0, 0, code, status, 1'b0);
+      expect_capture(chain, CAP_FREEZE);
+      reg_write(chain_reg(chain, CH_CTRL), 32'h0);
+      run_update(chain, 0, code, status, 1'b0);
       expect_code("capture before the refill", code, EST_ABORTED);
-      expect_capture(0, CAP_REFUSED);
+      expect_capture(chain, CAP_REFUSED);
       wait_cycles(600);
-      read_status(0, chain_status);
-      if (chain_status[3] !== 1'b1) fail("RING_READY low 600 samples after FREEZE was cleared");
-      run_update(0, 0, code, status);
-      expect_capture(0, CAP_DONE);
+      read_status(chain, chain_status);
+      if (chain_status[3] !== 1'b1) fail($sformatf("chain %0d: RING_READY low 600 samples after FREEZE was cleared", chain));
+      run_update(chain, 0, code, status);
+      expect_capture(chain, CAP_DONE);
 
       // a feedback sample lost in mid-capture goes unseen
-      start_update(0, 0);
-      wait_capturing(0);
+      start_update(chain, 0);
+      wait_capturing(chain);
       wait_cycles(300);
-      drop_samples[0] = 1;
+      drop_samples[chain] = 1;
       wait_update(code, status);
-      conclude_update(0, code, status);
-      expect_capture(0, CAP_DONE);
+      conclude_update(chain, code, status);
+      expect_capture(chain, CAP_DONE);
       check_events("captures");
     endtask
 
@@ -1921,73 +2271,102 @@ module iqc_tb;
     endtask
 
     static task automatic test_lag();
+      int delays [2];
+      int lag;
+      bit none;
+      for (int chain = 0; chain < 2; chain++) begin
+        fixed_slots[chain] = 1'b1;
+        traffic(chain, SOURCE_DISK);
+      end
+      observe_chain(0, 100);
+      observe_chain(1, 100);
+      estimator_config(1, 1, 'h80);
+      irq_may |= chain_events(0, 6'b001000) | chain_events(1, 6'b001000);
+      for (int chain = 0; chain < 2; chain++) lag_checks(chain, delays[chain]);
+
+      // Both chains are fed alike from the start, so they must see one loop delay.
+      if (delays[0] != delays[1]) fail($sformatf("true loop delay %0d on chain 0 and %0d on chain 1", delays[0], delays[1]));
+
+      // D above 480 acts as 480
+      for (int chain = 0; chain < 2; chain++) begin
+        observe_chain(chain, 480);
+        fixed_slots[chain] = 1'b1;
+      end
+      wait_cycles(600);
+      for (int chain = 0; chain < 2; chain++) begin
+        int lag_480;
+        traffic(chain, SOURCE_DISK);
+        reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd480);
+        lag_capture(chain, lag_480, none);
+        reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd511);
+        lag_capture(chain, lag, none);
+        if (lag != lag_480) fail($sformatf("chain %0d: LAG %0d at D = 511 and %0d at D = 480", chain, lag, lag_480));
+      end
+    endtask
+
+    static task automatic lag_checks(int chain, output int true_delay);
       int lag;
       bit none;
       int first_lag;
-      int true_delay;
       int magnitudes [$];
-      fixed_slots[0] = 1'b1;
-      traffic(0, SOURCE_DISK);
-      traffic(1, SOURCE_RANDOM);
-      observe_chain(0, 100);
       for (int k = 0; k < 3; k++) begin
-        image_re[0][k] = 0.0;
-        image_im[0][k] = 0.0;
+        image_re[chain][k] = 0.0;
+        image_im[chain][k] = 0.0;
       end
-      gain_re[0] = 0.5;
-      gain_im[0] = 0.0;
-      capture_config(0, 1100, 2, 32'd1);
-      estimator_config(1, 1, 'h80);
-      irq_may |= chain_events(0, 6'b001000);
+      gain_re[chain] = 0.5;
+      gain_im[chain] = 0.0;
+      capture_config(chain, 1100, 2, 32'd1);
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
       wait_cycles(600);
 
       // true lag from random data, twice at the same phase
-      lag_capture(0, first_lag, none);
-      if (none) fail("random data gave no interior lag at D = 100");
-      lag_capture(0, lag, none);
-      if (lag != first_lag) fail($sformatf("random data gave lags %0d and %0d at one phase", first_lag, lag));
+      lag_capture(chain, first_lag, none);
+      if (none) fail($sformatf("chain %0d: random data gave no interior lag at D = 100", chain));
+      lag_capture(chain, lag, none);
+      if (lag != first_lag) fail($sformatf("chain %0d: random data gave lags %0d and %0d at one phase", chain, first_lag, lag));
       true_delay = 100 + first_lag;
-      note($sformatf("true loop delay %0d samples", true_delay));
+      note($sformatf("chain %0d: true loop delay %0d samples", chain, true_delay));
 
       // ramped envelope with true lags +3 and 0
       for (int target = 3; target >= 0; target -= 3) begin
-        reg_write(chain_reg(0, CH_LOOP_DELAY), 32'(true_delay - target));
-        traffic(0, SOURCE_DISK);
-        lag_capture(0, lag, none);
-        if (lag != target || none) fail($sformatf("random data at true lag %0d: LAG %0d, LAG_NONE %b", target, lag, none));
-        traffic(0, SOURCE_RAMP, 200, 3800);
-        ramp_period[0] = 97;
-        lag_capture(0, lag, none);
-        if (lag != target || none) fail($sformatf("ramp at true lag %0d: LAG %0d, LAG_NONE %b", target, lag, none));
+        reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'(true_delay - target));
+        traffic(chain, SOURCE_DISK);
+        lag_capture(chain, lag, none);
+        if (lag != target || none) fail($sformatf("chain %0d: random data at true lag %0d: LAG %0d, LAG_NONE %b", chain, target, lag, none));
+        traffic(chain, SOURCE_RAMP, 200, 3800);
+        ramp_period[chain] = 97;
+        lag_capture(chain, lag, none);
+        if (lag != target || none) fail($sformatf("chain %0d: ramp at true lag %0d: LAG %0d, LAG_NONE %b", chain, target, lag, none));
       end
 
       // the dip of the second review: magnitudes 3 3 3 0 1 2 3 3 3 3 3, repeated
       // every 17 samples so that the used samples see every position
       magnitudes = '{3, 3, 3, 0, 1, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3};
-      pattern[0].delete();
+      pattern[chain].delete();
       foreach (magnitudes[index]) begin
         case (index % 4)
-          0: pattern[0].push_back({1'b1, 16'h0, 16'(6400 * magnitudes[index])});
-          1: pattern[0].push_back({1'b1, 16'(6400 * magnitudes[index]), 16'h0});
-          2: pattern[0].push_back({1'b1, 16'h0, 16'(-6400 * magnitudes[index])});
-          default: pattern[0].push_back({1'b1, 16'(-6400 * magnitudes[index]), 16'h0});
+          0: pattern[chain].push_back({1'b1, 16'h0, 16'(6400 * magnitudes[index])});
+          1: pattern[chain].push_back({1'b1, 16'(6400 * magnitudes[index]), 16'h0});
+          2: pattern[chain].push_back({1'b1, 16'h0, 16'(-6400 * magnitudes[index])});
+          default: pattern[chain].push_back({1'b1, 16'(-6400 * magnitudes[index]), 16'h0});
         endcase
       end
-      traffic(0, SOURCE_PATTERN);
-      lag_capture(0, lag, none);
-      if (lag != 0 || none) fail($sformatf("dip pattern at true lag 0: LAG %0d, LAG_NONE %b", lag, none));
+      traffic(chain, SOURCE_PATTERN);
+      lag_capture(chain, lag, none);
+      if (lag != 0 || none) fail($sformatf("chain %0d: dip pattern at true lag 0: LAG %0d, LAG_NONE %b", chain, lag, none));
 
       // After a feedback sample is lost between captures, the next capture
       // aligns afresh. The packer then pairs samples the other way, which
       // can move the lag by one, and the ramp must agree with random data.
-      traffic(0, SOURCE_DISK);
-      drop_samples[0] = 1;
+      traffic(chain, SOURCE_DISK);
+      drop_samples[chain] = 1;
       wait_cycles(100);
-      lag_capture(0, first_lag, none);
-      if (first_lag < -1 || first_lag > 1 || none) fail($sformatf("after one lost feedback sample: LAG %0d, LAG_NONE %b", first_lag, none));
-      traffic(0, SOURCE_RAMP, 200, 3800);
-      lag_capture(0, lag, none);
-      if (lag != first_lag || none) fail($sformatf("after one lost feedback sample: ramp LAG %0d, random data LAG %0d", lag, first_lag));
+      lag_capture(chain, first_lag, none);
+      if (first_lag < -1 || first_lag > 1 || none) fail($sformatf("chain %0d: after one lost feedback sample: LAG %0d, LAG_NONE %b", chain, first_lag, none));
+      traffic(chain, SOURCE_RAMP, 200, 3800);
+      lag_capture(chain, lag, none);
+      if (lag != first_lag || none) fail($sformatf("chain %0d: after one lost feedback sample: ramp LAG %0d, random data LAG %0d", chain, lag, first_lag));
+
     endtask
 
     // TEST: RESETS
@@ -2459,6 +2838,7 @@ module iqc_tb;
       "axi": steps::test_axi();
       "capture": steps::test_capture();
       "lag": steps::test_lag();
+      "control": steps::test_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_bench();
