@@ -567,6 +567,20 @@ module iqc_tb;
   end
 
   longint last_response_cycle;
+  // AXI EDGES OF THE LAST ACCESSES
+  // Edges are numbered by axi_cycle. An access is accepted at the edge where
+  // its last handshake happens and normally starts at the next one.
+  longint write_accepted;
+  longint write_answered;                      // edge that raised BVALID
+  bit     write_overlap;                       // a read was in progress at acceptance
+  longint read_accepted;
+  longint read_answered;
+  bit     read_overlap;
+  bit     write_busy;
+  bit     read_busy;
+  longint core_fall_axi [$];                   // edge 0 of each core reset pin change
+  longint core_rise_axi [$];
+  bit     core_rise_late [$];                  // rose in the second core cycle of its axi cycle
   // AXI PROTOCOL MONITOR
   logic        last_bvalid;
   logic        last_bready;
@@ -644,6 +658,8 @@ module iqc_tb;
       cycle = 0;
       waited = 0;
       response = 2'bxx;
+      write_busy = 1'b0;
+      write_accepted = 64'h3FFF_FFFF_FFFF_FFFF;
       while (!response_done) begin
         axi_drive_point();
         s_axi_awvalid = !address_done && cycle >= address_delay;
@@ -654,10 +670,18 @@ module iqc_tb;
         s_axi_bready = address_done && data_done && waited >= ready_delay;
         -> drive_pins;
         axi_sample_point();
+        if (s_axi_bvalid === 1'b1 && write_answered < write_accepted) write_answered = axi_cycle;
         if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1'b1;
         if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1'b1;
+        if (address_done && data_done && !write_busy) begin
+          write_busy = 1'b1;
+          write_accepted = axi_cycle + 1;
+          write_answered = -1;
+          write_overlap = read_busy;
+        end
         if (address_done && data_done) waited++;
         if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+          write_busy = 1'b0;
           response = s_axi_bresp;
           response_done = 1'b1;
           last_response_cycle = core_cycle + 1;
@@ -666,6 +690,7 @@ module iqc_tb;
         if (waited > RESPONSE_LIMIT + ready_delay + 1 || cycle > 200) begin
           fail($sformatf("AXI write to 0x%03h: no response (address %b, data %b)", address, address_done, data_done));
           response_done = 1'b1;
+          write_busy = 1'b0;
         end
       end
       @(posedge axi_clk);
@@ -688,6 +713,8 @@ module iqc_tb;
       waited = 0;
       data = 'x;
       response = 2'bxx;
+      read_busy = 1'b0;
+      read_accepted = 64'h3FFF_FFFF_FFFF_FFFF;
       while (!response_done) begin
         axi_drive_point();
         s_axi_arvalid = !address_done;
@@ -695,9 +722,17 @@ module iqc_tb;
         s_axi_rready = address_done && waited >= ready_delay;
         -> drive_pins;
         axi_sample_point();
-        if (s_axi_arvalid && s_axi_arready === 1'b1) address_done = 1'b1;
+        if (s_axi_rvalid === 1'b1 && read_answered < read_accepted) read_answered = axi_cycle;
+        if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+          address_done = 1'b1;
+          read_busy = 1'b1;
+          read_accepted = axi_cycle + 1;
+          read_answered = -1;
+          read_overlap = write_busy;
+        end
         if (address_done) waited++;
         if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+          read_busy = 1'b0;
           data = s_axi_rdata;
           response = s_axi_rresp;
           response_done = 1'b1;
@@ -707,6 +742,7 @@ module iqc_tb;
         if (waited > RESPONSE_LIMIT + ready_delay + 1 || cycle > 200) begin
           fail($sformatf("AXI read of 0x%03h: no response (address %b)", address, address_done));
           response_done = 1'b1;
+          read_busy = 1'b0;
         end
       end
       @(posedge axi_clk);
@@ -824,29 +860,72 @@ module iqc_tb;
       known = '0;
     endfunction
 
-    // Expected response: 0 OKAY, 1 SLVERR, 2 either (core reset window).
-    static function automatic int expected_response(int unsigned address);
+    // Expected response: 0 OKAY, 1 SLVERR, 2 either.
+    static function automatic int expected_response(int unsigned address, bit write);
+      longint accepted;
+      longint answered;
+      longint last_start;
+      int refused;
+      int seen;
       if (!is_mapped(address, order)) return 1;
       if (!is_core_register(address)) return 0;
-      return core_access_state(last_response_cycle);
+      accepted = write ? write_accepted : read_accepted;
+      answered = write ? write_answered : read_answered;
+
+      // An access that meets the other one may start later, up to its end.
+      last_start = (write ? write_overlap : read_overlap) ? accepted + 8 : accepted + 1;
+      refused = -1;
+      for (longint start = accepted + 1; start <= last_start; start++) begin
+        seen = core_access_refused(start, !write && (address & 'hFC) == CH_SNAP_DATA);
+        if (refused < 0) refused = seen;
+        else if (refused != seen) refused = 2;
+      end
+      if (last_start == accepted + 1 && refused != 2 && (address & 'hFC) != CH_SNAP_DATA) begin
+        check_answer_edge(address, write, accepted + 1, answered, refused == 1);
+      end
+      return refused;
     endfunction
 
-    // C registers answer SLVERR from at most 4 axi edges after core_rst_n
-    // falls until at most 6 axi edges after it rises. The response is judged
-    // at the edge that raised BVALID or RVALID, two core edges before the
-    // handshake that the master sees.
-    static function automatic int core_access_state(longint response_edge);
-      longint fall;
-      longint rise;
+    // A C access is judged at its start edge and the three after it. The
+    // pending level is seen from edge 4 after core_rst_n falls until edge 6
+    // after it rises, or 7 when it rises in the second core cycle of an axi
+    // cycle (edge 0 is the last axi edge before the pin changes). A SNAP_DATA
+    // read is judged until its data arrives, so near a fall it may go either way.
+    static function automatic int core_access_refused(longint start, bit snapshot);
+      longint pending_from;
+      longint pending_to;
       int state;
       state = 0;
-      for (int index = 0; index < core_fall.size(); index++) begin
-        fall = core_fall[index];
-        rise = index < core_rise.size() ? core_rise[index] : 64'h3FFF_FFFF_FFFF_FFFF;
-        if (response_edge >= fall + 11 && response_edge <= rise + 6) return 1;
-        if (response_edge > fall && response_edge <= rise + 16) state = 2;
+      for (int index = 0; index < core_fall_axi.size(); index++) begin
+        pending_from = core_fall_axi[index] + 4;
+        pending_to = index < core_rise_axi.size() ? core_rise_axi[index] + (core_rise_late[index] ? 6 : 5)
+                                                   : 64'h3FFF_FFFF_FFFF_FFFF;
+        if (start + 3 >= pending_from && start <= pending_to) return 1;
+        if (snapshot && start + 3 + RESPONSE_LIMIT >= pending_from && start <= pending_to) state = 2;
       end
       return state;
+    endfunction
+
+    static function automatic bit core_pending_at(longint edge_number);
+      for (int index = 0; index < core_fall_axi.size(); index++) begin
+        if (edge_number >= core_fall_axi[index] + 4 && (index >= core_rise_axi.size()
+            || edge_number <= core_rise_axi[index] + (core_rise_late[index] ? 6 : 5))) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Response edges of a C access: a write answers 6 edges after its start
+    // and a read 4, and a refused access 1 edge after its start when the
+    // pending level is already set there, else 4.
+    static function automatic void check_answer_edge(int unsigned address, bit write, longint start, longint answered,
+                                                     bit refused);
+      longint expected;
+      if (refused) expected = core_pending_at(start) ? start + 1 : start + 4;
+      else expected = write ? start + 6 : start + 4;
+      if (answered != expected) begin
+        fail($sformatf("%s of C register 0x%03h started at axi edge %0d: answered at edge %0d, expected %0d",
+                       write ? "write" : "read", address, start, answered, expected));
+      end
     endfunction
 
     static task automatic reg_write(input int unsigned address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
@@ -911,7 +990,7 @@ module iqc_tb;
       end
       axi_write_raw(12'(address), data, strobe, address_delay, data_delay, ready_delay, response);
       if (verbose) note($sformatf("write 0x%03h = 0x%08h strobe %b: %b at edge %0d", address, data, strobe, response, last_response_cycle));
-      expected = expected_response(address);
+      expected = expected_response(address, 1'b1);
       for (int chain = 0; chain < 2; chain++) begin
         if (predicted_swap[chain] && response === RESP_SLVERR && sb_first_new[chain] >= 0) begin
           fail($sformatf("chain %0d: swap answered SLVERR, but the DAC switched banks at edge %0d", chain, sb_first_new[chain]));
@@ -938,7 +1017,7 @@ module iqc_tb;
       logic [31:0] known;
       axi_read_raw(12'(address), ready_delay, data, response);
       if (verbose) note($sformatf("read 0x%03h: 0x%08h %b", address, data, response));
-      expected = expected_response(address);
+      expected = expected_response(address, 1'b0);
       if (expected == 0 && response !== RESP_OKAY || expected == 1 && response !== RESP_SLVERR) begin
         fail($sformatf("read of 0x%03h: response %b, expected %s", address, response, expected == 0 ? "OKAY" : "SLVERR"));
       end
@@ -1011,11 +1090,14 @@ module iqc_tb;
       core_rst_n = 1'b0;
       -> drive_pins;
       core_fall.push_back(core_cycle);
+      core_fall_axi.push_back(axi_cycle);
       if (verbose) note("core_rst_n falls");
       repeat (cycles) @(negedge core_clk);
       core_rst_n = 1'b1;
       -> drive_pins;
       core_rise.push_back(core_cycle);
+      core_rise_axi.push_back(axi_cycle);
+      core_rise_late.push_back(axi_clk === 1'b0);
       if (verbose) note("core_rst_n rises");
       index_origin = -1;
       for (int chain = 0; chain < 2; chain++) begin
@@ -1032,6 +1114,11 @@ module iqc_tb;
       check_from_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
       core_fall.delete();
       core_rise.delete();
+      core_fall_axi.delete();
+      core_rise_axi.delete();
+      core_rise_late.delete();
+      write_busy = 1'b0;
+      read_busy = 1'b0;
       test_mode = 1'b0;
       scan_en = 1'b0;
       scan_in = '0;
@@ -1126,6 +1213,7 @@ module iqc_tb;
 
       // all resets from time zero
       core_fall.push_back(-20);
+      core_fall_axi.push_back(-10);
       repeat (24) @(negedge core_clk);
       check_from_cycle = core_cycle;
       axi_rst_n = 1'b1;
@@ -1133,6 +1221,8 @@ module iqc_tb;
       core_rst_n = 1'b1;
       -> drive_pins;
       core_rise.push_back(core_cycle);
+      core_rise_axi.push_back(axi_cycle);
+      core_rise_late.push_back(axi_clk === 1'b0);
       if (verbose) note("core_rst_n rises");
       repeat (16) @(negedge core_clk);
       axi_monitor_on = 1'b1;
@@ -1395,11 +1485,15 @@ module iqc_tb;
         if (active !== shadow) fail($sformatf("chain %0d: after an update the active bank differs from the shadow bank", chain));
         bank_model[chain].active = active;
         bank_model[chain].written = 0;
-        sb_next[chain] = active;
-        sb_pending[chain] = 1'b1;
-        sb_pending_valid[chain] = 0;
-        sb_last_old[chain] = -1;
-        sb_first_new[chain] = -1;
+        if (sb_pending[chain]) begin
+          sb_later[chain].push_back(active);
+        end else begin
+          sb_next[chain] = active;
+          sb_pending[chain] = 1'b1;
+          sb_pending_valid[chain] = 0;
+          sb_last_old[chain] = -1;
+          sb_first_new[chain] = -1;
+        end
       end else begin
         if (active !== bank_model[chain].active) fail($sformatf("chain %0d: update ended with code %0d but the active bank changed", chain, code));
         if (code >= EST_FEW_BINS && code <= EST_ABORTED && shadow !== bank_model[chain].shadow) begin
@@ -1570,6 +1664,8 @@ module iqc_tb;
     // TEST: SWAP
     static task automatic test_swap();
       int counts [8];
+      longint cycles;
+      longint swapped_at;
       int code;
       logic [31:0] status;
       logic [31:0] value;
@@ -1636,20 +1732,42 @@ module iqc_tb;
         fail($sformatf("D = 480: image %0.1f dBc after two updates", decibels(worst_image(0, bank_model[0].active, 8'hFF))));
       end
 
-      // a software swap after the collection began cancels the update
+      // A software swap in mid-capture restarts the collection: the running
+      // capture is not counted, so with MAX_CAPTURES 1 and a bin left short a
+      // whole capture follows the swap, and the update measures the new bank.
       observe_chain(1, 100);
       capture_config(1, 2048, 2, 32'd200000);
-      set_source(1, 1'b1);
-      start_update(1, 0);
-      wait_collecting(1);
+      estimator_config(8, 1, 'h80);
       set_source(1, 1'b0);
-      software_swap(1, cancelling_bank(1));
+      load_shadow(1, cancelling_bank(1));
+      skip_bin[1] = 6;
+      start_update(1, 0);
+      wait_capturing(1);
+      wait_cycles(600);
+      reg_write(chain_reg(1, CH_CMD), 32'h1);
+      swapped_at = last_response_cycle;
+      set_source(1, 1'b1);
+      collection_time(1, cycles);
+      note($sformatf("collection ended %0d cycles after the swap", update_start + cycles - swapped_at));
+      if (update_start + cycles - swapped_at < 2048 * 9 / 10) fail($sformatf("collection ended %0d cycles after a swap, captures of 2048", update_start + cycles - swapped_at));
+      wait_update(code, status);
+      conclude_update(1, code, status);
+      expect_code("software swap during the collection", code, EST_UPDATED);
+      skip_bin[1] = -1;
+      check_swap_index(1);
+      if (worst_image(1, bank_model[1].active, 8'hBF) > IMAGE_LIMIT) begin
+        fail($sformatf("update after a swap in its collection: image %0.1f dBc", decibels(worst_image(1, bank_model[1].active, 8'hBF))));
+      end
+
+      // a software swap after the collection, while the estimator reads the bins, cancels the update
+      start_update(1, 0);
+      collection_time(1, cycles);
+      set_source(1, 1'b0);
+      software_swap(1, random_bank(1));
       set_source(1, 1'b1);
       wait_update(code, status);
-      read_counts(1, counts);
-      if (verbose) note($sformatf("counts %p", counts));
       conclude_update(1, code, status);
-      expect_code("software swap during the update", code, EST_CANCELLED);
+      expect_code("software swap after the collection", code, EST_CANCELLED);
       check_events("cancelled update");
     endtask
 
