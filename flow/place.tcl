@@ -17,6 +17,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# PORT BUFFERS
+# Every switching port drives or loads exactly one buffer beside its pin, so that the port's
+# load and slew stay those of one cell, whatever logic sits behind it.
+buffer_ports
+
 # REPAIR
 # scan_en now reaches every flop, so it gets its buffer tree here with the other long nets.
 estimate_parasitics -placement
