@@ -621,6 +621,7 @@ module iqc_tb;
   localparam logic [5:0] UPDATE_EVENTS = 6'b011011;      // chain events that an update can raise
   logic [31:0] update_events;                  // may-bits that the running update added
   longint update_start;                        // core edge of its START response
+  logic [7:0] measured_last;                   // MEASURED_BINS of the last update that reached the fit
   // TEST: WORKLOAD
   // Both chains at full rate while the estimator converges on the modelled
   // image of each chain in turn, twice, then the ring is read back.
@@ -1210,6 +1211,7 @@ module iqc_tb;
       end
       est_updates = 0;
       est_code = 0;
+      measured_last = '0;
 
       // all resets from time zero
       core_fall.push_back(-20);
@@ -1457,6 +1459,12 @@ module iqc_tb;
       read_bank(chain, CH_ACTIVE, active);
       read_bank(chain, CH_SHADOW, shadow);
 
+      // An update that ends before its fit keeps the last MEASURED_BINS.
+      if (code == EST_ABORTED && status[15:8] !== measured_last) begin
+        fail($sformatf("MEASURED_BINS 0x%02h after an aborted collection, 0x%02h before", status[15:8], measured_last));
+      end
+      measured_last = status[15:8];
+
       // events of this update from its code alone
       irq_may &= ~update_events;
       case (code)
@@ -1659,6 +1667,8 @@ module iqc_tb;
       if (rate < 0.999) fail($sformatf("%0.4f corrected samples per chain per cycle", rate));
       check_ring(0, 24);
       check_ring(1, 8);
+      wait_cycles(600);
+      check_ring(0, 8);
     endtask
 
     // TEST: SWAP
@@ -2022,8 +2032,10 @@ module iqc_tb;
       int code;
       logic [31:0] status;
       logic [31:0] earlier;
+      logic [7:0] earlier_bins;
       int counts [8];
       read_status(chain, earlier);
+      earlier_bins = measured_last;
       start_update(chain, 0);
       wait_capturing(chain);
       wait_cycles(1500);
@@ -2031,6 +2043,7 @@ module iqc_tb;
       wait_update(code, status);
       conclude_update(chain, code, status);
       expect_code($sformatf("chain %0d: stop in the collection", chain), code, EST_STOPPED);
+      if (status[15:8] !== earlier_bins) fail($sformatf("MEASURED_BINS 0x%02h after a stop in the collection, 0x%02h before", status[15:8], earlier_bins));
       read_status(chain, status);
       if (status[2:1] !== 2'b00) fail($sformatf("chain %0d: STATUS 0x%08h after a stop in the collection", chain, status));
       if (status[7:4] !== earlier[7:4]) fail($sformatf("chain %0d: CAPTURE_CODE %0d after a stop, %0d before", chain, status[7:4], earlier[7:4]));
@@ -2051,6 +2064,7 @@ module iqc_tb;
       if (status[31:16] != 16'(updates) || code != EST_UPDATED) begin
         fail($sformatf("AUTO: EST_STATUS 0x%08h, waiting for update %0d on chain %0d", status, updates, chain));
       end
+      measured_last = status[15:8];
       read_bank(chain, CH_ACTIVE, active);
       if (active === bank_model[chain].active) fail($sformatf("AUTO: update %0d left chain %0d's bank as it was", updates, chain));
       bank_model[chain].active = active;
@@ -2158,6 +2172,7 @@ module iqc_tb;
       reg_write(REG_EST_CTRL, 32'h0000_0011);
       auto_update(1, est_updates + 1);
       wait_update(code, status);
+      measured_last = status[15:8];
       expect_code("AUTO cleared", code, EST_UPDATED);
       if (status[31:16] !== 16'(est_updates)) fail($sformatf("UPDATES %0d after AUTO, expected %0d", status[31:16], est_updates));
       release_auto(0);
@@ -2182,6 +2197,7 @@ module iqc_tb;
       auto_update(0, est_updates + 1);
       reg_write(REG_EST_CMD, 32'h2);
       wait_update(code, status);
+      measured_last = status[15:8];
       expect_code("STOP in AUTO", code, EST_STOPPED);
       release_auto(0);
       wait_cycles(6000);
@@ -2308,6 +2324,10 @@ module iqc_tb;
       expect_capture(chain, CAP_CLEAR);
       run_update(chain, 0, code, status);
       expect_capture(chain, CAP_DONE);
+      reg_write(chain_reg(chain, CH_CMD), 32'h2);
+      wait_cycles(40);
+      expect_capture(chain, CAP_DONE);
+      check_events("FIFO_CLEAR outside a capture");
 
       // Overflow needs feedback words faster than the core drains them, so the
       // observation path floods every slot on a clock of 0.8 ns. That is
@@ -2329,6 +2349,24 @@ module iqc_tb;
       expect_capture(chain, CAP_OVERFLOW);
       check_events("overflow");
       capture_config(chain, 2048, 2, 32'd200000);
+
+      // A feedback reset after overflows raises no OVERFLOW of its own. The
+      // count of drops before it is odd or even at random, so a few bursts of
+      // different lengths are tried.
+      for (int burst = 0; burst < 3; burst++) begin
+        irq_may |= chain_events(chain, 6'b100000);
+        flood[chain] = 1'b1;
+        fb_period = 0.8;
+        wait_cycles(150 + 37 * burst);
+        flood[chain] = 1'b0;
+        fb_period = core_period * 15.0 / 8.0;
+        wait_cycles(20);
+        clear_events();
+        irq_may &= ~chain_events(chain, 6'b100000);
+        fb_reset_pulse(4 * fb_period);
+        wait_cycles(40);
+        check_events("feedback reset after overflows");
+      end
 
       // FREEZE during a capture, a refused capture, and one after the refill
       start_update(chain, 0);
@@ -2502,6 +2540,7 @@ module iqc_tb;
       -> drive_pins;
       axi_registers_reset();
       est_updates = 0;
+      measured_last = '0;
       for (int chain = 0; chain < 2; chain++) begin
         bank_model[chain].set_source(1'b0);
         if (sb_hold[chain]) begin
@@ -2575,7 +2614,9 @@ module iqc_tb;
       // core reset alone in mid-update
       start_update(0, 0);
       wait_collecting(0);
-      core_reset_pulse(40);
+      // Long enough for the feedback of both chains to fill their FIFOs, were
+      // the write sides not held in reset with the core.
+      core_reset_pulse(300);
       access_after_reset("core reset", chain_reg(1, CH_ACTIVE));
       wait_update(code, status);
       conclude_update(0, code, status);
