@@ -2159,6 +2159,14 @@ module iqc_tb;
       foreach (counts[b]) if (counts[b] != 0) fail($sformatf("bin %0d holds %0d pairs after a capture of one sample", b, counts[b]));
       capture_config(1, 2048, 2, 32'd200000);
 
+      // PAIR_SPACING 0 acts as 1, and an odd spacing takes the second sample of words
+      for (int spacing = 0; spacing <= 3; spacing += 3) begin
+        capture_config(0, 2048, spacing, 32'd200000);
+        run_update(0, 1, code, status);
+        expect_code($sformatf("PAIR_SPACING %0d", spacing), code, EST_UPDATED);
+      end
+      capture_config(0, 2048, 2, 32'd200000);
+
       // AUTO: two updates on chain 0, then the chain and MU_SHIFT change from the next update on
       sb_hold[0] = 1'b1;
       sb_hold[1] = 1'b1;
@@ -2744,7 +2752,8 @@ module iqc_tb;
           begin
             wait_cycles(offset < 0 ? -offset : 0);
             if (offset % 2 == 0) reg_write(chain_reg(0, CH_CMD), 32'h1);
-            else reg_read(chain_reg(1, CH_ACTIVE + 4), value);
+            else if (offset % 4 == 1) reg_read(chain_reg(1, CH_ACTIVE + 4), value);
+            else reg_read(chain_reg(1, CH_SNAP_DATA), value);
           end
         join
         wait_cycles(40);
@@ -2819,6 +2828,8 @@ module iqc_tb;
       end
       reg_write(chain_reg(0, CH_CTRL), 32'h0);
       reg_write(chain_reg(1, CH_CTRL), 32'h0);
+      reg_write(chain_reg(1, CH_CTRL), 32'h3, 4'b1110);
+      reg_read(chain_reg(1, CH_CTRL), value);
       reg_write(REG_EST_CTRL, 32'h0);
 
       // read-only and write-only registers
