@@ -72,7 +72,7 @@ set pin_channel 14.04              ;# logic channel at a macro pin edge, 12 um a
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7              ;# trunks; the router takes leaf nets on any signal layer
 set grid_layers {M8 M9}
 
 # TAPS
