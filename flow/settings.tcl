@@ -102,7 +102,9 @@ set clock_ndr_layers M5:M7         ;# double width and spacing
 
 # REPAIR AFTER THE TREE
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 5                  ;# ps
+# With 5 ps, sign-off found only 2 ps of hold slack at FF, on a feedback input in shift, so
+# the margin also covers the gap between the flow's extraction and sign-off's.
+set hold_margin 15                 ;# ps
 set setup_margin 0
 
 # ROUTING
