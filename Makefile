@@ -126,7 +126,7 @@ signoff: all
 
 # Each partial run writes to a folder of its own, since a run empties its folder first.
 signoff-bench:
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(DESIGN_TOP).bench
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN_TOP).bench
 
 signoff-early: place
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/$(DESIGN_TOP).early
