@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # Each scene takes the SPEF that sign-off extracted for its corner. ECO_CORNERS names the
 # files, scene corner first.
 set spef_dir $::env(ECO_SPEF_DIR)
-set spef_names [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "ss slow tt typical ff fast"}]
+set spef_names [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "ss SS tt TT ff FF"}]
 foreach {corner name} $spef_names {
   set spef $spef_dir/$name.spef
   if {![file exists $spef]} {
