@@ -1,6 +1,10 @@
 include = "signoff/iqc.limits.toml"
 design = "design.json"
 
+# axi_clk comes from the transmit PLL with core_clk, its rising edges on every second core
+# edge, and the constraints time the two together.
+related_clocks = [["axi_clk", "core_clk"]]
+
 [files]
 synth = "build/synth/iqc.v"
 def = "build/pnr/final.def"
@@ -36,9 +40,20 @@ what = "latch"
 names = ["*lockup*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the next"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte address bits below the 32-bit register word, which AXI4-Lite accesses ignore"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "fb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by its own three-flop synchronizer in every domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chain*.u_fb_fifo.wptr_gray", "u_chain*.u_fb_fifo.rptr_gray", "u_chain*.u_fb_fifo.overflow_toggle"]
+reason = "Gray-coded FIFO pointers and the overflow toggle between fb_clk and core_clk, each through a two-flop synchronizer"
