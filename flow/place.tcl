@@ -75,6 +75,28 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/place_c
 
 # UNCONSTRAINED ENDPOINTS
 # Endpoints reached only from the reset and scan input pins show here, since those carry a
-# set_max_delay and no input delay. The early sign-off run judges constraints, so this list
-# is kept for reading and does not stop the flow.
+# set_max_delay and no input delay. Any other unconstrained endpoint stops the flow.
 check_setup -verbose -unconstrained_endpoints > $reports/place_unconstrained.txt
+set bounded_inputs [get_ports {core_rst_n axi_rst_n fb_rst_n scan_in*}]
+set bounded_names [lmap port $bounded_inputs {get_full_name $port}]
+set strays {}
+set report [open $reports/place_unconstrained.txt]
+foreach line [split [read $report] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    lappend strays $name
+    continue
+  }
+  foreach start [get_fanin -to $pin -startpoints_only] {
+    if {[get_full_name $start] ni $bounded_names} {
+      lappend strays $name
+      break
+    }
+  }
+}
+close $report
+if {[llength $strays] > 0} {
+  error "[llength $strays] endpoints are unconstrained, such as [lrange $strays 0 4]"
+}
