@@ -10,7 +10,7 @@ LAYOUT_LIBS := $(LIB_FILES_SLOW) $(LIB_FILES_TYP) $(LIB_FILES_FAST) $(MACRO_LIB_
 LAYOUT_VIEWER ?= openroad -no_splash -exit
 PYTHON_EXE ?= python3
 
-.PHONY: floorplan place cts groute route final gds eco layout-check layout-picture final-picture
+.PHONY: floorplan place cts groute route final gds eco layout-check layout-picture final-picture readme-picture
 
 floorplan: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/placed.odb
@@ -81,3 +81,8 @@ final-picture: $(PNR_DIR)/final.png
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1
+
+# The README's picture of the routed block, at a resolution that keeps the file small
+readme-picture: $(PNR_DIR)/final.def flow/picture.tcl
+	PICTURE_STAGE=final PICTURE_RESOLUTION=0.3 PICTURE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1

@@ -5,6 +5,8 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/$stage.png"}]
 read_def $build_dir/$stage.def
 
 # The display controls exist only in the viewer, which runs these lines and closes again.
@@ -15,6 +17,6 @@ set commands {
   gui::set_display_controls "Layers/M8" visible false
   gui::set_display_controls "Layers/M9" visible false
   gui::set_display_controls "Layers/V8" visible false
-  save_image -resolution 0.15 $build_dir/$stage.png
+  save_image -resolution $resolution $picture
 }
 gui::show [subst -nocommands $commands] false
