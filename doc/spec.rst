@@ -11,9 +11,10 @@ learns the polynomial from the chain's observation path and loads it into a
 shadow coefficient bank, which swaps in between two samples.
 
 The block is closed to GDS in ASAP7 at 1.125 GHz as one flat level of about
-50,000 cells and six SRAM macros. What is seen at the pins and registers is
-given in Interface. The exact capture rules are in "Capture, pairing and
-binning" and the estimator's arithmetic in "Estimator algorithm".
+71,800 cells at POLY_ORDER 2 and six SRAM macros. What is seen at the pins
+and registers is given in Interface. The exact capture rules are in
+"Capture, pairing and binning" and the estimator's arithmetic in "Estimator
+algorithm".
 
 Levels and names
 ----------------
@@ -475,55 +476,154 @@ macro is not enabled.
 Size
 ----
 
+The plan estimated about 42,800 cells at order 3 and 48,200 at order 4, and
+POLY_ORDER was to be set within 2 to 4 to come nearest 50,000 cells at the
+first synthesis. Every order came out above that (run 001: 65,457, 68,069 and
+72,650 cells at orders 2, 3 and 4), so POLY_ORDER is 2. The correction
+datapath was close to its estimate and grows by only about 1,300 cells a
+chain from order 2 to 4. The excess is in two units:
+
+* the estimator, about 15,700 cells against the 7,000 planned,
+* the lag search, about 7,500 cells a chain, where the plan gave 4,000 to the
+  whole capture side.
+
+Pipelining the datapath and the capture units for placed timing then added
+about 3,300 registers (run 003). The final netlist has 71,775 cells, of
+which about 14,800 are registers (run 005). No function was cut or padded to
+move the count.
+
+The floorplan is sized from the standard-cell area of the netlist, with flops
+counted at the size of their scan twins. A cell counts with the first
+register or macro whose input cone holds it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Unit
-     - Cells, order 3 (estimate)
-   * - Correction datapath, per chain
-     - 13,000
-   * - Feedback, snapshot, pairing, binning, per chain
-     - 4,000
-   * - Estimator
-     - 7,000
-   * - AXI slave and registers
-     - 1,500
-   * - Clock gates, synchronizers
-     - 300
-   * - Total
-     - about 42,800
+     - Plan, order 3 (um2)
+     - Order 2, run 004 (um2)
+   * - Correction datapath and coefficient banks, per chain
+     - about 2,130
+     - 1,793
+   * - Feedback, snapshot, lag search, pairing and binning, per chain
+     - about 1,200
+     - 2,479
+   * - Estimator and AXI registers
+     - about 2,900
+     - 2,775
+   * - All standard cells
+     - about 8,200
+     - 11,342
+   * - Six macros
+     - 3,277
+     - 3,277
 
-Order 4 adds about 2,200 cells a chain and 1,000 in the estimator, about
-48,200 in all. The first synthesis counts logic cells, and POLY_ORDER is then
-set within 2 to 4 to come nearest 50,000. With about 12,000 scan flops at
-0.36 um2 and 38,000 other cells at 0.1 um2, the standard cells take about
-8,200 um2 and the six macros 3,277 um2. At the starting utilization of 54%
-the core is about 21,250 um2, or 172 x 123 um at 1.4:1.
+Cells and macros take 14,619 um2. At the starting utilization of 54% and
+1.4:1 the core would be 194.7 x 139.1 um. It is rounded to an even number of
+rows, 516 rows of 0.27 um by 3,605 sites of 0.054 um, which gives a core of
+194.67 x 139.32 um at 53.9%. A margin of 2.16 um (eight rows) on every side
+makes the die 198.99 x 143.64 um.
 
 Floorplan
 ---------
 
-Data flows west to east in two chain bands, with the feedback and estimation
-units between them. Each correction datapath (13,000 cells at an average of
-0.164 um2) needs about 3,950 um2 at 54%, or 23 um of height across the
-172 um width, so each chain band is about 25 um high. The middle band
-keeps the remaining 73 um, or about 12,500 um2, for the 3,277 um2 of
-macros, the two pairing units (about 1,200 um2 each), the estimator with
-the AXI registers (about 2,900 um2) and the channels.
+Data flows west to east in two chain bands, chain 0 along the north edge and
+chain 1 along the south edge. The middle band between them holds each
+chain's macros and capture logic and, in its centre, the estimator with the
+AXI registers.
 
-* North band: chain 0 datapath, ``dfe0_*`` on the west edge at its height,
-  ``dac0_*`` and ``env0_*`` on the east edge.
-* South band: chain 1, mirrored.
-* Middle band: the three macros of each chain as one group, pins facing that
-  chain's pairing logic. Each pin edge faces a channel of at least 12 um,
-  which holds about three hold buffers for each of the 74 inputs of a
-  256x64 and 78 of a regfile (mirrored pairs may share one). The estimator
-  and AXI registers have a region of their own, under the AXI pins. The
-  chain bands stay unbroken from west to east.
-* Pins: ``fbC_*`` on the south edge under each chain's FIFO. Clocks, resets,
-  AXI, ``irq`` and test pins on the north edge near the centre, so that the
-  clock roots are central.
+Every band and region is sized at the mean cell density of the core outside the macro
+keep-outs, which is 11,342 um2 of cells over 23,152 um2, or 49.0%.
+
+* Each chain band holds one correction datapath with its coefficient banks,
+  1,793 um2 at 49.0% across 194.67 um, or 18.8 um. Band edges go on the
+  2.16 um pitch on which rows (0.27 um) and M4 tracks meet, so the chain
+  bands are 19.44 um.
+* The middle band keeps the remaining 100.44 um. It holds the six macros
+  with their halos, the two capture units (2,479 um2 each) and the estimator
+  with the registers (2,775 um2), at 49.6%.
+
+Macro groups
+~~~~~~~~~~~~
+
+Each chain's three macros form one group in a row: reference ring, feedback
+FIFO and bin RAM. Every macro has its pins on its west edge, so a macro is
+mirrored (MY) where its pins must face east. The ring and the FIFO face one
+channel, which holds the pairing logic that reads both. The bin RAM faces a
+second channel, which holds the bin unit. Both channels are 14.04 um, above
+the 12 um that about three hold buffers on each of the 74 inputs of a 256x64
+and the 78 of a regfile need.
+
+* Chain 0's group hangs from the top of the middle band at the west end.
+* Chain 1's group stands on the bottom of the middle band at the east end,
+  as the mirror image of chain 0's.
+* Rows stop 1.08 um short of every macro edge. Macro corners go on the
+  2.16 um pitch in y, so that the M4 pins land on tracks, and on the site
+  width in x.
+
+Each group sits in the half of the middle band next to its own datapath
+band, so that a chain's traffic (reference samples into the ring, the
+capture logic between its macros, pairs into the bin RAM) stays beside its
+own datapath. In the floorplan of run 003 the FIFOs were the other way
+round, and each chain's capture logic settled beside the other chain's
+datapath (run 004). The groups stand at opposite ends, which leaves each
+chain a free stretch of its half for its capture strip and the centre to the
+estimator.
+
+Capture strips and the centre
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A chain's capture region covers its macro group to the halo (43.2 um deep)
+  and a strip along its own datapath band over the rest of the width. The
+  strip is 31.86 um high, so that the region holds the chain's capture logic
+  at the middle band's density.
+* The estimator and AXI registers take the centre, between the two strips
+  (about 36.7 um) and beside the macro groups. The centre is equally near
+  both chains, which the estimator serves in turn. It is about 50 um from
+  the AXI pins, across chain 0's band and strip, a distance that the 953 ps
+  of room of the AXI inputs (Port budgets) covers.
+* The regions steer global placement only. They are removed before
+  legalization, because repair, clock and hold buffers join no region and a
+  region closed to them would push them away from their loads. Placement
+  aims at a density of 0.55.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Edge
+     - Ports
+     - Placement
+   * - West
+     - ``dfeC_*``
+     - at the height of chain C's band, 1 um inside its edges
+   * - East
+     - ``dacC_*``, ``envC_*``
+     - at the height of chain C's band, 1 um inside its edges
+   * - South
+     - ``fbC_*``
+     - centred under chain C's FIFO, one pin each 0.432 um (nine M5
+       tracks)
+   * - North, centre
+     - ``fb_clk``, ``core_clk``, ``axi_clk``
+     - together at the die centre, 0.864 um apart
+   * - North, west of centre
+     - resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - resets next to the clocks, test and scan ports further west
+   * - North, east of centre
+     - ``s_axi_*``, ``irq``
+     - one pin each 0.432 um
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges. The clock pins stand together at the centre so that every tree starts
+from the middle of the die. Chain 0's FIFO is in the upper half of the middle
+band, so the ``fb0_*`` bus runs about 80 um north from its pins across chain
+1's band. Feedback must enter on the south edge, and its 892 ps of room
+(Port budgets) leaves plenty for that wire.
 
 The floorplan, macro and pin placement are scripts that find instances,
 macros and ports by query.
@@ -539,19 +639,38 @@ together carry scan_clk, whose own skew must stay within 80 ps. The modem
 top builds the front-end and DAC trees to the same insertion cap, so hold is
 never bought by lengthening or skewing a branch.
 
-* Clock wires on M5 and above with a non-default rule, LVT buffers.
-* SRAM clock pins hang on the register tree, not on a tree of their own.
+* Each tree is built with LVT buffers (BUFx4 to BUFx16f, with BUFx16f at the
+  root), sinks clustered within 15 um, and a skew aim of 40 ps, half the
+  limit, which leaves the rest to routing.
+* The trees are then matched at their roots. A tree whose mean latency at SS
+  is below that of the latest tree gets BUFx4 delay buffers between its
+  clock pin and its root, one at a time, until it is within 5 ps. Every
+  branch of the tree moves alike.
+* SRAM clock pins are taken off the clock nets before the trees are built,
+  because the tree builder would give the macros a tree of their own,
+  clocked well before the registers that feed them. Each is then driven by
+  its own copy of the nearest register leaf buffer, which shares that
+  buffer's input.
+* Clock trunks route on M5 to M7 with double width and double spacing. Leaf
+  nets route on M2 to M4, because the router applies the clock layer range
+  to trunks only.
 * Clock gates are ``iqc_clock_gate`` (ICG cells) with their test enable on
   ``test_mode``.
 
 Power plan
 ----------
 
-* M1 rails in every row, joined by straps on M2 and on M5 to M7 as the
-  drop needs.
-* A mesh on M8 and M9 over the whole core, which is where the modem top
+* M1 and M2 rails follow every row.
+* Straps on M5 and M6 at 5.4 um pitch, and on M7 (0.544 um wide) at 10.8 um,
+  carry the rails up to the mesh.
+* A mesh of 1.6 um straps at 21.6 um pitch on M8 and M9 covers the whole
+  core. The block is fed at its M9 pins, which is where the modem top
   connects.
-* M5 straps across each macro, down to its M4 supply strips.
+* Over each macro, M5 straps at 5.4 um pitch join its M4 supply strips to
+  the M6 straps, three pairs over a 256x64 and two over a regfile. M5 is the
+  only vertical layer below M7 that signals can use over a macro, so the
+  straps are no denser than the core's.
+* Tap cells stand every 25 um in each row.
 
 We budget 1.5 mW for each fakeram_256x64 and 1.0 mW for each
 fakeregfile_64x64, 8.0 mW for the six (estimates), plus the logic power from
@@ -630,13 +749,23 @@ Test
 ----
 
 Full scan, with 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` of
-about 750 flops each. Flops are swapped to SDFH cells after the floorplan
-and stitched by placement. A chain crosses clock domains only through a
-lockup latch (DLLx1) and never ends on the first stage of a synchronizer.
+about 930 flops each. Flops are swapped to SDFH cells after the floorplan
+and stitched after a first global placement, so that the order follows the
+placement:
+
+* Flops are grouped by clock (fb_clk, core_clk, then axi_clk), so at most two
+  chains cross between trees. A chain crosses only through a lockup latch
+  (DLLx1).
+* Within a clock, flops are taken in strips 10.8 um high from south to north,
+  west to east in one strip and east to west in the next. Each chain then
+  covers a compact stretch and its shift nets run along the rows.
+* The stages of a synchronizer stay together and in order, so no chain ends
+  on a first stage.
+* A chain is cut between units when it reaches its share of the flops.
+
 SDFH has only a QN output, so a chain may invert, and the scan shift
-simulation allows for the inversion recorded at stitching. Stitching follows
-placement to keep shift paths short, and shift paths are repaired for hold
-at FF like every other path.
+simulation allows for the inversion recorded at stitching. Shift paths are
+repaired for hold at FF like every other path.
 
 Timing exceptions
 -----------------
