@@ -23,8 +23,8 @@ Clocks
 
 Our three trees are built to one insertion target. The front-end and DAC
 trees of the top must be built to the same cap, and the top balances the
-three against the insertion that the final database reports (see Figures
-from the final database). The port budgets count from the mean arrival at
+three against the insertion that the final database reports (see Clock
+insertion). The port budgets count from the mean arrival at
 our port registers, so an imbalance at the top comes straight off the hold
 margin of the 60 ps and 100 ps input minimums and of the 30 ps DAC hold.
 
@@ -32,8 +32,31 @@ Resets
 ~~~~~~
 
 * Three active-low pins, each asserted asynchronously and held at least as
-  long as Interface (Resets) requires: 16 core_clk cycles, 4 axi_clk cycles
-  and 4 fb_clk cycles.
+  long as Interface (Resets) requires:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 35 35
+
+     * - Pin
+       - Minimum pulse
+       - At the nominal clocks
+     * - ``core_rst_n``
+       - 16 core_clk cycles
+       - 14.2 ns
+     * - ``axi_rst_n``
+       - 4 axi_clk cycles
+       - 7.1 ns
+     * - ``fb_rst_n``
+       - 4 fb_clk cycles
+       - 6.7 ns
+
+  The testbench run ``test=reset_min`` drives each reset alone and all three
+  together at these lengths, and the bench passed in run 005. A shorter
+  pulse may be taken or ignored.
+* Release is sampled like assertion, so a domain leaves reset three to four
+  of its own clock edges after the pin rises. The clocks must run while a
+  reset is asserted.
 * ``axi_rst_n`` must be asserted together with the reset of the AXI master
   or interconnect port that drives the block, because an access in flight is
   dropped without a response.
@@ -53,10 +76,12 @@ Pins, drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Pins are placed by edge: front end west, DAC and envelope east at the height
-of their chain (chain 0 north, chain 1 south), feedback south under each
-chain, and clocks, resets, AXI, ``irq`` and test near the centre of the north
-edge. Every input must be driven by a cell no weaker than BUFx2_ASAP7_75t_R,
-and every output sees at most 10 fF. The external delays at the pins must
+of their chain (chain 0 north, chain 1 south), and feedback south under each
+chain's FIFO macro (``fb0_*`` toward the west end, ``fb1_*`` toward the east
+end). On the north edge the clocks stand at the centre, the resets, test and
+scan pins west of them, and AXI and ``irq`` east of them. Every input must be
+driven by a cell no weaker than BUFx2_ASAP7_75t_R, and every output sees at
+most 10 fF. The external delays at the pins must
 stay within the budgets of Interface (Ports).
 
 Address map and interrupt
@@ -72,8 +97,10 @@ Test
 ~~~~
 
 ``test_mode`` and ``scan_en`` are tied low in functional operation and driven
-high in scan shift. ``scan_in[15:0]`` feeds 16 chains of about 750 flops, and
-``scan_out[15:0]`` toggles in functional operation, where it must be ignored.
+high in scan shift. ``scan_in[15:0]`` feeds 16 chains of 928 or 929 flops,
+through each of which the project's scan shift simulation pushed a pattern
+on the final netlist in run 005. ``scan_out[15:0]`` toggles in functional
+operation, where it must be ignored.
 A chain may invert, and the stitching record that comes with the netlist
 gives the inversion of each.
 
@@ -85,101 +112,506 @@ and clocks use M1 to M7 inside the block, and the top routes nothing over
 it. The static drop of 3% per rail is the block's own, measured from ideal
 sources on its mesh. The drop of the top's grid down to that mesh adds to
 it, and the top must budget its share so that the sum meets the chip's
-limit. The six macros are estimated at 8.0 mW together (1.5 mW for each
-256x64 and 1.0 mW for each regfile).
+limit. The plan estimated the six macros at 8.0 mW together (1.5 mW for
+each 256x64 and 1.0 mW for each regfile).
+
+Run 005 measured 70.6 mW on the workload run at TT, 30.3 mW of it in the
+SRAMs, and a static drop of 2.09% on VDD and 2.02% on VSS with the mesh fed
+at its M9 pins. The SRAM power comes from their typical-only views, so it
+and the drop are estimates. The top should count the block's share as the
+full 3% until the SRAM views are final.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the signed-off database, with the same
-commands from a clean checkout.
+``make all`` builds the routed block from a clean checkout, and ``make
+signoff`` adds the sign-off run. Today they give the following views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 26 60
 
    * - View
+     - Built by
      - Contents
    * - GDS
-     - merged layout of the block with its macros, fill and taps
-   * - LEF
-     - abstract with pins on their edges, obstructions on M1 to M9 and the
-       M8 and M9 supply pins
-   * - Liberty
-     - one timing model per corner (SS, TT, FF), each written in a session
-       of its own from the constraints without driving cells, so that the
-       clock port's driver is not counted into every arc
+     - ``make all`` (``build/pnr/final.gds``)
+     - merged layout of the block with its cells, fill and taps. The
+       platform has no layout for the two SRAM macros, so their cells stay
+       empty.
+   * - DEF
+     - ``make all`` (``build/pnr/final.def``)
+     - the routed block
    * - Netlist
-     - routed Verilog netlist with scan, and the stitching record of the
-       chains
-   * - SPEF
-     - extracted parasitics of the routed block
+     - ``make all`` (``build/pnr/final.v``)
+     - routed Verilog netlist with scan, clock and hold buffers, and the
+       stitching record ``build/pnr/scan_chains.txt`` with the order and
+       inversion of each chain
    * - SDC
-     - constraints for ``func`` and for ``shift``
+     - checked in (``constraints/``)
+     - ``iqc_func.sdc`` and ``iqc_shift.sdc``, which synthesis, layout and
+       sign-off read as they stand
+   * - SPEF
+     - ``make signoff``
+     - parasitics extracted by the sign-off run, one file per corner (SS,
+       TT, FF), in ``build/signoff/iqc/parasitics``
+   * - LEF
+     - not built yet
+     - planned: an abstract with the pins on their edges, obstructions on M1
+       to M9 and the M8 and M9 supply pins
+   * - Liberty
+     - not built yet
+     - planned: one timing model per corner (SS, TT, FF), each written in a
+       session of its own from the constraints without driving cells, so
+       that the clock port's driver is not counted into every arc
 
-Timing that involves the SRAMs rests on their typical-only views, so the
-Liberty arcs near the macros are estimates.
+The Makefile does not yet build the LEF abstract or the Liberty views, so
+the top cannot place or time the block from them until it does. Timing that
+involves the SRAMs rests on their typical-only views, so the Liberty arcs
+near the macros will be estimates.
 
 Figures from the final database
 -------------------------------
 
-Two figures were promised to the top's floorplan review. Both come from the
-final routed database and its sign-off run, and neither has been measured
-yet. They are written here from those reports and are not estimated in
-advance.
+Two figures were promised to the top's floorplan review: setup and hold
+margin per port, and hold-buffer area against its budget. Both, and the clock
+insertion that the top balances against, come from the final database of run
+004 (commit 8fd8a86). They were measured by the project's own checks, which
+ran with sign-off in run 005.
 
-.. list-table:: Setup and hold margin per port
+Margin per port
+~~~~~~~~~~~~~~~
+
+The margins are slacks in ps against the budgets of Interface (Ports), with
+extracted parasitics, clocks propagated through their trees, 5% OCV and the
+functional constraints' uncertainties (25 ps setup, 8 ps hold). Each figure
+is the worst bit of the port. The SS and FF corners were measured in
+``func``. TT and ``shift`` were timed by sign-off (run 005, no violation)
+but are not reported per port.
+
+The byte-address bits ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` carry
+no logic, because every register is word aligned, so they have no margin.
+The rows of the two address buses give the worst of their other ten bits.
+
+.. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 14 26 12 12 12 12 12
 
    * - Interface
-     - Setup, SS
-     - Hold, SS
-     - Setup, FF
-     - Hold, FF
-   * - Front end (``dfeC_*``)
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - DAC (``dacC_*``)
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - Envelope (``envC_*``)
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - Feedback (``fbC_*``)
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - AXI inputs
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - AXI outputs and ``irq``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - Port
+     - Direction
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Front end
+     - ``dfe0_valid``
+     - input
+     - 213
+     - 149
+     - 352
+     - 96
+   * -
+     - ``dfe0_i[15:0]``
+     - input
+     - 283
+     - 112
+     - 392
+     - 78
+   * -
+     - ``dfe0_q[15:0]``
+     - input
+     - 279
+     - 113
+     - 391
+     - 79
+   * -
+     - ``dfe1_valid``
+     - input
+     - 216
+     - 144
+     - 355
+     - 93
+   * -
+     - ``dfe1_i[15:0]``
+     - input
+     - 276
+     - 141
+     - 390
+     - 94
+   * -
+     - ``dfe1_q[15:0]``
+     - input
+     - 275
+     - 117
+     - 390
+     - 80
+   * - DAC
+     - ``dac0_valid``
+     - output
+     - 187
+     - 116
+     - 304
+     - 43
+   * -
+     - ``dac0_i[15:0]``
+     - output
+     - 185
+     - 110
+     - 304
+     - 40
+   * -
+     - ``dac0_q[15:0]``
+     - output
+     - 186
+     - 108
+     - 304
+     - 39
+   * -
+     - ``dac1_valid``
+     - output
+     - 190
+     - 114
+     - 304
+     - 43
+   * -
+     - ``dac1_i[15:0]``
+     - output
+     - 184
+     - 111
+     - 302
+     - 41
+   * -
+     - ``dac1_q[15:0]``
+     - output
+     - 178
+     - 114
+     - 300
+     - 42
+   * - Envelope
+     - ``env0_valid``
+     - output
+     - 118
+     - 165
+     - 230
+     - 89
+   * -
+     - ``env0_level[11:0]``
+     - output
+     - 109
+     - 126
+     - 232
+     - 63
+   * -
+     - ``env1_valid``
+     - output
+     - 113
+     - 166
+     - 241
+     - 83
+   * -
+     - ``env1_level[11:0]``
+     - output
+     - 105
+     - 132
+     - 228
+     - 67
+   * - Feedback
+     - ``fb0_data[63:0]``
+     - input
+     - 691
+     - 132
+     - 786
+     - 108
+   * -
+     - ``fb0_valid[1:0]``
+     - input
+     - 711
+     - 157
+     - 795
+     - 122
+   * -
+     - ``fb1_data[63:0]``
+     - input
+     - 722
+     - 148
+     - 802
+     - 116
+   * -
+     - ``fb1_valid[1:0]``
+     - input
+     - 706
+     - 158
+     - 794
+     - 120
+   * - AXI
+     - ``s_axi_awaddr[11:0]``
+     - input
+     - 754
+     - 50
+     - 848
+     - 17
+   * -
+     - ``s_axi_awvalid``
+     - input
+     - 666
+     - 59
+     - 801
+     - 23
+   * -
+     - ``s_axi_awready``
+     - output
+     - 669
+     - 131
+     - 844
+     - 66
+   * -
+     - ``s_axi_wdata[31:0]``
+     - input
+     - 734
+     - 48
+     - 838
+     - 17
+   * -
+     - ``s_axi_wstrb[3:0]``
+     - input
+     - 717
+     - 54
+     - 829
+     - 21
+   * -
+     - ``s_axi_wvalid``
+     - input
+     - 618
+     - 56
+     - 768
+     - 22
+   * -
+     - ``s_axi_wready``
+     - output
+     - 674
+     - 125
+     - 846
+     - 63
+   * -
+     - ``s_axi_bresp[1:0]``
+     - output
+     - 814
+     - 110
+     - 925
+     - 56
+   * -
+     - ``s_axi_bvalid``
+     - output
+     - 837
+     - 114
+     - 936
+     - 58
+   * -
+     - ``s_axi_bready``
+     - input
+     - 729
+     - 67
+     - 834
+     - 27
+   * -
+     - ``s_axi_araddr[11:0]``
+     - input
+     - 752
+     - 51
+     - 848
+     - 18
+   * -
+     - ``s_axi_arvalid``
+     - input
+     - 664
+     - 71
+     - 799
+     - 31
+   * -
+     - ``s_axi_arready``
+     - output
+     - 673
+     - 126
+     - 845
+     - 64
+   * -
+     - ``s_axi_rdata[31:0]``
+     - output
+     - 657
+     - 149
+     - 852
+     - 74
+   * -
+     - ``s_axi_rresp[1:0]``
+     - output
+     - 779
+     - 138
+     - 911
+     - 67
+   * -
+     - ``s_axi_rvalid``
+     - output
+     - 825
+     - 134
+     - 930
+     - 64
+   * -
+     - ``s_axi_rready``
+     - input
+     - 749
+     - 69
+     - 847
+     - 27
+   * - Interrupt
+     - ``irq``
+     - output
+     - 798
+     - 152
+     - 915
+     - 77
 
-.. list-table:: Hold-buffer area
+The smallest setup margin is 105 ps, on the envelope outputs at SS. The
+smallest hold margins are at FF: 17 ps on the AXI write address and data
+inputs, whose minimum input delay is 0 ps, and 39 ps on the DAC outputs
+beyond the DAC's own 30 ps hold. Because the budgets count from the mean
+clock arrival at our port registers, any difference between the top's tree
+to the far device and our insertion comes straight off these figures.
+
+Hold-buffer area
+~~~~~~~~~~~~~~~~
+
+.. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
-   * - Budget
-     - 8% of the standard-cell area (about 656 um2 at the planned 8,200 um2)
+   * - Standard-cell area, final database
+     - 12,082.6 um2 in 80,622 cells, without macros, taps and fill
+   * - Budget, 8% of it
+     - 966.6 um2
    * - Plan's estimate
-     - about 350 um2
-   * - Final database
-     - not measured
+     - about 350 um2, against a budget of 656 um2 at the planned 8,200 um2
+   * - Hold buffers, final database
+     - 348.0 um2 in 5,554 cells, 2.88%
 
-The clock insertion of each tree at SS and FF, which the top balances
-against, is reported beside these figures from the same database.
+Hold repair aims 15 ps past every hold requirement and uses the LVT delay
+cells, of which 4,857 are the smallest. At a 5 ps aim the buffers took
+1.48% (run 004). The worst hold slack is +5.3 ps at FF, on the address input
+of chain 0's snapshot RAM (run 005). The 50 ps hold of the SRAM inputs comes
+from their typical-only views, so that slack and the share of the buffers on
+SRAM inputs are estimates.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion is the latest arrival at a clock pin of a register, latch or macro,
+measured from the block's clock pin with extracted parasitics and without
+the OCV derate. Skew is the spread between the earliest and the latest
+arrival. The figures are in ps. The limits are 350 ps of insertion and 80 ps
+of skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - Clock
+     - Mode
+     - Corner
+     - Earliest
+     - Insertion
+     - Skew
+     - Sinks
+   * - core_clk
+     - func
+     - SS
+     - 226.3
+     - 248.6
+     - 22.2
+     - 11,432
+   * -
+     -
+     - TT
+     - 169.1
+     - 185.4
+     - 16.3
+     -
+   * -
+     -
+     - FF
+     - 136.0
+     - 150.1
+     - 14.1
+     -
+   * - axi_clk
+     - func
+     - SS
+     - 228.6
+     - 239.2
+     - 10.6
+     - 3,041
+   * -
+     -
+     - TT
+     - 168.0
+     - 176.6
+     - 8.6
+     -
+   * -
+     -
+     - FF
+     - 133.6
+     - 142.0
+     - 8.4
+     -
+   * - fb_clk
+     - func
+     - SS
+     - 221.4
+     - 232.5
+     - 11.1
+     - 397
+   * -
+     -
+     - TT
+     - 163.8
+     - 175.7
+     - 11.9
+     -
+   * -
+     -
+     - FF
+     - 130.6
+     - 143.1
+     - 12.5
+     -
+   * - scan_clk
+     - shift
+     - SS
+     - 221.4
+     - 248.6
+     - 27.2
+     - 14,870
+   * -
+     -
+     - TT
+     - 163.8
+     - 185.4
+     - 21.6
+     -
+   * -
+     -
+     - FF
+     - 130.6
+     - 150.1
+     - 19.5
+     -
+
+The insertion of the three functional trees differs by at most 16.1 ps
+(at SS), and sign-off put the mean arrival at SS at 230 ps (run 005). The
+top should build its front-end and DAC trees to the same insertion at each
+corner. The
+latest core_clk sink is the read clock of a FIFO macro, whose pin load comes
+from the typical-only view, so the core_clk and scan_clk insertion is an
+estimate at that sink.

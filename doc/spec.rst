@@ -533,8 +533,8 @@ chain 1 along the south edge. The middle band between them holds each
 chain's macros and capture logic and, in its centre, the estimator with the
 AXI registers.
 
-Every band and region is sized at the mean cell density of the core outside the macro
-keep-outs, which is 11,342 um2 of cells over 23,152 um2, or 49.0%.
+Every band and region is sized at the mean cell density of the core outside
+the macro keep-outs, which is 11,342 um2 of cells over 23,152 um2, or 49.0%.
 
 * Each chain band holds one correction datapath with its coefficient banks,
   1,793 um2 at 49.0% across 194.67 um, or 18.8 um. Band edges go on the
