@@ -37,7 +37,7 @@ First review
      - Own models of both macros: a write replaces the word, and read data
        holds while the macro is not enabled.
      - ``test=workload``, long enough to wrap the ring and run two
-       collections; the same run on the netlist
+       collections, also on the synthesized and final netlists (run 005)
    * - R3
      - high
      - Idle or invalid slots enter the ring as zero. 32 zero pairs fill
@@ -84,7 +84,9 @@ First review
      - A feedback reset, FIFO_CLEAR or an overflow during a capture aborts
        it with a code and discards its bins.
      - ``test=resets`` (feedback reset alone in mid-capture),
-       ``test=capture`` (FIFO_CLEAR, overflow and a dropped feedback valid)
+       ``test=capture`` (FIFO_CLEAR and overflow abort, and a feedback
+       sample lost in mid-capture, which goes undetected, so the capture
+       ends normally)
    * - R8
      - high
      - core_rst_n falls at a shared edge. The core is in reset from core
@@ -109,18 +111,20 @@ First review
        80 ps skew limit, and shift paths need more hold repair.
      - core_clk, axi_clk and fb_clk are built to one insertion target, and
        scan_clk skew is measured in shift at every corner.
-     - Run record of the clock-tree run: insertion and skew per clock,
-       scan_clk in shift, at SS, TT and FF
+     - Runs 004 and 005: the project's clock-tree check on the final
+       database, each clock in func and scan_clk in shift at SS, TT and FF.
+       scan_clk skew is 27, 22 and 20 ps against 80 ps.
    * - R11
      - high
      - A middle band of 42 um could not hold the macros (3,277 um2), two
        pairing units and the estimator (about 2,900 um2). Only 690 to
        1,700 um2 remained between the macro groups.
-     - Band heights follow the size table at 54%: about 25 um per chain
-       band and 73 um for the middle band, with a region for the estimator
-       and registers under the AXI pins.
-     - Run record of the first placement: utilization, congestion maps
-       and axi-to-core net lengths
+     - Band heights follow the unit areas at the mean cell density. As
+       built, the chain bands are 19.44 um and the middle band 100.44 um,
+       with the estimator and registers in its centre.
+     - Runs 002 and 003: utilization and congestion, and in run 002 the
+       axi-to-core net lengths. Run 004: the floorplan rework after global route failed to
+       converge, which put each chain's macros beside its own band.
 
 The same review checked and found sound the latency table, the FIFO
 bandwidth, the ring depth and age, the d_b formula, the bin thresholds, the
@@ -131,8 +135,8 @@ Second review
 -------------
 
 A second reading of the plan against the requirements found six more cases.
-Each is settled in the specification, and its directed test is in the
-testbench plan.
+Each is settled in the specification and has a directed test in the named
+testbench run.
 
 .. list-table::
    :header-rows: 1
