@@ -9,39 +9,44 @@ polynomial from feedback captured on each chain's observation path and loads it
 into a shadow coefficient bank that swaps in between two samples. The block is
 one flat level, `iqc`, in ASAP7 at 1.125 GHz, with six SRAM macros.
 
-![Placed layout, run 003](doc/layout.png)
+![Routed layout, run 004](doc/layout.png)
 
-*Placement of run 003 (commit e6a6cc1): chain 0's datapath along the north
-edge, chain 1's along the south edge, the six SRAMs, both capture units and the
-estimator in the middle band.*
+*The routed block of run 004 (commit 8fd8a86): chain 0's datapath along the
+north edge and chain 1's along the south edge, each chain's three SRAMs in the
+half of the middle band beside its own datapath, and the estimator with the
+AXI registers in the centre.*
 
 ## Status
 
-The block is **not signed off**. The trial netlist is complete: full-size RTL
-at POLY_ORDER 2, a self-checking testbench, constraints for both modes, and the
-flow through placement, which meets setup at the slow corner within 18 ps.
-Clock trees, routing, GDS and the whole sign-off run are the open work; the
-table says which figures exist and which do not.
+**Signed off.** `make signoff` from a clean checkout of commit 983483c gave
+SIGNOFF PASS in both modes at SS, TT and FF, and every one of the project's
+own checks passed (run 006). RTL is frozen at commit b275ad4: a later RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit message. Still open: the LEF abstract and the per-corner Liberty views
+among the hand-off views, which the Makefile does not build yet.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, samples a chain a core cycle | 1.0 | 1.000 | bench test=workload, b275ad4 |
-| Sample in to envelope out | at most 10 cycles | 10 | bench test=workload, b275ad4 |
-| Sample in to corrected sample out | at most 22 cycles | 21 | bench test=workload, b275ad4 |
-| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | -18.3 ps after placement (not routed) | run 003, e6a6cc1 |
-| Hold at SS, TT and FF in both modes | WNS at least 0 | not measured on a routed design | |
-| Hold buffers | under 8 % of standard-cell area | not measured on a routed design | |
-| Clock insertion and skew per clock | 350 ps, 80 ps | not measured on a routed design | |
-| SLVT share of cells | at most 28 % | 16.6 % after synthesis | tools/log/synthesis.txt, 731e6a5 |
-| Outline and starting utilization | about 1.4:1, 54 % | 1.40, 54.0 % | run 003, e6a6cc1 |
-| Signal layers, grid layers | M1 to M7, M8 and M9 | set in the flow; not routed yet | |
-| Static IR drop per rail | at most 3 % | not measured | |
-| Logic cells | about 50,000 | 71,595 | run 003, e6a6cc1 |
+| Throughput, samples a chain a core cycle | 1.0 | 1.000 | sign-off bench, test=workload, run 006, 983483c |
+| Sample in to envelope out | at most 10 cycles | 10 | same |
+| Sample in to corrected sample out | at most 22 cycles | 21 | same |
+| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | +72.6 ps | sign-off slack, run 006, 983483c |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | +5.3 ps (FF, an SRAM address input; estimate, typical-only SRAM view) | sign-off slack, run 006, 983483c |
+| Hold buffers | under 8 % of standard-cell area | 2.88 % (348 um2) | project's check, run 006, 983483c |
+| Clock insertion per clock | at most 350 ps | 249 ps (core_clk at SS) | project's check, run 006, 983483c |
+| Clock skew per clock, scan_clk across the three trees | at most 80 ps | 22 ps (core_clk at SS), 27 ps (scan_clk at SS) | project's check, run 006, 983483c |
+| SLVT share of cells | at most 28 % | 0.9 % | project's check, run 006, 983483c |
+| Outline and starting utilization | about 1.4:1, 54 % | 1.397, 53.9 % | project's check, run 006, 983483c |
+| Signal layers, grid layers | M1 to M7, M8 and M9 | no signal above M7, grid to M9 | sign-off routing, run 006, 983483c |
+| Static IR drop per rail | at most 3 % | 2.09 % VDD, 2.02 % VSS | sign-off ir, run 006, 983483c |
+| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 006, 983483c |
+| Logic cells | about 50,000 | 71,775 | sign-off size, run 006, 983483c |
 
 The cell count lies above the plan at every polynomial order (run 001), so the
-order that comes nearest, 2, is the design's.
+order that comes nearest, 2, is the design's. Figures on paths through the
+SRAMs rest on their typical-only timing views and are estimates.
 
 ## Building and testing
 
@@ -51,7 +56,7 @@ equivalence) and by the layout targets (`make place`, `make cts`, `make groute`,
 their inputs changes. The build folder is `build/`.
 
 The test command is `make check`. It runs what CI runs: the sign-off's lock,
-design, bench and mutant checks, synthesis, the flow through placement,
+design, bench, coverage and mutant checks, synthesis, the flow through placement,
 equivalence of the placed netlist to the RTL, the sign-off's early check of the
 placed design and the project's floorplan and scan check. CI calls it from
 `.ci/run` after installing what is missing.
@@ -59,6 +64,8 @@ placed design and the project's floorplan and scan check. CI calls it from
 `make signoff` runs the whole sign-off and the project's own checks (scan shift
 simulation, four-state simulation, clock insertion and skew, hold-buffer area,
 SLVT share, port margins, outline).
+The block is one flat level, so there is no hierarchy to time flat with a script
+of the project's own: the sign-off times the whole block.
 
 ## Tools
 
