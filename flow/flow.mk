@@ -63,6 +63,33 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.gds.sha256
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@ > $(PNR_DIR)/gds.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Every view is written from the final database, and each corner's Liberty and SPEF in a
+# session of its own.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_INPUTS := $(PNR_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS)
+
+define write_view
+@mkdir -p $(VIEWS_DIR)/work
+VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) $(PNR) flow/views.tcl > $(VIEWS_DIR)/work/$(1).log 2>&1 \
+  || { tail -n 30 $(VIEWS_DIR)/work/$(1).log; exit 1; }
+endef
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(VIEW_INPUTS)
+	$(call write_view,abstract)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc &: $(VIEW_INPUTS) $(LAYOUT_SDC) $(SHIFT_SDC)
+	$(call write_view,constraints)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) $(LAYOUT_SDC)
+	$(call write_view,$*)
+
 # ECO
 # Run only when sign-off leaves misses on the final database. It reads sign-off's parasitics
 # from ECO_SPEF_DIR and writes final.odb, final.def and final.v again.
