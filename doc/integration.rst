@@ -125,50 +125,94 @@ Hand-off views
 --------------
 
 ``make all`` builds the routed block from a clean checkout, and ``make
-signoff`` adds the sign-off run. Today they give the following views.
+signoff`` adds the sign-off run. ``make views`` then writes the views for the
+top from the final database into ``build/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 20 22 58
 
    * - View
-     - Built by
+     - File
      - Contents
    * - GDS
-     - ``make all`` (``build/pnr/final.gds``)
+     - ``build/pnr/final.gds``
      - merged layout of the block with its cells, fill and taps. The
        platform has no layout for the two SRAM macros, so their cells stay
        empty.
    * - DEF
-     - ``make all`` (``build/pnr/final.def``)
+     - ``build/pnr/final.def``
      - the routed block
-   * - Netlist
-     - ``make all`` (``build/pnr/final.v``)
-     - routed Verilog netlist with scan, clock and hold buffers, and the
-       stitching record ``build/pnr/scan_chains.txt`` with the order and
-       inversion of each chain
-   * - SDC
-     - checked in (``constraints/``)
-     - ``iqc_func.sdc`` and ``iqc_shift.sdc``, which synthesis, layout and
-       sign-off read as they stand
-   * - SPEF
-     - ``make signoff``
-     - parasitics extracted by the sign-off run, one file per corner (SS,
-       TT, FF), in ``build/signoff/iqc/parasitics``
    * - LEF
-     - not built yet
-     - planned: an abstract with the pins on their edges, obstructions on M1
-       to M9 and the M8 and M9 supply pins
+     - ``iqc.lef``
+     - abstract of 198.99 by 143.64 um. Signal pins lie on the die edge, on
+       M4 at the west and east edges and on M5 at the north and south
+       edges. VDD and VSS are the M9 straps, and M1 to M9 are blocked over
+       the whole die.
    * - Liberty
-     - not built yet
-     - planned: one timing model per corner (SS, TT, FF), each written in a
-       session of its own from the constraints without driving cells, so
-       that the clock port's driver is not counted into every arc
+     - ``iqc_SS.lib``, ``iqc_TT.lib``, ``iqc_FF.lib``
+     - timing model of the cell ``iqc`` at each corner, with the clock trees
+       inside its arcs
+   * - Netlist
+     - ``iqc.v``
+     - routed Verilog netlist with scan, clock and hold buffers, without fill
+       and taps. The stitching record ``build/pnr/scan_chains.txt`` gives
+       the order and inversion of each chain.
+   * - SDC
+     - ``iqc_func.sdc``, ``iqc_shift.sdc``
+     - the constraints of each mode as the final database resolves them
+   * - SPEF
+     - ``iqc_SS.spef``, ``iqc_TT.spef``, ``iqc_FF.spef``
+     - parasitics of every net, with coupling, extracted from the final
+       database
 
-The Makefile does not yet build the LEF abstract or the Liberty views, so
-the top cannot place or time the block from them until it does. Timing that
-involves the SRAMs rests on their typical-only views, so the Liberty arcs
-near the macros will be estimates.
+Each Liberty view is written in a session that loads only its own corner,
+because with several corners loaded every view takes the slow corner's
+clock-to-output, which would hide hold misses at the top. The models are
+timed in ``func`` on the SPEF of their corner, with two changes to the
+functional constraints:
+
+* The input driving cells are left out. Otherwise the clock port's own
+  driver would be counted into every arc.
+* The flat 5% derates are left out, because the top derates the block's
+  arcs at its own sign-off. The 10% derates of the SRAMs stay, since they
+  stand for their missing slow and fast views.
+
+``scan_en`` is left free in the models, so the scan ports carry arcs as
+well. Each arc is given twice, with the early delay in the group that has an
+``sdf_cond`` and the late one in the group without it. The clock-to-output
+of ``dac0_i[0]`` (rising, with a sharp clock edge and 11.52 fF of load) shows
+how far the corners lie apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - SS
+     - TT
+     - FF
+   * - Early (ps)
+     - 417.6
+     - 299.3
+     - 232.6
+   * - Late (ps)
+     - 436.7
+     - 312.4
+     - 242.4
+
+The commented constraints in ``constraints/`` count each port delay from the
+mean clock arrival at our port registers, through a helper script that the
+sign-off installation provides. The SDC views are written without it. Every
+port delay names one register clock pin (``-reference_pin``) that lies near
+the mean arrival at all three corners, and the driving cells name the cell
+alone, so that each corner's library supplies it. The comments and written
+reasons stay in the sources.
+
+ASAP7 has one set of extraction rules, so the three SPEF files carry the
+same resistance and capacitance. They are written per corner so that each
+Liberty view can be traced to the parasitics that it was timed on. Arcs
+through the SRAMs rest on their typical-only views and are estimates.
 
 Figures from the final database
 -------------------------------
