@@ -51,7 +51,7 @@ FORCE:
 
 # flow/flow.mk adds its stages to all, names the placed netlist and DEF, and adds its own
 # checks to SIGNOFF_CHECKS.
-all: synth eq gds
+all: synth eq gds views
 
 PLACED_DB ?= $(BUILD)/pnr/placed.odb
 PLACED_DEF ?= $(BUILD)/pnr/placed.def

@@ -22,8 +22,9 @@ AXI registers in the centre.*
 SIGNOFF PASS in both modes at SS, TT and FF, and every one of the project's
 own checks passed (run 006). RTL is frozen at commit b275ad4: a later RTL
 change needs a reason from a report, a review or a failing test, given in its
-commit message. Still open: the LEF abstract and the per-corner Liberty views
-among the hand-off views, which the Makefile does not build yet.
+commit message. The hand-off views (GDS, LEF abstract, Liberty and SPEF per
+corner, routed netlist, SDC per mode) are built by `make views` into
+`build/views/`; no chip top has read them yet.
 
 ## Targets and results
 
@@ -52,7 +53,7 @@ SRAMs rest on their typical-only timing views and are estimates.
 
 Everything is rebuilt from the committed files by `make` (synthesis and
 equivalence) and by the layout targets (`make place`, `make cts`, `make groute`,
-`make route`, `make final`, `make gds`). Stages are redone when the content of
+`make route`, `make final`, `make gds`, `make views`). Stages are redone when the content of
 their inputs changes. The build folder is `build/`.
 
 The test command is `make check`. It runs what CI runs: the sign-off's lock,
