@@ -51,10 +51,10 @@ SRAMs rest on their typical-only timing views and are estimates.
 
 ## Building and testing
 
-Everything is rebuilt from the committed files by `make` (synthesis and
-equivalence) and by the layout targets (`make place`, `make cts`, `make groute`,
-`make route`, `make final`, `make gds`, `make views`). Stages are redone when the content of
-their inputs changes. The build folder is `build/`.
+`make` rebuilds every result from the committed files: synthesis, equivalence,
+the layout to GDS and the hand-off views. Each layout stage has its own target
+(`make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds`,
+`make views`), and a stage is redone when the content of its inputs changes. The build folder is `build/`.
 
 The test command is `make check`. It runs what CI runs: the sign-off's lock,
 design, bench, coverage and mutant checks, synthesis, the flow through placement,
