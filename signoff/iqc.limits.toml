@@ -100,3 +100,12 @@ max = 10
 [[goal]]
 figure = "bench_output_latency_cycles"      # sample in to corrected sample out
 max = 22
+
+# OUTLINE, fixed at RTL freeze
+# The die that 54 % starting utilization at 1.4:1 gives to the frozen order-2 netlist
+# (core 194.67 x 139.32 um, die 198.99 x 143.64 um, 28,583 um2). The outline is held
+# within 2 % either way: it is not grown to ease closure, nor shrunk past the utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 28000
+max = 29150
