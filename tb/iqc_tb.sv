@@ -2787,6 +2787,205 @@ module iqc_tb;
       check_events("minimum resets");
     endtask
 
+    // TEST: LONE CORE RESET
+    // A core reset after an update that reached its swap, with the estimator or
+    // software as source, must leave IRQ_STATUS exactly as it was.
+    static task automatic test_reset_lone();
+      int code;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [1:0] response;
+      for (int chain = 0; chain < 2; chain++) begin
+        traffic(chain, SOURCE_DISK);
+        observe_chain(chain, 100);
+        capture_config(chain, 2048, 2, 32'd200000);
+      end
+      estimator_config(8, 2, 'h80);
+      reg_write(REG_IRQ_ENABLE, 32'h0003_3F3F);
+
+      for (int chain = 0; chain < 2; chain++) begin
+        for (int source = 1; source >= 0; source--) begin
+          set_source(chain, 1'b1);
+          run_update(chain, 0, code, status);
+          expect_code($sformatf("chain %0d update before the core reset", chain), code, EST_UPDATED);
+          if (source == 0) set_source(chain, 1'b0);
+          clear_events();
+          reg_read_quiet(REG_IRQ_STATUS, value, response);
+          if (value !== 32'b0) fail($sformatf("chain %0d SRC %0d: IRQ_STATUS 0x%08h after clearing", chain, source, value));
+
+          core_reset_pulse(16);
+          access_after_reset("lone core reset", chain_reg(chain, CH_STATUS));
+          wait_cycles(40);
+          reg_read_quiet(REG_IRQ_STATUS, value, response);
+          if (value !== 32'b0 || irq !== 1'b0) begin
+            fail($sformatf("chain %0d SRC %0d: IRQ_STATUS 0x%08h and irq %b after a lone core reset, expected 0 and 0",
+                           chain, source, value, irq));
+          end
+          read_status(chain, status);
+          if (status[7:4] !== 4'(CAP_NONE) || status[2:1] !== 2'b00) begin
+            fail($sformatf("chain %0d SRC %0d: STATUS 0x%08h after a lone core reset", chain, source, status));
+          end
+          clear_events();
+        end
+      end
+    endtask
+
+    // TEST: SHORT CORE RESETS
+    // A core_rst_n pulse of 2 to 9 core cycles in mid-capture, with feedback
+    // flowing, must act as a core reset of the minimum length: the bank is
+    // cleared, the capture and the update end, and the FIFO serves the next
+    // capture as before.
+    static task automatic core_reset_short(int cycles);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      -> drive_pins;
+      core_fall.push_back(core_cycle);
+      core_fall_axi.push_back(axi_cycle);
+      repeat (cycles) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      -> drive_pins;
+
+      // the outputs and the registers are judged as after a pulse of the minimum length
+      repeat (16 - cycles) @(negedge core_clk);
+      core_rise.push_back(core_cycle);
+      core_rise_axi.push_back(axi_cycle);
+      core_rise_late.push_back(axi_clk === 1'b0);
+      index_origin = -1;
+      for (int chain = 0; chain < 2; chain++) begin
+        bank_model[chain].core_reset(axi_register[chain_reg(chain, CH_CTRL)][0]);
+      end
+    endtask
+
+    // One capture of a single-bin stimulus: its code, bin counts and lag.
+    static task automatic probe_capture(int chain, output int counts [8], output logic [31:0] chain_status);
+      int code;
+      logic [31:0] status;
+      run_update(chain, 0, code, status);
+      expect_code($sformatf("chain %0d probe update", chain), code, EST_FEW_BINS);
+      read_status(chain, chain_status);
+      if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("chain %0d: probe capture ended with code %0d", chain, chain_status[7:4]));
+      read_counts(chain, counts);
+    endtask
+
+    static task automatic compare_probe(string what, int chain, int counts [8], logic [31:0] chain_status,
+                                        int base_counts [8], logic [31:0] base_status);
+      if (counts != base_counts) begin
+        fail($sformatf("%s: chain %0d bin counts %p, undisturbed %p", what, chain, counts, base_counts));
+      end
+      if (chain_status[15:8] !== base_status[15:8]) begin
+        fail($sformatf("%s: chain %0d LAG %0d none %b, undisturbed LAG %0d none %b", what, chain,
+                       $signed(chain_status[15:12]), chain_status[8], $signed(base_status[15:12]), base_status[8]));
+      end
+    endtask
+
+    static task automatic probe_setup();
+      for (int chain = 0; chain < 2; chain++) begin
+        traffic(chain, SOURCE_DISK, 1100, 1400);
+        observe_chain(chain, 100);
+        capture_config(chain, 200, 8, 32'd20000);
+      end
+      estimator_config(8, 1, 'h80);
+    endtask
+
+    static task automatic check_irq_exact(string what, logic [31:0] expected);
+      logic [31:0] value;
+      logic [1:0] response;
+      reg_read_quiet(REG_IRQ_STATUS, value, response);
+      if (value !== expected) fail($sformatf("%s: IRQ_STATUS 0x%08h, expected 0x%08h", what, value, expected));
+    endtask
+
+    static task automatic test_reset_short();
+      int code;
+      int chain;
+      logic [31:0] status;
+      bank_t active;
+      int counts [8];
+      int base_counts [2][8];
+      logic [31:0] base_status [2];
+      probe_setup();
+      for (chain = 0; chain < 2; chain++) probe_capture(chain, base_counts[chain], base_status[chain]);
+      capture_config(0, 2048, 2, 32'd20000);
+      capture_config(1, 2048, 2, 32'd20000);
+
+      for (int cycles = 2; cycles <= 9; cycles++) begin
+        chain = cycles % 2;
+        software_swap(chain, random_bank(1));
+        clear_events();
+        start_update(chain, 0);
+        wait_capturing(chain);
+        wait_cycles(int'($urandom % 200));
+        core_reset_short(cycles);
+        wait_update(code, status);
+        conclude_update(chain, code, status);
+        expect_code($sformatf("%0d-cycle core reset during the capture", cycles), code, EST_CANCELLED);
+        check_irq_exact($sformatf("%0d-cycle core reset", cycles), 32'b1 << EV_EST_ERROR);
+        read_bank(chain, CH_ACTIVE, active);
+        read_status(chain, status);
+        if (active !== '0 || status[7:4] !== 4'(CAP_NONE)) begin
+          fail($sformatf("%0d-cycle core reset: chain %0d kept its active bank (%s) or CAPTURE_CODE %0d", cycles, chain,
+                         active === '0 ? "cleared" : "kept", status[7:4]));
+        end
+        note($sformatf("%0d-cycle core reset: update code %0d, active bank %s, CAPTURE_CODE %0d", cycles, code,
+                       active === '0 ? "cleared" : "kept", status[7:4]));
+        clear_events();
+      end
+
+      for (chain = 0; chain < 2; chain++) capture_config(chain, 200, 8, 32'd20000);
+      for (chain = 0; chain < 2; chain++) begin
+        logic [31:0] chain_status;
+        probe_capture(chain, counts, chain_status);
+        compare_probe("after short core resets", chain, counts, chain_status, base_counts[chain], base_status[chain]);
+      end
+    endtask
+
+    // TEST: RESETS ACROSS THE FEEDBACK FIFO
+    // fb_rst_n, then core_rst_n, at the minimum length while feedback flows.
+    // The wait before each pulse grows by one fb_clk cycle, in which the write
+    // pointer moves by at most one word, so every pointer position and many
+    // core phases are met. Neither reset may raise an event, and the next
+    // capture must equal an undisturbed one.
+    static task automatic test_fb_sweep();
+      int counts [8];
+      int base_counts [2][8];
+      logic [31:0] base_status [2];
+      logic [31:0] status;
+      probe_setup();
+      for (int chain = 0; chain < 2; chain++) probe_capture(chain, base_counts[chain], base_status[chain]);
+      clear_events();
+
+      for (int wait_fb = 0; wait_fb < 144; wait_fb++) begin
+        repeat (wait_fb) @(negedge fb_clk);
+        #(((wait_fb * 5) % 16) * core_period / 16.0);
+        fb_rst_n = 1'b0;
+        -> drive_pins;
+        #(4 * fb_period);
+        fb_rst_n = 1'b1;
+        -> drive_pins;
+      end
+      wait_cycles(40);
+      check_irq_exact("feedback reset sweep", 32'b0);
+      for (int chain = 0; chain < 2; chain++) begin
+        read_status(chain, status);
+        if (status[7:4] !== 4'(CAP_DONE)) fail($sformatf("feedback reset sweep: chain %0d CAPTURE_CODE %0d", chain, status[7:4]));
+        probe_capture(chain, counts, status);
+        compare_probe("after the feedback reset sweep", chain, counts, status, base_counts[chain], base_status[chain]);
+      end
+      clear_events();
+
+      for (int wait_fb = 0; wait_fb < 144; wait_fb++) begin
+        repeat (wait_fb) @(negedge fb_clk);
+        core_reset_pulse(16);
+      end
+      wait_cycles(40);
+      check_irq_exact("core reset sweep", 32'b0);
+      for (int chain = 0; chain < 2; chain++) begin
+        read_status(chain, status);
+        if (status[7:4] !== 4'(CAP_NONE)) fail($sformatf("core reset sweep: chain %0d CAPTURE_CODE %0d", chain, status[7:4]));
+        probe_capture(chain, counts, status);
+        compare_probe("after the core reset sweep", chain, counts, status, base_counts[chain], base_status[chain]);
+      end
+    endtask
+
     // TEST: AXI
     static task automatic test_axi();
       logic [31:0] value;
@@ -2999,6 +3198,9 @@ module iqc_tb;
       "corners": steps::test_corners();
       "resets": steps::test_resets();
       "reset_min": steps::test_reset_min();
+      "reset_lone": steps::test_reset_lone();
+      "reset_short": steps::test_reset_short();
+      "fb_sweep": steps::test_fb_sweep();
       "swap": steps::test_swap();
       "sources": steps::test_sources();
       "est_errors": steps::test_est_errors();
