@@ -351,9 +351,11 @@ Cancellation, STOP and resets
   still ends the update with code 7, and the chain may carry out the swap.
   STOP and START together act as STOP.
 - A core reset, seen as the core-reset pending level in the axi domain,
-  ends a running update with code 5 and raises ERROR. The estimator clears
+  ends a running update with code 5 and raises ERROR. The estimator holds
   its toggles toward the chain while the level is high, and an AUTO update
-  waits for it to fall before it starts.
+  waits for it to fall before it starts. The chain's copies follow the
+  toggles through its own reset, so nothing that the pending level does
+  reaches the chain as a request.
 - An AXI reset returns the estimator to idle with code 0, UPDATES 0 and
   MEASURED_BINS 0. The chain abandons its collection by its own copy of the
   reset.

@@ -405,13 +405,15 @@ module iqc_est #(
         end
       end
 
-      // A core reset clears both ends of every toggle, so ours restart from zero.
+      // Every request toggle holds while the core reset is pending. The chain's copy follows
+      // the toggle through its reset, so a toggle that moved before the chain ignores requests
+      // would be taken as a new request.
       if (axi_core_pend) begin
-        collect_start_toggle <= '0;
-        collect_stop_toggle <= '0;
-        bin_rd_toggle <= '0;
-        wr_toggle <= '0;
-        swap_toggle <= '0;
+        collect_start_toggle <= collect_start_toggle;
+        collect_stop_toggle <= collect_stop_toggle;
+        bin_rd_toggle <= bin_rd_toggle;
+        wr_toggle <= wr_toggle;
+        swap_toggle <= swap_toggle;
         done_seen <= collect_done_toggle;
         ack_seen <= bin_rd_ack_toggle;
         swap_seen <= swap_ack_toggle;
