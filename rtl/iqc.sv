@@ -70,6 +70,7 @@ module iqc #(
 
   // Resets
   logic             core_rst;
+  logic             core_hold;
   logic             core_axi_rst;
   logic             core_fb_rst;
   logic             axi_rst;
@@ -157,6 +158,7 @@ module iqc #(
     .axi_rst_n     (axi_rst_n),
     .fb_rst_n      (fb_rst_n),
     .core_rst      (core_rst),
+    .core_hold     (core_hold),
     .core_axi_rst  (core_axi_rst),
     .core_fb_rst   (core_fb_rst),
     .axi_rst       (axi_rst),
@@ -289,6 +291,7 @@ module iqc #(
     .core_clk                 (core_clk),
     .fb_clk                   (fb_clk),
     .core_rst                 (core_rst),
+    .core_hold                (core_hold),
     .fb_rst                   (fb_rst),
     .core_fb_rst              (core_fb_rst),
     .fb_core_rst              (fb_core_rst),
@@ -360,6 +363,7 @@ module iqc #(
     .core_clk                 (core_clk),
     .fb_clk                   (fb_clk),
     .core_rst                 (core_rst),
+    .core_hold                (core_hold),
     .fb_rst                   (fb_rst),
     .core_fb_rst              (core_fb_rst),
     .fb_core_rst              (fb_core_rst),

@@ -6,6 +6,7 @@ module iqc_chain #(
   input  logic        core_clk,
   input  logic        fb_clk,
   input  logic        core_rst,                  // core reset, registered here before use
+  input  logic        core_hold,                 // core reset from its first synchronized sample
   input  logic        fb_rst,                    // feedback reset in the feedback domain
   input  logic        core_fb_rst,               // feedback reset in the core domain
   input  logic        fb_core_rst,               // core reset in the feedback domain
@@ -266,7 +267,7 @@ module iqc_chain #(
 
   // FEEDBACK
   assign fb_side_reset = fb_rst || fb_core_rst;
-  assign core_side_reset = capture_reset || core_fb_rst;
+  assign core_side_reset = core_hold || core_fb_rst;
 
   iqc_fb_pack u_fb_pack (
     .fb_clk     (fb_clk),
@@ -280,7 +281,6 @@ module iqc_chain #(
   iqc_fb_fifo u_fb_fifo (
     .fb_clk       (fb_clk),
     .fb_reset     (fb_side_reset),
-    .fb_reset_own (fb_rst),
     .in_valid     (packed_valid),
     .in_word      (packed_word),
     .core_clk     (core_clk),

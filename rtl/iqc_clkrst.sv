@@ -9,6 +9,7 @@ module iqc_clkrst (
 
   // CORE_CLK DOMAIN
   output logic core_rst,        // one cycle ahead of the core logic, which registers its own copy
+  output logic core_hold,       // core reset from its first synchronized sample to its end
   output logic core_axi_rst,    // AXI reset seen by the core
   output logic core_fb_rst,     // feedback reset seen by the core
 
@@ -23,9 +24,11 @@ module iqc_clkrst (
 );
 
   localparam int LEAD_CYCLES = 10;
+  localparam int TAKEN_CYCLES = 16;              // the minimum pulse
 
-  logic                   core_request;
-  logic [LEAD_CYCLES-1:0] lead;
+  logic                    core_request;
+  logic                    core_taken;
+  logic [TAKEN_CYCLES-1:0] lead;
   logic                   core_logic_rst;
   logic                   core_busy;
   logic                   core_axi_pin;
@@ -43,8 +46,12 @@ module iqc_clkrst (
   // The core enters reset only once the pin has been seen low for the whole lead, so the
   // axi side has raised axi_core_pend before any core register is lost. A shift register
   // rather than a counter, so that a four-state start resolves while the pin is held low.
+  // A pulse that the synchronizer samples at all is held for the minimum pulse, so that a
+  // short one still clears the core logic and both sides of each feedback FIFO together.
+  assign core_taken = core_request || (lead[0] && !lead[TAKEN_CYCLES-1]);
+
   always_ff @(posedge core_clk) begin
-    lead <= {lead[LEAD_CYCLES-2:0], 1'b1} & {LEAD_CYCLES{core_request}};
+    lead <= {lead[TAKEN_CYCLES-2:0], 1'b1} & {TAKEN_CYCLES{core_taken}};
   end
 
   // Each chain takes core_rst through a register of its own, placed near its loads, which
@@ -55,8 +62,10 @@ module iqc_clkrst (
 
   // Reset in progress, from the first synchronized sample to the end of the local resets
   always_ff @(posedge core_clk) begin
-    core_busy <= core_request | core_logic_rst;
+    core_busy <= core_taken | core_logic_rst;
   end
+
+  assign core_hold = core_busy;
 
   // CORE RESET IN THE AXI DOMAIN
   iqc_reset_sync u_axi_core_pin (
@@ -122,9 +131,13 @@ module iqc_clkrst (
     .reset_out (core_fb_rst)
   );
 
-  iqc_reset_sync u_fb_core (
+  // The feedback side follows the core's decision rather than the pin, so that it is
+  // cleared exactly when the core is, and only after the FIFO readers have stopped.
+  iqc_reset_sync #(
+    .ACTIVE_LOW (1'b0)
+  ) u_fb_core (
     .clk       (fb_clk),
-    .reset_in  (core_rst_n),
+    .reset_in  (core_busy),
     .reset_out (fb_core_rst)
   );
 

@@ -55,5 +55,11 @@ reason = "asynchronous reset pins, each sampled by its own three-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_chain*.u_fb_fifo.wptr_gray", "u_chain*.u_fb_fifo.rptr_gray", "u_chain*.u_fb_fifo.overflow_toggle"]
-reason = "Gray-coded FIFO pointers and the overflow toggle between fb_clk and core_clk, each through a two-flop synchronizer"
+from = ["u_chain*.u_fb_fifo.wptr_gray", "u_chain*.u_fb_fifo.rptr_gray", "u_chain*.u_fb_fifo.overflow_toggle", "u_chain*.u_fb_fifo.fb_cleared", "u_chain*.u_fb_fifo.core_cleared"]
+reason = "Gray-coded FIFO pointers, the overflow toggle and the clear level of each FIFO side between fb_clk and core_clk, each through a two-flop synchronizer. In a reset each side zeroes its pointer and the toggle only while the other side's clear level, crossed to it, shows that side in clear, where it neither samples them nor moves its own pointer, so every change that the other side can sample is one Gray step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.core_busy"]
+stages = 3
+reason = "the core reset as the core_clk logic takes it, from its first synchronized sample to the end of the local resets, into fb_clk through a three-flop reset synchronizer, so that the feedback side is reset with the core and after the FIFO readers have stopped"
