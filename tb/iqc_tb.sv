@@ -2938,12 +2938,24 @@ module iqc_tb;
       end
     endtask
 
+    // Drops core resets that ended long ago, which no output or access can meet any
+    // more, so that a sweep of hundreds of resets does not slow every check.
+    static function automatic void forget_past_resets();
+      while (core_rise.size() > 1 && core_rise_axi.size() > 1 && core_rise[0] + 64 < core_cycle) begin
+        void'(core_fall.pop_front());
+        void'(core_rise.pop_front());
+        void'(core_fall_axi.pop_front());
+        void'(core_rise_axi.pop_front());
+        void'(core_rise_late.pop_front());
+      end
+    endfunction
+
     // TEST: RESETS ACROSS THE FEEDBACK FIFO
     // fb_rst_n, then core_rst_n, at the minimum length while feedback flows.
-    // The wait before each pulse grows by one fb_clk cycle, in which the write
-    // pointer moves by at most one word, so every pointer position and many
-    // core phases are met. Neither reset may raise an event, and the next
-    // capture must equal an undisturbed one.
+    // The wait before each pulse grows by a quarter of an fb_clk cycle, and
+    // the write pointer moves by at most one word a cycle, so the pulses meet
+    // every pointer position at several core phases. Neither reset may raise
+    // an event, and the next capture must equal an undisturbed one.
     static task automatic test_fb_sweep();
       int counts [8];
       int base_counts [2][8];
@@ -2953,9 +2965,9 @@ module iqc_tb;
       for (int chain = 0; chain < 2; chain++) probe_capture(chain, base_counts[chain], base_status[chain]);
       clear_events();
 
-      for (int wait_fb = 0; wait_fb < 144; wait_fb++) begin
-        repeat (wait_fb) @(negedge fb_clk);
-        #(((wait_fb * 5) % 16) * core_period / 16.0);
+      for (int step = 0; step < 4 * 144; step++) begin
+        repeat (step / 4) @(negedge fb_clk);
+        #((step % 4) * fb_period / 4.0 + ((step * 5) % 16) * core_period / 16.0);
         fb_rst_n = 1'b0;
         -> drive_pins;
         #(4 * fb_period);
@@ -2972,9 +2984,11 @@ module iqc_tb;
       end
       clear_events();
 
-      for (int wait_fb = 0; wait_fb < 144; wait_fb++) begin
-        repeat (wait_fb) @(negedge fb_clk);
+      for (int step = 0; step < 4 * 144; step++) begin
+        repeat (step / 4) @(negedge fb_clk);
+        #((step % 4) * fb_period / 4.0);
         core_reset_pulse(16);
+        forget_past_resets();
       end
       wait_cycles(40);
       check_irq_exact("core reset sweep", 32'b0);
