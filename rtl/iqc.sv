@@ -429,6 +429,15 @@ module iqc #(
     .est_swap_code            (est_swap_code[1])
   );
 
+  // CHECKS
+  // No request toggle toward a chain may move at an axi_clk edge that sees the core reset
+  // pending. The chain's copy of each toggle follows it through the chain's own reset, so
+  // such a move would reach the chain as a request before that reset.
+  assert property (@(posedge axi_clk) disable iff (axi_rst)
+    axi_core_pend |=> $stable({sw_wr_toggle, sw_swap_toggle, fifo_clear_toggle, snap_rd_toggle,
+                               est_collect_start_toggle, est_collect_stop_toggle, est_bin_rd_toggle,
+                               est_wr_toggle, est_swap_toggle}));
+
   // SCAN
   assign scan_out = '0;
 
