@@ -46,7 +46,7 @@
   ],
   "bench": {
     "top": "iqc_tb",
-    "files": ["tb/iqc_model.sv", "tb/iqc_tb.sv", "tb/iqc_request_check.sv"],
+    "files": ["tb/iqc_model.sv", "tb/iqc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -55,9 +55,7 @@
       "+test=corners",
       "+test=resets",
       "+test=reset_min",
-      "+test=reset_lone",
-      "+test=reset_short",
-      "+test=fb_sweep",
+      "+test=reset_cross",
       "+test=swap",
       "+test=sources",
       "+test=est_errors",

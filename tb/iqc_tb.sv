@@ -3215,6 +3215,11 @@ module iqc_tb;
       "reset_lone": steps::test_reset_lone();
       "reset_short": steps::test_reset_short();
       "fb_sweep": steps::test_fb_sweep();
+      "reset_cross": begin
+        steps::test_reset_lone();
+        steps::test_reset_short();
+        steps::test_fb_sweep();
+      end
       "swap": steps::test_swap();
       "sources": steps::test_sources();
       "est_errors": steps::test_est_errors();
