@@ -211,3 +211,69 @@ testbench run.
        samples are written.
      - ``test=capture``: freeze in mid-capture, then a capture before and
        after the refill
+
+Third review: reset and crossing findings
+-----------------------------------------
+
+A review of the RTL, testbench and specification after run 006 found faults
+at reset boundaries and in the feedback FIFO crossing. Each was first run in
+the simulator, and the RTL was changed only where the case failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - After an update that reached its swap, a lone core reset raised
+       SWAP_REFUSED with SRC 1 and DROPPED_EST with SRC 0, on both chains.
+       The estimator cleared its request toggles from the pending level,
+       about five core cycles before the chain ignores requests, so a
+       toggle at 1 fell and was taken as a request.
+     - The estimator holds its request toggles while the core reset is
+       pending. An assertion in the top level fails when a request toggle
+       toward a chain moves at an axi_clk edge that sees the pending level.
+     - ``test=reset_cross`` (reset_lone), IRQ_STATUS read exactly. Before
+       the fix it read 0x002, 0x008, 0x200 and 0x800 and the assertion
+       failed at the first reset. It passes now.
+   * - V3
+     - medium
+     - The feedback reset sweep ran with no word in flight, no core reset
+       was swept across a FIFO word, and ``fb_clear`` stuck at 0 survived
+       the mutants of run 006.
+     - None needed. On the RTL with the V1 fix and without the V4 change
+       the sweep raised no event and every next capture equalled the
+       undisturbed one (seeds 1 to 3). With ``fb_clear`` stuck at 0 the
+       same sweep read a false OVERFLOW on both chains (IRQ_STATUS
+       0x2020).
+     - ``test=reset_cross`` (fb_sweep): 576 minimum ``fb_rst_n`` pulses,
+       then 576 minimum ``core_rst_n`` pulses, with feedback flowing and
+       the wait growing by a quarter fb_clk cycle. A probe of the write
+       pointer outside the bench saw 127 or 128 of its 128 positions
+       at the pulses (seeds 1 to 6). IRQ_STATUS must read 0, CAPTURE_CODE
+       1 and 0, and the next capture's bin counts and LAG must equal an
+       undisturbed capture's. It passes.
+   * - V4
+     - high
+     - ``core_rst_n`` pulses of 2 to 9 core cycles in mid-capture were
+       neither taken nor ignored. Pulses of 2 to 8 cycles kept the active
+       bank but ended the update with code 5. Those of 3 and 5 to 8 also
+       ended the capture with code 4, a false overflow from the FIFO
+       reader that kept sampling a write pointer cleared in one step. A
+       9-cycle pulse cleared the bank yet left OVERFLOW and CAPTURE_ABORT
+       set on both chains.
+     - A pulse that the core synchronizer samples is held for the 16
+       cycles of the minimum pulse. The feedback side takes the core
+       reset from ``core_busy`` instead of the pin, and each FIFO side
+       zeroes its pointer only while the other side's crossed clear level
+       shows it in clear. The specification states the order.
+     - ``test=reset_cross`` (reset_short). Every pulse of 2 to 9 cycles
+       now ends as a whole core reset: code 5, bank cleared, CAPTURE_CODE
+       0, IRQ_STATUS exactly EST_ERROR, and the next captures equal the
+       undisturbed ones. The crossings check passes on the synthesized
+       netlist.

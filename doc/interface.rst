@@ -738,7 +738,11 @@ Resets
 
 Each reset pin is active low and asynchronous at the pin. Each domain samples
 it through three flops of its own clock, so its logic follows the pin by three
-to four clock edges. A pulse shorter than the minimum may be taken or ignored.
+to four clock edges. A ``core_rst_n`` pulse shorter than the minimum acts as
+one of the minimum length, with every effect in the table below, as long as a
+core_clk edge samples it low, which is certain for a pulse of two core_clk
+cycles or more. A shorter ``axi_rst_n`` or ``fb_rst_n`` pulse may be taken or
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -751,7 +755,8 @@ to four clock edges. A pulse shorter than the minimum may be taken or ignored.
      - 16 core_clk cycles (14.2 ns)
      - Both chains are reset: both banks cleared to zero, the datapath,
        ring, capture, pairing, binning and the FIFO read side. The FIFO
-       write side and the packer are cleared too. Outputs are zero with valid low until new
+       write side and the packer are cleared too, after the read side has
+       stopped. Outputs are zero with valid low until new
        samples come through. C registers answer SLVERR. A running update
        ends with code 5 and raises EST_ERROR. The AXI registers and
        IRQ_STATUS keep their state.

@@ -102,7 +102,9 @@ and the cross resets core_fb_rst, fb_core_rst, axi_core_rst and
 core_axi_rst. Assertion and release are both sampled, because no ASAP7 scan
 flop has an asynchronous reset, so a synchronized reset follows its pin by
 three to four edges. Every interface between two domains is cleared when
-either side is reset.
+either side is reset. fb_core_rst is the one cross reset that does not sample
+a pin. It synchronizes ``core_busy``, the core reset as the core_clk logic
+takes it, so the feedback side is reset exactly when the core is.
 
 The core reset is the delicate one. Core logic enters reset ten core cycles
 after its synchronizer asserts, at core edge 13 or 14 after the pin falls.
@@ -112,13 +114,24 @@ leads the core reset by at least five core cycles, more than the one axi
 cycle that an access in flight needs to finish. ``axi_core_pend`` falls only
 once the axi side sees the pin high and the core reset low.
 
+A pulse that the core synchronizer samples low at all is held for 16 core
+cycles from that sample, the length that a pulse of the minimum gives it. A
+shorter pulse therefore acts exactly as one of the minimum length, with the
+core logic in reset for eight core cycles from edge 13 or 14 after the pin
+falls. Every core_clk unit, the estimator (through ``axi_core_pend``) and both
+sides of each feedback FIFO take it together. Only a pulse shorter than two
+core cycles can be missed by the core synchronizer. If the axi side's own
+synchronizer still sees it, ``RESET_STATUS[0]`` is set for a few axi cycles
+and a running update ends with code 5, and nothing else happens.
+
 The minimum pulses given in Interface (Resets) follow from the slowest clock
 that each pin must reach:
 
 * ``core_rst_n``, 16 core cycles: 13 to 14 edges to enter reset, after which
   the logic stays in reset for at least five cycles until the release
-  reaches it. The same 14.2 ns is 8.5
-  fb_clk and 8 axi_clk cycles, above the four edges of those synchronizers.
+  reaches it. The same 14.2 ns is 8 axi_clk cycles, above the four edges of
+  that synchronizer. ``core_busy`` lasts at least 17 core cycles (8.9
+  fb_clk cycles), above the four edges of the fb_clk synchronizer.
 * ``axi_rst_n``, 4 axi cycles (7.1 ns): four axi edges, and 8 core edges for
   core_axi_rst.
 * ``fb_rst_n``, 4 fb cycles (6.7 ns): four fb edges, and 7.5 core edges for
@@ -370,6 +383,31 @@ write pointer has crossed, so a read never meets a write on one address. A
 word that finds the FIFO full is dropped and raises OVERFLOW. The specified
 rates cannot fill the FIFO, so OVERFLOW points to a fault of the observation
 path or its clock.
+
+A core reset or a feedback reset clears both sides of the FIFO, and the
+pointers stay Gray through it. A side in clear neither moves its pointer nor
+uses the other side's, and it zeroes its pointer only while it knows the
+other side to be in clear. Each side's clear level crosses to the other side
+through a two-flop ``iqc_sync``. The clearing runs in this order:
+
+* The reader stops at the first synchronized sample of its reset
+  (``core_busy`` for a core reset, core_fb_rst for a feedback reset), or when
+  it sees the feedback side in clear, whichever comes first.
+* The feedback side stops writing on its own reset (fb_rst, or fb_core_rst,
+  which follows ``core_busy``). After six fb_clk cycles in clear, longer than
+  the round trip of the two clear levels, it zeroes the write pointer and the
+  overflow toggle once it sees the core side in clear.
+* The core side zeroes the read pointer once it sees the feedback side in
+  clear. It stays in clear while it sees the feedback side in clear and four
+  core cycles longer, so the zeroed write pointer has crossed before it
+  reads again.
+* The feedback side stays in clear until it sees the read pointer at zero,
+  then writes again.
+
+Words written before the reset are discarded, and feedback samples are
+dropped from the first synchronized sample of the reset until the feedback
+side leaves clear. For a core reset that is a few fb_clk cycles after the
+core logic leaves reset, long before the ring can serve a capture again.
 
 Snapshot ring
 -------------
