@@ -2857,6 +2857,8 @@ module iqc_tb;
     endtask
 
     // One capture of a single-bin stimulus: its code, bin counts and lag.
+    localparam int PROBE_LENGTH = 1152;
+
     static task automatic probe_capture(int chain, output int counts [8], output logic [31:0] chain_status);
       int code;
       logic [31:0] status;
@@ -2865,24 +2867,28 @@ module iqc_tb;
       read_status(chain, chain_status);
       if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("chain %0d: probe capture ended with code %0d", chain, chain_status[7:4]));
       read_counts(chain, counts);
+      if (verbose) note($sformatf("chain %0d probe: STATUS 0x%08h, counts %p", chain, chain_status, counts));
     endtask
 
+    // LAG itself moves by a few samples from capture to capture (Capture, Lag
+    // search), so only an interior peak is required of it.
     static task automatic compare_probe(string what, int chain, int counts [8], logic [31:0] chain_status,
                                         int base_counts [8], logic [31:0] base_status);
       if (counts != base_counts) begin
         fail($sformatf("%s: chain %0d bin counts %p, undisturbed %p", what, chain, counts, base_counts));
       end
-      if (chain_status[15:8] !== base_status[15:8]) begin
-        fail($sformatf("%s: chain %0d LAG %0d none %b, undisturbed LAG %0d none %b", what, chain,
-                       $signed(chain_status[15:12]), chain_status[8], $signed(base_status[15:12]), base_status[8]));
+      if (chain_status[8] !== 1'b0 || base_status[8] !== 1'b0) begin
+        fail($sformatf("%s: chain %0d LAG_NONE %b, undisturbed %b", what, chain, chain_status[8], base_status[8]));
       end
     endtask
 
+    // Levels of bin 1 alone, over a 2:1 range of magnitude for the lag search,
+    // and a capture long enough for one lag window and some pairs.
     static task automatic probe_setup();
       for (int chain = 0; chain < 2; chain++) begin
-        traffic(chain, SOURCE_DISK, 1100, 1400);
+        traffic(chain, SOURCE_DISK, 520, 1015);
         observe_chain(chain, 100);
-        capture_config(chain, 200, 8, 32'd20000);
+        capture_config(chain, PROBE_LENGTH, 4, 32'd20000);
       end
       estimator_config(8, 1, 'h80);
     endtask
@@ -2930,7 +2936,7 @@ module iqc_tb;
         clear_events();
       end
 
-      for (chain = 0; chain < 2; chain++) capture_config(chain, 200, 8, 32'd20000);
+      for (chain = 0; chain < 2; chain++) capture_config(chain, PROBE_LENGTH, 4, 32'd20000);
       for (chain = 0; chain < 2; chain++) begin
         logic [31:0] chain_status;
         probe_capture(chain, counts, chain_status);
@@ -2998,6 +3004,61 @@ module iqc_tb;
         probe_capture(chain, counts, status);
         compare_probe("after the core reset sweep", chain, counts, status, base_counts[chain], base_status[chain]);
       end
+    endtask
+
+    // TEST: CAPTURE AFTER A FEEDBACK RESET
+    // A capture requested in each core cycle from 8 cycles before a minimum
+    // fb_rst_n pulse to 19 cycles after it falls either ends with code 2 or
+    // completes like an undisturbed capture.
+    static task automatic test_fb_restart();
+      int code;
+      int counts [8];
+      int base_counts [8];
+      logic [31:0] base_status;
+      logic [31:0] status;
+      logic [31:0] chain_status;
+      int aborted;
+      probe_setup();
+      probe_capture(0, base_counts, base_status);
+      aborted = 0;
+      for (int step = 4; step < 32; step++) begin
+        clear_events();
+        reg_write(REG_EST_CTRL, 32'h0);
+        update_events = (EST_EVENTS | chain_events(0, UPDATE_EVENTS)) & ~irq_may;
+        irq_may |= update_events;
+        sb_hold[0] = 1'b1;
+        fork
+          begin
+            wait_cycles(step < 12 ? 12 - step : 0);
+            @(negedge core_clk);
+            fb_rst_n = 1'b0;
+            -> drive_pins;
+            #(4 * fb_period);
+            fb_rst_n = 1'b1;
+            -> drive_pins;
+          end
+          begin
+            wait_cycles(step > 12 ? step - 12 : 0);
+            reg_write(REG_EST_CMD, 32'h1);
+          end
+        join
+        update_start = last_response_cycle;
+        wait_update(code, status);
+        conclude_update(0, code, status);
+        read_status(0, chain_status);
+        if (code == EST_ABORTED) begin
+          aborted++;
+          if (chain_status[7:4] !== 4'(CAP_FB_RESET)) fail($sformatf("request at step %0d around a feedback reset: CAPTURE_CODE %0d", step, chain_status[7:4]));
+          check_irq_exact($sformatf("request at step %0d around a feedback reset", step), (32'b1 << EV_EST_ERROR) | (32'b1 << EV_CAPTURE_ABORT));
+        end else begin
+          expect_code($sformatf("request at step %0d around a feedback reset", step), code, EST_FEW_BINS);
+          if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("request at step %0d around a feedback reset: CAPTURE_CODE %0d", step, chain_status[7:4]));
+          read_counts(0, counts);
+          compare_probe($sformatf("request at step %0d around a feedback reset", step), 0, counts, chain_status, base_counts, base_status);
+        end
+      end
+      note($sformatf("%0d of 28 captures requested around a feedback reset were aborted, the rest completed", aborted));
+      if (aborted == 0 || aborted == 28) fail("the requests did not straddle the end of the feedback reset");
     endtask
 
     // TEST: AXI
@@ -3215,10 +3276,12 @@ module iqc_tb;
       "reset_lone": steps::test_reset_lone();
       "reset_short": steps::test_reset_short();
       "fb_sweep": steps::test_fb_sweep();
+      "fb_restart": steps::test_fb_restart();
       "reset_cross": begin
         steps::test_reset_lone();
         steps::test_reset_short();
         steps::test_fb_sweep();
+        steps::test_fb_restart();
       end
       "swap": steps::test_swap();
       "sources": steps::test_sources();
