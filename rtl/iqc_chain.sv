@@ -136,6 +136,7 @@ module iqc_chain #(
   logic                fb_word_valid;
   logic [63:0]         fb_word;
   logic                overflow;
+  logic                fifo_clearing;
 
   // RING AND CAPTURE
   logic [31:0]         ring_head;
@@ -288,7 +289,8 @@ module iqc_chain #(
     .drain        (drain),
     .out_valid    (fb_word_valid),
     .out_word     (fb_word),
-    .overflow     (overflow)
+    .overflow     (overflow),
+    .clearing     (fifo_clearing)
   );
 
   // SNAPSHOT RING
@@ -328,6 +330,7 @@ module iqc_chain #(
     .collect_stop    (est_collect_stop),
     .fifo_clear      (fifo_clear),
     .overflow        (overflow),
+    .fifo_clearing   (fifo_clearing),
     .swap_done       (swap_done),
     .collect_restart (collect_restart),
     .ref_index       (ref_index),

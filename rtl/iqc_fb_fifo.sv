@@ -12,7 +12,8 @@ module iqc_fb_fifo (
   input  logic        drain,                     // 1 reads every word, 0 discards them
   output logic        out_valid,
   output logic [63:0] out_word,
-  output logic        overflow                   // one core cycle per dropped word, at most
+  output logic        overflow,                  // one core cycle per dropped word, at most
+  output logic        clearing                   // read side held by a reset of either side
 );
 
   logic [1:0]  fb_reset_tail;
@@ -99,6 +100,7 @@ module iqc_fb_fifo (
   end
 
   assign core_clear = core_enter || core_reset_tail[3];
+  assign clearing = core_clear;
 
   always_ff @(posedge core_clk) begin
     core_cleared <= core_clear;

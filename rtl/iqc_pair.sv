@@ -18,6 +18,7 @@ module iqc_pair (
   input  logic        collect_stop,
   input  logic        fifo_clear,
   input  logic        overflow,
+  input  logic        fifo_clearing,             // FIFO read side held by a reset
   input  logic        swap_done,
   output logic        collect_restart,           // pulse, a swap has cleared a running collection
 
@@ -252,7 +253,9 @@ module iqc_pair (
             collect_done <= 1'b1;
             bin_clear <= 1'b1;
             state <= IDLE;
-          end else begin
+          end else if (!fifo_clearing) begin
+            // A start waits out the clearing of the FIFO after a reset, while feedback is still
+            // dropped, because samples numbered from a later flush would be misaligned.
             origin_due <= 1'b1;
             drain <= 1'b1;
             collection_full <= 1'b0;
