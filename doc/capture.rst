@@ -37,14 +37,17 @@ pointer in every cycle. FIFO_CLEAR does the same.
 The feedback reset and the core reset (seen in the feedback domain) clear the
 write pointer and the packer, and the feedback reset (seen in the core domain)
 and the core reset clear the read pointer, so both sides restart empty
-whichever reset is asserted.
+whichever reset is asserted. Each side zeroes its pointer only while the
+other is held, in the order given in the specification (Feedback FIFO).
 
 Capture start and numbering
 ---------------------------
 
 A capture starts in one core cycle. In that cycle the read pointer is moved to
 the synchronized write pointer, which flushes every word then visible, and n0
-is taken as the reference index n of that cycle. Samples drained after the
+is taken as the reference index n of that cycle. While the FIFO is being
+cleared after a reset the start waits, because feedback is still dropped then
+and a later flush would misalign every pair. Samples drained after the
 flush are numbered m = 0, 1, 2, ... in order, the older sample of a word
 first. The capture ends when sample CAPTURE_LEN - 1 has been drained (or
 earlier, see below). Sample m is paired with reference

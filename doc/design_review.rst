@@ -245,19 +245,24 @@ the simulator, and the RTL was changed only where the case failed there.
      - medium
      - The feedback reset sweep ran with no word in flight, no core reset
        was swept across a FIFO word, and ``fb_clear`` stuck at 0 survived
-       the mutants of run 006.
-     - None needed. On the RTL with the V1 fix and without the V4 change
-       the sweep raised no event and every next capture equalled the
-       undisturbed one (seeds 1 to 3). With ``fb_clear`` stuck at 0 the
-       same sweep read a false OVERFLOW on both chains (IRQ_STATUS
-       0x2020).
+       the mutants of run 006. A capture requested in the first cycles
+       after a feedback reset found no lag peak in 3 of 28 requests,
+       because it flushed the FIFO while the write side still dropped
+       samples and numbered its feedback from a later sample.
+     - The sweep found no fault: on the RTL with the V1 fix and without
+       the V4 change it raised no event and every next capture equalled
+       the undisturbed one (seeds 1 to 3), and with ``fb_clear`` stuck at
+       0 it read a false OVERFLOW on both chains (IRQ_STATUS 0x2020). A
+       capture start now waits until the FIFO has been cleared.
      - ``test=reset_cross`` (fb_sweep): 576 minimum ``fb_rst_n`` pulses,
        then 576 minimum ``core_rst_n`` pulses, with feedback flowing and
        the wait growing by a quarter fb_clk cycle. A probe of the write
        pointer outside the bench saw 127 or 128 of its 128 positions
        at the pulses (seeds 1 to 6). IRQ_STATUS must read 0, CAPTURE_CODE
-       1 and 0, and the next capture's bin counts and LAG must equal an
-       undisturbed capture's. It passes.
+       1 and 0, and the next capture must have the undisturbed bin counts
+       and an interior lag peak. ``test=reset_cross`` (fb_restart): a
+       capture requested in each cycle around a minimum ``fb_rst_n``
+       pulse ends with code 2 or completes so. Both pass.
    * - V4
      - high
      - ``core_rst_n`` pulses of 2 to 9 core cycles in mid-capture were

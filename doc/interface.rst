@@ -774,7 +774,8 @@ ignored.
        capture ends with code 2 and raises CAPTURE_ABORT, and the update
        that started its collection ends with code 4 and raises EST_ERROR.
        ``RESET_STATUS[1]`` is set while the reset is seen in the core
-       domain. The datapath and the registers carry on.
+       domain. A capture that would start before the FIFO has been cleared
+       starts once it has been. The datapath and the registers carry on.
 
 No port accepts a transfer while the logic behind it is in reset:
 

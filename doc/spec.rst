@@ -408,6 +408,8 @@ Words written before the reset are discarded, and feedback samples are
 dropped from the first synchronized sample of the reset until the feedback
 side leaves clear. For a core reset that is a few fb_clk cycles after the
 core logic leaves reset, long before the ring can serve a capture again.
+After a feedback reset a capture can be requested at once, so its start waits
+until the core side leaves clear and feedback flows again.
 
 Snapshot ring
 -------------
