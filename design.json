@@ -61,7 +61,8 @@
       "+test=axi",
       "+test=capture",
       "+test=lag",
-      "+test=control"
+      "+test=control",
+      "+test=release_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2932,6 +2932,47 @@ module iqc_tb;
       check_events("AXI");
     endtask
 
+    // TEST: CORE RESET RELEASE EDGE
+    // A C register read starts one axi edge before, and at, the edge from which RESET_STATUS[0]
+    // is clear: edge 6 when core_rst_n rises in the first core cycle of an axi cycle, edge 7 when
+    // it rises in the second. The first must answer SLVERR and the second OKAY. The pin changes
+    // at core falling edges, away from any clock edge. It is driven here rather than through
+    // core_reset_pulse, with both sources idle, so that the test keeps to its own edge count.
+    static task automatic test_release_edge();
+      logic [31:0] value;
+      logic [1:0] response;
+      longint rise_edge;
+      longint start_edge;
+      int clear_after;
+      for (int late = 0; late < 2; late++) begin
+        clear_after = late ? 7 : 6;
+        for (int ahead = 1; ahead >= 0; ahead--) begin
+          wait_cycles(40);
+          core_rst_n = 1'b0;
+          -> drive_pins;
+          repeat (16) @(negedge core_clk);
+          while (axi_clk !== (late ? 1'b0 : 1'b1)) @(negedge core_clk);
+          core_rst_n = 1'b1;
+          -> drive_pins;
+          rise_edge = axi_cycle;
+          start_edge = rise_edge + clear_after - ahead;
+
+          // The address is accepted at the edge before the start.
+          while (axi_cycle < start_edge - 2) @(posedge axi_clk);
+          axi_read_raw(12'(chain_reg(1, CH_ACTIVE)), 0, value, response);
+          note($sformatf("core_rst_n rose in core cycle %0d of its axi cycle: read started at edge %0d, answered %b",
+                         late + 1, read_accepted + 1 - rise_edge, response));
+          if (read_accepted + 1 != start_edge) begin
+            fail($sformatf("read started at axi edge %0d after core_rst_n rose, not %0d", read_accepted + 1 - rise_edge,
+                           start_edge - rise_edge));
+          end else if (response !== (ahead ? RESP_SLVERR : RESP_OKAY)) begin
+            fail($sformatf("C read started %0d edges after core_rst_n rose in core cycle %0d of its axi cycle: response %b, expected %s",
+                           start_edge - rise_edge, late + 1, response, ahead ? "SLVERR" : "OKAY"));
+          end
+        end
+      end
+    endtask
+
   endclass
 
   always @(negedge core_clk) begin
@@ -3006,6 +3047,7 @@ module iqc_tb;
       "capture": steps::test_capture();
       "lag": steps::test_lag();
       "control": steps::test_control();
+      "release_edge": steps::test_release_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_bench();
