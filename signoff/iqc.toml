@@ -57,3 +57,82 @@ reason = "asynchronous reset pins, each sampled by its own three-flop synchroniz
 scheme = "synchroniser"
 from = ["u_chain*.u_fb_fifo.wptr_gray", "u_chain*.u_fb_fifo.rptr_gray", "u_chain*.u_fb_fifo.overflow_toggle"]
 reason = "Gray-coded FIFO pointers and the overflow toggle between fb_clk and core_clk, each through a two-flop synchronizer"
+
+# FAULTS
+# Each own check is seen to fail on one damaged input, in a copy of the project and its build.
+# tests/faults/faults.mk damages the copy's layout in place. The placed database is taken as
+# it stands (-o), because its stamps lead back to synthesis, which the copy cannot redo.
+[[fault]]
+name = "floorplan_pin_edge"
+build = "make -f Makefile -f tests/faults/faults.mk fault-pin-edge THREADS=2"
+command = "make layout-check THREADS=2 -o build/pnr/placed.odb"
+says = "FAIL pin sides"
+needs = ["build/pnr/placed.odb", "build/pnr/placed.def", "build/pnr/scan.def", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "floorplan_chain_cut"
+build = "make -f Makefile -f tests/faults/faults.mk fault-chain-cut THREADS=2"
+command = "make layout-check THREADS=2 -o build/pnr/placed.odb"
+says = "FAIL scan chains"
+needs = ["build/pnr/placed.odb", "build/pnr/placed.def", "build/pnr/scan.def", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "scan_link_swap"
+build = "make -f Makefile -f tests/faults/faults.mk fault-chain-swap THREADS=2"
+command = "make scan-shift THREADS=2 CHECK_THREADS=2"
+says = "SCAN SHIFT FAIL"
+needs = ["build/pnr/final.odb", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/bresp_no_reset.patch"
+command = "make xcheck THREADS=2 CHECK_THREADS=2"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "clock_leaf_delay"
+build = "make -f Makefile -f tests/faults/faults.mk fault-leaf-delay THREADS=2"
+command = "make clock-tree THREADS=2 CHECK_THREADS=2"
+says = "FAIL core_clk"
+needs = ["build/pnr/final.odb"]
+
+[[fault]]
+name = "hold_cells_over_budget"
+build = "make -f Makefile -f tests/faults/faults.mk fault-hold-cells THREADS=2"
+command = "make hold-buffers THREADS=2"
+says = "FAIL hold buffers"
+needs = ["build/pnr/final.odb"]
+
+[[fault]]
+name = "slvt_past_share"
+build = "make -f Makefile -f tests/faults/faults.mk fault-slvt-swap THREADS=2"
+command = "make vt-share THREADS=2"
+says = "FAIL SLVT"
+needs = ["build/pnr/final.odb", "build/pnr/final.def"]
+
+[[fault]]
+name = "die_grown"
+build = "make -f Makefile -f tests/faults/faults.mk fault-die-grow THREADS=2"
+command = "make outline THREADS=2"
+says = "FAIL die of final.odb differs"
+needs = ["build/pnr/final.odb", "build/pnr/scan.def"]
+
+[[fault]]
+patch = "tests/faults/unconstrained_port.patch"
+command = "make port-margins THREADS=2 CHECK_THREADS=2"
+says = "FAIL 1 port bits with logic but without a constrained path"
+needs = ["build/pnr/final.odb"]
+
+# Design errors that the bench must catch. The short synchronizer moves the release edge that
+# the interface gives for a pin rising in the second core cycle of an axi cycle, which only
+# test=release_edge holds exactly.
+[[fault]]
+patch = "tests/faults/short_core_reset_sync.patch"
+fails = "bench:run/test=release_edge"
+
+[[fault]]
+patch = "tests/faults/axi_ready_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_boundary.patch"
+fails = "bench"
