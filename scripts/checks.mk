@@ -20,6 +20,7 @@ sim_arguments_given = $(if $(and $(value SIM_TOP),$(value SIM_PARAMETER),$(value
 	$(error tools/tools.mk must define SIM_TOP, SIM_PARAMETER and SIM_THREADS for the simulations))
 
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+TABLES := tclsh scripts/integration_tables.tcl
 OWN_CHECKS := scan-shift xcheck clock-tree hold-buffers vt-share port-margins outline
 SIGNOFF_CHECKS += $(OWN_CHECKS)
 
@@ -94,7 +95,17 @@ outline:
 	$(call layout_check,outline,outline,CHECK_DB=$(CHECK_DB) CHECK_START_DEF=$(PNR_DIR)/scan.def)
 
 # PORT MARGINS
-# A report for the integration documents, written to $(CHECK_REPORTS)/port_margins.rst. It
-# fails only where a port bit with logic has no constrained path.
+# Each mode and corner is timed in a session of its own, and the four are joined into one table
+# for the integration notes, $(CHECK_REPORTS)/port_margins.rst. A session fails only where a port
+# bit with logic has no budget or no constrained path.
+PORT_MARGIN_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
+
 port-margins:
-	$(call layout_check,port_margins,port_margins,CHECK_DB=$(CHECK_DB))
+	rm -f $(CHECK_REPORTS)/port_margins*.tsv $(CHECK_REPORTS)/port_margins.rst
+	status=0; \
+	for run in $(PORT_MARGIN_RUNS); do $(CHECK_MAKE) port-margins-$$run || status=1; done; \
+	exit $$status
+	$(TABLES) port_margins $(CHECK_REPORTS) $(PORT_MARGIN_RUNS)
+
+port-margins-%:
+	$(call layout_check,port_margins,port_margins_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))

@@ -83,3 +83,54 @@ proc say {text} {
 proc report_line {passed text} {
   say [format "%-4s %s" [expr {$passed ? "ok" : "FAIL"}] $text]
 }
+
+# DATABASE NAME
+# A generated table names the database it read by its file and hash, and by the hash of the DEF
+# beside it, which is the one that sign-off lists among its inputs.
+proc database_identity {} {
+  set text "[file tail $::database] (SHA-256 [string range [lindex [exec sha256sum $::database] 0] 0 11]"
+  set def [file rootname $::database].def
+  if {[file exists $def]} {
+    append text ", DEF [string range [lindex [exec sha256sum $def] 0] 0 11]"
+  }
+  return "$text)"
+}
+
+# PORT BUDGETS
+# The external delays are read back from the timer as it resolved the constraints, with the
+# clock and value of each port, in the time unit of the libraries.
+proc port_budgets {name} {
+  file mkdir $::check_work
+  set file $::check_work/$name.sdc
+  write_sdc -digits 3 $file
+  set source [open $file]
+  set budgets [dict create]
+  foreach line [split [read $source] \n] {
+    if {![regexp {^set_(input|output)_delay\s+(\S+)\s} $line -> direction value]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{?([^\]\}]+)\}?\]} $line -> clock]} {
+      error "no clock in: $line"
+    }
+    if {![regexp {\[get_ports \{([^\}]+)\}\]$} $line -> ports] && ![regexp {\[get_ports ([^\s\{\}]+)\]$} $line -> ports]} {
+      error "no ports in: $line"
+    }
+    set sides {}
+    foreach side {min max} {
+      if {[regexp "\\s-$side\\s" $line]} {
+        lappend sides $side
+      }
+    }
+    if {![llength $sides]} {
+      set sides {min max}
+    }
+    foreach port $ports {
+      dict set budgets $port clock $clock
+      foreach side $sides {
+        dict set budgets $port $side $value
+      }
+    }
+  }
+  close $source
+  return $budgets
+}
