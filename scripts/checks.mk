@@ -73,13 +73,16 @@ xcheck:
 
 # CLOCK TREES
 # Each mode and corner is timed in a session of its own, so that no corner's clock arrival
-# mixes with another's.
+# mixes with another's. The sessions are joined into the insertion table of the integration
+# notes, $(CHECK_REPORTS)/clock_tree.rst.
 CLOCK_TREE_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
 
 clock-tree:
+	rm -f $(CHECK_REPORTS)/clock_tree_*.tsv $(CHECK_REPORTS)/clock_tree.rst
 	status=0; \
 	for run in $(CLOCK_TREE_RUNS); do $(CHECK_MAKE) clock-tree-$$run || status=1; done; \
 	exit $$status
+	$(TABLES) clock_tree $(CHECK_REPORTS) $(CLOCK_TREE_RUNS)
 
 clock-tree-%:
 	$(call layout_check,clock_tree,clock_tree_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))

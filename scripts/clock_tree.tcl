@@ -12,12 +12,19 @@ set clock_tree_built 1
 read_sdc $constraints_dir/iqc_$mode.sdc
 load_parasitics clock_tree_${mode}_$corner
 
-# The trees are measured without the 5% OCV derates, which sign-off applies to the paths.
+# The port budgets count from the mean arrival that the constraints take, midway between early
+# and late with their derates. The trees are then measured without the 5% OCV derates, which
+# sign-off applies to the paths.
+set budget_reference [dict create]
+foreach clock [all_clocks] {
+  dict set budget_reference [get_name $clock] [mean_clock_arrival [get_name $clock]]
+}
 unset_timing_derate
 
 # SINKS
 # Every register, latch and macro clock pin counts. Clock gates are nodes of the tree.
 set failures 0
+set rows {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sinks 0
@@ -61,13 +68,25 @@ foreach clock [all_clocks] {
 
   set insertion [lindex $latest 0]
   set skew [expr {$insertion - [lindex $earliest 0]}]
+  set mean [dict get $budget_reference $name]
   set passed [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
   report_line $passed [format "%-8s %-5s %s  insertion %6.1f ps (limit %.0f)  skew %5.1f ps (limit %.0f)  %5d sinks" \
     $name $mode $corner $insertion $insertion_limit $skew $skew_limit $sinks]
-  say [format "       latest %s, earliest %s at %.1f ps" [lindex $latest 1] [lindex $earliest 1] [lindex $earliest 0]]
+  say [format "       latest %s, earliest %s at %.1f ps, mean of the port budgets %.1f ps" \
+    [lindex $latest 1] [lindex $earliest 1] [lindex $earliest 0] $mean]
+  lappend rows [list $name $mode $corner $sinks [lindex $earliest 0] $mean $insertion $skew [lindex $latest 1]]
   if {!$passed} {
     incr failures
   }
 }
+
+# RESULTS
+# One row a clock, tab separated, for the table of every mode and corner.
+set tsv [open $check_reports/clock_tree_${mode}_$corner.tsv w]
+puts $tsv "# database\t[database_identity]"
+foreach row $rows {
+  puts $tsv [join $row \t]
+}
+close $tsv
 
 exit [expr {$failures > 0}]

@@ -152,6 +152,63 @@ switch $table {
     puts "Wrote $reports/port_margins.rst"
   }
 
+  clock_tree {
+    # CLOCK INSERTION
+    # One row a clock and corner, the functional clocks first.
+    set found [dict create]
+    set database ""
+    foreach run $runs {
+      lassign [read_results $reports/clock_tree_$run.tsv] header rows
+      set name [lindex [dict get $header database] 0]
+      if {$database ne "" && $name ne $database} {
+        error "clock_tree_$run.tsv read $name, the others $database"
+      }
+      set database $name
+      foreach row $rows {
+        lassign $row clock mode corner
+        dict set found $clock $corner $row
+      }
+    }
+    set out [open_table $reports/clock_tree.rst clock-tree $database]
+    puts $out "Arrivals in ps at the clock pins of registers, latches and macros, from the block's clock pin,"
+    puts $out "with extracted parasitics and without the OCV derates. Insertion is the latest arrival and skew"
+    puts $out "its spread from the earliest. The port budgets count from the mean arrival of the rising-edge"
+    puts $out "registers without the macros, taken midway between early and late with the 5% derates."
+    puts $out ""
+    set rows {}
+    dict for {clock corners} $found {
+      set first 1
+      foreach corner {SS TT FF} {
+        if {![dict exists $corners $corner]} {
+          error "no row for $clock at $corner"
+        }
+        lassign [dict get $corners $corner] clock mode corner sinks earliest mean insertion skew latest_pin
+        lappend rows [list [expr {$first ? $clock : ""}] [expr {$first ? $mode : ""}] $corner \
+          [expr {$first ? $sinks : ""}] [format %.1f $earliest] [format %.1f $mean] [format %.1f $insertion] [format %.1f $skew]]
+        set first 0
+      }
+    }
+    list_table $out "Clock arrival by clock and corner" "14 9 9 10 12 14 14 10" \
+      {Clock Mode Corner Sinks Earliest "Mean, port budgets" Insertion Skew} $rows
+    close $out
+
+    # Headline
+    foreach corner {SS TT FF} {
+      set means {}
+      set insertions {}
+      foreach clock {core_clk axi_clk fb_clk} {
+        lassign [dict get $found $clock $corner] - - - - - mean insertion
+        lappend means $mean
+        lappend insertions $insertion
+      }
+      puts [format "%s: insertion %s ps, means %s ps, means %.1f ps apart, insertions %.1f ps apart" $corner \
+        [join [lmap value $insertions {format %.1f $value}] /] [join [lmap value $means {format %.1f $value}] /] \
+        [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] \
+        [expr {[tcl::mathfunc::max {*}$insertions] - [tcl::mathfunc::min {*}$insertions]}]]
+    }
+    puts "Wrote $reports/clock_tree.rst"
+  }
+
   default {
     error "no table named $table"
   }
