@@ -112,3 +112,33 @@ port-margins:
 
 port-margins-%:
 	$(call layout_check,port_margins,port_margins_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))
+
+# INTEGRATION TABLES
+# The tables of the integration notes. Each is written to $(CHECK_REPORTS) with the name and
+# hash of what it read, and make integration-tables copies them all into doc/generated/.
+PIN_MAP_LEF ?= $(BUILD)/views/$(DESIGN_TOP).lef
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)
+GENERATED_DOCS := doc/generated
+INTEGRATION_TABLES := port_margins hold_buffers clock_tree pin_map scan_chains power
+
+.PHONY: pin-map scan-chains power-table integration-tables
+
+pin-map:
+	$(call layout_check,pin_map,pin_map,PIN_MAP_LEF=$(PIN_MAP_LEF))
+
+scan-chains:
+	$(TABLES) scan_chains $(CHECK_REPORTS) $(CHAIN_RECORD)
+
+power-table:
+	$(TABLES) power $(CHECK_REPORTS) $(SIGNOFF_REPORT)
+
+integration-tables:
+	rm -f $(addprefix $(CHECK_REPORTS)/,$(addsuffix .rst,$(INTEGRATION_TABLES)))
+	status=0; \
+	for target in port-margins hold-buffers clock-tree pin-map scan-chains power-table; do \
+		$(CHECK_MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+	$(TABLES) same_database $(CHECK_REPORTS) port_margins hold_buffers clock_tree power
+	mkdir -p $(GENERATED_DOCS)
+	cp $(addprefix $(CHECK_REPORTS)/,$(addsuffix .rst,$(INTEGRATION_TABLES))) $(GENERATED_DOCS)/

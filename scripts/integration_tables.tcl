@@ -49,6 +49,11 @@ proc list_table {out title widths headings rows} {
   puts $out ""
 }
 
+proc thousands {value} {
+  while {[regsub {^(\d+)(\d{3})} $value {\1,\2} value]} {}
+  return $value
+}
+
 proc ps {value} {
   expr {$value eq "" ? "none" : [format "%.0f" $value]}
 }
@@ -207,6 +212,166 @@ switch $table {
         [expr {[tcl::mathfunc::max {*}$insertions] - [tcl::mathfunc::min {*}$insertions]}]]
     }
     puts "Wrote $reports/clock_tree.rst"
+  }
+
+  scan_chains {
+    # SCAN CHAINS
+    # From the stitching record: each chain's ports, length, inversion, the clocks it passes
+    # through in shift order and the lockup latches between them.
+    set record [lindex $runs 0]
+    set chains {}
+    set chain {}
+    foreach line [read_lines $record] {
+      if {[regexp {^chain (\d+) (\S+) (\S+) flops (\d+) inverting ([01])$} $line -> index scan_in scan_out flops inverting]} {
+        if {[llength $chain]} {
+          lappend chains $chain
+        }
+        set chain [dict create index $index in $scan_in out $scan_out flops $flops inverting $inverting \
+          clocks {} lockups {} counted 0]
+      } elseif {[regexp {^  (flop|lockup) (\S+) (\S+)$} $line -> kind name clock]} {
+        if {![llength $chain]} {
+          error "$record: element before the first chain: $line"
+        }
+        if {$kind eq "lockup"} {
+          dict lappend chain lockups "$name ($clock)"
+          continue
+        }
+        dict incr chain counted
+        if {[lindex [dict get $chain clocks] end] ne $clock} {
+          dict lappend chain clocks $clock
+        }
+      } else {
+        error "$record: unread line: $line"
+      }
+    }
+    if {[llength $chain]} {
+      lappend chains $chain
+    }
+    set rows {}
+    set lengths {}
+    set lockups 0
+    foreach chain $chains {
+      if {[dict get $chain counted] != [dict get $chain flops]} {
+        error "chain [dict get $chain index] lists [dict get $chain counted] flops, not [dict get $chain flops]"
+      }
+      lappend lengths [dict get $chain flops]
+      incr lockups [llength [dict get $chain lockups]]
+      lappend rows [list [dict get $chain index] ``[dict get $chain in]`` ``[dict get $chain out]`` \
+        [dict get $chain flops] [join [dict get $chain clocks] ", "] \
+        [join [lmap latch [dict get $chain lockups] {string cat ``[lindex $latch 0]`` " " [lindex $latch 1]}] ", "] \
+        [expr {[dict get $chain inverting] ? "yes" : "no"}]]
+    }
+    set source "[file tail $record] (SHA-256 [string range [lindex [exec sha256sum $record] 0] 0 11])"
+    set out [open_table $reports/scan_chains.rst scan-chains $source]
+    puts $out "[llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+      [thousands [tcl::mathop::+ {*}$lengths]] in all, with $lockups lockup latches. A lockup latch is clocked by the tree of the\
+      flop before it (in brackets). An inverting chain delivers the complement of what was shifted in."
+    puts $out ""
+    list_table $out "Scan chains in shift order" "8 14 14 10 20 22 12" \
+      {Chain "Scan in" "Scan out" Flops "Clock trees" "Lockup latch" Inverting} $rows
+    close $out
+    puts "[llength $chains] chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
+    puts "Wrote $reports/scan_chains.rst"
+  }
+
+  power {
+    # POWER AND STATIC DROP
+    # From sign-off's report of the final database: the workload power, the drop on each rail and
+    # the supply, with the macros' share split into what their views give and what was added.
+    package require json
+    set folder [lindex $runs 0]
+    set report [::json::json2dict [join [read_lines $folder/report.json] \n]]
+    set figures [dict get $report figures]
+    foreach key {power_mw sequential_power_mw combinational_power_mw clock_power_mw macro_power_mw leakage_power_mw ir_drop_pct} {
+      if {![dict exists $figures $key]} {
+        error "$folder/report.json has no figure $key"
+      }
+    }
+    proc item {report check name} {
+      foreach item [dict get $report checks $check items] {
+        if {[dict get $item name] eq $name} {
+          return [dict get $item text]
+        }
+      }
+      error "report.json has no item $check $name"
+    }
+
+    set views_mw 0.0
+    set macros 0
+    foreach line [lrange [read_lines $folder/power/instances.tsv] 1 end] {
+      lassign [split $line \t] instance cell internal switching leakage total
+      if {[string match fake* $cell]} {
+        set views_mw [expr {$views_mw + 1000 * $total}]
+        incr macros
+      }
+    }
+    set power_mw [dict get $figures power_mw]
+    set macro_mw [dict get $figures macro_power_mw]
+
+    set rails {}
+    foreach net {VDD VSS} {
+      set text [item $report ir drop/$net]
+      if {![regexp {^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)} $text -> percent limit millivolts place x y]} {
+        error "unread ir item drop/$net: $text"
+      }
+      set volts ""
+      foreach line [read_lines $folder/ir/$net.log] {
+        regexp {^Supply voltage\s*:\s*(\S+) V} $line -> volts
+      }
+      if {$volts eq ""} {
+        error "$folder/ir/$net.log gives no supply voltage"
+      }
+      lappend rails [list $net $volts $percent $limit $millivolts $place $x $y]
+    }
+    set supply [lindex $rails 0 1]
+    set current_ma [expr {$power_mw / $supply}]
+    set workload [item $report power total]
+
+    set def_hash [string range [dict get $report inputs build/pnr/final.def] 0 11]
+    set out [open_table $reports/power.rst power-table "sign-off's report.json of final.def (SHA-256 $def_hash), verdict [dict get $report verdict]"]
+    puts $out "Power is that of the workload run on the routed netlist with extracted parasitics ($workload)."
+    puts $out "Each rail carries the whole supply current, [format %.1f $current_ma] mA at [format %.2f $supply] V. The static drop is"
+    puts $out "computed from ideal sources at the block's own M9 pins."
+    puts $out ""
+    set rows {}
+    foreach rail $rails {
+      lassign $rail net volts percent limit millivolts place x y
+      lappend rows [list $net [format "%.2f %%, %.1f mV" $percent $millivolts] "$limit %" "``$place`` ($x, $y)"]
+    }
+    list_table $out "Static drop per rail" "10 22 10 58" {Rail Drop Limit "Worst point (um)"} $rows
+
+    set rows [list \
+      [list Registers [format %.1f [dict get $figures sequential_power_mw]]] \
+      [list "Combinational logic" [format %.1f [dict get $figures combinational_power_mw]]] \
+      [list "Clock network" [format %.1f [dict get $figures clock_power_mw]]] \
+      [list "SRAM macros, from their views" [format %.1f $views_mw]] \
+      [list "SRAM macros, estimate added per macro by sign-off's power.macro_mw" [format %.1f [expr {$macro_mw - $views_mw}]]] \
+      [list Total [format %.1f $power_mw]]]
+    list_table $out "Power of the workload run (mW), leakage [format %.2f [dict get $figures leakage_power_mw]] mW included" "60 40" {Part Power} $rows
+    close $out
+
+    foreach rail $rails {
+      puts "[lindex $rail 0]: [lindex $rail 2] % ([lindex $rail 4] mV) of at most [lindex $rail 3] %"
+    }
+    puts [format "Power %.1f mW, %.1f mA at %.2f V; macros %.1f mW, %.1f from %d views and %.1f added" \
+      $power_mw $current_ma $supply $macro_mw $views_mw $macros [expr {$macro_mw - $views_mw}]]
+    puts "Wrote $reports/power.rst"
+  }
+
+  same_database {
+    # The tables of one release must all come from one layout, which the hash of its DEF names.
+    set hashes [dict create]
+    foreach name $runs {
+      set head [lindex [read_lines $reports/$name.rst] 0]
+      if {![regexp {DEF ([0-9a-f]{12})|final\.def \(SHA-256 ([0-9a-f]{12})\)} $head -> first second]} {
+        error "$name.rst names no DEF: $head"
+      }
+      dict lappend hashes "$first$second" $name
+    }
+    if {[dict size $hashes] != 1} {
+      error "the tables come from different layouts: $hashes"
+    }
+    puts "[join $runs {, }] come from the layout whose DEF has SHA-256 [dict keys $hashes]"
   }
 
   default {
