@@ -1,12 +1,18 @@
 Integration notes
 =================
 
-``iqc`` is handed to the modem top as one signed-off hard block with six
-SRAM macros inside. The top places it between the digital front end (west),
-the DAC and ET modulator interfaces (east), the observation receivers
-(south) and the AXI interconnect (north). These notes give what the top must
-provide and what it receives. Ports, registers and reset behaviour are in
-Interface, and the budgets behind them in the specification (Port budgets).
+``iqc`` is handed to the modem top as one signed-off hard block of 198.99 by
+143.64 um with six SRAM macros inside. The top places it between the digital
+front end (west), the DAC and ET modulator interfaces (east), the observation
+receivers (south) and the AXI interconnect (north). These notes give what the
+top must provide and what it receives. Ports, registers and reset behaviour
+are in Interface, and the budgets behind them in the specification (Port
+budgets).
+
+The tables marked as generated are written by ``make integration-tables``
+from the final database and the files made with it, and each names what it
+read. Those in this version come from the final database of run 006 (commit
+983483c), whose DEF has the SHA-256 that they give.
 
 What the top provides
 ---------------------
@@ -21,12 +27,22 @@ Clocks
   reference, because pairing counts samples.
 * In scan shift, one 100 MHz scan_clk on all three clock pins.
 
-Our three trees are built to one insertion target. The front-end and DAC
-trees of the top must be built to the same cap, and the top balances the
-three against the insertion that the final database reports (see Clock
-insertion). The port budgets count from the mean arrival at
-our port registers, so an imbalance at the top comes straight off the hold
-margin of the 60 ps and 100 ps input minimums and of the 30 ps DAC hold.
+Our three trees are built to one insertion target, and the top builds its
+front-end and DAC trees to the same cap. Every port budget counts from the
+mean clock arrival at our registers, so the top balances the clock of each
+far device against that mean, at each corner (the column "Mean, port
+budgets" below). An imbalance comes straight off the hold margin of the
+60 ps and 100 ps input minimums and of the 30 ps DAC hold, and off the setup
+margin in the other direction.
+
+.. include:: generated/clock_tree.rst
+
+In run 006 the three means lie within 2.4 ps of each other at SS (225.4 to
+227.8 ps), 4.9 ps at TT and 6.1 ps at FF. Insertion stays under 250 ps and
+skew under 28 ps against limits of 350 ps and 80 ps. The latest core_clk and
+scan_clk sink is the read clock of a FIFO macro, whose pin load comes from
+its typical-only view, so the insertion of those two clocks is an estimate.
+The means rest on registers alone and are not.
 
 Resets
 ~~~~~~
@@ -52,11 +68,20 @@ Resets
        - 6.7 ns
 
   The testbench run ``test=reset_min`` drives each reset alone and all three
-  together at these lengths, and the bench passed in run 005. A shorter
-  pulse may be taken or ignored.
+  together at these lengths, and it passed in the sign-off of run 006. A
+  shorter pulse may be taken or ignored.
 * Release is sampled like assertion, so a domain leaves reset three to four
   of its own clock edges after the pin rises. The clocks must run while a
   reset is asserted.
+* No port accepts a transfer while the logic behind it is in reset. The
+  front-end samples are not taken and the DAC and envelope outputs are zero
+  with valid low during a core reset, feedback is dropped during a feedback
+  or core reset, and the AXI ready outputs are low during an AXI reset.
+* An access to a core_clk register that starts from the first or second
+  axi_clk edge after ``core_rst_n`` falls answers SLVERR, and so does one
+  that starts before ``RESET_STATUS[0]`` clears, six to eight axi_clk edges
+  after the pin rises. Later accesses complete normally (Interface, Core
+  register accesses around a core reset).
 * ``axi_rst_n`` must be asserted together with the reset of the AXI master
   or interconnect port that drives the block, because an access in flight is
   dropped without a response.
@@ -72,18 +97,6 @@ operation, and the top matches the ET modulator path to the RF path with that
 figure. Both outputs are zero with valid low while the core is in reset and
 until the first sample after it has come through.
 
-Pins, drivers and loads
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Pins are placed by edge: front end west, DAC and envelope east at the height
-of their chain (chain 0 north, chain 1 south), and feedback south under each
-chain's FIFO macro (``fb0_*`` toward the west end, ``fb1_*`` toward the east
-end). On the north edge the clocks stand at the centre, the resets, test and
-scan pins west of them, and AXI and ``irq`` east of them. Every input must be
-driven by a cell no weaker than BUFx2_ASAP7_75t_R, and every output sees at
-most 10 fF. The external delays at the pins must
-stay within the budgets of Interface (Ports).
-
 Address map and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -93,31 +106,93 @@ register at offset 0x000 ([31:8] reads 0x495143). ``irq`` is a level, active
 high, registered on axi_clk, and stays high until software clears the status
 bits behind it.
 
+Pin map
+~~~~~~~
+
+Pins are placed by edge. The front end enters on the west edge and the DAC
+and envelope leave on the east edge, each at the height of its chain (chain
+0 north, chain 1 south). Feedback enters on the south edge under each
+chain's FIFO macro, ``fb0_*`` toward the west end and ``fb1_*`` toward the
+east end. On the north edge the three clocks stand together at the centre,
+the resets just west of them, the test and scan pins further west, and AXI
+and ``irq`` east of them. The pins of a bus stand on neighbouring tracks.
+
+Every input must be driven by a cell no weaker than BUFx2_ASAP7_75t_R, and
+every output sees at most 10 fF. The external delays at the pins must stay
+within the budgets of Interface (Ports).
+
+.. include:: generated/pin_map.rst
+
+Keep-outs
+~~~~~~~~~
+
+The abstract blocks M1 to M9 and the threshold-voltage implant layers over
+the whole die, so the top places no cell and routes no wire over the block.
+Its signal wires reach the pins from outside the die edge, on M4 at the west
+and east edges and on M5 at the north and south edges. Inside the outline
+the top touches only the M9 supply straps.
+
 Test
 ~~~~
 
-``test_mode`` and ``scan_en`` are tied low in functional operation and driven
-high in scan shift. ``scan_in[15:0]`` feeds 16 chains of 928 or 929 flops,
-through each of which the project's scan shift simulation pushed a pattern
-on the final netlist in run 005. ``scan_out[15:0]`` toggles in functional
-operation, where it must be ignored.
-A chain may invert, and the stitching record that comes with the netlist
-gives the inversion of each.
+``test_mode`` and ``scan_en`` are tied low in functional operation and
+driven high in scan shift. In shift the clock controller of the top drives
+core_clk, axi_clk and fb_clk with one scan_clk of at most 100 MHz, from one
+point, because the shift constraints time the three pins as one clock.
+``test_mode`` holds every clock gate open, and the resets are held high.
 
-Power
-~~~~~
+``scan_in[15:0]`` feeds 16 chains, stitched by placement with the fb_clk
+flops first, then core_clk and then axi_clk. Only two chains therefore pass
+from one tree to the next, each through a DLLx1 lockup latch that is clocked
+by the tree it leaves, so that the next tree captures the value launched on
+the same edge whatever the skew between the trees. The three trees carry
+scan_clk with a skew of 27.2 ps at SS and 19.5 ps at FF (Clocks). The
+project's scan shift simulation pushed a pattern through every chain of the
+final netlist in run 006. ``scan_out[15:0]`` toggles in functional operation,
+where it must be ignored.
 
-The block brings its own M8 and M9 mesh, which the top connects to. Signals
-and clocks use M1 to M7 inside the block, and the top routes nothing over
-it. The static drop of 3% per rail is the block's own, measured from ideal
-sources on its mesh. The drop of the top's grid down to that mesh adds to
-it, and the top must budget its share so that the sum meets the chip's
-limit. The plan estimated the six macros at 8.0 mW together (1.5 mW for
-each 256x64 and 1.0 mW for each regfile).
+.. include:: generated/scan_chains.rst
 
-Run 005 measured 70.6 mW on the workload run at TT, 30.3 mW of it in the
-SRAMs, and a static drop of 2.09% on VDD and 2.02% on VSS with the mesh fed
-at its M9 pins. The SRAM power comes from their typical-only views, so it
+Typical-only SRAM views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The six macros have one timing view, at the typical corner, which serves
+every corner with a 10% derate (specification, Memories). These figures rest
+on it and are therefore estimates:
+
+* the setup and hold slack of paths into and out of the macros, among them
+  the worst hold slack of the block, +5.3 ps at FF on an address input of
+  chain 0's snapshot RAM (run 006),
+* the hold buffers on SRAM inputs (Hold-buffer area),
+* the core_clk and scan_clk insertion, whose latest sink is a macro clock
+  pin,
+* the power of the macros and the static drop,
+* the arcs of the timing models that pass through a macro.
+
+The port margins are not, because every port meets a register before it
+reaches a macro.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The block has one supply, VDD and VSS. Its supply pins are the M9 straps of
+its own mesh, nine of each net, 1.6 um wide at 21.6 um pitch over the height
+of the core (Pin map). The top connects its grid to them on M9. Under them
+the block carries M8 straps of the same size, M7 straps at 10.8 um, M5 and
+M6 straps at 5.4 um and M1 and M2 rails along every row, and over each macro
+M5 straps join its M4 supply strips to M6 (specification, Power plan).
+Signals and clocks use M1 to M7 inside the block.
+
+.. include:: generated/power.rst
+
+The 3% per rail is the block's own share of the chip's static drop. It is
+measured from ideal sources at our M9 pins, so the drop of the top's grid
+down to those pins adds to it, and the top must budget its share so that
+the sum meets the chip's limit. The SRAM power is what their typical-only
+views give plus the plan's estimate of 1.5 mW for each 256x64 and 1.0 mW
+for each regfile, added to every macro. Run 006 thus measured 70.6 mW, 30.3
+mW of it in the SRAMs, and a drop of 2.09% on VDD and 2.02% on VSS. The SRAM
+power comes from their typical-only views, so it
 and the drop are estimates. The top should count the block's share as the
 full 3% until the SRAM views are final.
 
@@ -217,445 +292,59 @@ through the SRAMs rest on their typical-only views and are estimates.
 Figures from the final database
 -------------------------------
 
-Two figures were promised to the top's floorplan review: setup and hold
-margin per port, and hold-buffer area against its budget. Both, and the clock
-insertion that the top balances against, come from the final database of run
-004 (commit 8fd8a86). They were measured by the project's own checks, which
-ran with sign-off in run 005.
+The modem top's floorplan review takes two figures of the final database:
+setup and hold margin per port, and hold-buffer area against its budget.
+``make port-margins`` and ``make hold-buffers`` make them, as part of ``make
+signoff`` and of ``make integration-tables``. Those below come from the final
+database of run 006 (commit 983483c).
 
 Margin per port
 ~~~~~~~~~~~~~~~
 
-The margins are slacks in ps against the budgets of Interface (Ports), with
-extracted parasitics, clocks propagated through their trees, 5% OCV and the
-functional constraints' uncertainties (25 ps setup, 8 ps hold). Each figure
-is the worst bit of the port. The SS and FF corners were measured in
-``func``. TT and ``shift`` were timed by sign-off (run 005, no violation)
-but are not reported per port.
+The margins are slacks in ps against the external delays that the
+constraints of each mode give, which the table lists. In func these are the
+budgets of Interface (Ports). In shift every port has 3.0 ns max and 0 min
+against scan_clk, and the resets and scan ports appear only there, since in
+func a max delay bounds them (specification, Timing exceptions). Each mode
+and corner is timed in a session of its own, so that each corner takes its
+own mean clock arrival, with extracted parasitics, propagated clocks, the
+5% OCV derates and the uncertainties of the constraints.
 
-The byte-address bits ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` carry
-no logic, because every register is word aligned, so they have no margin.
-The rows of the two address buses give the worst of their other ten bits.
+.. include:: generated/port_margins.rst
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 26 12 12 12 12 12
+* The smallest setup margin is 103 ps, on ``env1_level`` at SS.
+* In func the smallest hold margins are at FF: 16 ps on the AXI address
+  and write data inputs, whose minimum input delay is 0 ps, 41 ps on the DAC
+  outputs beyond the DAC's own 30 ps hold, 78 ps on the front end beyond its
+  60 ps minimum and 108 ps on feedback beyond its 100 ps minimum.
+* In shift the smallest hold margin is 9 ps at FF, on ``fb0_data``, whose
+  minimum input delay is 0 ps there.
 
-   * - Interface
-     - Port
-     - Direction
-     - Setup SS
-     - Hold SS
-     - Setup FF
-     - Hold FF
-   * - Front end
-     - ``dfe0_valid``
-     - input
-     - 213
-     - 149
-     - 352
-     - 96
-   * -
-     - ``dfe0_i[15:0]``
-     - input
-     - 283
-     - 112
-     - 392
-     - 78
-   * -
-     - ``dfe0_q[15:0]``
-     - input
-     - 279
-     - 113
-     - 391
-     - 79
-   * -
-     - ``dfe1_valid``
-     - input
-     - 216
-     - 144
-     - 355
-     - 93
-   * -
-     - ``dfe1_i[15:0]``
-     - input
-     - 276
-     - 141
-     - 390
-     - 94
-   * -
-     - ``dfe1_q[15:0]``
-     - input
-     - 275
-     - 117
-     - 390
-     - 80
-   * - DAC
-     - ``dac0_valid``
-     - output
-     - 187
-     - 116
-     - 304
-     - 43
-   * -
-     - ``dac0_i[15:0]``
-     - output
-     - 185
-     - 110
-     - 304
-     - 40
-   * -
-     - ``dac0_q[15:0]``
-     - output
-     - 186
-     - 108
-     - 304
-     - 39
-   * -
-     - ``dac1_valid``
-     - output
-     - 190
-     - 114
-     - 304
-     - 43
-   * -
-     - ``dac1_i[15:0]``
-     - output
-     - 184
-     - 111
-     - 302
-     - 41
-   * -
-     - ``dac1_q[15:0]``
-     - output
-     - 178
-     - 114
-     - 300
-     - 42
-   * - Envelope
-     - ``env0_valid``
-     - output
-     - 118
-     - 165
-     - 230
-     - 89
-   * -
-     - ``env0_level[11:0]``
-     - output
-     - 109
-     - 126
-     - 232
-     - 63
-   * -
-     - ``env1_valid``
-     - output
-     - 113
-     - 166
-     - 241
-     - 83
-   * -
-     - ``env1_level[11:0]``
-     - output
-     - 105
-     - 132
-     - 228
-     - 67
-   * - Feedback
-     - ``fb0_data[63:0]``
-     - input
-     - 691
-     - 132
-     - 786
-     - 108
-   * -
-     - ``fb0_valid[1:0]``
-     - input
-     - 711
-     - 157
-     - 795
-     - 122
-   * -
-     - ``fb1_data[63:0]``
-     - input
-     - 722
-     - 148
-     - 802
-     - 116
-   * -
-     - ``fb1_valid[1:0]``
-     - input
-     - 706
-     - 158
-     - 794
-     - 120
-   * - AXI
-     - ``s_axi_awaddr[11:0]``
-     - input
-     - 754
-     - 50
-     - 848
-     - 17
-   * -
-     - ``s_axi_awvalid``
-     - input
-     - 666
-     - 59
-     - 801
-     - 23
-   * -
-     - ``s_axi_awready``
-     - output
-     - 669
-     - 131
-     - 844
-     - 66
-   * -
-     - ``s_axi_wdata[31:0]``
-     - input
-     - 734
-     - 48
-     - 838
-     - 17
-   * -
-     - ``s_axi_wstrb[3:0]``
-     - input
-     - 717
-     - 54
-     - 829
-     - 21
-   * -
-     - ``s_axi_wvalid``
-     - input
-     - 618
-     - 56
-     - 768
-     - 22
-   * -
-     - ``s_axi_wready``
-     - output
-     - 674
-     - 125
-     - 846
-     - 63
-   * -
-     - ``s_axi_bresp[1:0]``
-     - output
-     - 814
-     - 110
-     - 925
-     - 56
-   * -
-     - ``s_axi_bvalid``
-     - output
-     - 837
-     - 114
-     - 936
-     - 58
-   * -
-     - ``s_axi_bready``
-     - input
-     - 729
-     - 67
-     - 834
-     - 27
-   * -
-     - ``s_axi_araddr[11:0]``
-     - input
-     - 752
-     - 51
-     - 848
-     - 18
-   * -
-     - ``s_axi_arvalid``
-     - input
-     - 664
-     - 71
-     - 799
-     - 31
-   * -
-     - ``s_axi_arready``
-     - output
-     - 673
-     - 126
-     - 845
-     - 64
-   * -
-     - ``s_axi_rdata[31:0]``
-     - output
-     - 657
-     - 149
-     - 852
-     - 74
-   * -
-     - ``s_axi_rresp[1:0]``
-     - output
-     - 779
-     - 138
-     - 911
-     - 67
-   * -
-     - ``s_axi_rvalid``
-     - output
-     - 825
-     - 134
-     - 930
-     - 64
-   * -
-     - ``s_axi_rready``
-     - input
-     - 749
-     - 69
-     - 847
-     - 27
-   * - Interrupt
-     - ``irq``
-     - output
-     - 798
-     - 152
-     - 915
-     - 77
-
-The smallest setup margin is 105 ps, on the envelope outputs at SS. The
-smallest hold margins are at FF: 17 ps on the AXI write address and data
-inputs, whose minimum input delay is 0 ps, and 39 ps on the DAC outputs
-beyond the DAC's own 30 ps hold. Because the budgets count from the mean
-clock arrival at our port registers, any difference between the top's tree
-to the far device and our insertion comes straight off these figures.
+Because the budgets count from the mean clock arrival at our registers, any
+difference between the top's tree to the far device and that mean (Clocks)
+comes straight off these figures.
 
 Hold-buffer area
 ~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+Hold repair aims 15 ps past every hold requirement, in both modes at SS, TT
+and FF, with the LVT delay cells HB1xp67 to HB4xp67. A hold buffer is a cell
+that repair inserted for hold, which its name shows. The table counts each
+with the worst hold path through it at FF, in func with ``scan_en`` left
+free as at repair, so that shift paths count as well. A buffer that no func
+path passes is one that only shift times for hold, and is counted by the
+start points of its fan-in.
 
-   * - Figure
-     - Value
-   * - Standard-cell area, final database
-     - 12,082.6 um2 in 80,622 cells, without macros, taps and fill
-   * - Budget, 8% of it
-     - 966.6 um2
-   * - Plan's estimate
-     - about 350 um2, against a budget of 656 um2 at the planned 8,200 um2
-   * - Hold buffers, final database
-     - 348.0 um2 in 5,554 cells, 2.88%
+.. include:: generated/hold_buffers.rst
 
-Hold repair aims 15 ps past every hold requirement and uses the LVT delay
-cells, of which 4,857 are the smallest. At a 5 ps aim the buffers took
-1.48% (run 004). The worst hold slack is +5.3 ps at FF, on the address input
-of chain 0's snapshot RAM (run 005). The 50 ps hold of the SRAM inputs comes
-from their typical-only views, so that slack and the share of the buffers on
-SRAM inputs are estimates.
+* The hold buffers take 348.0 um2, 2.88% of the standard-cell area, against
+  a budget of 966.6 um2. The plan had estimated about 350 um2 against 656
+  um2 at its 8,200 um2 of cells. At a 5 ps aim they took 1.48% (run 004).
+* Scan shift paths take two thirds of the buffer area (67.6%). A shift path
+  is one flop's output wired to the next flop's scan input with no logic
+  between them, and stitching by placement keeps that wire short.
+* The SRAM inputs take 17.4%, the 60 ps front-end minimum 2.8% and the
+  100 ps feedback minimum 3.7%.
 
-Clock insertion
-~~~~~~~~~~~~~~~
-
-Insertion is the latest arrival at a clock pin of a register, latch or macro,
-measured from the block's clock pin with extracted parasitics and without
-the OCV derate. Skew is the spread between the earliest and the latest
-arrival. The figures are in ps. The limits are 350 ps of insertion and 80 ps
-of skew.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 10 10 16 16 16 16
-
-   * - Clock
-     - Mode
-     - Corner
-     - Earliest
-     - Insertion
-     - Skew
-     - Sinks
-   * - core_clk
-     - func
-     - SS
-     - 226.3
-     - 248.6
-     - 22.2
-     - 11,432
-   * -
-     -
-     - TT
-     - 169.1
-     - 185.4
-     - 16.3
-     -
-   * -
-     -
-     - FF
-     - 136.0
-     - 150.1
-     - 14.1
-     -
-   * - axi_clk
-     - func
-     - SS
-     - 228.6
-     - 239.2
-     - 10.6
-     - 3,041
-   * -
-     -
-     - TT
-     - 168.0
-     - 176.6
-     - 8.6
-     -
-   * -
-     -
-     - FF
-     - 133.6
-     - 142.0
-     - 8.4
-     -
-   * - fb_clk
-     - func
-     - SS
-     - 221.4
-     - 232.5
-     - 11.1
-     - 397
-   * -
-     -
-     - TT
-     - 163.8
-     - 175.7
-     - 11.9
-     -
-   * -
-     -
-     - FF
-     - 130.6
-     - 143.1
-     - 12.5
-     -
-   * - scan_clk
-     - shift
-     - SS
-     - 221.4
-     - 248.6
-     - 27.2
-     - 14,870
-   * -
-     -
-     - TT
-     - 163.8
-     - 185.4
-     - 21.6
-     -
-   * -
-     -
-     - FF
-     - 130.6
-     - 150.1
-     - 19.5
-     -
-
-The insertion of the three functional trees differs by at most 16.1 ps
-(at SS), and sign-off put the mean arrival at SS at 230 ps (run 005). The
-top should build its front-end and DAC trees to the same insertion at each
-corner. The
-latest core_clk sink is the read clock of a FIFO macro, whose pin load comes
-from the typical-only view, so the core_clk and scan_clk insertion is an
-estimate at that sink.
+The 50 ps hold of the SRAM inputs comes from their typical-only views, so
+the share on SRAM inputs is an estimate.
