@@ -45,6 +45,21 @@ corner, routed netlist, SDC per mode) are built by `make views` into
 | Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 006, 983483c |
 | Logic cells | about 50,000 | 71,775 | sign-off size, run 006, 983483c |
 
+The two figures for the modem top, from the final database of run 006
+(commit 983483c), in full in `doc/integration.rst`:
+
+| Figure | Result | Run, commit |
+| --- | --- | --- |
+| Smallest setup margin at a port, func at SS | 103 ps (`env1_level`, 490 ps output delay) | run 006, 983483c |
+| Smallest hold margin at a port, func at FF | 16 ps (AXI address and write data, 0 ps minimum) | run 006, 983483c |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 78 ps (`dfe0_i`), 108 ps (`fb0_data`) | run 006, 983483c |
+| Smallest hold margin at a port, shift at FF | 9 ps (`fb0_data`, 0 ps minimum) | run 006, 983483c |
+| Hold buffers | 5,554 cells, 348.0 um2, 2.88 % of 12,082.6 um2 (budget 966.6 um2) | run 006, 983483c |
+| Share of hold-buffer area on SRAM inputs, 60 ps and 100 ps minimums | 17.4 %, 2.8 %, 3.7 % (scan shift paths 67.6 %) | run 006, 983483c |
+
+`make integration-tables` makes these and the other tables of the
+integration notes again from the database in `build/`.
+
 The cell count lies above the plan at every polynomial order (run 001), so the
 order that comes nearest, 2, is the design's. Figures on paths through the
 SRAMs rest on their typical-only timing views and are estimates.
