@@ -20,6 +20,7 @@ sim_arguments_given = $(if $(and $(value SIM_TOP),$(value SIM_PARAMETER),$(value
 	$(error tools/tools.mk must define SIM_TOP, SIM_PARAMETER and SIM_THREADS for the simulations))
 
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+TABLES := tclsh scripts/integration_tables.tcl
 OWN_CHECKS := scan-shift xcheck clock-tree hold-buffers vt-share port-margins outline
 SIGNOFF_CHECKS += $(OWN_CHECKS)
 
@@ -72,13 +73,16 @@ xcheck:
 
 # CLOCK TREES
 # Each mode and corner is timed in a session of its own, so that no corner's clock arrival
-# mixes with another's.
+# mixes with another's. The sessions are joined into the insertion table of the integration
+# notes, $(CHECK_REPORTS)/clock_tree.rst.
 CLOCK_TREE_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
 
 clock-tree:
+	rm -f $(CHECK_REPORTS)/clock_tree_*.tsv $(CHECK_REPORTS)/clock_tree.rst
 	status=0; \
 	for run in $(CLOCK_TREE_RUNS); do $(CHECK_MAKE) clock-tree-$$run || status=1; done; \
 	exit $$status
+	$(TABLES) clock_tree $(CHECK_REPORTS) $(CLOCK_TREE_RUNS)
 
 clock-tree-%:
 	$(call layout_check,clock_tree,clock_tree_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))
@@ -94,7 +98,47 @@ outline:
 	$(call layout_check,outline,outline,CHECK_DB=$(CHECK_DB) CHECK_START_DEF=$(PNR_DIR)/scan.def)
 
 # PORT MARGINS
-# A report for the integration documents, written to $(CHECK_REPORTS)/port_margins.rst. It
-# fails only where a port bit with logic has no constrained path.
+# Each mode and corner is timed in a session of its own, and the four are joined into one table
+# for the integration notes, $(CHECK_REPORTS)/port_margins.rst. A session fails only where a port
+# bit with logic has no budget or no constrained path.
+PORT_MARGIN_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
+
 port-margins:
-	$(call layout_check,port_margins,port_margins,CHECK_DB=$(CHECK_DB))
+	rm -f $(CHECK_REPORTS)/port_margins*.tsv $(CHECK_REPORTS)/port_margins.rst
+	status=0; \
+	for run in $(PORT_MARGIN_RUNS); do $(CHECK_MAKE) port-margins-$$run || status=1; done; \
+	exit $$status
+	$(TABLES) port_margins $(CHECK_REPORTS) $(PORT_MARGIN_RUNS)
+
+port-margins-%:
+	$(call layout_check,port_margins,port_margins_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))
+
+# INTEGRATION TABLES
+# The tables of the integration notes. Each is written to $(CHECK_REPORTS) with the name and
+# hash of what it read, and make integration-tables copies them all into doc/generated/.
+PIN_MAP_LEF ?= $(BUILD)/views/$(DESIGN_TOP).lef
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)
+GENERATED_DOCS := doc/generated
+INTEGRATION_TABLES := port_margins hold_buffers clock_tree pin_map scan_chains power
+
+.PHONY: pin-map scan-chains power-table integration-tables
+
+pin-map:
+	$(call layout_check,pin_map,pin_map,PIN_MAP_LEF=$(PIN_MAP_LEF))
+
+scan-chains:
+	$(TABLES) scan_chains $(CHECK_REPORTS) $(CHAIN_RECORD)
+
+power-table:
+	$(TABLES) power $(CHECK_REPORTS) $(SIGNOFF_REPORT)
+
+integration-tables:
+	rm -f $(addprefix $(CHECK_REPORTS)/,$(addsuffix .rst,$(INTEGRATION_TABLES)))
+	status=0; \
+	for target in port-margins hold-buffers clock-tree pin-map scan-chains power-table; do \
+		$(CHECK_MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+	$(TABLES) same_database $(CHECK_REPORTS) port_margins hold_buffers clock_tree power
+	mkdir -p $(GENERATED_DOCS)
+	cp $(addprefix $(CHECK_REPORTS)/,$(addsuffix .rst,$(INTEGRATION_TABLES))) $(GENERATED_DOCS)/
