@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_scenes routed
+load_scenes repaired
 load_modes
 set reports $build_dir/reports
 

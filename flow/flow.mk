@@ -43,7 +43,17 @@ $(eval $(call layout_stage,placed,place,$(PNR_DIR)/stitched.odb,$(LAYOUT_SDC)))
 $(eval $(call layout_stage,cts,cts,$(PNR_DIR)/placed.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
 $(eval $(call layout_stage,grouted,global_route,$(PNR_DIR)/cts.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
 $(eval $(call layout_stage,routed,route,$(PNR_DIR)/grouted.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
-$(eval $(call layout_stage,final,final,$(PNR_DIR)/routed.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
+
+# The routed wires are extracted outside the router, as sign-off extracts them, for the hold
+# repair that follows routing.
+$(PNR_DIR)/routed_spef.sha256: $(PNR_DIR)/routed.odb flow/extract.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES))
+
+$(PNR_DIR)/routed.spef: $(PNR_DIR)/routed_spef.sha256
+	$(LAYOUT_VIEWER) flow/extract.tcl > $(PNR_DIR)/extract.log 2>&1 || { tail -n 30 $(PNR_DIR)/extract.log; exit 1; }
+
+$(eval $(call layout_stage,repaired,hold_repair,$(PNR_DIR)/routed.odb,$(PNR_DIR)/routed.spef $(LAYOUT_SDC) $(SHIFT_SDC)))
+$(eval $(call layout_stage,final,final,$(PNR_DIR)/repaired.odb,$(LAYOUT_SDC) $(SHIFT_SDC)))
 
 # GDS
 # The cells' layouts are merged into the final DEF. The macros have no layout of their own

@@ -107,6 +107,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin 15                 ;# ps
 set setup_margin 0
 
+# After routing, hold is timed on wires extracted as sign-off extracts them, and repaired where
+# routing took an endpoint below this margin. No correlation gap is left in it. It covers the
+# SRAMs' hold time, whose view is typical only.
+set routed_hold_margin 10          ;# ps
+
 # ROUTING
 set route_adjustment 0.25          ;# share of every signal layer kept from the global router
 set route_layer_adjustments {}     ;# layer and share, where the congestion map asks for more
@@ -270,6 +275,20 @@ proc report_timing_summary {file} {
       lappend row $worst $total $count
     }
     puts $out [format "%-9s %9.1f %11.1f %9d %9.1f %11.1f %9d" {*}$row]
+  }
+  close $out
+}
+
+# Endpoints below a hold margin, at each scene, worst first.
+proc report_hold_endpoints {file margin} {
+  set out [open $file w]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    set paths [find_timing_paths -scenes $name -path_delay min -slack_max $margin -group_path_count 100000 -sort_by_slack]
+    puts $out "$name: [llength $paths] endpoints below $margin ps"
+    foreach path [lrange $paths 0 9] {
+      puts $out [format "  %7.1f %s" [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+    }
   }
   close $out
 }
