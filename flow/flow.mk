@@ -10,7 +10,7 @@ LAYOUT_LIBS := $(LIB_FILES_SLOW) $(LIB_FILES_TYP) $(LIB_FILES_FAST) $(MACRO_LIB_
 LAYOUT_VIEWER ?= openroad -no_splash -exit
 PYTHON_EXE ?= python3
 
-.PHONY: floorplan place cts groute route final gds eco layout-check layout-picture final-picture readme-picture
+.PHONY: floorplan place cts groute route final gds eco layout-check layout-picture final-picture readme-picture floorplan-picture
 
 floorplan: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/placed.odb
@@ -119,7 +119,16 @@ final-picture: $(PNR_DIR)/final.png
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1
 
-# The README's picture of the routed block, at a resolution that keeps the file small
+# The README's picture, for a floorplan review: cells shaded by unit, macros and pins named,
+# the top supply straps light, and no signal wiring. It names the commit it was drawn at.
+PICTURE_TITLE ?= iqc at $(shell git log -1 --format=%h)
+floorplan-picture: $(PNR_DIR)/final.def flow/floorplan_shapes.tcl flow/floorplan_picture.py
+	SHAPES_FILE=$(abspath $(PNR_DIR)/final_shapes.txt) PICTURE_STAGE=final $(LAYOUT_VIEWER) flow/floorplan_shapes.tcl \
+	  > $(PNR_DIR)/floorplan_shapes.log 2>&1 || { tail -n 20 $(PNR_DIR)/floorplan_shapes.log; exit 1; }
+	$(PYTHON_EXE) flow/floorplan_picture.py --shapes $(PNR_DIR)/final_shapes.txt --out doc/floorplan.png \
+	  --title "$(PICTURE_TITLE)"
+
+# A picture of the routed block, at a resolution that keeps the file small
 readme-picture: $(PNR_DIR)/final.def flow/picture.tcl
 	PICTURE_STAGE=final PICTURE_RESOLUTION=0.3 PICTURE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1
