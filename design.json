@@ -61,6 +61,8 @@
       "+test=axi",
       "+test=capture",
       "+test=lag",
+      "+test=lag_ramp",
+      "+test=lag_image",
       "+test=control"
     ]
   },

@@ -338,4 +338,66 @@ package iqc_model_pkg;
     endcase
   endfunction
 
+  // LAG SEARCH
+  // Magnitude by four vectoring steps, floor(X / 64).
+  function automatic int lag_magnitude(logic [31:0] sample);
+    int x;
+    int y;
+    int next_x;
+    int abs_i;
+    int abs_q;
+    abs_i = sext16(sample[15:0]);
+    abs_q = sext16(sample[31:16]);
+    if (abs_i < 0) abs_i = -abs_i;
+    if (abs_q < 0) abs_q = -abs_q;
+    x = abs_i > abs_q ? abs_i : abs_q;
+    y = abs_i > abs_q ? abs_q : abs_i;
+    for (int s = 1; s <= 4; s++) begin
+      if (y >= 0) begin
+        next_x = x + (y >>> s);
+        y = y - (x >>> s);
+      end else begin
+        next_x = x - (y >>> s);
+        y = y + (x >>> s);
+      end
+      x = next_x;
+    end
+    return x >>> 6;
+  endfunction
+
+  // One window of 32 used samples: reference magnitudes by lag -4 to +4 and the
+  // feedback magnitudes. Returns 0 when the window fails its energy check.
+  function automatic bit lag_window(int reference [32][9], int feedback [32], logic [31:0] min_energy,
+                                    output int lag, output bit none);
+    longint correlation [9];
+    longint energy [9];
+    logic [79:0] left;
+    logic [79:0] right;
+    int best;
+    for (int k = 0; k < 9; k++) begin
+      correlation[k] = 0;
+      energy[k] = 0;
+      for (int j = 0; j < 32; j++) begin
+        correlation[k] += longint'(reference[j][k]) * longint'(feedback[j]);
+        energy[k] += longint'(reference[j][k]) * longint'(reference[j][k]);
+      end
+    end
+    lag = 0;
+    none = 1'b1;
+    for (int k = 0; k < 9; k++) begin
+      if (energy[k] < longint'(min_energy) || energy[k] == 0) return 1'b0;
+    end
+    best = 0;
+    for (int k = 1; k < 9; k++) begin
+      left = 80'(correlation[k]) * 80'(correlation[k]) * 80'(energy[best]);
+      right = 80'(correlation[best]) * 80'(correlation[best]) * 80'(energy[k]);
+      if (left > right) best = k;
+    end
+    if (best != 0 && best != 8) begin
+      lag = best - 4;
+      none = 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
 endpackage

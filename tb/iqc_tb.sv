@@ -266,6 +266,7 @@ module iqc_tb;
 
   localparam int SOURCE_PATTERN = 4;           // a stored pattern, repeated
   localparam int SOURCE_TONE_MIX = 5;          // blocks of random levels and of a slow tone in one bin
+  localparam int SOURCE_SAW = 6;               // sawtooth envelope with jitter, phase in random steps
 
   logic [32:0] pattern [2][$];
   longint quiet_from [2];                      // valid low in this range of edges
@@ -277,6 +278,20 @@ module iqc_tb;
   real tone_phase [2];
   longint first_valid_in [2];
   logic [15:0] sample_grain [2];               // mask of the low bits cleared in both parts
+  int saw_jitter [2];                          // levels added at random to each sawtooth sample
+  real saw_phase [2];
+  int unsigned ramp_seed;
+
+  // The sawtooth draws from a hash of the seed and the edge, so that it does
+  // not depend on the order of other random calls.
+  function automatic int unsigned ramp_random(int chain, longint edge_number, int stream);
+    logic [63:0] hash;
+    hash = {32'(edge_number), ramp_seed} ^ (64'(stream) << 56) ^ (64'(chain) << 60);
+    hash = (hash ^ (hash >> 33)) * 64'hFF51_AFD7_ED55_8CCD;
+    hash = (hash ^ (hash >> 33)) * 64'hC4CE_B9FE_1A85_EC53;
+    hash = hash ^ (hash >> 33);
+    return hash[31:0];
+  endfunction
 
   function automatic int draw_level(int chain);
     int level;
@@ -306,6 +321,13 @@ module iqc_tb;
         position = pattern[chain].size();
         position = int'(edge_number % position);
         sample = pattern[chain][position];
+      end
+      SOURCE_SAW: begin
+        position = int'((edge_number - ramp_origin[chain]) % ramp_period[chain]);
+        level = level_low[chain] + (level_high[chain] - level_low[chain]) * position / ramp_period[chain]
+                + int'(ramp_random(chain, edge_number, 0) % (saw_jitter[chain] + 1));
+        saw_phase[chain] += 0.05 + 0.3 * real'(ramp_random(chain, edge_number, 1) % 1000) / 1000.0;
+        sample = polar_sample(level, saw_phase[chain]);
       end
       SOURCE_TONE_MIX: begin
         if ((edge_number / 64) % 2 == 0) begin
@@ -457,6 +479,7 @@ module iqc_tb;
   real gain_im [2];
   bit fixed_slots [2];                         // the gap at the last slot of each 16
   logic [31:0] delay_line [2][$];
+  logic [31:0] fb_history [2][HISTORY];        // feedback sample by capture edge of its reference
   logic [31:0] slot_queue [2][$];
   longint slot_count [2];
   int gap_slot [2];
@@ -539,6 +562,7 @@ module iqc_tb;
   always @(negedge core_clk) begin
     logic [32:0] seen;
     logic [32:0] sample;
+    logic [31:0] feedback;
     for (int chain = 0; chain < 2; chain++) begin
       check_envelope(chain, core_cycle, env_valid[chain], env_level[chain]);
       if (env_valid[chain] === 1'b1) env_valid_count[chain]++;
@@ -553,7 +577,9 @@ module iqc_tb;
         check_dac(chain, core_cycle, seen);
       end
       if (observe[chain]) begin
-        delay_line[chain].push_back(observe_sample(chain, core_cycle, seen));
+        feedback = observe_sample(chain, core_cycle, seen);
+        fb_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY] = feedback;
+        delay_line[chain].push_back(feedback);
         while (delay_line[chain].size() > observe_delay[chain]) begin
           slot_queue[chain].push_back(delay_line[chain].pop_front());
         end
@@ -1167,6 +1193,8 @@ module iqc_tb;
         image_only[chain] = 1'b0;
         beat_gaps[chain] = 1'b0;
         sample_grain[chain] = '0;
+        saw_jitter[chain] = 0;
+        saw_phase[chain] = 0.0;
         sb_later[chain].delete();
         sb_bank[chain] = '0;
         sb_next[chain] = '0;
@@ -2530,6 +2558,201 @@ module iqc_tb;
 
     endtask
 
+    // TEST: LAG ON A RAMP
+    // Each capture starts at a planned core edge on one axi phase, with the
+    // feedback gap in a fixed slot, so n0 and the first numbered feedback
+    // sample keep one offset to that edge. The energy rule locates n0, random
+    // data gives the true lag, and the search of every later capture is then
+    // predicted from the samples that were sent.
+    static task automatic plan_start(int phase, int lead, output longint command_edge);
+      wait_axi_phase(phase);
+      command_edge = core_cycle + 30 * ((lead + 29) / 30);
+    endtask
+
+    static task automatic start_at(int chain, longint command_edge, output int lag, output bit none, output int pairs);
+      int code;
+      logic [31:0] status;
+      logic [31:0] chain_status;
+      int counts [8];
+      wait_cycles(int'(command_edge - core_cycle));
+      update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
+      irq_may |= update_events;
+      sb_hold[chain] = 1'b1;
+      reg_write(REG_EST_CMD, 32'h1);
+      update_start = last_response_cycle;
+      wait_update(code, status);
+      conclude_update(chain, code, status);
+      expect_code("capture on a planned edge", code, EST_FEW_BINS);
+      read_status(chain, chain_status);
+      if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("chain %0d: capture on a planned edge ended with code %0d", chain, chain_status[7:4]));
+      lag = int'($signed(chain_status[15:12]));
+      none = chain_status[8];
+      read_counts(chain, counts);
+      pairs = 0;
+      foreach (counts[b]) pairs += counts[b];
+    endtask
+
+    // Window 0 of a capture whose reference n0 - D is at edge first_reference
+    // and whose feedback sample 0 observed the reference at edge first_feedback.
+    static function automatic bit expected_lag(int chain, longint first_reference, longint first_feedback,
+                                               logic [31:0] min_energy, output int lag, output bit none);
+      int reference_magnitude [32][9];
+      int feedback_magnitude [32];
+      logic [32:0] sample;
+      for (int j = 0; j < 32; j++) begin
+        for (int k = 0; k < 9; k++) begin
+          sample = reference(chain, first_reference + 16 * j + 4 - k);
+          reference_magnitude[j][k] = lag_magnitude(sample[31:0]);
+        end
+        feedback_magnitude[j] = lag_magnitude(fb_history[chain][(first_feedback + 16 * j) % HISTORY]);
+      end
+      return lag_window(reference_magnitude, feedback_magnitude, min_energy, lag, none);
+    endfunction
+
+    // Offset from the command edge to n0 as a core edge. The references are one
+    // constant sample but for 64 zeros ending before edge Q, and the energy
+    // threshold asks for 32 nonzero references at every lag. Window 0 is then
+    // accepted, and the capture takes pairs, exactly when n0 - D - 4 >= Q.
+    static task automatic locate_origin(int chain, int phase, int delay, output int origin);
+      int magnitude;
+      int low;
+      int high;
+      int middle;
+      bit passed;
+      longint command_edge;
+      int lag;
+      bit none;
+      int pairs;
+      pattern[chain].delete();
+      pattern[chain].push_back({1'b1, 16'h0000, 16'h4000});
+      traffic(chain, SOURCE_PATTERN);
+      magnitude = lag_magnitude(32'h0000_4000);
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'(delay));
+      reg_write(chain_reg(chain, CH_LAG_MIN_ENERGY), 32'(32 * magnitude * magnitude));
+
+      // Q - command edge: low must pass and high fail
+      low = -delay - 4;
+      high = -delay + 60;
+      for (int step = 0; step < 8 && high - low > 1; step++) begin
+        middle = step == 0 ? low : step == 1 ? high : (low + high) / 2;
+        plan_start(phase, delay + 400, command_edge);
+        quiet_from[chain] = command_edge + middle - 64;
+        quiet_to[chain] = command_edge + middle;
+        start_at(chain, command_edge, lag, none, pairs);
+        passed = pairs > 0;
+        if (step == 0 && !passed) fail($sformatf("chain %0d: no pairs with the zeros well before the window", chain));
+        if (step == 1 && passed) fail($sformatf("chain %0d: pairs with the zeros inside the window", chain));
+        if (step >= 2) begin
+          if (passed) low = middle;
+          else high = middle;
+        end
+      end
+      quiet_from[chain] = -1;
+      quiet_to[chain] = -1;
+      if (high - low != 1) fail($sformatf("chain %0d: n0 not located", chain));
+      origin = low + delay + 4;
+    endtask
+
+    // Checks LAG and LAG_NONE against the window rules, and returns 1 when they
+    // miss the true lag: an interior lag that is not the true one, or none set
+    // for a true lag of -3 to +3.
+    static task automatic ramp_capture(int chain, int phase, int origin, int feedback_origin, int true_lag,
+                                       string stimulus, output bit missed);
+      longint command_edge;
+      int delay;
+      int lag;
+      bit none;
+      int pairs;
+      int model_lag;
+      bit model_none;
+      delay = origin - feedback_origin - true_lag;
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'(delay));
+      plan_start(phase, 60, command_edge);
+      start_at(chain, command_edge, lag, none, pairs);
+      if (!expected_lag(chain, command_edge + origin - delay, command_edge + feedback_origin, 32'd1, model_lag, model_none)) begin
+        fail($sformatf("chain %0d: %s window 0 below the energy threshold", chain, stimulus));
+      end
+      note($sformatf("chain %0d, %s: true lag %0d, LAG %0d, LAG_NONE %b", chain, stimulus, true_lag, lag, none));
+      if (lag != model_lag || none != model_none) begin
+        fail($sformatf("chain %0d, %s at true lag %0d: LAG %0d, LAG_NONE %b, the window rules give %0d, %b",
+                       chain, stimulus, true_lag, lag, none, model_lag, model_none));
+      end
+      missed = none ? true_lag > -4 && true_lag < 4 : lag != true_lag;
+    endtask
+
+    // Without an image the sawtooth must give every true lag of -3 to +3 and
+    // LAG_NONE at -4 and +4. With the modelled image only the window rules are
+    // checked, unless with_image asks for the true lags as well.
+    static task automatic test_lag_ramp(bit with_image);
+      int origin;
+      int feedback_origin;
+      int lag;
+      bit none;
+      int pairs;
+      bit missed;
+      int misses;
+      int phase;
+      longint command_edge;
+      ramp_seed = 1;
+      void'($value$plusargs("ramp_seed=%d", ramp_seed));
+      note($sformatf("ramp seed %0d", ramp_seed));
+      for (int chain = 0; chain < 2; chain++) begin
+        fixed_slots[chain] = 1'b1;
+        traffic(chain, SOURCE_DISK);
+        observe_chain(chain, 100);
+        capture_config(chain, 1000, 16, 32'd1);
+        if (!with_image) begin
+          for (int k = 0; k < 3; k++) begin
+            image_re[chain][k] = 0.0;
+            image_im[chain][k] = 0.0;
+          end
+        end
+      end
+      estimator_config(33, 1, 'h80);
+      misses = 0;
+
+      for (int chain = 0; chain < 2; chain++) begin
+        phase = chain == 0 ? 0 : 7;
+        reg_write(REG_EST_CTRL, 32'(chain));
+        locate_origin(chain, phase, 100, origin);
+
+        // true lag from random data
+        traffic(chain, SOURCE_DISK);
+        reg_write(chain_reg(chain, CH_LAG_MIN_ENERGY), 32'd1);
+        reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
+        plan_start(phase, 60, command_edge);
+        start_at(chain, command_edge, lag, none, pairs);
+        if (none) fail($sformatf("chain %0d: random data gave no interior lag at D = 100", chain));
+        feedback_origin = origin - 100 - lag;
+        note($sformatf("chain %0d, axi phase %0d: n0 at command edge + %0d, feedback sample 0 of reference n0 - D - %0d",
+                       chain, phase, origin, lag));
+        ramp_capture(chain, phase, origin, feedback_origin, lag, "random data", missed);
+        if (missed) fail($sformatf("chain %0d: random data missed its own lag", chain));
+
+        // sawtooth as in the capture unit's bench, true lags -6 to +6, or -4 to +4 with the image
+        traffic(chain, SOURCE_SAW, 250, 3770);
+        ramp_period[chain] = 256;
+        saw_jitter[chain] = 50;
+        for (int true_lag = with_image ? -4 : -6; true_lag <= (with_image ? 4 : 6); true_lag++) begin
+          ramp_capture(chain, phase, origin, feedback_origin, true_lag, with_image ? "sawtooth with image" : "sawtooth", missed);
+          if (missed && true_lag >= -4 && true_lag <= 4) misses++;
+        end
+
+        // constant envelope with its phase in random steps
+        if (!with_image) begin
+          traffic(chain, SOURCE_SAW, 3000, 3000);
+          saw_jitter[chain] = 0;
+          for (int true_lag = -1; true_lag <= 2; true_lag += 3) begin
+            ramp_capture(chain, phase, origin, feedback_origin, true_lag, "constant envelope", missed);
+          end
+        end
+        traffic(chain, SOURCE_DISK);
+      end
+      note($sformatf("%0d of 18 sawtooth captures with a true lag of -4 to +4 missed it", misses));
+      if (misses != 0) fail($sformatf("the sawtooth%s missed the true lag in %0d captures", with_image ? " with the modelled image" : "", misses));
+      check_events("lag on a ramp");
+    endtask
+
     // TEST: RESETS
     static task automatic axi_reset_pulse(int cycles);
       @(negedge core_clk);
@@ -3005,6 +3228,8 @@ module iqc_tb;
       "axi": steps::test_axi();
       "capture": steps::test_capture();
       "lag": steps::test_lag();
+      "lag_ramp": steps::test_lag_ramp(1'b0);
+      "lag_image": steps::test_lag_ramp(1'b1);
       "control": steps::test_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
