@@ -55,7 +55,7 @@ where L is the capture's lag. Which feedback sample becomes m = 0 depends on
 when the flush meets the feedback words in flight, so the testbench must not
 predict n0 or the first sample. Over a capture the feedback is frequency
 locked to the reference, so z_m observes x at a fixed offset within the
-capture, and the lag search finds it.
+capture, and the lag search looks for it (see What LAG shows).
 
 The offset is the loop delay only when feedback is already flowing at the
 flush. If the observation path starts to deliver after it, for example just
@@ -125,9 +125,37 @@ The offset between n0 and the first numbered sample changes by up to about
 four samples from capture to capture, because the flush meets two-sample
 words, the packer can hold a sample back and the pointer synchronizers add up
 to one fb_clk cycle (about two samples). The search absorbs it, so D should be
-programmed within about two samples of the true loop delay. A lag outside -4
-to +4 is not always seen, because the peak can then fall on an interior lag,
-so LAG_NONE is only a hint that D is wrong.
+programmed within about two samples of the true loop delay.
+
+What LAG shows
+~~~~~~~~~~~~~~
+
+LAG and LAG_NONE always follow the window rules above. Whether they give the
+true lag T, the lag at which z_m observed x, depends on the samples:
+
+* With T in -3 to +3 and an envelope that changes from sample to sample by
+  much more than the feedback magnitude departs from a constant times the
+  reference magnitude, LAG = T and LAG_NONE is 0.
+* With T = -4 or +4 the peak is on the edge, so LAG is 0 and LAG_NONE is 1.
+* With T outside -4 to +4 the peak falls on the nearer edge, which gives
+  LAG 0 and LAG_NONE 1, or on an interior lag with LAG_NONE 0. LAG_NONE 0
+  therefore does not show that the lag is right.
+* The transmitter's image, h conj(y) in the feedback, modulates the feedback
+  magnitude with twice the reference phase by up to 2 \|h\| of its level.
+  Where the envelope changes by less than that between neighbouring samples,
+  the peak can move to a wrong interior lag with LAG_NONE 0.
+* A constant envelope, such as a single tone, gives every lag nearly the
+  same metric, so LAG is arbitrary and LAG_NONE need not be set.
+
+The testbench shows each case on a sawtooth envelope, rising by 13.75
+levels a sample for 256 samples with up to 50 levels of jitter, its phase
+advancing by random steps of 0.05 to 0.35 rad. Without an image it gives
+every true lag of -3 to +3 and LAG_NONE at -4 and +4, while true lags of +5
+and +6 gave LAG +3 with LAG_NONE 0 (test=lag_ramp, seed 1). With the
+modelled image of -29 to -32 dBc it missed the true lag in 3 of 18 captures
+with T in -4 to +4 (test=lag_image, seed 1). The captures of a loop that
+starts from a large image on slowly varying traffic can therefore be
+misaligned by one or two samples.
 
 The search reads the nine references of a used sample from the ring, five
 words, in free ring cycles. A read waits until the ring word holding its

@@ -211,3 +211,31 @@ testbench run.
        samples are written.
      - ``test=capture``: freeze in mid-capture, then a capture before and
        after the refill
+
+Third review: reset and crossing findings
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - V7
+     - high
+     - On a sawtooth envelope the lag search paired one capture in 44 two
+       samples off, with LAG_NONE clear.
+     - Not a fault of the RTL: in every capture of both tests LAG and
+       LAG_NONE equal what the window rules give for the samples sent. The
+       case seen is a true lag outside the window (+5 gives LAG +3 with
+       LAG_NONE clear), and "Capture, pairing and binning" now says what the
+       status shows then. With the modelled image of -29 to -32 dBc the
+       rules themselves miss true lags of -4 to +4 on the sawtooth (3 of 18
+       captures), because the image moves the feedback magnitude by more
+       than the envelope changes between samples. Open: the magnitude
+       metric needs a change, which is an architecture change with its own
+       review.
+     - ``test=lag_ramp`` (passes), ``test=lag_image`` (fails, listed miss)

@@ -396,8 +396,12 @@ FIFO, numbers every drained feedback sample m and pairs it with reference
 n0 + m - D - lag. The lag comes from a search over -4 to +4 at the start of
 each capture, once the reference window holds LAG_MIN_ENERGY, with the metric
 C_L^2 / E_L compared by cross-multiplication. Only an interior peak is taken,
-otherwise the lag is 0 and LAG_NONE is set. A capture is at most 4096
-samples, so a 10 ppm rate error moves the pairing by under 0.05 samples.
+otherwise the lag is 0 and LAG_NONE is set. The search can miss the true
+lag with LAG_NONE clear when that lag lies outside -4 to +4, when the
+transmitter's image is large against the change of the envelope between
+samples, and on a constant envelope ("Capture, pairing and binning", What
+LAG shows). A capture is at most 4096 samples, so a 10 ppm rate error moves
+the pairing by under 0.05 samples.
 
 Pairs are taken at most one every two cycles and at least PAIR_SPACING
 feedback samples apart, so that a bin spans enough phase to separate image
