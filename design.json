@@ -63,6 +63,7 @@
       "+test=lag",
       "+test=lag_ramp",
       "+test=lag_image",
+      "+test=busy_snap",
       "+test=control"
     ]
   },

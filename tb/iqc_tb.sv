@@ -2753,6 +2753,143 @@ module iqc_tb;
       check_events("lag on a ramp");
     endtask
 
+    // TEST: BUSY AND SNAP_DATA
+    // Polls EST_STATUS without pause until UPDATES reaches a count, for at
+    // least the given cycles, or until BUSY falls when until_idle is set.
+    // Between AUTO updates BUSY reads 1, and UPDATES rises by one at a time
+    // with CODE 1 in the same read.
+    static task automatic watch_busy(int updates, bit until_idle, int cancel_code, output logic [31:0] status,
+                                     input int cycles = 0);
+      logic [31:0] last;
+      longint started;
+      bit code_seen;
+      started = core_cycle;
+      code_seen = cancel_code == 0;
+      reg_read(REG_EST_STATUS, last);
+      status = last;
+      while ((until_idle ? status[0] === 1'b1 : status[31:16] != 16'(updates) || core_cycle - started < cycles)
+             && core_cycle - started < 60000) begin
+        reg_read(REG_EST_STATUS, status);
+        if (status[7:4] == 4'(cancel_code) && status[31:16] == last[31:16]) code_seen = 1'b1;
+        if (status[31:16] != last[31:16] && (status[31:16] != last[31:16] + 16'd1 || status[7:4] != 4'(EST_UPDATED))) begin
+          fail($sformatf("AUTO: EST_STATUS 0x%08h after 0x%08h", status, last));
+        end
+        if (status[0] !== 1'b1 && !(until_idle && status[31:16] == 16'(updates))) begin
+          fail($sformatf("AUTO: BUSY low between updates, EST_STATUS 0x%08h", status));
+        end
+        last = status;
+      end
+      if (status[31:16] != 16'(updates) || until_idle && status[0] !== 1'b0) fail($sformatf("AUTO: EST_STATUS 0x%08h, waiting for update %0d", status, updates));
+      if (!code_seen) fail($sformatf("AUTO: code %0d never read between updates", cancel_code));
+    endtask
+
+    // A SNAP_DATA read that starts at axi edge S is judged at S and the four
+    // edges after it. It answers SLVERR one edge after the first of these at
+    // which the core reset is pending, and otherwise OKAY five edges after S.
+    static task automatic check_snap_read(int chain, bit frozen, logic [31:0] expected, ref int outcomes [6]);
+      logic [31:0] data;
+      logic [1:0] response;
+      longint start;
+      longint refused_at;
+      reg_read_response(chain_reg(chain, CH_SNAP_DATA), data, response);
+      start = read_accepted + 1;
+      refused_at = -1;
+      for (longint edge_number = start + 4; edge_number >= start; edge_number--) begin
+        if (core_pending_at(edge_number)) refused_at = edge_number;
+      end
+      if (read_overlap) fail("SNAP_DATA read met a write");
+      if (refused_at >= 0 && (response !== RESP_SLVERR || read_answered != refused_at + 1)) begin
+        fail($sformatf("SNAP_DATA read started at axi edge %0d, core reset pending from edge %0d: %s at edge %0d, expected SLVERR at %0d",
+                       start, refused_at, response === RESP_OKAY ? "OKAY" : "SLVERR", read_answered, refused_at + 1));
+      end
+      if (refused_at < 0 && (response !== RESP_OKAY || read_answered != start + 5)) begin
+        fail($sformatf("SNAP_DATA read started at axi edge %0d: %s at edge %0d, expected OKAY at %0d",
+                       start, response === RESP_OKAY ? "OKAY" : "SLVERR", read_answered, start + 5));
+      end
+      if (frozen && response === RESP_OKAY && data !== expected) fail($sformatf("SNAP_DATA 0x%08h, expected 0x%08h", data, expected));
+      outcomes[refused_at < 0 ? 5 : int'(refused_at - start)]++;
+    endtask
+
+    static task automatic test_busy_snap();
+      logic [31:0] status;
+      logic [31:0] golden;
+      int code;
+      int outcomes [6];
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+      foreach (outcomes[index]) outcomes[index] = 0;
+
+      // SNAP_DATA reads around the entry and the end of minimum core resets,
+      // with the ring frozen and running, the pin falling in either core cycle
+      // of an axi cycle
+      reg_write(chain_reg(1, CH_SNAP_INDEX), 32'd77);
+      wait_cycles(600);
+      for (int frozen = 1; frozen >= 0; frozen--) begin
+        reg_write(chain_reg(1, CH_CTRL), 32'(frozen) << 1);
+        reg_read(chain_reg(1, CH_SNAP_DATA), golden);
+        for (int offset = -14; offset <= 22; offset++) begin
+          fork
+            begin
+              wait_cycles(offset < 0 ? 0 : offset);
+              core_reset_pulse(16);
+            end
+            begin
+              wait_cycles(offset < 0 ? -offset : 0);
+              check_snap_read(1, frozen, golden, outcomes);
+            end
+          join
+          wait_cycles(30 + frozen);
+        end
+        for (int offset = 6; offset <= 24; offset++) begin
+          fork
+            core_reset_pulse(16);
+            begin
+              wait_cycles(offset);
+              check_snap_read(1, frozen, golden, outcomes);
+            end
+          join
+          wait_cycles(20 + frozen);
+          check_snap_read(1, frozen, golden, outcomes);
+        end
+      end
+
+      note($sformatf("SNAP_DATA reads refused at their start edge and the four after it: %0d %0d %0d %0d %0d, answered OKAY: %0d",
+                     outcomes[0], outcomes[1], outcomes[2], outcomes[3], outcomes[4], outcomes[5]));
+      foreach (outcomes[index]) if (outcomes[index] == 0) fail("a SNAP_DATA outcome near a core reset never ran");
+
+      // BUSY through an AUTO update boundary, a core reset in the next update,
+      // and the end of AUTO
+      observe_chain(0, 100);
+      capture_config(0, 2048, 16, 32'd200000);
+      set_source(0, 1'b1);
+      estimator_config(4, 1, 'h80);
+      wait_cycles(600);
+      sb_hold[0] = 1'b1;
+      irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS);
+      reg_write(REG_EST_CTRL, 32'h0000_0002);
+      reg_write(REG_EST_CMD, 32'h1);
+      watch_busy(est_updates + 1, 1'b0, 0, status);
+      auto_update(0, est_updates + 1);
+      wait_collecting(0);
+      fork
+        core_reset_pulse(16);
+        watch_busy(est_updates, 1'b0, EST_CANCELLED, status, 160);
+      join
+      access_after_reset("core reset in AUTO", chain_reg(0, CH_STATUS));
+      wait_cycles(2 * DAC_LATENCY);
+      release_held(0);
+      irq_must |= (32'b1 << EV_EST_ERROR);
+      irq_may |= chain_events(0, 6'b010000);
+      watch_busy(est_updates + 1, 1'b0, 0, status);
+      auto_update(0, est_updates + 1);
+      reg_write(REG_EST_CTRL, 32'h0000_0000);
+      watch_busy(est_updates + 1, 1'b1, 0, status);
+      auto_update(0, est_updates + 1);
+      wait_update(code, status);
+      measured_last = status[15:8];
+      release_auto(0);
+      check_events("BUSY and SNAP_DATA");
+    endtask
+
     // TEST: RESETS
     static task automatic axi_reset_pulse(int cycles);
       @(negedge core_clk);
@@ -3230,6 +3367,7 @@ module iqc_tb;
       "lag": steps::test_lag();
       "lag_ramp": steps::test_lag_ramp(1'b0);
       "lag_image": steps::test_lag_ramp(1'b1);
+      "busy_snap": steps::test_busy_snap();
       "control": steps::test_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
