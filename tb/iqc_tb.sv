@@ -2869,6 +2869,10 @@ module iqc_tb;
       reg_write(REG_EST_CMD, 32'h1);
       watch_busy(est_updates + 1, 1'b0, 0, status);
       auto_update(0, est_updates + 1);
+
+      // SNAP_DATA beside the pairing reads of a capture
+      wait_capturing(0);
+      repeat (12) check_snap_read(0, 1'b0, 32'd0, outcomes);
       wait_collecting(0);
       fork
         core_reset_pulse(16);
