@@ -239,3 +239,15 @@ Third review: reset and crossing findings
        metric needs a change, which is an architecture change with its own
        review.
      - ``test=lag_ramp`` (passes), ``test=lag_image`` (fails, listed miss)
+   * - V8
+     - medium
+     - The interface left open whether BUSY stays high between AUTO updates,
+       and at which edge a SNAP_DATA read answers when a core reset is near.
+     - Settled in the interface from the RTL, which is sound. BUSY stays high
+       over every AUTO update boundary, a core reset included, and falls
+       only at the end of the last update. A SNAP_DATA read is judged at its
+       start edge and the four after it, and answers OKAY five edges after
+       its start, or SLVERR one edge after the first edge that sees the core
+       reset pending. No read hangs or takes a stale answer. No RTL change.
+     - ``test=busy_snap``, reads started in every cycle around the entry and
+       the end of minimum core resets

@@ -376,6 +376,16 @@ axi_clk edge, and EST_DONE or EST_ERROR is set in IRQ_STATUS at that edge too.
 A read of EST_STATUS that returns BUSY low therefore returns the final status
 of the update.
 
+With AUTO set, BUSY stays high from START to the end of the last update.
+At the end of each AUTO update CODE, MEASURED_BINS and UPDATES change and
+EST_DONE or EST_ERROR is set while BUSY stays high, and the next update
+starts without a gap. This holds when a core reset cancels an update with
+code 5 too, because the next update keeps BUSY high while it waits for the
+reset to end. Software in AUTO therefore follows UPDATES or the events, not
+BUSY. When AUTO is cleared, the update in progress, or one that waits for a
+core reset to end, runs to its end, and BUSY falls there with its status.
+STOP ends the run of updates at once with code 7, and BUSY falls.
+
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows a change of
 either register within one axi_clk cycle. The scaling of MIN_WEIGHT and
 COND_FRAC, and the use of MIN_PAIRS and MU_SHIFT, are given in "Estimator
@@ -787,16 +797,16 @@ out of reset with the state given above.
 Core register accesses around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave starts an access at the axi_clk edge after its address (for a
-write, its address and data) has been accepted, or later if the other
-access is still in progress. It judges a C register access at its start edge
-and at each of the three edges after it, and a SNAP_DATA read also at every
-edge until its data arrives. If ``RESET_STATUS[0]`` is set at any of these
-edges, the access answers SLVERR and has no effect. Otherwise it completes
-normally. A write then reaches the chain at the third edge after its start
-and takes effect before the core logic enters reset, and a read returns
-values from before the reset. No C access is therefore answered OKAY and then
-lost.
+The slave starts an access at the axi_clk edge after its address (for a write,
+its address and data) has been accepted, or later if the other access is still
+in progress. It judges a C register access at its start edge and at each of
+the three edges after it, and a SNAP_DATA read at its start edge and each of
+the four edges after it, because its data arrives at the fourth. If
+``RESET_STATUS[0]`` is set at any of these edges, the access answers SLVERR
+and has no effect. Otherwise it completes normally. A write then reaches the
+chain at the third edge after its start and takes effect before the core logic
+enters reset, and a read returns values from before the reset. No C access is
+therefore answered OKAY and then lost.
 
 The core logic enters reset ten core_clk cycles after its synchronizer
 asserts, so ``RESET_STATUS[0]`` is set at least two axi_clk cycles ahead of
@@ -816,16 +826,22 @@ second when it changes close to edge 1.
    * - Core logic in reset
      - from 7
    * - Last start of a C access that completes normally
-     - 0 or 1
+     - 0 or 1 (SNAP_DATA -1 or 0)
    * - Last OKAY response of a C register (write, read)
      - 6 or 7, 4 or 5
    * - First start of a C access that answers SLVERR
-     - 1 or 2
+     - 1 or 2 (SNAP_DATA 0 or 1)
 
-A C write that completes normally answers 6 edges after its start, and a read
-other than SNAP_DATA 4 edges after. A refused access answers 1 edge after its
-start when ``RESET_STATUS[0]`` is already set there, and otherwise 4 edges
-after its start (a SNAP_DATA read 1 edge after the edge that refused it).
+A C write that completes normally answers 6 edges after its start, a SNAP_DATA
+read 5 edges after it and any other read 4 edges after it. This holds whatever
+the ring writes, the capture's ring reads and FREEZE do. A refused access
+answers 1 edge after its start when ``RESET_STATUS[0]`` is already set there.
+Otherwise a refused write or read answers 4 edges after its start, and a
+refused SNAP_DATA read 1 edge after the first edge at which
+``RESET_STATUS[0]`` is set, so 2 to 5 edges after its start. The chain may
+still carry out a refused SNAP_DATA read before it enters reset. Its answer
+then reaches the slave while ``RESET_STATUS[0]`` is set and is dropped, so a
+later read never takes it.
 
 After ``core_rst_n`` rises, ``RESET_STATUS[0]`` is clear from edge 6 when the
 pin rises in the first core_clk cycle of an axi_clk cycle, and from edge 7
