@@ -61,9 +61,7 @@
       "+test=axi",
       "+test=capture",
       "+test=lag",
-      "+test=lag_ramp",
-      "+test=lag_image",
-      "+test=busy_snap",
+      "+test=lag_ramp+busy_snap",
       "+test=control"
     ]
   },

@@ -2858,7 +2858,10 @@ module iqc_tb;
 
       // BUSY through an AUTO update boundary, a core reset in the next update,
       // and the end of AUTO
+      // The true lag at D = 100 is 1 to 4 samples, varying with the capture's
+      // phase, so D = 102 keeps it inside the window.
       observe_chain(0, 100);
+      reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd102);
       capture_config(0, 2048, 16, 32'd200000);
       set_source(0, 1'b1);
       estimator_config(4, 1, 'h80);
@@ -3353,28 +3356,46 @@ module iqc_tb;
   end
 
   // TEST SELECTION
+  // A run may join several tests with "+", each started from a fresh bench
+  // and reset, so that the sign-off's limit on runs is kept.
   initial begin
-    test_name = "corners";
+    string names;
+    int first;
+    int errors_before;
+    longint outputs_before;
+    names = "corners";
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("test=%s", test_name));
-    steps::start_bench();
-    case (test_name)
-      "workload": steps::test_workload();
-      "corners": steps::test_corners();
-      "resets": steps::test_resets();
-      "reset_min": steps::test_reset_min();
-      "swap": steps::test_swap();
-      "sources": steps::test_sources();
-      "est_errors": steps::test_est_errors();
-      "axi": steps::test_axi();
-      "capture": steps::test_capture();
-      "lag": steps::test_lag();
-      "lag_ramp": steps::test_lag_ramp(1'b0);
-      "lag_image": steps::test_lag_ramp(1'b1);
-      "busy_snap": steps::test_busy_snap();
-      "control": steps::test_control();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    void'($value$plusargs("test=%s", names));
+    first = 0;
+    errors_before = 0;
+    outputs_before = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index < names.len() && names[index] != "+") continue;
+      test_name = names.substr(first, index - 1);
+      first = index + 1;
+      steps::start_bench();
+      error_count += errors_before;
+      checked_outputs += outputs_before;
+      case (test_name)
+        "workload": steps::test_workload();
+        "corners": steps::test_corners();
+        "resets": steps::test_resets();
+        "reset_min": steps::test_reset_min();
+        "swap": steps::test_swap();
+        "sources": steps::test_sources();
+        "est_errors": steps::test_est_errors();
+        "axi": steps::test_axi();
+        "capture": steps::test_capture();
+        "lag": steps::test_lag();
+        "lag_ramp": steps::test_lag_ramp(1'b0);
+        "lag_image": steps::test_lag_ramp(1'b1);
+        "busy_snap": steps::test_busy_snap();
+        "control": steps::test_control();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      errors_before = error_count;
+      outputs_before = checked_outputs;
+    end
     steps::finish_bench();
   end
 
