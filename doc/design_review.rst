@@ -238,7 +238,9 @@ Third review: reset and crossing findings
        than the envelope changes between samples. Open: the magnitude
        metric needs a change, which is an architecture change with its own
        review.
-     - ``test=lag_ramp`` (passes), ``test=lag_image`` (fails, listed miss)
+     - ``test=lag_ramp`` (passes, in the run ``test=lag_ramp+busy_snap``),
+       ``test=lag_image`` (fails, listed miss; kept out of the sign-off's
+       runs, because a failing run stops the mutant and gate-level checks)
    * - V8
      - medium
      - The interface left open whether BUSY stays high between AUTO updates,
@@ -249,5 +251,6 @@ Third review: reset and crossing findings
        start edge and the four after it, and answers OKAY five edges after
        its start, or SLVERR one edge after the first edge that sees the core
        reset pending. No read hangs or takes a stale answer. No RTL change.
-     - ``test=busy_snap``, reads started in every cycle around the entry and
-       the end of minimum core resets
+     - ``test=busy_snap`` (in the run ``test=lag_ramp+busy_snap``), with
+       reads started in every cycle around the entry and the end of minimum
+       core resets
