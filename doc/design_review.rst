@@ -230,8 +230,9 @@ Third review: reset and crossing findings
        samples off, with LAG_NONE clear.
      - Not a fault of the RTL: in every capture of both tests LAG and
        LAG_NONE equal what the window rules give for the samples sent. The
-       case seen is a true lag outside the window (+5 gives LAG +3 with
-       LAG_NONE clear), and "Capture, pairing and binning" now says what the
+       case seen matches a true lag outside the window: without an image the
+       sawtooth gives every true lag of -3 to +3, and +5 gives LAG +3 with
+       LAG_NONE clear. "Capture, pairing and binning" now says what the
        status shows then. With the modelled image of -29 to -32 dBc the
        rules themselves miss true lags of -4 to +4 on the sawtooth (3 of 18
        captures), because the image moves the feedback magnitude by more
