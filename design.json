@@ -60,9 +60,9 @@
       "+test=est_errors",
       "+test=axi",
       "+test=capture",
-      "+test=lag",
-      "+test=lag_ramp+busy_snap",
-      "+test=control"
+      "+test=lag+lag_ramp",
+      "+test=control+busy_snap",
+      "+test=release_edge"
     ]
   },
   "spec": "doc/spec.rst",
