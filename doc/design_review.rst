@@ -239,7 +239,7 @@ Third review: reset and crossing findings
        than the envelope changes between samples. Open: the magnitude
        metric needs a change, which is an architecture change with its own
        review.
-     - ``test=lag_ramp`` (passes, in the run ``test=lag_ramp+busy_snap``),
+     - ``test=lag_ramp`` (passes, in the run ``test=lag+lag_ramp``),
        ``test=lag_image`` (fails, listed miss; kept out of the sign-off's
        runs, because a failing run stops the mutant and gate-level checks)
    * - V8
@@ -252,6 +252,6 @@ Third review: reset and crossing findings
        start edge and the four after it, and answers OKAY five edges after
        its start, or SLVERR one edge after the first edge that sees the core
        reset pending. No read hangs or takes a stale answer. No RTL change.
-     - ``test=busy_snap`` (in the run ``test=lag_ramp+busy_snap``), with
+     - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
        reads started in every cycle around the entry and the end of minimum
        core resets
