@@ -60,8 +60,8 @@
       "+test=est_errors",
       "+test=axi",
       "+test=capture",
-      "+test=lag",
-      "+test=control",
+      "+test=lag+lag_ramp",
+      "+test=control+busy_snap",
       "+test=release_edge"
     ]
   },
