@@ -212,26 +212,22 @@ module iqc_tb;
   longint core_rise [$];
   longint check_from_cycle;                    // no output is judged before the first reset has acted
 
-  localparam int RESET_ENTER_EARLY = 12;       // core edge 13 or 14 after the pin falls
-  localparam int RESET_ENTER_LATE = 15;
-  localparam int RESET_LEAVE_EARLY = 3;        // released after three to four edges
-  localparam int RESET_LEAVE_LATE = 7;
+  localparam int RESET_FIRST_EDGE = 14;        // first core edge that clears the logic, counted from the fall
+  localparam int RESET_LAST_EDGE = 5;          // last one, counted from the rise
+  localparam int INDEX_ORIGIN_EDGE = 6;        // edge that takes sample n = 0, counted from the rise
 
-  // 0 normal, 1 may be in reset, 2 in reset
-  function automatic int core_path_state(longint first, longint last);
-    int state;
+  // A sample is lost when one of the edges on its way meets the core reset.
+  // A pulse too short to pass the lead leaves an empty range.
+  function automatic bit core_path_reset(longint first, longint last);
     longint rise;
-    state = 0;
     for (int index = 0; index < core_fall.size(); index++) begin
       rise = index < core_rise.size() ? core_rise[index] : 64'h3FFF_FFFF_FFFF_FFFF;
-      if (last >= core_fall[index] + RESET_ENTER_LATE && first <= rise + RESET_LEAVE_EARLY) begin
-        return 2;
-      end
-      if (last >= core_fall[index] + RESET_ENTER_EARLY && first <= rise + RESET_LEAVE_LATE) begin
-        state = 1;
+      if (last >= core_fall[index] + RESET_FIRST_EDGE && first <= rise + RESET_LAST_EDGE
+          && core_fall[index] + RESET_FIRST_EDGE <= rise + RESET_LAST_EDGE) begin
+        return 1'b1;
       end
     end
-    return state;
+    return 1'b0;
   endfunction
 
   // FRONT-END SOURCES
@@ -390,21 +386,20 @@ module iqc_tb;
 
   function automatic void check_envelope(int chain, longint cycle, bit valid, logic [11:0] level);
     longint edge_number;
-    int state;
+    bit in_reset;
     int expected_level;
     logic [32:0] dac;
     edge_number = cycle - (ENV_LATENCY - 1);
     if (edge_number < check_from_cycle) return;
-    state = core_path_state(edge_number, cycle);
+    in_reset = core_path_reset(edge_number, cycle);
     expected_output(chain, edge_number, '0, expected_level, dac);
-    if (state == 2 || !dac[32]) begin
+    if (in_reset || !dac[32]) begin
       if (valid !== 1'b0 || level !== 12'b0) begin
         fail($sformatf("chain %0d envelope: expected zero with valid low, seen valid %b level %0d",
                        chain, valid, level));
       end
       return;
     end
-    if (state == 1 && valid === 1'b0 && level === 12'b0) return;
     if (valid !== 1'b1 || level !== 12'(expected_level)) begin
       fail($sformatf("chain %0d envelope of sample (%0d, %0d) at edge %0d: expected %0d, seen valid %b level %0d",
                      chain, sext16(reference(chain, edge_number) >> 0), sext16(reference(chain, edge_number) >> 16),
@@ -414,7 +409,7 @@ module iqc_tb;
 
   function automatic void check_dac(int chain, longint cycle, logic [32:0] seen);
     longint edge_number;
-    int state;
+    bit in_reset;
     int level;
     logic [32:0] with_old;
     logic [32:0] with_new;
@@ -423,8 +418,8 @@ module iqc_tb;
     edge_number = cycle - (DAC_LATENCY - 1);
     if (edge_number < check_from_cycle) return;
     checked_outputs++;
-    state = core_path_state(edge_number, cycle);
-    if (state == 2) begin
+    in_reset = core_path_reset(edge_number, cycle);
+    if (in_reset) begin
       sb_bank[chain] = '0;
       sb_pending[chain] = 1'b0;
       if (seen !== 33'b0) begin
@@ -453,7 +448,6 @@ module iqc_tb;
       end
     end
     if (old_match || new_match) return;
-    if (state == 1 && seen === 33'b0) return;
     fail($sformatf("chain %0d DAC of sample (%0d, %0d) valid %b at edge %0d: expected (%0d, %0d) valid %b, seen (%0d, %0d) valid %b",
                    chain, sext16(reference(chain, edge_number) >> 0), sext16(reference(chain, edge_number) >> 16),
                    reference(chain, edge_number) >> 32 & 1, edge_number,
@@ -1098,9 +1092,10 @@ module iqc_tb;
       if (index_origin < 0) begin
         index_origin = sb_first_new[chain] - longint'(index);
         if (sb_last_old[chain] + 1 != sb_first_new[chain]) index_origin = -1;
-        else if (core_rise.size() > 0 && (index_origin < core_rise[core_rise.size() - 1] + 3 || index_origin > core_rise[core_rise.size() - 1] + 6)) begin
-          fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, but the core reset was released after edge %0d",
-                         chain, index, index_origin, core_rise[core_rise.size() - 1]));
+        else if (core_rise.size() > 0 && index_origin != core_rise[core_rise.size() - 1] + INDEX_ORIGIN_EDGE) begin
+          fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, expected edge %0d after the rise at %0d",
+                         chain, index, index_origin, core_rise[core_rise.size() - 1] + INDEX_ORIGIN_EDGE,
+                         core_rise[core_rise.size() - 1]));
         end
         return;
       end
