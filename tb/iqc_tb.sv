@@ -217,13 +217,15 @@ module iqc_tb;
   localparam int INDEX_ORIGIN_EDGE = 6;        // edge that takes sample n = 0, counted from the rise
 
   // A sample is lost when one of the edges on its way meets the core reset.
-  // A pulse too short to pass the lead leaves an empty range.
+  // A pulse too short to pass the lead leaves an empty range. The search
+  // runs from the newest pulse and stops at the first that ended before the
+  // sample, because the reset tests give several hundred.
   function automatic bit core_path_reset(longint first, longint last);
     longint rise;
-    for (int index = 0; index < core_fall.size(); index++) begin
+    for (int index = core_fall.size() - 1; index >= 0; index--) begin
       rise = index < core_rise.size() ? core_rise[index] : 64'h3FFF_FFFF_FFFF_FFFF;
-      if (last >= core_fall[index] + RESET_FIRST_EDGE && first <= rise + RESET_LAST_EDGE
-          && core_fall[index] + RESET_FIRST_EDGE <= rise + RESET_LAST_EDGE) begin
+      if (first > rise + RESET_LAST_EDGE) break;
+      if (last >= core_fall[index] + RESET_FIRST_EDGE && core_fall[index] + RESET_FIRST_EDGE <= rise + RESET_LAST_EDGE) begin
         return 1'b1;
       end
     end
@@ -633,6 +635,10 @@ module iqc_tb;
   bit          read_request;
   // Origin of the reference index: capture edge of sample n = 0, or -1.
   longint index_origin;
+  // Last AXI reset: edge 0 of its fall and rise, and a fall in the second core cycle of its axi cycle
+  longint axi_fall_edge;
+  longint axi_rise_edge;
+  bit     axi_fall_late;
   // ESTIMATOR AND CAPTURE HELPERS
   int est_updates;
   int est_code;
@@ -1106,15 +1112,56 @@ module iqc_tb;
       end
     endtask
 
+    // RESET PHASES
+    // Phases are drawn from +seed=N, or from a seed drawn here, and the seed
+    // is printed so that a failing draw can be run again.
+    static function automatic void seed_resets();
+      int unsigned seed;
+      if (!$value$plusargs("seed=%d", seed)) seed = $urandom;
+      note($sformatf("reset phases from +seed=%0d", seed));
+      void'($urandom(seed));
+    endfunction
+
+    // A point of a core cycle, away from both of its edges
+    static function automatic real random_fraction();
+      return 0.05 + 0.9 * (real'($urandom % 1000) + 0.5) / 1000.0;
+    endfunction
+
+    // A point of the axi_clk cycle in core periods
+    static function automatic real random_phase();
+      return real'($urandom % 2) + random_fraction();
+    endfunction
+
+    static task automatic wait_phase(real phase);
+      @(posedge axi_clk);
+      #(phase * core_period);
+    endtask
+
+    // Time from a pin change at phase to one at rise_phase (random if
+    // negative), both counted from an axi_clk rising edge, at least the
+    // given number of core periods later
+    static function automatic real pulse_time(int cycles, real phase, real rise_phase);
+      real length;
+      if (rise_phase < 0.0) rise_phase = random_phase();
+      length = rise_phase - phase;
+      while (length < real'(cycles)) length += 2.0;
+      return length * core_period;
+    endfunction
+
     // RESETS
-    static task automatic core_reset_pulse(int cycles);
-      @(negedge core_clk);
+    // Without a phase a pin changes at a core falling edge. With one, it
+    // falls that many core periods after the next axi_clk rising edge and
+    // rises at least the given length later.
+    static task automatic core_reset_pulse(int cycles, real phase = -1.0, real rise_phase = -1.0);
+      if (phase < 0.0) @(negedge core_clk);
+      else wait_phase(phase);
       core_rst_n = 1'b0;
       -> drive_pins;
       core_fall.push_back(core_cycle);
       core_fall_axi.push_back(axi_cycle);
       if (verbose) note("core_rst_n falls");
-      repeat (cycles) @(negedge core_clk);
+      if (phase < 0.0) repeat (cycles) @(negedge core_clk);
+      else #(pulse_time(cycles, phase, rise_phase));
       core_rst_n = 1'b1;
       -> drive_pins;
       core_rise.push_back(core_cycle);
@@ -2893,8 +2940,9 @@ module iqc_tb;
     endtask
 
     // TEST: RESETS
-    static task automatic axi_reset_pulse(int cycles);
-      @(negedge core_clk);
+    static task automatic axi_reset_pulse(int cycles, real phase = -1.0);
+      if (phase < 0.0) @(negedge core_clk);
+      else wait_phase(phase);
       axi_rst_n = 1'b0;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
@@ -2902,9 +2950,13 @@ module iqc_tb;
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
       -> drive_pins;
-      repeat (2 * cycles) @(negedge core_clk);
+      axi_fall_edge = axi_cycle;
+      axi_fall_late = axi_clk === 1'b0;
+      if (phase < 0.0) repeat (2 * cycles) @(negedge core_clk);
+      else #(pulse_time(2 * cycles, phase, -1.0));
       axi_rst_n = 1'b1;
       -> drive_pins;
+      axi_rise_edge = axi_cycle;
       axi_registers_reset();
       est_updates = 0;
       measured_last = '0;
@@ -2917,8 +2969,10 @@ module iqc_tb;
       end
     endtask
 
-    static task automatic fb_reset_pulse(real length_ns);
-      @(negedge fb_clk);
+    // Without a delay the pin falls at an fb_clk falling edge.
+    static task automatic fb_reset_pulse(real length_ns, real delay_ns = -1.0);
+      if (delay_ns < 0.0) @(negedge fb_clk);
+      else #(delay_ns);
       fb_rst_n = 1'b0;
       -> drive_pins;
       #(length_ns);
@@ -2963,14 +3017,71 @@ module iqc_tb;
       if (response !== RESP_OKAY) fail($sformatf("%s: 0x%03h never answered OKAY", what, address));
     endtask
 
+    // The handshake outputs follow the AXI logic's own reset exactly. The
+    // ready outputs are low from axi edge 4 after the fall to edge 3 after
+    // the rise, and BVALID and RVALID, which are registers, one edge later.
+    static task automatic check_ready_in_reset();
+      longint fall_edge;
+      longint next_edge;
+      bit rising;
+      bit ready_low;
+      bit valid_low;
+      wait (axi_rst_n === 1'b0);
+      fall_edge = axi_cycle;
+      forever begin
+        axi_sample_point();
+        next_edge = axi_cycle + 1;
+        rising = axi_rst_n === 1'b1;
+        ready_low = next_edge >= fall_edge + 4 && (!rising || next_edge <= axi_rise_edge + 3);
+        valid_low = next_edge >= fall_edge + 5 && (!rising || next_edge <= axi_rise_edge + 4);
+        if (ready_low && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+          fail($sformatf("AXI ready outputs not low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (valid_low && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+          fail($sformatf("BVALID or RVALID not low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (!ready_low && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)) begin
+          fail($sformatf("AWREADY or WREADY low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (rising && next_edge == axi_rise_edge + 4) break;
+      end
+    endtask
+
+    // At D = 100 the observation path of this bench gives lags of 0 to 4,
+    // mostly 2, because the start phase of a capture moves its offset by a
+    // few samples. The reset tests program D two higher, so that no capture
+    // at a random phase meets the edge of the search window.
+    static task automatic centre_loop_delay(int chain);
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd102);
+    endtask
+
+    // Feedback equal to the DAC output, so that with a zero active bank
+    // every fit is zero and an estimator load writes zeros
+    static task automatic observe_plain(int chain);
+      observe[chain] = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        image_re[chain][k] = 0.0;
+        image_im[chain][k] = 0.0;
+      end
+      gain_re[chain] = 1.0;
+      gain_im[chain] = 0.0;
+      observe_delay[chain] = 100 - FEEDBACK_PATH;
+      centre_loop_delay(chain);
+    endtask
+
     static task automatic test_resets();
       int code;
       logic [31:0] status;
       logic [31:0] value;
       logic [1:0] response;
+      seed_resets();
       for (int chain = 0; chain < 2; chain++) begin
         traffic(chain, SOURCE_DISK);
         observe_chain(chain, 100);
+        centre_loop_delay(chain);
         capture_config(chain, 2048, 2, 32'd200000);
       end
       estimator_config(8, 2, 'h80);
@@ -2983,7 +3094,7 @@ module iqc_tb;
       wait_collecting(0);
       // Long enough for the feedback of both chains to fill their FIFOs, were
       // the write sides not held in reset with the core.
-      core_reset_pulse(300);
+      core_reset_pulse(300, random_phase());
       access_after_reset("core reset", chain_reg(1, CH_ACTIVE));
       wait_update(code, status);
       conclude_update(0, code, status);
@@ -3003,16 +3114,8 @@ module iqc_tb;
       s_axi_arvalid = 1'b1;
       -> drive_pins;
       fork
-        axi_reset_pulse(8);
-        begin
-          repeat (4) axi_sample_point();
-          repeat (4) begin
-            axi_sample_point();
-            if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
-              fail("AXI handshake outputs not low while the AXI logic is in reset");
-            end
-          end
-        end
+        axi_reset_pulse(8, random_phase());
+        check_ready_in_reset();
       join
       reg_read(REG_ID, value);
       reg_read(REG_EST_STATUS, value);
@@ -3023,14 +3126,16 @@ module iqc_tb;
       check_reset_state("AXI reset", 1'b0);
 
       // feedback reset alone in mid-capture
-      reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd100);
+      observe_chain(0, 100);
+      centre_loop_delay(0);
       capture_config(0, 2048, 2, 32'd200000);
       set_source(0, 1'b1);
       start_update(0, 0);
       wait_capturing(0);
       fork
-        fb_reset_pulse(8 * fb_period);
+        fb_reset_pulse(8 * fb_period, random_fraction() * fb_period);
         begin
+          wait (fb_rst_n === 1'b0);
           wait_cycles(8);
           reg_read_quiet(REG_RESET_STATUS, value, response);
           if (value[1] !== 1'b1) fail("RESET_STATUS[1] low during the feedback reset");
@@ -3052,15 +3157,15 @@ module iqc_tb;
       fork
         begin
           wait_cycles(int'($urandom % 4));
-          core_reset_pulse(16 + int'($urandom % 20));
+          core_reset_pulse(16 + int'($urandom % 20), random_phase());
         end
         begin
           wait_cycles(int'($urandom % 4));
-          axi_reset_pulse(4 + int'($urandom % 10));
+          axi_reset_pulse(4 + int'($urandom % 10), random_phase());
         end
         begin
           wait_cycles(int'($urandom % 4));
-          fb_reset_pulse((4 + ($urandom % 10)) * fb_period);
+          fb_reset_pulse((4 + ($urandom % 10)) * fb_period, random_fraction() * fb_period);
         end
       join
       for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
@@ -3069,78 +3174,198 @@ module iqc_tb;
       check_reset_state("all resets", 1'b1);
     endtask
 
+    // A C access of the given kind: 0 CMD.SWAP and 1 a shadow write on chain
+    // 0, 2 a coefficient read and 3 a SNAP_DATA read on chain 1. Returns the
+    // start edge, or -1 where it is not known exactly.
+    static task automatic core_access(int kind, output longint start);
+      logic [31:0] value;
+      case (kind)
+        0: reg_write(chain_reg(0, CH_CMD), 32'h1);
+        1: reg_write(chain_reg(0, CH_SHADOW + 4 * int'($urandom % (2 * (order + 1)))), 32'(sext18(18'($urandom))));
+        2: reg_read(chain_reg(1, CH_ACTIVE + 4 * int'($urandom % (2 * (order + 1)))), value);
+        default: reg_read(chain_reg(1, CH_SNAP_DATA), value);
+      endcase
+      if (kind < 2) start = write_overlap ? -1 : write_accepted + 1;
+      else start = kind == 2 && !read_overlap ? read_accepted + 1 : -1;
+    endtask
+
+    // The three resets together at their minimum length, each at its own
+    // random phase and offset, from a random state: traffic of a random kind
+    // and density, feedback flowing on both chains, an update in progress on
+    // one of them, software loading the other, and a C write in flight. The
+    // estimator's chain has a zero active bank and plain feedback, so a swap
+    // that the update may reach changes nothing at the DAC.
+    static task automatic resets_from_random_state(int round);
+      int chain;
+      int other;
+      int unsigned address;
+      bank_t bank;
+      bit predicted_swap;
+      chain = int'($urandom % 2);
+      other = 1 - chain;
+      for (int c = 0; c < 2; c++) begin
+        traffic(c, SOURCE_RANDOM + int'($urandom % 3));
+        valid_percent[c] = 50 + int'($urandom % 51);
+      end
+      if (bank_model[chain].active !== bank_t'(0)) software_swap(chain, '0);
+      observe_plain(chain);
+      observe_chain(other, 100);
+      centre_loop_delay(other);
+      capture_config(chain, 1536 + int'($urandom % 2561), 2, 32'd200000);
+      estimator_config(4, 1 + int'($urandom % 4), 'h80);
+      set_source(chain, 1'b1);
+      start_update(chain, 0, $urandom % 2, $urandom % 2);
+      bank = random_bank(1);
+      for (int k = 0; k <= order; k++) begin
+        if ($urandom % 4 != 0) reg_write(chain_reg(other, CH_SHADOW + 8 * k), 32'(sext18(bank.re[k])));
+        if ($urandom % 4 != 0) reg_write(chain_reg(other, CH_SHADOW + 8 * k + 4), 32'(sext18(bank.im[k])));
+      end
+      wait_cycles(int'($urandom % 3000));
+
+      address = $urandom % 2 ? chain_reg(other, CH_CMD) : chain_reg(other, CH_SHADOW + 4 * int'($urandom % (2 * (order + 1))));
+      predicted_swap = (address & 'hFC) == CH_CMD && bank_model[other].complete()
+                       && bank_model[other].shadow !== bank_model[other].active;
+      if (predicted_swap) begin
+        sb_next[other] = bank_model[other].shadow;
+        sb_pending[other] = 1'b1;
+        sb_pending_valid[other] = 0;
+        sb_last_old[other] = -1;
+        sb_first_new[other] = -1;
+      end
+      axi_drive_point();
+      s_axi_awaddr = 12'(address);
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = (address & 'hFC) == CH_CMD ? 32'h1 : $urandom;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      -> drive_pins;
+      fork
+        begin
+          wait_cycles(int'($urandom % 4));
+          core_reset_pulse(16, random_phase());
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          axi_reset_pulse(4, random_phase());
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          fb_reset_pulse(4 * fb_period, random_fraction() * fb_period);
+        end
+      join
+      for (int c = 0; c < 2; c++) bank_model[c].core_reset(1'b0);
+      wait_cycles(30);
+      check_reset_state($sformatf("minimum resets together, round %0d", round), 1'b1);
+    endtask
+
     // TEST: MINIMUM RESETS
     static task automatic test_reset_min();
       int code;
       logic [31:0] status;
       logic [31:0] value;
-      bank_t bank;
+      longint start;
+      int edge_number;
+      int boundary;
+      int late;
+      int hits [2][2][2];                      // fall or rise, early or late, before or at the boundary
+      seed_resets();
       for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
       software_swap(0, random_bank(1));
 
-      // each reset alone, and all together, at the minimum length
-      core_reset_pulse(16);
+      // each reset alone at the minimum length
+      core_reset_pulse(16, random_phase());
       access_after_reset("minimum core reset", chain_reg(0, CH_ACTIVE));
+      software_swap(1, random_bank(1));
       reg_write(chain_reg(1, CH_LOOP_DELAY), 32'd333);
       reg_write(REG_EST_CFG, 32'h0011_0203);
-      axi_reset_pulse(4);
+      axi_reset_pulse(4, random_phase());
       reg_read(REG_EST_CFG, value);
       reg_read(chain_reg(1, CH_LOOP_DELAY), value);
-      fb_reset_pulse(4 * fb_period);
+      fb_reset_pulse(4 * fb_period, random_fraction() * fb_period);
       wait_cycles(30);
       reg_read(REG_RESET_STATUS, value);
-      fork
-        core_reset_pulse(16);
-        axi_reset_pulse(4);
-        fb_reset_pulse(4 * fb_period);
-      join
-      for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
-      wait_cycles(30);
-      check_reset_state("minimum resets together", 1'b1);
 
-      // a swap or a read in every cycle around the assertion of a core reset
+      // all together at the minimum length, from a random state
+      for (int round = 0; round < 4; round++) resets_from_random_state(round);
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+
+      // A C access of each kind in every core cycle around the assertion of
+      // a core reset, with the pin falling at a random point of either core
+      // cycle of the axi cycle
+      for (int pin = 0; pin < 2; pin++) begin
+        for (int half = 0; half < 2; half++) hits[pin][half] = '{0, 0};
+      end
       for (int offset = -6; offset <= 16; offset++) begin
-        bank = random_bank(1);
-        load_shadow(0, bank);
-        wait_cycles(30);
-        fork
-          begin
-            wait_cycles(offset < 0 ? 0 : offset);
-            core_reset_pulse(16);
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (kind == 0) begin
+              load_shadow(0, random_bank(1));
+              wait_cycles(30);
+            end
+            fork
+              begin
+                wait_cycles(offset < 0 ? 0 : offset);
+                core_reset_pulse(16, real'(half) + random_fraction());
+              end
+              begin
+                wait_cycles(offset < 0 ? -offset : 0);
+                core_access(kind, start);
+              end
+            join
+            if (start >= 0) begin
+              edge_number = int'(start - core_fall_axi[core_fall_axi.size() - 1]);
+              late = int'(core_fall[core_fall.size() - 1] % 2);
+              if (edge_number == 0 || edge_number == 1) hits[0][late][edge_number] += 1;
+            end
+            wait_cycles(40);
+            clear_events();
           end
-          begin
-            wait_cycles(offset < 0 ? -offset : 0);
-            if (offset % 2 == 0) reg_write(chain_reg(0, CH_CMD), 32'h1);
-            else if (offset % 4 == 1) reg_read(chain_reg(1, CH_ACTIVE + 4), value);
-            else reg_read(chain_reg(1, CH_SNAP_DATA), value);
-          end
-        join
-        wait_cycles(40);
-        clear_events();
+        end
       end
 
-      // a shadow write or a read in every cycle around the release
+      // the same around the release, with the pin rising at a random point
+      // of either core cycle
       for (int offset = -4; offset <= 16; offset++) begin
-        fork
-          core_reset_pulse(16);
-          begin
-            wait_cycles(16 + offset);
-            if (offset % 2 == 0) reg_write(chain_reg(0, CH_SHADOW), 32'(offset * 77 + 5));
-            else reg_read(chain_reg(0, CH_SHADOW), value);
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int half = 0; half < 2; half++) begin
+            fork
+              core_reset_pulse(16, random_phase(), real'(half) + random_fraction());
+              begin
+                wait_cycles(16 + offset);
+                core_access(kind, start);
+              end
+            join
+            if (start >= 0) begin
+              late = int'(core_rise_late[core_rise_late.size() - 1]);
+              boundary = late ? 7 : 6;
+              edge_number = int'(start - core_rise_axi[core_rise_axi.size() - 1]);
+              if (edge_number == boundary - 1 || edge_number == boundary) hits[1][late][edge_number - boundary + 1] += 1;
+            end
+            wait_cycles(20);
+            reg_read(chain_reg(0, CH_SHADOW), value);
+            reg_read(chain_reg(0, CH_STATUS), value);
+            clear_events();
           end
-        join
-        wait_cycles(20);
-        reg_read(chain_reg(0, CH_SHADOW), value);
-        reg_read(chain_reg(0, CH_STATUS), value);
+        end
+      end
+      for (int pin = 0; pin < 2; pin++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int side = 0; side < 2; side++) begin
+            if (hits[pin][half][side] == 0) begin
+              fail($sformatf("no C access started %s the %s edge of a core reset %s in the %s core cycle", side ? "at" : "just before",
+                             pin ? "first normal" : "first refused", pin ? "release" : "assertion", half ? "second" : "first"));
+            end
+          end
+        end
       end
 
-      // a feedback reset in each cycle of a word's way to the core, then a capture
-      for (int offset = 0; offset < 8; offset++) begin
-        #(offset * fb_period / 4.0);
-        fb_reset_pulse(4 * fb_period);
+      // a feedback reset at random points of a word's way to the core, then a capture
+      for (int round = 0; round < 8; round++) begin
+        fb_reset_pulse(4 * fb_period, (real'(round) + random_fraction()) * fb_period / 8.0);
         wait_cycles(int'($urandom % 7));
       end
       observe_chain(0, 100);
+      centre_loop_delay(0);
       capture_config(0, 2048, 2, 32'd200000);
       estimator_config(8, 2, 'h80);
       set_source(0, 1'b1);
