@@ -639,6 +639,8 @@ module iqc_tb;
   longint axi_fall_edge;
   longint axi_rise_edge;
   bit     axi_fall_late;
+  int     write_landed [2][2];                 // writes taken or lost by an AXI reset, early or late fall
+  int     load_cut [9];                        // estimator loads cut by an AXI reset, by parts loaded
   // ESTIMATOR AND CAPTURE HELPERS
   int est_updates;
   int est_code;
@@ -3050,6 +3052,106 @@ module iqc_tb;
       end
     endtask
 
+    // A shadow write or CMD.SWAP is accepted at the first axi edge after the
+    // call, and axi_rst_n falls lead edges later at a random point of the
+    // cycle. The write must take effect exactly when its request reaches the
+    // chain, three edges after its start, no later than axi edge 1 after the
+    // fall, or edge 2 when the pin falls in the second core cycle.
+    static task automatic axi_reset_across_write(int chain, bit swap, int lead, int half);
+      int unsigned address;
+      logic [31:0] data;
+      logic [31:0] value;
+      int part;
+      longint start;
+      bit accepted;
+      bit answered;
+      bit landed;
+      bit predicted_swap;
+      logic [1:0] response;
+      part = int'($urandom % (2 * (order + 1)));
+      address = swap ? chain_reg(chain, CH_CMD) : chain_reg(chain, CH_SHADOW + 4 * part);
+      data = 32'h1;
+      if (!swap) begin
+        do data = 32'(sext18(18'($urandom)));
+        while (data[17:0] == bank_part(bank_model[chain].shadow, part / 2, part % 2));
+      end
+      predicted_swap = swap && !bank_model[chain].src_effective && bank_model[chain].complete()
+                       && bank_model[chain].shadow !== bank_model[chain].active;
+      if (predicted_swap) begin
+        sb_next[chain] = bank_model[chain].shadow;
+        sb_pending[chain] = 1'b1;
+        sb_pending_valid[chain] = 0;
+        sb_last_old[chain] = -1;
+        sb_first_new[chain] = -1;
+      end
+      accepted = 1'b0;
+      answered = 1'b0;
+      start = -1;
+      response = 2'bxx;
+      axi_drive_point();
+      s_axi_awaddr = 12'(address);
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      -> drive_pins;
+      fork
+        begin
+          repeat (lead - 1) @(posedge axi_clk);
+          axi_reset_pulse(4 + int'($urandom % 4), real'(half) + random_fraction());
+        end
+        begin
+          while (axi_rst_n === 1'b1) begin
+            axi_sample_point();
+            if (axi_rst_n !== 1'b1) break;
+            if (!accepted && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+              accepted = 1'b1;
+              start = axi_cycle + 2;
+            end
+            if (!answered && s_axi_bvalid === 1'b1) begin
+              answered = 1'b1;
+              response = s_axi_bresp;
+            end
+            axi_drive_point();
+            if (axi_rst_n !== 1'b1) break;
+            s_axi_awvalid = !accepted;
+            s_axi_wvalid = !accepted;
+            s_axi_bready = !answered;
+            -> drive_pins;
+          end
+        end
+      join
+
+      landed = accepted && start + 3 <= axi_fall_edge + (axi_fall_late ? 2 : 1);
+      if (verbose) note($sformatf("%s started at axi edge %0d, AXI reset after edge %0d (%s): %s", swap ? "swap" : "shadow write",
+                                  start, axi_fall_edge, axi_fall_late ? "late" : "early", landed ? "taken" : "lost"));
+      if (answered && !landed) fail($sformatf("write to 0x%03h answered before an AXI reset that should have lost it", address));
+      if (answered && response !== RESP_OKAY) fail($sformatf("write to 0x%03h answered %b before an AXI reset", address, response));
+      if (landed) begin
+        if (swap) void'(bank_model[chain].software_swap());
+        else void'(bank_model[chain].software_write(part / 2, part % 2, data, 4'hF));
+      end
+      wait_cycles(2 * DAC_LATENCY + 4);
+      if (predicted_swap) begin
+        if (landed && sb_first_new[chain] < 0) begin
+          fail($sformatf("chain %0d: swap started at axi edge %0d, before the AXI reset at %0d, never reached the DAC", chain,
+                         start, axi_fall_edge));
+        end
+        if (!landed && sb_first_new[chain] >= 0) begin
+          fail($sformatf("chain %0d: swap started at axi edge %0d was lost by the AXI reset at %0d, but the DAC switched at edge %0d",
+                         chain, start, axi_fall_edge, sb_first_new[chain]));
+        end
+        sb_pending[chain] = 1'b0;
+      end
+      reg_read(chain_reg(chain, CH_SHADOW + 4 * part), value);
+      reg_read(chain_reg(chain, CH_ACTIVE + 4 * part), value);
+      reg_read(chain_reg(chain, CH_STATUS), value);
+      check_events("AXI reset across a write");
+      if (landed && predicted_swap) check_swap_index(chain);
+      write_landed[landed][axi_fall_late]++;
+    endtask
+
     // At D = 100 the observation path of this bench gives lags of 0 to 4,
     // mostly 2, because the start phase of a capture moves its offset by a
     // few samples. The reset tests program D two higher, so that no capture
@@ -3072,8 +3174,61 @@ module iqc_tb;
       centre_loop_delay(chain);
     endtask
 
+    // An estimator load of zeros over a nonzero software bank, cut by an
+    // AXI reset the given number of axi cycles after the first part is read
+    // back as loaded. The parts loaded must be the first ones in write
+    // order, each whole, nothing may be swapped, and a software swap must
+    // then be refused.
+    static task automatic axi_reset_across_load(int chain, int delay);
+      bank_t previous;
+      bank_t shadow;
+      bank_t active;
+      logic [31:0] value;
+      logic [1:0] response;
+      int tries;
+      int loaded;
+      centre_loop_delay(chain);
+      capture_config(chain, 2048, 2, 32'd200000);
+      estimator_config(4, 1, 'h80);
+      previous = random_bank(1);
+      for (int part = 0; part < 2 * (order + 1); part++) begin
+        if (bank_part(previous, part / 2, part % 2) == 18'b0) previous = bank_set(previous, part / 2, part % 2, 18'h1);
+      end
+      load_shadow(chain, previous);
+      set_source(chain, 1'b1);
+      start_update(chain, 0);
+      tries = 0;
+      do begin
+        reg_read_quiet(chain_reg(chain, CH_SHADOW), value, response);
+        tries++;
+      end while (value !== 32'b0 && tries < 3000);
+      if (value !== 32'b0) fail($sformatf("chain %0d: the estimator never loaded the shadow bank", chain));
+      repeat (delay) @(posedge axi_clk);
+      axi_reset_pulse(4 + int'($urandom % 4), random_phase());
+
+      read_bank(chain, CH_SHADOW, shadow);
+      read_bank(chain, CH_ACTIVE, active);
+      loaded = 0;
+      while (loaded < 2 * (order + 1) && bank_part(shadow, loaded / 2, loaded % 2) == 18'b0) loaded++;
+      for (int part = loaded; part < 2 * (order + 1); part++) begin
+        if (bank_part(shadow, part / 2, part % 2) !== bank_part(previous, part / 2, part % 2)) begin
+          fail($sformatf("chain %0d: after a load cut by an AXI reset, shadow part %0d is 0x%05h, neither zero nor the software value 0x%05h (%0d parts loaded)",
+                         chain, part, bank_part(shadow, part / 2, part % 2), bank_part(previous, part / 2, part % 2), loaded));
+        end
+      end
+      if (active !== bank_model[chain].active) fail($sformatf("chain %0d: a load cut by an AXI reset changed the active bank", chain));
+      bank_model[chain].shadow = shadow;
+      complete_known[chain] = 1'b1;
+      reg_read(chain_reg(chain, CH_STATUS), value);
+      reg_write(chain_reg(chain, CH_CMD), 32'h1);
+      check_events("software swap after a cut load");
+      clear_events();
+      load_cut[loaded]++;
+    endtask
+
     static task automatic test_resets();
       int code;
+      int in_load;
       logic [31:0] status;
       logic [31:0] value;
       logic [1:0] response;
@@ -3124,6 +3279,34 @@ module iqc_tb;
       if (status[2:1] !== 2'b00 || status[16] !== 1'b0) fail($sformatf("chain 0 STATUS 0x%08h after an AXI reset", status));
       if (irq !== 1'b0) fail("irq high after an AXI reset");
       check_reset_state("AXI reset", 1'b0);
+
+      // AXI reset across a shadow write or a swap in flight, at both halves
+      // of the axi cycle
+      for (int lead = 1; lead <= 6; lead++) begin
+        for (int swap = 0; swap < 2; swap++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (swap) load_shadow(1, random_bank(1));
+            axi_reset_across_write(1, swap, lead, half);
+          end
+        end
+      end
+      for (int landed = 0; landed < 2; landed++) begin
+        for (int late = 0; late < 2; late++) begin
+          if (write_landed[landed][late] == 0) fail($sformatf("no write %s by an AXI reset in the %s core cycle", landed ? "taken" : "lost",
+                                                              late ? "second" : "first"));
+        end
+      end
+
+      // AXI reset across an estimator load. Only a read shows that the
+      // load has begun, so the first parts are always loaded by then.
+      observe_plain(0);
+      for (int round = 0; round < 7; round++) axi_reset_across_load(0, round + int'($urandom % 2));
+      axi_reset_across_load(0, 30);
+      note($sformatf("estimator loads cut by an AXI reset, by parts loaded from 0: %p", load_cut));
+      if (load_cut[2 * order + 2] == 0) fail("no AXI reset came after a whole estimator load");
+      in_load = 0;
+      for (int loaded = 1; loaded < 2 * order + 2; loaded++) in_load += load_cut[loaded] > 0;
+      if (in_load < 2) fail($sformatf("AXI resets met an estimator load in progress at %0d points only", in_load));
 
       // feedback reset alone in mid-capture
       observe_chain(0, 100);
