@@ -628,6 +628,7 @@ Responses are OKAY (0b00) or SLVERR (0b10). A read answered SLVERR returns 0.
 * While the axi_clk logic is in reset, AWREADY, WREADY and ARREADY are low
   and BVALID and RVALID are low. An access in flight when ``axi_rst_n``
   falls is dropped without a response, so the master must be reset with it.
+  Whether a C write in flight still takes effect is given under Resets.
 
 Coefficient banks
 -----------------
@@ -657,9 +658,9 @@ the collection does not cancel it, because the collection then starts afresh
 on the new bank.
 
 The reference index n counts core_clk cycles. The sample taken by the input
-registers at the first edge after the core reset has ended has n = 0, and
-every later cycle adds one, valid or not. Because ring slot n mod 512 holds
-sample n, a testbench can find the origin of n from the ring.
+registers at core_clk edge 6 after ``core_rst_n`` rises has n = 0 (see
+Resets), and every later cycle adds one, valid or not. Because ring slot n
+mod 512 holds sample n, a testbench can find the origin of n from the ring.
 
 Snapshot ring
 -------------
@@ -794,6 +795,37 @@ No port accepts a transfer while the logic behind it is in reset:
 Resets of several domains may overlap in any order, and each domain comes
 out of reset with the state given above.
 
+Core reset at the sample ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core logic is cleared at the same core_clk edges in both chains. In the
+table, edge 1 is the first core_clk rising edge after the pin changes. The
+edges hold when the pin changes away from a core_clk edge, as in simulation,
+and each can be one edge later when it changes close to edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event
+     - After the fall
+     - After the rise
+   * - Last edge at which the core logic runs normally
+     - 13
+     -
+   * - Core logic cleared, outputs zero with valid low
+     - from 14
+     - to 5
+   * - First sample taken by the input registers (n = 0)
+     -
+     - 6
+
+A sample is lost when any edge of its way from the input registers to the
+output registers lies in the cleared range. Every envelope and DAC output
+registered from edge 14 after the fall is therefore zero with valid low,
+until sample n = 0 reaches the envelope registers at edge 15 and the DAC
+registers at edge 26 after the rise.
+
 Core register accesses around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -849,3 +881,31 @@ when it rises in the second, and up to one edge later when the pin changes
 close to a core_clk edge. The core logic is then out of reset, so an access
 that starts at or after that edge completes normally and one that starts
 before it answers SLVERR.
+
+Writes in flight at an AXI reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges here are axi_clk edges counted from the pin change as above, and
+hold when the pin changes away from a clock edge. The axi_clk logic is in
+reset from edge 4 after ``axi_rst_n`` falls to edge 3 after it rises. The
+ready outputs are low at those edges, and BVALID and RVALID from one edge
+later. The chains ignore every request from the axi_clk domain from
+core_clk edge 5 after the fall until the axi_clk logic has left reset.
+
+A C write that is in flight when the pin falls gets no response, but it
+still takes effect when its request reaches the chain in time. A write
+reaches the chain at the third edge after its start, and it takes effect
+when that edge is edge 1 or earlier, or edge 2 or earlier when the pin
+falls in the second core_clk cycle of an axi_clk cycle. Otherwise it has
+no effect. Either way a coefficient part is written whole or not at all, and
+a swap or FIFO_CLEAR is carried out whole or not at all. Because the master
+cannot tell which happened, software must write the shadow bank again after
+an AXI reset before it asks for a swap.
+
+The estimator sends the parts of a shadow load one at a time in the order
+SHADOW_RE[0], SHADOW_IM[0], SHADOW_RE[1] and so on, and requests the swap
+after the last one. A load that the AXI reset cuts leaves the parts sent
+before the reset, by the same rule, and the other parts as they were, and
+no swap is requested. The reset returns SRC_EFFECTIVE to software, which
+clears completeness, so a partly loaded bank is never swapped: a software
+swap is refused until software has written every part.
