@@ -255,3 +255,26 @@ Third review: reset and crossing findings
      - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
        reads started in every cycle around the entry and the end of minimum
        core resets
+   * - V5
+     - medium
+     - Reset boundaries were tested at one phase. Every reset pin changed
+       at a core falling edge just after an axi edge, so a release in the
+       second core cycle (RESET_STATUS[0] clear from axi edge 7) never
+       ran, the access kind followed the offset, and the minimum resets
+       together started from one alignment. Outputs were accepted as zero
+       or correct over core edges 12 to 15 and the SWAP_INDEX origin 3 to
+       6 edges after the rise, so a reset synchronizer one stage short
+       passed ``test=resets`` and a lead one cycle long passed both reset
+       runs. What an AXI reset does to a write in flight was not stated.
+     - No RTL change. Interface (Resets) now gives the core edges (logic
+       cleared from edge 14 after the fall to edge 5 after the rise, n = 0
+       at edge 6) and when a write, swap or estimator part in flight at an
+       AXI reset still takes effect. The RTL takes each part whole and
+       never swaps a partly loaded bank. Both scratch faults above now
+       fail both runs. No load was cut before its third part in the runs
+       made, because a read of the shadow bank is the first sign that the
+       load has begun.
+     - ``test=reset_min``: seeded phases, four access kinds at every
+       offset in both core cycles, four random-state rounds of all three
+       minimum resets. ``test=resets``: AXI reset across shadow writes,
+       swaps and estimator loads, ready outputs at their exact edges
