@@ -270,8 +270,9 @@ Third review: reset and crossing findings
        cleared from edge 14 after the fall to edge 5 after the rise, n = 0
        at edge 6) and when a write, swap or estimator part in flight at an
        AXI reset still takes effect. The RTL takes each part whole and
-       never swaps a partly loaded bank. Both scratch faults above now
-       fail both runs. No load was cut before its third part in the runs
+       never swaps a partly loaded bank. Every test now also judges a
+       SNAP_DATA read at the edges that V8 settled. Both scratch faults
+       above now fail both runs. No load was cut before its third part in the runs
        made, because a read of the shadow bank is the first sign that the
        load has begun.
      - ``test=reset_min``: seeded phases, four access kinds at every

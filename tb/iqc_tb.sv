@@ -909,30 +909,27 @@ module iqc_tb;
         if (refused < 0) refused = seen;
         else if (refused != seen) refused = 2;
       end
-      if (last_start == accepted + 1 && refused != 2 && (address & 'hFC) != CH_SNAP_DATA) begin
+      if (last_start == accepted + 1 && refused != 2) begin
         check_answer_edge(address, write, accepted + 1, answered, refused == 1);
       end
       return refused;
     endfunction
 
-    // A C access is judged at its start edge and the three after it. The
-    // pending level is seen from edge 4 after core_rst_n falls until edge 6
-    // after it rises, or 7 when it rises in the second core cycle of an axi
-    // cycle (edge 0 is the last axi edge before the pin changes). A SNAP_DATA
-    // read is judged until its data arrives, so near a fall it may go either way.
+    // A C access is judged at its start edge and the three after it, and a
+    // SNAP_DATA read at the four after it. The pending level is seen from
+    // edge 4 after core_rst_n falls until edge 6 after it rises, or 7 when
+    // it rises in the second core cycle of an axi cycle (edge 0 is the last
+    // axi edge before the pin changes).
     static function automatic int core_access_refused(longint start, bit snapshot);
       longint pending_from;
       longint pending_to;
-      int state;
-      state = 0;
       for (int index = 0; index < core_fall_axi.size(); index++) begin
         pending_from = core_fall_axi[index] + 4;
         pending_to = index < core_rise_axi.size() ? core_rise_axi[index] + (core_rise_late[index] ? 6 : 5)
                                                    : 64'h3FFF_FFFF_FFFF_FFFF;
-        if (start + 3 >= pending_from && start <= pending_to) return 1;
-        if (snapshot && start + 3 + RESPONSE_LIMIT >= pending_from && start <= pending_to) state = 2;
+        if (start + (snapshot ? 4 : 3) >= pending_from && start <= pending_to) return 1;
       end
-      return state;
+      return 0;
     endfunction
 
     static function automatic bit core_pending_at(longint edge_number);
@@ -943,14 +940,23 @@ module iqc_tb;
       return 1'b0;
     endfunction
 
-    // Response edges of a C access: a write answers 6 edges after its start
-    // and a read 4, and a refused access 1 edge after its start when the
-    // pending level is already set there, else 4.
+    // Response edges of a C access: a write answers 6 edges after its start,
+    // a SNAP_DATA read 5 and any other read 4. A refused access answers 1
+    // edge after its start when the pending level is already set there, a
+    // refused SNAP_DATA read 1 edge after the first edge that sees it, and
+    // any other 4 edges after its start.
     static function automatic void check_answer_edge(int unsigned address, bit write, longint start, longint answered,
                                                      bit refused);
       longint expected;
-      if (refused) expected = core_pending_at(start) ? start + 1 : start + 4;
-      else expected = write ? start + 6 : start + 4;
+      bit snapshot;
+      snapshot = !write && (address & 'hFC) == CH_SNAP_DATA;
+      if (refused && snapshot) begin
+        expected = start;
+        while (!core_pending_at(expected) && expected < start + 4) expected++;
+        expected++;
+      end
+      else if (refused) expected = core_pending_at(start) ? start + 1 : start + 4;
+      else expected = write ? start + 6 : snapshot ? start + 5 : start + 4;
       if (answered != expected) begin
         fail($sformatf("%s of C register 0x%03h started at axi edge %0d: answered at edge %0d, expected %0d",
                        write ? "write" : "read", address, start, answered, expected));
@@ -3359,7 +3365,8 @@ module iqc_tb;
 
     // A C access of the given kind: 0 CMD.SWAP and 1 a shadow write on chain
     // 0, 2 a coefficient read and 3 a SNAP_DATA read on chain 1. Returns the
-    // start edge, or -1 where it is not known exactly.
+    // start edge for the boundary counts, or -1 for a SNAP_DATA read, whose
+    // boundary lies one edge earlier, and for an access that met another.
     static task automatic core_access(int kind, output longint start);
       logic [31:0] value;
       case (kind)
