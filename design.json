@@ -61,7 +61,8 @@
       "+test=axi",
       "+test=capture",
       "+test=lag",
-      "+test=control"
+      "+test=control",
+      "+test=survivors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2932,6 +2932,208 @@ module iqc_tb;
       check_events("AXI");
     endtask
 
+    // TEST: SURVIVORS
+    // Timing of the estimator to the cycle, and an AXI reset on each cycle
+    // around the start of a collection.
+
+    // START at a fixed phase of the period that the pattern, core_clk and
+    // fb_clk share, so that updates on the same stimulus repeat exactly.
+    static task automatic start_aligned(int chain, int period, int residue);
+      reg_write(REG_EST_CTRL, 32'(chain));
+      update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
+      irq_may |= update_events;
+      sb_hold[chain] = 1'b1;
+      do @(negedge core_clk); while (axi_clk !== 1'b0 || core_cycle % period != residue);
+      irq_rise_cycle = -1;
+      reg_write(REG_EST_CMD, 32'h1);
+      update_start = last_response_cycle;
+    endtask
+
+    // Axi_clk cycles from the START response to the edge that raised irq.
+    static function automatic int irq_delay();
+      if (irq_rise_cycle < update_start) return -1;
+      return int'((irq_rise_cycle - 1 - update_start) / 2);
+    endfunction
+
+    // 120 samples of bins 2 to 6 at scattered angles, the same in every run,
+    // repeated. The envelope changes at every sample, so that the lag search
+    // has one clear peak.
+    static task automatic periodic_levels(int chain);
+      int unsigned state;
+      state = 32'd12345;
+      pattern[chain].delete();
+      for (int index = 0; index < 120; index++) begin
+        state = state * 32'd1103515245 + 32'd12345;
+        pattern[chain].push_back(polar_sample(1024 + int'((state >> 8) % 2560), real'((state >> 20) % 360) * 0.017453292519943295));
+      end
+      traffic(chain, SOURCE_PATTERN);
+    endtask
+
+    static task automatic survivor_setup(int chain, int length);
+      capture_config(chain, length, 2, 32'd200000);
+      estimator_config(8, 1, 'h80);
+    endtask
+
+    // A capture of one sample leaves every bin empty. The estimator spends
+    // eight axi_clk cycles on each empty bin and twelve more on the fit, so
+    // with feedback in every slot EST_ERROR reaches irq 80 or 81 cycles after
+    // the START response. The spread is the wait for the first feedback word.
+    static task automatic empty_bin_timing();
+      int code;
+      logic [31:0] status;
+      int delay;
+      traffic(0, SOURCE_DISK);
+      survivor_setup(0, 1);
+      flood[0] = 1'b1;
+      reg_write(REG_IRQ_ENABLE, 32'b1 << EV_EST_ERROR);
+      do read_status(0, status); while (status[3] !== 1'b1 && core_cycle < 2000);
+      for (int round = 0; round < 4; round++) begin
+        clear_events();
+        start_aligned(0, 30, 1 + 8 * round);
+        wait_update(code, status);
+        delay = irq_delay();
+        conclude_update(0, code, status);
+        note($sformatf("update with every bin empty: EST_ERROR %0d axi_clk cycles after START", delay));
+        expect_code("capture of one sample", code, EST_FEW_BINS);
+        if (delay != 80 && delay != 81) begin
+          fail($sformatf("update with every bin empty: EST_ERROR after %0d axi_clk cycles, expected 80 or 81", delay));
+        end
+      end
+      flood[0] = 1'b0;
+    endtask
+
+    // The load takes the same time in every update, also in the first one
+    // after a reset. With software selected the estimator's writes are
+    // dropped, so the bank and with it the feedback stay as they were, and
+    // updates on the periodic stimulus must drop their first write at the
+    // same cycle.
+    static task automatic first_write_timing();
+      int code;
+      logic [31:0] status;
+      int delay [3];
+      periodic_levels(0);
+      fixed_slots[0] = 1'b1;
+      for (int round = 0; round < 3; round++) begin
+        if (round == 2) axi_reset_pulse(4);
+        // This stimulus gives LAG +1 or +3 at the modelled D of 100, so D is
+        // set to 102 to keep the lag well inside the search window.
+        observe_chain(0, 100);
+        reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd102);
+        survivor_setup(0, 1536);
+        reg_write(REG_IRQ_ENABLE, 32'b1 << EV_DROPPED_EST);
+        wait_cycles(300);
+        clear_events();
+        start_aligned(0, 120, 1);
+        wait_update(code, status);
+        delay[round] = irq_delay();
+        conclude_update(0, code, status);
+        irq_must |= chain_events(0, 6'b001000);
+        expect_code("update with software selected", code, EST_REFUSED);
+        note($sformatf("first dropped shadow write %0d axi_clk cycles after START", delay[round]));
+      end
+      if (delay[0] < 0 || delay[1] != delay[0] || delay[2] != delay[0]) begin
+        fail($sformatf("first shadow write after %0d, %0d and %0d cycles on one stimulus (after the reset at the start, again, after an AXI reset)",
+                       delay[0], delay[1], delay[2]));
+      end
+      fixed_slots[0] = 1'b0;
+    endtask
+
+    // START is written and the AXI reset pin falls a number of core cycles
+    // after the write was accepted. The write's response may be lost in the reset.
+    static task automatic start_then_axi_reset(int chain, int offset);
+      reg_write(REG_EST_CTRL, 32'(chain));
+      axi_drive_point();
+      s_axi_awaddr = REG_EST_CMD;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = 32'h1;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      -> drive_pins;
+      do axi_sample_point(); while (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1);
+      @(posedge axi_clk);
+      #0.01;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      -> drive_pins;
+      repeat (offset) @(negedge core_clk);
+      axi_reset_pulse(4);
+    endtask
+
+    // The AXI reset is swept across the start of a collection on chain 1. A
+    // collection that it meets before the start is never taken, and the bins
+    // keep their pairs. One that it meets in the start cycle is abandoned
+    // before its capture begins, so the bins are cleared and LAG and LAG_NONE
+    // keep the last capture's values. A later one ends a capture before any
+    // lag window, which leaves LAG 0 with LAG_NONE set.
+    static task automatic abandoned_start();
+      int code;
+      logic [31:0] status;
+      logic [31:0] events;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] counts_before;
+      logic [4:0] lag_before;
+      logic [4:0] lag_seen;
+      int taken;
+      int untaken;
+      int delay;
+      traffic(1, SOURCE_DISK);
+      observe_chain(1, 100);
+      survivor_setup(1, 2048);
+      delay = 98;
+      do begin
+        reg_write(chain_reg(1, CH_LOOP_DELAY), 32'(delay));
+        run_update(1, 0, code, status);
+        expect_code("chain 1 update with software selected", code, EST_REFUSED);
+        read_status(1, status);
+        lag_before = {status[15:12], status[8]};
+        delay -= 2;
+      end while (lag_before == 5'b0 && delay > 90);
+      reg_read(chain_reg(1, CH_BIN_COUNT_LO), low);
+      reg_read(chain_reg(1, CH_BIN_COUNT_HI), high);
+      counts_before = {high, low};
+      if (status[7:4] !== 4'(CAP_DONE) || counts_before == '0 || lag_before == 5'b0) begin
+        fail($sformatf("chain 1: no capture with pairs and a nonzero LAG or LAG_NONE to start from, STATUS 0x%08h", status));
+        return;
+      end
+
+      taken = 0;
+      untaken = 0;
+      for (int offset = 0; offset <= 10; offset++) begin
+        start_then_axi_reset(1, offset);
+        wait_cycles(40);
+        reg_read(REG_IRQ_STATUS, events);
+        read_status(1, status);
+        lag_seen = {status[15:12], status[8]};
+        reg_read(chain_reg(1, CH_BIN_COUNT_LO), low);
+        reg_read(chain_reg(1, CH_BIN_COUNT_HI), high);
+        if (status[7:4] !== 4'(CAP_DONE) || status[2:1] !== 2'b00) begin
+          fail($sformatf("AXI reset %0d cycles after START: chain 1 STATUS 0x%08h", offset, status));
+        end
+        if ({high, low} === counts_before && taken == 0) begin
+          untaken++;
+          if (lag_seen !== lag_before) fail($sformatf("AXI reset %0d cycles after START, collection not taken: LAG and LAG_NONE %b, before %b", offset, lag_seen, lag_before));
+        end else if ({high, low} !== 64'b0) begin
+          fail($sformatf("AXI reset %0d cycles after START: bin counts 0x%016h", offset, {high, low}));
+        end else if (taken == 0) begin
+          taken++;
+          if (lag_seen !== lag_before) fail($sformatf("AXI reset on the cycle the collection starts: LAG and LAG_NONE %b, before %b", lag_seen, lag_before));
+        end else begin
+          taken++;
+          if (lag_seen !== 5'b00001) fail($sformatf("AXI reset %0d cycles after START, capture abandoned: LAG and LAG_NONE %b, expected LAG 0 with LAG_NONE", offset, lag_seen));
+        end
+      end
+      if (untaken == 0 || taken < 3) fail($sformatf("AXI reset sweep: %0d offsets before the collection and %0d after, none may be missing", untaken, taken));
+    endtask
+
+    static task automatic test_survivors();
+      empty_bin_timing();
+      first_write_timing();
+      abandoned_start();
+      check_events("survivors");
+    endtask
+
   endclass
 
   always @(negedge core_clk) begin
@@ -2961,6 +3163,18 @@ module iqc_tb;
       last_rready = s_axi_rready;
       last_rdata = s_axi_rdata;
       last_rresp = s_axi_rresp;
+    end
+  end
+
+  // IRQ RISE
+  // Core edge after the axi_clk edge that raised irq, for the timing checks.
+  longint irq_rise_cycle = -1;
+  logic   irq_last = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (axi_clk === 1'b0) begin
+      if (irq === 1'b1 && irq_last !== 1'b1) irq_rise_cycle = core_cycle;
+      irq_last = irq;
     end
   end
 
@@ -3006,6 +3220,7 @@ module iqc_tb;
       "capture": steps::test_capture();
       "lag": steps::test_lag();
       "control": steps::test_control();
+      "survivors": steps::test_survivors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_bench();
