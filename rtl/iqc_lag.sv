@@ -537,8 +537,10 @@ module iqc_lag (
   end
 
   // RESULT
+  // A stop in the cycle of the start ends a capture in its first cycle, which
+  // has no lag either, so the stop wins there.
   always_ff @(posedge core_clk) begin
-    if (core_rst || start) begin
+    if (core_rst || (start && !stop)) begin
       lag <= '0;
       lag_none <= 1'b0;
     end else if (state == FINISH) begin
@@ -549,7 +551,7 @@ module iqc_lag (
         lag <= best - 4'd4;
         lag_none <= 1'b0;
       end
-    end else if (stop && (state != IDLE)) begin
+    end else if (stop && (start || (state != IDLE))) begin
       lag <= '0;
       lag_none <= 1'b1;
     end
