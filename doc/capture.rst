@@ -202,7 +202,9 @@ the swap. A later swap cancels the estimator's update instead (see Interface,
 Coefficient banks). A start while a collection runs is ignored. The
 estimator's stop, and an AXI reset, end the collection at once with its counts
 cleared, CAPTURE_BUSY and COLLECT_BUSY low, CAPTURE_CODE unchanged and no
-event.
+event. A capture ended this way had no accepted window, so LAG is 0 and
+LAG_NONE set, even when it ends in its first cycle. A collection ended in the
+cycle it starts, before its capture, leaves LAG and LAG_NONE as they were.
 
 Aborts and refusals
 -------------------

@@ -338,9 +338,17 @@ the collection left out, an update takes about 3,800 axi_clk cycles at order
 2 and 4,400 at order 4. The arithmetic is clocked through a clock gate only
 while an update runs.
 
-Shadow writes leave the estimator every second axi_clk cycle, two cycles
-after load-busy has risen, and the swap request follows two cycles after the
-last write.
+Shadow writes leave the estimator every third axi_clk cycle, the first three
+cycles after load-busy has risen, and the swap request follows two cycles
+after the last write. The load takes this time in every update, the first one
+after a reset included.
+
+A bin without pairs takes exactly eight axi_clk cycles, and with no bin
+measured the update ends twelve cycles after the last bin. An update whose
+collection is one capture of one sample (CAPTURE_LEN 1, MAX_CAPTURES 1)
+therefore raises EST_ERROR at ``irq`` 80 or 81 axi_clk cycles after the
+response to START, when feedback is valid in every slot. The one-cycle spread
+is the wait for the first feedback word after the flush.
 
 Cancellation, STOP and resets
 -----------------------------
