@@ -211,3 +211,40 @@ testbench run.
        samples are written.
      - ``test=capture``: freeze in mid-capture, then a capture before and
        after the refill
+
+Third review: reset and crossing findings
+-----------------------------------------
+
+A review of the landed RTL, bench and specification after run 006 found the
+cases below. Each was first run in the simulator, and a design change was
+made only where a test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V6
+     - low
+     - Five mutants of run 006 survived every bench run: the snapshot's
+       ``capture_issued`` stuck at 1, the first shadow write one axi cycle
+       earlier, the estimator's settle wait one cycle shorter, a lag start
+       for a collection abandoned in its start cycle, and the divider's
+       divisor register loaded in every cycle without a start.
+     - No change for the mutants. The settle wait moves the end of every
+       update, so the time of an update with empty bins is now specified
+       and checked (the mutant ends it 8 cycles early). The first write is
+       checked at the same cycle in updates before and after an AXI reset
+       (the mutant is one cycle early after the reset). An AXI reset swept
+       across a collection start kills the lag start. The sweep also showed
+       a capture ended in its first cycle reporting LAG_NONE 0, and the lag
+       search was fixed. ``capture_issued`` and the divisor register change
+       no output: both readers of the ring data qualify it with read tags
+       that imply its valid, and the divisor holds from the cycle before a
+       division starts to its end.
+     - ``test=survivors``, and run 007 for the two mutants that change no
+       output

@@ -79,9 +79,20 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,083
      - `006-clean-signoff.rst`_
+   * - 007
+     - 40c1438
+     - sign-off mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `007-mutant-survivors.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
 .. _004-routing-closure.rst: 004-routing-closure.rst
 .. _005-first-whole-signoff.rst: 005-first-whole-signoff.rst
 .. _006-clean-signoff.rst: 006-clean-signoff.rst
+.. _007-mutant-survivors.rst: 007-mutant-survivors.rst
