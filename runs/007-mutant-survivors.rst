@@ -89,9 +89,9 @@ The sign-off's proof of both mutants stopped at its CPU limit without an
 answer (empty proof logs), so each stays a survivor, as in run 006. As a check
 on the two arguments, not a proof, a scratch copy of the RTL with monitors
 (the read tag implies the valid in both readers, and the divisor is stable
-into a start and through a division) ran all twelve bench runs in Verilator
-without a monitor firing. The monitors were seen to fire when inverted. The
-copy is not committed.
+into a start and through a division) ran all twelve bench runs, built as the
+sign-off builds the bench, without a monitor firing. The monitors were seen to
+fire when inverted. The copy is not committed.
 
 A fault that the sweep found
 ----------------------------
@@ -100,16 +100,17 @@ The AXI reset one core cycle after a collection start ends its capture in the
 cycle in which the lag search starts. The start had priority over the stop,
 so STATUS showed LAG 0 with LAG_NONE 0, as if lag 0 had been found, where the
 capture note gives LAG_NONE set for a capture that ends before any window. An
-abort in that cycle had the same effect. ``test=survivors`` failed on it at
-commit bc64ebf, and commit 40c1438 makes the stop win. The estimator note
-also gave the shadow writes every second axi_clk cycle, two cycles after
-load-busy, while the design writes every third cycle, the first three after
-it. The note now states the design's timing, which the new run holds equal
-across updates but does not measure from load-busy.
+abort in that cycle takes the same path in the RTL, which was read but not
+simulated. ``test=survivors`` failed on it at commit bc64ebf, and commit
+40c1438 makes the stop win. The estimator note also gave the shadow writes
+every second axi_clk cycle, two cycles after load-busy, while the design
+writes every third cycle, the first three after it. The note now states the
+design's timing, which the new run holds equal across updates but does not
+measure from load-busy.
 
 Not run here: the bench on the netlists, coverage, and the rest of the
-sign-off. The twelve bench runs pass in Verilator at seed 1, and
-``test=survivors`` takes 0.2 to 0.3 s. It passed at seeds 1 to 100 (so at 100
-feedback clock phases, with the empty-bin update at 80 cycles 215 times and at
-81 cycles 185 times), and the three killed mutants failed it at seeds 1 to 7.
-The bench now has twelve runs, the most that the sign-off takes.
+sign-off. The twelve bench runs pass at seed 1, built as the sign-off builds
+them, and ``test=survivors`` takes 0.2 to 0.3 s. It passed at seeds 1 to 100,
+so at 100 feedback clock phases, with the empty-bin update at 80 cycles 215
+times and at 81 cycles 185 times, and the three killed mutants failed it at
+seeds 1 to 7. The bench now has twelve runs, the most that the sign-off takes.
