@@ -58,11 +58,11 @@
       "+test=swap",
       "+test=sources",
       "+test=est_errors",
-      "+test=axi",
+      "+test=axi+survivors",
       "+test=capture",
-      "+test=lag",
-      "+test=control",
-      "+test=survivors"
+      "+test=lag+lag_ramp",
+      "+test=control+busy_snap",
+      "+test=release_edge"
     ]
   },
   "spec": "doc/spec.rst",
