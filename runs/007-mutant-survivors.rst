@@ -2,8 +2,8 @@
 ===============================
 
 Run 006 left seven survivors in the mutant draw. Five of them are answered
-here: three by directed tests in the new bench run ``test=survivors``, and two
-by an argument that no input sequence tells them from the design. The
+here: three by directed tests in ``test=survivors``, and two by an argument
+that no input sequence tells them from the design. The
 sign-off's mutant check was then run alone on commit 40c1438, with the same
 draw as run 006, at two threads::
 
@@ -113,4 +113,7 @@ sign-off. The twelve bench runs pass at seed 1, built as the sign-off builds
 them, and ``test=survivors`` takes 0.2 to 0.3 s. It passed at seeds 1 to 100,
 so at 100 feedback clock phases, with the empty-bin update at 80 cycles 215
 times and at 81 cycles 185 times, and the three killed mutants failed it at
-seeds 1 to 7. The bench now has twelve runs, the most that the sign-off takes.
+seeds 1 to 7. The mutant run above had ``test=survivors`` as a run of its
+own. It now joins the AXI run (``test=axi+survivors``), so that the bench
+keeps to the twelve runs that the sign-off takes, and the three mutants fail
+that run too.
