@@ -255,6 +255,26 @@ Third review: reset and crossing findings
      - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
        reads started in every cycle around the entry and the end of minimum
        core resets
+   * - V6
+     - low
+     - Five mutants of run 006 survived every bench run: the snapshot's
+       ``capture_issued`` stuck at 1, the first shadow write one axi cycle
+       earlier, the estimator's settle wait one cycle shorter, a lag start
+       for a collection abandoned in its start cycle, and the divider's
+       divisor register loaded in every cycle without a start.
+     - No change for the mutants. The settle wait moves the end of every
+       update, so the time of an update with empty bins is now specified
+       and checked (the mutant ends it 8 cycles early). The first write is
+       checked at the same cycle in updates before and after an AXI reset
+       (the mutant is one cycle early after the reset). An AXI reset swept
+       across a collection start kills the lag start. The sweep also showed
+       a capture ended in its first cycle reporting LAG_NONE 0, and the lag
+       search was fixed. ``capture_issued`` and the divisor register change
+       no output: both readers of the ring data qualify it with read tags
+       that imply its valid, and the divisor holds from the cycle before a
+       division starts to its end.
+     - ``test=survivors`` (in the run ``test=axi+survivors``), and run 007
+       for the two mutants that change no output
    * - V5
      - medium
      - Reset boundaries were tested at one phase. Every reset pin changed
@@ -272,9 +292,9 @@ Third review: reset and crossing findings
        AXI reset still takes effect. The RTL takes each part whole and
        never swaps a partly loaded bank. Every test now also judges a
        SNAP_DATA read at the edges that V8 settled. Both scratch faults
-       above now fail both runs. No load was cut before its third part in the runs
-       made, because a read of the shadow bank is the first sign that the
-       load has begun.
+       above now fail both runs. No load was cut before its third part in
+       the runs made, because a read of the shadow bank is the first sign
+       that the load has begun.
      - ``test=reset_min``: seeded phases, four access kinds at every
        offset in both core cycles, four random-state rounds of all three
        minimum resets. ``test=resets``: AXI reset across shadow writes,
