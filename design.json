@@ -52,17 +52,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=corners",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=reset_cross",
+      "+test=corners+fb_sweep+fb_restart",
+      "+test=resets+reset_lone",
+      "+test=reset_min+reset_short",
       "+test=swap",
       "+test=sources",
       "+test=est_errors",
-      "+test=axi",
+      "+test=axi+survivors",
       "+test=capture",
-      "+test=lag",
-      "+test=control"
+      "+test=lag+lag_ramp",
+      "+test=control+busy_snap",
+      "+test=release_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -226,8 +226,83 @@ the simulator, and the RTL was changed only where the case failed there.
    * - Id
      - Severity
      - Failing case
-     - Fix
+     - Fix or outcome
      - Covered by
+   * - V7
+     - high
+     - On a sawtooth envelope the lag search paired one capture in 44 two
+       samples off, with LAG_NONE clear.
+     - Not a fault of the RTL: in every capture of both tests LAG and
+       LAG_NONE equal what the window rules give for the samples sent. The
+       case seen matches a true lag outside the window: without an image the
+       sawtooth gives every true lag of -3 to +3, and +5 gives LAG +3 with
+       LAG_NONE clear. "Capture, pairing and binning" now says what the
+       status shows then. With the modelled image of -29 to -32 dBc the
+       rules themselves miss true lags of -4 to +4 on the sawtooth (3 of 18
+       captures), because the image moves the feedback magnitude by more
+       than the envelope changes between samples. Open: the magnitude
+       metric needs a change, which is an architecture change with its own
+       review.
+     - ``test=lag_ramp`` (passes, in the run ``test=lag+lag_ramp``),
+       ``test=lag_image`` (fails, listed miss; kept out of the sign-off's
+       runs, because a failing run stops the mutant and gate-level checks)
+   * - V8
+     - medium
+     - The interface left open whether BUSY stays high between AUTO updates,
+       and at which edge a SNAP_DATA read answers when a core reset is near.
+     - Settled in the interface from the RTL, which is sound. BUSY stays high
+       over every AUTO update boundary, a core reset included, and falls
+       only at the end of the last update. A SNAP_DATA read is judged at its
+       start edge and the four after it, and answers OKAY five edges after
+       its start, or SLVERR one edge after the first edge that sees the core
+       reset pending. No read hangs or takes a stale answer. No RTL change.
+     - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
+       reads started in every cycle around the entry and the end of minimum
+       core resets
+   * - V6
+     - low
+     - Five mutants of run 006 survived every bench run: the snapshot's
+       ``capture_issued`` stuck at 1, the first shadow write one axi cycle
+       earlier, the estimator's settle wait one cycle shorter, a lag start
+       for a collection abandoned in its start cycle, and the divider's
+       divisor register loaded in every cycle without a start.
+     - No change for the mutants. The settle wait moves the end of every
+       update, so the time of an update with empty bins is now specified
+       and checked (the mutant ends it 8 cycles early). The first write is
+       checked at the same cycle in updates before and after an AXI reset
+       (the mutant is one cycle early after the reset). An AXI reset swept
+       across a collection start kills the lag start. The sweep also showed
+       a capture ended in its first cycle reporting LAG_NONE 0, and the lag
+       search was fixed. ``capture_issued`` and the divisor register change
+       no output: both readers of the ring data qualify it with read tags
+       that imply its valid, and the divisor holds from the cycle before a
+       division starts to its end.
+     - ``test=survivors`` (in the run ``test=axi+survivors``), and run 007
+       for the two mutants that change no output
+   * - V5
+     - medium
+     - Reset boundaries were tested at one phase. Every reset pin changed
+       at a core falling edge just after an axi edge, so a release in the
+       second core cycle (RESET_STATUS[0] clear from axi edge 7) never
+       ran, the access kind followed the offset, and the minimum resets
+       together started from one alignment. Outputs were accepted as zero
+       or correct over core edges 12 to 15 and the SWAP_INDEX origin 3 to
+       6 edges after the rise, so a reset synchronizer one stage short
+       passed ``test=resets`` and a lead one cycle long passed both reset
+       runs. What an AXI reset does to a write in flight was not stated.
+     - No RTL change. Interface (Resets) now gives the core edges (logic
+       cleared from edge 14 after the fall to edge 5 after the rise, n = 0
+       at edge 6) and when a write, swap or estimator part in flight at an
+       AXI reset still takes effect. The RTL takes each part whole and
+       never swaps a partly loaded bank. Every test now also judges a
+       SNAP_DATA read at the edges that V8 settled. Both scratch faults
+       above now fail both runs. No load was cut before its third part in
+       the runs made, because a read of the shadow bank is the first sign
+       that the load has begun.
+     - ``test=reset_min``: seeded phases, four access kinds at every
+       offset in both core cycles, four random-state rounds of all three
+       minimum resets. ``test=resets``: AXI reset across shadow writes,
+       swaps and estimator loads, ready outputs at their exact edges
    * - V1
      - high
      - After an update that reached its swap, a lone core reset raised
@@ -238,7 +313,8 @@ the simulator, and the RTL was changed only where the case failed there.
      - The estimator holds its request toggles while the core reset is
        pending. An assertion in the top level fails when a request toggle
        toward a chain moves at an axi_clk edge that sees the pending level.
-     - ``test=reset_cross`` (reset_lone), IRQ_STATUS read exactly. Before
+     - ``test=reset_lone`` (in the run ``test=resets+reset_lone``),
+       IRQ_STATUS read exactly. Before
        the fix it read 0x002, 0x008, 0x200 and 0x800 and the assertion
        failed at the first reset. It passes now.
    * - V3
@@ -254,13 +330,14 @@ the simulator, and the RTL was changed only where the case failed there.
        the undisturbed one (seeds 1 to 3), and with ``fb_clear`` stuck at
        0 it read a false OVERFLOW on both chains (IRQ_STATUS 0x2020). A
        capture start now waits until the FIFO has been cleared.
-     - ``test=reset_cross`` (fb_sweep): 576 minimum ``fb_rst_n`` pulses,
+     - ``test=fb_sweep`` (in the run ``test=corners+fb_sweep+fb_restart``):
+       576 minimum ``fb_rst_n`` pulses,
        then 576 minimum ``core_rst_n`` pulses, with feedback flowing and
        the wait growing by a quarter fb_clk cycle. A probe of the write
        pointer outside the bench saw 127 or 128 of its 128 positions
        at the pulses (seeds 1 to 6). IRQ_STATUS must read 0, CAPTURE_CODE
        1 and 0, and the next capture must have the undisturbed bin counts
-       and an interior lag peak. ``test=reset_cross`` (fb_restart): a
+       and an interior lag peak. ``test=fb_restart`` (same run): a
        capture requested in each cycle around a minimum ``fb_rst_n``
        pulse ends with code 2 or completes so. Both pass.
    * - V4
@@ -277,7 +354,8 @@ the simulator, and the RTL was changed only where the case failed there.
        reset from ``core_busy`` instead of the pin, and each FIFO side
        zeroes its pointer only while the other side's crossed clear level
        shows it in clear. The specification states the order.
-     - ``test=reset_cross`` (reset_short). Every pulse of 2 to 9 cycles
+     - ``test=reset_short`` (in the run ``test=reset_min+reset_short``).
+       Every pulse of 2 to 9 cycles
        now ends as a whole core reset: code 5, bank cleared, CAPTURE_CODE
        0, IRQ_STATUS exactly EST_ERROR, and the next captures equal the
        undisturbed ones. The crossings check passes on the synthesized

@@ -376,6 +376,16 @@ axi_clk edge, and EST_DONE or EST_ERROR is set in IRQ_STATUS at that edge too.
 A read of EST_STATUS that returns BUSY low therefore returns the final status
 of the update.
 
+With AUTO set, BUSY stays high from START to the end of the last update.
+At the end of each AUTO update CODE, MEASURED_BINS and UPDATES change and
+EST_DONE or EST_ERROR is set while BUSY stays high, and the next update
+starts without a gap. This holds when a core reset cancels an update with
+code 5 too, because the next update keeps BUSY high while it waits for the
+reset to end. Software in AUTO therefore follows UPDATES or the events, not
+BUSY. When AUTO is cleared, the update in progress, or one that waits for a
+core reset to end, runs to its end, and BUSY falls there with its status.
+STOP ends the run of updates at once with code 7, and BUSY falls.
+
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows a change of
 either register within one axi_clk cycle. The scaling of MIN_WEIGHT and
 COND_FRAC, and the use of MIN_PAIRS and MU_SHIFT, are given in "Estimator
@@ -618,6 +628,7 @@ Responses are OKAY (0b00) or SLVERR (0b10). A read answered SLVERR returns 0.
 * While the axi_clk logic is in reset, AWREADY, WREADY and ARREADY are low
   and BVALID and RVALID are low. An access in flight when ``axi_rst_n``
   falls is dropped without a response, so the master must be reset with it.
+  Whether a C write in flight still takes effect is given under Resets.
 
 Coefficient banks
 -----------------
@@ -647,9 +658,9 @@ the collection does not cancel it, because the collection then starts afresh
 on the new bank.
 
 The reference index n counts core_clk cycles. The sample taken by the input
-registers at the first edge after the core reset has ended has n = 0, and
-every later cycle adds one, valid or not. Because ring slot n mod 512 holds
-sample n, a testbench can find the origin of n from the ring.
+registers at core_clk edge 6 after ``core_rst_n`` rises has n = 0 (see
+Resets), and every later cycle adds one, valid or not. Because ring slot n
+mod 512 holds sample n, a testbench can find the origin of n from the ring.
 
 Snapshot ring
 -------------
@@ -790,19 +801,50 @@ No port accepts a transfer while the logic behind it is in reset:
 Resets of several domains may overlap in any order, and each domain comes
 out of reset with the state given above.
 
+Core reset at the sample ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core logic is cleared at the same core_clk edges in both chains. In the
+table, edge 1 is the first core_clk rising edge after the pin changes. The
+edges hold when the pin changes away from a core_clk edge, as in simulation,
+and each can be one edge later when it changes close to edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event
+     - After the fall
+     - After the rise
+   * - Last edge at which the core logic runs normally
+     - 13
+     -
+   * - Core logic cleared, outputs zero with valid low
+     - from 14
+     - to 5
+   * - First sample taken by the input registers (n = 0)
+     -
+     - 6
+
+A sample is lost when any edge of its way from the input registers to the
+output registers lies in the cleared range. Every envelope and DAC output
+registered from edge 14 after the fall is therefore zero with valid low,
+until sample n = 0 reaches the envelope registers at edge 15 and the DAC
+registers at edge 26 after the rise.
+
 Core register accesses around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave starts an access at the axi_clk edge after its address (for a
-write, its address and data) has been accepted, or later if the other
-access is still in progress. It judges a C register access at its start edge
-and at each of the three edges after it, and a SNAP_DATA read also at every
-edge until its data arrives. If ``RESET_STATUS[0]`` is set at any of these
-edges, the access answers SLVERR and has no effect. Otherwise it completes
-normally. A write then reaches the chain at the third edge after its start
-and takes effect before the core logic enters reset, and a read returns
-values from before the reset. No C access is therefore answered OKAY and then
-lost.
+The slave starts an access at the axi_clk edge after its address (for a write,
+its address and data) has been accepted, or later if the other access is still
+in progress. It judges a C register access at its start edge and at each of
+the three edges after it, and a SNAP_DATA read at its start edge and each of
+the four edges after it, because its data arrives at the fourth. If
+``RESET_STATUS[0]`` is set at any of these edges, the access answers SLVERR
+and has no effect. Otherwise it completes normally. A write then reaches the
+chain at the third edge after its start and takes effect before the core logic
+enters reset, and a read returns values from before the reset. No C access is
+therefore answered OKAY and then lost.
 
 The core logic enters reset ten core_clk cycles after its synchronizer
 asserts, so ``RESET_STATUS[0]`` is set at least two axi_clk cycles ahead of
@@ -822,16 +864,22 @@ second when it changes close to edge 1.
    * - Core logic in reset
      - from 7
    * - Last start of a C access that completes normally
-     - 0 or 1
+     - 0 or 1 (SNAP_DATA -1 or 0)
    * - Last OKAY response of a C register (write, read)
      - 6 or 7, 4 or 5
    * - First start of a C access that answers SLVERR
-     - 1 or 2
+     - 1 or 2 (SNAP_DATA 0 or 1)
 
-A C write that completes normally answers 6 edges after its start, and a read
-other than SNAP_DATA 4 edges after. A refused access answers 1 edge after its
-start when ``RESET_STATUS[0]`` is already set there, and otherwise 4 edges
-after its start (a SNAP_DATA read 1 edge after the edge that refused it).
+A C write that completes normally answers 6 edges after its start, a SNAP_DATA
+read 5 edges after it and any other read 4 edges after it. This holds whatever
+the ring writes, the capture's ring reads and FREEZE do. A refused access
+answers 1 edge after its start when ``RESET_STATUS[0]`` is already set there.
+Otherwise a refused write or read answers 4 edges after its start, and a
+refused SNAP_DATA read 1 edge after the first edge at which
+``RESET_STATUS[0]`` is set, so 2 to 5 edges after its start. The chain may
+still carry out a refused SNAP_DATA read before it enters reset. Its answer
+then reaches the slave while ``RESET_STATUS[0]`` is set and is dropped, so a
+later read never takes it.
 
 After ``core_rst_n`` rises, ``RESET_STATUS[0]`` is clear from edge 6 when the
 pin rises in the first core_clk cycle of an axi_clk cycle, and from edge 7
@@ -839,3 +887,31 @@ when it rises in the second, and up to one edge later when the pin changes
 close to a core_clk edge. The core logic is then out of reset, so an access
 that starts at or after that edge completes normally and one that starts
 before it answers SLVERR.
+
+Writes in flight at an AXI reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges here are axi_clk edges counted from the pin change as above, and
+hold when the pin changes away from a clock edge. The axi_clk logic is in
+reset from edge 4 after ``axi_rst_n`` falls to edge 3 after it rises. The
+ready outputs are low at those edges, and BVALID and RVALID from one edge
+later. The chains ignore every request from the axi_clk domain from
+core_clk edge 5 after the fall until the axi_clk logic has left reset.
+
+A C write that is in flight when the pin falls gets no response, but it
+still takes effect when its request reaches the chain in time. A write
+reaches the chain at the third edge after its start, and it takes effect
+when that edge is edge 1 or earlier, or edge 2 or earlier when the pin
+falls in the second core_clk cycle of an axi_clk cycle. Otherwise it has
+no effect. Either way a coefficient part is written whole or not at all, and
+a swap or FIFO_CLEAR is carried out whole or not at all. Because the master
+cannot tell which happened, software must write the shadow bank again after
+an AXI reset before it asks for a swap.
+
+The estimator sends the parts of a shadow load one at a time in the order
+SHADOW_RE[0], SHADOW_IM[0], SHADOW_RE[1] and so on, and requests the swap
+after the last one. A load that the AXI reset cuts leaves the parts sent
+before the reset, by the same rule, and the other parts as they were, and
+no swap is requested. The reset returns SRC_EFFECTIVE to software, which
+clears completeness, so a partly loaded bank is never swapped: a software
+swap is refused until software has written every part.

@@ -212,26 +212,24 @@ module iqc_tb;
   longint core_rise [$];
   longint check_from_cycle;                    // no output is judged before the first reset has acted
 
-  localparam int RESET_ENTER_EARLY = 12;       // core edge 13 or 14 after the pin falls
-  localparam int RESET_ENTER_LATE = 15;
-  localparam int RESET_LEAVE_EARLY = 3;        // released after three to four edges
-  localparam int RESET_LEAVE_LATE = 7;
+  localparam int RESET_FIRST_EDGE = 14;        // first core edge that clears the logic, counted from the fall
+  localparam int RESET_LAST_EDGE = 5;          // last one, counted from the rise
+  localparam int INDEX_ORIGIN_EDGE = 6;        // edge that takes sample n = 0, counted from the rise
 
-  // 0 normal, 1 may be in reset, 2 in reset
-  function automatic int core_path_state(longint first, longint last);
-    int state;
+  // A sample is lost when one of the edges on its way meets the core reset.
+  // A pulse too short to pass the lead leaves an empty range. The search
+  // runs from the newest pulse and stops at the first that ended before the
+  // sample, because the reset tests give several hundred.
+  function automatic bit core_path_reset(longint first, longint last);
     longint rise;
-    state = 0;
-    for (int index = 0; index < core_fall.size(); index++) begin
+    for (int index = core_fall.size() - 1; index >= 0; index--) begin
       rise = index < core_rise.size() ? core_rise[index] : 64'h3FFF_FFFF_FFFF_FFFF;
-      if (last >= core_fall[index] + RESET_ENTER_LATE && first <= rise + RESET_LEAVE_EARLY) begin
-        return 2;
-      end
-      if (last >= core_fall[index] + RESET_ENTER_EARLY && first <= rise + RESET_LEAVE_LATE) begin
-        state = 1;
+      if (first > rise + RESET_LAST_EDGE) break;
+      if (last >= core_fall[index] + RESET_FIRST_EDGE && core_fall[index] + RESET_FIRST_EDGE <= rise + RESET_LAST_EDGE) begin
+        return 1'b1;
       end
     end
-    return state;
+    return 1'b0;
   endfunction
 
   // FRONT-END SOURCES
@@ -266,6 +264,7 @@ module iqc_tb;
 
   localparam int SOURCE_PATTERN = 4;           // a stored pattern, repeated
   localparam int SOURCE_TONE_MIX = 5;          // blocks of random levels and of a slow tone in one bin
+  localparam int SOURCE_SAW = 6;               // sawtooth envelope with jitter, phase in random steps
 
   logic [32:0] pattern [2][$];
   longint quiet_from [2];                      // valid low in this range of edges
@@ -277,6 +276,20 @@ module iqc_tb;
   real tone_phase [2];
   longint first_valid_in [2];
   logic [15:0] sample_grain [2];               // mask of the low bits cleared in both parts
+  int saw_jitter [2];                          // levels added at random to each sawtooth sample
+  real saw_phase [2];
+  int unsigned ramp_seed;
+
+  // The sawtooth draws from a hash of the seed and the edge, so that it does
+  // not depend on the order of other random calls.
+  function automatic int unsigned ramp_random(int chain, longint edge_number, int stream);
+    logic [63:0] hash;
+    hash = {32'(edge_number), ramp_seed} ^ (64'(stream) << 56) ^ (64'(chain) << 60);
+    hash = (hash ^ (hash >> 33)) * 64'hFF51_AFD7_ED55_8CCD;
+    hash = (hash ^ (hash >> 33)) * 64'hC4CE_B9FE_1A85_EC53;
+    hash = hash ^ (hash >> 33);
+    return hash[31:0];
+  endfunction
 
   function automatic int draw_level(int chain);
     int level;
@@ -306,6 +319,13 @@ module iqc_tb;
         position = pattern[chain].size();
         position = int'(edge_number % position);
         sample = pattern[chain][position];
+      end
+      SOURCE_SAW: begin
+        position = int'((edge_number - ramp_origin[chain]) % ramp_period[chain]);
+        level = level_low[chain] + (level_high[chain] - level_low[chain]) * position / ramp_period[chain]
+                + int'(ramp_random(chain, edge_number, 0) % (saw_jitter[chain] + 1));
+        saw_phase[chain] += 0.05 + 0.3 * real'(ramp_random(chain, edge_number, 1) % 1000) / 1000.0;
+        sample = polar_sample(level, saw_phase[chain]);
       end
       SOURCE_TONE_MIX: begin
         if ((edge_number / 64) % 2 == 0) begin
@@ -368,21 +388,20 @@ module iqc_tb;
 
   function automatic void check_envelope(int chain, longint cycle, bit valid, logic [11:0] level);
     longint edge_number;
-    int state;
+    bit in_reset;
     int expected_level;
     logic [32:0] dac;
     edge_number = cycle - (ENV_LATENCY - 1);
     if (edge_number < check_from_cycle) return;
-    state = core_path_state(edge_number, cycle);
+    in_reset = core_path_reset(edge_number, cycle);
     expected_output(chain, edge_number, '0, expected_level, dac);
-    if (state == 2 || !dac[32]) begin
+    if (in_reset || !dac[32]) begin
       if (valid !== 1'b0 || level !== 12'b0) begin
         fail($sformatf("chain %0d envelope: expected zero with valid low, seen valid %b level %0d",
                        chain, valid, level));
       end
       return;
     end
-    if (state == 1 && valid === 1'b0 && level === 12'b0) return;
     if (valid !== 1'b1 || level !== 12'(expected_level)) begin
       fail($sformatf("chain %0d envelope of sample (%0d, %0d) at edge %0d: expected %0d, seen valid %b level %0d",
                      chain, sext16(reference(chain, edge_number) >> 0), sext16(reference(chain, edge_number) >> 16),
@@ -392,7 +411,7 @@ module iqc_tb;
 
   function automatic void check_dac(int chain, longint cycle, logic [32:0] seen);
     longint edge_number;
-    int state;
+    bit in_reset;
     int level;
     logic [32:0] with_old;
     logic [32:0] with_new;
@@ -401,8 +420,8 @@ module iqc_tb;
     edge_number = cycle - (DAC_LATENCY - 1);
     if (edge_number < check_from_cycle) return;
     checked_outputs++;
-    state = core_path_state(edge_number, cycle);
-    if (state == 2) begin
+    in_reset = core_path_reset(edge_number, cycle);
+    if (in_reset) begin
       sb_bank[chain] = '0;
       sb_pending[chain] = 1'b0;
       if (seen !== 33'b0) begin
@@ -431,7 +450,6 @@ module iqc_tb;
       end
     end
     if (old_match || new_match) return;
-    if (state == 1 && seen === 33'b0) return;
     fail($sformatf("chain %0d DAC of sample (%0d, %0d) valid %b at edge %0d: expected (%0d, %0d) valid %b, seen (%0d, %0d) valid %b",
                    chain, sext16(reference(chain, edge_number) >> 0), sext16(reference(chain, edge_number) >> 16),
                    reference(chain, edge_number) >> 32 & 1, edge_number,
@@ -457,6 +475,7 @@ module iqc_tb;
   real gain_im [2];
   bit fixed_slots [2];                         // the gap at the last slot of each 16
   logic [31:0] delay_line [2][$];
+  logic [31:0] fb_history [2][HISTORY];        // feedback sample by capture edge of its reference
   logic [31:0] slot_queue [2][$];
   longint slot_count [2];
   int gap_slot [2];
@@ -539,6 +558,7 @@ module iqc_tb;
   always @(negedge core_clk) begin
     logic [32:0] seen;
     logic [32:0] sample;
+    logic [31:0] feedback;
     for (int chain = 0; chain < 2; chain++) begin
       check_envelope(chain, core_cycle, env_valid[chain], env_level[chain]);
       if (env_valid[chain] === 1'b1) env_valid_count[chain]++;
@@ -553,7 +573,9 @@ module iqc_tb;
         check_dac(chain, core_cycle, seen);
       end
       if (observe[chain]) begin
-        delay_line[chain].push_back(observe_sample(chain, core_cycle, seen));
+        feedback = observe_sample(chain, core_cycle, seen);
+        fb_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY] = feedback;
+        delay_line[chain].push_back(feedback);
         while (delay_line[chain].size() > observe_delay[chain]) begin
           slot_queue[chain].push_back(delay_line[chain].pop_front());
         end
@@ -613,6 +635,12 @@ module iqc_tb;
   bit          read_request;
   // Origin of the reference index: capture edge of sample n = 0, or -1.
   longint index_origin;
+  // Last AXI reset: edge 0 of its fall and rise, and a fall in the second core cycle of its axi cycle
+  longint axi_fall_edge;
+  longint axi_rise_edge;
+  bit     axi_fall_late;
+  int     write_landed [2][2];                 // writes taken or lost by an AXI reset, early or late fall
+  int     load_cut [9];                        // estimator loads cut by an AXI reset, by parts loaded
   // ESTIMATOR AND CAPTURE HELPERS
   int est_updates;
   int est_code;
@@ -881,30 +909,27 @@ module iqc_tb;
         if (refused < 0) refused = seen;
         else if (refused != seen) refused = 2;
       end
-      if (last_start == accepted + 1 && refused != 2 && (address & 'hFC) != CH_SNAP_DATA) begin
+      if (last_start == accepted + 1 && refused != 2) begin
         check_answer_edge(address, write, accepted + 1, answered, refused == 1);
       end
       return refused;
     endfunction
 
-    // A C access is judged at its start edge and the three after it. The
-    // pending level is seen from edge 4 after core_rst_n falls until edge 6
-    // after it rises, or 7 when it rises in the second core cycle of an axi
-    // cycle (edge 0 is the last axi edge before the pin changes). A SNAP_DATA
-    // read is judged until its data arrives, so near a fall it may go either way.
+    // A C access is judged at its start edge and the three after it, and a
+    // SNAP_DATA read at the four after it. The pending level is seen from
+    // edge 4 after core_rst_n falls until edge 6 after it rises, or 7 when
+    // it rises in the second core cycle of an axi cycle (edge 0 is the last
+    // axi edge before the pin changes).
     static function automatic int core_access_refused(longint start, bit snapshot);
       longint pending_from;
       longint pending_to;
-      int state;
-      state = 0;
       for (int index = 0; index < core_fall_axi.size(); index++) begin
         pending_from = core_fall_axi[index] + 4;
         pending_to = index < core_rise_axi.size() ? core_rise_axi[index] + (core_rise_late[index] ? 6 : 5)
                                                    : 64'h3FFF_FFFF_FFFF_FFFF;
-        if (start + 3 >= pending_from && start <= pending_to) return 1;
-        if (snapshot && start + 3 + RESPONSE_LIMIT >= pending_from && start <= pending_to) state = 2;
+        if (start + (snapshot ? 4 : 3) >= pending_from && start <= pending_to) return 1;
       end
-      return state;
+      return 0;
     endfunction
 
     static function automatic bit core_pending_at(longint edge_number);
@@ -915,14 +940,23 @@ module iqc_tb;
       return 1'b0;
     endfunction
 
-    // Response edges of a C access: a write answers 6 edges after its start
-    // and a read 4, and a refused access 1 edge after its start when the
-    // pending level is already set there, else 4.
+    // Response edges of a C access: a write answers 6 edges after its start,
+    // a SNAP_DATA read 5 and any other read 4. A refused access answers 1
+    // edge after its start when the pending level is already set there, a
+    // refused SNAP_DATA read 1 edge after the first edge that sees it, and
+    // any other 4 edges after its start.
     static function automatic void check_answer_edge(int unsigned address, bit write, longint start, longint answered,
                                                      bit refused);
       longint expected;
-      if (refused) expected = core_pending_at(start) ? start + 1 : start + 4;
-      else expected = write ? start + 6 : start + 4;
+      bit snapshot;
+      snapshot = !write && (address & 'hFC) == CH_SNAP_DATA;
+      if (refused && snapshot) begin
+        expected = start;
+        while (!core_pending_at(expected) && expected < start + 4) expected++;
+        expected++;
+      end
+      else if (refused) expected = core_pending_at(start) ? start + 1 : start + 4;
+      else expected = write ? start + 6 : snapshot ? start + 5 : start + 4;
       if (answered != expected) begin
         fail($sformatf("%s of C register 0x%03h started at axi edge %0d: answered at edge %0d, expected %0d",
                        write ? "write" : "read", address, start, answered, expected));
@@ -1072,9 +1106,10 @@ module iqc_tb;
       if (index_origin < 0) begin
         index_origin = sb_first_new[chain] - longint'(index);
         if (sb_last_old[chain] + 1 != sb_first_new[chain]) index_origin = -1;
-        else if (core_rise.size() > 0 && (index_origin < core_rise[core_rise.size() - 1] + 3 || index_origin > core_rise[core_rise.size() - 1] + 6)) begin
-          fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, but the core reset was released after edge %0d",
-                         chain, index, index_origin, core_rise[core_rise.size() - 1]));
+        else if (core_rise.size() > 0 && index_origin != core_rise[core_rise.size() - 1] + INDEX_ORIGIN_EDGE) begin
+          fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, expected edge %0d after the rise at %0d",
+                         chain, index, index_origin, core_rise[core_rise.size() - 1] + INDEX_ORIGIN_EDGE,
+                         core_rise[core_rise.size() - 1]));
         end
         return;
       end
@@ -1085,15 +1120,56 @@ module iqc_tb;
       end
     endtask
 
+    // RESET PHASES
+    // Phases are drawn from +seed=N, or from a seed drawn here, and the seed
+    // is printed so that a failing draw can be run again.
+    static function automatic void seed_resets();
+      int unsigned seed;
+      if (!$value$plusargs("seed=%d", seed)) seed = $urandom;
+      note($sformatf("reset phases from +seed=%0d", seed));
+      void'($urandom(seed));
+    endfunction
+
+    // A point of a core cycle, away from both of its edges
+    static function automatic real random_fraction();
+      return 0.05 + 0.9 * (real'($urandom % 1000) + 0.5) / 1000.0;
+    endfunction
+
+    // A point of the axi_clk cycle in core periods
+    static function automatic real random_phase();
+      return real'($urandom % 2) + random_fraction();
+    endfunction
+
+    static task automatic wait_phase(real phase);
+      @(posedge axi_clk);
+      #(phase * core_period);
+    endtask
+
+    // Time from a pin change at phase to one at rise_phase (random if
+    // negative), both counted from an axi_clk rising edge, at least the
+    // given number of core periods later
+    static function automatic real pulse_time(int cycles, real phase, real rise_phase);
+      real length;
+      if (rise_phase < 0.0) rise_phase = random_phase();
+      length = rise_phase - phase;
+      while (length < real'(cycles)) length += 2.0;
+      return length * core_period;
+    endfunction
+
     // RESETS
-    static task automatic core_reset_pulse(int cycles);
-      @(negedge core_clk);
+    // Without a phase a pin changes at a core falling edge. With one, it
+    // falls that many core periods after the next axi_clk rising edge and
+    // rises at least the given length later.
+    static task automatic core_reset_pulse(int cycles, real phase = -1.0, real rise_phase = -1.0);
+      if (phase < 0.0) @(negedge core_clk);
+      else wait_phase(phase);
       core_rst_n = 1'b0;
       -> drive_pins;
       core_fall.push_back(core_cycle);
       core_fall_axi.push_back(axi_cycle);
       if (verbose) note("core_rst_n falls");
-      repeat (cycles) @(negedge core_clk);
+      if (phase < 0.0) repeat (cycles) @(negedge core_clk);
+      else #(pulse_time(cycles, phase, rise_phase));
       core_rst_n = 1'b1;
       -> drive_pins;
       core_rise.push_back(core_cycle);
@@ -1167,6 +1243,8 @@ module iqc_tb;
         image_only[chain] = 1'b0;
         beat_gaps[chain] = 1'b0;
         sample_grain[chain] = '0;
+        saw_jitter[chain] = 0;
+        saw_phase[chain] = 0.0;
         sb_later[chain].delete();
         sb_bank[chain] = '0;
         sb_next[chain] = '0;
@@ -2530,9 +2608,349 @@ module iqc_tb;
 
     endtask
 
+    // TEST: LAG ON A RAMP
+    // Each capture starts at a planned core edge on one axi phase, with the
+    // feedback gap in a fixed slot, so n0 and the first numbered feedback
+    // sample keep one offset to that edge. The energy rule locates n0, random
+    // data gives the true lag, and the search of every later capture is then
+    // predicted from the samples that were sent.
+    static task automatic plan_start(int phase, int lead, output longint command_edge);
+      wait_axi_phase(phase);
+      command_edge = core_cycle + 30 * ((lead + 29) / 30);
+    endtask
+
+    static task automatic start_at(int chain, longint command_edge, output int lag, output bit none, output int pairs);
+      int code;
+      logic [31:0] status;
+      logic [31:0] chain_status;
+      int counts [8];
+      wait_cycles(int'(command_edge - core_cycle));
+      update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
+      irq_may |= update_events;
+      sb_hold[chain] = 1'b1;
+      reg_write(REG_EST_CMD, 32'h1);
+      update_start = last_response_cycle;
+      wait_update(code, status);
+      conclude_update(chain, code, status);
+      expect_code("capture on a planned edge", code, EST_FEW_BINS);
+      read_status(chain, chain_status);
+      if (chain_status[7:4] !== 4'(CAP_DONE)) fail($sformatf("chain %0d: capture on a planned edge ended with code %0d", chain, chain_status[7:4]));
+      lag = int'($signed(chain_status[15:12]));
+      none = chain_status[8];
+      read_counts(chain, counts);
+      pairs = 0;
+      foreach (counts[b]) pairs += counts[b];
+    endtask
+
+    // Window 0 of a capture whose reference n0 - D is at edge first_reference
+    // and whose feedback sample 0 observed the reference at edge first_feedback.
+    static function automatic bit expected_lag(int chain, longint first_reference, longint first_feedback,
+                                               logic [31:0] min_energy, output int lag, output bit none);
+      int reference_magnitude [32][9];
+      int feedback_magnitude [32];
+      logic [32:0] sample;
+      for (int j = 0; j < 32; j++) begin
+        for (int k = 0; k < 9; k++) begin
+          sample = reference(chain, first_reference + 16 * j + 4 - k);
+          reference_magnitude[j][k] = lag_magnitude(sample[31:0]);
+        end
+        feedback_magnitude[j] = lag_magnitude(fb_history[chain][(first_feedback + 16 * j) % HISTORY]);
+      end
+      return lag_window(reference_magnitude, feedback_magnitude, min_energy, lag, none);
+    endfunction
+
+    // Offset from the command edge to n0 as a core edge. The references are one
+    // constant sample but for 64 zeros ending before edge Q, and the energy
+    // threshold asks for 32 nonzero references at every lag. Window 0 is then
+    // accepted, and the capture takes pairs, exactly when n0 - D - 4 >= Q.
+    static task automatic locate_origin(int chain, int phase, int delay, output int origin);
+      int magnitude;
+      int low;
+      int high;
+      int middle;
+      bit passed;
+      longint command_edge;
+      int lag;
+      bit none;
+      int pairs;
+      pattern[chain].delete();
+      pattern[chain].push_back({1'b1, 16'h0000, 16'h4000});
+      traffic(chain, SOURCE_PATTERN);
+      magnitude = lag_magnitude(32'h0000_4000);
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'(delay));
+      reg_write(chain_reg(chain, CH_LAG_MIN_ENERGY), 32'(32 * magnitude * magnitude));
+
+      // Q - command edge: low must pass and high fail
+      low = -delay - 4;
+      high = -delay + 60;
+      for (int step = 0; step < 8 && high - low > 1; step++) begin
+        middle = step == 0 ? low : step == 1 ? high : (low + high) / 2;
+        plan_start(phase, delay + 400, command_edge);
+        quiet_from[chain] = command_edge + middle - 64;
+        quiet_to[chain] = command_edge + middle;
+        start_at(chain, command_edge, lag, none, pairs);
+        passed = pairs > 0;
+        if (step == 0 && !passed) fail($sformatf("chain %0d: no pairs with the zeros well before the window", chain));
+        if (step == 1 && passed) fail($sformatf("chain %0d: pairs with the zeros inside the window", chain));
+        if (step >= 2) begin
+          if (passed) low = middle;
+          else high = middle;
+        end
+      end
+      quiet_from[chain] = -1;
+      quiet_to[chain] = -1;
+      if (high - low != 1) fail($sformatf("chain %0d: n0 not located", chain));
+      origin = low + delay + 4;
+    endtask
+
+    // Checks LAG and LAG_NONE against the window rules, and returns 1 when they
+    // miss the true lag: an interior lag that is not the true one, or none set
+    // for a true lag of -3 to +3.
+    static task automatic ramp_capture(int chain, int phase, int origin, int feedback_origin, int true_lag,
+                                       string stimulus, output bit missed);
+      longint command_edge;
+      int delay;
+      int lag;
+      bit none;
+      int pairs;
+      int model_lag;
+      bit model_none;
+      delay = origin - feedback_origin - true_lag;
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'(delay));
+      plan_start(phase, 60, command_edge);
+      start_at(chain, command_edge, lag, none, pairs);
+      if (!expected_lag(chain, command_edge + origin - delay, command_edge + feedback_origin, 32'd1, model_lag, model_none)) begin
+        fail($sformatf("chain %0d: %s window 0 below the energy threshold", chain, stimulus));
+      end
+      note($sformatf("chain %0d, %s: true lag %0d, LAG %0d, LAG_NONE %b", chain, stimulus, true_lag, lag, none));
+      if (lag != model_lag || none != model_none) begin
+        fail($sformatf("chain %0d, %s at true lag %0d: LAG %0d, LAG_NONE %b, the window rules give %0d, %b",
+                       chain, stimulus, true_lag, lag, none, model_lag, model_none));
+      end
+      missed = none ? true_lag > -4 && true_lag < 4 : lag != true_lag;
+    endtask
+
+    // Without an image the sawtooth must give every true lag of -3 to +3 and
+    // LAG_NONE at -4 and +4. With the modelled image only the window rules are
+    // checked, unless with_image asks for the true lags as well.
+    static task automatic test_lag_ramp(bit with_image);
+      int origin;
+      int feedback_origin;
+      int lag;
+      bit none;
+      int pairs;
+      bit missed;
+      int misses;
+      int phase;
+      longint command_edge;
+      ramp_seed = 1;
+      void'($value$plusargs("ramp_seed=%d", ramp_seed));
+      note($sformatf("ramp seed %0d", ramp_seed));
+      for (int chain = 0; chain < 2; chain++) begin
+        fixed_slots[chain] = 1'b1;
+        traffic(chain, SOURCE_DISK);
+        observe_chain(chain, 100);
+        capture_config(chain, 1000, 16, 32'd1);
+        if (!with_image) begin
+          for (int k = 0; k < 3; k++) begin
+            image_re[chain][k] = 0.0;
+            image_im[chain][k] = 0.0;
+          end
+        end
+      end
+      estimator_config(33, 1, 'h80);
+      misses = 0;
+
+      for (int chain = 0; chain < 2; chain++) begin
+        phase = chain == 0 ? 0 : 7;
+        reg_write(REG_EST_CTRL, 32'(chain));
+        locate_origin(chain, phase, 100, origin);
+
+        // true lag from random data
+        traffic(chain, SOURCE_DISK);
+        reg_write(chain_reg(chain, CH_LAG_MIN_ENERGY), 32'd1);
+        reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
+        plan_start(phase, 60, command_edge);
+        start_at(chain, command_edge, lag, none, pairs);
+        if (none) fail($sformatf("chain %0d: random data gave no interior lag at D = 100", chain));
+        feedback_origin = origin - 100 - lag;
+        note($sformatf("chain %0d, axi phase %0d: n0 at command edge + %0d, feedback sample 0 of reference n0 - D - %0d",
+                       chain, phase, origin, lag));
+        ramp_capture(chain, phase, origin, feedback_origin, lag, "random data", missed);
+        if (missed) fail($sformatf("chain %0d: random data missed its own lag", chain));
+
+        // sawtooth as in the capture unit's bench, true lags -6 to +6, or -4 to +4 with the image
+        traffic(chain, SOURCE_SAW, 250, 3770);
+        ramp_period[chain] = 256;
+        saw_jitter[chain] = 50;
+        for (int true_lag = with_image ? -4 : -6; true_lag <= (with_image ? 4 : 6); true_lag++) begin
+          ramp_capture(chain, phase, origin, feedback_origin, true_lag, with_image ? "sawtooth with image" : "sawtooth", missed);
+          if (missed && true_lag >= -4 && true_lag <= 4) misses++;
+        end
+
+        // constant envelope with its phase in random steps
+        if (!with_image) begin
+          traffic(chain, SOURCE_SAW, 3000, 3000);
+          saw_jitter[chain] = 0;
+          for (int true_lag = -1; true_lag <= 2; true_lag += 3) begin
+            ramp_capture(chain, phase, origin, feedback_origin, true_lag, "constant envelope", missed);
+          end
+        end
+        traffic(chain, SOURCE_DISK);
+      end
+      note($sformatf("%0d of 18 sawtooth captures with a true lag of -4 to +4 missed it", misses));
+      if (misses != 0) fail($sformatf("the sawtooth%s missed the true lag in %0d captures", with_image ? " with the modelled image" : "", misses));
+      check_events("lag on a ramp");
+    endtask
+
+    // TEST: BUSY AND SNAP_DATA
+    // Polls EST_STATUS without pause until UPDATES reaches a count, for at
+    // least the given cycles, or until BUSY falls when until_idle is set.
+    // Between AUTO updates BUSY reads 1, and UPDATES rises by one at a time
+    // with CODE 1 in the same read.
+    static task automatic watch_busy(int updates, bit until_idle, int cancel_code, output logic [31:0] status,
+                                     input int cycles = 0);
+      logic [31:0] last;
+      longint started;
+      bit code_seen;
+      started = core_cycle;
+      code_seen = cancel_code == 0;
+      reg_read(REG_EST_STATUS, last);
+      status = last;
+      while ((until_idle ? status[0] === 1'b1 : status[31:16] != 16'(updates) || core_cycle - started < cycles)
+             && core_cycle - started < 60000) begin
+        reg_read(REG_EST_STATUS, status);
+        if (status[7:4] == 4'(cancel_code) && status[31:16] == last[31:16]) code_seen = 1'b1;
+        if (status[31:16] != last[31:16] && (status[31:16] != last[31:16] + 16'd1 || status[7:4] != 4'(EST_UPDATED))) begin
+          fail($sformatf("AUTO: EST_STATUS 0x%08h after 0x%08h", status, last));
+        end
+        if (status[0] !== 1'b1 && !(until_idle && status[31:16] == 16'(updates))) begin
+          fail($sformatf("AUTO: BUSY low between updates, EST_STATUS 0x%08h", status));
+        end
+        last = status;
+      end
+      if (status[31:16] != 16'(updates) || until_idle && status[0] !== 1'b0) fail($sformatf("AUTO: EST_STATUS 0x%08h, waiting for update %0d", status, updates));
+      if (!code_seen) fail($sformatf("AUTO: code %0d never read between updates", cancel_code));
+    endtask
+
+    // A SNAP_DATA read that starts at axi edge S is judged at S and the four
+    // edges after it. It answers SLVERR one edge after the first of these at
+    // which the core reset is pending, and otherwise OKAY five edges after S.
+    static task automatic check_snap_read(int chain, bit frozen, logic [31:0] expected, ref int outcomes [6]);
+      logic [31:0] data;
+      logic [1:0] response;
+      longint start;
+      longint refused_at;
+      reg_read_response(chain_reg(chain, CH_SNAP_DATA), data, response);
+      start = read_accepted + 1;
+      refused_at = -1;
+      for (longint edge_number = start + 4; edge_number >= start; edge_number--) begin
+        if (core_pending_at(edge_number)) refused_at = edge_number;
+      end
+      if (read_overlap) fail("SNAP_DATA read met a write");
+      if (refused_at >= 0 && (response !== RESP_SLVERR || read_answered != refused_at + 1)) begin
+        fail($sformatf("SNAP_DATA read started at axi edge %0d, core reset pending from edge %0d: %s at edge %0d, expected SLVERR at %0d",
+                       start, refused_at, response === RESP_OKAY ? "OKAY" : "SLVERR", read_answered, refused_at + 1));
+      end
+      if (refused_at < 0 && (response !== RESP_OKAY || read_answered != start + 5)) begin
+        fail($sformatf("SNAP_DATA read started at axi edge %0d: %s at edge %0d, expected OKAY at %0d",
+                       start, response === RESP_OKAY ? "OKAY" : "SLVERR", read_answered, start + 5));
+      end
+      if (frozen && response === RESP_OKAY && data !== expected) fail($sformatf("SNAP_DATA 0x%08h, expected 0x%08h", data, expected));
+      outcomes[refused_at < 0 ? 5 : int'(refused_at - start)]++;
+    endtask
+
+    static task automatic test_busy_snap();
+      logic [31:0] status;
+      logic [31:0] golden;
+      int code;
+      int outcomes [6];
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+      foreach (outcomes[index]) outcomes[index] = 0;
+
+      // SNAP_DATA reads around the entry and the end of minimum core resets,
+      // with the ring frozen and running, the pin falling in either core cycle
+      // of an axi cycle
+      reg_write(chain_reg(1, CH_SNAP_INDEX), 32'd77);
+      wait_cycles(600);
+      for (int frozen = 1; frozen >= 0; frozen--) begin
+        reg_write(chain_reg(1, CH_CTRL), 32'(frozen) << 1);
+        reg_read(chain_reg(1, CH_SNAP_DATA), golden);
+        for (int offset = -14; offset <= 22; offset++) begin
+          fork
+            begin
+              wait_cycles(offset < 0 ? 0 : offset);
+              core_reset_pulse(16);
+            end
+            begin
+              wait_cycles(offset < 0 ? -offset : 0);
+              check_snap_read(1, frozen, golden, outcomes);
+            end
+          join
+          wait_cycles(30 + frozen);
+        end
+        for (int offset = 6; offset <= 24; offset++) begin
+          fork
+            core_reset_pulse(16);
+            begin
+              wait_cycles(offset);
+              check_snap_read(1, frozen, golden, outcomes);
+            end
+          join
+          wait_cycles(20 + frozen);
+          check_snap_read(1, frozen, golden, outcomes);
+        end
+      end
+
+      note($sformatf("SNAP_DATA reads refused at their start edge and the four after it: %0d %0d %0d %0d %0d, answered OKAY: %0d",
+                     outcomes[0], outcomes[1], outcomes[2], outcomes[3], outcomes[4], outcomes[5]));
+      foreach (outcomes[index]) if (outcomes[index] == 0) fail("a SNAP_DATA outcome near a core reset never ran");
+
+      // BUSY through an AUTO update boundary, a core reset in the next update,
+      // and the end of AUTO
+      // The true lag at D = 100 is 1 to 4 samples, varying with the capture's
+      // phase, so D = 102 keeps it inside the window.
+      observe_chain(0, 100);
+      reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd102);
+      capture_config(0, 2048, 16, 32'd200000);
+      set_source(0, 1'b1);
+      estimator_config(4, 1, 'h80);
+      wait_cycles(600);
+      sb_hold[0] = 1'b1;
+      irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS);
+      reg_write(REG_EST_CTRL, 32'h0000_0002);
+      reg_write(REG_EST_CMD, 32'h1);
+      watch_busy(est_updates + 1, 1'b0, 0, status);
+      auto_update(0, est_updates + 1);
+
+      // SNAP_DATA beside the pairing reads of a capture
+      wait_capturing(0);
+      repeat (12) check_snap_read(0, 1'b0, 32'd0, outcomes);
+      wait_collecting(0);
+      fork
+        core_reset_pulse(16);
+        watch_busy(est_updates, 1'b0, EST_CANCELLED, status, 160);
+      join
+      access_after_reset("core reset in AUTO", chain_reg(0, CH_STATUS));
+      wait_cycles(2 * DAC_LATENCY);
+      release_held(0);
+      irq_must |= (32'b1 << EV_EST_ERROR);
+      irq_may |= chain_events(0, 6'b010000);
+      watch_busy(est_updates + 1, 1'b0, 0, status);
+      auto_update(0, est_updates + 1);
+      reg_write(REG_EST_CTRL, 32'h0000_0000);
+      watch_busy(est_updates + 1, 1'b1, 0, status);
+      auto_update(0, est_updates + 1);
+      wait_update(code, status);
+      measured_last = status[15:8];
+      release_auto(0);
+      check_events("BUSY and SNAP_DATA");
+    endtask
+
     // TEST: RESETS
-    static task automatic axi_reset_pulse(int cycles);
-      @(negedge core_clk);
+    static task automatic axi_reset_pulse(int cycles, real phase = -1.0);
+      if (phase < 0.0) @(negedge core_clk);
+      else wait_phase(phase);
       axi_rst_n = 1'b0;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
@@ -2540,9 +2958,13 @@ module iqc_tb;
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
       -> drive_pins;
-      repeat (2 * cycles) @(negedge core_clk);
+      axi_fall_edge = axi_cycle;
+      axi_fall_late = axi_clk === 1'b0;
+      if (phase < 0.0) repeat (2 * cycles) @(negedge core_clk);
+      else #(pulse_time(2 * cycles, phase, -1.0));
       axi_rst_n = 1'b1;
       -> drive_pins;
+      axi_rise_edge = axi_cycle;
       axi_registers_reset();
       est_updates = 0;
       measured_last = '0;
@@ -2555,8 +2977,10 @@ module iqc_tb;
       end
     endtask
 
-    static task automatic fb_reset_pulse(real length_ns);
-      @(negedge fb_clk);
+    // Without a delay the pin falls at an fb_clk falling edge.
+    static task automatic fb_reset_pulse(real length_ns, real delay_ns = -1.0);
+      if (delay_ns < 0.0) @(negedge fb_clk);
+      else #(delay_ns);
       fb_rst_n = 1'b0;
       -> drive_pins;
       #(length_ns);
@@ -2601,14 +3025,224 @@ module iqc_tb;
       if (response !== RESP_OKAY) fail($sformatf("%s: 0x%03h never answered OKAY", what, address));
     endtask
 
+    // The handshake outputs follow the AXI logic's own reset exactly. The
+    // ready outputs are low from axi edge 4 after the fall to edge 3 after
+    // the rise, and BVALID and RVALID, which are registers, one edge later.
+    static task automatic check_ready_in_reset();
+      longint fall_edge;
+      longint next_edge;
+      bit rising;
+      bit ready_low;
+      bit valid_low;
+      wait (axi_rst_n === 1'b0);
+      fall_edge = axi_cycle;
+      forever begin
+        axi_sample_point();
+        next_edge = axi_cycle + 1;
+        rising = axi_rst_n === 1'b1;
+        ready_low = next_edge >= fall_edge + 4 && (!rising || next_edge <= axi_rise_edge + 3);
+        valid_low = next_edge >= fall_edge + 5 && (!rising || next_edge <= axi_rise_edge + 4);
+        if (ready_low && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+          fail($sformatf("AXI ready outputs not low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (valid_low && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+          fail($sformatf("BVALID or RVALID not low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (!ready_low && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)) begin
+          fail($sformatf("AWREADY or WREADY low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (rising && next_edge == axi_rise_edge + 4) break;
+      end
+    endtask
+
+    // A shadow write or CMD.SWAP is accepted at the first axi edge after the
+    // call, and axi_rst_n falls lead edges later at a random point of the
+    // cycle. The write must take effect exactly when its request reaches the
+    // chain, three edges after its start, no later than axi edge 1 after the
+    // fall, or edge 2 when the pin falls in the second core cycle.
+    static task automatic axi_reset_across_write(int chain, bit swap, int lead, int half);
+      int unsigned address;
+      logic [31:0] data;
+      logic [31:0] value;
+      int part;
+      longint start;
+      bit accepted;
+      bit answered;
+      bit landed;
+      bit predicted_swap;
+      logic [1:0] response;
+      part = int'($urandom % (2 * (order + 1)));
+      address = swap ? chain_reg(chain, CH_CMD) : chain_reg(chain, CH_SHADOW + 4 * part);
+      data = 32'h1;
+      if (!swap) begin
+        do data = 32'(sext18(18'($urandom)));
+        while (data[17:0] == bank_part(bank_model[chain].shadow, part / 2, part % 2));
+      end
+      predicted_swap = swap && !bank_model[chain].src_effective && bank_model[chain].complete()
+                       && bank_model[chain].shadow !== bank_model[chain].active;
+      if (predicted_swap) begin
+        sb_next[chain] = bank_model[chain].shadow;
+        sb_pending[chain] = 1'b1;
+        sb_pending_valid[chain] = 0;
+        sb_last_old[chain] = -1;
+        sb_first_new[chain] = -1;
+      end
+      accepted = 1'b0;
+      answered = 1'b0;
+      start = -1;
+      response = 2'bxx;
+      axi_drive_point();
+      s_axi_awaddr = 12'(address);
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      -> drive_pins;
+      fork
+        begin
+          repeat (lead - 1) @(posedge axi_clk);
+          axi_reset_pulse(4 + int'($urandom % 4), real'(half) + random_fraction());
+        end
+        begin
+          while (axi_rst_n === 1'b1) begin
+            axi_sample_point();
+            if (axi_rst_n !== 1'b1) break;
+            if (!accepted && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+              accepted = 1'b1;
+              start = axi_cycle + 2;
+            end
+            if (!answered && s_axi_bvalid === 1'b1) begin
+              answered = 1'b1;
+              response = s_axi_bresp;
+            end
+            axi_drive_point();
+            if (axi_rst_n !== 1'b1) break;
+            s_axi_awvalid = !accepted;
+            s_axi_wvalid = !accepted;
+            s_axi_bready = !answered;
+            -> drive_pins;
+          end
+        end
+      join
+
+      landed = accepted && start + 3 <= axi_fall_edge + (axi_fall_late ? 2 : 1);
+      if (verbose) note($sformatf("%s started at axi edge %0d, AXI reset after edge %0d (%s): %s", swap ? "swap" : "shadow write",
+                                  start, axi_fall_edge, axi_fall_late ? "late" : "early", landed ? "taken" : "lost"));
+      if (answered && !landed) fail($sformatf("write to 0x%03h answered before an AXI reset that should have lost it", address));
+      if (answered && response !== RESP_OKAY) fail($sformatf("write to 0x%03h answered %b before an AXI reset", address, response));
+      if (landed) begin
+        if (swap) void'(bank_model[chain].software_swap());
+        else void'(bank_model[chain].software_write(part / 2, part % 2, data, 4'hF));
+      end
+      wait_cycles(2 * DAC_LATENCY + 4);
+      if (predicted_swap) begin
+        if (landed && sb_first_new[chain] < 0) begin
+          fail($sformatf("chain %0d: swap started at axi edge %0d, before the AXI reset at %0d, never reached the DAC", chain,
+                         start, axi_fall_edge));
+        end
+        if (!landed && sb_first_new[chain] >= 0) begin
+          fail($sformatf("chain %0d: swap started at axi edge %0d was lost by the AXI reset at %0d, but the DAC switched at edge %0d",
+                         chain, start, axi_fall_edge, sb_first_new[chain]));
+        end
+        sb_pending[chain] = 1'b0;
+      end
+      reg_read(chain_reg(chain, CH_SHADOW + 4 * part), value);
+      reg_read(chain_reg(chain, CH_ACTIVE + 4 * part), value);
+      reg_read(chain_reg(chain, CH_STATUS), value);
+      check_events("AXI reset across a write");
+      if (landed && predicted_swap) check_swap_index(chain);
+      write_landed[landed][axi_fall_late]++;
+    endtask
+
+    // At D = 100 the observation path of this bench gives lags of 0 to 4,
+    // mostly 2, because the start phase of a capture moves its offset by a
+    // few samples. The reset tests program D two higher, so that no capture
+    // at a random phase meets the edge of the search window.
+    static task automatic centre_loop_delay(int chain);
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd102);
+    endtask
+
+    // Feedback equal to the DAC output, so that with a zero active bank
+    // every fit is zero and an estimator load writes zeros
+    static task automatic observe_plain(int chain);
+      observe[chain] = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        image_re[chain][k] = 0.0;
+        image_im[chain][k] = 0.0;
+      end
+      gain_re[chain] = 1.0;
+      gain_im[chain] = 0.0;
+      observe_delay[chain] = 100 - FEEDBACK_PATH;
+      centre_loop_delay(chain);
+    endtask
+
+    // An estimator load of zeros over a nonzero software bank, cut by an
+    // AXI reset the given number of axi cycles after the first part is read
+    // back as loaded. The parts loaded must be the first ones in write
+    // order, each whole, nothing may be swapped, and a software swap must
+    // then be refused.
+    static task automatic axi_reset_across_load(int chain, int delay);
+      bank_t previous;
+      bank_t shadow;
+      bank_t active;
+      logic [31:0] value;
+      logic [1:0] response;
+      int tries;
+      int loaded;
+      centre_loop_delay(chain);
+      capture_config(chain, 2048, 2, 32'd200000);
+      estimator_config(4, 1, 'h80);
+      previous = random_bank(1);
+      for (int part = 0; part < 2 * (order + 1); part++) begin
+        if (bank_part(previous, part / 2, part % 2) == 18'b0) previous = bank_set(previous, part / 2, part % 2, 18'h1);
+      end
+      load_shadow(chain, previous);
+      set_source(chain, 1'b1);
+      start_update(chain, 0);
+      tries = 0;
+      do begin
+        reg_read_quiet(chain_reg(chain, CH_SHADOW), value, response);
+        tries++;
+      end while (value !== 32'b0 && tries < 3000);
+      if (value !== 32'b0) fail($sformatf("chain %0d: the estimator never loaded the shadow bank", chain));
+      repeat (delay) @(posedge axi_clk);
+      axi_reset_pulse(4 + int'($urandom % 4), random_phase());
+
+      read_bank(chain, CH_SHADOW, shadow);
+      read_bank(chain, CH_ACTIVE, active);
+      loaded = 0;
+      while (loaded < 2 * (order + 1) && bank_part(shadow, loaded / 2, loaded % 2) == 18'b0) loaded++;
+      for (int part = loaded; part < 2 * (order + 1); part++) begin
+        if (bank_part(shadow, part / 2, part % 2) !== bank_part(previous, part / 2, part % 2)) begin
+          fail($sformatf("chain %0d: after a load cut by an AXI reset, shadow part %0d is 0x%05h, neither zero nor the software value 0x%05h (%0d parts loaded)",
+                         chain, part, bank_part(shadow, part / 2, part % 2), bank_part(previous, part / 2, part % 2), loaded));
+        end
+      end
+      if (active !== bank_model[chain].active) fail($sformatf("chain %0d: a load cut by an AXI reset changed the active bank", chain));
+      bank_model[chain].shadow = shadow;
+      complete_known[chain] = 1'b1;
+      reg_read(chain_reg(chain, CH_STATUS), value);
+      reg_write(chain_reg(chain, CH_CMD), 32'h1);
+      check_events("software swap after a cut load");
+      clear_events();
+      load_cut[loaded]++;
+    endtask
+
     static task automatic test_resets();
       int code;
+      int in_load;
       logic [31:0] status;
       logic [31:0] value;
       logic [1:0] response;
+      seed_resets();
       for (int chain = 0; chain < 2; chain++) begin
         traffic(chain, SOURCE_DISK);
         observe_chain(chain, 100);
+        centre_loop_delay(chain);
         capture_config(chain, 2048, 2, 32'd200000);
       end
       estimator_config(8, 2, 'h80);
@@ -2621,7 +3255,7 @@ module iqc_tb;
       wait_collecting(0);
       // Long enough for the feedback of both chains to fill their FIFOs, were
       // the write sides not held in reset with the core.
-      core_reset_pulse(300);
+      core_reset_pulse(300, random_phase());
       access_after_reset("core reset", chain_reg(1, CH_ACTIVE));
       wait_update(code, status);
       conclude_update(0, code, status);
@@ -2641,16 +3275,8 @@ module iqc_tb;
       s_axi_arvalid = 1'b1;
       -> drive_pins;
       fork
-        axi_reset_pulse(8);
-        begin
-          repeat (4) axi_sample_point();
-          repeat (4) begin
-            axi_sample_point();
-            if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
-              fail("AXI handshake outputs not low while the AXI logic is in reset");
-            end
-          end
-        end
+        axi_reset_pulse(8, random_phase());
+        check_ready_in_reset();
       join
       reg_read(REG_ID, value);
       reg_read(REG_EST_STATUS, value);
@@ -2660,15 +3286,45 @@ module iqc_tb;
       if (irq !== 1'b0) fail("irq high after an AXI reset");
       check_reset_state("AXI reset", 1'b0);
 
+      // AXI reset across a shadow write or a swap in flight, at both halves
+      // of the axi cycle
+      for (int lead = 1; lead <= 6; lead++) begin
+        for (int swap = 0; swap < 2; swap++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (swap) load_shadow(1, random_bank(1));
+            axi_reset_across_write(1, swap, lead, half);
+          end
+        end
+      end
+      for (int landed = 0; landed < 2; landed++) begin
+        for (int late = 0; late < 2; late++) begin
+          if (write_landed[landed][late] == 0) fail($sformatf("no write %s by an AXI reset in the %s core cycle", landed ? "taken" : "lost",
+                                                              late ? "second" : "first"));
+        end
+      end
+
+      // AXI reset across an estimator load. Only a read shows that the
+      // load has begun, so the first parts are always loaded by then.
+      observe_plain(0);
+      for (int round = 0; round < 7; round++) axi_reset_across_load(0, round + int'($urandom % 2));
+      axi_reset_across_load(0, 30);
+      note($sformatf("estimator loads cut by an AXI reset, by parts loaded from 0: %p", load_cut));
+      if (load_cut[2 * order + 2] == 0) fail("no AXI reset came after a whole estimator load");
+      in_load = 0;
+      for (int loaded = 1; loaded < 2 * order + 2; loaded++) in_load += load_cut[loaded] > 0;
+      if (in_load < 2) fail($sformatf("AXI resets met an estimator load in progress at %0d points only", in_load));
+
       // feedback reset alone in mid-capture
-      reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd100);
+      observe_chain(0, 100);
+      centre_loop_delay(0);
       capture_config(0, 2048, 2, 32'd200000);
       set_source(0, 1'b1);
       start_update(0, 0);
       wait_capturing(0);
       fork
-        fb_reset_pulse(8 * fb_period);
+        fb_reset_pulse(8 * fb_period, random_fraction() * fb_period);
         begin
+          wait (fb_rst_n === 1'b0);
           wait_cycles(8);
           reg_read_quiet(REG_RESET_STATUS, value, response);
           if (value[1] !== 1'b1) fail("RESET_STATUS[1] low during the feedback reset");
@@ -2690,15 +3346,15 @@ module iqc_tb;
       fork
         begin
           wait_cycles(int'($urandom % 4));
-          core_reset_pulse(16 + int'($urandom % 20));
+          core_reset_pulse(16 + int'($urandom % 20), random_phase());
         end
         begin
           wait_cycles(int'($urandom % 4));
-          axi_reset_pulse(4 + int'($urandom % 10));
+          axi_reset_pulse(4 + int'($urandom % 10), random_phase());
         end
         begin
           wait_cycles(int'($urandom % 4));
-          fb_reset_pulse((4 + ($urandom % 10)) * fb_period);
+          fb_reset_pulse((4 + ($urandom % 10)) * fb_period, random_fraction() * fb_period);
         end
       join
       for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
@@ -2707,78 +3363,199 @@ module iqc_tb;
       check_reset_state("all resets", 1'b1);
     endtask
 
+    // A C access of the given kind: 0 CMD.SWAP and 1 a shadow write on chain
+    // 0, 2 a coefficient read and 3 a SNAP_DATA read on chain 1. Returns the
+    // start edge for the boundary counts, or -1 for a SNAP_DATA read, whose
+    // boundary lies one edge earlier, and for an access that met another.
+    static task automatic core_access(int kind, output longint start);
+      logic [31:0] value;
+      case (kind)
+        0: reg_write(chain_reg(0, CH_CMD), 32'h1);
+        1: reg_write(chain_reg(0, CH_SHADOW + 4 * int'($urandom % (2 * (order + 1)))), 32'(sext18(18'($urandom))));
+        2: reg_read(chain_reg(1, CH_ACTIVE + 4 * int'($urandom % (2 * (order + 1)))), value);
+        default: reg_read(chain_reg(1, CH_SNAP_DATA), value);
+      endcase
+      if (kind < 2) start = write_overlap ? -1 : write_accepted + 1;
+      else start = kind == 2 && !read_overlap ? read_accepted + 1 : -1;
+    endtask
+
+    // The three resets together at their minimum length, each at its own
+    // random phase and offset, from a random state: traffic of a random kind
+    // and density, feedback flowing on both chains, an update in progress on
+    // one of them, software loading the other, and a C write in flight. The
+    // estimator's chain has a zero active bank and plain feedback, so a swap
+    // that the update may reach changes nothing at the DAC.
+    static task automatic resets_from_random_state(int round);
+      int chain;
+      int other;
+      int unsigned address;
+      bank_t bank;
+      bit predicted_swap;
+      chain = int'($urandom % 2);
+      other = 1 - chain;
+      for (int c = 0; c < 2; c++) begin
+        traffic(c, SOURCE_RANDOM + int'($urandom % 3));
+        valid_percent[c] = 50 + int'($urandom % 51);
+      end
+      if (bank_model[chain].active !== bank_t'(0)) software_swap(chain, '0);
+      observe_plain(chain);
+      observe_chain(other, 100);
+      centre_loop_delay(other);
+      capture_config(chain, 1536 + int'($urandom % 2561), 2, 32'd200000);
+      estimator_config(4, 1 + int'($urandom % 4), 'h80);
+      set_source(chain, 1'b1);
+      start_update(chain, 0, $urandom % 2, $urandom % 2);
+      bank = random_bank(1);
+      for (int k = 0; k <= order; k++) begin
+        if ($urandom % 4 != 0) reg_write(chain_reg(other, CH_SHADOW + 8 * k), 32'(sext18(bank.re[k])));
+        if ($urandom % 4 != 0) reg_write(chain_reg(other, CH_SHADOW + 8 * k + 4), 32'(sext18(bank.im[k])));
+      end
+      wait_cycles(int'($urandom % 3000));
+
+      address = $urandom % 2 ? chain_reg(other, CH_CMD) : chain_reg(other, CH_SHADOW + 4 * int'($urandom % (2 * (order + 1))));
+      predicted_swap = (address & 'hFC) == CH_CMD && bank_model[other].complete()
+                       && bank_model[other].shadow !== bank_model[other].active;
+      if (predicted_swap) begin
+        sb_next[other] = bank_model[other].shadow;
+        sb_pending[other] = 1'b1;
+        sb_pending_valid[other] = 0;
+        sb_last_old[other] = -1;
+        sb_first_new[other] = -1;
+      end
+      axi_drive_point();
+      s_axi_awaddr = 12'(address);
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = (address & 'hFC) == CH_CMD ? 32'h1 : $urandom;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      -> drive_pins;
+      fork
+        begin
+          wait_cycles(int'($urandom % 4));
+          core_reset_pulse(16, random_phase());
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          axi_reset_pulse(4, random_phase());
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          fb_reset_pulse(4 * fb_period, random_fraction() * fb_period);
+        end
+      join
+      for (int c = 0; c < 2; c++) bank_model[c].core_reset(1'b0);
+      wait_cycles(30);
+      check_reset_state($sformatf("minimum resets together, round %0d", round), 1'b1);
+    endtask
+
     // TEST: MINIMUM RESETS
     static task automatic test_reset_min();
       int code;
       logic [31:0] status;
       logic [31:0] value;
-      bank_t bank;
+      longint start;
+      int edge_number;
+      int boundary;
+      int late;
+      int hits [2][2][2];                      // fall or rise, early or late, before or at the boundary
+      seed_resets();
       for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
       software_swap(0, random_bank(1));
 
-      // each reset alone, and all together, at the minimum length
-      core_reset_pulse(16);
+      // each reset alone at the minimum length
+      core_reset_pulse(16, random_phase());
       access_after_reset("minimum core reset", chain_reg(0, CH_ACTIVE));
+      software_swap(1, random_bank(1));
       reg_write(chain_reg(1, CH_LOOP_DELAY), 32'd333);
       reg_write(REG_EST_CFG, 32'h0011_0203);
-      axi_reset_pulse(4);
+      axi_reset_pulse(4, random_phase());
       reg_read(REG_EST_CFG, value);
       reg_read(chain_reg(1, CH_LOOP_DELAY), value);
-      fb_reset_pulse(4 * fb_period);
+      fb_reset_pulse(4 * fb_period, random_fraction() * fb_period);
       wait_cycles(30);
       reg_read(REG_RESET_STATUS, value);
-      fork
-        core_reset_pulse(16);
-        axi_reset_pulse(4);
-        fb_reset_pulse(4 * fb_period);
-      join
-      for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
-      wait_cycles(30);
-      check_reset_state("minimum resets together", 1'b1);
 
-      // a swap or a read in every cycle around the assertion of a core reset
+      // all together at the minimum length, from a random state
+      for (int round = 0; round < 4; round++) resets_from_random_state(round);
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+
+      // A C access of each kind in every core cycle around the assertion of
+      // a core reset, with the pin falling at a random point of either core
+      // cycle of the axi cycle
+      for (int pin = 0; pin < 2; pin++) begin
+        for (int half = 0; half < 2; half++) hits[pin][half] = '{0, 0};
+      end
       for (int offset = -6; offset <= 16; offset++) begin
-        bank = random_bank(1);
-        load_shadow(0, bank);
-        wait_cycles(30);
-        fork
-          begin
-            wait_cycles(offset < 0 ? 0 : offset);
-            core_reset_pulse(16);
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (kind == 0) begin
+              load_shadow(0, random_bank(1));
+              wait_cycles(30);
+            end
+            fork
+              begin
+                wait_cycles(offset < 0 ? 0 : offset);
+                core_reset_pulse(16, real'(half) + random_fraction());
+              end
+              begin
+                wait_cycles(offset < 0 ? -offset : 0);
+                core_access(kind, start);
+              end
+            join
+            if (start >= 0) begin
+              edge_number = int'(start - core_fall_axi[core_fall_axi.size() - 1]);
+              late = int'(core_fall[core_fall.size() - 1] % 2);
+              if (edge_number == 0 || edge_number == 1) hits[0][late][edge_number] += 1;
+            end
+            wait_cycles(40);
+            clear_events();
           end
-          begin
-            wait_cycles(offset < 0 ? -offset : 0);
-            if (offset % 2 == 0) reg_write(chain_reg(0, CH_CMD), 32'h1);
-            else if (offset % 4 == 1) reg_read(chain_reg(1, CH_ACTIVE + 4), value);
-            else reg_read(chain_reg(1, CH_SNAP_DATA), value);
-          end
-        join
-        wait_cycles(40);
-        clear_events();
+        end
       end
 
-      // a shadow write or a read in every cycle around the release
+      // the same around the release, with the pin rising at a random point
+      // of either core cycle
       for (int offset = -4; offset <= 16; offset++) begin
-        fork
-          core_reset_pulse(16);
-          begin
-            wait_cycles(16 + offset);
-            if (offset % 2 == 0) reg_write(chain_reg(0, CH_SHADOW), 32'(offset * 77 + 5));
-            else reg_read(chain_reg(0, CH_SHADOW), value);
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int half = 0; half < 2; half++) begin
+            fork
+              core_reset_pulse(16, random_phase(), real'(half) + random_fraction());
+              begin
+                wait_cycles(16 + offset);
+                core_access(kind, start);
+              end
+            join
+            if (start >= 0) begin
+              late = int'(core_rise_late[core_rise_late.size() - 1]);
+              boundary = late ? 7 : 6;
+              edge_number = int'(start - core_rise_axi[core_rise_axi.size() - 1]);
+              if (edge_number == boundary - 1 || edge_number == boundary) hits[1][late][edge_number - boundary + 1] += 1;
+            end
+            wait_cycles(20);
+            reg_read(chain_reg(0, CH_SHADOW), value);
+            reg_read(chain_reg(0, CH_STATUS), value);
+            clear_events();
           end
-        join
-        wait_cycles(20);
-        reg_read(chain_reg(0, CH_SHADOW), value);
-        reg_read(chain_reg(0, CH_STATUS), value);
+        end
+      end
+      for (int pin = 0; pin < 2; pin++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int side = 0; side < 2; side++) begin
+            if (hits[pin][half][side] == 0) begin
+              fail($sformatf("no C access started %s the %s edge of a core reset %s in the %s core cycle", side ? "at" : "just before",
+                             pin ? "first normal" : "first refused", pin ? "release" : "assertion", half ? "second" : "first"));
+            end
+          end
+        end
       end
 
-      // a feedback reset in each cycle of a word's way to the core, then a capture
-      for (int offset = 0; offset < 8; offset++) begin
-        #(offset * fb_period / 4.0);
-        fb_reset_pulse(4 * fb_period);
+      // a feedback reset at random points of a word's way to the core, then a capture
+      for (int round = 0; round < 8; round++) begin
+        fb_reset_pulse(4 * fb_period, (real'(round) + random_fraction()) * fb_period / 8.0);
         wait_cycles(int'($urandom % 7));
       end
       observe_chain(0, 100);
+      centre_loop_delay(0);
       capture_config(0, 2048, 2, 32'd200000);
       estimator_config(8, 2, 'h80);
       set_source(0, 1'b1);
@@ -3206,6 +3983,251 @@ module iqc_tb;
       check_events("AXI");
     endtask
 
+    // TEST: SURVIVORS
+    // Timing of the estimator to the cycle, and an AXI reset on each cycle
+    // around the start of a collection.
+
+    // START at a fixed phase of the period that the pattern, core_clk and
+    // fb_clk share, so that updates on the same stimulus repeat exactly.
+    static task automatic start_aligned(int chain, int period, int residue);
+      reg_write(REG_EST_CTRL, 32'(chain));
+      update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
+      irq_may |= update_events;
+      sb_hold[chain] = 1'b1;
+      do @(negedge core_clk); while (axi_clk !== 1'b0 || core_cycle % period != residue);
+      irq_rise_cycle = -1;
+      reg_write(REG_EST_CMD, 32'h1);
+      update_start = last_response_cycle;
+    endtask
+
+    // Axi_clk cycles from the START response to the edge that raised irq.
+    static function automatic int irq_delay();
+      if (irq_rise_cycle < update_start) return -1;
+      return int'((irq_rise_cycle - 1 - update_start) / 2);
+    endfunction
+
+    // 120 samples of bins 2 to 6 at scattered angles, the same in every run,
+    // repeated. The envelope changes at every sample, so that the lag search
+    // has one clear peak.
+    static task automatic periodic_levels(int chain);
+      int unsigned state;
+      state = 32'd12345;
+      pattern[chain].delete();
+      for (int index = 0; index < 120; index++) begin
+        state = state * 32'd1103515245 + 32'd12345;
+        pattern[chain].push_back(polar_sample(1024 + int'((state >> 8) % 2560), real'((state >> 20) % 360) * 0.017453292519943295));
+      end
+      traffic(chain, SOURCE_PATTERN);
+    endtask
+
+    static task automatic survivor_setup(int chain, int length);
+      capture_config(chain, length, 2, 32'd200000);
+      estimator_config(8, 1, 'h80);
+    endtask
+
+    // A capture of one sample leaves every bin empty. The estimator spends
+    // eight axi_clk cycles on each empty bin and twelve more on the fit, so
+    // with feedback in every slot EST_ERROR reaches irq 80 or 81 cycles after
+    // the START response. The spread is the wait for the first feedback word.
+    static task automatic empty_bin_timing();
+      int code;
+      logic [31:0] status;
+      int delay;
+      longint ready_wait;
+      traffic(0, SOURCE_DISK);
+      survivor_setup(0, 1);
+      flood[0] = 1'b1;
+      reg_write(REG_IRQ_ENABLE, 32'b1 << EV_EST_ERROR);
+      ready_wait = core_cycle + 2000;
+      do read_status(0, status); while (status[3] !== 1'b1 && core_cycle < ready_wait);
+      for (int round = 0; round < 4; round++) begin
+        clear_events();
+        start_aligned(0, 30, 1 + 8 * round);
+        wait_update(code, status);
+        delay = irq_delay();
+        conclude_update(0, code, status);
+        note($sformatf("update with every bin empty: EST_ERROR %0d axi_clk cycles after START", delay));
+        expect_code("capture of one sample", code, EST_FEW_BINS);
+        if (delay != 80 && delay != 81) begin
+          fail($sformatf("update with every bin empty: EST_ERROR after %0d axi_clk cycles, expected 80 or 81", delay));
+        end
+      end
+      flood[0] = 1'b0;
+    endtask
+
+    // The load takes the same time in every update, also in the first one
+    // after a reset. With software selected the estimator's writes are
+    // dropped, so the bank and with it the feedback stay as they were, and
+    // updates on the periodic stimulus must drop their first write at the
+    // same cycle.
+    static task automatic first_write_timing();
+      int code;
+      logic [31:0] status;
+      int delay [3];
+      periodic_levels(0);
+      fixed_slots[0] = 1'b1;
+      for (int round = 0; round < 3; round++) begin
+        if (round == 2) axi_reset_pulse(4);
+        // This stimulus gives LAG +1 or +3 at the modelled D of 100, so D is
+        // set to 102 to keep the lag well inside the search window.
+        observe_chain(0, 100);
+        reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd102);
+        survivor_setup(0, 1536);
+        reg_write(REG_IRQ_ENABLE, 32'b1 << EV_DROPPED_EST);
+        wait_cycles(300);
+        clear_events();
+        start_aligned(0, 120, 1);
+        wait_update(code, status);
+        delay[round] = irq_delay();
+        conclude_update(0, code, status);
+        irq_must |= chain_events(0, 6'b001000);
+        expect_code("update with software selected", code, EST_REFUSED);
+        note($sformatf("first dropped shadow write %0d axi_clk cycles after START", delay[round]));
+      end
+      if (delay[0] < 0 || delay[1] != delay[0] || delay[2] != delay[0]) begin
+        fail($sformatf("first shadow write after %0d, %0d and %0d cycles on one stimulus (after the reset at the start, again, after an AXI reset)",
+                       delay[0], delay[1], delay[2]));
+      end
+      fixed_slots[0] = 1'b0;
+    endtask
+
+    // START is written and the AXI reset pin falls a number of core cycles
+    // after the write was accepted. The write's response may be lost in the reset.
+    static task automatic start_then_axi_reset(int chain, int offset);
+      reg_write(REG_EST_CTRL, 32'(chain));
+      axi_drive_point();
+      s_axi_awaddr = REG_EST_CMD;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = 32'h1;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      -> drive_pins;
+      do axi_sample_point(); while (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1);
+      @(posedge axi_clk);
+      #0.01;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      -> drive_pins;
+      repeat (offset) @(negedge core_clk);
+      axi_reset_pulse(4);
+    endtask
+
+    // The AXI reset is swept across the start of a collection on chain 1. A
+    // collection that it meets before the start is never taken, and the bins
+    // keep their pairs. One that it meets in the start cycle is abandoned
+    // before its capture begins, so the bins are cleared and LAG and LAG_NONE
+    // keep the last capture's values. A later one ends a capture before any
+    // lag window, which leaves LAG 0 with LAG_NONE set.
+    static task automatic abandoned_start();
+      int code;
+      logic [31:0] status;
+      logic [31:0] events;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] counts_before;
+      logic [4:0] lag_before;
+      logic [4:0] lag_seen;
+      int taken;
+      int untaken;
+      int delay;
+      traffic(1, SOURCE_DISK);
+      observe_chain(1, 100);
+      survivor_setup(1, 2048);
+      delay = 98;
+      do begin
+        reg_write(chain_reg(1, CH_LOOP_DELAY), 32'(delay));
+        run_update(1, 0, code, status);
+        expect_code("chain 1 update with software selected", code, EST_REFUSED);
+        read_status(1, status);
+        lag_before = {status[15:12], status[8]};
+        delay -= 2;
+      end while (lag_before == 5'b0 && delay > 90);
+      reg_read(chain_reg(1, CH_BIN_COUNT_LO), low);
+      reg_read(chain_reg(1, CH_BIN_COUNT_HI), high);
+      counts_before = {high, low};
+      if (status[7:4] !== 4'(CAP_DONE) || counts_before == '0 || lag_before == 5'b0) begin
+        fail($sformatf("chain 1: no capture with pairs and a nonzero LAG or LAG_NONE to start from, STATUS 0x%08h", status));
+        return;
+      end
+
+      taken = 0;
+      untaken = 0;
+      for (int offset = 0; offset <= 10; offset++) begin
+        start_then_axi_reset(1, offset);
+        wait_cycles(40);
+        reg_read(REG_IRQ_STATUS, events);
+        read_status(1, status);
+        lag_seen = {status[15:12], status[8]};
+        reg_read(chain_reg(1, CH_BIN_COUNT_LO), low);
+        reg_read(chain_reg(1, CH_BIN_COUNT_HI), high);
+        if (status[7:4] !== 4'(CAP_DONE) || status[2:1] !== 2'b00) begin
+          fail($sformatf("AXI reset %0d cycles after START: chain 1 STATUS 0x%08h", offset, status));
+        end
+        if ({high, low} === counts_before && taken == 0) begin
+          untaken++;
+          if (lag_seen !== lag_before) fail($sformatf("AXI reset %0d cycles after START, collection not taken: LAG and LAG_NONE %b, before %b", offset, lag_seen, lag_before));
+        end else if ({high, low} !== 64'b0) begin
+          fail($sformatf("AXI reset %0d cycles after START: bin counts 0x%016h", offset, {high, low}));
+        end else if (taken == 0) begin
+          taken++;
+          if (lag_seen !== lag_before) fail($sformatf("AXI reset on the cycle the collection starts: LAG and LAG_NONE %b, before %b", lag_seen, lag_before));
+        end else begin
+          taken++;
+          if (lag_seen !== 5'b00001) fail($sformatf("AXI reset %0d cycles after START, capture abandoned: LAG and LAG_NONE %b, expected LAG 0 with LAG_NONE", offset, lag_seen));
+        end
+      end
+      if (untaken == 0 || taken < 3) fail($sformatf("AXI reset sweep: %0d offsets before the collection and %0d after, none may be missing", untaken, taken));
+    endtask
+
+    static task automatic test_survivors();
+      empty_bin_timing();
+      first_write_timing();
+      abandoned_start();
+      check_events("survivors");
+    endtask
+
+    // TEST: CORE RESET RELEASE EDGE
+    // A C register read starts one axi edge before, and at, the edge from which RESET_STATUS[0]
+    // is clear: edge 6 when core_rst_n rises in the first core cycle of an axi cycle, edge 7 when
+    // it rises in the second. The first must answer SLVERR and the second OKAY. The pin changes
+    // at core falling edges, away from any clock edge. It is driven here rather than through
+    // core_reset_pulse, with both sources idle, so that the test keeps to its own edge count.
+    static task automatic test_release_edge();
+      logic [31:0] value;
+      logic [1:0] response;
+      longint rise_edge;
+      longint start_edge;
+      int clear_after;
+      for (int late = 0; late < 2; late++) begin
+        clear_after = late ? 7 : 6;
+        for (int ahead = 1; ahead >= 0; ahead--) begin
+          wait_cycles(40);
+          core_rst_n = 1'b0;
+          -> drive_pins;
+          repeat (16) @(negedge core_clk);
+          while (axi_clk !== (late ? 1'b0 : 1'b1)) @(negedge core_clk);
+          core_rst_n = 1'b1;
+          -> drive_pins;
+          rise_edge = axi_cycle;
+          start_edge = rise_edge + clear_after - ahead;
+
+          // The address is accepted at the edge before the start.
+          while (axi_cycle < start_edge - 2) @(posedge axi_clk);
+          axi_read_raw(12'(chain_reg(1, CH_ACTIVE)), 0, value, response);
+          note($sformatf("core_rst_n rose in core cycle %0d of its axi cycle: read started at edge %0d, answered %b",
+                         late + 1, read_accepted + 1 - rise_edge, response));
+          if (read_accepted + 1 != start_edge) begin
+            fail($sformatf("read started at axi edge %0d after core_rst_n rose, not %0d", read_accepted + 1 - rise_edge,
+                           start_edge - rise_edge));
+          end else if (response !== (ahead ? RESP_SLVERR : RESP_OKAY)) begin
+            fail($sformatf("C read started %0d edges after core_rst_n rose in core cycle %0d of its axi cycle: response %b, expected %s",
+                           start_edge - rise_edge, late + 1, response, ahead ? "SLVERR" : "OKAY"));
+          end
+        end
+      end
+    endtask
+
   endclass
 
   always @(negedge core_clk) begin
@@ -3238,6 +4260,18 @@ module iqc_tb;
     end
   end
 
+  // IRQ RISE
+  // Core edge after the axi_clk edge that raised irq, for the timing checks.
+  longint irq_rise_cycle = -1;
+  logic   irq_last = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (axi_clk === 1'b0) begin
+      if (irq === 1'b1 && irq_last !== 1'b1) irq_rise_cycle = core_cycle;
+      irq_last = irq;
+    end
+  end
+
   always begin
     wait (write_request);
     steps::serve_write(write_address, write_data, write_strobe, write_delays[0], write_delays[1], write_delays[2]);
@@ -3263,35 +4297,52 @@ module iqc_tb;
   end
 
   // TEST SELECTION
+  // A run may join several tests with "+", each started from a fresh bench
+  // and reset, so that the sign-off's limit on runs is kept.
   initial begin
-    test_name = "corners";
+    string names;
+    int first;
+    int errors_before;
+    longint outputs_before;
+    names = "corners";
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("test=%s", test_name));
-    steps::start_bench();
-    case (test_name)
-      "workload": steps::test_workload();
-      "corners": steps::test_corners();
-      "resets": steps::test_resets();
-      "reset_min": steps::test_reset_min();
-      "reset_lone": steps::test_reset_lone();
-      "reset_short": steps::test_reset_short();
-      "fb_sweep": steps::test_fb_sweep();
-      "fb_restart": steps::test_fb_restart();
-      "reset_cross": begin
-        steps::test_reset_lone();
-        steps::test_reset_short();
-        steps::test_fb_sweep();
-        steps::test_fb_restart();
-      end
-      "swap": steps::test_swap();
-      "sources": steps::test_sources();
-      "est_errors": steps::test_est_errors();
-      "axi": steps::test_axi();
-      "capture": steps::test_capture();
-      "lag": steps::test_lag();
-      "control": steps::test_control();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    void'($value$plusargs("test=%s", names));
+    first = 0;
+    errors_before = 0;
+    outputs_before = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index < names.len() && names[index] != "+") continue;
+      test_name = names.substr(first, index - 1);
+      first = index + 1;
+      steps::start_bench();
+      error_count += errors_before;
+      checked_outputs += outputs_before;
+      case (test_name)
+        "workload": steps::test_workload();
+        "corners": steps::test_corners();
+        "resets": steps::test_resets();
+        "reset_min": steps::test_reset_min();
+        "reset_lone": steps::test_reset_lone();
+        "reset_short": steps::test_reset_short();
+        "fb_sweep": steps::test_fb_sweep();
+        "fb_restart": steps::test_fb_restart();
+        "swap": steps::test_swap();
+        "sources": steps::test_sources();
+        "est_errors": steps::test_est_errors();
+        "axi": steps::test_axi();
+        "capture": steps::test_capture();
+        "lag": steps::test_lag();
+        "lag_ramp": steps::test_lag_ramp(1'b0);
+        "lag_image": steps::test_lag_ramp(1'b1);
+        "busy_snap": steps::test_busy_snap();
+        "control": steps::test_control();
+        "release_edge": steps::test_release_edge();
+        "survivors": steps::test_survivors();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      errors_before = error_count;
+      outputs_before = checked_outputs;
+    end
     steps::finish_bench();
   end
 
