@@ -128,9 +128,9 @@ command = "make port-margins THREADS=2 CHECK_THREADS=2"
 says = "FAIL 1 port bits with logic but without a constrained path"
 needs = ["build/pnr/final.odb"]
 
-# Design errors that the bench must catch. The short synchronizer moves the release edge that
-# the interface gives for a pin rising in the second core cycle of an axi cycle, which only
-# test=release_edge holds exactly.
+# Design errors that the bench must catch. The short synchronizer moves the entry and release
+# edges that the interface gives. test=release_edge holds the release edge of a pin rising in
+# the second core cycle of an axi cycle, and the reset runs hold both edges at every phase.
 [[fault]]
 patch = "tests/faults/short_core_reset_sync.patch"
 fails = "bench:run/test=release_edge"
