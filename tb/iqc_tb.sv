@@ -10,9 +10,9 @@ module iqc_tb;
   localparam int MAX_ERRORS_SHOWN = 30;
 
   // CLOCKS AND RESETS
-  logic core_clk;
-  logic axi_clk;
-  logic fb_clk;
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic fb_clk = 1'b0;
   logic core_rst_n;
   logic axi_rst_n;
   logic fb_rst_n;
@@ -616,7 +616,9 @@ module iqc_tb;
   // ESTIMATOR AND CAPTURE HELPERS
   int est_updates;
   int est_code;
-  localparam int FEEDBACK_PATH = 26;           // DAC pin to a drained FIFO sample, in samples
+  // DAC pin to a drained FIFO sample, in samples. The value puts the true lag
+  // at -2 to +2 with beat gaps, so that no capture aligns outside the search.
+  localparam int FEEDBACK_PATH = 29;
   localparam logic [31:0] EST_EVENTS = (32'b1 << EV_EST_DONE) | (32'b1 << EV_EST_ERROR);
   localparam logic [5:0] UPDATE_EVENTS = 6'b011011;      // chain events that an update can raise
   logic [31:0] update_events;                  // may-bits that the running update added
