@@ -272,6 +272,292 @@ package iqc_model_pkg;
     endfunction
   endclass
 
+  // ESTIMATOR FIT, BIT FOR BIT
+  typedef logic signed [127:0] wide_t;
+
+  function automatic int bit_length(wide_t value);
+    wide_t magnitude;
+    magnitude = value < 0 ? -value : value;
+    for (int b = 126; b >= 0; b--) begin
+      if (magnitude[b]) return b + 1;
+    end
+    return 0;
+  endfunction
+
+  // Arithmetic shift right, or left for a negative amount.
+  function automatic wide_t shift_by(wide_t value, int amount);
+    return amount >= 0 ? value >>> amount : value <<< (-amount);
+  endfunction
+
+  function automatic bit fits(wide_t value, int bits);
+    return value >= -(wide_t'(1) <<< (bits - 1)) && value < (wide_t'(1) <<< (bits - 1));
+  endfunction
+
+  function automatic wide_t larger(wide_t first, wide_t second);
+    if (first < 0) first = -first;
+    if (second < 0) second = -second;
+    return first > second ? first : second;
+  endfunction
+
+  // sign(n) * floor(|n| / d) for d > 0
+  function automatic wide_t divide_toward_zero(wide_t numerator, wide_t divisor);
+    wide_t quotient;
+    quotient = (numerator < 0 ? -numerator : numerator) / divisor;
+    return numerator < 0 ? -quotient : quotient;
+  endfunction
+
+  function automatic wide_t power_of(int base, int exponent);
+    wide_t value;
+    value = 1;
+    for (int k = 0; k < exponent; k++) value = value * base;
+    return value;
+  endfunction
+
+  function automatic int binomial(int n, int k);
+    int value;
+    value = 1;
+    for (int p = 0; p < k; p++) value = value * (n - p) / (p + 1);
+    return value;
+  endfunction
+
+  // Bin sums, image ratios, weights, fit and shadow values of one update, as
+  // the estimator note defines them. Pairs are {z_q, z_i, x_q, x_i}.
+  class iqc_fit_model;
+    int order;
+    logic [63:0] pairs [8][$];
+    int min_pairs;
+    int min_weight;
+    int cond_frac;
+    int mu_shift;
+    bank_t active;
+
+    int code;                                  // 1, 2 or 3
+    logic [7:0] measured;
+    bank_t shadow;
+    wide_t ratio [8][2];
+    wide_t weight [8];
+    wide_t total_power [8];
+    wide_t polynomial [MAX_ORDER + 1][2];      // P_k in units of 2^-28
+
+    function new(int order);
+      this.order = order;
+    endfunction
+
+    function void clear_pairs();
+      for (int b = 0; b < 8; b++) pairs[b].delete();
+    endfunction
+
+    function void add_pair(int b, logic [31:0] x, logic [31:0] z);
+      pairs[b].push_back({z, x});
+    endfunction
+
+    // Image ratio of one bin; returns 0 when the bin is excluded.
+    function bit measure_bin(int b);
+      wide_t sum [7];
+      wide_t x_i, x_q, z_i, z_q;
+      wide_t r11, r12_re, r12_im, p1_re, p1_im, p2_re, p2_im;
+      wide_t a, b_re, b_im, q1_re, q1_im, q2_re, q2_im;
+      wide_t n_re, n_im, v_re, v_im, big_n_re, big_n_im, big_d;
+      int shift;
+      if (pairs[b].size() == 0 || pairs[b].size() < min_pairs) return 1'b0;
+
+      // sums
+      foreach (sum[t]) sum[t] = 0;
+      foreach (pairs[b][index]) begin
+        x_i = wide_t'($signed(pairs[b][index][15:0]));
+        x_q = wide_t'($signed(pairs[b][index][31:16]));
+        z_i = wide_t'($signed(pairs[b][index][47:32]));
+        z_q = wide_t'($signed(pairs[b][index][63:48]));
+        sum[0] += x_i * x_i;
+        sum[1] += x_q * x_q;
+        sum[2] += x_i * x_q;
+        sum[3] += x_i * z_i;
+        sum[4] += x_q * z_q;
+        sum[5] += x_i * z_q;
+        sum[6] += x_q * z_i;
+      end
+      r11 = sum[0] + sum[1];
+      r12_re = sum[0] - sum[1];
+      r12_im = -2 * sum[2];
+      p1_re = sum[3] + sum[4];
+      p1_im = sum[5] - sum[6];
+      p2_re = sum[3] - sum[4];
+      p2_im = sum[5] + sum[6];
+      total_power[b] = r11;
+
+      // normalized correlations and cross terms
+      if (r11 == 0) return 1'b0;
+      shift = bit_length(r11) - 23;
+      a = shift_by(r11, shift);
+      b_re = shift_by(r12_re, shift);
+      b_im = shift_by(r12_im, shift);
+      if (p1_re == 0 && p1_im == 0 && p2_re == 0 && p2_im == 0) return 1'b0;
+      shift = bit_length(larger(larger(p1_re, p1_im), larger(p2_re, p2_im))) - 23;
+      q1_re = shift_by(p1_re, shift);
+      q1_im = shift_by(p1_im, shift);
+      q2_re = shift_by(p2_re, shift);
+      q2_im = shift_by(p2_im, shift);
+
+      // condition
+      if (a * a - b_re * b_re - b_im * b_im <= 64 * (cond_frac == 0 ? 1 : cond_frac) * ((a * a) >>> 22)) return 1'b0;
+
+      // numerator and divisor
+      n_re = a * q2_re - (b_re * q1_re + b_im * q1_im);
+      n_im = a * q2_im - (b_re * q1_im - b_im * q1_re);
+      v_re = a * q1_re - (b_re * q2_re - b_im * q2_im);
+      v_im = a * q1_im - (b_re * q2_im + b_im * q2_re);
+      if (v_re == 0 && v_im == 0) return 1'b0;
+      shift = bit_length(larger(larger(n_re, n_im), larger(v_re, v_im))) - 23;
+      n_re = shift_by(n_re, shift);
+      n_im = shift_by(n_im, shift);
+      v_re = shift_by(v_re, shift);
+      v_im = shift_by(v_im, shift);
+
+      // division
+      big_n_re = n_re * v_re + n_im * v_im;
+      big_n_im = n_im * v_re - n_re * v_im;
+      big_d = v_re * v_re + v_im * v_im;
+      if (big_d == 0 || larger(big_n_re, 0) >= big_d || larger(big_n_im, 0) >= big_d) return 1'b0;
+      ratio[b][0] = divide_toward_zero(big_n_re <<< 17, big_d);
+      ratio[b][1] = divide_toward_zero(big_n_im <<< 17, big_d);
+      return 1'b1;
+    endfunction
+
+    function void run();
+      int k_count;
+      int largest;
+      int fit_shift;
+      int shift;
+      int measured_count;
+      wide_t moment [2 * MAX_ORDER + 1];
+      wide_t matrix [MAX_ORDER + 1][MAX_ORDER + 1];
+      wide_t next [MAX_ORDER + 1][MAX_ORDER + 1];
+      wide_t rhs [MAX_ORDER + 1][2];
+      wide_t next_rhs [MAX_ORDER + 1][2];
+      wide_t alpha [MAX_ORDER + 1][2];
+      wide_t trail;
+      wide_t numerator;
+      wide_t scaled;
+      wide_t value;
+      k_count = order + 1;
+      shadow = active;
+      code = 1;
+
+      // image ratios and weights
+      largest = 0;
+      for (int b = 0; b < 8; b++) begin
+        ratio[b][0] = 0;
+        ratio[b][1] = 0;
+        total_power[b] = 0;
+        measured[b] = measure_bin(b);
+        if (measured[b] && bit_length(total_power[b]) > largest) largest = bit_length(total_power[b]);
+      end
+      measured_count = 0;
+      for (int b = 0; b < 8; b++) begin
+        if (measured[b]) weight[b] = shift_by(total_power[b], largest - 16);
+        if (!measured[b] || weight[b] == 0) begin
+          measured[b] = 1'b0;
+          weight[b] = min_weight;
+          ratio[b][0] = 0;
+          ratio[b][1] = 0;
+        end
+        measured_count += measured[b];
+      end
+      if (measured_count < k_count) begin
+        code = 2;
+        return;
+      end
+
+      // normal equations in the centred variable
+      for (int n = 0; n <= 2 * order; n++) begin
+        moment[n] = 0;
+        for (int b = 0; b < 8; b++) moment[n] += weight[b] * power_of(2 * b - 7, n) * power_of(8, 8 - n);
+      end
+      fit_shift = bit_length(moment[0]) - 30;
+      for (int j = 0; j < k_count; j++) begin
+        for (int k = 0; k < k_count; k++) matrix[j][k] = shift_by(moment[j + k], fit_shift);
+        for (int part = 0; part < 2; part++) begin
+          value = 0;
+          for (int b = 0; b < 8; b++) value += weight[b] * ratio[b][part] * power_of(2 * b - 7, j) * power_of(8, 4 - j);
+          rhs[j][part] = shift_by(value, fit_shift + 5);
+          if (!fits(rhs[j][part], 40)) begin
+            code = 3;
+            return;
+          end
+        end
+      end
+
+      // elimination
+      for (int j = 0; j < k_count; j++) begin
+        if (matrix[j][j] <= 0) begin
+          code = 2;
+          return;
+        end
+        if (j == k_count - 1) break;
+        for (int i = j + 1; i < k_count; i++) begin
+          for (int k = i; k < k_count; k++) next[i][k] = matrix[j][j] * matrix[i][k] - matrix[j][i] * matrix[j][k];
+          for (int part = 0; part < 2; part++) next_rhs[i][part] = matrix[j][j] * rhs[i][part] - matrix[j][i] * rhs[j][part];
+        end
+        trail = next[j + 1][j + 1];
+        for (int i = j + 2; i < k_count; i++) if (next[i][i] > trail) trail = next[i][i];
+        if (trail <= 0) begin
+          code = 2;
+          return;
+        end
+        shift = bit_length(trail) - 30;
+        for (int i = j + 1; i < k_count; i++) begin
+          for (int k = i; k < k_count; k++) begin
+            matrix[i][k] = shift_by(next[i][k], shift);
+            if (!fits(matrix[i][k], 31)) code = 2;
+          end
+        end
+        if (code == 2) return;
+        for (int i = j + 1; i < k_count; i++) begin
+          for (int part = 0; part < 2; part++) begin
+            rhs[i][part] = shift_by(next_rhs[i][part], shift);
+            if (!fits(rhs[i][part], 40)) code = 3;
+          end
+        end
+        if (code == 3) return;
+      end
+
+      // back substitution
+      for (int j = k_count - 1; j >= 0; j--) begin
+        for (int part = 0; part < 2; part++) begin
+          numerator = rhs[j][part] <<< 28;
+          for (int k = j + 1; k < k_count; k++) numerator -= matrix[j][k] * alpha[k][part];
+          if (matrix[j][j] <= 0) begin
+            code = 2;
+            return;
+          end
+          alpha[j][part] = divide_toward_zero(numerator, matrix[j][j]);
+          if (larger(alpha[j][part], 0) >= (wide_t'(1) <<< 39)) begin
+            code = 3;
+            return;
+          end
+        end
+      end
+
+      // powers of u and the shadow values
+      for (int k = 0; k < k_count; k++) begin
+        for (int part = 0; part < 2; part++) begin
+          polynomial[k][part] = 0;
+          for (int j = k; j < k_count; j++) begin
+            polynomial[k][part] += ((j - k) % 2 == 1 ? -1 : 1) * binomial(j, k) * (1 << k) * alpha[j][part];
+          end
+          scaled = (wide_t'(sext18(bank_part(active, k, part))) <<< 11) - (polynomial[k][part] >>> mu_shift);
+          value = (scaled + 1024) >>> 11;
+          if (!fits(value, 18)) begin
+            code = 3;
+            shadow = active;
+            return;
+          end
+          shadow = bank_set(shadow, k, part, 18'(value));
+        end
+      end
+    endfunction
+  endclass
+
   // AXI-SIDE REGISTERS
   function automatic logic [31:0] axi_write_mask(int unsigned offset);
     int unsigned local_offset;
