@@ -58,6 +58,7 @@
       "+test=swap",
       "+test=sources",
       "+test=est_errors",
+      "+test=est_limits",
       "+test=axi",
       "+test=capture",
       "+test=lag",

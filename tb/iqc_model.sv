@@ -338,6 +338,7 @@ package iqc_model_pkg;
     wide_t weight [8];
     wide_t total_power [8];
     wide_t polynomial [MAX_ORDER + 1][2];      // P_k in units of 2^-28
+    wide_t proposed [MAX_ORDER + 1][2];        // c'_k before the range check
 
     function new(int order);
       this.order = order;
@@ -546,15 +547,12 @@ package iqc_model_pkg;
             polynomial[k][part] += ((j - k) % 2 == 1 ? -1 : 1) * binomial(j, k) * (1 << k) * alpha[j][part];
           end
           scaled = (wide_t'(sext18(bank_part(active, k, part))) <<< 11) - (polynomial[k][part] >>> mu_shift);
-          value = (scaled + 1024) >>> 11;
-          if (!fits(value, 18)) begin
-            code = 3;
-            shadow = active;
-            return;
-          end
-          shadow = bank_set(shadow, k, part, 18'(value));
+          proposed[k][part] = (scaled + 1024) >>> 11;
+          if (!fits(proposed[k][part], 18)) code = 3;
+          shadow = bank_set(shadow, k, part, 18'(proposed[k][part]));
         end
       end
+      if (code == 3) shadow = active;
     endfunction
   endclass
 

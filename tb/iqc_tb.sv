@@ -2195,6 +2195,262 @@ module iqc_tb;
       end
     endtask
 
+    // TEST: ESTIMATOR LIMITS
+    // The pattern has a period of 256 samples and holds 32 references of each
+    // chosen bin, the others zero, with some in every residue modulo 16 so
+    // that each lag window has energy. An odd PAIR_SPACING takes every
+    // position once within the capture, so each chosen bin ends with exactly
+    // its 32 pattern pairs whatever the feedback timing, and the bench derives
+    // the bins from its own stimulus.
+    localparam int LIMIT_SPACING = 7;
+
+    static task automatic bin_pattern(int chain, logic [7:0] bin_mask);
+      int rows [$];
+      int positions [$];
+      int owners [$];
+      int level;
+      real phase;
+      logic [32:0] sample;
+      pattern[chain].delete();
+      repeat (256) pattern[chain].push_back(33'b0);
+      for (int residue = 0; residue < 16; residue++) begin
+        rows.delete();
+        for (int row = 0; row < 16; row++) rows.push_back(row);
+        rows.shuffle();
+        for (int index = 0; index < 2 * $countones(bin_mask); index++) positions.push_back(16 * rows[index] + residue);
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (bin_mask[b]) repeat (32) owners.push_back(b);
+      end
+      owners.shuffle();
+      foreach (positions[index]) begin
+        do begin
+          level = 512 * owners[index] + 16 + int'($urandom % 480);
+          phase = ($urandom % 65536) * 6.283185307179586 / 65536.0;
+          sample = polar_sample(level, phase);
+        end while (bin_of(sext16(sample[15:0]), sext16(sample[31:16])) != owners[index]);
+        pattern[chain][positions[index]] = sample;
+      end
+      traffic(chain, SOURCE_PATTERN);
+    endtask
+
+    // The model of the pattern's bins, each reference with its feedback under a bank.
+    static function automatic iqc_fit_model pattern_fit(int chain, bank_t bank);
+      iqc_fit_model model;
+      int level;
+      int yi;
+      int yq;
+      logic [32:0] sample;
+      model = new(order);
+      for (int position = 0; position < pattern[chain].size(); position++) begin
+        sample = pattern[chain][position];
+        if (sample[32]) begin
+          datapath(bank, order, 1'b1, sext16(sample[15:0]), sext16(sample[31:16]), level, yi, yq);
+          model.add_pair(bin_of(sext16(sample[15:0]), sext16(sample[31:16])), sample[31:0],
+                         observe_sample(chain, sample, {1'b1, 16'(yq), 16'(yi)}));
+        end
+      end
+      model.min_pairs = int'(axi_register[REG_EST_CFG][5:0]);
+      model.min_weight = int'(axi_register[REG_EST_CFG][31:16]);
+      model.cond_frac = int'(axi_register[REG_EST_COND][15:0]);
+      model.mu_shift = 0;
+      model.active = bank;
+      model.run();
+      return model;
+    endfunction
+
+    static task automatic pattern_update(string what, int chain, int expected);
+      iqc_fit_model model;
+      int code;
+      logic [31:0] status;
+      int counts [8];
+      model = pattern_fit(chain, bank_model[chain].active);
+      if (model.code != expected) fail($sformatf("%s: the model gives code %0d for the pattern", what, model.code));
+      run_update(chain, 0, code, status);
+      expect_code(what, code, expected);
+      read_counts(chain, counts);
+      for (int b = 0; b < 8; b++) begin
+        if (counts[b] != model.pairs[b].size()) fail($sformatf("%s: bin %0d holds %0d pairs, the pattern %0d", what, b, counts[b], model.pairs[b].size()));
+      end
+      if (status[15:8] !== model.measured) fail($sformatf("%s: MEASURED_BINS 0x%02h, the pattern gives 0x%02h", what, status[15:8], model.measured));
+      if (code == EST_UPDATED) begin
+        for (int k = 0; k <= order; k++) begin
+          if (bank_model[chain].shadow.re[k] !== model.shadow.re[k] || bank_model[chain].shadow.im[k] !== model.shadow.im[k]) begin
+            fail($sformatf("%s: shadow c%0d = (%0d, %0d), the pattern gives (%0d, %0d)", what, k,
+                           sext18(bank_model[chain].shadow.re[k]), sext18(bank_model[chain].shadow.im[k]),
+                           sext18(model.shadow.re[k]), sext18(model.shadow.im[k])));
+          end
+        end
+      end
+      note($sformatf("%s: code %0d, MEASURED_BINS 0x%02h", what, code, status[15:8]));
+    endtask
+
+    // Adds 32 references to bin 0 of the pattern, at zero positions, whose
+    // powers sum to a total of 32 times a power of two, less 0 or 1. They lie
+    // on four phases a quarter turn apart, so the bin is not singular, and
+    // the last two take the remainder of the total between them.
+    static function automatic void small_bin(int chain, int exponent, bit one_less);
+      int positions [$];
+      logic [31:0] samples [$];
+      int side;
+      longint rest;
+      longint remainder;
+      int start;
+      int q_second;
+      bit found;
+      side = 1 << (exponent / 2);
+      for (int index = 0; index < 30; index++) begin
+        case ({exponent % 2 == 1, 2'(index % 4)})
+          3'b000: samples.push_back({16'(0), 16'(side)});
+          3'b001: samples.push_back({16'(side), 16'(0)});
+          3'b010: samples.push_back({16'(0), 16'(-side)});
+          3'b011: samples.push_back({16'(-side), 16'(0)});
+          3'b100: samples.push_back({16'(side), 16'(side)});
+          3'b101: samples.push_back({16'(-side), 16'(side)});
+          3'b110: samples.push_back({16'(-side), 16'(-side)});
+          default: samples.push_back({16'(side), 16'(-side)});
+        endcase
+      end
+      rest = (longint'(1) << (exponent + 1)) - longint'(one_less);
+      start = isqrt(rest / 2);
+      found = 1'b0;
+      for (int i_first = start; i_first > start - 8 && !found; i_first--) begin
+        for (int q_first = 0; q_first < 8 && !found; q_first++) begin
+          remainder = rest - longint'(i_first) * i_first - longint'(q_first) * q_first;
+          for (int i_second = 0; longint'(i_second) * i_second <= remainder && !found; i_second++) begin
+            q_second = isqrt(remainder - longint'(i_second) * i_second);
+            if (longint'(q_second) * q_second == remainder - longint'(i_second) * i_second && i_second + q_second > 0) begin
+              samples.push_back({16'(q_first), 16'(i_first)});
+              samples.push_back({16'(i_second), 16'(-q_second)});
+              found = 1'b1;
+            end
+          end
+        end
+      end
+      if (!found) fail($sformatf("no two references share a power of %0d", rest));
+
+      for (int position = 0; position < 256; position++) begin
+        if (!pattern[chain][position][32]) positions.push_back(position);
+      end
+      positions.shuffle();
+      foreach (samples[index]) pattern[chain][positions[index]] = {1'b1, samples[index]};
+    endfunction
+
+    // Real part of c'_2 from the pattern, for a u^2 image term and an active c_0.
+    static function automatic longint limit_value(real image_top, int offset);
+      iqc_fit_model model;
+      bank_t bank;
+      bank = '0;
+      bank.re[0] = 18'(offset);
+      image_re[0][2] = image_top;
+      model = pattern_fit(0, bank);
+      return longint'(model.proposed[2][0]);
+    endfunction
+
+    static task automatic limit_update(string what, real image_top, int offset, int expected);
+      bank_t bank;
+      bank = '0;
+      bank.re[0] = 18'(offset);
+      if (bank_model[0].active !== bank) begin
+        set_source(0, 1'b0);
+        software_swap(0, bank);
+        set_source(0, 1'b1);
+      end
+      void'(limit_value(image_top, offset));
+      pattern_update(what, 0, expected);
+    endtask
+
+    static task automatic test_est_limits();
+      int bins_used [6] = '{1, 4, 6, 2, 7, 0};
+      logic [7:0] mask;
+      real low;
+      real high;
+      real middle;
+      real at_limit_image;
+      real below_limit_image;
+      int at_limit;
+      int below_limit;
+      int offset;
+      int largest;
+      iqc_fit_model model;
+      for (int chain = 0; chain < 2; chain++) begin
+        observe_chain(chain, 100);
+        capture_config(chain, 4096, LIMIT_SPACING, 32'd1);
+        set_source(chain, 1'b1);
+      end
+      estimator_config(8, 1, 'h80);
+
+      // Code 2: K measured bins are enough for the fit, K - 1 are not.
+      mask = '0;
+      for (int index = 0; index <= order; index++) mask[bins_used[index]] = 1'b1;
+      bin_pattern(1, mask);
+      pattern_update("K measured bins", 1, EST_UPDATED);
+      mask[bins_used[order]] = 1'b0;
+      bin_pattern(1, mask);
+      pattern_update("K - 1 measured bins", 1, EST_FEW_BINS);
+
+      // Code 2 again: a bin whose weight R11 >> (E - 16) is 1 is measured,
+      // and with one unit less of power it is excluded after all.
+      mask = '0;
+      for (int index = 1; index <= order; index++) mask[8 - index] = 1'b1;
+      bin_pattern(1, mask);
+      model = pattern_fit(1, bank_model[1].active);
+      largest = 0;
+      for (int b = 0; b < 8; b++) if (bit_length(model.total_power[b]) > largest) largest = bit_length(model.total_power[b]);
+      small_bin(1, largest - 21, 1'b0);
+      model = pattern_fit(1, bank_model[1].active);
+      if (model.weight[0] != 1 || !model.measured[0]) fail($sformatf("bin 0 of weight 1: the model gives weight %0d", model.weight[0]));
+      pattern_update("bin 0 of weight 1", 1, EST_UPDATED);
+      for (int position = 0; position < 256; position++) begin
+        if (pattern[1][position][32] && bin_of(sext16(pattern[1][position][15:0]), sext16(pattern[1][position][31:16])) == 0) pattern[1][position] = '0;
+      end
+      small_bin(1, largest - 21, 1'b1);
+      model = pattern_fit(1, bank_model[1].active);
+      if (model.measured[0] || model.total_power[0] != (longint'(1) << (largest - 16)) - 1) fail("bin 0 of weight 0: the model measures it");
+      pattern_update("bin 0 of weight 0", 1, EST_FEW_BINS);
+
+      // Code 3: c'_2 at the bottom of the coefficient range and one below it.
+      // The image 0.2 - 0.9 u + a u^2 with a near 1, of at most 0.9 for a up
+      // to 1.6, fits a u^2 term near -2^17 at mu = 1.
+      image_re[0] = '{0.2, -0.9, 1.0};
+      image_im[0] = '{0.0, 0.0, 0.0};
+      gain_re[0] = 0.5;
+      gain_im[0] = 0.0;
+      bin_pattern(0, 8'hFF);
+      // The u^2 term is bisected to the limit, where one feedback sample
+      // rounding the other way moves c'_2 by a few units. The active c_0 moves
+      // the rounding of every feedback sample, so the bisection is repeated
+      // for c_0 = 0, 1, -1, 2, ... until one ends on -2^17 and one on the
+      // value below.
+      at_limit = 1000;
+      below_limit = 1000;
+      for (int step = 0; step < 100 && (at_limit == 1000 || below_limit == 1000); step++) begin
+        offset = step % 2 == 0 ? step / 2 : -(step + 1) / 2;
+        low = 0.5;
+        high = 1.6;
+        if (limit_value(low, offset) < -131072 || limit_value(high, offset) > -131073) continue;
+        for (int bisection = 0; bisection < 30; bisection++) begin
+          middle = (low + high) / 2.0;
+          if (limit_value(middle, offset) >= -131072) low = middle;
+          else high = middle;
+        end
+        if (at_limit == 1000 && limit_value(low, offset) == -131072) begin
+          at_limit = offset;
+          at_limit_image = low;
+        end
+        if (below_limit == 1000 && limit_value(high, offset) == -131073) begin
+          below_limit = offset;
+          below_limit_image = high;
+        end
+      end
+      if (at_limit == 1000 || below_limit == 1000) fail("no image and active c_0 put c'_2 at the limit");
+      note($sformatf("u^2 image term %0.9f and c_0 %0d give c'_2 = -2^17, %0.9f and %0d one below",
+                     at_limit_image, at_limit, below_limit_image, below_limit));
+      limit_update("c'_2 one below the range", below_limit_image, below_limit, EST_SATURATED);
+      limit_update("c'_2 at the bottom of the range", at_limit_image, at_limit, EST_UPDATED);
+      if (sext18(bank_model[0].shadow.re[2]) != -131072) fail($sformatf("c'_2 = %0d, expected -131072", sext18(bank_model[0].shadow.re[2])));
+    endtask
+
     // TEST: ESTIMATOR CONTROL
     static task automatic expect_idle(string what, logic [31:0] expected);
       logic [31:0] status;
@@ -3192,6 +3448,7 @@ module iqc_tb;
       "swap": steps::test_swap();
       "sources": steps::test_sources();
       "est_errors": steps::test_est_errors();
+      "est_limits": steps::test_est_limits();
       "axi": steps::test_axi();
       "capture": steps::test_capture();
       "lag": steps::test_lag();
