@@ -57,12 +57,12 @@
       "+test=reset_min",
       "+test=swap",
       "+test=sources",
-      "+test=est_errors",
-      "+test=est_limits",
+      "+test=est_errors+est_limits",
       "+test=axi",
       "+test=capture",
-      "+test=lag",
-      "+test=control"
+      "+test=lag+lag_ramp",
+      "+test=control+busy_snap",
+      "+test=release_edge"
     ]
   },
   "spec": "doc/spec.rst",
