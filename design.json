@@ -58,7 +58,7 @@
       "+test=swap",
       "+test=sources",
       "+test=est_errors+est_limits",
-      "+test=axi",
+      "+test=axi+survivors",
       "+test=capture",
       "+test=lag+lag_ramp",
       "+test=control+busy_snap",
