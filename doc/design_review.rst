@@ -275,3 +275,28 @@ Third review: reset and crossing findings
        division starts to its end.
      - ``test=survivors`` (in the run ``test=axi+survivors``), and run 007
        for the two mutants that change no output
+   * - V2
+     - medium
+     - The estimator was checked by ranges only (32 LSB, image below -45 dBc),
+       although "Estimator algorithm" defines its arithmetic exactly, so a
+       fault in a truncating shift or a normalization could pass.
+     - The reference model now holds the fit bit for bit, and every update
+       that reaches its fit is compared with it: code, MEASURED_BINS,
+       BIN_COUNT and every shadow value. Which feedback samples become pairs
+       depends on when feedback words reach the core domain, so the bench
+       takes that choice from the bin RAM's write port and checks each word
+       against the samples it sent. The directed cases use a pattern whose
+       bins the bench derives from its own stimulus. The RTL agrees with the
+       model in all 138 updates of the seed-1 runs (33 of them with their
+       shadow values). No RTL change. The est_errors failure seen without a
+       seed came from the bench's draw, not from unreset state: the clocks'
+       start value shifted every random draw, and a true lag of +5 with beat
+       gaps put the capture outside the search window. Both are fixed in the
+       bench, and the run gives one result with zero, all-ones and random
+       initialization. Mutant 93 sets the pivot only on the path that ends
+       the fit with code 2, and the pivot is written again before any read,
+       so no input tells it apart. A pivot that starts at 1 fails at the
+       first update of every run.
+     - ``test=est_limits`` (in the run ``test=est_errors+est_limits``): K
+       and K - 1 measured bins, bin weights of 1 and 0, c'_2 at -2^17 and
+       one below, and the model compare in every run that updates

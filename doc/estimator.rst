@@ -230,7 +230,8 @@ Only the upper triangle of A is kept. For j = 0 to K - 1 in turn:
    update with code 2. With sT = bitlen(T) - 30, every A[i][k] with
    j < i <= k and every part of s[i] with i > j is shifted right by sT. An
    A entry outside 31 bits signed then ends the update with code 2, and an s
-   part outside 40 bits signed with code 3.
+   part outside 40 bits signed with code 3. The A entries are checked
+   first, so code 2 wins when both overflow.
 
 Multiplying a row by P and shifting rows i > j by a common amount leaves the
 solution unchanged, so the elimination needs no division.
