@@ -212,26 +212,24 @@ module iqc_tb;
   longint core_rise [$];
   longint check_from_cycle;                    // no output is judged before the first reset has acted
 
-  localparam int RESET_ENTER_EARLY = 12;       // core edge 13 or 14 after the pin falls
-  localparam int RESET_ENTER_LATE = 15;
-  localparam int RESET_LEAVE_EARLY = 3;        // released after three to four edges
-  localparam int RESET_LEAVE_LATE = 7;
+  localparam int RESET_FIRST_EDGE = 14;        // first core edge that clears the logic, counted from the fall
+  localparam int RESET_LAST_EDGE = 5;          // last one, counted from the rise
+  localparam int INDEX_ORIGIN_EDGE = 6;        // edge that takes sample n = 0, counted from the rise
 
-  // 0 normal, 1 may be in reset, 2 in reset
-  function automatic int core_path_state(longint first, longint last);
-    int state;
+  // A sample is lost when one of the edges on its way meets the core reset.
+  // A pulse too short to pass the lead leaves an empty range. The search
+  // runs from the newest pulse and stops at the first that ended before the
+  // sample, because the reset tests give several hundred.
+  function automatic bit core_path_reset(longint first, longint last);
     longint rise;
-    state = 0;
-    for (int index = 0; index < core_fall.size(); index++) begin
+    for (int index = core_fall.size() - 1; index >= 0; index--) begin
       rise = index < core_rise.size() ? core_rise[index] : 64'h3FFF_FFFF_FFFF_FFFF;
-      if (last >= core_fall[index] + RESET_ENTER_LATE && first <= rise + RESET_LEAVE_EARLY) begin
-        return 2;
-      end
-      if (last >= core_fall[index] + RESET_ENTER_EARLY && first <= rise + RESET_LEAVE_LATE) begin
-        state = 1;
+      if (first > rise + RESET_LAST_EDGE) break;
+      if (last >= core_fall[index] + RESET_FIRST_EDGE && core_fall[index] + RESET_FIRST_EDGE <= rise + RESET_LAST_EDGE) begin
+        return 1'b1;
       end
     end
-    return state;
+    return 1'b0;
   endfunction
 
   // FRONT-END SOURCES
@@ -390,21 +388,20 @@ module iqc_tb;
 
   function automatic void check_envelope(int chain, longint cycle, bit valid, logic [11:0] level);
     longint edge_number;
-    int state;
+    bit in_reset;
     int expected_level;
     logic [32:0] dac;
     edge_number = cycle - (ENV_LATENCY - 1);
     if (edge_number < check_from_cycle) return;
-    state = core_path_state(edge_number, cycle);
+    in_reset = core_path_reset(edge_number, cycle);
     expected_output(chain, edge_number, '0, expected_level, dac);
-    if (state == 2 || !dac[32]) begin
+    if (in_reset || !dac[32]) begin
       if (valid !== 1'b0 || level !== 12'b0) begin
         fail($sformatf("chain %0d envelope: expected zero with valid low, seen valid %b level %0d",
                        chain, valid, level));
       end
       return;
     end
-    if (state == 1 && valid === 1'b0 && level === 12'b0) return;
     if (valid !== 1'b1 || level !== 12'(expected_level)) begin
       fail($sformatf("chain %0d envelope of sample (%0d, %0d) at edge %0d: expected %0d, seen valid %b level %0d",
                      chain, sext16(reference(chain, edge_number) >> 0), sext16(reference(chain, edge_number) >> 16),
@@ -414,7 +411,7 @@ module iqc_tb;
 
   function automatic void check_dac(int chain, longint cycle, logic [32:0] seen);
     longint edge_number;
-    int state;
+    bit in_reset;
     int level;
     logic [32:0] with_old;
     logic [32:0] with_new;
@@ -423,8 +420,8 @@ module iqc_tb;
     edge_number = cycle - (DAC_LATENCY - 1);
     if (edge_number < check_from_cycle) return;
     checked_outputs++;
-    state = core_path_state(edge_number, cycle);
-    if (state == 2) begin
+    in_reset = core_path_reset(edge_number, cycle);
+    if (in_reset) begin
       sb_bank[chain] = '0;
       sb_pending[chain] = 1'b0;
       if (seen !== 33'b0) begin
@@ -453,7 +450,6 @@ module iqc_tb;
       end
     end
     if (old_match || new_match) return;
-    if (state == 1 && seen === 33'b0) return;
     fail($sformatf("chain %0d DAC of sample (%0d, %0d) valid %b at edge %0d: expected (%0d, %0d) valid %b, seen (%0d, %0d) valid %b",
                    chain, sext16(reference(chain, edge_number) >> 0), sext16(reference(chain, edge_number) >> 16),
                    reference(chain, edge_number) >> 32 & 1, edge_number,
@@ -713,6 +709,12 @@ module iqc_tb;
   bit          read_request;
   // Origin of the reference index: capture edge of sample n = 0, or -1.
   longint index_origin;
+  // Last AXI reset: edge 0 of its fall and rise, and a fall in the second core cycle of its axi cycle
+  longint axi_fall_edge;
+  longint axi_rise_edge;
+  bit     axi_fall_late;
+  int     write_landed [2][2];                 // writes taken or lost by an AXI reset, early or late fall
+  int     load_cut [9];                        // estimator loads cut by an AXI reset, by parts loaded
   // ESTIMATOR AND CAPTURE HELPERS
   int est_updates;
   int est_code;
@@ -988,30 +990,27 @@ module iqc_tb;
         if (refused < 0) refused = seen;
         else if (refused != seen) refused = 2;
       end
-      if (last_start == accepted + 1 && refused != 2 && (address & 'hFC) != CH_SNAP_DATA) begin
+      if (last_start == accepted + 1 && refused != 2) begin
         check_answer_edge(address, write, accepted + 1, answered, refused == 1);
       end
       return refused;
     endfunction
 
-    // A C access is judged at its start edge and the three after it. The
-    // pending level is seen from edge 4 after core_rst_n falls until edge 6
-    // after it rises, or 7 when it rises in the second core cycle of an axi
-    // cycle (edge 0 is the last axi edge before the pin changes). A SNAP_DATA
-    // read is judged until its data arrives, so near a fall it may go either way.
+    // A C access is judged at its start edge and the three after it, and a
+    // SNAP_DATA read at the four after it. The pending level is seen from
+    // edge 4 after core_rst_n falls until edge 6 after it rises, or 7 when
+    // it rises in the second core cycle of an axi cycle (edge 0 is the last
+    // axi edge before the pin changes).
     static function automatic int core_access_refused(longint start, bit snapshot);
       longint pending_from;
       longint pending_to;
-      int state;
-      state = 0;
       for (int index = 0; index < core_fall_axi.size(); index++) begin
         pending_from = core_fall_axi[index] + 4;
         pending_to = index < core_rise_axi.size() ? core_rise_axi[index] + (core_rise_late[index] ? 6 : 5)
                                                    : 64'h3FFF_FFFF_FFFF_FFFF;
-        if (start + 3 >= pending_from && start <= pending_to) return 1;
-        if (snapshot && start + 3 + RESPONSE_LIMIT >= pending_from && start <= pending_to) state = 2;
+        if (start + (snapshot ? 4 : 3) >= pending_from && start <= pending_to) return 1;
       end
-      return state;
+      return 0;
     endfunction
 
     static function automatic bit core_pending_at(longint edge_number);
@@ -1022,14 +1021,23 @@ module iqc_tb;
       return 1'b0;
     endfunction
 
-    // Response edges of a C access: a write answers 6 edges after its start
-    // and a read 4, and a refused access 1 edge after its start when the
-    // pending level is already set there, else 4.
+    // Response edges of a C access: a write answers 6 edges after its start,
+    // a SNAP_DATA read 5 and any other read 4. A refused access answers 1
+    // edge after its start when the pending level is already set there, a
+    // refused SNAP_DATA read 1 edge after the first edge that sees it, and
+    // any other 4 edges after its start.
     static function automatic void check_answer_edge(int unsigned address, bit write, longint start, longint answered,
                                                      bit refused);
       longint expected;
-      if (refused) expected = core_pending_at(start) ? start + 1 : start + 4;
-      else expected = write ? start + 6 : start + 4;
+      bit snapshot;
+      snapshot = !write && (address & 'hFC) == CH_SNAP_DATA;
+      if (refused && snapshot) begin
+        expected = start;
+        while (!core_pending_at(expected) && expected < start + 4) expected++;
+        expected++;
+      end
+      else if (refused) expected = core_pending_at(start) ? start + 1 : start + 4;
+      else expected = write ? start + 6 : snapshot ? start + 5 : start + 4;
       if (answered != expected) begin
         fail($sformatf("%s of C register 0x%03h started at axi edge %0d: answered at edge %0d, expected %0d",
                        write ? "write" : "read", address, start, answered, expected));
@@ -1179,9 +1187,10 @@ module iqc_tb;
       if (index_origin < 0) begin
         index_origin = sb_first_new[chain] - longint'(index);
         if (sb_last_old[chain] + 1 != sb_first_new[chain]) index_origin = -1;
-        else if (core_rise.size() > 0 && (index_origin < core_rise[core_rise.size() - 1] + 3 || index_origin > core_rise[core_rise.size() - 1] + 6)) begin
-          fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, but the core reset was released after edge %0d",
-                         chain, index, index_origin, core_rise[core_rise.size() - 1]));
+        else if (core_rise.size() > 0 && index_origin != core_rise[core_rise.size() - 1] + INDEX_ORIGIN_EDGE) begin
+          fail($sformatf("chain %0d: SWAP_INDEX %0d puts n = 0 at core edge %0d, expected edge %0d after the rise at %0d",
+                         chain, index, index_origin, core_rise[core_rise.size() - 1] + INDEX_ORIGIN_EDGE,
+                         core_rise[core_rise.size() - 1]));
         end
         return;
       end
@@ -1192,15 +1201,56 @@ module iqc_tb;
       end
     endtask
 
+    // RESET PHASES
+    // Phases are drawn from +seed=N, or from a seed drawn here, and the seed
+    // is printed so that a failing draw can be run again.
+    static function automatic void seed_resets();
+      int unsigned seed;
+      if (!$value$plusargs("seed=%d", seed)) seed = $urandom;
+      note($sformatf("reset phases from +seed=%0d", seed));
+      void'($urandom(seed));
+    endfunction
+
+    // A point of a core cycle, away from both of its edges
+    static function automatic real random_fraction();
+      return 0.05 + 0.9 * (real'($urandom % 1000) + 0.5) / 1000.0;
+    endfunction
+
+    // A point of the axi_clk cycle in core periods
+    static function automatic real random_phase();
+      return real'($urandom % 2) + random_fraction();
+    endfunction
+
+    static task automatic wait_phase(real phase);
+      @(posedge axi_clk);
+      #(phase * core_period);
+    endtask
+
+    // Time from a pin change at phase to one at rise_phase (random if
+    // negative), both counted from an axi_clk rising edge, at least the
+    // given number of core periods later
+    static function automatic real pulse_time(int cycles, real phase, real rise_phase);
+      real length;
+      if (rise_phase < 0.0) rise_phase = random_phase();
+      length = rise_phase - phase;
+      while (length < real'(cycles)) length += 2.0;
+      return length * core_period;
+    endfunction
+
     // RESETS
-    static task automatic core_reset_pulse(int cycles);
-      @(negedge core_clk);
+    // Without a phase a pin changes at a core falling edge. With one, it
+    // falls that many core periods after the next axi_clk rising edge and
+    // rises at least the given length later.
+    static task automatic core_reset_pulse(int cycles, real phase = -1.0, real rise_phase = -1.0);
+      if (phase < 0.0) @(negedge core_clk);
+      else wait_phase(phase);
       core_rst_n = 1'b0;
       -> drive_pins;
       core_fall.push_back(core_cycle);
       core_fall_axi.push_back(axi_cycle);
       if (verbose) note("core_rst_n falls");
-      repeat (cycles) @(negedge core_clk);
+      if (phase < 0.0) repeat (cycles) @(negedge core_clk);
+      else #(pulse_time(cycles, phase, rise_phase));
       core_rst_n = 1'b1;
       -> drive_pins;
       core_rise.push_back(core_cycle);
@@ -3336,8 +3386,9 @@ module iqc_tb;
     endtask
 
     // TEST: RESETS
-    static task automatic axi_reset_pulse(int cycles);
-      @(negedge core_clk);
+    static task automatic axi_reset_pulse(int cycles, real phase = -1.0);
+      if (phase < 0.0) @(negedge core_clk);
+      else wait_phase(phase);
       axi_rst_n = 1'b0;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
@@ -3345,9 +3396,13 @@ module iqc_tb;
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
       -> drive_pins;
-      repeat (2 * cycles) @(negedge core_clk);
+      axi_fall_edge = axi_cycle;
+      axi_fall_late = axi_clk === 1'b0;
+      if (phase < 0.0) repeat (2 * cycles) @(negedge core_clk);
+      else #(pulse_time(2 * cycles, phase, -1.0));
       axi_rst_n = 1'b1;
       -> drive_pins;
+      axi_rise_edge = axi_cycle;
       axi_registers_reset();
       est_updates = 0;
       measured_last = '0;
@@ -3360,8 +3415,10 @@ module iqc_tb;
       end
     endtask
 
-    static task automatic fb_reset_pulse(real length_ns);
-      @(negedge fb_clk);
+    // Without a delay the pin falls at an fb_clk falling edge.
+    static task automatic fb_reset_pulse(real length_ns, real delay_ns = -1.0);
+      if (delay_ns < 0.0) @(negedge fb_clk);
+      else #(delay_ns);
       fb_rst_n = 1'b0;
       -> drive_pins;
       #(length_ns);
@@ -3406,11 +3463,212 @@ module iqc_tb;
       if (response !== RESP_OKAY) fail($sformatf("%s: 0x%03h never answered OKAY", what, address));
     endtask
 
+    // The handshake outputs follow the AXI logic's own reset exactly. The
+    // ready outputs are low from axi edge 4 after the fall to edge 3 after
+    // the rise, and BVALID and RVALID, which are registers, one edge later.
+    static task automatic check_ready_in_reset();
+      longint fall_edge;
+      longint next_edge;
+      bit rising;
+      bit ready_low;
+      bit valid_low;
+      wait (axi_rst_n === 1'b0);
+      fall_edge = axi_cycle;
+      forever begin
+        axi_sample_point();
+        next_edge = axi_cycle + 1;
+        rising = axi_rst_n === 1'b1;
+        ready_low = next_edge >= fall_edge + 4 && (!rising || next_edge <= axi_rise_edge + 3);
+        valid_low = next_edge >= fall_edge + 5 && (!rising || next_edge <= axi_rise_edge + 4);
+        if (ready_low && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+          fail($sformatf("AXI ready outputs not low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (valid_low && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+          fail($sformatf("BVALID or RVALID not low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (!ready_low && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)) begin
+          fail($sformatf("AWREADY or WREADY low at axi edge %0d, %0d edges after the AXI reset pin fell", next_edge,
+                         next_edge - fall_edge));
+        end
+        if (rising && next_edge == axi_rise_edge + 4) break;
+      end
+    endtask
+
+    // A shadow write or CMD.SWAP is accepted at the first axi edge after the
+    // call, and axi_rst_n falls lead edges later at a random point of the
+    // cycle. The write must take effect exactly when its request reaches the
+    // chain, three edges after its start, no later than axi edge 1 after the
+    // fall, or edge 2 when the pin falls in the second core cycle.
+    static task automatic axi_reset_across_write(int chain, bit swap, int lead, int half);
+      int unsigned address;
+      logic [31:0] data;
+      logic [31:0] value;
+      int part;
+      longint start;
+      bit accepted;
+      bit answered;
+      bit landed;
+      bit predicted_swap;
+      logic [1:0] response;
+      part = int'($urandom % (2 * (order + 1)));
+      address = swap ? chain_reg(chain, CH_CMD) : chain_reg(chain, CH_SHADOW + 4 * part);
+      data = 32'h1;
+      if (!swap) begin
+        do data = 32'(sext18(18'($urandom)));
+        while (data[17:0] == bank_part(bank_model[chain].shadow, part / 2, part % 2));
+      end
+      predicted_swap = swap && !bank_model[chain].src_effective && bank_model[chain].complete()
+                       && bank_model[chain].shadow !== bank_model[chain].active;
+      if (predicted_swap) begin
+        sb_next[chain] = bank_model[chain].shadow;
+        sb_pending[chain] = 1'b1;
+        sb_pending_valid[chain] = 0;
+        sb_last_old[chain] = -1;
+        sb_first_new[chain] = -1;
+      end
+      accepted = 1'b0;
+      answered = 1'b0;
+      start = -1;
+      response = 2'bxx;
+      axi_drive_point();
+      s_axi_awaddr = 12'(address);
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      -> drive_pins;
+      fork
+        begin
+          repeat (lead - 1) @(posedge axi_clk);
+          axi_reset_pulse(4 + int'($urandom % 4), real'(half) + random_fraction());
+        end
+        begin
+          while (axi_rst_n === 1'b1) begin
+            axi_sample_point();
+            if (axi_rst_n !== 1'b1) break;
+            if (!accepted && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+              accepted = 1'b1;
+              start = axi_cycle + 2;
+            end
+            if (!answered && s_axi_bvalid === 1'b1) begin
+              answered = 1'b1;
+              response = s_axi_bresp;
+            end
+            axi_drive_point();
+            if (axi_rst_n !== 1'b1) break;
+            s_axi_awvalid = !accepted;
+            s_axi_wvalid = !accepted;
+            s_axi_bready = !answered;
+            -> drive_pins;
+          end
+        end
+      join
+
+      landed = accepted && start + 3 <= axi_fall_edge + (axi_fall_late ? 2 : 1);
+      if (verbose) note($sformatf("%s started at axi edge %0d, AXI reset after edge %0d (%s): %s", swap ? "swap" : "shadow write",
+                                  start, axi_fall_edge, axi_fall_late ? "late" : "early", landed ? "taken" : "lost"));
+      if (answered && !landed) fail($sformatf("write to 0x%03h answered before an AXI reset that should have lost it", address));
+      if (answered && response !== RESP_OKAY) fail($sformatf("write to 0x%03h answered %b before an AXI reset", address, response));
+      if (landed) begin
+        if (swap) void'(bank_model[chain].software_swap());
+        else void'(bank_model[chain].software_write(part / 2, part % 2, data, 4'hF));
+      end
+      wait_cycles(2 * DAC_LATENCY + 4);
+      if (predicted_swap) begin
+        if (landed && sb_first_new[chain] < 0) begin
+          fail($sformatf("chain %0d: swap started at axi edge %0d, before the AXI reset at %0d, never reached the DAC", chain,
+                         start, axi_fall_edge));
+        end
+        if (!landed && sb_first_new[chain] >= 0) begin
+          fail($sformatf("chain %0d: swap started at axi edge %0d was lost by the AXI reset at %0d, but the DAC switched at edge %0d",
+                         chain, start, axi_fall_edge, sb_first_new[chain]));
+        end
+        sb_pending[chain] = 1'b0;
+      end
+      reg_read(chain_reg(chain, CH_SHADOW + 4 * part), value);
+      reg_read(chain_reg(chain, CH_ACTIVE + 4 * part), value);
+      reg_read(chain_reg(chain, CH_STATUS), value);
+      check_events("AXI reset across a write");
+      if (landed && predicted_swap) check_swap_index(chain);
+      write_landed[landed][axi_fall_late]++;
+    endtask
+
+    // Feedback equal to the DAC output, so that with a zero active bank
+    // every fit is zero and an estimator load writes zeros
+    static task automatic observe_plain(int chain);
+      observe[chain] = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        image_re[chain][k] = 0.0;
+        image_im[chain][k] = 0.0;
+      end
+      gain_re[chain] = 1.0;
+      gain_im[chain] = 0.0;
+      observe_delay[chain] = 100 - FEEDBACK_PATH;
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
+    endtask
+
+    // An estimator load of zeros over a nonzero software bank, cut by an
+    // AXI reset the given number of axi cycles after the first part is read
+    // back as loaded. The parts loaded must be the first ones in write
+    // order, each whole, nothing may be swapped, and a software swap must
+    // then be refused.
+    static task automatic axi_reset_across_load(int chain, int delay);
+      bank_t previous;
+      bank_t shadow;
+      bank_t active;
+      logic [31:0] value;
+      logic [1:0] response;
+      int tries;
+      int loaded;
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
+      capture_config(chain, 2048, 2, 32'd200000);
+      estimator_config(4, 1, 'h80);
+      previous = random_bank(1);
+      for (int part = 0; part < 2 * (order + 1); part++) begin
+        if (bank_part(previous, part / 2, part % 2) == 18'b0) previous = bank_set(previous, part / 2, part % 2, 18'h1);
+      end
+      load_shadow(chain, previous);
+      set_source(chain, 1'b1);
+      start_update(chain, 0);
+      tries = 0;
+      do begin
+        reg_read_quiet(chain_reg(chain, CH_SHADOW), value, response);
+        tries++;
+      end while (value !== 32'b0 && tries < 3000);
+      if (value !== 32'b0) fail($sformatf("chain %0d: the estimator never loaded the shadow bank", chain));
+      repeat (delay) @(posedge axi_clk);
+      axi_reset_pulse(4 + int'($urandom % 4), random_phase());
+
+      read_bank(chain, CH_SHADOW, shadow);
+      read_bank(chain, CH_ACTIVE, active);
+      loaded = 0;
+      while (loaded < 2 * (order + 1) && bank_part(shadow, loaded / 2, loaded % 2) == 18'b0) loaded++;
+      for (int part = loaded; part < 2 * (order + 1); part++) begin
+        if (bank_part(shadow, part / 2, part % 2) !== bank_part(previous, part / 2, part % 2)) begin
+          fail($sformatf("chain %0d: after a load cut by an AXI reset, shadow part %0d is 0x%05h, neither zero nor the software value 0x%05h (%0d parts loaded)",
+                         chain, part, bank_part(shadow, part / 2, part % 2), bank_part(previous, part / 2, part % 2), loaded));
+        end
+      end
+      if (active !== bank_model[chain].active) fail($sformatf("chain %0d: a load cut by an AXI reset changed the active bank", chain));
+      bank_model[chain].shadow = shadow;
+      complete_known[chain] = 1'b1;
+      reg_read(chain_reg(chain, CH_STATUS), value);
+      reg_write(chain_reg(chain, CH_CMD), 32'h1);
+      check_events("software swap after a cut load");
+      clear_events();
+      load_cut[loaded]++;
+    endtask
+
     static task automatic test_resets();
       int code;
+      int in_load;
       logic [31:0] status;
       logic [31:0] value;
       logic [1:0] response;
+      seed_resets();
       for (int chain = 0; chain < 2; chain++) begin
         traffic(chain, SOURCE_DISK);
         observe_chain(chain, 100);
@@ -3426,7 +3684,7 @@ module iqc_tb;
       wait_collecting(0);
       // Long enough for the feedback of both chains to fill their FIFOs, were
       // the write sides not held in reset with the core.
-      core_reset_pulse(300);
+      core_reset_pulse(300, random_phase());
       access_after_reset("core reset", chain_reg(1, CH_ACTIVE));
       wait_update(code, status);
       conclude_update(0, code, status);
@@ -3446,16 +3704,8 @@ module iqc_tb;
       s_axi_arvalid = 1'b1;
       -> drive_pins;
       fork
-        axi_reset_pulse(8);
-        begin
-          repeat (4) axi_sample_point();
-          repeat (4) begin
-            axi_sample_point();
-            if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
-              fail("AXI handshake outputs not low while the AXI logic is in reset");
-            end
-          end
-        end
+        axi_reset_pulse(8, random_phase());
+        check_ready_in_reset();
       join
       reg_read(REG_ID, value);
       reg_read(REG_EST_STATUS, value);
@@ -3465,7 +3715,36 @@ module iqc_tb;
       if (irq !== 1'b0) fail("irq high after an AXI reset");
       check_reset_state("AXI reset", 1'b0);
 
-      // feedback reset alone in mid-capture, with the settings that the AXI reset cleared
+      // AXI reset across a shadow write or a swap in flight, at both halves
+      // of the axi cycle
+      for (int lead = 1; lead <= 6; lead++) begin
+        for (int swap = 0; swap < 2; swap++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (swap) load_shadow(1, random_bank(1));
+            axi_reset_across_write(1, swap, lead, half);
+          end
+        end
+      end
+      for (int landed = 0; landed < 2; landed++) begin
+        for (int late = 0; late < 2; late++) begin
+          if (write_landed[landed][late] == 0) fail($sformatf("no write %s by an AXI reset in the %s core cycle", landed ? "taken" : "lost",
+                                                              late ? "second" : "first"));
+        end
+      end
+
+      // AXI reset across an estimator load. Only a read shows that the
+      // load has begun, so the first parts are always loaded by then.
+      observe_plain(0);
+      for (int round = 0; round < 7; round++) axi_reset_across_load(0, round + int'($urandom % 2));
+      axi_reset_across_load(0, 30);
+      note($sformatf("estimator loads cut by an AXI reset, by parts loaded from 0: %p", load_cut));
+      if (load_cut[2 * order + 2] == 0) fail("no AXI reset came after a whole estimator load");
+      in_load = 0;
+      for (int loaded = 1; loaded < 2 * order + 2; loaded++) in_load += load_cut[loaded] > 0;
+      if (in_load < 2) fail($sformatf("AXI resets met an estimator load in progress at %0d points only", in_load));
+
+      // feedback reset alone in mid-capture, with the settings that the AXI resets cleared
+      observe_chain(0, 100);
       for (int chain = 0; chain < 2; chain++) begin
         reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
         capture_config(chain, 2048, 2, 32'd200000);
@@ -3474,8 +3753,9 @@ module iqc_tb;
       start_update(0, 0);
       wait_capturing(0);
       fork
-        fb_reset_pulse(8 * fb_period);
+        fb_reset_pulse(8 * fb_period, random_fraction() * fb_period);
         begin
+          wait (fb_rst_n === 1'b0);
           wait_cycles(8);
           reg_read_quiet(REG_RESET_STATUS, value, response);
           if (value[1] !== 1'b1) fail("RESET_STATUS[1] low during the feedback reset");
@@ -3497,15 +3777,15 @@ module iqc_tb;
       fork
         begin
           wait_cycles(int'($urandom % 4));
-          core_reset_pulse(16 + int'($urandom % 20));
+          core_reset_pulse(16 + int'($urandom % 20), random_phase());
         end
         begin
           wait_cycles(int'($urandom % 4));
-          axi_reset_pulse(4 + int'($urandom % 10));
+          axi_reset_pulse(4 + int'($urandom % 10), random_phase());
         end
         begin
           wait_cycles(int'($urandom % 4));
-          fb_reset_pulse((4 + ($urandom % 10)) * fb_period);
+          fb_reset_pulse((4 + ($urandom % 10)) * fb_period, random_fraction() * fb_period);
         end
       join
       for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
@@ -3514,75 +3794,194 @@ module iqc_tb;
       check_reset_state("all resets", 1'b1);
     endtask
 
+    // A C access of the given kind: 0 CMD.SWAP and 1 a shadow write on chain
+    // 0, 2 a coefficient read and 3 a SNAP_DATA read on chain 1. Returns the
+    // start edge for the boundary counts, or -1 for a SNAP_DATA read, whose
+    // boundary lies one edge earlier, and for an access that met another.
+    static task automatic core_access(int kind, output longint start);
+      logic [31:0] value;
+      case (kind)
+        0: reg_write(chain_reg(0, CH_CMD), 32'h1);
+        1: reg_write(chain_reg(0, CH_SHADOW + 4 * int'($urandom % (2 * (order + 1)))), 32'(sext18(18'($urandom))));
+        2: reg_read(chain_reg(1, CH_ACTIVE + 4 * int'($urandom % (2 * (order + 1)))), value);
+        default: reg_read(chain_reg(1, CH_SNAP_DATA), value);
+      endcase
+      if (kind < 2) start = write_overlap ? -1 : write_accepted + 1;
+      else start = kind == 2 && !read_overlap ? read_accepted + 1 : -1;
+    endtask
+
+    // The three resets together at their minimum length, each at its own
+    // random phase and offset, from a random state: traffic of a random kind
+    // and density, feedback flowing on both chains, an update in progress on
+    // one of them, software loading the other, and a C write in flight. The
+    // estimator's chain has a zero active bank and plain feedback, so a swap
+    // that the update may reach changes nothing at the DAC.
+    static task automatic resets_from_random_state(int round);
+      int chain;
+      int other;
+      int unsigned address;
+      bank_t bank;
+      bit predicted_swap;
+      chain = int'($urandom % 2);
+      other = 1 - chain;
+      for (int c = 0; c < 2; c++) begin
+        traffic(c, SOURCE_RANDOM + int'($urandom % 3));
+        valid_percent[c] = 50 + int'($urandom % 51);
+      end
+      if (bank_model[chain].active !== bank_t'(0)) software_swap(chain, '0);
+      observe_plain(chain);
+      observe_chain(other, 100);
+      capture_config(chain, 1536 + int'($urandom % 2561), 2, 32'd200000);
+      estimator_config(4, 1 + int'($urandom % 4), 'h80);
+      set_source(chain, 1'b1);
+      start_update(chain, 0, $urandom % 2, $urandom % 2);
+      bank = random_bank(1);
+      for (int k = 0; k <= order; k++) begin
+        if ($urandom % 4 != 0) reg_write(chain_reg(other, CH_SHADOW + 8 * k), 32'(sext18(bank.re[k])));
+        if ($urandom % 4 != 0) reg_write(chain_reg(other, CH_SHADOW + 8 * k + 4), 32'(sext18(bank.im[k])));
+      end
+      wait_cycles(int'($urandom % 3000));
+
+      address = $urandom % 2 ? chain_reg(other, CH_CMD) : chain_reg(other, CH_SHADOW + 4 * int'($urandom % (2 * (order + 1))));
+      predicted_swap = (address & 'hFC) == CH_CMD && bank_model[other].complete()
+                       && bank_model[other].shadow !== bank_model[other].active;
+      if (predicted_swap) begin
+        sb_next[other] = bank_model[other].shadow;
+        sb_pending[other] = 1'b1;
+        sb_pending_valid[other] = 0;
+        sb_last_old[other] = -1;
+        sb_first_new[other] = -1;
+      end
+      axi_drive_point();
+      s_axi_awaddr = 12'(address);
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = (address & 'hFC) == CH_CMD ? 32'h1 : $urandom;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      -> drive_pins;
+      fork
+        begin
+          wait_cycles(int'($urandom % 4));
+          core_reset_pulse(16, random_phase());
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          axi_reset_pulse(4, random_phase());
+        end
+        begin
+          wait_cycles(int'($urandom % 4));
+          fb_reset_pulse(4 * fb_period, random_fraction() * fb_period);
+        end
+      join
+      for (int c = 0; c < 2; c++) bank_model[c].core_reset(1'b0);
+      wait_cycles(30);
+      check_reset_state($sformatf("minimum resets together, round %0d", round), 1'b1);
+    endtask
+
     // TEST: MINIMUM RESETS
     static task automatic test_reset_min();
       int code;
       logic [31:0] status;
       logic [31:0] value;
-      bank_t bank;
+      longint start;
+      int edge_number;
+      int boundary;
+      int late;
+      int hits [2][2][2];                      // fall or rise, early or late, before or at the boundary
+      seed_resets();
       for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
       software_swap(0, random_bank(1));
 
-      // each reset alone, and all together, at the minimum length
-      core_reset_pulse(16);
+      // each reset alone at the minimum length
+      core_reset_pulse(16, random_phase());
       access_after_reset("minimum core reset", chain_reg(0, CH_ACTIVE));
+      software_swap(1, random_bank(1));
       reg_write(chain_reg(1, CH_LOOP_DELAY), 32'd333);
       reg_write(REG_EST_CFG, 32'h0011_0203);
-      axi_reset_pulse(4);
+      axi_reset_pulse(4, random_phase());
       reg_read(REG_EST_CFG, value);
       reg_read(chain_reg(1, CH_LOOP_DELAY), value);
-      fb_reset_pulse(4 * fb_period);
+      fb_reset_pulse(4 * fb_period, random_fraction() * fb_period);
       wait_cycles(30);
       reg_read(REG_RESET_STATUS, value);
-      fork
-        core_reset_pulse(16);
-        axi_reset_pulse(4);
-        fb_reset_pulse(4 * fb_period);
-      join
-      for (int chain = 0; chain < 2; chain++) bank_model[chain].core_reset(1'b0);
-      wait_cycles(30);
-      check_reset_state("minimum resets together", 1'b1);
 
-      // a swap or a read in every cycle around the assertion of a core reset
+      // all together at the minimum length, from a random state
+      for (int round = 0; round < 4; round++) resets_from_random_state(round);
+      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
+
+      // A C access of each kind in every core cycle around the assertion of
+      // a core reset, with the pin falling at a random point of either core
+      // cycle of the axi cycle
+      for (int pin = 0; pin < 2; pin++) begin
+        for (int half = 0; half < 2; half++) hits[pin][half] = '{0, 0};
+      end
       for (int offset = -6; offset <= 16; offset++) begin
-        bank = random_bank(1);
-        load_shadow(0, bank);
-        wait_cycles(30);
-        fork
-          begin
-            wait_cycles(offset < 0 ? 0 : offset);
-            core_reset_pulse(16);
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (kind == 0) begin
+              load_shadow(0, random_bank(1));
+              wait_cycles(30);
+            end
+            fork
+              begin
+                wait_cycles(offset < 0 ? 0 : offset);
+                core_reset_pulse(16, real'(half) + random_fraction());
+              end
+              begin
+                wait_cycles(offset < 0 ? -offset : 0);
+                core_access(kind, start);
+              end
+            join
+            if (start >= 0) begin
+              edge_number = int'(start - core_fall_axi[core_fall_axi.size() - 1]);
+              late = int'(core_fall[core_fall.size() - 1] % 2);
+              if (edge_number == 0 || edge_number == 1) hits[0][late][edge_number] += 1;
+            end
+            wait_cycles(40);
+            clear_events();
           end
-          begin
-            wait_cycles(offset < 0 ? -offset : 0);
-            if (offset % 2 == 0) reg_write(chain_reg(0, CH_CMD), 32'h1);
-            else if (offset % 4 == 1) reg_read(chain_reg(1, CH_ACTIVE + 4), value);
-            else reg_read(chain_reg(1, CH_SNAP_DATA), value);
-          end
-        join
-        wait_cycles(40);
-        clear_events();
+        end
       end
 
-      // a shadow write or a read in every cycle around the release
+      // the same around the release, with the pin rising at a random point
+      // of either core cycle
       for (int offset = -4; offset <= 16; offset++) begin
-        fork
-          core_reset_pulse(16);
-          begin
-            wait_cycles(16 + offset);
-            if (offset % 2 == 0) reg_write(chain_reg(0, CH_SHADOW), 32'(offset * 77 + 5));
-            else reg_read(chain_reg(0, CH_SHADOW), value);
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int half = 0; half < 2; half++) begin
+            fork
+              core_reset_pulse(16, random_phase(), real'(half) + random_fraction());
+              begin
+                wait_cycles(16 + offset);
+                core_access(kind, start);
+              end
+            join
+            if (start >= 0) begin
+              late = int'(core_rise_late[core_rise_late.size() - 1]);
+              boundary = late ? 7 : 6;
+              edge_number = int'(start - core_rise_axi[core_rise_axi.size() - 1]);
+              if (edge_number == boundary - 1 || edge_number == boundary) hits[1][late][edge_number - boundary + 1] += 1;
+            end
+            wait_cycles(20);
+            reg_read(chain_reg(0, CH_SHADOW), value);
+            reg_read(chain_reg(0, CH_STATUS), value);
+            clear_events();
           end
-        join
-        wait_cycles(20);
-        reg_read(chain_reg(0, CH_SHADOW), value);
-        reg_read(chain_reg(0, CH_STATUS), value);
+        end
+      end
+      for (int pin = 0; pin < 2; pin++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int side = 0; side < 2; side++) begin
+            if (hits[pin][half][side] == 0) begin
+              fail($sformatf("no C access started %s the %s edge of a core reset %s in the %s core cycle", side ? "at" : "just before",
+                             pin ? "first normal" : "first refused", pin ? "release" : "assertion", half ? "second" : "first"));
+            end
+          end
+        end
       end
 
-      // a feedback reset in each cycle of a word's way to the core, then a capture
-      for (int offset = 0; offset < 8; offset++) begin
-        #(offset * fb_period / 4.0);
-        fb_reset_pulse(4 * fb_period);
+      // a feedback reset at random points of a word's way to the core, then a capture
+      for (int round = 0; round < 8; round++) begin
+        fb_reset_pulse(4 * fb_period, (real'(round) + random_fraction()) * fb_period / 8.0);
         wait_cycles(int'($urandom % 7));
       end
       observe_chain(0, 100);
