@@ -57,7 +57,7 @@
       "+test=reset_min+reset_short",
       "+test=swap",
       "+test=sources",
-      "+test=est_errors",
+      "+test=est_errors+est_limits",
       "+test=axi+survivors",
       "+test=capture",
       "+test=lag+lag_ramp",

@@ -228,81 +228,6 @@ the simulator, and the RTL was changed only where the case failed there.
      - Failing case
      - Fix or outcome
      - Covered by
-   * - V7
-     - high
-     - On a sawtooth envelope the lag search paired one capture in 44 two
-       samples off, with LAG_NONE clear.
-     - Not a fault of the RTL: in every capture of both tests LAG and
-       LAG_NONE equal what the window rules give for the samples sent. The
-       case seen matches a true lag outside the window: without an image the
-       sawtooth gives every true lag of -3 to +3, and +5 gives LAG +3 with
-       LAG_NONE clear. "Capture, pairing and binning" now says what the
-       status shows then. With the modelled image of -29 to -32 dBc the
-       rules themselves miss true lags of -4 to +4 on the sawtooth (3 of 18
-       captures), because the image moves the feedback magnitude by more
-       than the envelope changes between samples. Open: the magnitude
-       metric needs a change, which is an architecture change with its own
-       review.
-     - ``test=lag_ramp`` (passes, in the run ``test=lag+lag_ramp``),
-       ``test=lag_image`` (fails, listed miss; kept out of the sign-off's
-       runs, because a failing run stops the mutant and gate-level checks)
-   * - V8
-     - medium
-     - The interface left open whether BUSY stays high between AUTO updates,
-       and at which edge a SNAP_DATA read answers when a core reset is near.
-     - Settled in the interface from the RTL, which is sound. BUSY stays high
-       over every AUTO update boundary, a core reset included, and falls
-       only at the end of the last update. A SNAP_DATA read is judged at its
-       start edge and the four after it, and answers OKAY five edges after
-       its start, or SLVERR one edge after the first edge that sees the core
-       reset pending. No read hangs or takes a stale answer. No RTL change.
-     - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
-       reads started in every cycle around the entry and the end of minimum
-       core resets
-   * - V6
-     - low
-     - Five mutants of run 006 survived every bench run: the snapshot's
-       ``capture_issued`` stuck at 1, the first shadow write one axi cycle
-       earlier, the estimator's settle wait one cycle shorter, a lag start
-       for a collection abandoned in its start cycle, and the divider's
-       divisor register loaded in every cycle without a start.
-     - No change for the mutants. The settle wait moves the end of every
-       update, so the time of an update with empty bins is now specified
-       and checked (the mutant ends it 8 cycles early). The first write is
-       checked at the same cycle in updates before and after an AXI reset
-       (the mutant is one cycle early after the reset). An AXI reset swept
-       across a collection start kills the lag start. The sweep also showed
-       a capture ended in its first cycle reporting LAG_NONE 0, and the lag
-       search was fixed. ``capture_issued`` and the divisor register change
-       no output: both readers of the ring data qualify it with read tags
-       that imply its valid, and the divisor holds from the cycle before a
-       division starts to its end.
-     - ``test=survivors`` (in the run ``test=axi+survivors``), and run 007
-       for the two mutants that change no output
-   * - V5
-     - medium
-     - Reset boundaries were tested at one phase. Every reset pin changed
-       at a core falling edge just after an axi edge, so a release in the
-       second core cycle (RESET_STATUS[0] clear from axi edge 7) never
-       ran, the access kind followed the offset, and the minimum resets
-       together started from one alignment. Outputs were accepted as zero
-       or correct over core edges 12 to 15 and the SWAP_INDEX origin 3 to
-       6 edges after the rise, so a reset synchronizer one stage short
-       passed ``test=resets`` and a lead one cycle long passed both reset
-       runs. What an AXI reset does to a write in flight was not stated.
-     - No RTL change. Interface (Resets) now gives the core edges (logic
-       cleared from edge 14 after the fall to edge 5 after the rise, n = 0
-       at edge 6) and when a write, swap or estimator part in flight at an
-       AXI reset still takes effect. The RTL takes each part whole and
-       never swaps a partly loaded bank. Every test now also judges a
-       SNAP_DATA read at the edges that V8 settled. Both scratch faults
-       above now fail both runs. No load was cut before its third part in
-       the runs made, because a read of the shadow bank is the first sign
-       that the load has begun.
-     - ``test=reset_min``: seeded phases, four access kinds at every
-       offset in both core cycles, four random-state rounds of all three
-       minimum resets. ``test=resets``: AXI reset across shadow writes,
-       swaps and estimator loads, ready outputs at their exact edges
    * - V1
      - high
      - After an update that reached its swap, a lone core reset raised
@@ -317,6 +242,31 @@ the simulator, and the RTL was changed only where the case failed there.
        IRQ_STATUS read exactly. Before
        the fix it read 0x002, 0x008, 0x200 and 0x800 and the assertion
        failed at the first reset. It passes now.
+   * - V2
+     - medium
+     - The estimator was checked by ranges only (32 LSB, image below -45 dBc),
+       although "Estimator algorithm" defines its arithmetic exactly, so a
+       fault in a truncating shift or a normalization could pass.
+     - The reference model now holds the fit bit for bit, and every update
+       that reaches its fit is compared with it: code, MEASURED_BINS,
+       BIN_COUNT and every shadow value. Which feedback samples become pairs
+       depends on when feedback words reach the core domain, so the bench
+       takes that choice from the bin RAM's write port and checks each word
+       against the samples it sent. The directed cases use a pattern whose
+       bins the bench derives from its own stimulus. The RTL agrees with the
+       model in all 138 updates of the seed-1 runs (33 of them with their
+       shadow values). No RTL change. The est_errors failure seen without a
+       seed came from the bench's draw, not from unreset state: the clocks'
+       start value shifted every random draw, and a true lag of +5 with beat
+       gaps put the capture outside the search window. Both are fixed in the
+       bench, and the run gives one result with zero, all-ones and random
+       initialization. Mutant 93 sets the pivot only on the path that ends
+       the fit with code 2, and the pivot is written again before any read,
+       so no input tells it apart. A pivot that starts at 1 fails at the
+       first update of every run.
+     - ``test=est_limits`` (in the run ``test=est_errors+est_limits``): K
+       and K - 1 measured bins, bin weights of 1 and 0, c'_2 at -2^17 and
+       one below, and the model compare in every run that updates
    * - V3
      - medium
      - The feedback reset sweep ran with no word in flight, no core reset
@@ -360,3 +310,78 @@ the simulator, and the RTL was changed only where the case failed there.
        0, IRQ_STATUS exactly EST_ERROR, and the next captures equal the
        undisturbed ones. The crossings check passes on the synthesized
        netlist.
+   * - V5
+     - medium
+     - Reset boundaries were tested at one phase. Every reset pin changed
+       at a core falling edge just after an axi edge, so a release in the
+       second core cycle (RESET_STATUS[0] clear from axi edge 7) never
+       ran, the access kind followed the offset, and the minimum resets
+       together started from one alignment. Outputs were accepted as zero
+       or correct over core edges 12 to 15 and the SWAP_INDEX origin 3 to
+       6 edges after the rise, so a reset synchronizer one stage short
+       passed ``test=resets`` and a lead one cycle long passed both reset
+       runs. What an AXI reset does to a write in flight was not stated.
+     - No RTL change. Interface (Resets) now gives the core edges (logic
+       cleared from edge 14 after the fall to edge 5 after the rise, n = 0
+       at edge 6) and when a write, swap or estimator part in flight at an
+       AXI reset still takes effect. The RTL takes each part whole and
+       never swaps a partly loaded bank. Every test now also judges a
+       SNAP_DATA read at the edges that V8 settled. Both scratch faults
+       above now fail both runs. No load was cut before its third part in
+       the runs made, because a read of the shadow bank is the first sign
+       that the load has begun.
+     - ``test=reset_min``: seeded phases, four access kinds at every
+       offset in both core cycles, four random-state rounds of all three
+       minimum resets. ``test=resets``: AXI reset across shadow writes,
+       swaps and estimator loads, ready outputs at their exact edges
+   * - V6
+     - low
+     - Five mutants of run 006 survived every bench run: the snapshot's
+       ``capture_issued`` stuck at 1, the first shadow write one axi cycle
+       earlier, the estimator's settle wait one cycle shorter, a lag start
+       for a collection abandoned in its start cycle, and the divider's
+       divisor register loaded in every cycle without a start.
+     - No change for the mutants. The settle wait moves the end of every
+       update, so the time of an update with empty bins is now specified
+       and checked (the mutant ends it 8 cycles early). The first write is
+       checked at the same cycle in updates before and after an AXI reset
+       (the mutant is one cycle early after the reset). An AXI reset swept
+       across a collection start kills the lag start. The sweep also showed
+       a capture ended in its first cycle reporting LAG_NONE 0, and the lag
+       search was fixed. ``capture_issued`` and the divisor register change
+       no output: both readers of the ring data qualify it with read tags
+       that imply its valid, and the divisor holds from the cycle before a
+       division starts to its end.
+     - ``test=survivors`` (in the run ``test=axi+survivors``), and run 007
+       for the two mutants that change no output
+   * - V7
+     - high
+     - On a sawtooth envelope the lag search paired one capture in 44 two
+       samples off, with LAG_NONE clear.
+     - Not a fault of the RTL: in every capture of both tests LAG and
+       LAG_NONE equal what the window rules give for the samples sent. The
+       case seen matches a true lag outside the window: without an image the
+       sawtooth gives every true lag of -3 to +3, and +5 gives LAG +3 with
+       LAG_NONE clear. "Capture, pairing and binning" now says what the
+       status shows then. With the modelled image of -29 to -32 dBc the
+       rules themselves miss true lags of -4 to +4 on the sawtooth (3 of 18
+       captures), because the image moves the feedback magnitude by more
+       than the envelope changes between samples. Open: the magnitude
+       metric needs a change, which is an architecture change with its own
+       review.
+     - ``test=lag_ramp`` (passes, in the run ``test=lag+lag_ramp``),
+       ``test=lag_image`` (fails, listed miss; kept out of the sign-off's
+       runs, because a failing run stops the mutant and gate-level checks)
+   * - V8
+     - medium
+     - The interface left open whether BUSY stays high between AUTO updates,
+       and at which edge a SNAP_DATA read answers when a core reset is near.
+     - Settled in the interface from the RTL, which is sound. BUSY stays high
+       over every AUTO update boundary, a core reset included, and falls
+       only at the end of the last update. A SNAP_DATA read is judged at its
+       start edge and the four after it, and answers OKAY five edges after
+       its start, or SLVERR one edge after the first edge that sees the core
+       reset pending. No read hangs or takes a stale answer. No RTL change.
+     - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
+       reads started in every cycle around the entry and the end of minimum
+       core resets

@@ -10,9 +10,9 @@ module iqc_tb;
   localparam int MAX_ERRORS_SHOWN = 30;
 
   // CLOCKS AND RESETS
-  logic core_clk;
-  logic axi_clk;
-  logic fb_clk;
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic fb_clk = 1'b0;
   logic core_rst_n;
   logic axi_rst_n;
   logic fb_rst_n;
@@ -475,7 +475,6 @@ module iqc_tb;
   real gain_im [2];
   bit fixed_slots [2];                         // the gap at the last slot of each 16
   logic [31:0] delay_line [2][$];
-  logic [31:0] fb_history [2][HISTORY];        // feedback sample by capture edge of its reference
   logic [31:0] slot_queue [2][$];
   longint slot_count [2];
   int gap_slot [2];
@@ -486,9 +485,9 @@ module iqc_tb;
   bit image_step [2];                          // image +0.3 below half scale and -0.3 above
   bit image_only [2];                          // z = g h conj(y), with no direct term
   bit beat_gaps [2];                           // the gap is one whole beat in every 32 slots
+  logic [32:0] feedback_history [2][HISTORY];  // {sent, z} of the feedback sample of each reference edge
 
-  function automatic logic [31:0] observe_sample(int chain, longint cycle, logic [32:0] seen);
-    logic [32:0] sample;
+  function automatic logic [31:0] observe_sample(int chain, logic [32:0] sample, logic [32:0] seen);
     powers_t w;
     real u;
     real h_re;
@@ -499,7 +498,6 @@ module iqc_tb;
     real t_im;
     int z_i;
     int z_q;
-    sample = reference(chain, cycle - (DAC_LATENCY - 1));
     w = powers(sext16(sample[15:0]), sext16(sample[31:16]));
     u = real'(w.u1) / 4096.0;
     h_re = image_re[chain][0] + u * (image_re[chain][1] + u * image_re[chain][2]);
@@ -537,6 +535,8 @@ module iqc_tb;
         end
         data[32 * slot +: 32] = $urandom;
         valid[slot] = flood[chain];
+        // A flood replaces the observed samples, so that none is left waiting when it ends.
+        if (flood[chain] && slot_queue[chain].size() > 0) void'(slot_queue[chain].pop_front());
         if (!flood[chain] && (beat_gaps[chain] ? slot_count[chain] % 32 < 30 : slot_count[chain] % 16 != gap_slot[chain])
             && slot_queue[chain].size() > 0) begin
           data[32 * slot +: 32] = slot_queue[chain].pop_front();
@@ -558,7 +558,6 @@ module iqc_tb;
   always @(negedge core_clk) begin
     logic [32:0] seen;
     logic [32:0] sample;
-    logic [31:0] feedback;
     for (int chain = 0; chain < 2; chain++) begin
       check_envelope(chain, core_cycle, env_valid[chain], env_level[chain]);
       if (env_valid[chain] === 1'b1) env_valid_count[chain]++;
@@ -573,12 +572,14 @@ module iqc_tb;
         check_dac(chain, core_cycle, seen);
       end
       if (observe[chain]) begin
-        feedback = observe_sample(chain, core_cycle, seen);
-        fb_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY] = feedback;
-        delay_line[chain].push_back(feedback);
+        feedback_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY] =
+          {1'b1, observe_sample(chain, reference(chain, core_cycle - (DAC_LATENCY - 1)), seen)};
+        delay_line[chain].push_back(feedback_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY][31:0]);
         while (delay_line[chain].size() > observe_delay[chain]) begin
           slot_queue[chain].push_back(delay_line[chain].pop_front());
         end
+      end else begin
+        feedback_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY] = '0;
       end
       sample = next_sample(chain, core_cycle + 1);
       history[chain][(core_cycle + 1) % HISTORY] = sample;
@@ -586,6 +587,79 @@ module iqc_tb;
       dfe_q[chain] = sample[31:16];
       dfe_i[chain] = sample[15:0];
     end
+  end
+
+  // BIN RAM MIRROR
+  // Which feedback samples become pairs depends on when the feedback words
+  // reach the core domain, which the capture rules leave open. The bench
+  // therefore takes the choice from the bin RAM's write port, checks every
+  // word against the references and feedback samples that it sent, and feeds
+  // the estimator model with the words of each collection that ended with
+  // code 1, as many a bin as the collection counted.
+  localparam int PAIR_SEARCH = 1300;           // reference edges searched back from a bin write
+  logic [63:0] bin_word [2][256];
+  longint      bin_written [2][256];           // core cycle of the write, -1 after a clear
+  iqc_fit_model collected [2][$];
+  bit          pairs_aligned [2];              // every pair a sent reference with its own feedback
+
+  function automatic void check_pair(int chain, int b, logic [63:0] word, longint written);
+    logic [32:0] x;
+    bit x_sent;
+    bit z_sent;
+    if (word[31:0] == 32'b0 || bin_of(sext16(word[15:0]), sext16(word[31:16])) != b) begin
+      fail($sformatf("chain %0d: bin %0d holds reference (%0d, %0d)", chain, b, sext16(word[15:0]), sext16(word[31:16])));
+      return;
+    end
+    x_sent = 1'b0;
+    z_sent = 1'b0;
+    for (longint edge_number = written; edge_number > written - PAIR_SEARCH && edge_number > 0; edge_number--) begin
+      x = reference(chain, edge_number);
+      if (x[31:0] == word[31:0]) begin
+        x_sent = 1'b1;
+        if (feedback_history[chain][edge_number % HISTORY] == {1'b1, word[63:32]}) return;
+      end
+      if (feedback_history[chain][edge_number % HISTORY] == {1'b1, word[63:32]}) z_sent = 1'b1;
+    end
+    if (!pairs_aligned[chain] && x_sent && z_sent) return;
+    fail($sformatf("chain %0d: bin %0d word 0x%016h written at cycle %0d is no pair that the bench sent (reference %0s)",
+                   chain, b, word, written, x_sent ? "sent" : "not sent"));
+  endfunction
+
+  function automatic void watch_bins(int chain, bit write, logic [7:0] address, logic [63:0] word, bit clear,
+                                     bit done, logic [63:0] counts);
+    iqc_fit_model collection;
+    int count;
+    if (write) begin
+      bin_word[chain][address] = word;
+      bin_written[chain][address] = core_cycle;
+    end
+    if (clear) begin
+      for (int address_index = 0; address_index < 256; address_index++) bin_written[chain][address_index] = -1;
+    end
+    if (done) begin
+      collection = new(order);
+      for (int b = 0; b < 8; b++) begin
+        count = int'(counts[8 * b +: 8]);
+        for (int slot = 0; slot < count && slot < 32; slot++) begin
+          if (bin_written[chain][32 * b + slot] < 0) begin
+            fail($sformatf("chain %0d: bin %0d counts %0d pairs but slot %0d was not written", chain, b, count, slot));
+          end else begin
+            check_pair(chain, b, bin_word[chain][32 * b + slot], bin_written[chain][32 * b + slot]);
+          end
+          collection.add_pair(b, bin_word[chain][32 * b + slot][31:0], bin_word[chain][32 * b + slot][63:32]);
+        end
+      end
+      collected[chain].push_back(collection);
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    watch_bins(0, dut.u_chain0.u_bin.ram_enable && dut.u_chain0.u_bin.ram_write, dut.u_chain0.u_bin.ram_addr,
+               dut.u_chain0.u_bin.ram_wdata, dut.u_chain0.u_bin.clear || dut.u_chain0.u_bin.core_rst,
+               dut.u_chain0.u_pair.collect_done && dut.u_chain0.u_pair.collect_code == 4'd1, dut.u_chain0.u_bin.bin_count);
+    watch_bins(1, dut.u_chain1.u_bin.ram_enable && dut.u_chain1.u_bin.ram_write, dut.u_chain1.u_bin.ram_addr,
+               dut.u_chain1.u_bin.ram_wdata, dut.u_chain1.u_bin.clear || dut.u_chain1.u_bin.core_rst,
+               dut.u_chain1.u_pair.collect_done && dut.u_chain1.u_pair.collect_code == 4'd1, dut.u_chain1.u_bin.bin_count);
   end
 
   longint last_response_cycle;
@@ -644,12 +718,19 @@ module iqc_tb;
   // ESTIMATOR AND CAPTURE HELPERS
   int est_updates;
   int est_code;
-  localparam int FEEDBACK_PATH = 26;           // DAC pin to a drained FIFO sample, in samples
+  // DAC pin to a drained FIFO sample, in samples. The value puts the true lag
+  // at -2 to +2 with beat gaps, so that no capture aligns outside the search.
+  localparam int FEEDBACK_PATH = 29;
   localparam logic [31:0] EST_EVENTS = (32'b1 << EV_EST_DONE) | (32'b1 << EV_EST_ERROR);
   localparam logic [5:0] UPDATE_EVENTS = 6'b011011;      // chain events that an update can raise
   logic [31:0] update_events;                  // may-bits that the running update added
   longint update_start;                        // core edge of its START response
   logic [7:0] measured_last;                   // MEASURED_BINS of the last update that reached the fit
+  logic [31:0] update_config;                  // EST_CFG at the START of the running update
+  logic [31:0] update_condition;               // EST_COND at that START
+  int update_mu;
+  int fits_compared = 0;                       // updates compared with the estimator model
+  int loads_compared = 0;                      // of them, updates whose shadow values were compared
   // TEST: WORKLOAD
   // Both chains at full rate while the estimator converges on the modelled
   // image of each chain in turn, twice, then the ring is read back.
@@ -1290,6 +1371,11 @@ module iqc_tb;
       est_updates = 0;
       est_code = 0;
       measured_last = '0;
+      for (int chain = 0; chain < 2; chain++) begin
+        pairs_aligned[chain] = 1'b1;
+        collected[chain].delete();
+        for (int address_index = 0; address_index < 256; address_index++) bin_written[chain][address_index] = -1;
+      end
 
       // all resets from time zero
       core_fall.push_back(-20);
@@ -1332,6 +1418,7 @@ module iqc_tb;
         end
       end
       note($sformatf("%0d DAC outputs checked", checked_outputs));
+      if (fits_compared > 0) note($sformatf("%0d updates compared with the estimator model, %0d of them with their shadow values", fits_compared, loads_compared));
       if (checked_outputs == 0) fail("no output was checked");
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors", error_count);
@@ -1500,6 +1587,7 @@ module iqc_tb;
         tries++;
       end
       reg_write(REG_EST_CTRL, 32'(chain) | 32'(automatic_mode) << 1 | 32'(mu_shift) << 4);
+      expect_update(mu_shift);
       update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
       irq_may |= update_events;
       sb_hold[chain] = 1'b1;
@@ -1536,6 +1624,10 @@ module iqc_tb;
       logic [31:0] events;
       read_bank(chain, CH_ACTIVE, active);
       read_bank(chain, CH_SHADOW, shadow);
+
+      if (core_fall.size() == 0 || core_fall[core_fall.size() - 1] < update_start) begin
+        check_fit(chain, code, status[15:8], bank_model[chain].active, bank_model[chain].shadow, shadow);
+      end
 
       // An update that ends before its fit keeps the last MEASURED_BINS.
       if (code == EST_ABORTED && status[15:8] !== measured_last) begin
@@ -1592,6 +1684,84 @@ module iqc_tb;
       sb_hold[chain] = 1'b0;
       release_held(chain);
       if (code == EST_UPDATED) check_swap_index(chain);
+    endtask
+
+    // Settings that the next update samples at its start, with no collection
+    // of an earlier update left to compare.
+    static function automatic void expect_update(int mu_shift);
+      update_config = axi_register[REG_EST_CFG];
+      update_condition = axi_register[REG_EST_COND];
+      update_mu = mu_shift;
+      collected[0].delete();
+      collected[1].delete();
+    endfunction
+
+    // Runs the estimator model on the bins of the update's collection and
+    // compares its code, MEASURED_BINS and every shadow value.
+    static task automatic check_fit(int chain, int code, logic [7:0] measured_bins, bank_t active_before,
+                                    bank_t shadow_before, bank_t shadow, bit counts_known = 1'b1);
+      iqc_fit_model model;
+      int counts [8];
+      bit changed;
+      bit loaded;
+      if (collected[chain].size() == 0) begin
+        if (code >= EST_UPDATED && code <= EST_SATURATED) fail($sformatf("chain %0d: update ended with code %0d, but no collection ended", chain, code));
+        return;
+      end
+      model = collected[chain].pop_front();
+      if (counts_known && code >= EST_UPDATED && code <= EST_SATURATED) begin
+        read_counts(chain, counts);
+        for (int b = 0; b < 8; b++) begin
+          if (counts[b] != model.pairs[b].size()) fail($sformatf("chain %0d: BIN_COUNT %0d of bin %0d, but %0d pairs were written", chain, counts[b], b, model.pairs[b].size()));
+        end
+      end
+      model.min_pairs = int'(update_config[5:0]);
+      model.min_weight = int'(update_config[31:16]);
+      model.cond_frac = int'(update_condition[15:0]);
+      model.mu_shift = update_mu;
+      model.active = active_before;
+      model.run();
+
+      changed = 1'b0;
+      loaded = 1'b1;
+      for (int k = 0; k <= order; k++) begin
+        for (int part = 0; part < 2; part++) begin
+          if (bank_part(shadow, k, part) !== bank_part(shadow_before, k, part)) changed = 1'b1;
+          if (bank_part(shadow, k, part) !== bank_part(model.shadow, k, part)) loaded = 1'b0;
+        end
+      end
+      case (code)
+        EST_UPDATED, EST_FEW_BINS, EST_SATURATED: begin
+          if (model.code != code) fail($sformatf("chain %0d: estimator code %0d, the model gives %0d", chain, code, model.code));
+          if (measured_bins !== model.measured) fail($sformatf("chain %0d: MEASURED_BINS 0x%02h, the model gives 0x%02h", chain, measured_bins, model.measured));
+          if (code == EST_UPDATED && model.code == EST_UPDATED && !loaded) begin
+            for (int k = 0; k <= order; k++) begin
+              fail($sformatf("chain %0d: shadow c%0d = (%0d, %0d), the model gives (%0d, %0d)", chain, k,
+                             sext18(shadow.re[k]), sext18(shadow.im[k]), sext18(model.shadow.re[k]), sext18(model.shadow.im[k])));
+            end
+          end
+          fits_compared++;
+          if (code == EST_UPDATED) loads_compared++;
+        end
+        default: begin
+          // A cancelled or refused swap follows the load, and a stop is seen to
+          // follow it when the shadow bank changed.
+          if (code == EST_CANCELLED || code == EST_REFUSED || changed) begin
+            if (model.code != EST_UPDATED) fail($sformatf("chain %0d: update with code %0d wrote the shadow bank, but the model gives code %0d", chain, code, model.code));
+            if (measured_bins !== model.measured) fail($sformatf("chain %0d: MEASURED_BINS 0x%02h, the model gives 0x%02h", chain, measured_bins, model.measured));
+            for (int k = 0; k <= order; k++) begin
+              for (int part = 0; part < 2; part++) begin
+                if (bank_part(shadow, k, part) !== bank_part(shadow_before, k, part) && bank_part(shadow, k, part) !== bank_part(model.shadow, k, part)) begin
+                  fail($sformatf("chain %0d: shadow part %0d of c%0d is %0d after an update with code %0d, the model gives %0d", chain, part, k,
+                                 sext18(bank_part(shadow, k, part)), code, sext18(bank_part(model.shadow, k, part))));
+                end
+              end
+            end
+            fits_compared++;
+            if (changed) loads_compared++;
+          end
+        end
+      endcase
     endtask
 
     static task automatic run_update(input int chain, input int mu_shift, output int code, output logic [31:0] status,
@@ -2097,6 +2267,262 @@ module iqc_tb;
       end
     endtask
 
+    // TEST: ESTIMATOR LIMITS
+    // The pattern has a period of 256 samples and holds 32 references of each
+    // chosen bin, the others zero, with some in every residue modulo 16 so
+    // that each lag window has energy. An odd PAIR_SPACING takes every
+    // position once within the capture, so each chosen bin ends with exactly
+    // its 32 pattern pairs whatever the feedback timing, and the bench derives
+    // the bins from its own stimulus.
+    localparam int LIMIT_SPACING = 7;
+
+    static task automatic bin_pattern(int chain, logic [7:0] bin_mask);
+      int rows [$];
+      int positions [$];
+      int owners [$];
+      int level;
+      real phase;
+      logic [32:0] sample;
+      pattern[chain].delete();
+      repeat (256) pattern[chain].push_back(33'b0);
+      for (int residue = 0; residue < 16; residue++) begin
+        rows.delete();
+        for (int row = 0; row < 16; row++) rows.push_back(row);
+        rows.shuffle();
+        for (int index = 0; index < 2 * $countones(bin_mask); index++) positions.push_back(16 * rows[index] + residue);
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (bin_mask[b]) repeat (32) owners.push_back(b);
+      end
+      owners.shuffle();
+      foreach (positions[index]) begin
+        do begin
+          level = 512 * owners[index] + 16 + int'($urandom % 480);
+          phase = ($urandom % 65536) * 6.283185307179586 / 65536.0;
+          sample = polar_sample(level, phase);
+        end while (bin_of(sext16(sample[15:0]), sext16(sample[31:16])) != owners[index]);
+        pattern[chain][positions[index]] = sample;
+      end
+      traffic(chain, SOURCE_PATTERN);
+    endtask
+
+    // The model of the pattern's bins, each reference with its feedback under a bank.
+    static function automatic iqc_fit_model pattern_fit(int chain, bank_t bank);
+      iqc_fit_model model;
+      int level;
+      int yi;
+      int yq;
+      logic [32:0] sample;
+      model = new(order);
+      for (int position = 0; position < pattern[chain].size(); position++) begin
+        sample = pattern[chain][position];
+        if (sample[32]) begin
+          datapath(bank, order, 1'b1, sext16(sample[15:0]), sext16(sample[31:16]), level, yi, yq);
+          model.add_pair(bin_of(sext16(sample[15:0]), sext16(sample[31:16])), sample[31:0],
+                         observe_sample(chain, sample, {1'b1, 16'(yq), 16'(yi)}));
+        end
+      end
+      model.min_pairs = int'(axi_register[REG_EST_CFG][5:0]);
+      model.min_weight = int'(axi_register[REG_EST_CFG][31:16]);
+      model.cond_frac = int'(axi_register[REG_EST_COND][15:0]);
+      model.mu_shift = 0;
+      model.active = bank;
+      model.run();
+      return model;
+    endfunction
+
+    static task automatic pattern_update(string what, int chain, int expected);
+      iqc_fit_model model;
+      int code;
+      logic [31:0] status;
+      int counts [8];
+      model = pattern_fit(chain, bank_model[chain].active);
+      if (model.code != expected) fail($sformatf("%s: the model gives code %0d for the pattern", what, model.code));
+      run_update(chain, 0, code, status);
+      expect_code(what, code, expected);
+      read_counts(chain, counts);
+      for (int b = 0; b < 8; b++) begin
+        if (counts[b] != model.pairs[b].size()) fail($sformatf("%s: bin %0d holds %0d pairs, the pattern %0d", what, b, counts[b], model.pairs[b].size()));
+      end
+      if (status[15:8] !== model.measured) fail($sformatf("%s: MEASURED_BINS 0x%02h, the pattern gives 0x%02h", what, status[15:8], model.measured));
+      if (code == EST_UPDATED) begin
+        for (int k = 0; k <= order; k++) begin
+          if (bank_model[chain].shadow.re[k] !== model.shadow.re[k] || bank_model[chain].shadow.im[k] !== model.shadow.im[k]) begin
+            fail($sformatf("%s: shadow c%0d = (%0d, %0d), the pattern gives (%0d, %0d)", what, k,
+                           sext18(bank_model[chain].shadow.re[k]), sext18(bank_model[chain].shadow.im[k]),
+                           sext18(model.shadow.re[k]), sext18(model.shadow.im[k])));
+          end
+        end
+      end
+      note($sformatf("%s: code %0d, MEASURED_BINS 0x%02h", what, code, status[15:8]));
+    endtask
+
+    // Adds 32 references to bin 0 of the pattern, at zero positions, whose
+    // powers sum to a total of 32 times a power of two, less 0 or 1. They lie
+    // on four phases a quarter turn apart, so the bin is not singular, and
+    // the last two take the remainder of the total between them.
+    static function automatic void small_bin(int chain, int exponent, bit one_less);
+      int positions [$];
+      logic [31:0] samples [$];
+      int side;
+      longint rest;
+      longint remainder;
+      int start;
+      int q_second;
+      bit found;
+      side = 1 << (exponent / 2);
+      for (int index = 0; index < 30; index++) begin
+        case ({exponent % 2 == 1, 2'(index % 4)})
+          3'b000: samples.push_back({16'(0), 16'(side)});
+          3'b001: samples.push_back({16'(side), 16'(0)});
+          3'b010: samples.push_back({16'(0), 16'(-side)});
+          3'b011: samples.push_back({16'(-side), 16'(0)});
+          3'b100: samples.push_back({16'(side), 16'(side)});
+          3'b101: samples.push_back({16'(-side), 16'(side)});
+          3'b110: samples.push_back({16'(-side), 16'(-side)});
+          default: samples.push_back({16'(side), 16'(-side)});
+        endcase
+      end
+      rest = (longint'(1) << (exponent + 1)) - longint'(one_less);
+      start = isqrt(rest / 2);
+      found = 1'b0;
+      for (int i_first = start; i_first > start - 8 && !found; i_first--) begin
+        for (int q_first = 0; q_first < 8 && !found; q_first++) begin
+          remainder = rest - longint'(i_first) * i_first - longint'(q_first) * q_first;
+          for (int i_second = 0; longint'(i_second) * i_second <= remainder && !found; i_second++) begin
+            q_second = isqrt(remainder - longint'(i_second) * i_second);
+            if (longint'(q_second) * q_second == remainder - longint'(i_second) * i_second && i_second + q_second > 0) begin
+              samples.push_back({16'(q_first), 16'(i_first)});
+              samples.push_back({16'(i_second), 16'(-q_second)});
+              found = 1'b1;
+            end
+          end
+        end
+      end
+      if (!found) fail($sformatf("no two references share a power of %0d", rest));
+
+      for (int position = 0; position < 256; position++) begin
+        if (!pattern[chain][position][32]) positions.push_back(position);
+      end
+      positions.shuffle();
+      foreach (samples[index]) pattern[chain][positions[index]] = {1'b1, samples[index]};
+    endfunction
+
+    // Real part of c'_2 from the pattern, for a u^2 image term and an active c_0.
+    static function automatic longint limit_value(real image_top, int offset);
+      iqc_fit_model model;
+      bank_t bank;
+      bank = '0;
+      bank.re[0] = 18'(offset);
+      image_re[0][2] = image_top;
+      model = pattern_fit(0, bank);
+      return longint'(model.proposed[2][0]);
+    endfunction
+
+    static task automatic limit_update(string what, real image_top, int offset, int expected);
+      bank_t bank;
+      bank = '0;
+      bank.re[0] = 18'(offset);
+      if (bank_model[0].active !== bank) begin
+        set_source(0, 1'b0);
+        software_swap(0, bank);
+        set_source(0, 1'b1);
+      end
+      void'(limit_value(image_top, offset));
+      pattern_update(what, 0, expected);
+    endtask
+
+    static task automatic test_est_limits();
+      int bins_used [6] = '{1, 4, 6, 2, 7, 0};
+      logic [7:0] mask;
+      real low;
+      real high;
+      real middle;
+      real at_limit_image;
+      real below_limit_image;
+      int at_limit;
+      int below_limit;
+      int offset;
+      int largest;
+      iqc_fit_model model;
+      for (int chain = 0; chain < 2; chain++) begin
+        observe_chain(chain, 100);
+        capture_config(chain, 4096, LIMIT_SPACING, 32'd1);
+        set_source(chain, 1'b1);
+      end
+      estimator_config(8, 1, 'h80);
+
+      // Code 2: K measured bins are enough for the fit, K - 1 are not.
+      mask = '0;
+      for (int index = 0; index <= order; index++) mask[bins_used[index]] = 1'b1;
+      bin_pattern(1, mask);
+      pattern_update("K measured bins", 1, EST_UPDATED);
+      mask[bins_used[order]] = 1'b0;
+      bin_pattern(1, mask);
+      pattern_update("K - 1 measured bins", 1, EST_FEW_BINS);
+
+      // Code 2 again: a bin whose weight R11 >> (E - 16) is 1 is measured,
+      // and with one unit less of power it is excluded after all.
+      mask = '0;
+      for (int index = 1; index <= order; index++) mask[8 - index] = 1'b1;
+      bin_pattern(1, mask);
+      model = pattern_fit(1, bank_model[1].active);
+      largest = 0;
+      for (int b = 0; b < 8; b++) if (bit_length(model.total_power[b]) > largest) largest = bit_length(model.total_power[b]);
+      small_bin(1, largest - 21, 1'b0);
+      model = pattern_fit(1, bank_model[1].active);
+      if (model.weight[0] != 1 || !model.measured[0]) fail($sformatf("bin 0 of weight 1: the model gives weight %0d", model.weight[0]));
+      pattern_update("bin 0 of weight 1", 1, EST_UPDATED);
+      for (int position = 0; position < 256; position++) begin
+        if (pattern[1][position][32] && bin_of(sext16(pattern[1][position][15:0]), sext16(pattern[1][position][31:16])) == 0) pattern[1][position] = '0;
+      end
+      small_bin(1, largest - 21, 1'b1);
+      model = pattern_fit(1, bank_model[1].active);
+      if (model.measured[0] || model.total_power[0] != (longint'(1) << (largest - 16)) - 1) fail("bin 0 of weight 0: the model measures it");
+      pattern_update("bin 0 of weight 0", 1, EST_FEW_BINS);
+
+      // Code 3: c'_2 at the bottom of the coefficient range and one below it.
+      // The image 0.2 - 0.9 u + a u^2 with a near 1, of at most 0.9 for a up
+      // to 1.6, fits a u^2 term near -2^17 at mu = 1.
+      image_re[0] = '{0.2, -0.9, 1.0};
+      image_im[0] = '{0.0, 0.0, 0.0};
+      gain_re[0] = 0.5;
+      gain_im[0] = 0.0;
+      bin_pattern(0, 8'hFF);
+      // The u^2 term is bisected to the limit, where one feedback sample
+      // rounding the other way moves c'_2 by a few units. The active c_0 moves
+      // the rounding of every feedback sample, so the bisection is repeated
+      // for c_0 = 0, 1, -1, 2, ... until one ends on -2^17 and one on the
+      // value below.
+      at_limit = 1000;
+      below_limit = 1000;
+      for (int step = 0; step < 100 && (at_limit == 1000 || below_limit == 1000); step++) begin
+        offset = step % 2 == 0 ? step / 2 : -(step + 1) / 2;
+        low = 0.5;
+        high = 1.6;
+        if (limit_value(low, offset) < -131072 || limit_value(high, offset) > -131073) continue;
+        for (int bisection = 0; bisection < 30; bisection++) begin
+          middle = (low + high) / 2.0;
+          if (limit_value(middle, offset) >= -131072) low = middle;
+          else high = middle;
+        end
+        if (at_limit == 1000 && limit_value(low, offset) == -131072) begin
+          at_limit = offset;
+          at_limit_image = low;
+        end
+        if (below_limit == 1000 && limit_value(high, offset) == -131073) begin
+          below_limit = offset;
+          below_limit_image = high;
+        end
+      end
+      if (at_limit == 1000 || below_limit == 1000) fail("no image and active c_0 put c'_2 at the limit");
+      note($sformatf("u^2 image term %0.9f and c_0 %0d give c'_2 = -2^17, %0.9f and %0d one below",
+                     at_limit_image, at_limit, below_limit_image, below_limit));
+      limit_update("c'_2 one below the range", below_limit_image, below_limit, EST_SATURATED);
+      limit_update("c'_2 at the bottom of the range", at_limit_image, at_limit, EST_UPDATED);
+      if (sext18(bank_model[0].shadow.re[2]) != -131072) fail($sformatf("c'_2 = %0d, expected -131072", sext18(bank_model[0].shadow.re[2])));
+    endtask
+
     // TEST: ESTIMATOR CONTROL
     static task automatic expect_idle(string what, logic [31:0] expected);
       logic [31:0] status;
@@ -2131,7 +2557,7 @@ module iqc_tb;
 
     // Waits in AUTO mode until UPDATES reaches a count, with every update
     // done, and queues the chain's new active bank for the scoreboard.
-    static task automatic auto_update(int chain, int updates);
+    static task automatic auto_update(int chain, int updates, int mu_shift);
       logic [31:0] status;
       bank_t active;
       int code;
@@ -2145,6 +2571,8 @@ module iqc_tb;
       measured_last = status[15:8];
       read_bank(chain, CH_ACTIVE, active);
       if (active === bank_model[chain].active) fail($sformatf("AUTO: update %0d left chain %0d's bank as it was", updates, chain));
+      update_mu = mu_shift;
+      check_fit(chain, EST_UPDATED, status[15:8], bank_model[chain].active, bank_model[chain].shadow, active, 1'b0);
       bank_model[chain].active = active;
       bank_model[chain].written = 0;
       if (sb_pending[chain]) sb_later[chain].push_back(active);
@@ -2250,13 +2678,14 @@ module iqc_tb;
       sb_hold[1] = 1'b1;
       irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS) | chain_events(1, UPDATE_EVENTS);
       reg_write(REG_EST_CTRL, 32'h0000_0002);
+      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
-      auto_update(0, est_updates + 1);
+      auto_update(0, est_updates + 1, 0);
       reg_write(REG_EST_CTRL, 32'h0000_0013);
-      auto_update(0, est_updates + 1);
-      auto_update(1, est_updates + 1);
+      auto_update(0, est_updates + 1, 0);
+      auto_update(1, est_updates + 1, 1);
       reg_write(REG_EST_CTRL, 32'h0000_0011);
-      auto_update(1, est_updates + 1);
+      auto_update(1, est_updates + 1, 1);
       wait_update(code, status);
       measured_last = status[15:8];
       expect_code("AUTO cleared", code, EST_UPDATED);
@@ -2270,6 +2699,7 @@ module iqc_tb;
       sb_hold[0] = 1'b1;
       irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS);
       reg_write(REG_EST_CTRL, 32'h0000_0002);
+      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
       wait_collecting(0);
       core_reset_pulse(16);
@@ -2277,7 +2707,7 @@ module iqc_tb;
       wait_cycles(2 * DAC_LATENCY);
       release_held(0);
       irq_must |= (32'b1 << EV_EST_ERROR);
-      auto_update(0, est_updates + 1);
+      auto_update(0, est_updates + 1, 0);
       reg_write(REG_EST_CMD, 32'h2);
       wait_update(code, status);
       measured_last = status[15:8];
@@ -2323,7 +2753,9 @@ module iqc_tb;
       capture_config(chain, 2048, 2, 32'd200000);
       estimator_config(1, 1, 'h80);
 
-      // a capture that starts in and spans a gap of invalid samples
+      // A capture that starts in and spans a gap of invalid samples. The
+      // feedback must flow before the capture starts, or every pair is off.
+      wait_cycles(200);
       quiet_from[chain] = core_cycle;
       quiet_to[chain] = core_cycle + 700;
       run_update(chain, 0, code, status);
@@ -2335,7 +2767,9 @@ module iqc_tb;
       foreach (counts[b]) total += counts[b];
       if (total == 0) fail($sformatf("chain %0d: the capture across a gap took no pair", chain));
 
-      // bin thresholds at (4096 k, 0) and one below
+      // Bin thresholds at (4096 k, 0) and one below. Every sample has one
+      // magnitude, so the lag search cannot align the pairs.
+      pairs_aligned[chain] = 1'b0;
       for (int side = 0; side < 2; side++) begin
         pattern[chain].delete();
         for (int index = 0; index < 4; index++) begin
@@ -2349,6 +2783,8 @@ module iqc_tb;
           if ((b == 4 - side) != (counts[b] > 0)) fail($sformatf("chain %0d, |x| = %0d: bin %0d holds %0d pairs", chain, 16384 - side, b, counts[b]));
         end
       end
+
+      pairs_aligned[chain] = 1'b1;
 
       // pairs at least PAIR_SPACING samples apart
       traffic(chain, SOURCE_DISK);
@@ -2469,13 +2905,15 @@ module iqc_tb;
       run_update(chain, 0, code, status);
       expect_capture(chain, CAP_DONE);
 
-      // a feedback sample lost in mid-capture goes unseen
+      // a feedback sample lost in mid-capture goes unseen, and later pairs are one sample off
       start_update(chain, 0);
       wait_capturing(chain);
       wait_cycles(300);
       drop_samples[chain] = 1;
+      pairs_aligned[chain] = 1'b0;
       wait_update(code, status);
       conclude_update(chain, code, status);
+      pairs_aligned[chain] = 1'b1;
       expect_capture(chain, CAP_DONE);
       check_events("captures");
     endtask
@@ -2628,6 +3066,7 @@ module iqc_tb;
       update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
       irq_may |= update_events;
       sb_hold[chain] = 1'b1;
+      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
       update_start = last_response_cycle;
       wait_update(code, status);
@@ -2654,7 +3093,7 @@ module iqc_tb;
           sample = reference(chain, first_reference + 16 * j + 4 - k);
           reference_magnitude[j][k] = lag_magnitude(sample[31:0]);
         end
-        feedback_magnitude[j] = lag_magnitude(fb_history[chain][(first_feedback + 16 * j) % HISTORY]);
+        feedback_magnitude[j] = lag_magnitude(feedback_history[chain][(first_feedback + 16 * j) % HISTORY][31:0]);
       end
       return lag_window(reference_magnitude, feedback_magnitude, min_energy, lag, none);
     endfunction
@@ -2748,6 +3187,7 @@ module iqc_tb;
       note($sformatf("ramp seed %0d", ramp_seed));
       for (int chain = 0; chain < 2; chain++) begin
         fixed_slots[chain] = 1'b1;
+        pairs_aligned[chain] = 1'b0;
         traffic(chain, SOURCE_DISK);
         observe_chain(chain, 100);
         capture_config(chain, 1000, 16, 32'd1);
@@ -2908,10 +3348,7 @@ module iqc_tb;
 
       // BUSY through an AUTO update boundary, a core reset in the next update,
       // and the end of AUTO
-      // The true lag at D = 100 is 1 to 4 samples, varying with the capture's
-      // phase, so D = 102 keeps it inside the window.
       observe_chain(0, 100);
-      reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd102);
       capture_config(0, 2048, 16, 32'd200000);
       set_source(0, 1'b1);
       estimator_config(4, 1, 'h80);
@@ -2919,9 +3356,10 @@ module iqc_tb;
       sb_hold[0] = 1'b1;
       irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS);
       reg_write(REG_EST_CTRL, 32'h0000_0002);
+      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
       watch_busy(est_updates + 1, 1'b0, 0, status);
-      auto_update(0, est_updates + 1);
+      auto_update(0, est_updates + 1, 0);
 
       // SNAP_DATA beside the pairing reads of a capture
       wait_capturing(0);
@@ -2937,10 +3375,10 @@ module iqc_tb;
       irq_must |= (32'b1 << EV_EST_ERROR);
       irq_may |= chain_events(0, 6'b010000);
       watch_busy(est_updates + 1, 1'b0, 0, status);
-      auto_update(0, est_updates + 1);
+      auto_update(0, est_updates + 1, 0);
       reg_write(REG_EST_CTRL, 32'h0000_0000);
       watch_busy(est_updates + 1, 1'b1, 0, status);
-      auto_update(0, est_updates + 1);
+      auto_update(0, est_updates + 1, 0);
       wait_update(code, status);
       measured_last = status[15:8];
       release_auto(0);
@@ -3158,14 +3596,6 @@ module iqc_tb;
       write_landed[landed][axi_fall_late]++;
     endtask
 
-    // At D = 100 the observation path of this bench gives lags of 0 to 4,
-    // mostly 2, because the start phase of a capture moves its offset by a
-    // few samples. The reset tests program D two higher, so that no capture
-    // at a random phase meets the edge of the search window.
-    static task automatic centre_loop_delay(int chain);
-      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd102);
-    endtask
-
     // Feedback equal to the DAC output, so that with a zero active bank
     // every fit is zero and an estimator load writes zeros
     static task automatic observe_plain(int chain);
@@ -3177,7 +3607,7 @@ module iqc_tb;
       gain_re[chain] = 1.0;
       gain_im[chain] = 0.0;
       observe_delay[chain] = 100 - FEEDBACK_PATH;
-      centre_loop_delay(chain);
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
     endtask
 
     // An estimator load of zeros over a nonzero software bank, cut by an
@@ -3193,7 +3623,7 @@ module iqc_tb;
       logic [1:0] response;
       int tries;
       int loaded;
-      centre_loop_delay(chain);
+      reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
       capture_config(chain, 2048, 2, 32'd200000);
       estimator_config(4, 1, 'h80);
       previous = random_bank(1);
@@ -3242,7 +3672,6 @@ module iqc_tb;
       for (int chain = 0; chain < 2; chain++) begin
         traffic(chain, SOURCE_DISK);
         observe_chain(chain, 100);
-        centre_loop_delay(chain);
         capture_config(chain, 2048, 2, 32'd200000);
       end
       estimator_config(8, 2, 'h80);
@@ -3314,10 +3743,12 @@ module iqc_tb;
       for (int loaded = 1; loaded < 2 * order + 2; loaded++) in_load += load_cut[loaded] > 0;
       if (in_load < 2) fail($sformatf("AXI resets met an estimator load in progress at %0d points only", in_load));
 
-      // feedback reset alone in mid-capture
+      // feedback reset alone in mid-capture, with the settings that the AXI resets cleared
       observe_chain(0, 100);
-      centre_loop_delay(0);
-      capture_config(0, 2048, 2, 32'd200000);
+      for (int chain = 0; chain < 2; chain++) begin
+        reg_write(chain_reg(chain, CH_LOOP_DELAY), 32'd100);
+        capture_config(chain, 2048, 2, 32'd200000);
+      end
       set_source(0, 1'b1);
       start_update(0, 0);
       wait_capturing(0);
@@ -3400,7 +3831,6 @@ module iqc_tb;
       if (bank_model[chain].active !== bank_t'(0)) software_swap(chain, '0);
       observe_plain(chain);
       observe_chain(other, 100);
-      centre_loop_delay(other);
       capture_config(chain, 1536 + int'($urandom % 2561), 2, 32'd200000);
       estimator_config(4, 1 + int'($urandom % 4), 'h80);
       set_source(chain, 1'b1);
@@ -3555,7 +3985,6 @@ module iqc_tb;
         wait_cycles(int'($urandom % 7));
       end
       observe_chain(0, 100);
-      centre_loop_delay(0);
       capture_config(0, 2048, 2, 32'd200000);
       estimator_config(8, 2, 'h80);
       set_source(0, 1'b1);
@@ -3994,6 +4423,7 @@ module iqc_tb;
       update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
       irq_may |= update_events;
       sb_hold[chain] = 1'b1;
+      expect_update(0);
       do @(negedge core_clk); while (axi_clk !== 1'b0 || core_cycle % period != residue);
       irq_rise_cycle = -1;
       reg_write(REG_EST_CMD, 32'h1);
@@ -4068,10 +4498,7 @@ module iqc_tb;
       fixed_slots[0] = 1'b1;
       for (int round = 0; round < 3; round++) begin
         if (round == 2) axi_reset_pulse(4);
-        // This stimulus gives LAG +1 or +3 at the modelled D of 100, so D is
-        // set to 102 to keep the lag well inside the search window.
         observe_chain(0, 100);
-        reg_write(chain_reg(0, CH_LOOP_DELAY), 32'd102);
         survivor_setup(0, 1536);
         reg_write(REG_IRQ_ENABLE, 32'b1 << EV_DROPPED_EST);
         wait_cycles(300);
@@ -4329,6 +4756,7 @@ module iqc_tb;
         "swap": steps::test_swap();
         "sources": steps::test_sources();
         "est_errors": steps::test_est_errors();
+        "est_limits": steps::test_est_limits();
         "axi": steps::test_axi();
         "capture": steps::test_capture();
         "lag": steps::test_lag();
