@@ -49,6 +49,9 @@ endef
 .PHONY: all synth synth-units eq eq-synth eq-placed signoff signoff-bench signoff-early signoff-early-synth check ci versions FORCE
 FORCE:
 
+# SIGNOFF_ARGS passes more options to the whole run, such as --record or --release.
+SIGNOFF_ARGS ?=
+
 # flow/flow.mk adds its stages to all, names the placed netlist and DEF, and adds its own
 # checks to SIGNOFF_CHECKS.
 all: synth eq gds views
@@ -120,7 +123,7 @@ $(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
 # SIGN-OFF
 signoff: all
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
