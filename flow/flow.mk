@@ -64,31 +64,51 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.gds.sha256
 	  || { tail -n 30 $(PNR_DIR)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Every view is written from the final database, and each corner's Liberty and SPEF in a
-# session of its own.
+# Every view is written from the final database, and each mode and corner of the timing models
+# in a session of its own. A view names in its header the last commit that changed its sources,
+# not the commit checked out, so that a rebuild from an unchanged tree writes it again exactly.
+# Uncommitted changes to the sources are said there too.
 VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := SS TT FF
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v _func.sdc _shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEW_INPUTS := $(PNR_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS)
+VIEW_SOURCES := design.json Makefile rtl constraints flow tools
+VIEW_COMMIT = $(shell git log -1 --format=%H -- $(VIEW_SOURCES))$(if $(shell git status --porcelain -- $(VIEW_SOURCES)),-modified)
+MODEL_VIEWS := func_SS func_TT func_FF shift_SS shift_FF
+COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
+  $(foreach view,$(MODEL_VIEWS),$(DESIGN_TOP)_$(view).lib)
+BUILT_VIEWS := $(DESIGN_TOP).v $(foreach corner,SS TT FF,$(DESIGN_TOP)_$(corner).spef)
 
 define write_view
 @mkdir -p $(VIEWS_DIR)/work
-VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) $(PNR) flow/views.tcl > $(VIEWS_DIR)/work/$(1).log 2>&1 \
+VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) VIEW_COMMIT=$(VIEW_COMMIT) $(PNR) flow/views.tcl > $(VIEWS_DIR)/work/$(1).log 2>&1 \
   || { tail -n 30 $(VIEWS_DIR)/work/$(1).log; exit 1; }
 endef
 
-.PHONY: views
-views: $(VIEWS)
+.PHONY: views update-views
+views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS) $(BUILT_VIEWS)) $(VIEWS_DIR)/$(DESIGN_TOP).sha256
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(VIEW_INPUTS)
+$(VIEWS_DIR)/inputs.sha256: $(PNR_DIR)/final.odb flow/views.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,$(VIEW_COMMIT) $(LAYOUT_LIBS))
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(VIEWS_DIR)/inputs.sha256
 	$(call write_view,abstract)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc &: $(VIEW_INPUTS) $(LAYOUT_SDC) $(SHIFT_SDC)
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc &: $(VIEWS_DIR)/inputs.sha256
 	$(call write_view,constraints)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) $(LAYOUT_SDC)
-	$(call write_view,$*)
+$(VIEWS_DIR)/$(DESIGN_TOP)_func_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DIR)/inputs.sha256
+	$(call write_view,func_$*)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
+	$(call write_view,shift_$*)
+
+# The routed netlist, GDS and parasitics are never committed. The release notes give their hashes.
+$(VIEWS_DIR)/$(DESIGN_TOP).sha256: $(addprefix $(VIEWS_DIR)/,$(BUILT_VIEWS)) $(PNR_DIR)/final.gds
+	sha256sum $^ > $@
+
+# The committed copies in views/ are renewed from the build folder, and sign-off compares the
+# two ([[rebuilt]]).
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	mkdir -p views
+	cp $^ views/
 
 # ECO
 # Run only when sign-off leaves misses on the final database. It reads sign-off's parasitics
