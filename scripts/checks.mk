@@ -98,3 +98,25 @@ outline:
 # fails only where a port bit with logic has no constrained path.
 port-margins:
 	$(call layout_check,port_margins,port_margins,CHECK_DB=$(CHECK_DB))
+
+# TIMING MODELS
+# Each committed timing model is timed in a small top, with the committed constraints of its mode
+# as the port budgets, and every port's slack is held to the flat margin of the final database at
+# the same mode and corner. MODEL_DIR can name another folder of models, MODEL_RUNS fewer runs.
+MODEL_DIR ?= views
+MODEL_RUNS ?= func_SS func_TT func_FF shift_SS shift_FF
+MODEL_TOLERANCE ?= 5
+OWN_CHECKS += check-model
+
+.PHONY: check-model
+check-model:
+	@status=0; \
+	for run in $(MODEL_RUNS); do $(CHECK_MAKE) check-model-$$run || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "PASS check-model: $(MODEL_RUNS) within $(MODEL_TOLERANCE) ps of the flat margins"; \
+	else echo "FAIL check-model: a timing model in $(MODEL_DIR) is not true to the final database"; fi; \
+	exit $$status
+
+check-model-%:
+	$(call layout_check,flat_margins,flat_margins_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))
+	$(call layout_check,check_model,model_$*,CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+		MODEL_LIB=$(MODEL_DIR)/$(DESIGN_TOP)_$*.lib MODEL_SDC=$(MODEL_DIR)/$(DESIGN_TOP)_$(word 1,$(subst _, ,$*)).sdc MODEL_TOLERANCE=$(MODEL_TOLERANCE))

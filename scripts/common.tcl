@@ -65,6 +65,30 @@ proc load_parasitics {name} {
   return $routed
 }
 
+# The earliest and latest rising arrival of each clock at its sinks, as report_clock_latency
+# gives them, with the delay inside a timing model's clock pins counted.
+proc clock_insertion {} {
+  with_output_to_variable text {report_clock_latency -include_internal_latency -digits 3}
+  set insertion {}
+  set clock ""
+  set rising 0
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      set rising 0
+    } elseif {[regexp {^rise -> rise} $line]} {
+      set rising 1
+    } elseif {[regexp {^fall -> fall} $line]} {
+      set rising 0
+    } elseif {$rising && [regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> early late]} {
+      dict set insertion $clock [list $early $late]
+    }
+  }
+  if {![dict size $insertion]} {
+    error "report_clock_latency gave no insertion"
+  }
+  return $insertion
+}
+
 # REPORT
 # The lines that a check prints of its own also go to its report, apart from the log.
 proc open_report {name} {
