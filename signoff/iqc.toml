@@ -57,3 +57,45 @@ reason = "asynchronous reset pins, each sampled by its own three-flop synchroniz
 scheme = "synchroniser"
 from = ["u_chain*.u_fb_fifo.wptr_gray", "u_chain*.u_fb_fifo.rptr_gray", "u_chain*.u_fb_fifo.overflow_toggle"]
 reason = "Gray-coded FIFO pointers and the overflow toggle between fb_clk and core_clk, each through a two-flop synchronizer"
+
+# HAND-OFF VIEWS
+# make views writes them to build/views, and make update-views copies them into views/.
+[[rebuilt]]
+committed = "views/iqc.lef"
+built = "build/views/iqc.lef"
+
+[[rebuilt]]
+committed = "views/iqc_func.sdc"
+built = "build/views/iqc_func.sdc"
+
+[[rebuilt]]
+committed = "views/iqc_shift.sdc"
+built = "build/views/iqc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/iqc_func_SS.lib"
+built = "build/views/iqc_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/iqc_func_TT.lib"
+built = "build/views/iqc_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/iqc_func_FF.lib"
+built = "build/views/iqc_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/iqc_shift_SS.lib"
+built = "build/views/iqc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/iqc_shift_FF.lib"
+built = "build/views/iqc_shift_FF.lib"
+
+# A timing model whose hold arc on one input is 10 ps too long
+[[fault]]
+name = "model_arc"
+build = "tclsh tests/faults/model_arc.tcl views/iqc_func_SS.lib"
+command = "make check-model MODEL_RUNS=func_SS CHECK_THREADS=2"
+says = "dfe0_i[5] min differs by"
+needs = ["build/pnr/final.odb"]
