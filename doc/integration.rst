@@ -125,16 +125,58 @@ Hand-off views
 --------------
 
 ``make all`` builds the routed block from a clean checkout, and ``make
-signoff`` adds the sign-off run. ``make views`` then writes the views for the
-top from the final database into ``build/views``.
+signoff`` adds the sign-off run. ``make views`` then writes every view from
+the final database into ``build/views``. The LEF abstract, the constraints
+and the timing models are also committed in ``views/``, where ``make
+update-views`` copies them. Each committed file begins with a comment that
+names ``make views`` and the last commit that changed the sources it is built
+from (``design.json``, ``Makefile``, ``rtl/``, ``constraints/``, ``flow/`` and
+``tools/``), so that a rebuild from an unchanged tree writes it again exactly.
+Sign-off builds nothing. It compares each committed view with the one in
+``build/views``, the LEF and SDC byte for byte and the Liberty figures within
+1% or 0.5 ps. The netlist, GDS and
+parasitics are never committed. ``make views`` writes their SHA-256 to
+``build/views/iqc.sha256`` for the release notes.
+
+The views now in ``views/`` were written by the scripts of commit 8c54afc
+from the final database of run 006 (commit 983483c). A second build from
+scratch gave the same files byte for byte, and the same hashes of the netlist,
+GDS and parasitics. They are written again from the final database of the
+release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 58
+   :widths: 14 30 56
 
    * - View
      - File
      - Contents
+   * - LEF
+     - ``views/iqc.lef``
+     - abstract of 198.99 by 143.64 um. Signal pins lie on the die edge, on
+       M4 at the west and east edges and on M5 at the north and south
+       edges. VDD and VSS are the M9 straps, and M1 to M9 are blocked over
+       the whole die.
+   * - SDC
+     - ``views/iqc_func.sdc``, ``views/iqc_shift.sdc``
+     - the constraints of each mode with every value written out: clocks,
+       port delays, exceptions, case analysis, port drivers and loads, and
+       derates
+   * - Liberty
+     - ``views/iqc_func_SS.lib``, ``views/iqc_func_TT.lib``,
+       ``views/iqc_func_FF.lib``, ``views/iqc_shift_SS.lib``,
+       ``views/iqc_shift_FF.lib``
+     - timing model of the cell ``iqc`` for each mode and corner, with the
+       clock trees inside its arcs
+   * - Netlist
+     - ``build/views/iqc.v``
+     - routed Verilog netlist with scan, clock and hold buffers, without fill
+       and taps. The stitching record ``build/pnr/scan_chains.txt`` gives
+       the order and inversion of each chain.
+   * - SPEF
+     - ``build/views/iqc_SS.spef``, ``iqc_TT.spef``, ``iqc_FF.spef``
+     - parasitics of every net, with coupling, extracted from the final
+       database
    * - GDS
      - ``build/pnr/final.gds``
      - merged layout of the block with its cells, fill and taps. The
@@ -143,46 +185,97 @@ top from the final database into ``build/views``.
    * - DEF
      - ``build/pnr/final.def``
      - the routed block
-   * - LEF
-     - ``iqc.lef``
-     - abstract of 198.99 by 143.64 um. Signal pins lie on the die edge, on
-       M4 at the west and east edges and on M5 at the north and south
-       edges. VDD and VSS are the M9 straps, and M1 to M9 are blocked over
-       the whole die.
-   * - Liberty
-     - ``iqc_SS.lib``, ``iqc_TT.lib``, ``iqc_FF.lib``
-     - timing model of the cell ``iqc`` at each corner, with the clock trees
-       inside its arcs
-   * - Netlist
-     - ``iqc.v``
-     - routed Verilog netlist with scan, clock and hold buffers, without fill
-       and taps. The stitching record ``build/pnr/scan_chains.txt`` gives
-       the order and inversion of each chain.
-   * - SDC
-     - ``iqc_func.sdc``, ``iqc_shift.sdc``
-     - the constraints of each mode as the final database resolves them
-   * - SPEF
-     - ``iqc_SS.spef``, ``iqc_TT.spef``, ``iqc_FF.spef``
-     - parasitics of every net, with coupling, extracted from the final
-       database
 
-Each Liberty view is written in a session that loads only its own corner,
-because with several corners loaded every view takes the slow corner's
-clock-to-output, which would hide hold misses at the top. The models are
-timed in ``func`` on the SPEF of their corner, with two changes to the
-functional constraints:
+The commented constraints in ``constraints/`` count each port delay from the
+mean clock arrival at our port registers, through a helper script that the
+sign-off installation provides. The SDC views are written without it. Every
+port delay names one register clock pin (``-reference_pin``) that lies near
+the mean arrival at all three corners, and the driving cells name the cell
+alone, so that each corner's library supplies it. The SDC views hold no path
+of the build machine. The comments and written reasons stay in the sources.
 
-* The input driving cells are left out. Otherwise the clock port's own
-  driver would be counted into every arc.
-* The flat 5% derates are left out, because the top derates the block's
-  arcs at its own sign-off. The 10% derates of the SRAMs stay, since they
-  stand for their missing slow and fast views.
+ASAP7 has one set of extraction rules, so the three SPEF files carry the
+same resistance and capacitance. They are written per corner so that each
+Liberty view can be traced to the parasitics that it was timed on.
 
-``scan_en`` is left free in the models, so the scan ports carry arcs as
-well. Each arc is given twice, with the early delay in the group that has an
-``sdf_cond`` and the late one in the group without it. The clock-to-output
-of ``dac0_i[0]`` (rising, with a sharp clock edge and 11.52 fF of load) shows
-how far the corners lie apart.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads only its own corner, because
+with several corners loaded every view takes the slow corner's
+clock-to-output, which would hide hold misses at the top. The session reads
+the final database, the corner's parasitics and the mode's constraints, with
+these changes:
+
+* The input driving cells are left out, because the writer would otherwise
+  count the clock port's own driver into every arc.
+* The 5% derates and the 10% SRAM derates stay. The writer puts them into
+  the setup and hold values, which are differences of data and clock delays
+  that the top could not derate apart. It leaves the clock-to-output arcs
+  and the clock insertion without derate. A model written without the 5%
+  derates gave the top up to 24 ps more setup margin and 19 ps more hold
+  margin at the inputs than the flat timing at SS.
+* In ``func``, ``scan_en`` is left free, so that the scan ports carry arcs.
+* In ``shift``, ``test_mode`` is left free, because a clock gate whose test
+  enable is held at 1 passes no clock edge in the timer, which would leave
+  the gated registers out of the model.
+
+Two cases needed more than the constraints as written. In ``func`` the
+resets and the scan ports are bounded by ``set_max_delay -ignore_clock_latency``
+and have no hold check. A Liberty arc cannot hold such a bound, and the
+writer counted the clock insertion into their arcs. The top then read about
+230 ps more margin than the block has on the reset and scan inputs at SS,
+and about 245 ps less on the scan outputs. Their arcs are
+therefore taken from a second model of the same session with ideal clocks,
+each with the mean slew of its tree's leaves, so that the top's own bound of
+one core_clk period without clock latency times them as the block does. In
+``shift`` one scan_clk enters on all three clock pins, and the writer related
+every arc to ``core_clk``, which left ``axi_clk`` and ``fb_clk`` without arcs
+or insertion. Each clock pin gets a clock of its own in that session, with
+the same period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - Front end, feedback and AXI inputs
+     - setup and hold to their own clock
+     - setup and hold to the clock pin of their register
+   * - DAC, envelope, AXI outputs and ``irq``
+     - clock to output
+     - clock to output
+   * - ``core_rst_n``, ``axi_rst_n``, ``fb_rst_n``
+     - setup to each clock whose synchronizer they reach, bounded, no hold
+     - setup and hold
+   * - ``scan_in[15:0]``
+     - setup, bounded, no hold
+     - setup and hold
+   * - ``scan_out[15:0]``
+     - clock to output, bounded
+     - clock to output
+   * - ``scan_en``
+     - setup and hold to all three clocks
+     - none, held at 1
+   * - ``test_mode``
+     - none, held at 0
+     - setup and hold to ``axi_clk``
+   * - ``core_clk``, ``axi_clk``, ``fb_clk``
+     - earliest and latest insertion, minimum period, pulse width
+     - the same
+   * - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
+     - none, no logic behind them
+     - none
+
+Each arc is given twice, with the early delay in the group that has an
+``sdf_cond`` and the late one in the group without it. The clock pins give
+the earliest and the latest arrival at any sink behind them, latches and
+macros included, without derate. At SS these are 208.8 ps (a lockup latch)
+and 242.0 ps (the read clock of a FIFO macro) for ``core_clk`` from a sharp
+edge. The clock-to-output of ``dac0_i[0]`` (rising, with a sharp clock edge
+and 11.52 fF of load) shows how far the corners lie apart.
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +294,111 @@ how far the corners lie apart.
      - 312.4
      - 242.4
 
-The commented constraints in ``constraints/`` count each port delay from the
-mean clock arrival at our port registers, through a helper script that the
-sign-off installation provides. The SDC views are written without it. Every
-port delay names one register clock pin (``-reference_pin``) that lies near
-the mean arrival at all three corners, and the driving cells name the cell
-alone, so that each corner's library supplies it. The comments and written
-reasons stay in the sources.
+Arcs through the SRAMs rest on their typical-only views and are estimates.
 
-ASAP7 has one set of extraction rules, so the three SPEF files carry the
-same resistance and capacitance. They are written per corner so that each
-Liberty view can be traced to the parasitics that it was timed on. Arcs
-through the SRAMs rest on their typical-only views and are estimates.
+What the top applies
+~~~~~~~~~~~~~~~~~~~~
+
+* Drivers and loads. The models carry no driver, and each pin's capacitance
+  is the whole load of its net inside the block. The top drives every
+  input, the clock pins included, with its own cell, no weaker than
+  BUFx2_ASAP7_75t_R, and loads each output with at most 10 fF, as the port
+  budgets assume. The driver then sees the pin as one lumped capacitance,
+  where the block's flat timing sees an RC net. On ``test_mode``, which
+  drives 12 fF of clock gate enables, that costs about 3 ps of setup margin.
+* Derates. The top applies its 5% OCV derates to the delays of its own cells
+  and nets and to those of the block's instance, as the SDC views do with
+  ``set_timing_derate -early 0.95`` and ``-late 1.05``, because the models'
+  clock-to-output arcs carry no derate. It applies no derate to cell checks
+  on the block, whose setup and hold values already hold the block's 5%, and
+  the 10% of the SRAMs.
+* Port budgets. The external delays of Interface (Ports) count from the mean
+  clock arrival at our port registers, that is from a far clock that arrives
+  with the block's insertion (see Clock insertion). The SDC views name the
+  register that stands for that arrival.
+* Bounds. In ``func`` the top bounds the paths from ``core_rst_n``,
+  ``axi_rst_n``, ``fb_rst_n`` and ``scan_in[15:0]`` and the paths to
+  ``scan_out[15:0]`` with ``set_max_delay 888.9 -ignore_clock_latency``, and
+  gives them ``set_false_path -hold``, as ``views/iqc_func.sdc`` does. Their
+  arcs hold only under that bound. ``scan_en`` carries arcs in ``func`` but no
+  budget, because it is held low there.
+* Clock path credit. Our flat output margins (see Margin per port) include
+  credit for the part of the clock tree that the launching register shares
+  with the reference register, up to 21.1 ps at SS and 12.9 ps at FF. A top
+  shares no clock path inside the block with its far device, so it reads
+  the output margins less that credit.
+
+Check of the models
+~~~~~~~~~~~~~~~~~~~
+
+``make check-model`` holds each committed model to the final database. For
+each mode and corner, the database is timed flat with the mode's
+constraints, and a small top that holds the model alone is timed with the
+committed SDC view of the mode as its port budgets. Both are timed as the
+models are written (``scan_en`` free in ``func``, ``test_mode`` free in
+``shift``). The top counts each budget from the flat arrival at the
+reference register, so the two sides differ only by the model. For every port
+bit the worst setup and hold slack of the top must lie within 5 ps of the flat
+slack without the clock path credit, and each clock's earliest and latest
+insertion must lie within 5 ps of the flat arrivals. A port side with a flat
+margin but no arc fails. The last line is ``PASS check-model`` or ``FAIL
+check-model``.
+
+The check passed on all five models against the final database of run 006
+(commit 983483c). A port side is the setup or the hold check of one port
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 28 24
+
+   * - Model
+     - Port sides
+     - Worst difference
+     - At
+     - Insertion, worst difference
+   * - ``func`` SS
+     - 821
+     - -2.5 ps
+     - ``scan_out[15]`` setup
+     - 0.8 ps
+   * - ``func`` TT
+     - 821
+     - -1.8 ps
+     - ``scan_out[15]`` setup
+     - 0.4 ps
+   * - ``func`` FF
+     - 821
+     - -1.2 ps
+     - ``scan_out[15]`` setup
+     - 0.2 ps
+   * - ``shift`` SS
+     - 858
+     - -2.8 ps
+     - ``test_mode`` setup
+     - 0.8 ps
+   * - ``shift`` FF
+     - 858
+     - -3.4 ps
+     - ``test_mode`` setup
+     - 0.1 ps
+
+A negative difference means the top reads less slack than the flat timing.
+Every port with a clocked budget but ``test_mode`` lies within 0.7 ps. The
+bounded scan outputs differ by up to 2.5 ps, because their ideal clocks take
+one mean leaf slew for the whole tree, and ``test_mode`` by up to 3.4 ps,
+from its lumped load. Not compared,
+because neither side constrains them: the hold of the resets and scan ports
+in ``func``, ``scan_en`` and ``test_mode`` where they are held, and the four
+unused address bits.
+
+The sign-off fault ``model_arc`` makes the hold arc of ``dfe0_i[5]`` in the
+``func`` SS model 10 ps longer, and the check then fails with ``dfe0_i[5] min
+differs by -10.0 ps (top 135.0 ps, flat 145.0 ps)``.
+
+The small top has no tree or wires of its own and takes the flat reference
+arrivals, so the check tests the models' arcs, pin loads and insertion, not
+a top's balancing against them.
 
 Figures from the final database
 -------------------------------
