@@ -22,9 +22,12 @@ AXI registers in the centre.*
 SIGNOFF PASS in both modes at SS, TT and FF, and every one of the project's
 own checks passed (run 006). RTL is frozen at commit b275ad4: a later RTL
 change needs a reason from a report, a review or a failing test, given in its
-commit message. The hand-off views (GDS, LEF abstract, Liberty and SPEF per
-corner, routed netlist, SDC per mode) are built by `make views` into
-`build/views/`; no chip top has read them yet.
+commit message. The hand-off views (GDS, LEF abstract, routed netlist, SPEF
+per corner, SDC per mode and timing models per mode and corner) are built by
+`make views` into `build/views/`. The LEF, SDC and timing models are also
+committed in `views/`, and `make check-model` holds each model to the flat
+timing of the final database (Integration notes, Hand-off views). No chip top
+has read them yet.
 
 ## Targets and results
 
