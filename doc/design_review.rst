@@ -211,3 +211,47 @@ testbench run.
        samples are written.
      - ``test=capture``: freeze in mid-capture, then a capture before and
        after the refill
+
+Third review: reset and crossing findings
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - V7
+     - high
+     - On a sawtooth envelope the lag search paired one capture in 44 two
+       samples off, with LAG_NONE clear.
+     - Not a fault of the RTL: in every capture of both tests LAG and
+       LAG_NONE equal what the window rules give for the samples sent. The
+       case seen matches a true lag outside the window: without an image the
+       sawtooth gives every true lag of -3 to +3, and +5 gives LAG +3 with
+       LAG_NONE clear. "Capture, pairing and binning" now says what the
+       status shows then. With the modelled image of -29 to -32 dBc the
+       rules themselves miss true lags of -4 to +4 on the sawtooth (3 of 18
+       captures), because the image moves the feedback magnitude by more
+       than the envelope changes between samples. Open: the magnitude
+       metric needs a change, which is an architecture change with its own
+       review.
+     - ``test=lag_ramp`` (passes, in the run ``test=lag+lag_ramp``),
+       ``test=lag_image`` (fails, listed miss; kept out of the sign-off's
+       runs, because a failing run stops the mutant and gate-level checks)
+   * - V8
+     - medium
+     - The interface left open whether BUSY stays high between AUTO updates,
+       and at which edge a SNAP_DATA read answers when a core reset is near.
+     - Settled in the interface from the RTL, which is sound. BUSY stays high
+       over every AUTO update boundary, a core reset included, and falls
+       only at the end of the last update. A SNAP_DATA read is judged at its
+       start edge and the four after it, and answers OKAY five edges after
+       its start, or SLVERR one edge after the first edge that sees the core
+       reset pending. No read hangs or takes a stale answer. No RTL change.
+     - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
+       reads started in every cycle around the entry and the end of minimum
+       core resets
