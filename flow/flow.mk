@@ -104,10 +104,25 @@ $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(VIEWS_DIR)/inpu
 $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc &: $(VIEWS_DIR)/inputs.sha256
 	$(call write_view,constraints)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_func_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DIR)/inputs.sha256
+# The final wires are extracted outside the router, as sign-off extracts them, so that the
+# parasitics and the timing models are those that sign-off times. ASAP7 has one set of rules,
+# so every corner's SPEF is the same file. Its date is taken out, so that a rebuild gives the
+# same hashes.
+$(PNR_DIR)/final_spef.sha256: $(PNR_DIR)/final.def flow/extract.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES))
+
+$(PNR_DIR)/final.spef: $(PNR_DIR)/final_spef.sha256
+	EXTRACT_STAGE=final $(LAYOUT_VIEWER) flow/extract.tcl > $(PNR_DIR)/extract_final.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/extract_final.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(PNR_DIR)/final.spef
+	@mkdir -p $(@D)
+	sed '/^\*DATE /s/.*/*DATE ""/' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_func_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
 	$(call write_view,func_$*)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
 	$(call write_view,shift_$*)
 
 # The routed netlist, GDS and parasitics are never committed. The release notes give their hashes.

@@ -174,14 +174,9 @@ switch -regexp -matchvar parts $view {
   {^(func|shift)_(SS|TT|FF)$} {
     # TIMING MODEL OF ONE MODE AND CORNER
     # One corner a session, because with several loaded every view takes the slow corner's
-    # clock-to-output. The functional session extracts the corner's parasitics for both modes.
+    # clock-to-output.
     lassign $parts -> mode corner
     load_corner $corner
-    set spef $views_dir/${top}_$corner.spef
-    if {$mode eq "func"} {
-      extract_parasitics -ext_model_file $extraction_rules
-      write_spef $spef
-    }
     model_constraints $mode $work_dir/${top}_$view.sdc
     read_sdc $work_dir/${top}_$view.sdc
 
@@ -202,7 +197,7 @@ switch -regexp -matchvar parts $view {
       create_clock -name scan_clk_fb -period $period [get_ports fb_clk]
       set_propagated_clock [all_clocks]
     }
-    read_spef $spef
+    read_spef $views_dir/${top}_$corner.spef
 
     write_timing_model -library_name ${top}_$view -cell_name $top $work_dir/${top}_$view.lib
     set model [read_file $work_dir/${top}_$view.lib]
