@@ -146,7 +146,8 @@ integration-tables:
 # TIMING MODELS
 # Each committed timing model is timed in a small top, with the committed constraints of its mode
 # as the port budgets, and every port's slack is held to the flat margin of the final database at
-# the same mode and corner. MODEL_DIR can name another folder of models, MODEL_RUNS fewer runs.
+# the same mode and corner, on the parasitics that sign-off extracts, which make views writes
+# beside the database. MODEL_DIR can name another folder of models, MODEL_RUNS fewer runs.
 MODEL_DIR ?= views
 MODEL_RUNS ?= func_SS func_TT func_FF shift_SS shift_FF
 MODEL_TOLERANCE ?= 5
@@ -161,6 +162,6 @@ check-model:
 	exit $$status
 
 check-model-%:
-	$(call layout_check,flat_margins,flat_margins_$*,CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))
+	$(call layout_check,flat_margins,flat_margins_$*,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(PNR_DIR)/$(CHECK_STAGE).spef CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)))
 	$(call layout_check,check_model,model_$*,CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
 		MODEL_LIB=$(MODEL_DIR)/$(DESIGN_TOP)_$*.lib MODEL_SDC=$(MODEL_DIR)/$(DESIGN_TOP)_$(word 1,$(subst _, ,$*)).sdc MODEL_TOLERANCE=$(MODEL_TOLERANCE))

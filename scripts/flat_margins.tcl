@@ -8,13 +8,19 @@ open_report $name
 load_database $corner
 
 # CONSTRAINTS
-# The parasitics come first, so that the port delays count from the mean clock arrival on
-# extracted wires, as in sign-off. The SPEF is read again behind the constraints, which set the
-# port loads.
+# The parasitics are those that sign-off extracts, which the flow writes beside the database.
+# They come first, so that the port delays count from the mean clock arrival on extracted wires,
+# and are read again behind the constraints, which set the port loads.
+set spef $::env(CHECK_SPEF)
+if {![file exists $spef]} {
+  error "$spef does not exist"
+}
 set ::clock_tree_built 1
-load_parasitics $name
+source $platform_dir/setRC.tcl
+read_spef $spef
 read_sdc $constraints_dir/iqc_$mode.sdc
-read_spef $check_work/$name.spef
+read_spef $spef
+say "Parasitics: [file tail $spef], extracted from the routed wires as sign-off extracts them"
 
 # The modes are timed as the timing models are written: scan_en free in func, test_mode free
 # in shift.
