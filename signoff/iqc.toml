@@ -177,4 +177,4 @@ name = "model_arc"
 build = "tclsh tests/faults/model_arc.tcl views/iqc_func_SS.lib"
 command = "make check-model MODEL_RUNS=func_SS THREADS=2 CHECK_THREADS=2"
 says = "dfe0_i[5] min differs by"
-needs = ["build/pnr/final.odb"]
+needs = ["build/pnr/final.odb", "build/pnr/final.spef"]
