@@ -209,15 +209,15 @@ from (``design.json``, ``Makefile``, ``rtl/``, ``constraints/``, ``flow/`` and
 ``tools/``), so that a rebuild from an unchanged tree writes it again exactly.
 Sign-off builds nothing. It compares each committed view with the one in
 ``build/views``, the LEF and SDC byte for byte and the Liberty figures within
-1% or 0.5 ps. The netlist, GDS and
-parasitics are never committed. ``make views`` writes their SHA-256 to
-``build/views/iqc.sha256`` for the release notes.
+1% or 0.5 ps. The netlist, GDS and parasitics are never committed. ``make
+views`` writes their SHA-256 to ``build/views/iqc.sha256`` for the release
+notes.
 
-The views now in ``views/`` were written by the scripts of commit 8c54afc
+The views now in ``views/`` were written by the scripts of commit ac99f26
 from the final database of run 006 (commit 983483c). A second build from
-scratch gave the same files byte for byte, and the same hashes of the netlist,
-GDS and parasitics. They are written again from the final database of the
-release run.
+scratch, the extraction included, gave the same files byte for byte and the
+same hashes of the netlist, GDS and parasitics. The views are written again
+from the final database of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -228,10 +228,8 @@ release run.
      - Contents
    * - LEF
      - ``views/iqc.lef``
-     - abstract of 198.99 by 143.64 um. Signal pins lie on the die edge, on
-       M4 at the west and east edges and on M5 at the north and south
-       edges. VDD and VSS are the M9 straps, and M1 to M9 are blocked over
-       the whole die.
+     - abstract of the block, with the pins of the pin map and the
+       blockages of Keep-outs
    * - SDC
      - ``views/iqc_func.sdc``, ``views/iqc_shift.sdc``
      - the constraints of each mode with every value written out: clocks,
@@ -250,8 +248,8 @@ release run.
        the order and inversion of each chain.
    * - SPEF
      - ``build/views/iqc_SS.spef``, ``iqc_TT.spef``, ``iqc_FF.spef``
-     - parasitics of every net, with coupling, extracted from the final
-       database
+     - parasitics of every net, with coupling, extracted from the final DEF
+       as sign-off extracts them
    * - GDS
      - ``build/pnr/final.gds``
      - merged layout of the block with its cells, fill and taps. The
@@ -269,9 +267,14 @@ the mean arrival at all three corners, and the driving cells name the cell
 alone, so that each corner's library supplies it. The SDC views hold no path
 of the build machine. The comments and written reasons stay in the sources.
 
-ASAP7 has one set of extraction rules, so the three SPEF files carry the
-same resistance and capacitance. They are written per corner so that each
-Liberty view can be traced to the parasitics that it was timed on.
+The parasitics are extracted from the final DEF outside the router, in the
+way that sign-off extracts them, and for run 006 they equal sign-off's own
+SPEF apart from its date. The router's own extraction, which the views used
+before, moved port margins by up to 12 ps (``s_axi_rdata[0]`` at SS). ASAP7
+has one set of extraction rules, so the three SPEF files are the same file,
+written once per corner so that each Liberty view can be traced to the
+parasitics that it was timed on. The date is left out of them, so that a
+rebuild gives the same hashes.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -279,8 +282,8 @@ Timing models
 Each model is written in a session that loads only its own corner, because
 with several corners loaded every view takes the slow corner's
 clock-to-output, which would hide hold misses at the top. The session reads
-the final database, the corner's parasitics and the mode's constraints, with
-these changes:
+the final database, the SPEF view of its corner and the mode's constraints,
+with these changes:
 
 * The input driving cells are left out, because the writer would otherwise
   count the clock port's own driver into every arc.
@@ -347,9 +350,9 @@ the same period.
 Each arc is given twice, with the early delay in the group that has an
 ``sdf_cond`` and the late one in the group without it. The clock pins give
 the earliest and the latest arrival at any sink behind them, latches and
-macros included, without derate. At SS these are 208.8 ps (a lockup latch)
-and 242.0 ps (the read clock of a FIFO macro) for ``core_clk`` from a sharp
-edge. The clock-to-output of ``dac0_i[0]`` (rising, with a sharp clock edge
+macros included, without derate. At SS these are 210.9 ps and 245.0 ps for
+``core_clk`` from a sharp edge, the latest being the read clock of a FIFO
+macro. The clock-to-output of ``dac0_i[0]`` (rising, with a sharp clock edge
 and 11.52 fF of load) shows how far the corners lie apart.
 
 .. list-table::
@@ -361,13 +364,13 @@ and 11.52 fF of load) shows how far the corners lie apart.
      - TT
      - FF
    * - Early (ps)
-     - 417.6
-     - 299.3
-     - 232.6
+     - 418.3
+     - 300.3
+     - 233.7
    * - Late (ps)
-     - 436.7
-     - 312.4
-     - 242.4
+     - 437.6
+     - 313.5
+     - 243.5
 
 Arcs through the SRAMs rest on their typical-only views and are estimates.
 
@@ -388,18 +391,17 @@ What the top applies
   on the block, whose setup and hold values already hold the block's 5%, and
   the 10% of the SRAMs.
 * Port budgets. The external delays of Interface (Ports) count from the mean
-  clock arrival at our port registers, that is from a far clock that arrives
-  with the block's insertion (see Clock insertion). The SDC views name the
-  register that stands for that arrival.
+  clock arrival at our registers, so the far device's clock must arrive with
+  that mean (Clocks). The SDC views name the register that stands for it.
 * Bounds. In ``func`` the top bounds the paths from ``core_rst_n``,
   ``axi_rst_n``, ``fb_rst_n`` and ``scan_in[15:0]`` and the paths to
   ``scan_out[15:0]`` with ``set_max_delay 888.9 -ignore_clock_latency``, and
   gives them ``set_false_path -hold``, as ``views/iqc_func.sdc`` does. Their
   arcs hold only under that bound. ``scan_en`` carries arcs in ``func`` but no
   budget, because it is held low there.
-* Clock path credit. Our flat output margins (see Margin per port) include
+* Clock path credit. Our flat output margins (Margin per port) include
   credit for the part of the clock tree that the launching register shares
-  with the reference register, up to 21.1 ps at SS and 12.9 ps at FF. A top
+  with the reference register, up to 21.9 ps at SS and 12.7 ps at FF. A top
   shares no clock path inside the block with its far device, so it reads
   the output margins less that credit.
 
@@ -408,7 +410,7 @@ Check of the models
 
 ``make check-model`` holds each committed model to the final database. For
 each mode and corner, the database is timed flat with the mode's
-constraints, and a small top that holds the model alone is timed with the
+constraints on the parasitics that sign-off extracts, and a small top that holds the model alone is timed with the
 committed SDC view of the mode as its port budgets. Both are timed as the
 models are written (``scan_en`` free in ``func``, ``test_mode`` free in
 ``shift``). The top counts each budget from the flat arrival at the
@@ -446,22 +448,22 @@ bit.
      - 821
      - -1.2 ps
      - ``scan_out[15]`` setup
-     - 0.2 ps
+     - 0.1 ps
    * - ``shift`` SS
      - 858
-     - -2.8 ps
+     - -2.7 ps
      - ``test_mode`` setup
      - 0.8 ps
    * - ``shift`` FF
      - 858
-     - -3.4 ps
+     - -3.2 ps
      - ``test_mode`` setup
      - 0.1 ps
 
 A negative difference means the top reads less slack than the flat timing.
 Every port with a clocked budget but ``test_mode`` lies within 0.7 ps. The
 bounded scan outputs differ by up to 2.5 ps, because their ideal clocks take
-one mean leaf slew for the whole tree, and ``test_mode`` by up to 3.4 ps,
+one mean leaf slew for the whole tree, and ``test_mode`` by up to 3.2 ps,
 from its lumped load. Not compared,
 because neither side constrains them: the hold of the resets and scan ports
 in ``func``, ``scan_en`` and ``test_mode`` where they are held, and the four
@@ -469,7 +471,7 @@ unused address bits.
 
 The sign-off fault ``model_arc`` makes the hold arc of ``dfe0_i[5]`` in the
 ``func`` SS model 10 ps longer, and the check then fails with ``dfe0_i[5] min
-differs by -10.0 ps (top 135.0 ps, flat 145.0 ps)``.
+differs by -10.1 ps (top 133.1 ps, flat 143.2 ps)``.
 
 The small top has no tree or wires of its own and takes the flat reference
 arrivals, so the check tests the models' arcs, pin loads and insertion, not
