@@ -142,3 +142,45 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/swap_boundary.patch"
 fails = "bench"
+
+# HAND-OFF VIEWS
+# make views writes them to build/views, and make update-views copies them into views/.
+[[rebuilt]]
+committed = "views/iqc.lef"
+built = "build/views/iqc.lef"
+
+[[rebuilt]]
+committed = "views/iqc_func.sdc"
+built = "build/views/iqc_func.sdc"
+
+[[rebuilt]]
+committed = "views/iqc_shift.sdc"
+built = "build/views/iqc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/iqc_func_SS.lib"
+built = "build/views/iqc_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/iqc_func_TT.lib"
+built = "build/views/iqc_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/iqc_func_FF.lib"
+built = "build/views/iqc_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/iqc_shift_SS.lib"
+built = "build/views/iqc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/iqc_shift_FF.lib"
+built = "build/views/iqc_shift_FF.lib"
+
+# A timing model whose hold arc on one input is 10 ps too long
+[[fault]]
+name = "model_arc"
+build = "tclsh tests/faults/model_arc.tcl views/iqc_func_SS.lib"
+command = "make check-model MODEL_RUNS=func_SS THREADS=2 CHECK_THREADS=2"
+says = "dfe0_i[5] min differs by"
+needs = ["build/pnr/final.odb", "build/pnr/final.spef"]
