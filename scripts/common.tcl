@@ -39,8 +39,10 @@ proc load_database {corners} {
 }
 
 # PARASITICS
-# A routed database is extracted, through a SPEF in scratch. An unrouted one is estimated from
-# placement, which is said in the output, since its figures are then only a forecast.
+# A routed database takes the SPEF that the flow extracted beside it as sign-off extracts it,
+# where that file is newer than the database. Otherwise the wires are extracted here, through a
+# SPEF in scratch, which reads about 10 % more capacitance. An unrouted database is estimated
+# from placement, which is said in the output, since its figures are then only a forecast.
 proc load_parasitics {name} {
   source $::platform_dir/setRC.tcl
   set routed 0
@@ -50,14 +52,18 @@ proc load_parasitics {name} {
       break
     }
   }
-  if {$routed} {
+  set beside [file rootname $::database].spef
+  if {$routed && [file exists $beside] && [file mtime $beside] >= [file mtime $::database]} {
+    read_spef $beside
+    say "Parasitics: [file tail $beside], extracted from the routed wires as sign-off extracts them"
+  } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     file mkdir $::check_work
     set spef $::check_work/$name.spef
     write_spef $spef
     read_spef $spef
-    say "Parasitics: extracted from the routed wires of $::database"
+    say "Parasitics: extracted here from the routed wires of $::database"
   } else {
     estimate_parasitics -placement
     say "Parasitics: estimated from placement, $::database is not routed"
