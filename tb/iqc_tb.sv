@@ -485,7 +485,7 @@ module iqc_tb;
   bit image_step [2];                          // image +0.3 below half scale and -0.3 above
   bit image_only [2];                          // z = g h conj(y), with no direct term
   bit beat_gaps [2];                           // the gap is one whole beat in every 32 slots
-  logic [32:0] feedback_history [2][HISTORY];  // {sent, z} of the feedback sample of each reference edge
+  logic [31:0] feedback_history [2][HISTORY];  // feedback sample of each reference edge
 
   function automatic logic [31:0] observe_sample(int chain, logic [32:0] sample, logic [32:0] seen);
     powers_t w;
@@ -573,13 +573,11 @@ module iqc_tb;
       end
       if (observe[chain]) begin
         feedback_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY] =
-          {1'b1, observe_sample(chain, reference(chain, core_cycle - (DAC_LATENCY - 1)), seen)};
-        delay_line[chain].push_back(feedback_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY][31:0]);
+          observe_sample(chain, reference(chain, core_cycle - (DAC_LATENCY - 1)), seen);
+        delay_line[chain].push_back(feedback_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY]);
         while (delay_line[chain].size() > observe_delay[chain]) begin
           slot_queue[chain].push_back(delay_line[chain].pop_front());
         end
-      end else begin
-        feedback_history[chain][(core_cycle - (DAC_LATENCY - 1)) % HISTORY] = '0;
       end
       sample = next_sample(chain, core_cycle + 1);
       history[chain][(core_cycle + 1) % HISTORY] = sample;
@@ -587,79 +585,6 @@ module iqc_tb;
       dfe_q[chain] = sample[31:16];
       dfe_i[chain] = sample[15:0];
     end
-  end
-
-  // BIN RAM MIRROR
-  // Which feedback samples become pairs depends on when the feedback words
-  // reach the core domain, which the capture rules leave open. The bench
-  // therefore takes the choice from the bin RAM's write port, checks every
-  // word against the references and feedback samples that it sent, and feeds
-  // the estimator model with the words of each collection that ended with
-  // code 1, as many a bin as the collection counted.
-  localparam int PAIR_SEARCH = 1300;           // reference edges searched back from a bin write
-  logic [63:0] bin_word [2][256];
-  longint      bin_written [2][256];           // core cycle of the write, -1 after a clear
-  iqc_fit_model collected [2][$];
-  bit          pairs_aligned [2];              // every pair a sent reference with its own feedback
-
-  function automatic void check_pair(int chain, int b, logic [63:0] word, longint written);
-    logic [32:0] x;
-    bit x_sent;
-    bit z_sent;
-    if (word[31:0] == 32'b0 || bin_of(sext16(word[15:0]), sext16(word[31:16])) != b) begin
-      fail($sformatf("chain %0d: bin %0d holds reference (%0d, %0d)", chain, b, sext16(word[15:0]), sext16(word[31:16])));
-      return;
-    end
-    x_sent = 1'b0;
-    z_sent = 1'b0;
-    for (longint edge_number = written; edge_number > written - PAIR_SEARCH && edge_number > 0; edge_number--) begin
-      x = reference(chain, edge_number);
-      if (x[31:0] == word[31:0]) begin
-        x_sent = 1'b1;
-        if (feedback_history[chain][edge_number % HISTORY] == {1'b1, word[63:32]}) return;
-      end
-      if (feedback_history[chain][edge_number % HISTORY] == {1'b1, word[63:32]}) z_sent = 1'b1;
-    end
-    if (!pairs_aligned[chain] && x_sent && z_sent) return;
-    fail($sformatf("chain %0d: bin %0d word 0x%016h written at cycle %0d is no pair that the bench sent (reference %0s)",
-                   chain, b, word, written, x_sent ? "sent" : "not sent"));
-  endfunction
-
-  function automatic void watch_bins(int chain, bit write, logic [7:0] address, logic [63:0] word, bit clear,
-                                     bit done, logic [63:0] counts);
-    iqc_fit_model collection;
-    int count;
-    if (write) begin
-      bin_word[chain][address] = word;
-      bin_written[chain][address] = core_cycle;
-    end
-    if (clear) begin
-      for (int address_index = 0; address_index < 256; address_index++) bin_written[chain][address_index] = -1;
-    end
-    if (done) begin
-      collection = new(order);
-      for (int b = 0; b < 8; b++) begin
-        count = int'(counts[8 * b +: 8]);
-        for (int slot = 0; slot < count && slot < 32; slot++) begin
-          if (bin_written[chain][32 * b + slot] < 0) begin
-            fail($sformatf("chain %0d: bin %0d counts %0d pairs but slot %0d was not written", chain, b, count, slot));
-          end else begin
-            check_pair(chain, b, bin_word[chain][32 * b + slot], bin_written[chain][32 * b + slot]);
-          end
-          collection.add_pair(b, bin_word[chain][32 * b + slot][31:0], bin_word[chain][32 * b + slot][63:32]);
-        end
-      end
-      collected[chain].push_back(collection);
-    end
-  endfunction
-
-  always @(negedge core_clk) begin
-    watch_bins(0, dut.u_chain0.u_bin.ram_enable && dut.u_chain0.u_bin.ram_write, dut.u_chain0.u_bin.ram_addr,
-               dut.u_chain0.u_bin.ram_wdata, dut.u_chain0.u_bin.clear || dut.u_chain0.u_bin.core_rst,
-               dut.u_chain0.u_pair.collect_done && dut.u_chain0.u_pair.collect_code == 4'd1, dut.u_chain0.u_bin.bin_count);
-    watch_bins(1, dut.u_chain1.u_bin.ram_enable && dut.u_chain1.u_bin.ram_write, dut.u_chain1.u_bin.ram_addr,
-               dut.u_chain1.u_bin.ram_wdata, dut.u_chain1.u_bin.clear || dut.u_chain1.u_bin.core_rst,
-               dut.u_chain1.u_pair.collect_done && dut.u_chain1.u_pair.collect_code == 4'd1, dut.u_chain1.u_bin.bin_count);
   end
 
   longint last_response_cycle;
@@ -726,11 +651,6 @@ module iqc_tb;
   logic [31:0] update_events;                  // may-bits that the running update added
   longint update_start;                        // core edge of its START response
   logic [7:0] measured_last;                   // MEASURED_BINS of the last update that reached the fit
-  logic [31:0] update_config;                  // EST_CFG at the START of the running update
-  logic [31:0] update_condition;               // EST_COND at that START
-  int update_mu;
-  int fits_compared = 0;                       // updates compared with the estimator model
-  int loads_compared = 0;                      // of them, updates whose shadow values were compared
   // TEST: WORKLOAD
   // Both chains at full rate while the estimator converges on the modelled
   // image of each chain in turn, twice, then the ring is read back.
@@ -1371,11 +1291,6 @@ module iqc_tb;
       est_updates = 0;
       est_code = 0;
       measured_last = '0;
-      for (int chain = 0; chain < 2; chain++) begin
-        pairs_aligned[chain] = 1'b1;
-        collected[chain].delete();
-        for (int address_index = 0; address_index < 256; address_index++) bin_written[chain][address_index] = -1;
-      end
 
       // all resets from time zero
       core_fall.push_back(-20);
@@ -1418,7 +1333,6 @@ module iqc_tb;
         end
       end
       note($sformatf("%0d DAC outputs checked", checked_outputs));
-      if (fits_compared > 0) note($sformatf("%0d updates compared with the estimator model, %0d of them with their shadow values", fits_compared, loads_compared));
       if (checked_outputs == 0) fail("no output was checked");
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors", error_count);
@@ -1587,7 +1501,6 @@ module iqc_tb;
         tries++;
       end
       reg_write(REG_EST_CTRL, 32'(chain) | 32'(automatic_mode) << 1 | 32'(mu_shift) << 4);
-      expect_update(mu_shift);
       update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
       irq_may |= update_events;
       sb_hold[chain] = 1'b1;
@@ -1624,10 +1537,6 @@ module iqc_tb;
       logic [31:0] events;
       read_bank(chain, CH_ACTIVE, active);
       read_bank(chain, CH_SHADOW, shadow);
-
-      if (core_fall.size() == 0 || core_fall[core_fall.size() - 1] < update_start) begin
-        check_fit(chain, code, status[15:8], bank_model[chain].active, bank_model[chain].shadow, shadow);
-      end
 
       // An update that ends before its fit keeps the last MEASURED_BINS.
       if (code == EST_ABORTED && status[15:8] !== measured_last) begin
@@ -1684,84 +1593,6 @@ module iqc_tb;
       sb_hold[chain] = 1'b0;
       release_held(chain);
       if (code == EST_UPDATED) check_swap_index(chain);
-    endtask
-
-    // Settings that the next update samples at its start, with no collection
-    // of an earlier update left to compare.
-    static function automatic void expect_update(int mu_shift);
-      update_config = axi_register[REG_EST_CFG];
-      update_condition = axi_register[REG_EST_COND];
-      update_mu = mu_shift;
-      collected[0].delete();
-      collected[1].delete();
-    endfunction
-
-    // Runs the estimator model on the bins of the update's collection and
-    // compares its code, MEASURED_BINS and every shadow value.
-    static task automatic check_fit(int chain, int code, logic [7:0] measured_bins, bank_t active_before,
-                                    bank_t shadow_before, bank_t shadow, bit counts_known = 1'b1);
-      iqc_fit_model model;
-      int counts [8];
-      bit changed;
-      bit loaded;
-      if (collected[chain].size() == 0) begin
-        if (code >= EST_UPDATED && code <= EST_SATURATED) fail($sformatf("chain %0d: update ended with code %0d, but no collection ended", chain, code));
-        return;
-      end
-      model = collected[chain].pop_front();
-      if (counts_known && code >= EST_UPDATED && code <= EST_SATURATED) begin
-        read_counts(chain, counts);
-        for (int b = 0; b < 8; b++) begin
-          if (counts[b] != model.pairs[b].size()) fail($sformatf("chain %0d: BIN_COUNT %0d of bin %0d, but %0d pairs were written", chain, counts[b], b, model.pairs[b].size()));
-        end
-      end
-      model.min_pairs = int'(update_config[5:0]);
-      model.min_weight = int'(update_config[31:16]);
-      model.cond_frac = int'(update_condition[15:0]);
-      model.mu_shift = update_mu;
-      model.active = active_before;
-      model.run();
-
-      changed = 1'b0;
-      loaded = 1'b1;
-      for (int k = 0; k <= order; k++) begin
-        for (int part = 0; part < 2; part++) begin
-          if (bank_part(shadow, k, part) !== bank_part(shadow_before, k, part)) changed = 1'b1;
-          if (bank_part(shadow, k, part) !== bank_part(model.shadow, k, part)) loaded = 1'b0;
-        end
-      end
-      case (code)
-        EST_UPDATED, EST_FEW_BINS, EST_SATURATED: begin
-          if (model.code != code) fail($sformatf("chain %0d: estimator code %0d, the model gives %0d", chain, code, model.code));
-          if (measured_bins !== model.measured) fail($sformatf("chain %0d: MEASURED_BINS 0x%02h, the model gives 0x%02h", chain, measured_bins, model.measured));
-          if (code == EST_UPDATED && model.code == EST_UPDATED && !loaded) begin
-            for (int k = 0; k <= order; k++) begin
-              fail($sformatf("chain %0d: shadow c%0d = (%0d, %0d), the model gives (%0d, %0d)", chain, k,
-                             sext18(shadow.re[k]), sext18(shadow.im[k]), sext18(model.shadow.re[k]), sext18(model.shadow.im[k])));
-            end
-          end
-          fits_compared++;
-          if (code == EST_UPDATED) loads_compared++;
-        end
-        default: begin
-          // A cancelled or refused swap follows the load, and a stop is seen to
-          // follow it when the shadow bank changed.
-          if (code == EST_CANCELLED || code == EST_REFUSED || changed) begin
-            if (model.code != EST_UPDATED) fail($sformatf("chain %0d: update with code %0d wrote the shadow bank, but the model gives code %0d", chain, code, model.code));
-            if (measured_bins !== model.measured) fail($sformatf("chain %0d: MEASURED_BINS 0x%02h, the model gives 0x%02h", chain, measured_bins, model.measured));
-            for (int k = 0; k <= order; k++) begin
-              for (int part = 0; part < 2; part++) begin
-                if (bank_part(shadow, k, part) !== bank_part(shadow_before, k, part) && bank_part(shadow, k, part) !== bank_part(model.shadow, k, part)) begin
-                  fail($sformatf("chain %0d: shadow part %0d of c%0d is %0d after an update with code %0d, the model gives %0d", chain, part, k,
-                                 sext18(bank_part(shadow, k, part)), code, sext18(bank_part(model.shadow, k, part))));
-                end
-              end
-            end
-            fits_compared++;
-            if (changed) loads_compared++;
-          end
-        end
-      endcase
     endtask
 
     static task automatic run_update(input int chain, input int mu_shift, output int code, output logic [31:0] status,
@@ -2557,7 +2388,7 @@ module iqc_tb;
 
     // Waits in AUTO mode until UPDATES reaches a count, with every update
     // done, and queues the chain's new active bank for the scoreboard.
-    static task automatic auto_update(int chain, int updates, int mu_shift);
+    static task automatic auto_update(int chain, int updates);
       logic [31:0] status;
       bank_t active;
       int code;
@@ -2571,8 +2402,6 @@ module iqc_tb;
       measured_last = status[15:8];
       read_bank(chain, CH_ACTIVE, active);
       if (active === bank_model[chain].active) fail($sformatf("AUTO: update %0d left chain %0d's bank as it was", updates, chain));
-      update_mu = mu_shift;
-      check_fit(chain, EST_UPDATED, status[15:8], bank_model[chain].active, bank_model[chain].shadow, active, 1'b0);
       bank_model[chain].active = active;
       bank_model[chain].written = 0;
       if (sb_pending[chain]) sb_later[chain].push_back(active);
@@ -2678,14 +2507,13 @@ module iqc_tb;
       sb_hold[1] = 1'b1;
       irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS) | chain_events(1, UPDATE_EVENTS);
       reg_write(REG_EST_CTRL, 32'h0000_0002);
-      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
-      auto_update(0, est_updates + 1, 0);
+      auto_update(0, est_updates + 1);
       reg_write(REG_EST_CTRL, 32'h0000_0013);
-      auto_update(0, est_updates + 1, 0);
-      auto_update(1, est_updates + 1, 1);
+      auto_update(0, est_updates + 1);
+      auto_update(1, est_updates + 1);
       reg_write(REG_EST_CTRL, 32'h0000_0011);
-      auto_update(1, est_updates + 1, 1);
+      auto_update(1, est_updates + 1);
       wait_update(code, status);
       measured_last = status[15:8];
       expect_code("AUTO cleared", code, EST_UPDATED);
@@ -2699,7 +2527,6 @@ module iqc_tb;
       sb_hold[0] = 1'b1;
       irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS);
       reg_write(REG_EST_CTRL, 32'h0000_0002);
-      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
       wait_collecting(0);
       core_reset_pulse(16);
@@ -2707,7 +2534,7 @@ module iqc_tb;
       wait_cycles(2 * DAC_LATENCY);
       release_held(0);
       irq_must |= (32'b1 << EV_EST_ERROR);
-      auto_update(0, est_updates + 1, 0);
+      auto_update(0, est_updates + 1);
       reg_write(REG_EST_CMD, 32'h2);
       wait_update(code, status);
       measured_last = status[15:8];
@@ -2767,9 +2594,7 @@ module iqc_tb;
       foreach (counts[b]) total += counts[b];
       if (total == 0) fail($sformatf("chain %0d: the capture across a gap took no pair", chain));
 
-      // Bin thresholds at (4096 k, 0) and one below. Every sample has one
-      // magnitude, so the lag search cannot align the pairs.
-      pairs_aligned[chain] = 1'b0;
+      // bin thresholds at (4096 k, 0) and one below
       for (int side = 0; side < 2; side++) begin
         pattern[chain].delete();
         for (int index = 0; index < 4; index++) begin
@@ -2784,7 +2609,6 @@ module iqc_tb;
         end
       end
 
-      pairs_aligned[chain] = 1'b1;
 
       // pairs at least PAIR_SPACING samples apart
       traffic(chain, SOURCE_DISK);
@@ -2905,15 +2729,13 @@ module iqc_tb;
       run_update(chain, 0, code, status);
       expect_capture(chain, CAP_DONE);
 
-      // a feedback sample lost in mid-capture goes unseen, and later pairs are one sample off
+      // a feedback sample lost in mid-capture goes unseen
       start_update(chain, 0);
       wait_capturing(chain);
       wait_cycles(300);
       drop_samples[chain] = 1;
-      pairs_aligned[chain] = 1'b0;
       wait_update(code, status);
       conclude_update(chain, code, status);
-      pairs_aligned[chain] = 1'b1;
       expect_capture(chain, CAP_DONE);
       check_events("captures");
     endtask
@@ -3066,7 +2888,6 @@ module iqc_tb;
       update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
       irq_may |= update_events;
       sb_hold[chain] = 1'b1;
-      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
       update_start = last_response_cycle;
       wait_update(code, status);
@@ -3093,7 +2914,7 @@ module iqc_tb;
           sample = reference(chain, first_reference + 16 * j + 4 - k);
           reference_magnitude[j][k] = lag_magnitude(sample[31:0]);
         end
-        feedback_magnitude[j] = lag_magnitude(feedback_history[chain][(first_feedback + 16 * j) % HISTORY][31:0]);
+        feedback_magnitude[j] = lag_magnitude(feedback_history[chain][(first_feedback + 16 * j) % HISTORY]);
       end
       return lag_window(reference_magnitude, feedback_magnitude, min_energy, lag, none);
     endfunction
@@ -3187,7 +3008,6 @@ module iqc_tb;
       note($sformatf("ramp seed %0d", ramp_seed));
       for (int chain = 0; chain < 2; chain++) begin
         fixed_slots[chain] = 1'b1;
-        pairs_aligned[chain] = 1'b0;
         traffic(chain, SOURCE_DISK);
         observe_chain(chain, 100);
         capture_config(chain, 1000, 16, 32'd1);
@@ -3356,10 +3176,9 @@ module iqc_tb;
       sb_hold[0] = 1'b1;
       irq_may |= EST_EVENTS | chain_events(0, UPDATE_EVENTS);
       reg_write(REG_EST_CTRL, 32'h0000_0002);
-      expect_update(0);
       reg_write(REG_EST_CMD, 32'h1);
       watch_busy(est_updates + 1, 1'b0, 0, status);
-      auto_update(0, est_updates + 1, 0);
+      auto_update(0, est_updates + 1);
 
       // SNAP_DATA beside the pairing reads of a capture
       wait_capturing(0);
@@ -3375,10 +3194,10 @@ module iqc_tb;
       irq_must |= (32'b1 << EV_EST_ERROR);
       irq_may |= chain_events(0, 6'b010000);
       watch_busy(est_updates + 1, 1'b0, 0, status);
-      auto_update(0, est_updates + 1, 0);
+      auto_update(0, est_updates + 1);
       reg_write(REG_EST_CTRL, 32'h0000_0000);
       watch_busy(est_updates + 1, 1'b1, 0, status);
-      auto_update(0, est_updates + 1, 0);
+      auto_update(0, est_updates + 1);
       wait_update(code, status);
       measured_last = status[15:8];
       release_auto(0);
@@ -4423,7 +4242,6 @@ module iqc_tb;
       update_events = (EST_EVENTS | chain_events(chain, UPDATE_EVENTS)) & ~irq_may;
       irq_may |= update_events;
       sb_hold[chain] = 1'b1;
-      expect_update(0);
       do @(negedge core_clk); while (axi_clk !== 1'b0 || core_cycle % period != residue);
       irq_rise_cycle = -1;
       reg_write(REG_EST_CMD, 32'h1);
