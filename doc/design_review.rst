@@ -247,26 +247,37 @@ the simulator, and the RTL was changed only where the case failed there.
      - The estimator was checked by ranges only (32 LSB, image below -45 dBc),
        although "Estimator algorithm" defines its arithmetic exactly, so a
        fault in a truncating shift or a normalization could pass.
-     - The reference model now holds the fit bit for bit, and every update
-       that reaches its fit is compared with it: code, MEASURED_BINS,
-       BIN_COUNT and every shadow value. Which feedback samples become pairs
-       depends on when feedback words reach the core domain, so the bench
-       takes that choice from the bin RAM's write port and checks each word
-       against the samples it sent. The directed cases use a pattern whose
-       bins the bench derives from its own stimulus. The RTL agrees with the
-       model in all 138 updates of the seed-1 runs (33 of them with their
-       shadow values). No RTL change. The est_errors failure seen without a
-       seed came from the bench's draw, not from unreset state: the clocks'
-       start value shifted every random draw, and a true lag of +5 with beat
-       gaps put the capture outside the search window. Both are fixed in the
-       bench, and the run gives one result with zero, all-ones and random
-       initialization. Mutant 93 sets the pivot only on the path that ends
-       the fit with code 2, and the pivot is written again before any read,
-       so no input tells it apart. A pivot that starts at 1 fails at the
-       first update of every run.
+     - The reference model now holds the fit bit for bit. Which feedback
+       samples become pairs depends on when feedback words reach the core
+       domain, which the capture rules leave open and the pins do not show.
+       The testbench therefore compares the model only where its own
+       stimulus fixes the pairs. In the est_limits pattern every chosen bin
+       holds exactly 32 references in a period of 256 samples, and a
+       PAIR_SPACING of 7 takes every position once, so each bin ends with
+       exactly its pattern pairs whatever the feedback timing. There the
+       code, BIN_COUNT and MEASURED_BINS of six updates a run are compared,
+       and every shadow value of the three that end with code 1. All other
+       updates keep the outcome checks they had before: the code and its
+       events, UPDATES, the active and shadow banks against the code, and
+       convergence to an image below -45 dBc in the workload and swap
+       runs. An earlier testbench took the pairs of every update from the
+       bin RAM's write port, but a testbench may observe only the block's
+       ports, so that monitor was removed. With it the RTL had agreed with
+       the model in all 138 updates of its seed-1 runs (33 of them with
+       their shadow values). No RTL change. The est_errors failure seen
+       without a seed came from the bench's draw, not from unreset state:
+       the clocks' start value shifted every random draw, and a true lag of
+       +5 with beat gaps put the capture outside the search window. Both
+       are fixed in the bench, and the run gives one result with zero,
+       all-ones and random initialization. Mutant 93 sets the pivot only on
+       the path that ends the fit with code 2, and the pivot is written
+       again before any read, so no input tells it apart. A pivot that
+       starts at 1 fails at the first update of every run.
      - ``test=est_limits`` (in the run ``test=est_errors+est_limits``): K
        and K - 1 measured bins, bin weights of 1 and 0, c'_2 at -2^17 and
-       one below, and the model compare in every run that updates
+       one below, each compared with the model bit for bit. The other
+       estimator runs check outcomes only, so a fault in the fit that
+       keeps the outcome within range is caught only on these patterns.
    * - V3
      - medium
      - The feedback reset sweep ran with no word in flight, no core reset
