@@ -125,7 +125,7 @@ needs = ["build/pnr/final.odb", "build/pnr/scan.def"]
 [[fault]]
 patch = "tests/faults/unconstrained_port.patch"
 command = "make port-margins THREADS=2 CHECK_THREADS=2"
-says = "FAIL 1 port bits with logic but without a constrained path"
+says = "FAIL func SS: 1 port bits with logic but without a budget or a constrained path dfe1_valid"
 needs = ["build/pnr/final.odb"]
 
 # Design errors that the bench must catch. The short synchronizer moves the entry and release
