@@ -99,6 +99,7 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,151
      - `008-reclosure.rst`_
+
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
