@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and who reported only faults that they could show
-with a failing case. Every finding below was fixed in the plan, and the fix
-is part of the specification. The last column names the testbench run
+The plan was reviewed before any design work, against the requirements
+alone, and a fault was entered only with a failing case. Every finding below
+was fixed in the plan, and the fix is part of the specification. The last column names the testbench run
 (``test=NAME``) or the layout run recorded in runs/ that covers it.
 
 First review
