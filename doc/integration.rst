@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``iqc`` is handed to the modem top as one signed-off hard block of 198.99 by
+``iqc`` is handed to the modem top as one signed-off hard block of 199.21 by
 143.64 um with six SRAM macros inside. The top places it between the digital
 front end (west), the DAC and ET modulator interfaces (east), the observation
 receivers (south) and the AXI interconnect (north). These notes give what the
@@ -11,8 +11,8 @@ budgets).
 
 The tables marked as generated are written by ``make integration-tables``
 from the final database and the files made with it, and each names what it
-read. Those in this version come from the final database of run 006 (commit
-983483c), whose DEF has the SHA-256 that they give.
+read. Those in this version come from the final database of run 008 (commit
+2d6c841), whose DEF has the SHA-256 that they give.
 
 What the top provides
 ---------------------
@@ -37,11 +37,12 @@ margin in the other direction.
 
 .. include:: generated/clock_tree.rst
 
-In run 006 the three means lie within 2.4 ps of each other at SS (225.4 to
-227.8 ps), 4.9 ps at TT and 6.1 ps at FF. Insertion stays under 250 ps and
-skew under 28 ps against limits of 350 ps and 80 ps. The latest core_clk and
-scan_clk sink is the read clock of a FIFO macro, whose pin load comes from
-its typical-only view, so the insertion of those two clocks is an estimate.
+In run 008 the three means lie within 8.9 ps of each other at SS (213.2 to
+222.2 ps), 6.4 ps at TT and 7.0 ps at FF. Insertion is at most 245.0 ps and
+skew at most 32.8 ps (scan_clk at SS), against limits of 350 ps and 80 ps.
+The latest core_clk and scan_clk sink is the clock pin of chain 1's snapshot
+RAM macro, whose pin load comes from its typical-only view, so the insertion
+of those two clocks is an estimate.
 The means rest on registers alone and are not.
 
 Resets
@@ -68,8 +69,9 @@ Resets
        - 6.7 ns
 
   The testbench run ``test=reset_min`` drives each reset alone and all three
-  together at these lengths, and it passed in the sign-off of run 006. A
-  shorter pulse may be taken or ignored.
+  together at these lengths. Sign-off runs it joined with ``reset_short``,
+  and it passed in run 008 on the RTL and on both netlists. A shorter pulse
+  may be taken or ignored.
 * Release is sampled like assertion, so a domain leaves reset three to four
   of its own clock edges after the pin rises. The clocks must run while a
   reset is asserted.
@@ -146,10 +148,10 @@ flops first, then core_clk and then axi_clk. Only two chains therefore pass
 from one tree to the next, each through a DLLx1 lockup latch that is clocked
 by the tree it leaves, so that the next tree captures the value launched on
 the same edge whatever the skew between the trees. The three trees carry
-scan_clk with a skew of 27.2 ps at SS and 19.5 ps at FF (Clocks). The
+scan_clk with a skew of 32.8 ps at SS and 20.7 ps at FF (Clocks). The
 project's scan shift simulation pushed a pattern through every chain of the
-final netlist in run 006. ``scan_out[15:0]`` toggles in functional operation,
-where it must be ignored.
+final netlist in run 008, 16 chains of 930 to 931 flops. ``scan_out[15:0]``
+toggles in functional operation, where it must be ignored.
 
 .. include:: generated/scan_chains.rst
 
@@ -160,9 +162,7 @@ The six macros have one timing view, at the typical corner, which serves
 every corner with a 10% derate (specification, Memories). These figures rest
 on it and are therefore estimates:
 
-* the setup and hold slack of paths into and out of the macros, among them
-  the worst hold slack of the block, +5.3 ps at FF on an address input of
-  chain 0's snapshot RAM (run 006),
+* the setup and hold slack of paths into and out of the macros,
 * the hold buffers on SRAM inputs (Hold-buffer area),
 * the core_clk and scan_clk insertion, whose latest sink is a macro clock
   pin,
@@ -170,7 +170,11 @@ on it and are therefore estimates:
 * the arcs of the timing models that pass through a macro.
 
 The port margins are not, because every port meets a register before it
-reaches a macro.
+reaches a macro. In run 008 the worst hold slack of the block, +11.0 ps at
+FF, lies between two estimator registers and touches no macro. The worst
+hold slack into a macro, +11.2 ps at FF on an address input of chain 0's
+snapshot RAM, is an estimate of this kind (the sign-off's hold report of func
+at FF).
 
 Power and supply
 ~~~~~~~~~~~~~~~~
@@ -190,8 +194,8 @@ measured from ideal sources at our M9 pins, so the drop of the top's grid
 down to those pins adds to it, and the top must budget its share so that
 the sum meets the chip's limit. The SRAM power is what their typical-only
 views give plus the plan's estimate of 1.5 mW for each 256x64 and 1.0 mW
-for each regfile, added to every macro. Run 006 thus measured 70.6 mW, 30.3
-mW of it in the SRAMs, and a drop of 2.09% on VDD and 2.02% on VSS. The SRAM
+for each regfile, added to every macro. Run 008 thus measured 70.7 mW, 30.3
+mW of it in the SRAMs, and a drop of 2.10% on VDD and 2.03% on VSS. The SRAM
 power comes from their typical-only views, so it
 and the drop are estimates. The top should count the block's share as the
 full 3% until the SRAM views are final.
@@ -213,11 +217,13 @@ Sign-off builds nothing. It compares each committed view with the one in
 views`` writes their SHA-256 to ``build/views/iqc.sha256`` for the release
 notes.
 
-The views now in ``views/`` were written by the scripts of commit ac99f26
-from the final database of run 006 (commit 983483c). A second build from
-scratch, the extraction included, gave the same files byte for byte and the
-same hashes of the netlist, GDS and parasitics. The views are written again
-from the final database of the release run.
+The views now in ``views/`` were written by the scripts of commit bd2b381
+from the final database of run 008 (commit 2d6c841). In that run sign-off
+found the committed LEF and SDC equal to those in ``build/views`` byte for
+byte, and no entry of the Liberty views differed. No second build from
+scratch was compared for run 008, so the hashes of the netlist, GDS and
+parasitics have not been reproduced. The views are written again from the
+final database of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +274,7 @@ alone, so that each corner's library supplies it. The SDC views hold no path
 of the build machine. The comments and written reasons stay in the sources.
 
 The parasitics are extracted from the final DEF outside the router, in the
-way that sign-off extracts them, and for run 006 they equal sign-off's own
+way that sign-off extracts them, and for run 008 they equal sign-off's own
 SPEF apart from its date. The router's own extraction, which the views used
 before, moved port margins by up to 12 ps (``s_axi_rdata[0]`` at SS). ASAP7
 has one set of extraction rules, so the three SPEF files are the same file,
@@ -350,10 +356,10 @@ the same period.
 Each arc is given twice, with the early delay in the group that has an
 ``sdf_cond`` and the late one in the group without it. The clock pins give
 the earliest and the latest arrival at any sink behind them, latches and
-macros included, without derate. At SS these are 210.9 ps and 245.0 ps for
-``core_clk`` from a sharp edge, the latest being the read clock of a FIFO
-macro. The clock-to-output of ``dac0_i[0]`` (rising, with a sharp clock edge
-and 11.52 fF of load) shows how far the corners lie apart.
+macros included, without derate. At SS these are 191.3 ps and 229.3 ps for
+``core_clk`` from a sharp edge, the latest being the clock pin of chain 1's
+snapshot RAM. The clock-to-output of ``dac0_i[0]`` (rising, with a sharp
+clock edge and 11.52 fF of load) shows how far the corners lie apart.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +370,13 @@ and 11.52 fF of load) shows how far the corners lie apart.
      - TT
      - FF
    * - Early (ps)
-     - 418.3
+     - 399.9
+     - 288.5
+     - 225.0
+   * - Late (ps)
+     - 416.9
      - 300.3
      - 233.7
-   * - Late (ps)
-     - 437.6
-     - 313.5
-     - 243.5
 
 Arcs through the SRAMs rest on their typical-only views and are estimates.
 
@@ -383,7 +389,7 @@ What the top applies
   BUFx2_ASAP7_75t_R, and loads each output with at most 10 fF, as the port
   budgets assume. The driver then sees the pin as one lumped capacitance,
   where the block's flat timing sees an RC net. On ``test_mode``, which
-  drives 12 fF of clock gate enables, that costs about 3 ps of setup margin.
+  drives 11.4 fF of clock gate enables, that costs about 3 ps of setup margin.
 * Derates. The top applies its 5% OCV derates to the delays of its own cells
   and nets and to those of the block's instance, as the SDC views do with
   ``set_timing_derate -early 0.95`` and ``-late 1.05``, because the models'
@@ -401,7 +407,8 @@ What the top applies
   budget, because it is held low there.
 * Clock path credit. Our flat output margins (Margin per port) include
   credit for the part of the clock tree that the launching register shares
-  with the reference register, up to 21.9 ps at SS and 12.7 ps at FF. A top
+  with the reference register, up to 27.6 ps at SS and 16.2 ps at FF in
+  ``func`` and up to 27.9 ps and 12.0 ps in ``shift``. A top
   shares no clock path inside the block with its far device, so it reads
   the output margins less that credit.
 
@@ -421,8 +428,8 @@ insertion must lie within 5 ps of the flat arrivals. A port side with a flat
 margin but no arc fails. The last line is ``PASS check-model`` or ``FAIL
 check-model``.
 
-The check passed on all five models against the final database of run 006
-(commit 983483c). A port side is the setup or the hold check of one port
+The check passed on all five models against the final database of run 008
+(commit 2d6c841). A port side is the setup or the hold check of one port
 bit.
 
 .. list-table::
@@ -436,34 +443,35 @@ bit.
      - Insertion, worst difference
    * - ``func`` SS
      - 821
-     - -2.5 ps
+     - -2.8 ps
      - ``scan_out[15]`` setup
      - 0.8 ps
    * - ``func`` TT
      - 821
-     - -1.8 ps
-     - ``scan_out[15]`` setup
+     - +2.9 ps
+     - ``core_rst_n`` setup
      - 0.4 ps
    * - ``func`` FF
      - 821
-     - -1.2 ps
+     - -1.6 ps
      - ``scan_out[15]`` setup
-     - 0.1 ps
+     - 0.2 ps
    * - ``shift`` SS
      - 858
-     - -2.7 ps
+     - -2.8 ps
      - ``test_mode`` setup
-     - 0.8 ps
+     - 0.7 ps
    * - ``shift`` FF
      - 858
-     - -3.2 ps
+     - -3.3 ps
      - ``test_mode`` setup
      - 0.1 ps
 
 A negative difference means the top reads less slack than the flat timing.
-Every port with a clocked budget but ``test_mode`` lies within 0.7 ps. The
-bounded scan outputs differ by up to 2.5 ps, because their ideal clocks take
-one mean leaf slew for the whole tree, and ``test_mode`` by up to 3.2 ps,
+Every port with a clocked budget but ``test_mode`` lies within 0.6 ps. The
+bounded resets and scan ports differ by up to 2.9 ps (``core_rst_n`` at TT)
+and the scan outputs by up to 2.8 ps, because their ideal clocks take one
+mean leaf slew for the whole tree, and ``test_mode`` differs by up to 3.3 ps,
 from its lumped load. Not compared,
 because neither side constrains them: the hold of the resets and scan ports
 in ``func``, ``scan_en`` and ``test_mode`` where they are held, and the four
@@ -471,7 +479,7 @@ unused address bits.
 
 The sign-off fault ``model_arc`` makes the hold arc of ``dfe0_i[5]`` in the
 ``func`` SS model 10 ps longer, and the check then fails with ``dfe0_i[5] min
-differs by -10.1 ps (top 133.1 ps, flat 143.2 ps)``.
+differs by -10.0 ps (top 134.5 ps, flat 144.5 ps)`` (sign-off of run 008).
 
 The small top has no tree or wires of its own and takes the flat reference
 arrivals, so the check tests the models' arcs, pin loads and insertion, not
@@ -484,7 +492,7 @@ The modem top's floorplan review takes two figures of the final database:
 setup and hold margin per port, and hold-buffer area against its budget.
 ``make port-margins`` and ``make hold-buffers`` make them, as part of ``make
 signoff`` and of ``make integration-tables``. Those below come from the final
-database of run 006 (commit 983483c).
+database of run 008 (commit 2d6c841).
 
 Margin per port
 ~~~~~~~~~~~~~~~
@@ -500,12 +508,12 @@ own mean clock arrival, with extracted parasitics, propagated clocks, the
 
 .. include:: generated/port_margins.rst
 
-* The smallest setup margin is 103 ps, on ``env1_level`` at SS.
-* In func the smallest hold margins are at FF: 16 ps on the AXI address
-  and write data inputs, whose minimum input delay is 0 ps, 41 ps on the DAC
-  outputs beyond the DAC's own 30 ps hold, 78 ps on the front end beyond its
-  60 ps minimum and 108 ps on feedback beyond its 100 ps minimum.
-* In shift the smallest hold margin is 9 ps at FF, on ``fb0_data``, whose
+* The smallest setup margin is 105 ps, on ``env1_level`` at SS.
+* In func the smallest hold margins are at FF: 11 ps on the DAC outputs
+  (``dac1_i``) beyond the DAC's own 30 ps hold, 22 ps on the AXI address
+  inputs, whose minimum input delay is 0 ps, 90 ps on the front end beyond
+  its 60 ps minimum and 110 ps on feedback beyond its 100 ps minimum.
+* In shift the smallest hold margin is 8 ps at FF, on ``fb0_data``, whose
   minimum input delay is 0 ps there.
 
 Because the budgets count from the mean clock arrival at our registers, any
@@ -521,18 +529,21 @@ that repair inserted for hold, which its name shows. The table counts each
 with the worst hold path through it at FF, in func with ``scan_en`` left
 free as at repair, so that shift paths count as well. A buffer that no func
 path passes is one that only shift times for hold, and is counted by the
-start points of its fan-in.
+start points of its fan-in. After routing, a second pass on the wires
+extracted as sign-off extracts them adds cells at any endpoint that routing
+left below 10 ps of hold. In run 008 it found none and changed no net.
 
 .. include:: generated/hold_buffers.rst
 
-* The hold buffers take 348.0 um2, 2.88% of the standard-cell area, against
-  a budget of 966.6 um2. The plan had estimated about 350 um2 against 656
-  um2 at its 8,200 um2 of cells. At a 5 ps aim they took 1.48% (run 004).
-* Scan shift paths take two thirds of the buffer area (67.6%). A shift path
+* The hold buffers take 370.3 um2 in 5,890 cells, 3.05% of the
+  standard-cell area, against a budget of 972.1 um2. The plan had estimated
+  about 350 um2 against 656 um2 at its 8,200 um2 of cells. At a 5 ps aim
+  they took 1.48% (run 004).
+* Scan shift paths take two thirds of the buffer area (66.6%). A shift path
   is one flop's output wired to the next flop's scan input with no logic
   between them, and stitching by placement keeps that wire short.
-* The SRAM inputs take 17.4%, the 60 ps front-end minimum 2.8% and the
-  100 ps feedback minimum 3.7%.
+* The SRAM inputs take 19.6%, the 60 ps front-end minimum 2.8% and the
+  100 ps feedback minimum 3.0%.
 
 The 50 ps hold of the SRAM inputs comes from their typical-only views, so
 the share on SRAM inputs is an estimate.

@@ -69,8 +69,9 @@ Known limits and weaknesses
   ports, so the other updates are checked by outcome (code, counts,
   convergence below -45 dBc).
 - Paths through the SRAMs rest on their typical-only timing views, with a
-  10 % derate, and are estimates. The worst hold endpoint at FF (+11.0 ps)
-  is of this kind.
+  10 % derate, and are estimates. The worst of them at FF is an address
+  input of chain 0's snapshot RAM, at +11.2 ps, beside the block's worst
+  hold slack of +11.0 ps between two estimator registers.
 - The logic is 71,705 cells against the plan's 50,000, mainly in the
   estimator and the lag search.
 - Leaf clock nets are routed on M2 to M4 without the non-default rule that
