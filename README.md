@@ -9,70 +9,91 @@ polynomial from feedback captured on each chain's observation path and loads it
 into a shadow coefficient bank that swaps in between two samples. The block is
 one flat level, `iqc`, in ASAP7 at 1.125 GHz, with six SRAM macros.
 
-![Routed layout, run 004](doc/layout.png)
+![Floorplan of the routed block, run 008](doc/floorplan.png)
 
-*The routed block of run 004 (commit 8fd8a86): chain 0's datapath along the
-north edge and chain 1's along the south edge, each chain's three SRAMs in the
-half of the middle band beside its own datapath, and the estimator with the
-AXI registers in the centre.*
+*The routed block of run 008 (commit 2d6c841), drawn for a floorplan review by
+`make floorplan-picture`: standard cells shaded by unit, the six SRAM macros
+outlined and named, pins marked and named by edge, and the M8 and M9 supply
+straps drawn light. Chain 0's datapath runs along the north edge and chain 1's
+along the south edge, each chain's three SRAMs stand in the half of the middle
+band beside its own datapath, and the estimator with the AXI registers takes
+the centre. `make readme-picture` draws the routed layers in
+`doc/layout.png`.*
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit 983483c gave
-SIGNOFF PASS in both modes at SS, TT and FF, and every one of the project's
-own checks passed (run 006). RTL is frozen at commit b275ad4: a later RTL
-change needs a reason from a report, a review or a failing test, given in its
-commit message. The hand-off views (GDS, LEF abstract, routed netlist, SPEF
-per corner, SDC per mode and timing models per mode and corner) are built by
-`make views` into `build/views/`. The LEF, SDC and timing models are also
-committed in `views/`, and `make check-model` holds each model to the flat
-timing of the final database (Integration notes, Hand-off views). No chip top
-has read them yet.
+**Signed off, release 1.0.** The block was re-closed after the third design
+review (four RTL changes, each named by a failing test) and a change to the
+flow that repairs hold after routing on wires extracted as sign-off extracts
+them. `make signoff` on commit 2d6c841 gave SIGNOFF PASS in both modes at SS,
+TT and FF, within the locked outline, and every one of the project's own
+checks passed (run 008). Release 1.0 is the commit tagged `v1.0`; its notes are
+in `doc/release.rst` and its release run is recorded in `runs/`.
+
+Open, and not signed off by any check:
+
+- `test=lag_image` fails: with the image of an unconverged chain the
+  magnitude-based lag search picks a wrong lag inside the window in 3 of 18
+  captures of a slow sawtooth envelope. It is a listed miss, kept out of the
+  sign-off's runs, and curing it needs another lag metric.
+- Only the est_limits updates are compared bit for bit with the model of the
+  fit; the other updates are checked by outcome, because pair choice is not
+  visible at the ports.
+- Paths through the SRAMs rest on their typical-only timing views and are
+  estimates. No chip top has read the views yet.
+- The logic is 71,705 cells against the plan's 50,000.
+
+The full list of limits is in `doc/release.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, samples a chain a core cycle | 1.0 | 1.000 | sign-off bench, test=workload, run 006, 983483c |
+| Throughput, samples a chain a core cycle | 1.0 | 1.000 | sign-off bench, test=workload, run 008, 2d6c841 |
 | Sample in to envelope out | at most 10 cycles | 10 | same |
 | Sample in to corrected sample out | at most 22 cycles | 21 | same |
-| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | +72.6 ps | sign-off slack, run 006, 983483c |
-| Hold at SS, TT and FF in both modes | WNS at least 0 | +5.3 ps (FF, an SRAM address input; estimate, typical-only SRAM view) | sign-off slack, run 006, 983483c |
-| Hold buffers | under 8 % of standard-cell area | 2.88 % (348 um2) | project's check, run 006, 983483c |
-| Clock insertion per clock | at most 350 ps | 249 ps (core_clk at SS) | project's check, run 006, 983483c |
-| Clock skew per clock, scan_clk across the three trees | at most 80 ps | 22 ps (core_clk at SS), 27 ps (scan_clk at SS) | project's check, run 006, 983483c |
-| SLVT share of cells | at most 28 % | 0.9 % | project's check, run 006, 983483c |
-| Outline and starting utilization | about 1.4:1, 54 % | 1.397, 53.9 % | project's check, run 006, 983483c |
-| Signal layers, grid layers | M1 to M7, M8 and M9 | no signal above M7, grid to M9 | sign-off routing, run 006, 983483c |
-| Static IR drop per rail | at most 3 % | 2.09 % VDD, 2.02 % VSS | sign-off ir, run 006, 983483c |
-| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 006, 983483c |
-| Logic cells | about 50,000 | 71,775 | sign-off size, run 006, 983483c |
+| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | +70.2 ps | sign-off slack, run 008, 2d6c841 |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | +11.0 ps (FF, between two estimator registers); +11.2 ps on an SRAM address, an estimate | sign-off slack, run 008, 2d6c841 |
+| Hold buffers | under 8 % of standard-cell area | 3.05 % (370.3 um2) | project's check, run 008, 2d6c841 |
+| Clock insertion per clock | at most 350 ps | 245.0 ps (core_clk at SS) | project's check, run 008, 2d6c841 |
+| Clock skew per clock, scan_clk across the three trees | at most 80 ps | 28.4 ps (core_clk at SS), 32.8 ps (scan_clk at SS) | project's check, run 008, 2d6c841 |
+| SLVT share of cells | at most 28 % | 2.0 % | project's check, run 008, 2d6c841 |
+| Die area, held at RTL freeze | 28,000 to 29,150 um2 | 28,614 um2 (199.21 x 143.64 um) | sign-off goals, run 008, 2d6c841 |
+| Outline and starting utilization | about 1.4:1, 54 % | 1.399, 53.9 % | project's check, run 008, 2d6c841 |
+| Signal layers, grid layers | M1 to M7, M8 and M9 | no signal above M7, grid to M9 | sign-off routing, run 008, 2d6c841 |
+| Static IR drop per rail | at most 3 % | 2.10 % VDD, 2.03 % VSS | sign-off ir, run 008, 2d6c841 |
+| Power, workload at TT | none | 70.7 mW | sign-off power, run 008, 2d6c841 |
+| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 008, 2d6c841 |
+| Coverage, lines and branches | at least 90 % | 98.0 %, 98.0 % | sign-off coverage, run 008, 2d6c841 |
+| Mutants caught, all and control | at least 85 % and 70 % | 93.3 %, 85 % | sign-off mutants, run 008, 2d6c841 |
+| Logic cells | about 50,000 | 71,705 | sign-off size, run 008, 2d6c841 |
 
-The two figures for the modem top, from the final database of run 006
-(commit 983483c), in full in `doc/integration.rst`:
+The two figures for the modem top, from the final database of run 008
+(commit 2d6c841), in full in `doc/integration.rst`:
 
 | Figure | Result | Run, commit |
 | --- | --- | --- |
-| Smallest setup margin at a port, func at SS | 103 ps (`env1_level`, 490 ps output delay) | run 006, 983483c |
-| Smallest hold margin at a port, func at FF | 16 ps (AXI address and write data, 0 ps minimum) | run 006, 983483c |
-| Hold margin beyond the 60 and 100 ps input minimums, FF | 78 ps (`dfe0_i`), 108 ps (`fb0_data`) | run 006, 983483c |
-| Smallest hold margin at a port, shift at FF | 9 ps (`fb0_data`, 0 ps minimum) | run 006, 983483c |
-| Hold buffers | 5,554 cells, 348.0 um2, 2.88 % of 12,082.6 um2 (budget 966.6 um2) | run 006, 983483c |
-| Share of hold-buffer area on SRAM inputs, 60 ps and 100 ps minimums | 17.4 %, 2.8 %, 3.7 % (scan shift paths 67.6 %) | run 006, 983483c |
+| Smallest setup margin at a port, func at SS | 105 ps (`env1_level`) | run 008, 2d6c841 |
+| Smallest hold margin at a port, func at FF | 11 ps beyond the DAC's 30 ps hold (`dac1_i`) | run 008, 2d6c841 |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 90 ps (`dfe0_i`), 110 ps (`fb0_data`) | run 008, 2d6c841 |
+| Smallest hold margin at a port, shift at FF | 8 ps (`fb0_data`, 0 ps minimum) | run 008, 2d6c841 |
+| Hold buffers | 5,890 cells, 370.3 um2, 3.05 % of standard-cell area (budget 972.1 um2, 8 %) | run 008, 2d6c841 |
+| Share of hold-buffer area on SRAM inputs, 60 ps and 100 ps minimums, scan shift | 19.6 %, 2.8 %, 3.0 %, 66.6 % | run 008, 2d6c841 |
 
 `make integration-tables` makes these and the other tables of the
 integration notes again from the database in `build/`.
 
 The cell count lies above the plan at every polynomial order (run 001), so the
-order that comes nearest, 2, is the design's. Figures on paths through the
-SRAMs rest on their typical-only timing views and are estimates.
+order that comes nearest, 2, is the design's.
 
 ## Building and testing
 
 `make` rebuilds every result from the committed files: synthesis, equivalence,
 the layout to GDS and the hand-off views. Each layout stage has its own target
-(`make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds`,
-`make views`), and a stage is redone when the content of its inputs changes. The build folder is `build/`.
+(`make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds`),
+and a stage is redone when the content of its inputs changes. After routing,
+the routed wires are extracted as sign-off extracts them and hold is repaired
+where routing took an endpoint below 10 ps. The build folder is `build/`.
 
 The test command is `make check`. It runs what CI runs: the sign-off's lock,
 design, bench, coverage and mutant checks, synthesis, the flow through placement,
@@ -82,9 +103,22 @@ placed design and the project's floorplan and scan check. CI calls it from
 
 `make signoff` runs the whole sign-off and the project's own checks (scan shift
 simulation, four-state simulation, clock insertion and skew, hold-buffer area,
-SLVT share, port margins, outline).
-The block is one flat level, so there is no hierarchy to time flat with a script
-of the project's own: the sign-off times the whole block.
+SLVT share, port margins, outline, and the timing-model check).
+`make signoff SIGNOFF_ARGS=--release` applies the release bars, and
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every project check is seen
+to fail on a damaged input through the `[[fault]]` entries of
+`signoff/iqc.toml`, which the sign-off plants and runs.
+
+## Hand-off views
+
+`make views` writes the LEF abstract, the timing models (func at SS, TT and
+FF, shift at SS and FF), the SDC per mode, the routed netlist, the SPEF per
+corner and their SHA-256 into `build/views/`, each corner in a session of its
+own. The LEF, SDC and Liberty files are committed in `views/` (`make
+update-views` copies them), and the sign-off compares each with a fresh build.
+`make check-model` times a small top with each model against the flat port
+margins of the final database. What the top provides and receives is in
+`doc/integration.rst`.
 
 ## Tools
 
@@ -100,5 +134,7 @@ lists with their versions; `tools/tools.mk` holds their commands.
 - `doc/interface.rst`: ports, registers, resets and every case where requests meet
 - `doc/capture.rst` and `doc/estimator.rst`: the exact capture and estimator rules
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
-- `doc/integration.rst`: what the modem top provides and receives
+- `doc/integration.rst`: what the modem top provides and receives, with the
+  port margins and hold-buffer figures
+- `doc/release.rst`: release 1.0, its contents and its known limits
 - `runs/`: one record for each run that decided something
