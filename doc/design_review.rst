@@ -216,7 +216,9 @@ Third review: reset and crossing findings
 
 A review of the RTL, testbench and specification after run 006 found faults
 at reset boundaries and in the feedback FIFO crossing. Each was first run in
-the simulator, and the RTL was changed only where the case failed there.
+the simulator, and the RTL was changed only where the case failed there. The
+layout was closed again on the changed RTL in run 008, whose whole sign-off
+passed within the locked outline.
 
 .. list-table::
    :header-rows: 1

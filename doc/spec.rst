@@ -532,9 +532,9 @@ chain from order 2 to 4. The excess is in two units:
   whole capture side.
 
 Pipelining the datapath and the capture units for placed timing then added
-about 3,300 registers (run 003). The final netlist has 71,775 cells, of
-which about 14,800 are registers (run 005). No function was cut or padded to
-move the count.
+about 3,300 registers (run 003). The netlist of release 1.0 has 71,867 cells,
+of which 14,894 are registers (run 008). No function was cut or padded to move
+the count.
 
 The floorplan is sized from the standard-cell area of the netlist, with flops
 counted at the size of their scan twins. A cell counts with the first
