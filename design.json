@@ -52,14 +52,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=corners+fb_sweep+fb_restart",
+      "+test=corners+fb_sweep+fb_restart+fb_reset_long",
       "+test=resets+reset_lone",
       "+test=reset_min+reset_short",
       "+test=swap",
       "+test=sources",
       "+test=est_errors+est_limits",
       "+test=axi+survivors",
-      "+test=capture",
+      "+test=capture+fb_stall",
       "+test=lag+lag_ramp",
       "+test=control+busy_snap",
       "+test=release_edge"

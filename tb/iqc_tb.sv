@@ -4432,6 +4432,57 @@ module iqc_tb;
       check_events("survivors");
     endtask
 
+    // TEST: FEEDBACK STALL
+    // The observation path stops in mid-capture on chain 0. The capture must
+    // wait with CAPTURE_BUSY high, both with an empty packer and with a lone
+    // sample held in it, so a single sample is sent between the two checks.
+    // A packer that wrote a word on an empty beat would keep feeding the
+    // capture, which would then end within the wait.
+    static task automatic test_fb_stall();
+      int code;
+      logic [31:0] status;
+      traffic(0, SOURCE_DISK);
+      observe_chain(0, 100);
+      capture_config(0, 2048, 2, 32'd200000);
+      estimator_config(8, 1, 'h80);
+      start_update(0, 0);
+      wait_capturing(0);
+      observe[0] = 1'b0;
+
+      for (int lone = 0; lone < 2; lone++) begin
+        wait_cycles(2500);
+        read_status(0, status);
+        if (status[2:1] !== 2'b11) begin
+          fail($sformatf("feedback stopped in mid-capture, %0d lone samples sent since: chain 0 STATUS 0x%08h, capture should still wait",
+                         lone, status));
+        end
+        slot_queue[0].push_back(32'h0400_0400);
+      end
+
+      reg_write(REG_EST_CMD, 32'h2);
+      wait_update(code, status);
+      conclude_update(0, code, status);
+      expect_code("stop of a stalled capture", code, EST_STOPPED);
+      observe[0] = 1'b1;
+    endtask
+
+    // TEST: LONG FEEDBACK RESET
+    // Feedback in every slot through a feedback reset of 200 fb_clk cycles,
+    // three times the FIFO's depth, with no capture running. The samples must
+    // be dropped in reset, so no OVERFLOW is raised, also once the reset ends.
+    static task automatic test_fb_reset_long();
+      for (int chain = 0; chain < 2; chain++) begin
+        traffic(chain, SOURCE_DISK);
+        flood[chain] = 1'b1;
+      end
+      wait_cycles(100);
+      clear_events();
+      fb_reset_pulse(200 * fb_period);
+      wait_cycles(200);
+      check_irq_exact("feedback in every slot through a long feedback reset", 32'b0);
+      for (int chain = 0; chain < 2; chain++) flood[chain] = 1'b0;
+    endtask
+
     // TEST: CORE RESET RELEASE EDGE
     // A C register read starts one axi edge before, and at, the edge from which RESET_STATUS[0]
     // is clear: edge 6 when core_rst_n rises in the first core cycle of an axi cycle, edge 7 when
@@ -4584,6 +4635,8 @@ module iqc_tb;
         "control": steps::test_control();
         "release_edge": steps::test_release_edge();
         "survivors": steps::test_survivors();
+        "fb_stall": steps::test_fb_stall();
+        "fb_reset_long": steps::test_fb_reset_long();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       errors_before = error_count;
