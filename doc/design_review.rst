@@ -291,7 +291,8 @@ the simulator, and the RTL was changed only where the case failed there.
        the undisturbed one (seeds 1 to 3), and with ``fb_clear`` stuck at
        0 it read a false OVERFLOW on both chains (IRQ_STATUS 0x2020). A
        capture start now waits until the FIFO has been cleared.
-     - ``test=fb_sweep`` (in the run ``test=corners+fb_sweep+fb_restart``):
+     - ``test=fb_sweep`` (in the run
+       ``test=corners+fb_sweep+fb_restart+fb_reset_long``):
        576 minimum ``fb_rst_n`` pulses,
        then 576 minimum ``core_rst_n`` pulses, with feedback flowing and
        the wait growing by a quarter fb_clk cycle. A probe of the write

@@ -89,6 +89,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `007-mutant-survivors.rst`_
+   * - 009
+     - 28d36d6
+     - sign-off mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `009-mutant-survivors.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -96,3 +106,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _005-first-whole-signoff.rst: 005-first-whole-signoff.rst
 .. _006-clean-signoff.rst: 006-clean-signoff.rst
 .. _007-mutant-survivors.rst: 007-mutant-survivors.rst
+.. _009-mutant-survivors.rst: 009-mutant-survivors.rst
