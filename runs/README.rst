@@ -99,6 +99,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,151
      - `008-reclosure.rst`_
+   * - 009
+     - 28d36d6
+     - sign-off mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `009-mutant-survivors.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -108,3 +118,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _006-clean-signoff.rst: 006-clean-signoff.rst
 .. _007-mutant-survivors.rst: 007-mutant-survivors.rst
 .. _008-reclosure.rst: 008-reclosure.rst
+.. _009-mutant-survivors.rst: 009-mutant-survivors.rst
