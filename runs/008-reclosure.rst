@@ -134,7 +134,8 @@ stuck at 1 and the divisor register, which run 007 argues change no output,
 and three new ones: ``beat_valid[1]`` stuck at 1 in the feedback packer's
 word-valid decode, chain 0's ``fb_rst`` stuck at 0 in its feedback-side
 reset, and the estimator's ``phase == 3`` match stuck at 1 in the logic of
-``measured``. Run 009 answers the three new ones.
+``measured``. Run 009 answers the first two with tests and the third with an
+argument that it changes no output.
 
 What failed on the way
 ----------------------
