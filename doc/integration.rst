@@ -217,13 +217,12 @@ Sign-off builds nothing. It compares each committed view with the one in
 views`` writes their SHA-256 to ``build/views/iqc.sha256`` for the release
 notes.
 
-The views now in ``views/`` were written by the scripts of commit bd2b381
-from the final database of run 008 (commit 2d6c841). In that run sign-off
-found the committed LEF and SDC equal to those in ``build/views`` byte for
-byte, and no entry of the Liberty views differed. No second build from
-scratch was compared for run 008, so the hashes of the netlist, GDS and
-parasitics have not been reproduced. The views are written again from the
-final database of the release run.
+The views now in ``views/`` were written from the final database of run 008
+(commit 2d6c841), and their header names commit 5d636c6, the last that
+changed their sources. In run 008 sign-off found the committed LEF and SDC
+equal to those in ``build/views`` byte for byte, and no entry of the Liberty
+views differed. The release run builds every view again from a clean
+checkout and compares them the same way.
 
 .. list-table::
    :header-rows: 1
