@@ -59,5 +59,6 @@ print(f"{pin_shapes} pin shapes on {len(pin_layers)} layers")
 options = db.SaveLayoutOptions()
 options.format = "GDS2"
 options.write_context_info = False
+options.gds2_write_timestamps = False
 top.write(args.out, options)
 print(f"wrote {args.out}: {len(placed)} cells under {args.top}")
