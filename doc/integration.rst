@@ -218,7 +218,7 @@ views`` writes their SHA-256 to ``build/views/iqc.sha256`` for the release
 notes.
 
 The views now in ``views/`` were written from the final database of run 008
-(commit 2d6c841), and their header names commit 5d636c6, the last that
+(commit 2d6c841), and their header names commit b7f6555, the last that
 changed their sources. In run 008 sign-off found the committed LEF and SDC
 equal to those in ``build/views`` byte for byte, and no entry of the Liberty
 views differed. The release run builds every view again from a clean

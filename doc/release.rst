@@ -33,8 +33,9 @@ Contents
      - ``doc/``
 
 The routed netlist, the GDS and the SPEF per corner are built by ``make
-views`` and are not committed. Their SHA-256 from the build of run 008, which
-the release run builds again from the same sources:
+views`` and are not committed. Their SHA-256 from the build of run 008, with
+the GDS written again without time stamps, which the release run builds again
+from the same sources:
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,7 @@ the release run builds again from the same sources:
    * - ``build/views/iqc.v``
      - ``8a3ca93ef7a8d625df865fb958a9809689523b0286c74b4eae15bf089101a116``
    * - ``build/pnr/final.gds``
-     - ``b66e412617566215758222817ba6a5c58a129e0bfcfa139659531be1490bddcf``
+     - ``6acefc4184c68a0703166a6d3ffaae8cab6df6f5b0e1da3dd4362f16853f45fa``
    * - ``build/views/iqc_SS.spef``, ``_TT``, ``_FF``
      - ``9c4c43f9330c4fe20a630fbe6c56cae84c653ac42d4fd36f59e51e2e1c53a06c``
 
