@@ -109,6 +109,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `009-mutant-survivors.rst`_
+   * - 010
+     - 629bbf6
+     - make signoff --release, clean checkout of v1.0
+     - +70.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,151
+     - `010-release.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -119,3 +129,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _007-mutant-survivors.rst: 007-mutant-survivors.rst
 .. _008-reclosure.rst: 008-reclosure.rst
 .. _009-mutant-survivors.rst: 009-mutant-survivors.rst
+.. _010-release.rst: 010-release.rst
