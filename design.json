@@ -56,7 +56,7 @@
       "+test=resets+reset_lone",
       "+test=reset_min+reset_short",
       "+test=swap",
-      "+test=sources",
+      "+test=sources+est_exact",
       "+test=est_errors+est_limits",
       "+test=axi+survivors",
       "+test=capture+fb_stall",

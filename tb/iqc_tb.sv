@@ -2107,7 +2107,7 @@ module iqc_tb;
     // the bins from its own stimulus.
     localparam int LIMIT_SPACING = 7;
 
-    static task automatic bin_pattern(int chain, logic [7:0] bin_mask);
+    static task automatic bin_pattern(int chain, logic [7:0] bin_mask, bit uneven = 1'b0);
       int rows [$];
       int positions [$];
       int owners [$];
@@ -2128,7 +2128,8 @@ module iqc_tb;
       owners.shuffle();
       foreach (positions[index]) begin
         do begin
-          level = 512 * owners[index] + 16 + int'($urandom % 480);
+          if (uneven) level = 512 * owners[index] + 16 + 96 * ((3 * owners[index]) % 5) + int'($urandom % 96);
+          else level = 512 * owners[index] + 16 + int'($urandom % 480);
           phase = ($urandom % 65536) * 6.283185307179586 / 65536.0;
           sample = polar_sample(level, phase);
         end while (bin_of(sext16(sample[15:0]), sext16(sample[31:16])) != owners[index]);
@@ -2138,7 +2139,7 @@ module iqc_tb;
     endtask
 
     // The model of the pattern's bins, each reference with its feedback under a bank.
-    static function automatic iqc_fit_model pattern_fit(int chain, bank_t bank);
+    static function automatic iqc_fit_model pattern_fit(int chain, bank_t bank, int mu_shift = 0);
       iqc_fit_model model;
       int level;
       int yi;
@@ -2156,7 +2157,7 @@ module iqc_tb;
       model.min_pairs = int'(axi_register[REG_EST_CFG][5:0]);
       model.min_weight = int'(axi_register[REG_EST_CFG][31:16]);
       model.cond_frac = int'(axi_register[REG_EST_COND][15:0]);
-      model.mu_shift = 0;
+      model.mu_shift = mu_shift;
       model.active = bank;
       model.run();
       return model;
@@ -2352,6 +2353,155 @@ module iqc_tb;
       limit_update("c'_2 one below the range", below_limit_image, below_limit, EST_SATURATED);
       limit_update("c'_2 at the bottom of the range", at_limit_image, at_limit, EST_UPDATED);
       if (sext18(bank_model[0].shadow.re[2]) != -131072) fail($sformatf("c'_2 = %0d, expected -131072", sext18(bank_model[0].shadow.re[2])));
+    endtask
+
+    // TEST: ESTIMATOR UPDATES BIT FOR BIT
+    // More updates on the limits pattern, each compared in full with the
+    // model: code, BIN_COUNT, MEASURED_BINS and every shadow value.
+
+    // Puts every reference of bin b on one phase, so that the bin fails the
+    // condition test.
+    static function automatic void one_phase_bin(int chain, int b, real phase);
+      int level;
+      logic [32:0] sample;
+      for (int position = 0; position < 256; position++) begin
+        sample = pattern[chain][position];
+        if (!sample[32] || bin_of(sext16(sample[15:0]), sext16(sample[31:16])) != b) continue;
+        do begin
+          level = 512 * b + 16 + int'($urandom % 480);
+          sample = polar_sample(level, phase);
+        end while (bin_of(sext16(sample[15:0]), sext16(sample[31:16])) != b);
+        pattern[chain][position] = sample;
+      end
+    endfunction
+
+    static function automatic void compare_counts(string what, iqc_fit_model model, int counts [8]);
+      for (int b = 0; b < 8; b++) begin
+        if (counts[b] != model.pairs[b].size()) fail($sformatf("%s: bin %0d holds %0d pairs, the pattern %0d", what, b, counts[b], model.pairs[b].size()));
+      end
+    endfunction
+
+    static function automatic void compare_fit(string what, iqc_fit_model model, logic [7:0] measured, bank_t bank);
+      if (measured !== model.measured) fail($sformatf("%s: MEASURED_BINS 0x%02h, the pattern gives 0x%02h", what, measured, model.measured));
+      for (int k = 0; k <= order; k++) begin
+        if (bank.re[k] !== model.shadow.re[k] || bank.im[k] !== model.shadow.im[k]) begin
+          fail($sformatf("%s: shadow c%0d = (%0d, %0d), the pattern gives (%0d, %0d)", what, k,
+                         sext18(bank.re[k]), sext18(bank.im[k]), sext18(model.shadow.re[k]), sext18(model.shadow.im[k])));
+        end
+      end
+    endfunction
+
+    // Normalizing shifts sR of the measured bins, for the log.
+    static function automatic string shift_list(iqc_fit_model model);
+      string text;
+      text = "";
+      for (int b = 0; b < 8; b++) begin
+        if (model.measured[b]) text = {text, $sformatf(" %0d", bit_length(model.total_power[b]) - 23)};
+        else text = {text, " -"};
+      end
+      return text;
+    endfunction
+
+    // With SRC 0 the estimator's writes are dropped, so a fit that the model
+    // loads ends with code 6 and leaves the shadow bank as it was.
+    static task automatic exact_update(string what, int chain, int mu_shift, output iqc_fit_model model,
+                                       input bit source = 1'b1);
+      bank_t shadow_before;
+      int expected;
+      int code;
+      logic [31:0] status;
+      int counts [8];
+      model = pattern_fit(chain, bank_model[chain].active, mu_shift);
+      expected = model.code;
+      if (!source && expected == EST_UPDATED) expected = EST_REFUSED;
+      if (!source) set_source(chain, 1'b0);
+      shadow_before = bank_model[chain].shadow;
+      run_update(chain, mu_shift, code, status);
+      expect_code(what, code, expected);
+      read_counts(chain, counts);
+      compare_counts(what, model, counts);
+      if (code == EST_UPDATED) compare_fit(what, model, status[15:8], bank_model[chain].shadow);
+      else if (status[15:8] !== model.measured) fail($sformatf("%s: MEASURED_BINS 0x%02h, the pattern gives 0x%02h", what, status[15:8], model.measured));
+      if (!source) begin
+        if (bank_model[chain].shadow !== shadow_before) fail($sformatf("%s: the shadow bank changed with SRC 0", what));
+        irq_must |= chain_events(chain, 6'b001000);
+        set_source(chain, 1'b1);
+      end
+      note($sformatf("%s: code %0d, MEASURED_BINS 0x%02h, sR%s", what, code, status[15:8], shift_list(model)));
+    endtask
+
+    static task automatic test_est_exact();
+      iqc_fit_model model;
+      iqc_fit_model second;
+      int code;
+      logic [31:0] status;
+      int counts [8];
+      for (int chain = 0; chain < 2; chain++) begin
+        observe_chain(chain, 100);
+        capture_config(chain, 4096, LIMIT_SPACING, 32'd1);
+        set_source(chain, 1'b1);
+      end
+      estimator_config(8, 1, 'h80);
+
+      // all eight bins, levels in a different window of each bin
+      image_re[0] = '{0.060, -0.045, 0.030};
+      image_im[0] = '{-0.035, 0.050, -0.020};
+      gain_re[0] = 0.45;
+      gain_im[0] = 0.30;
+      bin_pattern(0, 8'hFF, 1'b1);
+      exact_update("chain 0, eight bins, mu 1", 0, 0, model);
+      if (model.measured != 8'hFF) fail("chain 0: the pattern does not measure every bin");
+      image_re[1] = '{-0.080, 0.070, -0.040};
+      image_im[1] = '{0.025, -0.030, 0.045};
+      gain_re[1] = 0.62;
+      gain_im[1] = -0.41;
+      bin_pattern(1, 8'hFF, 1'b1);
+      exact_update("chain 1, eight bins, mu 1/2", 1, 1, model);
+      exact_update("chain 1, second step, mu 1/4", 1, 2, model);
+
+      // empty bins at a large MIN_WEIGHT and at none
+      bin_pattern(0, 8'b1010_1101, 1'b1);
+      estimator_config(8, 1, 'h4000);
+      exact_update("chain 0, five bins, MIN_WEIGHT 0x4000", 0, 1, model);
+      estimator_config(8, 1, 0);
+      exact_update("chain 0, five bins, MIN_WEIGHT 0", 0, 3, model);
+
+      // four low bins alone, the worst conditioned fit
+      bin_pattern(0, 8'h0F);
+      estimator_config(8, 1, 'h10);
+      exact_update("chain 0, bins 0 to 3, MIN_WEIGHT 0x10", 0, 0, model);
+
+      // a bin of one phase is excluded by the condition test
+      estimator_config(8, 1, 'h80);
+      bin_pattern(1, 8'hFF);
+      one_phase_bin(1, 5, 0.7);
+      exact_update("chain 1, bin 5 of one phase", 1, 2, model);
+      if (model.measured != 8'hDF) fail($sformatf("chain 1: the pattern measures 0x%02h, not every bin but 5", model.measured));
+
+      // software source: the fit runs and its writes are dropped
+      exact_update("chain 1, SRC 0", 1, 0, model, 1'b0);
+
+      // AUTO: two updates in a row. The first one's BIN_COUNT is not read,
+      // because the next collection clears it at once.
+      bin_pattern(0, 8'hFF);
+      model = pattern_fit(0, bank_model[0].active, 1);
+      if (model.code != EST_UPDATED) fail($sformatf("AUTO: the model gives code %0d for the first update", model.code));
+      start_update(0, 1, 1'b1);
+      auto_update(0, est_updates + 1);
+      compare_fit("AUTO, first update", model, measured_last, bank_model[0].active);
+      second = pattern_fit(0, bank_model[0].active, 1);
+      reg_write(REG_EST_CTRL, 32'h0000_0010);
+      auto_update(0, est_updates + 1);
+      wait_update(code, status);
+      measured_last = status[15:8];
+      expect_code("AUTO, second update", code, second.code);
+      read_counts(0, counts);
+      compare_counts("AUTO, second update", second, counts);
+      compare_fit("AUTO, second update", second, status[15:8], bank_model[0].active);
+      release_auto(0);
+      check_swap_index(0);
+      note($sformatf("AUTO: two updates, MEASURED_BINS 0x%02h and 0x%02h", model.measured, second.measured));
+      check_events("bit-for-bit updates");
     endtask
 
     // TEST: ESTIMATOR CONTROL
@@ -4626,6 +4776,7 @@ module iqc_tb;
         "sources": steps::test_sources();
         "est_errors": steps::test_est_errors();
         "est_limits": steps::test_est_limits();
+        "est_exact": steps::test_est_exact();
         "axi": steps::test_axi();
         "capture": steps::test_capture();
         "lag": steps::test_lag();
