@@ -255,9 +255,24 @@ passed within the locked outline.
        stimulus fixes the pairs. In the est_limits pattern every chosen bin
        holds exactly 32 references in a period of 256 samples, and a
        PAIR_SPACING of 7 takes every position once, so each bin ends with
-       exactly its pattern pairs whatever the feedback timing. There the
-       code, BIN_COUNT and MEASURED_BINS of six updates a run are compared,
-       and every shadow value of the three that end with code 1. All other
+       exactly its pattern pairs whatever the feedback timing. In
+       est_limits the code, BIN_COUNT and MEASURED_BINS of six updates a
+       run are compared, and every shadow value of the three that end with
+       code 1. est_exact compares the same values in ten more updates on
+       that pattern: eight bins on both chains, with the levels of each bin
+       in a window of its own so that sR runs from 0 or 1 to 12, MU_SHIFT 0 to
+       3, empty bins at MIN_WEIGHT 0x4000, 0 and 0x10, a bin of one phase
+       excluded by the condition test, an update with SRC 0 that ends with
+       code 6 and leaves the shadow bank unchanged, and two AUTO updates in
+       a row. The first AUTO update's BIN_COUNT is not compared, because
+       the next collection clears the counts at once. In a scratch copy of
+       the RTL with the measured weights truncated one bit coarser,
+       est_exact failed at its first update ("shadow c0 = (-7649, 4395),
+       the pattern gives (-7650, 4395)"), and est_limits failed as well.
+       With the elimination shift sT one bit coarser instead, both tests
+       passed at seeds 1 to 3, even on a fit of exactly K bins with the
+       others at MIN_WEIGHT 0x10. The lost bit stays below the coefficient
+       grid in these fits, so that fault is not caught. All other
        updates keep the outcome checks they had before: the code and its
        events, UPDATES, the active and shadow banks against the code, and
        convergence to an image below -45 dBc in the workload and swap
@@ -276,9 +291,12 @@ passed within the locked outline.
        starts at 1 fails at the first update of every run.
      - ``test=est_limits`` (in the run ``test=est_errors+est_limits``): K
        and K - 1 measured bins, bin weights of 1 and 0, c'_2 at -2^17 and
-       one below, each compared with the model bit for bit. The other
-       estimator runs check outcomes only, so a fault in the fit that
-       keeps the outcome within range is caught only on these patterns.
+       one below. ``test=est_exact`` (in the run
+       ``test=sources+est_exact``): the ten updates above. Each update is
+       compared with the model bit for bit, and est_exact passes at seeds
+       1 to 4. The other estimator runs check outcomes only, so a fault in
+       the fit that keeps the outcome within range is caught only on these
+       patterns, and the sT fault above is caught by neither.
    * - V3
      - medium
      - The feedback reset sweep ran with no word in flight, no core reset

@@ -38,9 +38,9 @@ Open, and not signed off by any check:
   magnitude-based lag search picks a wrong lag inside the window in 3 of 18
   captures of a slow sawtooth envelope. It is a listed miss, kept out of the
   sign-off's runs, and curing it needs another lag metric.
-- Only the est_limits updates are compared bit for bit with the model of the
-  fit; the other updates are checked by outcome, because pair choice is not
-  visible at the ports.
+- Only the est_limits and est_exact updates are compared bit for bit with
+  the model of the fit; the other updates are checked by outcome, because
+  pair choice is not visible at the ports.
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates. No chip top has read the views yet.
 - The logic is 71,705 cells against the plan's 50,000.
