@@ -119,6 +119,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,151
      - `010-release.rst`_
+   * - 011
+     - 4a806b3
+     - bench checks only, after release 1.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `011-bench-after-release.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -130,3 +140,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _008-reclosure.rst: 008-reclosure.rst
 .. _009-mutant-survivors.rst: 009-mutant-survivors.rst
 .. _010-release.rst: 010-release.rst
+.. _011-bench-after-release.rst: 011-bench-after-release.rst
