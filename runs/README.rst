@@ -159,6 +159,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 3,790
      - \-
      - `014-lag-eco-attempt.rst`_
+   * - 015
+     - ddafade
+     - ECO sign-off, bench, coverage and mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `015-eco-mutant-survivors.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -173,3 +183,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _012-lag-metric.rst: 012-lag-metric.rst
 .. _013-rebuild-after-hooks.rst: 013-rebuild-after-hooks.rst
 .. _014-lag-eco-attempt.rst: 014-lag-eco-attempt.rst
+.. _015-eco-mutant-survivors.rst: 015-eco-mutant-survivors.rst
