@@ -22,10 +22,10 @@ Mutants reached 96.7 % of all and 90 % of the control draw, as in 1.0. The
 survivors of this draw are 4 (``capture_issued`` stuck at 1, argued in run
 007), 95 (``u_est.u_solve.pivot[0]`` stuck at 1 on the code-2 path) and 105
 (``u_div.start`` inverted as the condition of the divisor load). 95 and 105
-are new to this draw and have no test or argument yet; they are listed here
-as open. ``make eco-synth`` proved the patched RTL's synthesized netlist
-(74,618 cells, 14,876 registers) equal to the patched RTL with ``golden_x:
-free``: EQUIVALENT, exit 0.
+are new to this draw, and run 015 argues that neither changes an output (105
+is the mutation argued as 103 in run 007). ``make eco-synth`` proved the
+patched RTL's synthesized netlist (74,618 cells, 14,876 registers) equal to
+the patched RTL with ``golden_x: free``: EQUIVALENT, exit 0.
 
 Changed logic
 -------------
