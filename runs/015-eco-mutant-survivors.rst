@@ -127,8 +127,12 @@ and run times, 53,463 lines of the solver's outputs at seed 1 alone.
    * - busy divider cycles while the solver is not waiting for it
      - 0
 
-Both monitors were seen to fire when inverted. No run left a division running
-after a code-5 end with AUTO set, so that case rests on the argument alone.
+Both monitors were seen to fire when inverted. No bench run leaves a division
+running after a code-5 end with AUTO set. A scratch copy of ``test=control``
+whose core reset in AUTO starts two axi_clk cycles into a division, instead
+of in the collection, does: the divider ran on for 10 cycles with the solver
+idle, and the run passed on the design and on mutant 105 at seeds 1 to 4 with
+the same logs. The bench itself keeps the reset in the collection.
 
 Other findings
 --------------
