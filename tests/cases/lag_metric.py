@@ -199,6 +199,31 @@ def windows(kind, seeds, per_chain, stride=16, count=32, pairs=False, **options)
         yield true_lag, window
 
 
+# The random levels of 10 to 1500 in random phases of test=est_errors, with a constant real
+# image h and gain 1, so that the image can match or exceed the direct term.
+def disk_windows(image, trials, seed=1):
+    draw = random.Random(seed)
+    for _ in range(trials):
+        x = [polar_sample(draw.randrange(10, 1501), draw.randrange(65536) * 2 * math.pi / 65536)
+             for _ in range(16 * 32 + 16)]
+        true_lag = draw.randrange(-3, 4)
+        window = []
+        for m in range(8, 8 + 16 * 32, 16):
+            z = observe(x[m], ([image, 0.0, 0.0], [0.0, 0.0, 0.0]), (1.0, 0.0))
+            references = [x[m + true_lag + 4 - k] for k in range(9)]
+            window.append({'z': z, 'az': magnitude(z), 'x': references,
+                           'ax': [magnitude(r) for r in references]})
+        yield true_lag, window
+
+
+def image_ratio_rows(trials):
+    print(f'{"image h, gain 1":16s} {"1.0: C^2/E":>12s} {"1.1: |C|^2/E":>13s}')
+    for image in (0.0, 0.1, 0.25, 0.5, 0.75, 1.0, 1.25, 1.5, 2.0):
+        chosen = list(disk_windows(image, trials))
+        counts = [misses(metric, chosen) for metric in (metric_1_0, metric_complex(6, 8, rounded=True))]
+        print(f'{image:<16.2f} ' + ' '.join(f'{f"{c}/{len(chosen)}":>12s}' for c in counts), flush=True)
+
+
 def misses(metric, sets):
     return sum(metric(window) != true_lag for true_lag, window in sets)
 
@@ -208,7 +233,12 @@ def main():
     parser.add_argument('--seeds', type=int, default=80)
     parser.add_argument('--per-chain', type=int, default=8)
     parser.add_argument('--workload-seeds', type=int, default=20)
+    parser.add_argument('--image-ratio', type=int, metavar='TRIALS',
+                        help='misses against a strong constant image on the levels of test=est_errors')
     args = parser.parse_args()
+    if args.image_ratio:
+        image_ratio_rows(args.image_ratio)
+        return
     gains = (1.0, 0.5, 0.25)
     cache = {}
 
