@@ -169,6 +169,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `015-eco-mutant-survivors.rst`_
+   * - 018
+     - 53c233e
+     - bench, test=est_errors only, seeds 1 to 100 on the sources of 1.0 and 1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `018-est-errors-seeds.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -184,3 +194,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _013-rebuild-after-hooks.rst: 013-rebuild-after-hooks.rst
 .. _014-lag-eco-attempt.rst: 014-lag-eco-attempt.rst
 .. _015-eco-mutant-survivors.rst: 015-eco-mutant-survivors.rst
+.. _018-est-errors-seeds.rst: 018-est-errors-seeds.rst
