@@ -151,7 +151,7 @@ not check the true lag of each seed, so the cause is not known. Release
 1.0's sources pass at those seeds. At seed 100 both fail the constant image
 of 1/8 (c0 of chain 1 at -15,982 in the patch and -15,986 in 1.0, against
 -16,384). The sign-off's bench runs seed 1 only, where both pass. Neither miss
-was worked on here.
+was worked on here. Run 018 traces both to the bench's stimulus.
 
 Not run here: the bench on the netlists, equivalence and the rest of the
 sign-off, and the ECO's layout, which stays as in run 014.
