@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
+
+# Density to which the new cells are spread among the locked ones (the core is at 60 % with
+# them, macros included)
+set eco_place_density 0.70
 load_scenes start
 load_modes
 set reports $build_dir/reports
@@ -13,6 +17,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set touched [dict create]
+
+# The database holds a bracket inside a name with a backslash before it, as the netlist reader
+# stored 1.0's names. A new cell or net is named the same way, or the timer's reading of the
+# parasitics would not find it.
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {"[" "\\[" "]" "\\]"} $name]
+}
+
+# Register clock and scan-enable pins on every net before the patch, the leaves' capacity for
+# the added flops
+proc register_sinks {net pin} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin
+        && [regexp {^(DFF|SDF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set leaf_sinks [dict create CLK {} SE {}]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin {CLK SE} {
+    set sinks [register_sinks $net $pin]
+    if {$sinks > 0} {
+      dict set leaf_sinks $pin [$net getName] $sinks
+    }
+  }
+}
 
 remove_fillers
 global_route -start_incremental
@@ -36,9 +75,9 @@ proc eco_net {reference} {
   lassign $reference kind name pin
   switch $kind {
     net {
-      set net [$block findNet $name]
+      set net [$block findNet [db_name $name]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [db_name $name]]
       }
     }
     pin {
@@ -64,7 +103,7 @@ proc eco_net {reference} {
 
 proc eco_cell {name master connections} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
   foreach {pin reference} $connections {
     [$inst findITerm $pin] connect [eco_net $reference]
   }
@@ -165,7 +204,7 @@ proc eco_register {name master candidates} {
       error "chain record: [lindex $next 1] does not follow $candidate in the layout"
     }
     set link [$successor getNet]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
     dict set ::added_cells $name $inst
     [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
     [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
@@ -223,6 +262,9 @@ proc eco_remove_register {name} {
   dict set ::touched [$data getName] 1
   set output [[$inst findITerm QN] getNet]
   lappend ::removed_outputs [$output getName]
+  foreach pin {CLK SE} {
+    dict set ::touched [[[$inst findITerm $pin] getNet] getName] 1
+  }
   dict set ::touched [$output getName] 1
   odb::dbInst_destroy $inst
   lset ::chains $index 1 [lreplace $items $position $position]
@@ -354,6 +396,139 @@ foreach round {1 2 3 4 5 6} {
   }
 }
 
+# SPREADING
+# The centroids pack the new logic into the nearest gaps, which the router could not wire (run
+# 014). The new cells alone are placed globally from there, with every cell that was there
+# before locked in place, to a density that the free room around the changed units allows.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density $eco_place_density
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK AND SCAN-ENABLE LEAVES
+# An added flop took the clock and scan-enable nets of its neighbour in the scan chain, which
+# hangs a whole new register on one leaf. Each added flop now goes to the nearest leaf buffer
+# under the same gate or port that still has fewer sinks than in release 1.0, within the reach
+# of a leaf's own cluster, so that the leaves of removed flops take the new ones nearby. Past
+# that reach it goes to the nearest leaf with fewer sinks than the largest leaf of 1.0's tree.
+# Leaves that drive a macro are left alone.
+set leaf_reach [expr {10 * [$block getDbUnitsPerMicron]}]
+
+proc buffer_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc rehang {pin} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set count [dict create]
+  dict for {name sinks} [dict get $::leaf_sinks $pin] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {!$macro} {
+      dict set leaves $name [list [buffer_root $net] [[$driver getInst] getLocation] $sinks]
+      dict set count $name [register_sinks $net $pin]
+    }
+  }
+  set largest [tcl::mathfunc::max {*}[lmap entry [dict values $leaves] {lindex $entry 2}]]
+
+  set moved 0
+  set kept 0
+  dict for {name inst} $::added_cells {
+    set iterm [$inst findITerm $pin]
+    set root [buffer_root [$iterm getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach limit {own largest} {
+      dict for {leaf entry} $leaves {
+        lassign $entry leaf_root location capacity
+        if {$leaf_root ne $root} {
+          continue
+        }
+        lassign $location leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$limit eq "own" && $distance > $::leaf_reach} {
+          continue
+        }
+        if {$limit eq "largest"} {
+          set capacity $largest
+        }
+        if {[dict get $count $leaf] < $capacity && $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      incr kept
+      continue
+    }
+    set old [$iterm getNet]
+    if {[dict exists $count [$old getName]]} {
+      dict incr count [$old getName] -1
+    }
+    dict incr count $best
+    if {[$old getName] ne $best} {
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      dict set ::touched [$old getName] 1
+      dict set ::touched $best 1
+      incr moved
+    }
+  }
+  puts "eco: $moved added flops moved to the nearest $pin leaf with room, $kept kept on their neighbour's"
+
+  # A leaf buffer whose flops were all removed drives nothing now and goes.
+  set idle 0
+  dict for {name entry} $leaves {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      dict set ::touched [[[$driver findITerm A] getNet] getName] 1
+      dict unset ::touched $name
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr idle
+    }
+  }
+  puts "eco: removed $idle $pin leaf buffers left without sinks"
+}
+rehang CLK
+rehang SE
+
 # LEGALIZING AND ROUTING
 # Cells that were there before, at the same place and size, stay locked while the new, resized
 # and moved ones are legalized. Every net with a pin on one of those, or named in touched, is
@@ -440,7 +615,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Case analysis holds scan_en in both modes, so the timer gives its nets no slew, and repair
+# would leave the scan-enable leaves that the added flops joined as they are. It is lifted
+# for the repair.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 route_changes $before eco_setup
 save_stage routed
