@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$
 # The rules below belong to the outer make alone.
 ifndef ECO_INNER
 
-.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-update-views eco-checks
+.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-update-views eco-checks eco-picture
 
 # PATCHED SOURCES
 eco-sources: $(ECO_SRC)/applied
@@ -103,6 +103,11 @@ eco-views: eco-final
 eco-update-views: eco-final
 	mkdir -p views/iqc_lag_eco
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/iqc_lag_eco/
+
+# A picture of the ECO's cells against release 1.0's, for its review
+eco-picture: eco-final flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def \
+	  --lef $(ECO_LEFS) --out doc/eco_layout.png --title "iqc_lag_eco at $(shell git log -1 --format=%h)"
 
 # OWN CHECKS ON THE ECO'S DATABASE
 eco-checks: eco-final
