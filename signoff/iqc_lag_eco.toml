@@ -15,29 +15,38 @@ def = "build/eco/pnr/final.def"
 gds = "build/eco/pnr/final.gds"
 
 # FROZEN
+# The clock tree keeps every buffer, place and net of 1.0 but for the sinks of the lag searches'
+# registers, which the change adds and removes, and five leaf buffers whose flops were all
+# removed and that no added flop lay near (build/eco/pnr/routed.log).
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO of the lag search on release 1.0's routed database: ports, pin shapes and order, the outline and the clock tree stay as released"
+except = ["u_chain0.u_pair.u_lag.*", "u_chain1.u_pair.u_lag.*", "clkbuf_leaf_216_core_clk", "clkbuf_leaf_217_core_clk", "clkbuf_leaf_262_core_clk", "clkbuf_leaf_312_core_clk", "clkbuf_leaf_313_core_clk"]
+reason = "a functional ECO of the lag search on release 1.0's routed database: ports, pin shapes and order, the outline and the clock tree stay as released. The lag searches' registers added (692) and removed (710) are the clock tree's only new and lost sinks, and the five leaf buffers that drove only removed registers go with them"
 
 # ECO SIZE
-# Bounds from the cones of the changed inputs (build/eco/pnr/eco_cones.txt), with room for the
-# hold cells that repair adds on the rerouted nets.
+# The patch (build/eco/pnr/eco_cones.txt) adds 15,322 cells and removes 8,505 cells of dead
+# logic and 710 flops. The bounds leave 5 % of the added cells for the slew, setup and hold
+# repair that follows on the changed nets, and 5 % of the removed ones for the leaf buffers and
+# repair cells that go with them. Repair resizes a few dozen cells on the changed nets. Every
+# net with a changed pin is routed again (21,582 in the patch and some 200 in each repair), and
+# the router also moves the wires of neighbouring nets where it needs their tracks, which
+# counts as rerouted too: run 016 measured 32,037 in all, and the bound leaves 6 % above that.
 [[goal]]
 figure = "cells_added"
-max = 6000
+max = 16100
 
 [[goal]]
 figure = "cells_removed"
-max = 6000
+max = 9700
 
 [[goal]]
 figure = "cells_resized"
-max = 500
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 15000
+max = 34000
 
 # MODES
 [[mode]]
