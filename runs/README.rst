@@ -169,6 +169,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `015-eco-mutant-survivors.rst`_
+   * - 016
+     - c2f64a7
+     - lag-search ECO routed, whole sign-off of iqc_lag_eco (SIGNOFF PASS) and own checks, working build
+     - +14.8
+     - 0
+     - +10.1
+     - 2 tracks
+     - 0
+     - 12,787
+     - `016-lag-eco-layout.rst`_
    * - 018
      - 53c233e
      - bench, test=est_errors only, seeds 1 to 100 on the sources of 1.0 and 1.1
@@ -194,4 +204,5 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _013-rebuild-after-hooks.rst: 013-rebuild-after-hooks.rst
 .. _014-lag-eco-attempt.rst: 014-lag-eco-attempt.rst
 .. _015-eco-mutant-survivors.rst: 015-eco-mutant-survivors.rst
+.. _016-lag-eco-layout.rst: 016-lag-eco-layout.rst
 .. _018-est-errors-seeds.rst: 018-est-errors-seeds.rst
