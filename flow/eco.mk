@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$
 # The rules below belong to the outer make alone.
 ifndef ECO_INNER
 
-.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-update-views eco-checks eco-picture
+.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-update-views eco-checks eco-picture eco-tables
 
 # PATCHED SOURCES
 eco-sources: $(ECO_SRC)/applied
@@ -108,6 +108,13 @@ eco-update-views: eco-final
 eco-picture: eco-final flow/eco_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def \
 	  --lef $(ECO_LEFS) --out doc/eco_layout.png --title "iqc_lag_eco at $(shell git log -1 --format=%h)"
+
+# The integration tables of the ECO's database, beside 1.0's. The power table reads the
+# sign-off report of iqc_lag_eco, so a whole sign-off of it comes first.
+ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff/iqc_lag_eco
+eco-tables: eco-final
+	$(ECO_MAKE) integration-tables macro-clock-table GENERATED_DOCS=doc/generated/iqc_lag_eco \
+	  PIN_MAP_LEF=$(ECO_DIR)/views/$(DESIGN_TOP).lef SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
 
 # OWN CHECKS ON THE ECO'S DATABASE
 eco-checks: eco-final

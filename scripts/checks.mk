@@ -131,7 +131,7 @@ scan-chains:
 	$(TABLES) scan_chains $(CHECK_REPORTS) $(CHAIN_RECORD)
 
 power-table:
-	$(TABLES) power $(CHECK_REPORTS) $(SIGNOFF_REPORT)
+	$(TABLES) power $(CHECK_REPORTS) $(SIGNOFF_REPORT) $(PNR_DIR)/final.def
 
 integration-tables:
 	rm -f $(addprefix $(CHECK_REPORTS)/,$(addsuffix .rst,$(INTEGRATION_TABLES)))

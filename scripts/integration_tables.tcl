@@ -338,7 +338,9 @@ switch $table {
     set current_ma [expr {$power_mw / $supply}]
     set workload [item $report power total]
 
-    set def_hash [string range [dict get $report inputs build/pnr/final.def] 0 11]
+    # The report names the final DEF by its path, beside a frozen start DEF if there is one.
+    set layout [expr {[llength $runs] > 1 ? [lindex $runs 1] : "build/pnr/final.def"}]
+    set def_hash [string range [dict get $report inputs $layout] 0 11]
     set out [open_table $reports/power.rst power-table "sign-off's report.json of final.def (SHA-256 $def_hash), verdict [dict get $report verdict]"]
     puts $out "Power is that of the workload run on the routed netlist with extracted parasitics ($workload)."
     puts $out "Each rail carries the whole supply current, [format %.1f $current_ma] mA at [format %.2f $supply] V. The static drop is"
