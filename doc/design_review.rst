@@ -442,9 +442,10 @@ named here are recorded in runs/.
        (``test=lag+lag_ramp+lag_image``, four sawtooth seeds) and passes.
        The release notes and README say that 1.0's sign-off did not run it
        and that its miss stands in 1.0.
-     - Run 012 (0 of 72 captures missed; seeds 5 to 40 also pass) and
-       run 014 (the ECO's lock, design, bench, coverage and mutant checks
-       pass)
+     - Run 012 (0 of 72 captures missed; seeds 5 to 40 also pass), run 014
+       (the ECO's lock, design, bench, coverage and mutant checks pass) and
+       runs 016 and 017 (the bench and gate-level runs of the whole sign-off
+       of ``iqc_lag_eco`` pass, ``test=lag_image`` among them)
    * - H2
      - medium
      - The per-port margins handed to the top kept the timer's credit for
@@ -454,8 +455,8 @@ named here are recorded in runs/.
      - The port-margin check times every bit with and without the credit.
        The tables give the margin without it and the credit in a column of
        its own, and the check fails on a negative margin without the credit.
-       No port bit is negative in either mode at SS or FF, so the ECO
-       repairs no port. The smallest is ``dac1_i[10]`` hold at FF, 10.4 ps
+       No port bit is negative in either mode at SS or FF, on 1.0's
+       database or on the ECO's (run 016), so the ECO repairs no port. The smallest is ``dac1_i[10]`` hold at FF, 10.4 ps
        with the credit, 8.6 ps of credit and 1.8 ps without it.
      - ``make port-margins`` on 1.0's database, ``func`` and ``shift`` at SS
        and FF. With the DAC hold raised to 40 ps in a scratch copy of the
@@ -486,7 +487,9 @@ named here are recorded in runs/.
        and the summary line as ``SYNTH_SUMMARY`` in ``tools/tools.mk``, in
        a commit of their own. The layout scripts call the procedures.
      - Run 013: 1.0 rebuilt from an empty layout folder gave the netlist,
-       SPEF and GDS SHA-256 of the release notes
+       SPEF and final DEF of the release notes. Run 017, from a clean
+       checkout: netlist, SPEF and GDS SHA-256 equal those of the release
+       notes
    * - H5
      - low
      - ``fb0_*`` enters on the south edge, and the specification did not
@@ -534,7 +537,8 @@ named here are recorded in runs/.
        the lock check had nothing to compare.
      - The release run of 1.1 runs where the locked copy resolves, and its
        record shows the lock line.
-     - Open: the release run of 1.1 has not been run yet.
+     - Run 017: ``lock`` passed for ``iqc`` and for ``iqc_lag_eco`` (2 of
+       2 items each)
    * - H9
      - low
      - The repository holds no tag ``v1.0``, though the README and release
@@ -552,4 +556,6 @@ named here are recorded in runs/.
        constraints, which decide its content. The whole sign-off runs on
        main after any landing that touches a view's inputs.
      - Run 013 (views equal to the committed ones but for the new header
-       line); open: the whole sign-off on this head has not been run yet.
+       line). Run 017, the whole sign-off from a clean checkout of main
+       after the ECO's landing: ``rebuilt`` passed on the eight views of
+       each configuration

@@ -16,6 +16,15 @@ read. Those in this version come from the final database of run 008 (commit
 was made again from that database after the port-margin script was changed
 to give each margin without the clock path credit (Margin per port).
 
+Release 1.1 keeps 1.0's outline, pins, port constraints and clock tree, so
+these notes hold for it as written. Its own tables, written by ``make
+eco-tables`` from the ECO's final database (run 016, commit c2f64a7), are in
+``doc/generated/iqc_lag_eco/``, and its views in ``views/iqc_lag_eco/``. The
+figures that differ are its port margins, hold buffers, scan chains and
+power. No port margin is negative without the credit in either mode, the
+hold buffers take 2.82 % of the standard-cell area, the chains hold 750 to
+1,140 flops, and the workload draws 72.0 mW at TT.
+
 What the top provides
 ---------------------
 

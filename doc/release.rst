@@ -16,13 +16,14 @@ Releases
      - SIGNOFF PASS, every own check passing. Its sign-off did not run
        ``test=lag_image``, whose miss stands in 1.0
    * - 1.1
-     - not released
-     - the functional ECO of the lag search is built (run 014) but its
-       layout does not yet route (run 014)
-     - open
+     - c2f64a7
+     - 017, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, both configurations
+     - SIGNOFF PASS for ``iqc`` and ``iqc_lag_eco``, lock passing, every own
+       check passing on both databases
 
-Release 1.1 (in work)
----------------------
+Release 1.1
+-----------
 
 Release 1.1 is 1.0 with one functional change, shipped as an ECO on 1.0's
 final database. The lag search of 1.0 compared feedback and reference
@@ -35,29 +36,125 @@ E_L. Windows, energy and interior rules, LAG_NONE and the decision time are
 The same patch bounds every read past the end of an array, so that the
 ECO's synthesized netlist is proved equal to its RTL with unknowns free.
 
-The change is ``eco/lag_rtl.patch`` and ``eco/lag_bench.patch``, which
-``make`` applies to copies in ``build/eco/src``. 1.0's RTL, bench,
-constraints and layout scripts stay as they were, and ``make`` still
-rebuilds 1.0's database (run 013). ``make eco-final`` synthesizes the
-patched RTL, lists the register inputs whose logic changed by a miter of the
-two netlists, copies their new fan-in into 1.0's final database with every
-other cell locked, routes the changed nets, repairs slew and setup, and runs
-1.0's hold repair, fill, GDS and views in ``build/eco``. Its configuration is
-``signoff/iqc_lag_eco.toml``, with the locked limits of ``iqc`` and a
-``[frozen]`` table that keeps ports, pins, pin order, outline and clock tree.
+What changed
+~~~~~~~~~~~~
 
-State at this commit:
+- RTL and bench: ``eco/lag_rtl.patch`` and ``eco/lag_bench.patch``, which
+  ``make`` applies to copies in ``build/eco/src``. 1.0's ``rtl/``, ``tb/``,
+  constraints and layout scripts are unchanged, and ``make`` still rebuilds
+  1.0's database to the hashes below. In the patched bench
+  ``test=lag_image`` runs in the lag run with four sawtooth seeds and passes
+  (0 of 72 captures missed), and every run of 1.0 passes.
+- Layout: ``make eco-final`` synthesizes the patched RTL, finds the register
+  inputs whose logic changed by a miter of the two netlists, copies their new
+  fan-in into 1.0's final database, places the new cells with every old cell
+  locked, hangs each added flop on a nearby clock and scan-enable leaf,
+  routes the changed nets, repairs slew and setup, and then runs 1.0's own
+  hold repair (data-path cells only), fill, GDS and views in ``build/eco``.
+  The ECO added 15,441 cells and removed 9,221, resized 30 and moved 5, and
+  32,037 nets carry new wires (run 016).
+- Configuration ``signoff/iqc_lag_eco.toml``, with the locked limits of
+  ``iqc`` unchanged. ``files.synth`` is 1.0's synthesized netlist with the
+  changed cones taken from the synthesis of the patched RTL.
 
-- With the patches, all twelve runs pass, ``test=lag_image`` among them
-  with four sawtooth seeds (0 of 72 captures missed), and the ECO's lock,
-  design, bench, coverage and mutant checks pass (run 014; mutants 96.7 %
-  and 90 %, as in 1.0). CI runs them.
-- The ECO's layout does not yet route: the patch adds 15,322 cells (692
-  flops) and removes 8,505 cells and 710 flops, and detailed routing of the
-  21,379 changed nets ends with 3,790 to 4,548 markers (run 014). Until it
-  routes there is no ECO database, so sign-off of ``iqc_lag_eco`` beyond its
-  bench checks, its views and their hashes, and the release run are open.
-  ``signoff/pending`` lists the miss.
+Frozen
+~~~~~~
+
+``[frozen]`` compares the ECO's final layout with 1.0's final DEF and keeps
+ports, pin shapes, pin order, the outline and the clock tree. The clock
+tree's only changes are the sinks of the 692 added and 710 removed registers
+of the two lag searches, and the five leaf buffers whose flops were all
+removed (``clkbuf_leaf_216``, ``217``, ``262``, ``312`` and ``313`` of
+core_clk). ``except`` lists them with the reason. No tree buffer moved or
+changed size.
+
+Views and hashes
+~~~~~~~~~~~~~~~~
+
+The LEF abstract, the timing models (func at SS, TT and FF, shift at SS and
+FF) and the SDC per mode are committed in ``views/iqc_lag_eco/``, and the
+sign-off compares each with a fresh build. The routed netlist, the GDS and
+the SPEF are built by ``make eco-final``, and the release run built them
+again with the same SHA-256 (run 017):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``build/eco/views/iqc.v``
+     - ``ccb76fa6f96c16658d09e7ce1f8bf6eca2dccc0b4d19913dd0e5f11333122c2a``
+   * - ``build/eco/pnr/final.gds``
+     - ``4062b1c81cddbf38b22d7786fe613449c7a147ce6831068265ce07bdb4baefeb``
+   * - ``build/eco/views/iqc_SS.spef``, ``_TT``, ``_FF``
+     - ``f9ff81452ae403839b344d5e3f61413a517beda0c461937f3196657bf979812e``
+   * - ``build/eco/netlist/iqc.v`` (sign-off's ``files.synth``)
+     - ``2fce9971fac555cab9f74780a089c4972079aa4737d02ca2807b41a78dbb9bdc``
+
+Figures
+~~~~~~~
+
+From the ECO's sign-off and own checks (run 016 on the working build, and
+the release run 017 from a clean checkout of c2f64a7, which gave the same
+figures and the same hashes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup WNS at SS
+     - +70.2 ps
+     - +14.8 ps (chain 0's correlator)
+   * - Hold WNS, every corner and mode
+     - +11.0 ps
+     - +10.1 ps (FF)
+   * - Clock insertion and skew, core_clk at SS
+     - 245.0 ps, 28.4 ps
+     - 245.7 ps, 29.4 ps
+   * - Hold buffers
+     - 3.05 %
+     - 2.82 %
+   * - SLVT share
+     - 2.0 %
+     - 8.2 %
+   * - Power at TT, static drop
+     - 70.7 mW, 2.10 %
+     - 72.0 mW, 2.10 %
+   * - Standard cells in the layout
+     - 81,257
+     - 87,477
+   * - Mutants, all and control
+     - 96.7 %, 90 %
+     - 96.7 %, 95 %
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The correlation metric loses the true lag when the feedback is mostly
+  image. A study of the reference arithmetic gives 5, 40 and 417 missed
+  windows in 5,000 at an image of 1.25, 1.5 and 2 times the direct term,
+  and none up to 1 (run 018). ``test=est_errors`` drives an image of 1.5
+  in one of its unmeasurable cases and fails at seeds 10, 44 and 69 of 100
+  on 1.1, because a wrong lag then measures bins that the bench expects to
+  be excluded. The design meets the specification, which promises no lag at
+  such images; the bench's expectation and the specification's missing
+  bound are open. Sign-off runs seed 1, which passes.
+- ``test=est_errors`` also fails at seed 100 on 1.0 and 1.1: bin 7 gets
+  7 pairs, below the minimum of 8, and the fit with the excluded bin is
+  outside the bench's tolerance (run 018). A stimulus weakness.
+- Mutants 4 and 105 of the ECO's draw survive. Both are argued from the RTL
+  and shown by simulation to change no output (runs 007 and 015), not
+  proved.
+- The miter left 71 correlator register inputs unproved, and the ECO carries
+  them as changed. Their cones were synthesized and placed again, and the
+  worst setup path now runs there (+14.8 ps at SS).
+- The scan chains hold 750 to 1,140 flops, since each added flop is stitched
+  beside a register of its own unit.
+- 1.0's limits below stand, except the lag miss of ``test=lag_image``,
+  which 1.1 removes.
 
 Release 1.0
 -----------

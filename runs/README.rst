@@ -179,6 +179,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,787
      - `016-lag-eco-layout.rst`_
+   * - 017
+     - c2f64a7
+     - release run of 1.1 from a clean checkout: SIGNOFF PASS for iqc and iqc_lag_eco, own checks on both
+     - +14.8 (ECO), +70.2 (1.0)
+     - 0
+     - +10.1 (ECO), +11.0 (1.0)
+     - \-
+     - 0
+     - 12,787
+     - `017-release-1.1.rst`_
    * - 018
      - 53c233e
      - bench, test=est_errors only, seeds 1 to 100 on the sources of 1.0 and 1.1
@@ -205,4 +215,5 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _014-lag-eco-attempt.rst: 014-lag-eco-attempt.rst
 .. _015-eco-mutant-survivors.rst: 015-eco-mutant-survivors.rst
 .. _016-lag-eco-layout.rst: 016-lag-eco-layout.rst
+.. _017-release-1.1.rst: 017-release-1.1.rst
 .. _018-est-errors-seeds.rst: 018-est-errors-seeds.rst

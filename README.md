@@ -22,35 +22,41 @@ the centre. `make readme-picture` draws the routed layers in
 
 ## Status
 
-**Release 1.0 is signed off; release 1.1 is in work.** Release 1.0 is commit
-629bbf6: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it gave
-SIGNOFF PASS with every own check passing (run 010, outside the project
-folder, so the lock check had nothing to compare), with the figures of run 008
-(commit 2d6c841). Its sign-off did not run `test=lag_image`, which fails on
-1.0: with the image of an unconverged chain the magnitude-based lag search
-picks a wrong lag inside the window (6 of 18 captures at seed 1, run 012). That
-miss stands in 1.0. The releases are listed in `doc/release.rst`.
+**Releases 1.0 and 1.1 are signed off.** Release 1.1 is commit
+c2f64a7: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+it, in the project's folder, gave SIGNOFF PASS for `iqc` (1.0, unchanged) and
+for `iqc_lag_eco` (1.1), with the lock check passing and every own check
+passing on both databases (run 017). Release 1.0 is commit 629bbf6 (run 010).
+1.0's sign-off did not run `test=lag_image`, which fails on 1.0: with the
+image of an unconverged chain the magnitude-based lag search picks a wrong
+lag inside the window (6 of 18 captures at seed 1, run 012). That miss stands
+in 1.0. The releases are listed in `doc/release.rst`.
 
 Release 1.1 changes the lag search to a complex correlation, as a functional
 ECO on 1.0's final database (`eco/`, `make eco-final`, configuration
 `signoff/iqc_lag_eco.toml`). What is closed and what is open:
 
 - Closed: the patched RTL and bench pass all twelve runs, `test=lag_image`
-  among them with four seeds (0 of 72 captures missed), and the ECO's lock,
-  design, bench, coverage and mutant checks pass (run 014). The patched RTL's
-  netlist is proved equal to it with unknowns free. `make` still rebuilds
-  1.0's database exactly (run 013).
-- Open: the ECO's layout. The patch carries 15,322 new cells (692 flops)
-  into 1.0's database and removes 8,505 (710 flops); detailed routing of the
-  21,379 changed nets ends with 3,790 markers and does not converge (run
-  014). There is therefore no ECO database, GDS or views yet, and
-  `signoff/pending` lists the miss.
-- Open: the release run of 1.1, and with it SIGNOFF PASS for
-  `iqc_lag_eco`. `iqc` (1.0) is unchanged and keeps its sign-off of run 010.
+  among them with four seeds (0 of 72 captures missed, run 014). The patched
+  RTL's netlist is proved equal to it with unknowns free. `make` still
+  rebuilds 1.0's database exactly (run 013, and the rebuilt check of run 017).
+- Closed: the ECO's layout. The new cells are placed with every cell of 1.0
+  locked and routed clean; the ECO added 15,441 cells and removed 9,221, and
+  the ports, pins, outline and clock tree stay 1.0's but for the lag
+  registers' own sinks (run 016, commit c2f64a7). Its views are in
+  `views/iqc_lag_eco/`, with their hashes in the release notes.
+- Open: `test=est_errors` fails on 1.1 at seeds 10, 44 and 69 of 100, where
+  an image 1.5 times the direct term makes the lag search take a wrong lag,
+  and on 1.0 and 1.1 at seed 100, where too few pairs fill the top bin. Both
+  are weaknesses of the bench's stimulus and a gap in the specification,
+  which bounds no image; the design meets it (run 018). Sign-off runs seed 1.
+- Setup margin at SS fell from +70.2 ps in 1.0 to +14.8 ps in 1.1, on a
+  correlator path that the ECO carried as changed (run 016).
+- Mutants 4 and 105 survive and are argued, not proved (runs 007 and 015).
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates. No chip top has read the views yet.
-- The logic is 71,705 cells against the plan's 50,000 (the synthesized
-  netlist without its buffers and tie cells, 71,867 cells with them).
+- The logic is 71,705 cells in 1.0 and 78,053 in 1.1 against the plan's
+  50,000 (sign-off's `logic_cells`, without buffers and tie cells).
 
 The release review's findings H1 to H10 and their outcomes are in
 `doc/design_review.rst`; the full list of limits is in `doc/release.rst`.
@@ -77,6 +83,33 @@ The release review's findings H1 to H10 and their outcomes are in
 | Coverage, lines and branches | at least 90 % | 98.0 %, 98.0 % | sign-off coverage, run 008, 2d6c841 |
 | Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 90 % | sign-off mutants, run 010, 629bbf6 |
 | Logic cells | about 50,000 | 71,705 synthesized cells without buffers and ties (71,867 in all; 81,257 standard cells in the layout, with clock, hold and port buffers) | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`), run 008, 2d6c841 |
+
+Release 1.1 (`iqc_lag_eco`) against the same targets, where its figures
+differ from 1.0's, from its sign-off and own checks (run 016, commit c2f64a7,
+the working build; run 017 repeats them from a clean checkout):
+
+| Target | Limit | Result | Run, commit |
+| --- | --- | --- | --- |
+| Setup at SS | WNS at least 0 | +14.8 ps (chain 0's correlator) | sign-off slack, run 016, c2f64a7 |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | +10.1 ps (FF, func and shift) | sign-off slack, run 016, c2f64a7 |
+| Hold buffers | under 8 % of standard-cell area | 2.82 % (360.5 um2) | project's check, run 016, c2f64a7 |
+| Clock insertion, skew | at most 350 ps, 80 ps | 245.7 ps, 29.4 ps (core_clk at SS); scan_clk skew 32.6 ps | project's check, run 016, c2f64a7 |
+| SLVT share of cells | at most 28 % | 8.2 % | project's check, run 016, c2f64a7 |
+| Die area | 28,000 to 29,150 um2 | 28,614 um2, 1.0's outline | sign-off goals and frozen, run 016, c2f64a7 |
+| Static IR drop | at most 3 % | 2.10 % | sign-off ir, run 016, c2f64a7 |
+| Power, workload at TT | none | 72.0 mW | sign-off power, run 016, c2f64a7 |
+| ECO size | goals of the configuration | 15,441 cells added, 9,221 removed, 30 resized, 32,037 nets rerouted | sign-off goals, run 016, c2f64a7 |
+| Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 95 % | sign-off mutants, run 016, c2f64a7 |
+| Logic cells | about 50,000 | 78,053 | sign-off size, run 016, c2f64a7 |
+
+![Cells of the ECO against release 1.0, run 016](doc/eco_layout.png)
+
+*The ECO's final layout drawn by `make eco-picture` (run 016's database at
+commit c2f64a7, drawn at ce875c2): cells of release 1.0 left in place in grey,
+cells that the ECO added in red, and the places of removed cells in blue. The
+six SRAMs are black. The lag registers of chain 0 lie around (144, 107) um in the
+north-east and those of chain 1 around (44, 38) um in the south-west, over
+and beside the old ones.*
 
 The two figures for the modem top, from the final database of run 008
 (commit 2d6c841), in full in `doc/integration.rst`. The port margins are
@@ -121,7 +154,11 @@ hold-buffer area, SLVT share, port margins, outline, and the timing-model
 check) for release 1.0 (`signoff/iqc.toml`) and then for the lag-search ECO
 (`signoff/iqc_lag_eco.toml`, `make eco-checks` on its database).
 `make signoff SIGNOFF_ARGS=--release` applies the release bars, and
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every project check is seen
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. For the ECO, `make
+eco-final` builds its database, GDS and views in `build/eco`, `make
+eco-update-views` renews `views/iqc_lag_eco/`, `make eco-tables` writes its
+integration tables into `doc/generated/iqc_lag_eco/`, and `make eco-picture`
+draws `doc/eco_layout.png`. Every project check is seen
 to fail on a damaged input through the `[[fault]]` entries of
 `signoff/iqc.toml`, which the sign-off plants and runs.
 
@@ -152,5 +189,5 @@ lists with their versions; `tools/tools.mk` holds their commands.
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
 - `doc/integration.rst`: what the modem top provides and receives, with the
   port margins and hold-buffer figures
-- `doc/release.rst`: the releases, release 1.1 in work, release 1.0's contents and known limits
+- `doc/release.rst`: the releases, with the notes and known limits of 1.1 and 1.0
 - `runs/`: one record for each run that decided something
