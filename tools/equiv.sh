@@ -30,11 +30,11 @@ gatesyn ref --top "$DESIGN_TOP" "${libs[@]}" -G "POLY_ORDER=$POLY_ORDER" "${remo
 
 # Where the RTL leaves a value open (a read past the end of an array, say), any value of the
 # netlist may stand for it.
-# EQUIV_GOLDEN_X=free keeps every value of the reference, findings or not.
+# EQUIV_UNKNOWNS=free keeps every value of the reference, findings or not.
 golden_x=free
 if grep -Eq "^(x|undriven|full_case|parallel_case) " "$work/findings.txt"; then
     grep -E "^(x|undriven|full_case|parallel_case) " "$work/findings.txt"
-    if [ "${EQUIV_GOLDEN_X:-}" != free ]; then
+    if [ "${EQUIV_UNKNOWNS:-}" != free ]; then
         golden_x=dont_care
     fi
 fi
