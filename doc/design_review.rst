@@ -526,10 +526,10 @@ named here are recorded in runs/.
        file through copies padded with zeros, which removes the reads past
        the end. The findings still list "x Const", the x default that the
        reference gives a multiplexer of about 43 registers whose enable
-       never lets it through, so the ECO's proof sets unknowns free
-       explicitly (``EQUIV_GOLDEN_X=free``).
-     - ``make eco-synth``: the patched RTL's netlist is EQUIVALENT with
-       ``golden_x: free`` (run 014). Release 1.0's RTL gets no proof with
+       never lets it through, so the ECO's proof leaves the reference's
+       unknowns free explicitly (``EQUIV_UNKNOWNS=free``).
+     - ``make eco-synth``: the patched RTL's netlist is EQUIVALENT with the
+       reference's unknowns free (run 014). Release 1.0's RTL gets no proof with
        unknowns free (run 012).
    * - H8
      - low

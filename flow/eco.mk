@@ -13,18 +13,21 @@ ECO_SYNTH := $(ECO_DIR)/synth
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_LEFS := $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 
+# The units whose RTL the patches change. Logic outside them stays 1.0's.
+ECO_UNITS := u_chain0.u_pair.u_lag u_chain1.u_pair.u_lag u_est.u_solve
+
 # The same Makefile, pointed at the ECO's folders. Its layout starts at routed.odb, which the
 # patch below writes, so that stage is never remade there.
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(BUILD) \
   SYNTH_DIR=$(ECO_SYNTH) PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views EQ_DIR=$(ECO_DIR)/eq \
   NETLIST=$(ECO_SYNTH)/$(DESIGN_TOP).v RTL_FILES="$(ECO_RTL_FILES)" \
   CHECK_REPORTS=$(abspath $(ECO_DIR)/checks) CHECK_WORK=$(abspath $(ECO_DIR)/checks/work) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/iqc_lag_eco EQUIV_GOLDEN_X=free ECO_INNER=1 -o $(ECO_PNR)/routed.odb
+  SIGNOFF_REPORT=$(BUILD)/signoff/iqc_lag_eco EQUIV_UNKNOWNS=free PORT_HOLD_FLOOR=10 ECO_INNER=1 -o $(ECO_PNR)/routed.odb
 
 # The rules below belong to the outer make alone.
 ifndef ECO_INNER
 
-.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-update-views eco-checks eco-picture eco-tables
+.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-except eco-update-views eco-checks eco-picture eco-tables
 
 # PATCHED SOURCES
 eco-sources: $(ECO_SRC)/applied
@@ -49,42 +52,61 @@ $(ECO_SYNTH)/$(DESIGN_TOP).v: $(ECO_SRC)/applied FORCE
 
 # CHANGED LOGIC
 # The netlists are compared with registers and macros cut out, and the inputs whose logic
-# differs are listed. Their fan-in in the new netlist becomes the patch, written as Tcl.
-$(ECO_DIR)/diff/inputs.sha256: $(BUILD)/synth/$(DESIGN_TOP).v $(ECO_SYNTH)/$(DESIGN_TOP).v flow/eco_diff.py flow/eco_cones.py FORCE
-	$(call stamp,$(ECO_LEFS) $(LIB_FILES_SLOW))
+# differs are listed. Their fan-in in the new netlist becomes the patch, written as Tcl. Only
+# inputs inside the changed units may change; one outside them that the comparison leaves open
+# keeps 1.0's logic, and the equivalence check below must prove it.
+$(ECO_DIR)/diff/inputs.sha256: $(BUILD)/synth/$(DESIGN_TOP).v $(ECO_SYNTH)/$(DESIGN_TOP).v flow/eco_diff.py flow/eco_netlist.py FORCE
+	$(call stamp,$(ECO_LEFS) $(LIB_FILES_SLOW) $(ECO_UNITS))
 
 $(ECO_DIR)/diff/changed.txt: $(ECO_DIR)/diff/inputs.sha256
 	cd flow && python3 eco_diff.py --old $(abspath $(BUILD)/synth/$(DESIGN_TOP).v) --new $(abspath $(ECO_SYNTH)/$(DESIGN_TOP).v) \
-	  --lef $(ECO_LEFS) --lib $(LIB_FILES_SLOW) --work $(abspath $(ECO_DIR)/diff) --out $(abspath $@)
+	  --lef $(ECO_LEFS) --lib $(LIB_FILES_SLOW) --work $(abspath $(ECO_DIR)/diff) --out $(abspath $@) \
+	  --units $(ECO_UNITS) --outside $(abspath $(ECO_DIR)/diff/outside.txt)
 
-$(ECO_PNR)/eco_cones.tcl: $(ECO_DIR)/diff/changed.txt $(PNR_DIR)/final.v
+$(ECO_PNR)/eco_cones.tcl: $(ECO_DIR)/diff/changed.txt $(PNR_DIR)/final.v flow/eco_cones.py flow/eco_diff.py flow/eco_netlist.py
 	@mkdir -p $(@D)
 	cd flow && python3 eco_cones.py --old $(abspath $(BUILD)/synth/$(DESIGN_TOP).v) --new $(abspath $(ECO_SYNTH)/$(DESIGN_TOP).v) \
 	  --database $(abspath $(PNR_DIR)/final.v) --changed $(abspath $<) --lef $(ECO_LEFS) \
-	  --tcl $(abspath $@) --report $(abspath $(ECO_PNR)/eco_cones.txt)
+	  --lib $(LIB_FILES_SLOW) --units $(ECO_UNITS) --tcl $(abspath $@) --report $(abspath $(ECO_PNR)/eco_cones.txt)
 
 # The same patch on 1.0's synthesized netlist gives the ECO's netlist for sign-off's
 # equivalence check: the patched RTL's logic in the changed cones, and 1.0's elsewhere, so that
 # it differs from the final database only by what layout did.
-$(ECO_DIR)/netlist/$(DESIGN_TOP).v: $(ECO_DIR)/diff/changed.txt
+$(ECO_DIR)/netlist/$(DESIGN_TOP).v: $(ECO_DIR)/diff/changed.txt flow/eco_cones.py flow/eco_diff.py flow/eco_netlist.py
 	@mkdir -p $(@D)
 	cd flow && python3 eco_cones.py --old $(abspath $(BUILD)/synth/$(DESIGN_TOP).v) --new $(abspath $(ECO_SYNTH)/$(DESIGN_TOP).v) \
 	  --database $(abspath $(BUILD)/synth/$(DESIGN_TOP).v) --changed $(abspath $<) --lef $(ECO_LEFS) \
-	  --verilog $(abspath $@) --report $(abspath $(@D)/eco_cones.txt)
+	  --lib $(LIB_FILES_SLOW) --units $(ECO_UNITS) --verilog $(abspath $@) --report $(abspath $(@D)/eco_cones.txt)
 
-eco-netlist: $(ECO_DIR)/netlist/$(DESIGN_TOP).v
+# The patched netlist is proved equal to the patched RTL, with the RTL's unknowns free, before
+# the patch goes into the layout. This proof also settles the inputs outside the changed units
+# that the comparison above left open, and every net that the patch took from 1.0 by function.
+ECO_EQ := $(ECO_DIR)/eq/netlist
+
+$(ECO_EQ)/inputs.sha256: $(ECO_DIR)/netlist/$(DESIGN_TOP).v $(ECO_RTL_FILES) tools/equiv.sh $(EQUIV_JOB) FORCE
+	$(call stamp,$(POLY_ORDER) $(EQUIV_WALL_S) $(LIB_FILES_SLOW) $(MACRO_LIB_FILES))
+
+$(ECO_EQ)/passed: $(ECO_EQ)/inputs.sha256
+	rm -f $@
+	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_UNKNOWNS=free \
+	  $(EQUIV_RUN) $(ECO_DIR)/netlist/$(DESIGN_TOP).v $(@D) > $(@D).log 2>&1 || { tail -n 30 $(@D).log; exit 1; }
+	touch $@
+
+eco-netlist: $(ECO_EQ)/passed
 
 # PATCH ON 1.0'S DATABASE
 $(ECO_PNR)/start_scan_chains.txt: $(ECO_PNR)/start.odb ;
 # The scan record and the scan-stage DEF come along, since the scan chains and the outline are
-# 1.0's and the checks read them there.
-$(ECO_PNR)/start.odb: $(PNR_DIR)/final.odb
+# 1.0's and the checks read them there. So does the SPEF that sign-off extracts, on which the
+# delay cells of the outputs are sized.
+$(ECO_PNR)/start.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 	cp $(PNR_DIR)/scan_chains.txt $(@D)/start_scan_chains.txt
 	cp $(PNR_DIR)/scan.def $(@D)/
+	cp $(PNR_DIR)/final.spef $(@D)/start.spef
 
-$(ECO_PNR)/routed.sha256: $(ECO_PNR)/start.odb $(ECO_PNR)/start_scan_chains.txt $(ECO_PNR)/eco_cones.tcl flow/eco_patch.tcl $(LAYOUT_SETTINGS) $(ECO_SYNTH)/$(DESIGN_TOP).v FORCE
+$(ECO_PNR)/routed.sha256: $(ECO_PNR)/start.odb $(ECO_PNR)/start_scan_chains.txt $(ECO_PNR)/eco_cones.tcl flow/eco_patch.tcl flow/eco_outputs.tcl $(LAYOUT_SETTINGS) $(ECO_SYNTH)/$(DESIGN_TOP).v $(ECO_EQ)/passed FORCE
 	$(call stamp,$(LAYOUT_LIBS))
 
 $(ECO_PNR)/routed.odb: $(ECO_PNR)/routed.sha256
@@ -99,6 +121,15 @@ eco-final: $(ECO_PNR)/routed.odb $(ECO_DIR)/netlist/$(DESIGN_TOP).v
 	$(ECO_MAKE) gds views
 
 eco-views: eco-final
+
+# The frozen exceptions that follow from the patch's own records: start cells that it removed,
+# and repair cells on the nets that it changed. Any other change stays out, and fails sign-off.
+ECO_EXCEPT_PATTERNS := $(addsuffix .*,$(ECO_UNITS)) eco_repair_* eco_out_hold_*
+
+eco-except: eco-final
+	python3 flow/eco_except.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def \
+	  --removed $(ECO_PNR)/eco_removed.txt --changed-nets $(ECO_PNR)/eco_changed_nets.txt \
+	  --patterns $(ECO_EXCEPT_PATTERNS) --config signoff/iqc_lag_eco.toml --report $(ECO_PNR)/eco_except.txt
 
 eco-update-views: eco-final
 	mkdir -p views/iqc_lag_eco

@@ -2,121 +2,18 @@
 routed database, as Tcl for flow/eco_patch.tcl."""
 
 import argparse
+import gzip
 import hashlib
+import os
+import subprocess
 import re
 import sys
 from collections import defaultdict
 
-INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
-DECLARATION = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+)\s*;")
+from eco_diff import read_aiger
+from eco_netlist import Netlist, function_of, is_boundary, read_pins, register_key
+
 DIRECTIONS = {}
-REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
-
-
-# NETLISTS
-def read_pins(lefs):
-    """Pin directions of every cell and macro, from the LEF files."""
-    directions = {}
-    master = pin = None
-    for lef in lefs:
-        for line in open(lef):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                master = words[1]
-                directions[master] = {}
-            elif words[0] == "PIN" and master:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and master and pin:
-                directions[master][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] == master:
-                master = None
-    return directions
-
-
-def clean(name):
-    name = name.strip()
-    if name.startswith("\\"):
-        name = name[1:]
-    return name.strip()
-
-
-class Netlist:
-    def __init__(self, path, directions):
-        self.cells = {}                     # name: (master, {pin: net})
-        self.inputs = set()
-        self.outputs = set()
-        self.driver = {}                    # net: (cell, pin) or ("port", name)
-        self.loads = defaultdict(list)      # net: [(cell, pin)]
-        text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
-        text = re.sub(r"//[^\n]*", "", text)
-        for statement in text.split(";"):
-            statement = statement.strip()
-            if not statement:
-                continue
-            word = statement.split()[0]
-            if word in ("module", "endmodule", "wire"):
-                continue
-            if word == "assign":
-                sys.exit(f"{path}: assign statements are not expected: {statement}")
-            match = DECLARATION.match(statement + ";")
-            if match:
-                ports = self.inputs if match.group(1) == "input" else self.outputs
-                name = clean(match.group(5))
-                if match.group(2):
-                    high, low = int(match.group(3)), int(match.group(4))
-                    for bit in range(min(high, low), max(high, low) + 1):
-                        ports.add(f"{name}[{bit}]")
-                else:
-                    ports.add(name)
-                continue
-            match = INSTANCE.match(statement)
-            if not match:
-                sys.exit(f"{path}: cannot read '{statement[:80]}'")
-            name = clean(match.group(2))
-            pins = {}
-            for pin, net in CONNECTION.findall(match.group(3)):
-                net = net.strip()
-                if net.startswith("{"):
-                    # A bus, most significant bit first
-                    bits = [clean(bit) for bit in net.strip("{} ").split(",")]
-                    for index, bit in enumerate(reversed(bits)):
-                        pins[f"{pin}[{index}]"] = bit
-                elif net:
-                    pins[pin] = clean(net)
-            self.cells[name] = (match.group(1), pins)
-        for port in self.inputs:
-            self.driver[port] = ("port", port)
-        for cell, (master, pins) in self.cells.items():
-            if master not in directions:
-                sys.exit(f"{path}: no LEF gives the pins of {master}")
-            for pin, net in pins.items():
-                direction = directions[master].get(pin)
-                if direction is None:
-                    sys.exit(f"{path}: {master} has no pin {pin}")
-                if direction == "OUTPUT":
-                    if net in self.driver:
-                        sys.exit(f"{path}: net {net} has two drivers")
-                    self.driver[net] = (cell, pin)
-                else:
-                    self.loads[net].append((cell, pin))
-
-
-def is_boundary(master):
-    """Cells whose outputs start a cone: flops, clock gates, latches and macros."""
-    return bool(re.match(r"(DFF|SDF|ICG|DLL|DHL|fakeram|fakeregfile)", master))
-
-
-def function_of(master):
-    """The cell's function, without its drive strength and threshold voltage."""
-    match = re.match(r"^(.*?)x(p?\d+)(p\d+)?_ASAP7_75t_[A-Z]+$", master)
-    return match.group(1) if match else master
-
-
-def register_key(name):
-    return REGISTER_SUFFIX.sub("", name)
 
 
 # CONE SIGNATURES
@@ -177,6 +74,171 @@ def signatures(netlist):
     for port in netlist.outputs:
         endpoints[("port", port)] = signature(port)
     return endpoints, memo
+
+
+# FUNCTIONAL SIGNATURES
+# A net's value under random register, macro and port outputs, drawn from each leaf's name, so
+# that both netlists see the same inputs. Equal values mark the same function wherever the
+# cells differ. Values that are almost constant say little and are not compared.
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+
+
+def read_functions(libs):
+    """Each cell's output functions, compiled for simulation and as sums of products."""
+    functions = {}
+    products = {}
+    cell = pin = None
+    for lib in libs:
+        opener = gzip.open if lib.endswith(".gz") else open
+        with opener(lib, "rt") as text:
+            for line in text:
+                match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    expression = match.group(1).strip()
+                    products.setdefault(cell, {})[pin] = expression
+                    if expression in ("0", "1"):
+                        expression = "MASK" if expression == "1" else "0"
+                    else:
+                        expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = compile(expression, f"{cell}.{pin}", "eval")
+    return functions, products
+
+
+def cover(expression, pins):
+    """A sum of products as the rows of a BLIF cover over the given pins."""
+    if expression == "0":
+        return []
+    if expression == "1":
+        return ["-" * len(pins) + " 1"] if pins else ["1"]
+    rows = []
+    for term in expression.split("+"):
+        term = term.strip()
+        if not re.fullmatch(r"\(?\s*!?\w+(\s*\*\s*!?\w+)*\s*\)?", term):
+            sys.exit(f"cannot read the product term '{term}' of '{expression}'")
+        row = ["-"] * len(pins)
+        for literal in term.strip("() ").split("*"):
+            literal = literal.strip()
+            row[pins.index(literal.lstrip("!"))] = "0" if literal.startswith("!") else "1"
+        rows.append("".join(row) + " 1")
+    return rows
+
+
+def prove_pairs(pairs, new, placed, products, work):
+    """The pairs (new net, database net, complemented) that a SAT sweep proves equal, with
+    register, macro and port outputs as shared free inputs."""
+    os.makedirs(work, exist_ok=True)
+    names = {}
+    leaves = {}
+
+    def node(side, netlist, net):
+        if (side, net) in names:
+            return names[(side, net)]
+        source = netlist.driver.get(net)
+        if source is not None and (source[0] == "port" or is_boundary(netlist.cells[source[0]][0])):
+            leaf = f"port:{source[1]}" if source[0] == "port" else f"out:{register_key(source[0])}.{source[1]}"
+            names[(side, net)] = leaves.setdefault(leaf, f"l{len(leaves)}")
+        else:
+            names[(side, net)] = f"{side}{len(names)}"
+        return names[(side, net)]
+
+    lines = []
+    done = set()
+    for side, netlist, roots in (("n", new, [p[0] for p in pairs]), ("o", placed, [p[1] for p in pairs])):
+        stack = list(roots)
+        while stack:
+            net = stack.pop()
+            if (side, net) in done:
+                continue
+            done.add((side, net))
+            target = node(side, netlist, net)
+            source = netlist.driver.get(net)
+            if source is None:
+                lines.append(f".names {target}")
+                continue
+            if target.startswith("l"):
+                continue
+            cell, pin = source
+            master, pins = netlist.cells[cell]
+            inputs = sorted(p for p, n in pins.items() if netlist.driver.get(n) != (cell, p))
+            expression = products[master][pin]
+            used = [p for p in inputs if re.search(rf"\b{p}\b", expression)]
+            lines.append(".names " + " ".join([node(side, netlist, pins[p]) for p in used] + [target]))
+            lines.extend(cover(expression, used))
+            stack.extend(pins[p] for p in used)
+    outputs = []
+    for index, (new_net, old_net, complemented) in enumerate(pairs):
+        outputs.append(f"d{index}")
+        lines.append(f".names {names[('n', new_net)]} {names[('o', old_net)]} d{index}")
+        lines.extend(["11 1", "00 1"] if complemented else ["10 1", "01 1"])
+    with open(f"{work}/pairs.blif", "w") as blif:
+        blif.write(".model pairs\n.inputs " + " ".join(sorted(set(leaves.values()))) + "\n")
+        blif.write(".outputs " + " ".join(outputs) + "\n")
+        blif.write("\n".join(lines) + "\n.end\n")
+    subprocess.run(["yosys-abc", "-c", f"read_blif {work}/pairs.blif; strash; dc2; fraig -C 100000; strash; "
+                    f"write_aiger {work}/swept.aig"], check=True, stdout=open(f"{work}/abc.log", "w"))
+    header, literals, _ = read_aiger(f"{work}/swept.aig")
+    if len(literals) != len(pairs):
+        sys.exit(f"{len(literals)} outputs of the sweep for {len(pairs)} pairs")
+    return {pair for pair, literal in zip(pairs, literals) if literal == 0}
+
+
+def leaf_value(name):
+    return int.from_bytes(hashlib.shake_256(name.encode()).digest(WIDTH // 8), "little")
+
+
+def simulate(netlist, functions):
+    value = {}
+    for net, (cell, pin) in netlist.driver.items():
+        if cell == "port":
+            value[net] = leaf_value(f"port:{pin}")
+        elif is_boundary(netlist.cells[cell][0]):
+            value[net] = leaf_value(f"out:{register_key(cell)}.{pin}")
+    pending = {}
+    ready = []
+    readers = defaultdict(list)
+    for cell, (master, pins) in netlist.cells.items():
+        if is_boundary(master):
+            continue
+        if master not in functions:
+            if not pins:
+                continue
+            sys.exit(f"no Liberty function for {master}")
+        inputs = {n for p, n in pins.items() if netlist.driver.get(n) != (cell, p)}
+        waiting = [n for n in inputs if n not in value and n in netlist.driver]
+        pending[cell] = len(waiting)
+        for net in waiting:
+            readers[net].append(cell)
+        if not waiting:
+            ready.append(cell)
+    while ready:
+        cell = ready.pop()
+        master, pins = netlist.cells[cell]
+        inputs = {p: value.get(n, 0) for p, n in pins.items() if netlist.driver.get(n) != (cell, p)}
+        inputs["MASK"] = MASK
+        for pin, net in pins.items():
+            if netlist.driver.get(net) == (cell, pin):
+                value[net] = eval(functions[master][pin], {}, inputs) & MASK
+                for reader in readers.pop(net, []):
+                    pending[reader] -= 1
+                    if pending[reader] == 0:
+                        ready.append(reader)
+    if any(pending.values()):
+        sys.exit("the netlist holds a combinational loop")
+    return value
+
+
+def informative(word):
+    ones = word.bit_count()
+    return 64 <= ones <= WIDTH - 64
 
 
 # PATCHED NETLIST
@@ -271,7 +333,8 @@ def main():
     parser.add_argument("--database", required=True, help="netlist written from the database")
     parser.add_argument("--changed", required=True, help="inputs whose logic differs")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty of the cells, for their functions")
+    parser.add_argument("--units", nargs="+", required=True, help="instance paths of the changed units")
     parser.add_argument("--tcl", help="the patch for the database, as Tcl")
     parser.add_argument("--verilog", help="the database netlist with the patch applied, for a netlist database")
     parser.add_argument("--report", required=True)
@@ -332,13 +395,53 @@ def main():
     # database, where the same cells compute it. The database's own signatures are used, since
     # its repairs moved some inverters, so that a cell there need not compute what the cell of
     # that name did in the old netlist. Constants are always made afresh beside their loads.
+    # REMOVED REGISTERS
+    # 1.0's logic behind a removed register's output can stay where the comparison proved its
+    # endpoint equal, because the register did not matter there. Such endpoints take their new
+    # cones, and no net behind a removed register is taken from the database.
+    removed_names = {register_key(c): c for c, (m, _) in placed.cells.items() if is_boundary(m)}
+    tainted = set()
+    queue = []
+    for key in removed:
+        cell = removed_names[key]
+        for pin, net in placed.cells[cell][1].items():
+            if placed.driver.get(net) == (cell, pin):
+                queue.append(net)
+    while queue:
+        net = queue.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        for cell, pin in placed.loads.get(net, []):
+            master, pins = placed.cells[cell]
+            if is_boundary(master):
+                continue
+            queue.extend(n for p, n in pins.items() if placed.driver.get(n) == (cell, p))
+    changed_keys = set(changed)
+    behind_removed = []
+    for cell, (master, pins) in placed.cells.items():
+        key = register_key(cell)
+        if not is_boundary(master) or key in removed or key not in new_registers:
+            continue
+        for pin, net in pins.items():
+            if pin in ("SI", "SE") or net not in tainted or placed.driver.get(net) == (cell, pin):
+                continue
+            if (key, pin) not in changed_keys:
+                if not any(key.startswith(unit + ".") for unit in args.units):
+                    sys.exit(f"{key} {pin} lies outside the changed units and reads a removed register")
+                behind_removed.append((key, pin))
+    for port in placed.outputs:
+        if port in tainted:
+            sys.exit(f"output {port} reads a removed register")
+    changed = sorted(set(changed) | set(behind_removed))
+
     placed_endpoints, placed_memo = signatures(placed)
     old_by_signature = {}
     for net, value in sorted(placed_memo.items()):
         if value in old_by_signature:
             continue
         source = placed.driver.get(net)
-        if source is None:
+        if source is None or net in tainted:
             continue
         cell, pin = source
         if cell == "port":
@@ -346,57 +449,200 @@ def main():
         elif placed.cells[cell][0][:4] not in ("TIEL", "TIEH"):
             old_by_signature[value] = ("pin", cell, pin)
 
-    made = {}            # new net: reference
-    cells = []           # (name, master, [(pin, reference)])
-    count = 0
+    # Where no net of the database has the same cells, one that computes the same function, or
+    # its complement through a new inverter, is taken. The equivalence check of the patched
+    # netlist against the patched RTL proves every such choice.
+    functions, sop_functions = read_functions(args.lib)
+    new_values = simulate(new, functions)
+    placed_values = simulate(placed, functions)
+    by_value = {}
+    for net, word in sorted(placed_values.items()):
+        source = placed.driver.get(net)
+        if source is None or source[0] == "port" or not informative(word) or net in tainted:
+            continue
+        master = placed.cells[source[0]][0]
+        rank = 1 if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4") else 0
+        if word not in by_value or rank < by_value[word][0]:
+            by_value[word] = (rank, source)
+    def unit_of(key):
+        for unit in args.units:
+            if key.startswith(unit + "."):
+                return unit
+        sys.exit(f"{key} lies outside the changed units")
 
-    def reference(net):
-        nonlocal count
-        if net in made:
+    def draw_cones(refuted):
+        made = {}            # new net: reference
+        cells = []           # (name, master, [(pin, reference)])
+        taken = []           # (new net, database net, complemented)
+        matches = {"structure": 0, "function": 0, "complement": 0}
+        count = 0
+
+        def reference(net, unit):
+            nonlocal count
+            if net in made:
+                return made[net]
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in made:
+                    stack.pop()
+                    continue
+                value = new_memo.get(top)
+                if value in old_by_signature:
+                    found = old_by_signature[value]
+                    made[top] = f"port {found[1]}" if found[0] == "port" else f"pin {{{found[1]}}} {found[2]}"
+                    matches["structure"] += 1
+                    stack.pop()
+                    continue
+                word = new_values.get(top)
+                if word is not None and informative(word) and new.driver.get(top, ("port",))[0] != "port" \
+                        and not is_boundary(new.cells[new.driver[top][0]][0]):
+                    if word in by_value and top not in refuted:
+                        cell, pin = by_value[word][1]
+                        taken.append((top, placed.cells[cell][1][pin], False))
+                        made[top] = f"pin {{{cell}}} {pin}"
+                        matches["function"] += 1
+                        stack.pop()
+                        continue
+                    if word ^ MASK in by_value and top not in refuted:
+                        cell, pin = by_value[word ^ MASK][1]
+                        taken.append((top, placed.cells[cell][1][pin], True))
+                        count += 1
+                        name = f"{unit}.eco_{count}"
+                        cells.append((name, "INVx1_ASAP7_75t_L", [("A", f"pin {{{cell}}} {pin}"), ("Y", f"net {name}_Y")]))
+                        made[top] = f"net {name}_Y"
+                        matches["complement"] += 1
+                        stack.pop()
+                        continue
+                source = new.driver.get(top)
+                if source is None or source[0] == "port":
+                    sys.exit(f"net {top} of the new netlist has no counterpart in the database")
+                cell, pin = source
+                master, pins = new.cells[cell]
+                if is_boundary(master):
+                    key = register_key(cell)
+                    made[top] = f"pin {{{old_registers.get(key, cell)}}} {pin}"
+                    stack.pop()
+                    continue
+                inputs = [(p, n) for p, n in pins.items() if new.driver.get(n) != (cell, p)]
+                waiting = [n for _, n in inputs if n not in made]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                count += 1
+                name = f"{unit}.eco_{count}"
+                connections = [(p, made[n]) for p, n in inputs]
+                for p, n in pins.items():
+                    if new.driver.get(n) == (cell, p):
+                        made[n] = f"net {name}_{p}"
+                        connections.append((p, made[n]))
+                cells.append((name, master, connections))
+                stack.pop()
             return made[net]
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in made:
-                stack.pop()
-                continue
-            value = new_memo.get(top)
-            if value in old_by_signature:
-                found = old_by_signature[value]
-                made[top] = f"port {found[1]}" if found[0] == "port" else f"pin {{{found[1]}}} {found[2]}"
-                stack.pop()
-                continue
-            source = new.driver.get(top)
-            if source is None or source[0] == "port":
-                sys.exit(f"net {top} of the new netlist has no counterpart in the database")
-            cell, pin = source
-            master, pins = new.cells[cell]
-            if is_boundary(master):
-                key = register_key(cell)
-                made[top] = f"pin {{{old_registers.get(key, cell)}}} {pin}"
-                stack.pop()
-                continue
-            inputs = [(p, n) for p, n in pins.items() if new.driver.get(n) != (cell, p)]
-            waiting = [n for _, n in inputs if n not in made]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            count += 1
-            name = f"{args.prefix}_{count}"
-            connections = [(p, made[n]) for p, n in inputs]
-            for p, n in pins.items():
-                if new.driver.get(n) == (cell, p):
-                    made[n] = f"net {name}_{p}"
-                    connections.append((p, made[n]))
-            cells.append((name, master, connections))
-            stack.pop()
-        return made[net]
 
-    endpoints = []
-    for key in changed:
-        cell = new_registers[key[0]]
-        net = new.cells[cell][1][key[1]]
-        endpoints.append((old_registers.get(key[0], cell), key[1], reference(net)))
+        endpoints = []
+        for key in changed:
+            cell = new_registers[key[0]]
+            net = new.cells[cell][1][key[1]]
+            endpoints.append((old_registers.get(key[0], cell), key[1], reference(net, unit_of(key[0]))))
+        return made, cells, endpoints, taken, matches
+
+    # A net taken by its function is proved equal by a SAT sweep of both cones. Where the sweep
+    # refutes it or leaves it open, the net is made afresh from its cells, and the cones are
+    # drawn again until every net that they take by function is proved.
+    proved = set()
+    refuted = set()
+    while True:
+        made, cells, endpoints, taken, matches = draw_cones(refuted)
+        open_pairs = sorted(set(taken) - proved)
+        if not open_pairs:
+            break
+        equal = prove_pairs(open_pairs, new, placed, sop_functions, f"{args.report}.proof")
+        proved |= {pair for pair in open_pairs if pair in equal}
+        refuted |= {pair[0] for pair in open_pairs if pair not in equal}
+        print(f"eco cones: {len(equal)} of {len(open_pairs)} nets taken by function proved, {len(refuted)} refuted in all")
+    matches["refuted"] = len(refuted)
+
+    # SIZE
+    # The database's cells that the patch leaves without loads, and the nets that it changes, from
+    # which the bounds of the ECO's size are derived ahead of the layout.
+    loads = defaultdict(int)
+    for net, readers in placed.loads.items():
+        loads[net] = len(readers)
+
+    def placed_net(ref):
+        kind, rest = ref.split(" ", 1)
+        if kind == "pin":
+            name, pin = re.match(r"\{(.*)\} (\S+)$", rest).groups()
+            if name not in placed.cells:
+                return None
+            return placed.cells[name][1][pin]
+        return rest if kind == "port" else None
+
+    changed_nets = set()
+    for _, _, connections in cells:
+        for _, ref in connections:
+            net = placed_net(ref)
+            if net is not None:
+                loads[net] += 1
+            changed_nets.add(net if net is not None else ref)
+    for cell, pin, ref in endpoints:
+        if cell in placed.cells and pin in placed.cells[cell][1]:
+            net = placed.cells[cell][1][pin]
+            loads[net] -= 1
+            changed_nets.add(net)
+        net = placed_net(ref)
+        if net is not None:
+            loads[net] += 1
+    dead = set()
+    queue = []
+    for key in removed:
+        queue.append(old_registers[key])
+    while queue:
+        cell = queue.pop()
+        if cell in dead or cell not in placed.cells:
+            continue
+        master, pins = placed.cells[cell]
+        outputs = [n for p, n in pins.items() if placed.driver.get(n) == (cell, p)]
+        if cell not in {old_registers[key] for key in removed} and (
+                is_boundary(master) or any(loads[n] > 0 or n in placed.outputs for n in outputs)):
+            continue
+        dead.add(cell)
+        for pin, net in pins.items():
+            changed_nets.add(net)
+            if placed.driver.get(net) != (cell, pin):
+                loads[net] -= 1
+                if loads[net] == 0 and net in placed.driver and placed.driver[net][0] != "port":
+                    queue.append(placed.driver[net][0])
+    for cell, pin, ref in endpoints:
+        if cell in placed.cells and pin in placed.cells[cell][1]:
+            net = placed.cells[cell][1][pin]
+            if loads[net] == 0 and net in placed.driver and placed.driver[net][0] != "port":
+                queue.append(placed.driver[net][0])
+    while queue:
+        cell = queue.pop()
+        if cell in dead:
+            continue
+        master, pins = placed.cells[cell]
+        outputs = [n for p, n in pins.items() if placed.driver.get(n) == (cell, p)]
+        if is_boundary(master) or any(loads[n] > 0 or n in placed.outputs for n in outputs):
+            continue
+        dead.add(cell)
+        for pin, net in pins.items():
+            changed_nets.add(net)
+            if placed.driver.get(net) != (cell, pin):
+                loads[net] -= 1
+                if loads[net] == 0 and net in placed.driver and placed.driver[net][0] != "port":
+                    queue.append(placed.driver[net][0])
+
+    drivers = set()
+    for _, _, connections in cells:
+        for _, ref in connections:
+            net = placed_net(ref)
+            source = placed.driver.get(net) if net is not None else None
+            if source and source[0] != "port" and not is_boundary(placed.cells[source[0]][0]) \
+                    and source[0] not in dead:
+                drivers.add(source[0])
 
     changed_registers = sorted({key[0] for key in changed})
     masters = defaultdict(int)
@@ -404,12 +650,21 @@ def main():
         masters[master] += 1
     with open(args.report, "w") as report:
         report.write(f"endpoints changed: {len(changed)} pins of {len(changed_registers)} registers and macros\n")
+        report.write(f"  of them proved equal but behind a removed register: {len(behind_removed)}\n")
         report.write(f"registers added: {len(added)}, removed: {len(removed)}\n")
         for key in added:
             report.write(f"  added {key}\n")
         for key in removed:
             report.write(f"  removed {key}\n")
         report.write(f"cells to add: {len(cells)}\n")
+        report.write(f"nets taken from the database: {matches['structure']} by their cells, "
+                     f"{matches['function']} by their function, {matches['complement']} through a new inverter\n")
+        report.write(f"nets whose function the sweep did not prove, made afresh: {matches['refuted']}\n")
+        for unit in args.units:
+            report.write(f"  cells to add in {unit}: {sum(1 for c in cells if c[0].startswith(unit + '.'))}\n")
+        report.write(f"cells of the database left without loads: {len(dead)}\n")
+        report.write(f"logic cells of the database that drive nets that new cells read: {len(drivers)}\n")
+        report.write(f"nets of the database and new nets that the patch changes: {len(changed_nets)}\n")
         for master, number in sorted(masters.items(), key=lambda item: -item[1]):
             report.write(f"  {master} {number}\n")
         report.write("registers and macros with a changed input:\n")
@@ -423,6 +678,8 @@ def main():
     print(f"eco cones: {len(changed)} endpoint pins, {len(changed_registers)} registers or macros, {len(cells)} new cells")
     with open(args.tcl, "w") as tcl:
         tcl.write(f"# Written by flow/eco_cones.py from {args.new} against {args.old}.\n")
+        for key in removed:
+            tcl.write(f"eco_remove_register {{{old_registers[key]}}}\n")
         for key in added:
             cell = new_registers[key]
             candidates = " ".join(f"{{{name}}}" for name in anchors(key))
@@ -432,8 +689,6 @@ def main():
             tcl.write(f"eco_cell {name} {master} {{{pins}}}\n")
         for cell, pin, ref in endpoints:
             tcl.write(f"eco_endpoint {{{cell}}} {pin} {{{ref}}}\n")
-        for key in removed:
-            tcl.write(f"eco_remove_register {{{old_registers[key]}}}\n")
 
 
 

@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 
-from eco_cones import Netlist, is_boundary, read_pins, register_key
+from eco_netlist import Netlist, is_boundary, read_pins, register_key
 
 
 def escape(name):
@@ -150,6 +150,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True, help="list of the points that differ")
+    parser.add_argument("--units", nargs="+", required=True, help="instance paths of the changed units")
+    parser.add_argument("--outside", required=True, help="list of the points outside the units left unproved")
     args = parser.parse_args()
 
     directions = read_pins(args.lef)
@@ -232,12 +234,36 @@ def main():
     if len(names) != len(literals) or len(literals) != len(points):
         sys.exit(f"{len(literals)} miter outputs for {len(points)} points")
     differing = [points[int(re.sub(r"\D", "", names[index]))] for index in sorted(unproved)]
-    differing += added_points
+    shown_points = {points[int(re.sub(r"\D", "", names[index]))] for index in sorted(shown)}
+
+    # CONFINEMENT
+    # The change lies in the units whose RTL the patch changes. A point outside them that the
+    # sweep could not settle keeps 1.0's logic, and the equivalence check of the patched netlist
+    # against the patched RTL, which follows, has to prove it. A point outside them that
+    # simulation shows to differ, or a register that the change adds or removes there, stops the
+    # stage.
+    def inside(key):
+        return any(key[0].startswith(unit + ".") for unit in args.units)
+
+    strays = sorted(point for point in shown_points | set(added_points) if not inside(point))
+    removed_keys = {key for key, _ in old_leaves} - {key for key, _ in new_leaves}
+    strays += sorted((key, "removed") for key in removed_keys if not inside((key, "")))
+    if strays:
+        for point in strays[:20]:
+            print(f"eco diff: outside the changed units: {point[0]} {point[1]}")
+        sys.exit(f"eco diff: {len(strays)} points outside the changed units differ")
+    outside = sorted(point for point in differing if not inside(point))
+    differing = [point for point in differing if inside(point)] + added_points
     with open(args.out, "w") as out:
         for key, pin in differing:
             out.write(f"{key} {pin}\n")
+    with open(args.outside, "w") as out:
+        for key, pin in outside:
+            out.write(f"{key} {pin}\n")
     print(f"eco diff: {len(differing) - len(added_points)} of {len(points)} register, macro and port inputs "
-          f"differ, and {len(added_points)} are new")
+          f"inside the changed units differ, and {len(added_points)} are new")
+    print(f"eco diff: {len(outside)} inputs outside the changed units are not proved equal by the sweep "
+          f"and keep 1.0's logic, for the equivalence check to prove")
 
 
 if __name__ == "__main__":

@@ -53,6 +53,8 @@ foreach net [$block getNets] {
   }
 }
 
+set start_cells $before
+
 remove_fillers
 global_route -start_incremental
 
@@ -110,6 +112,7 @@ proc eco_cell {name master connections} {
 }
 
 set released {}
+set removed_cells {}
 proc eco_endpoint {name pin reference} {
   set inst [eco_find $name]
   if {$inst eq "NULL"} {
@@ -178,51 +181,103 @@ proc scan_source {net} {
   return NULL
 }
 
+proc chain_flops {index} {
+  regexp {flops (\d+) inverting} [lindex $::chains $index 0] -> count
+  return $count
+}
+
+# The added flops are shared among the chains: none may grow past 1.0's longest chain by more
+# than its even share of them.
+set source [open $::env(ECO_CONES)]
+set added_flops [llength [regexp -all -inline -line {^eco_register } [read $source]]]
+close $source
+set chain_limit [expr {[tcl::mathfunc::max {*}[lmap index [lsearch -all $chains *] {chain_flops $index}]]
+  + ($added_flops + [llength $chains] - 1) / [llength $chains]}]
+puts "eco: $added_flops flops to add, no chain longer than $chain_limit flops"
+
+# Flops of a clock in chains below the limit, nearest a place first
+proc open_chain_flops {clock x y} {
+  set found {}
+  set index 0
+  foreach chain $::chains {
+    if {[chain_flops $index] < $::chain_limit} {
+      foreach item [lindex $chain 1] {
+        if {[lindex $item 0] eq "flop" && [lindex $item 2] eq $clock} {
+          lassign [[eco_find [lindex $item 1]] getLocation] item_x item_y
+          lappend found [list [expr {abs($item_x - $x) + abs($item_y - $y)}] [lindex $item 1]]
+        }
+      }
+    }
+    incr index
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
 # An added flop is the scan twin of the synthesized one. It takes the clock leaf and scan enable
-# of the first candidate whose chain successor is a flop of the same clock, and is stitched
-# between the two.
+# of the first candidate whose chain successor is a flop of the same clock and whose chain is
+# below the limit, and is stitched between the two. Where every candidate's chain is full, the
+# nearest flop of the same clock in a chain below the limit serves.
 proc eco_register {name master candidates} {
   set block [ord::get_db_block]
   foreach {flop scan} $::scan_twins {
     set master [string map [list $flop $scan] $master]
   }
+  set clock ""
   foreach candidate $candidates {
     set place [chain_position $candidate]
-    if {$place eq ""} {
-      continue
+    if {$place ne ""} {
+      set clock [lindex [lindex $::chains [lindex $place 0] 1 [lindex $place 1]] 2]
+      lassign [[eco_find $candidate] getLocation] x y
+      break
     }
-    lassign $place index position
-    set items [lindex $::chains $index 1]
-    set next [lindex $items [expr {$position + 1}]]
-    lassign [lindex $items $position] kind - clock
-    if {[lindex $next 0] ne "flop" || [lindex $next 2] ne $clock} {
-      continue
-    }
-    set anchor [$block findInst $candidate]
-    set successor [[eco_find [lindex $next 1]] findITerm SI]
-    if {[scan_source [$successor getNet]] ne $anchor} {
-      error "chain record: [lindex $next 1] does not follow $candidate in the layout"
-    }
-    set link [$successor getNet]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
-    dict set ::added_cells $name $inst
-    [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
-    [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
-    [$inst findITerm SI] connect $link
-    set output [odb::dbNet_create $block "eco_register_[incr ::added_registers]"]
-    [$inst findITerm QN] connect $output
-    $successor disconnect
-    $successor connect $output
-    $inst setLocation {*}[$anchor getLocation]
-    $inst setPlacementStatus PLACED
-    foreach net [list [[$anchor findITerm CLK] getNet] $link $output] {
-      dict set ::touched [$net getName] 1
-    }
-    lset ::chains $index 1 [linsert $items [expr {$position + 1}] "  flop $name $clock"]
-    chain_count $index 1
-    return
   }
-  error "no candidate for $name is followed in its chain by a flop of the same clock: $candidates"
+  if {$clock eq ""} {
+    error "no candidate for $name lies in a scan chain: $candidates"
+  }
+  foreach round {candidates nearest} {
+    if {$round eq "nearest"} {
+      set candidates [open_chain_flops $clock $x $y]
+    }
+    foreach candidate $candidates {
+      set place [chain_position $candidate]
+      if {$place eq ""} {
+        continue
+      }
+      lassign $place index position
+      if {[chain_flops $index] >= $::chain_limit} {
+        continue
+      }
+      set items [lindex $::chains $index 1]
+      set next [lindex $items [expr {$position + 1}]]
+      if {[lindex $next 0] ne "flop" || [lindex $next 2] ne $clock} {
+        continue
+      }
+      set anchor [eco_find $candidate]
+      set successor [[eco_find [lindex $next 1]] findITerm SI]
+      if {[scan_source [$successor getNet]] ne $anchor} {
+        error "chain record: [lindex $next 1] does not follow $candidate in the layout"
+      }
+      set link [$successor getNet]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
+      dict set ::added_cells $name $inst
+      [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
+      [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
+      [$inst findITerm SI] connect $link
+      set output [odb::dbNet_create $block "eco_register_[incr ::added_registers]"]
+      [$inst findITerm QN] connect $output
+      $successor disconnect
+      $successor connect $output
+      $inst setLocation {*}[$anchor getLocation]
+      $inst setPlacementStatus PLACED
+      foreach net [list [[$anchor findITerm CLK] getNet] $link $output] {
+        dict set ::touched [$net getName] 1
+      }
+      lset ::chains $index 1 [linsert $items [expr {$position + 1}] "  flop $name $clock"]
+      chain_count $index 1
+      return
+    }
+  }
+  error "no flop of the clock of $name in a chain below $::chain_limit flops is followed by one of the same clock"
 }
 set added_registers 0
 
@@ -266,6 +321,7 @@ proc eco_remove_register {name} {
     dict set ::touched [[[$inst findITerm $pin] getNet] getName] 1
   }
   dict set ::touched [$output getName] 1
+  lappend ::removed_cells $name
   odb::dbInst_destroy $inst
   lset ::chains $index 1 [lreplace $items $position $position]
   chain_count $index -1
@@ -332,6 +388,7 @@ while {[llength $queue]} {
       }
     }
     if {$dead} {
+      lappend removed_cells [$inst getName]
       odb::dbInst_destroy $inst
       incr removed
       foreach name $inputs {
@@ -358,6 +415,9 @@ foreach name $removed_outputs {
   }
   odb::dbNet_destroy $net
 }
+
+# OUTPUT HOLD
+source [file join [file dirname [info script]] eco_outputs.tcl]
 
 # PLACEMENT
 # Each new cell starts at the mean place of the cells that it connects to, taken a few times
@@ -519,6 +579,7 @@ proc rehang {pin} {
       set driver [[$net getFirstOutput] getInst]
       dict set ::touched [[[$driver findITerm A] getNet] getName] 1
       dict unset ::touched $name
+      lappend ::removed_cells [$driver getName]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
       incr idle
@@ -599,6 +660,7 @@ proc route_changes {before stage} {
 }
 
 puts "eco: added [llength $new_cells] cells"
+set patched_nets [dict keys $touched]
 route_changes $before eco_patch
 
 # SLEW AND SETUP ON EXTRACTED WIRES
@@ -616,6 +678,55 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Repair may add cells on the nets that the patch changed, resize the patch's own cells and the
+# logic cells of release 1.0 that drive a net that new cells read, which now carry their loads.
+# No other cell of release 1.0 changes, and the clock tree not at all. The other cells stay
+# marked in the database, so that the hold repair after routing keeps to the same rule.
+set changed_nets [dict create]
+set new_loads [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed_nets [$net getName] 1
+        if {[$iterm isInputSignal]} {
+          dict set new_loads [$net getName] 1
+        }
+      }
+    }
+  }
+}
+foreach name $patched_nets {
+  dict set changed_nets $name 1
+}
+set names {}
+set resizable 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    continue
+  }
+  set drives_new 0
+  if {![regexp {^(DFF|SDF|ICG|DLL|fake|TAP|FILL)} [[$inst getMaster] getName]]
+      && ![string match clk* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $new_loads [$net getName]]
+          && ![string match clknet* [$net getName]]} {
+        set drives_new 1
+      }
+    }
+  }
+  if {$drives_new} {
+    incr resizable
+  } else {
+    lappend names [$inst getName]
+  }
+}
+set frozen_cells [get_cells $names]
+puts "eco: [llength $frozen_cells] cells of release 1.0 kept from repair, $resizable that drive new loads may be resized"
+set_dont_touch $frozen_cells
+
 # Case analysis holds scan_en in both modes, so the timer gives its nets no slew, and repair
 # would leave the scan-enable leaves that the added flops joined as they are. It is lifted
 # for the repair.
@@ -628,9 +739,50 @@ foreach {mode value} {func 0 shift 1} {
   set_mode $mode
   set_case_analysis $value [get_ports scan_en]
 }
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffer_removal -skip_last_gasp
+
+# Repair cells are named for the ECO, those on a net that the patch changed apart from any other.
+set repairs 0
+set strays 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set on_changed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $changed_nets [$net getName]]} {
+      set on_changed 1
+    }
+  }
+  if {$on_changed} {
+    $inst rename "eco_repair_[incr repairs]"
+  } else {
+    $inst rename "eco_repair_outside_[incr strays]"
+  }
+}
+puts "eco: repair added $repairs cells on changed nets and $strays elsewhere"
 route_changes $before eco_setup
 save_stage routed
+
+# RECORDS
+# The cells that the ECO removed and the nets that it changed, for the frozen exceptions
+set record [open $build_dir/eco_removed.txt w]
+puts $record [join [lsort $removed_cells] \n]
+close $record
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+  }
+}
+set record [open $build_dir/eco_changed_nets.txt w]
+puts $record [join [lsort [dict keys $changed_nets]] \n]
+close $record
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_timing_summary $reports/eco_timing.txt

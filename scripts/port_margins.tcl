@@ -146,11 +146,18 @@ foreach crpr {1 0} {
 }
 set sta_crpr_enabled 1
 
+# HOLD FLOOR
+# The block's own repair leaves every endpoint with the routed hold margin, but counts the
+# credit. From release 1.2 a port bit must keep that margin without it, since that is all the
+# top can count on. Release 1.0 is checked as it was released, with 1.8 ps on dac1_i[10].
+set hold_floor [expr {[info exists ::env(PORT_HOLD_FLOOR)] ? $::env(PORT_HOLD_FLOOR) : -1e9}]
+
 # BUS ROWS
 # A bus gives its worst bit without the credit, and the credit of that bit.
 set rows {}
 set bit_rows {}
 set negative {}
+set below_floor {}
 foreach entry $buses {
   lassign $entry interface bus width direction timed bus_idle
   set clocks {}
@@ -173,6 +180,9 @@ foreach entry $buses {
       if {$plain < 0} {
         lappend negative [format "%s %s %.1f ps (%.1f ps with %.1f ps credit)" $name \
           [expr {$delay eq "max" ? "setup" : "hold"}] $plain $slack $credit]
+      }
+      if {$delay eq "min" && $plain < $hold_floor} {
+        lappend below_floor [format "%s hold %.1f ps (%.1f ps with %.1f ps credit)" $name $plain $slack $credit]
       }
       if {[dict get $worst $delay] eq "" || $plain < [lindex [dict get $worst $delay] 0]} {
         dict set worst $delay [list $plain $credit $name]
@@ -235,4 +245,9 @@ foreach line $negative {
 }
 report_line [expr {[llength $negative] == 0}] \
   "$mode $corner: [llength $negative] port checks with a negative margin without the clock path credit"
-exit [expr {[dict size $unconstrained] > 0 || [llength $negative] > 0}]
+foreach line $below_floor {
+  say "  $line"
+}
+report_line [expr {[llength $below_floor] == 0}] \
+  "$mode $corner: [llength $below_floor] port bits with less than $hold_floor ps of hold without the clock path credit"
+exit [expr {[dict size $unconstrained] > 0 || [llength $negative] > 0 || [llength $below_floor] > 0}]

@@ -5,48 +5,69 @@ design = "designs/iqc_lag_eco.json"
 # edge, and the constraints time the two together.
 related_clocks = [["axi_clk", "core_clk"]]
 
-# files.synth is release 1.0's synthesized netlist with the fan-in of every changed register
-# taken from the synthesis of the patched RTL (make eco-netlist), which make eco-synth proves
-# equal to the patched RTL with unknowns free. The layout is release 1.0's final database with
-# the same logic carried in (make eco-final).
+# files.synth is release 1.0's synthesized netlist with new fan-in for the changed registers of
+# the three changed units, from the synthesis of the patched RTL (make eco-netlist), which make
+# eco-netlist proves equal to the patched RTL with the RTL's unknowns free. The layout is release
+# 1.0's final database with the same logic carried in (make eco-final).
 [files]
 synth = "build/eco/netlist/iqc.v"
 def = "build/eco/pnr/final.def"
 gds = "build/eco/pnr/final.gds"
 
 # FROZEN
-# The clock tree keeps every buffer, place and net of 1.0 but for the sinks of the lag searches'
-# registers, which the change adds and removes, and five leaf buffers whose flops were all
-# removed and that no added flop lay near (build/eco/pnr/routed.log).
+# Only the units whose RTL the patches change may differ: the lag searches of both chains and
+# the estimator's solver. Their registers and the patch's cells carry the units' names. The
+# start cells that the patch removed (dead cones of the changed registers, the removed
+# registers and leaf buffers left without flops, from build/eco/pnr/eco_removed.txt) and the
+# cells that hold repair added on nets that the patch changed are listed by name by make
+# eco-except. Any other change fails.
 [frozen]
 start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_chain0.u_pair.u_lag.*", "u_chain1.u_pair.u_lag.*", "clkbuf_leaf_216_core_clk", "clkbuf_leaf_217_core_clk", "clkbuf_leaf_262_core_clk", "clkbuf_leaf_312_core_clk", "clkbuf_leaf_313_core_clk"]
-reason = "a functional ECO of the lag search on release 1.0's routed database: ports, pin shapes and order, the outline and the clock tree stay as released. The lag searches' registers added (692) and removed (710) are the clock tree's only new and lost sinks, and the five leaf buffers that drove only removed registers go with them"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = [
+  "u_chain0.u_pair.u_lag.*",
+  "u_chain1.u_pair.u_lag.*",
+  "u_est.u_solve.*",
+  "eco_repair_*",
+  "eco_out_hold_*",
+  # Written by make eco-except (flow/eco_except.py): begin
+  # Written by make eco-except (flow/eco_except.py): end
+]
+reason = "a functional ECO of the lag search and the solver's register read on release 1.0's routed database. Cells of the three changed units (u_chain0.u_pair.u_lag, u_chain1.u_pair.u_lag, u_est.u_solve) are added and removed, with the clock tree's sinks that their registers add and remove and the leaf buffers left without sinks; repair adds cells (eco_repair_*, and the hold cells listed by name) only on nets that the patch changed; and the DAC and envelope outputs get delay cells ahead of their port buffers (eco_out_hold_*) so that the top reads at least 10 ps of hold at FF. Everything else keeps release 1.0's cells, connections and places"
 
 # ECO SIZE
-# The patch (build/eco/pnr/eco_cones.txt) adds 15,322 cells and removes 8,505 cells of dead
-# logic and 710 flops. The bounds leave 5 % of the added cells for the slew, setup and hold
-# repair that follows on the changed nets, and 5 % of the removed ones for the leaf buffers and
-# repair cells that go with them. Repair resizes a few dozen cells on the changed nets. Every
-# net with a changed pin is routed again (21,582 in the patch and some 200 in each repair), and
-# the router also moves the wires of neighbouring nets where it needs their tracks, which
-# counts as rerouted too: run 016 measured 32,037 in all, and the bound leaves 6 % above that.
+# Derived from the patch before its layout, from build/eco/pnr/eco_cones.txt, which make
+# eco-layout writes from the netlists and the start database alone:
+# - cells_added: 9,264 cells of new logic and 692 added flops, an allowance of 10 % of the new
+#   logic (926) for the slew, setup and hold repair of the changed nets, and at most 16 delay
+#   cells on the outputs (four bits of dac1 are short of hold in 1.0): 10,898.
+# - cells_removed: 6,417 cells of the start database left without loads (the 710 removed flops
+#   among them), up to 20 leaf buffers left without flops, and 1 % (64) for the difference
+#   between that estimate and the patch: 6,501.
+# - cells_resized and cells_moved: repair may resize only the 1,534 logic cells of the start
+#   database that drive a net that new cells read, and legalization may move only those. Every
+#   other start cell is kept from repair and locked: 1,534 each.
+# - nets_rerouted: 21,812 nets on the changed pins, and half as many again for neighbours whose
+#   wires the router moves to make room (run 016 measured 48 %): 32,718.
 [[goal]]
 figure = "cells_added"
-max = 16100
+max = 10898
 
 [[goal]]
 figure = "cells_removed"
-max = 9700
+max = 6501
 
 [[goal]]
 figure = "cells_resized"
-max = 100
+max = 1534
+
+[[goal]]
+figure = "cells_moved"
+max = 1534
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34000
+max = 32718
 
 # MODES
 [[mode]]
