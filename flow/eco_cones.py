@@ -470,10 +470,18 @@ def main():
                 return unit
         sys.exit(f"{key} lies outside the changed units")
 
+    def serves(source):
+        """The database net of a (cell, pin) or a port."""
+        if len(source) == 1:
+            return source[0]
+        cell, pin = source
+        return source[1] if cell == "port" else placed.cells[cell][1][pin]
+
     def draw_cones(refuted):
         made = {}            # new net: reference
         cells = []           # (name, master, [(pin, reference)])
         taken = []           # (new net, database net, complemented)
+        serving = set()      # database nets already taken
         matches = {"structure": 0, "function": 0, "complement": 0}
         count = 0
 
@@ -487,25 +495,34 @@ def main():
                 if top in made:
                     stack.pop()
                     continue
-                value = new_memo.get(top)
-                if value in old_by_signature:
+                # A buffer of the new netlist is made afresh, and a net of the database serves one
+                # net of the new netlist at most, so that the new loads keep the buffering and the
+                # copies that synthesis gave them and no start cell takes them all.
+                source = new.driver.get(top)
+                buffered = source is not None and source[0] != "port" and \
+                    function_of(new.cells[source[0]][0]) in ("BUF", "HB1", "HB2", "HB3", "HB4")
+                value = None if buffered else new_memo.get(top)
+                if value in old_by_signature and serves(old_by_signature[value][1:]) not in serving:
                     found = old_by_signature[value]
+                    serving.add(serves(found[1:]))
                     made[top] = f"port {found[1]}" if found[0] == "port" else f"pin {{{found[1]}}} {found[2]}"
                     matches["structure"] += 1
                     stack.pop()
                     continue
-                word = new_values.get(top)
+                word = None if buffered else new_values.get(top)
                 if word is not None and informative(word) and new.driver.get(top, ("port",))[0] != "port" \
                         and not is_boundary(new.cells[new.driver[top][0]][0]):
-                    if word in by_value and top not in refuted:
+                    if word in by_value and top not in refuted and serves(by_value[word][1]) not in serving:
                         cell, pin = by_value[word][1]
+                        serving.add(serves((cell, pin)))
                         taken.append((top, placed.cells[cell][1][pin], False))
                         made[top] = f"pin {{{cell}}} {pin}"
                         matches["function"] += 1
                         stack.pop()
                         continue
-                    if word ^ MASK in by_value and top not in refuted:
+                    if word ^ MASK in by_value and top not in refuted and serves(by_value[word ^ MASK][1]) not in serving:
                         cell, pin = by_value[word ^ MASK][1]
+                        serving.add(serves((cell, pin)))
                         taken.append((top, placed.cells[cell][1][pin], True))
                         count += 1
                         name = f"{unit}.eco_{count}"

@@ -38,20 +38,20 @@ reason = "a functional ECO of the lag search and the solver's register read on r
 # ECO SIZE
 # Derived from the patch before its layout, from build/eco/pnr/eco_cones.txt, which make
 # eco-layout writes from the netlists and the start database alone:
-# - cells_added: 9,264 cells of new logic and 692 added flops, an allowance of 10 % of the new
-#   logic (926) for the slew, setup and hold repair of the changed nets, and at most 16 delay
-#   cells on the outputs (four bits of dac1 are short of hold in 1.0): 10,898.
+# - cells_added: 9,546 cells of new logic and 692 added flops, an allowance of 10 % of the new
+#   logic (955) for the slew, setup and hold repair of the changed nets, and at most 16 delay
+#   cells on the outputs (four bits of dac1 are short of hold in 1.0): 11,209.
 # - cells_removed: 6,417 cells of the start database left without loads (the 710 removed flops
 #   among them), up to 20 leaf buffers left without flops, and 1 % (64) for the difference
 #   between that estimate and the patch: 6,501.
-# - cells_resized and cells_moved: repair may resize only the 1,534 logic cells of the start
+# - cells_resized and cells_moved: repair may resize only the 1,626 logic cells of the start
 #   database that drive a net that new cells read, and legalization may move only those. Every
-#   other start cell is kept from repair and locked: 1,534 each.
-# - nets_rerouted: 21,812 nets on the changed pins, and half as many again for neighbours whose
-#   wires the router moves to make room (run 016 measured 48 %): 32,718.
+#   other start cell is kept from repair and locked: 1,626 each.
+# - nets_rerouted: 22,232 nets on the changed pins, and half as many again for neighbours whose
+#   wires the router moves to make room (run 016 measured 48 %): 33,348.
 [[goal]]
 figure = "cells_added"
-max = 10898
+max = 11209
 
 [[goal]]
 figure = "cells_removed"
@@ -59,15 +59,15 @@ max = 6501
 
 [[goal]]
 figure = "cells_resized"
-max = 1534
+max = 1626
 
 [[goal]]
 figure = "cells_moved"
-max = 1534
+max = 1626
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32718
+max = 33348
 
 # MODES
 [[mode]]
