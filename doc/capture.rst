@@ -163,6 +163,15 @@ true lag T, the lag at which z_m observed x, depends on the samples:
   was a ripple at twice the reference phase, by up to 2 \|h\| of the feedback
   level. Where the envelope changed by less than that between neighbouring
   samples, the peak could move to a wrong interior lag with LAG_NONE 0.
+* An image comparable to the direct term is another matter, because h times
+  the sum of conj(x)^2 can then cancel much of the sum of \|x\|^2 at the
+  true lag, and a wrong interior lag can win with LAG_NONE 0. On references
+  of levels 10 to 1500 in random phases, with gain 1 and a constant real
+  image h, the search was seen to find the true lag up to h = 1 (no miss in
+  5,000 windows at each of h = 0, 0.1, 0.25, 0.5, 0.75 and 1). It missed 5
+  windows at h = 1.25, 40 at h = 1.5 and 417 at h = 2 (the complex metric
+  in the study script of run 018, repeated in run 019). A chain whose image
+  reaches the direct term can therefore have misaligned captures.
 * A single tone, whose envelope and phase step are constant, gives every lag
   the same metric up to rounding, so LAG is arbitrary and LAG_NONE need not
   be set.
@@ -178,7 +187,9 @@ seeds 1 to 4). The magnitude metric of release 1.0 missed it in 6 of the 18
 captures of seed 1, so the captures of a loop that started from a large image
 on slowly varying traffic could be misaligned by one or two samples. A
 constant envelope whose phase moves in random steps gives the true lag
-(test=lag_ramp).
+(test=lag_ramp). The captures of test=est_errors whose bins must stay
+unmeasured search on feedback z = x and take their image only after the
+decision, and each must give its true lag.
 
 The search reads the nine references of a used sample from the ring, five
 words, in free ring cycles. A read waits until the ring word holding its

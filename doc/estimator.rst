@@ -140,6 +140,12 @@ its own.
 
 Every bin that reaches step 6 without exclusion is measured.
 
+A bin is excluded as saturated only on an aligned capture. When the lag search
+has missed the true lag ("Capture, pairing and binning", What LAG shows), z and
+x of a pair are unrelated, and d_b is the quotient of two unrelated sums. Both
+of its parts can then lie within plus and minus 1, so the bin can be measured
+even under an image above the direct term.
+
 The 24-bit operands bound the error of d_b. A truncation of one unit in 2^22
 moves d_b by about 2^-22 / (1 - |R12|^2 / R11^2), which is 2^-14 at the reset
 COND_FRAC of 2^-8 and well below the noise of a bin of 32 pairs.

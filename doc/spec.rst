@@ -439,9 +439,10 @@ each capture, once the reference window holds LAG_MIN_ENERGY. From release
 feedback with the conjugate reference, compared by cross-multiplication
 (release 1.0 compared magnitudes as C_L^2 / E_L). Only an interior peak is
 taken, otherwise the lag is 0 and LAG_NONE is set. The search can miss the
-true lag with LAG_NONE clear when that lag lies outside -4 to +4 and on a
-constant envelope ("Capture, pairing and binning", What LAG shows). A capture is at most 4096 samples, so a 10 ppm rate error moves
-the pairing by under 0.05 samples.
+true lag with LAG_NONE clear when that lag lies outside -4 to +4, on a
+constant envelope, and under an image larger than the direct term
+("Capture, pairing and binning", What LAG shows). A capture is at most 4096
+samples, so a 10 ppm rate error moves the pairing by under 0.05 samples.
 
 Pairs are taken at most one every two cycles and at least PAIR_SPACING
 feedback samples apart, so that a bin spans enough phase to separate image
