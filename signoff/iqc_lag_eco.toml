@@ -48,6 +48,19 @@ max = 100
 figure = "nets_rerouted"
 max = 34000
 
+# BENCH SEEDS
+# test=est_errors at the seeds where release 1.1 missed (runs 015 and 018). The simulator's
+# seed given here follows the one that every run gets, and the later one is taken.
+[[extra_bench]]
+top = "iqc_tb"
+files = ["build/eco/src/tb/iqc_model.sv", "build/eco/src/tb/iqc_tb.sv"]
+plusargs = [
+  "+test=est_errors +verilator+seed+10",
+  "+test=est_errors +verilator+seed+44",
+  "+test=est_errors +verilator+seed+69",
+  "+test=est_errors +verilator+seed+100",
+]
+
 # MODES
 [[mode]]
 name = "func"
