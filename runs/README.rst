@@ -199,6 +199,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `018-est-errors-seeds.rst`_
+   * - 019
+     - 460a4ea
+     - bench, coverage and mutants of the ECO; test=est_errors alone at seeds 1 to 100
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `019-est-errors-fixed.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -217,3 +227,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _016-lag-eco-layout.rst: 016-lag-eco-layout.rst
 .. _017-release-1.1.rst: 017-release-1.1.rst
 .. _018-est-errors-seeds.rst: 018-est-errors-seeds.rst
+.. _019-est-errors-fixed.rst: 019-est-errors-fixed.rst
