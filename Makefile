@@ -122,13 +122,15 @@ $(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
 	touch $@
 
 # SIGN-OFF
-# Release 1.0 (iqc) and the lag-search ECO of release 1.1 (iqc_lag_eco), each with the
-# project's own checks on its database. make eco-final builds the ECO's layout.
+# Release 1.0 (iqc) and the lag-search ECO (iqc_lag_eco), each with the project's own checks on
+# its database. make eco-final builds the ECO's layout, beside the sign-off of 1.0, since it
+# only reads 1.0's build.
 signoff: all
 	status=0; \
+	$(MAKE) --no-print-directory eco-final > $(BUILD)/eco-final.log 2>&1 & eco=$$!; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
+	wait $$eco || { tail -n 30 $(BUILD)/eco-final.log; status=1; }; \
 	signoff run signoff/iqc_lag_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

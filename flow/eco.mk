@@ -123,13 +123,13 @@ eco-final: $(ECO_PNR)/routed.odb $(ECO_DIR)/netlist/$(DESIGN_TOP).v
 eco-views: eco-final
 
 # The frozen exceptions that follow from the patch's own records: start cells that it removed,
-# and repair cells on the nets that it changed. Any other change stays out, and fails sign-off.
-ECO_EXCEPT_PATTERNS := $(addsuffix .*,$(ECO_UNITS)) eco_repair_* eco_out_hold_*
-
+# start cells on changed nets that legalization moved, and the scan inputs of the chain
+# neighbours of added and removed flops. Any other change stays out, and fails sign-off.
 eco-except: eco-final
-	python3 flow/eco_except.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def \
-	  --removed $(ECO_PNR)/eco_removed.txt --changed-nets $(ECO_PNR)/eco_changed_nets.txt \
-	  --patterns $(ECO_EXCEPT_PATTERNS) --config signoff/iqc_lag_eco.toml --report $(ECO_PNR)/eco_except.txt
+	cd flow && python3 eco_except.py --start $(abspath $(PNR_DIR)/final.def) --final $(abspath $(ECO_PNR)/final.def) \
+	  --start-netlist $(abspath $(PNR_DIR)/final.v) --final-netlist $(abspath $(ECO_PNR)/final.v) --lef $(ECO_LEFS) \
+	  --removed $(abspath $(ECO_PNR)/eco_removed.txt) --changed-nets $(abspath $(ECO_PNR)/eco_changed_nets.txt) \
+	  --units $(ECO_UNITS) --config $(abspath signoff/iqc_lag_eco.toml) --report $(abspath $(ECO_PNR)/eco_except.txt)
 
 eco-update-views: eco-final
 	mkdir -p views/iqc_lag_eco

@@ -82,6 +82,7 @@ def signatures(netlist):
 # cells differ. Values that are almost constant say little and are not compared.
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
+MAX_SHARED_LOADS = 4
 
 
 def read_functions(libs):
@@ -234,6 +235,39 @@ def simulate(netlist, functions):
     if any(pending.values()):
         sys.exit("the netlist holds a combinational loop")
     return value
+
+
+def depths(netlist):
+    """Cells between each net and the register, macro and port outputs, buffers counted."""
+    depth = {}
+    for net, (cell, pin) in netlist.driver.items():
+        if cell == "port" or is_boundary(netlist.cells[cell][0]):
+            depth[net] = 0
+    order = []
+    seen = set()
+    for start in netlist.driver:
+        if start in depth or start in seen:
+            continue
+        stack = [(start, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if net in depth:
+                continue
+            source = netlist.driver.get(net)
+            if source is None:
+                depth[net] = 0
+                continue
+            cell, pin = source
+            inputs = [n for p, n in netlist.cells[cell][1].items() if netlist.driver.get(n) != (cell, p)]
+            if expanded:
+                depth[net] = 1 + max((depth.get(n, 0) for n in inputs), default=0)
+                continue
+            if net in seen:
+                continue
+            seen.add(net)
+            stack.append((net, True))
+            stack.extend((n, False) for n in inputs if n not in depth)
+    return depth
 
 
 def informative(word):
@@ -470,6 +504,9 @@ def main():
                 return unit
         sys.exit(f"{key} lies outside the changed units")
 
+    new_depth = depths(new)
+    placed_depth = depths(placed)
+
     def serves(source):
         """The database net of a (cell, pin) or a port."""
         if len(source) == 1:
@@ -498,10 +535,18 @@ def main():
                 # A buffer of the new netlist is made afresh, and a net of the database serves one
                 # net of the new netlist at most, so that the new loads keep the buffering and the
                 # copies that synthesis gave them and no start cell takes them all.
+                # A net with more than a few loads is made afresh too, since the start cell that
+                # computes it was sized for its own loads alone.
                 source = new.driver.get(top)
-                buffered = source is not None and source[0] != "port" and \
+                buffered = source is not None and source[0] != "port" and (
                     function_of(new.cells[source[0]][0]) in ("BUF", "HB1", "HB2", "HB3", "HB4")
+                    or len(new.loads.get(top, [])) > MAX_SHARED_LOADS)
+                # A start net that lies deeper in its logic than the new net would slow the
+                # new paths, since 1.0 built it for paths that did not need it early.
                 value = None if buffered else new_memo.get(top)
+                if value in old_by_signature and old_by_signature[value][0] == "pin" and \
+                        placed_depth.get(serves(old_by_signature[value][1:]), 0) > new_depth.get(top, 0):
+                    value = None
                 if value in old_by_signature and serves(old_by_signature[value][1:]) not in serving:
                     found = old_by_signature[value]
                     serving.add(serves(found[1:]))
@@ -512,7 +557,9 @@ def main():
                 word = None if buffered else new_values.get(top)
                 if word is not None and informative(word) and new.driver.get(top, ("port",))[0] != "port" \
                         and not is_boundary(new.cells[new.driver[top][0]][0]):
-                    if word in by_value and top not in refuted and serves(by_value[word][1]) not in serving:
+                    deep = lambda source: placed_depth.get(serves(source), 0) > new_depth.get(top, 0)
+                    if word in by_value and top not in refuted and serves(by_value[word][1]) not in serving \
+                            and not deep(by_value[word][1]):
                         cell, pin = by_value[word][1]
                         serving.add(serves((cell, pin)))
                         taken.append((top, placed.cells[cell][1][pin], False))
@@ -520,7 +567,8 @@ def main():
                         matches["function"] += 1
                         stack.pop()
                         continue
-                    if word ^ MASK in by_value and top not in refuted and serves(by_value[word ^ MASK][1]) not in serving:
+                    if word ^ MASK in by_value and top not in refuted and serves(by_value[word ^ MASK][1]) not in serving \
+                            and not deep(by_value[word ^ MASK][1]):
                         cell, pin = by_value[word ^ MASK][1]
                         serving.add(serves((cell, pin)))
                         taken.append((top, placed.cells[cell][1][pin], True))

@@ -91,24 +91,6 @@ def read_aiger(path):
     return header, literals, rest
 
 
-def write_aiger(path, header, literals, body):
-    maximum, inputs, latches, _, ands = header
-    with open(path, "wb") as aig:
-        aig.write(f"aig {maximum} {inputs} {latches} {len(literals)} {ands}\n".encode())
-        for literal in literals:
-            aig.write(f"{literal}\n".encode())
-        aig.write(body[:and_section_length(header, body)])
-
-
-def and_section_length(header, body):
-    position = 0
-    for _ in range(2 * header[4]):
-        while body[position] & 0x80:
-            position += 1
-        position += 1
-    return position
-
-
 def simulate(header, literals, body, outputs, width=65536):
     """Values of the outputs under random inputs, as width-bit words."""
     maximum, inputs, _, _, ands = header
@@ -204,27 +186,20 @@ def main():
         out.write(script)
     subprocess.run(["yosys", "-q", "-l", f"{args.work}/yosys.log", "-s", f"{args.work}/miter.ys"], check=True)
 
-    # Equivalent points become constant zero once equivalent nodes are merged. A first sweep
-    # with a low conflict limit settles most of them, random simulation shows which of the rest
-    # truly differ, and only those left are swept again with the higher limit that a
-    # restructured multiplier needs. A point that is not proved stays in the list, so that its
-    # cone is carried, which is always safe.
+    # Equivalent points become constant zero once equivalent nodes are merged. One sweep settles
+    # most of them, and random simulation shows which of the rest truly differ. A point left
+    # open inside the changed units is carried as changed: the cone script then takes its old
+    # net again where it proves the function equal. One left open outside them keeps 1.0's logic
+    # for the equivalence check to prove.
     run_abc(f"read_aiger {args.work}/miter.aig; strash; dc2; fraig -C 10000; strash; "
             f"write_aiger {args.work}/swept.aig", f"{args.work}/abc.log")
     header, literals, body = read_aiger(f"{args.work}/swept.aig")
     open_outputs = [index for index, literal in enumerate(literals) if literal != 0]
     values = simulate(header, literals, body, open_outputs)
     shown = {index for index in open_outputs if values[index] != 0}
-    hard = [index for index in open_outputs if index not in shown]
-    unproved = set(shown)
-    if hard:
-        write_aiger(f"{args.work}/hard.aig", header, [literals[index] for index in hard], body)
-        run_abc(f"read_aiger {args.work}/hard.aig; strash; fraig -C 200000; strash; "
-                f"write_aiger {args.work}/hard_swept.aig", f"{args.work}/abc_hard.log")
-        _, hard_literals, _ = read_aiger(f"{args.work}/hard_swept.aig")
-        unproved |= {index for index, literal in zip(hard, hard_literals) if literal != 0}
-    print(f"eco diff: {len(shown)} points shown to differ by simulation, {len(hard)} swept again, "
-          f"{len(unproved - shown)} of them not proved equal")
+    unproved = set(open_outputs)
+    print(f"eco diff: {len(shown)} points shown to differ by simulation, "
+          f"{len(unproved - shown)} more not proved equal by the sweep")
 
     names = {}
     for line in open(f"{args.work}/miter.map"):

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from eco_netlist import Netlist, function_of, is_boundary, read_pins, register_key
+
 BEGIN = "# Written by make eco-except (flow/eco_except.py): begin"
 END = "# Written by make eco-except (flow/eco_except.py): end"
 PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_EDGE|DECAP)")
@@ -52,13 +54,28 @@ def cell_nets(path):
     return nets
 
 
+def source(netlist, net):
+    """The cell pin or port that drives a net, through any buffers."""
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return driver
+        master, pins = netlist.cells[driver[0]]
+        if function_of(master) not in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+            return driver
+        net = pins["A"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the start database")
     parser.add_argument("--final", required=True, help="DEF of the ECO's final database")
+    parser.add_argument("--start-netlist", required=True)
+    parser.add_argument("--final-netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--removed", required=True, help="cells that the patch removed")
     parser.add_argument("--changed-nets", required=True, help="nets that the patch changed")
-    parser.add_argument("--patterns", nargs="+", required=True, help="names that the configuration excepts by pattern")
+    parser.add_argument("--units", nargs="+", required=True, help="instance paths of the changed units")
     parser.add_argument("--config", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -68,60 +85,65 @@ def main():
     removed_by_patch = {line.strip() for line in open(args.removed) if line.strip()}
     changed_nets = {line.strip() for line in open(args.changed_nets) if line.strip()}
     final_nets = cell_nets(args.final)
+    directions = read_pins(args.lef)
+    start_netlist = Netlist(args.start_netlist, directions)
+    final_netlist = Netlist(args.final_netlist, directions)
 
-    def by_pattern(name):
-        return any(re.fullmatch(re.escape(p).replace(r"\*", ".*"), name) for p in args.patterns)
+    def in_units(name):
+        return any(name.replace("\\", "").startswith(unit + ".") for unit in args.units)
 
-    # Every change is sorted by rule. Only the first three kinds are excepted by name, so that
-    # any other change fails the frozen check.
-    removed, added_repair, left = [], [], []
+    # PLACEMENT
+    # A start cell that the patch removed, or one that drives or reads a changed net and was
+    # moved by legalization after repair resized it, is excepted. Cells of the units are
+    # excepted by their pattern.
+    listed, left = [], []
+    resized = 0
     for name, (master, place) in sorted(start.items()):
-        if PHYSICAL.match(master) or by_pattern(name):
+        if PHYSICAL.match(master) or in_units(name):
             continue
         if name not in final:
-            (removed if name in removed_by_patch else left).append((name, "removed, not by the patch"))
-        elif final[name][0] != master or final[name][1] != place:
-            if final_nets.get(name, set()) & changed_nets:
-                added_repair.append((name, "resized or moved"))
-            else:
-                left.append((name, f"resized or moved, {master} to {final[name][0]}"))
-    # A repair cell that joins a changed net changes the net that it drives too, so that the
-    # cells of a chain of them are found one after the other.
-    added = {name for name, (master, _) in final.items()
-             if name not in start and not PHYSICAL.match(master)}
-    for name in added:
-        if by_pattern(name):
-            changed_nets |= final_nets.get(name, set())
-    waiting = sorted(name for name in added if not by_pattern(name))
-    while True:
-        found = [name for name in waiting if final_nets.get(name, set()) & changed_nets]
-        if not found:
-            break
-        for name in found:
-            added_repair.append((name, "added"))
-            changed_nets |= final_nets.get(name, set())
-        waiting = [name for name in waiting if name not in found]
-    left += [(name, "added on nets that the patch did not change") for name in waiting]
-    added_repair.sort()
+            (listed if name in removed_by_patch else left).append((name, "removed"))
+        elif final[name][1] != place:
+            (listed if final_nets.get(name, set()) & changed_nets else left).append((name, "moved"))
+        elif final[name][0] != master:
+            resized += 1
 
-    names = [name for name, _ in removed] + [name for name, _ in added_repair]
+    # LOGIC
+    # A register outside the units keeps its inputs, through buffers, but for the scan input of
+    # a chain neighbour of an added or removed flop.
+    for cell, (master, pins) in sorted(start_netlist.cells.items()):
+        if not is_boundary(master) or in_units(cell) or cell not in final_netlist.cells:
+            continue
+        final_pins = final_netlist.cells[cell][1]
+        differ = [pin for pin, net in pins.items() if directions[master].get(pin) != "OUTPUT"
+                  and source(start_netlist, net) != source(final_netlist, final_pins.get(pin))]
+        if differ == ["SI"]:
+            listed.append((register_key(cell), "scan input"))
+        elif differ:
+            left.append((cell, "inputs " + ", ".join(differ)))
+
+    # Names as sign-off prints them: no escapes, and a register without its synthesis suffix
+    names = [name.replace("\\", "") for name, _ in listed]
     text = open(args.config).read()
     if BEGIN not in text or END not in text:
         sys.exit(f"{args.config} has no place for the written exceptions")
     head, rest = text.split(BEGIN, 1)
     _, tail = rest.split(END, 1)
     indent = re.search(r"([ \t]*)$", head).group(1)
-    body = "".join(f'\n{indent}"{name.replace(chr(92), chr(92) * 2)}",' for name in names)
+    body = "".join(f'\n{indent}"{name}",' for name in sorted(set(names)))
     open(args.config, "w").write(head + BEGIN + body + f"\n{indent}" + END + tail)
 
+    kinds = {}
+    for _, kind in listed:
+        kinds[kind] = kinds.get(kind, 0) + 1
     with open(args.report, "w") as report:
-        report.write(f"start cells removed by the patch: {len(removed)}\n")
-        report.write(f"cells added, resized or moved on changed nets by repair: {len(added_repair)}\n")
+        for kind, count in sorted(kinds.items()):
+            report.write(f"excepted by name, {kind}: {count}\n")
+        report.write(f"start cells resized in place, which the frozen check allows: {resized}\n")
         report.write(f"other changes, not excepted: {len(left)}\n")
         for name, why in left:
             report.write(f"  {name} {why}\n")
-    print(f"eco except: {len(removed)} removed and {len(added_repair)} repair cells written, "
-          f"{len(left)} other changes left to the frozen check")
+    print(f"eco except: {len(names)} cells excepted by name ({kinds}), {len(left)} other changes left to the frozen check")
 
 
 if __name__ == "__main__":

@@ -28,8 +28,6 @@ except = [
   "u_chain0.u_pair.u_lag.*",
   "u_chain1.u_pair.u_lag.*",
   "u_est.u_solve.*",
-  "eco_repair_*",
-  "eco_out_hold_*",
   # Written by make eco-except (flow/eco_except.py): begin
   # Written by make eco-except (flow/eco_except.py): end
 ]
