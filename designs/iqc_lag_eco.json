@@ -53,16 +53,16 @@
     "plusargs": [
       "+test=workload",
       "+test=corners+fb_sweep+fb_restart+fb_reset_long",
-      "+test=resets+reset_lone",
-      "+test=reset_min+reset_short",
-      "+test=swap",
-      "+test=sources+est_exact",
+      "+test=reset_min+reset_short+resets+reset_lone",
+      "+test=sources+est_exact+swap",
       "+test=est_errors+est_limits",
-      "+test=axi+survivors",
+      "+test=axi+survivors+control+busy_snap+release_edge",
       "+test=capture+fb_stall",
       "+test=lag+lag_ramp+lag_image",
-      "+test=control+busy_snap",
-      "+test=release_edge"
+      "+test=est_errors +verilator+seed+10",
+      "+test=est_errors +verilator+seed+44",
+      "+test=est_errors +verilator+seed+69",
+      "+test=est_errors +verilator+seed+100"
     ]
   },
   "spec": "doc/spec.rst",
