@@ -169,3 +169,120 @@ bench does not count at a release, so a release run checks the four seeds in
 neither. Seeds 2 to 100 were run for ``test=est_errors`` alone, on RTL only.
 No gate-level simulation and no check beyond mutants was run. The 1.0 bench
 keeps its seed 100 miss.
+
+The seeds as runs of the design's bench
+---------------------------------------
+
+The four seeds now stand in the design's own bench, so that the bench check
+and a release run them. The bench already held the twelve runs that
+sign-off allows, so four runs were freed by joining the shorter tests into
+runs that already held others. Every test that opens a run opened one
+before, with the same stimulus at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Run
+     - Simulated
+     - CPU
+   * - ``test=workload``
+     - 41 us
+     - 0.40 s
+   * - ``test=corners+fb_sweep+fb_restart+fb_reset_long``
+     - 228 us
+     - 1.41 s
+   * - ``test=reset_min+reset_short+resets+reset_lone``
+     - 206 us
+     - 1.88 s
+   * - ``test=sources+est_exact+swap``
+     - 183 us
+     - 1.33 s
+   * - ``test=est_errors+est_limits``
+     - 194 us
+     - 1.19 s
+   * - ``test=axi+survivors+control+busy_snap+release_edge``
+     - 166 us
+     - 1.51 s
+   * - ``test=capture+fb_stall``
+     - 194 us
+     - 1.43 s
+   * - ``test=lag+lag_ramp+lag_image``
+     - 332 us
+     - 2.78 s
+   * - ``test=est_errors +verilator+seed+N``, N = 10, 44, 69, 100
+     - 131 to 150 us
+     - 0.73 to 0.94 s
+
+The bench's watchdog ends a run at 400 us, and the longest joined run takes
+206 us. The sign-off passes ``+verilator+seed+1`` ahead of every run's
+plusargs, and the simulator takes the later seed. A run given
+``+verilator+seed+1 +test=est_errors +verilator+seed+10`` printed the same
+lines as one given seed 10 alone, wall time aside. The extra bench held
+exactly these four runs, so it was removed. Coverage and mutants give run
+019's figures without it.
+
+The first order tried, ``test=resets+reset_lone+reset_min+reset_short``,
+passed but lost one branch (935 to 934 of 953): the saturation of the I part
+in the lag search's feedback rounding (``word_low[15:7] == 9'h0ff`` in
+``iqc_lag.sv``). Only random feedback reaches it, 4 times in
+``test=reset_min+reset_short`` at seed 1, and a test that follows another
+draws other stimulus. With ``reset_min`` first again the branch is covered.
+The Q part's saturation is reached the same way, in that run and in
+``test=capture+fb_stall``. Each joined run also passed at seeds 2 to 10
+from random initial values (``+verilator+rand+reset+2``), run by hand on
+the sign-off's bench build.
+
+::
+
+   make eco-sources
+   signoff run signoff/iqc_lag_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/seeds
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        17 of 17 items passed, 78 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  mutants      2 of 2 items passed, 415 s
+           note: survivor 4 (all): .../iqc_snapshot.sv:131: u_chain1.u_snapshot.capture_issued stuck at 1
+           note: survivor 105 (control): .../iqc_est_div.sv:53: u_est.u_solve.u_div.start inverted ...
+   SIGNOFF PARTIAL iqc_lag_eco (not signed off): 5 passed; not run: gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Extra bench (run 019)
+     - Design's bench
+   * - bench runs with test=est_errors at seeds 10, 44, 69, 100
+     - none (4 in the extra bench)
+     - 4 of 12
+   * - CPU time of the bench's runs
+     - 12.3 s
+     - 15.4 s (limit 40 s)
+   * - lines
+     - 98.16 % (2,026 of 2,064)
+     - 98.16 % (2,026 of 2,064)
+   * - branches
+     - 98.11 % (935 of 953)
+     - 98.11 % (935 of 953)
+   * - mutants
+     - 29 of 30 and 19 of 20
+     - 29 of 30 and 19 of 20
+   * - survivors
+     - 4 and 105
+     - 4 and 105
+
+The CPU time before is that of the twelve runs on commit d7bccf3
+(``--only design,bench --out build/signoff/base``), and both times were
+taken on a shared machine. The uncovered lines and branches equal those of
+the old arrangement, run again on d7bccf3 (``--only design,coverage --out
+build/signoff/cov019``).
+
+No gate-level simulation was run. It now takes the four seeds on both
+netlists. Its three random starts append seeds of their own (4 to 6 at the
+default seed), which the simulator takes, so only the start from all ones
+runs seeds 10, 44, 69 and 100 there. Its time should grow with the RTL time
+of the runs, by about a quarter from run 016's 1,462 s (an estimate). The
+feedback saturation above is reached only by random stimulus, and no test
+aims at it.
