@@ -107,10 +107,10 @@ $(ECO_PNR)/start.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 	cp $(PNR_DIR)/final.spef $(@D)/start.spef
 
 $(ECO_PNR)/routed.sha256: $(ECO_PNR)/start.odb $(ECO_PNR)/start_scan_chains.txt $(ECO_PNR)/eco_cones.tcl flow/eco_patch.tcl flow/eco_outputs.tcl $(LAYOUT_SETTINGS) $(ECO_SYNTH)/$(DESIGN_TOP).v $(ECO_EQ)/passed FORCE
-	$(call stamp,$(LAYOUT_LIBS))
+	$(call stamp,$(LAYOUT_LIBS) $(ECO_UNITS))
 
 $(ECO_PNR)/routed.odb: $(ECO_PNR)/routed.sha256
-	PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_SYNTH)/$(DESIGN_TOP).v ECO_CONES=$(ECO_PNR)/eco_cones.tcl \
+	PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_SYNTH)/$(DESIGN_TOP).v ECO_CONES=$(ECO_PNR)/eco_cones.tcl ECO_UNITS="$(ECO_UNITS)" \
 	  $(PNR) flow/eco_patch.tcl > $(ECO_PNR)/routed.log 2>&1 || { tail -n 30 $(ECO_PNR)/routed.log; exit 1; }
 
 eco-layout: $(ECO_PNR)/routed.odb

@@ -467,7 +467,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_placement -skip_initial_place -density $eco_place_density
+global_placement -skip_initial_place -timing_driven -density $eco_place_density
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -678,8 +678,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Repair may add cells on the nets that the patch changed, resize the patch's own cells and the
-# logic cells of release 1.0 that drive a net that new cells read, which now carry their loads.
+# Repair may add cells on the nets that the patch changed, resize the patch's own cells, the
+# registers of the changed units and the logic cells of release 1.0 that drive a net that new
+# cells read, which now carry their loads.
 # No other cell of release 1.0 changes, and the clock tree not at all. The other cells stay
 # marked in the database, so that the hold repair after routing keeps to the same rule.
 set changed_nets [dict create]
@@ -707,6 +708,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set drives_new 0
+  foreach unit $::env(ECO_UNITS) {
+    if {[string first "$unit." [$inst getName]] == 0 && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      set drives_new 1
+    }
+  }
   if {![regexp {^(DFF|SDF|ICG|DLL|fake|TAP|FILL)} [[$inst getMaster] getName]]
       && ![string match clk* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
@@ -724,7 +730,7 @@ foreach inst [$block getInsts] {
   }
 }
 set frozen_cells [get_cells $names]
-puts "eco: [llength $frozen_cells] cells of release 1.0 kept from repair, $resizable that drive new loads may be resized"
+puts "eco: [llength $frozen_cells] cells of release 1.0 kept from repair, $resizable registers of the units and drivers of new loads may be resized"
 set_dont_touch $frozen_cells
 
 # Case analysis holds scan_en in both modes, so the timer gives its nets no slew, and repair

@@ -21,11 +21,13 @@ gds = "build/eco/pnr/final.gds"
 
 # FROZEN
 # Only the units whose RTL the patches change may differ: the lag searches of both chains and
-# the estimator's solver. Their registers and the patch's cells carry the units' names. The
-# start cells that the patch removed (dead cones of the changed registers, the removed
-# registers and leaf buffers left without flops, from build/eco/pnr/eco_removed.txt) and the
-# cells that hold repair added on nets that the patch changed are listed by name by make
-# eco-except. Any other change fails.
+# the estimator's solver, whose registers carry the units' names. make eco-except lists by name,
+# by rule and from the patch's own records (build/eco/pnr/eco_except.txt): the start cells that
+# the patch removed (dead cones of the changed registers, the removed flops, leaf buffers left
+# without flops), start cells on changed nets that legalization moved after repair resized
+# them, and registers outside the units whose scan input changed because an added or removed
+# flop is their chain neighbour. Added cells and resizes in place are no change to the check.
+# Any other change fails.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
@@ -36,41 +38,42 @@ except = [
   # Written by make eco-except (flow/eco_except.py): begin
   # Written by make eco-except (flow/eco_except.py): end
 ]
-reason = "a functional ECO of the lag search and the solver's register read on release 1.0's routed database. Cells of the three changed units (u_chain0.u_pair.u_lag, u_chain1.u_pair.u_lag, u_est.u_solve) are added and removed, with the clock tree's sinks that their registers add and remove and the leaf buffers left without sinks; repair adds cells (eco_repair_*, and the hold cells listed by name) only on nets that the patch changed; and the DAC and envelope outputs get delay cells ahead of their port buffers (eco_out_hold_*) so that the top reads at least 10 ps of hold at FF. Everything else keeps release 1.0's cells, connections and places"
+reason = "a functional ECO of the lag search and the solver's register read on release 1.0's routed database. Cells of the three changed units (u_chain0.u_pair.u_lag, u_chain1.u_pair.u_lag, u_est.u_solve) are added and removed, with the clock tree's sinks that their registers add and remove and the leaf buffers left without sinks. Repair adds cells only on nets that the patch changed and resizes only the units' registers and the start cells that drive new loads. The DAC and envelope outputs get delay cells ahead of their port buffers (eco_out_hold_*), so that the top reads at least 10 ps of hold at FF. Registers outside the units keep their logic, and only the scan input of a chain neighbour of an added or removed flop changes. Everything else keeps release 1.0's cells, connections and places"
 
 # ECO SIZE
 # Derived from the patch before its layout, from build/eco/pnr/eco_cones.txt, which make
 # eco-layout writes from the netlists and the start database alone:
-# - cells_added: 9,546 cells of new logic and 692 added flops, an allowance of 10 % of the new
-#   logic (955) for the slew, setup and hold repair of the changed nets, and at most 16 delay
-#   cells on the outputs (four bits of dac1 are short of hold in 1.0): 11,209.
-# - cells_removed: 6,417 cells of the start database left without loads (the 710 removed flops
-#   among them), up to 20 leaf buffers left without flops, and 1 % (64) for the difference
-#   between that estimate and the patch: 6,501.
-# - cells_resized and cells_moved: repair may resize only the 1,626 logic cells of the start
+# - cells_added: 11,060 cells of new logic and 692 added flops, an allowance of 10 % of the new
+#   logic (1,106) for the slew, setup and hold repair of the changed nets, and at most 16 delay
+#   cells on the outputs (four bits of dac1 are short of hold in 1.0): 12,874.
+# - cells_removed: 6,693 cells of the start database left without loads (the 710 removed flops
+#   among them), up to 20 leaf buffers left without flops, and 1 % (67) for the difference
+#   between that estimate and the patch: 6,780.
+# - cells_resized and cells_moved: repair may resize only the 5,635 registers of the changed
+#   units that 1.0 keeps (6,345 less the 710 removed) and the 1,305 logic cells of the start
 #   database that drive a net that new cells read, and legalization may move only those. Every
-#   other start cell is kept from repair and locked: 1,626 each.
-# - nets_rerouted: 22,232 nets on the changed pins, and half as many again for neighbours whose
-#   wires the router moves to make room (run 016 measured 48 %): 33,348.
+#   other start cell is kept from repair and locked: 6,940 each.
+# - nets_rerouted: 24,416 nets on the changed pins, and half as many again for neighbours whose
+#   wires the router moves to make room (run 016 measured 48 %): 36,624.
 [[goal]]
 figure = "cells_added"
-max = 11209
+max = 12874
 
 [[goal]]
 figure = "cells_removed"
-max = 6501
+max = 6780
 
 [[goal]]
 figure = "cells_resized"
-max = 1626
+max = 6940
 
 [[goal]]
 figure = "cells_moved"
-max = 1626
+max = 6940
 
 [[goal]]
 figure = "nets_rerouted"
-max = 33348
+max = 36624
 
 # MODES
 [[mode]]
