@@ -27,7 +27,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$
 # The rules below belong to the outer make alone.
 ifndef ECO_INNER
 
-.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-except eco-update-views eco-checks eco-picture eco-tables
+.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-except eco-slack eco-update-views eco-checks eco-picture eco-tables
 
 # PATCHED SOURCES
 eco-sources: $(ECO_SRC)/applied
@@ -146,6 +146,22 @@ ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff/iqc_lag_eco
 eco-tables: eco-final
 	$(ECO_MAKE) integration-tables macro-clock-table GENERATED_DOCS=doc/generated/iqc_lag_eco \
 	  PIN_MAP_LEF=$(ECO_DIR)/views/$(DESIGN_TOP).lef SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
+
+# SLACK BEFORE AND AFTER
+# Every endpoint's setup and hold in func at each corner, on release 1.0's database and on the
+# ECO's, inside and outside the changed units, for the ECO's run record.
+ECO_SLACK := $(ECO_DIR)/slack
+
+eco-slack: eco-final
+	@mkdir -p $(ECO_SLACK)/start $(ECO_SLACK)/final
+	for corner in SS TT FF; do \
+	  CHECK_DB=$(PNR_DIR)/final.odb CHECK_CORNER=$$corner SLACK_TABLE=$(abspath $(ECO_SLACK))/start/endpoint_slack_$$corner.tsv \
+	    $(PNR) scripts/endpoint_slack.tcl > $(ECO_SLACK)/start/$$corner.log 2>&1 || { tail -n 20 $(ECO_SLACK)/start/$$corner.log; exit 1; }; \
+	  CHECK_DB=$(ECO_PNR)/final.odb CHECK_CORNER=$$corner SLACK_TABLE=$(abspath $(ECO_SLACK))/final/endpoint_slack_$$corner.tsv \
+	    $(PNR) scripts/endpoint_slack.tcl > $(ECO_SLACK)/final/$$corner.log 2>&1 || { tail -n 20 $(ECO_SLACK)/final/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/eco_slack.py --corners SS TT FF --start $(ECO_SLACK)/start --final $(ECO_SLACK)/final \
+	  --units $(ECO_UNITS) --out $(ECO_SLACK)/report.txt
 
 # OWN CHECKS ON THE ECO'S DATABASE
 eco-checks: eco-final

@@ -61,9 +61,15 @@ def source(netlist, net):
         if driver is None or driver[0] == "port":
             return driver
         master, pins = netlist.cells[driver[0]]
-        if function_of(master) not in ("BUF", "HB1", "HB2", "HB3", "HB4"):
-            return driver
-        net = pins["A"]
+        if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+            net = pins["A"]
+            continue
+        if function_of(master) == "INV":
+            before = netlist.driver.get(pins["A"])
+            if before is not None and before[0] != "port" and function_of(netlist.cells[before[0]][0]) == "INV":
+                net = netlist.cells[before[0]][1]["A"]
+                continue
+        return driver
 
 
 def main():
@@ -117,12 +123,21 @@ def main():
         final_pins = final_netlist.cells[cell][1]
         differ = [pin for pin, net in pins.items() if directions[master].get(pin) != "OUTPUT"
                   and source(start_netlist, net) != source(final_netlist, final_pins.get(pin))]
+        # Sign-off compares in functional mode, with scan_en held at 0.
+        differ = [pin for pin in differ if pin != "SE"]
         if differ == ["SI"]:
             listed.append((register_key(cell), "scan input"))
         elif differ:
             left.append((cell, "inputs " + ", ".join(differ)))
 
     # Names as sign-off prints them: no escapes, and a register without its synthesis suffix
+    # Cells that repair added on nets that the patch did not change, which the frozen check
+    # allows as buffers, but which the ECO's record names
+    added_outside = sorted(name for name, (master, _) in final.items()
+                           if name not in start and not PHYSICAL.match(master) and not in_units(name)
+                           and not name.startswith(("eco_repair_", "eco_out_hold_"))
+                           and not final_nets.get(name, set()) & changed_nets)
+
     names = [name.replace("\\", "") for name, _ in listed]
     text = open(args.config).read()
     if BEGIN not in text or END not in text:
@@ -140,6 +155,9 @@ def main():
         for kind, count in sorted(kinds.items()):
             report.write(f"excepted by name, {kind}: {count}\n")
         report.write(f"start cells resized in place, which the frozen check allows: {resized}\n")
+        report.write(f"cells added on nets that the patch did not change: {len(added_outside)}\n")
+        for name in added_outside:
+            report.write(f"  {name}\n")
         report.write(f"other changes, not excepted: {len(left)}\n")
         for name, why in left:
             report.write(f"  {name} {why}\n")
