@@ -18,16 +18,16 @@ iqc,wire_length_um,486531
 iqc_lag_eco,bench_envelope_latency_cycles,10
 iqc_lag_eco,bench_output_latency_cycles,21
 iqc_lag_eco,bench_samples_per_cycle,1
-iqc_lag_eco,cell_area_um2,12787.1
+iqc_lag_eco,cell_area_um2,12669.3
 iqc_lag_eco,core_area_um2,27151.5
 iqc_lag_eco,die_area_um2,28613.9
 iqc_lag_eco,excepted_endpoints,148
 iqc_lag_eco,exceptions,14
-iqc_lag_eco,hold_slack_ns,0.010053
+iqc_lag_eco,hold_slack_ns,0.010029
 iqc_lag_eco,max_delays_ns,0.8889
 iqc_lag_eco,period_ns,0.888889
-iqc_lag_eco,power_mw,72.0298
-iqc_lag_eco,setup_slack_ns,0.01478
-iqc_lag_eco,synth_cells,78298
+iqc_lag_eco,power_mw,70.7556
+iqc_lag_eco,setup_slack_ns,0.028237
+iqc_lag_eco,synth_cells,77208
 iqc_lag_eco,timed_endpoints,60666
-iqc_lag_eco,wire_length_um,525663
+iqc_lag_eco,wire_length_um,524363
