@@ -559,3 +559,127 @@ named here are recorded in runs/.
        line). Run 017, the whole sign-off from a clean checkout of main
        after the ECO's landing: ``rebuilt`` passed on the eight views of
        each configuration
+
+Release review of 1.1
+---------------------
+
+A reading review of release 1.1 (commit c2f64a7) as it was handed off found
+that its ECO re-implemented logic that the change does not touch, and eight
+more faults in the hand-off. Release 1.2 answers them. Runs named here are
+recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 31 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - E1
+     - high
+     - The netlist comparison left 152 of 216 register inputs unproved and
+       carried them as changed, 71 of them in chain 0's correction datapath
+       (``u_corr``), which the patch does not change. Their cones were
+       synthesized and placed again, and setup at SS fell from +70.2 to
+       +14.8 ps on a ``u_corr`` path.
+     - The change is confined to ``u_chain0.u_pair.u_lag``,
+       ``u_chain1.u_pair.u_lag`` and ``u_est.u_solve``. An input outside
+       them that the comparison leaves open keeps 1.0's logic, and the
+       equivalence check of the patched netlist must prove it, or the stage
+       stops; an input outside them shown to differ, or a register added or
+       removed there, stops the comparison. Inside the units, a net of 1.0
+       is taken again wherever a SAT sweep proves it computes the new net's
+       function, it lies no deeper and the new net has few loads.
+     - Run 020: 135 inputs outside the units left open and kept, all proved
+       by the equivalence check of the whole patched netlist; the frozen
+       check with ``logic`` and ``placement`` passes. Three hold cells of
+       the repair after routing went on endpoints outside the changed nets,
+       and 1,231 of 9,141 endpoints outside the units lose more than 5 ps of
+       setup at SS (worst outside still +76.3 ps): both open
+   * - E2
+     - high
+     - ``[frozen]`` kept ports, pins, the outline and the clock tree, but not
+       the logic or the placement outside the changed units.
+     - ``keep`` adds ``logic`` and ``placement``. ``except`` holds the three
+       units and the names that ``make eco-except`` writes by rule from the
+       patch's records: start cells that the patch removed, and registers
+       outside the units whose scan input changed because an added or
+       removed flop is their chain neighbour. Any other change fails.
+     - Run 020: ``frozen`` passes on all eight items. Checked against a
+       trial build first, where one moved start cell that the rule leaves
+       out failed ``placement`` as it should
+   * - E3
+     - medium
+     - The ``[[goal]]`` bounds were set from the ECO's own measured size after
+       its run.
+     - The bounds are derived from the patch before its layout (new cells,
+       added flops, start cells left without loads, start cells that repair
+       may touch, nets on changed pins) with stated allowances, written in
+       the configuration's comments and committed (d2451f9) before the
+       commit that records the run.
+     - Run 020: every figure lies inside its bound (table in the record)
+   * - E4
+     - medium
+     - ``test=est_errors`` failed on 1.1 at seeds 10, 44 and 69 (a case 2
+       capture with an image 1.5 times the direct term was misaligned, so
+       bins expected to be excluded as saturated were measured from
+       unrelated pairs) and on 1.0 and 1.1 at seed 100 (bin 7 got 7 pairs).
+       Sign-off ran seed 1 only, and case 1 never reached the estimator's
+       zero divisor.
+     - No RTL change. The ECO's bench runs the unmeasurable cases on
+       aligned captures and checks LAG against the true lag; a pure-image
+       case beside measured bins reaches the zero-divisor exclusion; the
+       constant-image check collects until every bin is full. "What LAG
+       shows" gives the image ratio up to which the search was seen to find
+       the true lag (h = 1, no miss in 5,000 windows). Release 1.0's bench
+       keeps its seed 100 miss.
+     - Run 019: ``test=est_errors`` passes at seeds 1 to 100, each new
+       check seen failing on a bad input. Seeds 10, 44, 69 and 100 are four
+       of the twelve runs of the ECO's bench, so the bench, coverage and
+       mutant checks run them and pass (run 020). Gate-level runs from a
+       random start take seeds of their own; only the all-ones start runs
+       these four
+   * - E5
+     - medium
+     - The output hold margin as the top reads it (without the clock path
+       credit) was 1.8 ps on ``dac1_i[10]`` at FF in 1.0 and 3 ps in 1.1,
+       because the block's hold repair counts the credit.
+     - The ECO puts LVT delay cells (``eco_out_hold_*``) ahead of the port
+       buffers of every DAC and envelope bit below 15 ps without the credit,
+       with setup held at SS. The ECO's port-margin check fails a port bit
+       with less than the routed hold margin (10 ps) without the credit.
+     - The check fails on 1.0's database (four bits of ``dac1``, 1.8 to
+       8.9 ps). Run 020: four cells; the port-margin check passes on the
+       ECO's database
+   * - E6
+     - low
+     - README figures cited records that do not hold them, and the figures
+       handed to the top came from 1.0's database.
+     - Each figure names the record that holds it. The integration tables of
+       the released database are written by ``make eco-tables``.
+     - README and release notes of 1.2
+   * - E7
+     - low
+     - Added flops were stitched beside their own unit, and chains reached
+       1,140 flops.
+     - No chain may grow past 1.0's longest (931) by more than its even share
+       of the added flops (692 over sixteen chains, 44): at most 975.
+     - Run 020: chains of 792 to 975 flops, as the scan shift check reads
+       them
+   * - E8
+     - low
+     - The equivalence checker's own option name stood in documents outside
+       ``tools/``.
+     - Documents speak of the reference's unknowns left free; the make
+       variable is ``EQUIV_UNKNOWNS``.
+     - Commit 9ecdfcf; a search of the tree for the checker's option names
+       finds none outside ``tools/``
+   * - E9
+     - high
+     - The ECO's netlist (``files.synth``) was not itself proved equal to the
+       patched RTL.
+     - ``make eco-netlist`` proves it with the reference's unknowns free, and
+       the layout stage depends on that proof.
+     - Run 020: EQUIVALENT

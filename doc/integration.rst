@@ -16,14 +16,17 @@ read. Those in this version come from the final database of run 008 (commit
 was made again from that database after the port-margin script was changed
 to give each margin without the clock path credit (Margin per port).
 
-Release 1.1 keeps 1.0's outline, pins, port constraints and clock tree, so
-these notes hold for it as written. Its own tables, written by ``make
-eco-tables`` from the ECO's final database (run 016, commit c2f64a7), are in
-``doc/generated/iqc_lag_eco/``, and its views in ``views/iqc_lag_eco/``. The
-figures that differ are its port margins, hold buffers, scan chains and
-power. No port margin is negative without the credit in either mode, the
-hold buffers take 2.82 % of the standard-cell area, the chains hold 750 to
-1,140 flops, and the workload draws 72.0 mW at TT.
+Release 1.2, the hand-off, keeps 1.0's outline, pins, port constraints and
+clock tree, so these notes hold for it as written. Its own tables, written by
+``make eco-tables`` from the ECO's final database (run 020, commit 16c8f68),
+are in ``doc/generated/iqc_lag_eco/``, and its views in ``views/iqc_lag_eco/``.
+The figures that differ are its port margins, hold buffers, scan chains and
+power. Every DAC and envelope output keeps at least 10 ps of hold at FF
+without the credit (the smallest, ``dac0_q``, 16.0 ps beyond the DAC's 30 ps),
+so the top need hold no tighter skew to the DAC than the margins give. The
+hold buffers take 2.84 % of the standard-cell area, the chains hold 792 to 975
+flops, and the workload draws 70.8 mW at TT. Release 1.1's tables were of its
+own database and are superseded.
 
 What the top provides
 ---------------------

@@ -209,6 +209,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `019-est-errors-fixed.rst`_
+   * - 020
+     - 16c8f68
+     - ECO confined to the changed units, whole sign-off of iqc_lag_eco on the working build
+     - +28.2
+     - 0
+     - +10.0
+     - 18 edges
+     - 0
+     - 12,669
+     - `020-confined-eco.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -228,3 +238,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _017-release-1.1.rst: 017-release-1.1.rst
 .. _018-est-errors-seeds.rst: 018-est-errors-seeds.rst
 .. _019-est-errors-fixed.rst: 019-est-errors-fixed.rst
+.. _020-confined-eco.rst: 020-confined-eco.rst
