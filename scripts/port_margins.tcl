@@ -248,6 +248,8 @@ report_line [expr {[llength $negative] == 0}] \
 foreach line $below_floor {
   say "  $line"
 }
-report_line [expr {[llength $below_floor] == 0}] \
-  "$mode $corner: [llength $below_floor] port bits with less than $hold_floor ps of hold without the clock path credit"
+if {[info exists ::env(PORT_HOLD_FLOOR)]} {
+  report_line [expr {[llength $below_floor] == 0}] \
+    "$mode $corner: [llength $below_floor] port bits with less than $hold_floor ps of hold without the clock path credit"
+}
 exit [expr {[dict size $unconstrained] > 0 || [llength $negative] > 0 || [llength $below_floor] > 0}]
