@@ -20,7 +20,188 @@ Releases
      - 017, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
        the project's folder, both configurations
      - SIGNOFF PASS for ``iqc`` and ``iqc_lag_eco``, lock passing, every own
-       check passing on both databases
+       check passing on both databases. Superseded by 1.2; it stays
+       buildable from its commit
+   * - 1.2
+     - a693607
+     - 021, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, both configurations
+     - SIGNOFF PASS for ``iqc`` and ``iqc_lag_eco``, lock passing, every own
+       check passing on both databases; 1.0's GDS equal to its notes
+
+Release 1.2
+-----------
+
+Release 1.2 supersedes 1.1 under the same configuration name,
+``iqc_lag_eco``, with the same function: the RTL patch is 1.1's, byte for
+byte. Its ECO was built again on release 1.0's routed database, confined to
+the three units whose RTL the patch changes (``u_chain0.u_pair.u_lag``,
+``u_chain1.u_pair.u_lag``, ``u_est.u_solve``). 1.1's ECO had carried 152
+unproved register inputs as changed, 71 of them in chain 0's correction
+datapath, and synthesized and placed their cones again. The review findings
+E1 to E9 and their outcomes are in the design review (Release review of 1.1).
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO's logic is confined to the three units. An input outside them that
+  the comparison leaves open keeps 1.0's logic, and the equivalence check of
+  the patched netlist (``files.synth``) against the patched RTL, a step ahead
+  of the layout, proves it (135 such inputs, run 020). Inside the units, 1.0's
+  nets are taken again where a SAT sweep proves their function and timing
+  allows.
+- ``[frozen]`` keeps logic and placement as well, and ``make eco-except``
+  writes its exceptions by rule (below).
+- Goals derived from the patch before its layout, committed before the run
+  that records them.
+- Added flops are shared among the scan chains: at most 975 flops a chain
+  (1.0's longest, 931, plus 692 / 16).
+- Four LVT delay cells ahead of the port buffers of ``dac1_i[2]``,
+  ``[4]``, ``[10]`` and ``dac1_valid``, whose hold at FF without the clock
+  path credit was 1.8 to 8.9 ps in 1.0, take every DAC and envelope output to
+  at least 16.0 ps (run 020). The ECO's port-margin check fails a bit below
+  10 ps.
+- The ECO's bench checks LAG against the true lag on the unmeasurable
+  estimator cases, whose alignment it now arranges, and runs
+  ``test=est_errors`` at seeds 10, 44, 69 and 100 among its twelve runs
+  (run 019). The capture and estimator documents state the image ratio up
+  to which the lag search was seen to find the true lag.
+
+Frozen and goals
+~~~~~~~~~~~~~~~~
+
+``[frozen]`` compares the final layout with 1.0's final DEF and keeps
+ports, pins, pin order, the outline, the clock tree, the logic and the
+placement. ``except`` names the three units, and ``make eco-except`` adds by
+name the start cells that the patch removed (5,967) and the registers
+outside the units whose scan input changed because an added or removed flop
+is their chain neighbour (167). Added cells and resizes in place are no
+change to the check. The goals, with their derivation in the configuration's
+comments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Bound
+     - Run 020
+   * - Cells added
+     - 11,060 new cells, 692 flops, 10 % of the new cells for repair, 16
+       output delay cells
+     - 12,874
+     - 12,136
+   * - Cells removed
+     - 6,693 start cells left without loads, 20 leaf buffers, 1 %
+     - 6,780
+     - 6,685
+   * - Cells resized, moved
+     - the start cells that repair may touch: 5,635 unit registers and 1,305
+       drivers of new loads
+     - 6,940 each
+     - 4, 0
+   * - Nets rerouted
+     - 24,416 nets on changed pins and half as many again
+     - 36,624
+     - 25,523
+
+Views and hashes
+~~~~~~~~~~~~~~~~
+
+The LEF abstract, the timing models and the SDC per mode are committed in
+``views/iqc_lag_eco/`` and compared with a fresh build by sign-off. The
+routed netlist, the GDS, the SPEF, the patched netlist and the final DEF, equal
+in the working build (run 020) and the release run (run 021):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``build/eco/views/iqc.v``
+     - ``11e5d5020fddc95a94f1a330b6f342bb3623445cdbb399a838403bf17677326f``
+   * - ``build/eco/pnr/final.gds``
+     - ``e423a669dab769c686c4b9f391f419604c17f08c329f371736347839f35f084e``
+   * - ``build/eco/views/iqc_SS.spef``, ``_TT``, ``_FF``
+     - ``78b21aab76b1b548e068c5531ee7e46f1b63c8bd812c111043fcad2d1af6f1e5``
+   * - ``build/eco/netlist/iqc.v`` (sign-off's ``files.synth``)
+     - ``e5af57a470f31eb4738ed8f460ba1c1d7a8802b632f47483ee5c370867180930``
+   * - ``build/eco/pnr/final.def``
+     - ``9d0a680fcc5f6e5ca9b5ccf7e1a191d5df80c27673f29fde55d4e904d7478ac2``
+
+Figures
+~~~~~~~
+
+From the ECO's whole sign-off and own checks on the working build (run 020);
+the release run 021 repeats them from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - Setup WNS at SS
+     - +70.2 ps
+     - +14.8 ps (chain 0's correlator)
+     - +28.2 ps (chain 0's lag search)
+   * - Hold WNS, every corner and mode
+     - +11.0 ps
+     - +10.1 ps (FF)
+     - +10.0 ps (FF)
+   * - Clock insertion and skew, core_clk at SS
+     - 245.0 ps, 28.4 ps
+     - 245.7 ps, 29.4 ps
+     - 246.3 ps, 29.4 ps
+   * - Hold buffers
+     - 3.05 %
+     - 2.82 %
+     - 2.84 %
+   * - SLVT share
+     - 2.0 %
+     - 8.2 %
+     - 2.1 %
+   * - Power at TT, static drop on VDD
+     - 70.7 mW, 2.10 %
+     - 72.0 mW, 2.10 %
+     - 70.8 mW, 2.10 %
+   * - Wire length
+     - 486,531 um
+     - 525,663 um
+     - 524,363 um
+   * - Scan chains
+     - at most 931 flops
+     - 750 to 1,140 flops
+     - 792 to 975 flops
+   * - Smallest output hold at FF without the credit
+     - 1.8 ps (``dac1_i[10]``)
+     - 3 ps
+     - 16.0 ps (``dac0_q``)
+   * - Mutants, all and control
+     - 96.7 %, 90 %
+     - 96.7 %, 95 %
+     - 96.7 %, 95 %
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- At SS, 1,231 of the 9,141 endpoints outside the changed units lose more
+  than 5 ps of setup against 1.0, up to 172.8 ps at ``u_est.wr_data[15]``,
+  while the worst outside the units stays at +76.3 ps (run 020). They lie in
+  the coefficient banks, snapshot units and feedback packers; the cause was
+  not traced path by path.
+- Three hold cells of the repair after routing sit on endpoints outside the
+  changed nets (run 020).
+- The zero-divisor test of the estimator that case 1 now reaches changes no
+  output when removed, since such a bin is excluded one step later (run 019).
+- Mutants 4 and 105 survive, argued from the RTL, not proved (runs 007 and
+  015). Release 1.0's bench keeps its seed 100 miss of ``test=est_errors``.
+- The lag search loses the true lag when the feedback is mostly image (5,
+  40 and 417 windows in 5,000 at 1.25, 1.5 and 2 times the direct term, none
+  up to 1, run 018); the specification now states this.
+- 1.0's limits below stand, except the lag miss of ``test=lag_image``.
 
 Release 1.1
 -----------

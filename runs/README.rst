@@ -219,6 +219,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,669
      - `020-confined-eco.rst`_
+   * - 021
+     - a693607
+     - release run of 1.2, both configurations from a clean checkout
+     - +28.2
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 12,669
+     - `021-release-1.2.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -239,3 +249,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _018-est-errors-seeds.rst: 018-est-errors-seeds.rst
 .. _019-est-errors-fixed.rst: 019-est-errors-fixed.rst
 .. _020-confined-eco.rst: 020-confined-eco.rst
+.. _021-release-1.2.rst: 021-release-1.2.rst

@@ -22,44 +22,50 @@ the centre. `make readme-picture` draws the routed layers in
 
 ## Status
 
-**Releases 1.0 and 1.1 are signed off.** Release 1.1 is commit
-c2f64a7: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-it, in the project's folder, gave SIGNOFF PASS for `iqc` (1.0, unchanged) and
-for `iqc_lag_eco` (1.1), with the lock check passing and every own check
-passing on both databases (run 017). Release 1.0 is commit 629bbf6 (run 010).
-1.0's sign-off did not run `test=lag_image`, which fails on 1.0: with the
-image of an unconverged chain the magnitude-based lag search picks a wrong
-lag inside the window (6 of 18 captures at seed 1, run 012). That miss stands
-in 1.0. The releases are listed in `doc/release.rst`.
+**Releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 is commit
+a693607: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it,
+in the project's folder, gave SIGNOFF PASS for `iqc` (1.0,
+unchanged) and for `iqc_lag_eco` (1.2), with the lock check passing and every
+own check passing on both databases (run 021). It supersedes release 1.1
+(commit c2f64a7, run 017), which stays buildable from its commit. Release 1.0
+is commit 629bbf6 (run 010). 1.0's sign-off did not run `test=lag_image`,
+which fails on 1.0: with the image of an unconverged chain the
+magnitude-based lag search picks a wrong lag inside the window (6 of 18
+captures at seed 1, run 012). That miss stands in 1.0. The releases are
+listed in `doc/release.rst`.
 
-Release 1.1 changes the lag search to a complex correlation, as a functional
-ECO on 1.0's final database (`eco/`, `make eco-final`, configuration
-`signoff/iqc_lag_eco.toml`). What is closed and what is open:
+Releases 1.1 and 1.2 change the lag search to a complex correlation, as a
+functional ECO on 1.0's final database (`eco/`, `make eco-final`,
+configuration `signoff/iqc_lag_eco.toml`). 1.2 builds that ECO again, confined
+to the three units whose RTL the patch changes. What is closed and what is
+open:
 
-- Closed: the patched RTL and bench pass all twelve runs, `test=lag_image`
-  among them with four seeds (0 of 72 captures missed, run 014). The patched
-  RTL's netlist is proved equal to it with unknowns free. `make` still
-  rebuilds 1.0's database exactly (run 013, and the rebuilt check of run 017).
-- Closed: the ECO's layout. The new cells are placed with every cell of 1.0
-  locked and routed clean; the ECO added 15,441 cells and removed 9,221, and
-  the ports, pins, outline and clock tree stay 1.0's but for the lag
-  registers' own sinks (run 016, commit c2f64a7). Its views are in
-  `views/iqc_lag_eco/`, with their hashes in the release notes.
-- Open: `test=est_errors` fails on 1.1 at seeds 10, 44 and 69 of 100, where
-  an image 1.5 times the direct term makes the lag search take a wrong lag,
-  and on 1.0 and 1.1 at seed 100, where too few pairs fill the top bin. Both
-  are weaknesses of the bench's stimulus and a gap in the specification,
-  which bounds no image; the design meets it (run 018). Sign-off runs seed 1.
-- Setup margin at SS fell from +70.2 ps in 1.0 to +14.8 ps in 1.1, on a
-  correlator path that the ECO carried as changed (run 016).
+- Closed: the patched RTL and bench pass all twelve runs of the ECO's bench,
+  `test=lag_image` among them (0 of 72 captures missed, run 012), and
+  `test=est_errors` at seeds 1 to 100 (run 019), with seeds 10, 44, 69 and 100
+  among the bench's runs. `make` still rebuilds 1.0's database exactly (runs
+  013 and 021).
+- Closed: the ECO's logic and placement outside `u_chain0.u_pair.u_lag`,
+  `u_chain1.u_pair.u_lag` and `u_est.u_solve` stay 1.0's, as sign-off's
+  frozen check with `logic` and `placement` shows; its netlist is proved equal
+  to the patched RTL before the layout starts; its size lies inside goals
+  derived before the run (12,136 cells added, 6,685 removed, 4 resized, none
+  moved, 25,523 nets rerouted; run 020).
+- Closed: every DAC and envelope output keeps at least 10 ps of hold at FF
+  as the top reads it (16.0 ps, run 020); scan chains hold 792 to 975 flops.
+- Open: at SS, 1,231 of 9,141 endpoints outside the changed units lose more
+  than 5 ps of setup against 1.0 (up to 172.8 ps on a path from the solver),
+  though the worst outside them stays at +76.3 ps (run 020).
 - Mutants 4 and 105 survive and are argued, not proved (runs 007 and 015).
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates. No chip top has read the views yet.
-- The logic is 71,705 cells in 1.0 and 78,053 in 1.1 against the plan's
-  50,000 (sign-off's `logic_cells`, without buffers and tie cells).
+- The logic is 71,705 cells in 1.0 and 76,927 in 1.2 against the plan's
+  50,000 (sign-off's `logic_cells`, without buffers and tie cells; runs 008
+  and 020).
 
-The release review's findings H1 to H10 and their outcomes are in
-`doc/design_review.rst`; the full list of limits is in `doc/release.rst`.
+The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1) and their outcomes
+are in `doc/design_review.rst`; the full list of limits is in
+`doc/release.rst`.
 
 ## Targets and results
 
@@ -84,50 +90,50 @@ The release review's findings H1 to H10 and their outcomes are in
 | Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 90 % | sign-off mutants, run 010, 629bbf6 |
 | Logic cells | about 50,000 | 71,705 synthesized cells without buffers and ties (71,867 in all; 81,257 standard cells in the layout, with clock, hold and port buffers) | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`), run 008, 2d6c841 |
 
-Release 1.1 (`iqc_lag_eco`) against the same targets, where its figures
-differ from 1.0's, from its sign-off and own checks (run 016, commit c2f64a7,
-the working build; run 017 repeats them from a clean checkout):
+Release 1.2 (`iqc_lag_eco`) against the same targets, where its figures
+differ from 1.0's, from its whole sign-off and own checks on the working build
+(run 020, commit 16c8f68; the release run 021 repeats them from a clean
+checkout):
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +14.8 ps (chain 0's correlator) | sign-off slack, run 016, c2f64a7 |
-| Hold at SS, TT and FF in both modes | WNS at least 0 | +10.1 ps (FF, func and shift) | sign-off slack, run 016, c2f64a7 |
-| Hold buffers | under 8 % of standard-cell area | 2.82 % (360.5 um2) | project's check, run 016, c2f64a7 |
-| Clock insertion, skew | at most 350 ps, 80 ps | 245.7 ps, 29.4 ps (core_clk at SS); scan_clk skew 32.6 ps | project's check, run 016, c2f64a7 |
-| SLVT share of cells | at most 28 % | 8.2 % | project's check, run 016, c2f64a7 |
-| Die area | 28,000 to 29,150 um2 | 28,614 um2, 1.0's outline | sign-off goals and frozen, run 016, c2f64a7 |
-| Static IR drop | at most 3 % | 2.10 % | sign-off ir, run 016, c2f64a7 |
-| Power, workload at TT | none | 72.0 mW | sign-off power, run 016, c2f64a7 |
-| ECO size | goals of the configuration | 15,441 cells added, 9,221 removed, 30 resized, 32,037 nets rerouted | sign-off goals, run 016, c2f64a7 |
-| Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 95 % | sign-off mutants, run 016, c2f64a7 |
-| Logic cells | about 50,000 | 78,053 | sign-off size, run 016, c2f64a7 |
+| Setup at SS | WNS at least 0 | +28.2 ps (chain 0's lag search) | sign-off slack, run 020, 16c8f68 |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | +10.0 ps (FF, func and shift) | sign-off slack, run 020, 16c8f68 |
+| Hold buffers | under 8 % of standard-cell area | 2.84 % (360.2 um2) | project's check, run 020, 16c8f68 |
+| Clock insertion, skew | at most 350 ps, 80 ps | 246.3 ps, 29.4 ps (core_clk at SS); scan_clk skew 32.8 ps | project's check, run 020, 16c8f68 |
+| SLVT share of cells | at most 28 % | 2.1 % | project's check, run 020, 16c8f68 |
+| Die area | 28,000 to 29,150 um2 | 28,614 um2, 1.0's outline | sign-off goals and frozen, run 020, 16c8f68 |
+| Static IR drop per rail | at most 3 % | 2.10 % VDD, 2.02 % VSS | sign-off ir, run 020, 16c8f68 |
+| Power, workload at TT | none | 70.8 mW | sign-off power, run 020, 16c8f68 |
+| ECO size | goals derived before the run | 12,136 cells added, 6,685 removed, 4 resized, 0 moved, 25,523 nets rerouted | sign-off goals, run 020, 16c8f68 |
+| Coverage, lines and branches | at least 90 % | 98.2 %, 98.1 % | sign-off coverage, run 020, 16c8f68 |
+| Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 95 % | sign-off mutants, run 020, 16c8f68 |
+| Logic cells | about 50,000 | 76,927 | sign-off size, run 020, 16c8f68 |
 
-![Cells of the ECO against release 1.0, run 016](doc/eco_layout.png)
+![Cells of the ECO against release 1.0, run 020](doc/eco_layout.png)
 
-*The ECO's final layout drawn by `make eco-picture` (run 016's database at
-commit c2f64a7, drawn at ce875c2): cells of release 1.0 left in place in grey,
-cells that the ECO added in red, and the places of removed cells in blue. The
-six SRAMs are black. The lag registers of chain 0 lie around (144, 107) um in the
-north-east and those of chain 1 around (44, 38) um in the south-west, over
-and beside the old ones.*
+*The ECO's final layout drawn by `make eco-picture` (run 020's database,
+drawn at d2451f9 and committed in 16c8f68): cells of release 1.0 left in place
+in grey, cells that the ECO added in red, and the places of removed cells in
+blue. The six SRAMs are black. The change lies in the lag searches of chain 0
+(north-east) and chain 1 (south-west) and in the solver in the centre.*
 
-The two figures for the modem top, from the final database of run 008
-(commit 2d6c841), in full in `doc/integration.rst`. The port margins are
-given without the credit for the clock path that a port register shares with
-the reference register, as the top reads them, and come from the reports of
-`make port-margins` with the script as changed after release 1.0:
+The figures for the modem top, from the released ECO's final database
+(run 020, commit 16c8f68), in full in `doc/generated/iqc_lag_eco/` (`make
+eco-tables`) and `doc/integration.rst`. The port margins are given without the
+credit for the clock path that a port register shares with the reference
+register, as the top reads them:
 
 | Figure | Result | Run, commit |
 | --- | --- | --- |
-| Smallest setup margin at a port, func at SS | 93.5 ps (`env1_level[9]`, credit 10.8 ps) | run 008's database |
-| Smallest hold margin at a port, func at FF | 1.8 ps beyond the DAC's 30 ps hold (`dac1_i[10]`, credit 8.6 ps); the sign-off's slack, counted from the reference register's early arrival, is 22.6 ps | run 008's database |
-| Hold margin beyond the 60 and 100 ps input minimums, FF | 93.0 ps (`dfe0_i`), 109.2 ps (`fb0_data`) | run 008's database |
-| Smallest hold margin at a port, shift at FF | 13.6 ps (`fb0_data[8]`, 0 ps minimum); sign-off 13.5 ps | run 008's database |
-| Hold buffers | 5,890 cells, 370.3 um2, 3.05 % of standard-cell area (budget 972.1 um2, 8 %) | run 008, 2d6c841 |
-| Share of hold-buffer area on SRAM inputs, 60 ps and 100 ps minimums, scan shift | 19.6 %, 2.8 %, 3.0 %, 66.6 % | run 008, 2d6c841 |
+| Smallest setup margin at a port, func at SS | 92.9 ps (`env1_level`, credit 10.9 ps) | project's check, run 020, 16c8f68 |
+| Smallest hold margin at a port, func at FF | 16.0 ps beyond the DAC's 30 ps hold (`dac0_q`, credit 16.1 ps) | project's check, run 020, 16c8f68 |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 93.0 ps (`dfe0_i`), 110.4 ps (`fb0_data`) | project's check, run 020, 16c8f68 |
+| Smallest hold margin at a port, shift at FF | 14.7 ps (`fb0_data`, 0 ps minimum) | project's check, run 020, 16c8f68 |
+| Hold buffers | 5,720 cells, 360.2 um2, 2.84 % of standard-cell area (budget 1,013.5 um2, 8 %) | project's check, run 020, 16c8f68 |
 
-`make integration-tables` makes these and the other tables of the
-integration notes again from the database in `build/`.
+`make integration-tables` makes the tables of the integration notes again
+from 1.0's database in `build/`, and `make eco-tables` from the ECO's.
 
 The cell count lies above the plan at every polynomial order (run 001), so the
 order that comes nearest, 2, is the design's.
@@ -151,14 +157,17 @@ placed design and the project's floorplan and scan check. CI calls it from
 `make signoff` runs the whole sign-off and the project's own checks (scan shift
 simulation, four-state simulation, clock insertion and skew, SRAM clock pins,
 hold-buffer area, SLVT share, port margins, outline, and the timing-model
-check) for release 1.0 (`signoff/iqc.toml`) and then for the lag-search ECO
-(`signoff/iqc_lag_eco.toml`, `make eco-checks` on its database).
+check) for release 1.0 (`signoff/iqc.toml`) and for the lag-search ECO
+(`signoff/iqc_lag_eco.toml`, `make eco-checks` on its database), whose layout
+is built beside 1.0's sign-off.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. For the ECO, `make
 eco-final` builds its database, GDS and views in `build/eco`, `make
 eco-update-views` renews `views/iqc_lag_eco/`, `make eco-tables` writes its
-integration tables into `doc/generated/iqc_lag_eco/`, and `make eco-picture`
-draws `doc/eco_layout.png`. Every project check is seen
+integration tables into `doc/generated/iqc_lag_eco/`, `make eco-slack`
+compares every endpoint's slack with 1.0's, `make eco-except` writes the
+ECO's frozen exceptions by rule, and `make eco-picture` draws
+`doc/eco_layout.png`. Every project check is seen
 to fail on a damaged input through the `[[fault]]` entries of
 `signoff/iqc.toml`, which the sign-off plants and runs.
 
@@ -189,5 +198,5 @@ lists with their versions; `tools/tools.mk` holds their commands.
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
 - `doc/integration.rst`: what the modem top provides and receives, with the
   port margins and hold-buffer figures
-- `doc/release.rst`: the releases, with the notes and known limits of 1.1 and 1.0
+- `doc/release.rst`: the releases, with the notes and known limits of 1.2, 1.1 and 1.0
 - `runs/`: one record for each run that decided something
