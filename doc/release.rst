@@ -189,9 +189,10 @@ Known limits of 1.2
 
 - At SS, 1,231 of the 9,141 endpoints outside the changed units lose more
   than 5 ps of setup against 1.0, up to 172.8 ps at ``u_est.wr_data[15]``,
-  while the worst outside the units stays at +76.3 ps (run 020). They lie in
-  the coefficient banks, snapshot units and feedback packers; the cause was
-  not traced path by path.
+  while the worst outside the units stays at +76.3 ps (run 020). Most of
+  their paths start at broadcast control registers whose fan-out trees the
+  new lag cells also load (``capture_reset`` of both chains for 595 of them);
+  58 start in a changed unit.
 - Three hold cells of the repair after routing sit on endpoints outside the
   changed nets (run 020).
 - The zero-divisor test of the estimator that case 1 now reaches changes no

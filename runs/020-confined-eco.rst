@@ -174,7 +174,18 @@ loss, 172.8 ps at ``u_est.wr_data[15]`` (axi_clk, 907.8 to 735.0 ps), is a
 path from the solver's ``step`` register, whose cone the change gives new
 logic. ``u_chain1.u_coef_bank.active[0]`` loses 17.4 ps (236.6 to 219.2 ps)
 on a path from ``u_chain1.capture_reset``, outside the units, whose nets the
-new lag logic also loads. The others were not traced. The worst path at SS is inside chain 0's lag search
+new lag logic also loads. After the release run, the worst setup path at SS
+of each of the 1,231 was found on both databases (a scratch script with
+``find_timing_paths`` on this run's final database, not kept): 58 start in a
+changed unit, and 1,172 start outside them, 937 of these at the same register
+as in 1.0. The startpoints are mostly broadcast control registers whose nets
+also reach the lag searches: ``u_chain1.capture_reset`` (378),
+``u_chain0.capture_reset`` (217), the core-side reset synchronizer of fb_clk
+(``u_clkrst.u_fb_core.stage[2]``, 111), chain 1's freeze control (101) and
+chain 0's source select of the coefficient bank (86). The new lag cells read
+their fan-out trees, so those trees now carry more load; the repair kept
+1.0's buffers on them. This was not confirmed net by net. One endpoint has no
+setup path in the ECO (an SRAM read clock pin). The worst path at SS is inside chain 0's lag search
 (``lane_second`` to ``product_imag[14]``).
 
 Sign-off's slack check (``setup_slack_*``, ``hold_slack_*``):
@@ -277,7 +288,8 @@ Not done
 --------
 
 - The 1,231 outside endpoints that lose more than 5 ps of setup at SS were
-  not traced one by one.
+  sorted by startpoint only; the load on the control trees is the likely
+  cause, not confirmed net by net, and nothing was repaired for it.
 - Three hold cells sit outside the changed nets (above).
 - The 135 outside inputs that the sweep left open rest on the whole
   netlist's equivalence proof, not on a proof point by point.

@@ -55,7 +55,9 @@ open:
   as the top reads it (16.0 ps, run 020); scan chains hold 792 to 975 flops.
 - Open: at SS, 1,231 of 9,141 endpoints outside the changed units lose more
   than 5 ps of setup against 1.0 (up to 172.8 ps on a path from the solver),
-  though the worst outside them stays at +76.3 ps (run 020).
+  though the worst outside them stays at +76.3 ps (run 020). Most start at
+  control registers such as `capture_reset`, whose fan-out trees the new lag
+  cells also load.
 - Mutants 4 and 105 survive and are argued, not proved (runs 007 and 015).
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates. No chip top has read the views yet.
