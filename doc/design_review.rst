@@ -594,7 +594,9 @@ recorded in runs/.
        function, it lies no deeper and the new net has few loads.
      - Run 020: 135 inputs outside the units left open and kept, all proved
        by the equivalence check of the whole patched netlist; the frozen
-       check with ``logic`` and ``placement`` passes. Three hold cells of
+       check with ``logic`` and ``placement`` passes. With the solver left
+       out of the units, the comparison stops on 40 of its inputs. Three
+       hold cells of
        the repair after routing went on endpoints outside the changed nets,
        and 1,231 of 9,141 endpoints outside the units lose more than 5 ps of
        setup at SS (worst outside still +76.3 ps): both open

@@ -18,7 +18,12 @@ Method
   three units and are carried, with the inputs of the 692 added flops. The
   135 open inputs outside them (``build/eco/diff/outside.txt``) keep 1.0's
   logic. None outside is shown to differ, and no register outside is added
-  or removed; either would stop the stage.
+  or removed; either would stop the stage. With ``u_est.u_solve`` left out
+  of the units on purpose, the comparison stopped as it should (scratch run
+  after the release)::
+
+     eco diff: outside the changed units: u_est.u_solve.u_mac.a_q[27] D
+     eco diff: 40 points outside the changed units differ
 - Cones (``flow/eco_cones.py``). The new fan-in of each carried input comes
   from the synthesis of the patched RTL. A net of the start database is taken
   instead of new cells where the same cells compute it, or where a SAT sweep
