@@ -64,6 +64,7 @@ export LAYOUT_VIEWER ?= openroad -no_splash -exit
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/grade.mk
 include scripts/checks.mk
 
 # SYNTHESIS

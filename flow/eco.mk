@@ -24,8 +24,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$
   CHECK_REPORTS=$(abspath $(ECO_DIR)/checks) CHECK_WORK=$(abspath $(ECO_DIR)/checks/work) \
   SIGNOFF_REPORT=$(BUILD)/signoff/iqc_lag_eco EQUIV_UNKNOWNS=free PORT_HOLD_FLOOR=10 ECO_INNER=1 -o $(ECO_PNR)/routed.odb
 
-# The rules below belong to the outer make alone.
-ifndef ECO_INNER
+# The rules below belong to the outer make alone, not to the ECO's or the speed grade's.
+ifeq ($(ECO_INNER)$(GRADE_INNER),)
 
 .PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-except eco-slack eco-update-views eco-checks eco-picture eco-tables
 

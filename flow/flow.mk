@@ -1,6 +1,9 @@
 # LAYOUT
 export PNR_DIR := $(BUILD)/pnr
-LAYOUT_SETTINGS := flow/settings.tcl $(LAYOUT_HOOKS)
+# A speed grade's settings (GRADE_SETTINGS, flow/grade.mk) are read after these, and their content
+# joins every stage's stamp. Release 1.0 has none.
+export GRADE_SETTINGS ?=
+LAYOUT_SETTINGS := flow/settings.tcl $(LAYOUT_HOOKS) $(GRADE_SETTINGS)
 export NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
 LAYOUT_NETLIST := $(NETLIST)
 LAYOUT_SDC := $(basename $(NETLIST)).sdc
@@ -158,10 +161,11 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
 # The README's picture, for a floorplan review: cells shaded by unit, macros and pins named,
 # the top supply straps light, and no signal wiring. It names the commit it was drawn at.
 PICTURE_TITLE ?= iqc at $(shell git log -1 --format=%h)
+FLOORPLAN_PICTURE ?= doc/floorplan.png
 floorplan-picture: $(PNR_DIR)/final.def flow/floorplan_shapes.tcl flow/floorplan_picture.py
 	SHAPES_FILE=$(abspath $(PNR_DIR)/final_shapes.txt) PICTURE_STAGE=final $(LAYOUT_VIEWER) flow/floorplan_shapes.tcl \
 	  > $(PNR_DIR)/floorplan_shapes.log 2>&1 || { tail -n 20 $(PNR_DIR)/floorplan_shapes.log; exit 1; }
-	$(PYTHON_EXE) flow/floorplan_picture.py --shapes $(PNR_DIR)/final_shapes.txt --out doc/floorplan.png \
+	$(PYTHON_EXE) flow/floorplan_picture.py --shapes $(PNR_DIR)/final_shapes.txt --out $(FLOORPLAN_PICTURE) \
 	  --title "$(PICTURE_TITLE)"
 
 # A picture of the routed block, at a resolution that keeps the file small

@@ -124,6 +124,13 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 
+# SPEED GRADE
+# A speed grade's own settings (flow/iqc_1200.tcl for the 1.2 GHz grade) follow release 1.0's
+# and take their place where they differ.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $root_dir/$::env(GRADE_SETTINGS)
+}
+
 # FILL
 # Fill comes in each threshold voltage, since a gap beside an SLVT or RVT cell takes fill of the
 # same implant.

@@ -1,0 +1,1 @@
+../iqc_shift.sdc
