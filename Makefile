@@ -52,9 +52,11 @@ FORCE:
 # SIGNOFF_ARGS passes more options to the whole run, such as --record or --release.
 SIGNOFF_ARGS ?=
 
-# flow/flow.mk adds its stages to all, names the placed netlist and DEF, and adds its own
-# checks to SIGNOFF_CHECKS.
-all: synth eq gds views
+# make builds release 1.0, the lag-search ECO on its database (flow/eco.mk) and the 1.2 GHz
+# grade (flow/grade.mk). flow/flow.mk names the placed netlist and DEF, and scripts/checks.mk
+# adds the own checks to SIGNOFF_CHECKS.
+RELEASE_1_0 := synth eq gds views
+all: $(RELEASE_1_0) eco-final grade-final
 
 PLACED_DB ?= $(BUILD)/pnr/placed.odb
 PLACED_DEF ?= $(BUILD)/pnr/placed.def
@@ -123,17 +125,21 @@ $(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
 	touch $@
 
 # SIGN-OFF
-# Release 1.0 (iqc) and the lag-search ECO (iqc_lag_eco), each with the project's own checks on
-# its database. make eco-final builds the ECO's layout, beside the sign-off of 1.0, since it
-# only reads 1.0's build.
-signoff: all
+# Release 1.0 (iqc), the lag-search ECO (iqc_lag_eco) and the 1.2 GHz grade (iqc_1200), each with
+# the project's own checks on its database. make eco-final builds the ECO's layout and make
+# grade-final the grade's, beside the sign-off of 1.0, since neither writes 1.0's build.
+signoff: $(RELEASE_1_0)
 	status=0; \
 	$(MAKE) --no-print-directory eco-final > $(BUILD)/eco-final.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory grade-final > $(BUILD)/grade-final.log 2>&1 & grade=$$!; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	wait $$eco || { tail -n 30 $(BUILD)/eco-final.log; status=1; }; \
 	signoff run signoff/iqc_lag_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	wait $$grade || { tail -n 30 $(BUILD)/grade-final.log; status=1; }; \
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # Each partial run writes to a folder of its own, since a run empties its folder first.

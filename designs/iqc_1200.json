@@ -78,18 +78,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=0.83333",
-      "+test=corners+fb_sweep+fb_restart+fb_reset_long +period_ns=0.83333",
-      "+test=reset_min+reset_short+resets+reset_lone +period_ns=0.83333",
-      "+test=sources+est_exact+swap +period_ns=0.83333",
-      "+test=est_errors+est_limits +period_ns=0.83333",
-      "+test=axi+survivors+control+busy_snap+release_edge +period_ns=0.83333",
-      "+test=capture+fb_stall +period_ns=0.83333",
-      "+test=lag+lag_ramp+lag_image +period_ns=0.83333",
-      "+test=est_errors +verilator+seed+10 +period_ns=0.83333",
-      "+test=est_errors +verilator+seed+44 +period_ns=0.83333",
-      "+test=est_errors +verilator+seed+69 +period_ns=0.83333",
-      "+test=est_errors +verilator+seed+100 +period_ns=0.83333"
+      "+test=workload",
+      "+test=corners+fb_sweep+fb_restart+fb_reset_long",
+      "+test=reset_min+reset_short+resets+reset_lone",
+      "+test=sources+est_exact+swap",
+      "+test=est_errors+est_limits",
+      "+test=axi+survivors+control+busy_snap+release_edge",
+      "+test=capture+fb_stall",
+      "+test=lag+lag_ramp+lag_image",
+      "+test=est_errors +verilator+seed+10",
+      "+test=est_errors +verilator+seed+44",
+      "+test=est_errors +verilator+seed+69",
+      "+test=est_errors +verilator+seed+100"
     ]
   },
   "spec": "doc/spec.rst",

@@ -65,8 +65,9 @@ grade-early: grade-place
 grade-final: grade-sources
 	$(GRADE_MAKE) all
 
+GRADE_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 grade-signoff-bench: grade-sources
-	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(GRADE).bench
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) --only $(GRADE_BENCH_CHECKS) --out $(BUILD)/signoff/$(GRADE).bench
 
 # OWN CHECKS ON THE GRADE'S DATABASE
 grade-checks: grade-final

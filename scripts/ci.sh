@@ -44,10 +44,11 @@ refuse() {
     echo "FAIL $1, not run because $2 failed"
 }
 
-# The benches of release 1.0 and of the lag-search ECO run beside the flow, so they share the
-# cores.
+# The benches of release 1.0, of the lag-search ECO and of the 1.2 GHz grade run beside the
+# flows, so they share the cores.
 launch bench make signoff-bench SIGNOFF_JOBS=4
 launch eco_bench make eco-signoff-bench SIGNOFF_JOBS=4
+launch grade_bench make grade-signoff-bench SIGNOFF_JOBS=4 GRADE_BENCH_CHECKS=lock,design,bench
 
 launch synthesis make synth
 finish synthesis
@@ -72,8 +73,28 @@ else
     refuse floorplan placement
 fi
 
+# THE 1.2 GHZ GRADE
+# Its synthesis and placement, then the equivalence proof, the early sign-off and the floorplan
+# check on its placed database.
+launch grade_placement make grade-place
+finish grade_placement
+
+if [ "${result[grade_placement]}" = pass ]; then
+    launch grade_equivalence make grade-eq
+    launch grade_early make grade-early SIGNOFF_JOBS=4
+    launch grade_floorplan make grade-layout-check
+    finish grade_equivalence
+    finish grade_early
+    finish grade_floorplan
+else
+    refuse grade_equivalence grade_placement
+    refuse grade_early grade_placement
+    refuse grade_floorplan grade_placement
+fi
+
 finish bench
 finish eco_bench
+finish grade_bench
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
