@@ -524,13 +524,13 @@ named here are recorded in runs/.
        ``corr`` and ``energy``, the estimator's register file).
      - The patch reads ``corr``, ``energy`` and the estimator's register
        file through copies padded with zeros, which removes the reads past
-       the end. The findings still list "x Const", the x default that the
-       reference gives a multiplexer of about 43 registers whose enable
-       never lets it through, so the ECO's proof leaves the reference's
-       unknowns free explicitly (``EQUIV_UNKNOWNS=free``).
-     - ``make eco-synth``: the patched RTL's netlist is EQUIVALENT with the
-       reference's unknowns free (run 014). Release 1.0's RTL gets no proof with
-       unknowns free (run 012).
+       the end. The reference still gives an unknown default to a
+       multiplexer of about 43 registers whose enable never lets it
+       through, so the ECO's proof leaves the reference's unknowns free
+       explicitly (``EQUIV_UNKNOWNS=free``).
+     - ``make eco-synth``: the equivalence check proves the patched RTL's
+       netlist equal to it with the reference's unknowns free (run 014).
+       Release 1.0's RTL gets no proof with unknowns free (run 012).
    * - H8
      - low
      - The release run of 1.0 (run 010) ran outside the project folder, so
@@ -684,4 +684,6 @@ recorded in runs/.
        patched RTL.
      - ``make eco-netlist`` proves it with the reference's unknowns free, and
        the layout stage depends on that proof.
-     - Run 020: EQUIVALENT
+     - Run 020: the equivalence check passes ahead of the layout, and the
+       release run 021 repeats it (log in
+       ``tools/log/eco_netlist_proof.txt``)

@@ -25,7 +25,7 @@ survivors of this draw are 4 (``capture_issued`` stuck at 1, argued in run
 are new to this draw, and run 015 argues that neither changes an output (105
 is the mutation argued as 103 in run 007). ``make eco-synth`` proved the
 patched RTL's synthesized netlist (74,618 cells, 14,876 registers) equal to
-the patched RTL with the reference's unknowns left free: EQUIVALENT.
+the patched RTL with the reference's unknowns left free.
 
 Changed logic
 -------------

@@ -32,11 +32,11 @@ Method
   net of at most four loads; buffers of the new netlist are made afresh. Of
   the candidates by function, 339 were refuted or left open by the sweep and
   made afresh. New cells carry their unit's name.
-- Proof. ``make eco-netlist`` proves the patched netlist (``files.synth``)
-  equal to the patched RTL with the reference's unknowns free before the
-  layout starts; the layout stage depends on the proof::
-
-     Verdict: EQUIVALENT (exit 0)
+- Proof. The equivalence check (``make eco-netlist``) proves the patched
+  netlist (``files.synth``) equal to the patched RTL with the reference's
+  unknowns free before the layout starts, and the layout stage depends on
+  the proof. It found no difference and passed after about six minutes. Its
+  log is kept in ``tools/log/eco_netlist_proof.txt``.
 
 - Layout (``flow/eco_patch.tcl``). Removed flops leave their chains first;
   added flops join chains below 975 flops (1.0's longest, 931, plus 692 /

@@ -41,9 +41,9 @@ record check passed on the 18 figures of each configuration against
 ``runs/signoff.csv``, and the ECO's figures line equals run 020's (setup
 +28.2 ps, hold +10.0 ps, 70.756 mW, 524,363 um of wire).
 
-The ECO's netlist proof, ahead of its layout::
-
-   equivalence of build/eco/netlist/iqc.v: eqcheck exit 0
+The equivalence check of the ECO's netlist (``build/eco/netlist/iqc.v``)
+against the patched RTL, ahead of its layout, passed with exit status 0. Its
+log is kept in ``tools/log/eco_netlist_proof.txt`` beside run 020's.
 
 The project's own checks, first on 1.0's database and then on the ECO's::
 
