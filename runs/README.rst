@@ -229,6 +229,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,669
      - `021-release-1.2.rst`_
+   * - 022
+     - 35f60eb
+     - hold path to ``u_chain1.u_fb_fifo.out_word[31]`` traced at FF on the final databases of 1.0 and 1.2, scratch session
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `022-hold-trace-out-word.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -250,3 +260,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _019-est-errors-fixed.rst: 019-est-errors-fixed.rst
 .. _020-confined-eco.rst: 020-confined-eco.rst
 .. _021-release-1.2.rst: 021-release-1.2.rst
+.. _022-hold-trace-out-word.rst: 022-hold-trace-out-word.rst
