@@ -16,17 +16,32 @@ read. Those in this version come from the final database of run 008 (commit
 was made again from that database after the port-margin script was changed
 to give each margin without the clock path credit (Margin per port).
 
-Release 1.2, the hand-off, keeps 1.0's outline, pins, port constraints and
-clock tree, so these notes hold for it as written. Its own tables, written by
-``make eco-tables`` from the ECO's final database (run 020, commit 16c8f68),
-are in ``doc/generated/iqc_lag_eco/``, and its views in ``views/iqc_lag_eco/``.
-The figures that differ are its port margins, hold buffers, scan chains and
-power. Every DAC and envelope output keeps at least 10 ps of hold at FF
-without the credit (the smallest, ``dac0_q``, 16.0 ps beyond the DAC's 30 ps),
-so the top need hold no tighter skew to the DAC than the margins give. The
-hold buffers take 2.84 % of the standard-cell area, the chains hold 792 to 975
-flops, and the workload draws 70.8 mW at TT. Release 1.1's tables were of its
-own database and are superseded.
+Release 1.2, the hand-off, keeps 1.0's outline, pins and port constraints,
+so these notes hold for it apart from the figures named here. Its own tables,
+written by ``make eco-tables`` from the ECO's final database (run 020, commit
+16c8f68), are in ``doc/generated/iqc_lag_eco/``, and its views in
+``views/iqc_lag_eco/``. The figures that differ are its clock tree, port
+margins, hold buffers, scan chains and power. Every DAC and envelope output
+keeps at least 10 ps of hold at FF without the credit (the smallest,
+``dac0_q``, 16.0 ps beyond the DAC's 30 ps), so the top need hold no tighter
+skew to the DAC than the margins give. The hold buffers take 2.84 % of the
+standard-cell area, the chains hold 792 to 975 flops, and the workload draws
+70.8 mW at TT. Release 1.1's tables were of its own database and are
+superseded.
+
+1.2's clock tree is 1.0's with other sinks. Every tree buffer that stays
+keeps its cell and place (frozen check, run 020). The 692 registers that the
+patch adds (346 in each lag search) hang on 89 of 1.0's core_clk leaf
+buffers, at most 25 on one. The 710 that it removes came off 95 leaves,
+and the five of these left without registers (``clkbuf_leaf_216``, ``217``,
+``262``, ``312`` and ``313``) are gone (run 022). core_clk has
+246.3 ps of insertion and 29.4 ps of skew at SS, against 245.0 and 28.4 ps
+in 1.0 (runs 020 and 008, the clock tables of both). Outside the changed
+units the largest loss of hold at FF, 20.6 ps at
+``u_chain1.u_fb_fifo.out_word[31]`` (run 020), comes from loads that the
+patch took off that register's own hold loop, not from the clock, which
+reaches it through the same leaf buffer within 0.9 ps. It keeps 44.4 ps
+(run 022).
 
 What the top provides
 ---------------------
