@@ -43,6 +43,13 @@ patch took off that register's own hold loop, not from the clock, which
 reaches it through the same leaf buffer within 0.9 ps. It keeps 44.4 ps
 (run 022).
 
+Outside the three changed units the logic is 1.0's, apart from three hold
+buffers that the repair after routing added (``hold10806`` and
+``hold10807`` on address inputs of chain 0's snapshot RAM, ``hold10875`` on
+a scan wire in chain 0's binning unit, runs 020 and 022). The frozen check
+accepts an added buffer as no change, so it does not show these three nets
+unchanged.
+
 What the top provides
 ---------------------
 

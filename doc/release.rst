@@ -76,8 +76,9 @@ placement. ``except`` names the three units, and ``make eco-except`` adds by
 name the start cells that the patch removed (5,967) and the registers
 outside the units whose scan input changed because an added or removed flop
 is their chain neighbour (167). Added cells and resizes in place are no
-change to the check. The goals, with their derivation in the configuration's
-comments:
+change to the check, so it passes the three hold cells that sit outside
+the units (Known limits of 1.2). The goals, with their derivation in the
+configuration's comments:
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +194,12 @@ Known limits of 1.2
   their paths start at broadcast control registers whose fan-out trees the
   new lag cells also load (``capture_reset`` of both chains for 595 of them);
   58 start in a changed unit.
-- Three hold cells of the repair after routing sit on endpoints outside the
-  changed nets (run 020).
+- Three hold cells of the repair after routing (``hold10806``,
+  ``hold10807``, ``hold10875``) sit on endpoints outside the changed units
+  whose nets the patch did not change (run 020). Two are on address inputs
+  of chain 0's snapshot RAM and one on a scan wire in chain 0's binning unit
+  (run 022). The frozen check accepts them as buffers, so it does not show
+  these three nets unchanged.
 - The zero-divisor test of the estimator that case 1 now reaches changes no
   output when removed, since such a bin is excluded one step later (run 019).
 - Mutants 4 and 105 survive, argued from the RTL, not proved (runs 007 and

@@ -45,10 +45,15 @@ open:
   `test=est_errors` at seeds 1 to 100 (run 019), with seeds 10, 44, 69 and 100
   among the bench's runs. `make` still rebuilds 1.0's database exactly (runs
   013 and 021).
-- Closed: the ECO's logic and placement outside `u_chain0.u_pair.u_lag`,
-  `u_chain1.u_pair.u_lag` and `u_est.u_solve` stay 1.0's, as sign-off's
-  frozen check with `logic` and `placement` shows; its netlist is proved equal
-  to the patched RTL before the layout starts; its size lies inside goals
+- Closed: sign-off's frozen check with `logic` and `placement` passes on
+  the ECO outside `u_chain0.u_pair.u_lag`, `u_chain1.u_pair.u_lag` and
+  `u_est.u_solve` (run 020). That check accepts an added buffer as no
+  change, and the hold repair after routing put three cells on endpoints
+  outside the units (`hold10806` and `hold10807` on address inputs of chain
+  0's snapshot RAM, `hold10875` on a scan wire in chain 0's binning unit;
+  runs 020 and 022). Apart from these three nets, the logic and placement
+  outside the units are 1.0's. The ECO's netlist is proved equal to the
+  patched RTL before the layout starts, and its size lies inside goals
   derived before the run (12,136 cells added, 6,685 removed, 4 resized, none
   moved, 25,523 nets rerouted; run 020).
 - Closed: every DAC and envelope output keeps at least 10 ps of hold at FF
