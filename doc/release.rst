@@ -204,9 +204,21 @@ Known limits of 1.2
   output when removed, since such a bin is excluded one step later (run 019).
 - Mutants 4 and 105 survive, argued from the RTL, not proved (runs 007 and
   015). Release 1.0's bench keeps its seed 100 miss of ``test=est_errors``.
-- The lag search loses the true lag when the feedback is mostly image (5,
-  40 and 417 windows in 5,000 at 1.25, 1.5 and 2 times the direct term, none
-  up to 1, run 018); the specification now states this.
+- The lag search loses the true lag when the feedback is mostly image. The
+  reference arithmetic misses 5, 40 and 417 windows in 5,000 at 1.25, 1.5
+  and 2 times the direct term, and none up to 1 (run 018, repeated in run
+  019). A capture so misaligned pairs each feedback sample with an unrelated
+  reference, and a bin whose ratio of two unrelated sums lies inside plus
+  and minus 1 is measured instead of excluded as saturated. On 1.1's bench,
+  at 1.5 times the direct term, this happened at seeds 10, 44 and 69 of 100,
+  with two, two and one bins measured (at seed 10, d = (0.889, -0.506) and
+  (0.608, 0.516)). Each update stopped with code 2, because fewer than three
+  bins were measured (run 018). With three or more such bins at order 2 the
+  update would be computed from unrelated pairs and loaded into the shadow
+  coefficients. No run has shown this. ``test=est_errors`` passes at seeds 1
+  to 100 on 1.2's bench because its cases align the capture before the
+  search (run 019), so no test reaches this case. The specification states
+  the image ratio up to which the search was seen to find the true lag.
 - 1.0's limits below stand, except the lag miss of ``test=lag_image``.
 
 Release 1.1

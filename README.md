@@ -42,8 +42,8 @@ open:
 
 - Closed: the patched RTL and bench pass all twelve runs of the ECO's bench,
   `test=lag_image` among them (0 of 72 captures missed, run 012), and
-  `test=est_errors` at seeds 1 to 100 (run 019), with seeds 10, 44, 69 and 100
-  among the bench's runs. `make` still rebuilds 1.0's database exactly (runs
+  `test=est_errors` at seeds 1 to 100 on captures that the bench aligns
+  (run 019), with seeds 10, 44, 69 and 100 among the bench's runs. `make` still rebuilds 1.0's database exactly (runs
   013 and 021).
 - Closed: sign-off's frozen check with `logic` and `placement` passes on
   the ECO outside `u_chain0.u_pair.u_lag`, `u_chain1.u_pair.u_lag` and
@@ -63,6 +63,15 @@ open:
   though the worst outside them stays at +76.3 ps (run 020). Most start at
   control registers such as `capture_reset`, whose fan-out trees the new lag
   cells also load.
+- Open: when the feedback is mostly image (above 1 times the direct term),
+  the lag search can take a wrong lag, and bins are then measured from
+  unrelated pairs. An update built from three or more such bins would be
+  loaded (runs 018 and 019). `test=est_errors` passes at seeds 1 to 100 only
+  because its cases now align the capture before the search. On release
+  1.1's bench, at 1.5 times the direct term, 3 of 100 seeds measured one or
+  two such bins and the update stopped with code 2, and the search misses 5,
+  40 and 417 windows in 5,000 at 1.25, 1.5 and 2 times (run 018). The
+  modelled image of an unconverged chain, -29 to -32 dBc, lies far below.
 - Mutants 4 and 105 survive and are argued, not proved (runs 007 and 015).
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates. No chip top has read the views yet.
