@@ -621,7 +621,13 @@ recorded in runs/.
        may touch, nets on changed pins) with stated allowances, written in
        the configuration's comments and committed (d2451f9) before the
        commit that records the run.
-     - Run 020: every figure lies inside its bound (table in the record)
+     - Run 020: every figure lies inside its bound (table in the record).
+       The bounds on cells resized and moved (6,940 each) are the whole set
+       of start cells that repair may touch, so they bound nothing tighter
+       than repair's own limit. The goals were derived again with each
+       trial's patch, cells added 10,898 (e61975d), 11,209 (26217d4) and
+       then 12,874 (d2451f9), so no trial was held to an earlier bound. Both
+       stand as known limits of 1.2 (F3)
    * - E4
      - medium
      - ``test=est_errors`` failed on 1.1 at seeds 10, 44 and 69 (a case 2

@@ -200,6 +200,15 @@ Known limits of 1.2
   of chain 0's snapshot RAM and one on a scan wire in chain 0's binning unit
   (run 022). The frozen check accepts them as buffers, so it does not show
   these three nets unchanged.
+- The goals on cells resized and moved (6,940 each) are the whole set of
+  start cells that repair may touch (5,635 registers of the changed units
+  and 1,305 drivers of new loads), so they bound nothing tighter than
+  repair's own limit. Run 020 resized 4 and moved none. The goals were also
+  derived again from each trial's patch before its layout, with cells added
+  bounded at 10,898 (commit e61975d), 11,209 (26217d4) and then 12,874
+  (d2451f9) as the new logic grew from 9,264 to 11,060 cells (run 020). Each
+  bound follows the patch that it measures and holds no trial to an earlier
+  estimate.
 - The zero-divisor test of the estimator that case 1 now reaches changes no
   output when removed, since such a bin is excluded one step later (run 019).
 - Mutants 4 and 105 survive, argued from the RTL, not proved (runs 007 and

@@ -43,8 +43,8 @@ open:
 - Closed: the patched RTL and bench pass all twelve runs of the ECO's bench,
   `test=lag_image` among them (0 of 72 captures missed, run 012), and
   `test=est_errors` at seeds 1 to 100 on captures that the bench aligns
-  (run 019), with seeds 10, 44, 69 and 100 among the bench's runs. `make` still rebuilds 1.0's database exactly (runs
-  013 and 021).
+  (run 019), with seeds 10, 44, 69 and 100 among the bench's runs. `make`
+  still rebuilds 1.0's database exactly (runs 013 and 021).
 - Closed: sign-off's frozen check with `logic` and `placement` passes on
   the ECO outside `u_chain0.u_pair.u_lag`, `u_chain1.u_pair.u_lag` and
   `u_est.u_solve` (run 020). That check accepts an added buffer as no
@@ -55,7 +55,9 @@ open:
   outside the units are 1.0's. The ECO's netlist is proved equal to the
   patched RTL before the layout starts, and its size lies inside goals
   derived before the run (12,136 cells added, 6,685 removed, 4 resized, none
-  moved, 25,523 nets rerouted; run 020).
+  moved, 25,523 nets rerouted; run 020). The goals on cells resized and
+  moved are the whole set that repair may touch, and every goal was derived
+  again with each trial's patch (release notes, Known limits of 1.2).
 - Closed: every DAC and envelope output keeps at least 10 ps of hold at FF
   as the top reads it (16.0 ps, run 020); scan chains hold 792 to 975 flops.
 - Open: at SS, 1,231 of 9,141 endpoints outside the changed units lose more
