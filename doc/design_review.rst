@@ -416,6 +416,7 @@ passed within the locked outline.
      - ``test=busy_snap`` (in the run ``test=control+busy_snap``), with
        reads started in every cycle around the entry and the end of minimum
        core resets
+
 Release review of 1.0
 ---------------------
 
@@ -693,3 +694,99 @@ recorded in runs/.
      - Run 020: the equivalence check passes ahead of the layout, and the
        release run 021 repeats it (log in
        ``tools/log/eco_netlist_proof.txt``)
+
+Reading review of release 1.2
+-----------------------------
+
+A reading review of release 1.2 (commit a693607) as it was handed off found
+five places where its records claimed more than the runs show, or quoted a
+tool outside ``tools/``. Release 1.2's database, bench, scripts and hashes
+are unchanged, and every fix is in the records and documents. Runs named
+here are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 31 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - F1
+     - medium
+     - ``test=est_errors`` passes at seeds 1 to 100 because its cases now
+       run the lag search on a capture that the bench aligns. With feedback
+       mostly image (above 1 times the direct term) the search can take a
+       wrong lag, and bins are then measured from unrelated pairs. On 1.1's
+       bench at 1.5 times, seeds 10, 44 and 69 measured two, two and one
+       such bins, and each update stopped with code 2 only because fewer
+       than three were measured. The README counted the seeds as closed,
+       and the release notes gave only the missed windows.
+     - No RTL or bench change. The README lists the case among 1.2's open
+       items. Known limits of 1.2 gives its consequence: bins measured from
+       unrelated pairs, and an update from three or more of them at order 2
+       loaded into the shadow coefficients, which no run has shown.
+     - Run 018: the three seeds on 1.1's bench, and 5, 40 and 417 missed
+       windows in 5,000 at 1.25, 1.5 and 2 times the direct term. Run 019:
+       the same misalignment at seeds 25, 59 and 99 with the case's feedback
+       already in the search. No test reaches it on 1.2's bench
+   * - F2
+     - medium
+     - The README said that sign-off's frozen check with ``logic`` and
+       ``placement`` shows the logic outside the three units unchanged. The
+       hold repair after routing put ``hold10806`` and ``hold10807`` on
+       address inputs of chain 0's snapshot RAM and ``hold10875`` on a scan
+       wire in chain 0's binning unit, outside the units, and the check
+       accepts an added buffer as no change.
+     - The README, the release notes (Frozen and goals, Known limits of 1.2)
+       and the integration notes say that the logic outside the units is
+       1.0's apart from these three nets, which the check does not show.
+     - Run 020 names the three cells. Run 022 gives their loads and the
+       hold at FF there, 24.1, 26.7 and 21.9 ps on 1.2 against 11.1, 13.1
+       and 15.3 ps on 1.0 (SRAM figures are estimates)
+   * - F3
+     - low
+     - The goals on cells resized and moved (6,940 each) are the whole set
+       of start cells that repair may touch, so they bound nothing tighter
+       than repair's own limit. The goals were derived again with each
+       trial's patch, cells added 10,898 (e61975d), 11,209 (26217d4) and
+       then 12,874 (d2451f9). The last patch's 11,060 new cells and 692
+       flops alone (11,752) lie above the bound of 26217d4.
+     - Known limits of 1.2 and E3's outcome say so, and the README points
+       there. No goal is changed.
+     - Run 020 (the trials and the goals), and the configuration's history
+       at those three commits
+   * - F4
+     - low
+     - Runs 020 and 021 quoted the equivalence checker's own verdict line
+       and named the tool. Run 014, H7 and E9 quoted its verdict word or a
+       line of the reference's findings.
+     - The logs of the ECO's netlist proof from runs 020 and 021 are kept
+       in ``tools/log/eco_netlist_proof.txt`` (commit 0396c54), and the
+       records speak of the equivalence check and point there. The layout
+       script of the views still matches the stamp line that the layout
+       tool writes into each view, to drop it. It stays as it is, because
+       a change would change a script of release 1.2.
+     - A case-insensitive search of every file outside ``tools/`` for the
+       four tool names and their message tags finds none, apart from that
+       stamp match
+   * - F5
+     - low
+     - The integration notes said that 1.2 keeps 1.0's clock tree. 692
+       added registers hang on 89 of 1.0's core_clk leaves, the 710
+       removed ones came off 95, and five leaf buffers are gone. The
+       largest hold loss outside the units at FF, 20.6 ps at
+       ``u_chain1.u_fb_fifo.out_word[31]``, had not been traced.
+     - The integration notes give the tree's changes, with core_clk
+       insertion 246.3 ps and skew 29.4 ps at SS (1.0: 245.0 and 28.4 ps).
+       Launch and capture of that path pass the same seven buffers to
+       ``clkbuf_leaf_342_core_clk``, whose 20 sinks are unchanged, within
+       0.9 ps, and the reconvergence credit takes back the whole spread.
+       The loss is in the data path: the patch took ten of the twelve loads
+       off the register's output and two of four off the inverter of its
+       hold loop, so the path is 20.6 ps faster. 44.4 ps remain, and
+       nothing is repaired.
+     - Run 022 (scratch session at FF on both final databases, commands in
+       the record). Insertion and skew from run 020 and the clock tables
+       of both releases
