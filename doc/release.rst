@@ -39,7 +39,9 @@ the three units whose RTL the patch changes (``u_chain0.u_pair.u_lag``,
 ``u_chain1.u_pair.u_lag``, ``u_est.u_solve``). 1.1's ECO had carried 152
 unproved register inputs as changed, 71 of them in chain 0's correction
 datapath, and synthesized and placed their cones again. The review findings
-E1 to E9 and their outcomes are in the design review (Release review of 1.1).
+E1 to E9 and their outcomes are in the design review (Release review of 1.1),
+and the findings F1 to F5 of a reading review of 1.2 as handed off, which
+changed its records only, in Reading review of release 1.2.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~

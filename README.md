@@ -81,9 +81,9 @@ open:
   50,000 (sign-off's `logic_cells`, without buffers and tie cells; runs 008
   and 020).
 
-The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1) and their outcomes
-are in `doc/design_review.rst`; the full list of limits is in
-`doc/release.rst`.
+The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1, F1 to F5 of 1.2)
+and their outcomes are in `doc/design_review.rst`; the full list of limits
+is in `doc/release.rst`.
 
 ## Targets and results
 
