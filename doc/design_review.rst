@@ -780,7 +780,7 @@ here are recorded in runs/.
        ``u_chain1.u_fb_fifo.out_word[31]``, had not been traced.
      - The integration notes give the tree's changes, with core_clk
        insertion 246.3 ps and skew 29.4 ps at SS (1.0: 245.0 and 28.4 ps).
-       Launch and capture of that path pass the same seven buffers to
+       Launch and capture of that path pass the same six buffers to
        ``clkbuf_leaf_342_core_clk``, whose 20 sinks are unchanged, within
        0.9 ps, and the reconvergence credit takes back the whole spread.
        The loss is in the data path: the patch took ten of the twelve loads

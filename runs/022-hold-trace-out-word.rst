@@ -47,9 +47,11 @@ and the same with ``build/eco/pnr/final.odb``. The script was::
      -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 2 \
      -group_path_count 3 -endpoint_path_count 3
 
-A second session of the same kind listed the loads of each net on the path
-(``get_pins -of_objects`` of the net), and the sinks of every leaf buffer
-(``clkbuf_leaf_*``) on both databases.
+Further sessions of the same kind, on both databases, listed the loads of
+each net on the path (``get_pins -of_objects`` of the net), the sinks of
+every leaf buffer (``clkbuf_leaf_*``), the cell, place and routed wire length
+of each clock buffer on the path (through odb), and the loads and hold slack
+of the three hold cells named below.
 
 The worst path
 --------------
@@ -169,7 +171,7 @@ Data path and check, ps:
 Cause
 -----
 
-The clock is not the cause. Launch and capture run through the same seven
+The clock is not the cause. Launch and capture run through the same six
 buffers on both databases, ending at ``clkbuf_leaf_342_core_clk``, whose 20
 sinks are the same in both. The buffers keep their cells and places, and
 the nets on the path keep their wire lengths. On 1.2 the clock reaches the
@@ -199,7 +201,7 @@ repair after routing acts. No fix is needed.
 Clock tree of 1.2 against 1.0
 -----------------------------
 
-From the leaf sinks of both databases (second session):
+From the leaf sinks of both databases:
 
 - core_clk has 521 leaf buffers in 1.0 and 516 in 1.2. The five removed
   (``clkbuf_leaf_216``, ``217``, ``262``, ``312`` and ``313``) had 115 sinks
@@ -215,9 +217,8 @@ Hold cells outside the units
 ----------------------------
 
 Run 020 names three cells of the hold repair after routing that went on
-endpoints outside the changed units. A third session of the same kind
-listed the driver and load of each on 1.2's database, and the hold slack at
-the load in func at FF on both:
+endpoints outside the changed units. Their drivers and loads on 1.2's
+database, and the hold slack at the load in func at FF on both:
 
 .. list-table::
    :header-rows: 1
