@@ -219,8 +219,8 @@ Known limits of 1.2
   reference arithmetic misses 5, 40 and 417 windows in 5,000 at 1.25, 1.5
   and 2 times the direct term, and none up to 1 (run 018, repeated in run
   019). A capture so misaligned pairs each feedback sample with an unrelated
-  reference, and a bin whose ratio of two unrelated sums lies inside plus
-  and minus 1 is measured instead of excluded as saturated. On 1.1's bench,
+  reference, and a bin whose ratio of two unrelated sums has both parts
+  between -1 and +1 is measured instead of excluded as saturated. On 1.1's bench,
   at 1.5 times the direct term, this happened at seeds 10, 44 and 69 of 100,
   with two, two and one bins measured (at seed 10, d = (0.889, -0.506) and
   (0.608, 0.516)). Each update stopped with code 2, because fewer than three
