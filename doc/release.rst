@@ -39,7 +39,9 @@ the three units whose RTL the patch changes (``u_chain0.u_pair.u_lag``,
 ``u_chain1.u_pair.u_lag``, ``u_est.u_solve``). 1.1's ECO had carried 152
 unproved register inputs as changed, 71 of them in chain 0's correction
 datapath, and synthesized and placed their cones again. The review findings
-E1 to E9 and their outcomes are in the design review (Release review of 1.1).
+E1 to E9 and their outcomes are in the design review (Release review of 1.1),
+and the findings F1 to F5 of a reading review of 1.2 as handed off, which
+changed its records only, in Reading review of release 1.2.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -76,8 +78,9 @@ placement. ``except`` names the three units, and ``make eco-except`` adds by
 name the start cells that the patch removed (5,967) and the registers
 outside the units whose scan input changed because an added or removed flop
 is their chain neighbour (167). Added cells and resizes in place are no
-change to the check. The goals, with their derivation in the configuration's
-comments:
+change to the check, so it passes the three hold cells that sit outside
+the units (Known limits of 1.2). The goals, with their derivation in the
+configuration's comments:
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +196,40 @@ Known limits of 1.2
   their paths start at broadcast control registers whose fan-out trees the
   new lag cells also load (``capture_reset`` of both chains for 595 of them);
   58 start in a changed unit.
-- Three hold cells of the repair after routing sit on endpoints outside the
-  changed nets (run 020).
+- Three hold cells of the repair after routing (``hold10806``,
+  ``hold10807``, ``hold10875``) sit on endpoints outside the changed units
+  whose nets the patch did not change (run 020). Two are on address inputs
+  of chain 0's snapshot RAM and one on a scan wire in chain 0's binning unit
+  (run 022). The frozen check accepts them as buffers, so it does not show
+  these three nets unchanged.
+- The goals on cells resized and moved (6,940 each) are the whole set of
+  start cells that repair may touch (5,635 registers of the changed units
+  and 1,305 drivers of new loads), so they bound nothing tighter than
+  repair's own limit. Run 020 resized 4 and moved none. The goals were also
+  derived again from each trial's patch before its layout, with cells added
+  bounded at 10,898 (commit e61975d), 11,209 (26217d4) and then 12,874
+  (d2451f9) as the new logic grew from 9,264 to 11,060 cells (run 020). Each
+  bound follows the patch that it measures and holds no trial to an earlier
+  estimate.
 - The zero-divisor test of the estimator that case 1 now reaches changes no
   output when removed, since such a bin is excluded one step later (run 019).
 - Mutants 4 and 105 survive, argued from the RTL, not proved (runs 007 and
   015). Release 1.0's bench keeps its seed 100 miss of ``test=est_errors``.
-- The lag search loses the true lag when the feedback is mostly image (5,
-  40 and 417 windows in 5,000 at 1.25, 1.5 and 2 times the direct term, none
-  up to 1, run 018); the specification now states this.
+- The lag search loses the true lag when the feedback is mostly image. The
+  reference arithmetic misses 5, 40 and 417 windows in 5,000 at 1.25, 1.5
+  and 2 times the direct term, and none up to 1 (run 018, repeated in run
+  019). A capture so misaligned pairs each feedback sample with an unrelated
+  reference, and a bin whose ratio of two unrelated sums has both parts
+  between -1 and +1 is measured instead of excluded as saturated. On 1.1's bench,
+  at 1.5 times the direct term, this happened at seeds 10, 44 and 69 of 100,
+  with two, two and one bins measured (at seed 10, d = (0.889, -0.506) and
+  (0.608, 0.516)). Each update stopped with code 2, because fewer than three
+  bins were measured (run 018). With three or more such bins at order 2 the
+  update would be computed from unrelated pairs and loaded into the shadow
+  coefficients. No run has shown this. ``test=est_errors`` passes at seeds 1
+  to 100 on 1.2's bench because its cases align the capture before the
+  search (run 019), so no test reaches this case. The specification states
+  the image ratio up to which the search was seen to find the true lag.
 - 1.0's limits below stand, except the lag miss of ``test=lag_image``.
 
 Release 1.1

@@ -42,15 +42,22 @@ open:
 
 - Closed: the patched RTL and bench pass all twelve runs of the ECO's bench,
   `test=lag_image` among them (0 of 72 captures missed, run 012), and
-  `test=est_errors` at seeds 1 to 100 (run 019), with seeds 10, 44, 69 and 100
-  among the bench's runs. `make` still rebuilds 1.0's database exactly (runs
-  013 and 021).
-- Closed: the ECO's logic and placement outside `u_chain0.u_pair.u_lag`,
-  `u_chain1.u_pair.u_lag` and `u_est.u_solve` stay 1.0's, as sign-off's
-  frozen check with `logic` and `placement` shows; its netlist is proved equal
-  to the patched RTL before the layout starts; its size lies inside goals
+  `test=est_errors` at seeds 1 to 100 on captures that the bench aligns
+  (run 019), with seeds 10, 44, 69 and 100 among the bench's runs. `make`
+  still rebuilds 1.0's database exactly (runs 013 and 021).
+- Closed: sign-off's frozen check with `logic` and `placement` passes on
+  the ECO outside `u_chain0.u_pair.u_lag`, `u_chain1.u_pair.u_lag` and
+  `u_est.u_solve` (run 020). That check accepts an added buffer as no
+  change, and the hold repair after routing put three cells on endpoints
+  outside the units (`hold10806` and `hold10807` on address inputs of chain
+  0's snapshot RAM, `hold10875` on a scan wire in chain 0's binning unit;
+  runs 020 and 022). Apart from these three nets, the logic and placement
+  outside the units are 1.0's. The ECO's netlist is proved equal to the
+  patched RTL before the layout starts, and its size lies inside goals
   derived before the run (12,136 cells added, 6,685 removed, 4 resized, none
-  moved, 25,523 nets rerouted; run 020).
+  moved, 25,523 nets rerouted; run 020). The goals on cells resized and
+  moved are the whole set that repair may touch, and every goal was derived
+  again with each trial's patch (release notes, Known limits of 1.2).
 - Closed: every DAC and envelope output keeps at least 10 ps of hold at FF
   as the top reads it (16.0 ps, run 020); scan chains hold 792 to 975 flops.
 - Open: at SS, 1,231 of 9,141 endpoints outside the changed units lose more
@@ -58,6 +65,15 @@ open:
   though the worst outside them stays at +76.3 ps (run 020). Most start at
   control registers such as `capture_reset`, whose fan-out trees the new lag
   cells also load.
+- Open: when the feedback is mostly image (above 1 times the direct term),
+  the lag search can take a wrong lag, and bins are then measured from
+  unrelated pairs. An update built from three or more such bins would be
+  loaded (runs 018 and 019). `test=est_errors` passes at seeds 1 to 100 only
+  because its cases now align the capture before the search. On release
+  1.1's bench, at 1.5 times the direct term, 3 of 100 seeds measured one or
+  two such bins and the update stopped with code 2, and the search misses 5,
+  40 and 417 windows in 5,000 at 1.25, 1.5 and 2 times (run 018). The
+  modelled image of an unconverged chain, -29 to -32 dBc, lies far below.
 - Mutants 4 and 105 survive and are argued, not proved (runs 007 and 015).
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates. No chip top has read the views yet.
@@ -65,9 +81,9 @@ open:
   50,000 (sign-off's `logic_cells`, without buffers and tie cells; runs 008
   and 020).
 
-The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1) and their outcomes
-are in `doc/design_review.rst`; the full list of limits is in
-`doc/release.rst`.
+The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1, F1 to F5 of 1.2)
+and their outcomes are in `doc/design_review.rst`; the full list of limits
+is in `doc/release.rst`.
 
 ## Targets and results
 
