@@ -8,24 +8,29 @@ file mkdir $reports
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before the
-# registers that feed them. Their clock pins leave the clock nets here and join the register
-# tree at its nearest leaf once it is built.
+# registers that feed them. With macro_clock_sinks at leaf_copy their clock pins leave the clock
+# nets here and join the register tree at its nearest leaf once it is built. With tree they stay
+# on the nets and the builder balances them with the registers.
 set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+if {$macro_clock_sinks eq "leaf_copy"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    if {[sta::is_clock [sta::db_to_sta_pin $iterm]]} {
-      lappend macro_clock_pins $iterm [[$iterm getNet] getName]
-      $iterm disconnect
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+      }
     }
   }
+  puts "Took [expr {[llength $macro_clock_pins] / 2}] macro clock pins off the tree"
+} elseif {$macro_clock_sinks ne "tree"} {
+  error "macro_clock_sinks is $macro_clock_sinks, not leaf_copy or tree"
 }
-puts "Took [expr {[llength $macro_clock_pins] / 2}] macro clock pins off the tree"
 
 # TREES
 # The tree builder spends its skew bound on timing unless the bound is given. The net rule
@@ -38,83 +43,85 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # Each macro clock pin gets a leaf buffer of its own, a copy of the nearest leaf driver of its
 # clock that shares that driver's input, so that it is clocked with the registers and loads
 # no register leaf with a long wire.
-proc tree_leaf_drivers {root} {
-  set drivers {}
-  set front [list $root]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
-        if {$cell eq "" || ![get_property $cell is_buffer]} {
-          continue
-        }
-        set output [[$inst getFirstOutput] getNet]
-        lappend next $output
-        foreach load [$output getITerms] {
-          if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-            lappend drivers $inst
-            break
+if {$macro_clock_sinks eq "leaf_copy"} {
+  proc tree_leaf_drivers {root} {
+    set drivers {}
+    set front [list $root]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+          if {$cell eq "" || ![get_property $cell is_buffer]} {
+            continue
+          }
+          set output [[$inst getFirstOutput] getNet]
+          lappend next $output
+          foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+              lappend drivers $inst
+              break
+            }
           }
         }
       }
+      set front $next
     }
-    set front $next
+    return [lsort -unique $drivers]
   }
-  return [lsort -unique $drivers]
-}
 
-set dbu [$block getDbUnitsPerMicron]
-set leaf_drivers [dict create]
-foreach {iterm root_name} $macro_clock_pins {
-  if {![dict exists $leaf_drivers $root_name]} {
-    dict set leaf_drivers $root_name [tree_leaf_drivers [$block findNet $root_name]]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_drivers [dict create]
+  foreach {iterm root_name} $macro_clock_pins {
+    if {![dict exists $leaf_drivers $root_name]} {
+      dict set leaf_drivers $root_name [tree_leaf_drivers [$block findNet $root_name]]
+    }
   }
+  set index 0
+  foreach {iterm root_name} $macro_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach driver [dict get $leaf_drivers $root_name] {
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of $root_name reaches [[$iterm getInst] getName]"
+    }
+    foreach input [$best getITerms] {
+      if {[$input isInputSignal]} {
+        set input_net [$input getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_${index}_$root_name"]
+    set output_net [odb::dbNet_create $block "clknet_macro_${index}_$root_name"]
+    $output_net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $input_net
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $output_net
+      }
+    }
+    $iterm connect $output_net
+    $buffer setLocation [expr {int($x) + 2 * $dbu}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s on a copy of %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr index
+  }
+  global_connect
+  detailed_placement
 }
-set index 0
-foreach {iterm root_name} $macro_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach driver [dict get $leaf_drivers $root_name] {
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of $root_name reaches [[$iterm getInst] getName]"
-  }
-  foreach input [$best getITerms] {
-    if {[$input isInputSignal]} {
-      set input_net [$input getNet]
-    }
-  }
-  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_${index}_$root_name"]
-  set output_net [odb::dbNet_create $block "clknet_macro_${index}_$root_name"]
-  $output_net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $input_net
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $output_net
-    }
-  }
-  $iterm connect $output_net
-  $buffer setLocation [expr {int($x) + 2 * $dbu}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on a copy of %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-  incr index
-}
-global_connect
-detailed_placement
 
 # ONE INSERTION TARGET
 # In shift the three trees carry one clock, so each tree is brought to the mean latency of the

@@ -12,7 +12,7 @@ GRADE_RTL_PATCH := eco/iqc_1200_rtl.patch
 GRADE_PATCHES := eco/lag_rtl.patch eco/lag_bench.patch $(wildcard $(GRADE_RTL_PATCH))
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_SDC_DIR := constraints/iqc_1200
-GRADE_SETTINGS := flow/iqc_1200.tcl
+GRADE_SETTINGS_FILE := flow/iqc_1200.tcl
 GRADE_PNR := $(GRADE_DIR)/pnr
 
 # The same Makefile, pointed at the grade's folders. The port-margin check holds every DAC and
@@ -22,7 +22,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD
   SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_PNR) VIEWS_DIR=$(GRADE_DIR)/views EQ_DIR=$(GRADE_DIR)/eq \
   NETLIST=$(GRADE_DIR)/synth/$(DESIGN_TOP).v PLACED_DB=$(GRADE_PNR)/placed.odb PLACED_DEF=$(GRADE_PNR)/placed.def \
   RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC_DIR)/iqc_func.sdc \
-  GRADE_SETTINGS=$(GRADE_SETTINGS) CHECK_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) CHECK_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
   CHECK_REPORTS=$(abspath $(GRADE_DIR)/checks) CHECK_WORK=$(abspath $(GRADE_DIR)/checks/work) \
   SIGNOFF_REPORT=$(BUILD)/signoff/$(GRADE) MODEL_DIR=views/$(GRADE) PORT_HOLD_FLOOR=10 GRADE_INNER=1 $(GRADE_MAKE_ARGS)
 
@@ -63,7 +63,7 @@ grade-early: grade-place
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) --early $(GRADE_PNR)/placed.def --out $(BUILD)/signoff/$(GRADE).early
 
 grade-final: grade-sources
-	$(GRADE_MAKE) all
+	$(GRADE_MAKE) $(RELEASE_1_0)
 
 GRADE_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 grade-signoff-bench: grade-sources

@@ -99,6 +99,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_insertion_tolerance 5    ;# ps between the mean latencies of the trees
 set clock_wire_layer M5
 set clock_ndr_layers M5:M7         ;# double width and spacing
+set macro_clock_sinks leaf_copy     ;# SRAM clock pins on copies of the nearest leaf buffer, or tree
 
 # REPAIR AFTER THE TREE
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
