@@ -42,13 +42,13 @@
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.66667,
-      "target_ns": 1.66667
+      "period_ns": 1.66666,
+      "target_ns": 1.66666
     },
     {
       "port": "fb_clk",
-      "period_ns": 1.66667,
-      "target_ns": 1.66667
+      "period_ns": 1.5625,
+      "target_ns": 1.5625
     }
   ],
   "reset": {

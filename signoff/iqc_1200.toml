@@ -144,6 +144,14 @@ command = "make grade-do-port-margins THREADS=2 CHECK_THREADS=2"
 says = "FAIL func SS: 1 port bits with logic but without a budget or a constrained path dfe1_valid"
 needs = ["build/iqc_1200/pnr/final.odb"]
 
+# The port-margin check holds the grade's DAC and envelope outputs to 10 ps of hold at FF
+# without the clock path credit.
+[[fault]]
+patch = "tests/faults/dac_hold_floor_1200.patch"
+command = "make grade-do-port-margins THREADS=2 CHECK_THREADS=2"
+says = "FAIL func FF:"
+needs = ["build/iqc_1200/pnr/final.odb"]
+
 # Design errors that the bench must catch, in the grade's patched sources
 [[fault]]
 patch = "tests/faults/short_core_reset_sync.patch"

@@ -1,11 +1,14 @@
 # CLOCKS
-create_clock -name core_clk -period 833.333 [get_ports core_clk]   ;# 1.2 GHz grade
+create_clock -name core_clk -period 833.33 [get_ports core_clk]   ;# 1.2 GHz grade
 
 # axi_clk comes from the transmit PLL with core_clk and rises with every second core_clk edge,
 # so the two are left related and every transfer between them is timed both ways.
-create_clock -name axi_clk -period 1666.667 [get_ports axi_clk]
+create_clock -name axi_clk -period 1666.66 [get_ports axi_clk]
 
-create_clock -name fb_clk -period 1666.667 [get_ports fb_clk]
+# fb_clk is timed at 640 MHz, above the observation receiver's 600 MHz, since that is the
+# feedback clock of the bench at this core period (15/8 of it). Setup at 600 MHz is then covered,
+# and hold does not depend on the period.
+create_clock -name fb_clk -period 1562.5 [get_ports fb_clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
