@@ -790,3 +790,136 @@ here are recorded in runs/.
      - Run 022 (scratch session at FF on both final databases, commands in
        the record). Insertion and skew from run 020 and the clock tables
        of both releases
+
+Review of the 1.2 GHz grade
+---------------------------
+
+A review of the grade's plan, given only the requirements, the specification
+(with its section Speed grade at 1.2 GHz) and the plan, worked its cases at
+core_clk 833.33 ps: timing by path class at SS, the axi_clk and core_clk
+transfers both ways, the feedback crossing, hold at FF in both modes, area and
+outline. The port budgets, the axi_clk transfers (833.33 ps for setup both
+ways, hold on the shared edge), the FIFO rates and ring age, the reset and
+clear cycle counts, the outline against its goal, the chains and the stage
+budget worked out as the specification gives them. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 31 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - G1
+     - high
+     - At 1.2 G samples/s every slot of the 600 MHz observation path must
+       carry a valid sample, yet Feedback FIFO gives 15 in 16 at
+       1.125 G samples/s. If the bench kept that pattern on a 600 MHz clock,
+       pairing would slip about 273 samples in a 4,096-sample capture; if it
+       kept 1.0's clocks, the grade's clocks would never be simulated.
+     - The grade's section states the every-slot requirement and the FIFO
+       rates (written 0.6 G words/s, read up to 1.2 G, exactly twice), and
+       the integration notes make it a requirement on the top. The locked
+       bench takes its period from sign-off and derives its feedback clock
+       as 15/8 of it, 1562.5 ps at the grade, which carries the grade's
+       sample rate with 1.0's slot pattern. The constraints time fb_clk at
+       that period, so that sign-off's bench and power checks judge the
+       clocks that the bench runs. The pattern of 600 MHz with every slot
+       valid is not simulated, and the bench's overflow case cannot
+       overflow at 833.33 ps; both stay open.
+     - Run 024: eleven of twelve runs pass at the grade's clocks on the RTL
+       and both netlists; ``test=capture+fb_stall`` fails its overflow step
+       and is pending with ``coverage``, ``mutants`` and ``gatesim``
+   * - G2
+     - medium
+     - No synchronizer MTBF is given. The core-side first stage has
+       55.6 ps less time to settle than in 1.0.
+     - ASAP7's views give no resolution constant, so no MTBF is computed.
+       On the final database the first to second stage of each pointer
+       synchronizer has 691.6 ps of setup slack at SS on the core_clk side
+       and 1,427.6 ps on the fb_clk side. fb_clk comes from the observation
+       receiver, locked to the transmit rate on average but with a free
+       phase, so its edges do not stand at one fixed phase of core_clk.
+     - Run 024 (scratch session on the final database). The MTBF itself
+       stays open
+   * - G3
+     - medium
+     - The plan balances the SRAM clock pins, while the specification kept
+       1.0's copied leaf buffers, so the skew figure and ``make
+       macro-clocks`` meant different things.
+     - The grade leaves the pins on the clock nets (``macro_clock_sinks
+       tree``, specification, Clock tree of the grade), and the skew figure
+       covers them: core_clk 22.6 ps with the six macro pins, fb_clk 16.3 ps
+       with the two FIFO write pins, at SS.
+     - Run 024: ``make macro-clocks`` at SS, TT and FF in both modes
+   * - G4
+     - medium
+     - "Scaled to the outline" would take the 19.44 um bands off the
+       2.16 um grid, and the unit areas were not derived again.
+     - The floorplan is derived again from the grade's netlist by the rules
+       of Size and Floorplan: 11,842 um2 of cells at 49.3%, chain bands
+       19.44 um on the grid, capture strips 34.29 um. The specification
+       gives these figures in place of "scaled".
+     - Runs 023 and 024 (floorplan logs), the floorplan check in CI
+   * - G5
+     - medium
+     - Power and static drop at 1.2 GHz were not addressed.
+     - Sign-off's workload at the grade's clocks draws 75.2 mW at TT
+       (macros 31.8 mW as their views state them), and the static drop is
+       2.24% against 3%. The macro budgets of the limits stay as locked.
+     - Run 024: sign-off ``power`` and ``ir``
+   * - G6
+     - medium
+     - The reset minimums were given in 1.0's nanoseconds.
+     - They are counted in cycles, and the grade's section gives 13.33,
+       6.67 and 6.67 ns. The bench sets its pulses in core cycles of the
+       period it runs at.
+     - ``test=reset_min+reset_short+resets+reset_lone`` at 833.33 ps
+       (run 024)
+   * - G7
+     - medium
+     - Timing exceptions said the scan ports are not timed in func, while
+       the constraints bound them.
+     - The table now gives the bound (one core period, hold not checked),
+       for both releases.
+     - Sign-off ``sdc`` and ``constrained`` (run 024)
+   * - G8
+     - medium
+     - The trial's +40.2 ps was far from the plan's expected -28 ps for the
+       lag search, and no SLVT share, per-clock slack or envelope slack was
+       given.
+     - Synthesis for 833 ps picked faster cells, 26.0% SLVT at the trial
+       placement (run 023). After the tree and routing, sign-off reads
+       +20.0 ps (lag search), +23.1 ps (datapath), +83.4 ps (axi_clk) and
+       +38.6 ps on the envelope outputs without the credit, with 2.5% SLVT.
+     - Runs 023 and 024, setup by path class
+   * - G9
+     - low
+     - The Gray pointer bound of 833 ps equals the update interval and
+       leaves out clock skew.
+     - The pointers' bits arrive within 36.1 ps of each other, about 71 ps
+       with both clocks' register skew, against 833.33 ps. The bound stays.
+     - Run 024 (scratch session), ``make feedback-crossing``
+   * - G10
+     - low
+     - The latencies in nanoseconds change with the clock.
+     - The integration notes give 8.33 ns to the envelope, 17.50 ns to the
+       DAC and a lead of 9.17 ns at the grade.
+     - ``test=workload`` at 833.33 ps (10 and 21 cycles, run 024)
+   * - G11
+     - low
+     - Wording on hold margins and the output floor, and body figures that
+       the grade changes (953 ps, 889 ps, "almost twice").
+     - The grade's section lists the changed figures and states the floor
+       as a hold of at least 10 ps without the credit on every DAC and
+       envelope output.
+     - Document change
+   * - G12
+     - low
+     - The plan gives two spare cycles, 750 flops a chain and a 0.889 ns
+       reset bound.
+     - The specification holds the figures (one spare cycle, 929 to 930
+       flops a chain, 833 ps), and the plan is not changed here.
+     - Document change

@@ -954,9 +954,10 @@ Timing exceptions
    * - Reset pins: max delay of 889 ps to the synchronizers, hold not checked
      - The pins are asynchronous and are sampled by three flops in each
        domain.
-   * - ``scan_in`` and ``scan_out`` not timed in func
+   * - ``scan_in`` and ``scan_out`` in func: max delay of one core period,
+       ignoring clock latency, with hold not checked
      - They carry data only in shift, where they are timed against
-       scan_clk.
+       scan_clk. The bound keeps every endpoint constrained in func.
    * - 10% cell derate on the six macros
      - Their views are typical only.
 
@@ -971,3 +972,196 @@ someone other than the RTL's author. The runs and what each covers are listed
 in the design review notes. The workload run drives both chains at full rate
 and prints FIGURE samples_per_cycle, FIGURE envelope_latency_cycles and FIGURE
 output_latency_cycles, measured at the pins.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The 1.2 GHz grade (``iqc_1200``, release 2.0) is release 1.2's function, the
+RTL of release 1.0 with the lag-search patch, implemented from synthesis to
+GDS at the faster clock. Its bench is release 1.2's, with the same twelve
+runs. Everything in this specification holds for the grade except what this
+section states.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 28 42
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - core_clk
+     - 833.33 ps
+     - transmit PLL
+     - reference
+   * - axi_clk
+     - 1666.66 ps
+     - same PLL
+     - synchronous, rising with every second core_clk edge, timed both ways
+   * - fb_clk
+     - 1666.667 ps, timed at 1562.5 ps
+     - observation receiver
+     - asynchronous to both, unchanged
+   * - scan_clk
+     - 10 ns
+     - tester, on all three clock pins
+     - shift mode only, unchanged
+
+The constraints give core_clk 833.33 ps and axi_clk 1666.66 ps, so that the
+period stays within the specification's 0.83333 ns and axi_clk keeps exactly
+two core periods. They time fb_clk at 1562.5 ps (640 MHz), faster than the
+observation receiver's 600 MHz, because that is the feedback clock of the
+bench at the grade's core period (Feedback and resets below), and sign-off
+holds the bench and the power workload to the clocks of the constraints.
+Setup of the fb_clk paths at 600 MHz is covered by the faster clock, hold does
+not depend on the period, and the feedback logic's power is counted at
+640 MHz, above what it draws at 600 MHz. Uncertainty (25 ps setup, 8 ps hold) and the derates (5%,
+10% on the macros) are those of release 1.0. The set_max_delay bounds of
+Timing exceptions (feedback crossings, reset pins, and the scan ports in
+func, which are not timed against a clock there) fall from 888.9 ps to
+833 ps, one core period rounded down to the specification's 0.833 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are those of release 1.0 in ps, because they come from
+the board-level transfers of the front end, the DAC, the observation receiver
+and the AXI master, which do not follow our clock. The room for our own path
+follows from the same method (*Solution Space Analysis*, Setup and Hold
+Margin Calculations): the period less the external delay and 25 ps of setup
+uncertainty. Every core_clk port loses 55.6 ps of room and every AXI port
+111.1 ps. The hold requirements and the margin formulas do not depend on the
+period, so they are those of release 1.0, and the margins are measured on the
+grade's own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 22 22
+
+   * - Interface
+     - Period
+     - External delay
+     - Room for our path
+     - Hold requirement
+   * - Front end, input
+     - 833.3 ps
+     - 360 ps max, 60 ps min
+     - 448 ps
+     - none beyond the register
+   * - DAC, output
+     - 833.3 ps
+     - 440 ps
+     - 368 ps
+     - 30 ps
+   * - Envelope, output
+     - 833.3 ps
+     - 490 ps
+     - 318 ps
+     - 0 ps
+   * - Feedback, input
+     - 1666.7 ps (1562.5 ps as timed)
+     - 750 ps max, 100 ps min
+     - 892 ps (788 ps as timed)
+     - none beyond the register
+   * - AXI, input
+     - 1666.7 ps
+     - 800 ps max, 0 ps min
+     - 842 ps
+     - none beyond the register
+   * - AXI and ``irq``, output
+     - 1666.7 ps
+     - 710 ps
+     - 932 ps
+     - 0 ps
+   * - Scan, in and out
+     - 10 ns
+     - 3.0 ns max, 0 min
+     - 6.98 ns
+     - 0 ps
+
+Every DAC and envelope output must keep at least 10 ps of hold at FF without
+the credit for the clock path that it shares with its reference register, so
+that the top has room for its own skew. The port-margin check holds the grade
+to that floor.
+
+Feedback and resets
+~~~~~~~~~~~~~~~~~~~
+
+Each chain transmits 1.2 G samples/s at the grade, which is every slot of the
+observation path (600 MHz x 2). The observation receiver must therefore
+deliver a valid sample in every slot, locked to the transmit rate, with no
+spare slot. The FIFO is written at 0.6 G words/s and read at up to 1.2 G
+words/s, exactly twice the write rate, so OVERFLOW cannot be reached in
+operation. Pairing counts valid samples, so it does not depend on where the
+valid slots fall.
+
+The release 1.2 bench, which the grade keeps unchanged, derives its feedback
+clock from the core period as 15/8 of it with 15 valid slots in 16. At the
+grade's period that is 1.5625 ns (640 MHz), which carries the grade's
+1.2 G samples/s with 1.0's slot pattern, and not 600 MHz with every slot
+valid. Its overflow case floods the FIFO from a fixed 0.8 ns clock for 900
+core cycles, which at 833.33 ps leaves the core draining 1.2 G words/s
+against 1.25 G written, about 37 words of excess in a 64-word FIFO, so that
+case cannot overflow at the grade.
+
+The reset minimums of Resets are counted in cycles of the slowest clock that
+each pin must reach, so they hold at the grade with these lengths: 16 core
+cycles (13.33 ns) for ``core_rst_n``, 4 axi cycles (6.67 ns) for
+``axi_rst_n``, and 4 fb cycles (6.67 ns) for ``fb_rst_n``, which now reaches
+8 core edges. ``core_busy`` lasts at least 17 core cycles (8.5 fb cycles). The
+bench sets its pulse lengths in core cycles from the period it runs at.
+
+Other figures of the body that change at the grade: the AXI inputs have 842 ps
+of room (953 ps in Floorplan), the reset pins are bounded by 833 ps (889 ps in
+Port budgets), and the core drains the FIFO exactly twice as fast as it is
+written (almost twice in Feedback FIFO).
+
+Stage budget
+~~~~~~~~~~~~
+
+The latencies stay in cycles: 10 at most from a sample to the envelope
+output and 22 at most to the corrected output, at one sample a chain a cycle.
+The envelope path uses all ten cycles (edges 0 to 9 of Correction datapath),
+so it can take no stage. The correction path uses 21, which leaves one
+spare cycle for a stage that placed timing asks for.
+
+RTL
+~~~
+
+The grade's own RTL patch applies after the lag patch, and only where the
+trial at 833.33 ps calls for it. The trial synthesized and placed release
+1.2's RTL at the grade's clocks, with scan flops, clock gates, 5% derates and
+25 ps of uncertainty, and met setup at SS by 40.2 ps (run 023), above the
+bar of -42 ps (5% of the period) below which long paths go into the RTL.
+The grade therefore has no RTL patch, its RTL is release 1.2's, and the spare
+cycle of the correction path stays unused. The RTL froze at that trial
+(run 023).
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The grade's netlist has 76,514 cells, of which 14,876 are registers (run
+024). It is larger than release 1.0's by the lag search's new logic and by
+the faster cells that synthesis picks for 833 ps. The floorplan is derived
+again from it by the rules of Size and Floorplan, not scaled from 1.0's. At
+54% and 1.4:1 the core is 524 rows, 197.96 x 141.48 um at 54.0%, and the die
+202.28 x 145.80 um (29,493 um2). The cells take 11,842 um2 at a mean density
+of 49.3% outside the macro keep-outs (1.0: 11,371 um2, 49.1%). The chain
+bands stay 19.44 um on the 2.16 um pitch, the middle band runs from 21.60 to
+124.20 um, each capture strip is 34.29 um (1.0: 31.86 um) and the macro
+columns 43.20 um deep. The macro groups, their 14.04 um channels, the pin
+edges and the pin order are release 1.0's.
+
+Clock tree
+~~~~~~~~~~
+
+The grade takes the first way of SRAM clock pins in a later layout: the macro
+clock pins stay on the clock nets while the trees are built, and the tree
+builder balances them with the registers. The skew figure and limit then
+cover every macro clock pin, the two FIFO write clocks included, and ``make
+macro-clocks`` still holds each pin to its registers' arrivals with a bound
+of 40 ps. The other rules of Clock plan stand, with the trees matched at SS
+and insertion at most 350 ps.
