@@ -158,8 +158,10 @@ order that comes nearest, 2, is the design's.
 
 ## Building and testing
 
-`make` rebuilds every result from the committed files: synthesis, equivalence,
-the layout to GDS and the hand-off views. Each layout stage has its own target
+`make` rebuilds every result from the committed files: for release 1.0
+synthesis, equivalence, the layout to GDS and the hand-off views, then the
+lag-search ECO on 1.0's database (`make eco-final`, `build/eco`) and the
+1.2 GHz grade (`make grade-final`, `build/iqc_1200`). Each layout stage has its own target
 (`make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds`),
 and a stage is redone when the content of its inputs changes. After routing,
 the routed wires are extracted as sign-off extracts them and hold is repaired
@@ -169,15 +171,18 @@ The test command is `make check`. It runs what CI runs: the sign-off's lock,
 design, bench, coverage and mutant checks for 1.0 and for the ECO's patched
 sources, synthesis, the flow through placement,
 equivalence of the placed netlist to the RTL, the sign-off's early check of the
-placed design and the project's floorplan and scan check. CI calls it from
+placed design and the project's floorplan and scan check, and for the 1.2 GHz
+grade its lock, design and bench checks, its synthesis and placement, both
+equivalence proofs, the early check and the floorplan check. CI calls it from
 `.ci/run` after installing what is missing.
 
 `make signoff` runs the whole sign-off and the project's own checks (scan shift
 simulation, four-state simulation, clock insertion and skew, SRAM clock pins,
 hold-buffer area, SLVT share, port margins, outline, and the timing-model
-check) for release 1.0 (`signoff/iqc.toml`) and for the lag-search ECO
-(`signoff/iqc_lag_eco.toml`, `make eco-checks` on its database), whose layout
-is built beside 1.0's sign-off.
+check) for release 1.0 (`signoff/iqc.toml`), for the lag-search ECO
+(`signoff/iqc_lag_eco.toml`, `make eco-checks` on its database) and for the
+1.2 GHz grade (`signoff/iqc_1200.toml`, `make grade-checks`), whose layouts
+are built beside 1.0's sign-off.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. For the ECO, `make
 eco-final` builds its database, GDS and views in `build/eco`, `make
@@ -185,9 +190,14 @@ eco-update-views` renews `views/iqc_lag_eco/`, `make eco-tables` writes its
 integration tables into `doc/generated/iqc_lag_eco/`, `make eco-slack`
 compares every endpoint's slack with 1.0's, `make eco-except` writes the
 ECO's frozen exceptions by rule, and `make eco-picture` draws
-`doc/eco_layout.png`. Every project check is seen
+`doc/eco_layout.png`. For the grade, `make grade-place` runs its flow
+through placement, `make grade-update-views` renews `views/iqc_1200/`, `make
+grade-tables` writes `doc/generated/iqc_1200/`, `make grade-picture` draws
+`doc/iqc_1200_floorplan.png`, and `make grade-do-TARGET` runs any target of
+the flow or of the checks in its folder. Every project check is seen
 to fail on a damaged input through the `[[fault]]` entries of
-`signoff/iqc.toml`, which the sign-off plants and runs.
+`signoff/iqc.toml` and `signoff/iqc_1200.toml`, which the sign-off plants and
+runs.
 
 ## Hand-off views
 
