@@ -6,6 +6,8 @@ SYNTH_SUMMARY = grep -h "FLOW-040" $(1)
 
 # PLACE AND ROUTE
 export PNR := laypnr -threads $(THREADS) -no_splash -exit
+# The stamp line that the router writes into each file, which the hand-off views replace
+export PNR_STAMP_PATTERN := *generated-by:*
 # Procedures for the router's own commands, which the layout scripts call.
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
