@@ -32,7 +32,7 @@ proc read_file {file} {
 proc write_generated {scratch file comment {mode ""}} {
   set lines {}
   foreach line [split [string trimright [read_file $scratch] \n] \n] {
-    if {![string match *generated-by:* $line]} {
+    if {![string match $::env(PNR_STAMP_PATTERN) $line]} {
       lappend lines $line
     }
   }
