@@ -765,12 +765,12 @@ here are recorded in runs/.
      - The logs of the ECO's netlist proof from runs 020 and 021 are kept
        in ``tools/log/eco_netlist_proof.txt`` (commit 0396c54), and the
        records speak of the equivalence check and point there. The layout
-       script of the views still matches the stamp line that the layout
-       tool writes into each view, to drop it. It stays as it is, because
-       a change would change a script of release 1.2.
+       script of the views matched the stamp line that the layout tool
+       writes into each view, to drop it. That pattern now stands in
+       ``tools/tools.mk`` (commits 06744d3 and f71de3a), and the grade's
+       views rebuild byte for byte with it.
      - A case-insensitive search of every file outside ``tools/`` for the
-       four tool names and their message tags finds none, apart from that
-       stamp match
+       four tool names and their message tags finds none
    * - F5
      - low
      - The integration notes said that 1.2 keeps 1.0's clock tree. 692
