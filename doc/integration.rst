@@ -691,3 +691,44 @@ The second condition has not been seen failing, because a delay on the
 macro clock adds as much to the output slack as to the lateness.
 
 All these figures rest on the typical-only SRAM views and are estimates.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 (``iqc_1200``) is the same block at core_clk 1.2 GHz, laid out
+anew. What these notes say for 1.0 holds for it, apart from what this section
+names. Its tables are written by ``make grade-tables`` from its final database
+(run 024, commit e2c3aca) into ``doc/generated/iqc_1200/``, and its views are
+in ``views/iqc_1200/``.
+
+* Outline: 202.28 by 145.80 um (1.0: 198.99 by 143.64 um), with the pins on
+  the same edges in the same order at new positions (``pin_map.rst`` of the
+  grade). The keep-outs follow the new outline.
+* Clocks: core_clk at 1.2 GHz and axi_clk at 600 MHz from the transmit PLL,
+  every axi_clk edge on a core_clk edge. fb_clk stays at 600 MHz, but the
+  observation receiver must now deliver a valid sample in every slot, locked
+  to the transmit rate, since each chain transmits 1.2 G samples/s and the
+  path carries 1.2 G slots/s. The views time fb_clk at 1562.5 ps (640 MHz),
+  which covers 600 MHz.
+* Trees: the SRAM clock pins are sinks of the register trees. Insertion at
+  SS is 252.1 ps for core_clk, 249.5 ps for axi_clk and 232.4 ps for fb_clk,
+  with skew of 22.6, 13.6 and 11.9 ps (16.3 ps for fb_clk with the two FIFO
+  write pins), run 024. The top balances its far devices' clocks against the
+  means of the grade's ``clock_tree.rst``.
+* Resets: the minimum pulses stay 16 core_clk, 4 axi_clk and 4 fb_clk
+  cycles, which are 13.33, 6.67 and 6.67 ns at the grade. The reset pins are
+  bounded by 833 ps to their synchronizers.
+* Latency: 10 cycles to the envelope (8.33 ns) and 21 to the DAC (17.50 ns),
+  so the envelope leads its corrected sample by 9.17 ns (1.0: 9.78 ns).
+* Port budgets: the external delays are unchanged in ps, so our room is
+  55.6 ps smaller on every core_clk port and 111.1 ps on every AXI port.
+  Without the clock path credit the smallest setup margins at SS are
+  +107.0 ps on the DAC, +38.6 ps on the envelope and +130.4 ps on the front
+  end, and every DAC and envelope output keeps at least 27.3 ps of hold at
+  FF (run 024, ``port_margins.rst`` of the grade).
+* Power: 75.2 mW at TT on the workload, with a static drop of 2.24 % on VDD
+  and 2.19 % on VSS from the block's own M9 pins (``power.rst`` of the
+  grade). Hold buffers take 2.58 % of the standard-cell area.
+* Timing models: the project's model check finds the SS model 5.0 ps
+  optimistic on ``fb_rst_n`` (684.4 ps of margin), at its tolerance of 5 ps.
+  Every other port side of every model lies within it (run 024).

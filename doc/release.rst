@@ -28,6 +28,196 @@ Releases
        the project's folder, both configurations
      - SIGNOFF PASS for ``iqc`` and ``iqc_lag_eco``, lock passing, every own
        check passing on both databases; 1.0's GDS equal to its notes
+   * - 2.0
+     - 3f050a8
+     - 025, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, three configurations
+     - RESULT_2_0
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the block, ``iqc_1200``: release 1.2's
+function and bench, implemented from synthesis to GDS with core_clk at
+833.33 ps and axi_clk at 1666.66 ps from the same PLL. It is a second
+product beside 1.2, not its successor, and 1.0 and 1.2 keep building and
+signing off with it. The grade is built by ``make grade-final`` in
+``build/iqc_1200`` with its own constraints (``constraints/iqc_1200``),
+settings (``flow/iqc_1200.tcl``), design file (``designs/iqc_1200.json``) and
+sign-off configuration (``signoff/iqc_1200.toml``, with the locked limits of
+the grade). The review findings G1 to G12 of its plan are in the design review
+(Review of the 1.2 GHz grade).
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 1.0 and 1.2
+     - 2.0
+   * - core_clk
+     - 888.889 ps
+     - 833.33 ps
+   * - axi_clk
+     - 1777.778 ps
+     - 1666.66 ps
+   * - fb_clk (receiver), as timed
+     - 600 MHz, 1666.667 ps
+     - 600 MHz, 1562.5 ps
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+
+The external port delays are 1.0's in ps, since they are the board's. Each
+core_clk port loses 55.6 ps of room (front end 448 ps, DAC 368 ps, envelope
+318 ps) and each AXI port 111.1 ps (842 ps in, 932 ps out). fb_clk is timed at
+640 MHz, the feedback clock that the locked bench runs at this core period
+(15/8 of it), so that sign-off's bench and power checks judge the clocks that
+the bench applies. That covers setup at 600 MHz. The latencies stay 10 and 21
+cycles (8.33 and 17.50 ns), one spare cycle on the correction path and none
+on the envelope path (specification, Speed grade at 1.2 GHz).
+
+RTL
+~~~
+
+There is no RTL patch of the grade. The trial synthesis and placement of
+1.2's RTL at the grade's clocks met setup at SS by +40.2 ps (run 023), above
+the bar of -42 ps below which long paths go into the RTL, so the RTL froze at
+commit 4023719 as ``rtl/`` with ``eco/lag_rtl.patch``. Synthesis for 833 ps
+chose faster cells (26.0 % SLVT at that placement, 2.5 % after repair and
+routing).
+
+Layout
+~~~~~~
+
+A new floorplan from the grade's netlist at 54 % and 1.4:1: die 202.28 x
+145.80 um (29,493 um2, goal 28,000 to 31,770 um2), core 197.96 x 141.48 um,
+pins on 1.0's edges in 1.0's order, the six macros in 1.0's arrangement,
+the M8 and M9 grid. The SRAM clock pins stay on the clock nets, so the tree
+builder balances them with the registers, as H6 of the 1.0 review asked.
+Sixteen scan chains of 929 and 930 flops with two lockup latches. Hold is
+repaired with data-path cells only. No path failed after routing, so the
+scripted ECO stage did not run.
+
+Timing by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS, at the trial placement with ideal clocks (run 023) and at
+sign-off (run 024), ports without the clock path credit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Trial placement
+     - Sign-off
+   * - core_clk, lag search
+     - +40.2 ps
+     - +20.0 ps
+   * - core_clk, correction datapath
+     - above +40.2 ps
+     - +23.1 ps
+   * - axi_clk, estimator
+     - +123.5 ps
+     - +83.4 ps
+   * - Front-end inputs
+     - met
+     - +130.4 ps
+   * - DAC outputs
+     - met
+     - +107.0 ps
+   * - Envelope outputs
+     - met
+     - +38.6 ps
+   * - Feedback inputs (at 1562.5 ps)
+     - +744.7 ps (at 1666.667 ps)
+     - +584.0 ps
+   * - AXI inputs, outputs
+     - met
+     - +486.4 ps, +516.8 ps
+
+Figures
+~~~~~~~
+
+From the whole sign-off and own checks of run 024 (working build, commit
+e2c3aca), which the release run 025 repeats from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 020)
+     - 2.0 (run 024)
+   * - Setup WNS at SS
+     - +28.2 ps at 888.9 ps
+     - +20.0 ps at 833.33 ps
+   * - Hold WNS, every corner and mode
+     - +10.0 ps (FF)
+     - +12.2 ps (FF)
+   * - Clock insertion and skew at SS
+     - core_clk 246.3 ps, 29.4 ps
+     - core_clk 252.1 ps, 22.6 ps with the macro pins
+   * - Hold buffers
+     - 2.84 %
+     - 2.58 % (322.9 um2, budget 1,003 um2)
+   * - SLVT share
+     - 2.1 %
+     - 2.5 %
+   * - Power at TT, static drop
+     - 70.8 mW, 2.10 %
+     - 75.2 mW, 2.24 %
+   * - Wire length
+     - 524,363 um
+     - 508,472 um
+   * - Scan chains
+     - 792 to 975 flops
+     - 929 to 930 flops
+   * - Smallest DAC or envelope hold at FF without the credit
+     - 16.0 ps
+     - 27.3 ps (``dac0_i``, ``dac1_valid``)
+   * - Logic cells
+     - 76,927
+     - 76,192
+
+Views and hashes
+~~~~~~~~~~~~~~~~
+
+The LEF abstract, the timing models and the SDC per mode are committed in
+``views/iqc_1200/`` and compared with a fresh build by sign-off. The views'
+SDC times fb_clk at 1562.5 ps, and a top that holds the receiver to 600 MHz
+may time it so. The other files, from the release run 025:
+
+HASHES_2_0
+
+Known limits of 2.0
+~~~~~~~~~~~~~~~~~~~
+
+- The bench is release 1.2's and locked. It derives its feedback clock as
+  15/8 of the core period, so at the grade it runs fb_clk at 640 MHz with 15
+  valid slots in 16. The grade's own case, 600 MHz with a sample in every
+  slot, is not simulated.
+- ``test=capture+fb_stall`` fails its overflow step at 833.33 ps on the RTL
+  and on both netlists (code 2 where 4 is expected). The bench floods the FIFO
+  from a fixed 0.8 ns clock for 900 core cycles, which overflows the 64-word
+  FIFO only with a core period above 0.857 ns; at the grade it writes about
+  37 words more than the core drains. The RTL is 1.2's, which passes this run
+  at 888.9 ps (run 021). Sign-off's coverage and mutant checks run only on a
+  passing bench, so neither ran on the grade. They are pending with
+  ``gatesim``'s two runs of the same case, and 2.0 is not signed off at
+  these items. The same RTL and bench gave 98.16 % line and 98.11 % branch
+  coverage and 96.7 % of mutants killed at 888.9 ps (run 021).
+- The project's timing-model check fails at func SS on ``fb_rst_n``: the
+  model is 5.0 ps optimistic against the flat margin of 684.4 ps, at a
+  tolerance of 5 ps (run 024). The synchronizer at the end of that path sits
+  alone on a leaf with 13.7 ps of clock slew, where its setup time is 4.6 ps
+  longer than the model's arc takes. TT and FF are within 3.5 ps.
+- No synchronizer MTBF is given, since ASAP7's views have no resolution
+  constant. The first to second stage of each pointer synchronizer has
+  691.6 ps of setup slack at SS on the core_clk side (run 024).
+- 1.2's limits stand for the grade's function (the lag search with feedback
+  mostly image, the argued mutants).
 
 Release 1.2
 -----------

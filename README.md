@@ -150,8 +150,48 @@ register, as the top reads them:
 | Smallest hold margin at a port, shift at FF | 14.7 ps (`fb0_data`, 0 ps minimum) | project's check, run 020, 16c8f68 |
 | Hold buffers | 5,720 cells, 360.2 um2, 2.84 % of standard-cell area (budget 1,013.5 um2, 8 %) | project's check, run 020, 16c8f68 |
 
+Release 2.0, the 1.2 GHz grade (`iqc_1200`), against its own targets, from its
+whole sign-off and own checks on the working build (run 024, commit e2c3aca):
+
+| Target | Limit | Result | Run, commit |
+| --- | --- | --- | --- |
+| Throughput, samples a chain a core cycle | 1.0 | 1.000 at 833.33 ps | sign-off bench, test=workload, run 024, e2c3aca |
+| Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | 10 and 21 | same |
+| Setup at SS, 833.33 ps | WNS at least 0 | +20.0 ps (chain 1's lag search) | sign-off slack, run 024, e2c3aca |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | +12.2 ps (FF, func and shift) | sign-off slack, run 024, e2c3aca |
+| Hold buffers | under 8 % of standard-cell area | 2.58 % (322.9 um2) | project's check, run 024, e2c3aca |
+| Clock insertion, skew, with the SRAM clock pins | at most 350 ps, 80 ps | 252.1 ps, 22.6 ps (core_clk at SS) | project's check, run 024, e2c3aca |
+| SLVT share of cells | at most 28 % | 2.5 % | project's check, run 024, e2c3aca |
+| Die area | 28,000 to 31,770 um2 | 29,493 um2 (202.28 x 145.80 um) | sign-off goals, run 024, e2c3aca |
+| Outline and starting utilization | about 1.4:1, 54 % | 1.399, 54.0 % | project's check, run 024, e2c3aca |
+| Scan chains | sixteen, balanced | 929 to 930 flops, 2 lockup latches | flow record, run 024, e2c3aca |
+| Static IR drop per rail | at most 3 % | 2.24 % VDD, 2.19 % VSS | sign-off ir, run 024, e2c3aca |
+| Power, workload at TT | none | 75.2 mW | sign-off power, run 024, e2c3aca |
+| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 024, e2c3aca |
+| Coverage and mutants | at least 90 %; 85 % and 70 % | not run: a bench run fails (Status) | sign-off coverage and mutants, run 024, e2c3aca |
+| Timing models against the database | within 5 ps | 5.0 ps off on `fb_rst_n` at func SS, fails | project's check, run 024, e2c3aca |
+| Logic cells | about 50,000 | 76,192 | sign-off size, run 024, e2c3aca |
+
+![Floorplan of the 1.2 GHz grade, run 024](doc/iqc_1200_floorplan.png)
+
+*The grade's routed block of run 024, drawn by `make grade-picture` at
+e2c3aca: the floorplan of release 1.0 derived again for the grade's netlist
+and outline, with the same bands, macro groups and pin edges.*
+
+The grade's figures for the modem top (run 024, commit e2c3aca; in full in
+`doc/generated/iqc_1200/` and `doc/integration.rst`), without the clock path
+credit:
+
+| Figure | Result | Run, commit |
+| --- | --- | --- |
+| Smallest setup margin at a port, func at SS | 38.6 ps (`env0_level`, credit 16.1 ps) | project's check, run 024, e2c3aca |
+| Smallest DAC or envelope hold margin, func at FF | 27.3 ps beyond the DAC's 30 ps hold (`dac0_i`, `dac1_valid`) | project's check, run 024, e2c3aca |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 77.4 ps (`dfe1_i`), 111.5 ps (`fb0_data`) | project's check, run 024, e2c3aca |
+| Smallest hold margin at a port, shift at FF | 12.2 ps (`scan_in`, 0 ps minimum) | project's check, run 024, e2c3aca |
+| Hold buffers | 5,187 cells, 322.9 um2, 2.58 % of standard-cell area (budget 1,003.0 um2, 8 %) | project's check, run 024, e2c3aca |
+
 `make integration-tables` makes the tables of the integration notes again
-from 1.0's database in `build/`, and `make eco-tables` from the ECO's.
+from 1.0's database in `build/`, and `make eco-tables` from the ECO's. `make grade-tables` makes the grade's.
 
 The cell count lies above the plan at every polynomial order (run 001), so the
 order that comes nearest, 2, is the design's.
