@@ -32,7 +32,7 @@ Releases
      - 3f050a8
      - 025, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
        the project's folder, three configurations
-     - RESULT_2_0
+     - in progress at commit 03fb64d; see run 025
 
 Release 2.0
 -----------
@@ -189,7 +189,7 @@ The LEF abstract, the timing models and the SDC per mode are committed in
 SDC times fb_clk at 1562.5 ps, and a top that holds the receiver to 600 MHz
 may time it so. The other files, from the release run 025:
 
-HASHES_2_0
+The release run 025 was in progress when these notes were written, and its hashes follow it.
 
 Known limits of 2.0
 ~~~~~~~~~~~~~~~~~~~
