@@ -239,6 +239,36 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `022-hold-trace-out-word.rst`_
+   * - 023
+     - 4023719
+     - trial synthesis and placement of the 1.2 GHz grade; RTL frozen
+     - +40.2
+     - 0
+     - \-
+     - 0.8 % of die
+     - \-
+     - 12,252
+     - `023-grade-trial.rst`_
+   * - 024
+     - e2c3aca
+     - 1.2 GHz grade from synthesis to GDS, whole sign-off and own checks on the working build
+     - +20.0
+     - 0
+     - +12.2
+     - \-
+     - 0
+     - 12,537
+     - `024-grade-layout-signoff.rst`_
+   * - 025
+     - 3f050a8
+     - release run of 2.0, three configurations from a clean checkout
+     - see record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `025-release-2.0.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -261,3 +291,6 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _020-confined-eco.rst: 020-confined-eco.rst
 .. _021-release-1.2.rst: 021-release-1.2.rst
 .. _022-hold-trace-out-word.rst: 022-hold-trace-out-word.rst
+.. _023-grade-trial.rst: 023-grade-trial.rst
+.. _024-grade-layout-signoff.rst: 024-grade-layout-signoff.rst
+.. _025-release-2.0.rst: 025-release-2.0.rst
