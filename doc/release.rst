@@ -32,10 +32,20 @@ Releases
      - 3f050a8
      - 025, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
        the project's folder, three configurations
-     - in progress at commit 03fb64d; see run 025
+     - SIGNOFF FAIL for ``iqc_1200`` at its four pending items (bench,
+       coverage, mutants, gatesim: the bench's overflow step at 833.33 ps),
+       every other check passing; own checks passing except the timing-model
+       check (``fb_rst_n``, 5.0 ps). SIGNOFF PASS for ``iqc`` and
+       ``iqc_lag_eco`` in the same run, with their own checks and hashes.
+       Not signed off
 
 Release 2.0
 -----------
+
+Release 2.0 is commit 3f050a8 (run 025). It is not signed off: the release
+run gave SIGNOFF FAIL for ``iqc_1200`` at four items that wait on one bench
+run, and the project's timing-model check fails on one pin at its 5 ps tolerance
+(Known limits of 2.0).
 
 Release 2.0 is the 1.2 GHz grade of the block, ``iqc_1200``: release 1.2's
 function and bench, implemented from synthesis to GDS with core_clk at
@@ -142,7 +152,8 @@ Figures
 ~~~~~~~
 
 From the whole sign-off and own checks of run 024 (working build, commit
-e2c3aca), which the release run 025 repeats from a clean checkout:
+e2c3aca). The release run 025 (commit 3f050a8) rebuilt the same database
+from a clean checkout, with equal files and the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +200,24 @@ The LEF abstract, the timing models and the SDC per mode are committed in
 SDC times fb_clk at 1562.5 ps, and a top that holds the receiver to 600 MHz
 may time it so. The other files, from the release run 025:
 
-The release run 025 was in progress when these notes were written, and its hashes follow it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``build/iqc_1200/views/iqc.v``
+     - ``4239d2d25d4ceecf121e35d6444249aef10027d9d30fa3cf64073929383c4c77``
+   * - ``build/iqc_1200/pnr/final.gds``
+     - ``b10312ab9652ecb1acd5045c2d26bd11c776d049f9832042989d45cc21b0756b``
+   * - ``build/iqc_1200/views/iqc_SS.spef``, ``_TT``, ``_FF``
+     - ``a47ef4c65cfdf6caaac210b724aa79d6534b8aff14040c2c7a89e56cd6bf5a31``
+   * - ``build/iqc_1200/synth/iqc.v`` (sign-off's ``files.synth``)
+     - ``787f978ae7ce09d98826cb3fcb2757b2c465a73505e39bddb1843c20e4e0ae2c``
+   * - ``build/iqc_1200/pnr/final.def``
+     - ``aa6fa8a11856ccb582cd4142522d45e34584620df7d144766348a735dccbf85c``
+
+Each equals the file of the working build of run 024.
 
 Known limits of 2.0
 ~~~~~~~~~~~~~~~~~~~
@@ -210,9 +238,19 @@ Known limits of 2.0
   coverage and 96.7 % of mutants killed at 888.9 ps (run 021).
 - The project's timing-model check fails at func SS on ``fb_rst_n``: the
   model is 5.0 ps optimistic against the flat margin of 684.4 ps, at a
-  tolerance of 5 ps (run 024). The synchronizer at the end of that path sits
-  alone on a leaf with 13.7 ps of clock slew, where its setup time is 4.6 ps
-  longer than the model's arc takes. TT and FF are within 3.5 ps.
+  tolerance of 5 ps (runs 024 and 025). The synchronizer at the end of that
+  path sits alone on a leaf with 13.7 ps of clock slew, where its setup time
+  is 4.6 ps longer than the model's arc takes. TT and FF are within 3.5 ps.
+  A scratch session that swapped that leaf buffer for a BUFx2 or a BUFx3
+  moved the setup time by 0.5 ps at most, so a fix needs the synchronizer on
+  a leaf of ordinary load, which means a new tree. None was tried in this
+  release, and the check fails in the release run.
+- The four sign-off items that wait on the bench's overflow step are on the
+  pending list. The release run reads SIGNOFF FAIL for them, and a run
+  without ``--release`` would read SIGNOFF OPEN, since every other check
+  passed in run 025 (not run so on the final configuration). Neither can be closed in
+  the design: the grade's FIFO drains faster than that case floods it, and
+  the bench is locked.
 - No synchronizer MTBF is given, since ASAP7's views have no resolution
   constant. The first to second stage of each pointer synchronizer has
   691.6 ps of setup slack at SS on the core_clk side (run 024).

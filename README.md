@@ -7,7 +7,8 @@ sends the DAC the sample plus c(e) times its conjugate, where c(e) is a complex
 polynomial of the envelope level. A shared least-squares estimator learns the
 polynomial from feedback captured on each chain's observation path and loads it
 into a shadow coefficient bank that swaps in between two samples. The block is
-one flat level, `iqc`, in ASAP7 at 1.125 GHz, with six SRAM macros.
+one flat level, `iqc`, in ASAP7 at 1.125 GHz (releases 1.0 and 1.2) and at
+1.2 GHz (release 2.0, configuration `iqc_1200`), with six SRAM macros.
 
 ![Floorplan of the routed block, run 008](doc/floorplan.png)
 
@@ -22,8 +23,47 @@ the centre. `make readme-picture` draws the routed layers in
 
 ## Status
 
-**Releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 is commit
-a693607: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it,
+**Release 2.0, the 1.2 GHz grade (`iqc_1200`), is not signed off.** It is
+commit 3f050a8. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of it, in the project's folder, gave SIGNOFF PASS for `iqc` (1.0) and
+`iqc_lag_eco` (1.2) with every own check passing, and SIGNOFF FAIL for
+`iqc_1200` at four items, with 27 checks passing (run 025, 102.5 minutes).
+What is closed and what is open for 2.0:
+
+- Closed: release 1.2's function and bench implemented from synthesis to GDS
+  at core_clk 833.33 ps and axi_clk 1666.66 ps with no RTL patch (trial
+  placement +40.2 ps, run 023). Sign-off passes setup (+20.0 ps at SS), hold
+  (+12.2 ps at FF), clocks, electrical, SDC, exceptions, crossings,
+  equivalence, DRC, LVS, power (75.2 mW), IR drop (2.24 %), the die goal
+  (29,493 um2), the rebuilt views, 15 of 15 faults and the record (runs 024
+  and 025). Its own checks pass on its database apart from the timing-model
+  check: scan shift of sixteen chains of 929 and 930 flops, clock insertion
+  and skew with the SRAM clock pins on the tree (core_clk 252.1 ps and
+  22.6 ps at SS), hold buffers 2.58 %, SLVT 2.5 %, outline, and at least
+  27.3 ps of hold at FF on every DAC and envelope output without the credit.
+  `make` rebuilds 1.0 and 1.2 to their notes' hashes beside it (run 025).
+- Open: `test=capture+fb_stall` fails its overflow step at 833.33 ps on the
+  RTL and both netlists. The locked bench floods the FIFO from a fixed 0.8 ns
+  clock for 900 core cycles, which at 833.33 ps writes about 37 words more
+  than the core drains into a 64-word FIFO, so no overflow comes. Sign-off's
+  coverage and mutant checks run only on a passing bench and did not run on
+  the grade. These four items (bench, coverage, mutants, gatesim) are on
+  the pending list, and 2.0 is not signed off at them. The same RTL and bench
+  pass that run at 888.9 ps with 98.2 % and 98.1 % coverage and 96.7 % of
+  mutants caught (1.2, run 021).
+- Open: the locked bench runs the grade's feedback clock at 640 MHz with 15
+  valid slots in 16 (15/8 of the core period), so the grade's constraints
+  time fb_clk at that clock. The grade's own case, 600 MHz with a sample in
+  every slot, is not simulated (review G1).
+- Open: the project's timing-model check fails at func SS on `fb_rst_n`,
+  where the model is 5.0 ps optimistic against 684.4 ps of margin, at a
+  tolerance of 5 ps. The reset synchronizer sits alone on a fast clock leaf,
+  which the model's single setup arc does not follow (run 024).
+- Open: no synchronizer MTBF is given (review G2), and 1.2's limits of
+  function stand for the grade.
+
+**Releases 1.0, 1.1 and 1.2 are signed off**, and run 025 signed off 1.0
+and 1.2 again beside the grade. Release 1.2 is commit a693607: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it,
 in the project's folder, gave SIGNOFF PASS for `iqc` (1.0,
 unchanged) and for `iqc_lag_eco` (1.2), with the lock check passing and every
 own check passing on both databases (run 021). It supersedes release 1.1
@@ -81,8 +121,9 @@ open:
   50,000 (sign-off's `logic_cells`, without buffers and tie cells; runs 008
   and 020).
 
-The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1, F1 to F5 of 1.2)
-and their outcomes are in `doc/design_review.rst`; the full list of limits
+The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1, F1 to F5 of 1.2,
+G1 to G12 of the 1.2 GHz grade) and their outcomes are in
+`doc/design_review.rst`; the full list of limits
 is in `doc/release.rst`.
 
 ## Targets and results
@@ -247,8 +288,9 @@ corner and their SHA-256 into `build/views/`, each corner in a session of its
 own. The LEF, SDC and Liberty files are committed in `views/` (`make
 update-views` copies them), and the sign-off compares each with a fresh build.
 `make check-model` times a small top with each model against the flat port
-margins of the final database. What the top provides and receives is in
-`doc/integration.rst`.
+margins of the final database. The ECO's views are in `views/iqc_lag_eco/`
+and the 1.2 GHz grade's in `views/iqc_1200/`. What the top provides and
+receives is in `doc/integration.rst`.
 
 ## Tools
 
@@ -266,5 +308,5 @@ lists with their versions; `tools/tools.mk` holds their commands.
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
 - `doc/integration.rst`: what the modem top provides and receives, with the
   port margins and hold-buffer figures
-- `doc/release.rst`: the releases, with the notes and known limits of 1.2, 1.1 and 1.0
+- `doc/release.rst`: the releases, with the notes and known limits of 2.0, 1.2, 1.1 and 1.0
 - `runs/`: one record for each run that decided something
