@@ -1018,8 +1018,8 @@ bench at the grade's core period (Feedback and resets below), and sign-off
 holds the bench and the power workload to the clocks of the constraints.
 Setup of the fb_clk paths at 600 MHz is covered by the faster clock, hold does
 not depend on the period, and the feedback logic's power is counted at
-640 MHz, above what it draws at 600 MHz. Uncertainty (25 ps setup, 8 ps hold) and the derates (5%,
-10% on the macros) are those of release 1.0. The set_max_delay bounds of
+640 MHz, above what it draws at 600 MHz. Uncertainty (25 ps setup, 8 ps
+hold) and the derates (5%, 10% on the macros) are those of release 1.0. The set_max_delay bounds of
 Timing exceptions (feedback crossings, reset pins, and the scan ports in
 func, which are not timed against a clock there) fall from 888.9 ps to
 833 ps, one core period rounded down to the specification's 0.833 ns.

@@ -201,7 +201,7 @@ whole sign-off and own checks on the working build (run 024, commit e2c3aca):
 | Setup at SS, 833.33 ps | WNS at least 0 | +20.0 ps (chain 1's lag search) | sign-off slack, run 024, e2c3aca |
 | Hold at SS, TT and FF in both modes | WNS at least 0 | +12.2 ps (FF, func and shift) | sign-off slack, run 024, e2c3aca |
 | Hold buffers | under 8 % of standard-cell area | 2.58 % (322.9 um2) | project's check, run 024, e2c3aca |
-| Clock insertion, skew, with the SRAM clock pins | at most 350 ps, 80 ps | 252.1 ps, 22.6 ps (core_clk at SS) | project's check, run 024, e2c3aca |
+| Clock insertion, skew, with the SRAM clock pins | at most 350 ps, 80 ps | 252.1 ps, 22.6 ps (core_clk at SS); scan_clk skew 31.6 ps across the three trees | project's check, run 024, e2c3aca |
 | SLVT share of cells | at most 28 % | 2.5 % | project's check, run 024, e2c3aca |
 | Die area | 28,000 to 31,770 um2 | 29,493 um2 (202.28 x 145.80 um) | sign-off goals, run 024, e2c3aca |
 | Outline and starting utilization | about 1.4:1, 54 % | 1.399, 54.0 % | project's check, run 024, e2c3aca |
