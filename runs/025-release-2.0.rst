@@ -95,6 +95,12 @@ CI (``.ci/run`` with an empty home folder, in a fresh clone) passed its 12
 steps on commit e2c3aca (7.8 minutes) and on the release's documents at
 commit 2a177de (10.1 minutes, beside this run).
 
+After the release run, a whole sign-off of the grade without ``--release``
+on the working build at commit fe857fc, whose grade database equals this
+run's, read::
+
+   SIGNOFF OPEN iqc_1200 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels
+
 Not run: the grade's coverage and mutant checks, which wait on the failing
 bench run, and the pattern of 600 MHz feedback with every slot valid, which
 the locked bench cannot make.
