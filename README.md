@@ -48,7 +48,9 @@ What is closed and what is open for 2.0:
   than the core drains into a 64-word FIFO, so no overflow comes. Sign-off's
   coverage and mutant checks run only on a passing bench and did not run on
   the grade. These four items (bench, coverage, mutants, gatesim) are on
-  the pending list, and 2.0 is not signed off at them. The same RTL and bench
+  the pending list, and 2.0 is not signed off at them. The design cannot
+  close them, since its FIFO drains faster than the case floods it, and the
+  bench is locked. The same RTL and bench
   pass that run at 888.9 ps with 98.2 % and 98.1 % coverage and 96.7 % of
   mutants caught (1.2, run 021).
 - Open: the locked bench runs the grade's feedback clock at 640 MHz with 15
@@ -58,13 +60,16 @@ What is closed and what is open for 2.0:
 - Open: the project's timing-model check fails at func SS on `fb_rst_n`,
   where the model is 5.0 ps optimistic against 684.4 ps of margin, at a
   tolerance of 5 ps. The reset synchronizer sits alone on a fast clock leaf,
-  which the model's single setup arc does not follow (run 024).
+  which the model's single setup arc does not follow (run 024). Two scratch
+  attempts gave no fix, and no third was made (release notes, Known limits
+  of 2.0).
 - Open: no synchronizer MTBF is given (review G2), and 1.2's limits of
   function stand for the grade.
 
 **Releases 1.0, 1.1 and 1.2 are signed off**, and run 025 signed off 1.0
-and 1.2 again beside the grade. Release 1.2 is commit a693607: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it,
-in the project's folder, gave SIGNOFF PASS for `iqc` (1.0,
+and 1.2 again beside the grade. Release 1.2 is commit a693607: `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of it, in the project's
+folder, gave SIGNOFF PASS for `iqc` (1.0,
 unchanged) and for `iqc_lag_eco` (1.2), with the lock check passing and every
 own check passing on both databases (run 021). It supersedes release 1.1
 (commit c2f64a7, run 017), which stays buildable from its commit. Release 1.0
