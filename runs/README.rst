@@ -262,12 +262,12 @@ standard-cell area in um2. A dash means the run did not reach that stage.
    * - 025
      - 3f050a8
      - release run of 2.0, three configurations from a clean checkout
-     - see record
+     - +20.0
+     - 0
+     - +12.2
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 0
+     - 12,537
      - `025-release-2.0.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
