@@ -88,11 +88,14 @@ VIEW_HASHES = VIEW_LAYOUT_SHA256=$(call view_hash,$(PNR_DIR)/final.def) \
 MODEL_VIEWS := func_SS func_TT func_FF shift_SS shift_FF
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
   $(foreach view,$(MODEL_VIEWS),$(DESIGN_TOP)_$(view).lib)
+# The resets and scan ports are written with ideal clocks (flow/views.tcl), at each clock's mean
+# leaf slew (mean) or at the slew of the registers that end their paths (endpoint).
+MODEL_BOUND_SLEW ?= mean
 BUILT_VIEWS := $(DESIGN_TOP).v $(foreach corner,SS TT FF,$(DESIGN_TOP)_$(corner).spef)
 
 define write_view
 @mkdir -p $(VIEWS_DIR)/work
-VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) $(VIEW_HASHES) $(PNR) flow/views.tcl > $(VIEWS_DIR)/work/$(1).log 2>&1 \
+VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) MODEL_BOUND_SLEW=$(MODEL_BOUND_SLEW) $(VIEW_HASHES) $(PNR) flow/views.tcl > $(VIEWS_DIR)/work/$(1).log 2>&1 \
   || { tail -n 30 $(VIEWS_DIR)/work/$(1).log; exit 1; }
 endef
 
@@ -100,7 +103,7 @@ endef
 views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS) $(BUILT_VIEWS)) $(VIEWS_DIR)/$(DESIGN_TOP).sha256
 
 $(VIEWS_DIR)/inputs.sha256: $(PNR_DIR)/final.odb $(PNR_DIR)/final.def flow/views.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(SHIFT_SDC) FORCE
-	$(call stamp,$(LAYOUT_LIBS))
+	$(call stamp,$(LAYOUT_LIBS) MODEL_BOUND_SLEW=$(MODEL_BOUND_SLEW))
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(VIEWS_DIR)/inputs.sha256
 	$(call write_view,abstract)

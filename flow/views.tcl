@@ -222,16 +222,62 @@ switch -regexp -matchvar parts $view {
         set slews [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {get_property $pin slew_max}]
         dict set leaf_slews [get_name $clock] [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
       }
-      unset_propagated_clock [all_clocks]
-      dict for {clock slew} $leaf_slews {
-        set_clock_transition $slew [get_clocks $clock]
-      }
-      write_timing_model -library_name ${top}_$view -cell_name $top $work_dir/${top}_${view}_ideal.lib
       set bounded {}
       foreach port [get_ports {core_rst_n axi_rst_n fb_rst_n scan_in* scan_out*}] {
         lappend bounded [get_full_name $port]
       }
-      set model [splice_pins $model [read_file $work_dir/${top}_${view}_ideal.lib] $bounded bounded]
+
+      # With MODEL_BOUND_SLEW = endpoint, each bounded port's arcs are written with the clock
+      # slew at the register that ends (or starts) its worst path on each clock. A lone
+      # synchronizer on a small leaf can see half the mean slew, and its setup then differs by
+      # several ps from the mean's. Ports that share their slews share one model.
+      if {$::env(MODEL_BOUND_SLEW) eq "endpoint"} {
+        set groups {}
+        foreach port $bounded {
+          set slews $leaf_slews
+          set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+          set side [expr {$input ? "-from" : "-to"}]
+          set worst {}
+          foreach path [find_timing_paths $side [get_ports $port] -path_delay max -group_path_count 1000 \
+              -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+            if {$input} {
+              set clock [get_property $path endpoint_clock]
+              set pin [get_property $path endpoint_clock_pin]
+            } else {
+              set clock [get_property $path startpoint_clock]
+              set cell [get_cells -of_objects [get_property $path startpoint]]
+              set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+              if {[llength $pin] != 1} {
+                error "no single clock pin on [get_full_name $cell], the start of $port"
+              }
+            }
+            set name [get_name $clock]
+            set slack [get_property $path slack]
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+              dict set worst $name $slack
+              dict set slews $name [get_property $pin slew_max]
+            }
+          }
+          if {[dict size $worst] == 0} {
+            error "$port has no timed path in $mode at $corner"
+          }
+          dict lappend groups $slews $port
+        }
+      } else {
+        dict set groups $leaf_slews $bounded
+      }
+
+      unset_propagated_clock [all_clocks]
+      set index 0
+      dict for {slews ports} $groups {
+        dict for {clock slew} $slews {
+          set_clock_transition $slew [get_clocks $clock]
+        }
+        set ideal $work_dir/${top}_${view}_ideal[expr {$index ? "_$index" : ""}].lib
+        write_timing_model -library_name ${top}_$view -cell_name $top $ideal
+        set model [splice_pins $model [read_file $ideal] $ports bounded[expr {$index ? "_$index" : ""}]]
+        incr index
+      }
     }
 
     set scratch [open $work_dir/${top}_$view.lib w]

@@ -203,12 +203,10 @@ built = "build/iqc_1200/views/iqc_shift_SS.lib"
 committed = "views/iqc_1200/iqc_shift_FF.lib"
 built = "build/iqc_1200/views/iqc_shift_FF.lib"
 
-# A timing model whose hold arc on one input is 10 ps too long. The FF model is damaged, since
-# the SS model's own check fails on fb_rst_n by itself (run 024), which would leave the fault
-# nothing to show there.
+# A timing model whose hold arc on one input is 10 ps too long
 [[fault]]
 name = "model_arc"
-build = "tclsh tests/faults/model_arc.tcl views/iqc_1200/iqc_func_FF.lib"
-command = "make grade-do-check-model MODEL_RUNS=func_FF THREADS=2 CHECK_THREADS=2"
+build = "tclsh tests/faults/model_arc.tcl views/iqc_1200/iqc_func_SS.lib"
+command = "make grade-do-check-model MODEL_RUNS=func_SS THREADS=2 CHECK_THREADS=2"
 says = "dfe0_i[5] min differs by"
 needs = ["build/iqc_1200/pnr/final.odb", "build/iqc_1200/pnr/final.spef"]
