@@ -16,6 +16,9 @@ export SIM := poppy sim
 SIM_TOP = --top $(1)
 SIM_PARAMETER = -G $(1)
 SIM_THREADS = --threads $(1)
+# The seed of the testbench's random numbers. The simulator does not read +verilator+seed+N, so
+# a seeded run of the project's own benches takes this option instead.
+SIM_SEED = --seed $(1)
 
 # EQUIVALENCE
 export EQUIV_JOB := tools/eq_job.yaml
