@@ -68,6 +68,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/grade.mk
 include scripts/checks.mk
+include scripts/fb600.mk
 
 # SYNTHESIS
 export SYNTH_DIR := $(BUILD)/synth
