@@ -827,11 +827,21 @@ budget worked out as the specification gives them. Its findings follow.
        sample rate with 1.0's slot pattern. The constraints time fb_clk at
        that period, so that sign-off's bench and power checks judge the
        clocks that the bench runs. The pattern of 600 MHz with every slot
-       valid is not simulated, and the bench's overflow case cannot
-       overflow at 833.33 ps; both stay open.
+       valid runs outside sign-off in a patched copy of the bench (``make
+       grade-fb600``): fb_clk at exactly two core periods, no gap slot, and
+       every sign-off run through the feedback path at two seeds. The copy
+       also floods at 0.9 core periods (1.0's 0.8 ns scaled), so its
+       overflow steps run at the grade. At about half of the receiver's
+       phases a capture then pairs every fourth sample at PAIR_SPACING 2,
+       which the pairing rules allow, so bins fill at half the rate. In
+       sign-off the bench's overflow case cannot overflow at 833.33 ps and
+       stays open.
      - Run 024: eleven of twelve runs pass at the grade's clocks on the RTL
        and both netlists; ``test=capture+fb_stall`` fails its overflow step
-       and is pending with ``coverage``, ``mutants`` and ``gatesim``
+       and is pending with ``coverage``, ``mutants`` and ``gatesim``. Run
+       029: ``make grade-fb600`` passes 21 runs (20 on the RTL,
+       ``test=workload`` on the synthesized netlist) with a sample in every
+       slot, and fails with the receiver 1 % off its rate
    * - G2
      - medium
      - No synchronizer MTBF is given. The core-side first stage has

@@ -350,7 +350,13 @@ writer counted the clock insertion into their arcs. The top then read about
 and about 245 ps less on the scan outputs. Their arcs are
 therefore taken from a second model of the same session with ideal clocks,
 each with the mean slew of its tree's leaves, so that the top's own bound of
-one core_clk period without clock latency times them as the block does. In
+one core_clk period without clock latency times them as the block does. The
+1.2 GHz grade's models give each of these ports the clock slew of its own
+registers instead (the endpoint of its worst path on each clock for an
+input, the launching register for an output), one ideal model per set of
+slews. Its ``fb_rst_n`` synchronizer sits on a two-sink leaf at 13.6 ps
+against a mean of 27.4 ps, and with the mean its setup arc was 5.0 ps
+optimistic (run 026). 1.0's and 1.2's models keep the mean. In
 ``shift`` one scan_clk enters on all three clock pins, and the writer related
 every arc to ``core_clk``, which left ``axi_clk`` and ``fb_clk`` without arcs
 or insertion. Each clock pin gets a clock of its own in that session, with
@@ -729,6 +735,8 @@ in ``views/iqc_1200/``.
 * Power: 75.2 mW at TT on the workload, with a static drop of 2.24 % on VDD
   and 2.19 % on VSS from the block's own M9 pins (``power.rst`` of the
   grade). Hold buffers take 2.58 % of the standard-cell area.
-* Timing models: the project's model check finds the SS model 5.0 ps
-  optimistic on ``fb_rst_n`` (684.4 ps of margin), at its tolerance of 5 ps.
-  Every other port side of every model lies within it (run 024).
+* Timing models: the resets and scan ports are written at the clock slew of
+  their own registers (Timing models). The project's model check finds every
+  port side of every model within 3.8 ps of the flat margins, and every
+  reset and scan port within 1.0 ps (run 026). With release 2.0's models
+  (commit 3f050a8) the SS model was 5.0 ps optimistic on ``fb_rst_n``.

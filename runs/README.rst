@@ -269,6 +269,26 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,537
      - `025-release-2.0.rst`_
+   * - 026
+     - 0204b32
+     - the grade's func timing models written at each reset and scan port's own clock slew; model check passing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `026-grade-timing-models.rst`_
+   * - 029
+     - 8e08a2e
+     - the grade's feedback at 600 MHz with every slot valid, in a patched copy of the bench (``make grade-fb600``), 21 runs passing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `029-grade-feedback-600.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -294,3 +314,5 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _023-grade-trial.rst: 023-grade-trial.rst
 .. _024-grade-layout-signoff.rst: 024-grade-layout-signoff.rst
 .. _025-release-2.0.rst: 025-release-2.0.rst
+.. _026-grade-timing-models.rst: 026-grade-timing-models.rst
+.. _029-grade-feedback-600.rst: 029-grade-feedback-600.rst

@@ -75,9 +75,11 @@ fi
 
 # THE 1.2 GHZ GRADE
 # Its synthesis and placement, then the equivalence proof, the early sign-off and the floorplan
-# check on its placed database.
+# check on its placed database. The feedback simulation at 600 MHz starts once the grade's
+# sources stand.
 launch grade_placement make grade-place
 finish grade_placement
+launch grade_fb600 make grade-fb600
 
 if [ "${result[grade_placement]}" = pass ]; then
     launch grade_equivalence make grade-eq
@@ -92,6 +94,7 @@ else
     refuse grade_floorplan grade_placement
 fi
 
+finish grade_fb600
 finish bench
 finish eco_bench
 finish grade_bench
