@@ -69,6 +69,7 @@ include tools/tools.mk
 -include flow/grade.mk
 include scripts/checks.mk
 include scripts/fb600.mk
+include scripts/mtbf.mk
 
 # SYNTHESIS
 export SYNTH_DIR := $(BUILD)/synth

@@ -846,14 +846,24 @@ budget worked out as the specification gives them. Its findings follow.
      - medium
      - No synchronizer MTBF is given. The core-side first stage has
        55.6 ps less time to settle than in 1.0.
-     - ASAP7's views give no resolution constant, so no MTBF is computed.
-       On the final database the first to second stage of each pointer
-       synchronizer has 691.6 ps of setup slack at SS on the core_clk side
-       and 1,427.6 ps on the fb_clk side. fb_clk comes from the observation
-       receiver, locked to the transmit rate on average but with a free
-       phase, so its edges do not stand at one fixed phase of core_clk.
-     - Run 024 (scratch session on the final database). The MTBF itself
-       stays open
+     - ASAP7's views give no resolution constant, so the first stage of
+       every synchronizer, an SDFHx1 (LVT), was simulated at transistor
+       level from the kit's models and cell netlist. It resolves with tau
+       of 11.8 to 12.0 ps and a window of 3.5 to 4.1 ps at SS (0.63 V,
+       100 C), and 7.4 ps at TT. The resolution time is the setup slack of
+       the first stage into the second on the final database, 691.6 ps on
+       the core_clk side and 1,427.6 ps on the fb_clk side. A write pointer,
+       stepping at most once an fb_clk cycle, then has an MTBF of 1.6e11
+       years at SS (1.3e13 in 1.0), and the read pointers more than 1e37
+       years. The whole block, with the overflow toggles at the fb_clk rate
+       and resets and clears twice a second, has 4.5e10 years (1.0:
+       1.1e11). fb_clk comes from the observation receiver, locked to the
+       transmit rate on average but with a free phase, so its edges do not
+       stand at one fixed phase of core_clk.
+     - Run 024 (slacks, scratch session on the final database). Run 027:
+       ``make mtbf`` on the final databases of the grade and of release
+       1.0, with the cell simulated at SS and TT only, without local
+       variation
    * - G3
      - medium
      - The plan balances the SRAM clock pins, while the specification kept

@@ -1107,6 +1107,23 @@ core cycles, which at 833.33 ps leaves the core draining 1.2 G words/s
 against 1.25 G written, about 37 words of excess in a 64-word FIFO, so that
 case cannot overflow at the grade.
 
+``make grade-fb600`` runs the grade's own case outside sign-off, in a patched
+copy of the bench with fb_clk at exactly two core periods, every slot valid,
+and the overflow flood at 0.9 core periods, which is 1.0's 0.8 ns scaled
+(run 029). With the feedback at exactly half the core rate the words keep one
+phase to the capture ring's write cycles. At about half of the phases the
+next word arrives while the last pair still waits for its ring read, so a
+capture pairs every fourth sample at PAIR_SPACING 2 and its bins fill at
+half the rate. The pairing rules allow it, and the collections of run 029
+stayed within the bench's limit.
+
+Every synchronizer's first stage is an SDFHx1. A transistor-level simulation
+of the kit's cell resolves with a time constant of about 12 ps at SS
+(0.63 V, 100 C). With the setup slack of the first stage into the second as
+resolution time (691.6 ps for the write pointers into core_clk at the grade,
+742.5 ps in 1.0), each write pointer has an MTBF above 1e11 years at SS, and
+the block as a whole above 4e10 years (run 027, ``doc/generated/mtbf.rst``).
+
 The reset minimums of Resets are counted in cycles of the slowest clock that
 each pin must reach, so they hold at the grade with these lengths: 16 core
 cycles (13.33 ns) for ``core_rst_n``, 4 axi cycles (6.67 ns) for

@@ -279,6 +279,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `026-grade-timing-models.rst`_
+   * - 027
+     - c2e3d77
+     - synchronizer MTBF of the grade and of 1.0: first-stage flop simulated near its metastable point at SS and TT, slacks from the final databases (``make mtbf``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `027-synchronizer-mtbf.rst`_
    * - 029
      - 8e08a2e
      - the grade's feedback at 600 MHz with every slot valid, in a patched copy of the bench (``make grade-fb600``), 21 runs passing
@@ -315,4 +325,5 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _024-grade-layout-signoff.rst: 024-grade-layout-signoff.rst
 .. _025-release-2.0.rst: 025-release-2.0.rst
 .. _026-grade-timing-models.rst: 026-grade-timing-models.rst
+.. _027-synchronizer-mtbf.rst: 027-synchronizer-mtbf.rst
 .. _029-grade-feedback-600.rst: 029-grade-feedback-600.rst
