@@ -37,7 +37,138 @@ Releases
        every other check passing; own checks passing except the timing-model
        check (``fb_rst_n``, 5.0 ps). SIGNOFF PASS for ``iqc`` and
        ``iqc_lag_eco`` in the same run, with their own checks and hashes.
-       Not signed off
+       Not signed off. Superseded by 2.1
+   * - 2.1
+     - 0204b32
+     - 028, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, three configurations
+     - SIGNOFF FAIL for ``iqc_1200`` at the same four pending items as 2.0,
+       every other check passing; every own check passing, the timing-model
+       check among them. SIGNOFF PASS for ``iqc`` and ``iqc_lag_eco`` in the
+       same run, with their own checks and hashes. Not signed off
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 0204b32 (run 028). It is release 2.0's grade with the
+same database, netlist, parasitics and GDS, and with its three func timing
+models written again: each reset and scan port now carries the clock slew of
+its own registers, and the project's timing-model check passes on the grade
+(run 026). Releases 1.0 and 1.2 are unchanged, and their views rebuild byte
+for byte. 2.1 is not signed off: the release run gave SIGNOFF FAIL for
+``iqc_1200`` at the four pending items that wait on the bench's overflow step
+at 833.33 ps, with every other check and every own check passing (Known
+limits of 2.1).
+
+What changed from 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The resets and scan ports are bounded in func by ``set_max_delay
+  -ignore_clock_latency``, so their arcs come from a model with ideal clocks
+  (integration notes, Timing models). 2.0 gave each ideal clock the mean slew
+  of its leaves, 27.4 ps on fb_clk, while ``fb_rst_n``'s synchronizer sits on
+  a two-sink leaf at 13.6 ps, where its setup time is longer. Its arc was
+  5.0 ps optimistic at SS. The grade's views now time each bounded port with
+  propagated clocks first and write its arcs at the slew of the register of
+  its worst path on each clock (``MODEL_BOUND_SLEW=endpoint``, set by the
+  grade's make alone). The worst bounded port now lies within 1.0 ps of the
+  flat margin at every corner (run 026).
+- The sign-off fault ``model_arc`` of the grade damages the SS model again, as
+  1.0's does, since the clean SS model now passes its check.
+
+The clock tree was not changed: the two earlier attempts on it (Known limits
+of 2.0) had looked for the cause in the wrong place.
+
+Model check
+~~~~~~~~~~~
+
+.. list-table:: Worst difference of the model against the flat margin
+   :header-rows: 1
+
+   * - Model
+     - Reset and scan ports, 2.0
+     - Reset and scan ports, 2.1
+     - Every port side, 2.1
+   * - func SS
+     - -1.5 to +5.0 ps (``fb_rst_n``)
+     - -0.1 to +0.9 ps
+     - +0.9 ps
+   * - func TT
+     - -1.2 to +3.5 ps
+     - -0.1 to +1.0 ps
+     - +1.0 ps
+   * - func FF
+     - -0.9 to +1.5 ps
+     - -0.1 to +0.3 ps
+     - -0.4 ps
+   * - shift SS, FF
+     - unchanged
+     - unchanged
+     - -3.2 ps, -3.8 ps (``test_mode``)
+
+Views and hashes
+~~~~~~~~~~~~~~~~
+
+The LEF abstract, the SDC per mode and the shift models are 2.0's. The func
+models of ``views/iqc_1200/`` are new, and the release run 028 built them
+again from a clean checkout with equal content:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``views/iqc_1200/iqc_func_SS.lib``
+     - ``ae35525ef2f31430c034483416d699b481190ea5db5af362fbb4533d611fc211``
+   * - ``views/iqc_1200/iqc_func_TT.lib``
+     - ``e4d47d4c8a4761c6740ee1baf79b337f1aeb3512f2b67517cb76f85262870d16``
+   * - ``views/iqc_1200/iqc_func_FF.lib``
+     - ``abedd766c10fcfee5377eab16e191d913deeba6581e537390c36e4efaf705acd``
+
+The routed netlist, GDS, SPEF, ``files.synth`` and final DEF of run 028 equal
+2.0's (Views and hashes of 2.0), and 1.0's and 1.2's equal their notes.
+
+Added after the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These change no view, layout or sign-off input of the release:
+
+- ``make grade-fb600`` runs the grade's own feedback case, 600 MHz with a
+  sample in every slot, in a patched copy of the bench, with the capture
+  test's overflow flood at 0.9 core periods (run 029). CI runs it.
+- ``make mtbf`` gives the synchronizers' MTBF from a transistor-level
+  simulation of the first-stage flop and the slacks of the final databases
+  (run 027, ``doc/generated/mtbf.rst``).
+
+Known limits of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+- The four sign-off items that wait on the bench's overflow step stay
+  pending (bench, coverage, mutants, gatesim), as in 2.0: the locked bench
+  floods from a fixed 0.8 ns clock, which cannot overflow the FIFO at
+  833.33 ps, and the design cannot close them, since its FIFO drains faster
+  than that case floods it. The project's own copy of the bench, with the
+  flood at 0.9 core periods, reaches the overflow and passes that run at
+  833.33 ps (run 029), but sign-off's coverage and mutant checks did not run
+  on the grade.
+- The grade's feedback case (600 MHz, every slot valid) runs only outside
+  sign-off, on the RTL and, for ``test=workload``, the synthesized netlist.
+  Its four seeded estimator runs use the simulator's own seeds, which draw
+  another stimulus than sign-off's seeds of the same numbers (run 029).
+- With fb_clk locked at exactly two core periods, about half of its phases
+  make a capture pair every fourth sample at PAIR_SPACING 2, because the next
+  feedback word arrives while the last pair still waits for its ring read.
+  Bins then fill at half the rate. The collections of run 029 ended within
+  the bench's limit (2,394 core cycles at most against 4,096). A pairing unit
+  that takes a word in the cycle of the waiting pair's grant would avoid it;
+  the RTL is frozen and was not changed.
+- The synchronizers' MTBF at SS is 1.6e11 years for the worst write pointer
+  and 4.5e10 years for the block (run 027), from a simulation of the cell at
+  SS and TT only, without local variation or supply noise. A tau 0.5 ps
+  longer would take the worst pointer to 1.2e10 years.
+- 1.2's limits stand for the grade's function (the lag search with feedback
+  mostly image, the argued mutants).
 
 Release 2.0
 -----------
@@ -45,7 +176,8 @@ Release 2.0
 Release 2.0 is commit 3f050a8 (run 025). It is not signed off: the release
 run gave SIGNOFF FAIL for ``iqc_1200`` at four items that wait on one bench
 run, and the project's timing-model check fails on one pin at its 5 ps tolerance
-(Known limits of 2.0).
+(Known limits of 2.0). Release 2.1 supersedes it with the timing models
+corrected and the same layout.
 
 Release 2.0 is the 1.2 GHz grade of the block, ``iqc_1200``: release 1.2's
 function and bench, implemented from synthesis to GDS with core_clk at

@@ -111,6 +111,7 @@ Not done
 
 The clock tree is as in runs 024 and 025: the synchronizer stays on its
 two-sink leaf, which sign-off's clock checks pass. The whole sign-off and
-the own checks of the new models are in the release run that follows. The
+the own checks of the new models are in the release run of 2.1 (run 028),
+where both passed on them. The
 models still hold one clock slew per clock for the arcs of the other ports,
 as before; the check finds none of them more than 3.8 ps off.

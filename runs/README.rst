@@ -289,6 +289,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `027-synchronizer-mtbf.rst`_
+   * - 028
+     - 0204b32
+     - release run of 2.1, three configurations from a clean checkout
+     - +20.0
+     - 0
+     - +12.2
+     - \-
+     - 0
+     - 12,537
+     - `028-release-2.1.rst`_
    * - 029
      - 8e08a2e
      - the grade's feedback at 600 MHz with every slot valid, in a patched copy of the bench (``make grade-fb600``), 21 runs passing
@@ -326,4 +336,5 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _025-release-2.0.rst: 025-release-2.0.rst
 .. _026-grade-timing-models.rst: 026-grade-timing-models.rst
 .. _027-synchronizer-mtbf.rst: 027-synchronizer-mtbf.rst
+.. _028-release-2.1.rst: 028-release-2.1.rst
 .. _029-grade-feedback-600.rst: 029-grade-feedback-600.rst

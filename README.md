@@ -8,7 +8,7 @@ polynomial of the envelope level. A shared least-squares estimator learns the
 polynomial from feedback captured on each chain's observation path and loads it
 into a shadow coefficient bank that swaps in between two samples. The block is
 one flat level, `iqc`, in ASAP7 at 1.125 GHz (releases 1.0 and 1.2) and at
-1.2 GHz (release 2.0, configuration `iqc_1200`), with six SRAM macros.
+1.2 GHz (releases 2.0 and 2.1, configuration `iqc_1200`), with six SRAM macros.
 
 ![Floorplan of the routed block, run 008](doc/floorplan.png)
 
@@ -23,47 +23,52 @@ the centre. `make readme-picture` draws the routed layers in
 
 ## Status
 
-**Release 2.0, the 1.2 GHz grade (`iqc_1200`), is not signed off.** It is
-commit 3f050a8. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+**Release 2.1, the 1.2 GHz grade (`iqc_1200`), is not signed off.** It is
+commit 0204b32. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
 of it, in the project's folder, gave SIGNOFF PASS for `iqc` (1.0) and
 `iqc_lag_eco` (1.2) with every own check passing, and SIGNOFF FAIL for
-`iqc_1200` at four items, with 27 checks passing (run 025, 102.5 minutes).
-What is closed and what is open for 2.0:
+`iqc_1200` at four pending items, with 27 checks and every own check
+passing (run 028, 101.8 minutes). 2.1 is release 2.0 (commit 3f050a8,
+run 025) with the grade's timing models written again; its database and GDS
+are 2.0's. What is closed and what is open for the grade:
 
 - Closed: release 1.2's function and bench implemented from synthesis to GDS
   at core_clk 833.33 ps and axi_clk 1666.66 ps with no RTL patch (trial
   placement +40.2 ps, run 023). Sign-off passes setup (+20.0 ps at SS), hold
   (+12.2 ps at FF), clocks, electrical, SDC, exceptions, crossings,
   equivalence, DRC, LVS, power (75.2 mW), IR drop (2.24 %), the die goal
-  (29,493 um2), the rebuilt views, 15 of 15 faults and the record (runs 024
-  and 025). Its own checks pass on its database apart from the timing-model
-  check: scan shift of sixteen chains of 929 and 930 flops, clock insertion
-  and skew with the SRAM clock pins on the tree (core_clk 252.1 ps and
-  22.6 ps at SS), hold buffers 2.58 %, SLVT 2.5 %, outline, and at least
-  27.3 ps of hold at FF on every DAC and envelope output without the credit.
-  `make` rebuilds 1.0 and 1.2 to their notes' hashes beside it (run 025).
+  (29,493 um2), the rebuilt views, 15 of 15 faults and the record (runs 024,
+  025 and 028). Every own check passes on its database: scan shift of sixteen
+  chains of 929 and 930 flops, clock insertion and skew with the SRAM clock
+  pins on the tree (core_clk 252.1 ps and 22.6 ps at SS), hold buffers
+  2.58 %, SLVT 2.5 %, outline, at least 27.3 ps of hold at FF on every DAC
+  and envelope output without the credit, and the timing models within 5 ps
+  of the flat margins (every reset and scan port within 1.0 ps, run 026).
+  `make` rebuilds 1.0 and 1.2 to their notes' hashes beside it (run 028).
+- Closed outside sign-off: the grade's own feedback case, 600 MHz with a
+  sample in every slot, passes 21 runs of a patched copy of the bench on the
+  RTL and the synthesized netlist, with the capture test's overflow flood at
+  0.9 core periods (`make grade-fb600`, run 029). The synchronizers' MTBF at
+  SS is 1.6e11 years for the worst write pointer and 4.5e10 years for the
+  block, from a transistor-level simulation of the first-stage flop
+  (`make mtbf`, run 027).
 - Open: `test=capture+fb_stall` fails its overflow step at 833.33 ps on the
-  RTL and both netlists. The locked bench floods the FIFO from a fixed 0.8 ns
-  clock for 900 core cycles, which at 833.33 ps writes about 37 words more
-  than the core drains into a 64-word FIFO, so no overflow comes. Sign-off's
-  coverage and mutant checks run only on a passing bench and did not run on
-  the grade. These four items (bench, coverage, mutants, gatesim) are on
-  the pending list, and 2.0 is not signed off at them. The design cannot
-  close them, since its FIFO drains faster than the case floods it, and the
-  bench is locked. The same RTL and bench
-  pass that run at 888.9 ps with 98.2 % and 98.1 % coverage and 96.7 % of
-  mutants caught (1.2, run 021).
-- Open: the locked bench runs the grade's feedback clock at 640 MHz with 15
+  RTL and both netlists in sign-off. The locked bench floods the FIFO from a
+  fixed 0.8 ns clock for 900 core cycles, which at 833.33 ps writes about 37
+  words more than the core drains into a 64-word FIFO, so no overflow comes.
+  Sign-off's coverage and mutant checks run only on a passing bench and did
+  not run on the grade. These four items (bench, coverage, mutants, gatesim)
+  are on the pending list, and 2.1 is not signed off at them. The design
+  cannot close them, since its FIFO drains faster than the case floods it,
+  and the bench is locked. The same RTL and bench pass that run at 888.9 ps
+  with 98.2 % and 98.1 % coverage and 96.7 % of mutants caught (1.2,
+  run 021).
+- Open: sign-off's bench runs the grade's feedback clock at 640 MHz with 15
   valid slots in 16 (15/8 of the core period), so the grade's constraints
-  time fb_clk at that clock. The grade's own case, 600 MHz with a sample in
-  every slot, is not simulated (review G1).
-- Open: the project's timing-model check fails at func SS on `fb_rst_n`,
-  where the model is 5.0 ps optimistic against 684.4 ps of margin, at a
-  tolerance of 5 ps. The reset synchronizer sits alone on a fast clock leaf,
-  which the model's single setup arc does not follow (run 024). Two scratch
-  attempts gave no fix, and no third was made (release notes, Known limits
-  of 2.0).
-- Open: no synchronizer MTBF is given (review G2), and 1.2's limits of
+  time fb_clk at that clock (review G1).
+- Open: with fb_clk locked at exactly two core periods, about half of its
+  phases make a capture pair every fourth sample, so bins fill at half the
+  rate (run 029). The RTL is frozen and was not changed. 1.2's limits of
   function stand for the grade.
 
 **Releases 1.0, 1.1 and 1.2 are signed off**, and run 025 signed off 1.0
@@ -196,8 +201,9 @@ register, as the top reads them:
 | Smallest hold margin at a port, shift at FF | 14.7 ps (`fb0_data`, 0 ps minimum) | project's check, run 020, 16c8f68 |
 | Hold buffers | 5,720 cells, 360.2 um2, 2.84 % of standard-cell area (budget 1,013.5 um2, 8 %) | project's check, run 020, 16c8f68 |
 
-Release 2.0, the 1.2 GHz grade (`iqc_1200`), against its own targets, from its
-whole sign-off and own checks on the working build (run 024, commit e2c3aca):
+Releases 2.0 and 2.1, the 1.2 GHz grade (`iqc_1200`), against its own targets,
+from its whole sign-off and own checks on the working build (run 024, commit
+e2c3aca; the same database in 2.1), and from the runs named in each row:
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
@@ -215,7 +221,9 @@ whole sign-off and own checks on the working build (run 024, commit e2c3aca):
 | Power, workload at TT | none | 75.2 mW | sign-off power, run 024, e2c3aca |
 | Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 024, e2c3aca |
 | Coverage and mutants | at least 90 %; 85 % and 70 % | not run: a bench run fails (Status) | sign-off coverage and mutants, run 024, e2c3aca |
-| Timing models against the database | within 5 ps | 5.0 ps off on `fb_rst_n` at func SS, fails | project's check, run 024, e2c3aca |
+| Timing models against the database | within 5 ps | 2.0: 5.0 ps off on `fb_rst_n` at func SS, fails; 2.1: within 3.8 ps, every reset and scan port within 1.0 ps | project's check, run 024, e2c3aca; run 026, 0204b32 |
+| Feedback at 600 MHz, every slot valid | latencies 10 and 22, 1.000 samples a cycle | 10 and 21, 1.000, a sample in every slot; 21 runs passing | own simulation, `make grade-fb600`, run 029, 8e08a2e |
+| Synchronizer MTBF at SS | none | 1.6e11 years (worst write pointer), 4.5e10 years (block) | `make mtbf`, run 027, c2e3d77 |
 | Logic cells | about 50,000 | 76,192 | sign-off size, run 024, e2c3aca |
 
 ![Floorplan of the 1.2 GHz grade, run 024](doc/iqc_1200_floorplan.png)
@@ -259,7 +267,8 @@ sources, synthesis, the flow through placement,
 equivalence of the placed netlist to the RTL, the sign-off's early check of the
 placed design and the project's floorplan and scan check, and for the 1.2 GHz
 grade its lock, design and bench checks, its synthesis and placement, both
-equivalence proofs, the early check and the floorplan check. CI calls it from
+equivalence proofs, the early check, the floorplan check and its feedback
+simulation at 600 MHz (`make grade-fb600`). CI calls it from
 `.ci/run` after installing what is missing.
 
 `make signoff` runs the whole sign-off and the project's own checks (scan shift
@@ -279,8 +288,11 @@ ECO's frozen exceptions by rule, and `make eco-picture` draws
 `doc/eco_layout.png`. For the grade, `make grade-place` runs its flow
 through placement, `make grade-update-views` renews `views/iqc_1200/`, `make
 grade-tables` writes `doc/generated/iqc_1200/`, `make grade-picture` draws
-`doc/iqc_1200_floorplan.png`, and `make grade-do-TARGET` runs any target of
-the flow or of the checks in its folder. Every project check is seen
+`doc/iqc_1200_floorplan.png`, `make grade-fb600` runs its feedback case at
+600 MHz with every slot valid in a patched copy of the bench, and `make
+grade-do-TARGET` runs any target of the flow or of the checks in its folder.
+`make mtbf` writes the synchronizers' MTBF for the grade and 1.0 into
+`doc/generated/mtbf.rst`. Every project check is seen
 to fail on a damaged input through the `[[fault]]` entries of
 `signoff/iqc.toml` and `signoff/iqc_1200.toml`, which the sign-off plants and
 runs.
@@ -294,7 +306,8 @@ own. The LEF, SDC and Liberty files are committed in `views/` (`make
 update-views` copies them), and the sign-off compares each with a fresh build.
 `make check-model` times a small top with each model against the flat port
 margins of the final database. The ECO's views are in `views/iqc_lag_eco/`
-and the 1.2 GHz grade's in `views/iqc_1200/`. What the top provides and
+and the 1.2 GHz grade's in `views/iqc_1200/`, whose reset and scan port arcs
+take the clock slew of their own registers (`MODEL_BOUND_SLEW=endpoint`). What the top provides and
 receives is in `doc/integration.rst`.
 
 ## Tools
@@ -313,5 +326,5 @@ lists with their versions; `tools/tools.mk` holds their commands.
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
 - `doc/integration.rst`: what the modem top provides and receives, with the
   port margins and hold-buffer figures
-- `doc/release.rst`: the releases, with the notes and known limits of 2.0, 1.2, 1.1 and 1.0
+- `doc/release.rst`: the releases, with the notes and known limits of 2.1, 2.0, 1.2, 1.1 and 1.0
 - `runs/`: one record for each run that decided something
