@@ -740,3 +740,13 @@ in ``views/iqc_1200/``.
   port side of every model within 3.8 ps of the flat margins, and every
   reset and scan port within 1.0 ps (run 026). With release 2.0's models
   (commit 3f050a8) the SS model was 5.0 ps optimistic on ``fb_rst_n``.
+* Feedback phase: with fb_clk locked at exactly half the core rate, about half
+  of the receiver's phases make a capture pair every fourth sample at
+  PAIR_SPACING 2, so the bins fill at half the rate and an update takes
+  longer to collect (2,394 core cycles at most in run 029, against 1,876 at
+  the other phases). The function is unchanged, and no phase needs to be
+  held by the top.
+* Synchronizers: the MTBF at SS is 1.6e11 years for the worst write pointer
+  and 4.5e10 years for the block, with resets and clears taken to change
+  twice a second (run 027, ``doc/generated/mtbf.rst``). A top that toggles
+  the resets more often scales the reset rows by its own rate.

@@ -293,3 +293,10 @@ Not done
   flop has.
 * The MTBF of the second stage on its own, and the third flop of each reset
   synchronizer, are not counted.
+
+Repeat
+------
+
+The scripts landed unchanged in commit 0ec65a2. ``make mtbf THREADS=4`` at
+commit 137bd79, in the working build, wrote ``doc/generated/mtbf.rst``
+byte-identical to the committed file in 5.7 minutes.
