@@ -46,6 +46,7 @@ define stamp
 	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
+.DEFAULT_GOAL := all
 .PHONY: all synth synth-units eq eq-synth eq-placed signoff signoff-bench eco-signoff-bench signoff-early signoff-early-synth check ci versions FORCE
 FORCE:
 
