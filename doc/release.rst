@@ -150,8 +150,11 @@ Known limits of 2.1
   833.33 ps, and the design cannot close them, since its FIFO drains faster
   than that case floods it. The project's own copy of the bench, with the
   flood at 0.9 core periods, reaches the overflow and passes that run at
-  833.33 ps (run 029), but sign-off's coverage and mutant checks did not run
-  on the grade.
+  833.33 ps (run 029). With that one change, in a scratch clone outside the
+  release configuration, sign-off's bench, coverage and mutant checks passed
+  every run on the grade's RTL with 98.16 % line and 98.11 % branch coverage
+  and 96.7 % of mutants killed, 1.2's figures (run 030). In the release run
+  they did not run.
 - The grade's feedback case (600 MHz, every slot valid) runs only outside
   sign-off, on the RTL and, for ``test=workload``, the synthesized netlist.
   Its four seeded estimator runs use the simulator's own seeds, which draw

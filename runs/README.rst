@@ -309,6 +309,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `029-grade-feedback-600.rst`_
+   * - 030
+     - 7c78043
+     - the grade's sign-off bench, coverage and mutant checks with only the overflow flood scaled to 0.9 core periods, scratch clone: every run passes, 98.16 % / 98.11 % coverage, 96.7 % mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `030-grade-bench-scaled-flood.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -338,3 +348,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _027-synchronizer-mtbf.rst: 027-synchronizer-mtbf.rst
 .. _028-release-2.1.rst: 028-release-2.1.rst
 .. _029-grade-feedback-600.rst: 029-grade-feedback-600.rst
+.. _030-grade-bench-scaled-flood.rst: 030-grade-bench-scaled-flood.rst
