@@ -153,8 +153,9 @@ Known limits of 2.1
   833.33 ps (run 029). With that one change, in a scratch clone outside the
   release configuration, sign-off's bench, coverage and mutant checks passed
   every run on the grade's RTL with 98.16 % line and 98.11 % branch coverage
-  and 96.7 % of mutants killed, 1.2's figures (run 030). In the release run
-  they did not run.
+  and 96.7 % of mutants killed, 1.2's figures, and sign-off's gate-level
+  simulation passed every run on both netlists (run 030). In the release run
+  coverage and mutants did not run.
 - The grade's feedback case (600 MHz, every slot valid) runs only outside
   sign-off, on the RTL and, for ``test=workload``, the synthesized netlist.
   Its four seeded estimator runs use the simulator's own seeds, which draw

@@ -71,12 +71,27 @@ its pending row, which sign-off refuses once nothing fails under it::
 The survivors are 1.2's, argued in runs 009 and 015. So with the flood kept
 at 1.0's ratio to the core clock, the grade's RTL passes the bench, coverage
 and mutant checks of sign-off with 1.2's figures, and the overflow step is
-the only cause of the four pending items.
+the only cause of the bench, coverage and mutant items.
+
+Gate-level simulation
+---------------------
+
+A second run in the same clone, with copies of the working build's
+synthesized netlist and final DEF and GDS (SHA-256 787f978ae7ce and
+aa6fa8a11856, release 2.1's), ran ``--only design,gatesim --out
+build/signoff/flood-gatesim`` in 9.7 minutes. Every run passed on both
+netlists, and the check failed only on its two pending rows::
+
+   FAIL  gatesim      24 of 26 items passed, 581 s
+           fail pending/synth/test=capture+fb_stall: nothing fails under the pending row iqc_1200:gatesim:synth/test=capture+fb_stall: remove the row
+           fail pending/final/test=capture+fb_stall: nothing fails under the pending row iqc_1200:gatesim:final/test=capture+fb_stall: remove the row
+
+So the overflow step is the only cause of all four pending items.
 
 Not done
 --------
 
-Gate-level simulation (``gatesim``) was not run with the scaled flood. The
-release configuration keeps the locked bench, the four items stay pending,
-and the patch was not committed as a sign-off input, since the bench of the
-grade is the locked one.
+The release configuration keeps the locked bench, the four items stay
+pending, and the patch was not committed as a sign-off input, since the bench
+of the grade is the locked one. No other sign-off check was run in the
+clone.

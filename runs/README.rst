@@ -311,7 +311,7 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - `029-grade-feedback-600.rst`_
    * - 030
      - 7c78043
-     - the grade's sign-off bench, coverage and mutant checks with only the overflow flood scaled to 0.9 core periods, scratch clone: every run passes, 98.16 % / 98.11 % coverage, 96.7 % mutants
+     - the grade's sign-off bench, coverage, mutant and gate-level checks with only the overflow flood scaled to 0.9 core periods, scratch clone: every run passes on the RTL and both netlists, 98.16 % / 98.11 % coverage, 96.7 % mutants
      - \-
      - \-
      - \-

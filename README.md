@@ -63,8 +63,8 @@ are 2.0's. What is closed and what is open for the grade:
   and the bench is locked. The same RTL and bench pass that run at 888.9 ps
   with 98.2 % and 98.1 % coverage and 96.7 % of mutants caught (1.2,
   run 021), and at 833.33 ps with only the flood clock scaled to 0.9 core
-  periods the grade gives the same figures (run 030, a scratch clone, not
-  sign-off).
+  periods the grade gives the same figures and passes gate-level simulation
+  on both netlists (run 030, a scratch clone, not sign-off).
 - Open: sign-off's bench runs the grade's feedback clock at 640 MHz with 15
   valid slots in 16 (15/8 of the core period), so the grade's constraints
   time fb_clk at that clock (review G1).
