@@ -1104,8 +1104,15 @@ grade's period that is 1.5625 ns (640 MHz), which carries the grade's
 1.2 G samples/s with 1.0's slot pattern, and not 600 MHz with every slot
 valid. Its overflow case floods the FIFO from a fixed 0.8 ns clock for 900
 core cycles, which at 833.33 ps leaves the core draining 1.2 G words/s
-against 1.25 G written, about 37 words of excess in a 64-word FIFO, so that
-case cannot overflow at the grade.
+against 1.25 G written, so the fill seen by the write side grows by only
+0.05 words a nanosecond and ends near 40 words: a 64-word FIFO would never
+fill there, and the grade would not show a feedback clock 4% faster than its
+drain within the bench's window, where release 1.0 shows one 11% faster
+within 490 ns. The grade's FIFO is therefore full at 32 words (section RTL);
+the case then fills it 580 ns into the 750 ns flood. Within the specified
+rates the write side saw at most 3 words in the workload and 6 in the
+feedback sweep of sign-off's bench, and 3 and 5 at 600 MHz with every slot
+valid (``make grade-fifo-fill``, run 031).
 
 ``make grade-fb600`` runs the grade's own case outside sign-off, in a patched
 copy of the bench with fb_clk at exactly two core periods, every slot valid,
@@ -1153,9 +1160,22 @@ trial at 833.33 ps calls for it. The trial synthesized and placed release
 1.2's RTL at the grade's clocks, with scan flops, clock gates, 5% derates and
 25 ps of uncertainty, and met setup at SS by 40.2 ps (run 023), above the
 bar of -42 ps (5% of the period) below which long paths go into the RTL.
-The grade therefore has no RTL patch, its RTL is release 1.2's, and the spare
-cycle of the correction path stays unused. The RTL froze at that trial
-(run 023).
+No long path went into the RTL, and the spare cycle of the correction path
+stays unused. The RTL froze at that trial (run 023).
+
+After the freeze, sign-off's bench run ``test=capture+fb_stall`` failed at
+its overflow step on the grade (runs 024 and 028): the FIFO never filled, so
+the capture ended with code 2 where the step expects an overflow (code 4).
+That failing test is the reason for the grade's one RTL patch, which changes
+only the full level of the feedback FIFO's write side (``iqc_fb_fifo``):
+the FIFO counts as full once the write pointer leads the synchronized read
+pointer by 32 words, in place of 64. The RAM, its addressing, the pointers
+and the drain are release 1.2's. Within the specified rates the FIFO holds
+only the words in flight through the synchronizers (Feedback FIFO), so the
+full level changes nothing there; it only makes a feedback clock a few
+percent faster than the drain reach OVERFLOW in about the time that 1.0
+takes at its own period (section Feedback and resets). Run 031 gives the
+figures.
 
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
