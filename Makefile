@@ -70,6 +70,7 @@ include tools/tools.mk
 -include flow/grade.mk
 include scripts/checks.mk
 include scripts/fb600.mk
+include scripts/fifo_fill.mk
 include scripts/mtbf.mk
 
 # SYNTHESIS

@@ -80,6 +80,7 @@ fi
 launch grade_placement make grade-place
 finish grade_placement
 launch grade_fb600 make grade-fb600
+launch grade_fifo_fill make grade-fifo-fill
 
 if [ "${result[grade_placement]}" = pass ]; then
     launch grade_equivalence make grade-eq
@@ -95,6 +96,7 @@ else
 fi
 
 finish grade_fb600
+finish grade_fifo_fill
 finish bench
 finish eco_bench
 finish grade_bench
