@@ -22,6 +22,29 @@ foreach region [$block getRegions] {
 # load and slew stay those of one cell, whatever logic sits behind it.
 buffer_ports
 
+# buffer_ports leaves out the inputs that case analysis holds, test_mode among them. Each input
+# listed in case_port_buffers gets the same buffer, moved to its pin and kept from repair, so
+# that the port sees one cell's input and the wire behind it is timed inside the block, as RC.
+set core [[ord::get_db_block] getCoreArea]
+foreach name $case_port_buffers {
+  set port [get_ports $name]
+  if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
+    error "case_port_buffers: $name is not one input port"
+  }
+  set label portbuf_[string trim [regsub -all {\W+} $name _] _]
+  set buffer [insert_buffer -buffer_cell $case_port_buffer_cell -net [get_nets -of_objects $port] \
+    -buffer_name $label -net_name $label]
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  $inst setLocation $x $y
+  # Setup repair after the tree takes out buffers on paths that it does not time, as this one is
+  # in func, so the buffer is kept from it.
+  $inst setDoNotTouch 1
+  puts "$name: port buffer [get_full_name $buffer] ($case_port_buffer_cell) beside its pin"
+}
+
 # REPAIR
 # scan_en now reaches every flop, so it gets its buffer tree here with the other long nets.
 estimate_parasitics -placement

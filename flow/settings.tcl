@@ -82,6 +82,10 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.55
 set thread_count 8
+# Inputs under case analysis in the loaded mode, which buffer_ports leaves out, that get a port
+# buffer of case_port_buffer_cell beside their pin all the same (flow/place.tcl).
+set case_port_buffers {}
+set case_port_buffer_cell BUFx2_ASAP7_75t_L
 
 # SCAN
 set scan_chain_count 16
