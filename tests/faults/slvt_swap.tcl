@@ -1,7 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 # Every second LVT logic cell becomes its SLVT twin, which puts about half of the standard
-# cells on SLVT.
+# cells on SLVT. Cells that the flow keeps from repair (the grade's port buffer) keep their
+# master, as the database refuses to change it.
 open_layout
 set db [ord::get_db]
 set swapped 0
@@ -9,6 +10,9 @@ set seen 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || ![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
     continue
   }
   if {[incr seen] % 2} {
