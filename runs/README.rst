@@ -319,6 +319,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `030-grade-bench-scaled-flood.rst`_
+   * - 031
+     - de78c75
+     - the grade with its FIFO full at 32 words (its RTL patch) and a port buffer on test_mode, built from synthesis and signed off on the working build: every check passing (faults after the fix of 3b53633), own checks passing
+     - +41.8 (lag search)
+     - 0
+     - +10.3
+     - 1
+     - 0
+     - 12,593
+     - `031-grade-fifo-full-level.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -349,3 +359,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _028-release-2.1.rst: 028-release-2.1.rst
 .. _029-grade-feedback-600.rst: 029-grade-feedback-600.rst
 .. _030-grade-bench-scaled-flood.rst: 030-grade-bench-scaled-flood.rst
+.. _031-grade-fifo-full-level.rst: 031-grade-fifo-full-level.rst
