@@ -834,14 +834,21 @@ budget worked out as the specification gives them. Its findings follow.
        overflow steps run at the grade. At about half of the receiver's
        phases a capture then pairs every fourth sample at PAIR_SPACING 2,
        which the pairing rules allow, so bins fill at half the rate. In
-       sign-off the bench's overflow case cannot overflow at 833.33 ps and
-       stays open.
+       sign-off the bench's overflow case could not overflow a 64-word FIFO
+       at 833.33 ps (releases 2.0 and 2.1). The grade's RTL patch counts the
+       FIFO as full at 32 words, which the specified rates never approach
+       (at most 6 words), and the case then overflows it (run 031).
      - Run 024: eleven of twelve runs pass at the grade's clocks on the RTL
        and both netlists; ``test=capture+fb_stall`` fails its overflow step
-       and is pending with ``coverage``, ``mutants`` and ``gatesim``. Run
+       and was pending with ``coverage``, ``mutants`` and ``gatesim``. Run
        029: ``make grade-fb600`` passes 21 runs (20 on the RTL,
        ``test=workload`` on the synthesized netlist) with a sample in every
-       slot, and fails with the receiver 1 % off its rate
+       slot, and fails with the receiver 1 % off its rate. Run 031: with
+       the full level at 32 the grade passes sign-off's bench (17 of 17),
+       coverage, mutants and gate-level simulation (24 of 24), and ``make
+       grade-fifo-fill`` holds the fill to 8 words within the specified
+       rates and sees the flood reach the full level, at sign-off's clocks
+       and at 600 MHz with every slot valid
    * - G2
      - medium
      - No synchronizer MTBF is given. The core-side first stage has

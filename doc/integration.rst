@@ -704,8 +704,10 @@ Release 2.0, the 1.2 GHz grade
 Release 2.0 (``iqc_1200``) is the same block at core_clk 1.2 GHz, laid out
 anew. What these notes say for 1.0 holds for it, apart from what this section
 names. Its tables are written by ``make grade-tables`` from its final database
-(run 024, commit e2c3aca) into ``doc/generated/iqc_1200/``, and its views are
-in ``views/iqc_1200/``.
+into ``doc/generated/iqc_1200/``, and its views are in ``views/iqc_1200/``.
+The figures below are those of releases 2.0 and 2.1 (run 024, commit
+e2c3aca); the tables and views now committed are release 2.2's, whose
+changes for the top follow in the next section.
 
 * Outline: 202.28 by 145.80 um (1.0: 198.99 by 143.64 um), with the pins on
   the same edges in the same order at new positions (``pin_map.rst`` of the
@@ -750,3 +752,41 @@ in ``views/iqc_1200/``.
   and 4.5e10 years for the block, with resets and clears taken to change
   twice a second (run 027, ``doc/generated/mtbf.rst``). A top that toggles
   the resets more often scales the reset rows by its own rate.
+
+Release 2.2 of the grade
+------------------------
+
+Release 2.2 is the grade built again from synthesis with its RTL patch, which
+counts the feedback FIFO as full at 32 words in place of 64 (specification,
+Speed grade at 1.2 GHz, RTL). Its function at the ports within the specified
+rates is 2.1's: the FIFO held at most 6 words in every bench run that drives
+it and 5 at 600 MHz with every slot valid (``make grade-fifo-fill``, run 031).
+Only a feedback clock faster than the drain now reaches OVERFLOW after 32
+words of excess in place of 64. What differs for the top, from the final
+database of run 031 (commit de78c75) and the tables of
+``doc/generated/iqc_1200/``:
+
+* Outline: 202.77 by 146.34 um (2.1: 202.28 by 145.80 um), from the larger
+  netlist by the same floorplan rules. The pins keep their edges and order at
+  new positions (``pin_map.rst`` of the grade), and the keep-outs follow the
+  outline. The LEF of ``views/iqc_1200/`` is new.
+* ``test_mode`` now has a port buffer beside its pin, like every other input,
+  so the top sees one cell's input there (specification, Port buffers).
+* Trees: insertion at SS is 235.2 ps for core_clk, 244.6 ps for axi_clk and
+  236.9 ps for fb_clk, with skew of 14.7, 9.0 and 6.2 ps, the SRAM clock pins
+  included; scan_clk 244.6 ps and 24.1 ps across the three trees
+  (``clock_tree.rst`` of the grade). The top balances against the new means.
+* Port margins without the clock path credit: the smallest setup margins at
+  SS are +99 ps on the DAC (``dac0_valid``), +57 ps on the envelope
+  (``env0_level``) and +134 ps on the front end (``dfe1_valid``); every DAC
+  and envelope output keeps at least 27 ps of hold beyond the DAC's 30 ps at
+  FF (``dac0_i``, ``dac0_q``); the inputs keep 80 ps beyond their 60 ps
+  minimum and 116 ps beyond 100 ps (``fb0_data``); in shift the smallest
+  hold at a port is 12 ps (``fb0_data``).
+* Power: 75.3 mW at TT on the workload, with a static drop of 2.23 %
+  (``power.rst`` of the grade). Hold buffers take 2.76 % of the
+  standard-cell area (348.1 um2).
+* Timing models: every port side of every model lies within 1.0 ps of the
+  flat margins (run 031). All eight files of ``views/iqc_1200/`` are new.
+* Scan: sixteen chains of 929 and 930 flops with two lockup latches, as in
+  2.1 (``scan_chains.rst`` of the grade).

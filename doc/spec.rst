@@ -1180,16 +1180,19 @@ figures.
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-The grade's netlist has 76,514 cells, of which 14,876 are registers (run
-024). It is larger than release 1.0's by the lag search's new logic and by
-the faster cells that synthesis picks for 833 ps. The floorplan is derived
-again from it by the rules of Size and Floorplan, not scaled from 1.0's. At
-54% and 1.4:1 the core is 524 rows, 197.96 x 141.48 um at 54.0%, and the die
-202.28 x 145.80 um (29,493 um2). The cells take 11,842 um2 at a mean density
-of 49.3% outside the macro keep-outs (1.0: 11,371 um2, 49.1%). The chain
-bands stay 19.44 um on the 2.16 um pitch, the middle band runs from 21.60 to
-124.20 um, each capture strip is 34.29 um (1.0: 31.86 um) and the macro
-columns 43.20 um deep. The macro groups, their 14.04 um channels, the pin
+The grade's netlist has 77,298 cells, of which 14,876 are registers (run
+031, with the grade's RTL patch; 76,508 in run 024 without it). It is larger
+than release 1.0's by the lag search's new logic and by the faster cells that
+synthesis picks for 833 ps. The floorplan is derived again from it by the
+rules of Size and Floorplan, not scaled from 1.0's. At 54% and 1.4:1 the core
+is 526 rows, 198.45 x 142.02 um at 53.9%, and the die 202.77 x 146.34 um
+(29,673 um2; run 024 without the patch: 197.96 x 141.48 um of core and
+202.28 x 145.80 um of die, 29,493 um2). The cells take 11,915 um2 at a
+mean density of 49.2% outside the macro keep-outs (run 024: 11,842 um2,
+49.3%; 1.0: 11,371 um2, 49.1%). The chain bands stay 19.44 um on the
+2.16 um pitch, the middle band runs from 21.60 to 124.74 um, each capture
+strip is 34.02 um (run 024: 34.29 um; 1.0: 31.86 um) and the macro columns
+43.74 um deep (run 024: 43.20 um). The macro groups, their 14.04 um channels, the pin
 edges and the pin order are release 1.0's.
 
 Clock tree
@@ -1202,3 +1205,17 @@ cover every macro clock pin, the two FIFO write clocks included, and ``make
 macro-clocks`` still holds each pin to its registers' arrivals with a bound
 of 40 ps. The other rules of Clock plan stand, with the trees matched at SS
 and insertion at most 350 ps.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every input gets a buffer beside its pin, so that the top sees one cell's
+input. The layout step that places them leaves out inputs that case analysis
+holds, which in func is ``test_mode``. In the grade's layout ``test_mode``
+then drove the enable of the one clock gate over 101 um of wire, which a
+timing model can give the top only as a lumped load, and the shift model's
+``test_mode`` setup at FF differed from the block's RC timing by 5.2 ps. The
+grade therefore gives ``test_mode`` the same buffer beside its pin
+(``case_port_buffers`` in its layout settings), kept from repair, and its
+models lie within 1.0 ps of the block's timing there (run 031). Releases 1.0
+and 1.2 keep their layouts, whose models were within tolerance without it.
