@@ -870,7 +870,9 @@ budget worked out as the specification gives them. Its findings follow.
      - Run 024 (slacks, scratch session on the final database). Run 027:
        ``make mtbf`` on the final databases of the grade and of release
        1.0, with the cell simulated at SS and TT only, without local
-       variation
+       variation. Run 031: on release 2.2's database the worst write
+       pointer has 1.8e11 years and the block 8.4e9 years, set by chain 0's
+       overflow synchronizer with 657.6 ps to resolve
    * - G3
      - medium
      - The plan balances the SRAM clock pins, while the specification kept

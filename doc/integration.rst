@@ -790,3 +790,8 @@ database of run 031 (commit de78c75) and the tables of
   flat margins (run 031). All eight files of ``views/iqc_1200/`` are new.
 * Scan: sixteen chains of 929 and 930 flops with two lockup latches, as in
   2.1 (``scan_chains.rst`` of the grade).
+* Synchronizers: the MTBF at SS is 1.8e11 years for the worst write pointer
+  and 8.4e9 years for the block (8.9e9 with fb_clk at 600 MHz), set by chain
+  0's overflow synchronizer, which has 657.6 ps to resolve (2.1: 688.7 ps),
+  with resets and clears taken to change twice a second
+  (``doc/generated/mtbf.rst``, ``make mtbf`` on run 031's database).

@@ -1127,9 +1127,11 @@ stayed within the bench's limit.
 Every synchronizer's first stage is an SDFHx1. A transistor-level simulation
 of the kit's cell resolves with a time constant of about 12 ps at SS
 (0.63 V, 100 C). With the setup slack of the first stage into the second as
-resolution time (691.6 ps for the write pointers into core_clk at the grade,
-742.5 ps in 1.0), each write pointer has an MTBF above 1e11 years at SS, and
-the block as a whole above 4e10 years (run 027, ``doc/generated/mtbf.rst``).
+resolution time (at least 693.2 ps for the write pointers into core_clk at
+the grade, 742.5 ps in 1.0), each write pointer has an MTBF above 1e11 years
+at SS, and the block as a whole above 8e9 years, set by chain 0's overflow
+synchronizer at 657.6 ps (run 031 on release 2.2's database; run 027 gave
+4.5e10 years on 2.1's; ``doc/generated/mtbf.rst``).
 
 The reset minimums of Resets are counted in cycles of the slowest clock that
 each pin must reach, so they hold at the grade with these lengths: 16 core

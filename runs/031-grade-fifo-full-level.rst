@@ -276,3 +276,29 @@ Built files of the working build:
 
 The same working build rebuilt 1.0 and the ECO with ``make`` at de78c75, so
 the new ``case_port_buffers`` step leaves their layouts as they were.
+
+Synchronizer MTBF
+-----------------
+
+``make mtbf`` (15 minutes, four simulator processes) wrote
+``doc/generated/mtbf.rst`` again from this run's database and release 1.0's.
+The cell's fit is run 027's (tau 12.01 and 11.84 ps at SS). At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 (run 027)
+     - 2.2 (this run)
+   * - Worst write pointer
+     - 1.6e11 years (691.6 ps to resolve)
+     - 1.8e11 years (``u_chain1``, 693.2 ps)
+   * - Worst synchronizer
+     - overflow toggle, 688.7 ps
+     - ``u_chain0.u_fb_fifo.u_overflow_sync``, 657.6 ps, 9.4e9 years
+   * - Whole block
+     - 4.5e10 years
+     - 8.4e9 years (8.9e9 with fb_clk at 600 MHz)
+
+The overflow toggle is counted as changing once an fb_clk cycle, which is
+its bound, not its rate: it toggles only when a word is dropped.
