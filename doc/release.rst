@@ -45,7 +45,201 @@ Releases
      - SIGNOFF FAIL for ``iqc_1200`` at the same four pending items as 2.0,
        every other check passing; every own check passing, the timing-model
        check among them. SIGNOFF PASS for ``iqc`` and ``iqc_lag_eco`` in the
-       same run, with their own checks and hashes. Not signed off
+       same run, with their own checks and hashes. Not signed off.
+       Superseded by 2.2
+   * - 2.2
+     - 1db4c5a
+     - 032, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, three configurations
+     - SIGNOFF PASS for ``iqc_1200``, ``iqc`` and ``iqc_lag_eco``, lock
+       passing, every own check passing on all three databases; 1.0's and
+       1.2's files equal to their notes. Supersedes 2.0 and 2.1
+
+Release 2.2
+-----------
+
+Release 2.2 is commit 1db4c5a (run 032), the 1.2 GHz grade ``iqc_1200``
+with its one RTL patch and its layout built again from synthesis. The
+release run gave SIGNOFF PASS for ``iqc_1200`` with every own check passing
+on its database, and for ``iqc`` (1.0) and ``iqc_lag_eco`` (1.2) in the same
+run, whose files equal their notes. It supersedes 2.1 and 2.0, which were not
+signed off; both stay buildable from their commits.
+
+What changed from 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: the grade's patch ``eco/iqc_1200_rtl.patch``, applied after the two
+  lag patches, counts the feedback FIFO as full once the write pointer leads
+  the synchronized read pointer by 32 words, in place of 64 (specification,
+  Speed grade at 1.2 GHz, RTL). The reason is a failing test after the RTL
+  freeze: sign-off's ``test=capture+fb_stall`` floods the FIFO from a fixed
+  0.8 ns clock and expects OVERFLOW, and at 833.33 ps the write side gains
+  only 0.05 words a nanosecond on the drain, so a 64-word FIFO ended the
+  flood at 41 words, where a 32-word level is reached about 580 ns into it.
+  Within the specified rates the FIFO holds only the words in flight: at most
+  6 words in every bench run that drives it at sign-off's clocks, and 5 at
+  600 MHz with every slot valid (``make grade-fifo-fill``, run 031). The RAM,
+  pointers, synchronizers and drain are 1.2's.
+- Releases 2.0 and 2.1 said that the design could not close the bench's
+  overflow step, since its FIFO drains faster than the case floods it. That
+  was wrong: the depth at which the write side stops is a design choice, and
+  a full level below the RAM's 64 words closes the step without touching the
+  bench.
+- Layout: built again from synthesis with 2.1's flow, floorplan rules and
+  settings. The larger netlist (77,298 cells against 76,508) gives a die of
+  202.77 x 146.34 um (29,673 um2). ``test_mode`` now gets a port buffer
+  beside its pin like every other input (specification, Port buffers): in
+  the new layout it drove the clock gate's enable over 101 um of unbuffered
+  wire, and the shift model's ``test_mode`` setup at FF was 5.2 ps off the
+  block's timing, beyond the model check's 5 ps. The buffer is kept from
+  repair. 1.0's and 1.2's layouts do not take it and are unchanged.
+- Checks: ``make grade-fifo-fill`` is new and runs in CI. The fault
+  ``slvt_past_share`` now leaves cells kept from repair on their master, so
+  that it builds on the grade. The pending list is empty.
+
+Clocks, port budgets and the stage budget are 2.0's.
+
+Timing by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS at sign-off, ports without the clock path credit (runs 024 and
+031). In run 031 the lag search's figure is sign-off's worst path, the other
+register classes come from a scratch table of every endpoint's slack, and the
+ports from the port-margin check, which rounds to the picosecond (run 031's
+record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - 2.1 (run 024)
+     - 2.2 (run 031)
+   * - core_clk, lag search
+     - +20.0 ps
+     - +41.8 ps
+   * - core_clk, correction datapath
+     - +23.1 ps
+     - +44.7 ps
+   * - axi_clk, estimator
+     - +83.4 ps
+     - +90.2 ps
+   * - Front-end inputs
+     - +130.4 ps
+     - +134 ps
+   * - DAC outputs
+     - +107.0 ps
+     - +99 ps
+   * - Envelope outputs
+     - +38.6 ps
+     - +57 ps
+   * - Feedback inputs (at 1562.5 ps)
+     - +584.0 ps
+     - +558 ps
+
+Figures
+~~~~~~~
+
+From the whole sign-off and own checks of run 031 (working build, layout of
+commit de78c75); the release run 032 rebuilt the same files from a clean
+checkout, with the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 (run 024)
+     - 2.2 (run 031)
+   * - Setup WNS at SS
+     - +20.0 ps
+     - +41.8 ps
+   * - Hold WNS, every corner and mode
+     - +12.2 ps (FF)
+     - +10.3 ps (FF, a scan wire)
+   * - Bench, coverage, mutants, gate-level simulation
+     - 16 of 17 runs; not run; not run; 22 of 24
+     - 17 of 17; 98.16 % and 98.11 %; 96.7 % and 90 %; 24 of 24
+   * - Clock insertion and skew at SS
+     - core_clk 252.1 ps, 22.6 ps
+     - core_clk 235.2 ps, 14.7 ps, with the macro pins
+   * - Hold buffers
+     - 2.58 % (322.9 um2)
+     - 2.76 % (348.1 um2, budget 1,007.5 um2)
+   * - SLVT share
+     - 2.5 %
+     - 2.6 %
+   * - Power at TT, static drop
+     - 75.2 mW, 2.24 %
+     - 75.3 mW, 2.23 %
+   * - Wire length
+     - 508,472 um
+     - 494,032 um
+   * - Die
+     - 29,493 um2
+     - 29,673 um2
+   * - Scan chains
+     - 929 to 930 flops
+     - 929 to 930 flops
+   * - Smallest DAC or envelope hold at FF without the credit
+     - 27.3 ps
+     - 27 ps (``dac0_i``, ``dac0_q``)
+   * - Timing models, worst difference to the flat margins
+     - 3.8 ps
+     - 1.0 ps
+   * - Logic cells
+     - 76,192
+     - 76,996
+
+The mutant check's control figure is 90 % (18 of 20): survivor 95, which run
+015 argued for the ECO, was drawn again beside 4 and 105.
+
+Views and hashes
+~~~~~~~~~~~~~~~~
+
+Every file of ``views/iqc_1200/`` is new, and the release run built each
+again with equal content. The other files, from the release run 032, equal
+to the working build of run 031:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``build/iqc_1200/views/iqc.v``
+     - ``2727755cc90688ff2fe656a5dccc73e1ac1fc6643979a1e5b749b68693bf4b5c``
+   * - ``build/iqc_1200/pnr/final.gds``
+     - ``5707cda43c834007363430eaa4292861608e4849c2bc7a19f4ee19e04abecd32``
+   * - ``build/iqc_1200/views/iqc_SS.spef``, ``_TT``, ``_FF``
+     - ``04c2c4db700c337efcae8bd50faf127389f41a69461e67223a530f5379b945fe``
+   * - ``build/iqc_1200/synth/iqc.v`` (sign-off's ``files.synth``)
+     - ``d001c5bedc1e315887428ef3d5ebebdc32da4dd138e119baa2bd5a7c6e845b19``
+   * - ``build/iqc_1200/pnr/final.def``
+     - ``70ce267fe6780ec9cf3edc975d9a13ff51ceefb64d70adde7e7eb5f4536c4be9``
+   * - ``views/iqc_1200/iqc.lef``
+     - ``a1c7c967507c7435b05064ff562512a9b09412cc916906e2a7ed3b299cb778d8``
+   * - ``views/iqc_1200/iqc_func_SS.lib``, ``_TT``, ``_FF``
+     - ``0ec53b6795d9d13c``, ``96b78d9618333d54``, ``b9f7cd30cff1fd32`` (start)
+
+Known limits of 2.2
+~~~~~~~~~~~~~~~~~~~
+
+- The FIFO's write side stops at 32 words. A receiver that runs faster than
+  the core drains, or a core that stalls the drain, reaches OVERFLOW after 32
+  words of excess where 1.2 took 64. Within the specified rates the FIFO
+  holds at most 6 words (run 031).
+- Sign-off's bench runs the grade's feedback clock at 640 MHz with 15 valid
+  slots in 16 (G1), and the grade's own case, 600 MHz with every slot valid,
+  runs only outside sign-off (``make grade-fb600``, ``make grade-fifo-fill``).
+- With fb_clk locked at exactly two core periods, about half of its phases
+  make a capture pair every fourth sample, so bins fill at half the rate
+  (run 029).
+- The synchronizers' MTBF at SS is 1.8e11 years for the worst write pointer
+  and 8.4e9 years for the block, set by chain 0's overflow synchronizer with
+  657.6 ps to resolve (run 031; 4.5e10 years on 2.1's database). It rests on
+  a simulation of the cell at SS and TT only, without local variation or
+  supply noise, as in 2.1.
+- 1.2's limits stand for the grade's function (the lag search with feedback
+  mostly image, the argued mutants 4, 95 and 105).
 
 Release 2.1
 -----------

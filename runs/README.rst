@@ -329,6 +329,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,593
      - `031-grade-fifo-full-level.rst`_
+   * - 032
+     - 1db4c5a
+     - release run of 2.2, three configurations from a clean checkout: SIGNOFF PASS for ``iqc``, ``iqc_lag_eco`` and ``iqc_1200``, own checks passing on all three
+     - +41.8
+     - 0
+     - +10.3
+     - 1
+     - 0
+     - 12,593
+     - `032-release-2.2.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -360,3 +370,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _029-grade-feedback-600.rst: 029-grade-feedback-600.rst
 .. _030-grade-bench-scaled-flood.rst: 030-grade-bench-scaled-flood.rst
 .. _031-grade-fifo-full-level.rst: 031-grade-fifo-full-level.rst
+.. _032-release-2.2.rst: 032-release-2.2.rst

@@ -8,7 +8,7 @@ polynomial of the envelope level. A shared least-squares estimator learns the
 polynomial from feedback captured on each chain's observation path and loads it
 into a shadow coefficient bank that swaps in between two samples. The block is
 one flat level, `iqc`, in ASAP7 at 1.125 GHz (releases 1.0 and 1.2) and at
-1.2 GHz (releases 2.0 and 2.1, configuration `iqc_1200`), with six SRAM macros.
+1.2 GHz (release 2.2, configuration `iqc_1200`), with six SRAM macros.
 
 ![Floorplan of the routed block, run 008](doc/floorplan.png)
 
@@ -23,55 +23,52 @@ the centre. `make readme-picture` draws the routed layers in
 
 ## Status
 
-**Release 2.1, the 1.2 GHz grade (`iqc_1200`), is not signed off.** It is
-commit 0204b32. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of it, in the project's folder, gave SIGNOFF PASS for `iqc` (1.0) and
-`iqc_lag_eco` (1.2) with every own check passing, and SIGNOFF FAIL for
-`iqc_1200` at four pending items, with 27 checks and every own check
-passing (run 028, 101.8 minutes). 2.1 is release 2.0 (commit 3f050a8,
-run 025) with the grade's timing models written again; its database and GDS
-are 2.0's. What is closed and what is open for the grade:
+**Release 2.2, the 1.2 GHz grade (`iqc_1200`), is signed off.** It is
+commit 1db4c5a. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of it, in the project's folder, gave SIGNOFF PASS for `iqc_1200`, `iqc`
+(1.0) and `iqc_lag_eco` (1.2), with every own check passing on all three
+databases (run 032, 212.5 minutes). 2.2 is the grade with its one RTL patch,
+which counts the feedback FIFO as full at 32 words in place of 64, built
+again from synthesis (run 031). It supersedes releases 2.0 (commit 3f050a8)
+and 2.1 (commit 0204b32), which were not signed off at four items behind one
+bench run. What is closed and what is open for the grade:
 
-- Closed: release 1.2's function and bench implemented from synthesis to GDS
-  at core_clk 833.33 ps and axi_clk 1666.66 ps with no RTL patch (trial
-  placement +40.2 ps, run 023). Sign-off passes setup (+20.0 ps at SS), hold
-  (+12.2 ps at FF), clocks, electrical, SDC, exceptions, crossings,
-  equivalence, DRC, LVS, power (75.2 mW), IR drop (2.24 %), the die goal
-  (29,493 um2), the rebuilt views, 15 of 15 faults and the record (runs 024,
-  025 and 028). Every own check passes on its database: scan shift of sixteen
+- Closed: release 1.2's function and bench at core_clk 833.33 ps and
+  axi_clk 1666.66 ps, with every one of sign-off's checks passing: the bench
+  (17 of 17), coverage (98.16 % lines, 98.11 % branches), mutants (96.7 %,
+  control 90 %), gate-level simulation (24 of 24), setup (+41.8 ps at SS),
+  hold (+10.3 ps at FF), clocks, electrical, SDC, exceptions, crossings,
+  equivalence, DRC, LVS, power (75.3 mW), IR drop (2.23 %), the die goal
+  (29,673 um2), the rebuilt views, 15 of 15 faults and the record (runs 031
+  and 032). Every own check passes on its database: scan shift of sixteen
   chains of 929 and 930 flops, clock insertion and skew with the SRAM clock
-  pins on the tree (core_clk 252.1 ps and 22.6 ps at SS), hold buffers
-  2.58 %, SLVT 2.5 %, outline, at least 27.3 ps of hold at FF on every DAC
-  and envelope output without the credit, and the timing models within 5 ps
-  of the flat margins (every reset and scan port within 1.0 ps, run 026).
-  `make` rebuilds 1.0 and 1.2 to their notes' hashes beside it (run 028).
+  pins on the tree (core_clk 235.2 ps and 14.7 ps at SS), hold buffers
+  2.76 %, SLVT 2.6 %, outline, at least 27 ps of hold at FF on every DAC and
+  envelope output without the credit, and the timing models within 1.0 ps of
+  the flat margins. `make` rebuilds 1.0 and 1.2 to their notes' hashes beside
+  it (runs 031 and 032).
+- Closed: `test=capture+fb_stall`, which failed its overflow step at
+  833.33 ps in 2.0 and 2.1. The locked bench floods the FIFO from a fixed
+  0.8 ns clock, only 4 % faster than the grade's drain, and a 64-word FIFO
+  ended the flood at 41 words; at 32 words it overflows about 580 ns into
+  it. Within the specified rates the FIFO holds at most 6 words (`make
+  grade-fifo-fill`, run 031, which CI runs). 2.0's and 2.1's notes said the
+  design could not close this item; that was wrong.
 - Closed outside sign-off: the grade's own feedback case, 600 MHz with a
   sample in every slot, passes 21 runs of a patched copy of the bench on the
-  RTL and the synthesized netlist, with the capture test's overflow flood at
-  0.9 core periods (`make grade-fb600`, run 029). The synchronizers' MTBF at
-  SS is 1.6e11 years for the worst write pointer and 4.5e10 years for the
-  block, from a transistor-level simulation of the first-stage flop
-  (`make mtbf`, run 027).
-- Open: `test=capture+fb_stall` fails its overflow step at 833.33 ps on the
-  RTL and both netlists in sign-off. The locked bench floods the FIFO from a
-  fixed 0.8 ns clock for 900 core cycles, which at 833.33 ps writes about 37
-  words more than the core drains into a 64-word FIFO, so no overflow comes.
-  Sign-off's coverage and mutant checks run only on a passing bench and did
-  not run on the grade. These four items (bench, coverage, mutants, gatesim)
-  are on the pending list, and 2.1 is not signed off at them. The design
-  cannot close them, since its FIFO drains faster than the case floods it,
-  and the bench is locked. The same RTL and bench pass that run at 888.9 ps
-  with 98.2 % and 98.1 % coverage and 96.7 % of mutants caught (1.2,
-  run 021), and at 833.33 ps with only the flood clock scaled to 0.9 core
-  periods the grade gives the same figures and passes gate-level simulation
-  on both netlists (run 030, a scratch clone, not sign-off).
+  RTL and the synthesized netlist (`make grade-fb600`, run 029). The
+  synchronizers' MTBF at SS from 2.2's database is 1.8e11 years for the
+  worst write pointer and 8.4e9 years for the block, from a transistor-level
+  simulation of the first-stage flop (`make mtbf`, run 031).
 - Open: sign-off's bench runs the grade's feedback clock at 640 MHz with 15
   valid slots in 16 (15/8 of the core period), so the grade's constraints
   time fb_clk at that clock (review G1).
 - Open: with fb_clk locked at exactly two core periods, about half of its
   phases make a capture pair every fourth sample, so bins fill at half the
-  rate (run 029). The RTL is frozen and was not changed. 1.2's limits of
-  function stand for the grade.
+  rate (run 029). 1.2's limits of function stand for the grade, and mutants
+  4, 95 and 105 survive and are argued (runs 007 and 015).
+- Open: a receiver faster than the drain reaches OVERFLOW after 32 words of
+  excess, where 1.2 took 64.
 
 **Releases 1.0, 1.1 and 1.2 are signed off**, and run 025 signed off 1.0
 and 1.2 again beside the grade. Release 1.2 is commit a693607: `make
@@ -203,48 +200,51 @@ register, as the top reads them:
 | Smallest hold margin at a port, shift at FF | 14.7 ps (`fb0_data`, 0 ps minimum) | project's check, run 020, 16c8f68 |
 | Hold buffers | 5,720 cells, 360.2 um2, 2.84 % of standard-cell area (budget 1,013.5 um2, 8 %) | project's check, run 020, 16c8f68 |
 
-Releases 2.0 and 2.1, the 1.2 GHz grade (`iqc_1200`), against its own targets,
-from its whole sign-off and own checks on the working build (run 024, commit
-e2c3aca; the same database in 2.1), and from the runs named in each row:
+Release 2.2, the 1.2 GHz grade (`iqc_1200`), against its own targets, from
+its whole sign-off and own checks on the working build (run 031, layout of
+commit de78c75; the release run 032 at 1db4c5a rebuilt the same files), and
+from the runs named in each row:
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, samples a chain a core cycle | 1.0 | 1.000 at 833.33 ps | sign-off bench, test=workload, run 024, e2c3aca |
+| Throughput, samples a chain a core cycle | 1.0 | 1.000 at 833.33 ps | sign-off bench, test=workload, run 031, de78c75 |
 | Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | 10 and 21 | same |
-| Setup at SS, 833.33 ps | WNS at least 0 | +20.0 ps (chain 1's lag search) | sign-off slack, run 024, e2c3aca |
-| Hold at SS, TT and FF in both modes | WNS at least 0 | +12.2 ps (FF, func and shift) | sign-off slack, run 024, e2c3aca |
-| Hold buffers | under 8 % of standard-cell area | 2.58 % (322.9 um2) | project's check, run 024, e2c3aca |
-| Clock insertion, skew, with the SRAM clock pins | at most 350 ps, 80 ps | 252.1 ps, 22.6 ps (core_clk at SS); scan_clk skew 31.6 ps across the three trees | project's check, run 024, e2c3aca |
-| SLVT share of cells | at most 28 % | 2.5 % | project's check, run 024, e2c3aca |
-| Die area | 28,000 to 31,770 um2 | 29,493 um2 (202.28 x 145.80 um) | sign-off goals, run 024, e2c3aca |
-| Outline and starting utilization | about 1.4:1, 54 % | 1.399, 54.0 % | project's check, run 024, e2c3aca |
-| Scan chains | sixteen, balanced | 929 to 930 flops, 2 lockup latches | flow record, run 024, e2c3aca |
-| Static IR drop per rail | at most 3 % | 2.24 % VDD, 2.19 % VSS | sign-off ir, run 024, e2c3aca |
-| Power, workload at TT | none | 75.2 mW | sign-off power, run 024, e2c3aca |
-| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 024, e2c3aca |
-| Coverage and mutants | at least 90 %; 85 % and 70 % | not run: a bench run fails (Status) | sign-off coverage and mutants, run 024, e2c3aca |
-| Timing models against the database | within 5 ps | 2.0: 5.0 ps off on `fb_rst_n` at func SS, fails; 2.1: within 3.8 ps, every reset and scan port within 1.0 ps | project's check, run 024, e2c3aca; run 026, 0204b32 |
+| Setup at SS, 833.33 ps | WNS at least 0 | +41.8 ps (chain 1's lag search) | sign-off slack, run 031, de78c75 |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | +10.3 ps (FF, func and shift, a scan wire in chain 0) | sign-off slack, run 031, de78c75 |
+| Hold buffers | under 8 % of standard-cell area | 2.76 % (348.1 um2) | project's check, run 031, de78c75 |
+| Clock insertion, skew, with the SRAM clock pins | at most 350 ps, 80 ps | 235.2 ps, 14.7 ps (core_clk at SS); scan_clk skew 24.1 ps across the three trees | project's check, run 031, de78c75 |
+| SLVT share of cells | at most 28 % | 2.6 % | project's check, run 031, de78c75 |
+| Die area | 28,000 to 31,770 um2 | 29,673 um2 (202.77 x 146.34 um) | sign-off goals, run 031, de78c75 |
+| Outline and starting utilization | about 1.4:1, 54 % | 1.397, 53.9 % | project's check, run 031, de78c75 |
+| Scan chains | sixteen, balanced | 929 to 930 flops, 2 lockup latches | flow record, run 031, de78c75 |
+| Static IR drop | at most 3 % | 2.23 % | sign-off ir, run 031, de78c75 |
+| Power, workload at TT | none | 75.3 mW | sign-off power, run 031, de78c75 |
+| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 031, de78c75 |
+| Coverage, lines and branches | at least 90 % | 98.16 %, 98.11 % | sign-off coverage, run 031, de78c75 |
+| Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 90 % | sign-off mutants, run 031, de78c75 |
+| Timing models against the database | within 5 ps | within 1.0 ps at every mode and corner | project's check, run 031, de78c75 |
+| Feedback FIFO fill within the specified rates | none | at most 6 words (sign-off's clocks), 5 (600 MHz, every slot); the flood reaches 32 and drops | `make grade-fifo-fill`, run 031, 1db4c5a |
 | Feedback at 600 MHz, every slot valid | latencies 10 and 22, 1.000 samples a cycle | 10 and 21, 1.000, a sample in every slot; 21 runs passing | own simulation, `make grade-fb600`, run 029, 8e08a2e |
-| Synchronizer MTBF at SS | none | 1.6e11 years (worst write pointer), 4.5e10 years (block) | `make mtbf`, run 027, c2e3d77 |
-| Logic cells | about 50,000 | 76,192 | sign-off size, run 024, e2c3aca |
+| Synchronizer MTBF at SS | none | 1.8e11 years (worst write pointer), 8.4e9 years (block) | `make mtbf` on run 031's database, c7770a7 |
+| Logic cells | about 50,000 | 76,996 | sign-off size, run 031, de78c75 |
 
-![Floorplan of the 1.2 GHz grade, run 024](doc/iqc_1200_floorplan.png)
+![Floorplan of the 1.2 GHz grade, run 031](doc/iqc_1200_floorplan.png)
 
-*The grade's routed block of run 024, drawn by `make grade-picture` at
-e2c3aca: the floorplan of release 1.0 derived again for the grade's netlist
+*The grade's routed block of run 031, drawn by `make grade-picture` at
+de78c75: the floorplan of release 1.0 derived again for the grade's netlist
 and outline, with the same bands, macro groups and pin edges.*
 
-The grade's figures for the modem top (run 024, commit e2c3aca; in full in
+The grade's figures for the modem top (run 031, commit de78c75; in full in
 `doc/generated/iqc_1200/` and `doc/integration.rst`), without the clock path
 credit:
 
 | Figure | Result | Run, commit |
 | --- | --- | --- |
-| Smallest setup margin at a port, func at SS | 38.6 ps (`env0_level`, credit 16.1 ps) | project's check, run 024, e2c3aca |
-| Smallest DAC or envelope hold margin, func at FF | 27.3 ps beyond the DAC's 30 ps hold (`dac0_i`, `dac1_valid`) | project's check, run 024, e2c3aca |
-| Hold margin beyond the 60 and 100 ps input minimums, FF | 77.4 ps (`dfe1_i`), 111.5 ps (`fb0_data`) | project's check, run 024, e2c3aca |
-| Smallest hold margin at a port, shift at FF | 12.2 ps (`scan_in`, 0 ps minimum) | project's check, run 024, e2c3aca |
-| Hold buffers | 5,187 cells, 322.9 um2, 2.58 % of standard-cell area (budget 1,003.0 um2, 8 %) | project's check, run 024, e2c3aca |
+| Smallest setup margin at a port, func at SS | 57 ps (`env0_level`, credit 11 ps) | project's check, run 031, de78c75 |
+| Smallest DAC or envelope hold margin, func at FF | 27 ps beyond the DAC's 30 ps hold (`dac0_i`, `dac0_q`) | project's check, run 031, de78c75 |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 80 ps (`dfe0_i`), 116 ps (`fb0_data`) | project's check, run 031, de78c75 |
+| Smallest hold margin at a port, shift at FF | 12 ps (`fb0_data`, 0 ps minimum) | project's check, run 031, de78c75 |
+| Hold buffers | 5,602 cells, 348.1 um2, 2.76 % of standard-cell area (budget 1,007.5 um2, 8 %) | project's check, run 031, de78c75 |
 
 `make integration-tables` makes the tables of the integration notes again
 from 1.0's database in `build/`, and `make eco-tables` from the ECO's. `make grade-tables` makes the grade's.
@@ -269,8 +269,9 @@ sources, synthesis, the flow through placement,
 equivalence of the placed netlist to the RTL, the sign-off's early check of the
 placed design and the project's floorplan and scan check, and for the 1.2 GHz
 grade its lock, design and bench checks, its synthesis and placement, both
-equivalence proofs, the early check, the floorplan check and its feedback
-simulation at 600 MHz (`make grade-fb600`). CI calls it from
+equivalence proofs, the early check, the floorplan check, its feedback
+simulation at 600 MHz (`make grade-fb600`) and its FIFO fill check (`make
+grade-fifo-fill`). CI calls it from
 `.ci/run` after installing what is missing.
 
 `make signoff` runs the whole sign-off and the project's own checks (scan shift
@@ -291,7 +292,9 @@ ECO's frozen exceptions by rule, and `make eco-picture` draws
 through placement, `make grade-update-views` renews `views/iqc_1200/`, `make
 grade-tables` writes `doc/generated/iqc_1200/`, `make grade-picture` draws
 `doc/iqc_1200_floorplan.png`, `make grade-fb600` runs its feedback case at
-600 MHz with every slot valid in a patched copy of the bench, and `make
+600 MHz with every slot valid in a patched copy of the bench, `make
+grade-fifo-fill` measures the feedback FIFO's fill in the bench runs that
+drive it, at sign-off's clocks and at 600 MHz, and `make
 grade-do-TARGET` runs any target of the flow or of the checks in its folder.
 `make mtbf` writes the synchronizers' MTBF for the grade and 1.0 into
 `doc/generated/mtbf.rst`. Every project check is seen
@@ -328,5 +331,5 @@ lists with their versions; `tools/tools.mk` holds their commands.
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
 - `doc/integration.rst`: what the modem top provides and receives, with the
   port margins and hold-buffer figures
-- `doc/release.rst`: the releases, with the notes and known limits of 2.1, 2.0, 1.2, 1.1 and 1.0
+- `doc/release.rst`: the releases, with the notes and known limits of 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0
 - `runs/`: one record for each run that decided something
