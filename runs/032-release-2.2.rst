@@ -93,3 +93,8 @@ on, in 1,338 seconds, 22.3 minutes, above the 20 minutes that CI is held
 to; its steps alone took 9 to 10 minutes in earlier sessions, and the
 slowest steps here (the bench, 801 s, and the ECO's bench, 995 s) shared the
 machine with this run.
+
+CI was then run again alone, in the same way on a fresh clone of 13223ba
+(the release notes' commit, whose inputs to CI are 1db4c5a's): every step
+passed in 996 seconds, 16.6 minutes, the slowest being the ECO's bench
+(786 s) and 1.0's bench (638 s), which run beside the other steps.

@@ -70,7 +70,7 @@ bench run. What is closed and what is open for the grade:
 - Open: a receiver faster than the drain reaches OVERFLOW after 32 words of
   excess, where 1.2 took 64.
 
-**Releases 1.0, 1.1 and 1.2 are signed off**, and run 025 signed off 1.0
+**Releases 1.0, 1.1 and 1.2 are signed off**, and runs 025 and 032 signed off 1.0
 and 1.2 again beside the grade. Release 1.2 is commit a693607: `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout of it, in the project's
 folder, gave SIGNOFF PASS for `iqc` (1.0,
