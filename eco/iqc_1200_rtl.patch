@@ -1,26 +1,40 @@
---- a/rtl/iqc_fb_fifo.sv
-+++ b/rtl/iqc_fb_fifo.sv
-@@ -1,4 +1,5 @@
- // Two-clock feedback FIFO of 64 words with Gray pointers, written on fb_clk and drained on core_clk.
-+// The 1.2 GHz grade takes it as full at 32 words.
- module iqc_fb_fifo (
-   // WRITE SIDE
-   input  logic        fb_clk,
-@@ -125,7 +126,16 @@
-     end
+--- a/rtl/iqc_pair.sv
++++ b/rtl/iqc_pair.sv
+@@ -357,10 +357,14 @@
    end
  
--  assign full = (wptr[6] != rptr_fb[6]) && (wptr[5:0] == rptr_fb[5:0]);
-+  // At the 1.2 GHz grade the core drains 1.2 G words/s, so a feedback clock only a few percent
-+  // faster than that fills 64 words too slowly for OVERFLOW to show it. The write side takes the
-+  // FIFO as full at FULL_LEVEL words, counted against the synchronized read pointer. The
-+  // specified rates keep the FIFO at the few words in flight through the synchronizers, far
-+  // below it.
-+  localparam logic [6:0] FULL_LEVEL = 7'd32;
-+  logic [6:0] fill;
-+
-+  assign fill = wptr - rptr_fb;
-+  assign full = fill >= FULL_LEVEL;
-   assign write = in_valid && !full && !fb_clear;
+   // PAIR SELECTION
++  // A word is taken when no pair waits for its ring read, or in the cycle in which the waiting
++  // pair is granted it. At the 1.2 GHz grade a word arrives every second cycle and the ring is
++  // free every second cycle, so a take that had to wait for the cycle after the grant would
++  // miss every other word at half of the feedback phases.
+   always_comb begin
+     low_ok = ({1'b0, word_m} >= m_next) && (word_m < length);
+     high_ok = (({1'b0, word_m} + 14'd1) >= m_next) && ((word_m + 13'd1) < length);
+-    take = capture_word && (state == CAPTURE) && pairing && !pending && (low_ok || high_ok);
++    take = capture_word && (state == CAPTURE) && pairing && (!pending || pair_rd_grant) && (low_ok || high_ok);
+   end
  
-   always_ff @(posedge fb_clk) begin
+   always_ff @(posedge core_clk) begin
+@@ -386,9 +390,9 @@
+   end
+ 
+   // The checks of a granted pair are made a byte at a time and joined a cycle later.
+-  // pending_r holds from its take until the cycle after the grant, and the byte stage
+-  // samples head and SWAP_INDEX in the grant cycle itself, so the outcome is that of a
+-  // check at the grant.
++  // pending_r holds from its take through its grant cycle, and the byte stage samples it,
++  // head and SWAP_INDEX at the end of the grant cycle, so the outcome is that of a check at
++  // the grant. A take in the grant cycle loads the next pair's pending_r at that same edge.
+   always_ff @(posedge core_clk) begin
+     for (int b = 0; b < 4; b++) begin
+       gone_byte[b] <= head[8 * b +: 8] - distance_base(pending_r, b);
+@@ -434,7 +438,7 @@
+     if (core_rst || bin_clear || (state == START)) begin
+       pending <= 1'b0;
+     end else if (take) begin
+-      pending <= 1'b1;
++      pending <= 1'b1;                           // also in a grant cycle, for the next pair
+     end else if (pair_rd_grant) begin
+       pending <= 1'b0;
+     end
