@@ -5,10 +5,9 @@ create_clock -name core_clk -period 833.33 [get_ports core_clk]   ;# 1.2 GHz gra
 # so the two are left related and every transfer between them is timed both ways.
 create_clock -name axi_clk -period 1666.66 [get_ports axi_clk]
 
-# fb_clk is timed at 640 MHz, above the observation receiver's 600 MHz, since that is the
-# feedback clock of the bench at this core period (15/8 of it). Setup at 600 MHz is then covered,
-# and hold does not depend on the period.
-create_clock -name fb_clk -period 1562.5 [get_ports fb_clk]
+# fb_clk is the observation receiver's 600 MHz, exactly two core periods at the grade, with a
+# valid sample in every slot. It is asynchronous to both other clocks.
+create_clock -name fb_clk -period 1666.67 [get_ports fb_clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
