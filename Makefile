@@ -69,7 +69,6 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/grade.mk
 include scripts/checks.mk
-include scripts/fb600.mk
 include scripts/fifo_fill.mk
 include scripts/mtbf.mk
 

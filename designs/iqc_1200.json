@@ -47,8 +47,8 @@
     },
     {
       "port": "fb_clk",
-      "period_ns": 1.5625,
-      "target_ns": 1.5625
+      "period_ns": 1.66667,
+      "target_ns": 1.66667
     }
   ],
   "reset": {
@@ -78,7 +78,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload+pair_phase",
       "+test=corners+fb_sweep+fb_restart+fb_reset_long",
       "+test=reset_min+reset_short+resets+reset_lone",
       "+test=sources+est_exact+swap",

@@ -1,15 +1,18 @@
 # THE 1.2 GHZ GRADE (iqc_1200)
-# Release 1.2's function, rtl/ with the lag patch of eco/, and the grade's own RTL patch after
-# it, implemented from synthesis to GDS with core_clk at 833.33 ps and axi_clk at 1666.67 ps.
+# Release 1.2's function, rtl/ and tb/ with the lag patches of eco/ and the grade's own patches
+# after them, implemented from synthesis to GDS with core_clk at 833.33 ps, axi_clk at
+# 1666.67 ps and fb_clk at 1666.67 ps.
 # The sources are patched copies in the grade's folder, and the flow is release 1.0's, pointed
 # at that folder, with the grade's constraints (constraints/iqc_1200) and its layout settings
 # (flow/iqc_1200.tcl). Release 1.0's and 1.2's builds are left as they are.
 GRADE := iqc_1200
 GRADE_DIR := $(BUILD)/$(GRADE)
 GRADE_SRC := $(GRADE_DIR)/src
-# The grade's RTL patch, where the trial at 833.33 ps called for one, is applied after the lag patch.
+# The grade's own patches follow the lag patches: its RTL patch (the pairing unit's take in the
+# grant cycle) and its bench patch (fb_clk at two core periods with every slot valid).
 GRADE_RTL_PATCH := eco/iqc_1200_rtl.patch
-GRADE_PATCHES := eco/lag_rtl.patch eco/lag_bench.patch $(wildcard $(GRADE_RTL_PATCH))
+GRADE_BENCH_PATCH := eco/iqc_1200_bench.patch
+GRADE_PATCHES := eco/lag_rtl.patch eco/lag_bench.patch $(GRADE_RTL_PATCH) $(GRADE_BENCH_PATCH)
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_SDC_DIR := constraints/iqc_1200
 GRADE_SETTINGS_FILE := flow/iqc_1200.tcl

@@ -75,11 +75,9 @@ fi
 
 # THE 1.2 GHZ GRADE
 # Its synthesis and placement, then the equivalence proof, the early sign-off and the floorplan
-# check on its placed database. The feedback simulation at 600 MHz starts once the grade's
-# sources stand.
+# check on its placed database. The FIFO fill simulation starts once the grade's sources stand.
 launch grade_placement make grade-place
 finish grade_placement
-launch grade_fb600 make grade-fb600
 launch grade_fifo_fill make grade-fifo-fill
 
 if [ "${result[grade_placement]}" = pass ]; then
@@ -95,7 +93,6 @@ else
     refuse grade_floorplan grade_placement
 fi
 
-finish grade_fb600
 finish grade_fifo_fill
 finish bench
 finish eco_bench

@@ -10,8 +10,8 @@ MTBF_OUT := doc/generated/mtbf.rst
 MTBF_GRADE_DB ?= $(GRADE_PNR)/final.odb
 MTBF_RELEASE_DB ?= $(PNR_DIR)/final.odb
 
-# The grade's constraints time fb_clk at the bench's 640 MHz. The observation receiver runs it
-# at 600 MHz, and the last two columns of the grade's table use that.
+# The observation receiver runs fb_clk at 600 MHz, which the grade's constraints also time from
+# release 2.3, and the last two columns of the grade's table use that period.
 MTBF_SYSTEM_PERIODS := fb_clk=1666.667
 
 # Synchronizer slack of one database: name, database, folder of its constraints

@@ -1,10 +1,11 @@
 include = "signoff/iqc_1200.limits.toml"
 design = "designs/iqc_1200.json"
 
-# The 1.2 GHz grade: release 1.2's function, with the bench of release 1.2 and its twelve runs,
-# implemented from synthesis to GDS with core_clk at 833.33 ps in the grade's own folder
-# (make grade-final, flow/grade.mk). Its constraints are those of release 1.0 at the grade's
-# clocks (constraints/iqc_1200).
+# The 1.2 GHz grade: release 1.2's function with the grade's pairing patch, and the bench of
+# release 1.2 with the grade's bench patch (fb_clk at two core periods, every slot valid, and
+# the case pair_phase), implemented from synthesis to GDS with core_clk at 833.33 ps in the
+# grade's own folder (make grade-final, flow/grade.mk). Its constraints are those of release
+# 1.0 at the grade's clocks (constraints/iqc_1200).
 
 # axi_clk comes from the transmit PLL with core_clk, its rising edges on every second core
 # edge, and the constraints time the two together.
