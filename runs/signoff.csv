@@ -18,19 +18,19 @@ iqc,wire_length_um,486531
 iqc_1200,bench_envelope_latency_cycles,10
 iqc_1200,bench_output_latency_cycles,21
 iqc_1200,bench_samples_per_cycle,1
-iqc_1200,cell_area_um2,12593.5
-iqc_1200,core_area_um2,28183.9
-iqc_1200,die_area_um2,29673.4
+iqc_1200,cell_area_um2,12537.5
+iqc_1200,core_area_um2,28023.2
+iqc_1200,die_area_um2,29508.8
 iqc_1200,excepted_endpoints,148
 iqc_1200,exceptions,14
-iqc_1200,hold_slack_ns,0.010324
+iqc_1200,hold_slack_ns,0.010666
 iqc_1200,max_delays_ns,0.833
 iqc_1200,period_ns,0.83333
-iqc_1200,power_mw,75.3289
-iqc_1200,setup_slack_ns,0.041795
-iqc_1200,synth_cells,77298
+iqc_1200,power_mw,68.5772
+iqc_1200,setup_slack_ns,0.021264
+iqc_1200,synth_cells,76763
 iqc_1200,timed_endpoints,60666
-iqc_1200,wire_length_um,494032
+iqc_1200,wire_length_um,501380
 iqc_lag_eco,bench_envelope_latency_cycles,10
 iqc_lag_eco,bench_output_latency_cycles,21
 iqc_lag_eco,bench_samples_per_cycle,1
