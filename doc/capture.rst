@@ -218,6 +218,23 @@ and a SNAP_DATA read has the free cycle first. So pairs are at most one every
 two cycles and at least PAIR_SPACING samples apart, and which samples are
 taken depends on the arrival of the feedback words.
 
+The 1.2 GHz grade relaxes the second condition: a pair that is granted its
+ring read in a cycle no longer counts as waiting in that cycle, so a sample
+drained in the grant cycle can be taken. At the grade a word arrives every
+second cycle and a free ring cycle comes every second cycle, and without the
+relaxation a word that arrives in the grant cycle would be passed over at
+about half of the receiver's phases, halving the pairs at PAIR_SPACING 2.
+With it, ring reads stay at most one every two cycles while the ring is
+written, and two takes can fall in consecutive cycles when the FIFO delivers
+two words back to back. At a fixed phase of the receiver and without
+SNAP_DATA reads, every word that meets the first condition is taken, so a
+capture of L samples after the decision at PAIR_SPACING s of 2 or more takes
+every s-th sample, about L / s pairs, at every phase. A SNAP_DATA read that
+takes a waiting pair's free cycle, or a phase slip that brings two words
+back to back while a pair waits, passes over one word. Under FREEZE the ring
+is not written, so two pair reads can fall in consecutive cycles, and the
+abort discards both.
+
 A taken pair is dropped, without a bin write, when
 
 * its reference has left the ring at the read (more than 512 samples behind

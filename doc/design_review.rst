@@ -837,7 +837,12 @@ budget worked out as the specification gives them. Its findings follow.
        sign-off the bench's overflow case could not overflow a 64-word FIFO
        at 833.33 ps (releases 2.0 and 2.1). The grade's RTL patch counts the
        FIFO as full at 32 words, which the specified rates never approach
-       (at most 6 words), and the case then overflows it (run 031).
+       (at most 6 words), and the case then overflows it (run 031). Release
+       2.3 replaces all of this: the grade's own bench patch runs sign-off's
+       bench at 600 MHz with every slot valid and floods at 0.9 core
+       periods, the constraints time fb_clk at 1666.67 ps, the FIFO is full
+       at its 64 words again, the pairing keeps its rate at every phase, and
+       ``make grade-fb600`` is retired (run 033, G13 onwards).
      - Run 024: eleven of twelve runs pass at the grade's clocks on the RTL
        and both netlists; ``test=capture+fb_stall`` fails its overflow step
        and was pending with ``coverage``, ``mutants`` and ``gatesim``. Run
@@ -848,7 +853,8 @@ budget worked out as the specification gives them. Its findings follow.
        coverage, mutants and gate-level simulation (24 of 24), and ``make
        grade-fifo-fill`` holds the fill to 8 words within the specified
        rates and sees the flood reach the full level, at sign-off's clocks
-       and at 600 MHz with every slot valid
+       and at 600 MHz with every slot valid. Run 033: sign-off's bench with
+       the grade's patch passes its twelve runs at 600 MHz
    * - G2
      - medium
      - No synchronizer MTBF is given. The core-side first stage has
@@ -952,3 +958,150 @@ budget worked out as the specification gives them. Its findings follow.
      - The specification holds the figures (one spare cycle, 929 to 930
        flops a chain, 833 ps), and the plan is not changed here.
      - Document change
+
+Review of the grade's pairing change
+------------------------------------
+
+Release 2.3 changes the grade's RTL after its freeze: the pairing unit takes
+a feedback word in the cycle in which the waiting pair is granted its ring
+read, and 2.2's FIFO full level of 32 words is withdrawn. A fresh reading of
+the grade's section of the specification, the body sections it depends on
+(Feedback FIFO, Snapshot ring, Capture and collection), Pairing in "Capture,
+pairing and binning", ``iqc_pair`` with the patch, the ring's arbiter and
+items G1 to G12 worked the change's cases. In a scratch copy the grade's
+runs were simulated at seed 1 with a monitor bound to each chain (not part
+of the bench), which checked every bin write's reference and feedback
+sample, the spacing and order of takes, that every grant goes to the oldest
+taken pair, and that no two pair grants fall in consecutive cycles. Of
+94,689 takes, 18,821 fell in a grant cycle, with no monitor error. These
+properties were worked from the RTL and hold: the gone and stale checks, the
+lane and the feedback word of a granted pair are sampled at the end of its
+grant cycle, before a take in that cycle replaces them; a take in an abort,
+stop or swap cycle is cleared by ``bin_clear`` with its tag; START clears
+the waiting pair and FINISH still waits for it; a SNAP_DATA read keeps the
+free cycle first; the lag search's ring reads end before pairing starts.
+Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 31 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - G13
+     - medium
+     - The take now depends on the grant. A new path runs from ``head`` and
+       ``pending_r`` through the 32-bit subtraction and its zero test
+       (``written``), the ring arbiter and ``take`` into the load enables of
+       ``pending_r``, ``pending_z``, ``m_next`` and ``pending``, 79 flops.
+       Its depth was estimated at about 600 ps against 808 ps before wires
+       and derates, and a scratch synthesis of the two units alone made it
+       their worst path.
+     - The grade was synthesized, placed and routed with the patch. At SS on
+       the final database, with the extracted wires and the grade's
+       constraints, the worst path into those enables has +61.9 ps (chain 1,
+       from ``word_m``) and the worst from ``head`` +63.3 ps, against
+       +21.3 ps for the block's worst path, inside the lag search. No
+       register was added.
+     - Run 033 (scratch timing of the final database at SS, commands in the
+       record)
+   * - G14
+     - medium
+     - The cell count, outline, MTBF and port-buffer figures of the grade's
+       section came from run 031, built with the withdrawn FIFO patch.
+     - Run 033 built the grade again from synthesis with the pairing patch,
+       and Size and floorplan, Port buffers and the MTBF give its figures.
+     - Run 033, ``make mtbf`` on its database
+   * - G15
+     - medium
+     - Two takes in consecutive cycles, the one new behaviour, never occur at
+       exactly 600 MHz, and ``pair_phase`` counts pairs only. The case was
+       reached only with the receiver slightly fast.
+     - ``pair_phase`` adds two steps with fb_clk at 1.99 core periods, where
+       a scratch monitor counted two consecutive takes a chain at each of
+       seeds 1 to 3 with no error, and requires 198 to 203 pairs there. The
+       bin words' content is checked by the estimator cases, whose updates
+       run on the same pairing. The bench itself cannot see consecutive
+       takes at the ports.
+     - ``test=workload+pair_phase`` (run 033)
+   * - G16
+     - low
+     - Pairing said that every word meeting the first condition is taken at
+       every phase. A SNAP_DATA read in a waiting pair's free cycle, or a
+       phase slip that brings two words back to back, passes one over (14 of
+       64 captures made 200 pairs at 1.999 core periods). Under FREEZE the
+       ring is not written, so two pair reads can fall in consecutive
+       cycles.
+     - Pairing now states the rule at a fixed phase without SNAP_DATA reads,
+       the word lost to each such read or slip, and the FREEZE case, whose
+       abort discards both reads. No RTL change.
+     - Document change
+   * - G17
+     - low
+     - Run 033 had no record, two figures of Feedback and resets were
+       unfilled, and the flood was said to fill the FIFO about 580 cycles in,
+       where the bench saw OVERFLOW after 548 and 552 cycles.
+     - The record is written, the figures come from ``make
+       grade-fifo-fill``, and the text gives about 550 cycles.
+     - Document change
+   * - G18
+     - low
+     - The opening and section RTL of the grade's section, the integration
+       notes, G1's outcome, the README and a comment of ``make mtbf`` still
+       described the grade before the change.
+     - Each is reworded, and the integration notes have a section for
+       release 2.3.
+     - Document change
+
+Reading of the grade's bench patch
+----------------------------------
+
+The grade's bench patch was read against Feedback FIFO, Snapshot ring,
+Capture and collection, Verification and the whole of "Speed grade at
+1.2 GHz", and against Pairing and Feedback packing in "Capture, pairing and
+binning", by a reading that had no part in the patch. With the correct RTL
+``pair_phase`` passed at seeds 1, 2 and 3 with 201 pairs at every phase,
+also with fb_clk and core_clk edges forced to coincide, and failed without
+the grade's RTL patch. OVERFLOW rose with 62 and 61 words above the drain at
+seed 3, so the 56-word floor separates a 64-word FIFO from one full at 32.
+The stepping only lengthens a half period, and the new checks read only the
+ports. The only locked lines that the patch removed were the two gap
+conditions of the feedback driver. Two packer mutants were run in scratch
+copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 31 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - B1
+     - medium
+     - Without gap slots, a held sample meets a beat with only one valid
+       slot at most three times a run, and only where no check reads the
+       paired data. A packer that swaps the word's two samples in those
+       cases passed all nine groups of the grade's bench at seed 1, while
+       the locked bench fails it in ``workload`` (image at -11.7 dBc) and
+       ``est_exact``.
+     - One update round of ``workload`` and the first three updates of
+       ``est_exact`` run with release 1.2's pattern (15/8 of the core
+       period, a gap slot in 16) under the same checks. The mutant now fails
+       ``workload+pair_phase`` and ``sources+est_exact+swap`` at seeds 1, 2
+       and 3.
+     - ``test=workload+pair_phase``, ``test=sources+est_exact+swap`` (run
+       033)
+   * - B2
+     - medium
+     - With the clocks locked 2:1, the packer's alignment follows the seed's
+       phase. A packer that swaps the word order in the odd alignment passed
+       most groups at seed 1 and was caught in ``est_exact`` only at seed 3.
+     - The 15/8 rounds of B1 reach both alignments at every seed. The
+       mutant now fails ``workload+pair_phase`` and
+       ``sources+est_exact+swap`` at seeds 1, 2 and 3.
+     - Same as B1 (run 033)

@@ -977,10 +977,12 @@ Speed grade at 1.2 GHz
 ----------------------
 
 The 1.2 GHz grade (``iqc_1200``, release 2.0) is release 1.2's function, the
-RTL of release 1.0 with the lag-search patch, implemented from synthesis to
-GDS at the faster clock. Its bench is release 1.2's, with the same twelve
-runs. Everything in this specification holds for the grade except what this
-section states.
+RTL of release 1.0 with the lag-search patch and, from release 2.3, the
+grade's own patch of the pairing unit (section RTL), implemented from
+synthesis to GDS at the faster clock. Its bench is release 1.2's with the grade's own
+bench patch, which runs the observation path at the grade's 600 MHz with a
+valid sample in every slot (Feedback and resets). Everything in this
+specification holds for the grade except what this section states.
 
 Clocks
 ~~~~~~
@@ -1002,9 +1004,9 @@ Clocks
      - same PLL
      - synchronous, rising with every second core_clk edge, timed both ways
    * - fb_clk
-     - 1666.667 ps, timed at 1562.5 ps
+     - 1666.67 ps
      - observation receiver
-     - asynchronous to both, unchanged
+     - asynchronous to both, exactly two core periods in operation
    * - scan_clk
      - 10 ns
      - tester, on all three clock pins
@@ -1012,13 +1014,9 @@ Clocks
 
 The constraints give core_clk 833.33 ps and axi_clk 1666.66 ps, so that the
 period stays within the specification's 0.83333 ns and axi_clk keeps exactly
-two core periods. They time fb_clk at 1562.5 ps (640 MHz), faster than the
-observation receiver's 600 MHz, because that is the feedback clock of the
-bench at the grade's core period (Feedback and resets below), and sign-off
-holds the bench and the power workload to the clocks of the constraints.
-Setup of the fb_clk paths at 600 MHz is covered by the faster clock, hold does
-not depend on the period, and the feedback logic's power is counted at
-640 MHz, above what it draws at 600 MHz. Uncertainty (25 ps setup, 8 ps
+two core periods. They time fb_clk at 1666.67 ps, the observation receiver's
+600 MHz, which is also the feedback clock of the grade's bench, so sign-off's
+bench, power workload and timing judge one set of clocks. Uncertainty (25 ps setup, 8 ps
 hold) and the derates (5%, 10% on the macros) are those of release 1.0. The set_max_delay bounds of
 Timing exceptions (feedback crossings, reset pins, and the scan ports in
 func, which are not timed against a clock there) fall from 888.9 ps to
@@ -1062,9 +1060,9 @@ grade's own layout.
      - 318 ps
      - 0 ps
    * - Feedback, input
-     - 1666.7 ps (1562.5 ps as timed)
+     - 1666.7 ps
      - 750 ps max, 100 ps min
-     - 892 ps (788 ps as timed)
+     - 892 ps
      - none beyond the register
    * - AXI, input
      - 1666.7 ps
@@ -1098,40 +1096,51 @@ words/s, exactly twice the write rate, so OVERFLOW cannot be reached in
 operation. Pairing counts valid samples, so it does not depend on where the
 valid slots fall.
 
-The release 1.2 bench, which the grade keeps unchanged, derives its feedback
-clock from the core period as 15/8 of it with 15 valid slots in 16. At the
-grade's period that is 1.5625 ns (640 MHz), which carries the grade's
-1.2 G samples/s with 1.0's slot pattern, and not 600 MHz with every slot
-valid. Its overflow case floods the FIFO from a fixed 0.8 ns clock for 900
-core cycles, which at 833.33 ps leaves the core draining 1.2 G words/s
-against 1.25 G written, so the fill seen by the write side grows by only
-0.05 words a nanosecond and ends near 40 words: a 64-word FIFO would never
-fill there, and the grade would not show a feedback clock 4% faster than its
-drain within the bench's window, where release 1.0 shows one 11% faster
-within 490 ns. The grade's FIFO is therefore full at 32 words (section RTL);
-the case then fills it 580 ns into the 750 ns flood. Within the specified
-rates the write side saw at most 3 words in the workload and 6 in the
-feedback sweep of sign-off's bench, and 3 and 5 at 600 MHz with every slot
-valid (``make grade-fifo-fill``, run 031).
+The grade's bench is release 1.2's with the grade's own bench patch, applied
+after the lag bench patch. It runs fb_clk at exactly two core periods with a
+valid sample in every slot, at a random phase for each seed, and floods the
+overflow steps at 0.9 core periods, which is 1.0's 0.8 ns at 888.9 ps scaled.
+One update round of ``workload`` and the first three updates of
+``est_exact`` keep release 1.2's pattern (15/8 of the core period, a gap slot
+in 16), so that the feedback packer meets both alignments and its held
+samples at every seed, as in 1.0.
+The flood offers 1.11 words a core cycle against a drain of one, so the
+64-word FIFO fills about 550 cycles into the 900-cycle flood. The overflow
+step checks from the ports that OVERFLOW rises only after at least 56 words
+above the drain have been offered, which is the 64 words less 8 for the
+input register, the packer and the pointer synchronizers. The bench saw 61
+to 62 words at the FIFO's 64, and 29 to 30 on a FIFO full at 32 (run 033).
+Within the specified rates the write side saw at most 3 words in the
+workload and 5 in the feedback sweep (``make grade-fifo-fill``, run 033).
 
-``make grade-fb600`` runs the grade's own case outside sign-off, in a patched
-copy of the bench with fb_clk at exactly two core periods, every slot valid,
-and the overflow flood at 0.9 core periods, which is 1.0's 0.8 ns scaled
-(run 029). With the feedback at exactly half the core rate the words keep one
-phase to the capture ring's write cycles. At about half of the phases the
-next word arrives while the last pair still waits for its ring read, so a
-capture pairs every fourth sample at PAIR_SPACING 2 and its bins fill at
-half the rate. The pairing rules allow it, and the collections of run 029
-stayed within the bench's limit.
+With the feedback at exactly half the core rate the words keep one phase to
+the capture ring's write cycles. Before the grade's RTL patch, at about half
+of the phases the next word arrived while the last pair still waited for its
+ring read, so a capture paired every fourth sample at PAIR_SPACING 2 and its
+bins filled at half the rate (run 029). The patch lets the pairing unit take
+a word in the cycle in which the waiting pair is granted its read ("Capture,
+pairing and binning", Pairing). The bench's case ``pair_phase`` steps the
+receiver's phase 31 times by a sixteenth of a core period, so 32 phases cover
+almost two core periods, and at each phase runs a capture of 1376 samples at
+PAIR_SPACING 2 on both chains. The lag search decides at sample 974, and
+every later word then gives one pair, 201 in all, so the case requires 199 to
+203 pairs, one word either way for the start. Two more steps run the
+receiver 0.5 % fast (1.99 core periods), where two words now and then arrive
+back to back and two takes fall in consecutive cycles; a word that meets a
+waiting pair in a ring write cycle is then passed over, so these steps
+require 198 to 203. Without the patch 32 of the 64 captures at the fixed
+phases made 101 pairs. With it every one made 201, and the fast steps 199 or
+200 (run 033).
 
 Every synchronizer's first stage is an SDFHx1. A transistor-level simulation
 of the kit's cell resolves with a time constant of about 12 ps at SS
 (0.63 V, 100 C). With the setup slack of the first stage into the second as
-resolution time (at least 693.2 ps for the write pointers into core_clk at
-the grade, 742.5 ps in 1.0), each write pointer has an MTBF above 1e11 years
-at SS, and the block as a whole above 8e9 years, set by chain 0's overflow
-synchronizer at 657.6 ps (run 031 on release 2.2's database; run 027 gave
-4.5e10 years on 2.1's; ``doc/generated/mtbf.rst``).
+resolution time (at least 693.6 ps for the write pointers into core_clk at
+the grade, 742.5 ps in 1.0), each write pointer has an MTBF above 2e11 years
+at SS, and the block as a whole 6.5e10 years, with no synchronizer below
+693 ps (run 033 on release 2.3's database; run 031 gave 8.4e9 years on
+2.2's, set by an overflow synchronizer at 657.6 ps;
+``doc/generated/mtbf.rst``).
 
 The reset minimums of Resets are counted in cycles of the slowest clock that
 each pin must reach, so they hold at the grade with these lengths: 16 core
@@ -1142,8 +1151,10 @@ bench sets its pulse lengths in core cycles from the period it runs at.
 
 Other figures of the body that change at the grade: the AXI inputs have 842 ps
 of room (953 ps in Floorplan), the reset pins are bounded by 833 ps (889 ps in
-Port budgets), and the core drains the FIFO exactly twice as fast as it is
-written (almost twice in Feedback FIFO).
+Port budgets), the core drains the FIFO exactly twice as fast as it is
+written (almost twice in Feedback FIFO), and pairs read the ring at most one
+every two cycles while two takes can fall in consecutive cycles (at most one
+take every two cycles in Capture and collection).
 
 Stage budget
 ~~~~~~~~~~~~
@@ -1157,45 +1168,44 @@ spare cycle for a stage that placed timing asks for.
 RTL
 ~~~
 
-The grade's own RTL patch applies after the lag patch, and only where the
-trial at 833.33 ps calls for it. The trial synthesized and placed release
-1.2's RTL at the grade's clocks, with scan flops, clock gates, 5% derates and
-25 ps of uncertainty, and met setup at SS by 40.2 ps (run 023), above the
-bar of -42 ps (5% of the period) below which long paths go into the RTL.
-No long path went into the RTL, and the spare cycle of the correction path
-stays unused. The RTL froze at that trial (run 023).
+The grade's own RTL patch applies after the lag patch. The trial synthesized
+and placed release 1.2's RTL at the grade's clocks, with scan flops, clock
+gates, 5% derates and 25 ps of uncertainty, and met setup at SS by 40.2 ps
+(run 023), above the bar of -42 ps (5% of the period) below which long paths
+go into the RTL. No long path went into the RTL, and the spare cycle of the
+correction path stays unused. The RTL froze at that trial (run 023).
 
-After the freeze, sign-off's bench run ``test=capture+fb_stall`` failed at
-its overflow step on the grade (runs 024 and 028): the FIFO never filled, so
-the capture ended with code 2 where the step expects an overflow (code 4).
-That failing test is the reason for the grade's one RTL patch, which changes
-only the full level of the feedback FIFO's write side (``iqc_fb_fifo``):
-the FIFO counts as full once the write pointer leads the synchronized read
-pointer by 32 words, in place of 64. The RAM, its addressing, the pointers
-and the drain are release 1.2's. Within the specified rates the FIFO holds
-only the words in flight through the synchronizers (Feedback FIFO), so the
-full level changes nothing there; it only makes a feedback clock a few
-percent faster than the drain reach OVERFLOW in about the time that 1.0
-takes at its own period (section Feedback and resets). Run 031 gives the
-figures.
+After the freeze, run 029 found the pairing unit passing over every other
+feedback word at about half of the receiver's phases, at 600 MHz with every
+slot valid (Feedback and resets). That report is the reason for the grade's
+one RTL patch, which changes only ``iqc_pair``: a word can be taken in the
+cycle in which the waiting pair is granted its ring read ("Capture, pairing
+and binning", Pairing). The FIFO, the ring, the lag search and the bins are
+release 1.2's. Release 2.2's patch, which counted the FIFO as full at 32 of
+its 64 words so that the bench's fixed 0.8 ns flood would overflow it, is
+withdrawn, since the grade's bench now floods at the grade's own ratio and
+the FIFO overflows at its full depth.
 
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-The grade's netlist has 77,298 cells, of which 14,876 are registers (run
-031, with the grade's RTL patch; 76,508 in run 024 without it). It is larger
-than release 1.0's by the lag search's new logic and by the faster cells that
-synthesis picks for 833 ps. The floorplan is derived again from it by the
-rules of Size and Floorplan, not scaled from 1.0's. At 54% and 1.4:1 the core
-is 526 rows, 198.45 x 142.02 um at 53.9%, and the die 202.77 x 146.34 um
-(29,673 um2; run 024 without the patch: 197.96 x 141.48 um of core and
-202.28 x 145.80 um of die, 29,493 um2). The cells take 11,915 um2 at a
-mean density of 49.2% outside the macro keep-outs (run 024: 11,842 um2,
-49.3%; 1.0: 11,371 um2, 49.1%). The chain bands stay 19.44 um on the
-2.16 um pitch, the middle band runs from 21.60 to 124.74 um, each capture
-strip is 34.02 um (run 024: 34.29 um; 1.0: 31.86 um) and the macro columns
-43.74 um deep (run 024: 43.20 um). The macro groups, their 14.04 um channels, the pin
-edges and the pin order are release 1.0's.
+The grade's netlist has 76,769 cells, of which 14,876 are registers (run
+033, with the pairing patch; 77,298 in run 031 with 2.2's FIFO patch and
+76,508 in run 024 without a patch). It is larger than release 1.0's by the
+lag search's new logic and by the faster cells that synthesis picks for
+833 ps. The floorplan is derived again from it by the rules of Size and
+Floorplan, not scaled from 1.0's. At 54% and 1.4:1 the core is 524 rows,
+198.07 x 141.48 um at 54.0%, and the die 202.39 x 145.80 um (29,509 um2;
+run 031: 202.77 x 146.34 um, 29,673 um2). The cells take 11,859 um2 at a
+mean density of 49.3% outside the macro keep-outs (run 031: 11,915 um2,
+49.2%; 1.0: 11,371 um2, 49.1%). The chain bands stay 19.44 um on the
+2.16 um pitch, the middle band runs from 21.60 to 124.20 um, each capture
+strip is 34.29 um (run 031: 34.02 um; 1.0: 31.86 um) and the macro columns
+43.20 um deep (run 031: 43.74 um). The macro groups, their 14.04 um
+channels, the pin edges and the pin order are release 1.0's. Regions that
+kept each lag search beside its reference ring and FIFO were tried at
+placement and lengthened both the wires and the lag search's own paths, so
+the grade keeps these rules (run 033).
 
 Clock tree
 ~~~~~~~~~~
@@ -1219,5 +1229,5 @@ timing model can give the top only as a lumped load, and the shift model's
 ``test_mode`` setup at FF differed from the block's RC timing by 5.2 ps. The
 grade therefore gives ``test_mode`` the same buffer beside its pin
 (``case_port_buffers`` in its layout settings), kept from repair, and its
-models lie within 1.0 ps of the block's timing there (run 031). Releases 1.0
+models lie within 1.0 ps of the block's timing there (runs 031 and 033). Releases 1.0
 and 1.2 keep their layouts, whose models were within tolerance without it.
