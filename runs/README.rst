@@ -339,6 +339,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,593
      - `032-release-2.2.rst`_
+   * - 033
+     - 641795f
+     - the grade at 600 MHz feedback: pairing patch in place of the FIFO's 32-word level, its own bench patch, fb_clk timed at 1666.67 ps; lag search regions tried at placement and dropped; built from synthesis and signed off on the working build, every check passing, own checks passing
+     - +21.3 (lag search)
+     - 0
+     - +10.7
+     - 7
+     - 0
+     - 12,538
+     - `033-grade-600mhz-pairing.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -371,3 +381,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _030-grade-bench-scaled-flood.rst: 030-grade-bench-scaled-flood.rst
 .. _031-grade-fifo-full-level.rst: 031-grade-fifo-full-level.rst
 .. _032-release-2.2.rst: 032-release-2.2.rst
+.. _033-grade-600mhz-pairing.rst: 033-grade-600mhz-pairing.rst
