@@ -706,8 +706,8 @@ anew. What these notes say for 1.0 holds for it, apart from what this section
 names. Its tables are written by ``make grade-tables`` from its final database
 into ``doc/generated/iqc_1200/``, and its views are in ``views/iqc_1200/``.
 The figures below are those of releases 2.0 and 2.1 (run 024, commit
-e2c3aca); the tables and views now committed are release 2.2's, whose
-changes for the top follow in the next section.
+e2c3aca); the tables and views now committed are release 2.3's, and the
+changes of 2.2 and 2.3 for the top follow in the next sections.
 
 * Outline: 202.28 by 145.80 um (1.0: 198.99 by 143.64 um), with the pins on
   the same edges in the same order at new positions (``pin_map.rst`` of the
@@ -795,3 +795,48 @@ database of run 031 (commit de78c75) and the tables of
   0's overflow synchronizer, which has 657.6 ps to resolve (2.1: 688.7 ps),
   with resets and clears taken to change twice a second
   (``doc/generated/mtbf.rst``, ``make mtbf`` on run 031's database).
+
+Release 2.3 of the grade
+------------------------
+
+Release 2.3 is the grade at its specified feedback clock. The pairing unit
+takes a feedback word in the grant cycle of the waiting pair, so captures
+pair at the full rate at every phase of the receiver, and the FIFO is full at
+its 64 words again (specification, Speed grade at 1.2 GHz, RTL). What
+differs for the top, from the final database of run 033 (layout of commit
+b6741c1) and the tables of ``doc/generated/iqc_1200/``:
+
+* Feedback clock: the views time fb_clk at 1666.67 ps, the observation
+  receiver's 600 MHz, where 2.0 to 2.2 timed it at 1562.5 ps. The receiver
+  must still deliver a valid sample in every slot, locked to the transmit
+  rate. The feedback phase no longer matters: every phase pairs at the full
+  rate, and an update takes the same time at every phase.
+* Overflow: a receiver faster than the drain, or a stalled drain, reaches
+  OVERFLOW after 64 words of excess, as in 1.2. Within the specified rates
+  the FIFO holds at most 5 words (``make grade-fifo-fill``, run 033).
+* Outline: 202.39 by 145.80 um (2.2: 202.77 by 146.34 um), from the smaller
+  netlist by the same floorplan rules. The pins keep their edges and order
+  at new positions (``pin_map.rst`` of the grade), and the LEF of
+  ``views/iqc_1200/`` is new.
+* Trees: insertion at SS is 246.8 ps for core_clk, 252.4 ps for axi_clk and
+  250.6 ps for fb_clk, with skew of 21.9, 8.7 and 9.6 ps, the SRAM clock
+  pins included; scan_clk 252.4 ps and 27.5 ps across the three trees
+  (``clock_tree.rst`` of the grade). The top balances against the new means.
+* Port margins without the clock path credit: the smallest setup margins at
+  SS are +115 ps on the DAC (``dac0_q``), +61 ps on the envelope
+  (``env0_level``) and +133 ps on the front end (``dfe1_valid``); every DAC
+  and envelope output keeps at least 25 ps of hold beyond the DAC's 30 ps at
+  FF (``dac1_i``); the inputs keep 79 ps beyond their 60 ps minimum
+  (``dfe0_i``) and 127 ps beyond 100 ps (``fb0_data``); in shift the
+  smallest hold at a port is 14 ps (``scan_in``).
+* Power: 68.6 mW at TT on sign-off's workload, which is now the run
+  ``workload+pair_phase`` and so not comparable with 2.2's 75.3 mW, with a
+  static drop of 2.20 % (``power.rst`` of the grade). Hold buffers take
+  2.62 % of the standard-cell area (328.8 um2).
+* Timing models: every port side of every model lies within 1.0 ps of the
+  flat margins (run 033). All eight files of ``views/iqc_1200/`` are new.
+* Scan: sixteen chains of 929 and 930 flops with two lockup latches
+  (``scan_chains.rst`` of the grade).
+* Synchronizers: the MTBF at SS is 2.0e11 years for the worst write pointer
+  and 6.5e10 years for the block, no synchronizer having less than 693 ps to
+  resolve (``doc/generated/mtbf.rst``, ``make mtbf`` on run 033's database).

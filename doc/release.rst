@@ -54,6 +54,193 @@ Releases
      - SIGNOFF PASS for ``iqc_1200``, ``iqc`` and ``iqc_lag_eco``, lock
        passing, every own check passing on all three databases; 1.0's and
        1.2's files equal to their notes. Supersedes 2.0 and 2.1
+   * - 2.3
+     - 1955b0b
+     - 034, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, three configurations
+     - Not finished when these notes were written; the working build of run
+       033 gave SIGNOFF PASS for ``iqc_1200`` with every own check passing
+
+Release 2.3
+-----------
+
+Release 2.3 is commit 1955b0b, the 1.2 GHz grade ``iqc_1200`` at its
+specified feedback clock: 600 MHz with a valid sample in every slot in
+sign-off's own bench, the FIFO at its 64 words, and pairing at the full rate
+at every phase of the receiver. Its layout was built again from synthesis
+and signed off on the working build (run 033). It supersedes 2.2, which stays
+buildable from its commit.
+
+What changed from 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: the grade's patch ``eco/iqc_1200_rtl.patch`` now changes only
+  ``iqc_pair``: a feedback word can be taken in the cycle in which the
+  waiting pair is granted its ring read ("Capture, pairing and binning",
+  Pairing). The reason is run 029's report that at fb_clk of exactly two
+  core periods about half of the receiver's phases paired every fourth
+  sample. 2.2's full level of 32 words is withdrawn, so ``iqc_fb_fifo`` is
+  1.2's and overflows at 64 words.
+- Bench: the grade's own patch ``eco/iqc_1200_bench.patch``, applied after
+  the lag bench patch on the grade's copy only, runs fb_clk at exactly two
+  core periods with a valid sample in every slot at a random phase per
+  seed, floods at 0.9 core periods and checks that OVERFLOW comes only
+  after 56 words above the drain, keeps release 1.2's 15/8 pattern with gap
+  slots for one update round of ``workload`` and the first three updates of
+  ``est_exact``, and adds the case ``pair_phase``, run with ``workload``
+  since sign-off allows twelve runs. The locked bench files are unchanged.
+- Constraints: fb_clk is timed at 1666.67 ps in place of 1562.5 ps. Every
+  other clock, port delay and exception is 2.2's.
+- Layout: built again from synthesis with 2.2's flow, floorplan rules and
+  settings. Regions that kept each lag search beside its ring and FIFO were
+  tried at placement and dropped (run 033).
+- Checks: ``make grade-fb600`` and its patch are retired, since sign-off's
+  bench covers its case. ``make grade-fifo-fill`` runs the grade's bench
+  alone with a full level of 64 and now also needs BENCH PASS.
+- Reviews: G13 to G18 of the grade's pairing change and B1 and B2 of its
+  bench patch, in the design review.
+
+Lines of the locked bench that the grade's patch removes or changes, each
+with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Line
+     - Reason
+   * - Comment "fb_clk keeps its 15/8 ratio exactly"
+     - The ratio is set by ``fb_ratio``, two by default.
+   * - ``fb_period = core_period * 15.0 / 8.0;`` in the clock generator
+     - fb_clk runs at ``fb_ratio`` core periods, exactly two at the grade.
+   * - The gap-slot condition of the feedback driver (``beat_gaps``,
+       ``gap_slot``)
+     - Kept behind the flag ``slot_gaps``, which the 15/8 rounds set; with
+       the flag clear every slot carries a sample.
+   * - Comment on the flood clock of 0.8 ns (three lines)
+     - Replaced by the scaled flood of 0.9 core periods.
+   * - ``fb_period = 0.8;`` in the two flood steps
+     - A fixed 0.8 ns is only 4 % faster than the grade's drain and cannot
+       fill 64 words; 0.9 core periods keeps 1.0's ratio.
+   * - ``fb_period = core_period * 15.0 / 8.0;`` after the two floods
+     - The clock returns to ``fb_ratio`` core periods.
+
+Timing by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS at sign-off, ports without the clock path credit (runs 031 and
+033). The lag search's figure is sign-off's worst path, the other register
+classes come from a scratch timing session on the final database (run 033's
+record), and the ports from the port-margin check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - 2.2 (run 031)
+     - 2.3 (run 033)
+   * - core_clk, lag search
+     - +41.8 ps
+     - +21.3 ps
+   * - core_clk, correction datapath
+     - +44.7 ps
+     - +33.5 ps
+   * - core_clk, pairing unit's take (G13)
+     - not taken
+     - +61.9 ps
+   * - axi_clk, estimator
+     - +90.2 ps
+     - +110.8 ps
+   * - Front-end inputs
+     - +134 ps
+     - +133 ps
+   * - DAC outputs
+     - +99 ps
+     - +115 ps
+   * - Envelope outputs
+     - +57 ps
+     - +61 ps
+   * - Feedback inputs
+     - +558 ps (at 1562.5 ps)
+     - +649 ps (at 1666.67 ps)
+
+Figures
+~~~~~~~
+
+From the whole sign-off and own checks of run 033 (working build, layout of
+commit b6741c1, views of 641795f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.2 (run 031)
+     - 2.3 (run 033)
+   * - Setup WNS at SS
+     - +41.8 ps
+     - +21.3 ps
+   * - Hold WNS, every corner and mode
+     - +10.3 ps (FF)
+     - +10.7 ps (FF, shift)
+   * - Bench, coverage, mutants, gate-level simulation
+     - 17 of 17; 98.16 % and 98.11 %; 96.7 % and 90 %; 24 of 24
+     - 17 of 17 at 600 MHz; 98.16 % and 98.11 %; 96.7 % and 90 %; 24 of 24
+   * - Clock insertion and skew at SS
+     - core_clk 235.2 ps, 14.7 ps, with the macro pins
+     - core_clk 246.8 ps, 21.9 ps, with the macro pins
+   * - Hold buffers
+     - 2.76 % (348.1 um2)
+     - 2.62 % (328.8 um2, budget 1,003.0 um2)
+   * - SLVT share
+     - 2.6 %
+     - 3.2 %
+   * - Power at TT, static drop
+     - 75.3 mW on ``workload``, 2.23 %
+     - 68.6 mW on ``workload+pair_phase``, 2.20 %
+   * - Wire length
+     - 494,032 um
+     - 501,380 um
+   * - Die
+     - 29,673 um2
+     - 29,509 um2
+   * - Scan chains
+     - 929 to 930 flops
+     - 929 to 930 flops
+   * - Smallest DAC or envelope hold at FF without the credit
+     - 27 ps
+     - 25 ps (``dac1_i``)
+   * - Timing models, worst difference to the flat margins
+     - 1.0 ps
+     - 1.0 ps
+   * - Synchronizer MTBF at SS, block
+     - 8.4e9 years
+     - 6.5e10 years
+   * - Logic cells
+     - 76,996
+     - 76,414
+
+The power figures differ in their workload: sign-off takes the first bench
+run, which is now ``workload+pair_phase`` with a round at 15/8, and the
+workload alone at 600 MHz was not measured.
+
+Known limits of 2.3
+~~~~~~~~~~~~~~~~~~~
+
+- Two pairing takes in consecutive cycles occur only when the receiver runs
+  off its rate (the fast steps of ``pair_phase``). There the bench checks the
+  pair count, and the bins' content is checked only through the
+  estimator's updates, not pair by pair (G15). A SNAP_DATA read during
+  pairing, or a phase slip, passes over one word (G16).
+- Setup at SS is +21.3 ps, half of 2.2's margin, on the lag search, whose
+  RTL is unchanged; the difference comes from placement.
+- The three short floods before the feedback reset of ``test=fb_stall``
+  never overflow, since no capture runs then; that step of the locked bench
+  is not exercised, as in 1.0.
+- The synchronizers' MTBF rests on a simulation of the cell at SS and TT
+  only, without local variation or supply noise, as in 2.2.
+- 1.2's limits stand for the grade's function (the lag search with feedback
+  mostly image, the argued mutants 4, 95 and 105), and paths through the
+  SRAMs rest on typical-only views and are estimates.
 
 Release 2.2
 -----------

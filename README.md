@@ -8,7 +8,7 @@ polynomial of the envelope level. A shared least-squares estimator learns the
 polynomial from feedback captured on each chain's observation path and loads it
 into a shadow coefficient bank that swaps in between two samples. The block is
 one flat level, `iqc`, in ASAP7 at 1.125 GHz (releases 1.0 and 1.2) and at
-1.2 GHz (release 2.2, configuration `iqc_1200`), with six SRAM macros.
+1.2 GHz (release 2.3, configuration `iqc_1200`), with six SRAM macros.
 
 ![Floorplan of the routed block, run 008](doc/floorplan.png)
 
@@ -23,52 +23,47 @@ the centre. `make readme-picture` draws the routed layers in
 
 ## Status
 
-**Release 2.2, the 1.2 GHz grade (`iqc_1200`), is signed off.** It is
-commit 1db4c5a. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of it, in the project's folder, gave SIGNOFF PASS for `iqc_1200`, `iqc`
-(1.0) and `iqc_lag_eco` (1.2), with every own check passing on all three
-databases (run 032, 212.5 minutes). 2.2 is the grade with its one RTL patch,
-which counts the feedback FIFO as full at 32 words in place of 64, built
-again from synthesis (run 031). It supersedes releases 2.0 (commit 3f050a8)
-and 2.1 (commit 0204b32), which were not signed off at four items behind one
-bench run. What is closed and what is open for the grade:
+**Release 2.3 of the 1.2 GHz grade (`iqc_1200`) gave SIGNOFF PASS on its
+working build (run 033), and its release run from a clean checkout of commit
+1955b0b (run 034) has not yet finished, so 2.3 is not yet signed off.** What is closed and what is open for the grade:
 
-- Closed: release 1.2's function and bench at core_clk 833.33 ps and
-  axi_clk 1666.66 ps, with every one of sign-off's checks passing: the bench
-  (17 of 17), coverage (98.16 % lines, 98.11 % branches), mutants (96.7 %,
-  control 90 %), gate-level simulation (24 of 24), setup (+41.8 ps at SS),
-  hold (+10.3 ps at FF), clocks, electrical, SDC, exceptions, crossings,
-  equivalence, DRC, LVS, power (75.3 mW), IR drop (2.23 %), the die goal
-  (29,673 um2), the rebuilt views, 15 of 15 faults and the record (runs 031
-  and 032). Every own check passes on its database: scan shift of sixteen
-  chains of 929 and 930 flops, clock insertion and skew with the SRAM clock
-  pins on the tree (core_clk 235.2 ps and 14.7 ps at SS), hold buffers
-  2.76 %, SLVT 2.6 %, outline, at least 27 ps of hold at FF on every DAC and
-  envelope output without the credit, and the timing models within 1.0 ps of
-  the flat margins. `make` rebuilds 1.0 and 1.2 to their notes' hashes beside
-  it (runs 031 and 032).
-- Closed: `test=capture+fb_stall`, which failed its overflow step at
-  833.33 ps in 2.0 and 2.1. The locked bench floods the FIFO from a fixed
-  0.8 ns clock, only 4 % faster than the grade's drain, and a 64-word FIFO
-  ended the flood at 41 words; at 32 words it overflows about 580 ns into
-  it. Within the specified rates the FIFO holds at most 6 words (`make
-  grade-fifo-fill`, run 031, which CI runs). 2.0's and 2.1's notes said the
-  design could not close this item; that was wrong.
-- Closed outside sign-off: the grade's own feedback case, 600 MHz with a
-  sample in every slot, passes 21 runs of a patched copy of the bench on the
-  RTL and the synthesized netlist (`make grade-fb600`, run 029). The
-  synchronizers' MTBF at SS from 2.2's database is 1.8e11 years for the
-  worst write pointer and 8.4e9 years for the block, from a transistor-level
-  simulation of the first-stage flop (`make mtbf`, run 031).
-- Open: sign-off's bench runs the grade's feedback clock at 640 MHz with 15
-  valid slots in 16 (15/8 of the core period), so the grade's constraints
-  time fb_clk at that clock (review G1).
-- Open: with fb_clk locked at exactly two core periods, about half of its
-  phases make a capture pair every fourth sample, so bins fill at half the
-  rate (run 029). 1.2's limits of function stand for the grade, and mutants
-  4, 95 and 105 survive and are argued (runs 007 and 015).
-- Open: a receiver faster than the drain reaches OVERFLOW after 32 words of
-  excess, where 1.2 took 64.
+- Closed: the grade at its specified clocks. Sign-off's bench now runs
+  fb_clk at 600 MHz, exactly two core periods, with a valid sample in every
+  slot (the grade's own bench patch), the constraints and views time fb_clk
+  at 1666.67 ps, and every one of sign-off's checks passes on the working
+  build: the bench (17 of 17), coverage (98.16 % lines, 98.11 % branches),
+  mutants (96.7 %, control 90 %), gate-level simulation (24 of 24), setup
+  (+21.3 ps at SS), hold (+10.7 ps at FF), clocks, electrical, SDC,
+  exceptions, crossings, equivalence, DRC, LVS, power (68.6 mW), IR drop
+  (2.20 %), the die goal (29,509 um2), the rebuilt views and 15 of 15
+  faults (run 033). Every own check passes: scan shift of sixteen chains of
+  929 and 930 flops, clock insertion and skew with the SRAM clock pins
+  (core_clk 246.8 ps and 21.9 ps at SS), hold buffers 2.62 %, SLVT 3.2 %,
+  outline, at least 25 ps of hold at FF on every DAC and envelope output
+  without the credit, and the timing models within 1.0 ps.
+- Closed: pairing at every phase. The grade's RTL patch lets the pairing
+  unit take a word in the grant cycle of the waiting pair, where 2.2 paired
+  every fourth sample at about half of the receiver's phases. The bench's
+  case `pair_phase` steps the receiver over 32 phases and two slightly fast
+  steps and makes 201 pairs at every fixed phase; without the patch 32 of
+  64 captures make 101 (run 033).
+- Closed: the FIFO is full at its 64 words again, as in 1.2. The overflow
+  steps flood at 0.9 core periods and must offer 56 words above the drain
+  before OVERFLOW; within the specified rates the FIFO holds at most 5
+  words (`make grade-fifo-fill`, run 033). `make grade-fb600` is retired.
+- Tried and dropped: regions that kept each lag search beside its reference
+  ring and FIFO lengthened the wires by 1 to 3 % and made the lag search's
+  own paths worse at placement (run 033).
+- Open: 1.2's limits of function stand for the grade, and mutants 4, 95 and
+  105 survive and are argued (runs 007 and 015). Two takes in consecutive
+  cycles occur only with a receiver off its rate, where the bench checks
+  the pair count and the estimator's updates, not each pair's samples
+  (review G15). The power figure is taken on `workload+pair_phase`, the
+  first bench run, and the workload alone was not measured.
+
+Release 2.2 (commit 1db4c5a, run 032) signed off the grade with its FIFO full
+at 32 words against a bench that ran the feedback at 640 MHz with 15 valid
+slots in 16. 2.3 supersedes it, and 2.2 stays buildable from its commit.
 
 **Releases 1.0, 1.1 and 1.2 are signed off**, and runs 025 and 032 signed off 1.0
 and 1.2 again beside the grade. Release 1.2 is commit a693607: `make
@@ -131,7 +126,7 @@ open:
   and 020).
 
 The review findings (H1 to H10 of 1.0, E1 to E9 of 1.1, F1 to F5 of 1.2,
-G1 to G12 of the 1.2 GHz grade) and their outcomes are in
+G1 to G18 of the 1.2 GHz grade, B1 and B2 of its bench patch) and their outcomes are in
 `doc/design_review.rst`; the full list of limits
 is in `doc/release.rst`.
 
@@ -200,51 +195,51 @@ register, as the top reads them:
 | Smallest hold margin at a port, shift at FF | 14.7 ps (`fb0_data`, 0 ps minimum) | project's check, run 020, 16c8f68 |
 | Hold buffers | 5,720 cells, 360.2 um2, 2.84 % of standard-cell area (budget 1,013.5 um2, 8 %) | project's check, run 020, 16c8f68 |
 
-Release 2.2, the 1.2 GHz grade (`iqc_1200`), against its own targets, from
-its whole sign-off and own checks on the working build (run 031, layout of
-commit de78c75; the release run 032 at 1db4c5a rebuilt the same files), and
-from the runs named in each row:
+Release 2.3, the 1.2 GHz grade (`iqc_1200`), against its own targets, from
+its whole sign-off and own checks on the working build (run 033, layout of
+commit b6741c1 with the views of 641795f) and from the runs named in each
+row:
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput, samples a chain a core cycle | 1.0 | 1.000 at 833.33 ps | sign-off bench, test=workload, run 031, de78c75 |
+| Throughput, samples a chain a core cycle | 1.0 | 1.000 at 833.33 ps, feedback at 600 MHz with every slot valid | sign-off bench, test=workload, run 033, 641795f |
 | Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | 10 and 21 | same |
-| Setup at SS, 833.33 ps | WNS at least 0 | +41.8 ps (chain 1's lag search) | sign-off slack, run 031, de78c75 |
-| Hold at SS, TT and FF in both modes | WNS at least 0 | +10.3 ps (FF, func and shift, a scan wire in chain 0) | sign-off slack, run 031, de78c75 |
-| Hold buffers | under 8 % of standard-cell area | 2.76 % (348.1 um2) | project's check, run 031, de78c75 |
-| Clock insertion, skew, with the SRAM clock pins | at most 350 ps, 80 ps | 235.2 ps, 14.7 ps (core_clk at SS); scan_clk skew 24.1 ps across the three trees | project's check, run 031, de78c75 |
-| SLVT share of cells | at most 28 % | 2.6 % | project's check, run 031, de78c75 |
-| Die area | 28,000 to 31,770 um2 | 29,673 um2 (202.77 x 146.34 um) | sign-off goals, run 031, de78c75 |
-| Outline and starting utilization | about 1.4:1, 54 % | 1.397, 53.9 % | project's check, run 031, de78c75 |
-| Scan chains | sixteen, balanced | 929 to 930 flops, 2 lockup latches | flow record, run 031, de78c75 |
-| Static IR drop | at most 3 % | 2.23 % | sign-off ir, run 031, de78c75 |
-| Power, workload at TT | none | 75.3 mW | sign-off power, run 031, de78c75 |
-| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 031, de78c75 |
-| Coverage, lines and branches | at least 90 % | 98.16 %, 98.11 % | sign-off coverage, run 031, de78c75 |
-| Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 90 % | sign-off mutants, run 031, de78c75 |
-| Timing models against the database | within 5 ps | within 1.0 ps at every mode and corner | project's check, run 031, de78c75 |
-| Feedback FIFO fill within the specified rates | none | at most 6 words (sign-off's clocks), 5 (600 MHz, every slot); the flood reaches 32 and drops | `make grade-fifo-fill`, run 031, 1db4c5a |
-| Feedback at 600 MHz, every slot valid | latencies 10 and 22, 1.000 samples a cycle | 10 and 21, 1.000, a sample in every slot; 21 runs passing | own simulation, `make grade-fb600`, run 029, 8e08a2e |
-| Synchronizer MTBF at SS | none | 1.8e11 years (worst write pointer), 8.4e9 years (block) | `make mtbf` on run 031's database, c7770a7 |
-| Logic cells | about 50,000 | 76,996 | sign-off size, run 031, de78c75 |
+| Pairing at every receiver phase, PAIR_SPACING 2 | full rate | 201 pairs in each of 64 captures over 32 phases | sign-off bench, test=pair_phase, run 033, 641795f |
+| Setup at SS, 833.33 ps | WNS at least 0 | +21.3 ps (chain 0's lag search) | sign-off slack, run 033, 641795f |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | +10.7 ps (FF, shift), +13.4 ps (FF, func) | sign-off slack, run 033, 641795f |
+| Hold buffers | under 8 % of standard-cell area | 2.62 % (328.8 um2) | project's check, run 033, 641795f |
+| Clock insertion, skew, with the SRAM clock pins | at most 350 ps, 80 ps | 246.8 ps, 21.9 ps (core_clk at SS); scan_clk skew 27.5 ps across the three trees | project's check, run 033, 641795f |
+| SLVT share of cells | at most 28 % | 3.2 % | project's check, run 033, 641795f |
+| Die area | 28,000 to 31,770 um2 | 29,509 um2 (202.39 x 145.80 um) | sign-off goals, run 033, 641795f |
+| Outline and starting utilization | about 1.4:1, 54 % | 1.400, 54.0 % | project's check, run 033, 641795f |
+| Scan chains | sixteen, balanced | 929 to 930 flops, 2 lockup latches | flow record, run 033, 641795f |
+| Static IR drop | at most 3 % | 2.20 % | sign-off ir, run 033, 641795f |
+| Power, sign-off's workload at TT | none | 68.6 mW on workload+pair_phase | sign-off power, run 033, 641795f |
+| Router and DRC markers | none | 0 and 0 | sign-off routing and drc, run 033, 641795f |
+| Coverage, lines and branches | at least 90 % | 98.16 %, 98.11 % | sign-off coverage, run 033, 641795f |
+| Mutants caught, all and control | at least 85 % and 70 % | 96.7 %, 90 % | sign-off mutants, run 033, 641795f |
+| Timing models against the database | within 5 ps | within 1.0 ps at every mode and corner | project's check, run 033, 641795f |
+| Feedback FIFO fill within the specified rates | none | at most 5 words; the flood fills 64 and drops | `make grade-fifo-fill`, run 033, 6281bfe |
+| Synchronizer MTBF at SS | none | 2.0e11 years (worst write pointer), 6.5e10 years (block) | `make mtbf` on run 033's database |
+| Logic cells | about 50,000 | 76,414 | sign-off size, run 033, 641795f |
 
-![Floorplan of the 1.2 GHz grade, run 031](doc/iqc_1200_floorplan.png)
+![Floorplan of the 1.2 GHz grade, run 033](doc/iqc_1200_floorplan.png)
 
-*The grade's routed block of run 031, drawn by `make grade-picture` at
-de78c75: the floorplan of release 1.0 derived again for the grade's netlist
+*The grade's routed block of run 033, drawn by `make grade-picture` at
+641795f: the floorplan of release 1.0 derived again for the grade's netlist
 and outline, with the same bands, macro groups and pin edges.*
 
-The grade's figures for the modem top (run 031, commit de78c75; in full in
+The grade's figures for the modem top (run 033, commit 641795f; in full in
 `doc/generated/iqc_1200/` and `doc/integration.rst`), without the clock path
 credit:
 
 | Figure | Result | Run, commit |
 | --- | --- | --- |
-| Smallest setup margin at a port, func at SS | 57 ps (`env0_level`, credit 11 ps) | project's check, run 031, de78c75 |
-| Smallest DAC or envelope hold margin, func at FF | 27 ps beyond the DAC's 30 ps hold (`dac0_i`, `dac0_q`) | project's check, run 031, de78c75 |
-| Hold margin beyond the 60 and 100 ps input minimums, FF | 80 ps (`dfe0_i`), 116 ps (`fb0_data`) | project's check, run 031, de78c75 |
-| Smallest hold margin at a port, shift at FF | 12 ps (`fb0_data`, 0 ps minimum) | project's check, run 031, de78c75 |
-| Hold buffers | 5,602 cells, 348.1 um2, 2.76 % of standard-cell area (budget 1,007.5 um2, 8 %) | project's check, run 031, de78c75 |
+| Smallest setup margin at a port, func at SS | 61 ps (`env0_level`) | project's check, run 033, 641795f |
+| Smallest DAC or envelope hold margin, func at FF | 25 ps beyond the DAC's 30 ps hold (`dac1_i`) | project's check, run 033, 641795f |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 79 ps (`dfe0_i`), 127 ps (`fb0_data`) | project's check, run 033, 641795f |
+| Smallest hold margin at a port, shift at FF | 14 ps (`scan_in`, 0 ps minimum) | project's check, run 033, 641795f |
+| Hold buffers | 5,233 cells, 328.8 um2, 2.62 % of standard-cell area (budget 1,003.0 um2, 8 %) | project's check, run 033, 641795f |
 
 `make integration-tables` makes the tables of the integration notes again
 from 1.0's database in `build/`, and `make eco-tables` from the ECO's. `make grade-tables` makes the grade's.
@@ -269,9 +264,8 @@ sources, synthesis, the flow through placement,
 equivalence of the placed netlist to the RTL, the sign-off's early check of the
 placed design and the project's floorplan and scan check, and for the 1.2 GHz
 grade its lock, design and bench checks, its synthesis and placement, both
-equivalence proofs, the early check, the floorplan check, its feedback
-simulation at 600 MHz (`make grade-fb600`) and its FIFO fill check (`make
-grade-fifo-fill`). CI calls it from
+equivalence proofs, the early check, the floorplan check and its FIFO fill
+check (`make grade-fifo-fill`). CI calls it from
 `.ci/run` after installing what is missing.
 
 `make signoff` runs the whole sign-off and the project's own checks (scan shift
@@ -291,10 +285,8 @@ ECO's frozen exceptions by rule, and `make eco-picture` draws
 `doc/eco_layout.png`. For the grade, `make grade-place` runs its flow
 through placement, `make grade-update-views` renews `views/iqc_1200/`, `make
 grade-tables` writes `doc/generated/iqc_1200/`, `make grade-picture` draws
-`doc/iqc_1200_floorplan.png`, `make grade-fb600` runs its feedback case at
-600 MHz with every slot valid in a patched copy of the bench, `make
-grade-fifo-fill` measures the feedback FIFO's fill in the bench runs that
-drive it, at sign-off's clocks and at 600 MHz, and `make
+`doc/iqc_1200_floorplan.png`, `make grade-fifo-fill` measures the feedback
+FIFO's fill in the grade's bench runs that drive it, and `make
 grade-do-TARGET` runs any target of the flow or of the checks in its folder.
 `make mtbf` writes the synchronizers' MTBF for the grade and 1.0 into
 `doc/generated/mtbf.rst`. Every project check is seen
@@ -331,5 +323,5 @@ lists with their versions; `tools/tools.mk` holds their commands.
 - `doc/design_review.rst`: the plan's review findings and the tests that cover them
 - `doc/integration.rst`: what the modem top provides and receives, with the
   port margins and hold-buffer figures
-- `doc/release.rst`: the releases, with the notes and known limits of 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0
+- `doc/release.rst`: the releases, with the notes and known limits of 2.3, 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0
 - `runs/`: one record for each run that decided something
