@@ -58,8 +58,10 @@ Releases
      - 1955b0b
      - 034, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
        the project's folder, three configurations
-     - Not finished when these notes were written; the working build of run
-       033 gave SIGNOFF PASS for ``iqc_1200`` with every own check passing
+     - SIGNOFF PASS for ``iqc_1200``, ``iqc`` and ``iqc_lag_eco``, lock
+       passing, every own check passing on all three databases; 1.0's and
+       1.2's files equal to their notes, and the grade's equal to run 033's
+       working build. Supersedes 2.2
 
 Release 2.3
 -----------
@@ -68,7 +70,10 @@ Release 2.3 is commit 1955b0b, the 1.2 GHz grade ``iqc_1200`` at its
 specified feedback clock: 600 MHz with a valid sample in every slot in
 sign-off's own bench, the FIFO at its 64 words, and pairing at the full rate
 at every phase of the receiver. Its layout was built again from synthesis
-and signed off on the working build (run 033). It supersedes 2.2, which stays
+and signed off on the working build (run 033). The release run (run 034,
+205 minutes) gave SIGNOFF PASS for ``iqc_1200`` with every own check
+passing on its database, and for ``iqc`` (1.0) and ``iqc_lag_eco`` (1.2) in
+the same run, whose files equal their notes. It supersedes 2.2, which stays
 buildable from its commit.
 
 What changed from 2.2

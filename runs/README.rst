@@ -349,6 +349,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,538
      - `033-grade-600mhz-pairing.rst`_
+   * - 034
+     - 1955b0b
+     - release run of 2.3, three configurations from a clean checkout: SIGNOFF PASS for ``iqc``, ``iqc_lag_eco`` and ``iqc_1200``, own checks passing on all three
+     - +21.3
+     - 0
+     - +10.7
+     - 7
+     - 0
+     - 12,538
+     - `034-release-2.3.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -382,3 +392,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _031-grade-fifo-full-level.rst: 031-grade-fifo-full-level.rst
 .. _032-release-2.2.rst: 032-release-2.2.rst
 .. _033-grade-600mhz-pairing.rst: 033-grade-600mhz-pairing.rst
+.. _034-release-2.3.rst: 034-release-2.3.rst

@@ -23,9 +23,12 @@ the centre. `make readme-picture` draws the routed layers in
 
 ## Status
 
-**Release 2.3 of the 1.2 GHz grade (`iqc_1200`) gave SIGNOFF PASS on its
-working build (run 033), and its release run from a clean checkout of commit
-1955b0b (run 034) has not yet finished, so 2.3 is not yet signed off.** What is closed and what is open for the grade:
+**Release 2.3, the 1.2 GHz grade (`iqc_1200`), is signed off.** It is
+commit 1955b0b. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of it, in the project's folder, gave SIGNOFF PASS for `iqc_1200`, `iqc`
+(1.0) and `iqc_lag_eco` (1.2), with every own check passing on all three
+databases and 1.0's and 1.2's files equal to their notes (run 034,
+205 minutes). What is closed and what is open for the grade:
 
 - Closed: the grade at its specified clocks. Sign-off's bench now runs
   fb_clk at 600 MHz, exactly two core periods, with a valid sample in every
@@ -65,7 +68,7 @@ Release 2.2 (commit 1db4c5a, run 032) signed off the grade with its FIFO full
 at 32 words against a bench that ran the feedback at 640 MHz with 15 valid
 slots in 16. 2.3 supersedes it, and 2.2 stays buildable from its commit.
 
-**Releases 1.0, 1.1 and 1.2 are signed off**, and runs 025 and 032 signed off 1.0
+**Releases 1.0, 1.1 and 1.2 are signed off**, and runs 025, 032 and 034 signed off 1.0
 and 1.2 again beside the grade. Release 1.2 is commit a693607: `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout of it, in the project's
 folder, gave SIGNOFF PASS for `iqc` (1.0,
