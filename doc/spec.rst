@@ -1189,7 +1189,7 @@ the FIFO overflows at its full depth.
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-The grade's netlist has 76,769 cells, of which 14,876 are registers (run
+The grade's netlist has 76,763 cells, of which 14,876 are registers (run
 033, with the pairing patch; 77,298 in run 031 with 2.2's FIFO patch and
 76,508 in run 024 without a patch). It is larger than release 1.0's by the
 lag search's new logic and by the faster cells that synthesis picks for

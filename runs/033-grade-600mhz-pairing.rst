@@ -213,7 +213,31 @@ pair_phase captures and a round at 15/8 (its mean fb_clk period was
 The G13 figure comes from a scratch timing session on the final database at
 SS with the extracted wires, whose worst path (+20.9 ps) matched sign-off's
 within 0.4 ps. It reports the worst path into the D pins of ``pending_r``,
-``pending_z``, ``m_next`` and ``pending`` of each chain::
+``pending_z``, ``m_next`` and ``pending`` of each chain. The session loads the
+flow's settings and the final stage as the own checks do, and ran in the
+layout tool with PNR_DIR, NETLIST, GRADE_SETTINGS=flow/iqc_1200.tcl and the
+layout hooks of tools/ set as in flow/grade.mk::
+
+   source flow/settings.tcl
+   set ::build_dir build/iqc_1200/pnr
+   load_stage final
+   set ::clock_tree_built 1
+   read_sdc $::func_sdc
+   set_propagated_clock [all_clocks]
+   read_spef build/iqc_1200/pnr/final.spef
+   foreach chain {0 1} {
+     foreach reg {pending_r pending_z m_next pending} {
+       set pins [get_pins -quiet -hierarchical u_chain${chain}.u_pair.${reg}*/D]
+       foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 1 -sort_by_slack] {
+         set worst [format %.1f [expr {[$path slack] * 1e12}]]
+         set start [get_full_name [$path startpoint]]
+       }
+       puts "G13 chain $chain $reg ([llength $pins] pins): worst $worst from $start"
+     }
+   }
+   report_checks -path_delay max -group_path_count 1 -format end
+
+Its output, of which the two worst lines stand here::
 
    G13 chain 0 pending_z (32 pins): worst 63.3 from u_chain0.u_snapshot.head[9]$_DFFE_PP_/QN
    G13 chain 1 pending_r (32 pins): worst 61.9 from u_chain1.u_pair.word_m[10]$_DFFE_PP_/QN
