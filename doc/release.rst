@@ -63,6 +63,13 @@ Releases
        1.2's files equal to their notes, and the grade's equal to run 033's
        working build. Supersedes 2.2
 
+In release 2.3 the specification changed only after the RTL patch, the bench
+and the sign-off, so its release commit holds the design files alone (Release
+2.3). From release 2.4 on, the specification changes before the RTL, and the
+release commit holds the specification, the design review and the release
+notes with the design files. Only the release run's record and the figures
+that it gives land after the release commit.
+
 Release 2.3
 -----------
 
@@ -73,8 +80,39 @@ at every phase of the receiver. Its layout was built again from synthesis
 and signed off on the working build (run 033). The release run (run 034,
 205 minutes) gave SIGNOFF PASS for ``iqc_1200`` with every own check
 passing on its database, and for ``iqc`` (1.0) and ``iqc_lag_eco`` (1.2) in
-the same run, whose files equal their notes. It supersedes 2.2, which stays
-buildable from its commit.
+the same run, whose files equal their notes. The grade's faults passed 15 of
+15. It supersedes 2.2, which stays buildable from its commit.
+
+The release commit 1955b0b holds the design files of 2.3: the RTL and bench
+patches, constraints, views, flow, checks and sign-off configuration from
+which run 034 built. The commits after it up to b0b0b1e change only
+documents, run records and the locked limits of a later ECO, so the design
+files on main equal 1955b0b's. The release commit holds none of 2.3's
+documents. Checked out at 1955b0b, the specification still times fb_clk at
+1562.5 ps with the FIFO full at 32 words, the capture note lacks the take in
+the grant cycle, and these notes, runs 033 and 034 and review rows G13 to
+G18, B1 and B2 are missing. They landed after the release commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Commit
+     - Documents
+   * - 503b011
+     - Specification, capture note and design review (G13 to G18, B1, B2)
+   * - 382e616
+     - Generated grade tables, MTBF tables and the grade's floorplan picture
+       from run 033's database
+   * - 39a454c
+     - Run 033's record
+   * - b7d5fe8
+     - README, these notes and the integration notes
+   * - 8626f49
+     - Run 034's record, with its verdict in the README and these notes
+   * - b0b0b1e
+     - Run 033's cell count in the specification (76,763) and the G13
+       session's commands in its record
 
 What changed from 2.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -84,8 +122,11 @@ What changed from 2.2
   waiting pair is granted its ring read ("Capture, pairing and binning",
   Pairing). The reason is run 029's report that at fb_clk of exactly two
   core periods about half of the receiver's phases paired every fourth
-  sample. 2.2's full level of 32 words is withdrawn, so ``iqc_fb_fifo`` is
-  1.2's and overflows at 64 words.
+  sample. ``pair_phase`` steps the receiver over 32 phases and two slightly
+  fast steps and makes 201 pairs in each capture at every fixed phase, where
+  without the patch 32 of 64 captures make 101 (run 033). 2.2's full level of
+  32 words is withdrawn, so ``iqc_fb_fifo`` is 1.2's and overflows at 64
+  words.
 - Bench: the grade's own patch ``eco/iqc_1200_bench.patch``, applied after
   the lag bench patch on the grade's copy only, runs fb_clk at exactly two
   core periods with a valid sample in every slot at a random phase per
@@ -98,10 +139,12 @@ What changed from 2.2
   other clock, port delay and exception is 2.2's.
 - Layout: built again from synthesis with 2.2's flow, floorplan rules and
   settings. Regions that kept each lag search beside its ring and FIFO were
-  tried at placement and dropped (run 033).
+  tried at placement and dropped, since they lengthened the wires by 1 to
+  3 % and made the lag search's own paths worse (run 033).
 - Checks: ``make grade-fb600`` and its patch are retired, since sign-off's
   bench covers its case. ``make grade-fifo-fill`` runs the grade's bench
-  alone with a full level of 64 and now also needs BENCH PASS.
+  alone with a full level of 64 and now also needs BENCH PASS. Within the
+  specified rates the FIFO holds at most 5 words (run 033).
 - Reviews: G13 to G18 of the grade's pairing change and B1 and B2 of its
   bench patch, in the design review.
 
@@ -245,7 +288,11 @@ Known limits of 2.3
   only, without local variation or supply noise, as in 2.2.
 - 1.2's limits stand for the grade's function (the lag search with feedback
   mostly image, the argued mutants 4, 95 and 105), and paths through the
-  SRAMs rest on typical-only views and are estimates.
+  SRAMs rest on typical-only views and are estimates. Run 033's mutant check
+  gave 2.2's figures, but its record does not name the survivors. 4, 95 and
+  105 are those of 2.2 (run 031), argued on 1.0's RTL and the ECO's (runs 007
+  and 015), and neither grade patch touches their units (snapshot, solver
+  and divider).
 
 Release 2.2
 -----------
@@ -420,11 +467,16 @@ Known limits of 2.2
   words of excess where 1.2 took 64. Within the specified rates the FIFO
   holds at most 6 words (run 031).
 - Sign-off's bench runs the grade's feedback clock at 640 MHz with 15 valid
-  slots in 16 (G1), and the grade's own case, 600 MHz with every slot valid,
-  runs only outside sign-off (``make grade-fb600``, ``make grade-fifo-fill``).
+  slots in 16 (G1). The grade's own case, 600 MHz with every slot valid, ran
+  on 2.2's RTL only outside sign-off, in three runs of ``make
+  grade-fifo-fill`` (run 031) and in CI's ``make grade-fb600``, whose results
+  no run record keeps. The 21 passing runs of ``make grade-fb600`` in run 029
+  were made before 2.2's patch, on the grade's RTL of 2.0 and 2.1 and on
+  2.0's synthesized netlist, so they are not figures of 2.2.
 - With fb_clk locked at exactly two core periods, about half of its phases
-  make a capture pair every fourth sample, so bins fill at half the rate
-  (run 029).
+  make a capture pair every fourth sample, so bins fill at half the rate.
+  Run 029 showed this on 2.0's RTL. 2.2's patch changes only the FIFO, so
+  its pairing unit is 2.0's, but no run measured it on 2.2's RTL.
 - The synchronizers' MTBF at SS is 1.8e11 years for the worst write pointer
   and 8.4e9 years for the block, set by chain 0's overflow synchronizer with
   657.6 ps to resolve (run 031; 4.5e10 years on 2.1's database). It rests on
@@ -942,6 +994,15 @@ the release run 021 repeats them from a clean checkout:
      - 96.7 %, 95 %
      - 96.7 %, 95 %
 
+.. figure:: eco_layout.png
+
+   The ECO's final layout, from run 020's database, drawn by ``make
+   eco-picture`` at d2451f9 and committed in 16c8f68. Cells of release 1.0
+   left in place are grey, cells that the ECO added are red, and the places
+   of removed cells are blue. The six SRAMs are black. The change lies in the
+   lag searches of chain 0 (north-east) and chain 1 (south-west) and in the
+   solver in the centre.
+
 Known limits of 1.2
 ~~~~~~~~~~~~~~~~~~~
 
@@ -984,7 +1045,9 @@ Known limits of 1.2
   coefficients. No run has shown this. ``test=est_errors`` passes at seeds 1
   to 100 on 1.2's bench because its cases align the capture before the
   search (run 019), so no test reaches this case. The specification states
-  the image ratio up to which the search was seen to find the true lag.
+  the image ratio up to which the search was seen to find the true lag. The
+  modelled image of an unconverged chain, -29 to -32 dBc, lies far below
+  these ratios.
 - 1.0's limits below stand, except the lag miss of ``test=lag_image``.
 
 Release 1.1
@@ -1007,7 +1070,7 @@ What changed
 - RTL and bench: ``eco/lag_rtl.patch`` and ``eco/lag_bench.patch``, which
   ``make`` applies to copies in ``build/eco/src``. 1.0's ``rtl/``, ``tb/``,
   constraints and layout scripts are unchanged, and ``make`` still rebuilds
-  1.0's database to the hashes below. In the patched bench
+  1.0's database to the hashes below (runs 013 and 021). In the patched bench
   ``test=lag_image`` runs in the lag run with four sawtooth seeds and passes
   (0 of 72 captures missed), and every run of 1.0 passes.
 - Layout: ``make eco-final`` synthesizes the patched RTL, finds the register
@@ -1129,6 +1192,14 @@ of run 008, re-closed after the third design review, with its hand-off views.
 The release run (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
 of that commit) is recorded in runs/.
 
+.. figure:: floorplan.png
+
+   The routed block of run 008 (commit 2d6c841), drawn for a floorplan review
+   by ``make floorplan-picture``. Standard cells are shaded by unit, the six
+   SRAM macros are outlined and named, pins are marked and named by edge, and
+   the M8 and M9 supply straps are drawn light. ``make readme-picture`` draws
+   the routed layers of the same block in ``doc/layout.png``.
+
 Contents
 ~~~~~~~~
 
@@ -1182,7 +1253,8 @@ Known limits and weaknesses
 - The lag search compares magnitudes, and with the transmit image of an
   unconverged chain (-29 to -32 dBc) it picks a wrong lag inside the window
   in 3 of 18 captures of a slow sawtooth envelope (``test=lag_image``, seed 1).
-  The test fails and is a listed miss. Release 1.0's sign-off did not run it
+  Run 012 counted 6 of 18 at seed 1 with the same bench (629bbf6). The test
+  fails and is a listed miss. Release 1.0's sign-off did not run it
   (it was kept out of the runs, because a failing run stops the mutant and
   gate-level checks), and the miss stands in 1.0. Release 1.1 changes the
   metric.
