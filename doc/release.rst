@@ -280,7 +280,13 @@ Known limits of 2.3
   estimator's updates, not pair by pair (G15). A SNAP_DATA read during
   pairing, or a phase slip, passes over one word (G16).
 - Setup at SS is +21.3 ps, half of 2.2's margin, on the lag search, whose
-  RTL is unchanged; the difference comes from placement.
+  RTL is unchanged. The difference does not come from placement, as these
+  notes first said, nor from the clock tree. The comparator's select
+  registers and their buffer trees came out of synthesis and the repair
+  after the tree weaker than in 2.2 (an SDFHx2 and three inverters against
+  an SDFHx4 and two stages, 41.3 ps more from the clock pin to the adder's
+  inputs), and release 2.1 had the same path at +20.0 ps, so 2.2's margin
+  was the outlier (run 035).
 - The three short floods before the feedback reset of ``test=fb_stall``
   never overflow, since no capture runs then; that step of the locked bench
   is not exercised, as in 1.0.

@@ -359,6 +359,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,538
      - `034-release-2.3.rst`_
+   * - 035
+     - a3b0650
+     - reading of the signed-off databases of 2.2 and 2.3 (no build): the grade's setup margin went into the lag search comparator's select registers and their buffer trees, sized weaker in 2.3, not into placement or the clock tree
+     - +41.8 (2.2), +21.3 (2.3)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `035-grade-setup-scatter.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -393,3 +403,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _032-release-2.2.rst: 032-release-2.2.rst
 .. _033-grade-600mhz-pairing.rst: 033-grade-600mhz-pairing.rst
 .. _034-release-2.3.rst: 034-release-2.3.rst
+.. _035-grade-setup-scatter.rst: 035-grade-setup-scatter.rst
