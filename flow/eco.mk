@@ -17,12 +17,13 @@ ECO_LEFS := $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 ECO_UNITS := u_chain0.u_pair.u_lag u_chain1.u_pair.u_lag u_est.u_solve
 
 # The same Makefile, pointed at the ECO's folders. Its layout starts at routed.odb, which the
-# patch below writes, so that stage is never remade there.
+# patch below writes, so that stage is never remade there. The port-margin check holds every port
+# bit, in both modes, to 10 ps of hold without the clock-path credit, as release 1.2 was signed off.
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(BUILD) \
   SYNTH_DIR=$(ECO_SYNTH) PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views EQ_DIR=$(ECO_DIR)/eq \
   NETLIST=$(ECO_SYNTH)/$(DESIGN_TOP).v RTL_FILES="$(ECO_RTL_FILES)" \
   CHECK_REPORTS=$(abspath $(ECO_DIR)/checks) CHECK_WORK=$(abspath $(ECO_DIR)/checks/work) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/iqc_lag_eco EQUIV_UNKNOWNS=free PORT_HOLD_FLOOR=10 ECO_INNER=1 -o $(ECO_PNR)/routed.odb
+  SIGNOFF_REPORT=$(BUILD)/signoff/iqc_lag_eco EQUIV_UNKNOWNS=free PORT_HOLD_FLOOR=10 PORT_HOLD_FLOOR_SCOPE=all ECO_INNER=1 -o $(ECO_PNR)/routed.odb
 
 # The rules below belong to the outer make alone, not to the ECO's or the speed grade's.
 ifeq ($(ECO_INNER)$(GRADE_INNER),)

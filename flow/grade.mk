@@ -18,8 +18,9 @@ GRADE_SDC_DIR := constraints/iqc_1200
 GRADE_SETTINGS_FILE := flow/iqc_1200.tcl
 GRADE_PNR := $(GRADE_DIR)/pnr
 
-# The same Makefile, pointed at the grade's folders. The port-margin check holds every DAC and
-# envelope output to 10 ps of hold at FF without the clock-path credit. Its timing models give
+# The same Makefile, pointed at the grade's folders. The port-margin check holds the DAC and
+# envelope outputs alone to 10 ps of hold without the clock-path credit, the scope under which
+# the grade was signed off. Its timing models give
 # each reset and scan port the clock slew of its own registers (MODEL_BOUND_SLEW in
 # flow/flow.mk), since fb_rst_n's synchronizer sits on a small leaf. GRADE_MAKE_ARGS passes
 # more, such as -o for a database that a fault has damaged in place.
@@ -29,7 +30,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD
   RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC_DIR)/iqc_func.sdc \
   GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) CHECK_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
   CHECK_REPORTS=$(abspath $(GRADE_DIR)/checks) CHECK_WORK=$(abspath $(GRADE_DIR)/checks/work) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/$(GRADE) MODEL_DIR=views/$(GRADE) PORT_HOLD_FLOOR=10 MODEL_BOUND_SLEW=endpoint GRADE_INNER=1 $(GRADE_MAKE_ARGS)
+  SIGNOFF_REPORT=$(BUILD)/signoff/$(GRADE) MODEL_DIR=views/$(GRADE) PORT_HOLD_FLOOR=10 PORT_HOLD_FLOOR_SCOPE=outputs MODEL_BOUND_SLEW=endpoint GRADE_INNER=1 $(GRADE_MAKE_ARGS)
 
 # The rules below belong to the outer make alone, not to the grade's or the ECO's.
 ifeq ($(GRADE_INNER)$(ECO_INNER),)

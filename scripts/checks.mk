@@ -101,7 +101,9 @@ outline:
 # Each mode and corner is timed in a session of its own, and the four are joined into one table
 # for the integration notes, $(CHECK_REPORTS)/port_margins.rst. A session fails where a port bit
 # with logic has no budget or no constrained path, or a negative margin without the credit for the
-# clock path that it shares with the reference register.
+# clock path that it shares with the reference register. Where a configuration sets
+# PORT_HOLD_FLOOR, it also fails where a bit within PORT_HOLD_FLOOR_SCOPE (all or outputs) keeps
+# less hold than that without the credit.
 PORT_MARGIN_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
 
 port-margins:

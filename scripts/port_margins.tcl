@@ -148,10 +148,17 @@ set sta_crpr_enabled 1
 
 # HOLD FLOOR
 # The block's own repair leaves every endpoint with the routed hold margin, but counts the
-# credit. From release 1.2 a DAC or envelope output must keep that margin without it, since that
-# is all the top can count on. Release 1.0 is checked as it was released, with 1.8 ps on
-# dac1_i[10].
+# credit. From release 1.2 a port bit must keep that margin without it, since that is all the
+# top can count on. Each configuration sets the bits that the floor covers in
+# PORT_HOLD_FLOOR_SCOPE: every port bit in both modes (all), as release 1.2 was signed off, or
+# the DAC and envelope outputs alone (outputs, the default), as the grade was. Release 1.0 sets
+# no floor and is checked as it was released, with 1.8 ps on dac1_i[10].
 set hold_floor [expr {[info exists ::env(PORT_HOLD_FLOOR)] ? $::env(PORT_HOLD_FLOOR) : -1e9}]
+set floor_scope [expr {[info exists ::env(PORT_HOLD_FLOOR_SCOPE)] ? $::env(PORT_HOLD_FLOOR_SCOPE) : "outputs"}]
+if {$floor_scope ni {all outputs}} {
+  error "PORT_HOLD_FLOOR_SCOPE must be all or outputs, not '$floor_scope'"
+}
+set floor_bits [expr {$floor_scope eq "outputs" ? "DAC and envelope output bits" : "port bits"}]
 
 # BUS ROWS
 # A bus gives its worst bit without the credit, and the credit of that bit.
@@ -182,7 +189,8 @@ foreach entry $buses {
         lappend negative [format "%s %s %.1f ps (%.1f ps with %.1f ps credit)" $name \
           [expr {$delay eq "max" ? "setup" : "hold"}] $plain $slack $credit]
       }
-      if {$delay eq "min" && $direction eq "output" && $interface in {DAC Envelope} && $plain < $hold_floor} {
+      set floored [expr {$floor_scope ne "outputs" || ($direction eq "output" && $interface in {DAC Envelope})}]
+      if {$delay eq "min" && $floored && $plain < $hold_floor} {
         lappend below_floor [format "%s hold %.1f ps (%.1f ps with %.1f ps credit)" $name $plain $slack $credit]
       }
       if {[dict get $worst $delay] eq "" || $plain < [lindex [dict get $worst $delay] 0]} {
@@ -251,6 +259,6 @@ foreach line $below_floor {
 }
 if {[info exists ::env(PORT_HOLD_FLOOR)]} {
   report_line [expr {[llength $below_floor] == 0}] \
-    "$mode $corner: [llength $below_floor] DAC and envelope output bits with less than $hold_floor ps of hold without the clock path credit"
+    "$mode $corner: [llength $below_floor] $floor_bits with less than $hold_floor ps of hold without the clock path credit"
 }
 exit [expr {[dict size $unconstrained] > 0 || [llength $negative] > 0 || [llength $below_floor] > 0}]
