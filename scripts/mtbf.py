@@ -254,7 +254,11 @@ print final
 
     def failure_factor(self, resolution):
         """Window times exp(-t_r / tau), in seconds, as a log10."""
-        return math.log10(self.window) - resolution / self.tau / math.log(10)
+        return math.log10(self.window) + self.unresolved(resolution)
+
+    def unresolved(self, resolution):
+        """exp(-t_r / tau), the share of the window still unresolved after t_r, as a log10."""
+        return -resolution / self.tau / math.log(10)
 
 
 # SYNCHRONIZERS
@@ -304,6 +308,14 @@ def mtbf_rows(rows, characterization, corner, rare_rate, system_periods):
             factor = sum(10.0 ** s.failure_factor(resolution) for s in series) / 2
             entry[label] = {"resolution": resolution, "clock_rate": clock_rate, "data_rate": data_rate,
                             "failures": clock_rate * data_rate * factor}
+
+        # WORST FIXED PHASE
+        # Every data edge lands inside the window, spread over it, so the clock rate drops out and
+        # a data edge fails with the probability exp(-t_r / tau). Both edges are counted as landing
+        # in their own windows, although their metastable points lie apart, which bounds the rate.
+        system = entry["system"]
+        unresolved = sum(10.0 ** s.unresolved(system["resolution"]) for s in series) / 2
+        entry["fixed"] = {"resolution": system["resolution"], "failures": system["data_rate"] * unresolved}
         results.append(entry)
     return results
 
@@ -348,7 +360,17 @@ def write_report(args, characterization, databases):
     if args.system_periods:
         clocks = ", ".join(f"{clock} at {period:.3f} ps" for clock, period in args.system_periods.items())
         paragraphs.append(f"Where the constraints time a clock faster than the system runs it ({clocks}), "
-                          f"the last two columns give t_r and MTBF at the system's period.")
+                          f"two more columns give t_r and MTBF at the system's period.")
+    paragraphs.append(
+        "The formula above spreads the data edges evenly over the capturing clock's period. Where the two "
+        "clocks stand at a fixed phase, as fb_clk and core_clk do when fb_clk runs at exactly two core_clk "
+        "periods, each data edge meets the capturing edge at the same offset every cycle, and at the worst "
+        "phase every data edge lands inside the window. Spread over the window by the jitter of the clocks, "
+        "an edge is then left unresolved after t_r with the probability exp(-t_r / tau), and the last column "
+        "gives MTBF = exp(t_r / tau) / data rate at the system's clock periods. Jitter narrower than the "
+        "window raises the rate in proportion. Both data edges are counted in their own windows, although "
+        "their metastable points lie apart, so the column bounds every synchronizer, and only the crossings "
+        "between fb_clk and core_clk reach it where fb_clk runs at two core_clk periods.")
     for paragraph in paragraphs:
         wrapped = textwrap.wrap(paragraph.replace(" %", "\u00a0%"), 100)
         lines += [line.replace("\u00a0", " ") for line in wrapped] + [""]
@@ -366,6 +388,7 @@ def write_report(args, characterization, databases):
         header = ["Synchronizer", "Capturing clock", "Input", "Data rate", "t_r (ps)", "MTBF (years)"]
         if system:
             header += ["t_r, system clocks (ps)", "MTBF, system clocks (years)"]
+        header += ["MTBF, worst fixed phase (years)"]
         rows = []
         for r in results:
             row = [f"``{r['row']['synchronizer']}``", r["row"]["clock"], r["description"],
@@ -373,13 +396,15 @@ def write_report(args, characterization, databases):
                    years(r["timed"]["failures"])]
             if system:
                 row += [f"{r['system']['resolution'] * 1e12:.1f}", years(r["system"]["failures"])]
+            row += [years(r["fixed"]["failures"])]
             rows.append(row)
         total = ["Whole block", "", "", "", "", years(sum(r["timed"]["failures"] for r in results))]
         if system:
             total += ["", years(sum(r["system"]["failures"] for r in results))]
+        total += [years(sum(r["fixed"]["failures"] for r in results))]
         rows.append(total)
         lines += rst_table(f"Synchronizer MTBF at {args.corner}, {label}", header, rows,
-                           [26, 10, 18, 10, 8, 10] + ([8, 10] if system else []))
+                           [26, 10, 18, 10, 8, 10] + ([8, 10] if system else []) + [10])
     with open(args.out, "w") as out:
         out.write("\n".join(lines).rstrip() + "\n")
 
@@ -452,12 +477,14 @@ def main():
 
     for label, identity, rows in results:
         print(f"\n{label}: {identity}")
-        print(f"{'synchronizer':40} {'clock':9} {'t_r ps':>8} {'MTBF years':>11} {'system':>11}")
+        print(f"{'synchronizer':40} {'clock':9} {'t_r ps':>8} {'MTBF years':>11} {'system':>11} {'fixed':>11}")
         for r in rows:
             print(f"{r['row']['synchronizer']:40} {r['row']['clock']:9} {r['timed']['resolution'] * 1e12:8.1f} "
-                  f"{years(r['timed']['failures']):>11} {years(r['system']['failures']):>11}")
+                  f"{years(r['timed']['failures']):>11} {years(r['system']['failures']):>11} "
+                  f"{years(r['fixed']['failures']):>11}")
         print(f"{'whole block':40} {'':9} {'':8} {years(sum(r['timed']['failures'] for r in rows)):>11} "
-              f"{years(sum(r['system']['failures'] for r in rows)):>11}")
+              f"{years(sum(r['system']['failures'] for r in rows)):>11} "
+              f"{years(sum(r['fixed']['failures'] for r in rows)):>11}")
     if args.out:
         write_report(args, characterization, results)
         print(f"\nwritten {args.out}")
