@@ -98,11 +98,11 @@ byte for byte to the views of the build before it, and the GDS SHA-256 is
    signoff run signoff/iqc_1200.toml -j 8 --record --out build/signoff/iqc_1200
 
 took 52 minutes beside the rebuild of 1.0 and the ECO, and every check
-passed except ``faults`` at 14 of 15: the fault ``slvt_past_share`` could not
-build, since the database refuses to change the master of a cell kept from
-repair, which the new port buffer is::
-
-   error slvt_past_share: the fault's build failed, which is no catch ...: [ERROR ODB-0368] Attempt to change master of dont_touch instance portbuf_test_mode3429
+passed except ``faults`` at 14 of 15. The build of the fault
+``slvt_past_share`` failed, which sign-off counts as no catch: the router's
+database refused to change the master of a cell kept from repair
+(``dont_touch``), and the new port buffer of ``test_mode`` is such a cell.
+The line is kept in ``tools/log/fault_slvt_swap.txt``.
 
 The fault's script now leaves such cells on their master (commit 3b53633;
 1.0 and the ECO have none). The faults check alone, run again at 3b53633::
