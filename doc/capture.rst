@@ -89,8 +89,10 @@ Release 1.0 also took a of the feedback samples and compared magnitudes.
 Lag search
 ----------
 
-The lag L is searched over -4 to +4. The search uses every sixteenth feedback
-sample, in windows of 32 such samples: window w uses
+The lag L is searched over -4 to +4. From release 2.4 the 1.2 GHz grade
+judges the windows by a fit instead (Lag fit of the 1.2 GHz grade). The
+search uses every sixteenth feedback sample, in windows of 32 such samples:
+window w uses
 
    m = 512 w + 16 j,  j = 0 .. 31
 
@@ -201,6 +203,350 @@ waiting), the window is abandoned like a window with too little energy. With D
 at most 480 and feedback at the specified rate neither happens, and the lag
 depends only on the sample values.
 
+Lag fit of the 1.2 GHz grade
+----------------------------
+
+From release 2.4 the 1.2 GHz grade decides the lag by a fit instead of a
+correlation. Release 1.2 and the grade's releases up to 2.3 keep the search
+above. The windows, the used samples, the ring reads, the energy rule and the
+interior rule are unchanged. What changes is what the search sums for each
+lag, how it judges a window, and what a capture without a lag does.
+
+At each lag the search fits the window's feedback with the estimator's own
+model, z' = g x' + h conj(x'), by least squares, and takes the lag whose fit
+explains the most feedback energy. The image is a term of the fit, so a large
+image is explained instead of cancelling the direct term, and the true lag
+wins at any image ratio. With the window sums below, the energy that the fit
+at lag L explains is::
+
+   Q_L = [E_L (|A_L|^2 + |B_L|^2) - 2 Re(A_L C_L conj(B_L))] / (E_L^2 - |C_L|^2)
+
+This follows from the normal equations A_L = g E_L + h conj(C_L) and
+B_L = g C_L + h E_L. Every lag fits the same feedback samples, so the lag with
+the largest Q_L leaves the smallest residual.
+
+Sums of the fit
+~~~~~~~~~~~~~~~
+
+The feedback is rounded to 8 bits as in release 2.3. The reference is now
+rounded as well, and saturated::
+
+   x'_i = max(-511, min(511, (x_i + 32) >> 6))
+
+and likewise for the q part. A cut would bias x' by half a step, and without
+the saturation full scale (32767) would round to 512 and wrap to -512. For
+each used sample and each L the search adds
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Sum
+     - Term
+     - Meaning
+   * - A_re, A_im
+     - x'_i z'_i + x'_q z'_q, x'_i z'_q - x'_q z'_i
+     - z' conj(x'), release 2.3's R_L and I_L with x' rounded
+   * - B_re, B_im
+     - x'_i z'_i - x'_q z'_q, x'_i z'_q + x'_q z'_i
+     - z' x'
+   * - E
+     - x'_i^2 + x'_q^2
+     - reference energy of the fit
+   * - C_re, C_im
+     - x'_i^2 - x'_q^2, 2 x'_i x'_q
+     - x'^2
+   * - U
+     - a(x)^2
+     - release 2.3's E_L, for the energy rule only
+
+and once per used sample, whatever the lag, the feedback energy
+F = sum of z'_i^2 + z'_q^2. Every sum starts again with the first used sample
+of a window. The energy rule keeps U, so LAG_MIN_ENERGY keeps its units and
+meaning. The fit cannot use U, because a^2 cannot be brought to the units of
+\|x'\|^2: x = (80, 0) and (56, 56) both have a = 1, against \|x'\|^2 of 1 and 2.
+
+Judging a window
+~~~~~~~~~~~~~~~~
+
+A window whose used samples have all been accumulated is first held to the
+energy rule of release 2.3 (every U_L at least max(LAG_MIN_ENERGY, 1)). A
+window that passes it is decided as follows, in exact integer arithmetic,
+with >> an arithmetic shift and bitlen(v) the number of bits of \|v\|.
+
+1. Exponents. f is the largest of \|A_re\|, \|A_im\|, \|B_re\| and \|B_im\|
+   over the nine lags, and sF = max(0, bitlen(f) - 15). E_max is the largest
+   E_L, and sE = max(0, bitlen(E_max) - 15). One pair of exponents serves
+   every lag, so the lags stay comparable without alignment.
+2. Mantissas of 16 bits, for each lag: a = A_L >> sF and b = B_L >> sF (each
+   part), e = E_L >> sE, and c = C_L >> sE (each part).
+3. For each lag, exactly::
+
+      D = e^2 - c_re^2 - c_im^2
+      P = a_re^2 + a_im^2 + b_re^2 + b_im^2
+      T_re = a_re b_re + a_im b_im
+      T_im = a_im b_re - a_re b_im
+      N = e P - 2 (T_re c_re - T_im c_im)
+
+4. Conditioning. The window is refused when any lag has 32 D <= e^2, that is
+   \|C_L\|^2 of at least 31/32 of E_L^2, or when any lag has 16 e below the
+   largest e of the window.
+5. Quotients. q_L = min(floor(N / D), 2^30 - 1) for each lag. Q_L is
+   q_L 2^(2 sF - sE) up to the truncation of the mantissas. A lag with
+   D <= 0 is ill-conditioned by step 4, so the quotients matter only when
+   every D is positive.
+6. Best lag. q_best is the largest q_L, and the best lag is the lowest lag
+   that has it. q_next is the largest q_L of the other eight lags.
+7. Margin. With t = 2 + sE - 2 sF, let t0 = 2^t when t >= 0 and t0 = 0
+   otherwise, and::
+
+      lead = q_best - q_next - (q_best >> 11) - t0
+
+   With e_best the mantissa e of the best lag, the window is refused unless
+   lead e_best > (q_best << 5) >> sE. In units of z'^2 the best fit must
+   explain more than 4 + 2^-11 Q + 32 Q / E beyond every other lag, with Q
+   and E the best lag's explained energy and reference energy. Equal
+   quotients therefore never decide, and the tie rule of step 6 cannot reach
+   LAG.
+8. Feedback floor. The window is refused when F < 512.
+9. Decision. A window that is not refused ends the search. A best lag of -3
+   to +3 becomes LAG with LAG_NONE 0. A best lag of -4 or +4 gives LAG 0 and
+   LAG_NONE 1, as in release 2.3, and the capture takes no pairs.
+
+The refusals of steps 4, 7 and 8 have the same effect, so their order does not
+matter. A refused window ends its decision as a decided one would (Decision
+time), and the search goes on with the next whole window.
+
+Thresholds
+~~~~~~~~~~
+
+The thresholds are constants of the RTL. No register is added, CAPTURE_CFG
+and LAG_MIN_ENERGY keep their fields, and a capture has nothing new to sample
+at its start. The figures below come from the study script
+(``python3 tests/cases/lag_fit.py``, about 30 s at four processes), whose
+model of steps 1 to 9 is bit-exact and is checked by its ``--self-check``
+against a second model written from this text. The study uses LAG_MIN_ENERGY
+0.
+
+* Margin of 32 Q / E. For a single tone a shift of the reference is a
+  rotation, which g and h absorb, so every lag fits equally well except for
+  the rounding of x'. That rounding error, a sixth of a step squared per
+  sample, reaches the feedback through the fit's power gain Q / E, which is
+  about \|g\|^2 / 16 + \|h\|^2 / 16 since x' and z' are steps of 64 and 256.
+  Each lag's fit falls short by about 32 / 6 of that gain, by a different
+  amount at each lag. The study's tone windows led by up to 6.28 units at a
+  gain of 1 with an image of 2, where Q / E is about 0.31 and this part of
+  the margin about 10.
+* Margin of 4. The part that does not scale with the gain, mostly the
+  rounding of z' against that of x', gave leads of up to 1.28 units at
+  gains of 1/4 and 1/2. 4 is the power of two above it. Over all 600,000
+  tone windows (levels 100 to 3800, gains 1/4 to 1, images up to 2, five
+  frequencies) no window with unclipped feedback was accepted, and in exact
+  arithmetic no lead reached 0.41 of the whole margin.
+* Margin of 2^-11 of the best fit. It covers the truncation of the
+  mantissas (Mantissa width) and part of the spread of feedback that clips.
+  A tone whose feedback clips (an image of 1 or 2 at levels of 2000 and
+  above, well beyond full scale) separates its lags by up to 346 units, up to
+  1.07 of the margin, and 2 of its windows were accepted. The lag fit is
+  therefore specified for feedback that does not clip, which the model
+  does not describe. The sawtooth of the bench leads with its true lag by at
+  least 0.0016 of its fit, more than three times 2^-11.
+* Feedback floor of 512. F = 512 is an rms of 4 steps of the 8-bit feedback.
+  Below it the rounding of z' is no longer a noise independent of the
+  signal, as the margin's derivation assumes. At the lowest specified
+  feedback the sawtooth gives F of at least 3,135 and the workload 1,803.
+* Conditioning limit of 31/32. \|C\|/E has a median of 0.435 on the sawtooth
+  (99% below 0.853, largest 0.940) and 0.200 on the workload (largest
+  0.786), so normal traffic stays well below 0.984. The limit refuses a
+  reference of one fixed phase (real samples, for example), where C = E and
+  the fit cannot tell the image from the direct term, and it keeps D above
+  e^2 / 32.
+* Spread of 1/16. The largest E over the smallest E of one window was 3.40 in
+  the study. A lag with under 1/16 of the reference energy of the strongest
+  lag would be fitted from a mantissa of 11 bits or fewer. With both limits q
+  stays below 2^28 whenever sE > 0, and the saturation at 2^30 - 1 only
+  bounds the divider for references too small to need a shift. The largest
+  q in the study was 99,752.
+
+The lowest specified feedback is a direct gain of 0.15 (-16.5 dB), the
+receiver gains of the study at a quarter. There the sawtooth's true lag led
+the next by at least 1.21 times the margin, and no window was refused.
+
+Mantissa width
+~~~~~~~~~~~~~~
+
+The mantissas are 16 bits, set against the relative part of the margin. A
+mantissa that is too short moves the quotients by more than 2^-11 and takes
+wrong lags on the sawtooth, whose neighbouring lags differ by a few tenths of
+a percent. The study compares steps 1 to 9 at each width with the same rules
+in exact rational arithmetic.
+
+.. list-table:: Wrong lags / windows that differ from the exact comparison
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - Case, windows
+     - exact
+     - 8 bits
+     - 10 bits
+     - 12 bits
+     - 13 bits
+     - 14 bits
+     - 16 bits
+   * - sawtooth, gain 1/4, 1,280
+     - 0
+     - 303 / 776
+     - 8 / 57
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - sawtooth, gain 1, 1,280
+     - 0
+     - 291 / 794
+     - 9 / 49
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - sawtooth, image 1.5, 1,280
+     - 0
+     - 276 / 713
+     - 26 / 178
+     - 1 / 13
+     - 0 / 14
+     - 0 / 6
+     - 0 / 2
+   * - workload, gain 1/4, 1,280
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - est_errors levels, image 2, 2,000
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+At 16 bits the two windows that differ lie on the margin, refused on one side
+and accepted on the same lag on the other. 13 bits is the narrowest width
+without a wrong lag, and 16 keeps three bits in hand. The products then fit
+the decision's datapath: D is below 2^30, \|N\| below 2^49, and N is formed in
+an accumulator of 50 bits against the 52-bit adder of release 2.3's
+comparator. Exact operands would need products of about 70 by 48 bits, which
+a bit-serial comparison takes about 2,000 cycles to form.
+
+Decision time
+~~~~~~~~~~~~~
+
+The decision keeps release 2.3's time. It is made 452 core cycles after the
+window's last sample has been accumulated, whether the window is decided or
+refused. The datapath needs 316 of them. One multiplier forms the 17
+products of a lag and one divider the 30 quotient bits. After 11 cycles for
+the exponents each lag takes 31 cycles, its products overlapping the
+division of the lag before, and the margin takes 6 more. The rest is held as
+a reserve for the placement of the ECO. Feedback drained during the decision is numbered but not used,
+as before.
+
+After a refused window w, window w + 1 is lost, because its first used sample
+is drained 16 samples after the last used sample of w, during the decision.
+Window w + 2 starts 528 samples after it, when the decision has ended at the
+grade's feedback rate, so the search goes on with w + 2. A window that fails
+the energy rule is not decided, and the search goes on with w + 1, as before.
+
+.. list-table:: Pairs of a capture at CAPTURE_LEN 4096 and PAIR_SPACING 2
+   :header-rows: 1
+   :widths: 30 30 20
+
+   * - Window decided
+     - First sample after the decision
+     - Pairs
+   * - 0 (release 2.3 and 2.4)
+     - 974
+     - 1,561
+   * - 2, after one refusal
+     - 1,998
+     - 1,049
+   * - 4, after two
+     - 3,022
+     - 537
+   * - 6, after three
+     - 4,046
+     - 25
+
+The decision on window 0 lands on sample 974 as in release 2.3, so a capture
+that decides on its first window takes the same 1,561 pairs (about
+(4096 - 974) / 2). An exact comparison of about 2,000 cycles would have moved
+the first pair to about sample 2,530 and left about 780.
+
+Captures without a lag
+~~~~~~~~~~~~~~~~~~~~~~
+
+A capture takes pairs only after a window has been decided on an interior
+lag, so the pairing rule reads "after a decision on an interior lag" on the
+grade from release 2.4. A capture whose decided window peaks on the edge, or
+that ends before any window has been decided, takes no pairs and ends
+normally with CAPTURE_CODE 7 and LAG 0 and LAG_NONE 1. A decision that is
+still running when the capture ends counts as no decision.
+
+Code 7 is not an abort. It raises no CAPTURE_ABORT, it keeps the collection's
+bins, and the capture counts toward MAX_CAPTURES like one that ends with code
+1. The chain hands the estimator code 1 for it, so a collection that ends
+with such a capture ends complete with the bins that its other captures
+filled. A collection in which no capture found a lag ends with eight empty
+bins, and the estimator ends its update with code 2 and leaves the shadow
+bank unchanged. Code 1 now marks a capture that was decided on an interior
+lag. Codes 2 to 6 keep their meaning, and a collection ended by the
+estimator's stop or an AXI reset leaves CAPTURE_CODE unchanged, as before.
+
+What LAG shows with the fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LAG and LAG_NONE follow steps 1 to 9 for every window. Whether the lag is the
+true lag T depends on the samples, and the study gives the following.
+
+* Images up to twice the direct term. On the levels of 10 to 1500 in random
+  phases of run 018's study, with gain 1 and a constant image h, real or
+  turned by (0.6, 0.8), the fit took the true lag in every window and refused
+  none, at h = 0, 0.5, 1, 1.25, 1.5 and 2 (5,000 windows each). On the same
+  windows release 2.3's metric missed 4, 65 and 397 at h = 1.25, 1.5 and 2
+  with a real h and 4, 66 and 427 with a turned one (run 018's own draws gave
+  5, 40 and 417 for a real h).
+* The modelled image of -29 to -32 dBc on the sawtooth and on the workload,
+  at the receiver gains of both chains scaled by 1, 1/2 and 1/4: every one of
+  the 1,280 captures of each case decided on its first window with the true
+  lag. Below the lowest specified feedback windows are refused, never taken
+  wrong: at a gain of 1/8 the sawtooth decided 269 captures on a later window
+  and refused 9, and at 1/16 the feedback floor refused every window.
+* An image of 1.5 on the sawtooth, with the direct gain cut to 1/2.5 of the
+  receiver's: 2 of 5,120 windows were refused and one capture decided on its
+  second window, with no wrong lag.
+* A single tone explains the same energy at every lag, so its windows are
+  refused by the margin and the capture ends with code 7 and no pairs. No
+  tone window of the study with unclipped feedback was accepted.
+* With T = -4 or +4 the peak is on the edge, so LAG is 0, LAG_NONE is 1 and the
+  capture ends with code 7 (320 of 320 captures on the sawtooth and on the
+  workload).
+* With T outside -4 to +4 no lag fits. On the sawtooth the nearer edge wins
+  mostly (2 of 320 captures took an interior lag at T = -5 or +5, and 20 to
+  25 at -6 or +6). On the workload some lag still beats the others by far
+  more than the margin, and about 78% of the captures took an interior lag
+  with LAG_NONE 0. LAG_NONE 0 therefore does not show that the lag is right
+  when D is off by more than four samples, and D should be programmed within
+  about two samples of the true loop delay, as before.
+* A reference whose bandwidth is small against the sample rate gives nearly
+  the same fit at neighbouring lags. Band-limited noise on a carrier was
+  decided in every window down to 4% of the sample rate, in 597 of 600 at
+  3%, in 261 of 600 at 2% and in 31 of 600 at 1.7% (20 MHz at the grade).
+  No window took a wrong lag, but captures of such a reference often end
+  with code 7.
+
 Pairing
 -------
 
@@ -210,6 +556,9 @@ when all of the following hold:
 * m is at least m_next, which starts at 0 and becomes m + PAIR_SPACING when
   sample m is taken (PAIR_SPACING 0 acts as 1);
 * no taken pair is still waiting for its ring read.
+
+On the 1.2 GHz grade from release 2.4 pairing starts only after a decision
+on an interior lag (Captures without a lag).
 
 When both samples of a drained word qualify, the older is taken. A taken pair
 reads x_r, r = r(m, LAG), from the ring in the next free ring cycle. A ring
@@ -344,6 +693,18 @@ RAM, the reference stream and the feedback stream.
   samples numbered from the first one drained after the flush.
 * An end with code 2 to 6 leaves every count at zero.
 
+On the 1.2 GHz grade from release 2.4 the following hold as well.
+
+* LAG and LAG_NONE follow from the energy rule and steps 1 to 9 of the lag
+  fit. The windows judged are window 0 and then, after a window refused by
+  the fit, the window two later, and after a window that fails the energy
+  rule or is abandoned, the next one.
+* A capture that ends with code 1 was decided on an interior lag, with
+  LAG_NONE 0. A capture that ends with code 7 has LAG 0, LAG_NONE 1 and no
+  bin word.
+* A collection whose captures all end with code 7 leaves every count at zero
+  and ends with code 1 to the estimator.
+
 Widths
 ------
 
@@ -378,6 +739,43 @@ Widths
    * - P_L E_B
      - 70
      -
+   * - x'_i, x'_q of the fit (grade, 2.4)
+     - 10
+     - -511 to 511
+   * - A and B parts of the fit
+     - 23
+     - -4,186,112 to 4,186,112
+   * - E of the fit
+     - 24
+     - 0 to 16,711,744
+   * - C_re of the fit
+     - 24
+     - -8,355,872 to 8,355,872
+   * - C_im of the fit
+     - 25
+     - -16,711,744 to 16,711,744, even
+   * - F
+     - 21
+     - 0 to 1,048,576
+   * - U (release 2.3's E_L)
+     - 25
+     - 0 to 22,686,848
+   * - a, b, e, c (mantissas)
+     - 16
+     - -32,768 to 32,767
+   * - sF, sE
+     - 4
+     - 0 to 7, 0 to 9
+   * - D
+     - 30
+     - 0 to 2^30 - 1 when the lag is not ill-conditioned
+   * - N
+     - 50
+     - -2^48 to 2^49 - 1, and 0 to 2^48 - 1 when the lag is not
+       ill-conditioned
+   * - q_L
+     - 30
+     - 0 to 2^30 - 1
    * - m
      - 13
      - 0 to 4095

@@ -59,6 +59,14 @@ MU_SHIFT), EST_CFG and EST_COND at its start and keeps them to its end.
    the collection instead ("Capture, pairing and binning"). Load-busy falls
    when the answer arrives.
 
+On the 1.2 GHz grade from release 2.4 a capture can also end without a lag,
+with CAPTURE_CODE 7 ("Capture, pairing and binning", Lag fit of the 1.2 GHz
+grade). It is not an abort, and the chain hands the estimator code 1 for it,
+so step 1 goes on to read the bins that the collection's other captures
+filled. When no capture of the collection found a lag, every bin is empty and
+the update ends with code 2 in step 4, with the shadow bank unchanged. The
+estimator itself does not change.
+
 Codes 1 to 6 end the update. DONE pulses with code 1, ERROR with codes 2 to
 6. MEASURED_BINS takes the mask of measured bins when an update that reached
 step 4 ends, whatever its code, and keeps its old value after an update that

@@ -513,7 +513,8 @@ COND_FRAC 0 acts as 1.
    * - 0
      - no capture since the core reset
    * - 1
-     - done
+     - done (on the 1.2 GHz grade from release 2.4, done with an interior
+       lag)
    * - 2
      - aborted by a feedback reset
    * - 3
@@ -524,6 +525,12 @@ COND_FRAC 0 acts as 1.
      - aborted by FREEZE
    * - 6
      - refused, because the ring has not been refilled (RING_READY low)
+   * - 7
+     - done without a lag. No window was decided on an interior lag, so
+       LAG_NONE is set and the capture took no pairs. It is not an abort (no
+       CAPTURE_ABORT), and the estimator sees code 1. The 1.2 GHz grade from
+       release 2.4 only ("Capture, pairing and binning", Lag fit of the 1.2
+       GHz grade).
 
 .. list-table:: Estimator codes (EST_STATUS.CODE, last update)
    :header-rows: 1

@@ -979,7 +979,8 @@ Speed grade at 1.2 GHz
 The 1.2 GHz grade (``iqc_1200``, release 2.0) is release 1.2's function, the
 RTL of release 1.0 with the lag-search patch and, from release 2.3, the
 grade's own patch of the pairing unit (section RTL), implemented from
-synthesis to GDS at the faster clock. Its bench is release 1.2's with the grade's own
+synthesis to GDS at the faster clock. Release 2.4 replaces the grade's lag
+search by a fit (section Lag fit). Its bench is release 1.2's with the grade's own
 bench patch, which runs the observation path at the grade's 600 MHz with a
 valid sample in every slot (Feedback and resets). Everything in this
 specification holds for the grade except what this section states.
@@ -1231,3 +1232,36 @@ grade therefore gives ``test_mode`` the same buffer beside its pin
 (``case_port_buffers`` in its layout settings), kept from repair, and its
 models lie within 1.0 ps of the block's timing there (runs 031 and 033). Releases 1.0
 and 1.2 keep their layouts, whose models were within tolerance without it.
+
+Lag fit
+~~~~~~~
+
+Release 2.4 changes how the grade's lag search judges a window, to close the
+misaligned captures of a large image (the lag search missed the true lag in
+5, 40 and 417 of 5,000 windows at images of 1.25, 1.5 and 2 times the direct
+term, run 018). It is a functional ECO on release 2.3's routed database, in
+the configuration ``iqc_1200_fit_eco``. Release 1.2 and releases 2.0 to 2.3
+of the grade keep the search of release 1.1.
+
+* The search fits the feedback at each lag with the estimator's model,
+  z' = g x' + h conj(x'), and takes the lag whose fit explains the most
+  feedback energy. A window is refused when no lag leads by a margin derived
+  from the rounding (4 units of z'^2, 32 times the fit's power gain and
+  2^-11 of the best fit), when a fit is ill-conditioned, or when the
+  feedback is below the floor. The sums, the arithmetic, the thresholds and
+  their derivation are in "Capture, pairing and binning" (Lag fit of the
+  1.2 GHz grade).
+* A capture without a decision on an interior lag takes no pairs and ends
+  with CAPTURE_CODE 7, which is not an abort. The chain hands the estimator
+  code 1 for it, so the estimator is unchanged.
+* The decision keeps its 452 cycles, so a capture that decides on its first
+  window pairs from sample 974 as before, 1,561 pairs at CAPTURE_LEN 4096
+  and PAIR_SPACING 2. A refused window costs the next one too.
+* The thresholds are constants. No register and no field is added.
+* The change lies in the lag search and in the pairing unit, which gates
+  pairing on an interior lag and writes code 7. The estimator, the register
+  unit and the correction datapath are unchanged.
+* The lowest specified feedback for the lag search is a direct gain of 0.15
+  against the reference (-16.5 dB), and the feedback must not clip.
+  References band-limited to about 2% of the sample rate or less are often
+  refused.
