@@ -1105,3 +1105,323 @@ copies.
        mutant now fails ``workload+pair_phase`` and
        ``sources+est_exact+swap`` at seeds 1, 2 and 3.
      - Same as B1 (run 033)
+
+Review of the grade's lag fit for release 2.4
+---------------------------------------------
+
+Release 2.4 replaces the grade's lag search metric by a least-squares fit of
+the feedback at each lag, with refusals by margin, conditioning and feedback
+floor, and a capture code 7 for a capture without an interior lag. The
+specification of the fit in "Capture, pairing and binning" (Lag fit of the
+1.2 GHz grade), its additions to the grade's section, Interface and
+"Estimator algorithm", and its study script were read against the
+requirements by a reading that had no part in them, before any RTL. Items P1
+to P7 were found while the fit was specified. Items L1 onwards are this
+reading's.
+
+The study (``python3 tests/cases/lag_fit.py``, 35 s at three processes)
+gave every figure that the text cites. These were worked and hold: the
+normal equations and the explained energy Q_L, the signs of A, B, C, T and N,
+the scale q_L 2^(2 sF - sE) and the margin's conversion to units of z'^2,
+the widths of A, B, E, C, F, U, the mantissas, N and q, the 316 cycles and
+the decisions at samples 974, 1,998, 3,022 and 4,046 with 1,561, 1,049, 537
+and 25 pairs. Scratch scripts on the study's model (not kept) found no wrong
+lag in these cases: images of 2 with random phase at a direct gain of 0.15
+(2,000 of 2,000 decided), the dip pattern of ``test=lag`` (500 of 500 at the
+true lag), random full-scale corners (32767 and -32768), bursts of 64 valid
+and 64 idle samples, and an image that falls from 1.5 to 0 in the middle of a
+window as at a swap (2,000 of 2,000). Two tones spaced fs/3, fs/4 or fs/8,
+tones at +f and -f, and full-scale tones were all refused, by the margin or
+by the conditioning limit, and so was a nearly real reference (q at 5 % of
+i) with an image of 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 31 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - P1
+     - high
+     - A coherence test, the correlation's explained share of the feedback
+       energy, depends on w = sum conj(x)^2 / sum \|x\|^2 of the decimated
+       reference: with w = 0.5 an image equal to the direct term gives
+       0.75, and with w = -0.5 an image of 0.9 gives 0.25. It does not
+       measure whether the lag is right.
+     - No share test. The search compares across lags the energy Q_L that
+       the two-term fit z' = g x' + h conj(x') explains. Every lag fits the
+       same feedback samples, so Q_L orders the lags by their residual
+       whatever the reference's phase statistics, and the image is a term of
+       the fit. On the levels of 10 to 1500 in random phases the fit took the
+       true lag in all 5,000 windows at each of h = 0, 0.5, 1, 1.25, 1.5 and
+       2, real and turned by (0.6, 0.8), with none refused. Release 2.3's
+       metric missed 4, 65 and 397 of the same windows at 1.25, 1.5 and 2
+       (real h).
+     - ``python3 tests/cases/lag_fit.py`` (image table). The ECO's bench:
+       images of 1.25, 1.5 and 2 times the direct term without the bench's
+       alignment, seeds 10, 44 and 69 at 1.5 among them, where every capture
+       takes the true lag or no pairs
+   * - P2
+     - high
+     - E_L counts a^2, which cannot be brought to x' units: x = (-80, 0),
+       (80, 0) and (56, 56) all give a = 1 against \|x'\|^2 of 4, 1 and 0,
+       and the cut x >> 6 biases x' by half a step.
+     - The fit sums its own E = sum \|x'\|^2 and C = sum x'^2 from the same x'
+       as A and B. x' is rounded, (x + 32) >> 6, and saturated at -511 and
+       511, so 32767 gives 511 and -32768 gives -511. The energy rule keeps
+       its sum of a^2, so LAG_MIN_ENERGY keeps its units and meaning, and the
+       magnitude unit stays.
+     - The study's ``--self-check`` (full-scale references of both signs,
+       checked bit for bit against a second model written from the text,
+       which fails on a cut reference: ``--fault cut-reference``). The ECO's
+       bench: full-scale references in the lag cases, compared with the
+       reference model window by window
+   * - P3
+     - high
+     - A tone at 0.1 fs gives sum x'^2 of 0.05 of the energy, so a
+       conditioning test alone does not refuse it, yet every lag explains
+       the same energy. 272 of 300 windows took a wrong lag, mostly
+       interior. A conditioning threshold of 0.8 would refuse 5% of
+       sawtooth windows.
+     - A window is refused unless its best lag leads every other by a margin
+       derived from the rounding: 4 units of z'^2, plus 32 Q / E for the
+       rounding of x' carried through the fit's power gain, plus 2^-11 of
+       the fit for the 16-bit mantissas. Tone windows led by up to 6.28
+       units at a gain of 1 with an image of 2, and by up to 1.28 at gains of
+       1/4 and 1/2. Of 600,000 tone windows (levels 100 to 3800, gains 1/4 to
+       1, images up to 2) none with unclipped feedback was accepted, and no
+       lead reached 0.41 of the margin. The conditioning limit is \|C\|^2 >=
+       31/32 E^2 (sawtooth median 0.435, largest 0.940 of \|C\|/E), with a
+       spread limit of 1/16 of the strongest lag's E and a floor of 512 on
+       the feedback energy (an rms of 4 steps). At the lowest specified
+       feedback, a direct gain of 0.15, the sawtooth's true lag led by at
+       least 1.21 times the margin and no window was refused. Clipped
+       feedback is outside the specification (2 clipped tone windows were
+       accepted).
+     - ``python3 tests/cases/lag_fit.py`` (tone, capture and edge tables).
+       The ECO's bench: a single tone and an edge peak (code 7, no pairs),
+       the modelled image down to the lowest feedback (no capture refused,
+       with the count of captures tried), refusals against the reference
+       model
+   * - P4
+     - high
+     - ``iqc_est`` ends an update with code 4 when the last capture's code is
+       not 1: with three captures, two filling five bins and the third on an
+       edge peak, a new code would discard all five bins with EST_ERROR.
+     - A capture without a decision on an interior lag takes no pairs and
+       ends with CAPTURE_CODE 7, which is not an abort (no CAPTURE_ABORT, it
+       counts toward MAX_CAPTURES). STATUS shows 7, and the chain hands the
+       estimator code 1, so the estimator is unchanged. The RTL was read for
+       it: the estimator ends with code 4 only on a collection code other
+       than 1, the collection code is a register of its own in the pairing
+       unit, and STATUS takes the 4-bit capture code straight from the
+       pairing unit. A collection whose captures all end with code 7 leaves
+       eight empty bins, and the update ends with code 2.
+     - The ECO's bench: a collection whose last capture has no lag (the
+       other captures' bins fitted, update code 1), one whose captures all
+       have none (update code 2, shadow bank unchanged), and STATUS code 7
+       over AXI
+   * - P5
+     - high
+     - An exact serialized comparison of explained energies takes about
+       2,000 cycles against the 452 of today's decision, so pairing starts
+       near m = 2,530 and a capture at CAPTURE_LEN 4096 gets about 780
+       pairs in place of 1,570. The grade's worst path is the 52-bit add of
+       that comparator.
+     - The sums are cut to 16-bit mantissas with one feedback and one
+       reference exponent for all nine lags. The fit is then exact on the
+       mantissas: 17 products a lag on one multiplier, a 50-bit accumulator
+       and a 30-bit quotient from one divider, 316 cycles in all, held to
+       452. The decision on window 0 lands on sample 974 as in release 2.3,
+       so a capture of 4096 at PAIR_SPACING 2 takes 1,561 pairs, as before.
+       13 bits is the narrowest width that took no wrong lag, and at 16 bits
+       the decision differed from the exact one in 2 of 1,280 windows, both
+       on the margin. The serial comparator and its 52-bit adder go.
+     - ``python3 tests/cases/lag_fit.py`` (mantissa table, pairs). The
+       ECO's bench: pairs per capture at CAPTURE_LEN 4096. The ECO's run
+       record: setup of the decision's paths at SS
+   * - P6
+     - medium
+     - Found while specifying the fit. A reference band-limited to a small
+       share of the sample rate fits nearly as well at neighbouring lags.
+       Band-limited noise on a carrier was decided in every window down to
+       4% of the sample rate, in 261 of 600 windows at 2% and in 31 of 600
+       at 1.7% (20 MHz at the grade). Release 2.3 never refuses such a
+       window.
+     - Open. Such captures end with code 7 and no pairs, never with a wrong
+       lag, so a loop on a narrow carrier alone may not update. A smaller
+       relative margin (2^-12) admitted tones in trials outside the
+       committed study, and would need a longer mantissa.
+     - ``python3 tests/cases/lag_fit.py`` (band-limited table)
+   * - P7
+     - medium
+     - Found while specifying the fit. With the true lag outside -4 to +4,
+       no lag fits, but on random traffic one lag still leads by far more
+       than the margin: 248 to 259 of 320 workload captures took an
+       interior lag with LAG_NONE 0 at T = -6 to +6 beyond the edges.
+       Release 2.3 behaves alike.
+     - Open, as before a limit of D's programming. A floor of one half on
+       the share of the feedback energy that the best fit explains would
+       refuse them all (the best share was at most 0.31 there, against at
+       least 0.999 on aligned captures), at one more comparison. Not in the
+       specification.
+     - ``python3 tests/cases/lag_fit.py`` (edge table)
+   * - L1
+     - high
+     - The feedback floor is absolute (F of 512 is an rms of 4 steps of z',
+       about 1,024 in z or -30 dBFS), but the lowest specified feedback is
+       given as a gain alone, so whether a capture is refused depends on the
+       reference level, which nothing specifies. References of
+       ``test=est_errors``' levels (10 to 1500 in random phases, no image)
+       at chain 0's receiver gain over four, a direct gain of 0.15: the
+       floor refused 799 of 2,000 windows. With windows 0, 2, 4 and 6 alike,
+       about 2.6 % of captures then end with code 7 and about a quarter more
+       decide late with at most 1,049 pairs (an estimate from the window
+       rate). The study's workload reaches up to level 3900 and passes (F of
+       at least 1,803), which hides it.
+     - Give the lowest specified feedback as a level (the rms of z over a
+       window, or a reference level together with the gain), derive the
+       floor against that level, and state that feedback below it ends
+       captures with code 7. Otherwise lower the floor, with the margin's
+       derivation redone for it.
+     - The study with references at the lowest specified level and gain.
+       The ECO's bench: the modelled image at the lowest specified feedback
+       level, with no capture refused
+   * - L2
+     - high
+     - P7's outcome is wrong for slowly varying references, and its figure
+       for aligned captures is too high. On the sawtooth at gain 1/2, with
+       the true lag at -8, -7, -6, -5, +5, +6, +7 and +8, 166, 112, 74, 8,
+       11, 62, 132 and 212 of 1,280 windows were decided on an interior lag,
+       every one of them explaining more than 0.98 of the feedback energy
+       (largest 0.996), so no floor on the share refuses them. Aligned
+       windows explained at least 0.9970 on the workload at gain 1/4 and
+       0.9948 with an image of 2 there, not 0.999. On random traffic the
+       best share beyond the edges was at most 0.362, so a floor of one
+       half does refuse those. A late start of the observation path
+       (Capture start and numbering) moves T beyond the edges just as a
+       wrong D does, and the bins then hold misaligned pairs with LAG_NONE
+       0.
+     - Specify the share floor of one half, which removes the random-traffic
+       cases at one comparison. Give the range of D as a requirement rather
+       than advice: the true lag of every capture must lie within -4 to +4,
+       with the capture-to-capture offset of about four samples inside it,
+       and the observation path must deliver from n0 - D - 4 on. State that
+       outside that range slowly varying references take a wrong interior
+       lag with LAG_NONE 0, and put the requirement in the integration
+       notes.
+     - The study's edge table with the share of each decided window. The
+       ECO's bench: random traffic at T = -6 and +6 (code 7 with the floor),
+       and the sawtooth beyond the edges against the reference model
+   * - L3
+     - medium
+     - The relative part of the margin (2^-11) is said to cover the
+       truncation of the mantissas, but near the conditioning limit it does
+       not. Truncating e and c moves D by up to about 5 e, which is 160 / e
+       of D at the limit D = e^2 / 32, and the spread rule lets e fall to
+       2^11. References of nearly fixed phase (0.1 rad of jitter on a fixed
+       angle, sawtooth envelopes, image 0.5, gain 0.6) gave a lag whose
+       quotient differed from its exact fit by 7.7e-4 of the fit at \|C\|/E
+       of 0.984, 1.6 times 2^-11, and an image of 2 with 0.15 rad of jitter
+       gave 5.1e-4 at 0.944. No wrong lag was found in 24,000 such windows,
+       and the decision differed from the exact one in one.
+     - Derive the truncation error as a function of e and D / e^2, and then
+       either add a term for it to the margin or tighten the conditioning
+       and spread limits until 2^-11 bounds it. Correct the sentence on what
+       the relative margin covers.
+     - The study's mantissa table with a case of nearly fixed phase and the
+       largest quotient error against the exact fit
+   * - L4
+     - medium
+     - The Widths table gives D as 30 bits, "0 to 2^30 - 1 when the lag is
+       not ill-conditioned", but step 4 tests D of every lag, and for an
+       ill-conditioned lag D is negative. A reference on the q axis alone
+       gives C_re = -E, and with sE = 7 the cut gives c_re = -(e + 1) and D
+       = -(2 e + 1), for example -35,747 at e = 17,873. Held in 30 unsigned
+       bits it reads 1,073,706,077, the test 32 D <= e^2 fails, and the
+       window is not refused.
+     - Give D as 32 bits signed (about -2^31 to 2^30 - 1) and state that
+       step 4 compares signed values.
+     - The study's self-check with references on one axis. The ECO's bench:
+       real and imaginary references (refused, code 7)
+   * - L5
+     - medium
+     - The locked bench expects code 1 from captures that now end with
+       code 7, and models the lag with the window rules of release 1.1. In
+       ``test=control`` a capture of one sample (CAPTURE_LEN 0) must give
+       CAPTURE_CODE 1 with LAG_NONE 1. In ``test=lag_ramp`` and
+       ``test=lag_image`` every planned-edge capture must end with code 1,
+       including the true lags of -6 to +6 and -4 to +4. The search for n0
+       there drives one constant real sample (0x4000), whose C equals E, so
+       the conditioning limit refuses every window and its first step,
+       which must take pairs, fails. Run 019 aligns ``test=est_errors`` in
+       the same way. P4's covering cases name none of these.
+     - The grade's section lists the bench's expectations that release 2.4
+       changes (code 7 wherever no window is decided on an interior lag) and
+       says that the grade's bench patch replaces the bench's window model
+       by steps 1 to 9.
+     - The ECO's bench patch, its twelve runs at the grade's clocks
+   * - L6
+     - medium
+     - The grade's section says the change lies in the lag search and the
+       pairing unit but gives no size, and it is a functional ECO on a
+       routed database. By the Widths table the sums grow from 72 bits a
+       lag (R_L, I_L, E_L) to 190 (A, B, E, C and U), 1,062 more flops a
+       chain and 2,124 for both, before the nine 30-bit quotients, the
+       mantissa registers, the multiplier and the divider. Each used sample
+       now needs x'_i^2, x'_q^2 and x'_i x'_q at nine lags as well, and the
+       text does not say how these are scheduled in the 16 samples between
+       used samples.
+     - Derive the added flops, multipliers and adders and the accumulation
+       schedule in the grade's section, and set them against the room in
+       the lag search's region of release 2.3's floorplan.
+     - The ECO's trial synthesis and its run record
+   * - L7
+     - medium
+     - P6 leaves narrow carriers open, but the grade's common carriers fall
+       there. At 1.7 % of the sample rate (20 MHz) 31 of 600 windows were
+       decided, so a capture of 4096 samples decides in about one case of
+       five and takes about 160 pairs on average against 1,561 (an estimate
+       that treats the windows of a capture as independent). Bins then stay
+       below MIN_PAIRS, and an excluded bin enters the fit at d = 0 with
+       MIN_WEIGHT, the mechanism that moved the constant image check by 298
+       units in run 018. With AUTO every such update ends with code 2 and
+       EST_ERROR.
+     - State in the grade's section and the integration notes the carrier
+       bandwidth below which updates become unlikely, with the figures
+       above, and add a bench case for it.
+     - The study's band-limited table per capture. The ECO's bench: a
+       carrier of 2 % of the sample rate (code 7 or the true lag, never a
+       wrong one)
+   * - L8
+     - low
+     - The 17 products a lag hold only for a multiplier of about 17 by 17
+       bits, with e P (16 by 33 bits) and both T c (33 by 16 bits) formed in
+       two passes each. The margin's lead e_best (30 by 16 bits) takes two
+       more. The text gives neither the width nor the split, and the 316
+       cycles depend on both.
+     - Give the multiplier's operand widths and the passes of each wide
+       product beside the cycle count.
+     - The ECO's bench: the first pair at sample 974 at CAPTURE_LEN 4096
+   * - L9
+     - low
+     - The conditioning figures quote the median of \|C\|/E over every lag
+       (0.435), but step 4 refuses a window on its worst lag. The median of
+       a window's largest \|C\|/E on the sawtooth is 0.481, and 21 of 5,120
+       windows at gain 1 have a lag above 0.9.
+     - Quote the per-window figures. The limit of 0.984 needs no change,
+       since the largest seen was 0.940.
+     - ``python3 tests/cases/lag_fit.py`` (derived figures)
+   * - L10
+     - low
+     - Interface now has a capture code 7 beside the estimator's code 7, and
+       the sentence "Code 7 sets no bit, because software asked for it"
+       under the events now reads as if it covered both. ID keeps version 1,
+       so software cannot tell whether capture code 7 can appear.
+     - Name the estimator's code in that sentence, and either raise the
+       version of ID on the grade from 2.4 or state in the integration
+       notes how software tells the releases apart.
+     - Document change. The ECO's bench: ID over AXI
