@@ -661,7 +661,11 @@ recorded in runs/.
        with less than the routed hold margin (10 ps) without the credit.
      - The check fails on 1.0's database (four bits of ``dac1``, 1.8 to
        8.9 ps). Run 020: four cells; the port-margin check passes on the
-       ECO's database
+       ECO's database. The ECO's check holds every port bit in both modes to
+       the floor (smallest 14.7 ps, ``fb0_data[50]`` in shift at FF), and
+       the grade its DAC and envelope outputs only; from release 2.0 to 2.3
+       the shared script held 1.2 to its outputs only (J3). The fault
+       ``dfe_hold_floor_eco`` shows 1.2's scope failing on an input
    * - E6
      - low
      - README figures cited records that do not hold them, and the figures
@@ -870,9 +874,12 @@ budget worked out as the specification gives them. Its findings follow.
        years at SS (1.3e13 in 1.0), and the read pointers more than 1e37
        years. The whole block, with the overflow toggles at the fb_clk rate
        and resets and clears twice a second, has 4.5e10 years (1.0:
-       1.1e11). fb_clk comes from the observation receiver, locked to the
-       transmit rate on average but with a free phase, so its edges do not
-       stand at one fixed phase of core_clk.
+       1.1e11). These figures average the data edges over the clock. From
+       release 2.3 the grade's fb_clk runs at exactly two core periods, so
+       its phase against core_clk is fixed, and at the worst fixed phase
+       every data edge lands inside the window: the worst write pointer
+       then has 8.9e8 years and the block 2.9e8 years at SS, against 2.0e11
+       and 6.5e10 averaged (J6).
      - Run 024 (slacks, scratch session on the final database). Run 027:
        ``make mtbf`` on the final databases of the grade and of release
        1.0, with the cell simulated at SS and TT only, without local
