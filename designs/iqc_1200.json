@@ -78,14 +78,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload+pair_phase",
+      "+test=workload",
+      "+test=pair_phase+gap_updates",
       "+test=corners+fb_sweep+fb_restart+fb_reset_long",
-      "+test=reset_min+reset_short+resets+reset_lone",
-      "+test=sources+est_exact+swap",
-      "+test=est_errors+est_limits",
-      "+test=axi+survivors+control+busy_snap+release_edge",
-      "+test=capture+fb_stall",
+      "+test=reset_min+reset_short+resets+reset_lone+axi+survivors+control+busy_snap+release_edge",
+      "+test=sources+est_exact+swap+pair_exact",
+      "+test=est_errors+est_limits+capture+fb_stall",
       "+test=lag+lag_ramp+lag_image",
+      "+test=lag+lag_ramp+lag_image +slot_gaps",
       "+test=est_errors +verilator+seed+10",
       "+test=est_errors +verilator+seed+44",
       "+test=est_errors +verilator+seed+69",

@@ -19,13 +19,18 @@
    initial begin
      longint half;
      real target;
-@@ -194,13 +196,18 @@
+@@ -194,13 +196,23 @@
      real edge_time;
      fb_clk = 1'b0;
      #0.001;
 -    fb_period = core_period * 15.0 / 8.0;
 +    fb_ratio = 2.0;
 +    void'($value$plusargs("fb_ratio=%f", fb_ratio));
++    if ($test$plusargs("slot_gaps")) begin
++      run_gaps = 1'b1;
++      slot_gaps = 1'b1;
++      fb_ratio = 15.0 / 8.0;
++    end
 +    fb_period = core_period * fb_ratio;
 +    fb_stretch = 0.0;
      fb_phase = 0.05 + ($urandom % 1000) * fb_period / 1000.0;
@@ -39,15 +44,16 @@
      end
    end
  
-@@ -485,6 +492,7 @@
+@@ -485,6 +497,8 @@
    bit image_step [2];                          // image +0.3 below half scale and -0.3 above
    logic [7:0] image_only [2];                  // bins of z = g h conj(y), with no direct term
    bit beat_gaps [2];                           // the gap is one whole beat in every 32 slots
-+  bit slot_gaps;                               // the gap patterns apply, with fb_clk at 15/8
++  bit slot_gaps = 1'b0;                        // the gap patterns apply, with fb_clk at 15/8
++  bit run_gaps = 1'b0;                         // +slot_gaps: the whole run at 15/8 with gaps
    logic [31:0] feedback_history [2][HISTORY];  // feedback sample of each reference edge
  
    function automatic logic [31:0] observe_sample(int chain, logic [32:0] sample, logic [32:0] seen);
-@@ -537,7 +545,9 @@
+@@ -537,7 +551,9 @@
          valid[slot] = flood[chain];
          // A flood replaces the observed samples, so that none is left waiting when it ends.
          if (flood[chain] && slot_queue[chain].size() > 0) void'(slot_queue[chain].pop_front());
@@ -58,7 +64,7 @@
              && slot_queue[chain].size() > 0) begin
            data[32 * slot +: 32] = slot_queue[chain].pop_front();
            if (drop_samples[chain] > 0) begin
-@@ -554,6 +564,27 @@
+@@ -554,6 +570,27 @@
      end
    end
  
@@ -86,7 +92,7 @@
    // PER-CYCLE MONITOR AND DRIVER
    always @(negedge core_clk) begin
      logic [32:0] seen;
-@@ -646,6 +677,26 @@
+@@ -646,6 +683,28 @@
    // DAC pin to a drained FIFO sample, in samples. The value puts the true lag
    // at -2 to +2 with beat gaps, so that no capture aligns outside the search.
    localparam int FEEDBACK_PATH = 29;
@@ -95,34 +101,37 @@
 +  // fb_clk flops, and an offered word spends two fb_clk cycles in the input register and the
 +  // packer before it is written. An allowance of eight words covers both.
 +  localparam int OVERFLOW_EXCESS = FIFO_WORDS - 8;
-+  // The lag search judges its first window 25 cycles after draining sample 496 and decides
-+  // 452 cycles later, so at one sample a core cycle pairing starts at sample 974. A capture of
-+  // 1376 samples at PAIR_SPACING 2 then pairs one sample of each of its last 201 words, or
-+  // about 101 at one sample in four. The bounds leave a word either way for the start.
++  // The lag search judges its first window about 25 cycles after draining sample 496 and
++  // decides 452 cycles later, so at one sample a core cycle pairing starts with the word of
++  // sample 974. A capture of 1376 samples at PAIR_SPACING 2 then takes the older sample of each
++  // of its last 201 words. The decision can fall a cycle either side of a word's arrival, so
++  // the first word paired can move by one, and the end is fixed by CAPTURE_LEN. At a fixed
++  // phase no word is passed over, which leaves 200 to 202 pairs.
 +  localparam int PHASE_CAPTURE_LEN = 1376;
 +  localparam int PHASE_PAIRS = 201;
-+  localparam int PHASE_PAIRS_LOW = 199;
-+  localparam int PHASE_PAIRS_HIGH = 203;
-+  // A receiver 0.5% fast moves the feedback phase by about two core periods in the 402 samples
-+  // of a capture's pairing. Once or, rarely, twice in that time two words reach the pairing
-+  // unit back to back in a ring write cycle and the second is passed over, so the lower bound
-+  // for those captures is one word lower.
++  localparam int PHASE_PAIRS_LOW = PHASE_PAIRS - 1;
++  localparam int PHASE_PAIRS_HIGH = PHASE_PAIRS + 1;
++  // A receiver 0.5% fast gains one word on the core every 100 words, so the 201 words of a
++  // capture's pairing bring two words back to back twice. Each time the second word is taken in
++  // the next cycle when the ring is free then, and passed over when it is written, so those
++  // captures may lose up to two more words.
 +  localparam int FAST_STEPS = 2;
 +  localparam real FAST_RATIO = 1.99;
-+  localparam int FAST_PAIRS_LOW = PHASE_PAIRS_LOW - 1;
++  localparam int FAST_PAIRS_LOW = PHASE_PAIRS_LOW - 2;
    localparam logic [31:0] EST_EVENTS = (32'b1 << EV_EST_DONE) | (32'b1 << EV_EST_ERROR);
    localparam logic [5:0] UPDATE_EVENTS = 6'b011011;      // chain events that an update can raise
    logic [31:0] update_events;                  // may-bits that the running update added
-@@ -1701,11 +1752,24 @@
+@@ -1701,11 +1760,25 @@
        check_swap_index(chain);
      endtask
  
 +    // FEEDBACK SLOT PATTERN
 +    // Release 1.2's pattern runs fb_clk at 15/8 core periods and leaves one slot in 16 empty,
 +    // or one beat in 32 with beat_gaps, so the packer meets lone samples and changes alignment.
-+    // The grade's pattern runs fb_clk at fb_ratio with every slot valid.
++    // The grade's pattern runs fb_clk at fb_ratio with every slot valid, unless the run has
++    // +slot_gaps.
 +    static task automatic slot_pattern(bit gaps);
-+      slot_gaps = gaps;
++      slot_gaps = gaps || run_gaps;
 +      fb_period = core_period * (gaps ? 15.0 / 8.0 : fb_ratio);
 +    endtask
 +
@@ -133,12 +142,12 @@
        longint valid_before [2];
 +      longint slots_before [2];
 +      longint sent_before [2];
-+      longint slots [2];
-+      longint sent [2];
++      longint slots;
++      longint sent;
        real image_before;
        real after;
        real rate;
-@@ -1731,8 +1795,22 @@
+@@ -1731,6 +1804,10 @@
          set_source(chain, 1'b1);
        end
        estimator_config(8, 2, 'h80);
@@ -147,41 +156,69 @@
 +        sent_before[chain] = feedback_sent[chain];
 +      end
  
-+      // The first updates see the grade's slot pattern and the second release 1.2's, so that
-+      // lone samples and both packer alignments reach the image check at every seed.
        for (int round = 0; round < 2; round++) begin
-+        if (round == 1) begin
-+          for (int chain = 0; chain < 2; chain++) begin
-+            slots[chain] = slot_count[chain] - slots_before[chain];
-+            sent[chain] = feedback_sent[chain] - sent_before[chain];
-+          end
-+        end
-+        slot_pattern(round == 1);
-+
          for (int chain = 0; chain < 2; chain++) begin
-           image_before = worst_image(chain, bank_model[chain].active, 8'hFF);
-           run_update(chain, 0, code, status);
-@@ -1742,12 +1820,19 @@
-           note($sformatf("chain %0d update %0d: worst image %0.1f dBc before, %0.1f dBc after", chain, round, decibels(image_before), decibels(after)));
-         end
-       end
-+      slot_pattern(1'b0);
-       for (int chain = 0; chain < 2; chain++) begin
-         after = worst_image(chain, bank_model[chain].active, 8'hFF);
-         if (after > IMAGE_LIMIT) fail($sformatf("chain %0d: image %0.1f dBc after two updates, limit %0.1f dBc", chain, decibels(after), decibels(IMAGE_LIMIT)));
+@@ -1748,6 +1825,14 @@
        end
        check_events("after the updates");
  
-+      // feedback in every slot during the first updates
++      // feedback in every slot through both rounds
 +      for (int chain = 0; chain < 2; chain++) begin
-+        note($sformatf("feedback samples per slot %0.4f (chain %0d, %0d samples in %0d slots)", real'(sent[chain]) / real'(slots[chain]), chain, sent[chain], slots[chain]));
-+        if (sent[chain] != slots[chain]) fail($sformatf("chain %0d: %0d of %0d feedback slots empty during the updates", chain, slots[chain] - sent[chain], slots[chain]));
++        slots = slot_count[chain] - slots_before[chain];
++        sent = feedback_sent[chain] - sent_before[chain];
++        note($sformatf("feedback samples per slot %0.4f (chain %0d, %0d samples in %0d slots)", real'(sent) / real'(slots), chain, sent, slots));
++        if (!run_gaps && sent != slots) fail($sformatf("chain %0d: %0d of %0d feedback slots empty during the updates", chain, slots - sent, slots));
 +      end
 +
        rate = real'(dac_valid_count[0] - valid_before[0] + dac_valid_count[1] - valid_before[1]) / (2.0 * real'(core_cycle - start_cycle));
        $display("FIGURE samples_per_cycle %0.3f", rate);
        if (rate < 0.999) fail($sformatf("%0.4f corrected samples per chain per cycle", rate));
-@@ -2553,6 +2638,10 @@
+@@ -1757,6 +1842,44 @@
+       check_ring(0, 8);
+     endtask
+ 
++    // TEST: UPDATES ON RELEASE 1.2'S SLOT PATTERN
++    // Two rounds of updates as in the workload, with fb_clk at 15/8 core periods, one beat in
++    // 32 empty on chain 0 and one slot in 16 on chain 1. Lone samples then meet held ones and
++    // the packer changes alignment at every seed, which the 600 MHz pattern never does.
++    static task automatic test_gap_updates();
++      int code;
++      logic [31:0] status;
++      real image_before;
++      real after;
++      for (int chain = 0; chain < 2; chain++) traffic(chain, SOURCE_DISK);
++      beat_gaps[0] = 1'b1;
++      slot_pattern(1'b1);
++      for (int chain = 0; chain < 2; chain++) begin
++        observe_chain(chain, 100);
++        capture_config(chain, 2048, 2, 32'd200000);
++        software_swap(chain, random_bank(1));
++        set_source(chain, 1'b1);
++      end
++      estimator_config(8, 2, 'h80);
++
++      for (int round = 0; round < 2; round++) begin
++        for (int chain = 0; chain < 2; chain++) begin
++          image_before = worst_image(chain, bank_model[chain].active, 8'hFF);
++          run_update(chain, 0, code, status);
++          expect_code($sformatf("chain %0d gap round %0d", chain, round), code, EST_UPDATED);
++          if (status[15:8] !== 8'hFF) fail($sformatf("chain %0d: MEASURED_BINS 0x%02h with every bin filled", chain, status[15:8]));
++          after = worst_image(chain, bank_model[chain].active, 8'hFF);
++          note($sformatf("chain %0d gap round %0d: worst image %0.1f dBc before, %0.1f dBc after", chain, round, decibels(image_before), decibels(after)));
++        end
++      end
++      slot_pattern(1'b0);
++      for (int chain = 0; chain < 2; chain++) begin
++        after = worst_image(chain, bank_model[chain].active, 8'hFF);
++        if (after > IMAGE_LIMIT) fail($sformatf("chain %0d: image %0.1f dBc after two updates on gap slots, limit %0.1f dBc", chain, decibels(after), decibels(IMAGE_LIMIT)));
++      end
++      check_events("after the updates on gap slots");
++    endtask
++
+     // TEST: SWAP
+     static task automatic test_swap();
+       int counts [8];
+@@ -2553,6 +2676,10 @@
        end
        estimator_config(8, 1, 'h80);
  
@@ -192,7 +229,7 @@
        // all eight bins, levels in a different window of each bin
        image_re[0] = '{0.060, -0.045, 0.030};
        image_im[0] = '{-0.035, 0.050, -0.020};
-@@ -2568,6 +2657,7 @@
+@@ -2568,6 +2695,7 @@
        bin_pattern(1, 8'hFF, 1'b1);
        exact_update("chain 1, eight bins, mu 1/2", 1, 1, model);
        exact_update("chain 1, second step, mu 1/4", 1, 2, model);
@@ -200,7 +237,7 @@
  
        // empty bins at a large MIN_WEIGHT and at none
        bin_pattern(0, 8'b1010_1101, 1'b1);
-@@ -2835,6 +2925,9 @@
+@@ -2835,6 +2963,9 @@
        int total;
        longint cycles;
        int length;
@@ -210,7 +247,7 @@
        traffic(chain, SOURCE_DISK, 512, 3900);
        observe_chain(chain, 100);
        capture_config(chain, 2048, 2, 32'd200000);
-@@ -2933,18 +3026,28 @@
+@@ -2933,18 +3064,28 @@
        check_events("FIFO_CLEAR outside a capture");
  
        // Overflow needs feedback words faster than the core drains them, so the
@@ -244,7 +281,7 @@
        wait_update(code, status);
        conclude_update(chain, code, status);
        irq_must |= chain_events(chain, 6'b100000);
-@@ -2959,10 +3062,10 @@
+@@ -2959,10 +3100,10 @@
        for (int burst = 0; burst < 3; burst++) begin
          irq_may |= chain_events(chain, 6'b100000);
          flood[chain] = 1'b1;
@@ -257,7 +294,7 @@
          wait_cycles(20);
          clear_events();
          irq_may &= ~chain_events(chain, 6'b100000);
-@@ -3000,6 +3103,27 @@
+@@ -3000,6 +3141,27 @@
        check_events("captures");
      endtask
  
@@ -285,7 +322,7 @@
      static task automatic expect_capture(int chain, int capture_code);
        logic [31:0] status;
        int counts [8];
-@@ -4764,6 +4888,72 @@
+@@ -4764,6 +4926,131 @@
        for (int chain = 0; chain < 2; chain++) flood[chain] = 1'b0;
      endtask
  
@@ -355,14 +392,75 @@
 +      note($sformatf("captures below %0d pairs: %0d of 64 at the 32 phases, %0d of %0d fast", PHASE_PAIRS, below[0], below[1], 2 * FAST_STEPS));
 +    endtask
 +
++    // TEST: EXACT UPDATES WITH TAKES IN CONSECUTIVE CYCLES
++    // fb_clk at 1.99 core periods brings two feedback words to the pairing unit back to back
++    // about every 100 words, and at PAIR_SPACING 2 the second is taken in the next cycle when
++    // the ring is free then. As in the constant-image case of est_errors, an image of 1/8 on
++    // samples that are multiples of 8 makes every correct pair measure d = 1/8, so a pair whose
++    // feedback came from another word moves its bin's ratio far beyond the tolerance. Bin 7
++    // fills slowly, so the collection runs over several captures.
++    static task automatic test_pair_exact();
++      int code;
++      logic [31:0] status;
++      int counts [8];
++      int error_re;
++      int error_im;
++      real ratio_before;
++      ratio_before = fb_ratio;
++      fb_ratio = FAST_RATIO;
++      slot_pattern(1'b0);
++      for (int chain = 0; chain < 2; chain++) begin
++        observe_chain(chain, 100);
++        set_source(chain, 1'b0);
++        software_swap(chain, '0);
++        set_source(chain, 1'b1);
++        for (int k = 0; k < 3; k++) begin
++          image_re[chain][k] = 0.0;
++          image_im[chain][k] = 0.0;
++        end
++        image_re[chain][0] = 0.125;
++        gain_re[chain] = 1.0;
++        gain_im[chain] = 0.0;
++        sample_grain[chain] = 16'h0007;
++        traffic(chain, SOURCE_DISK, 0, 3600);
++        capture_config(chain, 4096, 2, 32'd200000);
++      end
++      estimator_config(8, 15, 'h80);
++
++      for (int chain = 0; chain < 2; chain++) begin
++        run_update(chain, 0, code, status);
++        read_counts(chain, counts);
++        expect_code($sformatf("chain %0d: constant image with fb_clk at %0.3f core periods", chain, FAST_RATIO), code, EST_UPDATED);
++        if (status[15:8] !== 8'hFF) begin
++          fail($sformatf("chain %0d: constant image measured bins 0x%02h with fb_clk at %0.3f core periods, bin counts %s", chain, status[15:8], FAST_RATIO, count_list(counts)));
++          continue;
++        end
++        for (int k = 0; k <= order; k++) begin
++          error_re = sext18(bank_model[chain].active.re[k]) - (k == 0 ? -16384 : 0);
++          error_im = sext18(bank_model[chain].active.im[k]);
++          note($sformatf("chain %0d, fb_clk at %0.3f core periods: c%0d off by (%0d, %0d) units of 2^-17", chain, FAST_RATIO, k, error_re, error_im));
++          if (error_re > PRECISION || error_re < -PRECISION || error_im > PRECISION || error_im < -PRECISION) begin
++            fail($sformatf("chain %0d: constant image of 1/8 with fb_clk at %0.3f core periods gave c%0d = (%0d, %0d)", chain, FAST_RATIO, k,
++                           sext18(bank_model[chain].active.re[k]), sext18(bank_model[chain].active.im[k])));
++          end
++        end
++      end
++
++      fb_ratio = ratio_before;
++      slot_pattern(1'b0);
++      check_events("exact updates with the receiver fast");
++    endtask
++
      // TEST: CORE RESET RELEASE EDGE
      // A C register read starts one axi edge before, and at, the edge from which RESET_STATUS[0]
      // is clear: edge 6 when core_rst_n rises in the first core cycle of an axi cycle, edge 7 when
-@@ -4919,6 +5109,7 @@
+@@ -4919,6 +5206,9 @@
          "survivors": steps::test_survivors();
          "fb_stall": steps::test_fb_stall();
          "fb_reset_long": steps::test_fb_reset_long();
 +        "pair_phase": steps::test_pair_phase();
++        "gap_updates": steps::test_gap_updates();
++        "pair_exact": steps::test_pair_exact();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        errors_before = error_count;

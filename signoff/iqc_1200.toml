@@ -2,10 +2,13 @@ include = "signoff/iqc_1200.limits.toml"
 design = "designs/iqc_1200.json"
 
 # The 1.2 GHz grade: release 1.2's function with the grade's pairing patch, and the bench of
-# release 1.2 with the grade's bench patch (fb_clk at two core periods, every slot valid, and
-# the case pair_phase), implemented from synthesis to GDS with core_clk at 833.33 ps in the
-# grade's own folder (make grade-final, flow/grade.mk). Its constraints are those of release
-# 1.0 at the grade's clocks (constraints/iqc_1200).
+# release 1.2 with the grade's bench patch, implemented from synthesis to GDS with core_clk at
+# 833.33 ps in the grade's own folder (make grade-final, flow/grade.mk). Its constraints are
+# those of release 1.0 at the grade's clocks (constraints/iqc_1200).
+# The bench runs fb_clk at two core periods with every slot valid. Its first run is the
+# workload alone, which gives the activity for power. Release 1.2's pattern (fb_clk at 15/8
+# core periods with gap slots) runs in gap_updates, the first updates of est_exact and the
+# second lag run (+slot_gaps), and pair_exact runs the receiver at 1.99 core periods.
 
 # axi_clk comes from the transmit PLL with core_clk, its rising edges on every second core
 # edge, and the constraints time the two together.
@@ -168,6 +171,43 @@ fails = "bench"
 patch = "tests/faults/swap_boundary.patch"
 build = "make grade-sources"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pair_grant_feedback.patch"
+build = "make grade-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pack_lone_swap.patch"
+build = "make grade-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pack_odd_swap.patch"
+build = "make grade-sources"
+fails = "bench"
+
+# The grade's FIFO fill and pair probe runs (make grade-fifo-fill), each branch on a design
+# error of its own
+[[fault]]
+patch = "tests/faults/fifo_full_at_32.patch"
+command = "make grade-fifo-fill"
+says = "the flood did not hold a FIFO at 64 words with a word dropped"
+
+[[fault]]
+patch = "tests/faults/fifo_slow_drain.patch"
+command = "make grade-fifo-fill"
+says = "a FIFO held more than 8 words or dropped one within the specified rates"
+
+[[fault]]
+patch = "tests/faults/pair_grant_feedback.patch"
+command = "make grade-fifo-fill"
+says = "a pair handed to the bins differs from the feedback and reference streams"
+
+[[fault]]
+patch = "tests/faults/pair_no_grant_take.patch"
+command = "make grade-fifo-fill"
+says = "no pair taken in the cycle after another take was checked on a chain"
 
 # HAND-OFF VIEWS
 # make grade-final writes them to build/iqc_1200/views, and make grade-update-views copies them
