@@ -262,9 +262,19 @@ each used sample and each L the search adds
 
 and once per used sample, whatever the lag, the feedback energy
 F = sum of z'_i^2 + z'_q^2. Every sum starts again with the first used sample
-of a window. The energy rule keeps U, so LAG_MIN_ENERGY keeps its units and
-meaning. The fit cannot use U, because a^2 cannot be brought to the units of
-\|x'\|^2: x = (80, 0) and (56, 56) both have a = 1, against \|x'\|^2 of 1 and 2.
+of a window. C_im is held as half its value (sum of x'_i x'_q, 24 bits) and
+doubled when its mantissa is taken. The energy rule keeps U, so
+LAG_MIN_ENERGY keeps its units and meaning. The fit cannot use U, because a^2
+cannot be brought to the units of \|x'\|^2: x = (80, 0) and (56, 56) both
+have a = 1, against \|x'\|^2 of 1 and 2.
+
+The nine references of a used sample come from five ring words, read in the
+free ring cycles as in release 2.3, and each lag is accumulated in the cycle
+after its word has arrived. In that cycle the lag's seven products (four of
+10 by 8 bits, three of 10 by 10 bits) are formed in parallel and added to its
+seven sums, and F is added at the first lag from two 8 by 8 squares. A used
+sample thus keeps the sums busy for ten of the 16 core cycles before the next
+used sample, as in release 2.3.
 
 Judging a window
 ~~~~~~~~~~~~~~~~
@@ -288,9 +298,12 @@ with >> an arithmetic shift and bitlen(v) the number of bits of \|v\|.
       T_im = a_im b_re - a_re b_im
       N = e P - 2 (T_re c_re - T_im c_im)
 
-4. Conditioning. The window is refused when any lag has 32 D <= e^2, that is
-   \|C_L\|^2 of at least 31/32 of E_L^2, or when any lag has 16 e below the
-   largest e of the window.
+4. Conditioning. The window is refused when any lag has 16 D <= e^2, that is
+   \|C_L\|^2 of at least 15/16 of E_L^2, or when any lag has 8 e below the
+   largest e of the window. D is signed and compared as a signed value,
+   because the cut makes it negative for a lag whose reference has one fixed
+   phase (a reference on the q axis alone gives c_re = -(e + 1) and
+   D = -(2 e + 1)).
 5. Quotients. q_L = min(floor(N / D), 2^30 - 1) for each lag. Q_L is
    q_L 2^(2 sF - sE) up to the truncation of the mantissas. A lag with
    D <= 0 is ill-conditioned by step 4, so the quotients matter only when
@@ -308,13 +321,21 @@ with >> an arithmetic shift and bitlen(v) the number of bits of \|v\|.
    and E the best lag's explained energy and reference energy. Equal
    quotients therefore never decide, and the tie rule of step 6 cannot reach
    LAG.
-8. Feedback floor. The window is refused when F < 512.
+8. Feedback floor and share. The window is refused when F < 512, or when::
+
+      (q_best + 1) << (2 sF + 1) <= F << sE
+
+   that is when the best fit explains less than half of the feedback energy
+   (2 Q_best < F). The quotient is a floor, so q_best + 1 bounds it from
+   above, and the test refuses only windows that the mantissas themselves
+   put below one half.
 9. Decision. A window that is not refused ends the search. A best lag of -3
    to +3 becomes LAG with LAG_NONE 0. A best lag of -4 or +4 gives LAG 0 and
    LAG_NONE 1, as in release 2.3, and the capture takes no pairs.
 
 The refusals of steps 4, 7 and 8 have the same effect, so their order does not
-matter. A refused window ends its decision as a decided one would (Decision
+matter. The Widths table gives every quantity of steps 1 to 8 with its sign
+and range. A refused window ends its decision as a decided one would (Decision
 time), and the search goes on with the next whole window.
 
 Thresholds
@@ -343,43 +364,72 @@ against a second model written from this text. The study uses LAG_MIN_ENERGY
   tone windows (levels 100 to 3800, gains 1/4 to 1, images up to 2, five
   frequencies) no window with unclipped feedback was accepted, and in exact
   arithmetic no lead reached 0.41 of the whole margin.
-* Margin of 2^-11 of the best fit. It covers the truncation of the
-  mantissas (Mantissa width) and part of the spread of feedback that clips.
-  A tone whose feedback clips (an image of 1 or 2 at levels of 2000 and
-  above, well beyond full scale) separates its lags by up to 346 units, up to
-  1.07 of the margin, and 2 of its windows were accepted. The lag fit is
-  therefore specified for feedback that does not clip, which the model
-  does not describe. The sawtooth of the bench leads with its true lag by at
-  least 0.0016 of its fit, more than three times 2^-11.
-* Feedback floor of 512. F = 512 is an rms of 4 steps of the 8-bit feedback.
-  Below it the rounding of z' is no longer a noise independent of the
-  signal, as the margin's derivation assumes. At the lowest specified
-  feedback the sawtooth gives F of at least 3,135 and the workload 1,803.
-* Conditioning limit of 31/32. \|C\|/E has a median of 0.435 on the sawtooth
-  (99% below 0.853, largest 0.940) and 0.200 on the workload (largest
-  0.786), so normal traffic stays well below 0.984. The limit refuses a
-  reference of one fixed phase (real samples, for example), where C = E and
-  the fit cannot tell the image from the direct term, and it keeps D above
-  e^2 / 32.
-* Spread of 1/16. The largest E over the smallest E of one window was 3.40 in
-  the study. A lag with under 1/16 of the reference energy of the strongest
-  lag would be fitted from a mantissa of 11 bits or fewer. With both limits q
-  stays below 2^28 whenever sE > 0, and the saturation at 2^30 - 1 only
+* Margin of 2^-11 of the best fit. It takes up the truncation of the
+  mantissas where neighbouring lags are close (Mantissa width), and part of
+  the spread of feedback that clips. A tone whose feedback clips (an image
+  of 1 or 2 at levels of 2000 and above, well beyond full scale) separates
+  its lags by up to 346 units, up to 1.07 of the margin, and 2 of its
+  windows were accepted. The lag fit is therefore specified for feedback
+  that does not clip, which the model does not describe. The sawtooth of the
+  bench leads with its true lag by at least 0.0016 of its fit, more than
+  three times 2^-11. A relative part of 2^-10 would refuse 2 of its 5,120
+  windows at the lowest specified feedback, and 58 and 146 with an image of
+  1.5.
+* Feedback floor of 512. F = 512 is an rms of 4 steps of the 8-bit feedback
+  (1,024 LSB of z, -30.1 dBFS). Below it the rounding of z' is no longer a
+  noise independent of the signal, as the margin's derivation assumes.
+* Share floor of one half. On an aligned window the best fit explains nearly
+  all of the feedback energy, at least 0.9970 of F on the sawtooth and the
+  workload down to the lowest specified feedback and 0.9961 with an image of
+  1.5. When no lag fits (the true lag beyond the edges, see
+  Range of D), the best fit of random traffic explained at most 0.362 of F.
+  One half lies between them with room on both sides.
+* Conditioning limit of 15/16. The largest \|C\|/E of a window, over its
+  nine lags, has a median of 0.482 on the sawtooth (99% below 0.877, largest
+  0.940, 115 of 25,600 windows above 0.9) and 0.382 on the workload (largest
+  0.786), so normal traffic stays below 0.968. The limit refuses a reference
+  of one fixed phase (real samples, for example), where C = E and the fit
+  cannot tell the image from the direct term, and it keeps D above
+  e^2 / 16.
+* Spread of 1/8. The largest E over the smallest E of one window was 3.40 in
+  the study. A lag with under 1/8 of the reference energy of the strongest
+  lag would be fitted from a mantissa of 12 bits or fewer. With both limits
+  q stays below 2^26 whenever sE > 0, and the saturation at 2^30 - 1 only
   bounds the divider for references too small to need a shift. The largest
   q in the study was 99,752.
 
-The lowest specified feedback is a direct gain of 0.15 (-16.5 dB), the
-receiver gains of the study at a quarter. There the sawtooth's true lag led
-the next by at least 1.21 times the margin, and no window was refused.
+Lowest specified feedback
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lag search is specified down to an rms of 2,500 LSB of z over the 32 used
+samples of every window (-22.4 dBFS, with 0 dBFS a complex sample of magnitude
+32,767), with a direct gain of at least 0.15 against the reference. Rounding
+moves each \|z'\| by at most 0.71 of a step of 256, so at that level F is at
+least 32 (2500 / 256 - 0.71)^2 = 2,626, which is 7.1 dB above the floor of
+512. No window at or above the lowest level is refused by the floor.
+
+The sawtooth at the receiver gains of the study over four (direct gains of
+0.15 and 0.18) has windows of 2,534 LSB and more. There its true lag led the
+next by at least 1.21 times the margin, and no window was refused. The
+workload at the same gains reached down to 1,922 LSB in its weakest window and
+was decided in every window.
+
+Below the lowest level windows are refused, never taken wrong. The levels of
+``test=est_errors`` (10 to 1500 in random phases) at a direct gain of 0.15
+give a median of 1,046 LSB, and the floor refused 797 of 2,000 such windows.
+Taking windows 0, 2, 4 and 6 as independent, about 2.5% of such captures
+end with code 7 and about 37% decide late with at most 1,049 pairs (an
+estimate from the window rate). At the receiver gains over eight the
+sawtooth (1,275 LSB and up) decided 269 captures late and refused 9, and over
+sixteen the floor refused every window. No wrong lag was taken at any level.
 
 Mantissa width
 ~~~~~~~~~~~~~~
 
-The mantissas are 16 bits, set against the relative part of the margin. A
-mantissa that is too short moves the quotients by more than 2^-11 and takes
-wrong lags on the sawtooth, whose neighbouring lags differ by a few tenths of
-a percent. The study compares steps 1 to 9 at each width with the same rules
-in exact rational arithmetic.
+The mantissas are 16 bits. A mantissa that is too short moves the quotients
+by more than 2^-11 and takes wrong lags on the sawtooth, whose neighbouring
+lags differ by a few tenths of a percent. The study compares steps 1 to 9 at
+each width with the same rules in exact rational arithmetic.
 
 .. list-table:: Wrong lags / windows that differ from the exact comparison
    :header-rows: 1
@@ -436,9 +486,79 @@ in exact rational arithmetic.
 
 At 16 bits the two windows that differ lie on the margin, refused on one side
 and accepted on the same lag on the other. 13 bits is the narrowest width
-without a wrong lag, and 16 keeps three bits in hand. The products then fit
-the decision's datapath: D is below 2^30, \|N\| below 2^49, and N is formed in
-an accumulator of 50 bits against the 52-bit adder of release 2.3's
+without a wrong lag, and 16 keeps three bits in hand.
+
+The error that the cut brings into q_L follows from the fit. With t the
+vector of the fit's coefficients (g, h) in mantissa units and M the 2 by 2
+matrix of e and c, the explained energy is t^H M t. To first order the cut
+moves it by t^H dM t through e and c and by 2 Re(t^H dv) through a and b.
+Each part is cut by less than one unit, and the smaller eigenvalue of M is
+e - \|c\|, about (1 - r) e with r = \|C\|/E, so that::
+
+   |dq_L| / q_L < 2.42 / ((1 - r_L) e_L) + 4 / sqrt(q_L (1 - r_L) e_L) + 1 / q_L
+
+The first term dominates. It reaches this bound only when the fit's image
+cancels its direct term along the reference's main phase, and it is about
+1 / e_L when the image is small against the direct term. The limits of step
+4 keep 1 - r above 0.032 and e above 2^11, where the bound is far above
+2^-11. For q_best and q_next together the bound exceeds 2^-11 on more than
+half of the sawtooth's windows (median 8.9e-4, largest 3.2e-3), so no limit
+on r and e that brought it under 2^-11 would pass the sawtooth, and a wider
+relative part refuses sawtooth windows (Thresholds). The relative margin
+therefore covers the cut as measured, not by the bound. The study measures the error of q_best and q_next together
+against the exact fit, on the windows that pass the floor and step 4.
+
+.. list-table:: Cut of the mantissas at 16 bits, in shares of the best fit
+   :header-rows: 1
+   :widths: 34 14 14 14 14
+
+   * - Case, windows judged
+     - largest \|C\|/E of a window, median
+     - error
+     - bound
+     - differ from exact
+   * - sawtooth, gain 1/4, 1,280
+     - 0.486
+     - 2.0e-4
+     - 3.2e-3
+     - 0
+   * - sawtooth, image 1.5, 1,280
+     - 0.486
+     - 5.0e-4
+     - 3.4e-3
+     - 2
+   * - workload, gain 1/4, 1,280
+     - 0.385
+     - 1.9e-4
+     - 8.6e-4
+     - 0
+   * - nearly fixed phase, image 2, 258
+     - 0.967
+     - 4.1e-4
+     - 1.3e-2
+     - 0
+   * - nearly fixed phase, image 1, 2,999
+     - 0.906
+     - 1.2e-3
+     - 9.8e-3
+     - 0
+   * - nearly fixed phase, image 1, 2,448
+     - 0.956
+     - 9.1e-4
+     - 2.0e-2
+     - 6
+
+The nearly fixed phase is a sawtooth envelope at one angle with Gaussian phase
+jitter of 0.15, 0.3 and 0.2 rad, at direct gains of 1/3, 0.3 and 0.15. On
+slowly varying references with a small image, where neighbouring lags are
+close, the error stayed below 2^-12 for both lags together. It exceeded
+2^-11 only with an image comparable to the direct term, and most on a nearly
+fixed phase. No window of the study took a wrong lag at 16 bits, and every
+decision that differs from the exact one lies on the margin, refused on one
+side and accepted on the same lag on the other.
+
+The products then fit the decision's datapath (Widths). N is formed in an
+accumulator of 50 bits against the 52-bit adder of release 2.3's
 comparator. Exact operands would need products of about 70 by 48 bits, which
 a bit-serial comparison takes about 2,000 cycles to form.
 
@@ -447,12 +567,22 @@ Decision time
 
 The decision keeps release 2.3's time. It is made 452 core cycles after the
 window's last sample has been accumulated, whether the window is decided or
-refused. The datapath needs 316 of them. One multiplier forms the 17
-products of a lag and one divider the 30 quotient bits. After 11 cycles for
-the exponents each lag takes 31 cycles, its products overlapping the
-division of the lag before, and the margin takes 6 more. The rest is held as
-a reserve for the placement of the ECO. Feedback drained during the decision is numbered but not used,
-as before.
+refused. The datapath needs 316 of them:
+
+* 11 cycles for the exponents;
+* 20 for the products of lag -4, then 31 a lag for the nine divisions, each
+  lag's products overlapping the division of the lag before;
+* 6 for the margin, whose product lead e_best takes two passes, with the
+  floor and the share test beside it.
+
+One signed multiplier of 17 by 17 bits forms the 17 products of a lag: four
+for P, two each for T_re and T_im, three for D, two for e P and four for the
+two products T c. P and T enter as a 17-bit high and a 16-bit low half, so
+e P (16 by 33 bits) and each T c (33 by 16 bits) take two passes. lead e_best
+(32 by 16 bits) takes two more in the margin. One restoring divider forms the
+30 quotient bits, one a cycle, after a cycle that saturates the quotient. The
+136 cycles left are a reserve for the placement of the ECO. Feedback drained
+during the decision is numbered but not used, as before.
 
 After a refused window w, window w + 1 is lost, because its first used sample
 is drained 16 samples after the last used sample of w, during the decision.
@@ -493,7 +623,10 @@ lag, so the pairing rule reads "after a decision on an interior lag" on the
 grade from release 2.4. A capture whose decided window peaks on the edge, or
 that ends before any window has been decided, takes no pairs and ends
 normally with CAPTURE_CODE 7 and LAG 0 and LAG_NONE 1. A decision that is
-still running when the capture ends counts as no decision.
+still running when the capture ends counts as no decision. A capture on a
+reference of one fixed phase, such as a constant real sample, ends with code
+7, because step 4 refuses each of its windows, and so does a capture shorter
+than its first window.
 
 Code 7 is not an abort. It raises no CAPTURE_ABORT, it keeps the collection's
 bins, and the capture counts toward MAX_CAPTURES like one that ends with code
@@ -509,7 +642,8 @@ What LAG shows with the fit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 LAG and LAG_NONE follow steps 1 to 9 for every window. Whether the lag is the
-true lag T depends on the samples, and the study gives the following.
+true lag T depends on the samples, and the study gives the following for T in
+-3 to +3.
 
 * Images up to twice the direct term. On the levels of 10 to 1500 in random
   phases of run 018's study, with gain 1 and a constant image h, real or
@@ -521,31 +655,66 @@ true lag T depends on the samples, and the study gives the following.
 * The modelled image of -29 to -32 dBc on the sawtooth and on the workload,
   at the receiver gains of both chains scaled by 1, 1/2 and 1/4: every one of
   the 1,280 captures of each case decided on its first window with the true
-  lag. Below the lowest specified feedback windows are refused, never taken
-  wrong: at a gain of 1/8 the sawtooth decided 269 captures on a later window
-  and refused 9, and at 1/16 the feedback floor refused every window.
+  lag.
 * An image of 1.5 on the sawtooth, with the direct gain cut to 1/2.5 of the
   receiver's: 2 of 5,120 windows were refused and one capture decided on its
   second window, with no wrong lag.
 * A single tone explains the same energy at every lag, so its windows are
   refused by the margin and the capture ends with code 7 and no pairs. No
   tone window of the study with unclipped feedback was accepted.
-* With T = -4 or +4 the peak is on the edge, so LAG is 0, LAG_NONE is 1 and the
-  capture ends with code 7 (320 of 320 captures on the sawtooth and on the
-  workload).
-* With T outside -4 to +4 no lag fits. On the sawtooth the nearer edge wins
-  mostly (2 of 320 captures took an interior lag at T = -5 or +5, and 20 to
-  25 at -6 or +6). On the workload some lag still beats the others by far
-  more than the margin, and about 78% of the captures took an interior lag
-  with LAG_NONE 0. LAG_NONE 0 therefore does not show that the lag is right
-  when D is off by more than four samples, and D should be programmed within
-  about two samples of the true loop delay, as before.
-* A reference whose bandwidth is small against the sample rate gives nearly
-  the same fit at neighbouring lags. Band-limited noise on a carrier was
-  decided in every window down to 4% of the sample rate, in 597 of 600 at
-  3%, in 261 of 600 at 2% and in 31 of 600 at 1.7% (20 MHz at the grade).
-  No window took a wrong lag, but captures of such a reference often end
-  with code 7.
+
+Range of D
+~~~~~~~~~~
+
+For a capture to find its lag, its true lag must lie in -3 to +3. The delay
+at which the feedback of each capture observes the reference, with the offset
+of up to about four samples that the flush adds from capture to capture (Lag
+search), must therefore lie within three samples of D. The observation path
+must deliver the feedback of every reference from n0 - D - 4 on (Capture
+start and numbering). A path that starts to deliver later acts exactly like a
+wrong D.
+
+Outside that range the lag is not found, and the outcome depends on the
+traffic:
+
+* With T = -4 or +4 the peak is on the edge, so LAG is 0, LAG_NONE is 1 and
+  the capture ends with code 7 (320 of 320 captures on the sawtooth and on
+  the workload).
+* On random traffic with T from -8 to -5 or +5 to +8 no lag fits, and the
+  best fit explained at most 0.362 of the feedback energy. The share floor
+  refused every window, and all 320 captures at each T ended with code 7.
+* On slowly varying references a neighbouring lag still fits nearly as well
+  as the true one, so wrong interior lags can be taken with LAG_NONE 0 and
+  the capture pairs misaligned samples. The share floor cannot refuse them,
+  because their fits explain 0.82 to 0.997 of the feedback energy. On the
+  sawtooth at half the receiver gains, of 1,280 windows at each T, 8 and 11
+  were decided on an interior lag at T = -5 and +5, 74 and 62 at -6 and +6,
+  112 and 132 at -7 and +7 and 166 and 212 at -8 and +8 (2, 25, 36 and 45
+  captures of 320 at -5, -6, -7 and -8, and 2, 20, 29 and 53 at +5 to +8).
+
+LAG_NONE 0 therefore shows the right lag only within the range above.
+
+Narrow carriers
+~~~~~~~~~~~~~~~
+
+A reference whose bandwidth is small against the sample rate gives nearly the
+same fit at neighbouring lags, and the margin then refuses its windows. This
+is a limit of release 2.4. Band-limited noise on a carrier was decided in
+every window down to 4% of the sample rate, in 597 of 600 at 3%, in 261 of
+600 at 2% and in 31 of 600 at 1.7% (20 MHz at the grade), with no wrong lag.
+Taking the windows of a capture as independent, a capture of 4096 then
+decides in about 90% of cases at 2%, with 1,013 pairs on average, and in about
+one case of five at 1.7%, with 158 pairs on average against 1,561. Bins then
+stay below MIN_PAIRS, and a loop on a narrow carrier alone updates rarely.
+With AUTO most of its updates end with code 2 and EST_ERROR.
+
+Refusing is right here, because a lag taken on such a reference would turn
+the image. On a carrier with an angular step of w a sample, x at n - L is
+about x at n turned by -w L, so the pairs of a lag that is L samples off are
+fitted by g turned by w L and h turned by -w L, an image turned by 2 w L
+against the direct term. At a carrier 20 MHz from the band centre (w = 0.105
+rad) one sample turns the image by 0.21 rad, and a correction with that turn
+leaves 21% of the image, 13.6 dB of rejection where the loop should converge.
 
 Pairing
 -------
@@ -741,41 +910,76 @@ Widths
      -
    * - x'_i, x'_q of the fit (grade, 2.4)
      - 10
-     - -511 to 511
+     - signed, -511 to 511
    * - A and B parts of the fit
      - 23
-     - -4,186,112 to 4,186,112
+     - signed, -4,186,112 to 4,186,112
    * - E of the fit
      - 24
-     - 0 to 16,711,744
+     - unsigned, 0 to 16,711,744
    * - C_re of the fit
      - 24
-     - -8,355,872 to 8,355,872
+     - signed, -8,355,872 to 8,355,872
    * - C_im of the fit
      - 25
-     - -16,711,744 to 16,711,744, even
+     - signed, -16,711,744 to 16,711,744, even (held as half its value in 24
+       bits)
    * - F
      - 21
-     - 0 to 1,048,576
+     - unsigned, 0 to 1,048,576
    * - U (release 2.3's E_L)
      - 25
-     - 0 to 22,686,848
-   * - a, b, e, c (mantissas)
+     - unsigned, 0 to 22,686,848
+   * - a, b, c (mantissas)
      - 16
-     - -32,768 to 32,767
+     - signed, -32,768 to 32,767
+   * - e (mantissa)
+     - 16
+     - signed, 0 to 32,767
    * - sF, sE
      - 4
-     - 0 to 7, 0 to 9
+     - unsigned, 0 to 7, 0 to 9
+   * - t = 2 + sE - 2 sF
+     - 5
+     - signed, -12 to 11
+   * - t0
+     - 12
+     - unsigned, 0 to 2^11
    * - D
-     - 30
-     - 0 to 2^30 - 1 when the lag is not ill-conditioned
+     - 32
+     - signed, above -2^18 and below 2^30, negative only for a lag that step 4
+       refuses
+   * - 16 D and e^2 (step 4)
+     - 36, 30
+     - signed, unsigned
+   * - P
+     - 33
+     - unsigned, 0 to 2^32
+   * - T_re, T_im
+     - 33
+     - signed, -2^31 to 2^31
    * - N
      - 50
-     - -2^48 to 2^49 - 1, and 0 to 2^48 - 1 when the lag is not
+     - signed, -2^48 to 2^49 - 1, and 0 to 2^48 - 1 when the lag is not
        ill-conditioned
-   * - q_L
+   * - q_L, q_best, q_next
      - 30
-     - 0 to 2^30 - 1
+     - unsigned, 0 to 2^30 - 1
+   * - lead
+     - 32
+     - signed, -2^20 to 2^30 - 1
+   * - lead e_best
+     - 47
+     - signed
+   * - (q_best << 5) >> sE
+     - 35
+     - unsigned
+   * - (q_best + 1) << (2 sF + 1)
+     - 46
+     - unsigned
+   * - F << sE
+     - 30
+     - unsigned
    * - m
      - 13
      - 0 to 4095

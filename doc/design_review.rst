@@ -1201,13 +1201,14 @@ i) with an image of 1.
        1/4 and 1/2. Of 600,000 tone windows (levels 100 to 3800, gains 1/4 to
        1, images up to 2) none with unclipped feedback was accepted, and no
        lead reached 0.41 of the margin. The conditioning limit is \|C\|^2 >=
-       31/32 E^2 (sawtooth median 0.435, largest 0.940 of \|C\|/E), with a
-       spread limit of 1/16 of the strongest lag's E and a floor of 512 on
-       the feedback energy (an rms of 4 steps). At the lowest specified
-       feedback, a direct gain of 0.15, the sawtooth's true lag led by at
-       least 1.21 times the margin and no window was refused. Clipped
-       feedback is outside the specification (2 clipped tone windows were
-       accepted).
+       15/16 E^2 (largest \|C\|/E of a sawtooth window 0.940), with a
+       spread limit of 1/8 of the strongest lag's E, a floor of 512 on the
+       feedback energy (an rms of 4 steps) and a share floor of one half. At
+       the lowest specified feedback the sawtooth's true lag led by at least
+       1.21 times the margin and no window was refused. The relative part
+       covers the mantissas' truncation as measured, not by its bound (L3).
+       Clipped feedback is outside the specification (2 clipped tone windows
+       were accepted).
      - ``python3 tests/cases/lag_fit.py`` (tone, capture and edge tables).
        The ECO's bench: a single tone and an edge peak (code 7, no pairs),
        the modelled image down to the lowest feedback (no capture refused,
@@ -1258,11 +1259,17 @@ i) with an image of 1.
        4% of the sample rate, in 261 of 600 windows at 2% and in 31 of 600
        at 1.7% (20 MHz at the grade). Release 2.3 never refuses such a
        window.
-     - Open. Such captures end with code 7 and no pairs, never with a wrong
-       lag, so a loop on a narrow carrier alone may not update. A smaller
-       relative margin (2^-12) admitted tones in trials outside the
-       committed study, and would need a longer mantissa.
-     - ``python3 tests/cases/lag_fit.py`` (band-limited table)
+     - Known limit of release 2.4, stated with its figures in the grade's
+       section and in Narrow carriers. Such captures end with code 7 and no
+       pairs, never with a wrong lag, so loops on narrow carriers update
+       rarely. Refusing is right because a wrong lag turns the estimated
+       image by about 2 w L (0.21 rad a sample of lag error on a carrier 20
+       MHz from the band centre). A smaller relative margin (2^-12) admitted
+       tones in trials outside the committed study, and would need a longer
+       mantissa.
+     - ``python3 tests/cases/lag_fit.py`` (band-limited table, with the
+       captures that decide and their pairs). The ECO's bench: Narrow
+       carrier
    * - P7
      - medium
      - Found while specifying the fit. With the true lag outside -4 to +4,
@@ -1270,12 +1277,17 @@ i) with an image of 1.
        than the margin: 248 to 259 of 320 workload captures took an
        interior lag with LAG_NONE 0 at T = -6 to +6 beyond the edges.
        Release 2.3 behaves alike.
-     - Open, as before a limit of D's programming. A floor of one half on
-       the share of the feedback energy that the best fit explains would
-       refuse them all (the best share was at most 0.31 there, against at
-       least 0.999 on aligned captures), at one more comparison. Not in the
-       specification.
-     - ``python3 tests/cases/lag_fit.py`` (edge table)
+     - Step 8 refuses a window whose best fit explains less than half of the
+       feedback energy. On random traffic at T = -8 to -5 and +5 to +8 the
+       best fit explained at most 0.362, and every one of the 320 captures at
+       each T ended with code 7. Aligned windows explained at least 0.9970
+       down to the lowest specified feedback (0.9961 with an image of 1.5).
+       The true lag of every capture
+       must lie in -3 to +3 (Range of D). Outside it slowly varying
+       references still take wrong interior lags with LAG_NONE 0 (L2), and a
+       late start of the observation path acts as a wrong D.
+     - ``python3 tests/cases/lag_fit.py`` (edge table with the fit shares).
+       The ECO's bench: Beyond the edges
    * - L1
      - high
      - The feedback floor is absolute (F of 512 is an rms of 4 steps of z',
@@ -1289,14 +1301,17 @@ i) with an image of 1.
        decide late with at most 1,049 pairs (an estimate from the window
        rate). The study's workload reaches up to level 3900 and passes (F of
        at least 1,803), which hides it.
-     - Give the lowest specified feedback as a level (the rms of z over a
-       window, or a reference level together with the gain), derive the
-       floor against that level, and state that feedback below it ends
-       captures with code 7. Otherwise lower the floor, with the margin's
-       derivation redone for it.
-     - The study with references at the lowest specified level and gain.
-       The ECO's bench: the modelled image at the lowest specified feedback
-       level, with no capture refused
+     - The lowest specified feedback is an rms of 2,500 LSB of z over the
+       used samples of every window (-22.4 dBFS) at a direct gain of 0.15 or
+       more. There F is at least 2,626, 7.1 dB above the floor of 512, which
+       stays. Below that level windows are refused, never taken wrong, and
+       the specification says so. The case above lies below it (median
+       1,046 LSB), and its refusals (797 of 2,000 windows in the study's
+       draw) are the specified outcome.
+     - ``python3 tests/cases/lag_fit.py`` (capture table with the rms of
+       the weakest window, and the line on ``test=est_errors``' levels at
+       0.15). The ECO's bench: Modelled image, all levels (at the lowest
+       level) and Below the lowest level
    * - L2
      - high
      - P7's outcome is wrong for slowly varying references, and its figure
@@ -1312,17 +1327,17 @@ i) with an image of 1.
        (Capture start and numbering) moves T beyond the edges just as a
        wrong D does, and the bins then hold misaligned pairs with LAG_NONE
        0.
-     - Specify the share floor of one half, which removes the random-traffic
-       cases at one comparison. Give the range of D as a requirement rather
-       than advice: the true lag of every capture must lie within -4 to +4,
-       with the capture-to-capture offset of about four samples inside it,
-       and the observation path must deliver from n0 - D - 4 on. State that
-       outside that range slowly varying references take a wrong interior
-       lag with LAG_NONE 0, and put the requirement in the integration
-       notes.
-     - The study's edge table with the share of each decided window. The
-       ECO's bench: random traffic at T = -6 and +6 (code 7 with the floor),
-       and the sawtooth beyond the edges against the reference model
+     - Share floor of one half in step 8, bit-exact as
+       (q_best + 1) << (2 sF + 1) <= F << sE. The true lag must lie in -3 to
+       +3 for a lag to be found (Range of D), with the flush's offset inside
+       it, and the observation path must deliver from n0 - D - 4 on. Outside
+       the range the specification states the outcome: code 7 on random
+       traffic, and on the sawtooth wrong interior lags in 8 to 212 of 1,280
+       windows at T = +-5 to +-8, with fit shares of 0.82 to 0.997. Aligned
+       windows explained at least 0.9961 in the study.
+     - ``python3 tests/cases/lag_fit.py`` (edge table). The ECO's bench:
+       Beyond the edges (random traffic at T = -6 and +6 with code 7, the
+       sawtooth at T = +-6 against the reference model)
    * - L3
      - medium
      - The relative part of the margin (2^-11) is said to cover the
@@ -1335,12 +1350,19 @@ i) with an image of 1.
        of 0.984, 1.6 times 2^-11, and an image of 2 with 0.15 rad of jitter
        gave 5.1e-4 at 0.944. No wrong lag was found in 24,000 such windows,
        and the decision differed from the exact one in one.
-     - Derive the truncation error as a function of e and D / e^2, and then
-       either add a term for it to the margin or tighten the conditioning
-       and spread limits until 2^-11 bounds it. Correct the sentence on what
-       the relative margin covers.
-     - The study's mantissa table with a case of nearly fixed phase and the
-       largest quotient error against the exact fit
+     - Partly fixed. Mantissa width derives the first-order bound
+       2.42 / ((1 - r) e) + 4 / sqrt(q (1 - r) e) + 1 / q of q_L, with
+       r = \|C\|/E. The limits are tightened to 15/16 and 1/8, which no
+       window of the study reaches. No limit or relative margin that the
+       sawtooth passes brings the bound under 2^-11 (the bound for q_best
+       and q_next has a median of 8.9e-4 on its windows, and 2^-10 refuses
+       2 of them at the lowest level), so the text says that the margin
+       covers the truncation as measured: under 2^-12 on slowly varying references with a small
+       image, up to 1.2e-3 with an image of 1 on a nearly fixed phase, no
+       wrong lag in any case, and every differing decision on the margin.
+     - ``python3 tests/cases/lag_fit.py`` (mantissa table with three cases
+       of nearly fixed phase, the largest error against the exact fit and
+       the bound)
    * - L4
      - medium
      - The Widths table gives D as 30 bits, "0 to 2^30 - 1 when the lag is
@@ -1350,10 +1372,12 @@ i) with an image of 1.
        = -(2 e + 1), for example -35,747 at e = 17,873. Held in 30 unsigned
        bits it reads 1,073,706,077, the test 32 D <= e^2 fails, and the
        window is not refused.
-     - Give D as 32 bits signed (about -2^31 to 2^30 - 1) and state that
-       step 4 compares signed values.
-     - The study's self-check with references on one axis. The ECO's bench:
-       real and imaginary references (refused, code 7)
+     - D is signed, 32 bits, above -2^18 and below 2^30, and step 4
+       compares signed values. The Widths table gives every quantity of the
+       decision's datapath with its sign and range.
+     - The study's self-check with references on the q axis, which fails on
+       a 30-bit unsigned D (``--fault unsigned-divisor``). The ECO's bench:
+       Constant phase (real and q-axis references, code 7)
    * - L5
      - medium
      - The locked bench expects code 1 from captures that now end with
@@ -1366,11 +1390,15 @@ i) with an image of 1.
        the conditioning limit refuses every window and its first step,
        which must take pairs, fails. Run 019 aligns ``test=est_errors`` in
        the same way. P4's covering cases name none of these.
-     - The grade's section lists the bench's expectations that release 2.4
-       changes (code 7 wherever no window is decided on an interior lag) and
-       says that the grade's bench patch replaces the bench's window model
-       by steps 1 to 9.
-     - The ECO's bench patch, its twelve runs at the grade's clocks
+     - No change to the specification. The ECO's bench patch changes these
+       locked-bench expectations and lists them: the one-sample capture of
+       ``test=control`` (code 7), the planned-edge captures of
+       ``test=lag_ramp`` and ``test=lag_image`` (code 7 where no interior lag
+       is decided), and the n0 search on one constant real sample (0x4000),
+       whose windows step 4 refuses. Captures without a lag now says that a
+       capture on a reference of one fixed phase ends with code 7.
+     - The ECO's bench patch, its twelve runs at the grade's clocks, and
+       the bench case Locked-bench expectations
    * - L6
      - medium
      - The grade's section says the change lies in the lag search and the
@@ -1382,9 +1410,13 @@ i) with an image of 1.
        now needs x'_i^2, x'_q^2 and x'_i x'_q at nine lags as well, and the
        text does not say how these are scheduled in the 16 samples between
        used samples.
-     - Derive the added flops, multipliers and adders and the accumulation
-       schedule in the grade's section, and set them against the room in
-       the lag search's region of release 2.3's floorplan.
+     - The grade's section gives the flops per chain by sum and width (1,065
+       for the sums, about 1,490 in all, about 3,000 for the block) and an
+       estimate of 10,000 to 12,000 cells. Sums of the fit gives the
+       schedule: each lag is accumulated in the cycle after its ring word,
+       seven products in parallel, so a used sample keeps the sums busy for
+       ten of its 16 cycles, as in release 2.3. The room in the floorplan is
+       left to the trial synthesis.
      - The ECO's trial synthesis and its run record
    * - L7
      - medium
@@ -1397,12 +1429,15 @@ i) with an image of 1.
        MIN_WEIGHT, the mechanism that moved the constant image check by 298
        units in run 018. With AUTO every such update ends with code 2 and
        EST_ERROR.
-     - State in the grade's section and the integration notes the carrier
-       bandwidth below which updates become unlikely, with the figures
-       above, and add a bench case for it.
-     - The study's band-limited table per capture. The ECO's bench: a
-       carrier of 2 % of the sample rate (code 7 or the true lag, never a
-       wrong one)
+     - Known limit of release 2.4 (P6). Narrow carriers gives the figures:
+       at 2% of the sample rate about 90% of captures decide with 1,013
+       pairs on average, at 1.7% about one in five with 158 (estimates from
+       the window rate), so loops on narrow carriers update rarely. It says
+       why refusing is right: a wrong lag would fit an image turned by
+       2 w L, 0.21 rad for each sample of lag error on a carrier 20 MHz from
+       the band centre, which leaves 21% of the image.
+     - ``python3 tests/cases/lag_fit.py`` (band-limited table per
+       capture). The ECO's bench: Narrow carrier
    * - L8
      - low
      - The 17 products a lag hold only for a multiplier of about 17 by 17
@@ -1410,17 +1445,20 @@ i) with an image of 1.
        two passes each. The margin's lead e_best (30 by 16 bits) takes two
        more. The text gives neither the width nor the split, and the 316
        cycles depend on both.
-     - Give the multiplier's operand widths and the passes of each wide
-       product beside the cycle count.
-     - The ECO's bench: the first pair at sample 974 at CAPTURE_LEN 4096
+     - Decision time gives the signed 17 by 17 multiplier, the split of P
+       and T into 17-bit and 16-bit halves, the two passes of e P, of each
+       T c and of lead e_best, and the 11, 20, 9 x 31 and 6 cycles.
+     - The ECO's bench: Pairs per capture (the first pair at sample 974 at
+       CAPTURE_LEN 4096)
    * - L9
      - low
      - The conditioning figures quote the median of \|C\|/E over every lag
        (0.435), but step 4 refuses a window on its worst lag. The median of
        a window's largest \|C\|/E on the sawtooth is 0.481, and 21 of 5,120
        windows at gain 1 have a lag above 0.9.
-     - Quote the per-window figures. The limit of 0.984 needs no change,
-       since the largest seen was 0.940.
+     - The conditioning figures are now per window: median 0.482 of a
+       window's largest \|C\|/E on the sawtooth, 115 of 25,600 windows above
+       0.9, largest 0.940, all under the new limit of 0.968 (L3).
      - ``python3 tests/cases/lag_fit.py`` (derived figures)
    * - L10
      - low
@@ -1428,7 +1466,9 @@ i) with an image of 1.
        the sentence "Code 7 sets no bit, because software asked for it"
        under the events now reads as if it covered both. ID keeps version 1,
        so software cannot tell whether capture code 7 can appear.
-     - Name the estimator's code in that sentence, and either raise the
-       version of ID on the grade from 2.4 or state in the integration
-       notes how software tells the releases apart.
-     - Document change. The ECO's bench: ID over AXI
+     - The sentence names the estimator's code 7 and says that capture code
+       7 sets no bit. ID is unchanged, because the ECO is confined to the
+       lag search and the pairing unit, and software tells capture code 7
+       from the code alone, since no earlier release produces it.
+     - Document change. The ECO's bench: Registers (ID and STATUS over
+       AXI)

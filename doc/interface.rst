@@ -530,7 +530,9 @@ COND_FRAC 0 acts as 1.
        LAG_NONE is set and the capture took no pairs. It is not an abort (no
        CAPTURE_ABORT), and the estimator sees code 1. The 1.2 GHz grade from
        release 2.4 only ("Capture, pairing and binning", Lag fit of the 1.2
-       GHz grade).
+       GHz grade). ID is the same as in earlier releases, and software tells
+       this case by the code alone, since no earlier release ends a capture
+       with code 7.
 
 .. list-table:: Estimator codes (EST_STATUS.CODE, last update)
    :header-rows: 1
@@ -603,7 +605,8 @@ only the bits named under Resets.
      - an update ended with code 2 to 6
 
 Bits 0 to 5 are those of chain 0; chain 1 uses bits 8 to 13 in the same
-order. Code 7 sets no bit, because software asked for it.
+order. Estimator code 7 sets no bit, because software asked for it. Capture
+code 7 sets none either, since it is not an abort.
 
 AXI4-Lite behaviour
 -------------------

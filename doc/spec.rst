@@ -1247,21 +1247,88 @@ of the grade keep the search of release 1.1.
   z' = g x' + h conj(x'), and takes the lag whose fit explains the most
   feedback energy. A window is refused when no lag leads by a margin derived
   from the rounding (4 units of z'^2, 32 times the fit's power gain and
-  2^-11 of the best fit), when a fit is ill-conditioned, or when the
-  feedback is below the floor. The sums, the arithmetic, the thresholds and
-  their derivation are in "Capture, pairing and binning" (Lag fit of the
-  1.2 GHz grade).
+  2^-11 of the best fit), when a fit is ill-conditioned (\|C\|^2 of 15/16
+  of E^2 or more, or a lag with under 1/8 of the strongest lag's reference
+  energy), when the feedback is below the floor, or when the best fit
+  explains less than half of the feedback energy. The sums, the arithmetic,
+  the thresholds and their derivation are in "Capture, pairing and binning"
+  (Lag fit of the 1.2 GHz grade).
 * A capture without a decision on an interior lag takes no pairs and ends
   with CAPTURE_CODE 7, which is not an abort. The chain hands the estimator
   code 1 for it, so the estimator is unchanged.
 * The decision keeps its 452 cycles, so a capture that decides on its first
   window pairs from sample 974 as before, 1,561 pairs at CAPTURE_LEN 4096
   and PAIR_SPACING 2. A refused window costs the next one too.
-* The thresholds are constants. No register and no field is added.
+* The thresholds are constants. No register and no field is added, and ID
+  keeps its value, because the ECO is confined to the lag search and the
+  pairing unit (Interface, capture codes).
 * The change lies in the lag search and in the pairing unit, which gates
   pairing on an interior lag and writes code 7. The estimator, the register
   unit and the correction datapath are unchanged.
-* The lowest specified feedback for the lag search is a direct gain of 0.15
-  against the reference (-16.5 dB), and the feedback must not clip.
-  References band-limited to about 2% of the sample rate or less are often
-  refused.
+* The lowest specified feedback for the lag search is an rms of 2,500 LSB of
+  z over the used samples of every window (-22.4 dBFS), at a direct gain of
+  at least 0.15 against the reference, and the feedback must not clip. Below
+  that level windows are refused, never taken wrong.
+* The true lag of every capture must lie in -3 to +3, so LOOP_DELAY must be
+  within three samples of the loop delay, and the observation path must
+  deliver from n0 - D - 4 on. Outside that range random traffic ends its
+  captures with code 7, but slowly varying references can still take a wrong
+  interior lag with LAG_NONE 0.
+* Narrow carriers are a limit of release 2.4. References band-limited to
+  about 2% of the sample rate or less are often refused, so a loop on a
+  narrow carrier alone updates rarely. A lag taken there would turn the
+  estimated image by about 2 w L, with w the carrier's step in radians a
+  sample and L the lag error.
+
+The ECO adds to each chain the sums below, beside the step pipeline and the
+decision's datapath, which replaces release 2.3's serial comparator. The sum
+widths are those of "Capture, pairing and binning" (Widths). The flops of the
+step pipeline and of the decision are estimated from the schedules given
+there (Sums of the fit, Decision time).
+
+.. list-table:: Flops added per chain
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Item
+     - Bits
+     - Flops
+   * - B_re, B_im, nine lags
+     - 23 + 23
+     - 414
+   * - E, nine lags
+     - 24
+     - 216
+   * - C_re, nine lags
+     - 24
+     - 216
+   * - C_im held as its half, nine lags
+     - 24
+     - 216
+   * - A_re, A_im against release 2.3's 25 and 23, nine lags
+     - 23 + 23
+     - -18
+   * - F
+     - 21
+     - 21
+   * - Step pipeline (x', seven products and sums in place of two)
+     -
+     - about 230
+   * - Decision datapath, less the serial comparator
+     -
+     - about 190
+   * - Pairing unit (interior decision)
+     - 1
+     - 1
+   * - Total
+     -
+     - about 1,490
+
+That is about 3,000 flops for the block against the 14,876 registers of
+release 1.2's netlist. With three 10 by 10 multipliers a chain in the step
+pipeline, five nine-way read multiplexers of 24 bits, and the decision's
+17 by 17 multiplier, divider and shifters, we estimate 5,000 to 6,000 cells
+a chain, 10,000 to 12,000 for the block, near the 11,060 cells that release
+1.2's lag ECO added. These are estimates ahead of the ECO's trial synthesis,
+whose run record will give the cells and their placement in the lag search's
+region of release 2.3's floorplan.

@@ -11,8 +11,9 @@ RELATIVE_SHIFT = 11                              # margin part of 2^-11 of the b
 ABSOLUTE_SHIFT = 2                               # margin part of 4 in units of z'^2
 GAIN_SHIFT = 5                                   # margin part of 32 Q / E
 FEEDBACK_FLOOR = 512
-CONDITION = 32                                   # ill when 32 D <= e^2, |C|^2 / E^2 >= 31/32
-SPREAD = 16                                      # ill when 16 e_L < largest e
+CONDITION = 16                                   # ill when 16 D <= e^2, |C|^2 / E^2 >= 15/16
+SPREAD = 8                                       # ill when 8 e_L < largest e
+LOWEST_RMS = 2500                                # lowest specified rms of z over a window, LSB
 QUOTIENT_BITS = 30
 LAGS = np.arange(9) - 4
 
@@ -66,8 +67,9 @@ def bit_length(value):
 
 
 # SPECIFIED DECISION
-# Outcome 0 is a decided window, 1 the feedback floor, 2 an ill-conditioned fit, 3 the margin.
-def decide(sums, mantissa=MANTISSA, fault=None):
+# Outcome 0 is a decided window, 1 the feedback floor, 2 an ill-conditioned fit, 3 the margin,
+# 4 the share floor.
+def decide(sums, mantissa=MANTISSA, fault=None, relative_shift=RELATIVE_SHIFT):
     parts = np.stack([np.abs(sums[name]) for name in SUM_NAMES[:4]], -1)
     feedback_shift = np.maximum(0, bit_length(parts.max(axis=(1, 2))) - (mantissa - 1))[:, None]
     energy_shift = np.maximum(0, bit_length(sums['E'].max(axis=1)) - (mantissa - 1))[:, None]
@@ -80,6 +82,8 @@ def decide(sums, mantissa=MANTISSA, fault=None):
     c_im = sums['C_im'] >> energy_shift
 
     divisor = e * e - c_re * c_re - c_im * c_im
+    if fault == 'unsigned-divisor':
+        divisor = divisor & ((1 << 30) - 1)
     power = a_re * a_re + a_im * a_im + b_re * b_re + b_im * b_im
     cross_re = a_re * b_re + a_im * b_im
     cross_im = a_im * b_re - a_re * b_im
@@ -93,12 +97,14 @@ def decide(sums, mantissa=MANTISSA, fault=None):
     second = np.where(np.arange(9)[None, :] == best[:, None], -1, quotient).max(1)
     exponent = ABSOLUTE_SHIFT + energy_shift[:, 0] - 2 * feedback_shift[:, 0]
     absolute = np.where(exponent >= 0, np.left_shift(1, np.maximum(exponent, 0)), 0)
-    lead = best_value - second - (best_value >> RELATIVE_SHIFT) - absolute
+    lead = best_value - second - (best_value >> relative_shift) - absolute
     best_energy = e[np.arange(len(best)), best]
     clear = lead * best_energy > (best_value << GAIN_SHIFT) >> energy_shift[:, 0]
+    small_share = (best_value + 1) << (2 * feedback_shift[:, 0] + 1) <= sums['F'] << energy_shift[:, 0]
 
     outcome = np.full(len(best), 3)
     outcome[clear] = 0
+    outcome[small_share] = 4
     outcome[ill.any(axis=1)] = 2
     outcome[sums['F'] < FEEDBACK_FLOOR] = 1
     scale = 2 * feedback_shift[:, 0] - energy_shift[:, 0]
@@ -119,7 +125,7 @@ def decide_one(sums):
         c_re = sums['C_re'][lag] >> energy_shift
         c_im = sums['C_im'][lag] >> energy_shift
         divisor = e * e - c_re * c_re - c_im * c_im
-        if 32 * divisor <= e * e or 16 * e < largest:
+        if 16 * divisor <= e * e or 8 * e < largest:
             ill = True
         numerator = e * (a_re ** 2 + a_im ** 2 + b_re ** 2 + b_im ** 2) - 2 * (
             (a_re * b_re + a_im * b_im) * c_re - (a_im * b_re - a_re * b_im) * c_im)
@@ -136,6 +142,8 @@ def decide_one(sums):
         return 1, best - 4, quotients
     if ill:
         return 2, best - 4, quotients
+    if (quotients[best] + 1) << (2 * feedback_shift + 1) <= sums['F'] << energy_shift:
+        return 4, best - 4, quotients
     if lead * (sums['E'][best] >> energy_shift) <= (quotients[best] << 5) >> energy_shift:
         return 3, best - 4, quotients
     return 0, best - 4, quotients
@@ -169,6 +177,8 @@ def decide_exact(sums):
             outcome[window] = 1
         elif ill:
             outcome[window] = 2
+        elif 2 * fits[best] < int(sums['F'][window]):
+            outcome[window] = 4
         elif fits[best] - second <= threshold(fits[best], values[best][2]):
             outcome[window] = 3
     return outcome, best_lags
@@ -185,6 +195,31 @@ def exact_margins(sums):
             if fits[best] > 0:
                 rows.append((float(fits[best]), float(lead), float(threshold(fits[best], values[best][2]))))
     return np.array(rows).reshape(-1, 3)
+
+
+def fitted_energy(sums):
+    a = (sums['A_re'] + 1j * sums['A_im']).astype(complex)
+    b = (sums['B_re'] + 1j * sums['B_im']).astype(complex)
+    e = sums['E'].astype(float)
+    c = (sums['C_re'] + 1j * sums['C_im']).astype(complex)
+    divisor = e * e - np.abs(c) ** 2
+    numerator = e * (np.abs(a) ** 2 + np.abs(b) ** 2) - 2 * np.real(a * c * np.conj(b))
+    return numerator / np.where(divisor > 0, divisor, np.inf)
+
+
+def best_share(sums):
+    return fitted_energy(sums).max(1) / np.maximum(sums['F'], 1)
+
+
+# First-order bound of the truncation of q_L, as a share of q_L: e and c, then a and b, then the
+# quotient's floor.
+def truncation_bound(sums, quotient):
+    energy_shift = np.maximum(0, bit_length(sums['E'].max(axis=1)) - (MANTISSA - 1))[:, None]
+    e = (sums['E'] >> energy_shift).astype(float)
+    c = np.abs((sums['C_re'] >> energy_shift) + 1j * (sums['C_im'] >> energy_shift))
+    weakest = np.maximum(e - c, 1e-9)
+    q = np.maximum(quotient, 1).astype(float)
+    return (1 + np.sqrt(2)) / weakest + 4 / np.sqrt(q * weakest) + 1 / q
 
 
 def threshold(fit, energy):
@@ -402,6 +437,9 @@ def study_captures(kind, scale, seeds, per_chain, image=None):
         'relative': float((margins[:, 1] / margins[:, 0]).min()), 'absolute': float(margins[:, 1].min()),
         'headroom': float((margins[:, 1] / margins[:, 2]).min()),
         'largest_q': int(quotient.max()),
+        'rms': 256 * np.sqrt(sums['F'].min() / 32),
+        'fit_share': float(best_share(sums)[outcome == 0].min()) if (outcome == 0).any() else float('nan'),
+        'wider': int((decide(sums, relative_shift=RELATIVE_SHIFT - 1)[0] != 0).sum()),
     }
 
 
@@ -425,11 +463,18 @@ def study_tones(level, windows):
 
 def study_edges(kind, lag):
     true_lag, *window = capture_windows(kind, range(1, 21), 8, 0.5, seed=300 + lag, true_lags=[lag])
-    outcome, best, _, _ = decide(window_sums(*window))
+    sums = window_sums(*window)
+    outcome, best, _, _ = decide(sums)
     taken = (outcome == 0).reshape(-1, 4)
     first = np.where(taken.any(1), taken.argmax(1), 4)
     decided = np.where(first < 4, best.reshape(-1, 4)[np.arange(len(first)), np.minimum(first, 3)], 99)
-    return len(first), int((np.abs(decided) == 4).sum()), int((np.abs(decided) <= 3).sum()), int((first == 4).sum())
+    interior = (outcome == 0) & (np.abs(best) <= 3)
+    share = best_share(sums)
+    return {'captures': len(first), 'edge': int((np.abs(decided) == 4).sum()), 'interior': int((np.abs(decided) <= 3).sum()),
+            'refused': int((first == 4).sum()), 'windows': len(outcome), 'interior_windows': int(interior.sum()),
+            'share_refused': int((outcome == 4).sum()),
+            'interior_share': float(share[interior].min()) if interior.any() else float('nan'),
+            'largest_share': float(share.max())}
 
 
 def study_narrowband(share, windows):
@@ -438,9 +483,52 @@ def study_narrowband(share, windows):
     return int((outcome == 0).sum()), int(((outcome == 0) & (lag != true_lag)).sum()), windows
 
 
-def study_mantissa(kind, scale, image):
+# A capture of 4096 judges windows 0, 2, 4 and 6, taken as independent draws at the window rate.
+def capture_estimate(rate):
+    pairs_after = [pairs(4096, 2, sample) for sample in (974, 1998, 3022, 4046)]
+    decided = 1 - (1 - rate) ** 4
+    mean = sum(rate * (1 - rate) ** k * pairs_after[k] for k in range(4))
+    return decided, mean
+
+
+# The levels of test=est_errors at the lowest receiver gain, without an image.
+def study_low_level(windows):
+    true_lag, x_i, x_q, _, _ = disk_windows(windows, 0.0, False, seed=61)
+    rows = np.arange(windows)
+    gain = complex(*GAIN[0]) / 4
+    z_i, z_q = observe(x_i[rows, true_lag + 4], x_q[rows, true_lag + 4], 0.0, 0.0, gain.real, gain.imag)
+    sums = window_sums(x_i, x_q, z_i, z_q)
+    outcome, lag, _, _ = decide(sums)
+    rms = 256 * np.sqrt(sums['F'] / 32)
+    return {'windows': windows, 'floor': int((outcome == 1).sum()), 'other': int((outcome > 1).sum()),
+            'wrong': int(((outcome == 0) & (lag != true_lag)).sum()), 'rms_median': float(np.median(rms)),
+            'below': int((rms < LOWEST_RMS).sum())}
+
+
+# Nearly fixed phase: a sawtooth envelope of random period at one angle with Gaussian phase jitter,
+# and an image h of random phase, the direct gain cut to 1 / (1 + h).
+def fixed_phase_windows(count, seed, jitter, image, gain, slope):
+    draw = np.random.default_rng(seed)
+    true_lag = draw.integers(-3, 4, count)
+    length = 560
+    index = np.arange(length)
+    period = draw.integers(20, 300, count)[:, None]
+    level = 200 + (3000 * ((index[None, :] * slope) % period) / period).astype(int)
+    phase = draw.uniform(0, 2 * np.pi, count)[:, None] + jitter * draw.standard_normal((count, length))
+    stream_i, stream_q = polar_sample(level, phase)
+    used = np.broadcast_to(16 + 16 * np.arange(32), (count, 32))
+    direct = gain * np.exp(2j * np.pi * draw.random(count))[:, None] / (1 + image)
+    turned = image * np.exp(2j * np.pi * draw.random(count))[:, None]
+    z_i, z_q = observe(np.take_along_axis(stream_i, used, 1), np.take_along_axis(stream_q, used, 1),
+                       turned.real, turned.imag, direct.real, direct.imag)
+    return true_lag, *gather(stream_i, stream_q, used, true_lag), z_i, z_q
+
+
+def study_mantissa(kind, scale, image, jitter=0.0):
     if kind == 'disk':
         true_lag, *window = disk_windows(2000, image, False, seed=900 + int(10 * image))
+    elif kind == 'fixed':
+        true_lag, *window = fixed_phase_windows(3000, 105 + int(10 * image), jitter, image, scale, 1)
     else:
         true_lag, *window = capture_windows(kind, range(1, 21), 8, scale, seed=500, image=image)
     sums = window_sums(*window)
@@ -450,11 +538,31 @@ def study_mantissa(kind, scale, image):
         outcome, lag, _, _ = decide(sums, mantissa)
         differs = ((outcome == 0) != (exact == 0)) | ((outcome == 0) & (lag != exact_lag))
         row.append((int(((outcome == 0) & (lag != true_lag)).sum()), int(differs.sum())))
-    return len(true_lag), int(((exact == 0) & (exact_lag != true_lag)).sum()), row
+
+    # Error of q_best and q_next against the exact fit, in shares of the best fit, on windows that
+    # pass the feedback floor and the conditioning limit.
+    outcome, lag, quotient, scale_shift = decide(sums)
+    fitted = fitted_energy(sums)
+    judged = (outcome != 1) & (outcome != 2)
+    rows = np.arange(len(outcome))
+    order = np.argsort(-fitted, 1)
+    scaled = quotient * np.power(2.0, scale_shift)[:, None]
+    error = sum(np.abs(scaled[rows, order[:, k]] - fitted[rows, order[:, k]]) for k in range(2)) / fitted[rows, order[:, 0]]
+    bound = truncation_bound(sums, quotient)
+    both = bound[rows, order[:, 0]] + bound[rows, order[:, 1]] * quotient[rows, order[:, 1]] / np.maximum(quotient[rows, order[:, 0]], 1)
+    ratio = (np.abs(sums['C_re'] + 1j * sums['C_im']) / sums['E']).max(1)
+    largest = float(error[judged].max()) if judged.any() else 0.0
+    return (len(true_lag), int(((exact == 0) & (exact_lag != true_lag)).sum()), row, largest,
+            float(both[judged].max()) if judged.any() else 0.0, int(judged.sum()),
+            float(np.median(ratio[judged])) if judged.any() else 0.0,
+            float(np.median(both[judged])) if judged.any() else 0.0)
 
 
 # DERIVED FIGURES
 def widths():
+    # e^2 - |c|^2 with each part of c cut by under one unit below C / 2^sE and |C| <= E
+    largest = (1 << 15) - 1
+    lowest_divisor = int(np.ceil(2 * (1 + np.sqrt(2)) * largest + 3))
     step = 511 * 128
     cross = 32 * 2 * step
     energy = 32 * 2 * 511 * 511
@@ -465,6 +573,10 @@ def widths():
         ('C_re', f'-{energy // 2:,} to {energy // 2:,}', (energy // 2).bit_length() + 1),
         ('C_im', f'-{energy:,} to {energy:,}, even', energy.bit_length() + 1),
         ('F', f'0 to {32 * 2 * 128 * 128:,}', (32 * 2 * 128 * 128).bit_length()),
+        ('D', f'above -{lowest_divisor:,}, below 2^30', 32),
+        ('P', '0 to 2^32', 33),
+        ('T_re, T_im', '-2^31 to 2^31', 33),
+        ('lead e_best', f'-2^{20 + 15} to 2^{30 + 15}', 47),
     ]
 
 
@@ -484,8 +596,7 @@ def pairs(capture_len, spacing, decision_sample):
 
 
 # SELF-CHECK
-def self_check(fault):
-    failures = []
+def check_sets():
     draw = np.random.default_rng(11)
     cases = [disk_windows(300, image, turned, seed=40 + k) for k, (image, turned) in
              enumerate(((0.0, False), (1.5, False), (2.0, True)))]
@@ -495,6 +606,19 @@ def self_check(fault):
     full_q = np.where(draw.random((50, 9, 32)) < 0.5, 32767, -32768)
     cases.append((np.zeros(50, int), full_i, full_q, full_i[:, 4], full_q[:, 4]))
     cases.append((np.zeros(20, int), full_i[:20], full_q[:20], np.zeros((20, 32), int), np.zeros((20, 32), int)))
+
+    # References on the q axis alone, where D of the mantissas is negative.
+    axis_q = draw.integers(2000, 30000, (50, 9, 32)) * np.where(draw.random((50, 9, 32)) < 0.5, 1, -1)
+    cases.append((np.zeros(50, int), 0 * axis_q, axis_q, axis_q[:, 4] // 2, axis_q[:, 4] // 3))
+
+    # Random traffic with the true lag beyond the edge, refused by the share floor.
+    cases.append(capture_windows('workload', range(1, 3), 4, 0.5, seed=49, true_lags=[6]))
+    return cases
+
+
+def self_check(fault):
+    failures = []
+    cases = check_sets()
     for number, (true_lag, x_i, x_q, z_i, z_q) in enumerate(cases):
         sums = window_sums(x_i, x_q, z_i, z_q, fault)
         outcome, lag, quotient, _ = decide(sums, fault=fault)
@@ -523,6 +647,33 @@ def self_check(fault):
     return 1 if failures else 0
 
 
+# VECTORS
+# One window a line for a second model: the references of lags -4 to +4 and the feedback as
+# (i, q), then the outcome, the best lag and q_L. The sets are the self-check's, with tones
+# refused by the margin, narrowband windows near it, a sawtooth at 1/16 under the floor and
+# real references that the conditioning limit refuses.
+def write_vectors(path):
+    cases = check_sets()
+    cases.append(tone_windows(200, 100, 0.1, 1.0, 2.0, seed=45))
+    cases.append(narrowband_windows(200, 0.02, seed=46))
+    cases.append(capture_windows('sawtooth', range(1, 3), 4, 0.0625, seed=47))
+    true_lag, x_i, x_q, z_i, z_q = disk_windows(100, 0.5, False, seed=48)
+    cases.append((true_lag, x_i, x_q * 0, z_i, z_q * 0))
+    count = 0
+    with open(path, 'w') as out:
+        for true_lag, x_i, x_q, z_i, z_q in cases:
+            sums = window_sums(x_i, x_q, z_i, z_q)
+            outcome, lag, quotient, _ = decide(sums)
+            for window in range(len(outcome)):
+                fields = np.stack([x_i[window], x_q[window]], -1).transpose(1, 0, 2).ravel().tolist()
+                fields += np.stack([z_i[window], z_q[window]], -1).ravel().tolist()
+                fields += [int(outcome[window]), int(lag[window])] + quotient[window].tolist()
+                out.write(' '.join(str(int(v)) for v in fields) + '\n')
+                count += 1
+    print(f'{count} windows written to {path}')
+    return 0
+
+
 # TABLES
 def print_tables(args):
     images = (0.0, 0.5, 1.0, 1.25, 1.5, 2.0)
@@ -532,13 +683,18 @@ def print_tables(args):
         capture_jobs = {(k, s): pool.submit(study_captures, k, s, args.seeds, 8) for k in ('sawtooth', 'workload') for s in scales}
         large_jobs = {s: pool.submit(study_captures, 'sawtooth', s, args.seeds, 8, 1.5) for s in (1.0, 0.5)}
         tone_jobs = [pool.submit(study_tones, level, args.tone_windows) for level in (100, 150, 300, 1000, 2000, 3800)]
-        edge_jobs = {(k, lag): pool.submit(study_edges, k, lag) for k in ('sawtooth', 'workload') for lag in (-4, 4, -5, 5, -6, 6)}
+        edge_lags = (-4, 4, -5, 5, -6, 6, -7, 7, -8, 8)
+        edge_jobs = {(k, lag): pool.submit(study_edges, k, lag) for k in ('sawtooth', 'workload') for lag in edge_lags}
+        low_job = pool.submit(study_low_level, 2000)
         band_jobs = {share: pool.submit(study_narrowband, share, 600) for share in (0.25, 0.083, 0.04, 0.03, 0.02, 0.017)}
         mantissa_jobs = [('sawtooth, gain 1/4', pool.submit(study_mantissa, 'sawtooth', 0.25, None)),
                          ('sawtooth, gain 1', pool.submit(study_mantissa, 'sawtooth', 1.0, None)),
                          ('sawtooth, h = 1.5, 1/2', pool.submit(study_mantissa, 'sawtooth', 0.5, 1.5)),
                          ('workload, gain 1/4', pool.submit(study_mantissa, 'workload', 0.25, None)),
-                         ('est_errors levels, h = 2', pool.submit(study_mantissa, 'disk', 0, 2.0))]
+                         ('est_errors levels, h = 2', pool.submit(study_mantissa, 'disk', 0, 2.0)),
+                         ('fixed phase, h = 2, 0.15', pool.submit(study_mantissa, 'fixed', 1.0, 2.0, 0.15)),
+                         ('fixed phase, h = 1, 0.3', pool.submit(study_mantissa, 'fixed', 0.6, 1.0, 0.3)),
+                         ('fixed phase, h = 1, 0.2', pool.submit(study_mantissa, 'fixed', 0.3, 1.0, 0.2))]
 
         print('Image h against the direct term (levels 10 to 1500, random phases, gain 1), windows:', args.windows)
         print(f'{"h":>6s}  {"h":9s} {"2.3 missed":>10s} {"float fit":>10s} {"fit wrong":>10s} {"refused":>8s} {"not exact":>10s}')
@@ -549,7 +705,8 @@ def print_tables(args):
 
         print('\nModelled image of -29 to -32 dBc, both chains\' receiver gains scaled, windows 0, 2, 4, 6 a capture')
         print(f'{"traffic":13s} {"gain":>6s} {"captures":>9s} {"refused":>8s} {"wrong":>6s} {"later":>6s} {"windows":>8s} '
-              f'{"refused":>8s} {"wrong":>6s} {"F min":>7s} {"margin":>7s} {"share":>8s} {"x needed":>9s}')
+              f'{"refused":>8s} {"wrong":>6s} {"F min":>7s} {"rms min":>8s} {"margin":>7s} {"lead":>8s} {"x needed":>9s} '
+              f'{"fit share":>9s} {"2^-10":>6s}')
         ratios = {}
         rows = [(kind, scale, capture_jobs[(kind, scale)]) for kind in ('sawtooth', 'workload') for scale in scales]
         rows += [('sawtooth h 1.5', scale, job) for scale, job in large_jobs.items()]
@@ -557,10 +714,15 @@ def print_tables(args):
             r = job.result()
             ratios.setdefault(kind, []).append(r['ratio'])
             print(f'{kind:13s} {scale:6.4g} {r["captures"]:9d} {r["refused"]:8d} {r["wrong"]:6d} {r["later"]:6d} {r["windows"]:8d} '
-                  f'{r["windows_refused"]:8d} {r["windows_wrong"]:6d} {r["floor"]:7d} {r["absolute"]:7.1f} {r["relative"]:8.5f} '
-                  f'{r["headroom"]:9.2f}', flush=True)
-        print('margin and share: smallest exact lead of the true lag over the next, in z\'^2 and of the fit; '
-              'x needed: smallest lead over the refusal margin; gains below 1/4 lie under the lowest specified feedback')
+                  f'{r["windows_refused"]:8d} {r["windows_wrong"]:6d} {r["floor"]:7d} {r["rms"]:8.0f} {r["absolute"]:7.1f} {r["relative"]:8.5f} '
+                  f'{r["headroom"]:9.2f} {r["fit_share"]:9.4f} {r["wider"]:6d}', flush=True)
+        print('rms min: rms of z over the weakest window in LSB; margin and lead: smallest exact lead of the true lag over the next, '
+              'in z\'^2 and of the fit; x needed: smallest lead over the refusal margin; fit share: smallest share of F that a '
+              'decided window\'s best fit explains; 2^-10: windows refused with that relative margin')
+        low = low_job.result()
+        print(f'test=est_errors levels at direct gain 0.15, no image: {low["below"]} of {low["windows"]} windows below an rms of '
+              f'{LOWEST_RMS} (median {low["rms_median"]:.0f}), refused by the feedback floor {low["floor"]}, otherwise '
+              f'{low["other"]}, wrong {low["wrong"]}')
         spreads = [capture_jobs[(k, s)].result()['spread'] for k in ('sawtooth', 'workload') for s in scales]
         largest_q = max(capture_jobs[(k, s)].result()['largest_q'] for k in ('sawtooth', 'workload') for s in scales)
 
@@ -577,24 +739,40 @@ def print_tables(args):
               f'{max(s[1] for s in clipped):.1f} clipped, {max(s[1] for s in clean if s[4] < 1):.2f} at gains 1/4 and 1/2; '
               f'largest share of the refusal margin: {max(s[2] for s in clean):.2f} unclipped, {max(s[2] for s in clipped):.2f} clipped')
 
-        print('\nTrue lag at or beyond the edge (gain 1/2, 320 captures each): edge LAG_NONE, interior, refused')
+        print('\nTrue lag at or beyond the edge (gain 1/2, 320 captures and 1,280 windows each)')
+        print(f'{"traffic":9s} {"T":>3s} {"edge":>5s} {"interior":>9s} {"refused":>8s} {"windows":>8s} {"share":>6s} '
+              f'{"smallest":>9s} {"largest":>8s}')
         for kind in ('sawtooth', 'workload'):
-            print(f'{kind:9s} ' + '  '.join(f'T {lag:+d}: {e[1]:3d} {e[2]:3d} {e[3]:3d}' for lag in (-4, 4, -5, 5, -6, 6)
-                                             for e in [edge_jobs[(kind, lag)].result()]))
+            for lag in edge_lags:
+                e = edge_jobs[(kind, lag)].result()
+                print(f'{kind:9s} {lag:+3d} {e["edge"]:5d} {e["interior"]:9d} {e["refused"]:8d} {e["interior_windows"]:8d} '
+                      f'{e["share_refused"]:6d} {e["interior_share"]:9.3f} {e["largest_share"]:8.3f}')
+        print('edge, interior, refused: captures by outcome; windows: windows decided on an interior lag; share: windows '
+              'refused by the share floor; smallest: smallest fit share of an interior decision; largest: largest fit share')
 
-        print('\nBand-limited noise on a carrier, share of the sample rate: windows accepted, wrong, of')
-        print('  '.join(f'{share:.3f}: {r[0]} {r[1]} {r[2]}' for share in band_jobs for r in [band_jobs[share].result()]))
+        print('\nBand-limited noise on a carrier, share of the sample rate: windows accepted, wrong, of; '
+              'captures of 4096 that decide and their mean pairs (an estimate from the window rate)')
+        for share in band_jobs:
+            r = band_jobs[share].result()
+            decided, mean = capture_estimate(r[0] / r[2])
+            print(f'{share:.3f}: {r[0]:4d} {r[1]:2d} {r[2]:4d}   captures decided {decided:.3f}, mean pairs {mean:6.0f}')
 
         print('\nMantissa width against the exact comparison: wrong lags / windows that differ from exact')
-        print(f'{"case":26s} {"windows":>7s} {"exact":>6s} ' + ' '.join(f'{f"M = {m}":>10s}' for m in (8, 10, 12, 13, 14, 16)))
+        print(f'{"case":26s} {"windows":>7s} {"exact":>6s} ' + ' '.join(f'{f"M = {m}":>10s}' for m in (8, 10, 12, 13, 14, 16))
+              + f' {"judged":>7s} {"|C|/E":>6s} {"error":>8s} {"bound":>8s} {"median":>8s}')
         for name, job in mantissa_jobs:
-            count, exact_wrong, row = job.result()
-            print(f'{name:26s} {count:7d} {exact_wrong:6d} ' + ' '.join(f'{f"{w} / {d}":>10s}' for w, d in row), flush=True)
+            count, exact_wrong, row, error, bound, judged, ratio, median = job.result()
+            print(f'{name:26s} {count:7d} {exact_wrong:6d} ' + ' '.join(f'{f"{w} / {d}":>10s}' for w, d in row)
+                  + f' {judged:7d} {ratio:6.3f} {error:8.2e} {bound:8.2e} {median:8.2e}', flush=True)
+        print('at 16 bits, on windows past the floor and the conditioning limit: median of the window\'s largest |C|/E, '
+              f'largest error of q_best and q_next against the exact fit, largest and median first-order bound, in shares '
+              f'of the best fit (2^-11 = {2.0 ** -11:.2e})')
 
     print('\nDerived figures')
     for kind in ('sawtooth', 'workload'):
-        ratio = np.concatenate([r.ravel() for r in ratios[kind][:5]])
-        print(f'|C| / E of the {kind}: median {np.median(ratio):.3f}, 99th percentile {np.percentile(ratio, 99):.3f}, largest {ratio.max():.3f}')
+        ratio = np.concatenate([r.max(1) for r in ratios[kind][:5]])
+        print(f'largest |C| / E of a {kind} window: median {np.median(ratio):.3f}, 99th percentile {np.percentile(ratio, 99):.3f}, '
+              f'largest {ratio.max():.3f}, above 0.9 in {int((ratio > 0.9).sum())} of {len(ratio)} windows')
     spreads += [job.result()['spread'] for job in large_jobs.values()]
     print(f'largest E_max / E_min of a window: {max(spreads):.2f}; largest quotient: {largest_q:,} (saturation at {(1 << QUOTIENT_BITS) - 1:,})')
     for name, span, bits in widths():
@@ -613,9 +791,12 @@ def main():
     parser.add_argument('--tone-windows', type=int, default=4000)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--self-check', action='store_true')
-    parser.add_argument('--fault', choices=('cut-reference', 'without-image'),
+    parser.add_argument('--fault', choices=('cut-reference', 'without-image', 'unsigned-divisor'),
                         help='run the self-check on a model with this fault, which must fail')
+    parser.add_argument('--vectors', metavar='FILE', help='write the check windows with their decisions to FILE')
     args = parser.parse_args()
+    if args.vectors:
+        sys.exit(write_vectors(args.vectors))
     if args.self_check or args.fault:
         sys.exit(self_check(args.fault))
     print_tables(args)
