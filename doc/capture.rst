@@ -567,21 +567,19 @@ Decision time
 
 The decision keeps release 2.3's time. It is made 452 core cycles after the
 window's last sample has been accumulated, whether the window is decided or
-refused. The datapath needs 316 of them:
-
-* 11 cycles for the exponents;
-* 20 for the products of lag -4, then 31 a lag for the nine divisions, each
-  lag's products overlapping the division of the lag before;
-* 6 for the margin, whose product lead e_best takes two passes, with the
-  floor and the share test beside it.
-
-One signed multiplier of 17 by 17 bits forms the 17 products of a lag: four
-for P, two each for T_re and T_im, three for D, two for e P and four for the
-two products T c. P and T enter as a 17-bit high and a 16-bit low half, so
-e P (16 by 33 bits) and each T c (33 by 16 bits) take two passes. lead e_best
-(32 by 16 bits) takes two more in the margin. One restoring divider forms the
-30 quotient bits, one a cycle, after a cycle that saturates the quotient. The
-136 cycles left are a reserve for the placement of the ECO. Feedback drained
+refused. The RTL's datapath needs 342 of them. It forms the products of one
+lag on one signed multiplier of 18 by 17 bits, as two partial products of 18
+by 9 bits added in the next cycle, since the high half of P reaches 2^16 and
+needs 18 bits signed. P, T and D are summed in accumulators of 33 and 32
+bits, and N in a carry-save accumulator of 50 bits that is resolved in two
+halves of 25 bits, so the widest carry chain of the decision is 35 bits,
+against the 52-bit adder of release 2.3's comparator. One restoring divider with a 31-bit
+subtraction forms the 30 quotient bits of a lag, one a cycle, while the
+products of the next lag are formed. The margin's product lead e_best, the
+feedback floor and the share test follow the last division. A counter holds
+the decision, and the return to the search after a refused window, to
+exactly 452 cycles, and the 110 cycles left are a reserve for the placement
+of the ECO. Feedback drained
 during the decision is numbered but not used, as before.
 
 After a refused window w, window w + 1 is lost, because its first used sample

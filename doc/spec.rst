@@ -1329,6 +1329,7 @@ release 1.2's netlist. With three 10 by 10 multipliers a chain in the step
 pipeline, five nine-way read multiplexers of 24 bits, and the decision's
 17 by 17 multiplier, divider and shifters, we estimate 5,000 to 6,000 cells
 a chain, 10,000 to 12,000 for the block, near the 11,060 cells that release
-1.2's lag ECO added. These are estimates ahead of the ECO's trial synthesis,
-whose run record will give the cells and their placement in the lag search's
-region of release 2.3's floorplan.
+1.2's lag ECO added. The RTL came out larger. Its trial synthesis with the grade's
+constraints (run 037) added 1,888 registers to each lag search and one to
+each pairing unit, 3,778 in all, and 15,138 cells, 2,519 um2 or 18 % of the
+grade's synthesized cell area.

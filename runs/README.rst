@@ -369,6 +369,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `035-grade-setup-scatter.rst`_
+   * - 037
+     - aaf8d71
+     - lag fit of 2.4: the study script behind the specification, a unit test of the RTL patch against it (0 mismatches in 6,454 windows judged) and a trial synthesis of the patched grade (+3,778 registers, +15,138 cells, +2,519 um2); no layout
+     - -92.6 (fan-out estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,504 (synthesized)
+     - `037-lag-fit-study-and-trial.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -404,3 +414,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _033-grade-600mhz-pairing.rst: 033-grade-600mhz-pairing.rst
 .. _034-release-2.3.rst: 034-release-2.3.rst
 .. _035-grade-setup-scatter.rst: 035-grade-setup-scatter.rst
+.. _037-lag-fit-study-and-trial.rst: 037-lag-fit-study-and-trial.rst
