@@ -1113,6 +1113,174 @@ copies.
        ``sources+est_exact+swap`` at seeds 1, 2 and 3.
      - Same as B1 (run 033)
 
+Reading review of release 2.2 and of the hand-off of 2.3
+--------------------------------------------------------
+
+Items J1 to J8 come from a reading of release 2.2 and were to be answered in
+release 2.3. J1 and J2 were. J3 to J8 were not, and were done after the
+release with the corrections K1 to K6, which a reading of release 2.3's
+hand-off found. None of them changes 2.3's layout: its GDS and DEF stay equal
+to run 034's, and the grade's bench, checks and documents changed around
+them (run 036).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 31 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - J1
+     - high
+     - The grade's RTL patch of 2.2 set the FIFO's full level at 32 words
+       so that the bench's fixed 0.8 ns flood would overflow it, while the
+       half-rate pairing of run 029 stayed open.
+     - Release 2.3 dropped the 32-word level and changed the take rule
+       (G13 onwards). Release notes 2.3 say that 2.2's sign-off of the
+       overflow step rested on the 32-word level.
+     - Runs 033 and 034
+   * - J2
+     - high
+     - The grade's constraints and committed SDC timed fb_clk at 640 MHz,
+       the bench's clock, and sign-off's bench never ran 600 MHz with every
+       slot valid (G1).
+     - Release 2.3 times fb_clk at 1666.67 ps, and the grade's bench patch
+       runs it at two core periods with every slot valid.
+     - Runs 033 and 034
+   * - J3
+     - medium
+     - Commit bf37b4c narrowed the port-margin floor in the script that 1.2
+       shares to DAC and envelope outputs, after ``fb0_data[30]`` came in at
+       8.5 ps on the grade (run 024). 1.2 was signed off in run 021 with the
+       floor on every port bit, and E5 still said so.
+     - The floor's scope is a setting of each configuration
+       (``PORT_HOLD_FLOOR_SCOPE``): every port bit in both modes for 1.2,
+       the DAC and envelope outputs for the grade, none for 1.0. 1.2 passes
+       at every bit (smallest 14.7 ps, ``fb0_data[50]`` in shift at FF), so
+       the verdicts of the release runs 025 to 034 for ``iqc_lag_eco``
+       stand. The fault ``dfe_hold_floor_eco`` (``dfe0_valid`` at 5.5 ps)
+       fails only the full scope. E5 and the release notes are corrected.
+     - Run 036 (port margins of all three databases, the fault by hand);
+       the faults of ``iqc_lag_eco``
+   * - J4
+     - medium
+     - The README credited figures of ``make grade-fb600`` (run 029) to
+       2.2, though run 029 ran before 2.2's patch on 2.0's netlist.
+     - The README no longer credits them, and release notes 2.2 say what
+       run 029 ran on. The README's other figures were checked against the
+       RTL and netlist of the release they are given for. Three more were
+       found and removed or corrected (the half-rate pairing credited to
+       2.2's RTL and the survivor names credited to 2.3).
+     - README and release notes (commit a3b0650)
+   * - J5
+     - medium
+     - ``make grade-fifo-fill`` had no fault, and its branch for the fill
+       within the specified rates was never seen to fail.
+     - Each branch has a fault of its own: a FIFO full at 32 words for the
+       flood, a drain of one word in three cycles for the fill within the
+       rates, and two more for the pair monitor that the probe runs now
+       carry (K3).
+     - Run 036 (each command by hand on a clean and a damaged copy); the
+       grade's faults check
+   * - J6
+     - medium
+     - The synchronizer MTBF assumed a phase spread evenly over the clock,
+       while the grade's receiver is locked at two core periods with a
+       fixed phase.
+     - ``make mtbf`` gives the worst fixed phase beside the average: every
+       data edge inside the metastability window, so the MTBF is
+       exp(t_r / tau) over the data rate. The block has 2.9e8 years and the
+       worst synchronizer (chain 1's write pointer) 8.9e8 years, against
+       6.5e10 and 2.0e11 averaged. G2 is corrected.
+     - Run 036 (``make mtbf`` on run 033's database)
+   * - J7
+     - low
+     - Run 031's record quoted the layout tool's own error message.
+     - The record describes the failed fault build in plain words, and the
+       excerpt is in ``tools/log``.
+     - Commits 8d78adc and 26a238c
+   * - J8
+     - low
+     - The README was 335 lines, 114 of them status.
+     - The README has 175 lines: the design, the picture, one table of
+       targets per release with each figure's run and commit, one line per
+       release with what is open, building and testing, views, tools and
+       documents. The history is in the release notes.
+     - Commit a3b0650
+   * - K1
+     - high
+     - The release commit of 2.3 holds none of its documents. The
+       specification changed only after the RTL patch, the bench and the
+       sign-off.
+     - Release notes 2.3 say that 1955b0b holds the design files, that the
+       design files on main equal them, and which commits hold the
+       documents. From 2.4 on the specification changes before the RTL, and
+       the release commit holds the specification, the reviews and the
+       release notes. 2.4's specification landed at e957a10, its review at
+       2d3e3bb, ahead of its RTL.
+     - Release notes (Releases, Release 2.3)
+   * - K2
+     - high
+     - Sign-off took power from ``workload+pair_phase`` with a 15/8 round
+       in it, so the power and IR drop handed to the top, and the
+       throughput at 600 MHz, did not come from the sustained workload.
+     - ``test=workload`` runs first and alone, at 600 MHz with every slot
+       valid throughout. ``pair_phase`` and the 15/8 rounds (``gap_updates``)
+       run in the second run. Power, IR drop and the throughput were taken
+       again and corrected in the integration notes and the README.
+     - Run 036 (sign-off of ``iqc_1200`` with ``--record``)
+   * - K3
+     - high
+     - Two takes in consecutive cycles occurred only in ``pair_phase``'s
+       fast steps, where only the pair count was checked (G15). A patch
+       that loaded the wrong pair's feedback in a grant cycle would have
+       passed sign-off.
+     - ``pair_exact`` fits an exact image with the receiver at 1.99 core
+       periods, where such takes occur, and checks the coefficients within
+       ``est_errors``' tolerance. A pair monitor checks every pair against
+       the feedback pins and the reference, and fails a run meant to have
+       consecutive takes that has none (21 and 24 on the two chains). The
+       monitor reaches inside the design, which sign-off's design check
+       refuses in a bench, so it runs in ``make grade-fifo-fill``. The fault
+       ``pair_grant_feedback`` (the previous word's sample kept in a grant
+       cycle) fails sign-off's bench in seven runs and the monitor.
+     - Run 036; the grade's faults check
+   * - K4
+     - medium
+     - The release notes put 2.3's halved setup margin down to placement,
+       but placement had +46.3 ps, and the scatter between rebuilds (+20.0,
+       +41.8 and +21.3 ps in 2.1, 2.2 and 2.3) is as large as the margin.
+     - The comparator's select registers and their buffer trees came out of
+       synthesis and repair weaker in 2.3 (an SDFHx2 and three inverters
+       against an SDFHx4 and two stages, 41.3 ps more to the adder's
+       inputs). Clock latency and placement do not explain it. The ECO of
+       2.4 rebuilds the comparator, and its run record gives its setup
+       against 2.3's.
+     - Run 035
+   * - K5
+     - low
+     - With the grade's every-slot pattern, the fixed gap slots of ``lag``
+       and ``lag_ramp``, the beat gaps of ``workload`` and ``est_errors``,
+       and the feedback path that assumes them, no longer act, and the list
+       of changed bench lines did not say so.
+     - The release notes list each test that loses its pattern and what it
+       exercised. The lag group runs a second time with ``+slot_gaps`` and
+       passes. The other tests stay at 600 MHz, since every run is used;
+       a reset while the packer holds a lone sample is no longer exercised.
+     - Run 036
+   * - K6
+     - low
+     - The specification gave 76,769 cells for run 033 (76,763 in the
+       record), G13's commands were not in run 033's record, and
+       ``pair_phase`` accepted two words either way where the text says
+       one.
+     - The count is corrected, run 033's record holds the commands, and
+       ``pair_phase`` accepts 200 to 202 pairs at a fixed phase and 198 to
+       202 at 1.99, which the patch's comment derives.
+     - Commit b0b0b1e; run 036
+
 Review of the grade's lag fit for release 2.4
 ---------------------------------------------
 

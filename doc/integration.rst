@@ -829,10 +829,13 @@ b6741c1) and the tables of ``doc/generated/iqc_1200/``:
   FF (``dac1_i``); the inputs keep 79 ps beyond their 60 ps minimum
   (``dfe0_i``) and 127 ps beyond 100 ps (``fb0_data``); in shift the
   smallest hold at a port is 14 ps (``scan_in``).
-* Power: 68.6 mW at TT on sign-off's workload, which is now the run
-  ``workload+pair_phase`` and so not comparable with 2.2's 75.3 mW, with a
-  static drop of 2.20 % (``power.rst`` of the grade). Hold buffers take
-  2.62 % of the standard-cell area (328.8 um2).
+* Power: 74.9 mW at TT, 107.0 mA at 0.70 V, on sign-off's workload,
+  ``test=workload`` alone at 600 MHz with every slot valid, with a static
+  drop of 2.20 % on VDD and 2.15 % on VSS (``power.rst`` of the grade, run
+  036). The 68.6 mW and 98.0 mA first given for 2.3 came from a run that also
+  held ``pair_phase`` and a round at 15/8, and are withdrawn. The drop is set
+  at the feedback FIFO's RAM of chain 0 and did not move with the total. Hold
+  buffers take 2.62 % of the standard-cell area (328.8 um2).
 * Timing models: every port side of every model lies within 1.0 ps of the
   flat margins (run 033). All eight files of ``views/iqc_1200/`` are new.
 * Scan: sixteen chains of 929 and 930 flops with two lockup latches
@@ -840,3 +843,6 @@ b6741c1) and the tables of ``doc/generated/iqc_1200/``:
 * Synchronizers: the MTBF at SS is 2.0e11 years for the worst write pointer
   and 6.5e10 years for the block, no synchronizer having less than 693 ps to
   resolve (``doc/generated/mtbf.rst``, ``make mtbf`` on run 033's database).
+  These average the data edges over the clock. The receiver is locked at two
+  core periods, so its phase is fixed, and at the worst fixed phase the worst
+  write pointer has 8.9e8 years and the block 2.9e8 years (run 036).

@@ -244,7 +244,8 @@ commit b6741c1, views of 641795f).
      - 3.2 %
    * - Power at TT, static drop
      - 75.3 mW on ``workload``, 2.23 %
-     - 68.6 mW on ``workload+pair_phase``, 2.20 %
+     - 74.9 mW on ``workload`` alone, 2.20 % (run 036; first given as
+       68.6 mW on ``workload+pair_phase``, withdrawn)
    * - Wire length
      - 494,032 um
      - 501,380 um
@@ -271,14 +272,84 @@ The power figures differ in their workload: sign-off takes the first bench
 run, which is now ``workload+pair_phase`` with a round at 15/8, and the
 workload alone at 600 MHz was not measured.
 
+Corrections after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reading of 2.3's hand-off (design review K1 to K6) and the items J3 to J8
+of the reading of 2.2, which 2.3 had not done, were corrected after the
+release. None of them changes 2.3's layout: its GDS and DEF stay equal to
+run 034's, and the design files that changed are the grade's bench patch,
+its design file and sign-off configuration, the own checks and their faults.
+The grade's sign-off was run again on the corrected bench (run 036).
+
+- Power (K2): ``test=workload`` is now the first bench run and runs alone,
+  at 600 MHz with every slot valid throughout. It gives 74.9 mW at TT
+  (107.0 mA) and a static drop of 2.20 % on VDD and 2.15 % on VSS. The
+  68.6 mW first given came from ``workload+pair_phase`` with a round at 15/8
+  and is withdrawn. The throughput figures (1.000 samples a cycle, latencies
+  10 and 21) are those of the workload alone.
+- Bench runs: ``pair_phase`` runs with ``gap_updates``, which holds the two
+  update rounds at 15/8 that ``workload`` carried (B1, B2), and a second run
+  of the lag group runs with ``+slot_gaps`` (K5). ``pair_exact`` (K3) runs
+  with ``sources+est_exact+swap``, and the reset and AXI groups share one
+  run, so the bench keeps twelve runs. ``pair_phase`` accepts 200 to 202
+  pairs at a fixed phase and 198 to 202 at 1.99 (K6).
+- Faults: the packer swaps of B1 and B2 and a grant-cycle feedback error are
+  faults that sign-off's bench fails, and each branch of ``make
+  grade-fifo-fill`` has a fault of its own (J5).
+- Port-margin floor (J3): each configuration sets the floor's scope. Release
+  1.2 is held at every port bit in both modes, as run 021 signed it off,
+  and passes with 14.7 ps at least. From release 2.0 (bf37b4c) to 2.3 the
+  shared script had held 1.2 to its DAC and envelope outputs only, so the
+  verdicts of runs 025 to 034 for ``iqc_lag_eco`` were given under the
+  narrower scope; they stand, since every bit passes the full one.
+- MTBF (J6): at the worst fixed phase of the locked receiver the block has
+  2.9e8 years and chain 1's write pointer 8.9e8 years.
+- Setup margin (K4): run 035 gives the cause of the halved margin.
+
+Tests whose gap pattern no longer acts under the grade's every-slot pattern
+(K5), with what it exercised:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Tests
+     - Pattern and what it exercised
+   * - ``swap``, ``sources``, ``est_limits``, ``est_exact`` (after its first
+       three updates), ``control``, ``capture``, ``busy_snap``,
+       ``fb_stall``, ``workload`` on chain 1, ``est_errors`` on chain 0,
+       ``survivors``, ``resets``, ``reset_min``, ``reset_lone``,
+       ``reset_short``, ``fb_sweep``, ``fb_restart``
+     - A random gap slot in 16: the packer holds lone samples, meets both
+       word alignments and sees uneven FIFO arrival, also across resets
+   * - ``lag``, ``lag_ramp``, ``lag_image``, the aligned cases of
+       ``est_errors`` on chain 1, ``survivors`` on chain 0
+     - The fixed gap at slot 15, which makes the feedback timing known, so
+       that captures can be planned at a known true lag; the bench's
+       feedback path of 29 samples assumes it (at 600 MHz the random-data
+       lag captures all had a true lag of -3)
+   * - ``workload`` on chain 0, the constant-image case of ``est_errors``
+       on chain 1
+     - One empty beat in 32: FIFO gaps without lone samples
+
+``gap_updates``, the first three updates of ``est_exact`` and the lag group's
+``+slot_gaps`` run bring the patterns back. The others stay at 600 MHz,
+since all twelve runs are used.
+
 Known limits of 2.3
 ~~~~~~~~~~~~~~~~~~~
 
 - Two pairing takes in consecutive cycles occur only when the receiver runs
-  off its rate (the fast steps of ``pair_phase``). There the bench checks the
-  pair count, and the bins' content is checked only through the
-  estimator's updates, not pair by pair (G15). A SNAP_DATA read during
-  pairing, or a phase slip, passes over one word (G16).
+  off its rate. In 2.3 as released the bench checked the pair count there,
+  and the bins' content only through the estimator's updates (G15). After
+  the release ``pair_exact`` fits an exact image with the receiver at 1.99
+  core periods, and the pair monitor of ``make grade-fifo-fill`` checks
+  every pair there (K3). A SNAP_DATA read during pairing, or a phase slip,
+  passes over one word (G16).
+- With every slot valid, the gap patterns of the locked bench no longer act
+  in most tests (K5, Corrections after the release). A reset while the
+  packer holds a lone sample is no longer exercised.
 - Setup at SS is +21.3 ps, half of 2.2's margin, on the lag search, whose
   RTL is unchanged. The difference does not come from placement, as these
   notes first said, nor from the clock tree. The comparator's select

@@ -369,6 +369,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `035-grade-setup-scatter.rst`_
+   * - 036
+     - 24e5ba0
+     - corrections of 2.3's hand-off without a layout change: the grade signed off again on the corrected bench (power 74.9 mW on the workload alone, drop 2.20 %), port-margin floors per configuration, MTBF at the worst fixed phase
+     - +21.3
+     - 0
+     - +10.7
+     - 7
+     - 0
+     - 12,538
+     - `036-grade-hand-off-corrections.rst`_
    * - 037
      - aaf8d71
      - lag fit of 2.4: the study script behind the specification, a unit test of the RTL patch against it (0 mismatches in 6,454 windows judged) and a trial synthesis of the patched grade (+3,778 registers, +15,138 cells, +2,519 um2); no layout
@@ -414,4 +424,5 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _033-grade-600mhz-pairing.rst: 033-grade-600mhz-pairing.rst
 .. _034-release-2.3.rst: 034-release-2.3.rst
 .. _035-grade-setup-scatter.rst: 035-grade-setup-scatter.rst
+.. _036-grade-hand-off-corrections.rst: 036-grade-hand-off-corrections.rst
 .. _037-lag-fit-study-and-trial.rst: 037-lag-fit-study-and-trial.rst

@@ -26,7 +26,7 @@ iqc_1200,exceptions,14
 iqc_1200,hold_slack_ns,0.010666
 iqc_1200,max_delays_ns,0.833
 iqc_1200,period_ns,0.83333
-iqc_1200,power_mw,68.5772
+iqc_1200,power_mw,74.9148
 iqc_1200,setup_slack_ns,0.021264
 iqc_1200,synth_cells,76763
 iqc_1200,timed_endpoints,60666

@@ -190,21 +190,25 @@ fails = "bench"
 # The grade's FIFO fill and pair probe runs (make grade-fifo-fill), each branch on a design
 # error of its own
 [[fault]]
+name = "fifo_fill_flood_at_32"
 patch = "tests/faults/fifo_full_at_32.patch"
 command = "make grade-fifo-fill"
 says = "the flood did not hold a FIFO at 64 words with a word dropped"
 
 [[fault]]
+name = "fifo_fill_slow_drain"
 patch = "tests/faults/fifo_slow_drain.patch"
 command = "make grade-fifo-fill"
 says = "a FIFO held more than 8 words or dropped one within the specified rates"
 
 [[fault]]
+name = "pair_probe_grant_feedback"
 patch = "tests/faults/pair_grant_feedback.patch"
 command = "make grade-fifo-fill"
 says = "a pair handed to the bins differs from the feedback and reference streams"
 
 [[fault]]
+name = "pair_probe_no_consecutive_take"
 patch = "tests/faults/pair_no_grant_take.patch"
 command = "make grade-fifo-fill"
 says = "no pair taken in the cycle after another take was checked on a chain"

@@ -42,7 +42,7 @@ hashes and known limits of each release are in the
 | 2.0, `iqc_1200` at 1.2 GHz | 3f050a8 | 025 | SIGNOFF FAIL for `iqc_1200`, not signed off | the bench's overflow step at 833.33 ps, with coverage, mutants and gate-level simulation behind it, and `fb_rst_n`'s timing model 5.0 ps off |
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
-| 2.3 | 1955b0b | 034 | SIGNOFF PASS | two pairing takes in consecutive cycles are checked by count only (G15), and its documents landed after the release commit |
+| 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), and the lag search can still take a wrong lag when the image is comparable to the direct term (F1) |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
@@ -58,7 +58,7 @@ release. The limits are the specification's, locked in
 
 | Target | Limit | Measured by | 1.0, run 008, 2d6c841 | 1.2, run 020, 16c8f68 | 2.3, run 033, 641795f |
 | --- | --- | --- | --- | --- | --- |
-| Throughput, samples a chain a core cycle | 1.0 | sign-off bench, test=workload | 1.000 | as 1.0 | 1.000 at 833.33 ps, feedback at 600 MHz with every slot valid |
+| Throughput, samples a chain a core cycle | 1.0 | sign-off bench, test=workload | 1.000 | as 1.0 | 1.000 at 833.33 ps, feedback at 600 MHz with every slot valid throughout (run 036, 24e5ba0) |
 | Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | sign-off bench | 10 and 21 | as 1.0 | 10 and 21 |
 | Pairing at every receiver phase, PAIR_SPACING 2 | full rate | sign-off bench, test=pair_phase | no such case | no such case | 201 pairs in each of 64 captures over 32 phases |
 | Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | sign-off slack | +70.2 ps | +28.2 ps (chain 0's lag search) | +21.3 ps at 833.33 ps (chain 0's lag search) |
@@ -70,15 +70,15 @@ release. The limits are the specification's, locked in
 | Outline and starting utilization | about 1.4:1, 54 % | project's check | 1.399, 53.9 % | as 1.0 | 1.400, 54.0 % |
 | Signal layers, grid layers | M1 to M7, M8 and M9 | sign-off routing | no signal above M7, grid to M9 | as 1.0 | - |
 | Scan chains | sixteen, balanced | scan shift check, flow record | 930 to 931 flops (run 010, 629bbf6) | 792 to 975 flops | 929 to 930 flops, 2 lockup latches |
-| Static IR drop per rail | at most 3 % | sign-off ir | 2.10 % VDD, 2.03 % VSS | 2.10 % VDD, 2.02 % VSS | 2.20 % |
-| Power, sign-off's workload at TT | none | sign-off power | 70.7 mW | 70.8 mW | 68.6 mW on workload+pair_phase |
+| Static IR drop per rail | at most 3 % | sign-off ir | 2.10 % VDD, 2.03 % VSS | 2.10 % VDD, 2.02 % VSS | 2.20 % VDD, 2.15 % VSS (run 036, 24e5ba0) |
+| Power, sign-off's workload at TT | none | sign-off power | 70.7 mW | 70.8 mW | 74.9 mW on test=workload alone (run 036, 24e5ba0) |
 | Router and DRC markers | none | sign-off routing and drc | 0 and 0 | as 1.0 | 0 and 0 |
 | Coverage, lines and branches | at least 90 % | sign-off coverage | 98.0 %, 98.0 % | 98.2 %, 98.1 % | 98.16 %, 98.11 % |
 | Mutants caught, all and control | at least 85 % and 70 % | sign-off mutants | 96.7 %, 90 % (run 010, 629bbf6) | 96.7 %, 95 % | 96.7 %, 90 % |
 | Timing models against the database | within 5 ps | project's check | passes (run 010, 629bbf6) | passes | within 1.0 ps at every mode and corner |
 | ECO size | goals derived before the run | sign-off goals | - | 12,136 cells added, 6,685 removed, 4 resized, 0 moved, 25,523 nets rerouted | - |
 | Feedback FIFO fill within the specified rates | none | `make grade-fifo-fill` | - | - | at most 5 words, and the flood fills 64 and drops (run 033, 6281bfe) |
-| Synchronizer MTBF at SS | none | `make mtbf` | - | - | 2.0e11 years (worst write pointer), 6.5e10 years (block), on run 033's database |
+| Synchronizer MTBF at SS | none | `make mtbf` | - | - | 2.0e11 years (worst write pointer), 6.5e10 years (block), averaged over the phase; 8.9e8 and 2.9e8 years at the worst fixed phase (run 036, 9f0ec97), on run 033's database |
 | Logic cells | about 50,000 | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`) | 71,705 synthesized cells without buffers and ties (71,867 in all, and 81,257 standard cells in the layout with clock, hold and port buffers) | 76,927 | 76,414 |
 
 Runs 008, 020 and 033 are whole sign-offs on the working build, and the
