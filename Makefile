@@ -53,11 +53,12 @@ FORCE:
 # SIGNOFF_ARGS passes more options to the whole run, such as --record or --release.
 SIGNOFF_ARGS ?=
 
-# make builds release 1.0, the lag-search ECO on its database (flow/eco.mk) and the 1.2 GHz
-# grade (flow/grade.mk). flow/flow.mk names the placed netlist and DEF, and scripts/checks.mk
-# adds the own checks to SIGNOFF_CHECKS.
+# make builds release 1.0, the lag-search ECO on its database (flow/eco.mk), the 1.2 GHz
+# grade (flow/grade.mk) and the lag-fit ECO on the grade's database (flow/fit_eco.mk).
+# flow/flow.mk names the placed netlist and DEF, and scripts/checks.mk adds the own checks to
+# SIGNOFF_CHECKS.
 RELEASE_1_0 := synth eq gds views
-all: $(RELEASE_1_0) eco-final grade-final
+all: $(RELEASE_1_0) eco-final grade-final fit-eco-final
 
 PLACED_DB ?= $(BUILD)/pnr/placed.odb
 PLACED_DEF ?= $(BUILD)/pnr/placed.def
@@ -68,6 +69,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/fit_eco.mk
 include scripts/checks.mk
 include scripts/fifo_fill.mk
 include scripts/mtbf.mk
@@ -128,9 +130,11 @@ $(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
 	touch $@
 
 # SIGN-OFF
-# Release 1.0 (iqc), the lag-search ECO (iqc_lag_eco) and the 1.2 GHz grade (iqc_1200), each with
-# the project's own checks on its database. make eco-final builds the ECO's layout and make
-# grade-final the grade's, beside the sign-off of 1.0, since neither writes 1.0's build.
+# Release 1.0 (iqc), the lag-search ECO (iqc_lag_eco), the 1.2 GHz grade (iqc_1200) and the
+# lag-fit ECO on the grade (iqc_1200_fit_eco), each with the project's own checks on its
+# database. make eco-final builds the ECO's layout and make grade-final the grade's, beside the
+# sign-off of 1.0, since neither writes 1.0's build. The lag-fit ECO starts from the grade's
+# final database, so its layout is built once the grade's stands, beside the grade's sign-off.
 signoff: $(RELEASE_1_0)
 	status=0; \
 	$(MAKE) --no-print-directory eco-final > $(BUILD)/eco-final.log 2>&1 & eco=$$!; \
@@ -141,8 +145,12 @@ signoff: $(RELEASE_1_0)
 	signoff run signoff/iqc_lag_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	wait $$grade || { tail -n 30 $(BUILD)/grade-final.log; status=1; }; \
+	$(MAKE) --no-print-directory fit-eco-final > $(BUILD)/fit-eco-final.log 2>&1 & fit_eco=$$!; \
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	wait $$fit_eco || { tail -n 30 $(BUILD)/fit-eco-final.log; status=1; }; \
+	signoff run signoff/$(FIT_ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory fit-eco-checks || status=1; \
 	exit $$status
 
 # Each partial run writes to a folder of its own, since a run empties its folder first.

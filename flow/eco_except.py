@@ -7,8 +7,7 @@ import sys
 
 from eco_netlist import Netlist, function_of, is_boundary, read_pins, register_key
 
-BEGIN = "# Written by make eco-except (flow/eco_except.py): begin"
-END = "# Written by make eco-except (flow/eco_except.py): end"
+MARKER = "# Written by make {} (flow/eco_except.py): {}"
 PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_EDGE|DECAP)")
 
 
@@ -82,6 +81,9 @@ def main():
     parser.add_argument("--removed", required=True, help="cells that the patch removed")
     parser.add_argument("--changed-nets", required=True, help="nets that the patch changed")
     parser.add_argument("--units", nargs="+", required=True, help="instance paths of the changed units")
+    parser.add_argument("--unit-patterns", action="store_true",
+                        help="write the units' own patterns among the exceptions too")
+    parser.add_argument("--target", default="eco-except", help="the make target named in the markers")
     parser.add_argument("--config", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -139,14 +141,18 @@ def main():
                            and not final_nets.get(name, set()) & changed_nets)
 
     names = [name.replace("\\", "") for name, _ in listed]
+    if args.unit_patterns:
+        names += [f"{unit}.*" for unit in args.units]
+    begin = MARKER.format(args.target, "begin")
+    end = MARKER.format(args.target, "end")
     text = open(args.config).read()
-    if BEGIN not in text or END not in text:
+    if begin not in text or end not in text:
         sys.exit(f"{args.config} has no place for the written exceptions")
-    head, rest = text.split(BEGIN, 1)
-    _, tail = rest.split(END, 1)
+    head, rest = text.split(begin, 1)
+    _, tail = rest.split(end, 1)
     indent = re.search(r"([ \t]*)$", head).group(1)
     body = "".join(f'\n{indent}"{name}",' for name in sorted(set(names)))
-    open(args.config, "w").write(head + BEGIN + body + f"\n{indent}" + END + tail)
+    open(args.config, "w").write(head + begin + body + f"\n{indent}" + end + tail)
 
     kinds = {}
     for _, kind in listed:

@@ -52,10 +52,11 @@ def read_sizes(lefs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="release 1.0's final DEF")
+    parser.add_argument("--start", required=True, help="the start database's final DEF")
     parser.add_argument("--final", required=True, help="the ECO's final DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--start-name", default="release 1.0", help="the start database, as the legend names it")
     parser.add_argument("--title", default="")
     parser.add_argument("--pixels-per-um", type=float, default=6.0)
     arguments = parser.parse_args()
@@ -95,7 +96,7 @@ def main():
 
     # LEGEND
     generator = db.TextGenerator.default_generator()
-    legend = [("kept", "cell of release 1.0, in place (%d)" % counts["kept"]),
+    legend = [("kept", "cell of %s, in place (%d)" % (arguments.start_name, counts["kept"])),
               ("added", "cell added by the ECO (%d)" % counts["added"]),
               ("removed", "place of a removed cell (%d)" % counts["removed"])]
     if arguments.title:

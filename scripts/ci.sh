@@ -44,11 +44,12 @@ refuse() {
     echo "FAIL $1, not run because $2 failed"
 }
 
-# The benches of release 1.0, of the lag-search ECO and of the 1.2 GHz grade run beside the
-# flows, so they share the cores.
+# The benches of release 1.0, of the lag-search ECO, of the 1.2 GHz grade and of the lag-fit
+# ECO on the grade run beside the flows, so they share the cores.
 launch bench make signoff-bench SIGNOFF_JOBS=4
 launch eco_bench make eco-signoff-bench SIGNOFF_JOBS=4
 launch grade_bench make grade-signoff-bench SIGNOFF_JOBS=4 GRADE_BENCH_CHECKS=lock,design,bench
+launch fit_eco_bench make fit-eco-signoff-bench SIGNOFF_JOBS=4 FIT_ECO_BENCH_CHECKS=lock,design,bench
 
 launch synthesis make synth
 finish synthesis
@@ -97,6 +98,7 @@ finish grade_fifo_fill
 finish bench
 finish eco_bench
 finish grade_bench
+finish fit_eco_bench
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -1,4 +1,4 @@
-"""Setup and hold of release 1.0 and of the ECO, inside and outside the changed units, per
+"""Setup and hold of the start database and of the ECO, inside and outside the changed units, per
 corner, from the endpoint tables of scripts/endpoint_slack.tcl."""
 
 import argparse
@@ -26,7 +26,8 @@ def summary(table, names, column):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--start", required=True, help="folder of 1.0's tables")
+    parser.add_argument("--start", required=True, help="folder of the start database's tables")
+    parser.add_argument("--start-label", default="1.0", help="the start database's label in the report")
     parser.add_argument("--final", required=True, help="folder of the ECO's tables")
     parser.add_argument("--units", nargs="+", required=True)
     parser.add_argument("--out", required=True)
@@ -43,7 +44,7 @@ def main():
             return any(name.startswith(unit + ".") for unit in args.units)
 
         lines.append(f"{corner}, func (ps)           setup WNS   setup TNS   hold WNS   hold TNS   endpoints")
-        for label, table in (("1.0", start), ("ECO", final)):
+        for label, table in ((args.start_label, start), ("ECO", final)):
             for side, test in (("inside", inside), ("outside", lambda n: not inside(n))):
                 names = [n for n in table if test(n)]
                 setup_wns, setup_tns, count = summary(table, names, 0)

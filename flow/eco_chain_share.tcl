@@ -1,0 +1,56 @@
+# SCAN CHAIN SHARE BY CLOCK
+# flow/eco_patch.tcl sources this file as its patch (ECO_CONES) where the patch itself is
+# ECO_PATCH_CONES. eco_patch.tcl lets every chain grow by an even share of the added flops, which
+# leaves too little room where some chains hold no flop of their clock: three of the grade's
+# sixteen chains hold axi_clk flops alone, so added core_clk flops find room in thirteen. Here
+# the added flops of each clock are shared among the chains that hold two flops of that clock in
+# a row, and no chain may grow past the longest by more than the largest such share.
+set patch_file $::env(ECO_PATCH_CONES)
+set source [open $patch_file]
+set patch_lines [split [read $source] \n]
+close $source
+
+# Each added flop takes the clock of its first candidate that lies in a chain.
+set added_by_clock [dict create]
+foreach line $patch_lines {
+  if {![regexp {^eco_register } $line]} {
+    continue
+  }
+  set clock ""
+  foreach candidate [lindex $line 3] {
+    set place [chain_position $candidate]
+    if {$place ne ""} {
+      set clock [lindex $chains [lindex $place 0] 1 [lindex $place 1] 2]
+      break
+    }
+  }
+  if {$clock eq ""} {
+    error "no candidate for [lindex $line 1] lies in a scan chain"
+  }
+  dict incr added_by_clock $clock
+}
+
+set longest [tcl::mathfunc::max {*}[lmap index [lsearch -all $chains *] {chain_flops $index}]]
+set chain_limit $longest
+dict for {clock count} $added_by_clock {
+  set open_chains 0
+  foreach chain $chains {
+    set items [lindex $chain 1]
+    foreach item [lrange $items 0 end-1] next [lrange $items 1 end] {
+      if {[lindex $item 0] eq "flop" && [lindex $next 0] eq "flop"
+          && [lindex $item 2] eq $clock && [lindex $next 2] eq $clock} {
+        incr open_chains
+        break
+      }
+    }
+  }
+  if {$open_chains == 0} {
+    error "no chain holds two $clock flops in a row"
+  }
+  set share [expr {($count + $open_chains - 1) / $open_chains}]
+  set chain_limit [expr {max($chain_limit, $longest + $share)}]
+  puts "eco: $count $clock flops to add, shared among $open_chains chains"
+}
+puts "eco: no chain longer than $chain_limit flops"
+
+source $patch_file
