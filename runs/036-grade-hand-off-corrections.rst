@@ -23,8 +23,14 @@ and neither had a name of its own, which sign-off refuses as a whole::
    ERROR faults       0 of 1 items passed, 0 s
            error run: each [[fault]] needs a name, or a patch, of its own
 
-The four probe-run faults got names, and the faults check alone ran again
-(below). The power of the first bench run, now ``test=workload`` alone::
+The four probe-run faults got names, and the faults check alone ran again::
+
+   signoff run signoff/iqc_1200.toml -j 4 --only faults --out build/signoff/iqc_1200.faults
+   PASS  faults       22 of 22 items passed, 814 s
+
+So every check of the grade passed on the corrected bench, in two runs. The
+whole run's report, from which ``make grade-tables`` writes the power table,
+keeps its verdict FAIL for the faults entry. The power of the first bench run, now ``test=workload`` alone::
 
    total: 74.91 mW on the run test=workload, mode func, corner TT
    drop/VDD: 2.2023 % (at most 3), 15.4 mV at u_chain0.u_fb_fifo.u_fb_ram.u_macro (37.12, 108.96)
