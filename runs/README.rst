@@ -389,6 +389,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - 16,504 (synthesized)
      - `037-lag-fit-study-and-trial.rst`_
+   * - 038
+     - a3f4d8d
+     - lag-fit ECO bench on the RTL patch: sign-off's bench 17 of 17, ``test=est_errors`` at seeds 1 to 100 without alignment, mutants 96.7 % and 95 %, sixteen faults seen failing; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `038-lag-fit-bench.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -426,3 +436,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _035-grade-setup-scatter.rst: 035-grade-setup-scatter.rst
 .. _036-grade-hand-off-corrections.rst: 036-grade-hand-off-corrections.rst
 .. _037-lag-fit-study-and-trial.rst: 037-lag-fit-study-and-trial.rst
+.. _038-lag-fit-bench.rst: 038-lag-fit-bench.rst
