@@ -70,6 +70,89 @@ release commit holds the specification, the design review and the release
 notes with the design files. Only the release run's record and the figures
 that it gives land after the release commit.
 
+Release 2.4 (in preparation)
+----------------------------
+
+Release 2.4 is the lag fit of the 1.2 GHz grade, a functional ECO on release
+2.3's routed database in the configuration ``iqc_1200_fit_eco``. It has no
+release commit yet and is not signed off. Its specification (commits e957a10
+and 50f2360), reading review (2d3e3bb), RTL patch (aaf8d71), bench patch
+(a3f4d8d) and flow (4a9aec8) have landed in that order, and its layout is
+being built.
+
+What changes from 2.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL (``eco/iqc_1200_fit_rtl.patch``): the lag search fits the feedback at
+  each lag with z' = g x' + h conj(x') and takes the lag whose fit explains
+  the most feedback energy, refusing a window by a margin derived from
+  rounding, an ill-conditioning limit, a feedback floor and a share floor
+  ("Capture, pairing and binning", Lag fit of the 1.2 GHz grade). The
+  pairing unit pairs only after a decision on an interior lag, and a capture
+  without one ends with CAPTURE_CODE 7, which is not an abort, while the
+  estimator sees code 1. No register is added, and the estimator, the
+  register unit and the correction datapath are unchanged.
+- Bench (``eco/iqc_1200_fit_bench.patch``): a model of the fit, the tests
+  ``fit_image``, ``fit_levels``, ``fit_codes``, ``fit_pairs`` and
+  ``fit_refused``, and ``test=est_errors`` on captures that the bench does
+  not align (run 038).
+- Layout: the patched logic of the pairing units, and of the two registers
+  of each snapshot ring whose arbiter takes the lag search's read request,
+  is carried into a copy of 2.3's final database (``make fit-eco-final``).
+
+Lines of the locked bench that the ECO's patch removes or changes, each with
+its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Line
+     - Reason
+   * - In ``est_errors``: the comment "lag search on z = x, then the case",
+       ``case_feedback(chain, -1);`` and ``case_feedback(chain, variant);``
+       in the fork
+     - The bench aligned the capture before the search. The fit searches
+       each case's own feedback.
+   * - In ``est_errors``: ``start_at(..., model.code)``, the aligned-capture
+       block, and ``if (none || lag != true_lag)``
+     - A capture without a lag now ends the update with code 2, so the code
+       is checked once the capture model has run (``-1``), the capture model
+       replaces the block, and code 7 is allowed
+       (``if (!none && lag != true_lag)``).
+   * - ``test_control``'s capture of one sample expects code 1
+     - It ends without a lag, so with code 7.
+   * - ``start_at``'s check of code 1 and its estimator-code check
+     - A planned capture ends with code 1 and an interior lag, or with code 7,
+       LAG 0 and LAG_NONE.
+   * - ``locate_origin``'s constant sample 0x4000
+     - The fit refuses a reference of one phase; 61 samples at one level in
+       random phases take its place.
+   * - ``ramp_capture``'s body
+     - ``fit_capture`` plans and starts the same way and also checks the code
+       and that a capture without a lag took no pairs.
+   * - ``bin_pattern``'s shuffle of owners over all positions
+     - Two references of each chosen bin in every offset modulo 16, since
+       residues of low bins alone are refused by the spread limit.
+   * - ``test_capture``'s four bin-threshold points in turn
+     - The four points in turn are a tone at a quarter of the sample rate,
+       which the fit refuses; 61 random draws of the same points take their
+       place.
+   * - ``expect_capture(CAP_DONE)``
+     - It accepts code 7 with LAG 0 and LAG_NONE, which is what code 1 with
+       LAG_NONE 1 meant before.
+
+Known limits of 2.4
+~~~~~~~~~~~~~~~~~~~
+
+- References band-limited to about 2 % of the sample rate or less are often
+  refused, so a loop on a narrow carrier updates rarely (P6, L7).
+- With the true lag beyond -4 to +4 on slowly varying references, a wrong
+  interior lag can still be taken; the range of D is a requirement (L2, P7).
+- The margin covers the mantissas' truncation as the study measured it, not
+  by a bound (L3).
+- The ECO adds about 18 % to the cell area (run 037).
+
 Release 2.3
 -----------
 
