@@ -53,4 +53,54 @@ dict for {clock count} $added_by_clock {
 }
 puts "eco: no chain longer than $chain_limit flops"
 
+# A removed flop that ends its chain hands the scan output's buffer to the flop or lockup latch
+# ahead of it, whose output is the removed flop's scan input. Every other removal is
+# eco_patch.tcl's own.
+rename eco_remove_register eco_remove_inner_register
+proc eco_remove_register {name} {
+  set place [chain_position $name]
+  if {$place ne ""} {
+    lassign $place index position
+    if {$position == [llength [lindex $::chains $index 1]] - 1} {
+      set inst [eco_find $name]
+      set output [[$inst findITerm QN] getNet]
+      set link [[$inst findITerm SI] getNet]
+      set moved 0
+      foreach load [$output getITerms] {
+        set master [[[$load getInst] getMaster] getName]
+        if {[$load isOutputSignal] || ![regexp {^BUF} $master]} {
+          continue
+        }
+        set buffer_output [[[$load getInst] findITerm Y] getNet]
+        if {[llength [$buffer_output getBTerms]] == 0} {
+          continue
+        }
+        $load disconnect
+        $load connect $link
+        dict set ::touched [$link getName] 1
+        incr moved
+      }
+      if {$moved != 1} {
+        error "$name ends its chain, and $moved port buffers read it"
+      }
+      set items [lindex $::chains $index 1]
+      lset ::chains $index 1 [lreplace $items $position $position]
+      chain_count $index -1
+      set data [[$inst findITerm D] getNet]
+      lappend ::released $data
+      dict set ::touched [$data getName] 1
+      lappend ::released $output
+      lappend ::removed_outputs [$output getName]
+      foreach pin {CLK SE SI} {
+        dict set ::touched [[[$inst findITerm $pin] getNet] getName] 1
+      }
+      dict set ::touched [$output getName] 1
+      lappend ::removed_cells $name
+      odb::dbInst_destroy $inst
+      return
+    }
+  }
+  eco_remove_inner_register $name
+}
+
 source $patch_file

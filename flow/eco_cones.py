@@ -464,8 +464,10 @@ def main():
                 if not any(key.startswith(unit + ".") for unit in args.units):
                     sys.exit(f"{key} {pin} lies outside the changed units and reads a removed register")
                 behind_removed.append((key, pin))
+    # A scan output reads the last flop of its chain, and the patch hands it to the flop before
+    # a removed one.
     for port in placed.outputs:
-        if port in tainted:
+        if port in tainted and not port.startswith("scan_out"):
             sys.exit(f"output {port} reads a removed register")
     changed = sorted(set(changed) | set(behind_removed))
 

@@ -81,8 +81,8 @@ def main():
     parser.add_argument("--removed", required=True, help="cells that the patch removed")
     parser.add_argument("--changed-nets", required=True, help="nets that the patch changed")
     parser.add_argument("--units", nargs="+", required=True, help="instance paths of the changed units")
-    parser.add_argument("--unit-patterns", action="store_true",
-                        help="write the units' own patterns among the exceptions too")
+    parser.add_argument("--unit-patterns", nargs="*", default=None,
+                        help="write the units' own patterns among the exceptions too, or these patterns in their place")
     parser.add_argument("--target", default="eco-except", help="the make target named in the markers")
     parser.add_argument("--config", required=True)
     parser.add_argument("--report", required=True)
@@ -141,8 +141,8 @@ def main():
                            and not final_nets.get(name, set()) & changed_nets)
 
     names = [name.replace("\\", "") for name, _ in listed]
-    if args.unit_patterns:
-        names += [f"{unit}.*" for unit in args.units]
+    if args.unit_patterns is not None:
+        names += args.unit_patterns or [f"{unit}.*" for unit in args.units]
     begin = MARKER.format(args.target, "begin")
     end = MARKER.format(args.target, "end")
     text = open(args.config).read()

@@ -23,9 +23,15 @@ FIT_ECO_START_NETLIST := $(GRADE_DIR)/synth/$(DESIGN_TOP).v
 FIT_ECO_START := $(GRADE_PNR)
 
 # The units whose logic the RTL patch may change: the pairing units, which hold the lag
-# searches and now gate pairing on an interior lag and write code 7. Logic outside them stays
-# the grade's, and the frozen exceptions follow this list (make fit-eco-except).
-FIT_ECO_UNITS ?= u_chain0.u_pair u_chain1.u_pair
+# searches and now gate pairing on an interior lag and write code 7, and the snapshot rings,
+# whose arbiter takes the lag search's read request. Logic outside them stays the grade's.
+# In a ring only the RAM enable and the issued flag of a pair read take that request, so
+# the frozen exceptions name those registers alone there (make fit-eco-except), and any other
+# change of a ring fails.
+FIT_ECO_UNITS ?= u_chain0.u_pair u_chain1.u_pair u_chain0.u_snapshot u_chain1.u_snapshot
+FIT_ECO_FROZEN_PATTERNS ?= u_chain0.u_pair.* u_chain1.u_pair.* \
+  u_chain0.u_snapshot.ram_enable* u_chain0.u_snapshot.capture_issued* \
+  u_chain1.u_snapshot.ram_enable* u_chain1.u_snapshot.capture_issued*
 
 # The same Makefile, pointed at the ECO's folders with the grade's constraints and settings.
 # Its layout starts at routed.odb, which the patch writes, so that stage is never remade there.
@@ -166,7 +172,7 @@ fit-eco-except: fit-eco-final
 	cd flow && python3 eco_except.py --start $(abspath $(FIT_ECO_START)/final.def) --final $(abspath $(FIT_ECO_PNR)/final.def) \
 	  --start-netlist $(abspath $(FIT_ECO_START)/final.v) --final-netlist $(abspath $(FIT_ECO_PNR)/final.v) --lef $(FIT_ECO_LEFS) \
 	  --removed $(abspath $(FIT_ECO_PNR)/eco_removed.txt) --changed-nets $(abspath $(FIT_ECO_PNR)/eco_changed_nets.txt) \
-	  --units $(FIT_ECO_UNITS) --unit-patterns --target fit-eco-except --config $(abspath signoff/$(FIT_ECO).toml) \
+	  --units $(FIT_ECO_UNITS) --unit-patterns $(FIT_ECO_FROZEN_PATTERNS) --target fit-eco-except --config $(abspath signoff/$(FIT_ECO).toml) \
 	  --report $(abspath $(FIT_ECO_PNR)/eco_except.txt)
 
 fit-eco-update-views: fit-eco-final

@@ -39,24 +39,40 @@ except = [
 reason = "a functional ECO of the lag search and the pairing unit on release 2.3's routed database of the grade. Cells of the changed units are added and removed, with the clock tree's sinks that their registers add and remove and the leaf buffers left without sinks. Repair adds cells only on nets that the patch changed and resizes only the units' registers and the start cells that drive new loads. DAC and envelope outputs that the grade leaves short of hold at FF without the clock path credit get delay cells ahead of their port buffers (eco_out_hold_*). Registers outside the units keep their logic, and only the scan input of a chain neighbour of an added or removed flop changes. Everything else keeps the grade's cells, connections and places"
 
 # ECO SIZE
-# To be set once the RTL patch exists, before its layout: make fit-eco-goals derives the bounds
-# from the cone report (build/iqc_1200_fit_eco/pnr/eco_cones.txt) by release 1.2's rules and
-# writes them with their derivation to build/iqc_1200_fit_eco/pnr/eco_goals.txt, to be copied
-# here with that derivation. Until then each figure is only computed and recorded.
+# Derived from the patch before its layout, from build/iqc_1200_fit_eco/pnr/eco_cones.txt, which
+# make fit-eco-goals (flow/eco_goals.py) writes from the netlists and the start database alone,
+# by release 1.2's rules:
+# - cells_added: 24,004 cells of new logic and 4,522 added flops, an allowance of 10 % of the new
+#   logic (2,401) for the slew, setup and hold repair of the changed nets, and no delay cells on
+#   the outputs, since the grade leaves none short of hold: 30,927.
+# - cells_removed: 12,993 cells of the start database left without loads (the 744 removed flops
+#   among them), up to 20 leaf buffers left without flops, and 1 % (130) for the difference
+#   between that estimate and the patch: 13,143.
+# - cells_resized and cells_moved: repair may resize only the 4,638 registers of the changed
+#   units that the grade keeps (5,382 less the 744 removed) and the 867 logic cells of the start
+#   database that drive a net that new cells read, and legalization may move only those. Every
+#   other start cell is kept from repair and locked: 5,505 each.
+# - nets_rerouted: 46,328 nets on the changed pins, and half as many again for neighbours whose
+#   wires the router moves to make room: 69,492.
 [[goal]]
 figure = "cells_added"
+max = 30927
 
 [[goal]]
 figure = "cells_removed"
+max = 13143
 
 [[goal]]
 figure = "cells_resized"
+max = 5505
 
 [[goal]]
 figure = "cells_moved"
+max = 5505
 
 [[goal]]
 figure = "nets_rerouted"
+max = 69492
 
 # MODES
 [[mode]]
