@@ -53,10 +53,23 @@ dict for {clock count} $added_by_clock {
 }
 puts "eco: no chain longer than $chain_limit flops"
 
-# A removed flop that ends its chain hands the scan output's buffer to the flop or lockup latch
+# A removed flop that ends its chain hands the scan output's buffers to the flop or lockup latch
 # ahead of it, whose output is the removed flop's scan input. Every other removal is
 # eco_patch.tcl's own.
 rename eco_remove_register eco_remove_inner_register
+proc reaches_port {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]
+        && [reaches_port [[[$load getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_remove_register {name} {
   set place [chain_position $name]
   if {$place ne ""} {
@@ -71,8 +84,7 @@ proc eco_remove_register {name} {
         if {[$load isOutputSignal] || ![regexp {^BUF} $master]} {
           continue
         }
-        set buffer_output [[[$load getInst] findITerm Y] getNet]
-        if {[llength [$buffer_output getBTerms]] == 0} {
+        if {![reaches_port [[[$load getInst] findITerm Y] getNet]]} {
           continue
         }
         $load disconnect

@@ -417,7 +417,14 @@ foreach name $removed_outputs {
 }
 
 # OUTPUT HOLD
-source [file join [file dirname [info script]] eco_outputs.tcl]
+# Release 1.2 sizes the outputs' delay cells here. An ECO that adds thousands of flops hangs
+# them on their neighbours' clock leaves until the leaves are shared out below, which moves the
+# clock of the outputs' reference register by tens of picoseconds, so it sizes them once the
+# leaves stand (ECO_OUTPUT_HOLD_AFTER_LEAVES).
+set outputs_after_leaves [info exists ::env(ECO_OUTPUT_HOLD_AFTER_LEAVES)]
+if {!$outputs_after_leaves} {
+  source [file join [file dirname [info script]] eco_outputs.tcl]
+}
 
 # PLACEMENT
 # Each new cell starts at the mean place of the cells that it connects to, taken a few times
@@ -589,6 +596,10 @@ proc rehang {pin} {
 }
 rehang CLK
 rehang SE
+
+if {$outputs_after_leaves} {
+  source [file join [file dirname [info script]] eco_outputs.tcl]
+}
 
 # LEGALIZING AND ROUTING
 # Cells that were there before, at the same place and size, stay locked while the new, resized

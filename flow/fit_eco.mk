@@ -147,7 +147,9 @@ $(FIT_ECO_PNR)/start.odb: $(FIT_ECO_START)/final.odb $(FIT_ECO_START)/final.spef
 	cp $(FIT_ECO_START)/final.spef $(@D)/start.spef
 
 # The added flops join the scan chains that hold flops of their clock (flow/eco_chain_share.tcl),
-# since three of the grade's chains hold axi_clk flops alone.
+# since three of the grade's chains hold axi_clk flops alone. The outputs' delay cells are sized
+# once the added flops have their own clock leaves, since 4,522 flops on their neighbours'
+# leaves put 92 outputs 60 ps short of hold that they are not short of.
 $(FIT_ECO_PNR)/routed.sha256: $(FIT_ECO_PNR)/start.odb $(FIT_ECO_PNR)/start_scan_chains.txt $(FIT_ECO_PNR)/eco_cones.tcl \
   flow/eco_patch.tcl flow/eco_outputs.tcl flow/eco_chain_share.tcl $(LAYOUT_SETTINGS) $(GRADE_SETTINGS_FILE) \
   $(FIT_ECO_SYNTH)/$(DESIGN_TOP).v $(FIT_ECO_EQ)/passed FORCE
@@ -155,7 +157,7 @@ $(FIT_ECO_PNR)/routed.sha256: $(FIT_ECO_PNR)/start.odb $(FIT_ECO_PNR)/start_scan
 
 $(FIT_ECO_PNR)/routed.odb: $(FIT_ECO_PNR)/routed.sha256
 	PNR_DIR=$(FIT_ECO_PNR) NETLIST=$(FIT_ECO_SYNTH)/$(DESIGN_TOP).v GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
-	  ECO_CONES=flow/eco_chain_share.tcl ECO_PATCH_CONES=$(FIT_ECO_PNR)/eco_cones.tcl ECO_UNITS="$(FIT_ECO_UNITS)" \
+	  ECO_CONES=flow/eco_chain_share.tcl ECO_PATCH_CONES=$(FIT_ECO_PNR)/eco_cones.tcl ECO_UNITS="$(FIT_ECO_UNITS)" ECO_OUTPUT_HOLD_AFTER_LEAVES=1 \
 	  $(PNR) flow/eco_patch.tcl > $(FIT_ECO_PNR)/routed.log 2>&1 || { tail -n 30 $(FIT_ECO_PNR)/routed.log; exit 1; }
 
 fit-eco-layout: $(FIT_ECO_PNR)/routed.odb
