@@ -60,7 +60,7 @@ def source(netlist, net):
         if driver is None or driver[0] == "port":
             return driver
         master, pins = netlist.cells[driver[0]]
-        if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+        if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4") or master.startswith("BUFx"):
             net = pins["A"]
             continue
         if function_of(master) == "INV":
