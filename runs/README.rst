@@ -399,6 +399,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `038-lag-fit-bench.rst`_
+   * - 039
+     - 7d0cbe6
+     - lag-fit ECO on 2.3's routed database: netlist proved, patch of 28,526 cells, sign-off with the clock slew at TT failing on 222 pins (pending), frozen and rebuilt passing when run again, own checks passing
+     - +9.7 (lag fit)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - \-
+     - `039-lag-fit-eco-layout.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -437,3 +447,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _036-grade-hand-off-corrections.rst: 036-grade-hand-off-corrections.rst
 .. _037-lag-fit-study-and-trial.rst: 037-lag-fit-study-and-trial.rst
 .. _038-lag-fit-bench.rst: 038-lag-fit-bench.rst
+.. _039-lag-fit-eco-layout.rst: 039-lag-fit-eco-layout.rst

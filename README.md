@@ -43,6 +43,7 @@ hashes and known limits of each release are in the
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
 | 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), and the lag search can still take a wrong lag when the image is comparable to the direct term (F1) |
+| 2.4, `iqc_1200_fit_eco`, lag-fit ECO on 2.3 | none yet | none yet | not signed off | its first layout (run 039) misses the clock slew at TT on 222 clock pins, listed in `signoff/pending`; setup +9.7 ps and core_clk skew 71.9 ps after the ECO |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
@@ -104,7 +105,7 @@ shares with the reference register, as the top reads them:
 `make` rebuilds every result from the committed files: for release 1.0
 synthesis, equivalence, the layout to GDS and the hand-off views, then the
 lag-search ECO on 1.0's database (`make eco-final`, `build/eco`) and the
-1.2 GHz grade (`make grade-final`, `build/iqc_1200`). Each layout stage has its own target
+1.2 GHz grade (`make grade-final`, `build/iqc_1200`), and the lag-fit ECO on the grade's database (`make fit-eco-final`, `build/iqc_1200_fit_eco`). Each layout stage has its own target
 (`make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds`),
 and a stage is redone when the content of its inputs changes. After routing,
 the routed wires are extracted as sign-off extracts them and hold is repaired
@@ -117,14 +118,14 @@ equivalence of the placed netlist to the RTL, the sign-off's early check of the
 placed design and the project's floorplan and scan check, and for the 1.2 GHz
 grade its lock, design and bench checks, its synthesis and placement, both
 equivalence proofs, the early check, the floorplan check and its FIFO fill
-check (`make grade-fifo-fill`). CI calls it from
+check (`make grade-fifo-fill`), and the lag-fit ECO's lock, design and bench checks. CI calls it from
 `.ci/run` after installing what is missing.
 
 `make signoff` runs the whole sign-off and the project's own checks (scan
 shift simulation, four-state simulation, clock insertion and skew, SRAM clock
 pins, hold-buffer area, SLVT share, port margins, outline and the
 timing-model check) for release 1.0, for the ECO (`make eco-checks` on its
-database) and for the grade (`make grade-checks`), whose layouts are built
+database), for the grade (`make grade-checks`) and for the lag-fit ECO (`make fit-eco-checks`), whose layouts are built
 beside 1.0's sign-off. `SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every project check is
 seen to fail on a damaged input through the `[[fault]]` entries of
@@ -158,7 +159,7 @@ provides and receives is in the [integration notes](doc/integration.rst).
 ## Tools
 
 The project needs the installed sign-off command, `signoff`, configured in
-`signoff/iqc.toml`, `signoff/iqc_lag_eco.toml` and `signoff/iqc_1200.toml`
+`signoff/iqc.toml`, `signoff/iqc_lag_eco.toml`, `signoff/iqc_1200.toml` and `signoff/iqc_1200_fit_eco.toml`
 with the specification's limits beside each. Only its SIGNOFF PASS counts as
 signed off. Synthesis, placement and routing, simulation and equivalence
 checking run on the tools that [tools/README.rst](tools/README.rst) lists
@@ -169,7 +170,7 @@ with their versions and steps, and `tools/tools.mk` holds their commands.
 - [Specification](doc/spec.rst), with the floorplan, clocking and budgets
 - [Interface](doc/interface.rst): ports, registers, resets and every case where requests meet
 - [Capture rules](doc/capture.rst) and [estimator rules](doc/estimator.rst)
-- [Design review](doc/design_review.rst): findings H1 to H10 of 1.0, E1 to E9 of 1.1, F1 to F5 of 1.2, G1 to G18 of the grade and B1 and B2 of its bench patch, with their outcomes and the tests that cover them
+- [Design review](doc/design_review.rst): findings H1 to H10 of 1.0, E1 to E9 of 1.1, F1 to F5 of 1.2, G1 to G18 of the grade, B1 and B2 of its bench patch, J1 to J8 and K1 to K6 of the grade's hand-off, and P1 to P7 and L1 to L10 of the lag fit, with their outcomes and the tests that cover them
 - [Integration notes](doc/integration.rst): what the modem top provides and receives, with the port margins and hold-buffer figures
 - [Release notes](doc/release.rst): the notes, hashes and known limits of every release
 - [Runs](runs/README.rst): the table of runs and one record for each run that decided something
