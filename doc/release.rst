@@ -77,8 +77,10 @@ Release 2.4 is the lag fit of the 1.2 GHz grade, a functional ECO on release
 2.3's routed database in the configuration ``iqc_1200_fit_eco``. It has no
 release commit yet and is not signed off. Its specification (commits e957a10
 and 50f2360), reading review (2d3e3bb), RTL patch (aaf8d71), bench patch
-(a3f4d8d) and flow (4a9aec8) have landed in that order, and its layout is
-being built.
+(a3f4d8d) and flow (4a9aec8) have landed in that order. Its first layout
+(run 039) passes every sign-off check but the clock slew at TT, where the
+added flops overload some of the grade's clock leaves, which stands in
+``signoff/pending``; its setup margin is +9.7 ps and core_clk's skew 71.9 ps.
 
 What changes from 2.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +153,11 @@ Known limits of 2.4
   interior lag can still be taken; the range of D is a requirement (L2, P7).
 - The margin covers the mantissas' truncation as the study measured it, not
   by a bound (L3).
-- The ECO adds about 18 % to the cell area (run 037).
+- The ECO adds about 18 % to the cell area (run 037) and 4,522 flops to
+  thirteen of the sixteen scan chains, which now hold 929 to 1,278 flops.
+- The ECO raised core_clk's insertion from 246.8 to 298.4 ps and its skew
+  from 21.9 to 71.9 ps at SS, and took the block's setup margin from +21.3
+  to +9.7 ps (run 039).
 
 Release 2.3
 -----------

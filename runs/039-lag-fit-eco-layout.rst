@@ -93,8 +93,10 @@ Sign-off
 
    signoff run signoff/iqc_1200_fit_eco.toml -j 8 --record --out build/signoff/iqc_1200_fit_eco
 
-Every check that had finished at the time of this record passed except
-three:
+Bench 17 of 17, coverage, mutants (survivors 4 and 106, in the snapshot and
+the estimator's divider), gate-level simulation 24 of 24, equivalence, LVS,
+DRC, routing, static drop, power, the size goals (10 of 10) and the timing
+checks passed. Three checks failed:
 
 - ``rebuilt`` ran before the views were copied into ``views/`` and could not
   compare. Run alone after ``make fit-eco-update-views``, it passed 8 of 8.
@@ -119,3 +121,14 @@ passed: scan shift, four-state simulation, clock tree, SRAM clock pins, hold
 buffers, SLVT share, port margins (every DAC and envelope output at least
 10 ps of hold at FF without the clock path credit), outline and the timing
 models.
+
+After the patch stage's change (the environment switch of the output step),
+``make eco-final`` ran release 1.2's patch stage again in the working build.
+Its routed database left the content stamps of every later stage unchanged,
+so nothing after it was redone, and 1.2's GDS and DEF stay e423a669 and
+9d0a680f, equal to their notes.
+
+CI (``.ci/run`` from a clean clone of a8a2960, empty HOME) passed 14 of 14 in
+1,206 s, beside this sign-off at eight jobs. At 8c1d862,
+beside lighter work, it took 923 s.
+
