@@ -31,6 +31,22 @@ iqc_1200,setup_slack_ns,0.021264
 iqc_1200,synth_cells,76763
 iqc_1200,timed_endpoints,60666
 iqc_1200,wire_length_um,501380
+iqc_1200_fit_eco,bench_envelope_latency_cycles,10
+iqc_1200_fit_eco,bench_output_latency_cycles,21
+iqc_1200_fit_eco,bench_samples_per_cycle,1
+iqc_1200_fit_eco,cell_area_um2,15533
+iqc_1200_fit_eco,core_area_um2,28023.2
+iqc_1200_fit_eco,die_area_um2,29508.8
+iqc_1200_fit_eco,excepted_endpoints,148
+iqc_1200_fit_eco,exceptions,14
+iqc_1200_fit_eco,hold_slack_ns,0.010018
+iqc_1200_fit_eco,max_delays_ns,0.833
+iqc_1200_fit_eco,period_ns,0.83333
+iqc_1200_fit_eco,power_mw,84.9577
+iqc_1200_fit_eco,setup_slack_ns,0.009745
+iqc_1200_fit_eco,synth_cells,92417
+iqc_1200_fit_eco,timed_endpoints,75770
+iqc_1200_fit_eco,wire_length_um,657670
 iqc_lag_eco,bench_envelope_latency_cycles,10
 iqc_lag_eco,bench_output_latency_cycles,21
 iqc_lag_eco,bench_samples_per_cycle,1

@@ -1,8 +1,16 @@
 set block ""
 
+# An ECO's database keeps the cells that it did not change from repair, and the database then
+# refuses to edit them. The damage is meant for them too.
 proc open_layout {} {
   read_db $::env(FAULT_DB_IN)
   set ::block [ord::get_db_block]
+  foreach inst [$::block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$::block getNets] {
+    $net setDoNotTouch 0
+  }
 }
 
 proc save_layout {} {

@@ -1,8 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 # Every second LVT logic cell becomes its SLVT twin, which puts about half of the standard
-# cells on SLVT. Cells that the flow keeps from repair (the grade's port buffer) keep their
-# master, as the database refuses to change it.
+# cells on SLVT.
 open_layout
 set db [ord::get_db]
 set swapped 0
@@ -10,9 +9,6 @@ set seen 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || ![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
-    continue
-  }
-  if {[$inst isDoNotTouch]} {
     continue
   }
   if {[incr seen] % 2} {
