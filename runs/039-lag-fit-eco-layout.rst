@@ -96,7 +96,7 @@ Sign-off
 Bench 17 of 17, coverage, mutants (survivors 4 and 106, in the snapshot and
 the estimator's divider), gate-level simulation 24 of 24, equivalence, LVS,
 DRC, routing, static drop, power, the size goals (10 of 10) and the timing
-checks passed. The run ended with SIGNOFF FAIL after 84 minutes, setup
+checks passed. The run ended with SIGNOFF FAIL after 100 minutes, setup
 +9.7 ps, hold +10.0 ps, 92,417 synthesized cells, 15,533 um2 of cells and
 657,670 um of wire. Four checks failed:
 
@@ -105,7 +105,8 @@ checks passed. The run ended with SIGNOFF FAIL after 84 minutes, setup
   database refused to edit them (``tools/log``); the SLVT fault left those
   cells on their master and so stayed under the share. The fault scripts now
   free every cell of the damaged copy first (``tests/faults/common.tcl``),
-  and the faults check runs again.
+  and the faults check alone then passed 29 of 29 in 1,031 s
+  (``--only faults --out build/signoff/iqc_1200_fit_eco.faults``).
 
 - ``rebuilt`` ran before the views were copied into ``views/`` and could not
   compare. Run alone after ``make fit-eco-update-views``, it passed 8 of 8.

@@ -43,7 +43,7 @@ hashes and known limits of each release are in the
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
 | 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), and the lag search can still take a wrong lag when the image is comparable to the direct term (F1) |
-| 2.4, `iqc_1200_fit_eco`, lag-fit ECO on 2.3 | none yet | none yet | not signed off | its first layout (run 039) misses the clock slew at TT on 222 clock pins, and 5 of its 29 faults could not build on the ECO's database, both listed in `signoff/pending`; setup +9.7 ps and core_clk skew 71.9 ps after the ECO |
+| 2.4, `iqc_1200_fit_eco`, lag-fit ECO on 2.3 | none yet | none yet | not signed off | its first layout (run 039) misses the clock slew at TT on 222 clock pins, listed in `signoff/pending`, every other check and own check passing when run again; setup +9.7 ps and core_clk skew 71.9 ps after the ECO |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
