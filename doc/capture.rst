@@ -134,8 +134,9 @@ release 1.1 correlates the complex samples instead.
 
 The decision is made 452 core cycles after the window's last sample has been
 accumulated. Feedback drained meanwhile is numbered but not used, and pairing
-starts with the first sample drained after the decision. If the capture ends before a window is
-accepted, LAG is 0, LAG_NONE is set and the capture has no pairs, so
+starts with the first sample drained after the decision. If the capture ends
+before a window has been decided, a decision still running included, LAG is
+0, LAG_NONE is set and the capture has no pairs, so
 CAPTURE_LEN must be well above 512 for a capture to yield pairs (the reset
 value is 4096).
 
@@ -799,8 +800,9 @@ the swap. A later swap cancels the estimator's update instead (see Interface,
 Coefficient banks). A start while a collection runs is ignored. The
 estimator's stop, and an AXI reset, end the collection at once with its counts
 cleared, CAPTURE_BUSY and COLLECT_BUSY low, CAPTURE_CODE unchanged and no
-event. A capture ended this way had no accepted window, so LAG is 0 and
-LAG_NONE set, even when it ends in its first cycle. A collection ended in the
+event. A capture ended this way before its decision has LAG 0 and LAG_NONE
+set, even when it ends in its first cycle, and one ended after its decision
+keeps the decided LAG and LAG_NONE. A collection ended in the
 cycle it starts, before its capture, leaves LAG and LAG_NONE as they were.
 
 Aborts and refusals

@@ -361,8 +361,9 @@ after a reset included.
 A bin without pairs takes exactly eight axi_clk cycles, and with no bin
 measured the update ends twelve cycles after the last bin. An update whose
 collection is one capture of one sample (CAPTURE_LEN 1, MAX_CAPTURES 1)
-therefore raises EST_ERROR at ``irq`` 80 or 81 axi_clk cycles after the
-response to START, when feedback is valid in every slot. The one-cycle spread
+therefore sets IRQ_STATUS.EST_ERROR at the 80th or 81st axi_clk edge after
+the edge at which BVALID of the START write rises, and ``irq`` one edge later,
+when feedback is valid in every slot. The one-cycle spread
 is the wait for the first feedback word after the flush.
 
 Cancellation, STOP and resets
@@ -375,8 +376,9 @@ Cancellation, STOP and resets
   STOP and START together act as STOP.
 - A core reset, seen as the core-reset pending level in the axi domain,
   ends a running update with code 5 and raises ERROR. The estimator holds
-  its toggles toward the chain while the level is high, and an AUTO update
-  waits for it to fall before it starts. The chain's copies follow the
+  its toggles toward the chain while the level is high, and an update that
+  starts, by START or by AUTO, while the level is high waits for it to fall
+  before its collection starts. The chain's copies follow the
   toggles through its own reset, so nothing that the pending level does
   reaches the chain as a request.
 - An AXI reset returns the estimator to idle with code 0, UPDATES 0 and

@@ -631,9 +631,10 @@ Responses are OKAY (0b00) or SLVERR (0b10). A read answered SLVERR returns 0.
 * A response comes within 16 axi_clk cycles after the address (and, for a
   write, the data) has been accepted, SNAP_DATA included. The testbench can
   use this bound as its watchdog.
-* A read and a write may be in progress in the same cycle. If both address
-  one register, the write is performed first and the read returns the value
-  after it (for IRQ_STATUS, the value after the clear). For two different
+* A read and a write may be in progress in the same cycle. A read accepted
+  in the same cycle as a write of the same register, or later, returns the
+  value after the write (for IRQ_STATUS, the value after the clear), and one
+  accepted before it returns the value before it. For two different
   registers the order is free.
 * While the axi_clk logic is in reset, AWREADY, WREADY and ARREADY are low
   and BVALID and RVALID are low. An access in flight when ``axi_rst_n``
@@ -699,7 +700,9 @@ Requests that meet
    * - Requests
      - Outcome
    * - AXI read and write on one register in one cycle
-     - The write first. The read returns the new value.
+     - A read accepted in the same cycle as a write of the same register,
+       or later, returns the value after the write, and one accepted before
+       it returns the value before it.
    * - AXI read and write on two registers in one cycle
      - Order free.
    * - IRQ event and W1C clear on one bit in one cycle
@@ -881,7 +884,8 @@ second when it changes close to edge 1.
      - 1 or 2 (SNAP_DATA 0 or 1)
 
 A C write that completes normally answers 6 edges after its start, a SNAP_DATA
-read 5 edges after it and any other read 4 edges after it. This holds whatever
+read 5 edges after it and any other read 4 edges after it, that is, BVALID or
+RVALID rises at that edge, and the master samples it at the next. This holds whatever
 the ring writes, the capture's ring reads and FREEZE do. A refused access
 answers 1 edge after its start when ``RESET_STATUS[0]`` is already set there.
 Otherwise a refused write or read answers 4 edges after its start, and a
@@ -922,6 +926,7 @@ The estimator sends the parts of a shadow load one at a time in the order
 SHADOW_RE[0], SHADOW_IM[0], SHADOW_RE[1] and so on, and requests the swap
 after the last one. A load that the AXI reset cuts leaves the parts sent
 before the reset, by the same rule, and the other parts as they were, and
-no swap is requested. The reset returns SRC_EFFECTIVE to software, which
-clears completeness, so a partly loaded bank is never swapped: a software
-swap is refused until software has written every part.
+no swap is requested. The reset returns SRC_EFFECTIVE to software. Where
+the reset changes SRC_EFFECTIVE it clears completeness, and a complete
+software bank stays complete, so a partly loaded bank is never swapped: a
+software swap is refused until software has written every part.

@@ -903,9 +903,9 @@ the setup time and the late skew of the port register against the mean.
 
 The hold margins are
 
-* input: min external delay + min path from pin to register - hold time -
+* input: min external delay + min path from pin to register - hold time +
   early skew of the register - 8 ps,
-* output: min path from register to pin + early skew of the register - hold
+* output: min path from register to pin - early skew of the register - hold
   requirement - 8 ps,
 
 with early skew the amount by which the port register's clock arrives
