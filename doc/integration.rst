@@ -107,7 +107,9 @@ Resets
   The testbench run ``test=reset_min`` drives each reset alone and all three
   together at these lengths. Sign-off runs it joined with ``reset_short``,
   and it passed in run 008 on the RTL and on both netlists. A shorter pulse
-  may be taken or ignored.
+  acts as one of the minimum length when its sampling clock samples it low
+  (core_clk for ``core_rst_n`` and ``axi_rst_n``, fb_clk for ``fb_rst_n``),
+  and is otherwise ignored, by every domain together.
 * Release is sampled like assertion, so a domain leaves reset three to four
   of its own clock edges after the pin rises. The clocks must run while a
   reset is asserted.
@@ -376,7 +378,8 @@ the same period.
      - clock to output
      - clock to output
    * - ``core_rst_n``, ``axi_rst_n``, ``fb_rst_n``
-     - setup to each clock whose synchronizer they reach, bounded, no hold
+     - setup to the clock of their synchronizer (core_clk, or fb_clk for
+       ``fb_rst_n``), bounded, no hold
      - setup and hold
    * - ``scan_in[15:0]``
      - setup, bounded, no hold

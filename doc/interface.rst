@@ -760,13 +760,15 @@ shadow bank can be left partly written and no swap is requested.
 Resets
 ------
 
-Each reset pin is active low and asynchronous at the pin. Each domain samples
-it through three flops of its own clock, so its logic follows the pin by three
-to four clock edges. A ``core_rst_n`` pulse shorter than the minimum acts as
-one of the minimum length, with every effect in the table below, as long as a
-core_clk edge samples it low, which is certain for a pulse of two core_clk
-cycles or more. A shorter ``axi_rst_n`` or ``fb_rst_n`` pulse may be taken or
-ignored.
+Each reset pin is active low and asynchronous at the pin. Each domain's logic
+follows the pin by three to four edges of its own clock, as the tables below
+give. ``core_rst_n`` and ``axi_rst_n`` are sampled by core_clk and
+``fb_rst_n`` by fb_clk, and every other domain follows that clock's sample,
+so a pulse is taken by every domain that it concerns or by none. A pulse
+shorter than the minimum acts as one of the minimum length, with every effect
+in the table below, as long as an edge of its sampling clock samples it low,
+which is certain for a pulse of two cycles of that clock or more. A pulse
+that no edge of that clock samples is ignored by every domain.
 
 .. list-table::
    :header-rows: 1

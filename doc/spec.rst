@@ -96,33 +96,65 @@ copy, which gives exactly one pulse.
 Resets
 ------
 
-``u_clkrst`` holds one ``iqc_reset_sync`` of three flops for each reset and
-domain that it clears: core_rst, axi_rst and fb_rst in their own domains,
-and the cross resets core_fb_rst, fb_core_rst, axi_core_rst and
-core_axi_rst. Assertion and release are both sampled, because no ASAP7 scan
-flop has an asynchronous reset, so a synchronized reset follows its pin by
-three to four edges. Every interface between two domains is cleared when
-either side is reset. fb_core_rst is the one cross reset that does not sample
-a pin. It synchronizes ``core_busy``, the core reset as the core_clk logic
-takes it, so the feedback side is reset exactly when the core is.
+Each reset pin is sampled by exactly one ``iqc_reset_sync`` of three flops,
+and every other domain that the reset clears follows that synchronizer's
+decision rather than the pin. So a pulse of any length is taken by every
+domain that it concerns or by none. Assertion and release are both sampled,
+because no ASAP7 scan flop has an asynchronous reset, so a synchronized
+reset follows its pin by three to four edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Pin
+     - Sampled by
+     - Other domains
+   * - ``core_rst_n``
+     - core_clk
+     - The axi side takes ``core_busy`` through axi_clk registers as a
+       synchronous path (``axi_core_pend``, ``axi_core_rst``), and the
+       feedback side through a three-flop synchronizer (``fb_core_rst``).
+   * - ``axi_rst_n``
+     - core_clk
+     - The axi side takes the held request (``core_axi_busy``) through one
+       axi_clk register as a synchronous path (``axi_rst``).
+   * - ``fb_rst_n``
+     - fb_clk
+     - The core takes the held request (``fb_busy``) through a three-flop
+       synchronizer (``core_fb_rst``).
+
+core_clk and axi_clk come from one PLL and every axi_clk edge is a core_clk
+edge, so core_clk samples every pulse that axi_clk would. Each request
+register rises one core_clk edge after its synchronizer's third flop, so the
+axi_clk register after it changes at the third axi_clk edge after the pin,
+as an axi_clk synchronizer of the pin would, in either phase of the pin
+change. Every interface between two domains is cleared when either side is
+reset.
+
+A pulse that a synchronizer samples low at all is held for the minimum
+pulse from that sample: 16 core cycles for ``core_rst_n``, 8 core cycles
+(4 axi cycles) for ``axi_rst_n`` and 4 fb cycles for ``fb_rst_n``. A shorter
+pulse therefore acts exactly as one of the minimum length, and only a pulse
+shorter than two cycles of the sampling clock can be missed, by every
+domain together.
 
 The core reset is the delicate one. Core logic enters reset ten core cycles
 after its synchronizer asserts, at core edge 13 or 14 after the pin falls.
-The axi side raises ``axi_core_pend`` from its own synchronizer of the pin
-within four axi edges, which is core edge 8. The pending level therefore
-leads the core reset by at least five core cycles, more than the one axi
-cycle that an access in flight needs to finish. ``axi_core_pend`` falls only
-once the axi side sees the pin high and the core reset low.
+``core_busy`` rises at core edge 4 or 5, and the axi side's first register
+of it raises ``axi_core_pend`` at axi edge 3 or 4, which is core edge 5 to
+8. The pending level therefore leads the core reset by at least five core
+cycles, more than the one axi cycle that an access in flight needs to
+finish. Its third register holds the level until three axi edges after
+``core_busy`` falls, once the core reset has ended. With a shorter pulse the
+core logic is in reset for eight core cycles from edge 13 or 14 after the
+pin falls, and every core_clk unit, the estimator (through
+``axi_core_pend``) and both sides of each feedback FIFO take it together.
 
-A pulse that the core synchronizer samples low at all is held for 16 core
-cycles from that sample, the length that a pulse of the minimum gives it. A
-shorter pulse therefore acts exactly as one of the minimum length, with the
-core logic in reset for eight core cycles from edge 13 or 14 after the pin
-falls. Every core_clk unit, the estimator (through ``axi_core_pend``) and both
-sides of each feedback FIFO take it together. Only a pulse shorter than two
-core cycles can be missed by the core synchronizer. If the axi side's own
-synchronizer still sees it, ``RESET_STATUS[0]`` is set for a few axi cycles
-and a running update ends with code 5, and nothing else happens.
+The feedback side resets at the third fb edge after ``fb_rst_n`` falls, and
+the core takes that reset about one fb cycle and three core cycles later, so
+``RESET_STATUS[1]`` and the abort of a running capture follow the reset
+that the feedback side and its FIFO actually took.
 
 The minimum pulses given in Interface (Resets) follow from the slowest clock
 that each pin must reach:
@@ -133,9 +165,10 @@ that each pin must reach:
   that synchronizer. ``core_busy`` lasts at least 17 core cycles (8.9
   fb_clk cycles), above the four edges of the fb_clk synchronizer.
 * ``axi_rst_n``, 4 axi cycles (7.1 ns): four axi edges, and 8 core edges for
-  core_axi_rst.
-* ``fb_rst_n``, 4 fb cycles (6.7 ns): four fb edges, and 7.5 core edges for
-  core_fb_rst.
+  core_axi_rst. The hold of a short pulse gives exactly this length.
+* ``fb_rst_n``, 4 fb cycles (6.7 ns): four fb edges, held for a short pulse,
+  and ``fb_busy`` lasts as long, 7.5 core cycles, above the four core edges
+  of core_fb_rst's synchronizer.
 
 Correction datapath
 -------------------
@@ -1146,8 +1179,8 @@ at SS, and the block as a whole 6.5e10 years, with no synchronizer below
 The reset minimums of Resets are counted in cycles of the slowest clock that
 each pin must reach, so they hold at the grade with these lengths: 16 core
 cycles (13.33 ns) for ``core_rst_n``, 4 axi cycles (6.67 ns) for
-``axi_rst_n``, and 4 fb cycles (6.67 ns) for ``fb_rst_n``, which now reaches
-8 core edges. ``core_busy`` lasts at least 17 core cycles (8.5 fb cycles). The
+``axi_rst_n``, and 4 fb cycles (6.67 ns) for ``fb_rst_n``, whose ``fb_busy``
+lasts 8 core cycles. ``core_busy`` lasts at least 17 core cycles (8.5 fb cycles). The
 bench sets its pulse lengths in core cycles from the period it runs at.
 
 Other figures of the body that change at the grade: the AXI inputs have 842 ps
