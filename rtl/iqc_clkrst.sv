@@ -24,17 +24,32 @@ module iqc_clkrst (
 );
 
   localparam int LEAD_CYCLES = 10;
-  localparam int TAKEN_CYCLES = 16;              // the minimum pulse
+  localparam int TAKEN_CYCLES = 16;              // the minimum core_rst_n pulse
+  localparam int AXI_TAKEN_CYCLES = 8;           // the minimum axi_rst_n pulse, in core_clk cycles
+  localparam int FB_TAKEN_CYCLES = 4;            // the minimum fb_rst_n pulse
+
+  // Each pin is sampled by one synchronizer, and every other domain follows that
+  // synchronizer's decision, so that a pulse of any length is taken by every domain that it
+  // concerns or by none. core_rst_n and axi_rst_n are sampled on core_clk, whose edges
+  // include every axi_clk edge, and the axi side takes both from core_clk registers as
+  // synchronous paths. fb_rst_n is sampled on fb_clk, and the core takes it from an fb_clk
+  // register through a reset synchronizer.
 
   logic                    core_request;
   logic                    core_taken;
   logic [TAKEN_CYCLES-1:0] lead;
-  logic                   core_logic_rst;
-  logic                   core_busy;
-  logic                   core_axi_pin;
-  logic                   axi_core_seen;
-  logic                   axi_core_busy;
-  logic [2:0]             axi_core_stage;
+  logic                    core_logic_rst;
+  logic                    core_busy;
+  logic [2:0]              axi_core_busy_stage;
+  logic [2:0]              axi_core_stage;
+  logic                    core_axi_pin;
+  logic                    core_axi_taken;
+  logic                    core_axi_busy;
+  logic [AXI_TAKEN_CYCLES-2:0] core_axi_age;
+  logic                    fb_pin;
+  logic                    fb_taken;
+  logic                    fb_busy;
+  logic [FB_TAKEN_CYCLES-2:0] fb_age;
 
   // CORE RESET WITH LEAD
   iqc_reset_sync u_core_sync (
@@ -68,19 +83,15 @@ module iqc_clkrst (
   assign core_hold = core_busy;
 
   // CORE RESET IN THE AXI DOMAIN
-  iqc_reset_sync u_axi_core_pin (
-    .clk       (axi_clk),
-    .reset_in  (core_rst_n),
-    .reset_out (axi_core_seen)
-  );
+  // core_busy rises one core_clk edge after the synchronizer's third flop, so its first axi_clk
+  // register rises at the third axi_clk edge after the pin falls, as a synchronizer of the pin
+  // in the axi domain would. The third register holds the level until three axi_clk edges
+  // after the core has left reset.
+  always_ff @(posedge axi_clk) begin
+    axi_core_busy_stage <= {axi_core_busy_stage[1:0], core_busy};
+  end
 
-  iqc_reset_sync #(
-    .ACTIVE_LOW (1'b0)
-  ) u_axi_core_busy (
-    .clk       (axi_clk),
-    .reset_in  (core_busy),
-    .reset_out (axi_core_busy)
-  );
+  assign axi_core_pend = |axi_core_busy_stage;
 
   // The axi side takes the core as in reset while its own reset is asserted, because these
   // flops start unknown and the core may still be in reset when the AXI reset ends.
@@ -95,39 +106,57 @@ module iqc_clkrst (
 
   assign axi_core_rst = axi_core_stage[2];
 
-  // The pin raises the pending level early and core_busy holds it until the core is out of
-  // reset, so that a pulse too short to reach core_rst leaves no gap.
-  assign axi_core_pend = axi_core_seen | axi_core_busy;
-
   // AXI RESET
-  iqc_reset_sync u_axi_sync (
-    .clk       (axi_clk),
-    .reset_in  (axi_rst_n),
-    .reset_out (axi_rst)
-  );
-
   iqc_reset_sync u_core_axi (
     .clk       (core_clk),
     .reset_in  (axi_rst_n),
     .reset_out (core_axi_pin)
   );
 
+  // A pulse that the synchronizer samples at all is held for the minimum pulse.
+  assign core_axi_taken = core_axi_pin || (core_axi_busy && !core_axi_age[AXI_TAKEN_CYCLES-2]);
+
+  always_ff @(posedge core_clk) begin
+    core_axi_busy <= core_axi_taken;
+    core_axi_age <= {core_axi_age[AXI_TAKEN_CYCLES-3:0], core_axi_busy} & {(AXI_TAKEN_CYCLES-1){core_axi_taken}};
+  end
+
+  // core_axi_busy rises one core_clk edge after the synchronizer's third flop, so axi_rst
+  // rises at the third axi_clk edge after the pin falls and falls at the third after it rises,
+  // as a synchronizer of the pin in the axi domain would.
+  always_ff @(posedge axi_clk) begin
+    axi_rst <= core_axi_busy;
+  end
+
   // Stretch the core's view over the whole axi_rst, so that every axi_clk request toggle has
   // returned to zero before the core stops ignoring it.
   always_ff @(posedge core_clk) begin
-    core_axi_rst <= core_axi_pin | axi_rst;
+    core_axi_rst <= core_axi_taken | axi_rst;
   end
 
   // FEEDBACK RESET
   iqc_reset_sync u_fb_sync (
     .clk       (fb_clk),
     .reset_in  (fb_rst_n),
-    .reset_out (fb_rst)
+    .reset_out (fb_pin)
   );
 
-  iqc_reset_sync u_core_fb (
+  // A pulse that the synchronizer samples at all is held for the minimum pulse.
+  assign fb_taken = fb_pin || (fb_busy && !fb_age[FB_TAKEN_CYCLES-2]);
+
+  always_ff @(posedge fb_clk) begin
+    fb_busy <= fb_taken;
+    fb_age <= {fb_age[FB_TAKEN_CYCLES-3:0], fb_busy} & {(FB_TAKEN_CYCLES-1){fb_taken}};
+  end
+
+  assign fb_rst = fb_taken;
+
+  // The core takes the feedback reset that the feedback side took, from a register.
+  iqc_reset_sync #(
+    .ACTIVE_LOW (1'b0)
+  ) u_core_fb (
     .clk       (core_clk),
-    .reset_in  (fb_rst_n),
+    .reset_in  (fb_busy),
     .reset_out (core_fb_rst)
   );
 

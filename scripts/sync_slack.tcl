@@ -12,8 +12,8 @@ say "Constraints: $constraints_dir/iqc_func.sdc"
 
 # SYNCHRONIZERS
 # A two-flop synchronizer starts at its meta flops, a reset synchronizer at stage[0]. The
-# core_clk to axi_clk resets (u_axi_core_busy, axi_core_stage) are timed as synchronous paths
-# and are left out.
+# core_clk to axi_clk reset registers are timed as synchronous paths and are not instances of
+# the synchronizer, so the pattern leaves them out.
 set groups {}
 foreach cell [get_cells -hierarchical *_sync.meta*] {
   regexp {^(.*)\.meta} [get_full_name $cell] -> group
@@ -21,9 +21,7 @@ foreach cell [get_cells -hierarchical *_sync.meta*] {
 }
 foreach cell [get_cells -hierarchical {u_clkrst.u_*.stage\[0\]*}] {
   regexp {^(.*)\.stage} [get_full_name $cell] -> group
-  if {$group ne "u_clkrst.u_axi_core_busy"} {
-    dict lappend groups $group [get_full_name $cell]
-  }
+  dict lappend groups $group [get_full_name $cell]
 }
 if {![dict size $groups]} {
   error "no synchronizer flops found in $database"

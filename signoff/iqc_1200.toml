@@ -60,12 +60,18 @@ reason = "byte address bits below the 32-bit register word, which AXI4-Lite acce
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "fb_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled by its own three-flop synchronizer in every domain it clears"
+reason = "asynchronous reset pins, each sampled by one three-flop synchronizer: core_rst_n and axi_rst_n on core_clk, whose edges include every axi_clk edge, and fb_rst_n on fb_clk. Every other domain follows that synchronizer through registers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_chain*.u_fb_fifo.wptr_gray", "u_chain*.u_fb_fifo.rptr_gray", "u_chain*.u_fb_fifo.overflow_toggle", "u_chain*.u_fb_fifo.fb_cleared", "u_chain*.u_fb_fifo.core_cleared"]
 reason = "Gray-coded FIFO pointers, the overflow toggle and the clear level of each FIFO side between fb_clk and core_clk, each through a two-flop synchronizer. In a reset each side zeroes its pointer and the toggle only while the other side's clear level, crossed to it, shows that side in clear, where it neither samples them nor moves its own pointer, so every change that the other side can sample is one Gray step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.fb_busy"]
+stages = 3
+reason = "the feedback reset as the fb_clk logic takes it, held for the minimum pulse, into core_clk through a three-flop reset synchronizer, so that the core aborts a capture and shows RESET_STATUS[1] exactly when the feedback side and its FIFO were reset"
 
 [[crossing]]
 scheme = "synchroniser"
