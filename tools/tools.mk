@@ -19,6 +19,8 @@ SIM_THREADS = --threads $(1)
 # The seed of the testbench's random numbers. The simulator does not read +verilator+seed+N, so
 # a seeded run of the project's own benches takes this option instead.
 SIM_SEED = --seed $(1)
+# A folder searched for `include files
+SIM_INCLUDE = +incdir+$(1)
 
 # EQUIVALENCE
 export EQUIV_JOB := tools/eq_job.yaml
