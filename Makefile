@@ -73,6 +73,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/fifo_fill.mk
 include scripts/mtbf.mk
+include scripts/reset_pulses.mk
 
 # SYNTHESIS
 export SYNTH_DIR := $(BUILD)/synth

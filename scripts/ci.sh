@@ -50,6 +50,7 @@ launch bench make signoff-bench SIGNOFF_JOBS=4
 launch eco_bench make eco-signoff-bench SIGNOFF_JOBS=4
 launch grade_bench make grade-signoff-bench SIGNOFF_JOBS=4 GRADE_BENCH_CHECKS=lock,design,bench
 launch fit_eco_bench make fit-eco-signoff-bench SIGNOFF_JOBS=4 FIT_ECO_BENCH_CHECKS=lock,design,bench
+launch reset_pulses make reset-pulses
 
 launch synthesis make synth
 finish synthesis
@@ -99,6 +100,7 @@ finish bench
 finish eco_bench
 finish grade_bench
 finish fit_eco_bench
+finish reset_pulses
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

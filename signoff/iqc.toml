@@ -144,6 +144,13 @@ needs = ["build/pnr/final.odb"]
 # Design errors that the bench must catch. The short synchronizer moves the entry and release
 # edges that the interface gives. test=release_edge holds the release edge of a pin rising in
 # the second core cycle of an axi cycle, and the reset runs hold both edges at every phase.
+# The reset-pulse cases run on every configuration's sources (scripts/reset_pulses.mk). The
+# fault gives each domain its own synchronizer of each pin again.
+[[fault]]
+patch = "tests/faults/reset_sync_each_domain.patch"
+command = "make reset-pulses-iqc"
+says = "FAIL reset-pulses-iqc"
+
 [[fault]]
 patch = "tests/faults/short_core_reset_sync.patch"
 fails = "bench:run/test=release_edge"
