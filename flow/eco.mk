@@ -28,7 +28,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$
 # The rules below belong to the outer make alone, not to the ECO's or the speed grade's.
 ifeq ($(ECO_INNER)$(GRADE_INNER),)
 
-.PHONY: eco-sources eco-synth eco-netlist eco-layout eco-final eco-views eco-except eco-slack eco-update-views eco-checks eco-picture eco-tables
+.PHONY: eco-sources eco-synth eco-netlist eco-goals eco-layout eco-final eco-views eco-except eco-slack eco-update-views eco-checks eco-picture eco-tables
 
 # PATCHED SOURCES
 eco-sources: $(ECO_SRC)/applied
@@ -94,6 +94,17 @@ $(ECO_EQ)/passed: $(ECO_EQ)/inputs.sha256
 	touch $@
 
 eco-netlist: $(ECO_EQ)/passed
+
+# SIZE GOALS
+# Derived from the cone report before the layout, for the goals of signoff/iqc_lag_eco.toml.
+# ECO_OUTPUT_BITS counts the output bits that 1.0's database leaves short of the patch's hold
+# aim at FF (the patch's report, pnr/reports/eco_outputs.txt), each of which may take four delay
+# cells.
+ECO_OUTPUT_BITS ?= 1
+
+eco-goals: $(ECO_PNR)/eco_cones.tcl flow/eco_goals.py
+	cd flow && python3 eco_goals.py --cones $(abspath $(ECO_PNR)/eco_cones.txt) --start-netlist $(abspath $(PNR_DIR)/final.v) \
+	  --lef $(ECO_LEFS) --units $(ECO_UNITS) --output-bits $(ECO_OUTPUT_BITS) --out $(abspath $(ECO_PNR)/eco_goals.txt)
 
 # PATCH ON 1.0'S DATABASE
 $(ECO_PNR)/start_scan_chains.txt: $(ECO_PNR)/start.odb ;

@@ -484,8 +484,10 @@ foreach inst $locked {
 # hangs a whole new register on one leaf. Each added flop now goes to the nearest leaf buffer
 # under the same gate or port that still has fewer sinks than in release 1.0, within the reach
 # of a leaf's own cluster, so that the leaves of removed flops take the new ones nearby. Past
-# that reach it goes to the nearest leaf with fewer sinks than the largest leaf of 1.0's tree.
-# Leaves that drive a macro are left alone.
+# that reach it goes to the nearest leaf with fewer sinks than the start tree's largest leaf of
+# the same buffer size, since a small buffer loaded like the largest leaf breaks the clock slew
+# limit. A leaf still loaded past that size's largest then takes the smallest buffer whose
+# largest leaf in the start tree had as many sinks. Leaves that drive a macro are left alone.
 set leaf_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 
 proc buffer_root {net} {
@@ -506,6 +508,7 @@ proc rehang {pin} {
   set block [ord::get_db_block]
   set leaves [dict create]
   set count [dict create]
+  set largest [dict create]
   dict for {name sinks} [dict get $::leaf_sinks $pin] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -522,11 +525,14 @@ proc rehang {pin} {
       }
     }
     if {!$macro} {
-      dict set leaves $name [list [buffer_root $net] [[$driver getInst] getLocation] $sinks]
+      set master [[[$driver getInst] getMaster] getName]
+      dict set leaves $name [list [buffer_root $net] [[$driver getInst] getLocation] $sinks $master]
       dict set count $name [register_sinks $net $pin]
+      if {![dict exists $largest $master] || [dict get $largest $master] < $sinks} {
+        dict set largest $master $sinks
+      }
     }
   }
-  set largest [tcl::mathfunc::max {*}[lmap entry [dict values $leaves] {lindex $entry 2}]]
 
   set moved 0
   set kept 0
@@ -538,7 +544,7 @@ proc rehang {pin} {
     set best_distance 1e18
     foreach limit {own largest} {
       dict for {leaf entry} $leaves {
-        lassign $entry leaf_root location capacity
+        lassign $entry leaf_root location capacity master
         if {$leaf_root ne $root} {
           continue
         }
@@ -548,7 +554,7 @@ proc rehang {pin} {
           continue
         }
         if {$limit eq "largest"} {
-          set capacity $largest
+          set capacity [dict get $largest $master]
         }
         if {[dict get $count $leaf] < $capacity && $distance < $best_distance} {
           set best $leaf
@@ -577,6 +583,29 @@ proc rehang {pin} {
     }
   }
   puts "eco: $moved added flops moved to the nearest $pin leaf with room, $kept kept on their neighbour's"
+
+  # LEAVES LOADED PAST THEIR SIZE
+  set sizes [lsort -stride 2 -index 1 -integer $largest]
+  set resized 0
+  dict for {name entry} $leaves {
+    set master [lindex $entry 3]
+    set sinks [dict get $count $name]
+    if {$sinks <= [dict get $largest $master]} {
+      continue
+    }
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    foreach {size most} $sizes {
+      if {$most >= $sinks} {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        dict set ::touched $name 1
+        dict set ::touched [[[$driver findITerm A] getNet] getName] 1
+        incr resized
+        puts "eco: $pin leaf $name with $sinks sinks from $master to $size"
+        break
+      }
+    }
+  }
+  puts "eco: resized $resized $pin leaf buffers loaded past their size"
 
   # A leaf buffer whose flops were all removed drives nothing now and goes.
   set idle 0
