@@ -409,6 +409,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - \-
      - `039-lag-fit-eco-layout.rst`_
+   * - 040
+     - 3cc49f5
+     - bench cases of reset pulses that one clock samples: failing on the former synchronizers in all four configurations, passing on the mended ones
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `040-reset-pulses.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -448,3 +458,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _037-lag-fit-study-and-trial.rst: 037-lag-fit-study-and-trial.rst
 .. _038-lag-fit-bench.rst: 038-lag-fit-bench.rst
 .. _039-lag-fit-eco-layout.rst: 039-lag-fit-eco-layout.rst
+.. _040-reset-pulses.rst: 040-reset-pulses.rst
