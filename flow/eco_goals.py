@@ -12,7 +12,9 @@ from eco_netlist import Netlist, is_boundary, read_pins
 # Release 1.2's rules: 10 % of the new logic for the repair of the changed nets, up to four
 # delay cells on each output bit that the start leaves short of hold, up to 20 leaf buffers left
 # without flops, 1 % between the estimate of the removed cells and the patch, and half as many
-# nets again for neighbours whose wires the router moves.
+# nets again for neighbours whose wires the router moves. The patch may also size up any leaf
+# buffer of the start's clock and scan-enable trees that added flops load past the start tree's
+# largest leaf of its size, so every such leaf counts as resizable.
 REPAIR_SHARE = 0.10
 CELLS_PER_OUTPUT = 4
 LEAF_BUFFERS = 20
@@ -50,6 +52,14 @@ def main():
                          if re.match(r"(DFF|SDF)", master) and is_boundary(master)
                          and any(name.startswith(unit + ".") for unit in args.units))
 
+    leaves = set()
+    for net, loads in start.loads.items():
+        driver = start.driver.get(net)
+        if not driver or driver[0] == "port" or not start.cells[driver[0]][0].startswith("BUF"):
+            continue
+        if any(pin in ("CLK", "SE") and re.match(r"(DFF|SDF|DLL)", start.cells[cell][0]) for cell, pin in loads):
+            leaves.add(driver[0])
+
     repair = math.ceil(REPAIR_SHARE * new_cells)
     outputs = CELLS_PER_OUTPUT * args.output_bits
     removed_slack = math.ceil(REMOVED_SHARE * dead)
@@ -61,10 +71,11 @@ def main():
         ("cells_removed", dead + LEAF_BUFFERS + removed_slack,
          f"{dead:,} start cells left without loads ({removed:,} removed flops among them), "
          f"{LEAF_BUFFERS} leaf buffers and {removed_slack:,} for the estimate"),
-        ("cells_resized", kept + drivers,
-         f"{kept:,} registers of the units that the start keeps ({unit_registers:,} less {removed:,}) "
-         f"and {drivers:,} start cells that drive new loads"),
-        ("cells_moved", kept + drivers, "the same cells, which legalization alone may move"),
+        ("cells_resized", kept + drivers + len(leaves),
+         f"{kept:,} registers of the units that the start keeps ({unit_registers:,} less {removed:,}), "
+         f"{drivers:,} start cells that drive new loads and the {len(leaves):,} leaf buffers of the start's "
+         f"clock and scan-enable trees"),
+        ("cells_moved", kept + drivers + len(leaves), "the same cells, which legalization alone may move"),
         ("nets_rerouted", math.ceil((1 + REROUTE_SHARE) * nets),
          f"{nets:,} nets on the changed pins and half as many again"),
     ]

@@ -484,10 +484,11 @@ foreach inst $locked {
 # hangs a whole new register on one leaf. Each added flop now goes to the nearest leaf buffer
 # under the same gate or port that still has fewer sinks than in release 1.0, within the reach
 # of a leaf's own cluster, so that the leaves of removed flops take the new ones nearby. Past
-# that reach it goes to the nearest leaf with fewer sinks than the start tree's largest leaf of
-# the same buffer size, since a small buffer loaded like the largest leaf breaks the clock slew
-# limit. A leaf still loaded past that size's largest then takes the smallest buffer whose
-# largest leaf in the start tree had as many sinks. Leaves that drive a macro are left alone.
+# that reach it goes to the nearest leaf with fewer sinks than the largest leaf of the start
+# tree. A far leaf would skew the flop against its neighbours and cost hold buffers, so a leaf
+# loaded past the start tree's largest leaf of its own buffer size takes the smallest buffer
+# whose largest leaf had as many sinks, since a small buffer loaded like the largest leaf breaks
+# the clock slew limit. Leaves that drive a macro are left alone.
 set leaf_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 
 proc buffer_root {net} {
@@ -554,7 +555,7 @@ proc rehang {pin} {
           continue
         }
         if {$limit eq "largest"} {
-          set capacity [dict get $largest $master]
+          set capacity [tcl::mathfunc::max {*}[dict values $largest]]
         }
         if {[dict get $count $leaf] < $capacity && $distance < $best_distance} {
           set best $leaf
