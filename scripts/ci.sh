@@ -48,8 +48,8 @@ refuse() {
 # ECO on the grade run beside the flows, so they share the cores.
 launch bench make signoff-bench SIGNOFF_JOBS=4
 launch eco_bench make eco-signoff-bench SIGNOFF_JOBS=4
-launch grade_bench make grade-signoff-bench SIGNOFF_JOBS=4 GRADE_BENCH_CHECKS=lock,design,bench
-launch fit_eco_bench make fit-eco-signoff-bench SIGNOFF_JOBS=4 FIT_ECO_BENCH_CHECKS=lock,design,bench
+launch grade_bench make grade-signoff-bench SIGNOFF_JOBS=4
+launch fit_eco_bench make fit-eco-signoff-bench SIGNOFF_JOBS=4
 launch reset_pulses make reset-pulses
 
 launch synthesis make synth

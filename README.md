@@ -112,14 +112,14 @@ the routed wires are extracted as sign-off extracts them and hold is repaired
 where routing took an endpoint below 10 ps. The build folder is `build/`.
 
 The test command is `make check`. It runs what CI runs: the sign-off's lock,
-design, bench, coverage and mutant checks for 1.0 and for the ECO's patched
-sources, synthesis, the flow through placement,
-equivalence of the placed netlist to the RTL, the sign-off's early check of the
-placed design and the project's floorplan and scan check, and for the 1.2 GHz
-grade its lock, design and bench checks, its synthesis and placement, both
-equivalence proofs, the early check, the floorplan check and its FIFO fill
-check (`make grade-fifo-fill`), and the lag-fit ECO's lock, design and bench checks. CI calls it from
-`.ci/run` after installing what is missing.
+design, bench, coverage and mutant checks for all four configurations' sources
+(1.0's, the lag-search ECO's, the 1.2 GHz grade's and the lag-fit ECO's), the
+reset-pulse cases on each of them (`make reset-pulses`), synthesis and the
+flow through placement for 1.0 and the grade, equivalence of each placed
+netlist to the RTL, the sign-off's early check of each placed design, the
+project's floorplan and scan check, and the grade's FIFO fill check (`make
+grade-fifo-fill`). CI calls it from `.ci/run` after installing what is
+missing.
 
 `make signoff` runs the whole sign-off and the project's own checks (scan
 shift simulation, four-state simulation, clock insertion and skew, SRAM clock
