@@ -2,6 +2,7 @@
 configuration, by rule, from the start and final DEF and the patch's own records."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -100,16 +101,36 @@ def main():
     def in_units(name):
         return any(name.replace("\\", "").startswith(unit + ".") for unit in args.units)
 
+    # A register of a unit that the frozen patterns do not cover keeps its inputs too, as one
+    # outside the units does.
+    def in_patterns(name):
+        if not args.unit_patterns:
+            return in_units(name)
+        plain = name.replace("\\", "")
+        return any(fnmatch.fnmatchcase(plain, pattern) for pattern in args.unit_patterns)
+
     # PLACEMENT
     # A start cell that the patch removed, or one that drives or reads a changed net and was
     # moved by legalization after repair resized it, is excepted. Cells of the units are
     # excepted by their pattern.
+    # Clock leaf buffers of the start, which the patch sizes up where added flops load them past
+    # the start tree's largest leaf of their size
+    leaves = set()
+    for net, loads in start_netlist.loads.items():
+        driver = start_netlist.driver.get(net)
+        if not driver or driver[0] == "port" or not start_netlist.cells[driver[0]][0].startswith("BUF"):
+            continue
+        if any(pin == "CLK" and re.match(r"(DFF|SDF|DLL)", start_netlist.cells[cell][0]) for cell, pin in loads):
+            leaves.add(driver[0])
+
     listed, left = [], []
     resized = 0
     for name, (master, place) in sorted(start.items()):
         if PHYSICAL.match(master) or in_units(name):
             continue
-        if name not in final:
+        if name in final and final[name][0] != master and name in leaves:
+            listed.append((name, "clock leaf sized up"))
+        elif name not in final:
             (listed if name in removed_by_patch else left).append((name, "removed"))
         elif final[name][1] != place:
             (listed if final_nets.get(name, set()) & changed_nets else left).append((name, "moved"))
@@ -120,7 +141,7 @@ def main():
     # A register outside the units keeps its inputs, through buffers, but for the scan input of
     # a chain neighbour of an added or removed flop.
     for cell, (master, pins) in sorted(start_netlist.cells.items()):
-        if not is_boundary(master) or in_units(cell) or cell not in final_netlist.cells:
+        if not is_boundary(master) or in_patterns(cell) or cell not in final_netlist.cells:
             continue
         final_pins = final_netlist.cells[cell][1]
         differ = [pin for pin, net in pins.items() if directions[master].get(pin) != "OUTPUT"
