@@ -53,7 +53,7 @@ FORCE:
 # SIGNOFF_ARGS passes more options to the whole run, such as --record or --release.
 SIGNOFF_ARGS ?=
 
-# make builds release 1.0, the lag-search ECO on its database (flow/eco.mk), the 1.2 GHz
+# make builds iqc, the lag-search ECO on its database (flow/eco.mk), the 1.2 GHz
 # grade (flow/grade.mk) and the lag-fit ECO on the grade's database (flow/fit_eco.mk).
 # flow/flow.mk names the placed netlist and DEF, and scripts/checks.mk adds the own checks to
 # SIGNOFF_CHECKS.

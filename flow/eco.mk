@@ -1,10 +1,11 @@
 # FUNCTIONAL ECO
-# Release 1.1 changes the lag search of release 1.0 as a functional ECO on 1.0's final database.
+# The lag-search ECO (releases 1.1 and 1.2) changes the lag search of iqc as a functional ECO on
+# its final database.
 # The RTL and testbench changes are patches in eco/, applied to copies in the build folder. The
-# patched RTL is synthesized as 1.0's was, the register and macro inputs whose logic differs are
-# found by a combinational comparison of the two netlists, their new fan-in is copied into 1.0's
-# database, and the database then goes through 1.0's own hold repair, fill, GDS and views, in a
-# folder of its own. 1.0's build is left as it is.
+# patched RTL is synthesized as iqc's was, the register and macro inputs whose logic differs are
+# found by a combinational comparison of the two netlists, their new fan-in is copied into iqc's
+# database, and the database then goes through iqc's own hold repair, fill, GDS and views, in a
+# folder of its own. iqc's build is left as it is.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES ?= eco/lag_rtl.patch eco/lag_bench.patch
@@ -13,7 +14,7 @@ ECO_SYNTH := $(ECO_DIR)/synth
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_LEFS := $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 
-# The units whose RTL the patches change. Logic outside them stays 1.0's.
+# The units whose RTL the patches change. Logic outside them stays iqc's.
 ECO_UNITS := u_chain0.u_pair.u_lag u_chain1.u_pair.u_lag u_est.u_solve
 
 # The same Makefile, pointed at the ECO's folders. Its layout starts at routed.odb, which the
@@ -55,7 +56,7 @@ $(ECO_SYNTH)/$(DESIGN_TOP).v: $(ECO_SRC)/applied FORCE
 # The netlists are compared with registers and macros cut out, and the inputs whose logic
 # differs are listed. Their fan-in in the new netlist becomes the patch, written as Tcl. Only
 # inputs inside the changed units may change; one outside them that the comparison leaves open
-# keeps 1.0's logic, and the equivalence check below must prove it.
+# keeps iqc's logic, and the equivalence check below must prove it.
 $(ECO_DIR)/diff/inputs.sha256: $(BUILD)/synth/$(DESIGN_TOP).v $(ECO_SYNTH)/$(DESIGN_TOP).v flow/eco_diff.py flow/eco_netlist.py FORCE
 	$(call stamp,$(ECO_LEFS) $(LIB_FILES_SLOW) $(ECO_UNITS))
 
@@ -70,8 +71,8 @@ $(ECO_PNR)/eco_cones.tcl: $(ECO_DIR)/diff/changed.txt $(PNR_DIR)/final.v flow/ec
 	  --database $(abspath $(PNR_DIR)/final.v) --changed $(abspath $<) --lef $(ECO_LEFS) \
 	  --lib $(LIB_FILES_SLOW) --units $(ECO_UNITS) --tcl $(abspath $@) --report $(abspath $(ECO_PNR)/eco_cones.txt)
 
-# The same patch on 1.0's synthesized netlist gives the ECO's netlist for sign-off's
-# equivalence check: the patched RTL's logic in the changed cones, and 1.0's elsewhere, so that
+# The same patch on iqc's synthesized netlist gives the ECO's netlist for sign-off's
+# equivalence check: the patched RTL's logic in the changed cones, and iqc's elsewhere, so that
 # it differs from the final database only by what layout did.
 $(ECO_DIR)/netlist/$(DESIGN_TOP).v: $(ECO_DIR)/diff/changed.txt flow/eco_cones.py flow/eco_diff.py flow/eco_netlist.py
 	@mkdir -p $(@D)
@@ -97,7 +98,7 @@ eco-netlist: $(ECO_EQ)/passed
 
 # SIZE GOALS
 # Derived from the cone report before the layout, for the goals of signoff/iqc_lag_eco.toml.
-# ECO_OUTPUT_BITS counts the output bits that 1.0's database leaves short of the patch's hold
+# ECO_OUTPUT_BITS counts the output bits that iqc's database leaves short of the patch's hold
 # aim at FF (the patch's report, pnr/reports/eco_outputs.txt), each of which may take four delay
 # cells.
 ECO_OUTPUT_BITS ?= 1
@@ -109,7 +110,7 @@ eco-goals: $(ECO_PNR)/eco_cones.tcl flow/eco_goals.py
 # PATCH ON 1.0'S DATABASE
 $(ECO_PNR)/start_scan_chains.txt: $(ECO_PNR)/start.odb ;
 # The scan record and the scan-stage DEF come along, since the scan chains and the outline are
-# 1.0's and the checks read them there. So does the SPEF that sign-off extracts, on which the
+# iqc's and the checks read them there. So does the SPEF that sign-off extracts, on which the
 # delay cells of the outputs are sized.
 $(ECO_PNR)/start.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 	@mkdir -p $(@D)
@@ -128,7 +129,7 @@ $(ECO_PNR)/routed.odb: $(ECO_PNR)/routed.sha256
 eco-layout: $(ECO_PNR)/routed.odb
 
 # REPAIR, FILL, GDS AND VIEWS
-# 1.0's own stages, in the ECO's folder.
+# iqc's own stages, in the ECO's folder.
 eco-final: $(ECO_PNR)/routed.odb $(ECO_DIR)/netlist/$(DESIGN_TOP).v
 	$(ECO_MAKE) gds views
 
@@ -147,12 +148,12 @@ eco-update-views: eco-final
 	mkdir -p views/iqc_lag_eco
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/iqc_lag_eco/
 
-# A picture of the ECO's cells against release 1.0's, for its review
+# A picture of the ECO's cells against iqc's, for its review
 eco-picture: eco-final flow/eco_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def \
-	  --lef $(ECO_LEFS) --out doc/eco_layout.png --title "iqc_lag_eco at $(shell git log -1 --format=%h)"
+	  --lef $(ECO_LEFS) --start-name iqc --out doc/eco_layout.png --title "iqc_lag_eco at $(shell git log -1 --format=%h)"
 
-# The integration tables of the ECO's database, beside 1.0's. The power table reads the
+# The integration tables of the ECO's database, beside iqc's. The power table reads the
 # sign-off report of iqc_lag_eco, so a whole sign-off of it comes first.
 ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff/iqc_lag_eco
 eco-tables: eco-final
@@ -160,7 +161,7 @@ eco-tables: eco-final
 	  PIN_MAP_LEF=$(ECO_DIR)/views/$(DESIGN_TOP).lef SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
 
 # SLACK BEFORE AND AFTER
-# Every endpoint's setup and hold in func at each corner, on release 1.0's database and on the
+# Every endpoint's setup and hold in func at each corner, on iqc's database and on the
 # ECO's, inside and outside the changed units, for the ECO's run record.
 ECO_SLACK := $(ECO_DIR)/slack
 

@@ -1,6 +1,6 @@
 # LAG-FIT ECO ON THE 1.2 GHZ GRADE (iqc_1200_fit_eco)
-# Release 2.4 changes the grade's lag search as a functional ECO on release 2.3's final database,
-# as release 1.2 changed 1.0's (flow/eco.mk), with the same scripts. Its RTL and bench patches
+# Release 2.4 changes the grade's lag search as a functional ECO on the grade's final database,
+# as the lag-search ECO changed iqc's (flow/eco.mk), with the same scripts. Its RTL and bench patches
 # follow the grade's four patches on copies in the ECO's folder. The patched RTL is synthesized
 # with the grade's settings and constraints, the changed cones are copied into the grade's
 # database, and the grade's own hold repair, fill, GDS and views follow in the ECO's folder.
@@ -183,7 +183,7 @@ fit-eco-update-views: fit-eco-final
 
 fit-eco-picture: fit-eco-final flow/eco_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py --start $(FIT_ECO_START)/final.def --final $(FIT_ECO_PNR)/final.def \
-	  --lef $(FIT_ECO_LEFS) --start-name "release 2.3" --out doc/$(FIT_ECO)_layout.png \
+	  --lef $(FIT_ECO_LEFS) --start-name iqc_1200 --out doc/$(FIT_ECO)_layout.png \
 	  --title "$(FIT_ECO) at $(shell git log -1 --format=%h)"
 
 # The power table reads the ECO's sign-off report, so a whole sign-off of it comes first.
@@ -210,7 +210,7 @@ fit-eco-slack: fit-eco-final
 	  done; \
 	done
 	python3 scripts/eco_slack.py --corners SS TT FF --start $(FIT_ECO_SLACK)/start --final $(FIT_ECO_SLACK)/final \
-	  --start-label 2.3 --units $(FIT_ECO_UNITS) --out $(FIT_ECO_SLACK)/report.txt
+	  --start-label iqc_1200 --units $(FIT_ECO_UNITS) --out $(FIT_ECO_SLACK)/report.txt
 
 # OWN CHECKS ON THE ECO'S DATABASE
 fit-eco-checks: fit-eco-final
