@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``iqc`` is handed to the modem top as one signed-off hard block of 199.21 by
-143.64 um with six SRAM macros inside. The top places it between the digital
+``iqc`` is handed to the modem top as one hard block of 199.26 by 143.64 um
+(releases 1.0 and 1.2: 199.21 by 143.64 um) with six SRAM macros inside. The top places it between the digital
 front end (west), the DAC and ET modulator interfaces (east), the observation
 receivers (south) and the AXI interconnect (north). These notes give what the
 top must provide and what it receives. Ports, registers and reset behaviour
@@ -10,11 +10,34 @@ are in Interface, and the budgets behind them in the specification (Port
 budgets).
 
 The tables marked as generated are written by ``make integration-tables``
+(and ``make eco-tables``, ``make grade-tables``, ``make fit-eco-tables``)
 from the final database and the files made with it, and each names what it
-read. Those in this version come from the final database of run 008 (commit
-2d6c841), whose DEF has the SHA-256 that they give. The port-margin table
-was made again from that database after the port-margin script was changed
-to give each margin without the clock path credit (Margin per port).
+read. Those in this version, and the views in ``views/``, come from the
+final databases of run 041, the working build with the reset mend, whose
+DEFs have the SHA-256 that they give.
+
+The working build
+-----------------
+
+The working build changes three things for the top against releases 1.2 and
+2.3, in every configuration:
+
+* ``core_rst_n`` and ``axi_rst_n`` are sampled on core_clk alone, and
+  ``fb_rst_n`` on fb_clk alone, so their views time each reset pin to that
+  one clock. A pulse shorter than the minimum acts as one of the minimum when
+  that clock samples it low, and is otherwise ignored, by every domain
+  together. The timing tables of Interface (Resets) are unchanged.
+* The layouts are new (run 041): their outlines, pin positions, port
+  margins, clock trees, hold buffers and power are those of the generated
+  tables and of the README, and the tolerated skew between the core_clk and
+  axi_clk pins is given under Clocks.
+* In ``iqc`` and ``iqc_lag_eco`` the func and shift timing models at SS give
+  ``s_axi_wvalid`` a hold margin 5.4 ps below the database's (69.0 against
+  74.4 ps in func), pessimistic for the top, and fail the project's 5 ps
+  model check. Every other arc is within 0.4 ps at SS.
+
+The sections below give the figures of the releases named in them, from the
+runs that they name.
 
 Release 1.2, the hand-off, keeps 1.0's outline, pins and port constraints,
 so these notes hold for it apart from the figures named here. Its own tables,
@@ -57,7 +80,32 @@ Clocks
 ~~~~~~
 
 * core_clk at 1.125 GHz and axi_clk at 562.5 MHz from the transmit PLL, with
-  every axi_clk rising edge aligned to a core_clk rising edge.
+  every axi_clk rising edge aligned to a core_clk rising edge. The block
+  times the transfers between the two clocks with both pins at zero phase,
+  and the views carry no path between them, so the top must hold the two
+  pins within the skew below. An axi_clk pin late against core_clk takes the
+  core-to-axi hold slack at FF and the axi-to-core setup slack at SS, an
+  early one the other two (sign-off's parasitics of run 041):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - Database
+       - axi_clk late, at most
+       - axi_clk early, at most
+       - core-to-axi hold FF, setup SS
+       - axi-to-core hold FF, setup SS
+     * - ``iqc``
+       - 25.9 ps
+       - 17.0 ps
+       - 25.9 ps, 202.0 ps
+       - 17.0 ps, 186.9 ps
+     * - ``iqc_lag_eco``
+       - 26.1 ps
+       - 16.2 ps
+       - 26.1 ps, 200.1 ps
+       - 16.2 ps, 188.5 ps
 * fb_clk at 600 MHz from the observation receiver. Its phase is free, but
   its sample rate must be locked to the transmit PLL through the common
   reference, because pairing counts samples.
@@ -106,7 +154,7 @@ Resets
 
   The testbench run ``test=reset_min`` drives each reset alone and all three
   together at these lengths. Sign-off runs it joined with ``reset_short``,
-  and it passed in run 008 on the RTL and on both netlists. A shorter pulse
+  and it passed in run 041 on the RTL and on both netlists of every configuration. A shorter pulse
   acts as one of the minimum length when its sampling clock samples it low
   (core_clk for ``core_rst_n`` and ``axi_rst_n``, fb_clk for ``fb_rst_n``),
   and is otherwise ignored, by every domain together.
@@ -720,7 +768,30 @@ changes of 2.2 and 2.3 for the top follow in the next sections.
   observation receiver must now deliver a valid sample in every slot, locked
   to the transmit rate, since each chain transmits 1.2 G samples/s and the
   path carries 1.2 G slots/s. The views time fb_clk at 1562.5 ps (640 MHz),
-  which covers 600 MHz.
+  which covers 600 MHz. The core_clk and axi_clk pins may differ by the
+  skew of the table below, taken as for 1.0 (Clocks) from sign-off's
+  parasitics of run 041.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - Database
+       - axi_clk late, at most
+       - axi_clk early, at most
+       - core-to-axi hold FF, setup SS
+       - axi-to-core hold FF, setup SS
+     * - ``iqc_1200``
+       - 18.4 ps
+       - 22.2 ps
+       - 18.4 ps, 197.2 ps
+       - 22.2 ps, 164.2 ps
+     * - ``iqc_1200_fit_eco``
+       - 22.2 ps
+       - 11.6 ps
+       - 22.2 ps, 189.3 ps
+       - 11.6 ps, 192.3 ps
+
 * Trees: the SRAM clock pins are sinks of the register trees. Insertion at
   SS is 252.1 ps for core_clk, 249.5 ps for axi_clk and 232.4 ps for fb_clk,
   with skew of 22.6, 13.6 and 11.9 ps (16.3 ps for fb_clk with the two FIFO

@@ -73,14 +73,37 @@ that it gives land after the release commit.
 Release 2.4 (in preparation)
 ----------------------------
 
-Release 2.4 is the lag fit of the 1.2 GHz grade, a functional ECO on release
-2.3's routed database in the configuration ``iqc_1200_fit_eco``. It has no
-release commit yet and is not signed off. Its specification (commits e957a10
-and 50f2360), reading review (2d3e3bb), RTL patch (aaf8d71), bench patch
-(a3f4d8d) and flow (4a9aec8) have landed in that order. Its first layout
-(run 039) passes every sign-off check but the clock slew at TT, where the
-added flops overload some of the grade's clock leaves, which stands in
-``signoff/pending``; its setup margin is +9.7 ps and core_clk's skew 71.9 ps.
+Release 2.4 is the lag fit of the 1.2 GHz grade, a functional ECO on the
+grade's routed database in the configuration ``iqc_1200_fit_eco``, and the
+mend of the reset synchronizers in every configuration. It has no release
+commit yet and is not signed off. The lag fit's specification (commits
+e957a10 and 50f2360), reading review (2d3e3bb), RTL patch (aaf8d71), bench
+patch (a3f4d8d) and flow (4a9aec8) landed in that order, and the reset
+mend's specification (53db3ed) before its RTL (ff99133) and cases (3cc49f5).
+
+The reset mend changes ``iqc_clkrst``, so ``iqc`` and ``iqc_1200`` are new
+layouts from the mended RTL by their own flows, and the lag-search ECO and
+the lag-fit ECO are carried again into those databases (run 041). The files
+of ``iqc`` and ``iqc_lag_eco`` therefore no longer equal releases 1.0 and
+1.2, which stay buildable from their commits. Run 041 signed off
+``iqc_1200`` (SIGNOFF PASS), and ``iqc_1200_fit_eco`` passed every item
+there or when run again after its fix. ``iqc`` and ``iqc_lag_eco``
+miss the timing-model check on one arc (Known limits of 2.4).
+
+The reset mend
+~~~~~~~~~~~~~~
+
+Each reset pin is sampled by one synchronizer, ``core_rst_n`` and
+``axi_rst_n`` on core_clk and ``fb_rst_n`` on fb_clk, and every other domain
+follows that synchronizer's decision from a register. A pulse that the
+synchronizer samples is held for the pin's minimum pulse. Before, a pulse
+shorter than a cycle of the slower clock could be taken by one domain and
+missed by the other: a CMD.SWAP answered OKAY whose SWAP_DONE or DROPPED_SW
+was lost, an estimator left busy for good by an AXI reset that only the core
+took, and an update ending with wrong coefficients after a feedback reset
+that only fb_clk took (run 040). The timing tables of Interface (Resets) are
+unchanged, and ``make reset-pulses`` runs the three cases on every
+configuration.
 
 What changes from 2.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -100,7 +123,7 @@ What changes from 2.3
   not align (run 038).
 - Layout: the patched logic of the pairing units, and of the two registers
   of each snapshot ring whose arbiter takes the lag search's read request,
-  is carried into a copy of 2.3's final database (``make fit-eco-final``).
+  is carried into a copy of the grade's final database (``make fit-eco-final``).
 
 Lines of the locked bench that the ECO's patch removes or changes, each with
 its reason:
@@ -153,11 +176,21 @@ Known limits of 2.4
   interior lag can still be taken; the range of D is a requirement (L2, P7).
 - The margin covers the mantissas' truncation as the study measured it, not
   by a bound (L3).
-- The ECO adds about 18 % to the cell area (run 037) and 4,522 flops to
-  thirteen of the sixteen scan chains, which now hold 929 to 1,278 flops.
-- The ECO raised core_clk's insertion from 246.8 to 298.4 ps and its skew
-  from 21.9 to 71.9 ps at SS, and took the block's setup margin from +21.3
-  to +9.7 ps (run 039).
+- The lag-fit ECO adds about 18 % to the cell area (run 037) and 4,522 flops
+  to thirteen of the sixteen scan chains, which now hold 930 to 1,279 flops.
+  It sizes up 266 clock leaves and 99 scan-enable leaves of the grade's
+  trees, and leaves core_clk at 268.9 ps of insertion and 33.6 ps of skew at
+  SS and the block's setup margin at +13.0 ps (run 041).
+- In ``iqc`` and ``iqc_lag_eco`` the func and shift timing models at SS give
+  ``s_axi_wvalid`` a hold margin 5.4 ps below the database's, beyond the
+  5 ps of the timing-model check, pessimistic for the top; every other arc
+  is within 0.4 ps at SS (run 041). The check's sign-off fault in ``iqc``
+  stands in ``signoff/pending``.
+- The lag-search ECO's setup margin is +12.2 ps on the lag search's product
+  register, where release 1.2 had +28.2 ps (run 041).
+- The multiplier's slice array is listed under ``[[retimed]]`` in ``iqc``
+  and ``iqc_lag_eco``, so the register check leaves what it feeds to its
+  random runs there (run 041).
 
 Release 2.3
 -----------

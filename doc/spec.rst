@@ -1169,11 +1169,10 @@ phases made 101 pairs. With it every one made 201, and the fast steps 199 or
 Every synchronizer's first stage is an SDFHx1. A transistor-level simulation
 of the kit's cell resolves with a time constant of about 12 ps at SS
 (0.63 V, 100 C). With the setup slack of the first stage into the second as
-resolution time (at least 693.6 ps for the write pointers into core_clk at
-the grade, 742.5 ps in 1.0), each write pointer has an MTBF above 2e11 years
-at SS, and the block as a whole 6.5e10 years, with no synchronizer below
-693 ps (run 033 on release 2.3's database; run 031 gave 8.4e9 years on
-2.2's, set by an overflow synchronizer at 657.6 ps;
+resolution time (at least 680.5 ps for the write pointers into core_clk at
+the grade), each write pointer has an MTBF above 6e10 years at SS, and the
+block as a whole 3.3e10 years, averaged over the phase, with no synchronizer
+below 663 ps (``make mtbf`` on run 041's databases,
 ``doc/generated/mtbf.rst``).
 
 The reset minimums of Resets are counted in cycles of the slowest clock that

@@ -419,6 +419,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `040-reset-pulses.rst`_
+   * - 041
+     - 761564b
+     - new layouts of iqc and the grade with the reset mend and both ECOs on them, four sign-offs: iqc_1200 SIGNOFF PASS, the ECOs passing every item there or when run again, iqc short of the timing-model check on one arc
+     - +49.3 (iqc), +12.2 (lag ECO), +46.0 (grade), +13.0 (fit ECO)
+     - 0
+     - +10.6, +10.2, +11.0, +10.0
+     - 0
+     - 0
+     - 12,130 (iqc), 15,589 (fit ECO)
+     - `041-reset-mend-layouts.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -459,3 +469,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _038-lag-fit-bench.rst: 038-lag-fit-bench.rst
 .. _039-lag-fit-eco-layout.rst: 039-lag-fit-eco-layout.rst
 .. _040-reset-pulses.rst: 040-reset-pulses.rst
+.. _041-reset-mend-layouts.rst: 041-reset-mend-layouts.rst

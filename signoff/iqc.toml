@@ -35,6 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after the first placement"
 
+# The multiplier's four slice registers are an unpacked array, which synthesis names by element
+# and bit (slice_q[0][0]) and the RTL reader by flattened bit (slice_q[194]). In run 041 the
+# register check paired them in the grade and not here, and failed 396 registers of the solver
+# that they feed. make eq proves the synthesized and placed netlists equal to the RTL.
+[[retimed]]
+registers = ["u_est.u_solve.u_mac.slice_q"]
+reason = "an unpacked array of the multiplier, named by element in the netlist and by flattened bit in the RTL; the netlists are proved equal to the RTL by equivalence checking"
+
 [[allow]]
 what = "latch"
 names = ["*lockup*"]

@@ -15,10 +15,10 @@ built at 1.125 GHz (release 1.0, and release 1.2, a functional ECO of the lag
 search on 1.0's routed database) and at 1.2 GHz (release 2.3, configuration
 `iqc_1200`).
 
-![Floorplan of the 1.2 GHz grade, run 033](doc/iqc_1200_floorplan.png)
+![Floorplan of the 1.2 GHz grade, run 041](doc/iqc_1200_floorplan.png)
 
-*The grade's routed block of run 033, drawn by `make grade-picture` at
-641795f. Chain 0's datapath runs along the north edge and chain 1's along the
+*The grade's routed block of run 041, drawn by `make grade-picture` at
+03457d9. Chain 0's datapath runs along the north edge and chain 1's along the
 south edge, each chain's three SRAMs stand in the half of the middle band
 beside its own datapath, and the estimator with the AXI registers takes the
 centre. It is release 1.0's floorplan, derived again for the grade's netlist
@@ -34,16 +34,22 @@ SIGNOFF PASS for every configuration and every own check passes. The notes,
 hashes and known limits of each release are in the
 [release notes](doc/release.rst).
 
+The working build is no release. It carries the mend of the reset
+synchronizers (each reset pin sampled by one synchronizer, every other domain
+following it) into all four configurations: `iqc` and `iqc_1200` are new
+layouts from the mended RTL, and the two ECOs are carried again into them
+(run 041). It is release 2.4 in preparation, with the lag fit of the grade.
+
 | Release | Commit | Release run | Verdict | Open |
 | --- | --- | --- | --- | --- |
-| 1.0, `iqc` at 1.125 GHz | 629bbf6 | 010 | SIGNOFF PASS | `test=lag_image` fails, since the lag search picks a wrong lag under the image of an unconverged chain, and was not run at sign-off |
+| 1.0, `iqc` at 1.125 GHz | 629bbf6 | 010 | SIGNOFF PASS | `test=lag_image` fails, since the lag search picks a wrong lag under the image of an unconverged chain, and was not run at sign-off; a reset pulse that one clock samples and another misses can lose an OKAY access's event, hang the estimator or load wrong coefficients (run 040) |
 | 1.1, lag-search ECO on 1.0 | c2f64a7 | 017 | SIGNOFF PASS, superseded by 1.2 | `test=est_errors` fails at seeds 10, 44, 69 and 100 |
-| 1.2, `iqc_lag_eco` | a693607 | 021 | SIGNOFF PASS | the lag search can take a wrong lag when the feedback is mostly image, and 1,231 endpoints outside the changed units lose setup against 1.0 |
+| 1.2, `iqc_lag_eco` | a693607 | 021 | SIGNOFF PASS | the lag search can take a wrong lag when the feedback is mostly image, 1,231 endpoints outside the changed units lose setup against 1.0, and the short reset pulses of 1.0 |
 | 2.0, `iqc_1200` at 1.2 GHz | 3f050a8 | 025 | SIGNOFF FAIL for `iqc_1200`, not signed off | the bench's overflow step at 833.33 ps, with coverage, mutants and gate-level simulation behind it, and `fb_rst_n`'s timing model 5.0 ps off |
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
-| 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), and the lag search can still take a wrong lag when the image is comparable to the direct term (F1) |
-| 2.4, `iqc_1200_fit_eco`, lag-fit ECO on 2.3 | none yet | none yet | not signed off | its first layout (run 039) misses the clock slew at TT on 222 clock pins, listed in `signoff/pending`, every other check and own check passing when run again; setup +9.7 ps and core_clk skew 71.9 ps after the ECO |
+| 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
+| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in every configuration | none yet | none yet | not signed off; run 041: SIGNOFF PASS for `iqc_1200`; `iqc_1200_fit_eco` passed every item, frozen and clocks when run again after their fix | `iqc`: its timing model gives `s_axi_wvalid` 5.4 ps less hold margin than the database at SS, so `make check-model` fails and with it the sign-off fault that needs it (`signoff/pending`); `iqc_lag_eco`: the same model miss, and its other failed items passed when run again |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
@@ -51,61 +57,57 @@ read the views yet.
 
 ## Targets and results
 
-Each figure comes from the run and commit that head its column, unless its
-cell names another. Release 1.2 gives only the figures that differ from
-1.0's, and a dash marks a figure that this table does not give for that
-release. The limits are the specification's, locked in
-`signoff/*.limits.toml`.
+Each figure comes from run 041, the sign-off of the working build's four
+layouts, built at 761564b, unless its cell names another run. The figures of
+the releases are in the [release notes](doc/release.rst). The limits are the
+specification's, locked in `signoff/*.limits.toml`.
 
-| Target | Limit | Measured by | 1.0, run 008, 2d6c841 | 1.2, run 020, 16c8f68 | 2.3, run 033, 641795f |
-| --- | --- | --- | --- | --- | --- |
-| Throughput, samples a chain a core cycle | 1.0 | sign-off bench, test=workload | 1.000 | as 1.0 | 1.000 at 833.33 ps, feedback at 600 MHz with every slot valid throughout (run 036, 24e5ba0) |
-| Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | sign-off bench | 10 and 21 | as 1.0 | 10 and 21 |
-| Pairing at every receiver phase, PAIR_SPACING 2 | full rate | sign-off bench, test=pair_phase | no such case | no such case | 201 pairs in each of 64 captures over 32 phases |
-| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | sign-off slack | +70.2 ps | +28.2 ps (chain 0's lag search) | +21.3 ps at 833.33 ps (chain 0's lag search) |
-| Hold at SS, TT and FF in both modes | WNS at least 0 | sign-off slack (`hold_slack_func_FF_ns`, `hold_slack_shift_FF_ns`) | +11.0 ps (FF, func and shift, the same scan wire between two estimator registers), +11.2 ps on an SRAM address, an estimate | +10.0 ps (FF, func and shift) | +10.7 ps (FF, shift), +13.4 ps (FF, func) |
-| Hold buffers | under 8 % of standard-cell area | project's check | 3.05 % (370.3 um2) | 2.84 % (360.2 um2) | 2.62 % (328.8 um2) |
-| Clock insertion and skew per clock | at most 350 ps and 80 ps | project's check | 245.0 ps, 28.4 ps (core_clk at SS), scan_clk skew 32.8 ps across the three trees | 246.3 ps, 29.4 ps, scan_clk skew 32.8 ps | 246.8 ps, 21.9 ps with the SRAM clock pins, scan_clk skew 27.5 ps |
-| SLVT share of cells | at most 28 % | project's check | 2.0 % | 2.1 % | 3.2 % |
-| Die area | 28,000 to 29,150 um2, held at RTL freeze (2.3: 28,000 to 31,770) | sign-off goals (1.2: and frozen) | 28,614 um2 (199.21 x 143.64 um) | 28,614 um2, 1.0's outline | 29,509 um2 (202.39 x 145.80 um) |
-| Outline and starting utilization | about 1.4:1, 54 % | project's check | 1.399, 53.9 % | as 1.0 | 1.400, 54.0 % |
-| Signal layers, grid layers | M1 to M7, M8 and M9 | sign-off routing | no signal above M7, grid to M9 | as 1.0 | - |
-| Scan chains | sixteen, balanced | scan shift check, flow record | 930 to 931 flops (run 010, 629bbf6) | 792 to 975 flops | 929 to 930 flops, 2 lockup latches |
-| Static IR drop per rail | at most 3 % | sign-off ir | 2.10 % VDD, 2.03 % VSS | 2.10 % VDD, 2.02 % VSS | 2.20 % VDD, 2.15 % VSS (run 036, 24e5ba0) |
-| Power, sign-off's workload at TT | none | sign-off power | 70.7 mW | 70.8 mW | 74.9 mW on test=workload alone (run 036, 24e5ba0) |
-| Router and DRC markers | none | sign-off routing and drc | 0 and 0 | as 1.0 | 0 and 0 |
-| Coverage, lines and branches | at least 90 % | sign-off coverage | 98.0 %, 98.0 % | 98.2 %, 98.1 % | 98.16 %, 98.11 % |
-| Mutants caught, all and control | at least 85 % and 70 % | sign-off mutants | 96.7 %, 90 % (run 010, 629bbf6) | 96.7 %, 95 % | 96.7 %, 90 % |
-| Timing models against the database | within 5 ps | project's check | passes (run 010, 629bbf6) | passes | within 1.0 ps at every mode and corner |
-| ECO size | goals derived before the run | sign-off goals | - | 12,136 cells added, 6,685 removed, 4 resized, 0 moved, 25,523 nets rerouted | - |
-| Feedback FIFO fill within the specified rates | none | `make grade-fifo-fill` | - | - | at most 5 words, and the flood fills 64 and drops (run 033, 6281bfe) |
-| Synchronizer MTBF at SS | none | `make mtbf` | - | - | 2.0e11 years (worst write pointer), 6.5e10 years (block), averaged over the phase; 8.9e8 and 2.9e8 years at the worst fixed phase (run 036, 9f0ec97), on run 033's database |
-| Logic cells | about 50,000 | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`) | 71,705 synthesized cells without buffers and ties (71,867 in all, and 81,257 standard cells in the layout with clock, hold and port buffers) | 76,927 | 76,414 |
-
-Runs 008, 020 and 033 are whole sign-offs on the working build, and the
-grade's layout of run 033 was built at b6741c1. The release runs 010, 021 and
-034 built the same databases again from clean checkouts of the release
-commits, with equal hashes.
+| Target | Limit | Measured by | `iqc` | `iqc_lag_eco` | `iqc_1200` | `iqc_1200_fit_eco` |
+| --- | --- | --- | --- | --- | --- | --- |
+| Throughput, samples a chain a core cycle | 1.0 | sign-off bench, test=workload | 1.000 | 1.000 | 1.000 at 833.33 ps, feedback at 600 MHz with every slot valid | 1.000 |
+| Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | sign-off bench | 10 and 21 | 10 and 21 | 10 and 21 | 10 and 21 |
+| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | sign-off slack | +49.3 ps | +12.2 ps (chain 0's lag search) | +46.0 ps at 833.33 ps | +13.0 ps |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | sign-off slack (`hold_slack_func_FF_ns`, `hold_slack_shift_FF_ns`) | +10.6 ps (FF) | +10.2 ps (FF) | +11.0 ps (FF) | +10.0 ps (FF) |
+| Hold buffers | under 8 % of standard-cell area | project's check | 2.85 % (345.8 um2) | 2.70 % (341.5 um2) | 2.74 % (344.1 um2) | 2.34 % (364.3 um2) |
+| Clock insertion and skew per clock | at most 350 ps and 80 ps | project's check | 281.6 ps, 33.1 ps (core_clk at SS), scan_clk skew 41.0 ps | 281.8 ps, 32.9 ps, scan_clk 40.1 ps | 255.0 ps, 24.2 ps, scan_clk 28.8 ps | 268.9 ps, 33.6 ps, scan_clk 33.6 ps |
+| SLVT share of cells | at most 28 % | project's check | 0.6 % | 1.6 % | 2.5 % | 5.3 % |
+| Die area | 28,000 to 29,150 um2, held at RTL freeze (grade: 28,000 to 31,770) | sign-off goals (ECOs: and frozen) | 28,622 um2 (199.26 x 143.64 um) | `iqc`'s outline | 29,469 um2 (202.12 x 145.80 um) | `iqc_1200`'s outline |
+| Outline and starting utilization | about 1.4:1, 54 % | project's check | 1.399, 54.0 % | as `iqc` | 1.398, 53.9 % | as `iqc_1200` |
+| Signal layers, grid layers | M1 to M7, M8 and M9 | sign-off routing | no signal above M7, grid to M9 | as `iqc` | as `iqc` | as `iqc` |
+| Scan chains | sixteen, balanced | scan shift check | 931 to 932 flops | 761 to 976 flops | 930 to 931 flops | 930 to 1,279 flops |
+| Static IR drop per rail | at most 3 % | sign-off ir | 2.09 % VDD, 2.03 % VSS | 2.09 %, 2.03 % | 2.20 %, 2.15 % | 2.21 %, 2.16 % |
+| Power, sign-off's workload at TT | none | sign-off power | 71.2 mW | 71.5 mW | 75.0 mW on test=workload alone | 85.5 mW |
+| Router and DRC markers | none | sign-off routing and drc | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Coverage, lines and branches | at least 90 % | sign-off coverage | 98.0 %, 98.0 % | 98.2 %, 98.1 % | 98.2 %, 98.0 % | 98.2 %, 98.1 % |
+| Mutants caught, all and control | at least 85 % and 70 % | sign-off mutants | 96.7 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % |
+| Reset pulses that one clock samples | taken by every domain or by none | `make reset-pulses` | passes | passes | passes | passes |
+| Timing models against the database | within 5 ps | project's check | fails: `s_axi_wvalid` hold 5.4 ps pessimistic at SS, every other arc within 0.4 ps | fails, the same arc | within 1.1 ps | within 1.3 ps |
+| ECO size | goals derived before the run | sign-off goals | - | 12,081 cells added, 6,692 removed, 63 resized, 18 moved, 26,147 nets rerouted | - | 31,274 cells added, 13,122 removed, 365 resized, 208 moved, 52,826 nets rerouted |
+| Feedback FIFO fill within the specified rates | none | `make grade-fifo-fill` | - | - | at most 5 words, and the flood fills 64 and drops (run 033, 6281bfe) | - |
+| Synchronizer MTBF at SS | none | `make mtbf` | - | - | 6.8e10 years (worst write pointer), 3.3e10 years (block), averaged over the phase; 3.0e8 and 1.4e8 years at the worst fixed phase | - |
+| Logic cells | about 50,000 | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`) | 71,657 (71,848 synthesized, 80,481 placed) | 76,684 | 75,753 | 91,857 |
 
 The figures for the modem top come from the final databases, in full in
 `doc/generated/` and the [integration notes](doc/integration.rst). The port
 margins are given without the credit for the clock path that a port register
 shares with the reference register, as the top reads them:
 
-| Figure | 1.2, run 020, 16c8f68 | 2.3, run 033, 641795f |
-| --- | --- | --- |
-| Smallest setup margin at a port, func at SS | 92.9 ps (`env1_level`, credit 10.9 ps) | 61 ps (`env0_level`) |
-| Smallest DAC or envelope hold margin, func at FF, beyond the DAC's 30 ps hold | 16.0 ps (`dac0_q`, credit 16.1 ps) | 25 ps (`dac1_i`) |
-| Hold margin beyond the 60 and 100 ps input minimums, FF | 93.0 ps (`dfe0_i`), 110.4 ps (`fb0_data`) | 79 ps (`dfe0_i`), 127 ps (`fb0_data`) |
-| Smallest hold margin at a port, shift at FF, 0 ps minimum | 14.7 ps (`fb0_data`) | 14 ps (`scan_in`) |
-| Hold buffers | 5,720 cells, 360.2 um2, 2.84 % of standard-cell area (budget 1,013.5 um2, 8 %) | 5,233 cells, 328.8 um2, 2.62 % (budget 1,003.0 um2, 8 %) |
+| Figure | `iqc` | `iqc_lag_eco` | `iqc_1200` | `iqc_1200_fit_eco` |
+| --- | --- | --- | --- | --- |
+| Smallest setup margin at a port, func at SS | 79.4 ps (`env0_level`) | 79.0 ps (`env0_level`) | 45.2 ps (`env0_level`) | 44.3 ps (`env0_level`) |
+| Smallest DAC or envelope hold margin, func at FF, beyond the DAC's 30 ps hold | 11.4 ps (`dac1_q`) | 10.8 ps (`dac1_q`) | 24.9 ps (`dac0_i`) | 21.6 ps (`dac0_i`) |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 94.6 ps (`dfe1_i`), 114.9 ps (`fb0_data`) | 95.3 ps, 114.6 ps | 78.5 ps, 120.9 ps | 80.2 ps, 120.3 ps |
+| Smallest hold margin at a port, shift at FF, 0 ps minimum | 18.1 ps (`fb0_data`) | 18.6 ps (`fb0_data`) | 16.4 ps (`scan_in`) | 12.3 ps (`scan_in`) |
+| Tolerated skew of axi_clk against core_clk, late and early | 25.9 and 17.0 ps | 26.1 and 16.2 ps | 18.4 and 22.2 ps | 22.2 and 11.6 ps |
 
 ## Building and testing
 
-`make` rebuilds every result from the committed files: for release 1.0
+`make` rebuilds every result from the committed files: for `iqc`
 synthesis, equivalence, the layout to GDS and the hand-off views, then the
-lag-search ECO on 1.0's database (`make eco-final`, `build/eco`) and the
-1.2 GHz grade (`make grade-final`, `build/iqc_1200`), and the lag-fit ECO on the grade's database (`make fit-eco-final`, `build/iqc_1200_fit_eco`). Each layout stage has its own target
+lag-search ECO on its database (`make eco-final`, `build/eco`), the 1.2 GHz
+grade (`make grade-final`, `build/iqc_1200`) and the lag-fit ECO on the
+grade's database (`make fit-eco-final`, `build/iqc_1200_fit_eco`). Each
+layout stage has its own target
 (`make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds`),
 and a stage is redone when the content of its inputs changes. After routing,
 the routed wires are extracted as sign-off extracts them and hold is repaired
@@ -113,9 +115,9 @@ where routing took an endpoint below 10 ps. The build folder is `build/`.
 
 The test command is `make check`. It runs what CI runs: the sign-off's lock,
 design, bench, coverage and mutant checks for all four configurations' sources
-(1.0's, the lag-search ECO's, the 1.2 GHz grade's and the lag-fit ECO's), the
-reset-pulse cases on each of them (`make reset-pulses`), synthesis and the
-flow through placement for 1.0 and the grade, equivalence of each placed
+(`iqc`'s, the lag-search ECO's, the 1.2 GHz grade's and the lag-fit ECO's),
+the reset-pulse cases on each of them (`make reset-pulses`), synthesis and the
+flow through placement for `iqc` and the grade, equivalence of each placed
 netlist to the RTL, the sign-off's early check of each placed design, the
 project's floorplan and scan check, and the grade's FIFO fill check (`make
 grade-fifo-fill`). CI calls it from `.ci/run` after installing what is
@@ -123,10 +125,11 @@ missing.
 
 `make signoff` runs the whole sign-off and the project's own checks (scan
 shift simulation, four-state simulation, clock insertion and skew, SRAM clock
-pins, hold-buffer area, SLVT share, port margins, outline and the
-timing-model check) for release 1.0, for the ECO (`make eco-checks` on its
-database), for the grade (`make grade-checks`) and for the lag-fit ECO (`make fit-eco-checks`), whose layouts are built
-beside 1.0's sign-off. `SIGNOFF_ARGS=--release` applies the release bars, and
+pins, hold-buffer area, SLVT share, port margins, outline, the timing-model
+check and the reset-pulse cases) for `iqc`, for the lag-search ECO (`make
+eco-checks` on its database), for the grade (`make grade-checks`) and for the
+lag-fit ECO (`make fit-eco-checks`), whose layouts are built beside `iqc`'s
+sign-off. `SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every project check is
 seen to fail on a damaged input through the `[[fault]]` entries of
 `signoff/iqc.toml` and `signoff/iqc_1200.toml`, which the sign-off plants and
@@ -136,11 +139,11 @@ runs. Other targets:
 | --- | --- |
 | `make grade-place` | the grade's flow through placement |
 | `make eco-update-views`, `make grade-update-views` | `views/iqc_lag_eco/` and `views/iqc_1200/` renewed |
-| `make integration-tables`, `make eco-tables`, `make grade-tables` | the integration tables of 1.0, the ECO and the grade in `doc/generated/` |
-| `make eco-slack`, `make eco-except` | every endpoint's slack in the ECO against 1.0's, and the ECO's frozen exceptions by rule |
+| `make integration-tables`, `make eco-tables`, `make grade-tables` | the integration tables of `iqc`, the lag-search ECO and the grade in `doc/generated/` |
+| `make eco-slack`, `make eco-except` | every endpoint's slack in the ECO against `iqc`'s, and the ECO's frozen exceptions by rule |
 | `make grade-fifo-fill` | the feedback FIFO's fill in the grade's bench runs that drive it |
-| `make mtbf` | the synchronizers' MTBF for the grade and 1.0 in `doc/generated/` |
-| `make grade-picture`, `make floorplan-picture`, `make readme-picture`, `make eco-picture` | the floorplans of the grade and of 1.0, 1.0's routed layers in `doc/layout.png` and the ECO's cells against 1.0 |
+| `make mtbf` | the synchronizers' MTBF for the grade and `iqc` in `doc/generated/` |
+| `make grade-picture`, `make floorplan-picture`, `make readme-picture`, `make eco-picture` | the floorplans of the grade and of `iqc`, `iqc`'s routed layers in `doc/layout.png` and the ECOs' cells against their start |
 | `make grade-do-TARGET` | any target of the flow or of the checks, run in the grade's folder |
 
 ## Hand-off views
