@@ -462,6 +462,11 @@ since all twelve runs are used.
 Known limits of 2.3
 ~~~~~~~~~~~~~~~~~~~
 
+- A reset pulse shorter than a cycle of the slower clock can be taken by one
+  domain and missed by another: a CMD.SWAP answered OKAY loses its event, an
+  AXI reset that only the core takes leaves the estimator busy, and a
+  feedback reset that only fb_clk takes loads wrong coefficients (run 040).
+  The working build mends it (release 2.4).
 - Two pairing takes in consecutive cycles occur only when the receiver runs
   off its rate. In 2.3 as released the bench checked the pair count there,
   and the bins' content only through the estimator's updates (G15). After
@@ -1205,6 +1210,11 @@ the release run 021 repeats them from a clean checkout:
 Known limits of 1.2
 ~~~~~~~~~~~~~~~~~~~
 
+- A reset pulse shorter than a cycle of the slower clock can be taken by one
+  domain and missed by another: a CMD.SWAP answered OKAY loses its event, an
+  AXI reset that only the core takes leaves the estimator busy, and a
+  feedback reset that only fb_clk takes loads wrong coefficients (run 040).
+  The working build mends it (release 2.4).
 - At SS, 1,231 of the 9,141 endpoints outside the changed units lose more
   than 5 ps of setup against 1.0, up to 172.8 ps at ``u_est.wr_data[15]``,
   while the worst outside the units stays at +76.3 ps (run 020). Most of
@@ -1449,6 +1459,11 @@ corner of the kit.
 Known limits and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- A reset pulse shorter than a cycle of the slower clock can be taken by one
+  domain and missed by another: a CMD.SWAP answered OKAY loses its event, an
+  AXI reset that only the core takes leaves the estimator busy, and a
+  feedback reset that only fb_clk takes loads wrong coefficients (run 040).
+  The working build mends it (release 2.4).
 - The lag search compares magnitudes, and with the transmit image of an
   unconverged chain (-29 to -32 dBc) it picks a wrong lag inside the window
   in 3 of 18 captures of a slow sawtooth envelope (``test=lag_image``, seed 1).
