@@ -161,3 +161,13 @@ Misses and weaknesses
 - The floor fault of the lag-search ECO was cut for release 1.0's margins
   and no longer took ``dfe0_valid`` under 10 ps. Its minimum input delay is
   now -42 ps, for a margin of about 6 ps.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 2a604e4, with ``env -i`` and an empty HOME,
+on an otherwise idle machine: 15 passed, 0 failed, in 796 s (13.3 minutes).
+The benches with coverage and mutants took 556 s (``iqc``), 632 s (the
+lag-search ECO), 666 s (the grade) and 795 s (the lag-fit ECO), the reset
+pulses 6 s. A first run at bc4d81a beside two whole sign-offs and an ECO
+layout took 1,372 s.
