@@ -86,8 +86,8 @@ layouts from the mended RTL by their own flows, and the lag-search ECO and
 the lag-fit ECO are carried again into those databases (run 041). The files
 of ``iqc`` and ``iqc_lag_eco`` therefore no longer equal releases 1.0 and
 1.2, which stay buildable from their commits. Run 041 signed off
-``iqc_1200`` (SIGNOFF PASS), and ``iqc_1200_fit_eco`` passed every item
-there or when run again after its fix. ``iqc`` and ``iqc_lag_eco``
+``iqc_1200``, and after their fixes ``iqc_lag_eco`` and ``iqc_1200_fit_eco``
+in whole runs (SIGNOFF PASS). ``iqc`` and ``iqc_lag_eco``
 miss the timing-model check on one arc (Known limits of 2.4).
 
 The reset mend

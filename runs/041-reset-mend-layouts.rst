@@ -8,7 +8,8 @@ again into those databases by their own flows, in an empty build folder at
 THREADS=8. The flow is that of commit 761564b. Releases 1.0, 1.2 and 2.3 stay
 buildable from their commits and are unchanged. Each configuration was signed
 off with ``--record``, and the items that failed were run again with
-``--only`` after their fix, each in its own folder.
+``--only`` after their fix, each in its own folder. The two ECOs were then
+signed off again in whole runs, without ``--record``.
 
 Verdicts
 --------
@@ -31,14 +32,16 @@ Verdicts
      - SIGNOFF FAIL, 28 passed; rtl, frozen, faults failed
      - frozen 8 of 8 once the exceptions listed the clock leaves that the
        patch sized up; faults 1 of 1 once the floor fault was cut again for
-       the new database; rtl 7 of 7 with the slice array listed as for ``iqc``
+       the new database; rtl 7 of 7 with the slice array listed as for
+       ``iqc``. The whole run after these fixes: SIGNOFF PASS, 32 passed
    * - ``iqc_1200``
      - SIGNOFF PASS, 30 passed, faults 22 of 22
      - none
    * - ``iqc_1200_fit_eco``
      - SIGNOFF FAIL, 29 passed, faults 29 of 29; frozen and clocks failed
      - frozen 8 of 8 with the new exceptions; clocks 16 of 16 once the two pending
-       rows of run 039, whose slew now passes, were removed
+       rows of run 039, whose slew now passes, were removed. The whole run after
+       these fixes: SIGNOFF PASS, 32 passed, faults 29 of 29
 
 The own checks (``make signoff``'s list, and ``make eco-checks``, ``make
 grade-checks``, ``make fit-eco-checks``) passed on every database but for

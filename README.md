@@ -49,7 +49,7 @@ layouts from the mended RTL, and the two ECOs are carried again into them
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
 | 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
-| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in every configuration | none yet | none yet | not signed off; run 041: SIGNOFF PASS for `iqc_1200`; `iqc_1200_fit_eco` passed every item, frozen and clocks when run again after their fix | `iqc`: its timing model gives `s_axi_wvalid` 5.4 ps less hold margin than the database at SS, so `make check-model` fails and with it the sign-off fault that needs it (`signoff/pending`); `iqc_lag_eco`: the same model miss, and its other failed items passed when run again |
+| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in every configuration | none yet | none yet | not signed off; run 041: SIGNOFF PASS for `iqc_1200`, `iqc_lag_eco` and `iqc_1200_fit_eco`, the two ECOs in whole runs after their fixes | `iqc`: its timing model gives `s_axi_wvalid` 5.4 ps less hold margin than the database at SS, so `make check-model` fails and with it the sign-off fault that needs it (`signoff/pending`); `iqc_lag_eco`: the same model miss among its own checks |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
