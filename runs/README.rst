@@ -421,7 +421,7 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - `040-reset-pulses.rst`_
    * - 041
      - 761564b
-     - new layouts of iqc and the grade with the reset mend and both ECOs on them, four sign-offs: iqc_1200 SIGNOFF PASS, the ECOs passing every item there or when run again, iqc short of the timing-model check on one arc
+     - new layouts of iqc and the grade with the reset mend and both ECOs on them, four sign-offs: SIGNOFF PASS for iqc_1200 and, in whole runs after their fixes, both ECOs; iqc short of the timing-model check on one arc
      - +49.3 (iqc), +12.2 (lag ECO), +46.0 (grade), +13.0 (fit ECO)
      - 0
      - +10.6, +10.2, +11.0, +10.0
