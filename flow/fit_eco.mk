@@ -43,7 +43,7 @@ FIT_ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUI
   GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) CHECK_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
   CHECK_REPORTS=$(abspath $(FIT_ECO_DIR)/checks) CHECK_WORK=$(abspath $(FIT_ECO_DIR)/checks/work) \
   SIGNOFF_REPORT=$(BUILD)/signoff/$(FIT_ECO) MODEL_DIR=views/$(FIT_ECO) EQUIV_UNKNOWNS=free \
-  PORT_HOLD_FLOOR=10 PORT_HOLD_FLOOR_SCOPE=outputs MODEL_BOUND_SLEW=endpoint FIT_ECO_INNER=1 ECO_INNER=1 GRADE_INNER=1 -o $(FIT_ECO_PNR)/routed.odb
+  PORT_HOLD_FLOOR=10 PORT_HOLD_FLOOR_SCOPE=outputs FIT_ECO_INNER=1 ECO_INNER=1 GRADE_INNER=1 -o $(FIT_ECO_PNR)/routed.odb
 
 # The rules below belong to the outer make alone.
 ifeq ($(FIT_ECO_INNER)$(ECO_INNER)$(GRADE_INNER),)

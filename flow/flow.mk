@@ -88,9 +88,11 @@ VIEW_HASHES = VIEW_LAYOUT_SHA256=$(call view_hash,$(PNR_DIR)/final.def) \
 MODEL_VIEWS := func_SS func_TT func_FF shift_SS shift_FF
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
   $(foreach view,$(MODEL_VIEWS),$(DESIGN_TOP)_$(view).lib)
-# The resets and scan ports are written with ideal clocks (flow/views.tcl), at each clock's mean
-# leaf slew (mean) or at the slew of the registers that end their paths (endpoint).
-MODEL_BOUND_SLEW ?= mean
+# The resets and scan ports are written with ideal clocks (flow/views.tcl), at the slew of the
+# registers that end or start their worst paths (endpoint) or at each clock's mean leaf slew
+# (mean). With the mean, iqc's func model at SS gave scan_out[15] 4.9 ps less setup margin than
+# the database; with the endpoint slews every func arc lies within 1.4 ps (run 042).
+MODEL_BOUND_SLEW ?= endpoint
 BUILT_VIEWS := $(DESIGN_TOP).v $(foreach corner,SS TT FF,$(DESIGN_TOP)_$(corner).spef)
 
 define write_view

@@ -20,9 +20,7 @@ GRADE_PNR := $(GRADE_DIR)/pnr
 
 # The same Makefile, pointed at the grade's folders. The port-margin check holds the DAC and
 # envelope outputs alone to 10 ps of hold without the clock-path credit, the scope under which
-# the grade was signed off. Its timing models give
-# each reset and scan port the clock slew of its own registers (MODEL_BOUND_SLEW in
-# flow/flow.mk), since fb_rst_n's synchronizer sits on a small leaf. GRADE_MAKE_ARGS passes
+# the grade was signed off. GRADE_MAKE_ARGS passes
 # more, such as -o for a database that a fault has damaged in place.
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(BUILD) \
   SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_PNR) VIEWS_DIR=$(GRADE_DIR)/views EQ_DIR=$(GRADE_DIR)/eq \
@@ -30,7 +28,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD
   RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC_DIR)/iqc_func.sdc \
   GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) CHECK_SDC_DIR=$(abspath $(GRADE_SDC_DIR)) \
   CHECK_REPORTS=$(abspath $(GRADE_DIR)/checks) CHECK_WORK=$(abspath $(GRADE_DIR)/checks/work) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/$(GRADE) MODEL_DIR=views/$(GRADE) PORT_HOLD_FLOOR=10 PORT_HOLD_FLOOR_SCOPE=outputs MODEL_BOUND_SLEW=endpoint GRADE_INNER=1 $(GRADE_MAKE_ARGS)
+  SIGNOFF_REPORT=$(BUILD)/signoff/$(GRADE) MODEL_DIR=views/$(GRADE) PORT_HOLD_FLOOR=10 PORT_HOLD_FLOOR_SCOPE=outputs GRADE_INNER=1 $(GRADE_MAKE_ARGS)
 
 # The rules below belong to the outer make alone, not to the grade's or the ECO's.
 ifeq ($(GRADE_INNER)$(ECO_INNER),)

@@ -113,6 +113,110 @@ proc splice_pins {text other ports prefix} {
   return [string cat [string range $text 0 $end] \n [join $definitions \n] [string range $text $end+1 end]]
 }
 
+# CHECK ALIGNMENT
+# The writer gives the setup and hold values of an input as the worst margin over the registers
+# that the input reaches: the clock delay at the register against the data delay from the input,
+# with the register's own setup or hold time. On the paths through one cell (an AO32 of the
+# write-data registers) its values were seen to lie up to 5.4 ps above the same margin as the
+# timer's own path search gives it on the same database and constraints, the same at every slew
+# of the table, while every other input agreed within 0.4 ps. Each check table of an input is
+# therefore shifted so that its value at zero slews is the timer's margin, with the input
+# launched at time 0 by the table's clock and a sharp edge, as the writer launches it. An input
+# that has a table but no timed path stops the view. Inputs in skip keep their tables.
+proc shift_values {text offset} {
+  set result ""
+  set index 0
+  while {[regexp -start $index -indices {values\(([^)]*)\)} $text all inner]} {
+    lassign $inner from to
+    append result [string range $text $index [expr {$from - 1}]]
+    set numbers [regsub -all {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} [string range $text $from $to] \
+      "\[format %.2f \[expr {&+$offset}\]\]"]
+    append result [subst -nobackslashes -novariables $numbers]
+    set index [expr {$to + 1}]
+  }
+  append result [string range $text $index end]
+}
+
+proc align_checks {model skip} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input" && $name ni $clock_ports && $name ni $skip} {
+      lappend inputs $name
+    }
+  }
+
+  set shifted 0
+  set largest 0.0
+  set largest_arc ""
+  foreach clock [all_clocks] {
+    set pins [lmap source [get_property $clock sources] {get_full_name $source}]
+    set_input_delay -clock $clock 0 [get_ports $inputs]
+    foreach port $inputs {
+      lassign [group_range $model "pin(\"$port\")"] pin_start pin_end
+      set from [expr {$pin_start + 1}]
+      while {[set at [string first "timing() \{" $model $from]] >= 0 && $at < $pin_end} {
+        lassign [group_range $model "timing() \{" $at] start end
+        set from [expr {$end + 1}]
+        set group [string range $model $start $end]
+        if {![regexp {related_pin : "([^"]+)";\s*timing_type : (setup|hold)_rising;} $group -> pin check]
+            || $pin ni $pins} {
+          continue
+        }
+        set new $group
+        foreach rf {rise fall} {
+          if {[catch {group_range $new "${rf}_constraint("} range]} {
+            continue
+          }
+          lassign $range table_start table_end
+          set table [string range $new $table_start $table_end]
+          if {![regexp {values\("\s*([-0-9.eE+]+)} $table -> value]} {
+            error "no values in the $rf $check table of $port against $pin"
+          }
+          set paths [find_timing_paths -${rf}_from [get_ports $port] -to $clock \
+            -path_delay [expr {$check eq "hold" ? "min" : "max"}] -group_path_count 20 -endpoint_path_count 1]
+          if {[llength $paths] == 0} {
+            error "$port has a $rf $check table against $pin but no timed path to [get_name $clock]"
+          }
+          set margin ""
+          foreach path $paths {
+            set clock_delay [sta::time_sta_ui [$path target_clk_delay]]
+            set data_delay [sta::time_sta_ui [$path data_arrival_time]]
+            set check_time [sta::time_sta_ui [$path margin]]
+            set path_margin [expr {$check eq "hold" ? $clock_delay - $data_delay + $check_time \
+              : $data_delay - $clock_delay + $check_time}]
+            if {$margin eq "" || $path_margin > $margin} {
+              set margin $path_margin
+            }
+          }
+          set offset [expr {$margin - $value}]
+          if {abs($offset) < 0.01} {
+            continue
+          }
+          set new [string replace $new $table_start $table_end [shift_values $table $offset]]
+          incr shifted
+          if {abs($offset) > abs($largest)} {
+            set largest $offset
+            set largest_arc "$port $rf $check against $pin"
+          }
+        }
+        set model [string replace $model $start $end $new]
+        set pin_end [expr {$pin_end + [string length $new] - [string length $group]}]
+        set from [expr {$start + [string length $new]}]
+      }
+    }
+  }
+  puts [format "Check alignment: %d tables of %d inputs shifted by 0.01 ps or more, the largest by %+.2f ps (%s)" \
+    $shifted [llength $inputs] $largest [expr {$largest_arc eq "" ? "none" : $largest_arc}]]
+  return $model
+}
+
 proc load_corner {corner} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
@@ -208,7 +312,13 @@ switch -regexp -matchvar parts $view {
     read_spef $views_dir/${top}_$corner.spef
 
     write_timing_model -library_name ${top}_$view -cell_name $top $work_dir/${top}_$view.lib
-    set model [read_file $work_dir/${top}_$view.lib]
+    set bounded {}
+    if {$mode eq "func"} {
+      foreach port [get_ports {core_rst_n axi_rst_n fb_rst_n scan_in* scan_out*}] {
+        lappend bounded [get_full_name $port]
+      }
+    }
+    set model [align_checks [read_file $work_dir/${top}_$view.lib] $bounded]
 
     # The resets and the scan ports are bounded in func by set_max_delay -ignore_clock_latency,
     # which a Liberty arc can't hold: the writer counts the clock insertion into their arcs, which
@@ -221,10 +331,6 @@ switch -regexp -matchvar parts $view {
       foreach clock [all_clocks] {
         set slews [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {get_property $pin slew_max}]
         dict set leaf_slews [get_name $clock] [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
-      }
-      set bounded {}
-      foreach port [get_ports {core_rst_n axi_rst_n fb_rst_n scan_in* scan_out*}] {
-        lappend bounded [get_full_name $port]
       }
 
       # With MODEL_BOUND_SLEW = endpoint, each bounded port's arcs are written with the clock
