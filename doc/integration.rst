@@ -31,10 +31,11 @@ The working build changes three things for the top against releases 1.2 and
   margins, clock trees, hold buffers and power are those of the generated
   tables and of the README, and the tolerated skew between the core_clk and
   axi_clk pins is given under Clocks.
-* In ``iqc`` and ``iqc_lag_eco`` the func and shift timing models at SS give
-  ``s_axi_wvalid`` a hold margin 5.4 ps below the database's (69.0 against
-  74.4 ps in func), pessimistic for the top, and fail the project's 5 ps
-  model check. Every other arc is within 0.4 ps at SS.
+* The timing models of every configuration have their check values aligned
+  with the timer's margins, and the resets and scan ports of ``iqc`` and
+  ``iqc_lag_eco`` take the clock slew of their own registers (Timing
+  models). Every func arc of every model lies within 1.4 ps of the database
+  (run 042).
 
 The sections below give the figures of the releases named in them, from the
 runs that they name.
@@ -398,19 +399,37 @@ and have no hold check. A Liberty arc cannot hold such a bound, and the
 writer counted the clock insertion into their arcs. The top then read about
 230 ps more margin than the block has on the reset and scan inputs at SS,
 and about 245 ps less on the scan outputs. Their arcs are
-therefore taken from a second model of the same session with ideal clocks,
-each with the mean slew of its tree's leaves, so that the top's own bound of
-one core_clk period without clock latency times them as the block does. The
-1.2 GHz grade's models give each of these ports the clock slew of its own
-registers instead (the endpoint of its worst path on each clock for an
-input, the launching register for an output), one ideal model per set of
-slews. Its ``fb_rst_n`` synchronizer sits on a two-sink leaf at 13.6 ps
-against a mean of 27.4 ps, and with the mean its setup arc was 5.0 ps
-optimistic (run 026). 1.0's and 1.2's models keep the mean. In
+therefore taken from further models of the same session with ideal clocks,
+so that the top's own bound of one core_clk period without clock latency
+times them as the block does. Each of these ports takes the clock slew of its
+own registers (the endpoint of its worst path on each clock for an input, the
+launching register for an output), one ideal model per set of slews. With
+each clock's mean leaf slew instead, the grade's ``fb_rst_n`` setup arc was
+5.0 ps optimistic, its synchronizer sitting on a two-sink leaf at 13.6 ps
+against a mean of 27.4 ps (run 026), and ``iqc``'s ``scan_out[15]`` arc
+4.9 ps pessimistic (run 042). Releases 1.0 to 2.3 wrote the models of
+``iqc`` and ``iqc_lag_eco`` with the mean. In
 ``shift`` one scan_clk enters on all three clock pins, and the writer related
 every arc to ``core_clk``, which left ``axi_clk`` and ``fb_clk`` without arcs
 or insertion. Each clock pin gets a clock of its own in that session, with
 the same period.
+
+The writer's setup and hold values of an input are the worst margin over the
+registers that the input reaches: the clock delay at the register against
+the data delay from the input, with the register's own check time. On the
+paths through the AO32 that loads ``u_regs.w_strb[2]`` they lay above the
+same margin as the timer's own path search gives it on the same database and
+constraints: by 5.35 ps (fall) and 4.76 ps (rise) for ``s_axi_wvalid`` and
+by 0.4 ps for ``s_axi_wstrb[2]`` at SS, by the same amount at every slew of
+the table, while every other input agreed within 0.12 ps (run 042). The top
+then read 5.4 ps less hold margin on ``s_axi_wvalid`` than the block has
+(run 041). Each check table of every input but the bounded ones is therefore
+shifted so that its value at zero slews is the timer's margin, with the
+input launched at time 0 by the table's clock and a sharp edge, as the writer
+launches it. An input with a table but no timed path stops the view, and each
+model's log gives the number of tables shifted and the largest shift: 11 in
+each model of ``iqc`` and ``iqc_lag_eco`` (5.35 ps at SS), 6 to 8 of at most
+0.12 ps in the grade's and the lag-fit ECO's.
 
 .. list-table::
    :header-rows: 1
@@ -526,8 +545,11 @@ margin but no arc fails. The last line is ``PASS check-model`` or ``FAIL
 check-model``.
 
 The check passed on all five models against the final database of run 008
-(commit 2d6c841). A port side is the setup or the hold check of one port
-bit.
+(commit 2d6c841). On the databases of run 041 it passes on all five models
+of all four configurations with the models of run 042 (commit 40a4e2d):
+every func arc within 1.4 ps, and ``iqc``'s shift models within 3.5 ps
+(``test_mode`` setup). A port side is the setup or the hold check of one
+port bit.
 
 .. list-table::
    :header-rows: 1

@@ -87,8 +87,10 @@ the lag-fit ECO are carried again into those databases (run 041). The files
 of ``iqc`` and ``iqc_lag_eco`` therefore no longer equal releases 1.0 and
 1.2, which stay buildable from their commits. Run 041 signed off
 ``iqc_1200``, and after their fixes ``iqc_lag_eco`` and ``iqc_1200_fit_eco``
-in whole runs (SIGNOFF PASS). ``iqc`` and ``iqc_lag_eco``
-miss the timing-model check on one arc (Known limits of 2.4).
+in whole runs (SIGNOFF PASS). ``iqc`` missed the timing-model check on one
+arc there; the timing models of every configuration were written again from
+the same databases with the model writer's check values aligned to the timer
+(run 042, What changes from 2.3).
 
 The reset mend
 ~~~~~~~~~~~~~~
@@ -124,6 +126,14 @@ What changes from 2.3
 - Layout: the patched logic of the pairing units, and of the two registers
   of each snapshot ring whose arbiter takes the lag search's read request,
   is carried into a copy of the grade's final database (``make fit-eco-final``).
+- Timing models, every configuration: each check table of an input is
+  shifted so that its value at zero slews is the timer's own margin on the
+  database, because the model writer gave ``s_axi_wvalid`` hold values up to
+  5.35 ps above it on the paths through one AO32 cell (Integration notes,
+  Timing models). The resets and scan ports of ``iqc`` and ``iqc_lag_eco``
+  now take the clock slew of their own registers, as the grade's did. The
+  timing-model check passes on all five models of all four configurations,
+  every func arc within 1.4 ps (run 042).
 
 Lines of the locked bench that the ECO's patch removes or changes, each with
 its reason:
@@ -181,11 +191,10 @@ Known limits of 2.4
   It sizes up 266 clock leaves and 99 scan-enable leaves of the grade's
   trees, and leaves core_clk at 268.9 ps of insertion and 33.6 ps of skew at
   SS and the block's setup margin at +13.0 ps (run 041).
-- In ``iqc`` and ``iqc_lag_eco`` the func and shift timing models at SS give
-  ``s_axi_wvalid`` a hold margin 5.4 ps below the database's, beyond the
-  5 ps of the timing-model check, pessimistic for the top; every other arc
-  is within 0.4 ps at SS (run 041). The check's sign-off fault in ``iqc``
-  stands in ``signoff/pending``.
+- The check values of the timing models rest on the timer's margin at zero
+  slews and on the writer's change of them with slew. ``iqc``'s shift models
+  give ``test_mode`` 3.5 ps less setup margin than the database at FF and
+  3.1 ps at SS, within the check's 5 ps; its cause was not analysed (run 042).
 - The lag-search ECO's setup margin is +12.2 ps on the lag search's product
   register, where release 1.2 had +28.2 ps (run 041).
 - The multiplier's slice array is listed under ``[[retimed]]`` in ``iqc``

@@ -429,6 +429,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,130 (iqc), 15,589 (fit ECO)
      - `041-reset-mend-layouts.rst`_
+   * - 042
+     - 40a4e2d
+     - timing models of all four configurations written again, check values aligned with the timer, reset and scan arcs at their registers' slews: the model check passes in all four
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `042-model-check-alignment.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -470,3 +480,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _039-lag-fit-eco-layout.rst: 039-lag-fit-eco-layout.rst
 .. _040-reset-pulses.rst: 040-reset-pulses.rst
 .. _041-reset-mend-layouts.rst: 041-reset-mend-layouts.rst
+.. _042-model-check-alignment.rst: 042-model-check-alignment.rst

@@ -49,7 +49,7 @@ layouts from the mended RTL, and the two ECOs are carried again into them
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
 | 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
-| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in every configuration | none yet | none yet | not signed off; run 041: SIGNOFF PASS for `iqc_1200`, `iqc_lag_eco` and `iqc_1200_fit_eco`, the two ECOs in whole runs after their fixes | `iqc`: its timing model gives `s_axi_wvalid` 5.4 ps less hold margin than the database at SS, so `make check-model` fails and with it the sign-off fault that needs it (`signoff/pending`); `iqc_lag_eco`: the same model miss among its own checks |
+| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in every configuration | none yet | none yet | not signed off; run 041: SIGNOFF PASS for `iqc_1200`, `iqc_lag_eco` and `iqc_1200_fit_eco`, the two ECOs in whole runs after their fixes; run 042: the timing models written again, the model check passing in all four | `iqc` awaits a sign-off with the models of run 042 |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
@@ -81,7 +81,7 @@ specification's, locked in `signoff/*.limits.toml`.
 | Coverage, lines and branches | at least 90 % | sign-off coverage | 98.0 %, 98.0 % | 98.2 %, 98.1 % | 98.2 %, 98.0 % | 98.2 %, 98.1 % |
 | Mutants caught, all and control | at least 85 % and 70 % | sign-off mutants | 96.7 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % |
 | Reset pulses that one clock samples | taken by every domain or by none | `make reset-pulses` | passes | passes | passes | passes |
-| Timing models against the database | within 5 ps | project's check | fails: `s_axi_wvalid` hold 5.4 ps pessimistic at SS, every other arc within 0.4 ps | fails, the same arc | within 1.1 ps | within 1.3 ps |
+| Timing models against the database | within 5 ps | project's check | within 1.4 ps in func, 3.5 ps in shift (`test_mode` setup), run 042 | within 1.3 ps, run 042 | within 1.1 ps, run 042 | within 1.3 ps, run 042 |
 | ECO size | goals derived before the run | sign-off goals | - | 12,081 cells added, 6,692 removed, 63 resized, 18 moved, 26,147 nets rerouted | - | 31,274 cells added, 13,122 removed, 365 resized, 208 moved, 52,826 nets rerouted |
 | Feedback FIFO fill within the specified rates | none | `make grade-fifo-fill` | - | - | at most 5 words, and the flood fills 64 and drops (run 033, 6281bfe) | - |
 | Synchronizer MTBF at SS | none | `make mtbf` | - | - | 6.8e10 years (worst write pointer), 3.3e10 years (block), averaged over the phase; 3.0e8 and 1.4e8 years at the worst fixed phase | - |
@@ -154,10 +154,12 @@ corner and their SHA-256 into `build/views/`, each corner in a session of its
 own. The LEF, SDC and Liberty files are committed in `views/` (`make
 update-views` copies them), and the sign-off compares each with a fresh build.
 `make check-model` times a small top with each model against the flat port
-margins of the final database. The ECO's views are in `views/iqc_lag_eco/`
-and the grade's in `views/iqc_1200/`, whose reset and scan port arcs take the
-clock slew of their own registers (`MODEL_BOUND_SLEW=endpoint`). What the top
-provides and receives is in the [integration notes](doc/integration.rst).
+margins of the final database. Each model's check values are aligned with
+the timer's own margins, and its reset and scan port arcs take the clock slew
+of their own registers (Integration notes, Timing models). The ECO's views are
+in `views/iqc_lag_eco/`, the grade's in `views/iqc_1200/` and the lag-fit
+ECO's in `views/iqc_1200_fit_eco/`. What the top provides and receives is in
+the [integration notes](doc/integration.rst).
 
 ## Tools
 
