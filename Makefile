@@ -133,19 +133,27 @@ $(EQ_DIR)/placed/passed: $(EQ_DIR)/placed/inputs.sha256
 # SIGN-OFF
 # Release 1.0 (iqc), the lag-search ECO (iqc_lag_eco), the 1.2 GHz grade (iqc_1200) and the
 # lag-fit ECO on the grade (iqc_1200_fit_eco), each with the project's own checks on its
-# database. make eco-final builds the ECO's layout and make grade-final the grade's, beside the
-# sign-off of 1.0, since neither writes 1.0's build. The lag-fit ECO starts from the grade's
-# final database, so its layout is built once the grade's stands, beside the grade's sign-off.
+# database, in two lanes side by side: iqc and then its ECO, and the grade and then its ECO.
+# make eco-final builds the ECO's layout beside iqc's sign-off, and the grade's lane builds the
+# grade's layout first and the lag-fit ECO's beside the grade's sign-off. The grade's lane logs
+# to build/signoff-grade-lane.log, whose last lines are shown if it fails. SIGNOFF_JOBS is the
+# cores of each run; with two lanes it is best about half the machine.
 signoff: $(RELEASE_1_0)
 	status=0; \
 	$(MAKE) --no-print-directory eco-final > $(BUILD)/eco-final.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory grade-final > $(BUILD)/grade-final.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-grade-lane > $(BUILD)/signoff-grade-lane.log 2>&1 & lane=$$!; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	wait $$eco || { tail -n 30 $(BUILD)/eco-final.log; status=1; }; \
 	signoff run signoff/iqc_lag_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	wait $$grade || { tail -n 30 $(BUILD)/grade-final.log; status=1; }; \
+	wait $$lane || { tail -n 60 $(BUILD)/signoff-grade-lane.log; status=1; }; \
+	grep -hE '^(SIGNOFF |Own checks)' $(BUILD)/signoff-grade-lane.log; \
+	exit $$status
+
+signoff-grade-lane:
+	status=0; \
+	$(MAKE) --no-print-directory grade-final > $(BUILD)/grade-final.log 2>&1 || { tail -n 30 $(BUILD)/grade-final.log; exit 1; }; \
 	$(MAKE) --no-print-directory fit-eco-final > $(BUILD)/fit-eco-final.log 2>&1 & fit_eco=$$!; \
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
