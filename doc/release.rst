@@ -70,13 +70,15 @@ release commit holds the specification, the design review and the release
 notes with the design files. Only the release run's record and the figures
 that it gives land after the release commit.
 
-Release 2.4 (in preparation)
-----------------------------
+Release 2.4
+-----------
 
 Release 2.4 is the lag fit of the 1.2 GHz grade, a functional ECO on the
 grade's routed database in the configuration ``iqc_1200_fit_eco``, and the
-mend of the reset synchronizers in every configuration. It has no release
-commit yet and is not signed off. The lag fit's specification (commits
+mend of the reset synchronizers, in all four configurations: ``iqc``, ``iqc_lag_eco``, ``iqc_1200`` and
+``iqc_1200_fit_eco``. Its release commit is the one whose message begins
+"Release 2.4", and its release run is ``make signoff SIGNOFF_ARGS=--release``
+on that commit (run 043). The lag fit's specification (commits
 e957a10 and 50f2360), reading review (2d3e3bb), RTL patch (aaf8d71), bench
 patch (a3f4d8d) and flow (4a9aec8) landed in that order, and the reset
 mend's specification (53db3ed) before its RTL (ff99133) and cases (3cc49f5).

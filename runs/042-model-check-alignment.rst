@@ -25,8 +25,8 @@ launches it:
 - Over all 37 registers that ``s_axi_wvalid`` reaches, the timer finds none
   with a larger margin than ``u_regs.w_strb[2]``.
 - With the timing arc of ``hold9249`` (the last hold buffer before
-  ``u_regs.w_strb[2]``) disabled, the written values fall to 105.10 and
-  118.90 ps, the timer's margins at ``u_regs.w_full``, to 0.01 ps. With only
+  ``u_regs.w_strb[2]``) disabled, the written values fall to 118.90 (fall)
+  and 105.10 ps (rise), the timer's margins at ``u_regs.w_full``, to 0.01 ps. With only
   the A3 to Y arc of the AO32 ``_108485_`` disabled, the same. The
   difference therefore lies on the paths through that cell.
 - The same comparison over every input of the func SS model: ``s_axi_wstrb[2]``,

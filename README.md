@@ -34,11 +34,11 @@ SIGNOFF PASS for every configuration and every own check passes. The notes,
 hashes and known limits of each release are in the
 [release notes](doc/release.rst).
 
-The working build is no release. It carries the mend of the reset
+The working build is release 2.4, whose release run is 043. It carries the mend of the reset
 synchronizers (each reset pin sampled by one synchronizer, every other domain
 following it) into all four configurations: `iqc` and `iqc_1200` are new
 layouts from the mended RTL, and the two ECOs are carried again into them
-(run 041). It is release 2.4 in preparation, with the lag fit of the grade.
+(run 041), with the lag fit of the grade.
 
 | Release | Commit | Release run | Verdict | Open |
 | --- | --- | --- | --- | --- |
