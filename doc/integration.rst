@@ -14,7 +14,8 @@ The tables marked as generated are written by ``make integration-tables``
 from the final database and the files made with it, and each names what it
 read. Those in this version, and the views in ``views/``, come from the
 final databases of run 041, the working build with the reset mend, whose
-DEFs have the SHA-256 that they give.
+DEFs have the SHA-256 that they give. Release 2.4 (commit 4a46cca, run 043)
+built the same databases again.
 
 The working build
 -----------------

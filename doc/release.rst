@@ -62,6 +62,14 @@ Releases
        passing, every own check passing on all three databases; 1.0's and
        1.2's files equal to their notes, and the grade's equal to run 033's
        working build. Supersedes 2.2
+   * - 2.4
+     - 4a46cca
+     - 043, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, four configurations in two lanes
+     - SIGNOFF PASS for ``iqc``, ``iqc_lag_eco``, ``iqc_1200`` and
+       ``iqc_1200_fit_eco``, lock passing, every own check passing on all
+       four databases, each file equal to run 041's working build.
+       Supersedes 2.3
 
 In release 2.3 the specification changed only after the RTL patch, the bench
 and the sign-off, so its release commit holds the design files alone (Release
@@ -76,9 +84,9 @@ Release 2.4
 Release 2.4 is the lag fit of the 1.2 GHz grade, a functional ECO on the
 grade's routed database in the configuration ``iqc_1200_fit_eco``, and the
 mend of the reset synchronizers, in all four configurations: ``iqc``, ``iqc_lag_eco``, ``iqc_1200`` and
-``iqc_1200_fit_eco``. Its release commit is the one whose message begins
-"Release 2.4", and its release run is ``make signoff SIGNOFF_ARGS=--release``
-on that commit (run 043). The lag fit's specification (commits
+``iqc_1200_fit_eco``. Release 2.4 is commit 4a46cca. Its release run,
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of that commit
+(run 043), gave SIGNOFF PASS for all four configurations. The lag fit's specification (commits
 e957a10 and 50f2360), reading review (2d3e3bb), RTL patch (aaf8d71), bench
 patch (a3f4d8d) and flow (4a9aec8) landed in that order, and the reset
 mend's specification (53db3ed) before its RTL (ff99133) and cases (3cc49f5).
@@ -178,6 +186,50 @@ its reason:
    * - ``expect_capture(CAP_DONE)``
      - It accepts code 7 with LAG 0 and LAG_NONE, which is what code 1 with
        LAG_NONE 1 meant before.
+
+Views and hashes of 2.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run built every file below again from the release commit, and
+each equals the working build of run 041 (the timing models: run 042). The
+committed views in ``views/``, ``views/iqc_lag_eco/``, ``views/iqc_1200/``
+and ``views/iqc_1200_fit_eco/`` passed sign-off's comparison with the
+rebuilt ones in each configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - SHA-256, release run 043
+   * - ``build/pnr/final.gds`` (``iqc``)
+     - ``9576b65eb095656bad259fb898ad271cd1d0dbd4c70084a369cc1c74bb3f1e70``
+   * - ``build/pnr/final.def`` (``iqc``)
+     - ``1f5718f3f4ffb2f203eb627ad899e80ae84c043e0d81a1f8bf5aae4bc270ea2a``
+   * - ``build/synth/iqc.v`` (``iqc``)
+     - ``748563b18218808cae616c50d27e2018d118715f7f6a92a1dc88271aec44f7f6``
+   * - ``build/views/iqc.v``, ``iqc_SS.spef`` (``iqc``)
+     - ``d4b0f8a3f1706fbd``, ``a1037474b48d6558`` (start)
+   * - ``build/eco/pnr/final.gds`` (``iqc_lag_eco``)
+     - ``7b951603eec0b840492c258b11158c5a446330c68ceeaf46092caf0ce27ca69c``
+   * - ``build/eco/pnr/final.def`` (``iqc_lag_eco``)
+     - ``0170de8c15ce105e1accd90f93eca6aae29ed3db934cde14ebb9b793707e60fd``
+   * - ``build/eco/views/iqc.v``, ``iqc_SS.spef`` (``iqc_lag_eco``)
+     - ``cd2586f9faae5051``, ``19f96b2f620a25eb`` (start)
+   * - ``build/iqc_1200/pnr/final.gds``
+     - ``df201203decb9f30c8892586bd3ea830f037dc54f63c63933a38868e7b89fa34``
+   * - ``build/iqc_1200/pnr/final.def``
+     - ``dc395a24dea796297cf0f2231cc6aed74e3293e5aaa00eb1e6a4b2bd09b51018``
+   * - ``build/iqc_1200/synth/iqc.v``
+     - ``9618a694e9627f7b5553601dc2da8b035e9227d6168bebb776c9c9449d9185b6``
+   * - ``build/iqc_1200/views/iqc.v``, ``iqc_SS.spef``
+     - ``67ce41f4c0d6ea98``, ``53342d8da1a0f147`` (start)
+   * - ``build/iqc_1200_fit_eco/pnr/final.gds``
+     - ``f5434c70000ef7a61674869edcda4fcb8a7b00f0716846c271b29496a49ee6c3``
+   * - ``build/iqc_1200_fit_eco/pnr/final.def``
+     - ``8a424f8b24169f7bdf19afffbbbdeed9de73b20609c6492f0622a92b9c32201d``
+   * - ``build/iqc_1200_fit_eco/views/iqc.v``, ``iqc_SS.spef``
+     - ``14a40faa7fce993f``, ``073b9ce6219df927`` (start)
 
 Known limits of 2.4
 ~~~~~~~~~~~~~~~~~~~

@@ -439,6 +439,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - \-
      - \-
      - `042-model-check-alignment.rst`_
+   * - 043
+     - 4a46cca
+     - release run of 2.4: SIGNOFF PASS for iqc, iqc_lag_eco, iqc_1200 and iqc_1200_fit_eco, every own check passing, files equal to run 041's
+     - +49.3 (iqc), +12.2 (lag ECO), +46.0 (grade), +13.0 (fit ECO)
+     - 0
+     - +10.6, +10.2, +11.0, +10.0
+     - 0
+     - 0
+     - 12,130 (iqc), 15,589 (fit ECO)
+     - `043-release-2.4.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -481,3 +491,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _040-reset-pulses.rst: 040-reset-pulses.rst
 .. _041-reset-mend-layouts.rst: 041-reset-mend-layouts.rst
 .. _042-model-check-alignment.rst: 042-model-check-alignment.rst
+.. _043-release-2.4.rst: 043-release-2.4.rst

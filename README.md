@@ -26,15 +26,17 @@ and outline.*
 
 ## Releases
 
-Release 2.3 is signed off, and so are releases 1.0 and 1.2, which every
-release run since 025 has built and signed off again beside the grade. Each
+Release 2.4 is signed off (run 043), in four configurations: `iqc` and
+`iqc_1200` as new layouts with the reset mend, and the lag-search and lag-fit
+ECOs carried into them. Releases 1.0, 1.2 and 2.3 were signed off by their own
+release runs and keep the reset faults of run 040. Each
 release stays buildable from its commit. A release is signed off when `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout of its commit gives
 SIGNOFF PASS for every configuration and every own check passes. The notes,
 hashes and known limits of each release are in the
 [release notes](doc/release.rst).
 
-The working build is release 2.4, whose release run is 043. It carries the mend of the reset
+The working build is release 2.4 (commit 4a46cca), signed off by release run 043. It carries the mend of the reset
 synchronizers (each reset pin sampled by one synchronizer, every other domain
 following it) into all four configurations: `iqc` and `iqc_1200` are new
 layouts from the mended RTL, and the two ECOs are carried again into them
@@ -49,7 +51,7 @@ layouts from the mended RTL, and the two ECOs are carried again into them
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
 | 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
-| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in every configuration | none yet | none yet | not signed off; run 041: SIGNOFF PASS for `iqc_1200`, `iqc_lag_eco` and `iqc_1200_fit_eco`, the two ECOs in whole runs after their fixes; run 042: the timing models written again, the model check passing in all four | `iqc` awaits a sign-off with the models of run 042 |
+| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in all four configurations | 4a46cca | 043 | SIGNOFF PASS for `iqc`, `iqc_lag_eco`, `iqc_1200` and `iqc_1200_fit_eco`, every own check passing; the four databases equal to run 041's working build | the lag search can still take a wrong lag beyond -4 to +4 on slowly varying references, and narrow-band references are often refused (release notes, Known limits of 2.4) |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
@@ -58,7 +60,9 @@ read the views yet.
 ## Targets and results
 
 Each figure comes from run 041, the sign-off of the working build's four
-layouts, built at 761564b, unless its cell names another run. The figures of
+layouts, built at 761564b, unless its cell names another run. Release run 043
+(commit 4a46cca) built the four databases again with equal files and gave the
+same figures. The figures of
 the releases are in the [release notes](doc/release.rst). The limits are the
 specification's, locked in `signoff/*.limits.toml`.
 
