@@ -50,7 +50,7 @@ layouts from the mended RTL, and the two ECOs are carried again into them
 | 2.0, `iqc_1200` at 1.2 GHz | 3f050a8 | 025 | SIGNOFF FAIL for `iqc_1200`, not signed off | the bench's overflow step at 833.33 ps, with coverage, mutants and gate-level simulation behind it, and `fb_rst_n`'s timing model 5.0 ps off |
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
-| 2.3 | 1955b0b | 034 | SIGNOFF PASS | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
+| 2.3 | 1955b0b | 034 | SIGNOFF PASS, superseded by 2.4 | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
 | 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in all four configurations | 4a46cca | 043 | SIGNOFF PASS for `iqc`, `iqc_lag_eco`, `iqc_1200` and `iqc_1200_fit_eco`, every own check passing; the four databases equal to run 041's working build | the lag search can still take a wrong lag beyond -4 to +4 on slowly varying references, and narrow-band references are often refused (release notes, Known limits of 2.4) |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
