@@ -549,7 +549,7 @@ The check passed on all five models against the final database of run 008
 (commit 2d6c841). On the databases of run 041 it passes on all five models
 of all four configurations with the models of run 042 (commit 40a4e2d):
 every func arc within 1.4 ps, and ``iqc``'s shift models within 3.5 ps
-(``test_mode`` setup). A port side is the setup or the hold check of one
+(``test_mode`` setup, pessimistic; its hold is 2.3 ps optimistic). A port side is the setup or the hold check of one
 port bit.
 
 .. list-table::

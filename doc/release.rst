@@ -248,7 +248,9 @@ Known limits of 2.4
 - The check values of the timing models rest on the timer's margin at zero
   slews and on the writer's change of them with slew. ``iqc``'s shift models
   give ``test_mode`` 3.5 ps less setup margin than the database at FF and
-  3.1 ps at SS, within the check's 5 ps; its cause was not analysed (run 042).
+  3.1 ps at SS, and 2.2 and 2.3 ps more hold margin, the one optimistic
+  difference above 1.4 ps, within the check's 5 ps; its cause was not
+  analysed (run 042). ``test_mode`` is held during scan shift.
 - The lag-search ECO's setup margin is +12.2 ps on the lag search's product
   register, where release 1.2 had +28.2 ps (run 041).
 - The multiplier's slice array is listed under ``[[retimed]]`` in ``iqc``

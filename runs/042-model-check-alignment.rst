@@ -98,4 +98,5 @@ Open
   writer's change of them with slew; that change was compared with the timer
   only for ``s_axi_wvalid``.
 - ``iqc``'s shift models give ``test_mode`` 3.5 ps (FF) and 3.1 ps (SS)
-  less setup margin than the database; not analysed.
+  less setup margin than the database, and 2.2 and 2.3 ps more hold margin
+  (optimistic); not analysed.
