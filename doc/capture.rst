@@ -47,7 +47,9 @@ A capture starts in one core cycle. In that cycle the read pointer is moved to
 the synchronized write pointer, which flushes every word then visible, and n0
 is taken as the reference index n of that cycle. While the FIFO is being
 cleared after a reset the start waits, because feedback is still dropped then
-and a later flush would misalign every pair. Samples drained after the
+and a later flush would misalign every pair. A capture that meets the
+beginning of a feedback reset in its first five cycles goes back and waits in
+the same way (Specification, Resets). Samples drained after the
 flush are numbered m = 0, 1, 2, ... in order, the older sample of a word
 first. The capture ends when sample CAPTURE_LEN - 1 has been drained (or
 earlier, see below). Sample m is paired with reference

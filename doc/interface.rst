@@ -796,12 +796,18 @@ that no edge of that clock samples is ignored by every domain.
        active bank, and the shadow bank keeps its contents.
    * - ``fb_rst_n``
      - 4 fb_clk cycles (6.7 ns)
-     - The FIFO is cleared on both sides and the packer emptied. A running
-       capture ends with code 2 and raises CAPTURE_ABORT, and the update
-       that started its collection ends with code 4 and raises EST_ERROR.
-       ``RESET_STATUS[1]`` is set while the reset is seen in the core
-       domain. A capture that would start before the FIFO has been cleared
-       starts once it has been. The datapath and the registers carry on.
+     - The FIFO is cleared on both sides and the packer emptied. A capture
+       running when the feedback side takes the reset ends with code 2 and
+       raises CAPTURE_ABORT, and the update that started its collection
+       ends with code 4 and raises EST_ERROR. ``RESET_STATUS[1]`` is set
+       while the reset is seen in the core domain. A capture that would
+       start before the FIFO has been cleared starts once it has been, and
+       so does one that started after the feedback side took the reset:
+       CAPTURE_BUSY falls for the wait, and no event is raised. A START
+       accepted after the pin falls therefore never ends in an abort. The
+       Specification, Resets gives the edges, and the two core cycles
+       before the reset in which a capture that starts can go either way.
+       The datapath and the registers carry on.
 
 No port accepts a transfer while the logic behind it is in reset:
 

@@ -151,10 +151,39 @@ core logic is in reset for eight core cycles from edge 13 or 14 after the
 pin falls, and every core_clk unit, the estimator (through
 ``axi_core_pend``) and both sides of each feedback FIFO take it together.
 
-The feedback side resets at the third fb edge after ``fb_rst_n`` falls, and
-the core takes that reset about one fb cycle and three core cycles later, so
-``RESET_STATUS[1]`` and the abort of a running capture follow the reset
-that the feedback side and its FIFO actually took.
+The feedback side resets at the third fb edge after ``fb_rst_n`` falls and
+drops feedback from the next fb edge. The core learns of that reset only
+through fb_clk registers. The FIFO's read side enters clear when it sees the
+feedback side in clear, through ``fb_cleared`` and a two-flop synchronizer,
+at the third or fourth core edge after the feedback side's reset edge, and
+``core_fb_rst`` follows one core edge later, through ``fb_busy`` and the
+three-flop synchronizer. Synchronizer resolution can add an edge to each.
+``RESET_STATUS[1]`` and the abort of a running capture follow
+``core_fb_rst``, so they follow the reset that the feedback side and its
+FIFO actually took.
+
+A capture can therefore start in the core cycles between the feedback side's
+reset and the core's view of it, on a FIFO that no longer receives feedback.
+``iqc_pair`` counts the first five core cycles of each capture. A capture
+that sees the read side's clear or ``core_fb_rst`` in them, before its lag
+search has decided, returns to its start without an event: CAPTURE_BUSY
+falls, COLLECT_BUSY stays high, and the capture starts again once the FIFO
+has been cleared, with a new n0 and the settings of the new start. A capture
+that sees the reset later ends with code 2. Five cycles cover the latest
+view of a reset taken just after a start (four core edges in simulation)
+and one edge of synchronizer resolution. So a capture that started after the
+feedback side's reset always starts again, and one that started more than
+two core cycles before it always ends with code 2. One that started in the
+two core cycles before it can do either, because the core cannot tell it
+from one that started just after.
+
+At the pins: with the estimator idle and the chain's ring ready, a capture
+starts six core cycles after the axi_clk edge that accepts the START write,
+which is later than the third fb edge after a fall of ``fb_rst_n`` before
+that axi_clk edge, at 1.125 GHz and at 1.2 GHz with fb_clk at 600 MHz. A
+START accepted at the first axi_clk edge after the fall or later therefore
+waits for the clear and runs, and one accepted five axi_clk edges or more
+before the fall ends with code 2.
 
 The minimum pulses given in Interface (Resets) follow from the slowest clock
 that each pin must reach:

@@ -882,7 +882,7 @@
          lag_none <= 1'b1;
 --- a/rtl/iqc_pair.sv
 +++ b/rtl/iqc_pair.sv
-@@ -98,6 +98,7 @@
+@@ -100,6 +100,7 @@
    logic [7:0]  lag_rd_addr;
    logic        lag_rd_grant;
    logic        pairing;
@@ -890,7 +890,7 @@
    logic [31:0] pair_base;                        // n0 - D - LAG, registered
  
    logic [13:0] m_next;
-@@ -285,8 +286,9 @@
+@@ -314,8 +315,9 @@
                state <= FINISH;
              end
            end else if (!clearing && !pending && (tag_valid == 3'd0) && !bin_busy) begin
@@ -902,7 +902,7 @@
              captures_done <= captures_done + {3'd0, !uncounted};
              uncounted <= 1'b0;
              if (collection_full || all_full || ((captures_done + {3'd0, !uncounted}) >= captures_max)) begin
-@@ -338,12 +340,19 @@
+@@ -367,12 +369,19 @@
      .lag_none   (lag_none)
    );
  

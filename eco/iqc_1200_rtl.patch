@@ -1,6 +1,6 @@
 --- a/rtl/iqc_pair.sv
 +++ b/rtl/iqc_pair.sv
-@@ -357,10 +357,14 @@
+@@ -386,10 +386,14 @@
    end
  
    // PAIR SELECTION
@@ -16,7 +16,7 @@
    end
  
    always_ff @(posedge core_clk) begin
-@@ -386,9 +390,9 @@
+@@ -415,9 +419,9 @@
    end
  
    // The checks of a granted pair are made a byte at a time and joined a cycle later.
@@ -29,7 +29,7 @@
    always_ff @(posedge core_clk) begin
      for (int b = 0; b < 4; b++) begin
        gone_byte[b] <= head[8 * b +: 8] - distance_base(pending_r, b);
-@@ -434,7 +438,7 @@
+@@ -463,7 +467,7 @@
      if (core_rst || bin_clear || (state == START)) begin
        pending <= 1'b0;
      end else if (take) begin

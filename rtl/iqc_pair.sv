@@ -90,6 +90,8 @@ module iqc_pair (
   logic        abort;
   logic [3:0]  abort_code;
   logic        abandon;
+  logic [2:0]  start_age;                        // core cycles since the capture started, to RESTART_CYCLES
+  logic        restart;
 
   logic        lag_start;
   logic        lag_stop;
@@ -172,11 +174,31 @@ module iqc_pair (
     end
   end
 
+  // RESTART AFTER A FEEDBACK RESET
+  // The core sees a feedback reset two to four core cycles after the feedback side has taken
+  // it and stopped writing the FIFO: first as the FIFO's clearing level, a cycle later as
+  // core_fb_rst. A capture that sees either in its first RESTART_CYCLES cycles may have
+  // started after the feedback side's reset, on a FIFO that is being cleared, so it returns
+  // to START and waits for the clear. No pair can have been taken by then, because the lag
+  // search has not decided. A capture that has run longer ends with code 2.
+  localparam int RESTART_CYCLES = 5;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || (state == START)) begin
+      start_age <= '0;
+    end else if (start_age != 3'(RESTART_CYCLES)) begin
+      start_age <= start_age + 3'd1;
+    end
+  end
+
+  assign restart = ((state == CAPTURE) || (state == FINISH)) && (fifo_clearing || core_fb_rst) &&
+                   (start_age != 3'(RESTART_CYCLES)) && !pairing;
+
   // ABORTS
   always_comb begin
     abort = 1'b1;
     abort_code = 4'd0;
-    if (core_fb_rst) begin
+    if (core_fb_rst && !restart) begin
       abort_code = 4'd2;
     end else if (fifo_clear) begin
       abort_code = 4'd3;
@@ -277,6 +299,13 @@ module iqc_pair (
             collect_done <= 1'b1;
             bin_clear <= 1'b1;
             state <= IDLE;
+          end else if (restart) begin
+            // Not an event: the capture starts again once the FIFO has been cleared. One that
+            // was running at a swap is now a capture after it, and is counted.
+            drain <= 1'b0;
+            lag_stop <= 1'b1;
+            uncounted <= 1'b0;
+            state <= START;
           end else if (state == CAPTURE) begin
             if ((all_full && !clearing) || (capture_word && last_word)) begin
               drain <= 1'b0;
@@ -308,7 +337,7 @@ module iqc_pair (
       if (collect_restart) begin
         captures_done <= '0;
         collection_full <= 1'b0;
-        uncounted <= capture_busy;
+        uncounted <= capture_busy && !restart;
       end
     end
   end
