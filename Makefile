@@ -74,6 +74,7 @@ include scripts/checks.mk
 include scripts/fifo_fill.mk
 include scripts/mtbf.mk
 include scripts/reset_pulses.mk
+include scripts/fb_start.mk
 
 # SYNTHESIS
 export SYNTH_DIR := $(BUILD)/synth

@@ -51,6 +51,7 @@ launch eco_bench make eco-signoff-bench SIGNOFF_JOBS=4
 launch grade_bench make grade-signoff-bench SIGNOFF_JOBS=4
 launch fit_eco_bench make fit-eco-signoff-bench SIGNOFF_JOBS=4
 launch reset_pulses make reset-pulses
+launch fb_start make fb-start
 
 launch synthesis make synth
 finish synthesis
@@ -101,6 +102,7 @@ finish eco_bench
 finish grade_bench
 finish fit_eco_bench
 finish reset_pulses
+finish fb_start
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

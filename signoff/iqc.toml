@@ -159,6 +159,13 @@ patch = "tests/faults/reset_sync_each_domain.patch"
 command = "make reset-pulses-iqc"
 says = "FAIL reset-pulses-iqc"
 
+# The capture-start case runs on every configuration's sources (scripts/fb_start.mk). The fault
+# takes the restart of a capture that meets the FIFO clear in its first cycles away again.
+[[fault]]
+patch = "tests/faults/capture_no_restart.patch"
+command = "make fb-start-iqc"
+says = "FAIL fb-start-iqc"
+
 [[fault]]
 patch = "tests/faults/short_core_reset_sync.patch"
 fails = "bench:run/test=release_edge"
