@@ -821,7 +821,9 @@ CAPTURE_ABORT and returns its code to the estimator.
    * - Code
      - Cause
    * - 2
-     - the feedback reset is asserted in the core domain
+     - the feedback reset is asserted in the core domain, after the capture's
+       first five cycles (in them the capture starts again, see Capture start
+       and numbering)
    * - 3
      - FIFO_CLEAR
    * - 4

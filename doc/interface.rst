@@ -804,9 +804,10 @@ that no edge of that clock samples is ignored by every domain.
        start before the FIFO has been cleared starts once it has been, and
        so does one that started after the feedback side took the reset:
        CAPTURE_BUSY falls for the wait, and no event is raised. A START
-       accepted after the pin falls therefore never ends in an abort. The
-       Specification, Resets gives the edges, and the two core cycles
-       before the reset in which a capture that starts can go either way.
+       accepted after the pin falls is therefore not aborted by this reset
+       when the pin falls away from an fb_clk edge. The Specification,
+       Resets gives the edges, and the two core cycles before the reset in
+       which a capture that starts can go either way.
        The datapath and the registers carry on.
 
 No port accepts a transfer while the logic behind it is in reset:

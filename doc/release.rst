@@ -256,6 +256,12 @@ Known limits of 2.4
 - The multiplier's slice array is listed under ``[[retimed]]`` in ``iqc``
   and ``iqc_lag_eco``, so the register check leaves what it feeds to its
   random runs there (run 041).
+- A capture that starts in the core cycles after the feedback side has taken
+  a feedback reset, before the core sees it, is aborted with code 2 instead
+  of waiting for the clear, so an update started in the first axi_clk edges
+  after ``fb_rst_n`` falls can end with code 4 and EST_ERROR. Found after the
+  release; ``make fb-start`` fails on 2.4's RTL in all four configurations
+  (run 044), and the working build mends it.
 
 Release 2.3
 -----------

@@ -180,10 +180,13 @@ from one that started just after.
 At the pins: with the estimator idle and the chain's ring ready, a capture
 starts six core cycles after the axi_clk edge that accepts the START write,
 which is later than the third fb edge after a fall of ``fb_rst_n`` before
-that axi_clk edge, at 1.125 GHz and at 1.2 GHz with fb_clk at 600 MHz. A
-START accepted at the first axi_clk edge after the fall or later therefore
-waits for the clear and runs, and one accepted five axi_clk edges or more
-before the fall ends with code 2.
+that axi_clk edge, at 1.125 GHz and at 1.2 GHz with fb_clk at 600 MHz. When
+the pin falls away from an fb_clk edge, as in simulation, a START accepted
+at the first axi_clk edge after the fall or later therefore waits for the
+clear and runs. When it falls close to one, the feedback side can take the
+reset an fb edge later, and a START at the first axi_clk edge after the fall
+can then start its capture up to two core cycles before the reset. A START
+accepted five axi_clk edges or more before the fall ends with code 2.
 
 The minimum pulses given in Interface (Resets) follow from the slowest clock
 that each pin must reach:
