@@ -771,8 +771,23 @@ foreach inst [$block getInsts] {
   }
 }
 set frozen_cells [get_cells $names]
-puts "eco: [llength $frozen_cells] cells of release 1.0 kept from repair, $resizable registers of the units and drivers of new loads may be resized"
+puts "eco: [llength $frozen_cells] cells of the start kept from repair, $resizable registers of the units and drivers of new loads may be resized"
 set_dont_touch $frozen_cells
+
+# Repair legalizes the cells that it sizes up, and doing so it pushed frozen neighbours aside
+# (run 044: two start cells of the lag-fit ECO, by one and four sites). The frozen cells are
+# therefore locked in place until repair is done.
+set frozen_names [dict create]
+foreach name $names {
+  dict set frozen_names $name 1
+}
+set frozen_locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend frozen_locked $inst
+  }
+}
 
 # Case analysis holds scan_en in both modes, so the timer gives its nets no slew, and repair
 # would leave the scan-enable leaves that the added flops joined as they are. It is lifted
@@ -787,6 +802,10 @@ foreach {mode value} {func 0 shift 1} {
   set_case_analysis $value [get_ports scan_en]
 }
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffer_removal -skip_last_gasp
+foreach inst $frozen_locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $frozen_locked] frozen cells locked in place for repair"
 
 # Repair cells are named for the ECO, those on a net that the patch changed apart from any other.
 set repairs 0
