@@ -13,14 +13,17 @@ The tables marked as generated are written by ``make integration-tables``
 (and ``make eco-tables``, ``make grade-tables``, ``make fit-eco-tables``)
 from the final database and the files made with it, and each names what it
 read. Those in this version, and the views in ``views/``, come from the
-final databases of run 041, the working build with the reset mend, whose
-DEFs have the SHA-256 that they give. Release 2.4 (commit 4a46cca, run 043)
-built the same databases again.
+final databases of run 044, the working build with the capture restart,
+whose DEFs have the SHA-256 that they give. They replace release 2.4's
+databases (run 041, built again by release run 043). The lag-fit ECO's
+tables in ``doc/generated/iqc_1200_fit_eco/`` are still run 041's, since
+``make fit-eco-tables`` stops at its failing port-margin check (below); its
+views are those of run 044.
 
 The working build
 -----------------
 
-The working build changes three things for the top against releases 1.2 and
+The working build changes four things for the top against releases 1.2 and
 2.3, in every configuration:
 
 * ``core_rst_n`` and ``axi_rst_n`` are sampled on core_clk alone, and
@@ -28,15 +31,25 @@ The working build changes three things for the top against releases 1.2 and
   one clock. A pulse shorter than the minimum acts as one of the minimum when
   that clock samples it low, and is otherwise ignored, by every domain
   together. The timing tables of Interface (Resets) are unchanged.
-* The layouts are new (run 041): their outlines, pin positions, port
+* A capture that starts in the core cycles after the feedback side has
+  taken a feedback reset starts again once the FIFO has been cleared,
+  instead of ending with code 2 (Specification, Resets). No port, register or
+  timing table of Interface changes with it.
+* The layouts are new (run 044): their outlines, pin positions, port
   margins, clock trees, hold buffers and power are those of the generated
   tables and of the README, and the tolerated skew between the core_clk and
   axi_clk pins is given under Clocks.
 * The timing models of every configuration have their check values aligned
   with the timer's margins, and the resets and scan ports of ``iqc`` and
   ``iqc_lag_eco`` take the clock slew of their own registers (Timing
-  models). Every func arc of every model lies within 1.4 ps of the database
-  (run 042).
+  models). Every func arc of every model lies within 1.1 ps of the database
+  (run 044).
+
+The lag-fit ECO of run 044 leaves ``dac0_i[11]`` 9.2 ps of hold at FF
+without the credit, below the 10 ps that every other DAC and envelope bit of
+the four databases keeps, so its port-margin check fails and it is not
+signed off. A top that takes it must hold the DAC's clock to that bit's
+margin until its layout is mended.
 
 The sections below give the figures of the releases named in them, from the
 runs that they name.
@@ -87,7 +100,7 @@ Clocks
   and the views carry no path between them, so the top must hold the two
   pins within the skew below. An axi_clk pin late against core_clk takes the
   core-to-axi hold slack at FF and the axi-to-core setup slack at SS, an
-  early one the other two (sign-off's parasitics of run 041):
+  early one the other two (sign-off's parasitics of run 044):
 
   .. list-table::
      :header-rows: 1
@@ -99,15 +112,15 @@ Clocks
        - core-to-axi hold FF, setup SS
        - axi-to-core hold FF, setup SS
      * - ``iqc``
-       - 25.9 ps
-       - 17.0 ps
-       - 25.9 ps, 202.0 ps
-       - 17.0 ps, 186.9 ps
+       - 24.9 ps
+       - 18.7 ps
+       - 24.9 ps, 231.0 ps
+       - 18.7 ps, 179.5 ps
      * - ``iqc_lag_eco``
-       - 26.1 ps
-       - 16.2 ps
-       - 26.1 ps, 200.1 ps
-       - 16.2 ps, 188.5 ps
+       - 23.8 ps
+       - 18.0 ps
+       - 23.8 ps, 230.5 ps
+       - 18.0 ps, 169.0 ps
 * fb_clk at 600 MHz from the observation receiver. Its phase is free, but
   its sample rate must be locked to the transmit PLL through the common
   reference, because pairing counts samples.
@@ -546,10 +559,10 @@ margin but no arc fails. The last line is ``PASS check-model`` or ``FAIL
 check-model``.
 
 The check passed on all five models against the final database of run 008
-(commit 2d6c841). On the databases of run 041 it passes on all five models
-of all four configurations with the models of run 042 (commit 40a4e2d):
-every func arc within 1.4 ps, and ``iqc``'s shift models within 3.5 ps
-(``test_mode`` setup, pessimistic; its hold is 2.3 ps optimistic). A port side is the setup or the hold check of one
+(commit 2d6c841). On the databases of run 044 it passes on all five models
+of all four configurations: every func arc within 1.1 ps, and the shift
+models of ``iqc`` and ``iqc_lag_eco`` within 3.9 and 4.1 ps (``test_mode``
+setup at FF, pessimistic). A port side is the setup or the hold check of one
 port bit.
 
 .. list-table::
@@ -793,7 +806,7 @@ changes of 2.2 and 2.3 for the top follow in the next sections.
   path carries 1.2 G slots/s. The views time fb_clk at 1562.5 ps (640 MHz),
   which covers 600 MHz. The core_clk and axi_clk pins may differ by the
   skew of the table below, taken as for 1.0 (Clocks) from sign-off's
-  parasitics of run 041.
+  parasitics of run 044.
 
   .. list-table::
      :header-rows: 1
@@ -805,15 +818,15 @@ changes of 2.2 and 2.3 for the top follow in the next sections.
        - core-to-axi hold FF, setup SS
        - axi-to-core hold FF, setup SS
      * - ``iqc_1200``
-       - 18.4 ps
-       - 22.2 ps
-       - 18.4 ps, 197.2 ps
-       - 22.2 ps, 164.2 ps
+       - 23.3 ps
+       - 17.9 ps
+       - 23.3 ps, 158.6 ps
+       - 17.9 ps, 201.5 ps
      * - ``iqc_1200_fit_eco``
-       - 22.2 ps
-       - 11.6 ps
-       - 22.2 ps, 189.3 ps
-       - 11.6 ps, 192.3 ps
+       - 25.9 ps
+       - 10.5 ps
+       - 25.9 ps, 133.1 ps
+       - 10.5 ps, 155.7 ps
 
 * Trees: the SRAM clock pins are sinks of the register trees. Insertion at
   SS is 252.1 ps for core_clk, 249.5 ps for axi_clk and 232.4 ps for fb_clk,

@@ -449,6 +449,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,130 (iqc), 15,589 (fit ECO)
      - `043-release-2.4.rst`_
+   * - 044
+     - 0716feb
+     - capture restart after a feedback reset, make fb-start, new layouts of iqc and the grade and both ECOs on them: SIGNOFF PASS for iqc, iqc_lag_eco and iqc_1200; the lag-fit ECO short of the port-margin check on one DAC bit
+     - +50.9 (iqc), +14.8 (lag ECO), +42.5 (grade), +13.6 (fit ECO)
+     - 0
+     - +10.5, +10.2, +5.0, +9.8
+     - 0
+     - 0
+     - 12,127 (iqc), 15,686 (fit ECO)
+     - `044-capture-start-restart.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -492,3 +502,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _041-reset-mend-layouts.rst: 041-reset-mend-layouts.rst
 .. _042-model-check-alignment.rst: 042-model-check-alignment.rst
 .. _043-release-2.4.rst: 043-release-2.4.rst
+.. _044-capture-start-restart.rst: 044-capture-start-restart.rst

@@ -15,10 +15,10 @@ built at 1.125 GHz (release 1.0, and release 1.2, a functional ECO of the lag
 search on 1.0's routed database) and at 1.2 GHz (release 2.3, configuration
 `iqc_1200`).
 
-![Floorplan of the 1.2 GHz grade, run 041](doc/iqc_1200_floorplan.png)
+![Floorplan of the 1.2 GHz grade, run 044](doc/iqc_1200_floorplan.png)
 
-*The grade's routed block of run 041, drawn by `make grade-picture` at
-03457d9. Chain 0's datapath runs along the north edge and chain 1's along the
+*The grade's routed block of run 044, drawn by `make grade-picture` at
+2ca9a43. Chain 0's datapath runs along the north edge and chain 1's along the
 south edge, each chain's three SRAMs stand in the half of the middle band
 beside its own datapath, and the estimator with the AXI registers takes the
 centre. It is release 1.0's floorplan, derived again for the grade's netlist
@@ -28,19 +28,28 @@ and outline.*
 
 Release 2.4 is signed off (run 043), in four configurations: `iqc` and
 `iqc_1200` as new layouts with the reset mend, and the lag-search and lag-fit
-ECOs carried into them. Releases 1.0, 1.2 and 2.3 were signed off by their own
-release runs and keep the reset faults of run 040. Each
+ECOs carried into them. It aborts a capture that starts just after a feedback
+reset instead of letting it wait for the FIFO's clear (its known limits).
+Releases 1.0, 1.2 and 2.3 were signed off by their own release runs and keep
+the reset faults of run 040. Each
 release stays buildable from its commit. A release is signed off when `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout of its commit gives
 SIGNOFF PASS for every configuration and every own check passes. The notes,
 hashes and known limits of each release are in the
 [release notes](doc/release.rst).
 
-The working build is release 2.4 (commit 4a46cca), signed off by release run 043. It carries the mend of the reset
-synchronizers (each reset pin sampled by one synchronizer, every other domain
-following it) into all four configurations: `iqc` and `iqc_1200` are new
-layouts from the mended RTL, and the two ECOs are carried again into them
-(run 041), with the lag fit of the grade.
+The working build is not a release. It is release 2.4 with the capture
+restart after a feedback reset (Specification, Resets): a capture that meets
+the FIFO's clear in its first five cycles starts again once the FIFO has been
+cleared, and `make fb-start` holds a START accepted after `fb_rst_n` falls to
+the model's result in every configuration. `iqc` and `iqc_1200` are new
+layouts from that RTL (commit ca18ba3), the two ECOs are carried again into
+them with the ECO patch of commit 0716feb. Run 044 gave SIGNOFF PASS for
+`iqc`, `iqc_lag_eco` and `iqc_1200`, with every own check passing. The lag-fit
+ECO's new layout leaves one DAC bit, `dac0_i[11]`, at 9.2 ps of hold at FF
+without the clock path credit, below the project's 10 ps floor, so its
+port-margin check fails, and with it the two sign-off faults that need that
+check to pass on the clean design: `iqc_1200_fit_eco` is not signed off.
 
 | Release | Commit | Release run | Verdict | Open |
 | --- | --- | --- | --- | --- |
@@ -51,7 +60,7 @@ layouts from the mended RTL, and the two ECOs are carried again into them
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
 | 2.3 | 1955b0b | 034 | SIGNOFF PASS, superseded by 2.4 | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
-| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in all four configurations | 4a46cca | 043 | SIGNOFF PASS for `iqc`, `iqc_lag_eco`, `iqc_1200` and `iqc_1200_fit_eco`, every own check passing; the four databases equal to run 041's working build | the lag search can still take a wrong lag beyond -4 to +4 on slowly varying references, and narrow-band references are often refused (release notes, Known limits of 2.4) |
+| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in all four configurations | 4a46cca | 043 | SIGNOFF PASS for `iqc`, `iqc_lag_eco`, `iqc_1200` and `iqc_1200_fit_eco`, every own check passing; the four databases equal to run 041's working build | the lag search can still take a wrong lag beyond -4 to +4 on slowly varying references, narrow-band references are often refused, and a capture that starts just after a feedback reset is aborted instead of waiting for the clear (release notes, Known limits of 2.4) |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
@@ -59,50 +68,53 @@ read the views yet.
 
 ## Targets and results
 
-Each figure comes from run 041, the sign-off of the working build's four
-layouts, built at 761564b, unless its cell names another run. Release run 043
-(commit 4a46cca) built the four databases again with equal files and gave the
-same figures. The figures of
-the releases are in the [release notes](doc/release.rst). The limits are the
-specification's, locked in `signoff/*.limits.toml`.
+Each figure comes from run 044, the sign-off of the working build's four
+layouts, built from the RTL of ca18ba3 with the flow of 0716feb, unless its
+cell names another run. The figures of the releases are in the [release
+notes](doc/release.rst). The limits are the specification's, locked in
+`signoff/*.limits.toml`.
 
 | Target | Limit | Measured by | `iqc` | `iqc_lag_eco` | `iqc_1200` | `iqc_1200_fit_eco` |
 | --- | --- | --- | --- | --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | `signoff run` | SIGNOFF PASS, 30 items | SIGNOFF PASS, 31 | SIGNOFF PASS, 30 | SIGNOFF FAIL, 30 passed: faults 27 of 29, since the port-margin check fails on `dac0_i[11]` (below) |
 | Throughput, samples a chain a core cycle | 1.0 | sign-off bench, test=workload | 1.000 | 1.000 | 1.000 at 833.33 ps, feedback at 600 MHz with every slot valid | 1.000 |
 | Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | sign-off bench | 10 and 21 | 10 and 21 | 10 and 21 | 10 and 21 |
-| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | sign-off slack | +49.3 ps | +12.2 ps (chain 0's lag search) | +46.0 ps at 833.33 ps | +13.0 ps |
-| Hold at SS, TT and FF in both modes | WNS at least 0 | sign-off slack (`hold_slack_func_FF_ns`, `hold_slack_shift_FF_ns`) | +10.6 ps (FF) | +10.2 ps (FF) | +11.0 ps (FF) | +10.0 ps (FF) |
-| Hold buffers | under 8 % of standard-cell area | project's check | 2.85 % (345.8 um2) | 2.70 % (341.5 um2) | 2.74 % (344.1 um2) | 2.34 % (364.3 um2) |
-| Clock insertion and skew per clock | at most 350 ps and 80 ps | project's check | 281.6 ps, 33.1 ps (core_clk at SS), scan_clk skew 41.0 ps | 281.8 ps, 32.9 ps, scan_clk 40.1 ps | 255.0 ps, 24.2 ps, scan_clk 28.8 ps | 268.9 ps, 33.6 ps, scan_clk 33.6 ps |
-| SLVT share of cells | at most 28 % | project's check | 0.6 % | 1.6 % | 2.5 % | 5.3 % |
-| Die area | 28,000 to 29,150 um2, held at RTL freeze (grade: 28,000 to 31,770) | sign-off goals (ECOs: and frozen) | 28,622 um2 (199.26 x 143.64 um) | `iqc`'s outline | 29,469 um2 (202.12 x 145.80 um) | `iqc_1200`'s outline |
-| Outline and starting utilization | about 1.4:1, 54 % | project's check | 1.399, 54.0 % | as `iqc` | 1.398, 53.9 % | as `iqc_1200` |
+| Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | sign-off slack | +50.9 ps | +14.8 ps (chain 1's lag search) | +42.5 ps at 833.33 ps | +13.6 ps (chain 1's lag search) |
+| Hold at SS, TT and FF in both modes | WNS at least 0 | sign-off slack (`hold_slack_func_FF_ns`, `hold_slack_shift_FF_ns`) | +10.5 ps (FF) | +10.2 ps (FF) | +5.0 ps (shift at FF; func +11.0 ps) | +9.8 ps (shift at FF) |
+| Hold buffers | under 8 % of standard-cell area | project's check | 2.83 % (343.4 um2) | 2.68 % (337.7 um2) | 2.65 % (333.9 um2) | 2.24 % (351.4 um2) |
+| Clock insertion and skew per clock | at most 350 ps and 80 ps | project's check | 233.9 ps, 23.0 ps (core_clk at SS), scan_clk skew 23.0 ps | 236.9 ps, 27.6 ps, scan_clk 27.6 ps | 270.4 ps, 12.3 ps, scan_clk 34.9 ps | 293.3 ps, 34.3 ps, scan_clk 56.1 ps |
+| SLVT share of cells | at most 28 % | project's check | 0.6 % | 2.2 % | 1.5 % | 5.5 % |
+| Die area | 28,000 to 29,150 um2, held at RTL freeze (grade: 28,000 to 31,770) | sign-off goals (ECOs: and frozen) | 28,614 um2 (199.21 x 143.64 um) | `iqc`'s outline | 29,501 um2 (202.34 x 145.80 um) | `iqc_1200`'s outline |
+| Outline and starting utilization | about 1.4:1, 54 % | project's check | 1.399, 54.0 % | as `iqc` | 1.400, 54.0 % | as `iqc_1200` |
 | Signal layers, grid layers | M1 to M7, M8 and M9 | sign-off routing | no signal above M7, grid to M9 | as `iqc` | as `iqc` | as `iqc` |
 | Scan chains | sixteen, balanced | scan shift check | 931 to 932 flops | 761 to 976 flops | 930 to 931 flops | 930 to 1,279 flops |
-| Static IR drop per rail | at most 3 % | sign-off ir | 2.09 % VDD, 2.03 % VSS | 2.09 %, 2.03 % | 2.20 %, 2.15 % | 2.21 %, 2.16 % |
-| Power, sign-off's workload at TT | none | sign-off power | 71.2 mW | 71.5 mW | 75.0 mW on test=workload alone | 85.5 mW |
+| Static IR drop per rail | at most 3 % | sign-off ir | 2.08 % VDD, 2.03 % VSS | 2.08 %, 2.01 % | 2.21 %, 2.16 % | 2.21 %, 2.16 % |
+| Power, sign-off's workload at TT | none | sign-off power | 70.8 mW | 71.1 mW | 75.2 mW on test=workload alone | 85.5 mW |
 | Router and DRC markers | none | sign-off routing and drc | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | Coverage, lines and branches | at least 90 % | sign-off coverage | 98.0 %, 98.0 % | 98.2 %, 98.1 % | 98.2 %, 98.0 % | 98.2 %, 98.1 % |
 | Mutants caught, all and control | at least 85 % and 70 % | sign-off mutants | 96.7 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % |
 | Reset pulses that one clock samples | taken by every domain or by none | `make reset-pulses` | passes | passes | passes | passes |
-| Timing models against the database | within 5 ps | project's check | within 1.4 ps in func, 3.5 ps in shift (`test_mode` setup), run 042 | within 1.3 ps, run 042 | within 1.1 ps, run 042 | within 1.3 ps, run 042 |
-| ECO size | goals derived before the run | sign-off goals | - | 12,081 cells added, 6,692 removed, 63 resized, 18 moved, 26,147 nets rerouted | - | 31,274 cells added, 13,122 removed, 365 resized, 208 moved, 52,826 nets rerouted |
+| START accepted after `fb_rst_n` falls | the capture waits for the FIFO's clear and runs | `make fb-start` | passes, 21 of 21 starts | passes, 21 of 21 | passes, 21 of 21 at half core_clk and with `+slot_gaps` | passes, 21 of 21 at half core_clk and with `+slot_gaps` |
+| Timing models against the database | within 5 ps | project's check | within 1.1 ps in func, 3.9 ps in shift (`test_mode` setup at FF) | within 1.0 ps in func, 4.1 ps in shift (`test_mode`) | within 1.1 ps | within 1.1 ps |
+| ECO size | goals derived before the run | sign-off goals | - | 11,957 cells added, 6,698 removed, 66 resized, 25 moved, 25,705 nets rerouted | - | 31,622 cells added, 13,082 removed, 336 resized, 211 moved, 52,766 nets rerouted |
 | Feedback FIFO fill within the specified rates | none | `make grade-fifo-fill` | - | - | at most 5 words, and the flood fills 64 and drops (run 033, 6281bfe) | - |
-| Synchronizer MTBF at SS | none | `make mtbf` | - | - | 6.8e10 years (worst write pointer), 3.3e10 years (block), averaged over the phase; 3.0e8 and 1.4e8 years at the worst fixed phase | - |
-| Logic cells | about 50,000 | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`) | 71,657 (71,848 synthesized, 80,481 placed) | 76,684 | 75,753 | 91,857 |
+| Synchronizer MTBF at SS | none | `make mtbf` | - | - | 6.8e10 years (worst write pointer), 3.3e10 years (block), averaged over the phase; 3.0e8 and 1.4e8 years at the worst fixed phase (run 033, synchronizers unchanged since) | - |
+| Logic cells | about 50,000 | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`) | 71,675 (71,862 synthesized, 80,827 placed) | 76,435 | 76,265 | 92,766 |
 
 The figures for the modem top come from the final databases, in full in
-`doc/generated/` and the [integration notes](doc/integration.rst). The port
+`doc/generated/` and the [integration notes](doc/integration.rst). The
+lag-fit ECO's tables there are still those of run 041, since `make
+fit-eco-tables` stops at its failing port-margin check. The port
 margins are given without the credit for the clock path that a port register
 shares with the reference register, as the top reads them:
 
 | Figure | `iqc` | `iqc_lag_eco` | `iqc_1200` | `iqc_1200_fit_eco` |
 | --- | --- | --- | --- | --- |
-| Smallest setup margin at a port, func at SS | 79.4 ps (`env0_level`) | 79.0 ps (`env0_level`) | 45.2 ps (`env0_level`) | 44.3 ps (`env0_level`) |
-| Smallest DAC or envelope hold margin, func at FF, beyond the DAC's 30 ps hold | 11.4 ps (`dac1_q`) | 10.8 ps (`dac1_q`) | 24.9 ps (`dac0_i`) | 21.6 ps (`dac0_i`) |
-| Hold margin beyond the 60 and 100 ps input minimums, FF | 94.6 ps (`dfe1_i`), 114.9 ps (`fb0_data`) | 95.3 ps, 114.6 ps | 78.5 ps, 120.9 ps | 80.2 ps, 120.3 ps |
-| Smallest hold margin at a port, shift at FF, 0 ps minimum | 18.1 ps (`fb0_data`) | 18.6 ps (`fb0_data`) | 16.4 ps (`scan_in`) | 12.3 ps (`scan_in`) |
-| Tolerated skew of axi_clk against core_clk, late and early | 25.9 and 17.0 ps | 26.1 and 16.2 ps | 18.4 and 22.2 ps | 22.2 and 11.6 ps |
+| Smallest setup margin at a port, func at SS | 68.0 ps (`env1_level`) | 66.8 ps (`env1_level`) | 42.8 ps (`env0_valid`) | 27.4 ps (`env1_level`) |
+| Smallest DAC or envelope hold margin, func at FF, beyond the DAC's 30 ps hold | 25.8 ps (`dac1_i`) | 24.9 ps (`dac1_i`) | 13.1 ps (`dac0_i`) | 9.2 ps (`dac0_i[11]`), below the project's 10 ps floor: the port-margin check fails |
+| Hold margin beyond the 60 and 100 ps input minimums, FF | 75.7 ps (`dfe0_q`), 119.6 ps (`fb0_data`) | 78.1 ps, 119.0 ps | 72.7 ps, 97.1 ps | 73.1 ps, 99.4 ps |
+| Smallest hold margin at a port, shift at FF, 0 ps minimum | 11.7 ps (`fb0_data`) | 13.2 ps (`fb0_data`) | 5.1 ps (`fb0_data`) | 9.8 ps (`dfe1_q`) |
+| Tolerated skew of axi_clk against core_clk, late and early | 24.9 and 18.7 ps | 23.8 and 18.0 ps | 23.3 and 17.9 ps | 25.9 and 10.5 ps |
 
 ## Building and testing
 
@@ -120,7 +132,8 @@ where routing took an endpoint below 10 ps. The build folder is `build/`.
 The test command is `make check`. It runs what CI runs: the sign-off's lock,
 design, bench, coverage and mutant checks for all four configurations' sources
 (`iqc`'s, the lag-search ECO's, the 1.2 GHz grade's and the lag-fit ECO's),
-the reset-pulse cases on each of them (`make reset-pulses`), synthesis and the
+the reset-pulse cases and the capture-start case on each of them (`make
+reset-pulses`, `make fb-start`), synthesis and the
 flow through placement for `iqc` and the grade, equivalence of each placed
 netlist to the RTL, the sign-off's early check of each placed design, the
 project's floorplan and scan check, and the grade's FIFO fill check (`make
@@ -130,7 +143,8 @@ missing.
 `make signoff` runs the whole sign-off and the project's own checks (scan
 shift simulation, four-state simulation, clock insertion and skew, SRAM clock
 pins, hold-buffer area, SLVT share, port margins, outline, the timing-model
-check and the reset-pulse cases) for `iqc`, for the lag-search ECO (`make
+check, the reset-pulse cases and the capture-start case) for `iqc`, for the
+lag-search ECO (`make
 eco-checks` on its database), for the grade (`make grade-checks`) and for the
 lag-fit ECO (`make fit-eco-checks`), whose layouts are built beside `iqc`'s
 sign-off. `SIGNOFF_ARGS=--release` applies the release bars, and
