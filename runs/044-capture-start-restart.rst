@@ -131,11 +131,13 @@ lag-fit ECO ``make fit-eco-checks`` failed one, the port-margin check::
    FAIL func FF: 1 DAC and envelope output bits with less than 10 ps of hold without the clock path credit
    Own checks failed: port-margins
 
-The grade leaves that bit at 13.1 ps. The ECO's output step, which puts
-delay cells ahead of the port buffers of outputs below its 15 ps aim on the
-start's parasitics, added none, so its measure of the start's margin is not
-the check's. The bit then lost 3.9 ps in the ECO. This was not mended in
-this run.
+The grade leaves that bit at 13.1 ps, and the bit lost 3.9 ps in the ECO.
+The ECO's output step puts delay cells ahead of the port buffers of outputs
+below its 15 ps aim at FF, timed without the credit on the start's
+parasitics. Timed that way on the start database alone, ``dac0_i[11]`` has
+13.9 ps, under the aim, yet the step, which runs after the patch has changed
+the clock leaves, reported ``0 delay cells on 0 outputs below 15 ps of hold at
+FF``. The cause was not found, and the layout was not mended in this run.
 
 .. list-table::
    :header-rows: 1
