@@ -144,10 +144,9 @@ missing.
 shift simulation, four-state simulation, clock insertion and skew, SRAM clock
 pins, hold-buffer area, SLVT share, port margins, outline, the timing-model
 check, the reset-pulse cases and the capture-start case) for `iqc`, for the
-lag-search ECO (`make
-eco-checks` on its database), for the grade (`make grade-checks`) and for the
-lag-fit ECO (`make fit-eco-checks`), whose layouts are built beside `iqc`'s
-sign-off. `SIGNOFF_ARGS=--release` applies the release bars, and
+lag-search ECO (`make eco-checks` on its database), for the grade (`make
+grade-checks`) and for the lag-fit ECO (`make fit-eco-checks`), whose layouts
+are built beside `iqc`'s sign-off. `SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Every project check is
 seen to fail on a damaged input through the `[[fault]]` entries of
 `signoff/iqc.toml` and `signoff/iqc_1200.toml`, which the sign-off plants and
