@@ -135,9 +135,14 @@ The grade leaves that bit at 13.1 ps, and the bit lost 3.9 ps in the ECO.
 The ECO's output step puts delay cells ahead of the port buffers of outputs
 below its 15 ps aim at FF, timed without the credit on the start's
 parasitics. Timed that way on the start database alone, ``dac0_i[11]`` has
-13.9 ps, under the aim, yet the step, which runs after the patch has changed
-the clock leaves, reported ``0 delay cells on 0 outputs below 15 ps of hold at
-FF``. The cause was not found, and the layout was not mended in this run.
+13.9 ps, under the aim. The step runs after the patch has moved added flops
+onto the clock leaves, and a copy of the patch stage that printed its figures
+shows ``dac0_i[11]`` at 15.35 ps there, just above the aim, so it took no
+cell and reported ``0 delay cells on 0 outputs below 15 ps of hold at FF``.
+The routed result is 6.1 ps lower. The aim thus leaves too little for what
+routing and repair of the changed leaves take from an output whose leaf the
+patch changes. The layout was not mended in this run; timing the outputs
+again after routing, or a larger aim for such outputs, would be the mend.
 
 .. list-table::
    :header-rows: 1
