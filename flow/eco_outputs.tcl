@@ -14,15 +14,32 @@ set output_chain_limit 4           ;# cells on one port
 # the routed hold margin after the patch has placed and wired the new cells.
 set output_hold_aim $hold_margin
 
-# PARASITICS
-# The wires of these paths are those of the start database, which sign-off extracted beside it.
-# The patch's new nets have none yet and are timed on their pins alone.
-set start_spef $build_dir/start.spef
-if {![file exists $start_spef]} {
-  error "$start_spef does not exist: the output hold cells are sized on the start database's parasitics"
+# PARASITICS AND REFERENCE
+# The patch sizes the cells twice (flow/eco_patch.tcl). Before its routing (output_pass start)
+# the wires of these paths are those of the start database, which sign-off extracted beside it,
+# the patch's new and moved nets have none yet and are timed on their pins alone, and the port
+# delays count from the start's reference register. After its routing and repair (output_pass
+# routed) the wires are the patch's own extracted ones, already loaded, and the constraints are
+# read again behind them, so that the port delays count from the register nearest the mean
+# clock arrival of the patched tree, as sign-off picks it on its extracted wires. Only the
+# delay cells of that pass are timed on their pins alone.
+if {![info exists output_pass]} {
+  set output_pass start
 }
-foreach scene [get_scenes] {
-  read_spef -corner [get_name $scene] $start_spef
+if {$output_pass eq "start"} {
+  set start_spef $build_dir/start.spef
+  if {![file exists $start_spef]} {
+    error "$start_spef does not exist: the output hold cells are sized on the start database's parasitics"
+  }
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $start_spef
+  }
+  set output_report_file $build_dir/reports/eco_outputs.txt
+} elseif {$output_pass eq "routed"} {
+  read_constraints
+  set output_report_file $build_dir/reports/eco_outputs_routed.txt
+} else {
+  error "unknown output pass '$output_pass'"
 }
 set crpr_before $sta_crpr_enabled
 set sta_crpr_enabled 0
@@ -61,6 +78,13 @@ foreach port [get_ports $output_ports] {
   }
   set load [get_pins $buffer/A]
   set label eco_out_hold_[string trim [regsub -all {\W+} $name _] _]_
+
+  # In the routed pass the port buffer is among the frozen start cells, which insert_buffer
+  # refuses to put a cell ahead of. The buffer itself stays as it is, and frozen again after.
+  set frozen_buffer [[$driver getInst] isDoNotTouch]
+  if {$frozen_buffer} {
+    unset_dont_touch [get_cells $buffer]
+  }
   set chain {}
   set setup_met 1
   while {$hold < $output_hold_aim && $setup_met && [llength $chain] < $output_chain_limit} {
@@ -88,6 +112,9 @@ foreach port [get_ports $output_ports] {
     lappend chain [list $cell_name $taken]
     set load [get_pins $cell_name/A]
   }
+  if {$frozen_buffer} {
+    set_dont_touch [get_cells $buffer]
+  }
   set hold [output_slack $port $output_hold_scenes min]
   set setup [output_slack $port $output_setup_scenes max]
   lappend output_report [list $name $start_hold $hold $start_setup $setup $chain]
@@ -104,7 +131,7 @@ set sta_crpr_enabled $crpr_before
 
 # REPORT
 file mkdir $build_dir/reports
-set out [open $build_dir/reports/eco_outputs.txt w]
+set out [open $output_report_file w]
 puts $out [format "%-16s %10s %10s %10s %10s  %s" port hold_ff hold_ff_new setup_ss setup_ss_new cells]
 foreach row $output_report {
   lassign $row name start_hold hold start_setup setup chain
@@ -120,4 +147,4 @@ foreach row $output_report {
       The top's clock at its far device may arrive at most $kept ps after the block's mean clock arrival."
   }
 }
-puts "eco: [llength $output_added] delay cells on [llength $output_report] outputs below $output_hold_aim ps of hold at FF"
+puts "eco: $output_pass pass: [llength $output_added] delay cells on [llength $output_report] outputs below $output_hold_aim ps of hold at FF"

@@ -807,11 +807,23 @@ foreach inst $frozen_locked {
 }
 puts "eco: [llength $frozen_locked] frozen cells locked in place for repair"
 
+# OUTPUT HOLD ON THE PATCHED TREE
+# The output delays count from the register nearest the mean clock arrival, which the
+# constraints picked on the start database. Added flops on their own leaves move that mean, and
+# sign-off picks its register on the patched database. In run 044 the sizing above saw
+# dac0_i[11] of the lag-fit ECO at 15.35 ps against the start's register; against a register
+# picked on the patched tree the database at this point gives 10.8 ps, and the port-margin
+# check gave 9.2 ps on sign-off's extraction. The outputs are therefore timed again here, on
+# the patch's extracted wires with the constraints read again behind them, and a bit that is
+# still short of the aim takes delay cells, which are placed and routed below with the repair's.
+set output_pass routed
+source [file join [file dirname [info script]] eco_outputs.tcl]
+
 # Repair cells are named for the ECO, those on a net that the patch changed apart from any other.
 set repairs 0
 set strays 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  if {[dict exists $before [$inst getName]] || [string match eco_out_hold_* [$inst getName]]} {
     continue
   }
   set on_changed 0

@@ -125,10 +125,13 @@ fit-eco-netlist: $(FIT_ECO_EQ)/passed
 
 # SIZE GOALS
 # Derived from the cone report before the layout, as release 1.2 derived its own, for the goals
-# of signoff/iqc_1200_fit_eco.toml. FIT_ECO_OUTPUT_BITS counts the output bits that the grade's
-# database leaves short of the patch's hold aim at FF, each of which may take four delay cells.
-# The grade's database leaves none (the patch's report, pnr/reports/eco_outputs.txt).
-FIT_ECO_OUTPUT_BITS ?= 0
+# of signoff/iqc_1200_fit_eco.toml. FIT_ECO_OUTPUT_BITS counts the output bits that the patch
+# may leave short of its hold aim at FF, each of which may take four delay cells. The grade's
+# database leaves none at the first sizing (the patch's report, pnr/reports/eco_outputs.txt);
+# against the register that the patched tree puts nearest the mean clock arrival, run 044's
+# routed patch left one, dac0_i[11], at 10.8 ps, which the second sizing now takes
+# (pnr/reports/eco_outputs_routed.txt).
+FIT_ECO_OUTPUT_BITS ?= 1
 
 fit-eco-goals: $(FIT_ECO_PNR)/eco_cones.tcl flow/eco_goals.py
 	cd flow && python3 eco_goals.py --cones $(abspath $(FIT_ECO_PNR)/eco_cones.txt) --start-netlist $(abspath $(FIT_ECO_START)/final.v) \
