@@ -13,12 +13,11 @@ The tables marked as generated are written by ``make integration-tables``
 (and ``make eco-tables``, ``make grade-tables``, ``make fit-eco-tables``)
 from the final database and the files made with it, and each names what it
 read. Those in this version, and the views in ``views/``, come from the
-final databases of run 044, the working build with the capture restart,
-whose DEFs have the SHA-256 that they give. They replace release 2.4's
-databases (run 041, built again by release run 043). The lag-fit ECO's
-tables in ``doc/generated/iqc_1200_fit_eco/`` are still run 041's, since
-``make fit-eco-tables`` stops at its failing port-margin check (below); its
-views are those of run 044.
+final databases of the working build with the capture restart, release
+2.5, whose DEFs have the SHA-256 that they give: run 044's for ``iqc``,
+``iqc_lag_eco`` and ``iqc_1200``, and run 045's for ``iqc_1200_fit_eco``.
+They replace release 2.4's databases (run 041, built again by release run
+043).
 
 The working build
 -----------------
@@ -45,11 +44,11 @@ The working build changes four things for the top against releases 1.2 and
   models). Every func arc of every model lies within 1.1 ps of the database
   (run 044).
 
-The lag-fit ECO of run 044 leaves ``dac0_i[11]`` 9.2 ps of hold at FF
-without the credit, below the 10 ps that every other DAC and envelope bit of
-the four databases keeps, so its port-margin check fails and it is not
-signed off. A top that takes it must hold the DAC's clock to that bit's
-margin until its layout is mended.
+The lag-fit ECO puts one delay cell ahead of the port buffer of
+``dac0_i[11]`` (run 045), which the patched tree had left at 9.2 ps of hold
+at FF without the credit in run 044. Every DAC and envelope bit of the four
+databases now keeps at least 10 ps; the lag-fit ECO's smallest is 19.6 ps
+(``dac1_q``).
 
 The sections below give the figures of the releases named in them, from the
 runs that they name.
@@ -806,7 +805,8 @@ changes of 2.2 and 2.3 for the top follow in the next sections.
   path carries 1.2 G slots/s. The views time fb_clk at 1562.5 ps (640 MHz),
   which covers 600 MHz. The core_clk and axi_clk pins may differ by the
   skew of the table below, taken as for 1.0 (Clocks) from sign-off's
-  parasitics of run 044.
+  parasitics of run 044 (the lag-fit ECO's: run 045, the same figures as
+  run 044's).
 
   .. list-table::
      :header-rows: 1

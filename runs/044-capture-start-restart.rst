@@ -144,6 +144,11 @@ routing and repair of the changed leaves take from an output whose leaf the
 patch changes. The layout was not mended in this run; timing the outputs
 again after routing, or a larger aim for such outputs, would be the mend.
 
+Correction (run 045): the 6.1 ps were not taken by routing and repair. The
+output delays count from the register nearest the mean clock arrival, the
+patch timed them against the start's register, and the added flops moved
+that mean, so sign-off counts from a register whose clock arrives later.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18

@@ -459,6 +459,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 12,127 (iqc), 15,686 (fit ECO)
      - `044-capture-start-restart.rst`_
+   * - 045
+     - 205f2ab
+     - lag-fit ECO's outputs timed again against the patched tree's reference register, one delay cell ahead of dac0_i[11]: SIGNOFF PASS for iqc_1200_fit_eco
+     - +13.6 (fit ECO)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,686 (fit ECO)
+     - `045-fit-eco-output-reference.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -503,3 +513,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _042-model-check-alignment.rst: 042-model-check-alignment.rst
 .. _043-release-2.4.rst: 043-release-2.4.rst
 .. _044-capture-start-restart.rst: 044-capture-start-restart.rst
+.. _045-fit-eco-output-reference.rst: 045-fit-eco-output-reference.rst

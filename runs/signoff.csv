@@ -42,11 +42,11 @@ iqc_1200_fit_eco,exceptions,14
 iqc_1200_fit_eco,hold_slack_ns,0.009769
 iqc_1200_fit_eco,max_delays_ns,0.833
 iqc_1200_fit_eco,period_ns,0.83333
-iqc_1200_fit_eco,power_mw,85.5208
+iqc_1200_fit_eco,power_mw,85.521
 iqc_1200_fit_eco,setup_slack_ns,0.013551
 iqc_1200_fit_eco,synth_cells,93143
 iqc_1200_fit_eco,timed_endpoints,75822
-iqc_1200_fit_eco,wire_length_um,642190
+iqc_1200_fit_eco,wire_length_um,642189
 iqc_lag_eco,bench_envelope_latency_cycles,10
 iqc_lag_eco,bench_output_latency_cycles,21
 iqc_lag_eco,bench_samples_per_cycle,1
