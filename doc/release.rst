@@ -78,6 +78,95 @@ release commit holds the specification, the design review and the release
 notes with the design files. Only the release run's record and the figures
 that it gives land after the release commit.
 
+Release 2.5
+-----------
+
+Release 2.5 is the capture restart after a feedback reset, in all four
+configurations: ``iqc``, ``iqc_lag_eco``, ``iqc_1200`` and
+``iqc_1200_fit_eco``. The restart changes ``iqc_pair``, so ``iqc`` and
+``iqc_1200`` are new layouts from the mended RTL by their own flows, and the
+lag-search ECO and the lag-fit ECO are carried again into those databases
+(run 044). The files of every configuration therefore no longer equal release
+2.4's, which stays buildable from its commit. The Specification's Resets
+section, the Interface's ``fb_rst_n`` row and the capture codes changed in
+the RTL's own commit (ca18ba3), and their wording near an fb_clk edge in
+eb0923b.
+
+The capture restart
+~~~~~~~~~~~~~~~~~~~
+
+Since release 2.4 the core learns of a feedback reset only through fb_clk
+registers, three to five core edges after the feedback side has taken it. A
+capture that started in those cycles ran on a FIFO that no longer received
+feedback and was then aborted with code 2, so an update started in the first
+axi_clk edges after ``fb_rst_n`` fell could end with code 4 and EST_ERROR
+(Known limits of 2.4). ``iqc_pair`` now counts the first five core cycles of
+each capture. A capture that sees the FIFO read side's clear or
+``core_fb_rst`` in them, before its lag search has decided, returns to its
+start without an event and starts again once the FIFO has been cleared; one
+that sees the reset later still ends with code 2 (Specification, Resets).
+``iqc_clkrst`` and ``iqc_fb_fifo`` are unchanged, and so are the timing
+tables of Interface (Resets).
+
+What changes from 2.4
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL (``rtl/iqc_pair.sv``, and the grade's RTL patches
+  ``eco/iqc_1200_rtl.patch`` and ``eco/iqc_1200_fit_rtl.patch`` at the new
+  line numbers): the capture restart above, with a three-bit age counter.
+- Case: ``make fb-start`` (``tests/fb_start``) accepts START at axi_clk edges
+  1 to 3 after the fall of a minimum ``fb_rst_n`` pulse and of a 24-cycle
+  pulse, over their phases against fb_clk, and 5 edges and 1 edge before the
+  fall, in every configuration, and the grade's runs also with
+  ``+slot_gaps``. It runs in CI and in ``make signoff``, and the fault
+  ``capture_no_restart`` of ``iqc``'s sign-off makes it fail. On 2.4's RTL it
+  fails in all four configurations (run 044).
+- ECO patch (``flow/eco_patch.tcl``, ``flow/eco_outputs.tcl``): the frozen
+  start cells are locked in place while repair runs, since repair had pushed
+  two of them aside (0716feb). After its setup repair the patch reads the
+  constraints again behind its extracted wires and gives delay cells to any
+  DAC or envelope bit still short of its 15 ps hold aim at FF without the
+  clock path credit, because the output delays count from the register
+  nearest the mean clock arrival and the lag-fit ECO's added flops move that
+  mean (d693089, run 045). The lag-fit ECO takes one HB1xp67 ahead of
+  ``dac0_i[11]``; the lag-search ECO takes none, and its DEF and netlist are
+  those of run 044.
+- ECO size goals and frozen exceptions derived again for the new start
+  databases; the lag-fit ECO's ``cells_added`` goal allows four delay cells
+  for one output bit (31,810).
+
+Known limits of 2.5
+~~~~~~~~~~~~~~~~~~~
+
+- References band-limited to about 2 % of the sample rate or less are often
+  refused, so a loop on a narrow carrier updates rarely (P6, L7).
+- With the true lag beyond -4 to +4 on slowly varying references, a wrong
+  interior lag can still be taken; the range of D is a requirement (L2, P7).
+- The margin covers the mantissas' truncation as the study measured it, not
+  by a bound (L3).
+- A capture that started in the two core cycles before the feedback side's
+  reset can start again instead of ending with code 2, because the core
+  cannot tell it from one that started just after (Specification, Resets).
+- The lag-fit ECO adds about 18 % to the cell area (run 037) and 4,522 flops
+  to thirteen of the sixteen scan chains, which now hold 930 to 1,279 flops.
+  It sizes up 246 clock leaves and 90 scan-enable leaves of the grade's
+  trees, and leaves core_clk at 293.3 ps of insertion and 34.3 ps of skew at
+  SS and the block's setup margin at +13.6 ps (run 045).
+- The check values of the timing models rest on the timer's margin at zero
+  slews and on the writer's change of them with slew. The shift models of
+  ``iqc`` and of the lag-search ECO differ from the database by 3.9 ps and
+  4.1 ps on ``test_mode``'s setup at FF, within the check's 5 ps (run 044).
+  ``test_mode`` is held during scan shift.
+- The lag-search ECO's setup margin is +14.8 ps on chain 1's lag search,
+  where release 1.2 had +28.2 ps (run 044).
+- The grade's hold margin is +5.0 ps in shift at FF (func +11.0 ps), where
+  2.4 had +11.0 ps (run 044).
+- The multiplier's slice array is listed under ``[[retimed]]`` in ``iqc``
+  and ``iqc_lag_eco``, so the register check leaves what it feeds to its
+  random runs there.
+- ``make mtbf`` was last run in run 033; the synchronizers are unchanged
+  since.
+
 Release 2.4
 -----------
 

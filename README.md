@@ -38,18 +38,18 @@ SIGNOFF PASS for every configuration and every own check passes. The notes,
 hashes and known limits of each release are in the
 [release notes](doc/release.rst).
 
-The working build is not a release. It is release 2.4 with the capture
-restart after a feedback reset (Specification, Resets): a capture that meets
-the FIFO's clear in its first five cycles starts again once the FIFO has been
-cleared, and `make fb-start` holds a START accepted after `fb_rst_n` falls to
-the model's result in every configuration. `iqc` and `iqc_1200` are new
-layouts from that RTL (commit ca18ba3), the two ECOs are carried again into
-them with the ECO patch of commit 0716feb. Run 044 gave SIGNOFF PASS for
-`iqc`, `iqc_lag_eco` and `iqc_1200`, with every own check passing. The lag-fit
-ECO's new layout leaves one DAC bit, `dac0_i[11]`, at 9.2 ps of hold at FF
-without the clock path credit, below the project's 10 ps floor, so its
-port-margin check fails, and with it the two sign-off faults that need that
-check to pass on the clean design: `iqc_1200_fit_eco` is not signed off.
+The working build is release 2.5, whose release run is 046. It is release
+2.4 with the capture restart after a feedback reset (Specification, Resets):
+a capture that meets the FIFO's clear in its first five cycles starts again
+once the FIFO has been cleared, and `make fb-start` holds a START accepted
+after `fb_rst_n` falls to the model's result in every configuration. `iqc`
+and `iqc_1200` are new layouts from that RTL (commit ca18ba3), and the two
+ECOs are carried again into them with the ECO patch of commit d693089, which
+times the outputs again against the register that the patched tree puts
+nearest the mean clock arrival. On the working build run 044 gave SIGNOFF
+PASS for `iqc`, `iqc_lag_eco` and `iqc_1200`, and run 045 for
+`iqc_1200_fit_eco`, with every own check passing. The lag-search ECO's files
+rebuilt with d693089 are bit-identical to run 044's.
 
 | Release | Commit | Release run | Verdict | Open |
 | --- | --- | --- | --- | --- |
@@ -68,15 +68,16 @@ read the views yet.
 
 ## Targets and results
 
-Each figure comes from run 044, the sign-off of the working build's four
-layouts, built from the RTL of ca18ba3 with the flow of 0716feb, unless its
-cell names another run. The figures of the releases are in the [release
+Each figure of `iqc`, `iqc_lag_eco` and `iqc_1200` comes from run 044, the
+sign-off of the working build's layouts, built from the RTL of ca18ba3 with
+the flow of 0716feb, and each of `iqc_1200_fit_eco` from run 045, with the
+flow of d693089, unless its cell names another run. The figures of the releases are in the [release
 notes](doc/release.rst). The limits are the specification's, locked in
 `signoff/*.limits.toml`.
 
 | Target | Limit | Measured by | `iqc` | `iqc_lag_eco` | `iqc_1200` | `iqc_1200_fit_eco` |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | `signoff run` | SIGNOFF PASS, 30 items | SIGNOFF PASS, 31 | SIGNOFF PASS, 30 | SIGNOFF FAIL, 30 passed: faults 27 of 29, since the port-margin check fails on `dac0_i[11]` (below) |
+| Sign-off verdict | SIGNOFF PASS | `signoff run` | SIGNOFF PASS, 30 items | SIGNOFF PASS, 31 | SIGNOFF PASS, 30 | SIGNOFF PASS, 31 items, faults 29 of 29 |
 | Throughput, samples a chain a core cycle | 1.0 | sign-off bench, test=workload | 1.000 | 1.000 | 1.000 at 833.33 ps, feedback at 600 MHz with every slot valid | 1.000 |
 | Sample in to envelope out, to corrected sample out | at most 10 and 22 cycles | sign-off bench | 10 and 21 | 10 and 21 | 10 and 21 | 10 and 21 |
 | Setup at SS, 0.63 V, 100 C, 5 % OCV, 25 ps uncertainty | WNS at least 0 | sign-off slack | +50.9 ps | +14.8 ps (chain 1's lag search) | +42.5 ps at 833.33 ps | +13.6 ps (chain 1's lag search) |
@@ -96,22 +97,20 @@ notes](doc/release.rst). The limits are the specification's, locked in
 | Reset pulses that one clock samples | taken by every domain or by none | `make reset-pulses` | passes | passes | passes | passes |
 | START accepted after `fb_rst_n` falls | the capture waits for the FIFO's clear and runs | `make fb-start` | passes, 21 of 21 starts | passes, 21 of 21 | passes, 21 of 21 at half core_clk and with `+slot_gaps` | passes, 21 of 21 at half core_clk and with `+slot_gaps` |
 | Timing models against the database | within 5 ps | project's check | within 1.1 ps in func, 3.9 ps in shift (`test_mode` setup at FF) | within 1.0 ps in func, 4.1 ps in shift (`test_mode`) | within 1.1 ps | within 1.1 ps |
-| ECO size | goals derived before the run | sign-off goals | - | 11,957 cells added, 6,698 removed, 66 resized, 25 moved, 25,705 nets rerouted | - | 31,622 cells added, 13,082 removed, 336 resized, 211 moved, 52,766 nets rerouted |
+| ECO size | goals derived before the run | sign-off goals | - | 11,957 cells added, 6,698 removed, 66 resized, 25 moved, 25,705 nets rerouted | - | 31,623 cells added, 13,082 removed, 336 resized, 211 moved, 52,768 nets rerouted |
 | Feedback FIFO fill within the specified rates | none | `make grade-fifo-fill` | - | - | at most 5 words, and the flood fills 64 and drops (run 033, 6281bfe) | - |
 | Synchronizer MTBF at SS | none | `make mtbf` | - | - | 6.8e10 years (worst write pointer), 3.3e10 years (block), averaged over the phase; 3.0e8 and 1.4e8 years at the worst fixed phase (run 033, synchronizers unchanged since) | - |
 | Logic cells | about 50,000 | sign-off size (`logic_cells`, `synth_cells`, `placed_cells`) | 71,675 (71,862 synthesized, 80,827 placed) | 76,435 | 76,265 | 92,766 |
 
 The figures for the modem top come from the final databases, in full in
-`doc/generated/` and the [integration notes](doc/integration.rst). The
-lag-fit ECO's tables there are still those of run 041, since `make
-fit-eco-tables` stops at its failing port-margin check. The port
+`doc/generated/` and the [integration notes](doc/integration.rst). The port
 margins are given without the credit for the clock path that a port register
 shares with the reference register, as the top reads them:
 
 | Figure | `iqc` | `iqc_lag_eco` | `iqc_1200` | `iqc_1200_fit_eco` |
 | --- | --- | --- | --- | --- |
 | Smallest setup margin at a port, func at SS | 68.0 ps (`env1_level`) | 66.8 ps (`env1_level`) | 42.8 ps (`env0_valid`) | 27.4 ps (`env1_level`) |
-| Smallest DAC or envelope hold margin, func at FF, beyond the DAC's 30 ps hold | 25.8 ps (`dac1_i`) | 24.9 ps (`dac1_i`) | 13.1 ps (`dac0_i`) | 9.2 ps (`dac0_i[11]`), below the project's 10 ps floor: the port-margin check fails |
+| Smallest DAC or envelope hold margin, func at FF, beyond the DAC's 30 ps hold | 25.8 ps (`dac1_i`) | 24.9 ps (`dac1_i`) | 13.1 ps (`dac0_i`) | 19.6 ps (`dac1_q`); `dac0_i[11]` 20.9 ps with its delay cell |
 | Hold margin beyond the 60 and 100 ps input minimums, FF | 75.7 ps (`dfe0_q`), 119.6 ps (`fb0_data`) | 78.1 ps, 119.0 ps | 72.7 ps, 97.1 ps | 73.1 ps, 99.4 ps |
 | Smallest hold margin at a port, shift at FF, 0 ps minimum | 11.7 ps (`fb0_data`) | 13.2 ps (`fb0_data`) | 5.1 ps (`fb0_data`) | 9.8 ps (`dfe1_q`) |
 | Tolerated skew of axi_clk against core_clk, late and early | 24.9 and 18.7 ps | 23.8 and 18.0 ps | 23.3 and 17.9 ps | 25.9 and 10.5 ps |
