@@ -70,6 +70,14 @@ Releases
        ``iqc_1200_fit_eco``, lock passing, every own check passing on all
        four databases, each file equal to run 041's working build.
        Supersedes 2.3
+   * - 2.5
+     - acba193
+     - 046, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in
+       the project's folder, four configurations in two lanes
+     - SIGNOFF PASS for ``iqc``, ``iqc_lag_eco``, ``iqc_1200`` and
+       ``iqc_1200_fit_eco``, lock passing, every own check passing on all
+       four databases, each file equal to the working build of runs 044 and
+       045. Supersedes 2.4
 
 In release 2.3 the specification changed only after the RTL patch, the bench
 and the sign-off, so its release commit holds the design files alone (Release
@@ -86,8 +94,11 @@ configurations: ``iqc``, ``iqc_lag_eco``, ``iqc_1200`` and
 ``iqc_1200_fit_eco``. The restart changes ``iqc_pair``, so ``iqc`` and
 ``iqc_1200`` are new layouts from the mended RTL by their own flows, and the
 lag-search ECO and the lag-fit ECO are carried again into those databases
-(run 044). The files of every configuration therefore no longer equal release
-2.4's, which stays buildable from its commit. The Specification's Resets
+(run 044). Release 2.5 is commit acba193. Its release run, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of that commit (run 046), gave
+SIGNOFF PASS for all four configurations. The files of every configuration
+no longer equal release 2.4's, which stays buildable from its commit. The
+Specification's Resets
 section, the Interface's ``fb_rst_n`` row and the capture codes changed in
 the RTL's own commit (ca18ba3), and their wording near an fb_clk edge in
 eb0923b.
@@ -134,6 +145,51 @@ What changes from 2.4
 - ECO size goals and frozen exceptions derived again for the new start
   databases; the lag-fit ECO's ``cells_added`` goal allows four delay cells
   for one output bit (31,810).
+
+Views and hashes of 2.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run built every file below again from the release commit, and
+each equals the working build: run 044's for ``iqc``, ``iqc_lag_eco`` and
+``iqc_1200``, and run 045's for ``iqc_1200_fit_eco``. The committed views in
+``views/``, ``views/iqc_lag_eco/``, ``views/iqc_1200/`` and
+``views/iqc_1200_fit_eco/`` passed sign-off's comparison with the rebuilt
+ones in each configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - SHA-256, release run 046
+   * - ``build/pnr/final.gds`` (``iqc``)
+     - ``12d2aa0089cf412238a8cfb248457a6b79526bd29cf35a6da1862254139e785b``
+   * - ``build/pnr/final.def`` (``iqc``)
+     - ``e5ca5be4be35832997323d2cd2696b042b5b47bcb6e43e66b6b3c90650d194e7``
+   * - ``build/synth/iqc.v`` (``iqc``)
+     - ``ac2e356b274523e9b7ee3a3a3c83724bcde29c0356488eed5cf4c6ec17652eb2``
+   * - ``build/views/iqc.v``, ``iqc_SS.spef`` (``iqc``)
+     - ``9e1816241ae50c18``, ``d01ba9d4eb7b100e`` (start)
+   * - ``build/eco/pnr/final.gds`` (``iqc_lag_eco``)
+     - ``5e5a6ed5709d5806543f72748889164fe0a2ec01db7200a07212eef4d15ae309``
+   * - ``build/eco/pnr/final.def`` (``iqc_lag_eco``)
+     - ``4c0e4c07cde903a45b835cbf4a1a870b17d1c3e7151b88435ad639934ae13a72``
+   * - ``build/eco/views/iqc.v``, ``iqc_SS.spef`` (``iqc_lag_eco``)
+     - ``c462638b8f062732``, ``7457ccd09305d2f7`` (start)
+   * - ``build/iqc_1200/pnr/final.gds``
+     - ``315ca755256b6560b013e1fa895a784f2e8943231ef05cccc954ab1afff28260``
+   * - ``build/iqc_1200/pnr/final.def``
+     - ``b5ebb56df2051c476149a3a1c6068692359715dab033a5f9dec90b3f5bfa38f3``
+   * - ``build/iqc_1200/synth/iqc.v``
+     - ``a0582412ca37dc2cb41be8d0e2b87989dad970de660d062f71980102c8d961d3``
+   * - ``build/iqc_1200/views/iqc.v``, ``iqc_SS.spef``
+     - ``aca196dab5f3da3d``, ``75604af2ef93d3ea`` (start)
+   * - ``build/iqc_1200_fit_eco/pnr/final.gds``
+     - ``1c588477804739d5ca27e8b6f419ffade9494c4a7e5e80ff0c389f6b47530599``
+   * - ``build/iqc_1200_fit_eco/pnr/final.def``
+     - ``e6850db6a311b0be4c68b8bcea5ce504982f6c83d08b1912bd89e2d3e4be02d2``
+   * - ``build/iqc_1200_fit_eco/views/iqc.v``, ``iqc_SS.spef``
+     - ``ac1551d272a454ca``, ``0e069339a261de41`` (start)
 
 Known limits of 2.5
 ~~~~~~~~~~~~~~~~~~~

@@ -154,5 +154,5 @@ sign-off.
 
 The other three configurations keep run 044's sign-offs: the mend changes
 only the ECO patch, ``iqc`` and ``iqc_1200`` do not run it, and the
-lag-search ECO's files are those of run 044. The release run of this build
-signs all four off again from one commit.
+lag-search ECO's files are those of run 044. Release run 046 signed all four off
+again from one commit (acba193).

@@ -469,6 +469,16 @@ standard-cell area in um2. A dash means the run did not reach that stage.
      - 0
      - 15,686 (fit ECO)
      - `045-fit-eco-output-reference.rst`_
+   * - 046
+     - acba193
+     - release run of 2.5, four configurations in two lanes: SIGNOFF PASS for all four, every own check passing, every file equal to the working build of runs 044 and 045
+     - +50.9 (iqc), +14.8 (lag ECO), +42.5 (grade), +13.6 (fit ECO)
+     - 0
+     - +10.5, +10.2, +5.0, +9.8
+     - 0
+     - 0
+     - 12,127 (iqc), 15,686 (fit ECO)
+     - `046-release-2.5.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-placement-after-rtl-fixes.rst: 003-placement-after-rtl-fixes.rst
@@ -514,3 +524,4 @@ standard-cell area in um2. A dash means the run did not reach that stage.
 .. _043-release-2.4.rst: 043-release-2.4.rst
 .. _044-capture-start-restart.rst: 044-capture-start-restart.rst
 .. _045-fit-eco-output-reference.rst: 045-fit-eco-output-reference.rst
+.. _046-release-2.5.rst: 046-release-2.5.rst

@@ -26,30 +26,26 @@ and outline.*
 
 ## Releases
 
-Release 2.4 is signed off (run 043), in four configurations: `iqc` and
-`iqc_1200` as new layouts with the reset mend, and the lag-search and lag-fit
-ECOs carried into them. It aborts a capture that starts just after a feedback
-reset instead of letting it wait for the FIFO's clear (its known limits).
-Releases 1.0, 1.2 and 2.3 were signed off by their own release runs and keep
-the reset faults of run 040. Each
-release stays buildable from its commit. A release is signed off when `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of its commit gives
-SIGNOFF PASS for every configuration and every own check passes. The notes,
-hashes and known limits of each release are in the
-[release notes](doc/release.rst).
+Release 2.5 is signed off (run 046), in four configurations: `iqc` and
+`iqc_1200` as new layouts with the capture restart after a feedback reset
+(Specification, Resets), and the lag-search and lag-fit ECOs carried into
+them. A capture that meets the FIFO's clear in its first five cycles starts
+again once the FIFO has been cleared, and `make fb-start` holds a START
+accepted after `fb_rst_n` falls to the model's result in every
+configuration. Releases 1.0, 1.2 and 2.3 were signed off by their own release
+runs and keep the reset faults of run 040. Each release stays buildable from
+its commit. A release is signed off when `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of its commit gives SIGNOFF PASS for every
+configuration and every own check passes. The notes, hashes and known limits
+of each release are in the [release notes](doc/release.rst).
 
-The working build is release 2.5, whose release run is 046. It is release
-2.4 with the capture restart after a feedback reset (Specification, Resets):
-a capture that meets the FIFO's clear in its first five cycles starts again
-once the FIFO has been cleared, and `make fb-start` holds a START accepted
-after `fb_rst_n` falls to the model's result in every configuration. `iqc`
-and `iqc_1200` are new layouts from that RTL (commit ca18ba3), and the two
-ECOs are carried again into them with the ECO patch of commit d693089, which
-times the outputs again against the register that the patched tree puts
-nearest the mean clock arrival. On the working build run 044 gave SIGNOFF
-PASS for `iqc`, `iqc_lag_eco` and `iqc_1200`, and run 045 for
-`iqc_1200_fit_eco`, with every own check passing. The lag-search ECO's files
-rebuilt with d693089 are bit-identical to run 044's.
+The working build is release 2.5 (commit acba193). `iqc` and `iqc_1200` are
+new layouts from the RTL of commit ca18ba3, and the two ECOs are carried into
+them with the ECO patch of commit d693089, which times the outputs again
+against the register that the patched tree puts nearest the mean clock
+arrival. On the working build run 044 gave SIGNOFF PASS for `iqc`,
+`iqc_lag_eco` and `iqc_1200`, and run 045 for `iqc_1200_fit_eco`; the
+release run rebuilt every file of the four configurations equal to those.
 
 | Release | Commit | Release run | Verdict | Open |
 | --- | --- | --- | --- | --- |
@@ -60,7 +56,8 @@ rebuilt with d693089 are bit-identical to run 044's.
 | 2.1 | 0204b32 | 028 | SIGNOFF FAIL for `iqc_1200`, not signed off | the same four sign-off items as 2.0 |
 | 2.2 | 1db4c5a | 032 | SIGNOFF PASS, superseded by 2.3 | FIFO full at 32 words, and sign-off's bench runs the feedback at 640 MHz with 15 valid slots in 16 |
 | 2.3 | 1955b0b | 034 | SIGNOFF PASS, superseded by 2.4 | its documents landed after the release commit; its bench, power figure and own checks were corrected after the release without a layout change (J3 to J8, K1 to K6, run 036), the lag search can still take a wrong lag when the image is comparable to the direct term (F1), and the short reset pulses of 1.0 |
-| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in all four configurations | 4a46cca | 043 | SIGNOFF PASS for `iqc`, `iqc_lag_eco`, `iqc_1200` and `iqc_1200_fit_eco`, every own check passing; the four databases equal to run 041's working build | the lag search can still take a wrong lag beyond -4 to +4 on slowly varying references, narrow-band references are often refused, and a capture that starts just after a feedback reset is aborted instead of waiting for the clear (release notes, Known limits of 2.4) |
+| 2.4, the lag-fit ECO `iqc_1200_fit_eco` and the reset mend in all four configurations | 4a46cca | 043 | SIGNOFF PASS for `iqc`, `iqc_lag_eco`, `iqc_1200` and `iqc_1200_fit_eco`, every own check passing; the four databases equal to run 041's working build; superseded by 2.5 | the lag search can still take a wrong lag beyond -4 to +4 on slowly varying references, narrow-band references are often refused, and a capture that starts just after a feedback reset is aborted instead of waiting for the clear (release notes, Known limits of 2.4) |
+| 2.5, the capture restart after a feedback reset in all four configurations | acba193 | 046 | SIGNOFF PASS for `iqc`, `iqc_lag_eco`, `iqc_1200` and `iqc_1200_fit_eco`, every own check passing; the four databases equal to the working build of runs 044 and 045 | the lag search can still take a wrong lag beyond -4 to +4 on slowly varying references, narrow-band references are often refused, and a capture that started in the two core cycles before a feedback reset can start again instead of ending with code 2 (release notes, Known limits of 2.5) |
 
 Releases 2.0 to 2.3 keep 1.2's limits of function. Paths through the SRAMs rest
 on their typical-only timing views and are estimates, and no chip top has
@@ -71,7 +68,9 @@ read the views yet.
 Each figure of `iqc`, `iqc_lag_eco` and `iqc_1200` comes from run 044, the
 sign-off of the working build's layouts, built from the RTL of ca18ba3 with
 the flow of 0716feb, and each of `iqc_1200_fit_eco` from run 045, with the
-flow of d693089, unless its cell names another run. The figures of the releases are in the [release
+flow of d693089, unless its cell names another run. Release run 046 rebuilt
+the same files and gave the same sign-off figures, all but the RTL
+simulation's time. The figures of the releases are in the [release
 notes](doc/release.rst). The limits are the specification's, locked in
 `signoff/*.limits.toml`.
 
